@@ -454,6 +454,10 @@ kind          3      EVENT_QUEUED 0, EVENT_NO_DESTINATION 1 (empty mask,
 frame         10     frame number, meaningful with EVENT_QUEUED
 cell_count    6      cells the frame held
 destinations  12     ports the frame was queued to, after the queue limit
+status        2      end status of the frame
+action        3      action of the forwarding decision
+length        11     bytes including FCS, as stored
+limited       12     destinations refused by their queue limit
 ============  =====  ====================================================
 
 Parse engine
@@ -682,8 +686,7 @@ that applies gives the action:
 
 The source address is learned or refreshed when the frame is good, its ingress
 port is enabled and the source address is unicast, whatever the action, and
-``learn`` reports that the table took it. Until the flow table is built its result
-is a miss for all frames.
+``learn`` reports that the table took it.
 
 A frame dropped by its decision is counted by action. The priority is the outer
 PCP through the ingress port's ``pcp_map`` (priority of PCP n in bits 2n+1:2n) for
@@ -787,8 +790,6 @@ checked with a one-off program that calls it.
 Flow table
 ~~~~~~~~~~
 
-The flow table is not built yet, and we fix its rules here.
-
 The flow key is the service tuple of a frame, 72 bits:
 
 =======  ===============  ================================================
@@ -827,8 +828,11 @@ priority     2
 Entries are installed and removed only by the microcontroller. An insert places the
 key in the less loaded candidate set (table a on a tie), in the lowest free way, or
 in the lowest free stash entry, and is refused when all are full. Inserting a key
-that is present replaces its action. A frame looks the table up with its key at
-the decision.
+that is present replaces its action. A refused insert leaves the table as it was,
+sets FT_RESULT bit 1 and IRQ_STATUS bit 4. A frame looks the table up with its key
+when its parse result leaves the parse engine, and the forwarding unit takes the
+flow result ``FLOW_LATENCY`` cycles later. The VID of the key is computed from the
+parse result and the ingress port's ``default_vid`` by the VID rule above.
 
 Buffer accounting
 -----------------
@@ -985,11 +989,59 @@ The round trip of 406 ns fits in the dummy byte (2.67 µs) with room to spare. T
 bridge ends any access that is not acknowledged within 48 mgmt_clk cycles (1.92 µs)
 with the timeout status, which is still before the first data bit is due.
 
+Register bus in the core
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge holds a request level in mgmt_clk with the address, the write flag and
+the write data stable behind it. The core synchronizes the level, takes a rising
+edge only if it has seen the level low since its reset ended, copies address and
+data, and passes the access to the core register decoder as a one-cycle request.
+The decoder answers with exactly one one-cycle done, carrying the read data, at
+most 96 core cycles (1.23 µs) later. The core then raises the acknowledge level,
+which the bridge synchronizes, and lowers it after the request falls.
+
+==================  =====  ==================================================
+Signal              Bits   Meaning
+==================  =====  ==================================================
+register_request    1      one cycle per accepted access
+register_write      1      write, otherwise read
+register_address    16     byte address
+register_write_data 32
+register_done       1      one cycle, exactly one per request
+register_read_data  32     valid with register_done, zero for a write
+==================  =====  ==================================================
+
+The two tables take commands from the decoder on one port each. A command is
+issued with ``command_valid`` for one cycle and answered with ``command_done`` for
+one cycle within 64 core cycles, in the table's own read-modify-write pipeline, so
+it sees every learn or lookup before it and is seen by every one after it.
+
+==================  =====  ==================================================
+Signal              Bits   Meaning
+==================  =====  ==================================================
+command_valid       1
+command_operation   3      1 lookup, 2 write or insert, 3 delete, 4 read slot
+command_key         60/72  address table {vid, mac}, flow table key
+command_data        5/17   address table {static, port}, flow table action
+                           {drop, set_mask, mask, set_priority, priority}
+command_slot        14     slot for read slot
+command_done        1
+command_hit         1      key found (lookup, write, delete), entry valid (read)
+command_refused     1      write or insert refused, all candidates full
+result_slot         14     slot of the key or of the read
+result_key          60/72  key of the slot (read slot)
+result_data         6/17   address table {age, static, port}, flow action
+entry_count         14     valid entries, held between commands
+==================  =====  ==================================================
+
+The core raises an interrupt source by toggling a level, which the management
+domain synchronizes and turns into the IRQ_STATUS bit. PORT_CLOCK_STATUS, the learn
+refusals and the flow refusals each have a toggle.
+
 Register map
 ~~~~~~~~~~~~
 
-The register bus is not built yet. This map is the contract for it and for the
-testbench. Registers are 32 bits wide at byte addresses that are multiples of 4.
+Registers are 32 bits wide at byte addresses that are multiples of 4.
 Registers below 0x1000 live in mgmt_clk and answer even while the core is in
 reset. Registers from 0x1000 up live in the core domain or behind it and answer
 not ready while the core is in reset or initialising.
@@ -1028,7 +1080,7 @@ Management registers, in mgmt_clk:
      - RW1C
      - 0
      - 0 PLL lock lost, 1 a bit of PORT_CLOCK_STATUS changed, 2 a learn was
-       refused, 3 a core access timed out
+       refused, 3 a core access timed out, 4 a flow insert was refused
    * - 0x0010
      - IRQ_ENABLE
      - RW
@@ -1208,9 +1260,14 @@ set x 6 + way, and 6,144 + entry for the stash.
      - 0
      - 0 hit, 1 refused, 28:16 slot
 
-Statistics, 32-bit counters at 0x4000 + 64p + 4n for port p. They wrap, are not
-cleared by a read, and are cleared by a core reset. Receive counters count by
-ingress port and transmit counters by egress port.
+Statistics are 64-bit counters at 0x4000 + 256p + 8n for port p, and the switch
+counters at 0x4C00 + 8n. Receive counters count by ingress port and transmit
+counters by egress port. A read does not clear a counter, and a core reset clears
+them all. A read of the low word at 8n returns bits 31:0 and copies bits 63:32 of
+the same value into a holding register, which a read at 8n + 4 returns, so a 64-bit
+value is read low word first. With 64 bits no counter wraps within the life of the
+product (RX_OCTETS at 125 M octets/s takes 4,679 years), so the microcontroller need
+not poll them at any interval and takes differences of successive reads.
 
 .. list-table::
    :header-rows: 1
@@ -1223,64 +1280,100 @@ ingress port and transmit counters by egress port.
      - RX_FRAMES
      - frames that reached the core with a good end status
    * - 1
-     - RX_FCS_ERRORS
-     - frames ended with END_FCS_ERROR (bad FCS or RX_ER)
+     - RX_OCTETS
+     - bytes of those frames, FCS included
    * - 2
+     - RX_FCS_ERRORS
+     - frames ended with END_FCS_ERROR (bad FCS, RX_ER or receive FIFO overflow)
+   * - 3
      - RX_LENGTH_ERRORS
      - frames ended with END_LENGTH_ERROR
-   * - 3
+   * - 4
      - RX_RUNTS
      - frames shorter than 64 bytes, erased by the receive MAC
-   * - 4
+   * - 5
      - RX_ABORTS
      - frames ended by an abort cell
-   * - 5
-     - RX_DISCARDED
-     - frames discarded whole because the port or the core was in reset or the
-       receive FIFO was full
    * - 6
+     - RX_DISCARDED
+     - frames discarded whole by the receive MAC because its FIFO was closed or the
+       core was not ready at the SFD
+   * - 7
      - DROP_FILTERED
      - ACTION_FILTERED
-   * - 7
+   * - 8
      - DROP_MASKED
      - ACTION_MASKED
-   * - 8
+   * - 9
      - DROP_LINK_LOCAL
      - ACTION_LINK_LOCAL
-   * - 9
+   * - 10
      - DROP_FLOW
      - ACTION_FLOW_DROP
-   * - 10
+   * - 11
      - DROP_CUT
      - EVENT_CUT
-   * - 11
+   * - 12
      - DROP_NO_FRAME_NUMBER
      - EVENT_NO_FRAME_NUMBER
-   * - 12
+   * - 13
      - DROP_QUEUE_LIMIT
      - EVENT_QUEUE_LIMIT
-   * - 13
-     - TX_FRAMES
-     - frames sent
    * - 14
-     - TX_ERRORS
-     - frames ended with TX_ER
+     - TX_FRAMES
+     - frames sent without TX_ER
    * - 15
+     - TX_OCTETS
+     - bytes sent after the SFD, FCS included, frames with TX_ER too
+   * - 16
+     - TX_ERRORS
+     - frames sent with TX_ER or truncated by a transmit reset
+   * - 17
      - TX_LIMITED
      - copies not queued to this port because its queue was at its limit
 
-The receive MAC also keeps 16-bit counters of its own in rx_clk (good, FCS error,
-too long, runt, FIFO overflow, discarded while not ready), and the transmit MAC in
-tx_clk (frames, underruns, stray beats). How counters 3 and 5 reach the register
-bus from them is open until the register bus and the statistics unit are built.
-Until then the MAC counters are seen only by the testbench.
+Switch counters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - n
+     - Counter
+     - Counts
+   * - 0
+     - ECC_CORRECTED
+     - 64-bit words read from the buffer with one bit corrected
+   * - 1
+     - ECC_UNCORRECTABLE
+     - 64-bit words read from the buffer with an uncorrectable error
+
+The counters live in block RAM in the core. A frame event (see the records)
+carries the ingress port, end status, action, kind, length and the destinations
+refused by the queue limit, and it updates counters 0 to 3, 5 and 7 to 13 of its
+ingress port and counter 17 of each refused destination. Counters 4 and 6 are
+counted in rx_clk and 14 to 16 in tx_clk, by 16-bit Gray-coded counters in the MAC
+that advance by at most one per cycle of their own clock. The core synchronizes each
+Gray value with two flops, converts it to binary, and adds the difference from the
+value it saw last (modulo 2^16) to the 64-bit counter. Every such source is visited
+at least once every 256 core cycles (3.3 µs), in which no MAC counter can advance by
+more than 410, so no count is lost. Counter 17 and the ECC counts are collected the
+same way from 16-bit binary counters in core_clk. The MAC counters have no reset, so a
+port or transmit reset never moves them backwards, and after a core reset the core
+takes the first value it sees from each as its starting point. A transmit MAC
+counts a frame cut by a transmit reset in TX_ERRORS as the reset arrives.
+
+Every update of a block RAM counter is a read-modify-write with youngest-match
+forwarding, and the banks are laid out so that every update has a cycle of its own
+whatever the traffic. No update waits for a register read. A register read returns
+every update written to the RAM before it, and an update still in the pipeline
+appears at the next read.
 
 Interrupt
 ~~~~~~~~~
 
 ``irq_n`` is driven low while any bit of IRQ_STATUS that is set is also set in
-IRQ_ENABLE. It is a push-pull LVCMOS33 output, high after reset, and driven high
-until the register bus is built.
+IRQ_ENABLE. It is a push-pull LVCMOS33 output, high after reset.
 
 MDIO and the PHY set-up
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1355,9 +1448,9 @@ mgmt_clk cycles (10.2 µs). The core and transmit resets are released through
 locked. The raw lock output also asserts both resets directly, because a lost
 reference stops mgmt_clk as well and the filtered lock would then never fall.
 
-The soft reset bits wait for the register bus, and the lost-clock reset waits for
-lost-clock handling. Until then the core and transmit resets follow the management
-reset and the PLL lock, and a receive port follows the core.
+The soft reset bits of SOFT_RESET are flops in mgmt_clk. The core and transmit bits
+feed their domains' asynchronous reset requests, and the receive port bits reach
+the clock monitor through a synchronizer in core_clk, which holds the port.
 
 Every asynchronous FIFO is reset as a whole. A reset of either side's domain resets
 both pointers through a reset synchronized into each side, and each side stays
@@ -1422,18 +1515,27 @@ manager.
 Lost receive clock
 ~~~~~~~~~~~~~~~~~~
 
-Lost-clock handling is not built yet (``rx_abort`` is tied low). Each receive domain
-drives a toggle from a divider that runs outside the port's reset, and the core
-domain synchronizes it.
+Each receive domain runs a 4-bit divider from its own clock with no reset, so it
+keeps running while the port is in reset, and its top bit is the port's activity
+toggle, with an edge every 8 rx_clk cycles (64 ns at 125 MHz). The clock monitor in
+core_clk synchronizes each toggle with two flops and finds its edges.
 
-* A port whose toggle has not changed for 1 µs is declared lost. Its receive domain
-  and FIFO are held in reset, an abort is sent for the frame in progress, the parse
-  context is cleared and the frame's cells are freed. No other port loses a frame.
-* The core measures the toggle rate. A port whose receive clock is not within 2 %
-  of 125 MHz, such as a PHY linked at 100 Mb/s, is held off the same way and
-  reported.
-* A port returns after its clock has toggled steadily within the rate window for
-  100 µs.
+* A port whose toggle shows no edge for 78 core cycles (1 µs) is lost.
+* The monitor counts edges in windows of 4,096 core cycles (52.4 µs), 819.2 edges
+  at 125 MHz. A window with fewer than 803 or more than 835 edges (outside 2 %) is
+  off rate. A PHY linked at 100 Mb/s gives about 164.
+* A port is held while it is lost, while its last window was off rate, or while its
+  soft reset bit is set. Its receive domain and FIFO are held in reset from the
+  first cycle. Eight core cycles later, when the FIFO's read side has closed, the
+  monitor pulses ``rx_abort`` for the port. The segmenter ends a frame in progress
+  with an abort cell, which clears the parse context and frees the frame's cells, and
+  does nothing when no frame is open. No other port's frame is touched.
+* A held port returns after two consecutive windows within the rate, 105 µs of
+  steady clock, with no loss in between, and its soft reset bit clear.
+* After a core reset every port starts held and returns by the same rule.
+
+PORT_CLOCK_STATUS bit i is set while port i is lost and bit 16 + i while its clock
+is off rate. A change of either toggles the interrupt source of IRQ_STATUS bit 1.
 
 Clock crossings
 ---------------

@@ -17,6 +17,7 @@ const FieldLayout decision_layout[FD_FIELDS] = {
 
 const FieldLayout event_layout[FE_FIELDS] = {
     {"port", 4}, {"kind", 3}, {"frame", 10}, {"cell_count", 6}, {"destinations", 12},
+    {"status", 2}, {"action", 3}, {"length", 11}, {"limited", 12},
 };
 
 int record_width(const FieldLayout* layout, int fields) {

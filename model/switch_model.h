@@ -71,7 +71,8 @@ enum DecisionField {
 };
 
 enum EventField {
-  FE_PORT, FE_KIND, FE_FRAME, FE_CELL_COUNT, FE_DESTINATIONS, FE_FIELDS
+  FE_PORT, FE_KIND, FE_FRAME, FE_CELL_COUNT, FE_DESTINATIONS, FE_STATUS, FE_ACTION, FE_LENGTH, FE_LIMITED,
+  FE_FIELDS
 };
 
 extern const FieldLayout parse_layout[PR_FIELDS];

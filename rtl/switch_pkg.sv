@@ -153,6 +153,10 @@ package switch_pkg;
     logic [FRAME_BITS-1:0]  frame;
     logic [5:0]             cell_count;
     logic [NUM_PORTS-1:0]   destinations;  // after the queue limit
+    logic [1:0]             status;        // end status
+    logic [2:0]             action;        // action of the decision
+    logic [LENGTH_BITS-1:0] length;        // bytes including FCS
+    logic [NUM_PORTS-1:0]   limited;       // destinations refused by their queue limit
   } frame_event_t;
 
   // SWITCH SETTINGS

@@ -16,7 +16,7 @@ package tb_pkg;
 
   import "DPI-C" function void model_parse_result(input bit [221:0] result);
   import "DPI-C" function void model_decision(input bit [33:0] decision);
-  import "DPI-C" function void model_frame_event(input bit [34:0] frame_event, input int shared_free,
+  import "DPI-C" function void model_frame_event(input bit [62:0] frame_event, input int shared_free,
                                                  input int port_cells, input int free_cells);
   import "DPI-C" function void model_tx_byte(input int port, input int value);
   import "DPI-C" function void model_tx_end(input int port, input int tx_error);

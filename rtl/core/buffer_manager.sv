@@ -409,8 +409,10 @@ module buffer_manager
   logic [NUM_PORTS-1:0] d2_kept;
   logic [PORT_BITS-1:0] d2_kept_count;
   logic [1:0]           d2_priority;
+  logic [2:0]           d2_action;
+  logic [NUM_PORTS-1:0] d2_limited;
   /* verilator lint_off UNUSEDSIGNAL */
-  ended_frame_t         d2_frame;        // status and cut are settled in stage 1
+  ended_frame_t         d2_frame;        // cut is settled in stage 1
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
@@ -419,6 +421,8 @@ module buffer_manager
     d2_kind       <= kind;
     d2_kept       <= kept;
     d2_priority   <= d1_decision.egress_priority;
+    d2_action     <= d1_decision.action;
+    d2_limited    <= (kind == EVENT_QUEUED || kind == EVENT_QUEUE_LIMIT) ? wanted & ~kept : '0;
     d2_frame      <= d1_frame;
   end
 
@@ -442,7 +446,8 @@ module buffer_manager
     if (reset) frame_event_valid <= 1'b0;
     else       frame_event_valid <= d2_valid;
     frame_event <= {d2_frame.port, d2_kind, enqueue_valid ? frame_next : FRAME_BITS'(0),
-                    d2_frame.cell_count, enqueue_destinations};
+                    d2_frame.cell_count, enqueue_destinations, d2_frame.status, d2_action,
+                    d2_frame.length, d2_limited};
   end
 
   // CHAIN QUEUE
