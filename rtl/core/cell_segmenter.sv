@@ -32,12 +32,19 @@ module cell_segmenter
 
   // READ-OUT PIPELINE
   // A taken cell is read half by half on the two cycles after the take and
-  // its buffer is released after the second half.
+  // its buffer is released after the second half. Its buffer and byte count
+  // are picked with the registered port a cycle after the take, so the
+  // arbiter's pick does not run into a wide multiplexer. The head buffer has
+  // flipped by then and the taken buffer is the other one.
   logic                       first_half_valid, second_half_valid;
   logic [PORT_BITS-1:0]       first_half_port, second_half_port;
   logic                       first_half_buffer, second_half_buffer;
   logic [6:0]                 first_half_bytes, second_half_bytes;
   logic [NUM_PORTS-1:0]       head_buffers;
+  logic [NUM_PORTS-1:0][1:0][6:0] port_buffer_bytes;
+
+  assign first_half_buffer = ~head_buffers[first_half_port];
+  assign first_half_bytes  = port_buffer_bytes[first_half_port][first_half_buffer];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -48,8 +55,6 @@ module cell_segmenter
       second_half_valid <= first_half_valid;
     end
     first_half_port    <= take_port;
-    first_half_buffer  <= head_buffers[take_port];
-    first_half_bytes   <= cell_tag[take_port].bytes;
     second_half_port   <= first_half_port;
     second_half_buffer <= first_half_buffer;
     second_half_bytes  <= first_half_bytes;
@@ -72,7 +77,10 @@ module cell_segmenter
     logic [3:0]       fill_count;           // words written into the fill buffer
     logic             frame_open;           // a cell of this frame is complete
     logic             abort_owed;
-    logic [1:0]       reads_in_flight;      // bit 1 arrives this cycle
+    logic [2:0]       reads_in_flight;      // bit 2 arrives this cycle
+    logic [2:0]       requested;            // as reads_in_flight, kept through an abort, bit 0 is rx_read
+    logic             available_many;       // FIFO count, registered again on this side: 4 or more
+    logic [1:0]       available_low;        // the count's low bits
 
     logic [1:0][6:0]  buffer_bytes;
     logic [1:0]       buffer_first;
@@ -88,7 +96,7 @@ module cell_segmenter
     logic             released;
 
     assign word        = rx_read_word[port];
-    assign arriving    = reads_in_flight[1] & ~rx_abort[port];
+    assign arriving    = reads_in_flight[2] & ~rx_abort[port];
     assign word_last   = word[35:34] != WORD_DATA;
     assign cell_done   = arriving & (word_last | fill_count == 4'(LAST_INDEX));
     assign place_abort = abort_owed & ~occupied[fill_buffer] & ~rx_abort[port];
@@ -100,24 +108,38 @@ module cell_segmenter
     // needs the other buffer. A read is issued only when every word already
     // in flight and the new one are sure to find room, so no word is lost
     // and the FIFO never has to be stalled. Frames hold at least 16 words.
+    // The sums are small, so they are written as compares of the fill count
+    // against a limit picked by the words in flight, which keeps carry chains
+    // out of the read decision.
     logic [1:0]       pending;
-    logic [4:0]       position;
+    logic [1:0]       unseen;               // requests the FIFO count does not show yet
     logic             room;
+    logic             word_waiting;
+    logic             read_now;
 
-    assign pending  = 2'(reads_in_flight[0]) + 2'(reads_in_flight[1]);
-    assign position = 5'(fill_count) + 5'(pending);
+    assign pending  = 2'(reads_in_flight[0]) + 2'(reads_in_flight[1]) + 2'(reads_in_flight[2]);
+    assign unseen   = 2'(requested[0]) + 2'(requested[1]) + 2'(requested[2]);
 
     always_comb begin
       if (!occupied[~fill_buffer])
-        room = position <= 5'd16;
+        room = pending < 2'd2 || fill_count <= 4'(16 - pending);
       else if (!frame_open)
-        room = position <= 5'd15;
+        room = fill_count <= 4'(15 - pending);
       else
         room = pending == 2'd0;
     end
 
-    assign rx_read[port] = room & ~occupied[fill_buffer] & ~abort_owed & ~rx_abort[port] & ~reset
-                         & (rx_words_available[port] != 10'd0);
+    // The FIFO count is registered on both sides of the die and lags the
+    // requests by three cycles, which the count of unseen requests makes up.
+    // The request itself leaves from a flop.
+    assign word_waiting = available_many || available_low > unseen;
+    assign read_now     = room & ~occupied[fill_buffer] & ~abort_owed & ~rx_abort[port] & word_waiting;
+    assign rx_read[port] = requested[0] & ~reset;
+
+    always_ff @(posedge clk) begin
+      available_many <= rx_words_available[port][9:2] != '0;
+      available_low  <= rx_words_available[port][1:0];
+    end
 
     // Cell state
     always_ff @(posedge clk) begin
@@ -129,12 +151,14 @@ module cell_segmenter
         fill_count      <= 4'd0;
         frame_open      <= 1'b0;
         abort_owed      <= 1'b0;
-        reads_in_flight <= 2'b00;
+        reads_in_flight <= 3'b000;
+        requested       <= 3'b000;
       end else begin
-        reads_in_flight <= {reads_in_flight[0], rx_read[port]};
+        reads_in_flight <= {reads_in_flight[1:0], read_now};
+        requested       <= {requested[1:0], read_now};
 
         if (rx_abort[port]) begin
-          reads_in_flight <= 2'b00;
+          reads_in_flight <= 3'b000;
           fill_count      <= 4'd0;
           frame_open      <= 1'b0;
           if (frame_open) abort_owed <= 1'b1;
@@ -191,9 +215,10 @@ module cell_segmenter
       tag.status      = buffer_status[head_buffer];
     end
 
-    assign cell_tag[port]     = tag;
-    assign cell_ready[port]   = tag.valid;
-    assign head_buffers[port] = head_buffer;
+    assign cell_tag[port]          = tag;
+    assign cell_ready[port]        = tag.valid;
+    assign head_buffers[port]      = head_buffer;
+    assign port_buffer_bytes[port] = buffer_bytes;
 
     // Cell storage
     // Word k of a cell goes to lane k mod 8 at address {buffer, k / 8}, so
@@ -206,7 +231,7 @@ module cell_segmenter
       if (taken)
         read_address <= {1'b0, head_buffer, 1'b0};
       else if (first_half_valid && first_half_port == PORT_BITS'(port))
-        read_address <= {1'b0, first_half_buffer, 1'b1};
+        read_address <= {1'b0, ~head_buffer, 1'b1};
       else
         read_address <= 3'b100;
     end

@@ -23,7 +23,7 @@ module port_arbiter
   // leaves one cycle after it, so the data waits here for the rest.
   localparam int SEGMENTER_LATENCY = 3;
   localparam int DATA_STAGES       = ANNOUNCE_LEAD + 1 - SEGMENTER_LATENCY;
-  localparam int TAG_STAGES        = ANNOUNCE_LEAD;
+  localparam int TAG_STAGES        = ANNOUNCE_LEAD - 1;
 
   // ROUND ROBIN
   logic                     slot_busy;           // took a cell last cycle
@@ -65,15 +65,24 @@ module port_arbiter
   end
 
   // TAG PIPELINE
+  // Every head tag is registered and the taken one is picked a cycle later
+  // with the registered port, which keeps the pick out of the tag
+  // multiplexer. The segmenter moves its head on the take, so the copy holds
+  // the taken cell's tag.
+  cell_tag_t [NUM_PORTS-1:0]  tags_seen;
   cell_tag_t [TAG_STAGES-1:0] tag_stages;
+
+  always_ff @(posedge clk) begin
+    tags_seen <= cell_tag;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_stages <= '0;
       stream_tag <= '0;
     end else begin
-      tag_stages[0]       <= cell_tag[pick];
-      tag_stages[0].valid <= take_valid;
+      tag_stages[0]       <= tags_seen[announce_port];
+      tag_stages[0].valid <= announce_valid;
       for (int stage = 1; stage < TAG_STAGES; stage++)
         tag_stages[stage] <= tag_stages[stage-1];
 

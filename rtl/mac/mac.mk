@@ -43,7 +43,7 @@ top-pnr: top-synth lpf-check
 	cat $(TOP_BUILD)/rgmii_delays.txt
 	ecppack $(TOP_BUILD)/switch_top.config $(TOP_BUILD)/switch_top.bit
 
-# OUT-OF-CONTEXT TIMING, MAC PORTS AT 166 MHZ, SPEED=8|7
+# OUT-OF-CONTEXT TIMING, MAC PORTS AT 166 MHZ, SPEED=8|7 SEED=n
 # The DDR registers need located pins, so each port keeps the pins of port 0
 # and every core-side port is placed freely. tx_port is timed inside a harness
 # that narrows its 256-bit write port to fit the package.
@@ -57,17 +57,53 @@ $(MAC_BUILD)/tx_port.lpf: constraints/switch.lpf
 	grep -E '^(LOCATE COMP|IOBUF PORT) "(rgmii_txd\[[0-3]\]|rgmii_tx_ctl\[0\]|rgmii_txc\[0\])"' $< | \
 	  sed -e 's/rgmii_tx_ctl\[0\]/rgmii_tx_ctl/' -e 's/rgmii_txc\[0\]/rgmii_txc/' > $@
 
+MAC_TIMING := $(MAC_BUILD)/ooc/grade$(SPEED)-seed$(SEED)
+
 mac-timing: $(MAC_BUILD)/rx_port.lpf $(MAC_BUILD)/tx_port.lpf
+	mkdir -p $(MAC_TIMING)
 	failed=""; for unit in rx_port tx_port; do \
 	  top=$$unit; [ $$unit = tx_port ] && top=tx_port_timing; \
-	  yosys -q -l $(MAC_BUILD)/$$unit.synth.log -p "read_slang -D SYNTHESIS $(ECP5_LIBRARY) \
+	  yosys -q -l $(MAC_TIMING)/$$unit.synth.log -p "read_slang -D SYNTHESIS $(ECP5_LIBRARY) \
 	    $(MAC_RTL) tb/unit/mac/tx_port_timing.sv --top $$top; \
-	    synth_ecp5 -top $$top -nowidelut -json $(MAC_BUILD)/$$unit.json" || exit 1; \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed 1 --freq 166 --lpf-allow-unconstrained \
-	    --lpf $(MAC_BUILD)/$$unit.lpf --json $(MAC_BUILD)/$$unit.json --report $(MAC_BUILD)/$$unit.timing.json \
-	    --log $(MAC_BUILD)/$$unit.pnr.log || failed="$$failed $$unit"; \
+	    synth_ecp5 -top $$top -nowidelut -json $(MAC_TIMING)/$$unit.json" || exit 1; \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --freq 166 --lpf-allow-unconstrained \
+	    --lpf $(MAC_BUILD)/$$unit.lpf --json $(MAC_TIMING)/$$unit.json --report $(MAC_TIMING)/$$unit.timing.json \
+	    --log $(MAC_TIMING)/$$unit.pnr.log || failed="$$failed $$unit"; \
+	  grep "Max frequency for clock" $(MAC_TIMING)/$$unit.pnr.log | tail -2; \
 	done; \
 	[ -z "$$failed" ] || { echo "mac-timing: failed:$$failed"; exit 1; }
+
+# SEGMENTER AND ARBITER
+# Unit tests and planted faults as in fwd.mk, built with two jobs, and the
+# pair placed alone at 104 MHz on either grade.
+SEGMENTER_BUILD := $(MAC_BUILD)/segmenter
+SEGMENTER_RTL   := rtl/switch_pkg.sv rtl/core/cell_segmenter.sv rtl/core/port_arbiter.sv
+SEGMENTER_TESTS := line_rate_65 overspeed_65 line_rate_64 line_rate_1518 mixed backlog back_to_back aborts core_reset
+SEGMENTER_OOC   := $(SEGMENTER_BUILD)/ooc/grade$(SPEED)-seed$(SEED)
+
+.PHONY: segmenter-test segmenter-mutants segmenter-timing
+
+$(SEGMENTER_BUILD)/obj/segmenter_tb: $(SEGMENTER_RTL) tb/unit/segmenter/segmenter_tb.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module segmenter_tb --Mdir $(SEGMENTER_BUILD)/obj -o segmenter_tb $^
+
+segmenter-test: $(SEGMENTER_BUILD)/obj/segmenter_tb
+	@failed=0; for test in $(SEGMENTER_TESTS); do \
+	  timeout 900 $< +scenario=$$test > $(SEGMENTER_BUILD)/$$test.log 2>&1; \
+	  if grep -q "^RESULT PASS $$test" $(SEGMENTER_BUILD)/$$test.log; then echo "PASS segmenter $$test"; \
+	  else failed=$$((failed+1)); echo "FAIL segmenter $$test"; fi; \
+	done; test $$failed -eq 0
+
+segmenter-mutants:
+	tb/unit/segmenter/run_mutants.sh tb/unit/segmenter/mutants.txt $(SEGMENTER_BUILD)/mutants
+
+segmenter-timing: $(SEGMENTER_RTL) tb/unit/segmenter/segmenter_ooc.sv
+	mkdir -p $(SEGMENTER_OOC)
+	yosys -q -l $(SEGMENTER_OOC)/synth.log -p "read_slang $^ --top segmenter_ooc; \
+	  synth_ecp5 -nowidelut -top segmenter_ooc -json $(SEGMENTER_OOC)/segmenter.json; stat"
+	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --out-of-context --placer static --freq 104 \
+	  --json $(SEGMENTER_OOC)/segmenter.json --report $(SEGMENTER_OOC)/report.json --log $(SEGMENTER_OOC)/pnr.log
+	grep "Max frequency for clock" $(SEGMENTER_OOC)/pnr.log | tail -1
 
 # PINS
 lpf-check:

@@ -14,3 +14,7 @@ lint_off -rule PROCASSINIT -file "*rtl/top/switch_top.sv"
 // Domain resets release synchronously and also clear the asynchronous-reset
 // flops of the FIFOs and reset bridges, which must work with a stopped clock
 lint_off -rule SYNCASYNCNET
+
+// MAC statistics counters have no reset and start from their configuration value
+lint_off -rule PROCASSINIT -file "*rtl/mac/rx_mac.sv"
+lint_off -rule PROCASSINIT -file "*rtl/mac/tx_mac.sv"

@@ -1,5 +1,7 @@
 // Receive FIFO between one port's rx_clk and core_clk, with frame commit and rewind.
-module rx_fifo #(
+module rx_fifo
+  import switch_pkg::*;
+#(
   parameter int DEPTH        = 512,
   parameter int POINTER_BITS = $clog2(DEPTH) + 1
 ) (
@@ -11,14 +13,14 @@ module rx_fifo #(
   input  logic                    write_commit,         // publish everything written so far
   input  logic                    write_rewind,         // drop every unpublished word
   output logic                    write_open,
-  output logic [POINTER_BITS-1:0] write_room,
+  output logic                    write_room_short,     // fewer than two words free
 
   // READ SIDE, core_clk
   input  logic                    read_clk,
   input  logic                    read_reset_request,   // core reset, asynchronous
   input  logic                    read_request,
   output logic [35:0]             read_word,            // two cycles after read_request
-  output logic [POINTER_BITS-1:0] words_available
+  output logic [POINTER_BITS-1:0] words_available       // trails a read by two cycles
 );
 
   localparam int ADDRESS_BITS = POINTER_BITS - 1;
@@ -110,12 +112,13 @@ module rx_fifo #(
 
   assign fill_level = write_pointer - read_pointer_seen;
 
-  // The room is registered and so trails a write by a cycle. The MAC writes a
-  // data word at most every fourth cycle and keeps one word in reserve for the
-  // closing word, which is the only one that can follow a write at once.
+  // The room flag is registered and so trails a write by a cycle. The MAC
+  // writes a data word at most every fourth cycle and keeps one word in
+  // reserve for the closing word, which is the only one that can follow a
+  // write at once.
   always_ff @(posedge write_clk or posedge write_reset) begin
-    if (write_reset) write_room <= '0;
-    else             write_room <= POINTER_BITS'(DEPTH) - fill_level;
+    if (write_reset) write_room_short <= 1'b1;
+    else             write_room_short <= fill_level > POINTER_BITS'(DEPTH - 2);
   end
 
   // STORAGE
@@ -150,6 +153,9 @@ module rx_fifo #(
     .sync_out (write_gray_seen)
   );
 
+  // The count is taken from this side's own flops, without the request of
+  // the cycle, because the request comes from a reader across the die. The
+  // reader subtracts its own requests of the last two cycles.
   always_ff @(posedge read_clk or posedge read_reset) begin
     if (read_reset) begin
       write_pointer_seen <= '0;
@@ -160,12 +166,18 @@ module rx_fifo #(
       write_pointer_seen <= from_gray(write_gray_seen);
       read_pointer       <= read_pointer_after;
       read_gray          <= to_gray(read_pointer_after);
-      words_available    <= read_open ? write_pointer_seen - read_pointer_after : '0;
+      words_available    <= read_open ? write_pointer_seen - read_pointer : '0;
     end
   end
 
+  // A request that reaches a closed FIFO returns a data word, never a frame
+  // end. The reader's count trails the close, so up to two such requests can
+  // follow it, and the abort that follows every close drops their words.
+  logic read_accepted;
+
   always_ff @(posedge read_clk) begin
-    read_word <= ram_word;
+    read_accepted <= read_accept;
+    read_word     <= {read_accepted ? ram_word[35:34] : WORD_DATA, ram_word[33:0]};
   end
 
   // SIMULATION CHECKS
@@ -189,7 +201,7 @@ module rx_fifo #(
   end
 
   always @(posedge read_clk) begin
-    if (!read_reset && read_request && words_available == '0)
+    if (!read_reset && read_open && read_request && read_pointer == write_pointer_seen)
       $error("rx_fifo: read request with no word available");
   end
 `endif

@@ -7,6 +7,8 @@ module rx_port #(
   input  logic        rx_reset_request,   // asynchronous, held while the core is in reset
   input  logic [3:0]  rgmii_rxd,
   input  logic        rgmii_rx_ctl,
+  output logic [15:0] runt_count_gray,    // RX_RUNTS, no reset
+  output logic [15:0] discard_count_gray, // RX_DISCARDED, no reset
 
   // CORE CLOCK DOMAIN
   input  logic        core_clk,
@@ -14,7 +16,7 @@ module rx_port #(
   input  logic        core_ready,         // registered in core_clk
   input  logic        read_request,
   output logic [35:0] read_word,
-  output logic [9:0]  words_available
+  output logic [9:0]  words_available     // trails a read by two cycles
 );
 
   logic        rx_reset;
@@ -23,7 +25,7 @@ module rx_port #(
   logic        rx_dv;
   logic        rx_er;
   logic        fifo_open;
-  logic [9:0]  fifo_room;
+  logic        fifo_room_short;
   logic        fifo_write;
   logic [35:0] fifo_word;
   logic        fifo_commit;
@@ -54,18 +56,20 @@ module rx_port #(
   );
 
   rx_mac u_rx_mac (
-    .clk         (rx_clk),
-    .reset       (rx_reset),
-    .rx_data     (rx_data),
-    .rx_dv       (rx_dv),
-    .rx_er       (rx_er),
-    .core_ready  (core_ready_seen),
-    .fifo_open   (fifo_open),
-    .fifo_room   (fifo_room),
-    .fifo_write  (fifo_write),
-    .fifo_word   (fifo_word),
-    .fifo_commit (fifo_commit),
-    .fifo_rewind (fifo_rewind)
+    .clk                (rx_clk),
+    .reset              (rx_reset),
+    .rx_data            (rx_data),
+    .rx_dv              (rx_dv),
+    .rx_er              (rx_er),
+    .core_ready         (core_ready_seen),
+    .fifo_open          (fifo_open),
+    .fifo_room_short    (fifo_room_short),
+    .fifo_write         (fifo_write),
+    .fifo_word          (fifo_word),
+    .fifo_commit        (fifo_commit),
+    .fifo_rewind        (fifo_rewind),
+    .runt_count_gray    (runt_count_gray),
+    .discard_count_gray (discard_count_gray)
   );
 
   rx_fifo u_rx_fifo (
@@ -76,7 +80,7 @@ module rx_port #(
     .write_commit        (fifo_commit),
     .write_rewind        (fifo_rewind),
     .write_open          (fifo_open),
-    .write_room          (fifo_room),
+    .write_room_short    (fifo_room_short),
     .read_clk            (core_clk),
     .read_reset_request  (core_reset),
     .read_request        (read_request),

@@ -23,6 +23,7 @@ module tx_fifo
   input  logic                    read_reset_request,   // tx reset, asynchronous
   input  logic                    read_pop,             // head beat done
   input  logic                    read_shift,           // next byte of the head beat
+  input  logic [3:0]              pop_rule_next,        // MAC state of the next cycle
   output logic                    read_open,
   output logic [POINTER_BITS-1:0] beats_available,
   output logic                    head_valid,
@@ -190,9 +191,45 @@ module tx_fifo
   assign lookup_data    = lookup_entry[BEAT_BITS-1:0];
   assign lookup_last_offset = lookup_entry[BEAT_BITS+8:BEAT_BITS+4];
 
+  // Wide register controls
+  // The 256 data flops take their load and shift from two flops worked out
+  // a cycle ahead from the head flags and the MAC state of the next cycle.
+  // A pop straight from the MAC reached them through two long routes.
+  logic                    last_byte_next;
+  logic                    second_next;
+  logic                    first_cell_next;
+  logic                    pop_next;
+  logic                    data_load;
+  logic                    data_shift;
+
+  assign last_byte_next  = head_load ? lookup_entry[BEAT_BITS+10] :
+                           read_shift ? head_bytes_left == 5'd1 : head_last_byte;
+  assign second_next     = head_load ? lookup_entry[BEAT_BITS] : head_second;
+  assign first_cell_next = head_load ? lookup_entry[BEAT_BITS+1] : head_first_cell;
+
+  always_comb begin
+    pop_next = 1'b0;
+    if (head_filled_next) begin
+      if (pop_rule_next[0]) pop_next = !(first_cell_next && !second_next);
+      if (pop_rule_next[1]) pop_next = last_byte_next;
+      if (pop_rule_next[2]) pop_next = second_next;
+      if (pop_rule_next[3]) pop_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk or posedge read_reset) begin
+    if (read_reset) begin
+      data_load  <= 1'b1;
+      data_shift <= 1'b0;
+    end else begin
+      data_load  <= !head_filled_next || pop_next;
+      data_shift <= head_filled_next && pop_rule_next[1] && !last_byte_next;
+    end
+  end
+
   always_ff @(posedge read_clk) begin
-    if (head_load)       head_data <= lookup_data;
-    else if (read_shift) head_data <= {8'd0, head_data[BEAT_BITS-1:8]};
+    if (data_load)       head_data <= lookup_data;
+    else if (data_shift) head_data <= {8'd0, head_data[BEAT_BITS-1:8]};
   end
 
   always_ff @(posedge read_clk or posedge read_reset) begin
@@ -232,6 +269,9 @@ module tx_fifo
   end
 
   always @(posedge read_clk) begin
+    if (!read_reset && (data_load !== head_load || data_shift !== read_shift))
+      $error("tx_fifo: registered head controls %b%b differ from the MAC's %b%b",
+             data_load, data_shift, head_load, read_shift);
     if (!read_reset && read_pop && !head_valid)
       $error("tx_fifo: pop of an empty FIFO");
     if (!read_reset && read_shift && (!head_valid || head_last_byte))

@@ -18,9 +18,15 @@ module tx_mac
   input  logic                    fifo_ends_frame,
   output logic                    fifo_pop,
   output logic                    fifo_shift,
+  output logic [3:0]              pop_rule_next,  // drain, finish, data, idle in the next cycle
   output logic [7:0]              tx_data,
   output logic                    tx_en,
-  output logic                    tx_er
+  output logic                    tx_er,
+
+  // STATISTICS, no reset
+  output logic [15:0]             frame_count_gray,
+  output logic [15:0]             octet_count_gray,
+  output logic [15:0]             error_count_gray
 );
 
   localparam int GAP_BYTES       = 12;
@@ -37,15 +43,12 @@ module tx_mac
   } state_t;
 
   state_t      state;
+  state_t      state_next;
   logic [2:0]  preamble_count;
   logic [3:0]  gap_count;
   logic        beat_valid;
   logic        gap_done;
-
-  // STATISTICS
-  logic [15:0] count_frames;
-  logic [15:0] count_underrun;
-  logic [15:0] count_stray;       // beats dropped outside a frame
+  logic        frame_error;       // TX_ER sent in this frame
 
   // HEAD BEAT
   logic       head_second;
@@ -79,6 +82,31 @@ module tx_mac
 
   assign fifo_shift = state == STATE_DATA && beat_valid && !fifo_last_byte;
 
+  // The FIFO decides the load and shift of its wide head register a cycle
+  // ahead from the next state, so the pop never drives those flops directly.
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_IDLE:
+        if (beat_valid && head_starts_frame && gap_done && fifo_beats >= POINTER_BITS'(2))
+          state_next = STATE_PREAMBLE;
+      STATE_PREAMBLE:
+        if (preamble_count == 3'(PREAMBLE_BYTES - 1)) state_next = STATE_DATA;
+      STATE_DATA:
+        if (!beat_valid)                          state_next = STATE_DRAIN;
+        else if (fifo_last_byte && fifo_ends_frame) state_next = state_t'(head_second ? STATE_IDLE : STATE_FINISH);
+      STATE_FINISH:
+        if (beat_valid || !fifo_open) state_next = STATE_IDLE;
+      STATE_DRAIN:
+        if (!fifo_open || (beat_valid && head_last_cell && head_second)) state_next = STATE_IDLE;
+      default:
+        state_next = STATE_IDLE;
+    endcase
+  end
+
+  assign pop_rule_next = {state_next == STATE_DRAIN, state_next == STATE_FINISH,
+                          state_next == STATE_DATA, state_next == STATE_IDLE};
+
   // SEQUENCE
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -88,10 +116,9 @@ module tx_mac
       tx_data        <= '0;
       tx_en          <= 1'b0;
       tx_er          <= 1'b0;
-      count_frames   <= '0;
-      count_underrun <= '0;
-      count_stray    <= '0;
+      frame_error    <= 1'b0;
     end else begin
+      state   <= state_next;
       tx_data <= '0;
       tx_en   <= 1'b0;
       tx_er   <= 1'b0;
@@ -99,55 +126,68 @@ module tx_mac
 
       case (state)
         STATE_IDLE: begin
-          // A frame starts only when both beats of its first cell are stored
-          if (beat_valid && head_starts_frame) begin
-            if (gap_done && fifo_beats >= POINTER_BITS'(2)) begin
-              state          <= STATE_PREAMBLE;
-              preamble_count <= '0;
-            end
-          end else if (beat_valid) begin
-            count_stray <= count_stray + 1'b1;
-          end
+          preamble_count <= '0;
+          frame_error    <= 1'b0;
         end
 
         STATE_PREAMBLE: begin
           tx_en          <= 1'b1;
           tx_data        <= preamble_count == 3'(PREAMBLE_BYTES - 1) ? SFD_BYTE : PREAMBLE_BYTE;
           preamble_count <= preamble_count + 1'b1;
-          if (preamble_count == 3'(PREAMBLE_BYTES - 1)) state <= STATE_DATA;
         end
 
+        // A late beat sends its byte with TX_ER so that the partner drops the
+        // frame, and the rest of the frame is read and dropped
         STATE_DATA: begin
           tx_en <= 1'b1;
           if (!beat_valid) begin
-            // The next beat is late. The byte goes out with TX_ER so the
-            // partner drops the frame, and the rest of it is read and dropped.
-            tx_er          <= 1'b1;
-            state          <= STATE_DRAIN;
-            count_underrun <= count_underrun + 1'b1;
+            tx_er <= 1'b1;
           end else begin
             tx_data     <= fifo_byte;
             tx_er       <= head_error;
-            if (fifo_last_byte && fifo_ends_frame) begin
-              state        <= state_t'(head_second ? STATE_IDLE : STATE_FINISH);
-              count_frames <= count_frames + 1'b1;
-            end
+            frame_error <= frame_error || head_error;
           end
         end
 
-        STATE_FINISH: begin
-          if (beat_valid || !fifo_open) state <= STATE_IDLE;
-        end
-
-        STATE_DRAIN: begin
-          if (!fifo_open || (beat_valid && head_last_cell && head_second)) state <= STATE_IDLE;
-        end
-
-        default: state <= STATE_IDLE;
+        default: ;
       endcase
 
       if (state == STATE_PREAMBLE || (state == STATE_DATA)) gap_count <= '0;
     end
   end
+
+  // STATISTICS
+  // The counters and their events have no reset. A frame cut by a transmit
+  // reset is counted from sending, a flop outside the reset, on the first
+  // edge that sees the reset.
+  logic             sending      = 1'b0;   // preamble or frame bytes went out last cycle
+  logic [2:0]       count_event  = '0;     // frame, octet, error
+  logic [2:0][15:0] count_binary = '0;
+  logic [2:0][15:0] count_gray   = '0;
+  logic             frame_done;
+  logic             frame_failed;
+
+  assign frame_done   = state == STATE_DATA && beat_valid && fifo_last_byte && fifo_ends_frame;
+  assign frame_failed = state == STATE_DATA && !beat_valid;
+
+  always_ff @(posedge clk) begin
+    sending     <= !reset && (state == STATE_PREAMBLE || (state == STATE_DATA && state_next == STATE_DATA));
+    count_event <= {(reset && sending) || frame_failed || (frame_done && (frame_error || head_error)),
+                    !reset && state == STATE_DATA,
+                    !reset && frame_done && !frame_error && !head_error};
+  end
+
+  for (genvar counter = 0; counter < 3; counter++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (count_event[counter]) begin
+        count_binary[counter] <= count_binary[counter] + 1'b1;
+        count_gray[counter]   <= (count_binary[counter] + 1'b1) ^ ((count_binary[counter] + 1'b1) >> 1);
+      end
+    end
+  end
+
+  assign frame_count_gray = count_gray[0];
+  assign octet_count_gray = count_gray[1];
+  assign error_count_gray = count_gray[2];
 
 endmodule

@@ -16,7 +16,10 @@ module tx_port
   input  logic                 tx_reset,
   output logic                 rgmii_txc,
   output logic [3:0]           rgmii_txd,
-  output logic                 rgmii_tx_ctl
+  output logic                 rgmii_tx_ctl,
+  output logic [15:0]          frame_count_gray,   // TX_FRAMES, no reset
+  output logic [15:0]          octet_count_gray,   // TX_OCTETS, no reset
+  output logic [15:0]          error_count_gray    // TX_ERRORS, no reset
 );
 
   logic                 long_cell;           // more than one beat of bytes
@@ -25,6 +28,7 @@ module tx_port
   logic                 write_ends_frame;
   logic                 fifo_pop;
   logic                 fifo_shift;
+  logic [3:0]           pop_rule_next;
   logic                 fifo_open;
   logic [3:0]           fifo_beats;
   logic                 fifo_valid;
@@ -67,6 +71,7 @@ module tx_port
     .read_reset_request  (tx_reset),
     .read_pop            (fifo_pop),
     .read_shift          (fifo_shift),
+    .pop_rule_next       (pop_rule_next),
     .read_open           (fifo_open),
     .beats_available     (fifo_beats),
     .head_valid          (fifo_valid),
@@ -94,9 +99,13 @@ module tx_port
     .fifo_ends_frame  (fifo_ends_frame),
     .fifo_pop         (fifo_pop),
     .fifo_shift       (fifo_shift),
+    .pop_rule_next    (pop_rule_next),
     .tx_data          (tx_data),
     .tx_en            (tx_en),
-    .tx_er            (tx_er)
+    .tx_er            (tx_er),
+    .frame_count_gray (frame_count_gray),
+    .octet_count_gray (octet_count_gray),
+    .error_count_gray (error_count_gray)
   );
 
   rgmii_tx u_rgmii_tx (

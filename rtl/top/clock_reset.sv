@@ -8,8 +8,8 @@ module clock_reset
   input  logic                 ref_clk,
   input  logic [NUM_PORTS-1:0] rgmii_rxc,
 
-  // Reset requests, asynchronous levels from flops, tied off until the
-  // register bus and the lost-clock monitor are built
+  // Reset requests. The soft resets and holds are asynchronous levels from flops.
+  input  logic                 mgmt_soft_reset,    // one mgmt_clk cycle
   input  logic                 core_soft_reset,
   input  logic                 tx_soft_reset,
   input  logic [NUM_PORTS-1:0] rx_port_hold,
@@ -95,10 +95,12 @@ module clock_reset
 
   // POWER-ON RESET
   // These flops take their initial values at configuration. No reset pin exists.
+  // A management soft reset starts the same count again.
   logic [POWER_ON_BITS:0] power_on_count = '0;
 
   always_ff @(posedge mgmt_clk) begin
-    if (!power_on_count[POWER_ON_BITS]) power_on_count <= power_on_count + 1'b1;
+    if (mgmt_soft_reset)                     power_on_count <= '0;
+    else if (!power_on_count[POWER_ON_BITS]) power_on_count <= power_on_count + 1'b1;
   end
 
   logic                   mgmt_hold      = 1'b1;

@@ -45,15 +45,23 @@ fi
 # name | test | file | sed expression
 mutants="
 gray_jump|tb_rx_port|rtl/mac/rx_fifo.sv|s/published_pointer <= published_pointer + 1'b1;/published_pointer <= commit_pointer;/; s/published_gray    <= to_gray(published_pointer + 1'b1);/published_gray    <= to_gray(commit_pointer);/
-runt_published|tb_rx_port|rtl/mac/rx_mac.sv|s/frame_bytes_next >= LENGTH_BITS'(MIN_FRAME_BYTES)/frame_bytes_next >= LENGTH_BITS'(32)/
+runt_published|tb_rx_port|rtl/mac/rx_mac.sv|s/near_minimum <= frame_bytes == LENGTH_BITS'(MIN_FRAME_BYTES - 2);/near_minimum <= frame_bytes == LENGTH_BITS'(30);/
 crc_residue|tb_rx_port|rtl/mac/rx_mac.sv|s/32'hDEBB20E3/32'hC704DD7B/
-no_reserve|tb_rx_port|rtl/mac/rx_mac.sv|s/fifo_room < POINTER_BITS'(2)/fifo_room < POINTER_BITS'(1)/
+no_reserve|tb_rx_port|rtl/mac/rx_fifo.sv|s/fill_level > POINTER_BITS'(DEPTH - 2)/fill_level > POINTER_BITS'(DEPTH - 1)/
+discard_not_counted|tb_rx_port|rtl/mac/rx_mac.sv|s/count_event <= {sfd_refused || closed_under_frame,/count_event <= {closed_under_frame,/
+counter_not_gray|tb_rx_port|rtl/mac/rx_mac.sv|s/((count_binary\[counter\] + 1'b1) >> 1)/((count_binary[counter] + 1'b1) >> 2)/
+count_includes_request|tb_rx_port|rtl/mac/rx_fifo.sv|s/write_pointer_seen - read_pointer : '0;/write_pointer_seen - read_pointer + 1'b1 : '0;/
+closed_read_ends_frame|tb_rx_port|rtl/mac/rx_fifo.sv|s/read_accepted ? ram_word\[35:34\] : WORD_DATA/ram_word[35:34]/
 short_gap|tb_tx_port|rtl/mac/tx_mac.sv|s/GAP_BYTES - 1/GAP_BYTES - 2/
 early_start|tb_tx_port|rtl/mac/tx_mac.sv|s/fifo_beats >= POINTER_BITS'(2)/fifo_beats >= POINTER_BITS'(1)/
 no_error_flag|tb_tx_port|rtl/mac/tx_mac.sv|s/tx_er       <= head_error;/tx_er       <= 1'b0;/
 head_skips_entry|tb_tx_port|rtl/mac/tx_fifo.sv|s/filled_after_pop ? read_address_plus_two :/filled_after_pop ? read_address_plus_two + 1'b1 :/
 last_byte_early|tb_tx_port|rtl/mac/tx_fifo.sv|s/head_last_byte  <= head_bytes_left == 5'd1;/head_last_byte  <= head_bytes_left == 5'd2;/
 one_byte_beat_lost|tb_tx_port|rtl/mac/tx_fifo.sv|s/{write_last_offset == '0, /{1'b0, /
+shift_on_last_byte|tb_tx_port|rtl/mac/tx_fifo.sv|s/data_shift <= head_filled_next \&\& pop_rule_next\[1\] \&\& !last_byte_next;/data_shift <= head_filled_next \&\& pop_rule_next[1];/
+error_frame_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/(frame_done \&\& (frame_error || head_error))/(frame_done \&\& head_error)/
+reset_cut_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/count_event <= {(reset \&\& sending) || /count_event <= {/
+octets_skip_error_byte|tb_tx_port|rtl/mac/tx_mac.sv|s/!reset \&\& state == STATE_DATA,/!reset \&\& state == STATE_DATA \&\& beat_valid,/
 filtered_lock_only|tb_clock_reset|rtl/top/clock_reset.sv|s/assign pll_reset_request = pll_hold | !pll_lock;/assign pll_reset_request = pll_hold;/
 "
 

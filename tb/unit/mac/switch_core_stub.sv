@@ -45,7 +45,7 @@ module switch_core
   end
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_read
-    assign rx_read[port] = rx_words_available[port] != '0;
+    assign rx_read[port] = rx_words_available[port] > 10'd1;
   end
 
   assign frame_event_valid = 1'b0;

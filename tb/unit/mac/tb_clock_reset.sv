@@ -6,7 +6,9 @@ module tb_clock_reset;
   logic                 ref_clk = 1'b0;
   logic                 ref_running = 1'b1;
   logic [NUM_PORTS-1:0] rgmii_rxc = '0;
+  logic                 mgmt_soft_reset = 1'b0;
   logic                 core_soft_reset = 1'b0;
+  logic                 tx_soft_reset = 1'b0;
   logic [NUM_PORTS-1:0] rx_port_hold = '0;
   logic                 mgmt_clk;
   logic                 mgmt_reset;
@@ -24,8 +26,9 @@ module tb_clock_reset;
   clock_reset dut (
     .ref_clk          (ref_clk),
     .rgmii_rxc        (rgmii_rxc),
+    .mgmt_soft_reset  (mgmt_soft_reset),
     .core_soft_reset  (core_soft_reset),
-    .tx_soft_reset    (1'b0),
+    .tx_soft_reset    (tx_soft_reset),
     .rx_port_hold     (rx_port_hold),
     .mgmt_clk         (mgmt_clk),
     .mgmt_reset       (mgmt_reset),
@@ -90,6 +93,21 @@ module tb_clock_reset;
     #1;
     if (rx_reset_request !== 12'h004) fail("port hold did not reach exactly its own port");
     rx_port_hold = '0;
+    tx_soft_reset = 1'b1;
+    #1;
+    if (!tx_reset || core_reset) fail("transmit soft reset not applied alone");
+    tx_soft_reset = 1'b0;
+    repeat (10) @(posedge tx_clk);
+    if (tx_reset) fail("transmit domain did not leave its soft reset");
+
+    // Management soft reset: one request restarts the 1,024-cycle hold
+    @(posedge mgmt_clk) mgmt_soft_reset <= 1'b1;
+    @(posedge mgmt_clk) mgmt_soft_reset <= 1'b0;
+    repeat (3) @(posedge mgmt_clk);
+    if (!mgmt_reset || !core_reset || !tx_reset) fail("management soft reset did not reset every domain");
+    repeat (1000) @(posedge mgmt_clk);
+    if (!mgmt_reset) fail("management soft reset shorter than 1,024 cycles");
+    wait (!core_reset && !tx_reset);
 
     // Reference lost: lock drops and the core and transmit domains are held
     ref_running = 1'b0;

@@ -19,6 +19,10 @@ module tb_rx_port;
   logic [9:0]  words_available;
   logic        reader_enable = 1'b1;
   logic        ignore_words = 1'b0;     // words of a frame cut by a reset
+  logic        force_read = 1'b0;       // a request the reader's count does not allow
+  logic        expect_data_kind = 1'b0;
+  logic [15:0] runt_count_gray;
+  logic [15:0] discard_count_gray;
 
   always #(RX_HALF) rx_clk = !rx_clk;
   always #(CORE_HALF) core_clk = !core_clk;
@@ -28,6 +32,8 @@ module tb_rx_port;
     .rx_reset_request (rx_reset_request),
     .rgmii_rxd        (rgmii_rxd),
     .rgmii_rx_ctl     (rgmii_rx_ctl),
+    .runt_count_gray    (runt_count_gray),
+    .discard_count_gray (discard_count_gray),
     .core_clk         (core_clk),
     .core_reset       (core_reset),
     .core_ready       (core_ready),
@@ -107,13 +113,14 @@ module tb_rx_port;
   endtask
 
   // CORE-SIDE READER
+  // The count does not yet show the request of the previous cycle.
   logic [1:0] read_pipe;
   int         received_frames = 0;
   int         received_bytes[$];
   int         frame_byte_count = 0;
   int         max_available = 0;
 
-  assign read_request = reader_enable && words_available != '0 && !core_reset;
+  assign read_request = force_read || (reader_enable && words_available > 10'(read_pipe[0]) && !core_reset);
 
   always @(posedge core_clk) begin
     read_pipe <= {read_pipe[0], read_request};
@@ -122,6 +129,8 @@ module tb_rx_port;
 
   always @(posedge core_clk) begin
     if (read_pipe[1] && ignore_words) begin
+      if (expect_data_kind && read_word[35:34] != WORD_DATA)
+        fail($sformatf("a request to a closed FIFO returned word kind %0d", read_word[35:34]));
       frame_byte_count = 0;
     end else if (read_pipe[1]) begin
       logic [1:0] kind;
@@ -178,6 +187,38 @@ module tb_rx_port;
     expected_kinds   = {};
   endtask
 
+  // STATISTICS COUNTERS
+  // Every change of a Gray output is one step of one bit, in rx_clk.
+  logic [15:0] runt_gray_previous;
+  logic [15:0] discard_gray_previous;
+
+  function automatic logic [15:0] from_gray(input logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int i = 14; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    return value;
+  endfunction
+
+  always @(posedge rx_clk) begin
+    logic [15:0] step;
+    step = from_gray(runt_count_gray) - from_gray(runt_gray_previous);
+    if (step > 1 || (runt_count_gray ^ runt_gray_previous) & ((runt_count_gray ^ runt_gray_previous) - 1'b1))
+      fail($sformatf("runt counter moved from %h to %h", runt_gray_previous, runt_count_gray));
+    step = from_gray(discard_count_gray) - from_gray(discard_gray_previous);
+    if (step > 1 || (discard_count_gray ^ discard_gray_previous) & ((discard_count_gray ^ discard_gray_previous) - 1'b1))
+      fail($sformatf("discard counter moved from %h to %h", discard_gray_previous, discard_count_gray));
+    runt_gray_previous    <= runt_count_gray;
+    discard_gray_previous <= discard_count_gray;
+  end
+
+  task automatic check_counters(input string step, input int runts, input int discards);
+    repeat (4) @(posedge rx_clk);
+    if (from_gray(runt_count_gray) != 16'(runts))
+      fail($sformatf("%s: runt count %0d, expected %0d", step, from_gray(runt_count_gray), runts));
+    if (from_gray(discard_count_gray) != 16'(discards))
+      fail($sformatf("%s: discard count %0d, expected %0d", step, from_gray(discard_count_gray), discards));
+  endtask
+
   // Runt frames must never make a word visible to the core
   logic runt_window = 1'b0;
 
@@ -226,7 +267,7 @@ module tb_rx_port;
     expect_frame(64, WORD_LAST_GOOD);
     send_frame();
     check_all_received("runts");
-    if (dut.u_rx_mac.count_runt != 10) fail($sformatf("runt count %0d, expected 10", dut.u_rx_mac.count_runt));
+    check_counters("runts", 10, 0);
 
     // FCS errors
     make_frame(64, 7, 1'b0);
@@ -247,6 +288,7 @@ module tb_rx_port;
     expect_frame(100, WORD_LAST_GOOD);
     send_frame();
     check_all_received("RX_ER");
+    check_counters("RX_ER", 11, 0);
 
     // Over-length frames keep one more word
     make_frame(2001, 12);
@@ -274,6 +316,7 @@ module tb_rx_port;
     expect_frame(90, WORD_LAST_GOOD);
     send_frame();
     check_all_received("core not ready");
+    check_counters("core not ready", 11, 1);
 
     // Overflow: an unpublished frame is dropped, a published one ends as an error
     reader_enable = 1'b0;
@@ -325,6 +368,7 @@ module tb_rx_port;
     send_frame();
     check_all_received("after core reset");
     if (received_frames != frames_before + 1) fail("frame after the core reset did not arrive alone");
+    check_counters("after core reset", 11, 1);
 
     // Receive-side reset alone while the core reads on
     ignore_words = 1'b1;
@@ -349,6 +393,43 @@ module tb_rx_port;
     expect_frame(77, WORD_LAST_GOOD);
     send_frame();
     check_all_received("after receive reset");
+    check_counters("after receive reset", 11, 1);
+
+    // A request that reaches a closed FIFO returns a data word, even though
+    // the last word read was a frame end
+    ignore_words     = 1'b1;
+    expect_data_kind = 1'b1;
+    rx_reset_request = 1'b1;
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    force_read = 1'b1;
+    @(negedge core_clk);
+    force_read = 1'b0;
+    repeat (4) @(posedge core_clk);
+    rx_reset_request = 1'b0;
+    expect_data_kind = 1'b0;
+    ignore_words     = 1'b0;
+    idle(20);
+
+    // A core-side reset alone closes the FIFO under a waiting MAC, whose
+    // next SFD is then refused and counted
+    fork
+      begin
+        make_frame(120, 26);
+        send_frame();
+      end
+      begin
+        @(posedge core_clk);
+        core_reset = 1'b1;
+        repeat (3) @(posedge core_clk);
+        core_reset = 1'b0;
+      end
+    join
+    make_frame(81, 27);
+    expect_frame(81, WORD_LAST_GOOD);
+    send_frame();
+    check_all_received("closed at the SFD");
+    check_counters("closed at the SFD", 11, 2);
 
     if (errors == 0) $display("PASS tb_rx_port: %0d frames received", received_frames);
     else             $display("FAIL tb_rx_port: %0d errors", errors);

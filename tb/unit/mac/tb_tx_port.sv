@@ -20,6 +20,9 @@ module tb_tx_port;
   logic                 rgmii_txc;
   logic [3:0]           rgmii_txd;
   logic                 rgmii_tx_ctl;
+  logic [15:0]          frame_count_gray;
+  logic [15:0]          octet_count_gray;
+  logic [15:0]          error_count_gray;
 
   always #(TX_HALF) tx_clk = !tx_clk;
   always #(CORE_HALF) core_clk = !core_clk;
@@ -36,7 +39,10 @@ module tb_tx_port;
     .tx_reset      (tx_reset),
     .rgmii_txc     (rgmii_txc),
     .rgmii_txd     (rgmii_txd),
-    .rgmii_tx_ctl  (rgmii_tx_ctl)
+    .rgmii_tx_ctl  (rgmii_tx_ctl),
+    .frame_count_gray (frame_count_gray),
+    .octet_count_gray (octet_count_gray),
+    .error_count_gray (error_count_gray)
   );
 
   int errors = 0;
@@ -117,6 +123,10 @@ module tb_tx_port;
   int   byte_index = 0;
   int   first_error = -1;
   int   truncated_frames = 0;
+  int   sent_good = 0;                  // frames seen at the pins without TX_ER
+  int   sent_bad = 0;                   // with TX_ER, or cut by a transmit reset
+  int   sent_octets = 0;
+  bit   reset_cut_allowed = 1'b0;       // the next short frame without TX_ER was cut by a reset
   logic in_frame = 1'b0;
   logic [7:0] preamble[$];
 
@@ -160,7 +170,14 @@ module tb_tx_port;
       gap_bytes = 1;
       length    = expected_lengths.pop_front();
       error_at  = expected_error_at.pop_front();
-      if (byte_index < length) begin
+      sent_octets += byte_index;
+      if (first_error >= 0 || byte_index < length) sent_bad++;
+      else                                         sent_good++;
+      if (byte_index < length && first_error < 0 && reset_cut_allowed) begin
+        repeat (length - byte_index) void'(expected_bytes.pop_front());
+        reset_cut_allowed = 1'b0;
+        truncated_frames++;
+      end else if (byte_index < length) begin
         // An underrun cuts the frame, its remaining bytes are never sent
         repeat (length - byte_index) void'(expected_bytes.pop_front());
         if (first_error != byte_index - 1) fail("cut frame did not end with TX_ER");
@@ -181,6 +198,41 @@ module tb_tx_port;
   always @(posedge core_clk) begin
     if (dut.u_tx_fifo.fill_level > 4'd8) fail("transmit FIFO above eight beats");
   end
+
+  // STATISTICS COUNTERS
+  function automatic logic [15:0] from_gray(input logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int i = 14; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    return value;
+  endfunction
+
+  // Each Gray output moves by at most one step per tx_clk cycle
+  logic [2:0][15:0] counters_previous;
+
+  always @(posedge tx_clk) begin
+    logic [2:0][15:0] counters;
+    counters = {error_count_gray, octet_count_gray, frame_count_gray};
+    for (int i = 0; i < 3; i++) begin
+      logic [15:0] change;
+      change = counters[i] ^ counters_previous[i];
+      if ((change & (change - 1'b1)) != '0 || from_gray(counters[i]) - from_gray(counters_previous[i]) > 16'd1)
+        fail($sformatf("counter %0d moved from %h to %h", i, counters_previous[i], counters[i]));
+    end
+    counters_previous <= counters;
+  end
+
+  task automatic check_counters(input string step, input int octet_slack = 0);
+    int octets;
+    repeat (4) @(posedge tx_clk);
+    octets = from_gray(octet_count_gray);
+    if (from_gray(frame_count_gray) != 16'(sent_good))
+      fail($sformatf("%s: TX_FRAMES %0d, expected %0d", step, from_gray(frame_count_gray), sent_good));
+    if (from_gray(error_count_gray) != 16'(sent_bad))
+      fail($sformatf("%s: TX_ERRORS %0d, expected %0d", step, from_gray(error_count_gray), sent_bad));
+    if (octets < 16'(sent_octets) || octets > 16'(sent_octets + octet_slack))
+      fail($sformatf("%s: TX_OCTETS %0d, expected %0d", step, octets, sent_octets));
+  endtask
 
   task automatic wait_idle();
     int quiet;
@@ -216,6 +268,7 @@ module tb_tx_port;
     wait_idle();
     if (received_frames != 35) fail($sformatf("%0d frames sent, expected 35", received_frames));
     if (min_gap != 12) fail($sformatf("smallest gap %0d bytes, expected 12", min_gap));
+    check_counters("back to back");
 
     // TX_ER on a beat with its error flag set
     send_frame(300, 30, 2);
@@ -256,6 +309,7 @@ module tb_tx_port;
     send_frame(64, 41);
     wait_idle();
     if (truncated_frames != 1) fail($sformatf("%0d frames cut, expected 1", truncated_frames));
+    check_counters("underrun");
 
     // Core reset in the middle of a frame, then a frame right after
     fork
@@ -280,6 +334,37 @@ module tb_tx_port;
     send_frame(66, 51);
     wait_idle();
     if (received_frames != frames_before + 1) fail("frame after the core reset was not sent alone");
+    check_counters("core reset");
+
+    // Transmit reset in the middle of a frame. The frame stops without TX_ER
+    // and counts as an error, and the counters keep their values.
+    fork
+      send_frame(1000, 52);
+      begin
+        repeat (300) @(posedge tx_clk);
+        reset_cut_allowed = 1'b1;
+        @(posedge tx_clk);
+        tx_reset = 1'b1;
+        repeat (3) @(posedge tx_clk);
+        tx_reset = 1'b0;
+      end
+    join_any
+    disable fork;
+    write_enable = 1'b0;
+    wait_idle();
+    expected_bytes    = {};
+    expected_lengths  = {};
+    expected_error_at = {};
+    if (reset_cut_allowed) fail("no frame was cut by the transmit reset");
+    check_counters("transmit reset", 2);
+    sent_octets = from_gray(octet_count_gray);
+    wait (open);
+    repeat (4) @(posedge core_clk);
+    frames_before = received_frames;
+    send_frame(67, 53);
+    wait_idle();
+    if (received_frames != frames_before + 1) fail("frame after the transmit reset was not sent alone");
+    check_counters("after transmit reset");
 
     if (errors == 0) $display("PASS tb_tx_port: %0d frames sent", received_frames);
     else             $display("FAIL tb_tx_port: %0d errors", errors);

@@ -13,7 +13,10 @@ module tx_port_timing
   input  logic        tx_reset,
   output logic        rgmii_txc,
   output logic [3:0]  rgmii_txd,
-  output logic        rgmii_tx_ctl
+  output logic        rgmii_tx_ctl,
+  output logic [15:0] frame_count_gray,
+  output logic [15:0] octet_count_gray,
+  output logic [15:0] error_count_gray
 );
 
   logic [BEAT_BITS-1:0] write_data;
@@ -38,7 +41,10 @@ module tx_port_timing
     .tx_reset      (tx_reset),
     .rgmii_txc     (rgmii_txc),
     .rgmii_txd     (rgmii_txd),
-    .rgmii_tx_ctl  (rgmii_tx_ctl)
+    .rgmii_tx_ctl  (rgmii_tx_ctl),
+    .frame_count_gray (frame_count_gray),
+    .octet_count_gray (octet_count_gray),
+    .error_count_gray (error_count_gray)
   );
 
 endmodule

@@ -35,7 +35,7 @@ while IFS=$'\t' read -r name file expression bench tests; do
     continue
   fi
 
-  if ! (cd "$copy" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  if ! (cd "$copy" && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
           --top-module ${bench}_tb --Mdir obj -o ${bench}_tb $sources tb/unit/$bench/${bench}_tb.sv) \
        > "$copy/build.log" 2>&1; then
     echo "ERROR $name: the copy does not build, see $copy/build.log"

@@ -39,6 +39,7 @@ module segmenter_tb;
   int    abort_chance;                   // per port and cycle, in parts per million
   int    minimum_back_to_back;
   int    peak_limit;
+  int    drain_limit;                    // cycles from the last wire byte to the last cell, 0 for none
   int    burst_frames;                   // frames at the start sent five times faster
   int    reset_period;                   // cycles between core resets, 0 for none
 
@@ -47,6 +48,7 @@ module segmenter_tb;
   int        frame_gap    [NUM_PORTS][MAX_FRAMES];
   bit        frame_cut    [NUM_PORTS][MAX_FRAMES];
   bit        frame_partial[NUM_PORTS][MAX_FRAMES];
+  int        partial_bytes[NUM_PORTS][MAX_FRAMES];   // bytes of a cut frame read before the close
 
   function automatic logic [7:0] frame_byte(input int port, input int frame, input int index);
     logic [31:0] mix;
@@ -88,12 +90,13 @@ module segmenter_tb;
   logic [31:0] wire_word      [NUM_PORTS];
   logic [35:0] fifo_word      [NUM_PORTS][FIFO_WORDS];
   int          fifo_frame     [NUM_PORTS][FIFO_WORDS];
+  int          fifo_offset    [NUM_PORTS][FIFO_WORDS];   // frame byte of the word's first byte
   int          fifo_written   [NUM_PORTS];
   int          fifo_published [NUM_PORTS];
   int          fifo_read      [NUM_PORTS];
-  int          read_history   [NUM_PORTS][2];
   int          peak_level     [NUM_PORTS];
   int          abort_left     [NUM_PORTS];
+  int          closed_left    [NUM_PORTS];   // cycles from the close to the abort
   logic [35:0] read_delay     [NUM_PORTS];
 
   int errors;
@@ -109,8 +112,9 @@ module segmenter_tb;
     index = fifo_written[port] % FIFO_WORDS;
     if (fifo_written[port] - fifo_read[port] >= FIFO_WORDS)
       fail($sformatf("receive FIFO of port %0d overflows", port));
-    fifo_word[port][index]  = value;
-    fifo_frame[port][index] = wire_frame[port];
+    fifo_word[port][index]   = value;
+    fifo_frame[port][index]  = wire_frame[port];
+    fifo_offset[port][index] = 4 * ((wire_count[port] - 1) / 4);
     fifo_written[port]++;
     if (frame_end || wire_count[port] >= 64) fifo_published[port] = fifo_written[port];
   endtask
@@ -147,19 +151,29 @@ module segmenter_tb;
     endcase
   endtask
 
-  // Lost-clock abort: the FIFO is emptied, the frame on the wire is cut and
-  // every word read in the last two cycles is still in flight, so it is lost.
-  task automatic start_abort(input int port);
-    int first_lost;
+  // Lost-clock abort, as the clock monitor gives it: the FIFO closes and is
+  // emptied, and the abort follows up to eight cycles later. The delay is
+  // drawn so that some aborts still find reads in flight. Requests that reach
+  // the closed FIFO return data words of no meaning, so a cut frame is
+  // checked only up to the bytes read before the close.
+  localparam int CLOSE_TO_ABORT = 8;
+
+  task automatic start_close(input int port);
+    int first_unread;
     int cut_from;
     int last_cut;
-    first_lost = read_history[port][1];
-    if (first_lost < fifo_written[port]) cut_from = fifo_frame[port][first_lost % FIFO_WORDS];
-    else                                 cut_from = wire_frame[port];
+    first_unread = fifo_read[port];
+    if (first_unread < fifo_written[port]) cut_from = fifo_frame[port][first_unread % FIFO_WORDS];
+    else                                   cut_from = wire_frame[port];
     last_cut = (wire_phase[port] == 2) ? wire_frame[port] - 1 : wire_frame[port];
     for (int frame = cut_from; frame <= last_cut && frame < frames_per_port; frame++)
       frame_cut[port][frame] = 1'b1;
-    if (cut_from < frames_per_port) frame_partial[port][cut_from] = 1'b1;
+    if (cut_from < frames_per_port && cut_from <= last_cut) begin
+      frame_partial[port][cut_from] = 1'b1;
+      partial_bytes[port][cut_from] = 0;
+      if (first_unread > 0 && fifo_frame[port][(first_unread - 1) % FIFO_WORDS] == cut_from)
+        partial_bytes[port][cut_from] = fifo_offset[port][(first_unread - 1) % FIFO_WORDS] + 4;
+    end
     if (wire_phase[port] != 2 && wire_frame[port] < frames_per_port) begin
       wire_phase[port] = 2;
       wire_count[port] = 0;
@@ -167,7 +181,7 @@ module segmenter_tb;
     end
     fifo_read[port]      = fifo_written[port];
     fifo_published[port] = fifo_written[port];
-    abort_left[port]     = $urandom_range(4, 1);
+    closed_left[port]    = $urandom_range(CLOSE_TO_ABORT, 1);
   endtask
 
   always @(posedge clk) begin
@@ -178,10 +192,11 @@ module segmenter_tb;
         int          read_before;
         int          level;
 
-        // Reads, two cycles of latency
+        // Reads, two cycles of latency. The count leaves out the reads of
+        // this cycle, as the FIFO's own registered count does.
         read_before = fifo_read[port];
-        value  = {$urandom, $urandom};
-        if (rx_read[port]) begin
+        value  = {WORD_DATA, 2'($urandom), $urandom};
+        if (rx_read[port] && closed_left[port] == 0 && abort_left[port] == 0) begin
           if (fifo_published[port] - fifo_read[port] <= 0)
             fail($sformatf("port %0d read with no word available", port));
           value = fifo_word[port][fifo_read[port] % FIFO_WORDS];
@@ -189,20 +204,21 @@ module segmenter_tb;
         end
         read_delay[port]   <= value;
         rx_read_word[port] <= read_delay[port];
-        read_history[port][1] = read_history[port][0];
-        read_history[port][0] = read_before;
 
-        // Abort requests
-        if (abort_left[port] > 0) begin
+        // Close, then abort
+        if (closed_left[port] > 0) begin
+          closed_left[port]--;
+          if (closed_left[port] == 0) abort_left[port] = $urandom_range(4, 1);
+        end else if (abort_left[port] > 0) begin
           abort_left[port]--;
         end else if (port_active[port] && abort_chance > 0 &&
                      $urandom_range(999_999) < abort_chance) begin
-          start_abort(port);
+          start_close(port);
         end
         rx_abort[port] <= abort_left[port] > 0;
 
         // Wire
-        if (port_active[port] && abort_left[port] == 0) begin
+        if (port_active[port] && closed_left[port] == 0 && abort_left[port] == 0) begin
           credit[port] += wire_frame[port] < burst_frames ? 5.0 * byte_rate[port] : byte_rate[port];
           while (credit[port] >= 1.0) begin
             credit[port] -= 1.0;
@@ -212,7 +228,8 @@ module segmenter_tb;
 
         level = fifo_written[port] - fifo_read[port];
         if (level > peak_level[port]) peak_level[port] = level;
-        rx_words_available[port] <= 10'(fifo_published[port] - fifo_read[port]);
+        if (closed_left[port] > 0 || abort_left[port] > 0) rx_words_available[port] <= '0;
+        else rx_words_available[port] <= 10'(fifo_published[port] - read_before);
       end
     end
   end
@@ -228,6 +245,7 @@ module segmenter_tb;
   int          check_cell  [NUM_PORTS];
   int          cells_seen;
   int          abort_cells;
+  int          past_close_cells;
   int          back_to_back;
   int          last_port_announced;
   bit          slot_owed;
@@ -270,6 +288,23 @@ module segmenter_tb;
     frame     = check_frame[port];
     remaining = frame_length[port][frame] - 64 * check_cell[port];
     bytes     = remaining > 64 ? 64 : remaining;
+
+    // A cell of a cut frame that reaches past the bytes read before the
+    // close was completed by meaningless words, so it must be a full cell
+    // that leaves the frame open for its abort
+    if (frame_partial[port][frame] && 64 * (check_cell[port] + 1) > partial_bytes[port][frame]) begin
+      past_close_cells++;
+      if (tag.bytes != 64 || tag.last_cell)
+        fail($sformatf("port %0d cut frame %0d cell %0d ends the frame", port, frame, check_cell[port]));
+      for (index = 0; index < partial_bytes[port][frame] - 64 * check_cell[port]; index++)
+        if (data[8*index +: 8] != frame_byte(port, frame, 64 * check_cell[port] + index)) begin
+          fail($sformatf("port %0d cut frame %0d cell %0d byte %0d differs", port, frame, check_cell[port], index));
+          break;
+        end
+      check_cell[port]++;
+      return;
+    end
+
     if (tag.bytes != bytes) fail($sformatf("port %0d frame %0d cell %0d has %0d bytes, expected %0d",
                                            port, frame, check_cell[port], tag.bytes, bytes));
     if (tag.last_cell != (remaining <= 64)) fail($sformatf("port %0d frame %0d last_cell wrong", port, frame));
@@ -348,14 +383,17 @@ module segmenter_tb;
   int  reset_cycles;
   int  resets_done;
   bit  first_after_reset;
+  int  samples_after_reset;
 
   task automatic start_core_reset();
+    rx_words_available = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       int last_cut;
       last_cut = (wire_phase[port] == 2) ? wire_frame[port] - 1 : wire_frame[port];
       for (int frame = check_frame[port]; frame <= last_cut && frame < frames_per_port; frame++) begin
         frame_cut[port][frame]     = 1'b1;
         frame_partial[port][frame] = 1'b1;
+        partial_bytes[port][frame] = MAX_STORED_BYTES + 64;
       end
       if (wire_phase[port] != 2 && wire_frame[port] < frames_per_port) begin
         wire_phase[port] = 2;
@@ -394,8 +432,9 @@ module segmenter_tb;
         reset_cycles++;
         if (reset_cycles == 8) begin
           preload_frames();
-          reset             = 1'b0;
-          first_after_reset = 1'b1;
+          reset               = 1'b0;
+          first_after_reset   = 1'b1;
+          samples_after_reset = 0;
         end
       end
     end
@@ -404,9 +443,16 @@ module segmenter_tb;
   always @(posedge clk) begin
     if (reset && rx_read != '0) fail("receive FIFO read during reset");
     if (reset && reset_cycles > 0 && (announce_valid || stream_tag.valid)) fail("stream active during reset");
+    // The first cycle after reset decides a read of every port from the
+    // preloaded count, and the request leaves from its flop a cycle later
     if (!reset && first_after_reset) begin
-      if (rx_read != '1) fail($sformatf("reads %03h in the first cycle after reset", rx_read));
-      first_after_reset = 1'b0;
+      samples_after_reset++;
+      if (samples_after_reset < 3 && rx_read != '0)
+        fail($sformatf("reads %03h before the first decision after reset", rx_read));
+      if (samples_after_reset == 3) begin
+        if (rx_read != '1) fail($sformatf("reads %03h from the first decision after reset", rx_read));
+        first_after_reset = 1'b0;
+      end
     end
   end
 
@@ -423,6 +469,7 @@ module segmenter_tb;
     abort_chance         = 0;
     minimum_back_to_back = 0;
     peak_limit           = 128;
+    drain_limit          = 0;
     burst_frames         = 0;
     reset_period         = 0;
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -433,19 +480,27 @@ module segmenter_tb;
       "line_rate_65": begin
         fixed_length    = 65;
         frames_per_port = 2500;
+        peak_limit      = 24;
+        drain_limit     = 100;
       end
       "overspeed_65": begin
         fixed_length    = 65;
         frames_per_port = 2500;
+        peak_limit      = 24;
+        drain_limit     = 100;
         for (int port = 0; port < NUM_PORTS; port++) byte_rate[port] = 1.6 * 1.08;
       end
       "line_rate_64": begin
         fixed_length    = 64;
         frames_per_port = 2500;
+        peak_limit      = 24;
+        drain_limit     = 100;
       end
       "line_rate_1518": begin
         fixed_length    = 1518;
         frames_per_port = 120;
+        peak_limit      = 24;
+        drain_limit     = 100;
       end
       "mixed": begin
         random_status = 1'b1;
@@ -489,6 +544,8 @@ module segmenter_tb;
       end
   endtask
 
+  int drain_cycles;
+
   initial begin
     int seed;
     bit drained;
@@ -502,9 +559,9 @@ module segmenter_tb;
     last_announce      = -10;
     last_port_announced = -1;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      credit[port]       = $urandom_range(99) / 100.0;
-      read_history[port][0] = 0;
-      read_history[port][1] = 0;
+      credit[port]      = $urandom_range(99) / 100.0;
+      closed_left[port] = 0;
+      abort_left[port]  = 0;
     end
 
     repeat (10) @(negedge clk);
@@ -513,7 +570,7 @@ module segmenter_tb;
     // Run until every frame is on the wire, then until the stream drains
     while (!wire_done()) @(posedge clk);
     drained = 1'b0;
-    for (int step = 0; step < 200_000 && !drained; step++) begin
+    for (drain_cycles = 0; drain_cycles < 200_000 && !drained; drain_cycles++) begin
       @(posedge clk);
       drained = all_checked();
     end
@@ -528,11 +585,14 @@ module segmenter_tb;
       if (peak_level[port] > peak_limit)
         fail($sformatf("port %0d FIFO peaked at %0d words, limit %0d", port, peak_level[port], peak_limit));
     end
+    // A slot lost at line rate leaves a backlog that shows as a long drain
+    if (drain_limit != 0 && drain_cycles > drain_limit)
+      fail($sformatf("stream took %0d cycles to drain after the wire, limit %0d", drain_cycles, drain_limit));
     if (back_to_back < minimum_back_to_back)
       fail($sformatf("only %0d same-port back-to-back cells", back_to_back));
 
-    $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets, %0d cycles",
-             scenario, cells_seen, abort_cells, back_to_back, resets_done, cycle);
+    $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets, %0d cycles, drained in %0d, %0d cut cells past the close",
+             scenario, cells_seen, abort_cells, back_to_back, resets_done, cycle, drain_cycles, past_close_cells);
     for (int port = 0; port < NUM_PORTS; port++)
       if (port_active[port]) $display("  port %0d peak FIFO level %0d words", port, peak_level[port]);
     if (errors == 0) $display("RESULT PASS %s", scenario);
