@@ -28,7 +28,7 @@ buffer-test: buffer-lint
 	iverilog -g2012 -o $(BUFFER_BUILD)/ecc_tb.vvp -s ecc_tb rtl/core/ecc_pkg.sv tb/unit/buffer/ecc_tb.sv
 	vvp -n $(BUFFER_BUILD)/ecc_tb.vvp | tee $(BUFFER_BUILD)/ecc_tb.log
 	grep -q "^[1-9][0-9]* passed, 0 failed" $(BUFFER_BUILD)/ecc_tb.log
-	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
 		--top-module buffer_tb -Mdir $(BUFFER_BUILD)/obj_tb -o buffer_tb \
 		$(BUFFER_RTL) tb/unit/buffer/buffer_tb.sv
 	$(BUFFER_BUILD)/obj_tb/buffer_tb | tee $(BUFFER_BUILD)/buffer_tb.log

@@ -50,6 +50,8 @@ module buffer_egress
   logic                                pick_new;
   logic [FRAME_BITS-1:0]               dequeue_frame;
   frame_descriptor_t                   dequeue_descriptor;
+  logic [6:0]                          dequeue_last_bytes;
+  logic                                dequeue_single;
 
   logic                                buffer_read_enable;
   logic [CELL_BITS:0]                  buffer_read_address;
@@ -121,7 +123,9 @@ module buffer_egress
     .pick_port,
     .pick_new,
     .dequeue_frame,
-    .dequeue_descriptor
+    .dequeue_descriptor,
+    .dequeue_last_bytes,
+    .dequeue_single
   );
 
   egress_scheduler egress_scheduler (
@@ -134,6 +138,8 @@ module buffer_egress
     .pick_new,
     .dequeue_frame,
     .dequeue_descriptor,
+    .dequeue_last_bytes,
+    .dequeue_single,
     .buffer_read_enable,
     .buffer_read_address,
     .buffer_read_data,

@@ -48,7 +48,7 @@ module buffer_manager
 );
 
   localparam int DECISION_WAIT = 32;
-  localparam int CHAIN_DEPTH   = 32;
+  localparam int CHAIN_DEPTH   = 512;   // one DP16KD, against a bound of 204 chains
   localparam int LINK_BITS     = CELL_BITS + PORT_BITS;
 
   typedef struct packed {
@@ -159,6 +159,7 @@ module buffer_manager
   logic [CELL_BITS-1:0] look_tail;
   logic                 look_pool_room;
   logic                 look_reserve_room;
+  logic                 look_wants;      // a first beat with bytes, frame not cut
   logic                 in_fresh;
 
   assign in_fresh = in_tag.first_cell || !frame_open[in_tag.port];
@@ -176,6 +177,8 @@ module buffer_manager
     look_tail         <= frame_tail[in_tag.port];
     look_pool_room    <= shared_free_count != 0;
     look_reserve_room <= reserved_used[in_tag.port] < 6'(RESERVED_CELLS);
+    look_wants        <= in_tag.valid && !in_tag.second && in_tag.bytes != 0
+                      && !(!in_fresh && frame_cut[in_tag.port]);
   end
 
   // ALLOCATION
@@ -192,7 +195,7 @@ module buffer_manager
 
   assign beat_zero       = look_tag.valid && !look_tag.second && init_done;
   assign in_port         = look_tag.port;
-  assign wants_cell      = beat_zero && look_tag.bytes != 0 && !look_cut;
+  assign wants_cell      = look_wants && init_done;
   assign charge_shared   = look_pool_room;
   assign charge_reserved = !look_pool_room && look_reserve_room;
   assign allocate        = wants_cell && (charge_shared || charge_reserved) && free_head_valid;
@@ -451,7 +454,9 @@ module buffer_manager
   end
 
   // CHAIN QUEUE
-  // Dropped frames push in phase 0, cut frames in phase 1.
+  // Dropped frames push in phase 0, cut frames in phase 1. The walk takes as
+  // many slots as a chain has cells, so short dropped frames queue up behind
+  // long ones, and the depth is set by that bound rather than by the walk rate.
   logic   chain_push;
   chain_t chain_push_value;
   logic   chain_pop;
@@ -476,9 +481,8 @@ module buffer_manager
 
   // CHAIN WALK
   // In phase 1 the current cell is freed and, if more follow, its link is
-  // read. The next cell arrives in phase 0. The walk frees one cell per slot,
-  // the rate at which cells can enter, so dropped frames never build up a
-  // backlog beyond the decision wait, even one 32-cell frame every 32 slots.
+  // read. The next cell arrives in phase 0. The walk frees one cell per slot
+  // without a gap between chains.
   logic                 walk_active;
   logic [PORT_BITS-1:0] walk_port;
   logic [CELL_BITS-1:0] walk_cell;
@@ -654,12 +658,18 @@ module buffer_manager
   // ACCOUNTING
   // A cell is charged to the shared pool while it has room, otherwise to the
   // port's reservation. A freed cell returns to the reservation first.
+  // The allocation and the free port decode are late in the cycle, so each
+  // count selects between its neighbours, which come from the register alone.
+  logic                 shared_up;
+  logic                 shared_down;
   logic [CELL_BITS-1:0] shared_next;
 
   always_comb begin
-    shared_next = shared_free_count;
-    if (allocate && charge_shared) shared_next = shared_next - 1'b1;
-    if (free_push && reserved_used[free_push_port] == 0) shared_next = shared_next + 1'b1;
+    shared_up   = free_push && reserved_used[free_push_port] == 0;
+    shared_down = allocate && charge_shared;
+    if (shared_up && !shared_down)      shared_next = shared_free_count + 1'b1;
+    else if (shared_down && !shared_up) shared_next = shared_free_count - 1'b1;
+    else                                shared_next = shared_free_count;
   end
 
   logic [NUM_PORTS-1:0] taken;
@@ -680,10 +690,14 @@ module buffer_manager
     end else begin
       shared_free_count <= shared_next;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        port_cell_count[port] <= port_cell_count[port] + CELL_BITS'(taken[port])
-                               - CELL_BITS'(given[port]);
-        reserved_used[port]   <= reserved_used[port] + 6'(taken[port] && !charge_shared)
-                               - 6'(given[port] && reserved_used[port] != 0);
+        logic reserved_up;
+        logic reserved_down;
+        reserved_up   = taken[port] && !charge_shared;
+        reserved_down = given[port] && reserved_used[port] != 0;
+        if (taken[port] && !given[port])      port_cell_count[port] <= port_cell_count[port] + 1'b1;
+        else if (given[port] && !taken[port]) port_cell_count[port] <= port_cell_count[port] - 1'b1;
+        if (reserved_up && !reserved_down)      reserved_used[port] <= reserved_used[port] + 1'b1;
+        else if (reserved_down && !reserved_up) reserved_used[port] <= reserved_used[port] - 1'b1;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Small first-word-fall-through queue in distributed RAM.
+// Small first-word-fall-through queue in distributed RAM, or in block RAM when deep.
 module buffer_queue #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 32
@@ -15,32 +15,115 @@ module buffer_queue #(
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]        storage [DEPTH];
-  logic [ADDRESS_BITS-1:0] write_pointer;
-  logic [ADDRESS_BITS-1:0] read_pointer;
-  logic [ADDRESS_BITS:0]   stored;
-  logic                    full;
+  logic [ADDRESS_BITS:0] entries;        // held in the whole queue
+  logic                  full;
+  logic                  write;
 
-  assign full       = stored == (ADDRESS_BITS+1)'(DEPTH);
-  assign head_valid = stored != 0;
-  assign head_value = storage[read_pointer];
-
-  always_ff @(posedge clk) begin
-    if (push && !full) storage[write_pointer] <= push_value;
-  end
+  assign full  = entries == (ADDRESS_BITS+1)'(DEPTH);
+  assign write = push && !full;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      stored        <= '0;
-      overflow      <= 1'b0;
+      entries  <= '0;
+      overflow <= 1'b0;
     end else begin
-      if (push && !full) write_pointer <= write_pointer + 1'b1;
-      if (pop && head_valid) read_pointer <= read_pointer + 1'b1;
-      stored <= stored + (ADDRESS_BITS+1)'(push && !full) - (ADDRESS_BITS+1)'(pop && head_valid);
+      entries <= entries + (ADDRESS_BITS+1)'(write) - (ADDRESS_BITS+1)'(pop && head_valid);
       if (push && full) overflow <= 1'b1;
     end
+  end
+
+  if (DEPTH <= 64) begin : distributed
+
+    logic [WIDTH-1:0]        storage [DEPTH];
+    logic [ADDRESS_BITS-1:0] write_pointer;
+    logic [ADDRESS_BITS-1:0] read_pointer;
+
+    assign head_valid = entries != 0;
+    assign head_value = storage[read_pointer];
+
+    always_ff @(posedge clk) begin
+      if (write) storage[write_pointer] <= push_value;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pointer <= '0;
+        read_pointer  <= '0;
+      end else begin
+        if (write) write_pointer <= write_pointer + 1'b1;
+        if (pop && head_valid) read_pointer <= read_pointer + 1'b1;
+      end
+    end
+
+  end else begin : block
+
+    // STORAGE
+    logic [ADDRESS_BITS-1:0] write_pointer;
+    logic [ADDRESS_BITS-1:0] read_pointer;
+    logic [ADDRESS_BITS:0]   stored;       // in the RAM, not yet read
+    logic                    read_pending;
+    logic [1:0]              held;
+    logic [2:0][WIDTH-1:0]   held_value;
+    logic [WIDTH-1:0]        read_data;
+    logic                    issue_read;
+    logic                    bypass;
+
+    // A push into an empty RAM goes straight into the prefetch, so the queue
+    // answers as early as the distributed one.
+    assign issue_read = (stored != 0) && (2'(held) + 2'(read_pending) <= 2'd1);
+    assign bypass     = write && (stored == 0) && (2'(held) + 2'(read_pending) <= 2'd1);
+
+    ram_1r1w #(.WIDTH(WIDTH), .DEPTH(DEPTH)) queue_ram (
+      .clk,
+      .write_enable  (write && !bypass),
+      .write_address (write_pointer),
+      .write_data    (push_value),
+      .read_enable   (issue_read),
+      .read_address  (read_pointer),
+      .read_data
+    );
+
+    // PREFETCH
+    logic                  take;
+    logic [2:0][WIDTH-1:0] next_value;
+    logic [1:0]            next_held;
+
+    assign take = pop && head_valid;
+
+    always_comb begin
+      next_value = take ? {held_value[2], held_value[2:1]} : held_value;
+      next_held  = held - 2'(take);
+      if (read_pending) begin
+        next_value[next_held] = read_data;
+        next_held             = next_held + 1'b1;
+      end
+      if (bypass) begin
+        next_value[next_held] = push_value;
+        next_held             = next_held + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        stored        <= '0;
+        read_pending  <= 1'b0;
+        held          <= '0;
+      end else begin
+        if (write && !bypass) write_pointer <= write_pointer + 1'b1;
+        if (issue_read) read_pointer <= read_pointer + 1'b1;
+        stored       <= stored + (ADDRESS_BITS+1)'(write && !bypass) - (ADDRESS_BITS+1)'(issue_read);
+        read_pending <= issue_read;
+        held         <= next_held;
+      end
+    end
+
+    always_ff @(posedge clk) held_value <= next_value;
+
+    assign head_valid = held != 0;
+    assign head_value = held_value[0];
+
   end
 
 endmodule

@@ -24,16 +24,21 @@ module egress_queues
   input  logic [PORT_BITS-1:0]                pick_port,
   input  logic                                pick_new,
   output logic [FRAME_BITS-1:0]               dequeue_frame,
-  output frame_descriptor_t                   dequeue_descriptor
+  output frame_descriptor_t                   dequeue_descriptor,  // length and priority read zero
+  output logic [6:0]                          dequeue_last_bytes,
+  output logic                                dequeue_single
 );
 
   localparam int COUNT_BITS = FRAME_BITS + 1;
 
-  // The descriptor RAM keeps the record without its last field, the
-  // priority, because the queue that holds the frame already gives it.
+  // The descriptor RAM keeps the record without the priority, which the queue
+  // that holds the frame already gives. In place of the length it keeps what
+  // the scheduler needs from it, decoded before the write, because the RAM's
+  // read is already late in the scheduler's select cycle.
   typedef struct packed {
     logic [CELL_BITS-1:0]   head_cell;
-    logic [LENGTH_BITS-1:0] length;
+    logic [6:0]             last_bytes;  // bytes in the last cell, 1 to 64
+    logic                   single;      // one cell
     logic [5:0]             cell_count;
     logic [PORT_BITS-1:0]   destination_count;
     logic [PORT_BITS-1:0]   source_port;
@@ -58,20 +63,32 @@ module egress_queues
 
   // DESCRIPTORS
   stored_descriptor_t   descriptor_read;
+  stored_descriptor_t   descriptor_write;
   logic                 dequeue;
   logic [FRAME_BITS-1:0] dequeue_head;
+
+  assign descriptor_write.head_cell         = enqueue_descriptor.head_cell;
+  assign descriptor_write.last_bytes        = {enqueue_descriptor.length[5:0] == 6'd0,
+                                               enqueue_descriptor.length[5:0]};
+  assign descriptor_write.single            = enqueue_descriptor.cell_count == 6'd1;
+  assign descriptor_write.cell_count        = enqueue_descriptor.cell_count;
+  assign descriptor_write.destination_count = enqueue_descriptor.destination_count;
+  assign descriptor_write.source_port       = enqueue_descriptor.source_port;
 
   ram_1r1w #(.WIDTH($bits(stored_descriptor_t)), .DEPTH(NUM_FRAMES)) descriptor_ram (
     .clk,
     .write_enable  (enqueue_valid),
     .write_address (frame_next),
-    .write_data    (enqueue_descriptor[$bits(frame_descriptor_t)-1:2]),
+    .write_data    (descriptor_write),
     .read_enable   (dequeue),
     .read_address  (dequeue_head),
     .read_data     (descriptor_read)
   );
 
-  assign dequeue_descriptor = {descriptor_read, 2'b00};
+  assign dequeue_descriptor = {descriptor_read.head_cell, LENGTH_BITS'(0), descriptor_read.cell_count,
+                               descriptor_read.destination_count, descriptor_read.source_port, 2'b00};
+  assign dequeue_last_bytes = descriptor_read.last_bytes;
+  assign dequeue_single     = descriptor_read.single;
 
   // LINK STAGE
   // Links are written the cycle after the descriptor, so a frame number is
@@ -136,14 +153,19 @@ module egress_queues
       head_update_priority <= top_priority[port];
     end
 
+    // The dequeue is late in the cycle, so each count selects between its
+    // neighbours, which come from the register alone.
     always_ff @(posedge clk) begin
       if (reset) begin
         count <= '0;
       end else begin
         for (int level = 0; level < NUM_PRIORITIES; level++) begin
-          count[level] <= count[level]
-                        + COUNT_BITS'(joined && link_priority == 2'(level))
-                        - COUNT_BITS'(leaving && top_priority[port] == 2'(level));
+          logic up;
+          logic down;
+          up   = joined && link_priority == 2'(level);
+          down = leaving && top_priority[port] == 2'(level);
+          if (up && !down)      count[level] <= count[level] + 1'b1;
+          else if (down && !up) count[level] <= count[level] - 1'b1;
         end
       end
     end
@@ -172,21 +194,29 @@ module egress_queues
   end
 
   // THRESHOLD COUNTS
+  // As in the queues, the pick only selects between sums formed without it.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_cells  <= '0;
       queue_frames <= '0;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++) begin
-        logic joined;
-        logic picked;
-        joined = enqueue_valid && enqueue_destinations[port];
-        picked = pick_valid && pick_port == PORT_BITS'(port);
-        queue_cells[port]  <= queue_cells[port]
-                            + (joined ? CELL_BITS'(enqueue_descriptor.cell_count) : '0)
-                            - CELL_BITS'(picked);
-        queue_frames[port] <= queue_frames[port] + COUNT_BITS'(joined)
-                            - COUNT_BITS'(picked && pick_new);
+        logic                 joined;
+        logic                 picked;
+        logic [CELL_BITS-1:0] cells_joined;
+        logic [CELL_BITS-1:0] cells_joined_picked;
+        joined              = enqueue_valid && enqueue_destinations[port];
+        picked              = pick_valid && pick_port == PORT_BITS'(port);
+        cells_joined        = queue_cells[port] + CELL_BITS'(enqueue_descriptor.cell_count);
+        cells_joined_picked = cells_joined - 1'b1;
+        case ({joined, picked})
+          2'b10:   queue_cells[port] <= cells_joined;
+          2'b11:   queue_cells[port] <= cells_joined_picked;
+          2'b01:   queue_cells[port] <= queue_cells[port] - 1'b1;
+          default: queue_cells[port] <= queue_cells[port];
+        endcase
+        if (joined && !(picked && pick_new))      queue_frames[port] <= queue_frames[port] + 1'b1;
+        else if (picked && pick_new && !joined)   queue_frames[port] <= queue_frames[port] - 1'b1;
       end
     end
   end

@@ -13,8 +13,10 @@ module egress_scheduler
   output logic                                pick_new,
   input  logic [FRAME_BITS-1:0]               dequeue_frame,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  frame_descriptor_t                   dequeue_descriptor,  // priority is not stored
+  input  frame_descriptor_t                   dequeue_descriptor,  // length and priority not stored
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [6:0]                          dequeue_last_bytes,
+  input  logic                                dequeue_single,
 
   // buffer manager
   output logic                                buffer_read_enable,
@@ -159,9 +161,8 @@ module egress_scheduler
   assign select                = pick_held && slot_phase;
   assign select_write          = tx_open[pick_port] && !pick_cancel
                               && (pick_new || !discard[pick_port]);
-  assign descriptor_last_bytes = {dequeue_descriptor.length[5:0] == 6'd0,
-                                  dequeue_descriptor.length[5:0]};
-  assign descriptor_last       = dequeue_descriptor.cell_count == 6'd1;
+  assign descriptor_last_bytes = dequeue_last_bytes;
+  assign descriptor_last       = dequeue_single;
 
   always_comb begin
     if (pick_new)
@@ -321,27 +322,35 @@ module egress_scheduler
   end
 
   // CORRECTION
-  logic [3:0] word_bad;
-  logic [3:0] word_fixed;
+  // The syndrome decode and the correction take a stage of their own, ahead of
+  // the output registers, because the decode alone is several LUT levels deep.
+  beat_info_t           fixed_info;
+  logic [BEAT_BITS-1:0] fixed_data;
+  logic [3:0]           word_bad;
+  logic [3:0]           word_fixed;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (reset) fixed_info <= '0;
+    else       fixed_info <= still_open(check_info, tx_open);
     for (int word = 0; word < 4; word++) begin
-      word_bad[word]   = ecc_pkg::uncorrectable(check_syndrome[8*word +: 8]);
-      word_fixed[word] = check_syndrome[8*word +: 8] != 0 && !word_bad[word];
+      fixed_data[64*word +: 64] <= ecc_pkg::corrected(check_data[64*word +: 64],
+                                                      check_syndrome[8*word +: 8]);
+      word_bad[word]   <= ecc_pkg::uncorrectable(check_syndrome[8*word +: 8]);
+      word_fixed[word] <= check_syndrome[8*word +: 8] != 0
+                       && !ecc_pkg::uncorrectable(check_syndrome[8*word +: 8]);
     end
   end
 
+  // OUTPUT
   tx_beat_t checked_beat;
 
   always_comb begin
-    checked_beat       = check_info.beat;
+    checked_beat       = fixed_info.beat;
     checked_beat.error = word_bad != 0;
   end
 
   always_ff @(posedge clk) begin
-    for (int word = 0; word < 4; word++)
-      tx_write_data[64*word +: 64] <= ecc_pkg::corrected(check_data[64*word +: 64],
-                                                         check_syndrome[8*word +: 8]);
+    tx_write_data <= fixed_data;
     tx_write_beat <= checked_beat;
     if (reset) begin
       tx_write          <= '0;
@@ -349,10 +358,10 @@ module egress_scheduler
       ecc_uncorrectable <= 1'b0;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++)
-        tx_write[port] <= check_info.valid && check_info.write && tx_open[port]
-                       && check_info.port == PORT_BITS'(port);
-      ecc_corrected     <= check_info.valid && word_fixed != 0;
-      ecc_uncorrectable <= check_info.valid && word_bad != 0;
+        tx_write[port] <= fixed_info.valid && fixed_info.write && tx_open[port]
+                       && fixed_info.port == PORT_BITS'(port);
+      ecc_corrected     <= fixed_info.valid && word_fixed != 0;
+      ecc_uncorrectable <= fixed_info.valid && word_bad != 0;
     end
   end
 

@@ -10,7 +10,7 @@ PARSE_FRAMES ?= 20000
 PARSE_FREQ ?= 104
 PARSE_SEEDS ?= 1 2 3
 
-.PHONY: parse-lint parse-test parse-test-icarus ooc-parse ooc-parse-seeds
+.PHONY: parse-lint parse-test parse-test-icarus parse-mutants ooc-parse ooc-parse-seeds
 
 parse-lint:
 	verilator --lint-only -Wall --top-module parse_engine rtl/core/parse.vlt $(PARSE_SOURCES)
@@ -29,6 +29,10 @@ parse-test:
 	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(PARSE_TEST_DIR)/run.log && exit $$status; exit 1
 
 # The same testbench in Icarus, shorter, to keep the RTL inside its subset.
+# Each planted fault in the context forwarding must make the unit test fail.
+parse-mutants:
+	tb/unit/parse/mutants.sh $(PARSE_DIR)/mutants
+
 parse-test-icarus:
 	@mkdir -p $(PARSE_TEST_DIR)
 	iverilog -g2012 -o $(PARSE_TEST_DIR)/tb_parse_engine.vvp $(PARSE_SOURCES) tb/unit/parse/tb_parse_engine.sv \

@@ -6,6 +6,7 @@ module buffer_tb;
 
   localparam int MAX_FRAMES = 4096;
   localparam int TIMEOUT    = 400000;
+  localparam int CHAIN_BOUND = 204;  // waiting chains, from the derivation in the specification
 
   // DUT
   logic                      clk = 1'b0;
@@ -212,6 +213,115 @@ module buffer_tb;
     frame_ended(id, delay, 0, 0);
   endtask
 
+  // PACED STREAM
+  // A port's cells enter no faster than its wire delivers them, a full cell
+  // 64 byte times after the previous one and a frame's first cell 84 byte
+  // times after the previous frame ends (preamble and gap). Time counts in
+  // tenths of a byte time, so a slot is 32 units. Ports that are ready are
+  // served round robin, one cell per slot. An aborted frame sends its full
+  // cells and then an abort cell, and the port sends nothing after it.
+  localparam int PACED_FRAMES = 32;
+
+  int paced_count  [NUM_PORTS];
+  int paced_length [NUM_PORTS][PACED_FRAMES];
+  int paced_mask   [NUM_PORTS][PACED_FRAMES];
+  int paced_delay  [NUM_PORTS][PACED_FRAMES];
+  int paced_status [NUM_PORTS][PACED_FRAMES];
+
+  task automatic add_paced(input int port, input int length, input int mask,
+                           input int delay = 20, input int status = END_GOOD);
+    paced_length[port][paced_count[port]] = length;
+    paced_mask[port][paced_count[port]]   = mask;
+    paced_delay[port][paced_count[port]]  = delay;
+    paced_status[port][paced_count[port]] = status;
+    paced_count[port]++;
+  endtask
+
+  task automatic send_paced();
+    int now;
+    int ready [NUM_PORTS];
+    int frame [NUM_PORTS];   // next of the port's frames
+    int sent  [NUM_PORTS];   // cells of that frame
+    int id    [NUM_PORTS];
+    int next_port;
+    int left;
+    now       = 0;
+    next_port = 0;
+    left      = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      ready[port] = 840;
+      frame[port] = 0;
+      sent[port]  = 0;
+      left       += paced_count[port];
+    end
+    while (left != 0) begin
+      int chosen;
+      chosen = -1;
+      for (int offset = 0; offset < NUM_PORTS && chosen < 0; offset++) begin
+        int port;
+        port = (next_port + offset) % NUM_PORTS;
+        if (frame[port] < paced_count[port] && ready[port] <= now) chosen = port;
+      end
+      if (chosen < 0) begin
+        @(negedge clk);
+        stream_tag <= '0;
+        @(negedge clk);
+      end else begin
+        int number;
+        int length;
+        int cells;
+        int bytes;
+        logic aborted;
+        number    = frame[chosen];
+        length    = paced_length[chosen][number];
+        aborted   = paced_status[chosen][number] == END_ABORTED;
+        cells     = aborted ? length / 64 + 1 : (length + 63) / 64;
+        bytes     = aborted && sent[chosen] == cells - 1 ? 0
+                  : (sent[chosen] == cells - 1 ? length - 64 * sent[chosen] : 64);
+        next_port = (chosen + 1) % NUM_PORTS;
+        if (sent[chosen] == 0) id[chosen] = new_frame(chosen, length);
+        for (int beat = 0; beat < 2; beat++) begin
+          @(negedge clk);
+          stream_tag            <= '0;
+          stream_tag.valid      <= 1'b1;
+          stream_tag.second     <= beat[0];
+          stream_tag.port       <= PORT_BITS'(chosen);
+          stream_tag.first_cell <= sent[chosen] == 0 && bytes != 0;
+          stream_tag.last_cell  <= sent[chosen] == cells - 1;
+          stream_tag.bytes      <= 7'(bytes);
+          stream_tag.status     <= 2'(paced_status[chosen][number]);
+          for (int index = 0; index < BEAT_BYTES; index++)
+            stream_data[8*index +: 8] <= 32 * beat + index < bytes
+                ? frame_byte(id[chosen], 64 * sent[chosen] + 32 * beat + index) : 8'h00;
+        end
+        sent[chosen]++;
+        if (sent[chosen] < cells) begin
+          ready[chosen] += aborted && sent[chosen] == cells - 1 ? 0
+                         : 10 * (sent[chosen] == cells - 1 ? length - 64 * sent[chosen] : 64);
+        end else begin
+          frame_ended(id[chosen], paced_delay[chosen][number], paced_mask[chosen][number], 0);
+          frame[chosen]++;
+          sent[chosen] = 0;
+          left--;
+          if (frame[chosen] < paced_count[chosen])
+            ready[chosen] += 200 + 10 * (paced_length[chosen][number + 1] < 64
+                                         ? paced_length[chosen][number + 1] : 64);
+        end
+      end
+      now += 32;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) paced_count[port] = 0;
+    @(negedge clk);
+    stream_tag <= '0;
+  endtask
+
+  // CHAIN QUEUE DEPTH
+  int chain_peak;
+
+  always @(posedge clk)
+    if (!reset && int'(dut.buffer_manager.chain_queue.entries) > chain_peak)
+      chain_peak = int'(dut.buffer_manager.chain_queue.entries);
+
   // FRAME EVENTS
   int expected_ids  [NUM_PORTS][MAX_FRAMES];
   int expected_head [NUM_PORTS];
@@ -415,6 +525,7 @@ module buffer_tb;
     for (int cell_number = 0; cell_number < NUM_CELLS; cell_number++) cell_used[cell_number] = 0;
     ownership_errors = 0;
     ended_peak       = 0;
+    chain_peak       = 0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       expected_head[port] = 0;
       expected_tail[port] = 0;
@@ -424,6 +535,7 @@ module buffer_tb;
       fifo_beats[port]   = 0;
       fifo_peak[port]    = 0;
       drained[port]      = 0;
+      paced_count[port]  = 0;
       receiving[port]    = 0;
       for (int stage = 0; stage < 3; stage++) drained_delay[port][stage] = '0;
     end
@@ -708,6 +820,155 @@ module buffer_tb;
           $sformatf("drops: %0d frames dropped", event_count[EVENT_NO_DESTINATION]));
   endtask
 
+  // Every port drops a 32-cell frame, the twelve ending together, and then
+  // drops 64-byte frames at line rate. The walk needs 384 slots for the long
+  // chains, and the short ones queue behind them.
+  task automatic test_chain_backlog();
+    int frames;
+    start_test("dropped long frames followed by short ones on every port");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      add_paced(port, 2004, 0);
+      for (int frame = 0; frame < 16; frame++) add_paced(port, 64, 0);
+    end
+    send_paced();
+    wait_quiet("chain backlog");
+    check_idle("chain backlog");
+    frames = NUM_PORTS * 17;
+    check(event_count[EVENT_NO_DESTINATION] == frames,
+          $sformatf("chain backlog: %0d of %0d frames dropped", event_count[EVENT_NO_DESTINATION], frames));
+    check(chain_peak > 32 && chain_peak <= CHAIN_BOUND,
+          $sformatf("chain backlog: %0d chains waited, 33 to %0d expected", chain_peak, CHAIN_BOUND));
+    $display("chain backlog: at most %0d chains waited", chain_peak);
+  endtask
+
+  // The pool is filled by frames queued to stalled ports. Ports 0 to 5 then
+  // each end a frame that the queue limit drops, ports 6 to 11 a frame whose
+  // decision is held, and every port opens a 31-cell frame. Every decision
+  // waits behind the held ones, so no reservation is back in time and all
+  // twelve open frames are cut before the twelve receive clocks are lost.
+  task automatic test_lost_clocks();
+    int id;
+    start_test("twelve receive clocks lost at once with cuts and queue-limit drops");
+    switch_config.threshold_shift <= 3'sd3;
+    for (int port = 1; port <= 6; port++) drain_period[port] = 0;
+    for (int frame = 0; frame < 120 && shared_free_count >= 32; frame++) begin
+      send_frame(0, 1518, 1 << (1 + frame % 6), 10, 0, END_GOOD, id);
+      repeat (80) @(negedge clk);
+    end
+    switch_config.threshold_shift <= 3'sd0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (port < 6) add_paced(port, 2004, 1 << (1 + port));
+      else          add_paced(port, 1000, 0, -1);
+      add_paced(port, 31 * 64, 0, 20, END_ABORTED);
+    end
+    send_paced();
+    repeat (200) @(negedge clk);
+    release_held();
+    repeat (2000) @(negedge clk);
+    for (int port = 1; port <= 6; port++) drain_period[port] = 4;
+    wait_quiet("lost clocks");
+    check_idle("lost clocks");
+    check(event_count[EVENT_QUEUE_LIMIT] == 6,
+          $sformatf("lost clocks: %0d queue-limit drops, 6 expected", event_count[EVENT_QUEUE_LIMIT]));
+    check(event_count[EVENT_CUT] == NUM_PORTS,
+          $sformatf("lost clocks: %0d cut frames, 12 expected", event_count[EVENT_CUT]));
+    check(chain_peak <= CHAIN_BOUND, $sformatf("lost clocks: %0d chains waited", chain_peak));
+    $display("lost clocks: at most %0d chains waited", chain_peak);
+  endtask
+
+  // MURPHI REPLAYS
+  // Port 1 takes a shared cell for a first cell and is then aborted. The
+  // aborted frame keeps its cell until its decision drops it.
+  task automatic test_replay_abort();
+    int id;
+    string name;
+    name = "murphi_abort_keeps_cells";
+    start_test({"replay ", name});
+    id = new_frame(1, 0);
+    @(negedge clk);
+    stream_tag            <= '0;
+    stream_tag.valid      <= 1'b1;
+    stream_tag.port       <= PORT_BITS'(1);
+    stream_tag.first_cell <= 1'b1;
+    stream_tag.bytes      <= 7'd64;
+    @(negedge clk);
+    stream_tag.second <= 1'b1;
+    @(negedge clk);
+    stream_tag <= '0;
+    repeat (6) @(negedge clk);
+    check(port_cell_count[1] == 1 && shared_free_count == CELL_BITS'(SHARED_CELLS - 1),
+          $sformatf("%s: port 1 holds %0d cells after its first cell", name, port_cell_count[1]));
+    @(negedge clk);
+    stream_tag           <= '0;
+    stream_tag.valid     <= 1'b1;
+    stream_tag.port      <= PORT_BITS'(1);
+    stream_tag.last_cell <= 1'b1;
+    stream_tag.status    <= END_ABORTED;
+    @(negedge clk);
+    stream_tag.second <= 1'b1;
+    @(negedge clk);
+    stream_tag <= '0;
+    frame_ended(id, 20, 0, 0);
+    wait_quiet(name);
+    check_idle(name);
+    check(frame_kind[id] == EVENT_NO_DESTINATION && frame_event_cells[id] == 1,
+          $sformatf("%s: event %0d with %0d cells", name, frame_kind[id], frame_event_cells[id]));
+  endtask
+
+  // A one-cell frame to two idle ports is read in consecutive slots, so the
+  // second increment must take the first one's count by forwarding.
+  int trace_start;
+  int trace_cell;
+  int trace_copies  [$];
+  int trace_entries [$];  // cycle * 16 + count
+  int trace_writes  [$];  // cycle * 16 + count, plus 1000000 for a free
+  int trace_frees   [$];
+
+  always @(posedge clk) begin
+    if (!reset && trace_cell >= 0) begin
+      if (dut.buffer_manager.copy_valid && !dut.buffer_manager.slot_phase
+          && int'(dut.buffer_manager.copy_cell) == trace_cell) begin
+        if (trace_start < 0) trace_start = cycle;
+        trace_copies.push_back(cycle - trace_start);
+      end
+      if (dut.buffer_manager.count_consume.valid
+          && int'(dut.buffer_manager.count_consume.cell_number) == trace_cell)
+        trace_entries.push_back(16 * (cycle - trace_start) + int'(dut.buffer_manager.entry_count));
+      if (dut.buffer_manager.write_valid && int'(dut.buffer_manager.write_cell) == trace_cell)
+        trace_writes.push_back(16 * (cycle - trace_start) + int'(dut.buffer_manager.write_word.count)
+                               + (dut.buffer_manager.write_free ? 1000000 : 0));
+      if (dut.buffer_manager.free_push && int'(dut.buffer_manager.free_push_cell) == trace_cell)
+        trace_frees.push_back(cycle - trace_start);
+    end
+  end
+
+  task automatic test_replay_read_count();
+    int id;
+    string name;
+    name = "murphi_read_count_back_to_back";
+    start_test({"replay ", name});
+    trace_start = -1;
+    trace_cell  = int'(dut.buffer_manager.free_head_cell);
+    trace_copies.delete();
+    trace_entries.delete();
+    trace_writes.delete();
+    trace_frees.delete();
+    send_frame(0, 64, (1 << 2) | (1 << 3), 20, 0, END_GOOD, id);
+    wait_quiet(name);
+    check_idle(name);
+    check(trace_copies.size() == 2 && trace_copies[0] == 0 && trace_copies[1] == 2,
+          $sformatf("%s: copies at %p, 0 and 2 expected", name, trace_copies));
+    check(trace_entries.size() == 2 && trace_entries[0] == 16 * 3 + 0 && trace_entries[1] == 16 * 5 + 1,
+          $sformatf("%s: entries %p, count 0 at 3 and count 1 at 5 expected", name, trace_entries));
+    check(trace_writes.size() == 2 && trace_writes[0] == 16 * 4 + 1
+          && trace_writes[1] == 1000000 + 16 * 6 + 0,
+          $sformatf("%s: count writes %p, count 1 at 4 and count 0 with the free at 6 expected",
+                    name, trace_writes));
+    check(trace_frees.size() == 1 && trace_frees[0] == 7,
+          $sformatf("%s: frees at %p, one at 7 expected", name, trace_frees));
+    trace_cell = -1;
+  endtask
+
   // A single-bit and a double-bit error are written into stored cells of a
   // frame that waits behind a stalled port.
   task automatic test_ecc();
@@ -753,6 +1014,7 @@ module buffer_tb;
     decision       = '0;
     switch_config  = '0;
     tx_open        = '1;
+    trace_cell     = -1;
     if (!$value$plusargs("test=%s", only)) only = "all";
     verbose = $test$plusargs("verbose");
     if (only == "all" || only == "broadcast") test_broadcast();
@@ -770,6 +1032,10 @@ module buffer_tb;
     if (only == "all" || only == "wait")      test_decision_wait();
     if (only == "all" || only == "priority")  test_priority();
     if (only == "all" || only == "ecc")       test_ecc();
+    if (only == "all" || only == "abort")     test_replay_abort();
+    if (only == "all" || only == "readcount") test_replay_read_count();
+    if (only == "all" || only == "backlog")   test_chain_backlog();
+    if (only == "all" || only == "lost")      test_lost_clocks();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "buffer unit tests failed");
     $finish;

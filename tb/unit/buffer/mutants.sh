@@ -25,7 +25,7 @@ plant() {
   fi
   copies=""
   for source in $sources; do copies="$copies $directory/$(basename "$source")"; done
-  if ! verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
       --top-module buffer_tb -Mdir "$directory/obj" -o buffer_tb \
       $copies tb/unit/buffer/buffer_tb.sv > "$directory/build.log" 2>&1; then
     echo "$name: does not build"
@@ -63,6 +63,14 @@ plant close_after_pick_written rtl/core/egress_scheduler.sv \
   "tx_open\[pick_port\] \&\& !pick_cancel" "tx_open[pick_port]" toggle
 plant no_frame_release rtl/core/buffer_manager.sv \
   "count_write \&\& write_free \&\& write_last;" "1'b0;" broadcast
+plant chain_queue_shallow rtl/core/buffer_manager.sv \
+  "CHAIN_DEPTH   = 512;" "CHAIN_DEPTH   = 32;" backlog
+
+# Murphi counterexamples, each against its replay
+plant replay_abort_drops_chain rtl/core/buffer_manager.sv \
+  "\&\& d2_frame.cell_count != 0;" "\&\& d2_frame.cell_count != 0 \&\& d2_frame.status != END_ABORTED;" abort
+plant replay_no_count_forwarding rtl/core/buffer_manager.sv \
+  'if (writing \&\& slot.valid' 'if (1'"'"'b0 \&\& slot.valid' readcount
 
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -707,6 +707,95 @@ module tb_parse_engine;
     endcase
   endfunction
 
+  // CONTEXT BANK REPLAYS
+  // The three context counterexamples of the pipeline model, replayed on a
+  // bank of its own. Cycles count from the bank read. The context is a
+  // counter modulo 4: a first cell starts from the fresh value 1, and every
+  // cell writes back its entry plus one. The replay fails if the entry that
+  // a cell sees at its loop input differs from the value in program order.
+  localparam int REPLAY_CYCLES = 16;
+
+  logic                 replay_read_valid;
+  logic [PORT_BITS-1:0] replay_read_port;
+  logic                 replay_fresh_valid;
+  logic [1:0]           replay_entry;
+  logic [1:0]           replay_write;
+
+  parse_context_bank #(.WIDTH(2)) replay_bank (
+    .clk         (clk),
+    .reset       (reset),
+    .read_valid  (replay_read_valid),
+    .read_port   (replay_read_port),
+    .fresh_valid (replay_fresh_valid),
+    .fresh_data  (2'd1),
+    .entry_data  (replay_entry),
+    .write_data  (replay_write)
+  );
+
+  task automatic replay_context(input string name, input int read_cycle [], input int read_port [],
+                                input bit read_first [], input int check_cycle, input int check_value);
+    int   reader     [REPLAY_CYCLES];  // index of the read issued in each cycle, or -1
+    logic [1:0] shadow [NUM_PORTS];    // context in program order
+    logic [1:0] expected [];
+    logic [1:0] seen     [];
+    int   errors;
+    expected = new[read_cycle.size()];
+    seen     = new[read_cycle.size()];
+    for (int cycle = 0; cycle < REPLAY_CYCLES; cycle++) reader[cycle] = -1;
+    for (int index = 0; index < read_cycle.size(); index++) reader[read_cycle[index]] = index;
+    // Every case starts from stored contexts of zero.
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      shadow[port]                  = 2'd0;
+      replay_bank.ram.storage[port] = 2'd0;
+    end
+    for (int index = 0; index < read_cycle.size(); index++) begin
+      expected[index]          = read_first[index] ? 2'd1 : shadow[read_port[index]];
+      shadow[read_port[index]] = expected[index] + 2'd1;
+    end
+
+    // The entry is sampled after the inputs of its cycle have settled,
+    // because a writer one stage ahead reaches it through a bypass.
+    errors = 0;
+    for (int cycle = 0; cycle < REPLAY_CYCLES; cycle++) begin
+      replay_read_valid  <= reader[cycle] >= 0;
+      replay_read_port   <= reader[cycle] >= 0 ? PORT_BITS'(read_port[reader[cycle]]) : '0;
+      replay_fresh_valid <= cycle >= 3 && reader[cycle - 3] >= 0 && read_first[reader[cycle - 3]];
+      replay_write       <= cycle >= 6 && reader[cycle - 6] >= 0 ? seen[reader[cycle - 6]] + 2'd1 : 2'd0;
+      #2;
+      if (cycle >= 4 && reader[cycle - 4] >= 0) begin
+        int index;
+        index       = reader[cycle - 4];
+        seen[index] = replay_entry;
+        if (replay_entry !== expected[index]) begin
+          $display("FAIL: %s: read %0d of port %0d at cycle %0d took %0d at its loop input, %0d expected",
+                   name, index, read_port[index], read_cycle[index], replay_entry, expected[index]);
+          errors++;
+        end else if (cycle == check_cycle && replay_entry != 2'(check_value)) begin
+          $display("FAIL: %s: entry %0d at cycle %0d, %0d expected", name, replay_entry, check_cycle,
+                   check_value);
+          errors++;
+        end
+      end
+      @(posedge clk);
+      #1;
+    end
+    replay_read_valid  <= 1'b0;
+    replay_fresh_valid <= 1'b0;
+    repeat (8) @(posedge clk);
+    if (errors == 0) passed++;
+    else             failed++;
+    $display("replay %s: %s", name, errors == 0 ? "passed" : "FAILED");
+  endtask
+
+  task automatic replay_contexts();
+    replay_context("murphi_context_no_forwarding", '{0, 2, 4, 6}, '{1, 1, 1, 1},
+                   '{1'b1, 1'b0, 1'b1, 1'b1}, 6, 2);
+    replay_context("murphi_context_forward_at_loop_only", '{0, 3, 5, 7}, '{1, 1, 1, 0},
+                   '{1'b1, 1'b0, 1'b1, 1'b1}, 7, 2);
+    replay_context("murphi_context_read_during_write", '{0, 2, 4, 6, 8, 10}, '{1, 0, 0, 1, 0, 0},
+                   '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1}, 10, 2);
+  endtask
+
   initial begin
     int frames;
     announce_valid = 1'b0;
@@ -718,8 +807,14 @@ module tb_parse_engine;
     for (int bin = 0; bin < BINS; bin++) coverage[bin] = 0;
     if ($value$plusargs("frames=%d", frames) == 0) frames = 20000;
 
+    replay_read_valid  = 1'b0;
+    replay_read_port   = '0;
+    replay_fresh_valid = 1'b0;
+    replay_write       = '0;
+
     repeat (4) @(posedge clk);
     #1 reset = 1'b0;
+    replay_contexts();
     repeat (2) step_cycle();
 
     // Directed frames alone on port 3, cells two cycles apart.
