@@ -867,6 +867,20 @@ numbers, and its descriptor is written before the frame number is linked into ea
 destination queue. A frame that finds no free frame number is dropped
 (EVENT_NO_FRAME_NUMBER). At most 32 ended frames wait for their decision.
 
+Dropped and cut frames wait in a queue of chains, 512 entries in one DP16KD, and the
+walk returns one cell per slot without a gap between chains. A chain still waiting
+at slot t was pushed at a slot u with at least t - u cells ahead of it, so every
+waiting chain was pushed within the last B slots, where B is the largest backlog of
+the walk in cells. Over a busy period each port pushes the cells of at most one frame
+begun before it (32) and the cells it receives, the twelve ports receive at most
+0.904 cells per slot, and a decision comes at most about 20 slots after its frame
+ends, which adds 18 cells, so B is at most 12 x 33 + 18 = 414. A port ends a frame
+at most every 26.25 slots (84 byte times), so it pushes at most 17 chains in that
+window and twelve ports at most 204. An aborted frame holds at most 31 cells and its
+port then stays held for 105 µs, so twelve clocks lost at once stay within that
+count. The buffer unit test with every port ending a dropped 32-cell frame together
+and then dropping 64-byte frames at line rate queues 168 chains.
+
 Read counts
 ~~~~~~~~~~~
 
@@ -1012,9 +1026,11 @@ register_read_data  32     valid with register_done, zero for a write
 ==================  =====  ==================================================
 
 The two tables take commands from the decoder on one port each. A command is
-issued with ``command_valid`` for one cycle and answered with ``command_done`` for
-one cycle within 64 core cycles, in the table's own read-modify-write pipeline, so
-it sees every learn or lookup before it and is seen by every one after it.
+issued with ``command_valid`` for one cycle, only after the previous one's
+``command_done``, and answered with ``command_done`` for one cycle within 64 core
+cycles, in the table's own read-modify-write pipeline. A frame's lookup that enters
+in the same cycle as the command or earlier comes before it, and every later one
+sees its result.
 
 ==================  =====  ==================================================
 Signal              Bits   Meaning
@@ -1297,7 +1313,8 @@ not poll them at any interval and takes differences of successive reads.
    * - 6
      - RX_DISCARDED
      - frames discarded whole by the receive MAC because its FIFO was closed or the
-       core was not ready at the SFD
+       core was not ready at the SFD, and frames cut because the FIFO closed under
+       them
    * - 7
      - DROP_FILTERED
      - ACTION_FILTERED
@@ -1324,10 +1341,12 @@ not poll them at any interval and takes differences of successive reads.
      - frames sent without TX_ER
    * - 15
      - TX_OCTETS
-     - bytes sent after the SFD, FCS included, frames with TX_ER too
+     - bytes sent after the SFD, FCS included, frames with TX_ER too, and the byte
+       sent with TX_ER when a frame's next beat is missing
    * - 16
      - TX_ERRORS
-     - frames sent with TX_ER or truncated by a transmit reset
+     - frames sent with TX_ER, and frames truncated by a transmit reset (from the
+       first preamble byte)
    * - 17
      - TX_LIMITED
      - copies not queued to this port because its queue was at its limit
@@ -1347,6 +1366,15 @@ Switch counters:
    * - 1
      - ECC_UNCORRECTABLE
      - 64-bit words read from the buffer with an uncorrectable error
+
+A frame counts in at most one of the drop counters 7 to 13: DROP_CUT when it was
+cut, otherwise the counter of its action when the action drops it, otherwise
+DROP_NO_FRAME_NUMBER or DROP_QUEUE_LIMIT by its event. A frame with a bad end status
+counts only in its receive error counter, and a good frame whose allowed mask leaves
+no destination counts in no drop counter. RX_FRAMES and RX_OCTETS count every frame
+with a good end status, dropped or not. A frame already under way when a receive
+port leaves reset is ignored by the MAC and not counted, because the MAC never saw
+its SFD.
 
 The counters live in block RAM in the core. A frame event (see the records)
 carries the ingress port, end status, action, kind, length and the destinations
@@ -1860,8 +1888,13 @@ In the final recorded run every passing model found no error with its covers hit
 and each deliberately broken variant (no forwarding, forwarding at the loop input
 only, no compare in the read stage, a loop of three stages, an abort that drops its
 chain, a walk that reads a link after the free) was caught. Each counterexample is
-kept as a directed case in ``tests/cases/murphi_*.txt`` for a unit testbench. No
-testbench runs them yet.
+kept as a directed case in ``tests/cases/murphi_*.txt``. The buffer unit test replays
+the abort and read-count cases and the parse unit test the three context cases, and
+each replay fails on a copy with its fix taken out (``make buffer-mutants`` and
+``make parse-mutants``). The case of the walk that reads a link after the free is not
+replayed: at full size it needs all but three cells held, and even then the reused
+cell's link is rewritten only by its frame's second allocation, which the case never
+reaches, so a late read would not show.
 
 The models fixed these rules, which the sections above rely on:
 
