@@ -1231,6 +1231,10 @@ AT_RESULT and AT_DATA hold its outcome for the next read. Slot numbers are table
      - 0
      - 0 hit, 1 refused, 29:16 slot
 
+AT_DATA is loaded only by a lookup or a read by slot, and the key registers only by
+a read by slot. A write of AT_COMMAND with an operation other than 1 to 4 is
+acknowledged and does nothing.
+
 Flow table access, with the same command rules. Slot numbers are table x 3,072 +
 set x 6 + way, and 6,144 + entry for the stash.
 
@@ -1386,7 +1390,7 @@ Gray value with two flops, converts it to binary, and adds the difference from t
 value it saw last (modulo 2^16) to the 64-bit counter. Every such source is visited
 at least once every 256 core cycles (3.3 µs), in which no MAC counter can advance by
 more than 410, so no count is lost. Counter 17 and the ECC counts are collected the
-same way from 16-bit binary counters in core_clk. The MAC counters have no reset, so a
+same way from 16-bit binary counters in core_clk, which a core reset clears. The MAC counters have no reset, so a
 port or transmit reset never moves them backwards, and after a core reset the core
 takes the first value it sees from each as its starting point. A transmit MAC
 counts a frame cut by a transmit reset in TX_ERRORS as the reset arrives.
