@@ -962,9 +962,12 @@ Command    Transfer                                        Bits
            byte, 32 data bits
 =========  ==============================================  ======
 
-* While the command byte is shifted in, MISO shifts out the status byte of the
-  previous access: bit 7 PLL locked, bit 6 core ready, bit 1 previous access timed
-  out, bit 0 previous access answered not ready. The other bits are zero.
+* While the command byte is shifted in, MISO shifts out the status byte: bit 7 PLL
+  locked, bit 6 core ready, bit 1 previous access timed out, bit 0 previous access
+  answered not ready. The other bits are zero. Each bit is taken as it is shifted
+  out, so a core write that times out just before the next transfer still shows
+  bit 1. Bits 1 and 0 describe the previous access of any kind, and STATUS bits 2
+  and 3 the previous core access.
 * MISO is low during the address bytes, the dummy byte and a write's data bits,
   and high impedance while CS_N is high. The dummy byte on MOSI is ignored.
 * A write is issued after its last data bit. A transfer that ends early is
@@ -1567,7 +1570,8 @@ core_clk synchronizes each toggle with two flops and finds its edges.
 * After a core reset every port starts held and returns by the same rule.
 
 PORT_CLOCK_STATUS bit i is set while port i is lost and bit 16 + i while its clock
-is off rate. A change of either toggles the interrupt source of IRQ_STATUS bit 1.
+is off rate. A stopped clock is off rate too, so a pulled cable sets both bits at
+the end of its window. A change of either toggles the interrupt source of IRQ_STATUS bit 1.
 
 Clock crossings
 ---------------

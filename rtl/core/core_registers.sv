@@ -471,23 +471,27 @@ module core_registers
   end
 
   // INTERRUPT TOGGLES
+  // The toggles keep their level through a core reset, because the management
+  // domain would take a toggle that falls with the reset as an event.
   logic [2*NUM_PORTS-1:0] clock_status_seen;
   logic [31:0]            learn_refused_seen;
+  logic [2:0]             event_toggle = '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      core_event_toggle  <= '0;
       clock_status_seen  <= '0;
       learn_refused_seen <= '0;
     end else begin
       clock_status_seen  <= {port_off_rate, port_lost};
       learn_refused_seen <= learn_refused_count;
-      if (clock_status_seen != {port_off_rate, port_lost}) core_event_toggle[0] <= ~core_event_toggle[0];
-      if (learn_refused_seen != learn_refused_count)       core_event_toggle[1] <= ~core_event_toggle[1];
+      if (clock_status_seen != {port_off_rate, port_lost}) event_toggle[0] <= ~event_toggle[0];
+      if (learn_refused_seen != learn_refused_count)       event_toggle[1] <= ~event_toggle[1];
       if (flow_answer && flow_command_refused && flow_operation == OPERATION_WRITE)
-        core_event_toggle[2] <= ~core_event_toggle[2];
+        event_toggle[2] <= ~event_toggle[2];
     end
   end
+
+  assign core_event_toggle = event_toggle;
 
 `ifndef SYNTHESIS
   // BUS RULES
