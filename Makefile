@@ -13,8 +13,10 @@ LIB_SOURCES := $(sort $(wildcard rtl/lib/*.sv))
 MAC_SOURCES := $(sort $(wildcard rtl/mac/*.sv))
 CORE_PACKAGES := $(sort $(wildcard rtl/core/*_pkg.sv))
 CORE_SOURCES := $(CORE_PACKAGES) $(filter-out $(CORE_PACKAGES),$(sort $(wildcard rtl/core/*.sv)))
+MGMT_SOURCES := $(sort $(wildcard rtl/mgmt/*.sv))
 TOP_SOURCES := $(sort $(wildcard rtl/top/*.sv))
-RTL_SOURCES := $(PACKAGE_SOURCES) $(LIB_SOURCES) $(MAC_SOURCES) $(CORE_SOURCES) $(TOP_SOURCES)
+RTL_SOURCES := $(PACKAGE_SOURCES) $(LIB_SOURCES) $(MAC_SOURCES) $(CORE_SOURCES) $(MGMT_SOURCES) \
+               $(TOP_SOURCES)
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 LPF := constraints/switch.lpf
 
@@ -24,6 +26,9 @@ LPF := constraints/switch.lpf
 -include rtl/core/parse.mk
 -include rtl/core/buffer.mk
 -include rtl/core/fwd.mk
+-include rtl/core/flow.mk
+-include rtl/core/stats.mk
+-include rtl/mgmt/mgmt.mk
 -include murphi/murphi.mk
 
 .PHONY: help lint synth pnr pack pack-check pins-check timing-check mutation-check ci release seeds
@@ -60,45 +65,54 @@ synth:
 
 # PLACE AND ROUTE
 PNR_DIR := $(BUILD)/pnr/grade$(SPEED)-seed$(SEED)
+PNR_SCRIPTS := scripts/flow/place_clocks.py scripts/flow/floorplan.py scripts/flow/route_clocks.py \
+  scripts/flow/rgmii_delays.py
 
+# A failed nextpnr run still leaves its reports, so every check runs and the target fails if any did.
 pnr: synth
 	@mkdir -p $(PNR_DIR)
-	$(STAGE) --stamp $(PNR_DIR)/stamp --inputs $(SYNTH_JSON) $(LPF) scripts/flow/place_clocks.py scripts/flow/rgmii_delays.py \
+	status=0; \
+	$(STAGE) --stamp $(PNR_DIR)/stamp --inputs $(SYNTH_JSON) $(LPF) scripts/pins/pins.csv $(PNR_SCRIPTS) \
 	  --outputs $(PNR_DIR)/switch_top.config $(PNR_DIR)/report.json -- \
-	  env RGMII_DELAYS=$(PNR_DIR)/rgmii_delays.txt \
+	  env RGMII_DELAYS=$(PNR_DIR)/rgmii_delays.txt FLOORPLAN_REPORT=$(PNR_DIR)/floorplan.txt \
+	  PIN_TABLE=scripts/pins/pins.csv \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) \
-	  --placer static --json $(SYNTH_JSON) --lpf $(LPF) --pre-pack scripts/flow/place_clocks.py \
+	  --placer static --json $(SYNTH_JSON) --lpf $(LPF) \
+	  --pre-pack scripts/flow/place_clocks.py --pre-place scripts/flow/floorplan.py \
+	  --pre-route scripts/flow/route_clocks.py --post-route scripts/flow/rgmii_delays.py \
 	  --textcfg $(PNR_DIR)/switch_top.config --write $(PNR_DIR)/routed.json \
-	  --report $(PNR_DIR)/report.json --detailed-timing-report \
-	  --post-route scripts/flow/rgmii_delays.py -l $(PNR_DIR)/nextpnr.log -q
-	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
-	python3 scripts/flow/rgmii_check.py $(PNR_DIR)/rgmii_delays.txt rtl/top/switch_top.sv
-	python3 scripts/flow/crossing_report.py $(PNR_DIR)/report.json
-	python3 scripts/flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	  --report $(PNR_DIR)/report.json --detailed-timing-report -l $(PNR_DIR)/nextpnr.log -q || status=1; \
+	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log || status=1; \
+	python3 scripts/flow/rgmii_check.py $(PNR_DIR)/rgmii_delays.txt rtl/top/switch_top.sv || status=1; \
+	python3 scripts/flow/crossing_report.py $(PNR_DIR)/report.json || status=1; \
+	python3 scripts/flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
+	exit $$status
 
 timing-check:
 	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
 
 pack: pnr
 	ecppack --compress $(PNR_DIR)/switch_top.config $(PNR_DIR)/switch_top.bit
+	python3 scripts/flow/sysconfig_check.py $(PNR_DIR)/switch_top.bit
 
 # The committed seed is 1; it and at least one of the other three must pass.
 seeds: synth
 	for seed in 1 2 3 4; do \
-	  ( $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/seed$$seed.out 2>&1; \
-	    echo $$? > $(BUILD)/seed$$seed.status ) & \
+	  mkdir -p $(BUILD)/pnr/grade$(SPEED)-seed$$seed; \
+	  ( $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr/grade$(SPEED)-seed$$seed/make.out 2>&1; \
+	    echo $$? > $(BUILD)/pnr/grade$(SPEED)-seed$$seed/status ) & \
 	done; wait
 	passed=0; for seed in 1 2 3 4; do \
-	  status=$$(cat $(BUILD)/seed$$seed.status); echo "seed $$seed: exit $$status"; \
+	  status=$$(cat $(BUILD)/pnr/grade$(SPEED)-seed$$seed/status); echo "grade $(SPEED) seed $$seed: exit $$status"; \
 	  [ "$$status" = 0 ] && passed=$$((passed + 1)); done; \
-	[ "$$(cat $(BUILD)/seed1.status)" = 0 ] && [ $$passed -ge 2 ]
+	[ "$$(cat $(BUILD)/pnr/grade$(SPEED)-seed1/status)" = 0 ] && [ $$passed -ge 2 ]
 
 # Packing needs a routed image, which CI cannot afford, so CI packs the netlist onto the
 # device's cells and checks that every pin, clock and block RAM fits.
 pack-check: synth
 	@mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(SYNTH_JSON) --lpf $(LPF) \
-	  --pack-only -l $(BUILD)/pack/nextpnr.log -q
+	  --pre-pack scripts/flow/place_clocks.py --pack-only -l $(BUILD)/pack/nextpnr.log -q
 	python3 scripts/flow/pack_summary.py $(BUILD)/pack/nextpnr.log
 
 # PLANTED FAULTS

@@ -118,8 +118,6 @@ Pins
 
 "During reset" is the state while the management domain is in reset for the
 management pins, and while the transmit domain is in reset for the transmit pins.
-Until the MDIO master and the register bus are built, ``mdc`` is held low, ``mdio``
-is released, ``spi_miso`` is high impedance and ``irq_n`` is high.
 
 Frames
 ------
@@ -140,18 +138,19 @@ on every byte after the SFD, the FCS included.
    * - 64 to 2,000 bytes, good FCS, no RX_ER
      - switched on its decision
    * - shorter than 64 bytes, or ended by RX_ER with fewer than 64 bytes received
-     - erased by the MAC, takes no cell, counted as a runt
+     - erased by the MAC, takes no cell, counted in RX_RUNTS
    * - 64 bytes or more with a bad FCS
      - stored and dropped (ACTION_BAD_FRAME), counted in RX_FCS_ERRORS
    * - RX_ER after 64 or more bytes
      - ended there, stored and dropped as an FCS error
    * - longer than 2,000 bytes
      - stored up to 2,004 bytes, dropped, counted in RX_LENGTH_ERRORS
-   * - SFD while the port's FIFO is closed or the core is not ready, or a frame
-       under way when the port leaves reset
-     - discarded whole and counted by the MAC
+   * - SFD while the port's FIFO is closed or the core is not ready
+     - discarded whole, counted in RX_DISCARDED
+   * - a frame under way when the port leaves reset
+     - ignored until the line is idle, not counted
    * - more than the receive FIFO can hold
-     - ended with an FCS error and dropped, counted as an overflow by the MAC
+     - ended with an FCS error and dropped, counted in RX_FCS_ERRORS
    * - cut by a lost receive clock
      - ended with an abort, its cells freed, counted in RX_ABORTS
    * - from a disabled port
@@ -364,6 +363,25 @@ reference model, besides the pins.
    * - ``free_frame_count`` [10:0]
      - egress_queues
      - free frame numbers
+   * - ``allocate``, ``in_port``
+     - buffer_manager
+     - a cell taken from the free list, charged to its ingress port
+   * - ``cut_now``
+     - buffer_manager
+     - a cell with bytes that found no room and was not stored
+   * - ``free_push``, ``free_push_port``
+     - buffer_manager
+     - a cell returned to the free list, and the port it was charged to
+   * - ``pick_valid``, ``pick_port``, ``pick_new``
+     - egress_scheduler
+     - a cell picked for a transmit port, the first of its frame when
+       ``pick_new`` is set
+   * - ``enqueue_valid``, ``frame_next``
+     - buffer_manager
+     - a frame number taken by a queued frame
+   * - ``frame_release_valid``, ``frame_release``
+     - egress_queues
+     - a frame number returned after the last copy was read
 
 At quiescence the testbench expects 1,536 free cells, 1,024 free frame numbers,
 1,152 free shared cells and no cell charged to any port.

@@ -5,14 +5,32 @@ module switch_core
   input  logic                        clk,
   input  logic                        reset,
   output logic                        core_ready,
-  input  port_config_t [NUM_PORTS-1:0] port_config,
-  input  switch_config_t              switch_config,
+
+  // REGISTER BRIDGE, from mgmt_clk
+  input  logic                        bridge_request,
+  input  logic                        bridge_write,
+  input  logic [15:0]                 bridge_address,
+  input  logic [31:0]                 bridge_write_data,
+  output logic                        bridge_acknowledge,
+  output logic [31:0]                 bridge_read_data,
+  output logic [2:0]                  core_event_toggle,
+
+  // RECEIVE CLOCKS AND PORT RESETS
+  input  logic [NUM_PORTS-1:0]        activity_toggle,     // from each rx_clk
+  input  logic [NUM_PORTS-1:0]        rx_soft_reset,       // from mgmt_clk
+  output logic [NUM_PORTS-1:0]        port_hold,
 
   // RECEIVE FIFOS
   input  logic [NUM_PORTS-1:0][9:0]   rx_words_available,
   output logic [NUM_PORTS-1:0]        rx_read,
   input  logic [NUM_PORTS-1:0][35:0]  rx_read_word,
-  input  logic [NUM_PORTS-1:0]        rx_abort,
+
+  // MAC COUNTERS, Gray-coded in rx_clk and tx_clk
+  input  logic [NUM_PORTS-1:0][15:0]  rx_runt_gray,
+  input  logic [NUM_PORTS-1:0][15:0]  rx_discard_gray,
+  input  logic [NUM_PORTS-1:0][15:0]  tx_frame_gray,
+  input  logic [NUM_PORTS-1:0][15:0]  tx_octet_gray,
+  input  logic [NUM_PORTS-1:0][15:0]  tx_error_gray,
 
   // TRANSMIT FIFOS
   output logic [NUM_PORTS-1:0]        tx_write,
@@ -25,6 +43,54 @@ module switch_core
   output logic                        frame_event_valid,
   output frame_event_t                frame_event
 );
+
+  // REGISTERS
+  logic                         register_request;
+  logic                         register_write;
+  logic [15:0]                  register_address;
+  logic [31:0]                  register_write_data;
+  logic                         register_done;
+  logic [31:0]                  register_read_data;
+  port_config_t [NUM_PORTS-1:0] port_config;
+  switch_config_t               switch_config;
+  logic [15:0]                  aging_time;
+
+  register_bridge_core u_bridge (
+    .clk                 (clk),
+    .reset               (reset),
+    .bridge_request      (bridge_request),
+    .bridge_write        (bridge_write),
+    .bridge_address      (bridge_address),
+    .bridge_write_data   (bridge_write_data),
+    .bridge_acknowledge  (bridge_acknowledge),
+    .bridge_read_data    (bridge_read_data),
+    .register_request    (register_request),
+    .register_write      (register_write),
+    .register_address    (register_address),
+    .register_write_data (register_write_data),
+    .register_done       (register_done),
+    .register_read_data  (register_read_data)
+  );
+
+  // CLOCK MONITOR
+  logic [NUM_PORTS-1:0] rx_abort;
+  logic [NUM_PORTS-1:0] port_lost;
+  logic [NUM_PORTS-1:0] port_off_rate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                 clock_status_toggle;  // core_registers keeps its own change toggle
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  clock_monitor u_clock_monitor (
+    .clk             (clk),
+    .reset           (reset),
+    .activity_toggle (activity_toggle),
+    .rx_soft_reset   (rx_soft_reset),
+    .port_hold       (port_hold),
+    .rx_abort        (rx_abort),
+    .port_lost       (port_lost),
+    .port_off_rate   (port_off_rate),
+    .status_toggle   (clock_status_toggle)
+  );
 
   // SEGMENTER AND ARBITER
   logic [NUM_PORTS-1:0]      cell_ready;
@@ -93,9 +159,19 @@ module switch_core
   logic                 table_response_hit;
   logic [PORT_BITS-1:0] table_response_port;
   logic                 table_response_learned;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]          refused_count;      // for the statistics block
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]          refused_count;
+  logic                 address_command_valid;
+  logic [2:0]           address_command_operation;
+  logic [59:0]          address_command_key;
+  logic [4:0]           address_command_data;
+  logic [13:0]          address_command_slot;
+  logic                 address_command_done;
+  logic                 address_command_hit;
+  logic                 address_command_refused;
+  logic [13:0]          address_result_slot;
+  logic [59:0]          address_result_key;
+  logic [5:0]           address_result_data;
+  logic [13:0]          address_entry_count;
 
   address_table u_address (
     .clk                 (clk),
@@ -111,25 +187,101 @@ module switch_core
     .response_hit        (table_response_hit),
     .response_port       (table_response_port),
     .response_learned    (table_response_learned),
-    .refused_count       (refused_count)
+    .refused_count       (refused_count),
+    .aging_time          (aging_time),
+    .command_valid       (address_command_valid),
+    .command_operation   (address_command_operation),
+    .command_key         (address_command_key),
+    .command_data        (address_command_data),
+    .command_slot        (address_command_slot),
+    .command_done        (address_command_done),
+    .command_hit         (address_command_hit),
+    .command_refused     (address_command_refused),
+    .result_slot         (address_result_slot),
+    .result_key          (address_result_key),
+    .result_data         (address_result_data),
+    .entry_count         (address_entry_count)
   );
+
+  // FLOW TABLE
+  localparam int FLOW_LATENCY = 7;  // flow_table LATENCY
+
+  logic                 flow_ready;
+  logic                 flow_valid;
+  logic                 flow_hit;
+  logic                 flow_drop;
+  logic                 flow_set_priority;
+  logic [1:0]           flow_priority;
+  logic                 flow_set_mask;
+  logic [NUM_PORTS-1:0] flow_mask;
+  logic                 flow_command_valid;
+  logic [2:0]           flow_command_operation;
+  logic [71:0]          flow_command_key;
+  logic [16:0]          flow_command_data;
+  logic [13:0]          flow_command_slot;
+  logic                 flow_command_done;
+  logic                 flow_command_hit;
+  logic                 flow_command_refused;
+  logic [13:0]          flow_result_slot;
+  logic [71:0]          flow_result_key;
+  logic [16:0]          flow_result_data;
+  logic [13:0]          flow_entry_count;
+
+  flow_table u_flow (
+    .clk               (clk),
+    .reset             (reset),
+    .init_done         (flow_ready),
+    .port_config       (port_config),
+    .result_valid      (result_valid),
+    .result            (result),
+    .flow_valid        (flow_valid),
+    .flow_hit          (flow_hit),
+    .flow_drop         (flow_drop),
+    .flow_set_priority (flow_set_priority),
+    .flow_priority     (flow_priority),
+    .flow_set_mask     (flow_set_mask),
+    .flow_mask         (flow_mask),
+    .command_valid     (flow_command_valid),
+    .command_operation (flow_command_operation),
+    .command_key       (flow_command_key),
+    .command_data      (flow_command_data),
+    .command_slot      (flow_command_slot),
+    .command_done      (flow_command_done),
+    .command_hit       (flow_command_hit),
+    .command_refused   (flow_command_refused),
+    .result_slot       (flow_result_slot),
+    .result_key        (flow_result_key),
+    .result_data       (flow_result_data),
+    .entry_count       (flow_entry_count)
+  );
+
+  // A flow result arrives exactly FLOW_LATENCY cycles after its parse result.
+  // synthesis translate_off
+  logic [FLOW_LATENCY:0] flow_expected;
+
+  always_ff @(posedge clk) begin
+    if (reset) flow_expected <= '0;
+    else       flow_expected <= {flow_expected[FLOW_LATENCY-1:0], result_valid};
+    if (!reset && flow_valid != flow_expected[FLOW_LATENCY-1])
+      $error("flow result out of step with its parse result");
+  end
+  // synthesis translate_on
 
   logic              decision_valid;
   forward_decision_t decision;
 
-  // The flow table is not built yet, so every frame misses it.
-  forwarding u_forwarding (
+  forwarding #(.FLOW_LATENCY(FLOW_LATENCY)) u_forwarding (
     .clk                       (clk),
     .reset                     (reset),
     .port_config               (port_config),
     .result_valid              (result_valid),
     .result                    (result),
-    .flow_hit                  (1'b0),
-    .flow_drop                 (1'b0),
-    .flow_set_priority         (1'b0),
-    .flow_priority             (2'd0),
-    .flow_set_mask             (1'b0),
-    .flow_mask                 ('0),
+    .flow_hit                  (flow_hit),
+    .flow_drop                 (flow_drop),
+    .flow_set_priority         (flow_set_priority),
+    .flow_priority             (flow_priority),
+    .flow_set_mask             (flow_set_mask),
+    .flow_mask                 (flow_mask),
     .table_request_valid       (table_request_valid),
     .table_request_vid         (table_request_vid),
     .table_request_destination (table_request_destination),
@@ -168,11 +320,11 @@ module switch_core
   logic                                frame_release_valid;
   logic [FRAME_BITS-1:0]               frame_release;
 
-  // Read by the testbench now and by the statistics block once it is built
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [CELL_BITS-1:0]                free_cell_count;
-  logic [NUM_PORTS-1:0][CELL_BITS-1:0] port_cell_count;
   logic [CELL_BITS-1:0]                shared_free_count;
+  // Read by the testbench
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_PORTS-1:0][CELL_BITS-1:0] port_cell_count;
   logic [4:0]                          buffer_error_flags;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -222,10 +374,10 @@ module switch_core
   logic                    pick_new;
   logic [FRAME_BITS-1:0]   dequeue_frame;
   frame_descriptor_t       dequeue_descriptor;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                    ecc_corrected;      // for the statistics block
+  logic [6:0]              dequeue_last_bytes;
+  logic                    dequeue_single;
+  logic                    ecc_corrected;
   logic                    ecc_uncorrectable;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   egress_queues u_egress (
     .clk                  (clk),
@@ -246,7 +398,9 @@ module switch_core
     .pick_port            (pick_port),
     .pick_new             (pick_new),
     .dequeue_frame        (dequeue_frame),
-    .dequeue_descriptor   (dequeue_descriptor)
+    .dequeue_descriptor   (dequeue_descriptor),
+    .dequeue_last_bytes   (dequeue_last_bytes),
+    .dequeue_single       (dequeue_single)
   );
 
   egress_scheduler u_scheduler (
@@ -259,6 +413,8 @@ module switch_core
     .pick_new               (pick_new),
     .dequeue_frame          (dequeue_frame),
     .dequeue_descriptor     (dequeue_descriptor),
+    .dequeue_last_bytes     (dequeue_last_bytes),
+    .dequeue_single         (dequeue_single),
     .buffer_read_enable     (buffer_read_enable),
     .buffer_read_address    (buffer_read_address),
     .buffer_read_data       (buffer_read_data),
@@ -278,10 +434,86 @@ module switch_core
     .ecc_uncorrectable      (ecc_uncorrectable)
   );
 
+  // STATISTICS
+  logic        statistics_ready;
+  logic        stats_read_request;
+  logic [8:0]  stats_read_index;
+  logic        stats_read_done;
+  logic [63:0] stats_read_value;
+
+  statistics u_statistics (
+    .clk                (clk),
+    .reset              (reset),
+    .init_done          (statistics_ready),
+    .frame_event_valid  (frame_event_valid),
+    .frame_event        (frame_event),
+    .rx_runt_gray       (rx_runt_gray),
+    .rx_discard_gray    (rx_discard_gray),
+    .tx_frame_gray      (tx_frame_gray),
+    .tx_octet_gray      (tx_octet_gray),
+    .tx_error_gray      (tx_error_gray),
+    .ecc_corrected      (ecc_corrected),
+    .ecc_uncorrectable  (ecc_uncorrectable),
+    .stats_read_request (stats_read_request),
+    .stats_read_index   (stats_read_index),
+    .stats_read_done    (stats_read_done),
+    .stats_read_value   (stats_read_value)
+  );
+
+  core_registers u_registers (
+    .clk                       (clk),
+    .reset                     (reset),
+    .register_request          (register_request),
+    .register_write            (register_write),
+    .register_address          (register_address),
+    .register_write_data       (register_write_data),
+    .register_done             (register_done),
+    .register_read_data        (register_read_data),
+    .port_config               (port_config),
+    .switch_config             (switch_config),
+    .aging_time                (aging_time),
+    .address_command_valid     (address_command_valid),
+    .address_command_operation (address_command_operation),
+    .address_command_key       (address_command_key),
+    .address_command_data      (address_command_data),
+    .address_command_slot      (address_command_slot),
+    .address_command_done      (address_command_done),
+    .address_command_hit       (address_command_hit),
+    .address_command_refused   (address_command_refused),
+    .address_result_slot       (address_result_slot),
+    .address_result_key        (address_result_key),
+    .address_result_data       (address_result_data),
+    .address_entry_count       (address_entry_count),
+    .flow_command_valid        (flow_command_valid),
+    .flow_command_operation    (flow_command_operation),
+    .flow_command_key          (flow_command_key),
+    .flow_command_data         (flow_command_data),
+    .flow_command_slot         (flow_command_slot),
+    .flow_command_done         (flow_command_done),
+    .flow_command_hit          (flow_command_hit),
+    .flow_command_refused      (flow_command_refused),
+    .flow_result_slot          (flow_result_slot),
+    .flow_result_key           (flow_result_key),
+    .flow_result_data          (flow_result_data),
+    .flow_entry_count          (flow_entry_count),
+    .free_cell_count           (free_cell_count),
+    .free_frame_count          (free_frame_count),
+    .shared_free_count         (shared_free_count),
+    .port_lost                 (port_lost),
+    .port_off_rate             (port_off_rate),
+    .learn_refused_count       (refused_count),
+    .stats_read_request        (stats_read_request),
+    .stats_read_index          (stats_read_index),
+    .stats_read_done           (stats_read_done),
+    .stats_read_value          (stats_read_value),
+    .core_event_toggle         (core_event_toggle)
+  );
+
   // READY
   always_ff @(posedge clk) begin
     if (reset) core_ready <= 1'b0;
-    else       core_ready <= buffer_ready && egress_ready && address_ready;
+    else       core_ready <= buffer_ready && egress_ready && address_ready && flow_ready
+                          && statistics_ready;
   end
 
 endmodule

@@ -35,13 +35,19 @@ module switch_top
   logic                 tx_reset;
   logic [NUM_PORTS-1:0] rx_clk;
   logic [NUM_PORTS-1:0] rx_reset_request;
+  logic                 mgmt_soft_reset;
+  logic                 core_soft_reset;
+  logic                 tx_soft_reset;
+  logic [NUM_PORTS-1:0] rx_soft_reset;
+  logic [NUM_PORTS-1:0] port_hold;
 
   clock_reset u_clock_reset (
     .ref_clk          (ref_clk),
     .rgmii_rxc        (rgmii_rxc),
-    .core_soft_reset  (1'b0),
-    .tx_soft_reset    (1'b0),
-    .rx_port_hold     ('0),
+    .mgmt_soft_reset  (mgmt_soft_reset),
+    .core_soft_reset  (core_soft_reset),
+    .tx_soft_reset    (tx_soft_reset),
+    .rx_port_hold     (port_hold),
     .mgmt_clk         (mgmt_clk),
     .mgmt_reset       (mgmt_reset),
     .pll_locked       (pll_locked),
@@ -56,8 +62,6 @@ module switch_top
   // CORE SIGNALS
   logic                         core_ready;
   logic                         core_ready_registered;
-  port_config_t [NUM_PORTS-1:0] port_config;
-  switch_config_t               switch_config;
   logic [NUM_PORTS-1:0][9:0]    rx_words_available;
   logic [NUM_PORTS-1:0]         rx_read;
   logic [NUM_PORTS-1:0][35:0]   rx_read_word;
@@ -66,10 +70,23 @@ module switch_top
   tx_beat_t                     tx_write_beat;
   logic [NUM_PORTS-1:0][2:0]    tx_cells_drained;
   logic [NUM_PORTS-1:0]         tx_open;
-  logic                         frame_event_valid;
+  logic [NUM_PORTS-1:0]         activity_toggle;
+  logic [NUM_PORTS-1:0][15:0]   rx_runt_gray;
+  logic [NUM_PORTS-1:0][15:0]   rx_discard_gray;
+  logic [NUM_PORTS-1:0][15:0]   tx_frame_gray;
+  logic [NUM_PORTS-1:0][15:0]   tx_octet_gray;
+  logic [NUM_PORTS-1:0][15:0]   tx_error_gray;
+  logic                         bridge_request;
+  logic                         bridge_write;
+  logic [15:0]                  bridge_address;
+  logic [31:0]                  bridge_write_data;
+  logic                         bridge_acknowledge;
+  logic [31:0]                  bridge_read_data;
+  logic [2:0]                   core_event_toggle;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                         frame_event_valid;  // read by the testbench
   frame_event_t                 frame_event;
-
-  assign switch_config = '0;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // core_ready fans out to twelve synchronizers, so it leaves a flop first
   always_ff @(posedge core_clk) begin
@@ -86,7 +103,12 @@ module switch_top
   localparam int RX_LONG_CLOCK_PORT  = 7;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
-    assign port_config[port] = port_config_default(port);
+    // The activity toggle runs outside the port's reset, so a held port's
+    // clock can still be watched.
+    clock_activity u_activity (
+      .rx_clk (rx_clk[port]),
+      .toggle (activity_toggle[port])
+    );
 
     rx_port #(
       .DATA_DELAY_STEPS (port == RX_LONG_CLOCK_PORT ? RX_DELAY_STEPS_LONG : RX_DELAY_STEPS)
@@ -95,6 +117,8 @@ module switch_top
       .rx_reset_request (rx_reset_request[port]),
       .rgmii_rxd        (rgmii_rxd[4 * port +: 4]),
       .rgmii_rx_ctl     (rgmii_rx_ctl[port]),
+      .runt_count_gray    (rx_runt_gray[port]),
+      .discard_count_gray (rx_discard_gray[port]),
       .core_clk         (core_clk),
       .core_reset       (core_reset),
       .core_ready       (core_ready_registered),
@@ -115,7 +139,10 @@ module switch_top
       .tx_reset      (tx_reset),
       .rgmii_txc     (rgmii_txc[port]),
       .rgmii_txd     (rgmii_txd[4 * port +: 4]),
-      .rgmii_tx_ctl  (rgmii_tx_ctl[port])
+      .rgmii_tx_ctl  (rgmii_tx_ctl[port]),
+      .frame_count_gray (tx_frame_gray[port]),
+      .octet_count_gray (tx_octet_gray[port]),
+      .error_count_gray (tx_error_gray[port])
     );
   end
 
@@ -124,12 +151,24 @@ module switch_top
     .clk                (core_clk),
     .reset              (core_reset),
     .core_ready         (core_ready),
-    .port_config        (port_config),
-    .switch_config      (switch_config),
+    .bridge_request     (bridge_request),
+    .bridge_write       (bridge_write),
+    .bridge_address     (bridge_address),
+    .bridge_write_data  (bridge_write_data),
+    .bridge_acknowledge (bridge_acknowledge),
+    .bridge_read_data   (bridge_read_data),
+    .core_event_toggle  (core_event_toggle),
+    .activity_toggle    (activity_toggle),
+    .rx_soft_reset      (rx_soft_reset),
+    .port_hold          (port_hold),
     .rx_words_available (rx_words_available),
     .rx_read            (rx_read),
     .rx_read_word       (rx_read_word),
-    .rx_abort           ('0),
+    .rx_runt_gray       (rx_runt_gray),
+    .rx_discard_gray    (rx_discard_gray),
+    .tx_frame_gray      (tx_frame_gray),
+    .tx_octet_gray      (tx_octet_gray),
+    .tx_error_gray      (tx_error_gray),
     .tx_write           (tx_write),
     .tx_write_data      (tx_write_data),
     .tx_write_beat      (tx_write_beat),
@@ -139,39 +178,53 @@ module switch_top
     .frame_event        (frame_event)
   );
 
-  // MANAGEMENT PINS
-  // Held in a safe state until the MDIO master and the register bus exist:
-  // MDC low, MDIO and MISO released, no interrupt, PHYs in reset with the
-  // management domain.
+  // MANAGEMENT
   logic mdio_in;
-  logic phy_reset_hold_n = 1'b0;
+  logic mdio_out;
+  logic mdio_enable;
+  logic spi_miso_out;
+  logic spi_miso_enable;
 
-  always_ff @(posedge mgmt_clk) begin
-    phy_reset_hold_n <= !mgmt_reset;
-  end
-
-  assign phy_reset_n = phy_reset_hold_n;
-  assign mdc         = 1'b0;
-  assign irq_n       = 1'b1;
+  management u_management (
+    .mgmt_clk           (mgmt_clk),
+    .mgmt_reset         (mgmt_reset),
+    .spi_sck            (spi_sck),
+    .spi_cs_n           (spi_cs_n),
+    .spi_mosi           (spi_mosi),
+    .spi_miso           (spi_miso_out),
+    .spi_miso_enable    (spi_miso_enable),
+    .irq_n              (irq_n),
+    .mdc                (mdc),
+    .mdio_out           (mdio_out),
+    .mdio_enable        (mdio_enable),
+    .mdio_in            (mdio_in),
+    .phy_reset_n        (phy_reset_n),
+    .pll_locked         (pll_locked),
+    .core_soft_reset    (core_soft_reset),
+    .tx_soft_reset      (tx_soft_reset),
+    .rx_soft_reset      (rx_soft_reset),
+    .mgmt_soft_reset    (mgmt_soft_reset),
+    .core_ready         (core_ready_registered),
+    .core_event_toggle  (core_event_toggle),
+    .bridge_request     (bridge_request),
+    .bridge_write       (bridge_write),
+    .bridge_address     (bridge_address),
+    .bridge_write_data  (bridge_write_data),
+    .bridge_acknowledge (bridge_acknowledge),
+    .bridge_read_data   (bridge_read_data)
+  );
 
   BB u_mdio_buffer (
-    .I (1'b0),
-    .T (1'b1),
+    .I (mdio_out),
+    .T (!mdio_enable),
     .O (mdio_in),
     .B (mdio)
   );
 
   OBZ u_spi_miso_buffer (
-    .I (1'b0),
-    .T (1'b1),
+    .I (spi_miso_out),
+    .T (!spi_miso_enable),
     .O (spi_miso)
   );
-
-  // Read by the register bus and the testbench once they exist
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_inputs;
-  assign unused_inputs = ^{spi_sck, spi_cs_n, spi_mosi, mdio_in, pll_locked,
-                           frame_event_valid, frame_event};
-  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
