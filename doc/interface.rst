@@ -311,10 +311,11 @@ The specification gives what a reset of each domain alone does. Seen from the pi
      - A frame that is already under way is discarded whole. The first frame
        whose preamble starts after the port opened is taken.
    * - tx
-     - Every transmit port is idle (TX_CTL low). A frame being sent is truncated.
-       Queued frames stay queued.
-     - The next queued frame of each port starts at a frame boundary. The
-       truncated frame's remaining cells were read and freed, so it is not sent
+     - Every transmit port is idle (TX_CTL low). A frame being sent is truncated,
+       and frames already taken into the transmit FIFO are lost with it. Queued
+       frames stay queued.
+     - The next queued frame of each port starts at a frame boundary. The lost
+       frames' remaining cells were read and freed, so none of them is sent
        again.
    * - core
      - Every port discards received frames. Transmit ports end a frame in progress

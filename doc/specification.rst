@@ -1518,9 +1518,12 @@ What each reset alone does:
    * - tx
      - The twelve transmit MACs stop and their outputs go idle, which truncates
        a frame being sent (the partner drops it on its FCS). The
-       transmit FIFOs close on the core side, the scheduler returns every credit,
-       and the cells of frames being sent are still read and freed with the writes
-       discarded. Queued frames stay queued and are sent when the FIFOs reopen.
+       transmit FIFOs close on the core side and the scheduler returns every
+       credit. Every frame whose first cell was already picked for a port is lost:
+       the one on the wire is truncated, those wholly or partly in the transmit
+       FIFO are discarded, and the rest of their cells are still read and freed
+       with the writes discarded. Queued frames stay queued and are sent whole
+       when the FIFOs reopen.
    * - core
      - Buffer, queues, address table, flow table and counters in the core are
        cleared, and the core initialises the free lists and tables with

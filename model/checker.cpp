@@ -1,5 +1,6 @@
 #include "switch_model.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace switch_model {
@@ -46,12 +47,32 @@ bool Checker::begin(const std::string& scenario, uint32_t seed) {
     return false;
   }
   active_ = true;
+  config_ = scenario_.config;
+  threshold_shift_ = scenario_.threshold_shift;
+  setup_ = setup_writes(scenario_, programmed_shift());
+  actions_done_.assign(scenario_.actions.size(), false);
   for (int port = 0; port < NUM_PORTS; port++) {
     const auto& frames = scenario_.frames[size_t(port)];
-    for (size_t i = 0; i < frames.size(); i++)
-      if (!frames[i].erased) parse_order_[size_t(port)].push_back(int(i));
+    for (size_t i = 0; i < frames.size(); i++) {
+      const GeneratedFrame& frame = frames[i];
+      if (frame.erased && frame.fate != FATE_UNSEEN) counters_[size_t(port)][RX_RUNTS].add(1);
+      if (!frame.erased && frame.fate != FATE_UNSEEN) parse_order_[size_t(port)].push_back(int(i));
+    }
   }
   return true;
+}
+
+bool Checker::plant(const std::string& fault) {
+  if (fault != "threshold_high") return false;
+  plant_threshold_high_ = true;
+  setup_ = setup_writes(scenario_, programmed_shift());
+  return true;
+}
+
+// The register field is three bits, signed
+int Checker::programmed_shift() const {
+  int shift = threshold_shift_ + (plant_threshold_high_ ? 1 : 0);
+  return shift > 3 ? shift - 8 : shift;
 }
 
 int Checker::end() {
@@ -60,10 +81,19 @@ int Checker::end() {
     return errors_;
   }
   if (!idle_seen_) error(-1, -1, "the buffer was never reported idle");
+  if (!accounts_.running()) error(-1, -1, "no core cycle was reported, so the buffer accounting went unchecked");
+  else if (accounting_events_ == 0) error(-1, -1, "no allocation, free or pick was reported");
+  if (accounts_.frames_out() != 0)
+    error(-1, -1, std::to_string(accounts_.frames_out()) + " frame numbers taken and never returned");
+  for (size_t i = 0; i < actions_done_.size(); i++)
+    if (!actions_done_[i]) error(-1, -1, "scheduled action " + std::to_string(i) + " was never done");
 
   for (int port = 0; port < NUM_PORTS; port++) {
     size_t expected = parse_order_[size_t(port)].size();
-    size_t seen = parse_cursor_[size_t(port)];
+    size_t& seen = parse_cursor_[size_t(port)];
+    while (seen < expected &&
+           scenario_.frames[size_t(port)][size_t(parse_order_[size_t(port)][seen])].fate == FATE_ABORTABLE)
+      seen++;
     if (seen < expected) {
       char text[120];
       snprintf(text, sizeof text, "%zu of %zu frames gave no parse result", expected - seen, expected);
@@ -124,6 +154,8 @@ int Checker::clock_ppm(int port) const {
 }
 
 // PARSE RESULTS
+// A frame that its clock stop may hit is either never seen or aborted after
+// one or more whole cells, and no other outcome is accepted.
 void Checker::parse_result(const ParseResult& actual) {
   int port = int(actual[PR_PORT]);
   if (port >= NUM_PORTS) {
@@ -131,16 +163,36 @@ void Checker::parse_result(const ParseResult& actual) {
     return;
   }
   size_t& cursor = parse_cursor_[size_t(port)];
-  if (cursor >= parse_order_[size_t(port)].size()) {
+  const auto& order = parse_order_[size_t(port)];
+  const auto& frames = scenario_.frames[size_t(port)];
+  bool aborted = actual[PR_STATUS] == END_ABORTED;
+  while (cursor < order.size() && !aborted && frames[size_t(order[cursor])].fate == FATE_ABORTABLE) {
+    if (frames[size_t(order[cursor])].abort_required)
+      error(port, order[cursor], "its clock was stopped inside the core, but it was never aborted");
+    cursor++;
+  }
+  if (cursor >= order.size()) {
     error(port, -1, "parse result after the last frame");
     return;
   }
 
   Expected e;
   e.port = port;
-  e.sequence = parse_order_[size_t(port)][cursor++];
-  e.frame = &scenario_.frames[size_t(port)][size_t(e.sequence)];
-  e.result = parse_frame(e.frame->bytes.data(), e.frame->stored_length(), port, e.frame->status);
+  e.sequence = order[cursor++];
+  e.frame = &frames[size_t(e.sequence)];
+  e.cells = cells_for_length(e.frame->stored_length());
+  if (e.frame->fate == FATE_ABORTABLE) {
+    int whole = (int(e.frame->bytes.size()) - 1) / CELL_BYTES;
+    int seen = int(actual[PR_LENGTH]) / CELL_BYTES;
+    if (int(actual[PR_LENGTH]) % CELL_BYTES != 0 || seen < 1 || seen > whole) seen = 1;
+    e.result = ParseResult{};
+    e.result[PR_PORT] = unsigned(port);
+    e.result[PR_STATUS] = END_ABORTED;
+    e.result[PR_LENGTH] = unsigned(seen * CELL_BYTES);
+    e.cells = seen;
+  } else {
+    e.result = parse_frame(e.frame->bytes.data(), e.frame->stored_length(), port, e.frame->status);
+  }
   e.decision = Decision{};
   if (actual != e.result) error(port, e.sequence, "parse " + describe_parse_difference(e.result, actual));
   awaiting_decision_.push_back(e);
@@ -155,7 +207,7 @@ void Checker::decision(const Decision& actual) {
   Expected e = awaiting_decision_.front();
   awaiting_decision_.pop_front();
 
-  e.decision = decide(e.result, scenario_.config, table_);
+  e.decision = decide(e.result, config_, table_, &flows_);
   for (int f = 0; f < FD_FIELDS; f++) {
     if (actual[f] == e.decision[f]) continue;
     char text[160];
@@ -167,6 +219,30 @@ void Checker::decision(const Decision& actual) {
 }
 
 // FRAME EVENTS AND ACCOUNTING
+void Checker::count_event(const Expected& e, int kind, unsigned limited) {
+  auto& counters = counters_[size_t(e.port)];
+  int status = int(e.result[PR_STATUS]);
+  if (status == END_GOOD) {
+    counters[RX_FRAMES].add(1);
+    counters[RX_OCTETS].add(e.result[PR_LENGTH]);
+  }
+  if (status == END_FCS_ERROR) counters[RX_FCS_ERRORS].add(1);
+  if (status == END_LENGTH_ERROR) counters[RX_LENGTH_ERRORS].add(1);
+  if (status == END_ABORTED) counters[RX_ABORTS].add(1);
+  switch (int(e.decision[FD_ACTION])) {
+    case ACTION_FILTERED: counters[DROP_FILTERED].add(1); break;
+    case ACTION_MASKED: counters[DROP_MASKED].add(1); break;
+    case ACTION_LINK_LOCAL: counters[DROP_LINK_LOCAL].add(1); break;
+    case ACTION_FLOW_DROP: counters[DROP_FLOW].add(1); break;
+    default: break;
+  }
+  if (kind == EVENT_CUT) counters[DROP_CUT].add(1);
+  if (kind == EVENT_NO_FRAME_NUMBER) counters[DROP_NO_FRAME_NUMBER].add(1);
+  if (kind == EVENT_QUEUE_LIMIT) counters[DROP_QUEUE_LIMIT].add(1);
+  for (int d = 0; d < NUM_PORTS; d++)
+    if ((limited >> d) & 1) counters_[size_t(d)][TX_LIMITED].add(1);
+}
+
 void Checker::frame_event(const FrameEvent& event, int shared_free, int port_cells, int free_cells) {
   if (awaiting_event_.empty()) {
     error(int(event[FE_PORT]), -1, "frame event without a decision");
@@ -175,7 +251,7 @@ void Checker::frame_event(const FrameEvent& event, int shared_free, int port_cel
   Expected e = awaiting_event_.front();
   awaiting_event_.pop_front();
 
-  char text[200];
+  char text[240];
   std::string reason;
   if (int(event[FE_PORT]) != e.port) {
     snprintf(text, sizeof text, "frame event port expected %d got %d", e.port, int(event[FE_PORT]));
@@ -188,78 +264,196 @@ void Checker::frame_event(const FrameEvent& event, int shared_free, int port_cel
   }
 
   int kind = int(event[FE_KIND]);
-  int cells = cells_for_length(e.frame->stored_length());
   unsigned decided = unsigned(e.decision[FD_DESTINATIONS]);
   unsigned kept = unsigned(event[FE_DESTINATIONS]);
-  if (kind != EVENT_CUT && int(event[FE_CELL_COUNT]) != cells) {
-    snprintf(text, sizeof text, "frame event cell_count expected %d got %d", cells, int(event[FE_CELL_COUNT]));
+  unsigned limited = unsigned(event[FE_LIMITED]);
+  if (kind != EVENT_CUT && int(event[FE_CELL_COUNT]) != e.cells) {
+    snprintf(text, sizeof text, "frame event cell_count expected %d got %d", e.cells, int(event[FE_CELL_COUNT]));
+    error(e.port, e.sequence, text);
+  }
+  struct Field {
+    const char* name;
+    uint64_t expected;
+    int index;
+  };
+  for (const Field& field : {Field{"status", e.result[PR_STATUS], FE_STATUS},
+                             Field{"action", e.decision[FD_ACTION], FE_ACTION},
+                             Field{"length", e.result[PR_LENGTH], FE_LENGTH}}) {
+    if (event[size_t(field.index)] == field.expected) continue;
+    snprintf(text, sizeof text, "frame event %s expected %llu got %llu", field.name,
+             (unsigned long long)field.expected, (unsigned long long)event[size_t(field.index)]);
     error(e.port, e.sequence, text);
   }
 
-  auto check_removed = [&](unsigned removed) {
-    for (int d = 0; d < NUM_PORTS; d++) {
-      if (!((removed >> d) & 1)) continue;
-      if (!((scenario_.congested_mask >> d) & 1)) {
-        snprintf(text, sizeof text, "queue limit on egress port %d, which this scenario never congests", d);
-        error(e.port, e.sequence, text);
-      } else if (!queue_limit_legal(queue_frames_[size_t(d)], queue_cells_[size_t(d)], NUM_FRAMES - frames_in_use_,
-                                    shared_free, cells, scenario_.threshold_shift)) {
-        snprintf(text, sizeof text,
-                 "queue limit on egress port %d below threshold (queue at most %d frames, %d cells, shared_free %d)",
-                 d, queue_frames_[size_t(d)], queue_cells_[size_t(d)], shared_free);
-        error(e.port, e.sequence, text);
-      }
+  if (accounts_.running()) {
+    // COUNTS AGAINST THE DESIGN
+    const BufferCounts& now = accounts_.visible(accounts_.now());
+    if (now.shared_free != shared_free || now.port_cells[size_t(e.port)] != port_cells ||
+        now.free_cells != free_cells) {
+      snprintf(text, sizeof text,
+               "buffer counts shared_free %d port_cells %d free_cells %d, the model counted %d %d %d", shared_free,
+               port_cells, free_cells, now.shared_free, now.port_cells[size_t(e.port)], now.free_cells);
+      error(e.port, e.sequence, text);
+      accounts_.resync(shared_free, e.port, port_cells, free_cells);
     }
-  };
 
-  // EVENT KIND
-  switch (kind) {
-    case EVENT_QUEUED:
-      if (decided == 0 || kept == 0 || (kept & ~decided)) {
-        snprintf(text, sizeof text, "queued to 0x%03x with decision mask 0x%03x", kept, decided);
+    // PREDICTED ADMISSION
+    bool cut = accounts_.take_cut(e.port);
+    Admission want = accounts_.predict(e.cells, decided, int(e.result[PR_STATUS]), cut, threshold_shift_);
+    if (want.kind != kind || want.kept != kept || want.limited != limited) {
+      const BufferCounts& at = accounts_.visible(accounts_.now() - ADMISSION_LAG);
+      const BufferCounts& before = accounts_.visible(accounts_.now() - ADMISSION_LAG - 1);
+      snprintf(text, sizeof text,
+               "admission expected kind %d kept 0x%03x limited 0x%03x, got kind %d kept 0x%03x limited 0x%03x "
+               "(%d cells, shared_free %d, free_frames %d, factor 2^%d)",
+               want.kind, want.kept, want.limited, kind, kept, limited, e.cells, before.shared_free, at.free_frames,
+               threshold_shift_);
+      error(e.port, e.sequence, text);
+    }
+    if (kind == EVENT_QUEUED) {
+      int taken = accounts_.frame_taken_at(accounts_.now() - 1);
+      if (taken != int(event[FE_FRAME])) {
+        snprintf(text, sizeof text, "queued with frame number %d, but %d was taken in the cycle before",
+                 int(event[FE_FRAME]), taken);
         error(e.port, e.sequence, text);
       }
-      check_removed(decided & ~kept);
-      break;
-    case EVENT_NO_DESTINATION:
-      if (decided != 0 || kept != 0) {
-        snprintf(text, sizeof text, "no destination with decision mask 0x%03x and event mask 0x%03x", decided, kept);
-        error(e.port, e.sequence, text);
+      accounts_.join(kept, e.cells);
+    }
+    accounts_.forget_taken(accounts_.now() - 4);
+    count_event(e, want.kind, want.limited);
+  } else {
+    // Without the accounting events only the legality of a drop can be judged
+    auto check_removed = [&](unsigned removed) {
+      for (int d = 0; d < NUM_PORTS; d++) {
+        if (!((removed >> d) & 1)) continue;
+        if (!((scenario_.congested_mask >> d) & 1)) {
+          snprintf(text, sizeof text, "queue limit on egress port %d, which this scenario never congests", d);
+          error(e.port, e.sequence, text);
+        } else if (!queue_limit_legal(queue_frames_[size_t(d)], queue_cells_[size_t(d)],
+                                      NUM_FRAMES - frames_in_use_, shared_free, e.cells, threshold_shift_)) {
+          snprintf(text, sizeof text,
+                   "queue limit on egress port %d below threshold (queue at most %d frames, %d cells, shared_free %d)",
+                   d, queue_frames_[size_t(d)], queue_cells_[size_t(d)], shared_free);
+          error(e.port, e.sequence, text);
+        }
       }
-      break;
-    case EVENT_CUT:
-      if (!scenario_.cuts_allowed) error(e.port, e.sequence, "cut, but this scenario never fills the buffer");
-      break;
-    case EVENT_NO_FRAME_NUMBER:
-      if (!scenario_.frame_number_drops_allowed || decided == 0)
-        error(e.port, e.sequence, "no frame number, but this scenario never uses them up");
-      break;
-    case EVENT_QUEUE_LIMIT:
-      if (decided == 0 || kept != 0) {
-        snprintf(text, sizeof text, "queue limit with decision mask 0x%03x and event mask 0x%03x", decided, kept);
-        error(e.port, e.sequence, text);
-      }
-      check_removed(decided);
-      break;
-    default:
-      error(e.port, e.sequence, "frame event of unknown kind " + std::to_string(kind));
-      break;
+    };
+    switch (kind) {
+      case EVENT_QUEUED:
+        if (decided == 0 || kept == 0 || (kept & ~decided)) {
+          snprintf(text, sizeof text, "queued to 0x%03x with decision mask 0x%03x", kept, decided);
+          error(e.port, e.sequence, text);
+        }
+        check_removed(decided & ~kept);
+        break;
+      case EVENT_NO_DESTINATION:
+        if (decided != 0 && e.result[PR_STATUS] == END_GOOD) {
+          snprintf(text, sizeof text, "no destination with decision mask 0x%03x", decided);
+          error(e.port, e.sequence, text);
+        }
+        break;
+      case EVENT_CUT:
+        if (!scenario_.cuts_allowed) error(e.port, e.sequence, "cut, but this scenario never fills the buffer");
+        break;
+      case EVENT_NO_FRAME_NUMBER:
+        if (!scenario_.frame_number_drops_allowed || decided == 0)
+          error(e.port, e.sequence, "no frame number, but this scenario never uses them up");
+        break;
+      case EVENT_QUEUE_LIMIT:
+        if (decided == 0 || kept != 0) {
+          snprintf(text, sizeof text, "queue limit with decision mask 0x%03x and event mask 0x%03x", decided, kept);
+          error(e.port, e.sequence, text);
+        }
+        check_removed(decided);
+        break;
+      default:
+        error(e.port, e.sequence, "frame event of unknown kind " + std::to_string(kind));
+        break;
+    }
+    count_event(e, kind, limited);
   }
 
   // QUEUE THE COPIES
   if (kind != EVENT_QUEUED || kept == 0) return;
   kept &= decided;
-  queued_.push_back(Queued{e.port, e.sequence, e.frame, cells, popcount(kept)});
+  queued_.push_back(Queued{e.port, e.sequence, e.frame, e.cells, popcount(kept)});
   Queued* queued = &queued_.back();
   size_t priority = size_t(e.decision[FD_EGRESS_PRIORITY]);
   for (int d = 0; d < NUM_PORTS; d++) {
     if (!((kept >> d) & 1)) continue;
     transmit_[size_t(d)][size_t(e.port)][priority].push_back(queued);
     queue_frames_[size_t(d)]++;
-    queue_cells_[size_t(d)] += cells;
+    queue_cells_[size_t(d)] += e.cells;
   }
   if (kept) frames_in_use_++;
 }
+
+// ACCOUNTING EVENTS
+void Checker::report(const std::string& fault, int port) {
+  accounting_events_++;
+  if (!fault.empty()) error(port, -1, fault + " in core cycle " + std::to_string(accounts_.now()));
+}
+
+void Checker::core_cycle() { accounts_.cycle(); }
+
+void Checker::cell_allocated(int port) {
+  if (port < 0 || port >= NUM_PORTS) return error(-1, -1, "allocation for port " + std::to_string(port));
+  report(accounts_.allocate(port), port);
+}
+
+void Checker::cell_cut(int port) {
+  if (port < 0 || port >= NUM_PORTS) return error(-1, -1, "cut for port " + std::to_string(port));
+  if (!scenario_.cuts_allowed) error(port, -1, "cell cut, but this scenario never fills the buffer");
+  report(accounts_.cut(port), port);
+}
+
+void Checker::cell_freed(int port) {
+  if (port < 0 || port >= NUM_PORTS) return error(-1, -1, "free for port " + std::to_string(port));
+  report(accounts_.free(port), port);
+}
+
+void Checker::cell_picked(int port, bool first) {
+  if (port < 0 || port >= NUM_PORTS) return error(-1, -1, "pick for port " + std::to_string(port));
+  report(accounts_.pick(port, first), port);
+}
+
+void Checker::frame_number_taken(int frame) { report(accounts_.take(frame), -1); }
+
+void Checker::frame_number_returned(int frame) { report(accounts_.give_back(frame), -1); }
+
+void Checker::free_frames(int count) {
+  int counted = accounts_.visible(accounts_.now()).free_frames;
+  if (count == counted) return;
+  error(-1, -1, "free_frame_count " + std::to_string(count) + ", the model counted " + std::to_string(counted));
+  accounts_.resync_frames(count);
+}
+
+// A core reset loses every frame in flight and clears what the core holds.
+void Checker::core_reset() {
+  awaiting_decision_.clear();
+  awaiting_event_.clear();
+  for (auto& by_ingress : transmit_)
+    for (auto& by_priority : by_ingress)
+      for (auto& list : by_priority) list.clear();
+  queue_frames_.fill(0);
+  queue_cells_.fill(0);
+  frames_in_use_ = 0;
+  accounts_.reset();
+  table_.clear();
+  flows_.clear();
+  for (int port = 0; port < NUM_PORTS; port++) config_[size_t(port)] = port_config_default(port);
+  threshold_shift_ = 0;
+  for (auto& port_counters : counters_)
+    for (auto& counter : port_counters) counter = CounterRange();
+  for (auto& counter : switch_counters_) counter = CounterRange();
+  flow_result_ = 0;
+  truncation_allowed_.fill(true);
+  // The frame that a transmit MAC ends with TX_ER at the reset may land on
+  // either side of the core's new starting point.
+  for (auto& port_counters : counters_) port_counters[TX_ERRORS].high = 1;
+}
+
+void Checker::tx_reset() { truncation_allowed_.fill(true); }
 
 // TRANSMITTED FRAMES
 void Checker::tx_byte(int port, int value) {
@@ -285,6 +479,7 @@ void Checker::tx_end(int port, int tx_error) {
   bytes.swap(transmitted_[size_t(port)]);
   int number = transmitted_count_[size_t(port)]++;
   auto& lists = transmit_[size_t(port)];
+  auto& counters = counters_[size_t(port)];
   char text[200];
 
   // Heads first, then anywhere, to tell a reordered frame from a foreign one
@@ -295,16 +490,26 @@ void Checker::tx_end(int port, int tx_error) {
         size_t limit = depth == 0 ? (list.empty() ? 0 : 1) : list.size();
         for (size_t position = 0; position < limit; position++) {
           Queued* queued = list[position];
-          if (queued->frame->bytes != bytes) continue;
+          const auto& sent = queued->frame->bytes;
+          bool whole = sent == bytes;
+          bool truncated = depth == 0 && truncation_allowed_[size_t(port)] && bytes.size() < sent.size() &&
+                           std::equal(bytes.begin(), bytes.end(), sent.begin());
+          if (!whole && !truncated) continue;
           if (position > 0) {
             snprintf(text, sizeof text, "sent on egress port %d ahead of %zu earlier frames of its priority %zu",
                      port, position, priority);
             error(queued->port, queued->sequence, text);
           }
-          if (tx_error) {
+          if (truncated) {
+            truncation_allowed_[size_t(port)] = false;
+            counters[TX_ERRORS].add(1);
+          } else if (tx_error) {
             snprintf(text, sizeof text, "sent on egress port %d with TX_ER", port);
             error(queued->port, queued->sequence, text);
+          } else {
+            counters[TX_FRAMES].add(1);
           }
+          counters[TX_OCTETS].add(bytes.size());
           list.erase(list.begin() + long(position));
           release_copy(queued, port);
           return;

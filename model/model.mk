@@ -2,7 +2,8 @@ MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MODEL_BUILD := $(MODEL_ROOT)/build/model
 
 MODEL_SOURCES := $(addprefix $(MODEL_ROOT)/model/, \
-  records.cpp parser.cpp tables.cpp frames.cpp scenarios.cpp checker.cpp switch_model_dpi.cpp)
+  records.cpp parser.cpp tables.cpp frames.cpp accounting.cpp scenarios.cpp checker.cpp registers.cpp \
+  switch_model_dpi.cpp)
 MODEL_HEADERS := $(MODEL_ROOT)/model/switch_model.h $(MODEL_ROOT)/model/switch_model_dpi.h
 MODEL_LIBRARY := $(MODEL_BUILD)/libswitch_model.a
 

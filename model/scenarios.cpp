@@ -1,4 +1,5 @@
 #include "switch_model.h"
+#include "switch_model_dpi.h"
 
 #include <algorithm>
 #include <functional>
@@ -21,6 +22,8 @@ constexpr int ALL_PORTS = (1 << NUM_PORTS) - 1;
 class Plan {
  public:
   Plan(Scenario& scenario, Prng& prng) : scenario_(scenario), prng_(prng) {}
+
+  const std::vector<GeneratedFrame>& frames(int port) const { return scenario_.frames[size_t(port)]; }
 
   GeneratedFrame& send(int port, const FrameShape& shape, long at = -1, int extra_gap = 0) {
     GeneratedFrame frame;
@@ -60,7 +63,43 @@ class Plan {
   }
 
   long time(int port) const { return cursor_[port]; }
+  void resume(int port, long at) { cursor_[port] = at; }
   Prng& prng() { return prng_; }
+
+  // ACTIONS
+  // Plan times are byte times of 8 ns.
+  void act(long at, int kind, int port, int address = 0, uint32_t data = 0) {
+    ScheduledAction action;
+    action.time_ns = at < 0 ? -1 : at * 8;
+    action.kind = kind;
+    action.port = port;
+    action.address = address;
+    action.data = data;
+    scenario_.actions.push_back(action);
+  }
+  void write(long at, int address, uint32_t data) { act(at, ACTION_SPI_WRITE, 0, address, data); }
+  void read(long at, int address) { act(at, ACTION_SPI_READ_MODEL, 0, address); }
+  void expect(long at, int address, uint32_t data) { act(at, ACTION_SPI_READ_EXPECT, 0, address, data); }
+
+  void flow_insert(long at, const FlowKey& key, uint32_t action, int spacing = 3000) {
+    uint32_t vid = uint32_t((key.high & 0xF) << 8 | (key.low >> 56));
+    write(at, REG_FT_KEY_L4, uint32_t(key.low & 0xFFFFFFFF));
+    write(at + spacing, REG_FT_KEY_TYPE, uint32_t((key.low >> 32) & 0xFFFFFF));
+    write(at + 2 * spacing, REG_FT_KEY_PORT, uint32_t((key.high >> 4) & 0xF) << 12 | vid);
+    write(at + 3 * spacing, REG_FT_ACTION, action);
+    write(at + 4 * spacing, REG_FT_COMMAND, 2);
+  }
+
+  // Every counter of the ports in the mask, low word first
+  void read_counters(unsigned ports) {
+    for (int port = 0; port < NUM_PORTS; port++) {
+      if (!((ports >> port) & 1)) continue;
+      for (int index = 0; index < PORT_COUNTERS; index++) {
+        read(-1, REG_COUNTERS + 256 * port + 8 * index);
+        read(-1, REG_COUNTERS + 256 * port + 8 * index + 4);
+      }
+    }
+  }
 
  private:
   Scenario& scenario_;
@@ -525,6 +564,384 @@ void tx_backpressure(Plan& plan) {
       plan.send(port, udp4(station_mac(11, 1), station_mac(port, 1), random_length(prng)), k == 0 ? start : -1);
 }
 
+
+// FLOW TABLE
+FlowKey key_of_frame(const GeneratedFrame& frame, int port, const PortConfig& config) {
+  ParseResult result = parse_frame(frame.bytes.data(), frame.stored_length(), port, frame.status);
+  bool tagged = result[PR_TAG_COUNT] != 0;
+  int vid = int(result[PR_OUTER_TCI] & 0xFFF);
+  return flow_key_of(result, tagged && vid != 0 ? vid : config.default_vid);
+}
+
+FlowKey random_key(Prng& prng) {
+  FlowKey key;
+  key.high = prng.next() & 0xFF;
+  key.low = prng.next();
+  return key;
+}
+
+constexpr uint32_t FLOW_DROP = 1;
+uint32_t flow_mask(unsigned mask) { return 2 | (mask & 0xFFF) << 16; }
+uint32_t flow_priority(int priority) { return 4 | uint32_t(priority & 3) << 4; }
+
+// 4,096 random keys with no refusal, then traffic that hits a sample of them
+void flow_fill(Plan& plan, Scenario& scenario) {
+  Prng& prng = plan.prng();
+  long start = plan.announce(ALL_PORTS, 0);
+  std::vector<std::pair<int, FrameShape>> sample;
+  long time = start;
+  const int keys = 4096;
+  const int every = 64;
+  for (int k = 0; k < keys; k++) {
+    FlowKey key = random_key(prng);
+    uint32_t action = flow_priority(prng.range(0, 3));
+    if (k % every == 0) {
+      int port = (k / every) % NUM_PORTS;
+      FrameShape shape = udp4(station_mac((port + 1) % NUM_PORTS, 1), station_mac(port, 1), 128);
+      shape.tags = {inner_tag(0, 1 + k / every)};
+      shape.source_port = uint16_t(prng.below(65536));
+      shape.destination_port = uint16_t(prng.below(65536));
+      Prng copy(uint64_t(k) + 1);
+      GeneratedFrame probe;
+      probe.bytes = build_frame(shape, copy);
+      classify_frame(probe);
+      key = key_of_frame(probe, port, scenario.config[size_t(port)]);
+      sample.push_back({port, shape});
+      action = (k / every) % 3 == 0 ? FLOW_DROP : (k / every) % 3 == 1 ? flow_priority(3) : flow_mask(1u << 11);
+    }
+    plan.flow_insert(time, key, action, 2400);
+    time += 5 * 2400;
+  }
+  for (const auto& item : sample) plan.send(item.first, item.second, time, 200);
+  plan.read(-1, REG_FT_RESULT);
+  plan.read(-1, REG_IRQ_STATUS);
+}
+
+// Keys that differ in one bit of one field get different actions. The
+// frames give their own keys, so the key follows the parse rules.
+void flow_one_bit(Plan& plan, Scenario& scenario) {
+  long start = plan.announce(ALL_PORTS, 0);
+  struct Variant {
+    int port;
+    int vid;
+    uint16_t source_port;
+    uint16_t destination_port;
+  };
+  const Variant variants[] = {{2, 10, 0x4000, 0x0800}, {3, 10, 0x4000, 0x0800}, {2, 11, 0x4000, 0x0800},
+                              {2, 10, 0x4001, 0x0800}, {2, 10, 0x4000, 0x0880}, {2, 10, 0x4000, 0x8800}};
+  const uint32_t actions[] = {FLOW_DROP, flow_priority(3), flow_mask(1u << 7), flow_priority(1) | flow_mask(1u << 9),
+                              FLOW_DROP, flow_mask(1u << 5)};
+  std::vector<std::pair<int, FrameShape>> shapes;
+  for (int family = 0; family < 2; family++) {
+    for (const Variant& v : variants) {
+      FrameShape shape = family == 0 ? udp4(station_mac(8, 1), station_mac(v.port, 1), 256)
+                                     : ipv6(station_mac(8, 1), station_mac(v.port, 1), 300,
+                                            {{0, 8}, {43, 24}, {60, 16}});
+      if (family == 1) shape.tags = {outer_tag(1, v.vid), inner_tag(0, 7)};
+      else shape.tags = {inner_tag(1, v.vid)};
+      shape.source_port = v.source_port;
+      shape.destination_port = v.destination_port;
+      shapes.push_back({v.port, shape});
+    }
+  }
+
+  long time = start;
+  for (size_t i = 0; i < shapes.size(); i++) {
+    Prng copy(i);
+    GeneratedFrame probe;
+    probe.bytes = build_frame(shapes[i].second, copy);
+    classify_frame(probe);
+    FlowKey key = key_of_frame(probe, shapes[i].first, scenario.config[size_t(shapes[i].first)]);
+    plan.flow_insert(time, key, actions[i % 6]);
+    time += 15000;
+  }
+
+  // Each frame, and one two bits away from the first that hits nothing
+  time += 2000;
+  for (auto& item : shapes) {
+    plan.send(item.first, item.second, time, 100);
+    time = std::max(time, plan.time(item.first)) + 300;
+  }
+  FrameShape miss = shapes[0].second;
+  miss.source_port ^= 0x0101;
+  plan.send(2, miss, time + 300, 100);
+  plan.read(-1, REG_FLOW_COUNT);
+}
+
+// Drop, replace mask and replace priority against traffic, and a delete
+void flow_actions(Plan& plan, Scenario& scenario) {
+  long start = plan.announce(ALL_PORTS, 0);
+  auto shape_for = [](int port, int destination_port) {
+    FrameShape shape = udp4(station_mac(9, 1), station_mac(port, 1), 200);
+    shape.destination_port = uint16_t(destination_port);
+    return shape;
+  };
+  auto key_for = [&](int port, int destination_port) {
+    Prng copy(7);
+    GeneratedFrame probe;
+    probe.bytes = build_frame(shape_for(port, destination_port), copy);
+    classify_frame(probe);
+    return key_of_frame(probe, port, scenario.config[size_t(port)]);
+  };
+  long time = start;
+  plan.flow_insert(time, key_for(1, 100), FLOW_DROP);
+  plan.flow_insert(time + 20000, key_for(1, 200), flow_mask(0xF0));
+  plan.flow_insert(time + 40000, key_for(1, 300), flow_priority(3));
+  plan.flow_insert(time + 60000, key_for(1, 400), flow_mask(1u << 1));  // only the ingress port is left
+  time += 90000;
+  for (int round = 0; round < 3; round++)
+    for (int destination_port : {100, 200, 300, 400, 500}) plan.send(1, shape_for(1, destination_port), time, 200);
+
+  // Delete the drop entry and send its frame again
+  time = plan.time(1) + 2000;
+  FlowKey dropped = key_for(1, 100);
+  uint32_t vid = uint32_t((dropped.high & 0xF) << 8 | (dropped.low >> 56));
+  plan.write(time, REG_FT_KEY_L4, uint32_t(dropped.low & 0xFFFFFFFF));
+  plan.write(time + 3000, REG_FT_KEY_TYPE, uint32_t((dropped.low >> 32) & 0xFFFFFF));
+  plan.write(time + 6000, REG_FT_KEY_PORT, 1u << 12 | vid);
+  plan.write(time + 9000, REG_FT_COMMAND, 3);
+  plan.send(1, shape_for(1, 100), time + 14000, 200);
+  plan.read(-1, REG_FLOW_COUNT);
+  plan.read_counters(1u << 1);
+}
+
+// Keys whose CRC gives the same set pair fill both sets and the stash, and
+// the next one is refused. The CRC is affine in the key, so the kernel of
+// its linear part over the low 24 key bits gives the colliding keys.
+std::vector<FlowKey> colliding_flow_keys(int count) {
+  FlowKey base = flow_key(4, 1, 0x0800, 17, 0x1000, 0);
+  auto pair_of = [](const FlowKey& key) {
+    uint32_t crc = flow_crc(key);
+    return (crc & 0x1FF) << 9 | ((crc >> 16) & 0x1FF);
+  };
+  auto flipped = [&](int bit) {
+    FlowKey key = base;
+    key.low ^= uint64_t(1) << bit;
+    return key;
+  };
+  uint32_t origin = pair_of(base);
+  std::vector<uint32_t> low(4096, 0);
+  std::vector<uint32_t> high(4096, 0);
+  for (uint32_t x = 0; x < 4096; x++)
+    for (int bit = 0; bit < 12; bit++)
+      if ((x >> bit) & 1) {
+        low[x] ^= pair_of(flipped(bit)) ^ origin;
+        high[x] ^= pair_of(flipped(bit + 12)) ^ origin;
+      }
+  std::vector<FlowKey> keys;
+  for (uint32_t x = 0; x < (1u << 24) && int(keys.size()) < count; x++) {
+    if ((low[x & 0xFFF] ^ high[x >> 12]) != 0) continue;
+    FlowKey key = base;
+    key.low ^= x;
+    keys.push_back(key);
+  }
+  return keys;
+}
+
+void flow_refused(Plan& plan, Scenario&) {
+  std::vector<FlowKey> keys = colliding_flow_keys(21);
+  long time = 1000;
+  for (size_t i = 0; i < keys.size(); i++) {
+    plan.flow_insert(time, keys[i], flow_priority(int(i % 4)));
+    time += 16000;
+    if (i + 1 == keys.size()) plan.expect(time, REG_FT_RESULT, 2);
+  }
+  plan.read(time + 3000, REG_IRQ_STATUS);
+  plan.write(time + 6000, REG_IRQ_STATUS, 1u << 4);
+  plan.read(-1, REG_FLOW_COUNT);
+
+  // The table still forwards after the refusal
+  plan.announce(0x3, time + 9000);
+  plan.send(0, udp4(station_mac(1, 1), station_mac(0, 1), 64), time + 14000);
+}
+
+// PULLED CABLE
+// Port 3 sends a long frame whose clock is stopped on an event inside the
+// core, gets its clock back 60 us after the frame's start and sends again
+// once it has been held for longer than the 105 us return time.
+constexpr long MICROSECOND_BYTES = 125;
+
+GeneratedFrame& pulled_frame(Plan& plan, int port, long at, int trigger, bool walk) {
+  FrameShape shape = walk ? ipv6(station_mac(port ^ 1, 1), station_mac(port, 1), 1518,
+                                 {{0, 8}, {43, 72}, {60, 24}, {60, 24}})
+                          : udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 1518);
+  if (walk) shape.tags = {outer_tag(2, 1), inner_tag(0, 33)};
+  GeneratedFrame& frame = plan.send(port, shape, at);
+  frame.fate = FATE_ABORTABLE;
+  frame.abort_required = true;
+  int index = int(&frame - &plan.frames(port)[0]);
+  plan.act(at, trigger, port, 0, uint32_t(index));
+  long restart = at + 60 * MICROSECOND_BYTES;
+  plan.act(restart, ACTION_RX_CLOCK_START, port, 0, 0);
+  plan.resume(port, restart);
+  return frame;
+}
+
+void after_return(Plan& plan, int port) {
+  long at = plan.time(port) + 150 * MICROSECOND_BYTES;
+  GeneratedFrame& first = plan.send(port, udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 129), at);
+  first.clock_restart = 1;
+  for (int k = 0; k < 5; k++) plan.send(port, udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 64 + 61 * k));
+}
+
+void background(Plan& plan, unsigned ports, long start, int frames, bool worst_case) {
+  Prng& prng = plan.prng();
+  for (int port = 0; port < NUM_PORTS; port++) {
+    if (!((ports >> port) & 1)) continue;
+    for (int k = 0; k < frames; k++) {
+      FrameShape shape = worst_case && k % 2 ? mixed_ipv6(prng, station_mac(port ^ 1, 1), station_mac(port, 1), 65)
+                                             : udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 65);
+      if (!worst_case) shape.length = prng.range(64, 600);
+      plan.send(port, shape, k == 0 ? start : -1);
+    }
+  }
+}
+
+void pulled_cable(Plan& plan, int trigger, bool walk, unsigned pulled, bool worst_case) {
+  long start = plan.announce(ALL_PORTS, 0);
+  background(plan, ALL_PORTS & ~pulled, start, worst_case ? 400 : 120, worst_case);
+  for (int port = 0; port < NUM_PORTS; port++) {
+    if (!((pulled >> port) & 1)) continue;
+    plan.send(port, udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 300), start);
+    pulled_frame(plan, port, plan.time(port) + 200, trigger, walk);
+    after_return(plan, port);
+  }
+  plan.read(-1, REG_PORT_CLOCK_STATUS);
+  plan.read_counters(pulled);
+}
+
+// One port at 25 MHz for the whole run is held off and reported, and its
+// frames are never seen.
+void clock_25mhz(Plan& plan, Scenario& scenario) {
+  const int slow = 6;
+  scenario.clock_mhz[slow] = 25;
+  long start = plan.announce(ALL_PORTS & ~(1u << slow), 0);
+  background(plan, ALL_PORTS & ~(1u << slow), start, 60, false);
+  for (int k = 0; k < 10; k++) {
+    GeneratedFrame& frame = plan.send(slow, udp4(station_mac(slow ^ 1, 1), station_mac(slow, 1), 200), start);
+    frame.fate = FATE_UNSEEN;
+  }
+  plan.read(-1, REG_PORT_CLOCK_STATUS);
+  plan.read_counters(1u << slow);
+}
+
+// RESETS
+// A soft reset bit is held for 2 us. Frames that a held receive port would
+// meet are left out, so that every outcome is exact.
+void soft_reset(Plan& plan, long at, uint32_t bits) {
+  plan.write(at, REG_SOFT_RESET, bits);
+  plan.write(at + 2 * MICROSECOND_BYTES, REG_SOFT_RESET, 0);
+}
+
+void reset_tx_alone(Plan& plan, Scenario&) {
+  long start = plan.announce(ALL_PORTS, 0);
+  for (int port = 0; port < NUM_PORTS; port++)
+    for (int k = 0; k < 30; k++)
+      plan.send(port, udp4(station_mac((port + 1) % NUM_PORTS, 1), station_mac(port, 1), k % 2 ? 1518 : 65),
+                k == 0 ? start : -1);
+  soft_reset(plan, start + 40 * MICROSECOND_BYTES, 1u << 1);
+  plan.read_counters(ALL_PORTS);
+}
+
+void reset_rx_port_alone(Plan& plan, Scenario&) {
+  const int port = 4;
+  long start = plan.announce(ALL_PORTS, 0);
+  background(plan, ALL_PORTS & ~(1u << port), start, 150, false);
+  plan.send(port, udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 300), start);
+  GeneratedFrame& cut = plan.send(port, udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 1518), -1);
+  cut.fate = FATE_ABORTABLE;
+  long at = plan.time(port) - 800;
+  soft_reset(plan, at, 1u << (16 + port));
+  plan.resume(port, at + 2 * MICROSECOND_BYTES);
+  after_return(plan, port);
+  plan.read_counters(1u << port);
+}
+
+void reset_core_alone(Plan& plan, Scenario&) {
+  long start = plan.announce(ALL_PORTS, 0);
+  background(plan, ALL_PORTS, start, 20, false);
+  long at = 0;
+  for (int port = 0; port < NUM_PORTS; port++) at = std::max(at, plan.time(port));
+  at += 30 * MICROSECOND_BYTES;
+  soft_reset(plan, at, 1u << 0);
+  plan.expect(at + 2 * MICROSECOND_BYTES, REG_FREE_CELLS, 0);
+
+  // Ports return 105 us after the core is ready, and learn again
+  long again = at + 250 * MICROSECOND_BYTES;
+  for (int port = 0; port < NUM_PORTS; port++) plan.resume(port, again);
+  long resumed = plan.announce(ALL_PORTS, again);
+  background(plan, ALL_PORTS, resumed, 20, false);
+  plan.read_counters(0x3);
+}
+
+void spi_during_core_reset(Plan& plan, Scenario&) {
+  long start = plan.announce(0x3, 0);
+  long at = start + 5 * MICROSECOND_BYTES;
+  plan.write(at, REG_SOFT_RESET, 1);
+  plan.expect(at + 1000, REG_FREE_CELLS, 0);
+  plan.act(at + 2000, ACTION_SPI_WRITE, 1, REG_PORT_PCP_MAP, 0);  // answered not ready, no effect
+  plan.expect(at + 3000, 0x0000, 0x53570C01);
+  plan.write(at + 4000, REG_SOFT_RESET, 0);
+  plan.expect(at + 4000 + 100 * MICROSECOND_BYTES, REG_PORT_PCP_MAP, 0xFA50);
+  plan.read(at + 4000 + 100 * MICROSECOND_BYTES, REG_ADDRESS_COUNT);
+}
+
+void spi_during_pll_unlock(Plan& plan, Scenario&) {
+  long start = plan.announce(0x3, 0);
+  long at = start + 5 * MICROSECOND_BYTES;
+  plan.act(at, ACTION_PLL_UNLOCK, 0, 0, 20000);
+  plan.expect(at + 500, REG_FREE_CELLS, 0);
+  plan.expect(at + 1000, 0x0000, 0x53570C01);
+  plan.read(at + 200 * MICROSECOND_BYTES, REG_FREE_CELLS);
+  long again = at + 300 * MICROSECOND_BYTES;
+  for (int port : {0, 1}) plan.resume(port, again);
+  plan.announce(0x3, again);
+}
+
+// A management reset between the key writes and the command of an insert.
+// The core is reset with it, so the table ends empty until a whole insert.
+void mgmt_reset_mid_table_write(Plan& plan, Scenario&) {
+  FlowKey key = flow_key(1, 1, 0x0800, 17, 0x4000, 0x0800);
+  long at = 1000;
+  plan.write(at, REG_FT_KEY_L4, uint32_t(key.low & 0xFFFFFFFF));
+  plan.write(at + 3000, REG_FT_KEY_TYPE, uint32_t((key.low >> 32) & 0xFFFFFF));
+  plan.write(at + 6000, REG_SOFT_RESET, 1u << 31);
+  plan.read(at + 300 * MICROSECOND_BYTES, REG_FLOW_COUNT);
+  plan.flow_insert(at + 320 * MICROSECOND_BYTES, key, FLOW_DROP);
+  plan.read(-1, REG_FLOW_COUNT);
+}
+
+void spi_back_to_back_reads(Plan& plan, Scenario&) {
+  long start = plan.announce(ALL_PORTS, 0);
+  long at = start + 10 * MICROSECOND_BYTES;
+  for (int round = 0; round < 4; round++)
+    for (int address : {REG_FREE_CELLS, REG_FREE_FRAMES, REG_SHARED_FREE, REG_ADDRESS_COUNT, REG_FLOW_COUNT,
+                        REG_LEARN_REFUSED, REG_PORT_CLOCK_STATUS})
+      plan.read(at, address);
+  for (int port = 0; port < NUM_PORTS; port++) {
+    plan.read(at, REG_COUNTERS + 256 * port + 8 * RX_FRAMES);
+    plan.read(at, REG_COUNTERS + 256 * port + 8 * RX_FRAMES + 4);
+  }
+}
+
+// Four 64-byte frames end together and go to one idle port, so their
+// counter updates and picks fall in consecutive slots.
+void counters_back_to_back(Plan& plan, Scenario&) {
+  long start = plan.announce(ALL_PORTS, 0);
+  for (int round = 0; round < 8; round++)
+    for (int port = 0; port < 4; port++)
+      plan.send(port, udp4(station_mac(5, 1), station_mac(port, 1), 64), start + 400L * round);
+  plan.read_counters(0x3F);
+}
+
+void pool_exhausted(Plan& plan, Scenario& scenario) {
+  scenario.threshold_shift = 3;
+  scenario.cuts_allowed = true;
+  long start = plan.announce(ALL_PORTS, 0);
+  for (int port = 1; port < NUM_PORTS; port++)
+    for (int k = 0; k < 40; k++) plan.send(port, udp4(station_mac(0, 1), station_mac(port, 1), 1518), k == 0 ? start : -1);
+}
+
 struct ScenarioEntry {
   std::function<void(Plan&, Scenario&)> build;
   uint16_t congested_mask;
@@ -551,6 +968,27 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"tx_backpressure", {[](Plan& p, Scenario&) { tx_backpressure(p); }, 1 << 11}},
       {"line_rate_65", {[](Plan& p, Scenario&) { line_rate_65(p, 20000); }, 0}},
       {"line_rate_full", {[](Plan& p, Scenario&) { worst_case_mix(p, 20000); }, 0}},
+      {"pool_exhausted", {pool_exhausted, 1 << 0}},
+      {"flow_fill", {flow_fill, 0}},
+      {"flow_one_bit", {flow_one_bit, 0}},
+      {"flow_actions", {flow_actions, 0}},
+      {"flow_refused", {flow_refused, 0}},
+      {"pulled_cable_first_cell", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_FIRST_CELL, false, 1 << 3, false); }, 0}},
+      {"pulled_cable_between_beats", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_BETWEEN_BEATS, false, 1 << 3, false); }, 0}},
+      {"pulled_cable_last_cell", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_LAST_CELL, false, 1 << 3, false); }, 0}},
+      {"pulled_cable_back_to_back", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_BACK_TO_BACK, false, 1 << 3, false); }, 0}},
+      {"pulled_cable_ipv6_walk", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_IPV6_WALK, true, 1 << 3, false); }, 0}},
+      {"pulled_cable_two_ports", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_FIRST_CELL, false, (1 << 3) | (1 << 8), false); }, 0}},
+      {"pulled_cable_all_ports", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_LAST_CELL, false, 1 << 3, true); }, 0}},
+      {"clock_25mhz", {clock_25mhz, 0}},
+      {"reset_tx_alone", {reset_tx_alone, 0}},
+      {"reset_rx_port_alone", {reset_rx_port_alone, 0}},
+      {"reset_core_alone", {reset_core_alone, 0}},
+      {"spi_during_core_reset", {spi_during_core_reset, 0}},
+      {"spi_during_pll_unlock", {spi_during_pll_unlock, 0}},
+      {"mgmt_reset_mid_table_write", {mgmt_reset_mid_table_write, 0}},
+      {"spi_back_to_back_reads", {spi_back_to_back_reads, 0}},
+      {"counters_back_to_back", {counters_back_to_back, 1 << 5}},
   };
   return table;
 }
@@ -584,6 +1022,16 @@ bool build_scenario(const std::string& name, uint32_t seed, Scenario& scenario) 
 
   Plan plan(scenario, prng);
   found->second.build(plan, scenario);
+
+  // Reads at quiescence that every scenario makes
+  for (int address : {REG_FREE_CELLS, REG_FREE_FRAMES, REG_SHARED_FREE, REG_ADDRESS_COUNT, REG_FLOW_COUNT,
+                      REG_LEARN_REFUSED, REG_PORT_CLOCK_STATUS})
+    plan.read(-1, address);
+  std::stable_sort(scenario.actions.begin(), scenario.actions.end(),
+                   [](const ScheduledAction& a, const ScheduledAction& b) {
+                     if ((a.time_ns < 0) != (b.time_ns < 0)) return b.time_ns < 0;
+                     return a.time_ns < b.time_ns;
+                   });
   return true;
 }
 

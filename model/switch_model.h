@@ -3,6 +3,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -129,6 +130,9 @@ class SetTable {
                    int port, int* way_out = nullptr);
   int set_load(bool table_b, uint32_t set) const;
   int stash_used() const;
+  int slot_number(uint64_t key_high, uint64_t key_low, uint32_t hash_a, uint32_t hash_b) const;
+  bool erase(uint64_t key_high, uint64_t key_low, uint32_t hash_a, uint32_t hash_b);
+  int count() const;
 
  private:
   TableSlot* slot(bool table_b, uint32_t set, int way);
@@ -147,18 +151,114 @@ class AddressTable {
   int lookup(uint16_t vid, uint64_t mac);
   LearnOutcome learn(uint16_t vid, uint64_t mac, int port);
   uint64_t refused_count() const { return refused_; }
+  int count() const { return table_.count(); }
 
  private:
   SetTable table_;
   uint64_t refused_ = 0;
 };
 
+// FLOW TABLE
+// The action is kept as FT_ACTION bits 27:0 (drop 0, replace mask 1,
+// replace priority 2, priority 5:4, mask 27:16).
+struct FlowKey {
+  uint64_t high = 0;  // bits 71:64
+  uint64_t low = 0;   // bits 63:0
+};
+
+FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination);
+FlowKey flow_key_of(const ParseResult& result, int vid);
+
+struct FlowCommandResult {
+  bool hit = false;
+  bool refused = false;
+  int slot = 0;
+};
+
+class FlowTable {
+ public:
+  FlowTable();
+  void clear();
+  int lookup(const FlowKey& key);  // action, or -1
+  FlowCommandResult insert(const FlowKey& key, uint32_t action);
+  FlowCommandResult erase(const FlowKey& key);
+  int count() const { return table_.count(); }
+
+ private:
+  SetTable table_;
+};
+
+uint32_t flow_crc(const FlowKey& key);
+
 // FORWARDING
 using PortConfigs = std::array<PortConfig, NUM_PORTS>;
-Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTable& table);
+Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTable& table,
+                FlowTable* flows = nullptr);
 
 // BUFFER ACCOUNTING
 int cells_for_length(int length);
+
+// Counts as seen during one core cycle, and the frees and frame-number
+// returns that happen in it.
+struct BufferCounts {
+  int free_cells = NUM_CELLS;
+  int shared_free = SHARED_CELLS;
+  int free_frames = NUM_FRAMES;
+  std::array<int, NUM_PORTS> port_cells{};
+  std::array<int, NUM_PORTS> reserved_used{};
+  std::array<int, NUM_PORTS> queue_cells{};
+  std::array<int, NUM_PORTS> queue_frames{};
+  int cells_freed = 0;
+  int frames_returned = 0;
+};
+
+struct Admission {
+  int kind = EVENT_QUEUED;
+  unsigned kept = 0;
+  unsigned limited = 0;
+};
+
+Admission admit(const BufferCounts& decision, const BufferCounts& before, int cells, unsigned wanted,
+                int status, bool cut, int threshold_shift);
+
+// The frame event is given two cycles after the cycle whose queue counts
+// decide it (buffer_manager decision stages 1 and 2).
+constexpr long ADMISSION_LAG = 2;
+
+class BufferAccounts {
+ public:
+  void reset();
+  void cycle();
+  long now() const { return cycle_; }
+  bool running() const { return cycle_ > 0; }
+  const BufferCounts& visible(long cycle) const;
+  const BufferCounts& counts() const { return state_; }
+
+  std::string allocate(int port);
+  std::string cut(int port);
+  std::string free(int port);
+  std::string pick(int port, bool first);
+  std::string take(int frame);
+  std::string give_back(int frame);
+  void join(unsigned kept, int cells);
+  bool take_cut(int port);
+  int frame_taken_at(long cycle) const;
+  void forget_taken(long before);
+  size_t frames_out() const { return frames_out_.size(); }
+  Admission predict(int cells, unsigned wanted, int status, bool cut, int threshold_shift) const;
+  void resync(int shared_free, int port, int port_cells, int free_cells);
+  void resync_frames(int free_frames);
+
+ private:
+  static constexpr size_t HISTORY = 8;
+  long cycle_ = 0;
+  BufferCounts state_;
+  std::deque<BufferCounts> history_;
+  std::array<bool, NUM_PORTS> cut_{};
+  std::set<int> frames_out_;
+  std::deque<std::pair<long, int>> taken_;
+};
+
 bool snapshot_legal(int shared_free, int port_cells, int free_cells, std::string* reason);
 bool queue_limit_legal(int queue_frames, int queue_cells, int free_frames, int shared_free,
                        int frame_cells, int threshold_shift);
@@ -207,17 +307,65 @@ std::vector<uint8_t> build_frame(const FrameShape& shape, Prng& prng);
 int header_end(const FrameShape& shape);
 
 // SCENARIOS
+// What may happen to a frame besides the normal path
+constexpr int FATE_NORMAL = 0;
+constexpr int FATE_ABORTABLE = 1;   // its clock stops on it: aborted after some whole cells, or never seen
+constexpr int FATE_UNSEEN = 2;      // sent while its port is held, never seen and never counted
+
 struct GeneratedFrame {
   std::vector<uint8_t> bytes;  // including FCS
   int gap = 0;                 // idle bytes beyond the minimum gap
   int rx_error = -1;
   int status = END_GOOD;       // expected end status
   bool erased = false;         // fewer than 64 bytes stored, never leaves the MAC
+  int fate = FATE_NORMAL;
+  int clock_restart = 0;       // the gap counts from a receive clock start
+  bool abort_required = false; // its clock is stopped inside the core, so it must be aborted
   bool receive_error_kept() const;  // RX_ER ends the frame before the MAC does
   int stored_length() const;
 };
 
 void classify_frame(GeneratedFrame& frame);  // status and erasure as the MAC ends the frame
+
+// REGISTERS
+constexpr int REG_SOFT_RESET = 0x0008;
+constexpr int REG_IRQ_STATUS = 0x000C;
+constexpr int REG_SWITCH_CONFIG = 0x1000;
+constexpr int REG_AGING_TIME = 0x1004;
+constexpr int REG_PORT_CLOCK_STATUS = 0x1008;
+constexpr int REG_LEARN_REFUSED = 0x1010;
+constexpr int REG_ADDRESS_COUNT = 0x1014;
+constexpr int REG_FLOW_COUNT = 0x1018;
+constexpr int REG_FREE_CELLS = 0x1020;
+constexpr int REG_FREE_FRAMES = 0x1024;
+constexpr int REG_SHARED_FREE = 0x1028;
+constexpr int REG_PORT_CONTROL = 0x1100;  // + 16 port
+constexpr int REG_PORT_FORWARD_MASK = 0x1104;
+constexpr int REG_PORT_PCP_MAP = 0x1108;
+constexpr int REG_FT_KEY_L4 = 0x3000;
+constexpr int REG_FT_KEY_TYPE = 0x3004;
+constexpr int REG_FT_KEY_PORT = 0x3008;
+constexpr int REG_FT_ACTION = 0x300C;
+constexpr int REG_FT_COMMAND = 0x3010;
+constexpr int REG_FT_RESULT = 0x3014;
+constexpr int REG_COUNTERS = 0x4000;
+constexpr int REG_SWITCH_COUNTERS = 0x4C00;
+constexpr int PORT_COUNTERS = 18;
+constexpr int SWITCH_COUNTERS = 2;
+
+enum Counter {
+  RX_FRAMES, RX_OCTETS, RX_FCS_ERRORS, RX_LENGTH_ERRORS, RX_RUNTS, RX_ABORTS, RX_DISCARDED, DROP_FILTERED,
+  DROP_MASKED, DROP_LINK_LOCAL, DROP_FLOW, DROP_CUT, DROP_NO_FRAME_NUMBER, DROP_QUEUE_LIMIT, TX_FRAMES,
+  TX_OCTETS, TX_ERRORS, TX_LIMITED
+};
+
+struct ScheduledAction {
+  long long time_ns = 0;
+  int kind = 0;
+  int port = 0;
+  int address = 0;
+  uint32_t data = 0;
+};
 
 struct Scenario {
   std::string name;
@@ -228,19 +376,36 @@ struct Scenario {
   uint16_t congested_mask = 0;  // egress ports whose queues may reach their limit
   bool cuts_allowed = false;
   bool frame_number_drops_allowed = false;
+  int aging_time = 300;
+  std::array<int, NUM_PORTS> clock_mhz{};   // 0 for 125 MHz
+  std::vector<ScheduledAction> actions;
 };
+
+std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift);
 
 bool build_scenario(const std::string& name, uint32_t seed, Scenario& scenario);
 const std::vector<std::string>& scenario_names();
 uint64_t station_mac(int port, int host);
 
 // CHECKER
+struct CounterRange {
+  uint64_t low = 0;
+  uint64_t high = 0;
+  void add(uint64_t amount) {
+    low += amount;
+    high += amount;
+  }
+};
+
 class Checker {
  public:
   bool begin(const std::string& scenario, uint32_t seed);
   int end();
+  bool plant(const std::string& fault);
   int error_count() const { return errors_; }
   const Scenario& scenario() const { return scenario_; }
+  int programmed_shift() const;
+  const PortConfigs& config() const { return config_; }
 
   int next_frame(int port);
   int frame_byte(int port, int index) const;
@@ -255,6 +420,25 @@ class Checker {
   void tx_end(int port, int tx_error);
   void buffer_idle(int free_cells, int free_frames, int shared_free);
 
+  // Accounting events, see the DPI header
+  void core_cycle();
+  void cell_allocated(int port);
+  void cell_cut(int port);
+  void cell_freed(int port);
+  void cell_picked(int port, bool first);
+  void frame_number_taken(int frame);
+  void frame_number_returned(int frame);
+  void free_frames(int count);
+  void core_reset();
+  void tx_reset();
+
+  // Registers and counters
+  const std::vector<std::pair<int, uint32_t>>& setup() const { return setup_; }
+  void action_done(int index);
+  CounterRange counter_expected(int port, int index) const;
+  bool counter_check(int port, int index, uint64_t value);
+  bool register_expected(int address, uint32_t* value, uint32_t* mask) const;
+  bool register_read(int address, uint32_t value);
 
  private:
   struct Expected {
@@ -263,6 +447,7 @@ class Checker {
     const GeneratedFrame* frame;
     ParseResult result;
     Decision decision;
+    int cells;
   };
   struct Queued {
     int port;
@@ -275,16 +460,26 @@ class Checker {
   void error(int port, int sequence, const std::string& text);
   const GeneratedFrame* current(int port) const;
   void release_copy(Queued* queued, int egress);
+  void count_event(const Expected& e, int kind, unsigned limited);
+  void write_register(int address, uint32_t data);
+  void flow_command(uint32_t data);
+  void report(const std::string& fault, int port);
 
   Scenario scenario_;
   bool active_ = false;
   int errors_ = 0;
   int printed_ = 0;
   bool idle_seen_ = false;
+  bool plant_threshold_high_ = false;
   AddressTable table_;
+  FlowTable flows_;
+  PortConfigs config_;
+  int threshold_shift_ = 0;
+  BufferAccounts accounts_;
+  long accounting_events_ = 0;
 
   std::array<int, NUM_PORTS> generator_cursor_{};
-  std::array<std::vector<int>, NUM_PORTS> parse_order_;   // frame indices that reach the core
+  std::array<std::vector<int>, NUM_PORTS> parse_order_;   // frame indices that may reach the core
   std::array<size_t, NUM_PORTS> parse_cursor_{};
   std::deque<Expected> awaiting_decision_;
   std::deque<Expected> awaiting_event_;
@@ -297,7 +492,22 @@ class Checker {
   int frames_in_use_ = 0;
   std::array<std::vector<uint8_t>, NUM_PORTS> transmitted_;
   std::array<int, NUM_PORTS> transmitted_count_{};
+  std::array<bool, NUM_PORTS> truncation_allowed_{};
+
+  // Registers as the model sees them
+  std::array<std::array<CounterRange, PORT_COUNTERS>, NUM_PORTS> counters_{};
+  std::array<CounterRange, SWITCH_COUNTERS> switch_counters_{};
+  std::array<uint32_t, 3> flow_key_registers_{};
+  uint32_t flow_action_ = 0;
+  uint32_t flow_result_ = 0;
+  uint32_t irq_status_ = 0;
+  std::vector<std::pair<int, uint32_t>> setup_;
+  std::vector<bool> actions_done_;
+  int held_low_address_ = -1;
+  uint32_t held_low_value_ = 0;
 };
+
+const Checker& model_checker();  // the instance behind the DPI functions
 
 std::string describe_parse_difference(const ParseResult& expected, const ParseResult& actual);
 

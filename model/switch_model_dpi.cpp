@@ -25,6 +25,8 @@ const PortConfig* config(int port) {
 
 }  // namespace
 
+const Checker& switch_model::model_checker() { return checker(); }
+
 extern "C" {
 
 int model_begin(const char* scenario, int seed) {
@@ -65,6 +67,78 @@ void model_buffer_idle(int free_cells, int free_frames, int shared_free) {
   checker().buffer_idle(free_cells, free_frames, shared_free);
 }
 
+int model_plant(const char* fault) { return checker().plant(fault ? fault : "") ? 0 : 1; }
+
+int model_clock_mhz(int port) {
+  if (port < 0 || port >= NUM_PORTS) return 0;
+  int mhz = checker().scenario().clock_mhz[size_t(port)];
+  return mhz ? mhz : 125;
+}
+
+// ACCOUNTING
+void model_core_cycle() { checker().core_cycle(); }
+
+void model_cell_allocated(int port) { checker().cell_allocated(port); }
+
+void model_cell_cut(int port) { checker().cell_cut(port); }
+
+void model_cell_freed(int port) { checker().cell_freed(port); }
+
+void model_cell_picked(int port, int first) { checker().cell_picked(port, first != 0); }
+
+void model_frame_number_taken(int frame) { checker().frame_number_taken(frame); }
+
+void model_frame_number_returned(int frame) { checker().frame_number_returned(frame); }
+
+void model_free_frames(int free_frames) { checker().free_frames(free_frames); }
+
+void model_core_reset() { checker().core_reset(); }
+
+void model_tx_reset() { checker().tx_reset(); }
+
+// REGISTERS AND COUNTERS
+int model_counter_check(int port, int index, int value_low, int value_high) {
+  uint64_t value = uint64_t(uint32_t(value_high)) << 32 | uint32_t(value_low);
+  return checker().counter_check(port, index, value) ? 0 : 1;
+}
+
+int model_register_expected(int address) {
+  uint32_t value = 0;
+  uint32_t mask = 0;
+  checker().register_expected(address, &value, &mask);
+  return int(value);
+}
+
+int model_register_read(int address, int value) { return checker().register_read(address, uint32_t(value)) ? 0 : 1; }
+
+// SET-UP AND ACTIONS
+int model_setup_write_count() { return int(checker().setup().size()); }
+
+void model_setup_write(int index, int* address, int* data) {
+  const auto& writes = checker().setup();
+  bool known = index >= 0 && size_t(index) < writes.size();
+  *address = known ? writes[size_t(index)].first : 0;
+  *data = known ? int(writes[size_t(index)].second) : 0;
+}
+
+int model_action_count() { return int(checker().scenario().actions.size()); }
+
+void model_action(int index, long long* time_ns, int* kind, int* port, int* address, int* data) {
+  const auto& actions = checker().scenario().actions;
+  ScheduledAction action;
+  if (index >= 0 && size_t(index) < actions.size()) action = actions[size_t(index)];
+  *time_ns = action.time_ns;
+  *kind = action.kind;
+  *port = action.port;
+  *address = action.address;
+  *data = int(action.data);
+}
+
+void model_action_done(int index) { checker().action_done(index); }
+
+// PORT SETTINGS
+int model_port_enable(int port) { return config(port) ? int(config(port)->enable) : 0; }
+
 int model_forward_mask(int port) { return config(port) ? config(port)->forward_mask : 0; }
 
 int model_default_vid(int port) { return config(port) ? config(port)->default_vid : 0; }
@@ -73,5 +147,5 @@ int model_default_priority(int port) { return config(port) ? config(port)->defau
 
 int model_pcp_map(int port) { return config(port) ? config(port)->pcp_map : 0; }
 
-int model_threshold_shift() { return checker().scenario().threshold_shift; }
+int model_threshold_shift() { return checker().programmed_shift(); }
 }

@@ -83,6 +83,36 @@ Placement SetTable::insert(uint64_t key_high, uint64_t key_low, uint32_t hash_a,
   return Placement::REFUSED;
 }
 
+int SetTable::count() const {
+  int used = stash_used();
+  for (const auto& entry : table_a_) used += entry.valid;
+  for (const auto& entry : table_b_) used += entry.valid;
+  return used;
+}
+
+// Slots are numbered table x sets x ways + set x ways + way, and the stash
+// after both tables.
+int SetTable::slot_number(uint64_t key_high, uint64_t key_low, uint32_t hash_a, uint32_t hash_b) const {
+  int sets_ways = int(table_a_.size());
+  for (int way = 0; way < ways_; way++) {
+    const TableSlot& a = table_a_[size_t(hash_a) * size_t(ways_) + size_t(way)];
+    if (a.valid && a.key_high == key_high && a.key_low == key_low) return int(hash_a) * ways_ + way;
+    const TableSlot& b = table_b_[size_t(hash_b) * size_t(ways_) + size_t(way)];
+    if (b.valid && b.key_high == key_high && b.key_low == key_low) return sets_ways + int(hash_b) * ways_ + way;
+  }
+  for (size_t index = 0; index < stash_.size(); index++)
+    if (stash_[index].valid && stash_[index].key_high == key_high && stash_[index].key_low == key_low)
+      return 2 * sets_ways + int(index);
+  return -1;
+}
+
+bool SetTable::erase(uint64_t key_high, uint64_t key_low, uint32_t hash_a, uint32_t hash_b) {
+  TableSlot* entry = find(key_high, key_low, hash_a, hash_b);
+  if (!entry) return false;
+  *entry = TableSlot();
+  return true;
+}
+
 // ADDRESS TABLE
 AddressTable::AddressTable() : table_(1024, 4, 8) {}
 
@@ -116,8 +146,59 @@ LearnOutcome AddressTable::learn(uint16_t vid, uint64_t mac, int port) {
   return LearnOutcome::LEARNED;
 }
 
+// FLOW TABLE
+FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination) {
+  FlowKey key;
+  key.high = uint64_t(port & 0xF) << 4 | uint64_t((vid >> 8) & 0xF);
+  key.low = uint64_t(vid & 0xFF) << 56 | uint64_t(ethertype & 0xFFFF) << 40 | uint64_t(ip_protocol & 0xFF) << 32 |
+            uint64_t(l4_source & 0xFFFF) << 16 | uint64_t(l4_destination & 0xFFFF);
+  return key;
+}
+
+FlowKey flow_key_of(const ParseResult& result, int vid) {
+  bool l4 = result[PR_L4_VALID] != 0;
+  return flow_key(int(result[PR_PORT]), vid, int(result[PR_ETHERTYPE]),
+                  result[PR_L3] == L3_OTHER ? 0 : int(result[PR_IP_PROTOCOL]), l4 ? int(result[PR_L4_SOURCE]) : 0,
+                  l4 ? int(result[PR_L4_DESTINATION]) : 0);
+}
+
+uint32_t flow_crc(const FlowKey& key) { return hash_crc_bits(key.high, key.low, 72); }
+
+FlowTable::FlowTable() : table_(512, 6, 8) {}
+
+void FlowTable::clear() { table_.clear(); }
+
+int FlowTable::lookup(const FlowKey& key) {
+  uint32_t crc = flow_crc(key);
+  TableSlot* entry = table_.find(key.high, key.low, crc & 0x1FF, (crc >> 16) & 0x1FF);
+  return entry ? entry->port : -1;
+}
+
+FlowCommandResult FlowTable::insert(const FlowKey& key, uint32_t action) {
+  uint32_t crc = flow_crc(key);
+  uint32_t hash_a = crc & 0x1FF;
+  uint32_t hash_b = (crc >> 16) & 0x1FF;
+  FlowCommandResult result;
+  Placement placement = table_.insert(key.high, key.low, hash_a, hash_b, int(action & 0x0FFF0037));
+  result.hit = placement == Placement::FOUND;
+  result.refused = placement == Placement::REFUSED;
+  if (!result.refused) result.slot = table_.slot_number(key.high, key.low, hash_a, hash_b);
+  return result;
+}
+
+FlowCommandResult FlowTable::erase(const FlowKey& key) {
+  uint32_t crc = flow_crc(key);
+  uint32_t hash_a = crc & 0x1FF;
+  uint32_t hash_b = (crc >> 16) & 0x1FF;
+  FlowCommandResult result;
+  result.slot = table_.slot_number(key.high, key.low, hash_a, hash_b);
+  result.hit = table_.erase(key.high, key.low, hash_a, hash_b);
+  if (!result.hit) result.slot = 0;
+  return result;
+}
+
 // FORWARDING
-Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTable& table) {
+Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTable& table, FlowTable* flows) {
   Decision d{};
   int port = int(result[PR_PORT]);
   const PortConfig& config = configs[size_t(port)];
@@ -135,6 +216,10 @@ Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTa
   d[FD_VID] = (tagged && outer_vid != 0) ? outer_vid : config.default_vid;
   d[FD_EGRESS_PRIORITY] = tagged ? (config.pcp_map >> (2 * pcp)) & 3 : config.default_priority;
 
+  // A flow hit may set the priority whatever the action
+  int flow = flows ? flows->lookup(flow_key_of(result, int(d[FD_VID]))) : -1;
+  if (flow >= 0 && (flow >> 2) & 1) d[FD_EGRESS_PRIORITY] = unsigned(flow >> 4) & 3;
+
   if (result[PR_STATUS] != END_GOOD) {
     d[FD_ACTION] = ACTION_BAD_FRAME;
     return d;
@@ -149,6 +234,12 @@ Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTa
   uint64_t destination = result[PR_DESTINATION_MAC];
   if ((destination & ~0xFull) == 0x0180C2000000ull) {
     d[FD_ACTION] = ACTION_LINK_LOCAL;
+  } else if (flow >= 0 && (flow & 1)) {
+    d[FD_ACTION] = ACTION_FLOW_DROP;
+  } else if (flow >= 0 && (flow >> 1) & 1) {
+    uint16_t mask = uint16_t((unsigned(flow) >> 16) & others);
+    d[FD_ACTION] = mask ? ACTION_FLOOD : ACTION_MASKED;
+    d[FD_DESTINATIONS] = mask;
   } else if ((destination >> 40) & 1) {
     d[FD_ACTION] = ACTION_FLOOD;
     d[FD_DESTINATIONS] = others;

@@ -28,12 +28,14 @@ run_case() {
   shift 4
   local coverage=()
   [[ -n ${TB_COVERAGE:-} ]] && coverage=(+verilator+coverage+file+"$output/$name.dat")
-  rm -f "$output/$name.log" "$output/$name.status"
+  rm -f "$output/$name.log" "$output/$name.status" "$output/$name.seconds"
+  local started=$SECONDS
   # Extra plusargs go first because the first match of a plusarg wins.
   timeout "$wall_limit" "$simulator" "$@" +case="$name" +scenario="$scenario" +seed="$seed" \
     +limit_us="$limit" +verilator+seed+"$seed" +verilator+rand+reset+"${TB_RAND_RESET:-2}" "${coverage[@]}" \
     > "$output/$name.log" 2>&1
   echo $? > "$output/$name.status"
+  echo $((SECONDS - started)) > "$output/$name.seconds"
 }
 export -f run_case
 export simulator output seed wall_limit
@@ -58,6 +60,7 @@ first_error() {
 for row in "${rows[@]}"; do
   read -r name scenario expect limit _ <<< "$row"
   status=$(cat "$output/$name.status" 2>/dev/null || echo missing)
+  seconds=$(cat "$output/$name.seconds" 2>/dev/null || echo "?")
   result=$(grep -a '^TB RESULT' "$output/$name.log" 2>/dev/null | tail -n 1)
   reason=""
 
@@ -86,11 +89,11 @@ for row in "${rows[@]}"; do
   if [[ -z $reason ]]; then
     verdict[$name]=PASS
     passed=$((passed + 1))
-    echo "PASS $name"
+    echo "PASS $name ($seconds s)"
   else
     verdict[$name]=FAIL
     failed=$((failed + 1))
-    echo "FAIL $name ($reason)"
+    echo "FAIL $name ($reason, $seconds s)"
   fi
 done
 

@@ -1,6 +1,7 @@
 # TOP-LEVEL TESTBENCH
 TB_DIR ?= $(BUILD)/tb
-TB_SOURCES := tb/tb_pkg.sv tb/rgmii_source.sv tb/rgmii_sink.sv tb/tb_switch.sv
+TB_SOURCES := tb/tb_pkg.sv tb/rgmii_source.sv tb/rgmii_sink.sv tb/spi_master.sv tb/mdio_phy.sv \
+  tb/tb_switch.sv
 TB_MODEL_SOURCES ?= $(or $(MODEL_SOURCES),$(sort $(wildcard model/*.cpp)))
 TB_MODEL_HEADERS ?= $(or $(MODEL_HEADERS),$(sort $(wildcard model/*.h)))
 TB_SIM := $(TB_DIR)/obj/tb_switch
@@ -31,9 +32,11 @@ $(TB_SIM): tb/tb.mk $(RTL_SOURCES) $(TB_SIM_MODELS) $(TB_SOURCES) $(TB_MODEL_SOU
 tb-ci: tb-build
 	bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_ci.list $(TB_DIR)/ci $(TB_JOBS) $(TB_SEED)
 
+TB_FULL_JOBS ?= 2
+
 tb-full: tb-build
 	TB_WALL_LIMIT=36000 bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_full.list $(TB_DIR)/full \
-	  1 $(TB_SEED)
+	  $(TB_FULL_JOBS) $(TB_SEED)
 
 # FOUR-STATE RUN
 TB_FOUR_STATE_DIR := $(TB_DIR)/four_state

@@ -124,7 +124,7 @@ module tb_four_state;
     int waited_us;
     logic [PORTS-1:0] expected;
 
-    if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 400;
+    if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 600;
     build_frame();
 
     waited_us = 0;
@@ -139,6 +139,23 @@ module tb_four_state;
     $display("FOUR-STATE core ready at %0.3f us", $realtime / 1.0e6);
     armed = 1'b1;
     check_pins();
+
+    // Released management pins
+    if (spi_miso !== 1'bz || mdio !== 1'bz || mdc !== 1'b0 || irq_n !== 1'b1) begin
+      unknown_count++;
+      $display("FOUR-STATE management pins after reset: miso %b mdio %b mdc %b irq_n %b",
+               spi_miso, mdio, mdc, irq_n);
+    end
+
+    // The clock monitor holds the port until its receive clock has been steady for two windows.
+    while (dut.rx_reset_request[SOURCE_PORT] !== 1'b0 && waited_us < limit_us) begin
+      #1000000;
+      waited_us++;
+    end
+    if (dut.rx_reset_request[SOURCE_PORT] !== 1'b0) begin
+      $display("FOUR-STATE FAIL port %0d still held after %0d us", SOURCE_PORT, limit_us);
+      $finish;
+    end
 
     if ($test$plusargs("inject_x")) begin
       #1000000;

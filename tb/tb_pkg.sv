@@ -7,12 +7,14 @@ package tb_pkg;
   import "DPI-C" function int  model_begin(input string scenario, input int seed);
   import "DPI-C" function int  model_end();
   import "DPI-C" function int  model_error_count();
+  import "DPI-C" function int  model_plant(input string fault);
 
   import "DPI-C" function int  model_next_frame(input int port);
   import "DPI-C" function int  model_frame_byte(input int port, input int index);
   import "DPI-C" function int  model_frame_gap(input int port);
   import "DPI-C" function int  model_frame_rx_error(input int port);
   import "DPI-C" function int  model_clock_ppm(input int port);
+  import "DPI-C" function int  model_clock_mhz(input int port);
 
   import "DPI-C" function void model_parse_result(input bit [221:0] result);
   import "DPI-C" function void model_decision(input bit [33:0] decision);
@@ -23,11 +25,68 @@ package tb_pkg;
   import "DPI-C" function void model_buffer_idle(input int free_cells, input int free_frames,
                                                  input int shared_free);
 
-  import "DPI-C" function int  model_forward_mask(input int port);
-  import "DPI-C" function int  model_default_vid(input int port);
-  import "DPI-C" function int  model_default_priority(input int port);
-  import "DPI-C" function int  model_pcp_map(input int port);
-  import "DPI-C" function int  model_threshold_shift();
+  import "DPI-C" function void model_core_cycle();
+  import "DPI-C" function void model_cell_allocated(input int port);
+  import "DPI-C" function void model_cell_cut(input int port);
+  import "DPI-C" function void model_cell_freed(input int port);
+  import "DPI-C" function void model_cell_picked(input int port, input int first);
+  import "DPI-C" function void model_frame_number_taken(input int frame);
+  import "DPI-C" function void model_frame_number_returned(input int frame);
+  import "DPI-C" function void model_free_frames(input int free_frames);
+  import "DPI-C" function void model_core_reset();
+  import "DPI-C" function void model_tx_reset();
+
+  import "DPI-C" function int  model_counter_check(input int port, input int index,
+                                                   input int value_low, input int value_high);
+  import "DPI-C" function int  model_register_expected(input int address);
+  import "DPI-C" function int  model_register_read(input int address, input int value);
+
+  import "DPI-C" function int  model_setup_write_count();
+  import "DPI-C" function void model_setup_write(input int index, output int address,
+                                                 output int data);
+  import "DPI-C" function int  model_action_count();
+  import "DPI-C" function void model_action(input int index, output longint time_ns,
+                                            output int kind, output int port, output int address,
+                                            output int data);
+  import "DPI-C" function void model_action_done(input int index);
+
+  // ACTION KINDS, as numbered by the model
+  localparam int ACTION_SPI_WRITE          = 1;
+  localparam int ACTION_SPI_READ_EXPECT    = 2;
+  localparam int ACTION_SPI_READ_MODEL     = 3;
+  localparam int ACTION_RX_CLOCK_STOP      = 4;
+  localparam int ACTION_RX_CLOCK_START     = 5;
+  localparam int ACTION_RX_CLOCK_25MHZ     = 6;
+  localparam int ACTION_PLL_UNLOCK         = 7;
+  localparam int ACTION_WAIT_IDLE          = 8;
+  localparam int ACTION_STOP_FIRST_CELL    = 16;
+  localparam int ACTION_STOP_BETWEEN_BEATS = 17;
+  localparam int ACTION_STOP_LAST_CELL     = 18;
+  localparam int ACTION_STOP_BACK_TO_BACK  = 19;
+  localparam int ACTION_STOP_IPV6_WALK     = 20;
+
+  // RECEIVE CLOCK MODES
+  localparam int CLOCK_RUN  = 0;  // 125 MHz with the port's offset
+  localparam int CLOCK_STOP = 1;
+  localparam int CLOCK_SLOW = 2;  // 25 MHz
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_DEVICE_ID         = 16'h0000;
+  localparam logic [15:0] REG_STATUS            = 16'h0004;
+  localparam logic [15:0] REG_SOFT_RESET        = 16'h0008;
+  localparam logic [15:0] REG_IRQ_ENABLE        = 16'h0010;
+  localparam logic [15:0] REG_MDIO_COMMAND      = 16'h0020;
+  localparam logic [15:0] REG_PORT_CLOCK_STATUS = 16'h1008;
+  localparam logic [15:0] REG_ADDRESS_COUNT     = 16'h1014;
+  localparam logic [15:0] REG_FLOW_COUNT        = 16'h1018;
+  localparam logic [15:0] REG_FREE_CELLS        = 16'h1020;
+  localparam logic [15:0] REG_FREE_FRAMES       = 16'h1024;
+  localparam logic [15:0] REG_SHARED_FREE       = 16'h1028;
+  localparam logic [15:0] REG_PORT_COUNTERS     = 16'h4000;
+  localparam logic [15:0] REG_SWITCH_COUNTERS   = 16'h4C00;
+  localparam int          PORT_COUNTERS         = 18;
+  localparam int          SWITCH_COUNTERS       = 2;
+  localparam logic [31:0] DEVICE_ID_VALUE       = 32'h53570C01;
 
   // ERROR COUNTS
   typedef enum int {
@@ -35,6 +94,9 @@ package tb_pkg;
     ERROR_CHECK,    // testbench assertions inside the DUT
     ERROR_IDLE,     // buffer not back to idle after the drain
     ERROR_SETUP,    // scenario, clock or probe set-up
+    ERROR_REGISTER, // SPI transfers and register accesses
+    ERROR_MDIO,     // MDIO frames and PHY registers
+    ERROR_ACTION,   // scheduled actions that could not be done
     ERROR_KINDS
   } error_kind_t;
 
@@ -46,8 +108,11 @@ package tb_pkg;
     case (kind)
       ERROR_MONITOR: return "monitor_errors";
       ERROR_CHECK:   return "check_errors";
-      ERROR_IDLE:    return "idle_errors";
-      default:       return "setup_errors";
+      ERROR_IDLE:     return "idle_errors";
+      ERROR_REGISTER: return "register_errors";
+      ERROR_MDIO:     return "mdio_errors";
+      ERROR_ACTION:   return "action_errors";
+      default:        return "setup_errors";
     endcase
   endfunction
 
@@ -74,6 +139,12 @@ package tb_pkg;
   bit inject_ppm              = 1'b0;  // push port 0 outside +/-100 ppm
   bit inject_activity         = 1'b0;  // keep the DUT looking busy so the drain never ends
   bit inject_crash            = 1'b0;  // stop without a result line
+  bit inject_spi_status       = 1'b0;  // flip the not-ready bit of one SPI status byte
+  bit inject_counter          = 1'b0;  // add one to the first counter read at the end
+  bit inject_free_cells       = 1'b0;  // take one from FREE_CELLS as read over SPI
+  bit inject_stale_context    = 1'b0;  // alter the first good parse result of a port after its clock stop
+  bit inject_clock_return     = 1'b0;  // date a clock restart 20 us late in the hold check
+  bit inject_phy_register     = 1'b0;  // change one PHY register before the set-up is checked
 
   bit inject_armed = 1'b1;
 

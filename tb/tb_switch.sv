@@ -8,19 +8,31 @@ module tb_switch;
   /* verilator lint_off BLKSEQ */
   /* verilator lint_off PROCASSINIT */
   import switch_pkg::*;
+  import parse_pkg::*;
   import tb_pkg::*;
 
   localparam realtime REF_HALF_PS    = 20000.0;      // 25 MHz
   localparam realtime MICROSECOND    = 1000000.0;
+  localparam realtime NANOSECOND     = 1000.0;
   localparam realtime QUIET_TIME     = 20.0 * MICROSECOND;
   localparam int      TX_FIFO_CELLS  = 4;
+
+  // Clock monitor figures of the specification, widened by the synchronizers and one toggle period
+  localparam realtime LOST_LIMIT     = 1.2 * MICROSECOND;     // 78 core cycles after the last edge
+  localparam realtime WINDOW         = 4096.0 * 12.8 * NANOSECOND;
+  localparam realtime RETURN_EARLIEST = 2.0 * WINDOW - 0.2 * MICROSECOND;
+  localparam realtime RETURN_LATEST  = 3.0 * WINDOW + 1.0 * MICROSECOND;
+  localparam realtime OPEN_LIMIT     = 400.0 * MICROSECOND;   // set-up to ports open
 
   // SETTINGS
   string   case_name;
   string   scenario;
   string   inject;
+  string   plant;
   int      seed;
   int      limit_us;
+  int      phy_setup_mask;
+  int      counter_ports;
   realtime time_limit;
   bit      timed_out = 1'b0;  // written only by the time limit process, see below
 
@@ -32,18 +44,18 @@ module tb_switch;
   wire  [NUM_PORTS-1:0]    rgmii_txc;
   wire  [NUM_PORTS-1:0]    rgmii_tx_ctl;
   wire  [4*NUM_PORTS-1:0]  rgmii_txd;
+  wire                     mdc;
   wire                     mdio;
   wire                     phy_reset_n;
-  logic                    spi_sck;
-  logic                    spi_cs_n;
-  logic                    spi_mosi;
-
-  // Checked by the four-state run only
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire                     mdc;
+  wire                     spi_sck;
+  wire                     spi_cs_n;
+  wire                     spi_mosi;
   wire                     spi_miso;
   wire                     irq_n;
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The board pulls MDIO up. The MISO pull-up lets a released MISO be told from a driven low.
+  pullup (mdio);
+  pullup (spi_miso);
 
   switch_top dut (
     .ref_clk      (ref_clk),
@@ -63,32 +75,62 @@ module tb_switch;
     .irq_n        (irq_n)
   );
 
-  // REFERENCE CLOCK AND IDLE MANAGEMENT PINS
+  // REFERENCE CLOCK
   initial begin
-    ref_clk  = 1'b0;
-    spi_sck  = 1'b0;
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
+    ref_clk = 1'b0;
     forever #(REF_HALF_PS) ref_clk = ~ref_clk;
   end
+
+  // PLL UNLOCK
+  // The lock output is held low while the reference keeps running, so mgmt_clk still serves SPI
+  // while the core and transmit domains are in reset.
+  task automatic pll_unlock(input realtime duration);
+    force dut.u_clock_reset.pll_lock = 1'b0;
+    #(duration);
+    release dut.u_clock_reset.pll_lock;
+  endtask
+
+  // MICROCONTROLLER AND PHYS
+  spi_master u_spi (
+    .sck  (spi_sck),
+    .cs_n (spi_cs_n),
+    .mosi (spi_mosi),
+    .miso (spi_miso)
+  );
+
+  mdio_phy #(.PHYS(NUM_PORTS)) u_phys (
+    .phy_reset_n (phy_reset_n),
+    .mdc         (mdc),
+    .mdio        (mdio)
+  );
 
   // RGMII PORTS
   // Given at declaration so that no process sees a random value before the main one starts
   logic                  model_started = 1'b0;
   logic                  traffic_on = 1'b0;
+  realtime               traffic_start = 0.0;
   logic [NUM_PORTS-1:0]  source_done;
+  logic [NUM_PORTS-1:0]  source_running;
   int                    frames_sent     [NUM_PORTS];
   int                    frames_received [NUM_PORTS];
+  int                    clock_mode      [NUM_PORTS] = '{default: CLOCK_RUN};
+  int                    clock_ppm       [NUM_PORTS] = '{default: 0};
+  logic                  align_clocks = 1'b1;  // idle lines, see rgmii_source
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
     rgmii_source #(.PORT(port)) u_source (
       .start       (model_started),
       .send        (traffic_on),
+      .phy_reset_n (phy_reset_n),
       .seed        (seed),
+      .clock_mode  (clock_mode[port]),
+      .clock_ppm   (clock_ppm[port]),
+      .align       (align_clocks),
       .rxc         (rgmii_rxc[port]),
       .rx_ctl      (rgmii_rx_ctl[port]),
       .rxd         (rgmii_rxd[4*port +: 4]),
       .done        (source_done[port]),
+      .running     (source_running[port]),
       .frames_sent (frames_sent[port])
     );
 
@@ -102,26 +144,62 @@ module tb_switch;
   end
 
   // CORE PROBES
-  // Records are passed oldest first within a cycle: frame events, then decisions, then parse results.
+  // Records are passed oldest first within a cycle: buffer accounting, frame events, then
+  // decisions, then parse results.
   wire core_clk = dut.u_core.clk;
+  wire tx_clk   = dut.tx_clk;
 
   // Registers hold their power-up values until the first edge of the core reset, so nothing is
   // sampled while that reset is asserted.
   wire core_in_reset = dut.u_core.reset;
 
-  logic core_reset_seen = 1'b0;  // reset high on a core clock edge
-
-  always @(posedge core_clk) if (core_in_reset) core_reset_seen <= 1'b1;
+  logic    core_reset_seen     = 1'b0;  // reset high on a core clock edge
+  logic    core_reset_reported = 1'b0;
+  logic    tx_reset_reported   = 1'b0;
+  longint  core_cycle          = 0;
+  logic [NUM_PORTS-1:0] port_clock_stopped = '0;  // for the stale context injection
 
   always @(posedge core_clk) begin
-    if (model_started && !core_in_reset) begin
+    core_cycle++;
+    if (core_in_reset) core_reset_seen <= 1'b1;
+  end
+
+  // The model starts from the state after the power-on resets and the set-up writes, so only
+  // resets that come later are reported to it.
+  logic settings_loaded = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (settings_loaded && core_in_reset && !core_reset_reported) model_core_reset();
+    core_reset_reported = core_in_reset;
+  end
+
+  always @(posedge tx_clk) begin
+    if (settings_loaded && dut.tx_reset && !tx_reset_reported) model_tx_reset();
+    tx_reset_reported = dut.tx_reset;
+  end
+
+  always @(posedge core_clk) begin
+    if (model_started && core_reset_seen && !core_in_reset) begin
       frame_event_t      frame_event;
       forward_decision_t decision;
       parse_result_t     result;
 
+      // Buffer accounting
+      model_core_cycle();
+      if (dut.u_core.u_buffer.allocate) model_cell_allocated(int'(dut.u_core.u_buffer.in_port));
+      if (dut.u_core.u_buffer.cut_now) model_cell_cut(int'(dut.u_core.u_buffer.in_port));
+      if (dut.u_core.u_buffer.free_push) model_cell_freed(int'(dut.u_core.u_buffer.free_push_port));
+      if (dut.u_core.u_egress.pick_valid)
+        model_cell_picked(int'(dut.u_core.u_egress.pick_port), int'(dut.u_core.u_egress.pick_new));
+      if (dut.u_core.u_buffer.enqueue_valid)
+        model_frame_number_taken(int'(dut.u_core.u_egress.frame_next));
+      if (dut.u_core.u_buffer.frame_release_valid)
+        model_frame_number_returned(int'(dut.u_core.u_buffer.frame_release));
+
       if (dut.u_core.frame_event_valid) begin
         frame_event = dut.u_core.frame_event;
         if (inject_now(inject_event)) frame_event.cell_count[0] = ~frame_event.cell_count[0];
+        model_free_frames(int'(dut.u_core.u_egress.free_frame_count));
         model_frame_event(frame_event, int'(dut.u_core.u_buffer.shared_free_count),
                           int'(dut.u_core.u_buffer.port_cell_count[frame_event.port]),
                           int'(dut.u_core.u_buffer.free_cell_count));
@@ -138,8 +216,182 @@ module tb_switch;
       if (dut.u_core.u_parse.result_valid) begin
         result = dut.u_core.u_parse.result;
         if (inject_now(inject_parse)) result.length[0] = ~result.length[0];
+        if (port_clock_stopped[result.port] && result.status == END_GOOD
+            && inject_now(inject_stale_context))
+          result.extension_count = result.extension_count + 3'd1;
         model_parse_result(result);
         last_activity = $realtime;
+      end
+    end
+  end
+
+  // CLOCK STOP TRIGGERS
+  // Each port follows its own cells on the stream into the buffer and the parse engine, and names
+  // them by the model frame numbers that its source saw pass 64 bytes. A frame that the MAC
+  // discards at its SFD would shift the names, so triggers are meant for ports that are open.
+  // A stop in the last cell is taken at the pins, halfway through the last cell's bytes, because
+  // by the time that cell enters the stream the whole frame has been received.
+  int trigger_kind   [NUM_PORTS] = '{default: 0};
+  int trigger_frame  [NUM_PORTS] = '{default: -1};
+  int trigger_action [NUM_PORTS] = '{default: -1};
+
+  function automatic string action_name(int kind);
+    case (kind)
+      ACTION_SPI_WRITE:          return "SPI write";
+      ACTION_SPI_READ_EXPECT:    return "SPI read";
+      ACTION_SPI_READ_MODEL:     return "SPI read for the model";
+      ACTION_RX_CLOCK_STOP:      return "clock stop";
+      ACTION_RX_CLOCK_START:     return "clock start";
+      ACTION_RX_CLOCK_25MHZ:     return "clock at 25 MHz";
+      ACTION_PLL_UNLOCK:         return "PLL unlock";
+      ACTION_WAIT_IDLE:          return "wait for idle";
+      ACTION_STOP_FIRST_CELL:    return "stop in the first cell";
+      ACTION_STOP_BETWEEN_BEATS: return "stop between beats";
+      ACTION_STOP_LAST_CELL:     return "stop in the last cell";
+      ACTION_STOP_BACK_TO_BACK:  return "stop on back-to-back cells";
+      ACTION_STOP_IPV6_WALK:     return "stop in an extension walk";
+      default:                   return $sformatf("kind %0d", kind);
+    endcase
+  endfunction
+
+  function automatic int last_cell_middle(int length);
+    int last_start;
+    last_start = ((length - 1) / CELL_BYTES) * CELL_BYTES;
+    return last_start + (length - last_start + 1) / 2;
+  endfunction
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_trigger
+    int         stream_frame = -1;
+    longint     previous_beat = -10;
+    logic [1:0] walk_mode = MODE_STOPPED;
+
+    always @(posedge core_clk) begin
+      cell_tag_t   tag;
+      walk_state_t written;
+      logic        matched;
+      logic        back_to_back;
+
+      tag = dut.u_core.stream_tag;
+      if (core_reset_seen && !core_in_reset && tag.valid && !tag.second
+          && int'(tag.port) == port) begin
+        if (tag.first_cell)
+          stream_frame = g_port[port].u_source.core_frames.size() > 0
+                       ? g_port[port].u_source.core_frames.pop_front() : -1;
+        back_to_back  = core_cycle - previous_beat == 2;
+        previous_beat = core_cycle;
+
+        if (trigger_action[port] >= 0 && stream_frame == trigger_frame[port]) begin
+          case (trigger_kind[port])
+            ACTION_STOP_FIRST_CELL:    matched = tag.first_cell;
+            ACTION_STOP_BETWEEN_BEATS: matched = !tag.last_cell;
+            ACTION_STOP_BACK_TO_BACK:  matched = back_to_back;
+            ACTION_STOP_IPV6_WALK:     matched = !tag.first_cell && walk_mode == MODE_WALK;
+            default:                   matched = 1'b0;
+          endcase
+          if (matched) begin
+            clock_mode[port] = CLOCK_STOP;
+            port_clock_stopped[port] = 1'b1;
+            $display("TB port %0d: %s of frame %0d at %0.3f us", port,
+                     action_name(trigger_kind[port]), stream_frame, $realtime / MICROSECOND);
+            model_action_done(trigger_action[port]);
+            trigger_action[port] = -1;
+          end
+        end
+      end
+
+      if (trigger_action[port] >= 0 && trigger_kind[port] == ACTION_STOP_LAST_CELL
+          && g_port[port].u_source.frame_number == trigger_frame[port]
+          && g_port[port].u_source.pin_index >= last_cell_middle(g_port[port].u_source.frame_length)) begin
+        clock_mode[port] = CLOCK_STOP;
+        port_clock_stopped[port] = 1'b1;
+        $display("TB port %0d: %s of frame %0d at byte %0d, %0.3f us", port,
+                 action_name(trigger_kind[port]), trigger_frame[port],
+                 g_port[port].u_source.pin_index, $realtime / MICROSECOND);
+        model_action_done(trigger_action[port]);
+        trigger_action[port] = -1;
+      end
+
+      // Walk state as written back for the port, which the next cell reads
+      if (dut.u_core.u_parse.state_bank.stage_valid[6]
+          && int'(dut.u_core.u_parse.state_bank.stage_port[6]) == port) begin
+        written   = dut.u_core.u_parse.state_bank.write_data;
+        walk_mode = written.mode;
+      end
+      if (core_in_reset) begin
+        walk_mode     = MODE_STOPPED;
+        previous_beat = -10;
+      end
+    end
+  end
+
+  // RECEIVE CLOCK HOLD
+  // Each port's reset request must follow its receive clock: set within the loss time of a stop,
+  // set while the clock is slow, and released between two and three rate windows after the clock
+  // (or the core) became steady, unless the port's soft reset bit holds it.
+  logic [NUM_PORTS-1:0] soft_reset_ports = '0;
+  realtime              soft_reset_clear [NUM_PORTS] = '{default: 0.0};
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_hold
+    realtime steady_since  = 0.0;   // 125 MHz clock and core out of reset since
+    realtime changed_at    = 0.0;   // last change of the clock
+    logic    steady        = 1'b0;
+    logic    reported      = 1'b0;
+    wire     hold          = dut.rx_reset_request[port];
+
+    logic    last_running  = 1'b0;
+    int      last_mode     = CLOCK_RUN;
+
+    always @(source_running[port] or clock_mode[port] or core_in_reset) begin
+      logic now_steady;
+      now_steady = source_running[port] && clock_mode[port] == CLOCK_RUN && !core_in_reset;
+      if (source_running[port] != last_running || clock_mode[port] != last_mode) begin
+        changed_at   = $realtime;
+        reported     = 1'b0;
+        last_running = source_running[port];
+        last_mode    = clock_mode[port];
+      end
+      if (now_steady && !steady) begin
+        steady_since = $realtime;
+        if (inject_clock_return) steady_since += 60.0 * MICROSECOND;
+        reported = 1'b0;
+      end
+      steady = now_steady;
+    end
+
+    always @(negedge hold) begin
+      if (model_started && core_reset_seen && !core_in_reset) begin
+        if (!source_running[port] || clock_mode[port] != CLOCK_RUN)
+          tb_error(ERROR_CHECK, $sformatf("port %0d released while its clock is %s", port,
+                                          clock_mode[port] == CLOCK_SLOW ? "at 25 MHz" : "stopped"));
+        else if (!soft_reset_ports[port] && soft_reset_clear[port] < steady_since
+                 && $realtime - steady_since < RETURN_EARLIEST)
+          tb_error(ERROR_CHECK, $sformatf("port %0d released %0.2f us after its clock became steady",
+                                          port, ($realtime - steady_since) / MICROSECOND));
+      end
+    end
+
+    initial begin
+      wait (model_started);
+      forever begin
+        #(MICROSECOND);
+        if (core_reset_seen && !core_in_reset && !reported) begin
+          if (!hold && !source_running[port] && $realtime - changed_at > LOST_LIMIT) begin
+            tb_error(ERROR_CHECK, $sformatf("port %0d not held %0.2f us after its clock stopped",
+                                            port, ($realtime - changed_at) / MICROSECOND));
+            reported = 1'b1;
+          end
+          if (!hold && clock_mode[port] == CLOCK_SLOW && $realtime - changed_at > RETURN_LATEST) begin
+            tb_error(ERROR_CHECK, $sformatf("port %0d not held with its clock at 25 MHz", port));
+            reported = 1'b1;
+          end
+          if (hold && steady && !soft_reset_ports[port]
+              && $realtime - steady_since > RETURN_LATEST
+              && $realtime - soft_reset_clear[port] > 5.0 * MICROSECOND) begin
+            tb_error(ERROR_CHECK, $sformatf("port %0d still held %0.2f us after its clock became steady",
+                                            port, ($realtime - steady_since) / MICROSECOND));
+            reported = 1'b1;
+          end
+        end
       end
     end
   end
@@ -196,33 +448,307 @@ module tb_switch;
     end
   end
 
-  // PORT SETTINGS
-  // The register bus is not there to load them, so the scenario's settings are forced onto the
-  // core's configuration inputs.
-  port_config_t [NUM_PORTS-1:0] scenario_config;
-  switch_config_t               scenario_switch_config;
+  // INTERRUPT
+  // Nothing may pull irq_n low while every interrupt is disabled.
+  logic [4:0] irq_enable = '0;
 
-  task automatic apply_settings();
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      scenario_config[port].enable           = 1'b1;
-      scenario_config[port].default_vid      = 12'(model_default_vid(port));
-      scenario_config[port].default_priority = 2'(model_default_priority(port));
-      scenario_config[port].forward_mask     = NUM_PORTS'(model_forward_mask(port));
-      scenario_config[port].pcp_map          = 16'(model_pcp_map(port));
-      if (scenario_config[port] != port_config_default(port))
-        $display("TB port %0d settings differ from the defaults", port);
+  always @(negedge irq_n) begin
+    if (model_started && irq_enable == '0)
+      tb_error(ERROR_REGISTER, "irq_n low with every interrupt disabled");
+  end
+
+  // REGISTER ACCESS
+  // The status byte of a transfer reports the access before it, so each access is judged when the
+  // next transfer ends. A strict access must be neither answered not ready nor timed out.
+  logic        previous_pending = 1'b0;
+  logic        previous_strict  = 1'b0;
+  logic [15:0] previous_address = '0;
+  logic        expect_running   = 1'b0;  // PLL locked and core ready are expected in the status
+  int          register_accesses = 0;
+
+  task automatic register_access(input logic write, input logic [15:0] address,
+                                 input logic [31:0] write_data, output logic [31:0] read_data,
+                                 input logic strict);
+    logic [7:0] status;
+
+    u_spi.transfer(write, address, write_data, read_data, status);
+    register_accesses++;
+    if (previous_pending && inject_now(inject_spi_status)) status[0] = ~status[0];
+
+    if (previous_pending && status[1:0] != 2'b00) begin
+      if (previous_strict)
+        tb_error(ERROR_REGISTER, $sformatf("access to 0x%04h %s", previous_address,
+                                           status[1] ? "timed out" : "answered not ready"));
+      else
+        $display("TB access to 0x%04h %s at %0.3f us", previous_address,
+                 status[1] ? "timed out" : "answered not ready", $realtime / MICROSECOND);
     end
-    scenario_switch_config.threshold_shift = 3'(model_threshold_shift());
-    force dut.u_core.port_config = scenario_config;
-    force dut.u_core.switch_config = scenario_switch_config;
+    if (expect_running && status[7:6] != 2'b11)
+      tb_error(ERROR_REGISTER, $sformatf("status byte %02h with the PLL locked and the core ready",
+                                         status));
+
+    previous_pending = 1'b1;
+    previous_strict  = strict;
+    previous_address = address;
   endtask
 
-  // SCENARIO
-  function automatic int total(int counts [NUM_PORTS]);
-    int sum = 0;
-    foreach (counts[port]) sum += counts[port];
-    return sum;
-  endfunction
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data,
+                                input logic strict = 1'b1);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused, strict);
+    if (address == REG_IRQ_ENABLE) irq_enable = data[4:0];
+    if (address == REG_SOFT_RESET && data[31]) irq_enable = '0;
+    if (address == REG_SOFT_RESET) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        logic held;
+        held = !data[31] && data[16 + port];
+        if (soft_reset_ports[port] && !held) soft_reset_clear[port] = $realtime;
+        soft_reset_ports[port] = held;
+      end
+    end
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data,
+                               input logic strict = 1'b1);
+    register_access(1'b0, address, '0, data, strict);
+  endtask
+
+  // Reading STATUS settles the verdict on the access before it.
+  task automatic register_settle();
+    logic [31:0] unused;
+    register_read(REG_STATUS, unused, 1'b1);
+  endtask
+
+  // CORE READY OVER SPI
+  task automatic wait_core_ready(output logic ready);
+    logic [31:0] value;
+    ready = 1'b0;
+    while (!ready && !timed_out) begin
+      register_read(REG_STATUS, value, 1'b1);
+      if (value[31:4] != '0) begin
+        tb_error(ERROR_REGISTER, $sformatf("STATUS reads 0x%08h", value));
+        return;
+      end
+      ready = value[1:0] == 2'b11;
+    end
+  endtask
+
+  // PHY SET-UP OVER MDIO
+  localparam logic [15:0] PHY_ADVERTISE  = 16'h0001;
+  localparam logic [15:0] PHY_GIGABIT    = 16'h0200;
+  localparam logic [15:0] PHY_CONTROL    = 16'h1340;
+  localparam logic [15:0] CLOCK_STOP_BIT = 16'h0400;
+  localparam int          MDIO_POLLS     = 20;
+
+  task automatic mdio_command(input logic read, input int phy, input int index,
+                              input logic [15:0] write_data, output logic [15:0] read_data);
+    logic [31:0] value;
+    int          polls;
+    register_write(REG_MDIO_COMMAND, {5'd0, read, 5'(phy), 5'(index), write_data});
+    polls = 0;
+    do begin
+      register_read(REG_MDIO_COMMAND, value);
+      polls++;
+    end while (value[31] && polls < MDIO_POLLS && !timed_out);
+    if (value[31])
+      tb_error(ERROR_MDIO, $sformatf("MDIO_COMMAND still busy after %0d polls", polls));
+    read_data = value[15:0];
+  endtask
+
+  task automatic phy_setup(input int mask);
+    logic [15:0] value;
+    logic [15:0] unused;
+    int          transactions_before;
+
+    for (int phy = 0; phy < NUM_PORTS; phy++) begin
+      if (!mask[phy]) continue;
+      mdio_command(1'b0, phy, 4, PHY_ADVERTISE, unused);
+      mdio_command(1'b0, phy, 9, PHY_GIGABIT, unused);
+      mdio_command(1'b0, phy, 13, 16'h0003, unused);
+      mdio_command(1'b0, phy, 14, 16'h0000, unused);
+      mdio_command(1'b0, phy, 13, 16'h4003, unused);
+      mdio_command(1'b1, phy, 14, 16'h0000, value);
+      mdio_command(1'b0, phy, 14, value & ~CLOCK_STOP_BIT, unused);
+
+      // A command written while the last one runs must be discarded.
+      transactions_before = u_phys.transactions;
+      register_write(REG_MDIO_COMMAND, {5'd0, 1'b0, 5'(phy), 5'd0, PHY_CONTROL});
+      register_write(REG_MDIO_COMMAND, {5'd0, 1'b0, 5'(phy), 5'd4, 16'hFFFF});
+      mdio_command(1'b1, phy, 2, 16'h0000, unused);
+      if (u_phys.transactions != transactions_before + 2)
+        tb_error(ERROR_MDIO, $sformatf("PHY %0d saw %0d transactions for two commands, one of them written while busy",
+                                       phy, u_phys.transactions - transactions_before));
+    end
+
+    if (mask[0] && inject_phy_register) u_phys.registers[0][4] = 16'h01E1;
+
+    for (int phy = 0; phy < NUM_PORTS; phy++) begin
+      if (!mask[phy]) continue;
+      if (u_phys.registers[phy][4] != PHY_ADVERTISE || u_phys.registers[phy][9] != PHY_GIGABIT
+          || u_phys.pcs_control[phy] != (u_phys.PCS_CONTROL_RESET & ~CLOCK_STOP_BIT)
+          || u_phys.last_write[phy][0] != PHY_CONTROL || u_phys.write_count[phy][0] != 1)
+        tb_error(ERROR_MDIO, $sformatf("PHY %0d after set-up: 4 = %04h, 9 = %04h, 3.0 = %04h, last write of 0 = %04h (%0d writes)",
+                                       phy, u_phys.registers[phy][4], u_phys.registers[phy][9],
+                                       u_phys.pcs_control[phy], u_phys.last_write[phy][0],
+                                       u_phys.write_count[phy][0]));
+    end
+    $display("TB PHY set-up done at %0.3f us, %0d MDIO transactions", $realtime / MICROSECOND,
+             u_phys.transactions);
+  endtask
+
+  // SCHEDULED ACTIONS
+  int  quiescence_actions [$];
+  logic actions_finished = 1'b0;
+
+  task automatic wait_quiet();
+    while (!timed_out && $realtime - last_activity < QUIET_TIME) #(MICROSECOND);
+  endtask
+
+  // A stop still armed when the next action for its port is due never found its event.
+  task automatic drop_trigger(input int port);
+    if (trigger_action[port] < 0) return;
+    tb_error(ERROR_ACTION, $sformatf("port %0d: %s of frame %0d never happened", port,
+                                     action_name(trigger_kind[port]), trigger_frame[port]));
+    trigger_action[port] = -1;
+  endtask
+
+  task automatic do_action(input int index);
+    longint      time_ns;
+    int          kind;
+    int          port;
+    int          address;
+    int          data;
+    logic [31:0] value;
+
+    model_action(index, time_ns, kind, port, address, data);
+    if (kind >= ACTION_RX_CLOCK_STOP && kind != ACTION_PLL_UNLOCK && kind != ACTION_WAIT_IDLE
+        && (port < 0 || port >= NUM_PORTS)) begin
+      tb_error(ERROR_ACTION, $sformatf("action %0d (%s) names port %0d", index, action_name(kind),
+                                       port));
+      return;
+    end
+    $display("TB action %0d at %0.3f us: %s, port %0d, address 0x%04h, data 0x%08h", index,
+             $realtime / MICROSECOND, action_name(kind), port, 16'(address), data);
+
+    case (kind)
+      ACTION_SPI_WRITE: begin
+        register_write(16'(address), data, 1'b0);
+        model_action_done(index);
+      end
+      ACTION_SPI_READ_EXPECT: begin
+        register_read(16'(address), value, 1'b0);
+        if (value != data)
+          tb_error(ERROR_REGISTER, $sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h",
+                                             16'(address), value, data));
+        model_action_done(index);
+      end
+      ACTION_SPI_READ_MODEL: begin
+        register_read(16'(address), value, 1'b0);
+        void'(model_register_read(address, value));
+        model_action_done(index);
+      end
+      ACTION_RX_CLOCK_STOP: begin
+        drop_trigger(port);
+        clock_mode[port] = CLOCK_STOP;
+        port_clock_stopped[port] = 1'b1;
+        model_action_done(index);
+      end
+      ACTION_RX_CLOCK_START: begin
+        drop_trigger(port);
+        if (data > 1000 || data < -1000)
+          tb_error(ERROR_SETUP, $sformatf("port %0d: clock offset %0d ppm x 10 outside +/-100 ppm",
+                                          port, data));
+        clock_ppm[port]  = data;
+        clock_mode[port] = CLOCK_RUN;
+        model_action_done(index);
+      end
+      ACTION_RX_CLOCK_25MHZ: begin
+        drop_trigger(port);
+        clock_mode[port] = CLOCK_SLOW;
+        model_action_done(index);
+      end
+      ACTION_PLL_UNLOCK: begin
+        expect_running = 1'b0;
+        fork
+          pll_unlock(real'(data) * NANOSECOND);
+        join_none
+        model_action_done(index);
+      end
+      ACTION_WAIT_IDLE: begin
+        wait_quiet();
+        model_action_done(index);
+      end
+      ACTION_STOP_FIRST_CELL, ACTION_STOP_BETWEEN_BEATS, ACTION_STOP_LAST_CELL,
+      ACTION_STOP_BACK_TO_BACK, ACTION_STOP_IPV6_WALK: begin
+        drop_trigger(port);
+        trigger_kind[port]   = kind;
+        trigger_frame[port]  = data;
+        trigger_action[port] = index;
+      end
+      default: tb_error(ERROR_ACTION, $sformatf("action %0d has unknown kind %0d", index, kind));
+    endcase
+
+    // Any reset or unlock may have been caused, so the status byte is not judged until the next
+    // readiness poll.
+    if (kind == ACTION_SPI_WRITE && 16'(address) == REG_SOFT_RESET) expect_running = 1'b0;
+  endtask
+
+  // Times count from the start of traffic. An SPI write is started early so that its last data
+  // bit, where the write is issued, falls at its time.
+  task automatic run_actions();
+    int count;
+    count = model_action_count();
+    for (int index = 0; index < count && !timed_out; index++) begin
+      longint time_ns;
+      int     kind;
+      int     port;
+      int     address;
+      int     data;
+      realtime due;
+
+      model_action(index, time_ns, kind, port, address, data);
+      if (time_ns < 0) begin
+        quiescence_actions.push_back(index);
+        continue;
+      end
+      due = traffic_start + real'(time_ns) * NANOSECOND;
+      if (kind == ACTION_SPI_WRITE) due -= u_spi.WRITE_LEAD_PS;
+      if (due > $realtime) #(due - $realtime);
+      do_action(index);
+    end
+    actions_finished = 1'b1;
+  endtask
+
+  // FINAL READS
+  task automatic read_counters(input int ports);
+    logic [31:0] low;
+    logic [31:0] high;
+
+    for (int port = -1; port < NUM_PORTS; port++) begin
+      int base;
+      int count;
+      if (port >= 0 && !ports[port]) continue;
+      base  = port < 0 ? int'(REG_SWITCH_COUNTERS) : int'(REG_PORT_COUNTERS) + 256 * port;
+      count = port < 0 ? SWITCH_COUNTERS : PORT_COUNTERS;
+      for (int index = 0; index < count && !timed_out; index++) begin
+        register_read(16'(base + 8 * index), low);
+        register_read(16'(base + 8 * index + 4), high);
+        if (inject_now(inject_counter)) low = low + 1;
+        void'(model_counter_check(port, index, int'(low), int'(high)));
+      end
+    end
+  endtask
+
+  task automatic read_registers();
+    logic [15:0] addresses [6] = '{REG_FREE_CELLS, REG_FREE_FRAMES, REG_SHARED_FREE,
+                                   REG_FLOW_COUNT, REG_ADDRESS_COUNT, REG_PORT_CLOCK_STATUS};
+    logic [31:0] value;
+    foreach (addresses[index]) begin
+      register_read(addresses[index], value);
+      if (addresses[index] == REG_FREE_CELLS && inject_free_cells) value = value - 1;
+      void'(model_register_read(int'(addresses[index]), int'(value)));
+    end
+  endtask
 
   task automatic check_idle();
     int free_cells;
@@ -248,18 +774,37 @@ module tb_switch;
                                        dut.u_core.u_buffer.port_cell_count[port]));
   endtask
 
+  // SCENARIO
+  function automatic int total(int counts [NUM_PORTS]);
+    int sum = 0;
+    foreach (counts[port]) sum += counts[port];
+    return sum;
+  endfunction
+
+  function automatic logic ports_open();
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (clock_mode[port] == CLOCK_RUN && dut.rx_reset_request[port]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   initial begin
-    logic core_ready;
-    logic all_sent;
-    logic quiet;
-    int   model_errors;
-    bit   passed;
+    logic        ready;
+    logic        all_sent;
+    logic        quiet;
+    logic [31:0] value;
+    realtime     ready_time;
+    int          setup_count;
+    int          model_errors;
+    bit          passed;
 
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "smoke";
     if (!$value$plusargs("case=%s", case_name)) case_name = scenario;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 3000;
     if (!$value$plusargs("inject=%s", inject)) inject = "";
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    if (!$value$plusargs("phy_setup=%h", phy_setup_mask)) phy_setup_mask = 0;
+    if (!$value$plusargs("counter_ports=%h", counter_ports)) counter_ports = 32'hFFF;
     time_limit = real'(limit_us) * MICROSECOND;
 
     inject_tx_byte          = (inject == "tx_byte");
@@ -275,37 +820,85 @@ module tb_switch;
     inject_ppm              = (inject == "ppm");
     inject_activity         = (inject == "activity");
     inject_crash            = (inject == "crash");
+    inject_spi_status       = (inject == "spi_status");
+    inject_counter          = (inject == "counter");
+    inject_free_cells       = (inject == "free_cells");
+    inject_stale_context    = (inject == "stale_context");
+    inject_clock_return     = (inject == "clock_return");
+    inject_phy_register     = (inject == "phy_register");
     if (inject != "")
       $display("TB injecting %s", inject);
 
-    // Model set-up
+    // Model and clocks
     if (model_begin(scenario, seed) != 0)
       tb_error(ERROR_SETUP, $sformatf("the model does not know scenario %s", scenario));
-    apply_settings();
+    if (plant != "" && model_plant(plant) != 0)
+      tb_error(ERROR_SETUP, $sformatf("the model cannot plant %s", plant));
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      clock_ppm[port]  = model_clock_ppm(port);
+      clock_mode[port] = model_clock_mhz(port) == 25 ? CLOCK_SLOW : CLOCK_RUN;
+      if (port == 0 && inject_now(inject_ppm)) clock_ppm[port] = 2000;
+      if (clock_ppm[port] > 1000 || clock_ppm[port] < -1000)
+        tb_error(ERROR_SETUP, $sformatf("port %0d: clock offset %0d ppm x 10 outside +/-100 ppm",
+                                        port, clock_ppm[port]));
+      $display("TB port %0d receive clock %0.1f ppm%s", port, real'(clock_ppm[port]) / 10.0,
+               clock_mode[port] == CLOCK_SLOW ? " at 25 MHz" : "");
+    end
     model_started = 1'b1;
 
-    // Traffic
+    // Management domain out of reset, then the PHYs
     if (error_count[ERROR_SETUP] == 0) begin
-      core_ready = 1'b0;
-      // core_ready holds its random power-up value until the core clock runs, so
-      // it is believed only after the reset has been seen on a clock edge.
-      while (!core_ready && !timed_out) begin
-        #(MICROSECOND);
-        core_ready = dut.u_core.core_ready && !core_in_reset && core_reset_seen;
+      wait (phy_reset_n === 1'b1 || timed_out);
+      #(MICROSECOND);
+      register_read(REG_DEVICE_ID, value);
+      if (value != DEVICE_ID_VALUE)
+        tb_error(ERROR_REGISTER, $sformatf("DEVICE_ID reads 0x%08h", value));
+      if (phy_setup_mask != 0) phy_setup(phy_setup_mask);
+
+      wait_core_ready(ready);
+      if (!ready) tb_error(ERROR_SETUP, "the core never reported ready over SPI");
+    end
+
+    // Settings, then traffic once every 125 MHz port has left its hold
+    if (error_count[ERROR_SETUP] == 0) begin
+      ready_time     = $realtime;
+      expect_running = 1'b1;
+      $display("TB core ready over SPI at %0.3f us", ready_time / MICROSECOND);
+
+      setup_count = model_setup_write_count();
+      for (int index = 0; index < setup_count; index++) begin
+        int address;
+        int data;
+        model_setup_write(index, address, data);
+        register_write(16'(address), data);
       end
-      if (!core_ready) begin
-        tb_error(ERROR_SETUP, "core_ready never rose");
+      register_settle();
+      settings_loaded = 1'b1;
+
+      while (!ports_open() && !timed_out && $realtime - ready_time < OPEN_LIMIT) #(MICROSECOND);
+      if (!ports_open()) begin
+        tb_error(ERROR_SETUP, "the receive ports did not open");
       end else begin
-        $display("TB core ready at %0.3f us", $realtime / MICROSECOND);
-        traffic_on = 1'b1;
+        $display("TB %0d set-up writes, traffic starts at %0.3f us", setup_count,
+                 $realtime / MICROSECOND);
+        traffic_start = $realtime;
+        align_clocks  = 1'b0;
+        traffic_on    = 1'b1;
       end
     end
 
     if (traffic_on) begin
+      fork
+        run_actions();
+      join_none
+
       all_sent = 1'b0;
       while (!all_sent && !timed_out) begin
         #(MICROSECOND);
-        all_sent = &source_done;
+        all_sent = actions_finished;
+        for (int port = 0; port < NUM_PORTS; port++)
+          if (!source_done[port] && clock_mode[port] != CLOCK_STOP) all_sent = 1'b0;
       end
       if (all_sent)
         $display("TB all frames sent at %0.3f us", $realtime / MICROSECOND);
@@ -318,6 +911,17 @@ module tb_switch;
       if (quiet) begin
         $display("TB drained at %0.3f us", $realtime / MICROSECOND);
         check_idle();
+        align_clocks = 1'b1;
+
+        foreach (quiescence_actions[index]) do_action(quiescence_actions[index]);
+        for (int port = 0; port < NUM_PORTS; port++) drop_trigger(port);
+
+        expect_running = 1'b1;
+        read_counters(counter_ports);
+        read_registers();
+        register_settle();
+        $display("TB final reads done at %0.3f us, %0d register accesses in all",
+                 $realtime / MICROSECOND, register_accesses);
       end
     end
 
@@ -330,10 +934,11 @@ module tb_switch;
     $display("TB frames sent %0d, received at the transmit pins %0d", total(frames_sent),
              total(frames_received));
     $display("TB transmit FIFO peak %0d beats of %0d", tx_fifo_peak, 2 * TX_FIFO_CELLS);
-    $display("TB RESULT case=%s scenario=%s seed=%0d status=%s model_errors=%0d monitor_errors=%0d check_errors=%0d idle_errors=%0d setup_errors=%0d timeout=%0d sim_us=%0d",
+    $display("TB RESULT case=%s scenario=%s seed=%0d status=%s model_errors=%0d monitor_errors=%0d check_errors=%0d idle_errors=%0d setup_errors=%0d register_errors=%0d mdio_errors=%0d action_errors=%0d timeout=%0d sim_us=%0d",
              case_name, scenario, seed, passed ? "PASS" : "FAIL", model_errors,
              error_count[ERROR_MONITOR], error_count[ERROR_CHECK], error_count[ERROR_IDLE],
-             error_count[ERROR_SETUP], timed_out, int'($realtime / MICROSECOND));
+             error_count[ERROR_SETUP], error_count[ERROR_REGISTER], error_count[ERROR_MDIO],
+             error_count[ERROR_ACTION], timed_out, int'($realtime / MICROSECOND));
     // Coverage data is written only on a normal finish, so the coverage build never stops with
     // $fatal.
 `ifdef TB_COVERAGE

@@ -44,7 +44,10 @@ module cell_segmenter
   logic [NUM_PORTS-1:0][1:0][6:0] port_buffer_bytes;
 
   assign first_half_buffer = ~head_buffers[first_half_port];
-  assign first_half_bytes  = port_buffer_bytes[first_half_port][first_half_buffer];
+  logic [1:0][6:0]            first_half_pair;
+
+  assign first_half_pair   = port_buffer_bytes[first_half_port];
+  assign first_half_bytes  = first_half_pair[first_half_buffer];
 
   always_ff @(posedge clk) begin
     if (reset) begin

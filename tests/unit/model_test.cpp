@@ -315,168 +315,599 @@ Outcome check_stored(const Line& line) {
 }
 
 // LOOPBACK THROUGH THE DPI FUNCTIONS
-// A well-behaved DUT is played back from the model's own library, with one
-// fault planted when a mutation is named.
-struct Copy {
-  std::vector<uint8_t> bytes;
-  int ingress;
-  int priority;
-};
+// A well-behaved DUT is played back cycle by cycle from the model's own
+// library, with one fault planted when a mutation is named. Cells enter one
+// per slot in the order their bytes arrive, egress ports send at line rate,
+// and the buffer counts follow the rules of the buffer manager.
+constexpr double CYCLES_PER_BYTE = 8.0 / 12.8;
 
 struct PendingFrame {
-  long end_time;
-  int port;
+  long start_cycle = 0;
+  int port = 0;
   std::vector<uint8_t> bytes;
-  int rx_error;
+  int rx_error = -1;
+  int fate = FATE_NORMAL;
 };
 
-int run_loopback(const std::string& scenario, int seed, const std::string& mutation) {
-  if (model_begin(scenario.c_str(), seed) != 0) return model_end() + 1;
+struct Stored {
+  const PendingFrame* frame = nullptr;
+  int stored = 0;
+  int status = END_GOOD;
+  int cells = 0;
+  int held = 0;
+  bool cut = false;
+  ParseResult result{};
+  Decision decision{};
+  FrameEvent event{};
+  int frame_number = -1;
+  int copies_left = 0;
+  std::vector<int> reads;  // copies read of each cell
+};
 
-  // Stimulus as a testbench would read it
-  std::vector<PendingFrame> frames;
+struct Arrival {
+  long cycle;
+  int port;
+  Stored* frame;
+  int cell;
+};
+
+struct EgressState {
+  std::array<std::deque<Stored*>, NUM_PRIORITIES> queues;
+  Stored* sending = nullptr;
+  int next_cell = 0;
+  long ready = 0;
+};
+
+class Loopback {
+ public:
+  explicit Loopback(const std::string& mutation) : mutation_(mutation) {}
+  int run(const std::string& scenario, int seed);
+
+ private:
+  void read_stimulus();
+  void build_cells();
+  void cycle();
+  void apply_actions();
+  void allocate(const Arrival& arrival);
+  void decide_frame(Stored* frame);
+  void admit_decision();
+  void join(Stored* frame);
+  void send_event(Stored* frame);
+  void pick();
+  void transmit(int port, const Stored* frame);
+  void free_cell(int port);
+  void finish_registers();
+  bool busy() const;
+  void count(int port, int index, uint64_t amount = 1) { counters_[size_t(port)][size_t(index)] += amount; }
+
+  std::string mutation_;
+  std::vector<PendingFrame> frames_;
+  std::deque<Stored> stored_;
+  std::deque<Arrival> arrivals_;
+  std::array<PortConfig, NUM_PORTS> config_;
+  AddressTable table_;
+  FlowTable flows_;
+  std::array<uint32_t, 4> flow_registers_{};
+  int shift_ = 0;
+
+  long now_ = 0;
+  BufferCounts visible_;  // registers in this cycle
+  BufferCounts before_;   // and in the one before
+  BufferCounts next_;
+  std::deque<std::pair<long, Stored*>> decisions_;
+  std::deque<std::pair<long, Stored*>> joins_;
+  std::deque<std::pair<long, Stored*>> events_;
+  std::deque<std::pair<long, int>> egress_frees_;  // due cycle, ingress port
+  std::deque<int> walk_frees_;
+  std::deque<std::pair<long, int>> returns_;
+  std::deque<int> frame_numbers_;
+  std::array<EgressState, NUM_PORTS> egress_;
+  int last_pick_ = NUM_PORTS - 1;
+  int index_ = 0;
+  bool reordered_ = false;
+  bool dropped_tx_ = false;
+  bool missed_free_ = false;
+  bool reused_ = false;
+  size_t next_action_ = 0;
+  std::array<std::array<uint64_t, PORT_COUNTERS>, NUM_PORTS> counters_{};
+};
+
+void Loopback::read_stimulus() {
+  const Scenario& scenario = model_checker().scenario();
   for (int port = 0; port < NUM_PORTS; port++) {
     long time = 0;
-    for (int length; (length = model_next_frame(port)) != 0;) {
+    for (int length, sequence = 0; (length = model_next_frame(port)) != 0; sequence++) {
       PendingFrame frame;
       frame.port = port;
       for (int i = 0; i < length; i++) frame.bytes.push_back(uint8_t(model_frame_byte(port, i)));
       frame.rx_error = model_frame_rx_error(port);
-      time += model_frame_gap(port) + 8 + length;
-      frame.end_time = time;
-      time += 12;
-      frames.push_back(frame);
+      frame.fate = scenario.frames[size_t(port)][size_t(sequence)].fate;
+      time += model_frame_gap(port) + 12 + 8;
+      frame.start_cycle = long(double(time) * CYCLES_PER_BYTE) + 2;
+      time += length;
+      frames_.push_back(frame);
     }
   }
-  std::stable_sort(frames.begin(), frames.end(),
-                   [](const PendingFrame& a, const PendingFrame& b) { return a.end_time < b.end_time; });
+}
 
-  std::array<PortConfig, NUM_PORTS> config;
-  for (int port = 0; port < NUM_PORTS; port++) {
-    config[size_t(port)].forward_mask = uint16_t(model_forward_mask(port));
-    config[size_t(port)].default_vid = uint16_t(model_default_vid(port));
-    config[size_t(port)].default_priority = uint8_t(model_default_priority(port));
-    config[size_t(port)].pcp_map = uint16_t(model_pcp_map(port));
-  }
-
-  bool hold = mutation == "hold" || mutation == "early_limit" || mutation == "reorder_tx";
-  AddressTable table;
-  std::array<std::vector<Copy>, NUM_PORTS> held;
-  std::array<int, NUM_PORTS> queue_frames{};
-  int frames_in_use = 0;
-  int cells_in_use = 0;
-  uint32_t words[8];
-  int index = 0;
-  bool dropped_tx = false;
-
-  for (const PendingFrame& frame : frames) {
-    // The MAC keeps the bytes ahead of an RX_ER and erases what stays under 64
+// The MAC keeps the bytes ahead of an RX_ER and erases what stays under 64
+void Loopback::build_cells() {
+  std::vector<Arrival> cells;
+  for (const PendingFrame& frame : frames_) {
+    if (frame.fate == FATE_UNSEEN) continue;
     int length = int(frame.bytes.size());
-    int stored = length > MAX_STORED_BYTES ? MAX_STORED_BYTES : length;
-    bool receive_error = frame.rx_error >= 0 && frame.rx_error < stored && mutation != "rx_error_ignored";
-    if (receive_error) stored = frame.rx_error;
-    if (stored < MIN_FRAME_BYTES) continue;
-
-    index++;
+    Stored s;
+    s.frame = &frame;
+    s.stored = length > MAX_STORED_BYTES ? MAX_STORED_BYTES : length;
+    bool receive_error = frame.rx_error >= 0 && frame.rx_error < s.stored && mutation_ != "rx_error_ignored";
+    if (receive_error) s.stored = frame.rx_error;
+    if (s.stored < MIN_FRAME_BYTES) {
+      count(frame.port, RX_RUNTS);
+      continue;
+    }
     uint32_t received = uint32_t(frame.bytes[size_t(length - 4)]) | uint32_t(frame.bytes[size_t(length - 3)]) << 8 |
                         uint32_t(frame.bytes[size_t(length - 2)]) << 16 | uint32_t(frame.bytes[size_t(length - 1)]) << 24;
-    int status = receive_error ? END_FCS_ERROR
-                 : length > MAX_FRAME_BYTES ? END_LENGTH_ERROR
-                 : fcs(frame.bytes.data(), size_t(length - 4)) != received ? END_FCS_ERROR
-                                                                           : END_GOOD;
-    if (mutation == "missing_result" && index == 5) continue;
-
-    ParseResult result = parse_frame(frame.bytes.data(), stored, frame.port, status);
-    ParseResult reported = result;
-    if (mutation == "parse_field" && index == 3) reported[PR_L4_SOURCE] ^= 1;
-    pack_record(parse_layout, PR_FIELDS, reported.data(), words);
-    model_parse_result(words);
-
-    Decision decision = decide(result, config, table);
-    Decision told = decision;
-    if (mutation == "decision_field" && index == 2) told[FD_EGRESS_PRIORITY] ^= 1;
-    pack_record(decision_layout, FD_FIELDS, told.data(), words);
-    model_decision(words);
-
-    // Buffer manager with thresholds on frame numbers only
-    int cells = cells_for_length(stored);
-    unsigned destinations = unsigned(decision[FD_DESTINATIONS]);
-    unsigned kept = 0;
-    for (int d = 0; d < NUM_PORTS; d++) {
-      if (!((destinations >> d) & 1)) continue;
-      int limit = mutation == "early_limit" ? 100 : NUM_FRAMES - frames_in_use;
-      if (!hold || queue_frames[size_t(d)] < limit) kept |= 1u << d;
+    s.status = receive_error ? END_FCS_ERROR
+               : length > MAX_FRAME_BYTES ? END_LENGTH_ERROR
+               : fcs(frame.bytes.data(), size_t(length - 4)) != received ? END_FCS_ERROR
+                                                                         : END_GOOD;
+    s.cells = cells_for_length(s.stored);
+    if (frame.fate == FATE_ABORTABLE) {
+      s.status = END_ABORTED;
+      s.stored = CELL_BYTES;
+      s.cells = 1;
     }
-
-    FrameEvent event{};
-    event[FE_PORT] = unsigned(frame.port);
-    event[FE_CELL_COUNT] = unsigned(cells);
-    event[FE_DESTINATIONS] = kept;
-    event[FE_KIND] = destinations == 0 ? EVENT_NO_DESTINATION : kept ? EVENT_QUEUED : EVENT_QUEUE_LIMIT;
-    if (mutation == "cut_event" && index == 4) event[FE_KIND] = EVENT_CUT;
-    if (mutation == "cell_count" && index == 4) event[FE_CELL_COUNT] += 1;
-    if (kept) {
-      frames_in_use++;
-      cells_in_use += cells;
-    }
-    int shared_free = SHARED_CELLS - (cells_in_use < SHARED_CELLS ? cells_in_use : SHARED_CELLS);
-    int free_cells = NUM_CELLS - cells_in_use;
-    if (mutation == "bad_snapshot" && index == 4) shared_free = free_cells + 1;
-    pack_record(event_layout, FE_FIELDS, event.data(), words);
-    model_frame_event(words, shared_free, 0, free_cells);
-
-    // Copies out
-    for (int d = 0; d < NUM_PORTS; d++) {
-      if (!((kept >> d) & 1)) continue;
-      queue_frames[size_t(d)]++;
-      held[size_t(d)].push_back(Copy{frame.bytes, frame.port, int(decision[FD_EGRESS_PRIORITY])});
-    }
-    if (!hold) {
-      for (int d = 0; d < NUM_PORTS; d++) {
-        for (const Copy& copy : held[size_t(d)]) {
-          if (mutation == "drop_tx" && !dropped_tx && index > 3) {
-            dropped_tx = true;
-            continue;
-          }
-          std::vector<uint8_t> bytes = copy.bytes;
-          if (mutation == "corrupt_tx" && index == 6) bytes[20] ^= 0x40;
-          for (uint8_t value : bytes) model_tx_byte(d, value);
-          model_tx_end(d, mutation == "tx_error" && index == 6);
-        }
-        held[size_t(d)].clear();
-        queue_frames[size_t(d)] = 0;
-      }
-      frames_in_use = 0;
-      cells_in_use = 0;
+    s.reads.assign(size_t(s.cells), 0);
+    stored_.push_back(s);
+    for (int cell = 0; cell < s.cells; cell++) {
+      int end = std::min(CELL_BYTES * (cell + 1), s.stored);
+      cells.push_back(Arrival{frame.start_cycle + long(double(end) * CYCLES_PER_BYTE), frame.port, &stored_.back(), cell});
     }
   }
+  std::stable_sort(cells.begin(), cells.end(), [](const Arrival& a, const Arrival& b) { return a.cycle < b.cycle; });
+  long slot = 0;
+  for (Arrival& arrival : cells) {
+    slot = std::max(slot + 2, (arrival.cycle + 1) & ~1L);
+    arrival.cycle = slot;
+    arrivals_.push_back(arrival);
+  }
+}
 
-  // Held copies leave in queue order
-  for (int d = 0; d < NUM_PORTS; d++) {
-    auto& list = held[size_t(d)];
-    if (mutation == "reorder_tx") {
-      for (size_t i = 1; i < list.size(); i++) {
-        if (list[i].ingress == list[0].ingress && list[i].priority == list[0].priority) {
-          std::swap(list[0], list[i]);
-          break;
-        }
-      }
-    }
-    for (const Copy& copy : list) {
-      for (uint8_t value : copy.bytes) model_tx_byte(d, value);
-      model_tx_end(d, 0);
-    }
+int Loopback::run(const std::string& scenario, int seed) {
+  if (model_begin(scenario.c_str(), seed) != 0) return model_end() + 1;
+  if (mutation_ == "threshold_high" && model_plant("threshold_high") != 0) return model_end() + 1;
+  read_stimulus();
+  build_cells();
+
+  for (int port = 0; port < NUM_PORTS; port++) {
+    PortConfig& c = config_[size_t(port)];
+    c.enable = model_port_enable(port) != 0;
+    c.forward_mask = uint16_t(model_forward_mask(port));
+    c.default_vid = uint16_t(model_default_vid(port));
+    c.default_priority = uint8_t(model_default_priority(port));
+    c.pcp_map = uint16_t(model_pcp_map(port));
+  }
+  shift_ = model_threshold_shift();
+  for (int frame = 0; frame < NUM_FRAMES; frame++) frame_numbers_.push_back(frame);
+
+  long quiet = 0;
+  while (quiet < 2000 && now_ < 20000000) {
+    cycle();
+    quiet = busy() ? 0 : quiet + 1;
   }
 
-  if (mutation != "no_idle") model_buffer_idle(mutation == "idle_counts" ? NUM_CELLS - 1 : NUM_CELLS, NUM_FRAMES, SHARED_CELLS);
+  int free_cells = visible_.free_cells;
+  if (mutation_ == "idle_counts") free_cells--;
+  if (mutation_ != "no_idle") model_buffer_idle(free_cells, visible_.free_frames, visible_.shared_free);
+  finish_registers();
   return model_end();
+}
+
+bool Loopback::busy() const {
+  if (!arrivals_.empty() || !decisions_.empty() || !joins_.empty() || !events_.empty() || !egress_frees_.empty() ||
+      !walk_frees_.empty() || !returns_.empty())
+    return true;
+  for (const EgressState& e : egress_) {
+    if (e.sending) return true;
+    for (const auto& queue : e.queues)
+      if (!queue.empty()) return true;
+  }
+  return false;
+}
+
+// ONE CORE CYCLE
+void Loopback::cycle() {
+  now_++;
+  model_core_cycle();
+  apply_actions();
+  next_ = visible_;
+  next_.cells_freed = 0;
+  next_.frames_returned = 0;
+
+  if (!arrivals_.empty() && arrivals_.front().cycle <= now_) {
+    allocate(arrivals_.front());
+    arrivals_.pop_front();
+  }
+  admit_decision();
+  if (!joins_.empty() && joins_.front().first <= now_) {
+    join(joins_.front().second);
+    joins_.pop_front();
+  }
+  if (!events_.empty() && events_.front().first <= now_) {
+    send_event(events_.front().second);
+    events_.pop_front();
+  }
+  bool hold = (mutation_ == "hold" || mutation_ == "reorder_tx") && !arrivals_.empty();
+  if (now_ % 2 == 0 && !hold) pick();
+
+  // Egress frees in the first cycle of a slot, walk frees in the second
+  if (now_ % 2 == 0 && !egress_frees_.empty() && egress_frees_.front().first <= now_) {
+    free_cell(egress_frees_.front().second);
+    egress_frees_.pop_front();
+  } else if (now_ % 2 == 1 && !walk_frees_.empty()) {
+    free_cell(walk_frees_.front());
+    walk_frees_.pop_front();
+  }
+  if (!returns_.empty() && returns_.front().first <= now_) {
+    int frame = returns_.front().second;
+    returns_.pop_front();
+    model_frame_number_returned(frame);
+    frame_numbers_.push_back(frame);
+    next_.free_frames++;
+    visible_.frames_returned++;
+  }
+
+  before_ = visible_;
+  visible_ = next_;
+}
+
+void Loopback::apply_actions() {
+  int total = model_action_count();
+  while (next_action_ < size_t(total)) {
+    long long time_ns = 0;
+    int kind = 0, port = 0, address = 0, data = 0;
+    model_action(int(next_action_), &time_ns, &kind, &port, &address, &data);
+    if (time_ns < 0 || double(time_ns) / 12.8 > double(now_)) return;
+    uint32_t value = uint32_t(data);
+    if (kind == ACTION_SPI_WRITE && address >= REG_PORT_CONTROL && address < REG_PORT_CONTROL + 16 * NUM_PORTS) {
+      PortConfig& c = config_[size_t((address - REG_PORT_CONTROL) / 16)];
+      int offset = (address - REG_PORT_CONTROL) % 16;
+      if (offset == 0) {
+        c.enable = value & 1;
+        c.default_vid = uint16_t((value >> 4) & 0xFFF);
+        c.default_priority = uint8_t((value >> 16) & 3);
+      }
+      if (offset == 4) c.forward_mask = uint16_t(value & 0xFFF);
+      if (offset == 8) c.pcp_map = uint16_t(value);
+    } else if (kind == ACTION_SPI_WRITE && address >= REG_FT_KEY_L4 && address <= REG_FT_ACTION) {
+      flow_registers_[size_t((address - REG_FT_KEY_L4) / 4)] = value;
+    } else if (kind == ACTION_SPI_WRITE && address == REG_FT_COMMAND) {
+      uint32_t l4 = flow_registers_[0], type = flow_registers_[1], port_vid = flow_registers_[2];
+      FlowKey key = flow_key(int(port_vid >> 12) & 0xF, int(port_vid & 0xFFF), int(type >> 8) & 0xFFFF,
+                             int(type & 0xFF), int(l4 >> 16), int(l4 & 0xFFFF));
+      if ((value & 7) == 2) flows_.insert(key, flow_registers_[3]);
+      if ((value & 7) == 3) flows_.erase(key);
+    } else if (kind == ACTION_SPI_WRITE && address == REG_SWITCH_CONFIG) {
+      shift_ = int(value & 7) > 3 ? int(value & 7) - 8 : int(value & 7);
+    }
+    model_action_done(int(next_action_));
+    next_action_++;
+  }
+}
+
+// INGRESS
+void Loopback::allocate(const Arrival& arrival) {
+  Stored* s = arrival.frame;
+  int port = arrival.port;
+  if (!s->cut) {
+    bool pool = before_.shared_free != 0;
+    bool reserve = before_.reserved_used[size_t(port)] < RESERVED_CELLS;
+    bool listed = visible_.free_cells - before_.cells_freed > 0;
+    if ((pool || reserve) && listed) {
+      model_cell_allocated(port);
+      s->held++;
+      next_.free_cells--;
+      next_.port_cells[size_t(port)]++;
+      if (pool) next_.shared_free--;
+      else next_.reserved_used[size_t(port)]++;
+    } else {
+      model_cell_cut(port);
+      s->cut = true;
+      for (int k = 0; k < s->held; k++) walk_frees_.push_back(port);
+      s->held = 0;
+    }
+  }
+  if (arrival.cell == s->cells - 1) decide_frame(s);
+}
+
+void Loopback::decide_frame(Stored* s) {
+  const PendingFrame& frame = *s->frame;
+  index_++;
+  if (s->status == END_ABORTED) {
+    s->result = ParseResult{};
+    s->result[PR_PORT] = unsigned(frame.port);
+    s->result[PR_STATUS] = END_ABORTED;
+    s->result[PR_LENGTH] = CELL_BYTES;
+  } else {
+    s->result = parse_frame(frame.bytes.data(), s->stored, frame.port, s->status);
+  }
+  uint32_t words[8];
+  ParseResult reported = s->result;
+  if (mutation_ == "parse_field" && index_ == 3) reported[PR_L4_SOURCE] ^= 1;
+  if (mutation_ == "missing_result" && index_ == 5) {
+    for (int k = 0; k < s->held; k++) walk_frees_.push_back(frame.port);
+    s->held = 0;
+    return;
+  }
+  pack_record(parse_layout, PR_FIELDS, reported.data(), words);
+  model_parse_result(words);
+
+  s->decision = decide(s->result, config_, table_, &flows_);
+  Decision told = s->decision;
+  if (mutation_ == "decision_field" && index_ == 2) told[FD_EGRESS_PRIORITY] ^= 1;
+  pack_record(decision_layout, FD_FIELDS, told.data(), words);
+  model_decision(words);
+  decisions_.push_back({now_ + 6, s});
+}
+
+// ADMISSION
+void Loopback::admit_decision() {
+  if (now_ % 2 != 0 || decisions_.empty() || decisions_.front().first > now_) return;
+  Stored* s = decisions_.front().second;
+  decisions_.pop_front();
+  unsigned wanted = unsigned(s->decision[FD_DESTINATIONS]);
+  Admission a = admit(visible_, before_, s->cells, wanted, s->status, s->cut, shift_);
+  if (mutation_ == "early_limit" && a.kind == EVENT_QUEUED) {
+    for (int d = 0; d < NUM_PORTS; d++)
+      if (((a.kept >> d) & 1) && visible_.queue_frames[size_t(d)] >= 100) a.kept &= ~(1u << d);
+    a.limited = wanted & ~a.kept;
+    if (!a.kept) a.kind = EVENT_QUEUE_LIMIT;
+  }
+  if (mutation_ == "limited_mask" && a.kind == EVENT_QUEUE_LIMIT) a.limited = 0;
+  if (mutation_ == "cut_event" && index_ >= 4 && s->event[FE_KIND] == 0 && !s->cut) {
+    mutation_ = "cut_done";
+    a.kind = EVENT_CUT;
+    a.kept = 0;
+  }
+
+  FrameEvent& event = s->event;
+  event[FE_PORT] = unsigned(s->frame->port);
+  event[FE_KIND] = unsigned(a.kind);
+  event[FE_CELL_COUNT] = unsigned(s->cells) + (mutation_ == "cell_count" && index_ >= 4 ? 1 : 0);
+  if (mutation_ == "cell_count" && index_ >= 4) mutation_ = "cell_count_done";
+  event[FE_DESTINATIONS] = a.kind == EVENT_QUEUED ? a.kept : 0;
+  event[FE_STATUS] = unsigned(s->status);
+  event[FE_ACTION] = s->decision[FD_ACTION];
+  event[FE_LENGTH] = s->status == END_ABORTED ? unsigned(CELL_BYTES) : unsigned(s->stored);
+  event[FE_LIMITED] = a.limited;
+  joins_.push_back({now_ + 1, s});
+  events_.push_back({now_ + 2, s});
+
+  // Counters as the statistics unit would keep them
+  int port = s->frame->port;
+  if (s->status == END_GOOD) {
+    count(port, RX_FRAMES);
+    count(port, RX_OCTETS, unsigned(s->stored));
+  }
+  if (s->status == END_FCS_ERROR) count(port, RX_FCS_ERRORS);
+  if (s->status == END_LENGTH_ERROR) count(port, RX_LENGTH_ERRORS);
+  if (s->status == END_ABORTED) count(port, RX_ABORTS);
+  static const int by_action[] = {-1, -1, DROP_FILTERED, DROP_MASKED, DROP_LINK_LOCAL, -1, DROP_FLOW, -1};
+  if (by_action[s->decision[FD_ACTION] & 7] >= 0) count(port, by_action[s->decision[FD_ACTION] & 7]);
+  if (a.kind == EVENT_CUT) count(port, DROP_CUT);
+  if (a.kind == EVENT_NO_FRAME_NUMBER) count(port, DROP_NO_FRAME_NUMBER);
+  if (a.kind == EVENT_QUEUE_LIMIT) count(port, DROP_QUEUE_LIMIT);
+  for (int d = 0; d < NUM_PORTS; d++)
+    if ((a.limited >> d) & 1) count(d, TX_LIMITED);
+}
+
+void Loopback::join(Stored* s) {
+  unsigned kept = unsigned(s->event[FE_DESTINATIONS]);
+  if (s->event[FE_KIND] != EVENT_QUEUED) {
+    for (int k = 0; k < s->held; k++) walk_frees_.push_back(s->frame->port);
+    s->held = 0;
+    return;
+  }
+  s->frame_number = frame_numbers_.front();
+  if (mutation_ == "frame_number_reuse" && index_ > 10 && !reused_) reused_ = true;
+  else frame_numbers_.pop_front();
+  model_frame_number_taken(s->frame_number);
+  s->event[FE_FRAME] = unsigned(s->frame_number);
+  next_.free_frames--;
+  for (int d = 0; d < NUM_PORTS; d++) {
+    if (!((kept >> d) & 1)) continue;
+    s->copies_left++;
+    egress_[size_t(d)].queues[s->decision[FD_EGRESS_PRIORITY]].push_back(s);
+    next_.queue_cells[size_t(d)] += s->cells;
+    next_.queue_frames[size_t(d)]++;
+  }
+}
+
+void Loopback::send_event(Stored* s) {
+  uint32_t words[8];
+  int port = s->frame->port;
+  int shared_free = visible_.shared_free;
+  if (mutation_ == "bad_snapshot" && index_ >= 4) {
+    shared_free = visible_.free_cells + 1;
+    mutation_ = "bad_snapshot_done";
+  }
+  pack_record(event_layout, FE_FIELDS, s->event.data(), words);
+  model_frame_event(words, shared_free, visible_.port_cells[size_t(port)], visible_.free_cells);
+  model_free_frames(visible_.free_frames);
+}
+
+// EGRESS
+// One pick per slot. A port sends a cell in the time its bytes take on the
+// wire, and a frame is sent whole once started.
+void Loopback::pick() {
+  for (int step = 1; step <= NUM_PORTS; step++) {
+    int port = (last_pick_ + step) % NUM_PORTS;
+    EgressState& e = egress_[size_t(port)];
+    if (e.ready > now_) continue;
+    bool first = false;
+    if (!e.sending) {
+      for (int priority = NUM_PRIORITIES - 1; priority >= 0 && !e.sending; priority--) {
+        auto& queue = e.queues[size_t(priority)];
+        if (queue.empty()) continue;
+        size_t position = 0;
+        if (mutation_ == "reorder_tx" && !reordered_) {
+          for (size_t k = 1; k < queue.size(); k++)
+            if (queue[k]->frame->port == queue[0]->frame->port) {
+              position = k;
+              reordered_ = true;
+              break;
+            }
+        }
+        e.sending = queue[position];
+        queue.erase(queue.begin() + long(position));
+        e.next_cell = 0;
+        first = true;
+      }
+      if (!e.sending) continue;
+    }
+
+    Stored* s = e.sending;
+    int cell = e.next_cell++;
+    model_cell_picked(port, first);
+    next_.queue_cells[size_t(port)]--;
+    if (first) next_.queue_frames[size_t(port)]--;
+    int bytes = std::min(CELL_BYTES, s->stored - CELL_BYTES * cell);
+    e.ready = now_ + long(double(bytes) * CYCLES_PER_BYTE);
+    if (++s->reads[size_t(cell)] == s->copies_left) {
+      if (mutation_ == "miss_free" && !missed_free_ && index_ > 10) missed_free_ = true;
+      else egress_frees_.push_back({now_ + 4, s->frame->port});
+      if (cell == s->cells - 1) returns_.push_back({now_ + 6, s->frame_number});
+    }
+    if (cell == s->cells - 1) {
+      e.sending = nullptr;
+      e.ready += long(20 * CYCLES_PER_BYTE);
+      transmit(port, s);
+    }
+    last_pick_ = port;
+    return;
+  }
+}
+
+void Loopback::transmit(int port, const Stored* s) {
+  if (mutation_ == "drop_tx" && !dropped_tx_ && index_ > 3) {
+    dropped_tx_ = true;
+    return;
+  }
+  std::vector<uint8_t> bytes = s->frame->bytes;
+  bool corrupt = mutation_ == "corrupt_tx" && index_ >= 6;
+  bool error = mutation_ == "tx_error" && index_ >= 6;
+  if (corrupt) bytes[20] ^= 0x40;
+  for (uint8_t value : bytes) model_tx_byte(port, value);
+  model_tx_end(port, error);
+  if (corrupt || error) mutation_ += "_done";
+  count(port, TX_FRAMES);
+  count(port, TX_OCTETS, bytes.size());
+}
+
+void Loopback::free_cell(int port) {
+  model_cell_freed(port);
+  bool to_pool = visible_.reserved_used[size_t(port)] == 0 || mutation_ == "pool_first";
+  next_.free_cells++;
+  next_.port_cells[size_t(port)]--;
+  if (to_pool) next_.shared_free++;
+  else next_.reserved_used[size_t(port)]--;
+  visible_.cells_freed++;
+}
+
+// FINAL READS
+// Each read at quiescence is answered from the loopback's own counts.
+void Loopback::finish_registers() {
+  int total = model_action_count();
+  for (int index = int(next_action_); index < total; index++) {
+    long long time_ns = 0;
+    int kind = 0, port = 0, address = 0, data = 0;
+    model_action(index, &time_ns, &kind, &port, &address, &data);
+    if (kind == ACTION_SPI_READ_MODEL) {
+      uint32_t value = 0;
+      if (address >= REG_COUNTERS && address < REG_SWITCH_COUNTERS) {
+        int offset = address - REG_COUNTERS;
+        uint64_t counter = counters_[size_t(offset / 256)][size_t((offset % 256) / 8)];
+        if (mutation_ == "counter_off" && offset % 256 == 8 * RX_FRAMES) counter++;
+        value = uint32_t(address % 8 == 0 ? counter : counter >> 32);
+      } else if (address == REG_FREE_CELLS) {
+        value = uint32_t(visible_.free_cells);
+      } else if (address == REG_FREE_FRAMES) {
+        value = uint32_t(visible_.free_frames);
+      } else if (address == REG_SHARED_FREE) {
+        value = uint32_t(visible_.shared_free);
+      } else if (address == REG_ADDRESS_COUNT) {
+        value = uint32_t(table_.count());
+      } else if (address == REG_FLOW_COUNT) {
+        value = uint32_t(flows_.count());
+      } else {
+        value = uint32_t(model_register_expected(address));
+      }
+      model_register_read(address, int(value));
+    }
+    if (kind != ACTION_SPI_READ_MODEL || mutation_ != "skip_read" || index != total - 1) model_action_done(index);
+  }
 }
 
 Outcome check_loopback(const Line& line) {
   Outcome outcome;
   const std::string mutation = line.words.size() > 3 ? line.words[3] : "none";
-  int errors = run_loopback(line.words[1], int(number(line.words[2])), mutation);
+  Loopback loopback(mutation);
+  int errors = loopback.run(line.words[1], int(number(line.words[2])));
   if (errors != 0) outcome.fail(std::to_string(errors) + " model errors");
+  return outcome;
+}
+
+// REGISTER WRITES ALONE
+// actions <scenario> <seed> <address>=<value> ... does every timed action of
+// the scenario in order, without traffic, and compares the model's expected
+// register values afterwards.
+Outcome check_actions(const Line& line) {
+  Outcome outcome;
+  if (model_begin(line.words[1].c_str(), int(number(line.words[2]))) != 0) {
+    model_end();
+    outcome.fail("unknown scenario");
+    return outcome;
+  }
+  for (int index = 0; index < model_action_count(); index++) {
+    long long time_ns = 0;
+    int kind = 0, port = 0, address = 0, data = 0;
+    model_action(index, &time_ns, &kind, &port, &address, &data);
+    if (time_ns >= 0 && kind == ACTION_SPI_WRITE) model_action_done(index);
+  }
+  for (const auto& item : settings(line.words, 3)) {
+    int address = int(number(item.first));
+    int value = model_register_expected(address);
+    if (uint32_t(value) != uint32_t(number(item.second))) {
+      char text[120];
+      snprintf(text, sizeof text, "register 0x%04x is 0x%x", address, uint32_t(value));
+      outcome.fail(text);
+    }
+  }
+  return outcome;
+}
+
+// ADMISSION CASES
+// admit <counts at the decision and the cycle before> -> <kind> <kept> <limited>
+Outcome check_admit(const Line& line) {
+  Outcome outcome;
+  auto v = settings(line.words, 1);
+  BufferCounts decision;
+  BufferCounts before;
+  int port = 0;
+  decision.queue_cells[size_t(port)] = int(number(v["queue_cells"]));
+  decision.queue_frames[size_t(port)] = int(number(v["queue_frames"]));
+  decision.free_frames = int(number(v["free_frames"]));
+  before.shared_free = int(number(v["shared_before"]));
+  before.frames_returned = int(number(v["returned_before"]));
+  int shift = int(std::strtol(v["shift"].c_str(), nullptr, 0));
+  unsigned wanted = unsigned(number(v["wanted"]));
+  Admission got = admit(decision, before, int(number(v["cells"])), wanted, int(number(v["status"])),
+                        number(v["cut"]) != 0, shift);
+  char text[80];
+  snprintf(text, sizeof text, "%d 0x%x 0x%x", got.kind, got.kept, got.limited);
+  const auto& w = line.words;
+  std::string want = w[w.size() - 3] + " " + w[w.size() - 2] + " " + w[w.size() - 1];
+  if (want != text) outcome.fail(std::string("got ") + text);
   return outcome;
 }
 
@@ -597,6 +1028,10 @@ void run_file(const std::string& path, bool expect_failure, Tally& tally) {
       outcome = check_stored(line);
     } else if (kind == "loopback" && line.words.size() >= 3) {
       outcome = check_loopback(line);
+    } else if (kind == "actions" && line.words.size() >= 3) {
+      outcome = check_actions(line);
+    } else if (kind == "admit" && line.words.size() >= 5 && line.words[line.words.size() - 4] == "->") {
+      outcome = check_admit(line);
     } else if (kind == "scenario" && line.words.size() >= 3) {
       outcome = check_scenario(line);
     } else {
