@@ -1033,7 +1033,10 @@ issued with ``command_valid`` for one cycle, only after the previous one's
 ``command_done``, and answered with ``command_done`` for one cycle within 64 core
 cycles, in the table's own read-modify-write pipeline. A frame's lookup that enters
 in the same cycle as the command or earlier comes before it, and every later one
-sees its result.
+sees its result. The address table runs a command in a slot that no frame uses. Any 25
+consecutive slots hold at most 24 frame ends (one per slot, 672 ns per frame on each
+port, the arbiter's twelve-slot service, and a wire-to-cell spread under 422 ns), so
+a command is answered within 56 cycles.
 
 ==================  =====  ==================================================
 Signal              Bits   Meaning

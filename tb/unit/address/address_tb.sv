@@ -2,7 +2,7 @@
 module address_tb;
   import switch_pkg::*;
 
-  parameter int VISIT_INTERVAL = 20;
+  parameter int CORE_HZ        = 21_000;   // 10.25 cycles per aging tick
   parameter int FLOW_LATENCY   = 1;
 
   localparam int  SETS        = 1024;
@@ -35,10 +35,23 @@ module address_tb;
   forward_decision_t      decision;
   logic                   init_done;
   logic [31:0]            refused_count;
+  logic [15:0]            aging_time = 16'd2;
+  logic                   command_valid = 1'b0;
+  logic [2:0]             command_operation;
+  logic [59:0]            command_key;
+  logic [4:0]             command_data;
+  logic [13:0]            command_slot;
+  logic                   command_done;
+  logic                   command_hit;
+  logic                   command_refused;
+  logic [13:0]            result_slot;
+  logic [59:0]            result_key;
+  logic [5:0]             result_data;
+  logic [13:0]            entry_count;
 
   forwarding #(.FLOW_LATENCY(FLOW_LATENCY)) decide (.*);
 
-  address_table #(.VISIT_INTERVAL(VISIT_INTERVAL)) stations (
+  address_table #(.CORE_HZ(CORE_HZ)) stations (
     .request_valid       (table_request_valid),
     .request_vid         (table_request_vid),
     .request_destination (table_request_destination),
@@ -68,6 +81,8 @@ module address_tb;
   entry_t model_b [SETS][WAYS];
   entry_t model_stash [STASH];
   int     model_refused;
+  logic [59:0] removed_stash_key;        // stash entry that a visit removed
+  bit          stash_removal;
 
   function automatic logic [19:0] hashes(input logic [59:0] key);
     /* verilator no_inline_task */
@@ -116,39 +131,41 @@ module address_tb;
     return entry;
   endfunction
 
+  // Slot numbers: table a set x 4 + way, table b 4,096 + set x 4 + way, stash 8,192 + entry
+  task automatic model_find(input logic [59:0] key, output int slot);
+    logic [19:0] hash;
+    hash = hashes(key);
+    slot = -1;
+    for (int way = 0; way < WAYS; way++)
+      if (slot < 0 && entry_matches(model_a[hash[9:0]][way], key)) slot = int'(hash[9:0]) * 4 + way;
+    for (int way = 0; way < WAYS; way++)
+      if (slot < 0 && entry_matches(model_b[hash[19:10]][way], key)) slot = 4096 + int'(hash[19:10]) * 4 + way;
+    for (int entry = 0; entry < STASH; entry++)
+      if (slot < 0 && entry_matches(model_stash[entry], key)) slot = 8192 + entry;
+  endtask
+
+  function automatic entry_t model_entry(input int slot);
+    if (slot < 4096)         return model_a[slot / 4][slot % 4];
+    if (slot < 8192)         return model_b[(slot - 4096) / 4][slot % 4];
+    if (slot < 8192 + STASH) return model_stash[slot - 8192];
+    return '0;
+  endfunction
+
+  task automatic model_store(input int slot, input entry_t entry);
+    if (slot < 4096)      model_a[slot / 4][slot % 4] = entry;
+    else if (slot < 8192) model_b[(slot - 4096) / 4][slot % 4] = entry;
+    else                  model_stash[slot - 8192] = entry;
+  endtask
+
   // Insertion rule: the less loaded of the two sets (table a on a tie),
   // lowest free way, then the lowest free stash entry, else refused.
-  task automatic model_learn(input logic [59:0] key, input int port, output bit learned);
+  task automatic model_insert(input entry_t entry, output int slot);
     logic [19:0] hash;
     int set_a, set_b, count_a, count_b;
-    hash    = hashes(key);
+    hash    = hashes({entry.vid, entry.mac});
     set_a   = hash[9:0];
     set_b   = hash[19:10];
-    learned = 1'b0;
-    for (int way = 0; way < WAYS; way++)
-      if (entry_matches(model_a[set_a][way], key)) begin
-        if (!model_a[set_a][way].fixed) begin
-          model_a[set_a][way] = new_entry(key, port);
-          learned = 1'b1;
-        end
-        return;
-      end
-    for (int way = 0; way < WAYS; way++)
-      if (entry_matches(model_b[set_b][way], key)) begin
-        if (!model_b[set_b][way].fixed) begin
-          model_b[set_b][way] = new_entry(key, port);
-          learned = 1'b1;
-        end
-        return;
-      end
-    for (int slot = 0; slot < STASH; slot++)
-      if (entry_matches(model_stash[slot], key)) begin
-        if (!model_stash[slot].fixed) begin
-          model_stash[slot] = new_entry(key, port);
-          learned = 1'b1;
-        end
-        return;
-      end
+    slot    = -1;
     count_a = 0;
     count_b = 0;
     for (int way = 0; way < WAYS; way++) begin
@@ -156,27 +173,111 @@ module address_tb;
       count_b += model_b[set_b][way].valid;
     end
     if (count_a <= count_b && count_a < WAYS) begin
-      for (int way = 0; way < WAYS; way++)
-        if (!model_a[set_a][way].valid) begin
-          model_a[set_a][way] = new_entry(key, port);
-          learned = 1'b1;
-          return;
-        end
+      for (int way = WAYS - 1; way >= 0; way--) if (!model_a[set_a][way].valid) slot = set_a * 4 + way;
     end else if (count_b < WAYS) begin
-      for (int way = 0; way < WAYS; way++)
-        if (!model_b[set_b][way].valid) begin
-          model_b[set_b][way] = new_entry(key, port);
-          learned = 1'b1;
-          return;
-        end
+      for (int way = WAYS - 1; way >= 0; way--) if (!model_b[set_b][way].valid) slot = 4096 + set_b * 4 + way;
+    end else begin
+      for (int entry_index = STASH - 1; entry_index >= 0; entry_index--)
+        if (!model_stash[entry_index].valid) slot = 8192 + entry_index;
     end
-    for (int slot = 0; slot < STASH; slot++)
-      if (!model_stash[slot].valid) begin
-        model_stash[slot] = new_entry(key, port);
+    if (slot >= 0) model_store(slot, entry);
+  endtask
+
+  // A learn moves or refreshes a known station unless it is static
+  task automatic model_learn(input logic [59:0] key, input int port, output bit learned);
+    int slot;
+    learned = 1'b0;
+    model_find(key, slot);
+    if (slot >= 0) begin
+      if (!model_entry(slot).fixed) begin
+        model_store(slot, new_entry(key, port));
         learned = 1'b1;
-        return;
       end
-    model_refused++;
+      return;
+    end
+    model_insert(new_entry(key, port), slot);
+    if (slot < 0) model_refused++;
+    else          learned = 1'b1;
+  endtask
+
+  // COMMAND MODEL
+  localparam logic [2:0] LOOKUP = 3'd1;
+  localparam logic [2:0] WRITE  = 3'd2;
+  localparam logic [2:0] DELETE = 3'd3;
+  localparam logic [2:0] READ   = 3'd4;
+
+  typedef struct packed {
+    logic        hit;
+    logic        refused;
+    logic [13:0] slot;
+    logic [59:0] key;
+    logic [5:0]  data;
+  } command_result_t;
+
+  typedef struct packed {
+    logic [2:0]  operation;
+    logic [59:0] key;
+    logic [4:0]  data;
+    logic [13:0] slot;
+  } command_t;
+
+  function automatic logic [5:0] entry_data(input entry_t entry);
+    return {entry.age, entry.fixed, entry.port};
+  endfunction
+
+  // Codes other than write, delete and read act as a lookup.
+  task automatic model_command(input command_t command, output command_result_t result);
+    int     slot;
+    entry_t entry;
+    result     = '0;
+    result.key = command.key;
+    case (command.operation)
+      WRITE: begin
+        model_find(command.key, slot);
+        if (slot >= 0) begin
+          entry       = model_entry(slot);
+          entry.port  = command.data[3:0];
+          entry.fixed = command.data[4];
+          model_store(slot, entry);
+          result.hit = 1'b1;
+        end else begin
+          entry       = new_entry(command.key, command.data[3:0]);
+          entry.fixed = command.data[4];
+          model_insert(entry, slot);
+          result.refused = slot < 0;
+        end
+        if (slot >= 0) begin
+          result.slot = 14'(slot);
+          result.data = entry_data(entry);
+        end
+      end
+      DELETE: begin
+        model_find(command.key, slot);
+        if (slot >= 0) begin
+          entry = model_entry(slot);
+          model_store(slot, '0);
+          result.hit  = 1'b1;
+          result.slot = 14'(slot);
+          result.data = entry_data(entry);
+        end
+      end
+      READ: begin
+        entry       = model_entry(command.slot);
+        result.hit  = entry.valid;
+        result.slot = command.slot;
+        result.key  = {entry.vid, entry.mac};
+        result.data = entry_data(entry);
+      end
+      default: begin
+        model_find(command.key, slot);
+        if (slot >= 0) begin
+          entry       = model_entry(slot);
+          result.hit  = 1'b1;
+          result.slot = 14'(slot);
+          result.data = entry_data(entry);
+        end
+      end
+    endcase
   endtask
 
   function automatic entry_t aged(input entry_t entry);
@@ -194,7 +295,13 @@ module address_tb;
     for (int way = 0; way < WAYS; way++)
       if (index < SETS) model_a[set][way] = aged(model_a[set][way]);
       else              model_b[set][way] = aged(model_b[set][way]);
-    if (index < STASH) model_stash[index] = aged(model_stash[index]);
+    if (index < STASH) begin
+      if (model_stash[index].valid && !model_stash[index].fixed && !model_stash[index].age) begin
+        removed_stash_key = {model_stash[index].vid, model_stash[index].mac};
+        stash_removal     = 1'b1;
+      end
+      model_stash[index] = aged(model_stash[index]);
+    end
   endtask
 
   // FORWARDING RULES
@@ -278,6 +385,8 @@ module address_tb;
   int                max_latency;
   int                action_count [8];
   int                adjacent_refresh;
+  longint            removed_stash_cycle;
+  int                stash_relearns;      // learns of that key in the next slot
 
   assign flow_hit          = flow_stages[FLOW_LATENCY].hit;
   assign flow_drop         = flow_stages[FLOW_LATENCY].drop;
@@ -351,6 +460,15 @@ module address_tb;
   // them, so learning, lookups and aging visits are checked in that order.
   longint last_frame_issue;
   int     last_frame_set;
+  longint visit_cycles [$];
+  longint last_issue;
+
+  command_t        command_sent [$];
+  command_result_t command_expected [$];
+  command_result_t last_result;
+  longint          command_start;
+  int              answered;
+  int              max_command_latency;
 
   always @(posedge clk) begin
     cycle++;
@@ -361,6 +479,7 @@ module address_tb;
     if (result_valid) result_cycles.push_back(cycle);
 
     if (!reset && stations.issue.valid) begin
+      last_issue = cycle;
       if (stations.issue.frame) begin
         sent_t             entry;
         forward_decision_t expected;
@@ -376,8 +495,10 @@ module address_tb;
           model_lookup(destination_key, hit, hit_port);
           learned = 1'b0;
           if (entry.frame.status == END_GOOD && entry.settings[entry.frame.port].enable &&
-              !entry.frame.source_mac[40] && stations.issue.live)
+              !entry.frame.source_mac[40] && stations.issue.live) begin
+            if (source_key == removed_stash_key && cycle - removed_stash_cycle == 2) stash_relearns++;
             model_learn(source_key, entry.frame.port, learned);
+          end
           if (!stations.issue.live) hit = 1'b0;
           expected = expected_decision(entry.frame, entry.settings, entry.flow, hit, hit_port, learned);
           if (entry.directed && (expected.action != entry.action || expected.destinations != entry.destinations ||
@@ -390,11 +511,42 @@ module address_tb;
           last_frame_issue = cycle;
           last_frame_set   = hashes(source_key) % SETS;
         end
+      end else if (stations.issue.command) begin
+        command_result_t expected;
+        if (command_sent.size() == 0) begin
+          fail("table issued a command that was never sent");
+        end else begin
+          model_command(command_sent.pop_front(), expected);
+          command_expected.push_back(expected);
+        end
       end else begin
         int index;
-        index = {stations.issue.age_table_b, stations.issue.source_a};
+        visit_cycles.push_back(cycle);
+        index = {stations.issue.table_b, stations.issue.source_a};
         if (index < SETS && index == last_frame_set && cycle - last_frame_issue == 2) adjacent_refresh++;
+        stash_removal = 1'b0;
         model_visit(index);
+        if (stash_removal) removed_stash_cycle = cycle;
+      end
+    end
+
+    if (!reset && command_valid) command_start = cycle;
+    if (!reset && command_done) begin
+      command_result_t expected;
+      int              latency;
+      latency = int'(cycle - command_start);
+      if (latency > max_command_latency) max_command_latency = latency;
+      if (latency > 64) fail($sformatf("command answered %0d cycles after it was issued", latency));
+      last_result = {command_hit, command_refused, result_slot, result_key, result_data};
+      answered++;
+      if (command_expected.size() == 0) begin
+        fail("command answered but never issued");
+      end else begin
+        expected = command_expected.pop_front();
+        if (last_result != expected)
+          fail($sformatf("command result hit %0d refused %0d slot %0d key %015h data %02h, expected hit %0d refused %0d slot %0d key %015h data %02h",
+                         command_hit, command_refused, result_slot, result_key, result_data, expected.hit,
+                         expected.refused, expected.slot, expected.key, expected.data));
       end
     end
 
@@ -421,19 +573,34 @@ module address_tb;
     end
   end
 
+  // Compared only between operations, when no write is in flight
   task automatic compare_tables();
     int mismatches;
+    while (cycle - last_issue < 7) @(negedge clk);
     mismatches = 0;
     for (int set = 0; set < SETS; set++)
       for (int way = 0; way < WAYS; way++) begin
-        if (stations.memory_a.storage[set][72*way +: 72] != model_a[set][way]) mismatches++;
-        if (stations.memory_b.storage[set][72*way +: 72] != model_b[set][way]) mismatches++;
+        if (stations.memory_a.storage[set][72*way +: 72] != model_a[set][way]) begin
+          mismatches++;
+          if (mismatches <= 4) $display("  table a set %0d way %0d: %018h, model %018h", set, way,
+                                        stations.memory_a.storage[set][72*way +: 72], model_a[set][way]);
+        end
+        if (stations.memory_b.storage[set][72*way +: 72] != model_b[set][way]) begin
+          mismatches++;
+          if (mismatches <= 4) $display("  table b set %0d way %0d: %018h, model %018h", set, way,
+                                        stations.memory_b.storage[set][72*way +: 72], model_b[set][way]);
+        end
       end
     for (int slot = 0; slot < STASH; slot++)
-      if (stations.stash[slot] != model_stash[slot]) mismatches++;
+      if (stations.stash[slot] != model_stash[slot]) begin
+        mismatches++;
+        if (mismatches <= 4) $display("  stash %0d: %018h, model %018h", slot, stations.stash[slot], model_stash[slot]);
+      end
     if (mismatches != 0) fail($sformatf("%0d table entries differ from the model", mismatches));
     if (refused_count != 32'(model_refused))
       fail($sformatf("refused count %0d, model %0d", refused_count, model_refused));
+    if (int'(entry_count) != table_population())
+      fail($sformatf("entry_count %0d, model %0d", entry_count, table_population()));
   endtask
 
   function automatic int table_population();
@@ -733,8 +900,7 @@ module address_tb;
         for (int index = 0; index < 64; index += 2) if (set_of[index] == set) wanted = 1'b1;
         if (!wanted) continue;
         lead = $urandom_range(4);
-        while (!(int'(stations.visit_index) == set && int'(stations.visit_timer) == VISIT_INTERVAL - 1 - lead))
-          @(posedge clk);
+        while (!(int'(stations.visit_index) == set && cycles_to_visit() == lead + 1)) @(posedge clk);
         for (int index = 0; index < 64; index += 2)
           if (set_of[index] == set)
             send(make_frame(index % NUM_PORTS, station[(index + 1) % 64], station[index], 0, 0, END_GOOD), NO_FLOW, 2);
@@ -752,6 +918,483 @@ module address_tb;
       if (hit) fail($sformatf("idle station %0d still present", index + 1));
     end
     if (adjacent_refresh == 0) fail("no refresh landed in the slot before its aging visit");
+  endtask
+
+  // Cycles from now until the aging timer raises visit_due
+  function automatic int cycles_to_visit();
+    longint fraction;
+    int     ticks, count;
+    fraction = stations.tick_fraction;
+    ticks    = stations.visit_ticks;
+    count    = 0;
+    if (aging_time == 0) return -1;
+    forever begin
+      count++;
+      fraction += 2048;
+      if (fraction >= CORE_HZ) begin
+        fraction -= CORE_HZ;
+        if (ticks + 1 >= aging_time) return count;
+        ticks++;
+      end
+    end
+  endfunction
+
+  task automatic wait_visits(input int count);
+    int target;
+    target = visit_cycles.size() + count;
+    while (visit_cycles.size() < target) @(posedge clk);
+  endtask
+
+  // COMMANDS
+  task automatic drive_command(input command_t command);
+    command_valid     = 1'b1;
+    command_operation = command.operation;
+    command_key       = command.key;
+    command_data      = command.data;
+    command_slot      = command.slot;
+    command_sent.push_back(command);
+  endtask
+
+  task automatic run_command(input logic [2:0] operation, input logic [59:0] key, input logic [4:0] data,
+                             input logic [13:0] slot, output command_result_t answer);
+    int previous;
+    previous = answered;
+    @(negedge clk);
+    drive_command({operation, key, data, slot});
+    @(negedge clk);
+    command_valid = 1'b0;
+    for (int waited = 0; answered == previous && waited < 200; waited++) @(negedge clk);
+    if (answered == previous) fail("command never answered");
+    answer = last_result;
+  endtask
+
+  task automatic expect_result(input command_result_t answer, input logic hit, input logic refused,
+                               input int slot, input logic [5:0] data, input string what);
+    if (answer.hit != hit || answer.refused != refused || int'(answer.slot) != slot || answer.data != data)
+      fail($sformatf("%s: hit %0d refused %0d slot %0d data %02h, expected hit %0d refused %0d slot %0d data %02h",
+                     what, answer.hit, answer.refused, answer.slot, answer.data, hit, refused, slot, data));
+  endtask
+
+  // entry_count is up to date one cycle after command_done
+  task automatic check_count(input int expected);
+    @(posedge clk);
+    @(negedge clk);
+    if (int'(entry_count) != expected || table_population() != expected)
+      fail($sformatf("entry_count %0d, model %0d, expected %0d", entry_count, table_population(), expected));
+  endtask
+
+  function automatic int dut_copies(input logic [59:0] key);
+    entry_t entry;
+    int     count;
+    count = 0;
+    for (int set = 0; set < SETS; set++)
+      for (int way = 0; way < WAYS; way++) begin
+        entry = stations.memory_a.storage[set][72*way +: 72];
+        count += entry_matches(entry, key);
+        entry = stations.memory_b.storage[set][72*way +: 72];
+        count += entry_matches(entry, key);
+      end
+    for (int slot = 0; slot < STASH; slot++) count += entry_matches(stations.stash[slot], key);
+    return count;
+  endfunction
+
+  function automatic void crowd_keys(input logic [11:0] vid, input int count, output logic [59:0] keys [$]);
+    logic [47:0] base, mac;
+    bit          fresh;
+    keys.delete();
+    base    = random_station();
+    while (keys.size() < count) begin
+      mac     = same_sets(base);
+      mac[40] = 1'b0;
+      if (hashes({vid, mac}) != hashes({vid, base})) continue;
+      fresh = 1'b1;
+      foreach (keys[index]) if (keys[index] == {vid, mac}) fresh = 1'b0;
+      if (fresh) keys.push_back({vid, mac});
+    end
+  endfunction
+
+  // Each command on one key, then twenty keys on one pair of sets
+  task automatic run_commands();
+    command_result_t answer;
+    logic [59:0]     key;
+    logic [59:0]     crowd [$];
+    logic [19:0]     hash;
+    int              set_a, set_b;
+
+    aging_time = 0;
+    key   = {12'd5, random_station()};
+    hash  = hashes(key);
+    set_a = hash[9:0];
+    set_b = hash[19:10];
+    run_command(LOOKUP, key, 0, 0, answer);
+    expect_result(answer, 0, 0, 0, 6'h00, "lookup in an empty table");
+    run_command(WRITE, key, 5'h05, 0, answer);
+    expect_result(answer, 0, 0, set_a * 4, 6'h25, "write of a new key");
+    check_count(1);
+    run_command(LOOKUP, key, 0, 0, answer);
+    expect_result(answer, 1, 0, set_a * 4, 6'h25, "lookup after the write");
+    run_command(WRITE, key, 5'h1A, 0, answer);
+    expect_result(answer, 1, 0, set_a * 4, 6'h3A, "write of a present key");
+    check_count(1);
+    run_command(READ, 0, 0, 14'(set_a * 4), answer);
+    expect_result(answer, 1, 0, set_a * 4, 6'h3A, "read of its slot");
+    if (answer.key != key) fail("read slot returned another key");
+    run_command(READ, 0, 0, 14'(4096 + set_b * 4), answer);
+    expect_result(answer, 0, 0, 4096 + set_b * 4, 6'h00, "read of an empty slot of table b");
+    run_command(DELETE, key, 0, 0, answer);
+    expect_result(answer, 1, 0, set_a * 4, 6'h3A, "delete");
+    check_count(0);
+    run_command(DELETE, key, 0, 0, answer);
+    expect_result(answer, 0, 0, 0, 6'h00, "delete of a missing key");
+    run_command(LOOKUP, key, 0, 0, answer);
+    expect_result(answer, 0, 0, 0, 6'h00, "lookup after the delete");
+    run_command(READ, 0, 0, 14'd8192, answer);
+    expect_result(answer, 0, 0, 8192, 6'h00, "read of an empty stash entry");
+    run_command(READ, 0, 0, 14'd9000, answer);
+    expect_result(answer, 0, 0, 9000, 6'h00, "read past the stash");
+    run_command(3'd0, key, 0, 0, answer);
+    expect_result(answer, 0, 0, 0, 6'h00, "operation 0");
+
+    // The tables alternate, then the stash fills, then writes are refused
+    find_kernel();
+    crowd_keys(12'd7, 20, crowd);
+    hash  = hashes(crowd[0]);
+    set_a = hash[9:0];
+    set_b = hash[19:10];
+    for (int index = 0; index < 20; index++) begin
+      int slot;
+      run_command(WRITE, crowd[index], 5'(index % NUM_PORTS), 0, answer);
+      if (index < 8)       slot = index % 2 == 0 ? set_a * 4 + index / 2 : 4096 + set_b * 4 + index / 2;
+      else if (index < 16) slot = 8192 + index - 8;
+      else                 slot = 0;
+      expect_result(answer, 0, index >= 16, slot, index < 16 ? {2'b10, 4'(index % NUM_PORTS)} : 6'h00,
+                    $sformatf("write %0d into one pair of sets", index));
+    end
+    check_count(16);
+    for (int index = 0; index < 16; index++) begin
+      int slot;
+      if (index < 8) slot = index % 2 == 0 ? set_a * 4 + index / 2 : 4096 + set_b * 4 + index / 2;
+      else           slot = 8192 + index - 8;
+      run_command(READ, 0, 0, 14'(slot), answer);
+      if (!answer.hit || answer.key != crowd[index]) fail($sformatf("read of slot %0d", slot));
+    end
+
+    // A delete frees a way and the next write takes it
+    run_command(DELETE, crowd[3], 0, 0, answer);
+    expect_result(answer, 1, 0, 4096 + set_b * 4 + 1, 6'h23, "delete in table b");
+    run_command(WRITE, crowd[17], 5'h09, 0, answer);
+    expect_result(answer, 0, 0, 4096 + set_b * 4 + 1, 6'h29, "write into the freed way");
+    run_command(LOOKUP, crowd[12], 0, 0, answer);
+    expect_result(answer, 1, 0, 8192 + 4, 6'h20, "lookup in the stash");
+    run_command(DELETE, crowd[12], 0, 0, answer);
+    expect_result(answer, 1, 0, 8192 + 4, 6'h20, "delete in the stash");
+    check_count(15);
+
+    // One sweep clears every age bit, and a write keeps it clear
+    aging_time = 1;
+    wait_visits(2 * SETS);
+    aging_time = 0;
+    run_command(WRITE, crowd[0], 5'h05, 0, answer);
+    expect_result(answer, 1, 0, set_a * 4, 6'h05, "write to table a after a sweep");
+    run_command(WRITE, crowd[1], 5'h06, 0, answer);
+    expect_result(answer, 1, 0, 4096 + set_b * 4, 6'h06, "write to table b after a sweep");
+    run_command(WRITE, crowd[8], 5'h07, 0, answer);
+    expect_result(answer, 1, 0, 8192, 6'h07, "write to the stash after a sweep");
+    check_count(15);
+    aging_time = 2;
+  endtask
+
+  // Static entries against learning and aging, in the sets and in the stash
+  task automatic run_static();
+    command_result_t answer;
+    logic [47:0]     station [16];
+    logic [59:0]     crowd [$];
+    logic [NUM_PORTS-1:0] flood_from_7, flood_from_6;
+
+    aging_time   = 1;
+    flood_from_7 = {NUM_PORTS{1'b1}} & ~(NUM_PORTS'(1) << 7);
+    flood_from_6 = {NUM_PORTS{1'b1}} & ~(NUM_PORTS'(1) << 6);
+    for (int index = 0; index < 16; index++) station[index] = random_station();
+    for (int index = 0; index < 16; index++)
+      run_command(WRITE, {12'd1, station[index]}, index < 8 ? 5'h13 : 5'h04, 0, answer);
+
+    // Two static stash entries behind eight learned stations
+    find_kernel();
+    crowd_keys(12'd1, 10, crowd);
+    for (int index = 0; index < 8; index++)
+      send(make_frame(index, 48'hFFFF_FFFF_FFFF, crowd[index][47:0], 0, 0, END_GOOD), NO_FLOW, 2);
+    settle();
+    run_command(WRITE, crowd[8], 5'h12, 0, answer);
+    expect_result(answer, 0, 0, 8192, 6'h32, "static write into the stash");
+    run_command(WRITE, crowd[9], 5'h12, 0, answer);
+    expect_result(answer, 0, 0, 8193, 6'h32, "second static write into the stash");
+
+    // Learning moves the dynamic entries only
+    for (int index = 0; index < 16; index++)
+      send_expect(make_frame(7, 48'hFFFF_FFFF_FFFF, station[index], 0, 0, END_GOOD), NO_FLOW,
+                  ACTION_FLOOD, flood_from_7, 12'd1, 2'd0, index >= 8);
+    for (int index = 8; index < 10; index++)
+      send_expect(make_frame(6, 48'hFFFF_FFFF_FFFF, crowd[index][47:0], 0, 0, END_GOOD), NO_FLOW,
+                  ACTION_FLOOD, flood_from_6, 12'd1, 2'd0, 1'b0);
+    send_expect(make_frame(9, station[0], station[8], 0, 0, END_GOOD), NO_FLOW,
+                ACTION_UNICAST, 12'h008, 12'd1, 2'd0, 1'b1);
+    settle();
+    for (int index = 0; index < 16; index++) begin
+      run_command(LOOKUP, {12'd1, station[index]}, 0, 0, answer);
+      if (!answer.hit || answer.data[4:0] != (index < 8 ? 5'h13 : index == 8 ? 5'h09 : 5'h07))
+        fail($sformatf("station %0d after learning: hit %0d data %02h", index, answer.hit, answer.data));
+    end
+
+    // Three sweeps without traffic remove every dynamic entry
+    wait_visits(3 * 2 * SETS);
+    for (int index = 0; index < 16; index++) begin
+      run_command(LOOKUP, {12'd1, station[index]}, 0, 0, answer);
+      if (answer.hit != (index < 8)) fail($sformatf("station %0d after three sweeps: hit %0d", index, answer.hit));
+    end
+    for (int index = 0; index < 10; index++) begin
+      run_command(LOOKUP, crowd[index], 0, 0, answer);
+      if (answer.hit != (index >= 8)) fail($sformatf("stash station %0d after three sweeps: hit %0d", index, answer.hit));
+    end
+    check_count(10);
+
+    // Cleared of its static bit an entry ages out like any other
+    run_command(WRITE, {12'd1, station[0]}, 5'h03, 0, answer);
+    expect_result(answer, 1, 0, answer.slot, 6'h23, "write that clears the static bit");
+    run_command(WRITE, crowd[8], 5'h02, 0, answer);
+    expect_result(answer, 1, 0, 8192, 6'h22, "stash write that clears the static bit");
+    wait_visits(3 * 2 * SETS);
+    run_command(LOOKUP, {12'd1, station[0]}, 0, 0, answer);
+    if (answer.hit) fail("station 0 kept after its static bit was cleared");
+    run_command(LOOKUP, crowd[8], 0, 0, answer);
+    if (answer.hit) fail("stash station 8 kept after its static bit was cleared");
+    check_count(8);
+    aging_time = 2;
+  endtask
+
+  // 4,096 keys through write commands, then every one looked up
+  task automatic run_write_fill();
+    command_result_t answer;
+    logic [59:0]     key [4096];
+    int              refused, misses;
+    aging_time = 0;
+    for (int index = 0; index < 4096; index++) key[index] = {12'($urandom_range(1, 4095)), random_station()};
+    refused = 0;
+    for (int index = 0; index < 4096; index++) begin
+      run_command(WRITE, key[index], 5'(index % NUM_PORTS), 0, answer);
+      refused += answer.refused;
+    end
+    misses = 0;
+    for (int index = 0; index < 4096; index++) begin
+      run_command(LOOKUP, key[index], 0, 0, answer);
+      if (!answer.hit || answer.data[3:0] != 4'(index % NUM_PORTS)) misses++;
+    end
+    $display("  write fill: 4096 keys, %0d refused, %0d stash entries used, %0d lookups missed, entry_count %0d",
+             refused, stash_population(), misses, entry_count);
+    if (refused != 0 || misses != 0) fail("the write fill refused or lost keys");
+    check_count(4096);
+    aging_time = 2;
+  endtask
+
+  // A learn and a write to one key, the write from four cycles before the
+  // learn's table request to four cycles after it
+  task automatic run_learn_write();
+    command_result_t answer;
+    for (int trial = 0; trial < 72; trial++) begin
+      int          offset, learn_port, write_port, slot;
+      bit          fixed;
+      logic [47:0] mac;
+      sent_t       entry;
+      offset     = trial % 9 - 4;
+      fixed      = (trial / 9) % 2;
+      learn_port = trial % NUM_PORTS;
+      write_port = (trial + 5) % NUM_PORTS;
+      mac        = random_station();
+      if (trial >= 36) run_command(WRITE, {12'd1, mac}, 5'h0B, 0, answer);
+
+      entry          = '0;
+      entry.frame    = make_frame(learn_port, 48'hFFFF_FFFF_FFFF, mac, 0, 0, END_GOOD);
+      entry.settings = port_config;
+      entry.flow     = NO_FLOW;
+      @(negedge clk);
+      for (int step = 0; step < 12; step++) begin
+        result_valid  = step == 4;
+        command_valid = 1'b0;
+        if (step == 4) begin
+          sent.push_back(entry);
+          result          = entry.frame;
+          flow_for_result = NO_FLOW;
+        end
+        if (step == 5 + offset) drive_command({WRITE, {12'd1, mac}, {fixed, 4'(write_port)}, 14'd0});
+        @(negedge clk);
+      end
+      result_valid  = 1'b0;
+      command_valid = 1'b0;
+      settle();
+
+      if (dut_copies({12'd1, mac}) != 1) fail($sformatf("trial %0d: %0d entries for one key", trial, dut_copies({12'd1, mac})));
+      model_find({12'd1, mac}, slot);
+      if (slot < 0) begin
+        fail($sformatf("trial %0d: key lost", trial));
+      end else if (offset >= 0 || fixed) begin
+        if (model_entry(slot).port != 4'(write_port)) fail($sformatf("trial %0d: the write did not win", trial));
+      end else if (offset <= -2) begin
+        if (model_entry(slot).port != 4'(learn_port)) fail($sformatf("trial %0d: the learn did not win", trial));
+      end
+    end
+  endtask
+
+  // Commands among bursts of frames, no more than 12 frames in 26 slots
+  task automatic run_mixed();
+    logic [59:0] pool [32];
+    for (int index = 0; index < 32; index++) pool[index] = {12'd1, random_station()};
+    fork
+      for (int burst = 0; burst < 120; burst++) begin
+        for (int index = 0; index < 12; index++)
+          send(make_frame($urandom_range(NUM_PORTS - 1), pool[$urandom_range(31)][47:0], pool[$urandom_range(31)][47:0],
+                          0, 0, $urandom_range(15) == 0 ? END_FCS_ERROR : END_GOOD), NO_FLOW, 2);
+        repeat (28) @(negedge clk);
+      end
+      for (int index = 0; index < 400; index++) begin
+        command_result_t answer;
+        logic [2:0]      operation;
+        logic [59:0]     key;
+        int              slot;
+        operation = 3'($urandom_range(1, 4));
+        key       = $urandom_range(3) == 0 ? {12'd1, random_station()} : pool[$urandom_range(31)];
+        model_find(key, slot);
+        if (slot < 0) slot = $urandom_range(8199);
+        run_command(operation, key, 5'($urandom_range(11)) | ($urandom_range(7) == 0 ? 5'h10 : 5'h00), 14'(slot),
+                    answer);
+        repeat ($urandom_range(6)) @(negedge clk);
+      end
+    join
+    $display("  mixed: %0d commands, longest %0d cycles from command_valid to command_done", answered,
+             max_command_latency);
+  endtask
+
+  // A station learned in the slot right after the visit that removes its
+  // stash entry. The learn must miss the removed entry and take the way that
+  // a delete freed in its sets. The frame is sent at a growing lead on the
+  // visit until one lands in that slot.
+  task automatic run_stash_aging();
+    command_result_t answer;
+    logic [59:0]     crowd [$];
+    int              entry, lead, previous;
+
+    aging_time = 1;
+    find_kernel();
+    lead = 1;
+    for (int attempt = 0; attempt < 24 && stash_relearns < 2; attempt++) begin
+      crowd_keys(12'd1, 9, crowd);
+      for (int index = 0; index < 9; index++)
+        send(make_frame(index, 48'hFFFF_FFFF_FFFF, crowd[index][47:0], 0, 0, END_GOOD), NO_FLOW, 2);
+      settle();
+      run_command(DELETE, crowd[0], 0, 0, answer);
+      run_command(LOOKUP, crowd[8], 0, 0, answer);
+      if (!answer.hit || answer.slot < 8192) begin
+        fail($sformatf("attempt %0d: ninth station at slot %0d, not in the stash", attempt, answer.slot));
+        break;
+      end
+      entry = int'(answer.slot) - 8192;
+
+      // The first visit of its set clears the age bit, the next one removes it
+      while (int'(stations.visit_index) != entry) @(posedge clk);
+      while (int'(stations.visit_index) == entry) @(posedge clk);
+      while (int'(stations.visit_index) != entry) @(posedge clk);
+      while (cycles_to_visit() != lead) @(posedge clk);
+      previous = stash_relearns;
+      send(make_frame(9, 48'hFFFF_FFFF_FFFF, crowd[8][47:0], 0, 0, END_GOOD), NO_FLOW, 2);
+      settle();
+
+      run_command(LOOKUP, crowd[8], 0, 0, answer);
+      if (!answer.hit || answer.slot >= 8192 || answer.data[3:0] != 4'd9)
+        fail($sformatf("attempt %0d, lead %0d: relearned station at slot %0d data %02h", attempt, lead,
+                       answer.slot, answer.data));
+      if (stash_relearns == previous) lead++;
+    end
+    $display("  stash aging: %0d learns in the slot after the removal of their stash entry, lead %0d",
+             stash_relearns, lead);
+    if (stash_relearns == 0) fail("no learn landed in the slot after its stash entry was removed");
+    aging_time = 2;
+  endtask
+
+  // Commands among bursts of back-to-back frames, each burst followed by one
+  // free slot. At the port rate no more than 24 frames fill any 25 slots.
+  task automatic run_busy_slots();
+    logic [59:0] pool [32];
+    int          burst_length;
+    bit          sending;
+    if (!$value$plusargs("burst=%d", burst_length)) burst_length = 24;
+    for (int index = 0; index < 32; index++) pool[index] = {12'd1, random_station()};
+    sending = 1'b1;
+    fork
+      while (sending) begin
+        for (int index = 0; index < burst_length; index++)
+          send(make_frame($urandom_range(NUM_PORTS - 1), pool[$urandom_range(31)][47:0], pool[$urandom_range(31)][47:0],
+                          0, 0, END_GOOD), NO_FLOW, 2);
+        repeat (2) @(negedge clk);
+      end
+      begin
+        for (int index = 0; index < 300; index++) begin
+          command_result_t answer;
+          logic [59:0]     key;
+          int              slot;
+          key = pool[$urandom_range(31)];
+          model_find(key, slot);
+          if (slot < 0) slot = $urandom_range(8199);
+          run_command(3'($urandom_range(1, 4)), key, 5'($urandom_range(11)), 14'(slot), answer);
+          repeat ($urandom_range(2 * burst_length + 2)) @(negedge clk);
+        end
+        sending = 1'b0;
+      end
+    join
+    $display("  busy slots: bursts of %0d frames, %0d commands, longest %0d cycles from command_valid to command_done",
+             burst_length, answered, max_command_latency);
+  endtask
+
+  // Visit times against the exact rate, CORE_HZ x aging_time / 2,048 cycles
+  task automatic check_visit_rate(input int setting, input int count);
+    real    period, deviation, worst;
+    int     first;
+    aging_time = 16'(setting);
+    wait_visits(2);
+    first = visit_cycles.size() - 1;
+    wait_visits(count);
+    period = real'(CORE_HZ) * setting / 2048.0;
+    worst  = 0.0;
+    for (int index = 1; index <= count; index++) begin
+      deviation = real'(visit_cycles[first + index] - visit_cycles[first]) - index * period;
+      if (deviation < 0) deviation = -deviation;
+      if (deviation > worst) worst = deviation;
+    end
+    $display("  aging_time %0d: %0d visits at %.3f cycles each, largest deviation %.3f cycles", setting, count,
+             real'(visit_cycles[first + count] - visit_cycles[first]) / count, worst);
+    if (worst > 2.0) fail($sformatf("aging_time %0d: visits drift by %.3f cycles", setting, worst));
+  endtask
+
+  task automatic run_aging_time();
+    int previous;
+    check_visit_rate(1, 60);
+    check_visit_rate(2, 60);
+    check_visit_rate(7, 60);
+    check_visit_rate(3, 60);
+
+    // Zero stops the sweep, and a new setting restarts it within its own period
+    aging_time = 0;
+    repeat (2) @(posedge clk);
+    previous = visit_cycles.size();
+    repeat (2000) @(posedge clk);
+    if (visit_cycles.size() != previous) fail("visits while aging_time is zero");
+    aging_time = 5;
+    repeat (5 * CORE_HZ / 2048 + 6) @(posedge clk);
+    if (visit_cycles.size() == previous) fail("no visit after aging_time went from zero to 5");
+    check_visit_rate(5, 20);
+  endtask
+
+  // At 78.125 MHz one visit is 38,146.97 cycles, so 256 visits must take
+  // 9,765,625 cycles, and rounding each visit up or down drifts by 7 or more.
+  task automatic run_aging_rate();
+    check_visit_rate(1, 256);
   endtask
 
   string scenario;
@@ -784,6 +1427,15 @@ module address_tb;
       "moves":    run_moves();
       "fill":     run_fill();
       "aging":    run_aging();
+      "commands":    run_commands();
+      "static":      run_static();
+      "write_fill":  run_write_fill();
+      "learn_write": run_learn_write();
+      "mixed":       run_mixed();
+      "stash_aging": run_stash_aging();
+      "busy_slots":  run_busy_slots();
+      "aging_time":  run_aging_time();
+      "aging_rate":  run_aging_rate();
       default:    fail({"unknown scenario ", scenario});
     endcase
     settle();
@@ -791,13 +1443,17 @@ module address_tb;
 
     $display("scenario %s: %0d decisions, latency at most %0d cycles, %0d refused, actions %p",
              scenario, decisions, max_latency, refused_count, action_count);
+    $display("commands %0d, longest %0d cycles, entry_count %0d", answered, max_command_latency, entry_count);
     if (errors == 0) $display("RESULT PASS %s", scenario);
     else             $display("RESULT FAIL %s errors=%0d", scenario, errors);
     $finish;
   end
 
   initial begin
-    #(CORE_PERIOD * 2_000_000);
+    longint limit;
+    #1;
+    limit = scenario == "aging_rate" ? 12_000_000 : 2_000_000;
+    #(CORE_PERIOD * limit);
     $display("RESULT FAIL %s time-out", scenario);
     $finish;
   end

@@ -10,7 +10,21 @@ module forwarding_ooc
   output logic                          decision_valid,
   output forward_decision_t             decision,
   output logic                          init_done,
-  output logic [31:0]                   refused_count
+  output logic [31:0]                   refused_count,
+  input  logic [15:0]                   aging_time,
+
+  input  logic                          command_valid,
+  input  logic [2:0]                    command_operation,
+  input  logic [59:0]                   command_key,
+  input  logic [4:0]                    command_data,
+  input  logic [13:0]                   command_slot,
+  output logic                          command_done,
+  output logic                          command_hit,
+  output logic                          command_refused,
+  output logic [13:0]                   result_slot,
+  output logic [59:0]                   result_key,
+  output logic [5:0]                    result_data,
+  output logic [13:0]                   entry_count
 );
 
   logic                       table_request_valid;
