@@ -29,6 +29,7 @@ LPF := constraints/switch.lpf
 -include rtl/core/flow.mk
 -include rtl/core/stats.mk
 -include rtl/mgmt/mgmt.mk
+-include tb/gate/gate.mk
 -include murphi/murphi.mk
 
 .PHONY: help lint synth pnr pack pack-check pins-check timing-check mutation-check ci release seeds

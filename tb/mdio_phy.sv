@@ -117,6 +117,7 @@ module mdio_phy #(
 
   always @(posedge mdc) begin
     logic sampled;
+    logic data_bit;
     int   phy;
     int   index;
 
@@ -188,12 +189,15 @@ module mdio_phy #(
 
         // Edge k+1 after the register address starts the PHY's zero, edges k+2 to k+17 the
         // data, and edge k+18 releases the line.
+        // The bit is taken before the fork, because a forked task's arguments may be
+        // evaluated after read_index has moved on.
         READ_DATA: begin
           phy = int'(header[9:5]);
           if (read_index < 0) begin
             if (phy < PHYS) fork drive_later(1'b1, 1'b0); join_none
           end else if (read_index < 16) begin
-            if (phy < PHYS) fork drive_later(1'b1, read_value[15 - read_index]); join_none
+            data_bit = read_value[15 - read_index];
+            if (phy < PHYS) fork drive_later(1'b1, data_bit); join_none
           end else begin
             fork drive_later(1'b0, 1'b1); join_none
             state = PREAMBLE;

@@ -9,7 +9,7 @@ TB_SIM := $(TB_DIR)/obj/tb_switch
 # Packages are compiled ahead of the modules that import them.
 TB_RTL_SOURCES = $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
 TB_SIM_MODELS ?= $(or $(SIM_MODELS),$(sort $(wildcard sim/ecp5/*.sv)))
-TB_JOBS ?= 4
+TB_JOBS ?= 8
 TB_SEED ?= 1
 
 # Warnings stay visible but do not stop the build, because RTL lint is its own CI stage.

@@ -12,7 +12,7 @@ module mdio_master (
   output logic [15:0] read_data,
 
   // PINS
-  output logic        mdc,
+  output logic        mdc = 1'b0,           // low from configuration
   output logic        mdio_out,
   output logic        mdio_enable,
   input  logic        mdio_in               // asynchronous

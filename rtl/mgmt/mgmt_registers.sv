@@ -26,7 +26,7 @@ module mgmt_registers
   output logic                 tx_soft_reset,
   output logic [NUM_PORTS-1:0] rx_soft_reset,
   output logic                 mgmt_soft_reset,        // one cycle
-  output logic                 phy_reset_n,
+  output logic                 phy_reset_n = 1'b0,  // low from configuration
   output logic                 irq_n,
 
   // MDIO MASTER
