@@ -102,20 +102,27 @@ because nextpnr writes DEL_VALUE alone.
      - 0.535
      -
 
-Port 7 is the exception. Its pin (PCLKT1_1) reaches no top-edge DCCA in 0.25 ns. Left to
-the packer its DCCA landed on TDCC3, TDCC0 and TDCC5 in different runs, 0.946, 0.679 and
-1.043 ns of routing from the pad, so no single delay value fitted. A placement of the pin
-alone reached TDCC1, TDCC2 and TDCC8 in 0.574 ns and every other site in more, and
-``scripts/flow/place_clocks.py`` now fixes port 7's DCCA at TDCC8, which the other clocks
-leave free. With 0.574 ns, D = 0.474 + 0.046 = 0.520 ns, or 21 steps
-(``RX_DELAY_STEPS_LONG``). Grade 7 wants one step less, within the check's tolerance.
+Port 7 is the exception. The Trellis database has no arc from its pad (D11, PCLKT1_1) to
+the PCLKT input of the top edge, although the wire from that input to TDCC3, TDCC6 and TDCC8
+exists. nextpnr can therefore bring this clock to a DCCA only through general routing and
+the fabric clock input G_JTLQPCLKCIB0, which feeds TDCC1, TDCC2 and TDCC8. Left to the
+tools its DCCA landed on TDCC3, TDCC0 and TDCC5 in different runs, 0.946, 0.679 and 1.043 ns
+of routing from the pad, and with the site fixed at TDCC8 the router still chose 0.574 ns on
+three seeds and 0.945 ns on a fourth. Two scripts now remove the choice:
+
+* ``scripts/flow/place_clocks.py`` binds all twelve receive DCCAs before packing, port 7's
+  at TDCC8 and the others at a site on their dedicated PCLKT route.
+* ``scripts/flow/route_clocks.py`` binds and locks the nine pips of the 0.574 ns path from
+  the pad into TDCC8 before the router starts.
+
+With 0.574 ns, D = 0.474 + 0.046 = 0.520 ns, or 21 steps (``RX_DELAY_STEPS_LONG``). Grade 7
+wants one step less, within the check's tolerance. Whether the silicon has the dedicated
+arc that the database lacks is not known, and it does not matter for this image, because
+the bitstream programs the fabric path.
 
 Every full place and route runs ``scripts/flow/rgmii_delays.py`` after routing and
 ``scripts/flow/rgmii_check.py`` on its output, which fails the run when a port's routed
-clock needs more than two steps more or less than the value it has. On grade 8 seeds 1, 2
-and 4 of commit 8acf9b0 port 7's pad-to-DCCA route was 0.574 ns. On seed 3 the router took
-a 0.945 ns route into the same site and the check failed the run, because the route itself
-cannot be fixed from the LPF.
+clock needs more than two steps more or less than the value it has.
 
 Transmit
 --------

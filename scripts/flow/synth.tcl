@@ -9,6 +9,12 @@ set cell_library [exec yosys-config --datdir]/ecp5/cells_bb.v
 # The primitive libraries go in as slang library files so that the PLL and DDR cells keep their parameters.
 read_slang -D SYNTHESIS -v $cell_library -v rtl/top/ecp5_io.svh {*}$sources --top $top
 
+# KEEP
+# Reset bridges with the same inputs (every transmit FIFO sees tx_reset | core_reset) would be
+# merged into one, which then drives all twelve ports at the edges of the die. Each bridge is
+# kept so that every port has its own beside its logic.
+setattr -set keep 1 $top/n:*.chain
+
 # MAP
 synth_ecp5 -top $top -nowidelut -json $output
 

@@ -1,0 +1,225 @@
+import csv
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+# Run by nextpnr-ecp5 --pre-place. Keeps each port's rx_clk and tx_clk logic in a
+# rectangle beside the bank that holds its pins. The core_clk halves of the FIFOs
+# and every cell that also feeds core_clk logic stay free.
+
+PIN_TABLE = os.environ.get("PIN_TABLE", "scripts/pins/pins.csv")
+REPORT = os.environ.get("FLOORPLAN_REPORT")
+NUM_PORTS = 12
+FILL = 0.5                    # share of a region's LUTs or flops the port may use
+CELLS_PER_TILE = 8            # LUTs, and separately flops, of one PLC tile
+
+PORT_PIN = re.compile(r"rgmii_(rxc|rx_ctl|rxd|txc|tx_ctl|txd)\[(\d+)\]$")
+RX_CLOCK = re.compile(r"(?:^|\.)rx_clk\[(\d+)\]$")
+TX_PORT = re.compile(r"^g_port\[(\d+)\]\.u_tx_port\.")
+FREE = "free"
+
+sys.setrecursionlimit(20000)
+
+
+def listed(container):
+    # The iterators of this nextpnr build lack __iter__, so a plain for loop fails
+    iterator = iter(container)
+    values = []
+    while True:
+        try:
+            values.append(next(iterator))
+        except StopIteration:
+            return values
+
+
+def fail(message):
+    raise RuntimeError(f"floorplan: {message}")
+
+
+# PIN PLAN
+bank_of_port = {}
+pins_of_bank = defaultdict(list)
+with open(PIN_TABLE, newline="") as handle:
+    for row in csv.DictReader(handle):
+        match = PORT_PIN.fullmatch(row["signal"])
+        if not match:
+            continue
+        kind, index = match.group(1), int(match.group(2))
+        port = index // 4 if kind in ("rxd", "txd") else index
+        pins_of_bank[row["bank"]].append(row["signal"])
+        if kind == "rxc":
+            bank_of_port[port] = row["bank"]
+if sorted(bank_of_port) != list(range(NUM_PORTS)):
+    fail(f"pin table gives receive clocks for ports {sorted(bank_of_port)}")
+
+# DEVICE GRID
+logic_tiles = set()
+for bel in listed(ctx.getBels()):
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        location = ctx.getBelLocation(bel)
+        logic_tiles.add((location.x, location.y))
+grid_x = (min(x for x, _ in logic_tiles), max(x for x, _ in logic_tiles))
+grid_y = (min(y for _, y in logic_tiles), max(y for _, y in logic_tiles))
+
+# PIN SITES
+pin_sites = defaultdict(list)
+for bank, signals in pins_of_bank.items():
+    for signal in signals:
+        name = f"{signal}$tr_io"
+        site = {key: value for key, value in listed(ctx.cells[name].attrs)}.get("BEL") if name in ctx.cells else None
+        if not site:
+            fail(f"no located I/O cell {name}")
+        location = ctx.getBelLocation(str(site))
+        pin_sites[bank].append((location.x, location.y))
+
+# CLOCK DOMAIN OF EVERY CELL
+# A flop belongs to the region of its clock. A LUT, carry or LUT RAM cell belongs to a
+# region only if every flop it reaches through logic does. Block RAM, I/O registers and
+# clock cells are placed by other rules and count for neither side.
+region_of_port = {port: f"bank{bank}" for port, bank in bank_of_port.items()}
+cells = {name: cell for name, cell in listed(ctx.cells)}
+
+
+def flop_region(name, cell):
+    ports = {key: port for key, port in listed(cell.ports)}
+    clock = ports["CLK"].net if "CLK" in ports else None
+    if clock is None:
+        return FREE
+    match = RX_CLOCK.search(clock.name)
+    if match:
+        return region_of_port[int(match.group(1))]
+    if clock.name.endswith("tx_clk"):
+        port = TX_PORT.match(name)
+        return region_of_port[int(port.group(1))] if port else FREE
+    return FREE
+
+
+reach = {}
+
+
+def reached(name):
+    if name in reach:
+        return reach[name]
+    reach[name] = set()
+    found = set()
+    for _, port in listed(cells[name].ports):
+        if port.net is None or str(port.type) != "PortType.PORT_OUT":
+            continue
+        for user in listed(port.net.users):
+            kind = user.cell.type
+            if kind == "TRELLIS_FF":
+                found.add(flop_region(user.cell.name, user.cell))
+            elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+                found |= reached(user.cell.name)
+    reach[name] = found
+    return found
+
+
+# A flop that synthesis has shared between ports is named after one of them but drives
+# all, so it is left free when its loads lie in another port's region.
+decided = {}
+for name, cell in cells.items():
+    if cell.type == "TRELLIS_FF":
+        region = flop_region(name, cell)
+        if region != FREE and reached(name) - {region, FREE}:
+            region = FREE
+        decided[name] = {region}
+    elif cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+        decided[name] = reached(name)
+
+# CELLS THAT SHARE A SLICE
+# A carry chain, a LUT RAM and a LUT packed with its flop move as one cluster, so
+# they take one decision between them.
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
+def join(first, second):
+    parent[root(first)] = root(second)
+
+
+BOUND_INPUTS = {"FCI", "DI", "WCK", "WRE", "WAD0", "WAD1", "WAD2", "WAD3", "WD0", "WD1", "WD"}
+for name, cell in cells.items():
+    if cell.type not in decided:
+        continue
+    for key, port in listed(cell.ports):
+        if port.net is None or str(port.type) != "PortType.PORT_OUT":
+            continue
+        for user in listed(port.net.users):
+            if user.cell.name in decided and str(user.port) in BOUND_INPUTS:
+                joined = cell.type == "TRELLIS_RAMW" or key == "FCO" or user.cell.type == "TRELLIS_FF"
+                if joined:
+                    join(name, user.cell.name)
+
+groups = defaultdict(list)
+for name in decided:
+    groups[root(name)].append(name)
+
+assignment = {}
+for members in groups.values():
+    regions = set().union(*(decided[name] for name in members))
+    if len(regions) == 1 and FREE not in regions:
+        region = next(iter(regions))
+        for name in members:
+            assignment[name] = region
+
+# REGION SIZES
+lut_count = defaultdict(int)
+flop_count = defaultdict(int)
+for name, region in assignment.items():
+    if cells[name].type == "TRELLIS_FF":
+        flop_count[region] += 1
+    else:
+        lut_count[region] += 1
+for port, region in region_of_port.items():
+    if flop_count[region] == 0 or lut_count[region] == 0:
+        fail(f"no rx_clk or tx_clk cells found for port {port}")
+
+
+def rectangle(bank, tiles_needed):
+    xs = [x for x, _ in pin_sites[bank]]
+    ys = [y for _, y in pin_sites[bank]]
+    for depth in range(1, (grid_x[1] - grid_x[0]) // 2):
+        if max(xs) < grid_x[0]:
+            box = (grid_x[0], min(ys), grid_x[0] + depth - 1, max(ys))
+        elif min(xs) > grid_x[1]:
+            box = (grid_x[1] - depth + 1, min(ys), grid_x[1], max(ys))
+        elif max(ys) < grid_y[0]:
+            box = (min(xs), grid_y[0], max(xs), grid_y[0] + depth - 1)
+        elif min(ys) > grid_y[1]:
+            box = (min(xs), grid_y[1] - depth + 1, max(xs), grid_y[1])
+        else:
+            fail(f"bank {bank} pins are not on one edge")
+        tiles = sum(1 for x, y in logic_tiles if box[0] <= x <= box[2] and box[1] <= y <= box[3])
+        if tiles >= tiles_needed:
+            return box, tiles
+    fail(f"bank {bank} needs {tiles_needed} tiles, more than half the die")
+
+
+lines = ["region   x0   y0   x1   y1  tiles   luts  flops  lut_fill  flop_fill"]
+for bank in sorted(set(bank_of_port.values()), key=int):
+    region = f"bank{bank}"
+    needed = math.ceil(max(lut_count[region], flop_count[region]) / CELLS_PER_TILE / FILL)
+    (x0, y0, x1, y1), tiles = rectangle(bank, needed)
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    capacity = tiles * CELLS_PER_TILE
+    lines.append(f"{region:7s} {x0:4d} {y0:4d} {x1:4d} {y1:4d}  {tiles:5d}  {lut_count[region]:5d}  "
+                 f"{flop_count[region]:5d}  {lut_count[region] / capacity:8.2f}  {flop_count[region] / capacity:9.2f}")
+
+for name, region in sorted(assignment.items()):
+    ctx.constrainCellToRegion(name, region)
+
+lines.append(f"{len(assignment)} cells constrained, "
+             f"{sum(1 for name in decided if name not in assignment)} logic cells left free")
+print("\n".join(f"floorplan: {line}" for line in lines))
+if REPORT:
+    with open(REPORT, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
