@@ -4,7 +4,7 @@
 
 FLOW_BUILD   ?= build/flow
 FLOW_SOURCES := rtl/switch_pkg.sv rtl/core/flow_memory.sv rtl/core/flow_table.sv
-FLOW_TESTS   := fill collide fields vid back_to_back interleave
+FLOW_TESTS   := fill collide fields vid back_to_back interleave stash_neighbours
 FLOW_SEED    ?= 1
 
 # Reads of a way while it is written return X in simulation, and --x-assign
@@ -17,7 +17,8 @@ FLOW_VERILATE := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-styl
 .PHONY: flow-lint flow-test flow-mutants ooc-flow
 
 # LINT
-# Verilator -Wall on the RTL, then an Icarus elaboration of the RTL and the testbench.
+# Verilator -Wall on the RTL, then an Icarus elaboration of the RTL. The
+# testbench uses unpacked structs, which Icarus does not take.
 flow-lint:
 	mkdir -p $(FLOW_BUILD)
 	verilator --lint-only -Wall tb/unit/flow/lint_waivers.vlt $(FLOW_SOURCES) --top-module flow_table
@@ -52,9 +53,14 @@ flow-mutants:
 # OUT-OF-CONTEXT PLACE AND ROUTE
 # 104 MHz, a third above the core clock, on both grades. Both are placed and
 # routed before the result is judged, so that a miss on one still leaves the
-# other's report. A grade passes only on nextpnr's exit status and its own
-# PASS line.
-FLOW_OOC := $(FLOW_BUILD)/ooc
+# other's report. A grade passes only on nextpnr's exit status and the PASS
+# line printed after routing, because the line printed after placement also
+# says PASS. Routing alone has taken nearly an hour on a loaded machine. Another
+# seed or a single grade is given on the command line:
+#   make -f rtl/core/flow.mk ooc-flow FLOW_GRADES=7 FLOW_PNR_SEED=2
+FLOW_OOC      := $(FLOW_BUILD)/ooc
+FLOW_GRADES   ?= 8 7
+FLOW_PNR_SEED ?= 1
 
 $(FLOW_OOC)/flow_table.json: $(FLOW_SOURCES)
 	mkdir -p $(FLOW_OOC)
@@ -63,13 +69,14 @@ $(FLOW_OOC)/flow_table.json: $(FLOW_SOURCES)
 
 ooc-flow: $(FLOW_OOC)/flow_table.json
 	@status=0; \
-	for grade in 8 7; do \
-	  timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed $$grade --out-of-context \
-	    --placer static --freq 104 --seed 1 --json $< \
-	    --report $(FLOW_OOC)/report-grade$$grade.json --log $(FLOW_OOC)/pnr-grade$$grade.log \
-	    > /dev/null 2>&1 || status=1; \
-	  grep "Max frequency for clock" $(FLOW_OOC)/pnr-grade$$grade.log | tail -1 | grep -q "PASS at 104.00 MHz" \
-	    || status=1; \
-	  echo "grade $$grade: $$(grep "Max frequency for clock" $(FLOW_OOC)/pnr-grade$$grade.log | tail -1 | sed 's/^Info: //')"; \
+	for grade in $(FLOW_GRADES); do \
+	  run=$(FLOW_OOC)/grade$$grade-seed$(FLOW_PNR_SEED); \
+	  timeout 7200 nextpnr-ecp5 --85k --package CABGA381 --speed $$grade --out-of-context \
+	    --placer static --freq 104 --seed $(FLOW_PNR_SEED) --json $< \
+	    --report $$run.json --log $$run.log > /dev/null 2>&1 || status=1; \
+	  fmax=$$(sed -n '/Routing complete/,$$p' $$run.log | grep "Max frequency for clock" | tail -1); \
+	  echo "$$fmax" | grep -q "PASS at 104.00 MHz" || status=1; \
+	  fmax=$${fmax#Info: }; \
+	  echo "grade $$grade seed $(FLOW_PNR_SEED): $${fmax:-no Fmax after routing in $$run.log}"; \
 	done; \
 	exit $$status

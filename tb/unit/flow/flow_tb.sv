@@ -764,6 +764,109 @@ module flow_tb;
     read_back();
   endtask
 
+  // A key and its single-bit neighbours side by side in the stash. Keys one
+  // bit apart share no set (except across key bit 64, in table b), so a
+  // compare that misses a key bit can only show here. Both sets of every key
+  // are filled first with keys that hash to both of them.
+  function automatic logic [71:0] neighbour_of(input logic [71:0] base, input int flip);
+    return flip == 72 ? base : base ^ (72'h1 << flip);
+  endfunction
+
+  // Each action carries its number and the complement, so the OR of two
+  // actions, which is what a double match returns, equals neither.
+  function automatic logic [16:0] numbered_action(input int number);
+    return {3'($urandom), ~7'(number), 7'(number)};
+  endfunction
+
+  task automatic fill_sets(input logic [71:0] key, input logic [71:0] base, inout int fillers);
+    int attempts;
+    attempts = 0;
+    while (set_load(key) < 2 * WAYS) begin
+      logic [71:0] filler;
+      bit          reserved;
+      filler = key;
+      foreach (kernel[index]) if ($urandom_range(1)) filler = filler ^ kernel[index];
+      reserved = 1'b0;
+      for (int flip = 0; flip <= 72; flip++) if (filler == neighbour_of(base, flip)) reserved = 1'b1;
+      if (!reserved && model_find(filler) < 0) begin
+        command(INSERT, filler, random_action());
+        fillers++;
+        if (answer_refused || answer_slot >= STASH_BASE) fail("a filler key did not go to its own sets");
+      end
+      if (++attempts > 100) begin
+        fail("could not fill the sets of a key");
+        break;
+      end
+    end
+  endtask
+
+  function automatic int set_load(input logic [71:0] key);
+    int load;
+    load = 0;
+    for (int way = 0; way < WAYS; way++)
+      load += model_a[set_a_of(key)][way].valid + model_b[set_b_of(key)][way].valid;
+    return load;
+  endfunction
+
+  task automatic run_stash_neighbours();
+    logic [71:0] base, key;
+    logic [16:0] actions [73];
+    int          fillers, wrong, batches;
+    logic        hit;
+    logic [16:0] action;
+    find_kernel();
+
+    // Ports 0 to 3 and a VID of two set bits or more keep every neighbour
+    // within reach of a frame.
+    do base = random_key(); while ($countones(base[67:56]) < 2);
+    base[71:68] = 4'($urandom_range(3));
+    for (int flip = 0; flip <= 72; flip++) actions[flip] = numbered_action(flip);
+
+    fillers = 0;
+    wrong   = 0;
+    batches = 0;
+    fill_sets(base, base, fillers);
+    command(INSERT, base, actions[72]);
+    if (answer_slot < STASH_BASE) fail("the base key did not go to the stash");
+
+    for (int first = 0; first < 72; first += STASH - 1) begin
+      int last;
+      last = first + STASH - 1 > 72 ? 72 : first + STASH - 1;
+      batches++;
+
+      // Neighbours in, each beside the base key
+      for (int flip = first; flip < last; flip++) fill_sets(neighbour_of(base, flip), base, fillers);
+      for (int flip = first; flip < last; flip++) begin
+        command(INSERT, neighbour_of(base, flip), actions[flip]);
+        if (answer_refused || answer_slot < STASH_BASE)
+          fail($sformatf("neighbour with %s flipped did not go to the stash", field_of(flip)));
+      end
+      if (stash_used() != last - first + 1) fail("stash does not hold the base key and its neighbours");
+
+      // Every stash key by frame and by command
+      for (int index = first; index <= last; index++) begin
+        int flip;
+        flip = index == last ? 72 : index;
+        key  = neighbour_of(base, flip);
+        lookup_answer(frame_for(key), hit, action);
+        command(LOOKUP, key);
+        if (!hit || action != actions[flip] || !answer_hit || answer_data != actions[flip]) begin
+          wrong++;
+          $display("  key %s got action %05h by frame and %05h by command, expected %05h",
+                   flip == 72 ? "without a flip" : {"with ", field_of(flip), " flipped"}, action, answer_data,
+                   actions[flip]);
+        end
+      end
+
+      for (int flip = first; flip < last; flip++) command(DELETE, neighbour_of(base, flip));
+    end
+    settle();
+    $display("  stash_neighbours: 72 neighbours in %0d batches beside the base key, %0d filler keys, %0d wrong",
+             batches, fillers, wrong);
+    if (wrong != 0) fail("keys one bit apart in the stash did not get their own actions");
+    read_back();
+  endtask
+
   // The CRC above against the address-table vectors of the specification
   task automatic check_crc();
     logic [59:0] keys [4] = '{{12'd1, 48'h0011_2233_4455}, {12'd1, 48'hFFFF_FFFF_FFFF},
@@ -803,13 +906,14 @@ module flow_tb;
     $display("init_done %0d cycles after reset", cycle - 6);
 
     case (scenario)
-      "fill":         run_fill();
-      "collide":      run_collide();
-      "fields":       run_fields();
-      "vid":          run_vid();
-      "back_to_back": run_back_to_back();
-      "interleave":   run_interleave();
-      default:        fail({"unknown scenario ", scenario});
+      "fill":             run_fill();
+      "collide":          run_collide();
+      "fields":           run_fields();
+      "vid":              run_vid();
+      "back_to_back":     run_back_to_back();
+      "interleave":       run_interleave();
+      "stash_neighbours": run_stash_neighbours();
+      default:            fail({"unknown scenario ", scenario});
     endcase
     settle();
 

@@ -64,27 +64,64 @@ The memories are declared without a defined read-during-write result (`no_rw_che
 | vid | untagged, priority-tagged, tagged and double-tagged frames against entries for the default VID, VID 0, the outer and the inner VID, then a `default_vid` change | 0 wrong of 5 |
 | back_to_back | inserts, replacements and deletes that each change the entry, and read slots, for a key in a set and a key in the stash, with four lookups of that key starting at every offset from 3 cycles before the command to 10 after | 114 lookups took a command's outcome |
 | interleave | 20,008 lookups at one every second cycle (with a gap one time in sixteen) and about 4,300 commands back to back on 80 keys, 48 of them in two pairs of sets, read-back | 178 refused, about 100 lookups took a command's outcome, about 280 read a way being written, about 870 commands waited behind a lookup |
+| stash_neighbours | a key in the stash beside its 72 single-bit neighbours, seven at a time, after both sets of each were filled with keys that hash to them, every stash key looked up by frame and by command, read-back | 11 batches, 828 filler keys, 0 wrong actions |
 
 The frames of every scenario carry their key in a random form where the key allows a choice (untagged or priority-tagged for the default VID, L3_OTHER with a stray IP protocol, `l4_valid` clear with stray ports). The colliding keys differ by vectors of the kernel of both set functions over the EtherType, IP protocol and port bits, found by elimination, so that frames can carry them.
 
-The tests run with `+verilator+rand+reset+2`, so the memories start with random contents and every X read is random. Faults are planted in copies of the RTL under `build/flow/mutants` from `mutants.txt` by `make -f rtl/core/flow.mk flow-mutants`. Of the 19 faults, 16 were caught on the first run. The three others are listed under open points, together with the faults that were rerun after a test was strengthened.
+Keys one bit apart share no set, except a pair that differs only in key bit 64 (VID bit 8), which leaves the table b index unchanged. `fields` therefore exercises the compare of a set only for that bit, and the stash compare not at all. `stash_neighbours` fills both sets of a key and of each neighbour with colliding keys first, so that every one of them goes to the stash. Its actions carry their number and its complement. Two entries that both match return the OR of their actions, which then equals neither.
+
+The tests run with `+verilator+rand+reset+2`, so the memories start with random contents and every X read is random. Faults are planted in copies of the RTL under `build/flow/mutants` from `mutants.txt` by `make -f rtl/core/flow.mk flow-mutants`. A fault is caught when one of the tests named on its line fails. The last run on the present RTL and testbench caught all 19 faults.
+
+| Fault | Caught by | First error |
+|---|---|---|
+| `tie_to_table_b`, `highest_free_way` | fill, collide | first insert placed in the wrong slot |
+| `hash_b_wrong_bits` | fill | insert slot in table b |
+| `stash_unused`, `refused_overwrites_stash` | collide | insert slot and refusal at the stash |
+| `replace_ignored`, `delete_keeps_entry` | collide, interleave | action after a replace, slot of an insert after a delete |
+| `count_not_decremented` | collide | `entry_count` after a delete |
+| `read_slot_stash_way` | fill, collide | read slot of table a returned another way |
+| `no_pending_override`, `pending_window_short` | back_to_back, interleave | lookup of a key with a command in flight |
+| `command_beats_lookup` | interleave | command not answered within 64 cycles |
+| `vid_zero_kept`, `no_result_during_init` | vid | wrong action, missing flow result |
+| `inner_vid_used` | vid, fields | wrong action |
+| `protocol_not_zeroed`, `ports_not_zeroed` | fields | miss on the zeroed key |
+| `compare_skips_ethertype_bit` | stash_neighbours | the neighbour across EtherType bit 0 taken for a replace of the base key |
+| `clear_half_the_sets` | fill | first insert sent to table b by a set a left uncleared |
 
 ## Out-of-context results
 
-`make -f rtl/core/flow.mk ooc-flow` synthesizes the table alone with synth_ecp5 -nowidelut and places and routes it with nextpnr-ecp5 for the LFE5U-85F in CABGA381 at 104 MHz, seed 1, all ports left unplaced. Both grades must meet.
+`make -f rtl/core/flow.mk ooc-flow` synthesizes the table alone with synth_ecp5 -nowidelut and places and routes it with nextpnr-ecp5 for the LFE5U-85F in CABGA381 at 104 MHz, all ports left unplaced. Both grades must meet. The runs below were made on the present RTL, with `FLOW_GRADES` and `FLOW_PNR_SEED` set on the command line for each row.
 
-| Grade | Fmax | Worst path | LUT4 cells | FFs | DP16KD |
+| Grade | Seed | Fmax | Worst path | Logic | Routing |
 |---|---|---|---|---|---|
-| 8 | 154.5 MHz | 6.47 ns, 1.29 ns logic and 5.18 ns routing | 4,705 | 3,899 | 36 |
-| 7 | 137.7 MHz | 7.26 ns, 1.50 ns logic and 5.76 ns routing | 4,705 | 3,899 | 36 |
+| 8 | 1 | 141.66 MHz | `compare.key` to a stash match register | 1.29 ns | 5.76 ns |
+| 7 | 1 | 132.00 MHz | `fabric_a` (a way of table a) to a table a match register | 1.50 ns | 6.08 ns |
+| 7 | 2 | 138.66 MHz | `compare.key` to a stash match register | 1.50 ns | 5.71 ns |
 
-These figures come from the same Yosys and nextpnr commands run by hand on a netlist of the RTL before two rewrites for Icarus (the collision vector and the command state update), which Yosys maps to 4,541 LUT4 against 4,551 now. The make target was started on the final RTL but stopped during the grade 8 routing, so it has not yet produced figures of its own. On both grades the worst path runs from the pipelined key (`compare.key`) through five LUT levels of a 72-bit compare into a stash match register, and most of it is routing of the key to twenty comparators. Yosys counts 4,551 LUT4 and 61 CCU2C, against the 4,500 LUTs of the estimate. The 36 DP16KD are four more than the estimate of 32 RAMs, because each 108-bit way takes three blocks.
+Every worst path has five LUT levels of the 72-bit key compare, and its first hop (2.2 to 2.8 ns) fans the key out to twenty comparators or brings a way from its block RAM. The netlist is the same for every run:
+
+| Resource | Count |
+|---|---|
+| LUT4 (Yosys) | 4,551 |
+| CCU2C (Yosys) | 61 |
+| TRELLIS_COMB (nextpnr) | 4,715 |
+| TRELLIS_FF | 3,899 |
+| DP16KD | 36 |
+
+Yosys counts 4,551 LUT4 against the 4,500 LUTs of the estimate. The 36 DP16KD are four more than the estimate of 32 RAMs, because each 108-bit way takes three blocks.
+
+Earlier figures were taken by hand with the same commands on a netlist from before two rewrites for Icarus (the collision vector and the command state update), which mapped to 4,541 LUT4:
+
+| Grade, seed 1 | Before the rewrites | Present RTL |
+|---|---|---|
+| 8 | 154.51 MHz | 141.66 MHz |
+| 7 | 137.65 MHz | 132.00 MHz |
+
+The worst path has the same shape in both, so we read the drop as a different placement of a slightly different netlist. We have not separated the two. The grade 7 seed 1 router ran for 3,510 s on a loaded machine, close to the old time-out of an hour, which has been raised to two hours. The target also takes its Fmax only from the report after routing now, because the estimate printed after placement says PASS as well. A stand-in for nextpnr that leaves a log cut off before routing made the target fail, as it should. Hold time was not checked.
 
 ## Open points
 
-- `compare_skips_ethertype_bit` (a compare that ignores one key bit) is not caught. Two keys one bit apart never share a set, because the CRC changes for every single-bit difference, so the fault can only show in the stash. A test that puts a key and its one-bit neighbours in the stash together is still to be written.
-- `clear_half_the_sets` was missed on the first run, because the memories started at zero without `+verilator+rand+reset+2`. The option was then added to the runs. `read_slot_stash_way` did not apply after a change of alignment and its expression was corrected. `back_to_back` did not catch `no_pending_override` at first, because most of its commands left the entry as it was. It now changes the entry with every command, and a hand-built copy with the fault fails it with 50 errors. A rerun of these four faults and `pending_window_short` with the present runner caught all but `compare_skips_ethertype_bit`.
-
+- `clear_half_the_sets` was missed on the first run, because the memories started at zero without `+verilator+rand+reset+2`. The option was then added to the runs. `read_slot_stash_way` did not apply after a change of alignment and its expression was corrected. `back_to_back` did not catch `no_pending_override` at first, because most of its commands left the entry as it was. It now changes the entry with every command. `compare_skips_ethertype_bit` was missed until `stash_neighbours` was added.
 - The masking of a way read while it is written has no failing case in simulation. A random X never matches a key, so removing the mask passes every scenario.
 - The model shares its author with the RTL. The placement counts of `collide`, the single-bit neighbours and the VID cases carry expected values of their own to guard against a shared misreading.
 - A refusal is not counted here. FT_RESULT bit 1 and the IRQ_STATUS toggle belong to the register decoder, from `command_refused`.
