@@ -9,6 +9,15 @@ namespace {
 
 constexpr int PRINT_LIMIT = 100;
 
+// A frame started up to this many core cycles after a transmit reset is
+// reported is lost as well. The scheduler registers its candidates a cycle
+// ahead, and the reset edge can share a time step with a core edge.
+constexpr long TX_RESET_PICK_WINDOW = 4;
+
+// The end of a frame cut by a transmit reset reaches the pins within a few
+// transmit cycles of the reset.
+constexpr long TX_RESET_END_WINDOW = 16;
+
 int popcount(unsigned value) {
   int count = 0;
   for (; value; value &= value - 1) count++;
@@ -81,8 +90,11 @@ int Checker::end() {
     return errors_;
   }
   if (!idle_seen_) error(-1, -1, "the buffer was never reported idle");
+  // A scenario of register accesses alone has nothing to account for
+  bool traffic = false;
+  for (const auto& order : parse_order_) traffic = traffic || !order.empty();
   if (!accounts_.running()) error(-1, -1, "no core cycle was reported, so the buffer accounting went unchecked");
-  else if (accounting_events_ == 0) error(-1, -1, "no allocation, free or pick was reported");
+  else if (traffic && accounting_events_ == 0) error(-1, -1, "no allocation, free or pick was reported");
   if (accounts_.frames_out() != 0)
     error(-1, -1, std::to_string(accounts_.frames_out()) + " frame numbers taken and never returned");
   for (size_t i = 0; i < actions_done_.size(); i++)
@@ -376,7 +388,7 @@ void Checker::frame_event(const FrameEvent& event, int shared_free, int port_cel
   // QUEUE THE COPIES
   if (kind != EVENT_QUEUED || kept == 0) return;
   kept &= decided;
-  queued_.push_back(Queued{e.port, e.sequence, e.frame, e.cells, popcount(kept)});
+  queued_.push_back(Queued{e.port, e.sequence, e.frame, e.cells, popcount(kept), decision_order_++});
   Queued* queued = &queued_.back();
   size_t priority = size_t(e.decision[FD_EGRESS_PRIORITY]);
   for (int d = 0; d < NUM_PORTS; d++) {
@@ -412,9 +424,53 @@ void Checker::cell_freed(int port) {
   report(accounts_.free(port), port);
 }
 
+// The first pick of a frame takes the oldest frame of the highest priority
+// that the port has not started yet.
 void Checker::cell_picked(int port, bool first) {
   if (port < 0 || port >= NUM_PORTS) return error(-1, -1, "pick for port " + std::to_string(port));
-  report(accounts_.pick(port, first), port);
+  std::string fault = accounts_.pick(port, first);
+  report(fault, port);
+  if (!first || !fault.empty()) return;
+
+  Queued* queued = next_pick(port);
+  if (!queued) return error(port, -1, "first cell picked, but no frame waits for the port");
+  queued->picked |= 1u << port;
+  queued->picked_at[size_t(port)] = accounts_.now();
+  if (accounts_.now() <= lost_until_) lose(queued, port);
+  else in_flight_[size_t(port)].push_back(queued);
+}
+
+Checker::Queued* Checker::next_pick(int egress) const {
+  for (int priority = NUM_PRIORITIES - 1; priority >= 0; priority--) {
+    Queued* oldest = nullptr;
+    for (const auto& by_ingress : transmit_[size_t(egress)]) {
+      for (Queued* queued : by_ingress[size_t(priority)]) {
+        if ((queued->picked >> egress) & 1) continue;
+        if (!oldest || queued->order < oldest->order) oldest = queued;
+        break;
+      }
+    }
+    if (oldest) return oldest;
+  }
+  return nullptr;
+}
+
+bool Checker::forget_start(const Queued* queued, int egress) {
+  auto& started = in_flight_[size_t(egress)];
+  auto found = std::find(started.begin(), started.end(), queued);
+  if (found == started.end()) return false;
+  started.erase(found);
+  return true;
+}
+
+void Checker::lose(Queued* queued, int egress) {
+  for (auto& by_priority : transmit_[size_t(egress)][size_t(queued->port)]) {
+    auto found = std::find(by_priority.begin(), by_priority.end(), queued);
+    if (found == by_priority.end()) continue;
+    by_priority.erase(found);
+    release_copy(queued, egress);
+    return;
+  }
 }
 
 void Checker::frame_number_taken(int frame) { report(accounts_.take(frame), -1); }
@@ -429,7 +485,16 @@ void Checker::free_frames(int count) {
 }
 
 // A core reset loses every frame in flight and clears what the core holds.
+// The frame that each transmit MAC was sending ends with a byte under TX_ER.
 void Checker::core_reset() {
+  for (int port = 0; port < NUM_PORTS; port++) {
+    CutFrame& cut = cut_[size_t(port)];
+    if (!cut.queued && !in_flight_[size_t(port)].empty()) cut.queued = in_flight_[size_t(port)].front();
+    cut.core = true;
+    cut.until = -1;
+    in_flight_[size_t(port)].clear();
+  }
+  lost_until_ = -1;
   awaiting_decision_.clear();
   awaiting_event_.clear();
   for (auto& by_ingress : transmit_)
@@ -447,13 +512,34 @@ void Checker::core_reset() {
     for (auto& counter : port_counters) counter = CounterRange();
   for (auto& counter : switch_counters_) counter = CounterRange();
   flow_result_ = 0;
-  truncation_allowed_.fill(true);
   // The frame that a transmit MAC ends with TX_ER at the reset may land on
   // either side of the core's new starting point.
   for (auto& port_counters : counters_) port_counters[TX_ERRORS].high = 1;
 }
 
-void Checker::tx_reset() { truncation_allowed_.fill(true); }
+// Every frame whose first cell was picked is lost. The oldest may be on the
+// wire and is truncated there, the others are discarded in the transmit
+// FIFO or read and freed without a write. Frames still queued are sent
+// whole later.
+void Checker::tx_reset() {
+  for (int port = 0; port < NUM_PORTS; port++) {
+    auto& started = in_flight_[size_t(port)];
+    if (started.empty()) continue;
+    CutFrame& cut = cut_[size_t(port)];
+    if (!cut.queued) {
+      cut.queued = started.front();
+      cut.until = accounts_.now() + TX_RESET_END_WINDOW;
+    }
+
+    // The MAC counts the frame in TX_ERRORS only if it had begun its
+    // preamble, and its last octet may not reach the pins.
+    counters_[size_t(port)][TX_ERRORS].high += 1;
+    counters_[size_t(port)][TX_OCTETS].high += 1;
+    for (Queued* queued : started) lose(queued, port);
+    started.clear();
+  }
+  lost_until_ = accounts_.now() + TX_RESET_PICK_WINDOW;
+}
 
 // TRANSMITTED FRAMES
 void Checker::tx_byte(int port, int value) {
@@ -481,6 +567,7 @@ void Checker::tx_end(int port, int tx_error) {
   auto& lists = transmit_[size_t(port)];
   auto& counters = counters_[size_t(port)];
   char text[200];
+  if (end_cut_frame(port, bytes, tx_error)) return;
 
   // Heads first, then anywhere, to tell a reordered frame from a foreign one
   for (int depth = 0; depth < 2; depth++) {
@@ -490,28 +577,41 @@ void Checker::tx_end(int port, int tx_error) {
         size_t limit = depth == 0 ? (list.empty() ? 0 : 1) : list.size();
         for (size_t position = 0; position < limit; position++) {
           Queued* queued = list[position];
-          const auto& sent = queued->frame->bytes;
-          bool whole = sent == bytes;
-          bool truncated = depth == 0 && truncation_allowed_[size_t(port)] && bytes.size() < sent.size() &&
-                           std::equal(bytes.begin(), bytes.end(), sent.begin());
-          if (!whole && !truncated) continue;
-          if (position > 0) {
-            snprintf(text, sizeof text, "sent on egress port %d ahead of %zu earlier frames of its priority %zu",
-                     port, position, priority);
-            error(queued->port, queued->sequence, text);
+          if (queued->frame->bytes != bytes) continue;
+
+          // Earlier frames of the same ingress port and priority are taken
+          // as lost, so that each is reported once
+          for (size_t k = 0; k < position; k++) {
+            Queued* skipped = list[k];
+            if ((skipped->picked >> port) & 1)
+              snprintf(text, sizeof text,
+                       "first cell picked for egress port %d in core cycle %ld, never sent, and a later frame of "
+                       "its priority %zu was",
+                       port, skipped->picked_at[size_t(port)], priority);
+            else
+              snprintf(text, sizeof text, "never sent on egress port %d, and a later frame of its priority %zu was",
+                       port, priority);
+            error(skipped->port, skipped->sequence, text);
+            forget_start(skipped, port);
+            release_copy(skipped, port);
           }
-          if (truncated) {
-            truncation_allowed_[size_t(port)] = false;
-            counters[TX_ERRORS].add(1);
-          } else if (tx_error) {
+          if (tx_error) {
             snprintf(text, sizeof text, "sent on egress port %d with TX_ER", port);
             error(queued->port, queued->sequence, text);
           } else {
             counters[TX_FRAMES].add(1);
           }
           counters[TX_OCTETS].add(bytes.size());
-          list.erase(list.begin() + long(position));
+          list.erase(list.begin(), list.begin() + long(position) + 1);
           release_copy(queued, port);
+
+          // A frame sent out of the predicted pick order takes the place
+          // of the oldest one started
+          auto& started = in_flight_[size_t(port)];
+          if (!forget_start(queued, port) && !started.empty()) {
+            started.front()->picked &= ~(1u << port);
+            started.pop_front();
+          }
           return;
         }
       }
@@ -521,6 +621,36 @@ void Checker::tx_end(int port, int tx_error) {
   snprintf(text, sizeof text, "transmitted frame %d (%zu bytes, %s...) matches no queued frame%s", number,
            bytes.size(), hex_prefix(bytes, 16).c_str(), tx_error ? ", TX_ER asserted" : "");
   error(port, -1, text);
+}
+
+// The first end on a port after a reset may belong to the frame the reset
+// cut. A transmit reset stops the MAC (a prefix, TX_ER possible on the last
+// byte sampled), a core reset empties its FIFO (a prefix and one byte under
+// TX_ER), and either may find the last byte already sent.
+bool Checker::end_cut_frame(int port, const std::vector<uint8_t>& bytes, int tx_error) {
+  CutFrame cut = cut_[size_t(port)];
+  cut_[size_t(port)] = CutFrame();
+  if (!cut.queued || (cut.until >= 0 && accounts_.now() > cut.until)) return false;
+
+  const auto& sent = cut.queued->frame->bytes;
+  auto prefix_of_sent = [&](size_t count) {
+    return count <= sent.size() && std::equal(bytes.begin(), bytes.begin() + long(count), sent.begin());
+  };
+  bool whole = bytes == sent && !tx_error;
+  bool truncated = bytes.size() < sent.size() && prefix_of_sent(bytes.size());
+  bool error_byte = tx_error && !bytes.empty() && prefix_of_sent(bytes.size() - 1);
+  if (!whole && !truncated && !error_byte) return false;
+
+  if (!cut.core) {
+    auto& counters = counters_[size_t(port)];
+    if (whole) {
+      counters[TX_FRAMES].add(1);
+    } else {
+      counters[TX_ERRORS].low += 1;
+    }
+    counters[TX_OCTETS].add(bytes.size());
+  }
+  return true;
 }
 
 void Checker::buffer_idle(int free_cells, int free_frames, int shared_free) {

@@ -810,6 +810,41 @@ void pulled_cable(Plan& plan, int trigger, bool walk, unsigned pulled, bool wors
   plan.read_counters(pulled);
 }
 
+// Cells of one port meet in consecutive slots only when two of them are
+// complete at once and no other port has a cell ready. The cells of a long
+// frame arrive a cell time apart, so the stop is put on a 65-byte frame,
+// whose first cell is published in a burst with its last word right behind,
+// while the other ports pause. The frame behind it is cut on the pins with
+// fewer than 64 bytes, so the abort finds no frame open.
+void pulled_back_to_back(Plan& plan) {
+  const int port = 3;
+  const unsigned others = ALL_PORTS & ~(1u << port);
+  const long pause = 200;
+  uint64_t to = station_mac(port ^ 1, 1);
+  uint64_t from = station_mac(port, 1);
+
+  long start = plan.announce(ALL_PORTS, 0);
+  background(plan, others, start, 30, false);
+  plan.send(port, udp4(to, from, 300), start);
+
+  long quiet = 0;
+  for (int other = 0; other < NUM_PORTS; other++) quiet = std::max(quiet, plan.time(other));
+  quiet += pause;
+  GeneratedFrame& pair = plan.send(port, udp4(to, from, 65), quiet);
+  int index = int(&pair - &plan.frames(port)[0]);
+  plan.act(quiet, ACTION_STOP_BACK_TO_BACK, port, 0, uint32_t(index));
+  GeneratedFrame& cut = plan.send(port, udp4(to, from, 1518));
+  cut.fate = FATE_ABORTABLE;
+
+  long restart = quiet + 60 * MICROSECOND_BYTES;
+  plan.act(restart, ACTION_RX_CLOCK_START, port, 0, 0);
+  plan.resume(port, restart);
+  background(plan, others, quiet + pause, 90, false);
+  after_return(plan, port);
+  plan.read(-1, REG_PORT_CLOCK_STATUS);
+  plan.read_counters(1u << port);
+}
+
 // One port at 25 MHz for the whole run is held off and reported, and its
 // frames are never seen.
 void clock_25mhz(Plan& plan, Scenario& scenario) {
@@ -857,18 +892,23 @@ void reset_rx_port_alone(Plan& plan, Scenario&) {
   plan.read_counters(1u << port);
 }
 
+// Four ports send port 0 more than it can send on, so its queue still holds
+// a backlog when the core is reset 5 us after the last frame has arrived.
+// The frame on port 0's wire ends with TX_ER and the backlog is lost.
 void reset_core_alone(Plan& plan, Scenario&) {
   long start = plan.announce(ALL_PORTS, 0);
   background(plan, ALL_PORTS, start, 20, false);
+  for (int port = 2; port <= 5; port++)
+    for (int k = 0; k < 5; k++) plan.send(port, udp4(station_mac(0, 1), station_mac(port, 1), 1518));
   long at = 0;
   for (int port = 0; port < NUM_PORTS; port++) at = std::max(at, plan.time(port));
-  at += 30 * MICROSECOND_BYTES;
+  at += 5 * MICROSECOND_BYTES;
   soft_reset(plan, at, 1u << 0);
   plan.expect(at + 2 * MICROSECOND_BYTES, REG_FREE_CELLS, 0);
 
-  // Ports return 105 us after the core is ready, and learn again
+  // Ports return 105 us after the core is ready, and learn again. Their
+  // clocks keep running, so each gap counts from the port's last frame.
   long again = at + 250 * MICROSECOND_BYTES;
-  for (int port = 0; port < NUM_PORTS; port++) plan.resume(port, again);
   long resumed = plan.announce(ALL_PORTS, again);
   background(plan, ALL_PORTS, resumed, 20, false);
   plan.read_counters(0x3);
@@ -976,7 +1016,7 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"pulled_cable_first_cell", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_FIRST_CELL, false, 1 << 3, false); }, 0}},
       {"pulled_cable_between_beats", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_BETWEEN_BEATS, false, 1 << 3, false); }, 0}},
       {"pulled_cable_last_cell", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_LAST_CELL, false, 1 << 3, false); }, 0}},
-      {"pulled_cable_back_to_back", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_BACK_TO_BACK, false, 1 << 3, false); }, 0}},
+      {"pulled_cable_back_to_back", {[](Plan& p, Scenario&) { pulled_back_to_back(p); }, 0}},
       {"pulled_cable_ipv6_walk", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_IPV6_WALK, true, 1 << 3, false); }, 0}},
       {"pulled_cable_two_ports", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_FIRST_CELL, false, (1 << 3) | (1 << 8), false); }, 0}},
       {"pulled_cable_all_ports", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_LAST_CELL, false, 1 << 3, true); }, 0}},

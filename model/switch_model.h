@@ -455,11 +455,26 @@ class Checker {
     const GeneratedFrame* frame;
     int cells;
     int copies_left;
+    long order;            // decision order
+    unsigned picked = 0;   // egress ports that picked its first cell
+    std::array<long, NUM_PORTS> picked_at{};  // core cycle of that pick
+  };
+
+  // A frame that a reset cut on its egress port, which may still end on
+  // the wire truncated, after a byte sent with TX_ER, or whole
+  struct CutFrame {
+    const Queued* queued = nullptr;
+    bool core = false;     // cut by a core reset, so its counts are not seen
+    long until = -1;       // last core cycle in which its end is taken, -1 for the port's next end
   };
 
   void error(int port, int sequence, const std::string& text);
   const GeneratedFrame* current(int port) const;
   void release_copy(Queued* queued, int egress);
+  Queued* next_pick(int egress) const;
+  bool forget_start(const Queued* queued, int egress);
+  void lose(Queued* queued, int egress);
+  bool end_cut_frame(int port, const std::vector<uint8_t>& bytes, int tx_error);
   void count_event(const Expected& e, int kind, unsigned limited);
   void write_register(int address, uint32_t data);
   void flow_command(uint32_t data);
@@ -492,7 +507,10 @@ class Checker {
   int frames_in_use_ = 0;
   std::array<std::vector<uint8_t>, NUM_PORTS> transmitted_;
   std::array<int, NUM_PORTS> transmitted_count_{};
-  std::array<bool, NUM_PORTS> truncation_allowed_{};
+  long decision_order_ = 0;
+  std::array<std::deque<Queued*>, NUM_PORTS> in_flight_;  // first cell picked and no end seen, in pick order
+  std::array<CutFrame, NUM_PORTS> cut_;
+  long lost_until_ = -1;  // last core cycle in which a first pick is lost to a transmit reset
 
   // Registers as the model sees them
   std::array<std::array<CounterRange, PORT_COUNTERS>, NUM_PORTS> counters_{};

@@ -88,8 +88,11 @@ void model_free_frames(int free_frames);      // free_frame_count, once per fram
 // RESETS SEEN IN THE DESIGN
 // Each is called once, on the first core_clk (tx_clk) edge on which the
 // domain's reset is asserted. A core reset clears the model's buffer counts,
-// tables, counters and port settings, and a transmit reset lets each port
-// end the frame it was sending truncated or with TX_ER.
+// queues, tables, counters and port settings, and the frame on each wire may
+// then end with a byte under TX_ER. A transmit reset loses every frame whose
+// first cell was picked (model_cell_picked with first set) before it. The
+// oldest of them may end truncated on the wire, the others are never sent,
+// and every frame started later must be sent whole.
 void model_core_reset();
 void model_tx_reset();
 

@@ -356,6 +356,7 @@ struct EgressState {
   Stored* sending = nullptr;
   int next_cell = 0;
   long ready = 0;
+  bool cut = false;  // cut by a transmit reset, its other cells are read and not sent
 };
 
 class Loopback {
@@ -368,6 +369,9 @@ class Loopback {
   void build_cells();
   void cycle();
   void apply_actions();
+  void reset_transmit();
+  void reset_core();
+  void send_prefix(int port, const Stored* s, size_t count);
   void allocate(const Arrival& arrival);
   void decide_frame(Stored* frame);
   void admit_decision();
@@ -378,6 +382,7 @@ class Loopback {
   void free_cell(int port);
   void finish_registers();
   bool busy() const;
+  bool timed_action_left() const;
   void count(int port, int index, uint64_t amount = 1) { counters_[size_t(port)][size_t(index)] += amount; }
 
   std::string mutation_;
@@ -408,6 +413,7 @@ class Loopback {
   bool dropped_tx_ = false;
   bool missed_free_ = false;
   bool reused_ = false;
+  long drop_start_after_ = -1;
   size_t next_action_ = 0;
   std::array<std::array<uint64_t, PORT_COUNTERS>, NUM_PORTS> counters_{};
 };
@@ -490,10 +496,11 @@ int Loopback::run(const std::string& scenario, int seed) {
   shift_ = model_threshold_shift();
   for (int frame = 0; frame < NUM_FRAMES; frame++) frame_numbers_.push_back(frame);
 
+  // Runs until the traffic has drained and every timed action is done
   long quiet = 0;
   while (quiet < 2000 && now_ < 20000000) {
     cycle();
-    quiet = busy() ? 0 : quiet + 1;
+    quiet = busy() || timed_action_left() ? 0 : quiet + 1;
   }
 
   int free_cells = visible_.free_cells;
@@ -501,6 +508,14 @@ int Loopback::run(const std::string& scenario, int seed) {
   if (mutation_ != "no_idle") model_buffer_idle(free_cells, visible_.free_frames, visible_.shared_free);
   finish_registers();
   return model_end();
+}
+
+bool Loopback::timed_action_left() const {
+  if (next_action_ >= size_t(model_action_count())) return false;
+  long long time_ns = 0;
+  int kind = 0, port = 0, address = 0, data = 0;
+  model_action(int(next_action_), &time_ns, &kind, &port, &address, &data);
+  return time_ns >= 0;
 }
 
 bool Loopback::busy() const {
@@ -589,10 +604,79 @@ void Loopback::apply_actions() {
       if ((value & 7) == 3) flows_.erase(key);
     } else if (kind == ACTION_SPI_WRITE && address == REG_SWITCH_CONFIG) {
       shift_ = int(value & 7) > 3 ? int(value & 7) - 8 : int(value & 7);
+    } else if (kind == ACTION_SPI_WRITE && address == REG_SOFT_RESET) {
+      // A management reset takes the core and transmit domains with it
+      if (value & (1u | 1u << 31)) reset_core();
+      if (value & (2u | 1u << 31)) reset_transmit();
     }
     model_action_done(int(next_action_));
     next_action_++;
   }
+}
+
+// RESETS
+// Only the egress side is played back, so the scenarios that use these keep
+// their receive side idle from the reset until the ports return.
+void Loopback::send_prefix(int port, const Stored* s, size_t count) {
+  const auto& bytes = s->frame->bytes;
+  count = std::min(count, bytes.size() - 1);
+  for (size_t i = 0; i < count; i++) model_tx_byte(port, bytes[i]);
+}
+
+// The frame on the wire is cut halfway through the cells picked so far, and
+// the rest of its cells are still picked and freed. Queued frames are sent
+// whole later.
+void Loopback::reset_transmit() {
+  model_tx_reset();
+  for (int port = 0; port < NUM_PORTS; port++) {
+    EgressState& e = egress_[size_t(port)];
+    if (!e.sending || e.cut) continue;
+    e.cut = true;
+    size_t sent = std::min(e.sending->frame->bytes.size() - 1, size_t(e.next_cell * CELL_BYTES / 2));
+    send_prefix(port, e.sending, sent);
+    model_tx_end(port, 0);
+    count(port, TX_ERRORS);
+    count(port, TX_OCTETS, sent);
+  }
+  if (mutation_ == "tx_reset_drop_queued") drop_start_after_ = now_ + 10;
+}
+
+// Everything in the core is cleared, and each frame on the wire ends with one
+// byte under TX_ER. The counts of that frame fall before the statistics
+// restart.
+void Loopback::reset_core() {
+  model_core_reset();
+  for (int port = 0; port < NUM_PORTS; port++) {
+    EgressState& e = egress_[size_t(port)];
+    const Stored* cut = e.sending;
+    if (cut && mutation_ == "core_reset_wrong_cut") {
+      for (const auto& queue : e.queues)
+        if (!queue.empty()) cut = queue.front();
+      if (cut != e.sending) mutation_ = "core_reset_wrong_cut_done";
+    }
+    if (cut) {
+      send_prefix(port, cut, size_t(e.next_cell * CELL_BYTES / 2));
+      model_tx_byte(port, 0);
+      model_tx_end(port, 1);
+    }
+    e = EgressState();
+    config_[size_t(port)] = port_config_default(port);
+  }
+  decisions_.clear();
+  joins_.clear();
+  events_.clear();
+  egress_frees_.clear();
+  walk_frees_.clear();
+  returns_.clear();
+  frame_numbers_.clear();
+  for (int frame = 0; frame < NUM_FRAMES; frame++) frame_numbers_.push_back(frame);
+  visible_ = BufferCounts();
+  before_ = BufferCounts();
+  table_.clear();
+  flows_.clear();
+  shift_ = 0;
+  last_pick_ = NUM_PORTS - 1;
+  for (auto& port_counters : counters_) port_counters.fill(0);
 }
 
 // INGRESS
@@ -762,6 +846,10 @@ void Loopback::pick() {
         queue.erase(queue.begin() + long(position));
         e.next_cell = 0;
         first = true;
+        if (drop_start_after_ >= 0 && now_ > drop_start_after_) {
+          e.cut = true;
+          drop_start_after_ = -1;
+        }
       }
       if (!e.sending) continue;
     }
@@ -781,7 +869,8 @@ void Loopback::pick() {
     if (cell == s->cells - 1) {
       e.sending = nullptr;
       e.ready += long(20 * CYCLES_PER_BYTE);
-      transmit(port, s);
+      if (!e.cut || mutation_ == "tx_reset_resend") transmit(port, s);
+      e.cut = false;
     }
     last_pick_ = port;
     return;
@@ -956,6 +1045,57 @@ Outcome check_scenario(const Line& line) {
   return outcome;
 }
 
+// QUIET WINDOWS
+// quiet <scenario> <seed> <action kind> <bytes before> <bytes after> <ports>
+// No frame of the ports in the mask is on the pins, from its preamble to
+// its last byte, within the window around the first action of that kind.
+// A frame after a clock start counts its gap from that start.
+Outcome check_quiet(const Line& line) {
+  Outcome outcome;
+  Scenario scenario;
+  if (!build_scenario(line.words[1], uint32_t(number(line.words[2])), scenario)) {
+    outcome.fail("unknown scenario");
+    return outcome;
+  }
+  int kind = int(number(line.words[3]));
+  long before = long(number(line.words[4]));
+  long after = long(number(line.words[5]));
+  unsigned ports = unsigned(number(line.words[6]));
+
+  long at = -1;
+  for (const ScheduledAction& action : scenario.actions)
+    if (action.kind == kind && action.time_ns >= 0) {
+      at = long(action.time_ns / 8);
+      break;
+    }
+  if (at < 0) {
+    outcome.fail("no timed action of kind " + line.words[3]);
+    return outcome;
+  }
+
+  for (int port = 0; port < NUM_PORTS; port++) {
+    if (!((ports >> port) & 1)) continue;
+    std::vector<long> clock_starts;
+    for (const ScheduledAction& action : scenario.actions)
+      if (action.kind == ACTION_RX_CLOCK_START && action.port == port) clock_starts.push_back(action.time_ns / 8);
+    size_t next_start = 0;
+    long end = 0;
+    for (size_t i = 0; i < scenario.frames[size_t(port)].size(); i++) {
+      const GeneratedFrame& frame = scenario.frames[size_t(port)][i];
+      if (frame.clock_restart && next_start < clock_starts.size()) end = clock_starts[next_start++];
+      long preamble = end + 12 + frame.gap;
+      end = preamble + 8 + long(frame.bytes.size());
+      if (end < at - before || preamble > at + after) continue;
+      char text[120];
+      snprintf(text, sizeof text, "port %d frame %zu on the pins from byte time %ld to %ld, action at %ld", port, i,
+               preamble, end, at);
+      outcome.fail(text);
+      return outcome;
+    }
+  }
+  return outcome;
+}
+
 // DRIVER
 std::vector<Line> read_lines(const std::string& path, bool& readable) {
   std::vector<Line> lines;
@@ -1034,6 +1174,8 @@ void run_file(const std::string& path, bool expect_failure, Tally& tally) {
       outcome = check_admit(line);
     } else if (kind == "scenario" && line.words.size() >= 3) {
       outcome = check_scenario(line);
+    } else if (kind == "quiet" && line.words.size() == 7) {
+      outcome = check_quiet(line);
     } else {
       // An unreadable line is a failure in either mode
       printf("FAILED    %s:%d unreadable line\n", line.file.c_str(), line.number);
