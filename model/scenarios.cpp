@@ -286,9 +286,11 @@ void same_port_back_to_back(Plan& plan) {
   }
 }
 
-void worst_case_mix(Plan& plan, int frames) {
+// With flow_source set, one IPv4 frame in eight carries UDP source port flow_source or the one
+// after it, so that it hits a flow entry.
+void worst_case_mix(Plan& plan, int frames, long start_time = 0, int flow_source = -1) {
   Prng& prng = plan.prng();
-  long start = plan.announce(ALL_PORTS, 0);
+  long start = plan.announce(ALL_PORTS, start_time);
   for (int port = 0; port < NUM_PORTS; port++) {
     uint64_t to = station_mac(port ^ 1, 1);
     uint64_t from = station_mac(port, 1);
@@ -296,7 +298,9 @@ void worst_case_mix(Plan& plan, int frames) {
       FrameShape shape;
       if (k % 2 == 0) {
         shape = udp4(to, from, 65);
-        shape.source_port = uint16_t(prng.below(65536));
+        uint16_t source_port = uint16_t(prng.below(65536));
+        if (flow_source >= 0 && k % 8 == 0) source_port = uint16_t(flow_source + (k / 8) % 2);
+        shape.source_port = source_port;
       } else {
         shape = mixed_ipv6(prng, to, from, 65);
         int end = header_end(shape) + 4;
@@ -668,6 +672,27 @@ void flow_one_bit(Plan& plan, Scenario& scenario) {
   plan.read(-1, REG_FLOW_COUNT);
 }
 
+// The full-length mixed run with two flow entries per port installed before the traffic, one
+// raising the priority of its frames and one lowering it.
+void line_rate_full(Plan& plan, Scenario& scenario, int frames) {
+  const int flow_source = 1000;
+  long time = 0;
+  for (int port = 0; port < NUM_PORTS; port++) {
+    for (int entry = 0; entry < 2; entry++) {
+      FrameShape shape = udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 65);
+      shape.source_port = uint16_t(flow_source + entry);
+      Prng copy(1);
+      GeneratedFrame probe;
+      probe.bytes = build_frame(shape, copy);
+      classify_frame(probe);
+      plan.flow_insert(time, key_of_frame(probe, port, scenario.config[size_t(port)]),
+                       flow_priority(entry == 0 ? 3 : 1), 2400);
+      time += 5 * 2400;
+    }
+  }
+  worst_case_mix(plan, frames, time, flow_source);
+}
+
 // Drop, replace mask and replace priority against traffic, and a delete
 void flow_actions(Plan& plan, Scenario& scenario) {
   long start = plan.announce(ALL_PORTS, 0);
@@ -1007,7 +1032,7 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"masked_unicast", {[](Plan& p, Scenario& s) { masked_unicast(p, s); }, 0}},
       {"tx_backpressure", {[](Plan& p, Scenario&) { tx_backpressure(p); }, 1 << 11}},
       {"line_rate_65", {[](Plan& p, Scenario&) { line_rate_65(p, 20000); }, 0}},
-      {"line_rate_full", {[](Plan& p, Scenario&) { worst_case_mix(p, 20000); }, 0}},
+      {"line_rate_full", {[](Plan& p, Scenario& s) { line_rate_full(p, s, 20000); }, 0}},
       {"pool_exhausted", {pool_exhausted, 1 << 0}},
       {"flow_fill", {flow_fill, 0}},
       {"flow_one_bit", {flow_one_bit, 0}},
