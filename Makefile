@@ -122,7 +122,8 @@ mutation-check:
 	python3 scripts/mutation/run.py
 
 # CI SET
-ci: lint pins-check model-test mac-test parse-test buffer-test fwd-test tb-ci synth pack-check mutation-check
+ci: lint pins-check model-test mac-test parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
+    tb-ci synth pack-check mutation-check
 	@echo "ci: every stage passed"
 
 # FULL-SIZE RESULTS
@@ -130,8 +131,11 @@ ci: lint pins-check model-test mac-test parse-test buffer-test fwd-test tb-ci sy
 release: ci
 	$(MAKE) --no-print-directory seeds SPEED=8
 	$(MAKE) --no-print-directory pack SPEED=8 SEED=1
+	$(MAKE) --no-print-directory seeds SPEED=7
+	$(MAKE) --no-print-directory pack SPEED=7 SEED=1
 	$(MAKE) --no-print-directory tb-full
 	$(MAKE) --no-print-directory tb-coverage
 	$(MAKE) --no-print-directory tb-four-state
+	$(MAKE) --no-print-directory gate-smoke
 	$(MAKE) --no-print-directory model
-	$(MAKE) --no-print-directory ooc-parse ooc-buffer ooc-fwd mac-timing
+	$(MAKE) --no-print-directory ooc-parse ooc-buffer ooc-fwd ooc-flow ooc-stats ooc-mgmt mac-timing
