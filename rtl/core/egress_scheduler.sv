@@ -79,7 +79,9 @@ module egress_scheduler
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       continuing[port] = busy[port] && credit[port] != 0 && !blocked[port];
-      starting[port]   = !busy[port] && queue_ready[port] && credit[port] != 0 && !blocked[port];
+      // A closed FIFO starts no frame, so frames queued during a transmit reset stay queued.
+      starting[port]   = !busy[port] && queue_ready[port] && credit[port] != 0 && !blocked[port]
+                      && tx_open[port];
     end
     requests       = continuing != 0 ? continuing : starting;
     upper_requests = requests & above_last;
