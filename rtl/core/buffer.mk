@@ -11,10 +11,10 @@ BUFFER_RTL := \
 	rtl/core/egress_scheduler.sv \
 	rtl/core/buffer_egress.sv
 
-BUFFER_SEED_GRADE8 ?= 8
-BUFFER_SEED_GRADE7 ?= 9
+BUFFER_SEEDS := 1 2
+BUFFER_RUNS  := $(foreach grade,8 7,$(foreach seed,$(BUFFER_SEEDS),grade$(grade)-seed$(seed)))
 
-.PHONY: ooc-buffer buffer-test buffer-lint buffer-mutants
+.PHONY: ooc-buffer $(addprefix ooc-buffer-,$(BUFFER_RUNS)) buffer-test buffer-lint buffer-mutants
 
 # LINT
 # The shared package holds sizes that these units do not use.
@@ -45,21 +45,27 @@ $(BUFFER_BUILD)/buffer_egress.json: $(BUFFER_RTL)
 		-p "read_slang $(BUFFER_RTL) --top buffer_egress" \
 		-p "synth_ecp5 -nowidelut -top buffer_egress -json $@"
 
-# Both grades are placed and routed before the result is judged, so that a
-# miss on one still leaves the other's report. The static placer does not
-# converge on this block for every seed. It then runs on past 3,000
-# iterations with a quarter of the block RAMs still overlapping, so each
-# grade has a seed that was seen to converge, and a run that has not ended
-# after an hour fails.
-ooc-buffer: $(BUFFER_BUILD)/buffer_egress.json
+# The static placer legalises the block RAMs only once their overlap is below
+# 15 %, and it has no iteration limit. On this block the overlap often stalls
+# at 16 of the 68 RAMs, and which seeds converge changes with the netlist, so
+# a stalled run would hold the target until the time-out. HeAP legalises in
+# every iteration and always finishes.
+# A run records its exit status instead of stopping the others, so that every
+# report is written before the result is judged. Use make -j2 to place two at once.
+$(addprefix ooc-buffer-,$(BUFFER_RUNS)): ooc-buffer-%: $(BUFFER_BUILD)/buffer_egress.json
+	rm -f $(BUFFER_BUILD)/ooc-$*.status $(BUFFER_BUILD)/ooc-$*.log
+	timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --out-of-context --placer heap --freq 104 \
+		--speed $(patsubst grade%,%,$(word 1,$(subst -, ,$*))) \
+		--seed $(patsubst seed%,%,$(word 2,$(subst -, ,$*))) --json $< \
+		--report $(BUFFER_BUILD)/ooc-$*.json --log $(BUFFER_BUILD)/ooc-$*.log > /dev/null 2>&1; \
+	echo $$? > $(BUFFER_BUILD)/ooc-$*.status
+
+ooc-buffer: $(addprefix ooc-buffer-,$(BUFFER_RUNS))
 	status=0; \
-	for run in 8:$(BUFFER_SEED_GRADE8) 7:$(BUFFER_SEED_GRADE7); do \
-		grade=$${run%:*}; \
-		timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --speed $$grade --out-of-context \
-			--placer static --freq 104 --seed $${run#*:} --json $< \
-			--report $(BUFFER_BUILD)/ooc-grade$$grade.json \
-			--log $(BUFFER_BUILD)/ooc-grade$$grade.log > /dev/null 2>&1 || status=1; \
-		grep "Max frequency for clock" $(BUFFER_BUILD)/ooc-grade$$grade.log | tail -1 \
-			| sed "s/^/grade $$grade: /"; \
+	for run in $(BUFFER_RUNS); do \
+		result=$$(grep "Max frequency for clock" $(BUFFER_BUILD)/ooc-$$run.log | tail -1); \
+		exit_code=$$(cat $(BUFFER_BUILD)/ooc-$$run.status); \
+		echo "$$run: $${result:-no timing result}, exit $$exit_code"; \
+		[ "$$exit_code" = 0 ] && [ -n "$$result" ] || status=1; \
 	done; \
 	exit $$status

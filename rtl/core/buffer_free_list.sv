@@ -102,7 +102,8 @@ module buffer_free_list #(
       stored       <= stored + (ADDRESS_BITS+1)'(write && !bypass) - (ADDRESS_BITS+1)'(issue_read);
       read_pending <= issue_read;
       held         <= next_held;
-      count        <= count + (WIDTH+1)'(write) - (WIDTH+1)'(pop);
+      if (write && !pop)      count <= count + 1'b1;
+      else if (pop && !write) count <= count - 1'b1;
     end
   end
 

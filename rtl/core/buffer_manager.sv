@@ -101,7 +101,9 @@ module buffer_manager
   // FREE LIST
   logic                 free_push;
   logic [CELL_BITS-1:0] free_push_cell;
-  logic [PORT_BITS-1:0] free_push_port;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PORT_BITS-1:0] free_push_port;  // observed by the top-level testbench
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                 allocate;
   logic                 free_head_valid;
   logic [CELL_BITS-1:0] free_head_cell;
@@ -160,6 +162,7 @@ module buffer_manager
   logic                 look_pool_room;
   logic                 look_reserve_room;
   logic                 look_wants;      // a first beat with bytes, frame not cut
+  logic [NUM_PORTS-1:0] look_port;       // in_port decoded
   logic                 in_fresh;
 
   assign in_fresh = in_tag.first_cell || !frame_open[in_tag.port];
@@ -179,6 +182,8 @@ module buffer_manager
     look_reserve_room <= reserved_used[in_tag.port] < 6'(RESERVED_CELLS);
     look_wants        <= in_tag.valid && !in_tag.second && in_tag.bytes != 0
                       && !(!in_fresh && frame_cut[in_tag.port]);
+    for (int port = 0; port < NUM_PORTS; port++)
+      look_port[port] <= in_tag.port == PORT_BITS'(port);
   end
 
   // ALLOCATION
@@ -240,15 +245,44 @@ module buffer_manager
     buffer_write_data    <= {look_check, look_data};
   end
 
-  ram_1r1w #(.WIDTH(288), .DEPTH(2 * NUM_CELLS)) cell_buffer (
-    .clk,
-    .write_enable  (buffer_write),
-    .write_address (buffer_write_address),
-    .write_data    (buffer_write_data),
-    .read_enable   (buffer_read_enable),
-    .read_address  (buffer_read_address),
-    .read_data     (buffer_read_data)
-  );
+  // CELL BUFFER BANKS
+  // Three banks of 1,024 beats. Each bank's output is registered before the
+  // bank select, because the block RAM output comes late in the cycle and the
+  // three banks that hold one bit can be placed far apart. The read data is
+  // therefore valid two cycles after the read, not one.
+  localparam int BANK_BEATS = 1024;
+  localparam int BANKS      = 2 * NUM_CELLS / BANK_BEATS;
+
+  logic [BANKS-1:0][287:0] bank_read_data;
+  logic [BANKS-1:0][287:0] bank_word;
+  logic [1:0]              read_bank;
+  logic [1:0]              word_bank;
+
+  // A beat is never read in the cycle it is written, since a cell is queued
+  // only after its frame has ended and is freed only after its last read. The
+  // banks are therefore written out here without the read-during-write check
+  // of ram_1r1w, which would add a register and a select to every bit.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : cell_buffer
+    (* no_rw_check *) logic [287:0] storage [BANK_BEATS];
+
+    always_ff @(posedge clk) begin
+      if (buffer_write && buffer_write_address[CELL_BITS -: 2] == 2'(bank))
+        storage[buffer_write_address[9:0]] <= buffer_write_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (buffer_read_enable && buffer_read_address[CELL_BITS -: 2] == 2'(bank))
+        bank_read_data[bank] <= storage[buffer_read_address[9:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_read_enable) read_bank <= buffer_read_address[CELL_BITS -: 2];
+    word_bank <= read_bank;
+    bank_word <= bank_read_data;
+  end
+
+  assign buffer_read_data = bank_word[word_bank];
 
   // ALLOCATION LINK WRITE
   // The previous cell of the frame is linked to the new one with a read count
@@ -332,8 +366,10 @@ module buffer_manager
   // The frame limit is registered from the next frame number count, so it is
   // exact. The cell limit lags the pool count by one cycle, because the
   // allocation is too late in the cycle to reach it, and so it can miss a
-  // cell taken or freed just before the decision.
-  logic [13:0]         cell_limit;
+  // cell taken or freed just before the decision. The frame's own cells come
+  // off the cell limit as it is registered, taken from the ended queue head
+  // that stage 1 loads next, so stage 1 compares each count with a register.
+  logic signed [14:0]  cell_room;        // cell limit less the frame, can be negative
   logic [13:0]         frame_limit;
   logic [FRAME_BITS:0] frame_count_next;
 
@@ -346,7 +382,8 @@ module buffer_manager
                           - (FRAME_BITS+1)'(enqueue_valid);
 
   always_ff @(posedge clk) begin
-    cell_limit  <= scaled(shared_free_count, switch_config.threshold_shift);
+    cell_room   <= $signed({1'b0, scaled(shared_free_count, switch_config.threshold_shift)})
+                 - $signed(15'(ended_head.cell_count));
     frame_limit <= scaled(frame_count_next, switch_config.threshold_shift);
   end
 
@@ -358,9 +395,10 @@ module buffer_manager
   logic              unmatched_decision;
   logic              d1_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  forward_decision_t d1_decision;        // mask and priority only
+  forward_decision_t d1_decision;        // mask, priority and action only
   /* verilator lint_on UNUSEDSIGNAL */
   ended_frame_t      d1_frame;
+  logic              d1_unusable;        // bad end, no destination or no cells
 
   assign take_decision = !slot_phase && decision_waiting && ended_valid;
   assign decision_pop  = take_decision;
@@ -380,6 +418,8 @@ module buffer_manager
     end
     d1_decision <= decision_head;
     d1_frame    <= ended_head;
+    d1_unusable <= ended_head.status != END_GOOD || decision_head.destinations == 0
+                || ended_head.cell_count == 0;
   end
 
   // DECISION STAGE 1
@@ -390,14 +430,14 @@ module buffer_manager
   always_comb begin
     wanted = d1_decision.destinations;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      kept[port] = wanted[port]
-                && 14'(queue_cells[port]) + 14'(d1_frame.cell_count) <= cell_limit
-                && 14'(queue_frames[port]) + 14'd1 <= frame_limit;
+      kept[port] = wanted[port] && !cell_room[14]
+                && 14'(queue_cells[port]) <= 14'(cell_room)
+                && 14'(queue_frames[port]) < frame_limit;
     end
 
     if (d1_frame.cut)
       kind = EVENT_CUT;
-    else if (d1_frame.status != END_GOOD || d1_decision.destinations == 0 || d1_frame.cell_count == 0)
+    else if (d1_unusable)
       kind = EVENT_NO_DESTINATION;
     else if (!frame_available)
       kind = EVENT_NO_FRAME_NUMBER;
@@ -408,6 +448,7 @@ module buffer_manager
   end
 
   logic                 d2_valid;
+  logic                 d2_drop;         // cells go back as a chain
   logic [2:0]           d2_kind;
   logic [NUM_PORTS-1:0] d2_kept;
   logic [PORT_BITS-1:0] d2_kept_count;
@@ -419,8 +460,14 @@ module buffer_manager
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    if (reset) d2_valid <= 1'b0;
-    else       d2_valid <= d1_valid;
+    if (reset) begin
+      d2_valid <= 1'b0;
+      d2_drop  <= 1'b0;
+    end else begin
+      d2_valid <= d1_valid;
+      d2_drop  <= d1_valid && kind != EVENT_QUEUED && kind != EVENT_CUT
+               && d1_frame.cell_count != 0;
+    end
     d2_kind       <= kind;
     d2_kept       <= kept;
     d2_priority   <= d1_decision.egress_priority;
@@ -430,8 +477,6 @@ module buffer_manager
   end
 
   // DECISION STAGE 2
-  logic d2_drop;
-
   always_comb begin
     d2_kept_count = '0;
     for (int port = 0; port < NUM_PORTS; port++)
@@ -442,8 +487,6 @@ module buffer_manager
   assign enqueue_destinations = enqueue_valid ? d2_kept : '0;
   assign enqueue_descriptor   = {d2_frame.head_cell, d2_frame.length, d2_frame.cell_count,
                                  d2_kept_count, d2_frame.port, d2_priority};
-  assign d2_drop = d2_valid && d2_kind != EVENT_QUEUED && d2_kind != EVENT_CUT
-                && d2_frame.cell_count != 0;
 
   always_ff @(posedge clk) begin
     if (reset) frame_event_valid <= 1'b0;
@@ -648,9 +691,18 @@ module buffer_manager
   // FREES
   // The free reaches the list and the accounting one cycle after the count
   // write, so a cell is never handed out before its zero count is stored.
+  logic [NUM_PORTS-1:0] given;            // free_push decoded by port
+
   always_ff @(posedge clk) begin
-    if (reset) free_push <= 1'b0;
-    else       free_push <= slot_phase ? walk_active : count_write && write_free;
+    if (reset) begin
+      free_push <= 1'b0;
+      given     <= '0;
+    end else begin
+      free_push <= slot_phase ? walk_active : count_write && write_free;
+      for (int port = 0; port < NUM_PORTS; port++)
+        given[port] <= slot_phase ? walk_active && walk_port == PORT_BITS'(port)
+                                  : count_write && write_free && write_source == PORT_BITS'(port);
+    end
     free_push_cell <= slot_phase ? walk_cell : write_cell;
     free_push_port <= slot_phase ? walk_port : write_source;
   end
@@ -658,46 +710,47 @@ module buffer_manager
   // ACCOUNTING
   // A cell is charged to the shared pool while it has room, otherwise to the
   // port's reservation. A freed cell returns to the reservation first.
-  // The allocation and the free port decode are late in the cycle, so each
-  // count selects between its neighbours, which come from the register alone.
+  // The allocation and the free are late in the cycle, so each count selects
+  // between its neighbours, and an empty reservation is kept as a flag of its
+  // own rather than decoded from the count.
   logic                 shared_up;
   logic                 shared_down;
   logic [CELL_BITS-1:0] shared_next;
+  logic [NUM_PORTS-1:0] reserved_empty;
+  logic [NUM_PORTS-1:0] taken;
 
   always_comb begin
-    shared_up   = free_push && reserved_used[free_push_port] == 0;
+    shared_up   = (given & reserved_empty) != 0;
     shared_down = allocate && charge_shared;
     if (shared_up && !shared_down)      shared_next = shared_free_count + 1'b1;
     else if (shared_down && !shared_up) shared_next = shared_free_count - 1'b1;
     else                                shared_next = shared_free_count;
   end
 
-  logic [NUM_PORTS-1:0] taken;
-  logic [NUM_PORTS-1:0] given;
-
-  always_comb begin
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      taken[port] = allocate && in_port == PORT_BITS'(port);
-      given[port] = free_push && free_push_port == PORT_BITS'(port);
-    end
-  end
+  assign taken = allocate ? look_port : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       shared_free_count <= CELL_BITS'(SHARED_CELLS);
       port_cell_count   <= '0;
       reserved_used     <= '0;
+      reserved_empty    <= '1;
     end else begin
       shared_free_count <= shared_next;
       for (int port = 0; port < NUM_PORTS; port++) begin
         logic reserved_up;
         logic reserved_down;
         reserved_up   = taken[port] && !charge_shared;
-        reserved_down = given[port] && reserved_used[port] != 0;
+        reserved_down = given[port] && !reserved_empty[port];
         if (taken[port] && !given[port])      port_cell_count[port] <= port_cell_count[port] + 1'b1;
         else if (given[port] && !taken[port]) port_cell_count[port] <= port_cell_count[port] - 1'b1;
-        if (reserved_up && !reserved_down)      reserved_used[port] <= reserved_used[port] + 1'b1;
-        else if (reserved_down && !reserved_up) reserved_used[port] <= reserved_used[port] - 1'b1;
+        if (reserved_up && !reserved_down) begin
+          reserved_used[port]  <= reserved_used[port] + 1'b1;
+          reserved_empty[port] <= 1'b0;
+        end else if (reserved_down && !reserved_up) begin
+          reserved_used[port]  <= reserved_used[port] - 1'b1;
+          reserved_empty[port] <= reserved_used[port] == 6'd1;
+        end
       end
     end
   end

@@ -128,29 +128,47 @@ module egress_queues
     logic [NUM_PRIORITIES-1:0][COUNT_BITS-1:0] count;
     logic                                      joined;
     logic                                      leaving;
+    logic                                      head_wanted;
+    logic [1:0]                                head_wanted_priority;
     logic                                      head_update;
     logic [1:0]                                head_update_priority;
+    logic [FRAME_BITS-1:0]                     next_frame;
     logic [FRAME_BITS-1:0]                     next_read;
     logic [1:0]                                top;
 
     assign joined  = link_valid && link_destinations[port];
     assign leaving = dequeue && pick_port == PORT_BITS'(port);
 
-    ram_1r1w #(.WIDTH(FRAME_BITS), .DEPTH(NUM_FRAMES)) next_ram (
-      .clk,
-      .write_enable  (joined && count[link_priority] != 0),
-      .write_address (tail[link_priority]),
-      .write_data    (link_frame),
-      .read_enable   (leaving),
-      .read_address  (dequeue_head),
-      .read_data     (next_read)
-    );
+    // NEXT FRAME LINKS
+    // Links are written in phase 1 and read in phase 0, never in one cycle,
+    // so the read-during-write check of ram_1r1w is left out. The port's own
+    // snapshot is the dequeued head whenever it is leaving, so the read takes
+    // it directly rather than through the pick select.
+    (* no_rw_check *) logic [FRAME_BITS-1:0] next_storage [NUM_FRAMES];
+
+    always_ff @(posedge clk) begin
+      if (joined && count[link_priority] != 0) next_storage[tail[link_priority]] <= link_frame;
+    end
+
+    always_ff @(posedge clk) begin
+      if (leaving) next_read <= next_storage[top_head[port]];
+    end
 
     // The port's own snapshot of its top queue is the one the dequeue uses.
+    // The next frame is registered straight from the block RAM and written to
+    // the head one cycle later, in phase 0 again. The snapshot then follows in
+    // the next phase 1, just in time for the port's next dequeue two slots on.
     always_ff @(posedge clk) begin
-      if (reset) head_update <= 1'b0;
-      else       head_update <= leaving && count[top_priority[port]] > COUNT_BITS'(1);
-      head_update_priority <= top_priority[port];
+      if (reset) begin
+        head_wanted <= 1'b0;
+        head_update <= 1'b0;
+      end else begin
+        head_wanted <= leaving && count[top_priority[port]] > COUNT_BITS'(1);
+        head_update <= head_wanted;
+      end
+      head_wanted_priority <= top_priority[port];
+      head_update_priority <= head_wanted_priority;
+      next_frame           <= next_read;
     end
 
     // The dequeue is late in the cycle, so each count selects between its
@@ -175,7 +193,7 @@ module egress_queues
         tail[link_priority] <= link_frame;
         if (count[link_priority] == 0) head[link_priority] <= link_frame;
       end
-      if (head_update) head[head_update_priority] <= next_read;
+      if (head_update) head[head_update_priority] <= next_frame;
     end
 
     // TOP QUEUE SNAPSHOT

@@ -146,6 +146,10 @@ module egress_scheduler
   logic                  op_valid;
   logic [PORT_BITS-1:0]  op_port;
   logic [CELL_BITS-1:0]  op_cell;
+  logic                  op_from_copy;
+  logic [CELL_BITS-1:0]  op_head_cell;
+  logic [CELL_BITS-1:0]  op_copy_cell;
+  logic [CELL_BITS-1:0]  op_held_cell;
   logic                  op_first;
   logic                  op_last;
   logic [6:0]            op_last_bytes;
@@ -156,7 +160,6 @@ module egress_scheduler
   logic                  op_write;
   logic                  select;
   logic                  select_write;
-  logic [CELL_BITS-1:0]  selected_cell;
   logic [6:0]            descriptor_last_bytes;
   logic                  descriptor_last;
 
@@ -166,13 +169,24 @@ module egress_scheduler
   assign descriptor_last_bytes = dequeue_last_bytes;
   assign descriptor_last       = dequeue_single;
 
+  // Both block RAM outputs arrive late in the select cycle, so each candidate
+  // cell is registered as it is and the choice is made after the registers.
+  // The choice and the held next cell are taken in the cycle before, when
+  // the pick and the previous cell select are already settled.
+  logic                 choose_copy;
+  logic [CELL_BITS-1:0] held_next_cell;
+
+  always_ff @(posedge clk) begin
+    if (!slot_phase) begin
+      choose_copy    <= op_valid && op_port == pick_port;
+      held_next_cell <= next_cell[pick_port];
+    end
+  end
+
   always_comb begin
-    if (pick_new)
-      selected_cell = dequeue_descriptor.head_cell;
-    else if (op_valid && op_port == pick_port)
-      selected_cell = copy_next_cell;
-    else
-      selected_cell = next_cell[pick_port];
+    if (op_first)          op_cell = op_head_cell;
+    else if (op_from_copy) op_cell = op_copy_cell;
+    else                   op_cell = op_held_cell;
   end
 
   always_ff @(posedge clk) begin
@@ -182,10 +196,13 @@ module egress_scheduler
       op_valid <= select;
     end
     if (select) begin
-      op_port  <= pick_port;
-      op_cell  <= selected_cell;
-      op_first <= pick_new;
-      op_write <= select_write;
+      op_port      <= pick_port;
+      op_from_copy <= choose_copy;
+      op_head_cell <= dequeue_descriptor.head_cell;
+      op_copy_cell <= copy_next_cell;
+      op_held_cell <= held_next_cell;
+      op_first     <= pick_new;
+      op_write     <= select_write;
       if (pick_new) begin
         op_last              <= descriptor_last;
         op_last_bytes        <= descriptor_last_bytes;
@@ -286,7 +303,6 @@ module egress_scheduler
   beat_info_t                read_info;
   beat_info_t                data_info;
   beat_info_t                check_info;
-  logic [287:0]              read_word;
   logic [BEAT_BITS-1:0]      check_data;
   logic [31:0]               check_syndrome;
 
@@ -312,15 +328,15 @@ module egress_scheduler
       data_info     <= still_open(info_returned, tx_open);
       check_info    <= still_open(data_info, tx_open);
     end
-    read_word <= buffer_read_data;
   end
 
   // SYNDROME
+  // The buffer manager registers the read word itself, two cycles after the read.
   always_ff @(posedge clk) begin
-    check_data <= read_word[BEAT_BITS-1:0];
+    check_data <= buffer_read_data[BEAT_BITS-1:0];
     for (int word = 0; word < 4; word++)
-      check_syndrome[8*word +: 8] <= ecc_pkg::syndrome(read_word[64*word +: 64],
-                                                       read_word[BEAT_BITS + 8*word +: 8]);
+      check_syndrome[8*word +: 8] <= ecc_pkg::syndrome(buffer_read_data[64*word +: 64],
+                                                       buffer_read_data[BEAT_BITS + 8*word +: 8]);
   end
 
   // CORRECTION

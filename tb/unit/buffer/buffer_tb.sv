@@ -59,6 +59,7 @@ module buffer_tb;
   int frame_length      [MAX_FRAMES];
   int frame_kind        [MAX_FRAMES];  // event kind, -1 before the event
   int frame_event_cells [MAX_FRAMES];
+  int frame_number      [MAX_FRAMES];  // from the event of a queued frame
   int ended_ids [$];
 
   function automatic logic [7:0] frame_byte(input int id, input int index);
@@ -106,6 +107,7 @@ module buffer_tb;
     frame_length[id]      = length;
     frame_kind[id]        = -1;
     frame_event_cells[id] = -1;
+    frame_number[id]      = -1;
     return id;
   endfunction
 
@@ -354,6 +356,7 @@ module buffer_tb;
                    frame_event.cell_count, frame_event.destinations, shared_free_count);
         frame_kind[id]        = frame_event.kind;
         frame_event_cells[id] = frame_event.cell_count;
+        if (frame_event.kind == EVENT_QUEUED) frame_number[id] = int'(frame_event.frame);
         event_count[frame_event.kind]++;
         if (frame_event.port != PORT_BITS'(frame_port[id]))
           check(0, $sformatf("event port %0d for frame %0d of port %0d",
@@ -497,6 +500,15 @@ module buffer_tb;
       end
     end
   end
+
+  // STORED HEAD CELLS
+  // Taken from the descriptor record as it is written, so that a test can
+  // follow a queued frame's cells without knowing how the record is packed.
+  int stored_head [NUM_FRAMES];
+
+  always @(posedge clk)
+    if (!reset && dut.egress_queues.enqueue_valid)
+      stored_head[dut.egress_queues.frame_next] = int'(dut.egress_queues.descriptor_write.head_cell);
 
   // SET-UP
   task automatic start_test(input string name);
@@ -969,29 +981,41 @@ module buffer_tb;
     trace_cell = -1;
   endtask
 
+  // Beats are kept in banks of 1,024, each its own RAM.
+  task automatic flip_bits(input int beat, input int first, input int second);
+    logic [287:0] word;
+    int           index;
+    index = beat % 1024;
+    case (beat / 1024)
+      0:       word = dut.buffer_manager.cell_buffer[0].storage[index];
+      1:       word = dut.buffer_manager.cell_buffer[1].storage[index];
+      default: word = dut.buffer_manager.cell_buffer[2].storage[index];
+    endcase
+    word[first]  = ~word[first];
+    word[second] = ~word[second];
+    case (beat / 1024)
+      0:       dut.buffer_manager.cell_buffer[0].storage[index] = word;
+      1:       dut.buffer_manager.cell_buffer[1].storage[index] = word;
+      default: dut.buffer_manager.cell_buffer[2].storage[index] = word;
+    endcase
+  endtask
+
   // A single-bit and a double-bit error are written into stored cells of a
   // frame that waits behind a stalled port.
   task automatic test_ecc();
     int id;
     int cell_number;
     int corrected_seen;
-    logic [287:0] word;
     start_test("ECC correction and detection in the cell buffer");
     drain_period[2] = 0;
     send_frame(0, 600, 1 << 2, 20, 0, END_GOOD, id);
     repeat (100) @(negedge clk);
-    // The first frame after reset takes frame number 0.
-    cell_number = int'(dut.egress_queues.descriptor_ram.storage[0][35:25]);
+    check(frame_number[id] >= 0, "ECC: frame not queued");
+    cell_number = frame_number[id] >= 0 ? stored_head[frame_number[id]] : 0;
     for (int step = 0; step < 6; step++)
-      cell_number = int'(dut.buffer_manager.link_ram.storage[cell_number][14:4]);
-    word = dut.buffer_manager.cell_buffer.storage[2 * cell_number];
-    word[17] = ~word[17];
-    word[267] = ~word[267];
-    dut.buffer_manager.cell_buffer.storage[2 * cell_number] = word;
-    word = dut.buffer_manager.cell_buffer.storage[2 * cell_number + 1];
-    word[70] = ~word[70];
-    word[100] = ~word[100];
-    dut.buffer_manager.cell_buffer.storage[2 * cell_number + 1] = word;
+      cell_number = int'(dut.buffer_manager.link_ram.storage[cell_number][PORT_BITS +: CELL_BITS]);
+    flip_bits(2 * cell_number, 17, 267);
+    flip_bits(2 * cell_number + 1, 70, 100);
     corrected_seen = 0;
     drain_period[2] = 40;
     while (frames_checked + received_errors == 0) begin

@@ -50,9 +50,9 @@ plant credit_not_taken rtl/core/egress_scheduler.sv \
 plant no_correction rtl/core/ecc_pkg.sv \
   'result\[column\] = data\[column\] ^ (word_syndrome' 'result[column] = data[column] | 1'"'"'b0 \& (word_syndrome' ecc
 plant no_cell_limit rtl/core/buffer_manager.sv \
-  "14'(queue_cells\[port\]) + " "" threshold
+  "14'(queue_cells\[port\]) <= " "14'd0 <= " threshold
 plant no_frame_limit rtl/core/buffer_manager.sv \
-  "14'(queue_frames\[port\]) + 14'd1 <= frame_limit" "1'b1" frames
+  "14'(queue_frames\[port\]) < frame_limit" "1'b1" frames
 plant reservation_unbounded rtl/core/buffer_manager.sv \
   "reserved_used\[in_tag.port\] < 6'(RESERVED_CELLS)" "1'b1" cut
 plant chain_walk_short rtl/core/buffer_manager.sv \
@@ -68,7 +68,7 @@ plant chain_queue_shallow rtl/core/buffer_manager.sv \
 
 # Murphi counterexamples, each against its replay
 plant replay_abort_drops_chain rtl/core/buffer_manager.sv \
-  "\&\& d2_frame.cell_count != 0;" "\&\& d2_frame.cell_count != 0 \&\& d2_frame.status != END_ABORTED;" abort
+  "\&\& d1_frame.cell_count != 0;" "\&\& d1_frame.cell_count != 0 \&\& d1_frame.status != END_ABORTED;" abort
 plant replay_no_count_forwarding rtl/core/buffer_manager.sv \
   'if (writing \&\& slot.valid' 'if (1'"'"'b0 \&\& slot.valid' readcount
 
