@@ -88,41 +88,6 @@ module address_table
     logic                  table_b;      // table of a visit
   } operation_t;
 
-  // CRC-32, polynomial 04C11DB7, preset to ones, key shifted in from bit 59.
-  // Table a takes CRC bits 9:0 and table b bits 25:16.
-  function automatic logic [2*SET_BITS-1:0] crc_hashes(input logic [KEY_BITS-1:0] key);
-    logic [31:0] crc;
-    crc = '1;
-    for (int index = KEY_BITS - 1; index >= 0; index--)
-      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ key[index]) ? 32'h04C1_1DB7 : 32'h0);
-    return {crc[25:16], crc[9:0]};
-  endfunction
-
-  // The CRC is linear in the key, so each hash bit is a constant plus the
-  // parity of a fixed subset of key bits. Written that way it maps to a
-  // balanced XOR tree, where the shift loop above maps to a long chain.
-  function automatic logic [2*SET_BITS*KEY_BITS-1:0] hash_masks();
-    logic [2*SET_BITS*KEY_BITS-1:0] masks;
-    logic [2*SET_BITS-1:0]          column;
-    masks = '0;
-    for (int index = 0; index < KEY_BITS; index++) begin
-      column = crc_hashes(KEY_BITS'(1) << index) ^ crc_hashes('0);
-      for (int bit_index = 0; bit_index < 2*SET_BITS; bit_index++)
-        masks[bit_index*KEY_BITS + index] = column[bit_index];
-    end
-    return masks;
-  endfunction
-
-  localparam logic [2*SET_BITS-1:0]          HASH_PRESET = crc_hashes('0);
-  localparam logic [2*SET_BITS*KEY_BITS-1:0] HASH_MASKS  = hash_masks();
-
-  function automatic logic [2*SET_BITS-1:0] key_hashes(input logic [KEY_BITS-1:0] key);
-    logic [2*SET_BITS-1:0] hash;
-    for (int bit_index = 0; bit_index < 2*SET_BITS; bit_index++)
-      hash[bit_index] = HASH_PRESET[bit_index] ^ (^(key & HASH_MASKS[bit_index*KEY_BITS +: KEY_BITS]));
-    return hash;
-  endfunction
-
   // Only the valid bit and the key take part in a match.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic key_equal(input entry_t entry, input logic [KEY_BITS-1:0] key);
@@ -190,9 +155,20 @@ module address_table
   logic       command_pending;
   logic [2*SET_BITS-1:0] destination_hashes, source_hashes, command_hashes;
 
-  assign destination_hashes = key_hashes({request_vid, request_destination});
-  assign source_hashes      = key_hashes({request_vid, request_source});
-  assign command_hashes     = key_hashes(command_key);
+  set_hash #(.KEY_BITS(KEY_BITS), .SET_BITS(SET_BITS)) u_destination_hash (
+    .key    ({request_vid, request_destination}),
+    .hashes (destination_hashes)
+  );
+
+  set_hash #(.KEY_BITS(KEY_BITS), .SET_BITS(SET_BITS)) u_source_hash (
+    .key    ({request_vid, request_source}),
+    .hashes (source_hashes)
+  );
+
+  set_hash #(.KEY_BITS(KEY_BITS), .SET_BITS(SET_BITS)) u_command_hash (
+    .key    (command_key),
+    .hashes (command_hashes)
+  );
 
   // Every stage carries the whole operation, synthesis drops what a stage
   // no longer reads.

@@ -93,41 +93,6 @@ module flow_table
     logic [WAYS-1:0]       collision_b;
   } operation_t;
 
-  // HASHES
-  // CRC-32, polynomial 04C11DB7, preset to ones, key shifted in from bit 71.
-  // Table a takes CRC bits 8:0 and table b bits 24:16.
-  function automatic logic [2*SET_BITS-1:0] crc_hashes(input logic [KEY_BITS-1:0] key);
-    logic [31:0] crc;
-    crc = '1;
-    for (int index = KEY_BITS - 1; index >= 0; index--)
-      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ key[index]) ? 32'h04C1_1DB7 : 32'h0);
-    return {crc[24:16], crc[8:0]};
-  endfunction
-
-  // Each hash bit is a constant plus the parity of a fixed subset of key
-  // bits, which maps to a balanced XOR tree instead of a 72-step chain.
-  function automatic logic [2*SET_BITS*KEY_BITS-1:0] hash_masks();
-    logic [2*SET_BITS*KEY_BITS-1:0] masks;
-    logic [2*SET_BITS-1:0]          column;
-    masks = '0;
-    for (int index = 0; index < KEY_BITS; index++) begin
-      column = crc_hashes(KEY_BITS'(1) << index) ^ crc_hashes('0);
-      for (int bit_index = 0; bit_index < 2*SET_BITS; bit_index++)
-        masks[bit_index*KEY_BITS + index] = column[bit_index];
-    end
-    return masks;
-  endfunction
-
-  localparam logic [2*SET_BITS-1:0]          HASH_PRESET = crc_hashes('0);
-  localparam logic [2*SET_BITS*KEY_BITS-1:0] HASH_MASKS  = hash_masks();
-
-  function automatic logic [2*SET_BITS-1:0] key_hashes(input logic [KEY_BITS-1:0] key);
-    logic [2*SET_BITS-1:0] hash;
-    for (int bit_index = 0; bit_index < 2*SET_BITS; bit_index++)
-      hash[bit_index] = HASH_PRESET[bit_index] ^ (^(key & HASH_MASKS[bit_index*KEY_BITS +: KEY_BITS]));
-    return hash;
-  endfunction
-
   // INITIALISATION
   logic [SET_BITS:0] init_count;
 
@@ -249,7 +214,10 @@ module flow_table
   operation_t            issue;
   logic [2*SET_BITS-1:0] front_hashes;
 
-  assign front_hashes = key_hashes(front.key);
+  set_hash #(.KEY_BITS(KEY_BITS), .SET_BITS(SET_BITS)) u_front_hash (
+    .key    (front.key),
+    .hashes (front_hashes)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin

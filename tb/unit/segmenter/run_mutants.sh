@@ -16,7 +16,7 @@ while IFS=$'\t' read -r name file expression bench tests; do
 
   case "$bench" in
     segmenter) sources="rtl/switch_pkg.sv rtl/core/cell_segmenter.sv rtl/core/port_arbiter.sv" ;;
-    address)   sources="rtl/switch_pkg.sv rtl/lib/ram_1r1w.sv rtl/core/address_table.sv rtl/core/forwarding.sv" ;;
+    address)   sources="rtl/switch_pkg.sv rtl/lib/ram_1r1w.sv rtl/lib/set_hash.sv rtl/core/address_table.sv rtl/core/forwarding.sv" ;;
     *) echo "ERROR $name: unknown testbench '$bench'"; missed=$((missed + 1)); continue ;;
   esac
 
