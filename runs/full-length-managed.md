@@ -1,0 +1,28 @@
+# Full-length runs with every unit in
+
+The two full-length runs of tests/cases/tb_full.list were run on the RTL of commit 0029f7e with
+the model of commit 468484d (`bash tb/run_cases.sh build/tb/obj/tb_switch <list> build/tb/full 2
+1` with the two line-rate rows, Verilator, seed 1), after the flow table, register bus,
+statistics, MDIO master, clock monitor and soft resets went in. The switch was configured over
+SPI, every port waited for its clock monitor to release it, and at the end every counter of every
+port (low word, then high word) and the status registers were read over SPI and checked against
+the model.
+
+| Run | Frames | Simulated | Wall | Result |
+|---|---|---|---|---|
+| line_rate_full: worst-case mix on all twelve ports at line rate, same-port cells back to back, drifting clocks, 24 flow entries installed first | 240,012 sent, 240,132 received | 30.94 ms | 1,216 s | 0 model errors, 573 register accesses |
+| line_rate_65: 65-byte frames at 90.4 % of the cell slots | 240,012 sent, 240,132 received | 23.60 ms | 921 s | 0 model errors, 453 register accesses |
+
+In line_rate_full one IPv4 frame in eight per port carries a UDP source port that hits one of
+two flow entries of its port (one raising the priority to 3, one lowering it to 1), so about
+30,000 frames hit the flow table, and each decision was compared with the model's. Every frame's
+parse result, forwarding decision and frame event, and the buffer counts at each frame event,
+were compared with the model, which predicts each admission exactly. The transmit pins carry 120
+frames more than were sent because the twelve announcement broadcasts leave on eleven ports each.
+
+Before these runs, the previous full-length record (commit c4af059) had the same frame counts
+without the management units, flow entries or counter reads, in 18.77 ms.
+
+Not run: the `*_all_counters` rows of tb_full.list (each CI scenario again with every counter
+read), flow_fill (0.4 s simulated) and phy_setup_all_phys. The R17 onset (about 0.97 s) is still
+beyond any run.
