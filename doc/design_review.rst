@@ -9,9 +9,8 @@ plan.
 
 The last column names the test or run that covers each row and its state. A
 top-level scenario runs in ``make tb-ci`` and a unit test in the unit's own ``make``
-target. "Passed" means passed in the last run of that target on the working design
-(seed 1), before the flow table, register bus and statistics were built. A row
-whose test needs a unit that is not built says which.
+target. "Passed" means passed in the last run of that target (seed 1) on the RTL of
+commit 0029f7e, with every unit built, unless the row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +30,12 @@ whose test needs a unit that is not built says which.
      - Each asynchronous FIFO is reset as a whole from either side, each side stays
        closed until both have left reset, and the discarded contents are
        accounted. The clock-activity toggle runs outside the port reset.
-     - Not covered yet. A reset of each domain alone in mid-traffic, then a frame
-       or access in the first cycle after it ends, needs the per-domain soft resets
-       and the register bus, and no scenario exists.
+     - ``reset_rx_port_alone``, ``reset_tx_alone`` and ``reset_core_alone``,
+       passed: each soft reset alone in mid-traffic, with a frame or SPI access
+       timed for the first cycle after the reset ends and the model checking that
+       no frame outside the reset port is duplicated, stale or lost. The access is
+       placed by time, not on an exact core cycle, and the receive side is idle at
+       the core reset. The pulled-cable scenarios cover the lost-clock case.
    * - R2
      - During a PLL unlock the core never acknowledges a read, so SPI shifts out
        stale data, and a request still high when the core leaves reset is taken
@@ -42,9 +44,11 @@ whose test needs a unit that is not built says which.
      - Core-ready flag with an immediate not-ready answer, a timeout, address and
        data copied on acceptance, and a request accepted only after it was seen
        low.
-     - Not covered yet. SPI accesses during a core reset, a PLL unlock and a
-       management reset in the middle of a table write wait for the register bus
-       and the flow table.
+     - ``spi_during_core_reset``, ``spi_during_pll_unlock`` and
+       ``mgmt_reset_mid_table_write``, passed. The management unit test
+       (``make mgmt-test``) also holds a request high across a core reset and
+       checks that it is not taken, and resets the management domain in the
+       middle of a core write.
    * - R3
      - A 1,518-byte broadcast goes from port 0 to eleven idle ports. Decrements of
        one read count two cycles apart read stale values, the count never reaches
@@ -55,8 +59,9 @@ whose test needs a unit that is not built says which.
        The number of destinations travels in the descriptor.
      - ``broadcast_read_count``, passed. Murphi read-count pipeline
        (``make model``), no error, and without forwarding it gives the
-       counterexample kept as ``murphi_read_count_back_to_back``, which no
-       testbench runs yet.
+       counterexample kept as ``murphi_read_count_back_to_back``, which the
+       buffer unit test replays and which fails there with the forwarding taken
+       out (``make buffer-mutants``).
    * - R4
      - One hash into 1,024 four-way sets refuses the first key at about 700
        inserts and about 800 of 4,096 keys in all.
@@ -66,7 +71,10 @@ whose test needs a unit that is not built says which.
      - ``table_fill 2000``, the model program behind ``make table-fill``, run
        once with no key refused in 2,000 fills of either table. Address table unit
        test ``fill`` (``make fwd-test``), 4,096 stations learned with none refused,
-       passed. The flow table fill waits for the flow table and the register bus.
+       passed. Flow table unit test ``fill`` (``make flow-test``), 4,096 keys with
+       none refused and every slot equal to the model, passed. ``flow_fill``, the
+       same fill through SPI at the top level, is in ``tb_full.list`` and was not
+       run (its inserts take about 0.4 s simulated).
    * - R5
      - Ten ports send line-rate 1,518-byte frames to port 0 and take every cell
        it frees, so port 7's frames to idle port 5 are cut ten times in eleven.
@@ -94,25 +102,27 @@ whose test needs a unit that is not built says which.
        through both synchronizers.
      - minor
      - Reads carry one dummy byte, 2.67 µs at 3 MHz.
-     - Not covered yet. Back-to-back SPI reads of core registers and table entries
-       at 3 MHz wait for the register bus.
+     - ``spi_back_to_back_reads``, passed, and the management unit test of
+       back-to-back reads at 3 MHz against a core answering at the slowest the
+       specification allows.
    * - R9
      - The segmenter's 24 cell buffers fit only in LUT RAM or registers, about
        6,100 LUTs against an estimate of 2,500.
      - minor
      - The estimate is 6,000 LUTs and the total 58,800 (70 %). The grade 7 margin
        is judged on the full place and route.
-     - Utilisation of the full place and route at both grades (``runs/``), not
-       yet run. A first grade 8 place and route without the flow table, register
-       bus and statistics used 48 % of the logic cells and 115 DP16KD.
+     - Utilisation of the full place and route of the whole image
+       (``runs/pnr-whole-image.md``): 74 % of the logic cells and 163 DP16KD. The
+       segmenter and arbiter take about 7,500 LUTs.
    * - R10
      - With IPv6 addresses folded to 32 bits, two unrelated flows share a key and
        a drop entry for one drops the other.
      - serious
      - The flow key is the 72-bit service tuple without addresses, matched on every
        bit. Address matching is a stated limit.
-     - Not covered yet. Flows that differ in one key bit getting different actions,
-       for IPv4 and for IPv6 with extension headers, wait for the flow table.
+     - ``flow_one_bit``, passed, and the flow table unit tests ``fields`` and
+       ``stash_neighbours`` (one-bit neighbours of every key bit, in the sets and
+       in the stash), passed.
    * - R11
      - Port 5 streams alone. The FIFO's write pointer moves several cycles after
        the pick, so the scheduler picks port 5 again in the next slots and writes
@@ -143,8 +153,10 @@ whose test needs a unit that is not built says which.
      - serious
      - Every read-modify-write on block RAM, statistics included, uses
        youngest-match forwarding.
-     - Not covered yet. Counters against the model after back-to-back frames to one
-       idle port wait for the statistics unit.
+     - ``counters_back_to_back``, passed, with every counter of the ports read
+       over SPI and checked against the model, and the statistics unit test
+       ``back_to_back`` (``make stats-test``), passed. CI reads every counter in
+       ``smoke`` and the switch counters in the other scenarios.
    * - R15
      - Two new stations hash to one set with one free way and end in consecutive
        slots, so both take the same way and one is lost. An aging write over a
@@ -154,8 +166,8 @@ whose test needs a unit that is not built says which.
        with forwarding.
      - ``learn_same_set``, passed. Address table unit tests ``same_set``,
        ``aging`` (refreshes just before the sweep's visit) and ``moves``
-       (``make fwd-test``), passed. A register write into the pipeline waits for
-       the register bus.
+       (``make fwd-test``), passed, with ``learn_write`` (a learn and a register
+       write to one key from four cycles apart to the same cycle).
    * - R16
      - Untagged IPv6 with 136 bytes of extension headers puts UDP at byte 190 and
        its destination port outside the window with no flag set.
@@ -181,8 +193,10 @@ whose test needs a unit that is not built says which.
      - The PHYs advertise 1000BASE-T full duplex only with the receive clock
        kept running (registers in the specification), and the clock monitor holds
        off a port that is not at 125 MHz.
-     - Not covered yet. A 25 MHz receive clock on one port in mid-traffic, with that
-       port held off and no other port affected, waits for lost-clock handling.
+     - ``clock_25mhz``, passed: one port at 25 MHz for the whole run is held off
+       and reported in PORT_CLOCK_STATUS, and no other port loses a frame.
+       ``phy_setup`` writes the PHY registers of the specification over MDIO and
+       checks them in the testbench's PHY models.
    * - \(a)
      - The runt rule makes the published receive write pointer jump by 16 words,
        and its Gray code changes in several bits at once, so the core can sample
@@ -213,9 +227,9 @@ whose test needs a unit that is not built says which.
        low, so a reset returns every credit.
      - Buffer unit test "transmit FIFO closed in mid-frame" and random closes
        (``make buffer-test``), passed, and its planted fault that charges a
-       credit after a close is caught. A transmit reset in mid-traffic at the top
-       level, followed by line rate on every port, waits for the per-domain soft
-       resets.
+       credit after a close is caught. ``reset_tx_alone``, passed, after the
+       scheduler was changed to start no frame while the FIFO is closed (commit
+       0029f7e; before it, frames queued during the reset were read and lost).
    * - \(d)
      - A known unicast destination outside the ingress port's forward mask is
        still forwarded, breaking port isolation.

@@ -18,10 +18,7 @@ clock. A microcontroller reaches the registers and both tables over SPI, and set
 up the PHYs over MDIO.
 
 The figures in this document are derived by hand from the sizes in
-``rtl/switch_pkg.sv`` unless a run is named next to them. Units that are not built
-yet (flow table, register bus, statistics, MDIO master, lost-clock handling and the
-per-domain soft resets) are specified here all the same, and the text says where a
-rule waits for one of them.
+``rtl/switch_pkg.sv`` unless a run is named next to them.
 
 Rates and slot budget
 ---------------------
@@ -1416,7 +1413,7 @@ IRQ_ENABLE. It is a push-pull LVCMOS33 output, high after reset.
 MDIO and the PHY set-up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The MDIO master is not built yet. It runs clause 22 frames (32-bit preamble, start,
+The MDIO master runs clause 22 frames (32-bit preamble, start,
 operation, PHY address, register address, turnaround, 16 data bits), 64 MDC periods
 per transaction (25.6 µs). MDC is mgmt_clk divided by 10, 2.5 MHz with 200 ns high
 and 200 ns low, generated as an enable. The master changes MDIO one mgmt_clk cycle
@@ -1615,8 +1612,13 @@ detailed timing report of the full place and route.
      - 8.0 ns
    * - rx_clk[i]
      - core_clk
-     - clock-activity toggle (not built)
+     - clock-activity toggle
      - ``sync_bit``
+     - 8.0 ns
+   * - rx_clk[i]
+     - core_clk
+     - runt and discard counters
+     - Gray code, two flops
      - 8.0 ns
    * - core_clk
      - rx_clk[i]
@@ -1668,6 +1670,11 @@ detailed timing report of the full place and route.
      - transmit FIFO reset from the transmit side
      - ``reset_sync``
      - 8.0 ns
+   * - tx_clk
+     - core_clk
+     - frame, octet and error counters
+     - Gray code, two flops
+     - 8.0 ns
    * - mgmt_clk
      - core_clk, tx_clk
      - domain reset (management reset or PLL not locked)
@@ -1675,27 +1682,27 @@ detailed timing report of the full place and route.
      - 12.8 ns, 8.0 ns
    * - mgmt_clk
      - core_clk
-     - register request (not built)
+     - register request
      - ``sync_bit``
      - 12.8 ns
    * - mgmt_clk
      - core_clk
-     - register address and write data (not built)
+     - register address and write data
      - held stable under the request
      - 12.8 ns
    * - mgmt_clk
      - core_clk, tx_clk, rx_clk[i]
-     - soft resets (not built)
+     - soft resets
      - ``reset_sync``
      - 12.8 ns, 8.0 ns
    * - core_clk
      - mgmt_clk
-     - acknowledge, core ready, interrupt sources (not built)
+     - acknowledge, core ready, interrupt sources
      - ``sync_bit``
      - 12.8 ns
    * - core_clk
      - mgmt_clk
-     - register read data (not built)
+     - register read data
      - held stable under the acknowledge
      - 12.8 ns
    * - PLL
@@ -1710,13 +1717,13 @@ detailed timing report of the full place and route.
      - none, asynchronous source
    * - pins
      - mgmt_clk
-     - SPI SCK, CS_N and MOSI, MDIO input (not built)
+     - SPI SCK, CS_N and MOSI, MDIO input
      - ``sync_bit``
      - none, asynchronous source
 
 The first place and route of the design (``make pnr SPEED=8 SEED=1``, grade 8,
-without the flow table, register bus, statistics and lost-clock handling) reports
-these largest delays between clock domains. They include the Gray pointers, the
+commit 8acf9b0, before the flow table, register bus, statistics and lost-clock
+handling went in) reports these largest delays between clock domains. They include the Gray pointers, the
 held data of the transmit FIFO and the reset synchronizers.
 
 ==========================  ============  =========  =========
@@ -1734,8 +1741,10 @@ mgmt_clk to tx_clk          3.84 ns       8.0 ns     4.16 ns
 that ends in another clock domain. It found each one ending in a two-flop
 synchronizer, an asynchronous reset input or a pin, the worst at 5.02 ns (a receive
 FIFO reset into core_clk) against 8.0 ns, and reported every crossing synchronized
-and within one period of the faster clock. The register bus crossings are not built
-and were not measured.
+and within one period of the faster clock. The floorplanned grade 8 runs of commit
+5de6000 passed the same check with the worst crossing at 4.78 to 6.02 ns
+(runs/floorplan-grade8.md). The register bus, soft reset, activity toggle and MAC
+counter crossings have not yet been measured in a routed image.
 
 External interface timing
 -------------------------

@@ -96,8 +96,8 @@ module switch_top
   // PORTS
   // Port 7's receive clock pin is further from every top-edge DCCA than the other pins are from
   // theirs, so its data waits 21 DELAYG steps instead of 8. scripts/flow/place_clocks.py fixes
-  // the DCCA sites, and scripts/flow/rgmii_check.py fails a routed run whose clock routes no
-  // longer match these values.
+  // the DCCA sites, scripts/flow/route_clocks.py locks port 7's clock route, and
+  // scripts/flow/rgmii_check.py fails a routed run whose clock routes no longer match these values.
   localparam int RX_DELAY_STEPS      = 8;
   localparam int RX_DELAY_STEPS_LONG = 21;
   localparam int RX_LONG_CLOCK_PORT  = 7;
