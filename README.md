@@ -5,8 +5,10 @@ package, written in SystemVerilog and built with open tools (Yosys with read_sla
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, rumur). Frames from twelve RGMII ports are
 cut into 64-byte cells and interleaved into one 256-bit stream at 78.125 MHz, stored in a 96 KB
 shared buffer with ECC, parsed by one cell-based parse engine with a context per port, switched
-on a learned address table, queued in four strict priorities per port and sent on a common
-125 MHz transmit clock.
+on a learned address table and an exact-match flow table, queued in four strict priorities per
+port and sent on a common 125 MHz transmit clock. A microcontroller configures the switch and
+reads its 64-bit statistics over SPI, reaches the PHYs through the MDIO master, and is told of
+lost receive clocks, refused learns and refused flow inserts by IRQ_N.
 
 The design is described in doc/specification.rst, what is seen at the pins and registers in
 doc/interface.rst, the review findings and what covers them in doc/design_review.rst, and the
@@ -16,11 +18,11 @@ RGMII timing budgets in doc/rgmii_timing.rst. Run records are under runs/.
 
 | Path | Contents |
 |---|---|
-| rtl/ | the RTL: shared package and library, MACs and FIFOs, core units, top level |
+| rtl/ | the RTL: shared package and library, MACs and FIFOs, core units, management domain, top level |
 | sim/ecp5/ | simulation models of the ECP5 primitives the top level instantiates |
 | constraints/ | the LPF, generated from scripts/pins/pins.csv |
 | model/ | the C++ reference model, frame generator and DPI glue |
-| tb/ | the top-level testbench and the unit testbenches |
+| tb/ | the top-level testbench, the gate-level smoke test (tb/gate/) and the unit testbenches |
 | murphi/ | Murphi models of cell ownership and the read-modify-write pipelines |
 | tests/ | model unit tests, test inputs written here (tests/cases/), the planted-fault table |
 | scripts/ | flow, pin, report and planted-fault scripts |
@@ -37,7 +39,8 @@ The test command, which CI runs:
     make ci
 
 It lints the RTL, checks the pin plan against the Trellis database, runs the model's unit tests
-and every unit testbench, runs the short top-level scenarios in Verilator against the model,
+and every unit testbench, runs the short top-level scenarios in Verilator against the model
+(configuration, counters and table commands all over SPI),
 synthesizes the whole image, packs the netlist onto the device's cells with nextpnr
 (`--pack-only`), and plants the faults of tests/mutations.csv in copies of the tree, each of
 which must be caught.
@@ -46,14 +49,15 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SPEED=8 SEED=1` | full place and route, timing, hold bound, RGMII delay check, placement picture |
+| `make pnr SPEED=8 SEED=1` | full place and route with the floorplan, timing, hold bound, RGMII delay and crossing checks, placement picture |
 | `make seeds SPEED=8` | seeds 1 to 4 side by side |
-| `make pack` | ecppack of the routed image |
+| `make pack` | ecppack of the routed image and the bank 8 configuration-pin check |
+| `make gate-smoke` | the smoke scenario on the synthesized netlist, pins only |
 | `make tb-full` | full-length line-rate run on all twelve ports |
 | `make tb-coverage` | line coverage of the RTL from the top-level testbench |
 | `make tb-four-state` | short four-state run in Icarus |
 | `make model` | the Murphi models |
-| `make ooc-parse`, `make ooc-buffer`, `make ooc-fwd`, `make mac-timing` | units placed and routed alone |
+| `make ooc-parse`, `ooc-buffer`, `ooc-fwd`, `ooc-flow`, `ooc-stats`, `ooc-mgmt`, `mac-timing` | units placed and routed alone |
 | `make release` | every full-size result above, from a clean checkout |
 
 A stage is redone when the content of its inputs changes (scripts/flow/stage.py). Build output
@@ -61,116 +65,141 @@ goes to build/, which may be a link to a cache folder.
 
 ## Status
 
-Figures below come from commit 8acf9b0 unless a row names another. Each has its record under
-runs/ where a run decided something.
+Each figure names the commit or run that made it, and runs/ holds a record of each run that
+decided something.
 
 What is built: the top level with all 153 pins, the PLL and the fifteen global clocks, twelve
 RGMII receive MACs and receive FIFOs, the cell segmenter and port arbiter, the parse engine with
-its banked context store, the address table with learning and aging, the forwarding decision, the
-buffer manager with ECC, free list, read counts and ingress accounting, the egress queues and
-scheduler, the transmit FIFOs and twelve transmit MACs.
-
-Not built yet: the flow table, the register bus with SPI, the statistics block, the MDIO master,
-lost-clock handling and the per-domain soft resets. Their pins exist and are held in a defined
-state (MDC low, MDIO and MISO released, IRQ_N high), and the specification gives their contract.
+its banked context store, the address table with learning, aging and register commands, the flow
+table, the forwarding decision, the buffer manager with ECC, free list, read counts and ingress
+accounting, the egress queues and scheduler, the transmit FIFOs and twelve transmit MACs, the
+statistics unit and the core register decoder, the SPI slave, register bridge, management
+registers, interrupt and MDIO master, the receive clock monitor with lost-clock and off-rate
+handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make ci` from a clean checkout, empty HOME | every stage passed in 10.5, 10.8 and 11.8 minutes | commits 9d3de93, f8243e4 and 1708e6c |
-| Model unit tests | 205 passed, 0 failed | commit 9d3de93 |
-| Unit testbenches | MACs 3 cases, parse engine 20,008 frames, buffer and ECC 250 + 65, segmenter and address table 14, all passed | commit 9d3de93 |
-| Top-level CI scenarios, seed 1 | 31 passed, 0 failed (16 scenarios, 14 planted-fault cases, one crash case) | commit c4af059 |
-| Full-length mixed run, twelve ports at line rate | 240,012 frames, 0 model errors, 18.77 ms simulated | commit c4af059 |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 13.73 ms simulated | commit 7752227 |
-| Line coverage of rtl/ from the testbench | 95.0 % (1,573 of 1,656 lines), target 90 % | commit 6a9da9c |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit 6a9da9c |
-| Murphi models | no error; every planted fault caught | runs/murphi-models.md |
+| `make ci` from a clean checkout, empty HOME | every stage passed in 24.4 minutes, with seven place-and-route runs sharing the machine | commit 9c23011 |
+| Model unit tests | 262 passed, 0 failed | commit 9c23011 |
+| Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 306 + 65, address table and forwarding 23, flow table 7, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 75f8717 |
+| Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 13/13, address table 29/29, flow table 19/19, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
+| Top-level CI scenarios, seed 1 | 59 passed, 0 failed (38 scenarios, 21 planted-fault cases) | commit 9c23011, in the clean-checkout CI run |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
+| Line coverage of rtl/ from the testbench | 93.3 % (2,761 of 2,958 lines), target 90 %, 21 coverage cases passed | RTL of b83d05b |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | RTL of b83d05b |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, FREE_CELLS and 7 counters over SPI, passed (345 s); a planted netlist fault caught | tree of f3ec7d3 with uncommitted buffer and statistics edits |
+| Murphi models | no error; every planted fault caught; five of six counterexamples replayed by unit tests | runs/murphi-models.md |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Full place and route on speed grade 8 (runs/pnr-grade8-full.md, commit 8acf9b0): 40,891 logic cells
-(48.9 %), 22,491 flip-flops, 115 DP16KD (55.3 %), 153 I/O, 15 global clocks, no multipliers.
+Whole image, placed from commit 0029f7e's RTL (runs/pnr-whole-image.md): 62,698 logic
+cells (74 %), 40,127 flip-flops, 163 DP16KD (78 %), 153 I/O, 15 global clocks, no multipliers.
+The floorplanned flow did not finish placement (the static placer's strict legalisation ran for
+over 40 minutes on all eight runs without returning, and HeAP could not place a port 2 receive
+LUT in its bank's region), so the image was placed without the bank regions, which the
+pre-integration runs needed to meet tx_clk. Post-placement estimates on grade 8, seeds 1 to 4 and a HeAP run of seed 1:
+core_clk 62.79 to 77.55 MHz, tx_clk 74.27 to 117.50 MHz, slowest rx_clk 120.03 MHz and above.
+Routing did not converge in the time the session allowed: after 18 to 23 minutes each router
+still had 228,000 to 275,000 arcs to resolve, and the runs were stopped. No routed figure, hold
+bound, RGMII or crossing check exists for the complete image yet.
 
-| Seed | core_clk (78.125) | tx_clk (125) | slowest rx_clk (125) | Hold bound | Result |
-|---|---|---|---|---|---|
-| 1, committed | 99.97 MHz | 149.54 MHz | 127.23 MHz | +0.296 ns | every clock met, crossings and RGMII delays checked, packed with ecppack |
-| 2 | 97.93 MHz | 161.00 MHz | 142.23 MHz | +0.296 ns | every clock met, crossings and RGMII delays checked |
-| 3 | 92.95 MHz | 162.58 MHz | 139.26 MHz | +0.300 ns | clocks met, port 7 receive delay check failed |
-| 4 | 93.76 MHz | 146.41 MHz | 110.46 MHz | +0.296 ns | rx_clk[1] missed |
+The last image that met every clock is the pre-integration image of commit 5de6000 with the
+floorplan, on all four grade 8 seeds (runs/floorplan-grade8.md): core_clk 85.84 to 94.27 MHz,
+tx_clk 162.87 to 169.98 MHz, slowest rx_clk 136.07 to 143.14 MHz, hold bound +0.296 ns or more,
+RGMII delay and crossing checks passing, seed 1 packed with the bank 8 pins checked.
 
-Grade 8 is therefore met on the committed seed and on one of the three others. A first grade 7 run
-(runs/pnr-grade7-first.md, commit 1708e6c, seed 1) misses: tx_clk 103.12 MHz, rx_clk down to
-117.14 MHz, core_clk met at 79.55 MHz.
+Out-of-context timing of the units (each at a third above its clock, runs/ooc-units-grade7.md):
 
-Out-of-context timing of the units (each at a third above its clock):
+| Unit | Target | Grade 8 | Grade 7 |
+|---|---|---|---|
+| Parse engine | 104 MHz | 127.8 to 130.0 MHz, 3 seeds | 106.8 to 108.9 MHz, 3 seeds |
+| Buffer manager and egress (HeAP placer) | 104 MHz | 121.48 / 119.72 MHz | 104.92 / 105.27 MHz |
+| Segmenter and arbiter | 104 MHz | 132.45 MHz | 111.52 / 116.08 MHz |
+| Address table and forwarding | 104 MHz | 130.34 / 122.90 MHz | 104.48 / 107.47 MHz |
+| Flow table | 104 MHz | 141.66 MHz | 132.00 / 138.66 MHz |
+| Statistics | 104 MHz | 145.67 MHz | 127.28 MHz |
+| Core register decoder | 104 MHz | 194.63 MHz | 174.70 MHz |
+| Clock monitor | 104 MHz | 189.1 MHz | 158.3 MHz |
+| Management domain | 33.3 MHz | 127.2 MHz | 109.2 MHz |
+| rx_port, rx_clk / core_clk | 166 / 104 MHz | 214.32 / 194.06 MHz | 189.93 / 167.95 MHz, seed 2 180.02 / 153.00 |
+| tx_port, tx_clk / core_clk | 166 / 104 MHz | 217.11 / 199.32 MHz | 178.16 / 155.93 MHz, seed 2 161.84 (missed) / 165.45 |
 
-| Unit | Target | Grade 8 | Grade 7 | Record |
-|---|---|---|---|---|
-| Parse engine | 104 MHz | 127.8 to 130.0 MHz, 3 seeds | 106.8 to 108.9 MHz | runs/ooc-parse-engine.md |
-| Buffer manager and egress | 104 MHz | 113.88 MHz | 103.03 MHz, missed | rtl/core/buffer.mk |
-| Segmenter and arbiter | 104 MHz | 108.0 MHz | 103.4 MHz, missed | tb/unit/segmenter/README.md |
-| Address table and forwarding | 104 MHz | 110.1 MHz | 101.4 MHz, missed | tb/unit/address/README.md |
-| tx_port, tx_clk / core_clk | 166 MHz | 190.01 / 234.36 MHz | 190.08 / 173.58 MHz | runs/tx-clock-closure.md |
-| rx_port, rx_clk / core_clk | 166 MHz | 182.95 / 181.72 MHz | 150.85 MHz, missed | runs/tx-clock-closure.md |
-
+Two figures in a cell are seeds 1 and 2.
 
 ## Known issues
 
 Each item stays here until it is closed, with the reason it is open.
 
-1. **Units not built.** The flow table, register bus and SPI, statistics, MDIO master, lost-clock
-   handling and per-domain soft resets are the next step. Their review rows wait for them: resets
-   of each domain alone in mid-traffic with an access in the first cycle after (R1), SPI across a
-   core reset and PLL unlock (R2), the flow-table fill (R4), back-to-back SPI reads (R8), flow keys
-   differing in one bit (R10), counters against the model (R14), a 25 MHz receive clock (R18), and
-   a transmit reset in mid-traffic at the top level (transmit credits).
-2. **Speed grade 7 not closed.** One seed of the whole image on grade 7 missed tx_clk (103.12 MHz,
-   from the transmit FIFO pop through its LUT RAM) and rx_clk on ports 4, 5 and 7 (117.14 to 122.74 MHz), and met
-   core_clk by under 2 % (runs/pnr-grade7-first.md). Out of context at 104 MHz the buffer and egress block (103.03 MHz), the segmenter and
-   arbiter (103.4 MHz) and the address table (101.4 MHz) miss, and rx_port alone reaches 150.85 MHz
-   against 166 MHz. The top level with a stand-in core routed rx_clk[9] at 124.02 MHz on grade 7.
-3. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
+1. **Whole image not closed on either grade.** The complete image has no routed result. Placed
+   from commit 0029f7e's RTL at 74 % of the logic cells, the floorplanned flow never finished
+   placement, and without the bank regions the post-placement estimates on grade 8 are core_clk
+   62.79 to 77.55 MHz and tx_clk 74.27 to 117.50 MHz, and on grade 7 core_clk 48.05 and 67.01 MHz
+   (runs/pnr-whole-image.md); routing did not converge before the runs were stopped. What limits
+   it, as far as was seen: the bank regions were sized on the pre-integration netlist and the
+   integrated one no longer legalises in them, and without them the transmit paths cross the die
+   again and the core spreads out. The units meet their out-of-context targets on both grades but
+   one (item 13). The next step is to derive the regions from the integrated netlist and read the
+   routed worst paths, the parse engine's context loop among them.
+2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
    bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
    of 0.3 ns, both assumed.
-4. **Receive timing rests on assumed figures.** nextpnr gives the global clock network zero delay and
-   writes only DEL_VALUE for DELAYG (DEL_MODE SCLK_CENTERED is not computed by the open tools), so
-   the receive budget uses the routed pad-to-DCCA delay, an assumed 25 ps DELAYG step and the assumed
-   PHY window (doc/rgmii_timing.rst). Port 7's pin reaches no DCCA in 0.25 ns, so its DCCA is placed
-   by hand and its data takes 21 steps. Grade 7 would want more steps on port 7. None of this has
-   been measured on a board.
-5. **Grade 8 seeds 3 and 4.** Seed 3 routed port 7's receive clock into its fixed DCCA in 0.945 ns
-   instead of 0.574 ns, so its 21 DELAYG steps no longer fit and the delay check stopped the run.
-   The router's choice of that route is not constrained. Seed 4 placed port 1's receive MAC so
-   that its byte-counter path missed rx_clk at 110.46 MHz, although the MAC alone reaches 182.95 MHz.
-6. **CI does not run ecppack.** A bitstream needs the routed image, which takes about half an hour,
-   so CI packs the netlist onto the device's cells with nextpnr `--pack-only` and `make pack` runs
-   ecppack outside CI.
-7. **Gate-level smoke test not built.** The testbench has not been run on the synthesized netlist.
-8. **Murphi counterexamples not replayed.** The six cases in tests/cases/murphi_*.txt are kept but
-   no unit testbench replays them yet.
-9. **Buffer accounting is checked for consistency, not predicted exactly, under congestion.** The
-   model checks every frame event against the drop rules and the counts at quiescence exactly, but
-   cannot predict the instant of each drop.
-10. **The R17 drop onset is not predicted.** The specification derives about 0.97 s for a +100 ppm
-   sender into a -100 ppm switch; the model does not predict it and the longest run is 18.8 ms.
-11. **The queue limit counts an egress port's four queues together.** The RTL and the model limit
-    the sum of a port's four queues rather than each queue, which is stricter than a limit per
-    queue; the specification states it that way.
-12. **Paths never driven at the top level.** rx_abort is tied off until lost-clock handling exists,
-    and port enables are forced on by the testbench, so aborts and disabled ports are covered only
-    by unit tests and the model's own tests.
-13. **Buffer manager checks.** A decision is not compared with the port of the oldest ended frame,
-    and the 32-entry queue of chains to free has no derived overflow bound.
-14. **Static placer on the buffer block alone.** It often fails to converge there, so buffer.mk fixes
-    seed 8 for grade 8 and seed 9 for grade 7.
-15. **Estimates.** The segmenter and arbiter take about 7,500 LUTs (estimate 6,000), the address table
-    and forwarding about 7,800 (3,500), the egress side about 6,500 (4,800). The whole image is
-    smaller than the 55,300-LUT estimate because of the units not yet built.
-16. **Bank 8 release.** nextpnr wrote only CONFIG_IOVOLTAGE of the SYSCONFIG line; that the SPI pins
-    are free after configuration is not confirmed.
-17. **Assumed board figures.** The PHY reset pulse (41 us at power-on) and the PHY timing window are
-    assumed, and a management reset also resets the PHYs. The MAC counters are 16 bits in their own
-    clock domains while the register map defines 32-bit counters; their connection is open.
-18. **Duplicated logic.** buffer_egress repeats the wiring of switch_core for the out-of-context runs
-    of the buffer and egress block.
-
+3. **Receive timing rests on assumed figures.** nextpnr gives the global clock network zero delay and
+   writes only DEL_VALUE for DELAYG, so the receive budget uses the routed pad-to-DCCA delay, an
+   assumed 25 ps DELAYG step and the assumed PHY window (doc/rgmii_timing.rst). All twelve receive
+   DCCAs are now fixed and port 7's pad-to-DCCA route is locked at 0.574 ns (0.605 ns on grade 7),
+   because its pad has no dedicated arc to a clock buffer. None of this has been measured on a board.
+4. **CI does not run ecppack.** A bitstream needs the routed image, so CI packs the netlist onto the
+   device's cells with nextpnr `--pack-only` and `make pack` runs ecppack and the bank 8 check
+   outside CI.
+5. **Gate-level smoke test limits.** It runs in Verilator, two-state and zero-delay, so it checks
+   function only; Icarus could not elaborate the netlist with the block RAM model, so no four-state
+   gate-level run exists. It takes about 23 minutes with synthesis and is not in CI. Its DP16KD
+   model covers only the modes synthesis uses here and stops the run on any other.
+6. **One Murphi counterexample not replayed.** The walk that reads a link after the free needs all
+   but three cells held at full size, and the reused cell's link is rewritten only by its frame's
+   second allocation, so a late read would not show in a unit test.
+7. **The R17 drop onset is not predicted.** The specification derives about 0.97 s for a +100 ppm
+   sender into a -100 ppm switch; the model does not predict it and the longest run is 30.9 ms.
+8. **The queue limit counts an egress port's four queues together.** The RTL and the model limit
+   the sum of a port's four queues rather than each queue, as the specification states.
+9. **Top-level scenarios weaker than intended.** pulled_cable_back_to_back stops the clock on a
+   65-byte frame, whose two cells are back to back, but the frame behind it never reaches the core,
+   so an abort with cells in the core right after a back-to-back pair is not exercised; a long
+   frame's cells at line rate are never in consecutive slots. reset_core_alone has its receive side
+   idle at the reset. The access "in the first cycle after a reset" is placed by time, not on an
+   exact core cycle. flow_fill through SPI (0.4 s simulated), phy_setup_all_phys and the
+   `*_all_counters` rows of tb_full.list were not run; CI reads every counter only in smoke.
+10. **Checks not yet seen to fail on a bad input.** In the top-level testbench: the MISO, reserved
+   status bit and DEVICE_ID checks, `irq_n` low with every interrupt disabled, the MDIO timing
+   checks, and the clock-hold check's "not held" and "still held" branches. In the flow table, the
+   mask of a way read while it is written has no failing case (a random unknown never matches a
+   key).
+11. **Coverage gaps.** The core register decoder is at 66.7 % and the register bridge at 77.6 % of
+   their lines, because no top-level scenario issues address-table commands or lets a core access
+   time out; the unit tests cover both (`make stats-test`, `make mgmt-test`).
+12. **Address table command bound.** A command waits for a slot with no frame; the 56-cycle bound
+   rests on an estimated wire-to-cell spread of about 250 ns, not a measured one, and the 64-cycle
+   simulation check has not run under top-level traffic with commands.
+13. **Out-of-context misses and thin margins.** tx_port's tx_clk reaches 161.84 MHz on grade 7
+   seed 2 against 166 MHz (the look-ahead into the head register, 6.18 ns). The buffer block meets
+   grade 7 by about 0.1 ns with the HeAP placer, because the static placer stalls on its block
+   RAMs on several seeds; each remaining path starts at a block RAM output through the
+   read-during-write logic that Yosys adds to every ram_1r1w.
+14. **Estimates.** The whole image takes 62,698 logic cells (74 %) against the requirements'
+   55,300 LUTs (66 %), and 163 DP16KD against 136 (the specification's 167). Address table and
+   forwarding take 9,701 LUT4 (estimate 3,500), the segmenter and arbiter about 7,500 (6,000),
+   statistics and the register decoder about 2,900 LUT4 and 6 DP16KD (2,500 and 4), the flow table
+   4,551 (4,500). Each is what the design needs; none was padded or cut.
+15. **Bank 8 release.** The packed bitstream leaves the slave SPI, master SPI and slave parallel
+   ports disabled and the five pins as plain I/O (runs/floorplan-grade8.md), but the Trellis
+   encodings behind that were found by experiment there, and no board has confirmed it.
+16. **Assumed board figures.** The PHY reset pulse (41 us at power-on), the PHY addresses 0 to 11,
+   the MMD access registers and the PHY timing window are assumed, and a management reset also
+   resets the PHYs.
+17. **Duplicated logic.** buffer_egress repeats the wiring of switch_core for the out-of-context
+   runs of the buffer and egress block, and the Gray encode and decode functions stand in both
+   asynchronous FIFOs.
+18. **Clock monitor return after a rate change.** A window that straddles a change can still count
+   as good, so a port can return up to about 100 cycles before two full windows (still more than
+   100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.
