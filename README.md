@@ -198,8 +198,12 @@ Each item stays here until it is closed, with the reason it is open.
    the MMD access registers and the PHY timing window are assumed, and a management reset also
    resets the PHYs.
 17. **Duplicated logic.** buffer_egress repeats the wiring of switch_core for the out-of-context
-   runs of the buffer and egress block, and the Gray encode and decode functions stand in both
-   asynchronous FIFOs.
+   runs of the buffer and egress block, the Gray encode and decode functions stand in both
+   asynchronous FIFOs, and the clock monitor's status toggle is left unconnected because the
+   register decoder keeps its own change toggle for PORT_CLOCK_STATUS.
 18. **Clock monitor return after a rate change.** A window that straddles a change can still count
    as good, so a port can return up to about 100 cycles before two full windows (still more than
    100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.
+19. **CI time.** `make ci` took 24.4 minutes from a clean checkout (commit 9c23011), above the
+   20-minute aim, with place-and-route runs sharing the machine; the 59 top-level cases take
+   about 3,000 case-seconds on eight parallel jobs, and the CI set was not trimmed.

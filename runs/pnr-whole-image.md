@@ -19,8 +19,12 @@ ERROR: Unable to find legal placement for cell 'g_port[2].u_rx_port.u_rgmii_rx.r
 of type 'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
 ```
 
-The regions were sized on the pre-integration netlist and the receive MAC has changed since, and
-at 74 % the core presses into the regions; the cause was not pinned down further.
+The regions were sized on the pre-integration netlist and the receive MAC has changed since. A
+HeAP run with every region enlarged to about 35 % fill (a copy of floorplan.py with FILL = 0.35,
+not committed) failed the same way on another constrained cell, a flop of port 6's receive FIFO
+reset synchronizer (`g_port[6].u_rx_port.u_rx_fifo.u_reset.u_write_reset.chain_TRELLIS_FF_Q_1`),
+so region fill alone is not the cause. Which constraint the placer cannot meet (clock or reset
+sharing within a slice, or the kept synchronizer chains) was not found.
 
 ## Without the bank regions
 
