@@ -79,7 +79,7 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make ci` from a clean checkout, empty HOME | every stage passed in 24.4 minutes, with seven place-and-route runs sharing the machine | commit 9c23011 |
+| `make ci` from a clean checkout, empty HOME | every stage passed, in 24.4 minutes (seven place-and-route runs sharing the machine) and in 25.1 minutes | commits 9c23011 and 3451de8 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
 | Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 306 + 65, address table and forwarding 23, flow table 7, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 75f8717 |
 | Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 13/13, address table 29/29, flow table 19/19, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
@@ -204,6 +204,6 @@ Each item stays here until it is closed, with the reason it is open.
 18. **Clock monitor return after a rate change.** A window that straddles a change can still count
    as good, so a port can return up to about 100 cycles before two full windows (still more than
    100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.
-19. **CI time.** `make ci` took 24.4 minutes from a clean checkout (commit 9c23011), above the
-   20-minute aim, with place-and-route runs sharing the machine; the 59 top-level cases take
-   about 3,000 case-seconds on eight parallel jobs, and the CI set was not trimmed.
+19. **CI time.** `make ci` took 24.4 and 25.1 minutes from a clean checkout (commits 9c23011 and
+   3451de8), above the 20-minute aim; the 59 top-level cases take about 3,000 case-seconds on
+   eight parallel jobs, and the CI set was not trimmed.
