@@ -4,7 +4,7 @@
 
 FLOW_BUILD   ?= build/flow
 FLOW_SOURCES := rtl/switch_pkg.sv rtl/lib/set_hash.sv rtl/core/flow_memory.sv rtl/core/flow_table.sv
-FLOW_TESTS   := fill collide fields vid back_to_back interleave stash_neighbours
+FLOW_TESTS   := fill collide fields vid back_to_back interleave stash_neighbours read_during_write
 FLOW_SEED    ?= 1
 
 # Reads of a way while it is written return X in simulation, and --x-assign

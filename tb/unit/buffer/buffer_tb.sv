@@ -73,6 +73,7 @@ module buffer_tb;
   int decision_release  [$];
   int decision_mask     [$];
   int decision_priority [$];
+  int decision_action   [$];
   int last_decision_cycle = 0;
 
   always @(negedge clk) begin
@@ -84,12 +85,13 @@ module buffer_tb;
       decision.port                  <= PORT_BITS'(frame_port[decision_ids[0]]);
       decision.destinations          <= NUM_PORTS'(decision_mask[0]);
       decision.egress_priority       <= 2'(decision_priority[0]);
-      decision.action                <= decision_mask[0] != 0 ? ACTION_FLOOD : ACTION_FILTERED;
+      decision.action                <= 3'(decision_action[0]);
       last_decision_cycle            = cycle;
       void'(decision_ids.pop_front());
       void'(decision_release.pop_front());
       void'(decision_mask.pop_front());
       void'(decision_priority.pop_front());
+      void'(decision_action.pop_front());
     end
   end
 
@@ -111,12 +113,14 @@ module buffer_tb;
     return id;
   endfunction
 
-  task automatic frame_ended(input int id, input int delay, input int mask, input int level);
+  task automatic frame_ended(input int id, input int delay, input int mask, input int level,
+                             input int action = -1);
     ended_ids.push_back(id);
     decision_ids.push_back(id);
     decision_release.push_back(delay < 0 ? -1 : cycle + delay);
     decision_mask.push_back(mask);
     decision_priority.push_back(level);
+    decision_action.push_back(action >= 0 ? action : mask != 0 ? ACTION_FLOOD : ACTION_FILTERED);
   endtask
 
   // Cells go one per slot. The gap cycle after each cell is dropped so that
@@ -533,6 +537,7 @@ module buffer_tb;
     decision_release.delete();
     decision_mask.delete();
     decision_priority.delete();
+    decision_action.delete();
     for (int kind = 0; kind < 8; kind++) event_count[kind] = 0;
     for (int cell_number = 0; cell_number < NUM_CELLS; cell_number++) cell_used[cell_number] = 0;
     ownership_errors = 0;
@@ -981,6 +986,227 @@ module buffer_tb;
     trace_cell = -1;
   endtask
 
+  // Beat 0 is driven at once, so that a caller can place a cell on an exact
+  // cycle. No idle cycle is left behind the cell.
+  task automatic drive_cell(input int port, input bit first, input bit last, input logic [1:0] status,
+                            input int id, input int cell_number);
+    for (int beat = 0; beat < 2; beat++) begin
+      if (beat != 0) @(negedge clk);
+      stream_tag            <= '0;
+      stream_tag.valid      <= 1'b1;
+      stream_tag.second     <= beat[0];
+      stream_tag.port       <= PORT_BITS'(port);
+      stream_tag.first_cell <= first;
+      stream_tag.last_cell  <= last;
+      stream_tag.bytes      <= 7'd64;
+      stream_tag.status     <= status;
+      for (int index = 0; index < BEAT_BYTES; index++)
+        stream_data[8*index +: 8] <= frame_byte(id, 64 * cell_number + 32 * beat + index);
+    end
+  endtask
+
+  task automatic send_cell(input int port, input bit first, input bit last, input logic [1:0] status,
+                           input int id, input int cell_number);
+    @(negedge clk);
+    drive_cell(port, first, last, status, id, cell_number);
+  endtask
+
+  // Each first cell starts a new frame on its port, and the frame before it
+  // is forgotten with its cell, which then stays allocated until the next reset.
+  task automatic hold_cells(input int port, input int count);
+    for (int index = 0; index < count; index++) send_cell(port, 1'b1, 1'b0, END_GOOD, 0, 0);
+  endtask
+
+  function automatic logic [255:0] stored_beat(input int beat);
+    case (beat / 1024)
+      0:       return dut.buffer_manager.cell_buffer[0].storage[beat % 1024][255:0];
+      1:       return dut.buffer_manager.cell_buffer[1].storage[beat % 1024][255:0];
+      default: return dut.buffer_manager.cell_buffer[2].storage[beat % 1024][255:0];
+    endcase
+  endfunction
+
+  function automatic bit cell_holds(input int cell_number, input int id, input int frame_cell);
+    bit same;
+    same = 1;
+    for (int beat = 0; beat < 2; beat++) begin
+      logic [255:0] word;
+      word = stored_beat(2 * cell_number + beat);
+      for (int index = 0; index < BEAT_BYTES; index++)
+        same &= word[8*index +: 8] == frame_byte(id, 64 * frame_cell + 32 * beat + index);
+    end
+    return same;
+  endfunction
+
+  // WALK TRACE
+  typedef struct {
+    int cycle;
+    int cell_number;
+    int port;
+  } cell_event_t;
+
+  bit          walk_tracing;
+  int          walk_head;       // chain whose pop is noted
+  int          walk_started;    // cycle of that pop
+  cell_event_t walk_reads  [$];
+  cell_event_t walk_pushes [$]; // walk frees as they reach the free list
+  cell_event_t allocations [$];
+
+  // Link reads in phase 1 are the walk's own, and frees that reach the list
+  // in phase 0 were chosen by the walk in the cycle before.
+  always @(posedge clk) begin
+    if (!reset && walk_tracing) begin
+      if (dut.buffer_manager.chain_pop && int'(dut.buffer_manager.chain_head.head_cell) == walk_head)
+        walk_started = cycle;
+      if (dut.buffer_manager.slot_phase && dut.buffer_manager.link_read)
+        walk_reads.push_back('{cycle, int'(dut.buffer_manager.link_read_cell),
+                               int'(dut.buffer_manager.walk_port)});
+      if (!dut.buffer_manager.slot_phase && dut.buffer_manager.free_push)
+        walk_pushes.push_back('{cycle, int'(dut.buffer_manager.free_push_cell),
+                                int'(dut.buffer_manager.free_push_port)});
+      if (dut.buffer_manager.allocate)
+        allocations.push_back('{cycle, int'(dut.buffer_manager.free_head_cell),
+                                int'(dut.buffer_manager.in_port)});
+    end
+  end
+
+  function automatic string trace_text(input cell_event_t events [$]);
+    string text;
+    text = "";
+    foreach (events[index])
+      text = {text, $sformatf(" %0d@%0d", events[index].cell_number, events[index].cycle - walk_started)};
+    return text;
+  endfunction
+
+  // All but three cells are held by frames that never end. Port 1 ends a bad
+  // two-cell frame (A, C) around a first cell of port 0 (B), the walk frees A,
+  // and the next first cell of port 1 takes A back at the earliest cycle, while
+  // the walk is freeing C. The walk reads the link of A in the cycle that frees
+  // it, so it still finds C, and A is not handed out before that read returns.
+  task automatic test_replay_walk_link();
+    int    dropped;
+    int    open_frame;
+    int    reused;
+    int    waited;
+    int    cell_a, cell_b, cell_c;
+    int    read_a, push_a, push_c, taken_again;
+    string name;
+    string trace;
+    name = "murphi_walk_link_late";
+    start_test({"replay ", name});
+
+    // Hold all but three cells
+    hold_cells(2, SHARED_CELLS);
+    for (int port = 2; port < NUM_PORTS; port++) hold_cells(port, RESERVED_CELLS);
+    hold_cells(0, RESERVED_CELLS - 1);
+    hold_cells(1, RESERVED_CELLS - 2);
+    @(negedge clk);
+    stream_tag <= '0;
+    repeat (10) @(negedge clk);
+    check(free_cell_count == 3 && shared_free_count == 0,
+          $sformatf("%s: %0d cells and %0d shared cells free after the set-up, 3 and 0 expected", name,
+                    free_cell_count, shared_free_count));
+
+    // Events of the case
+    walk_reads.delete();
+    walk_pushes.delete();
+    allocations.delete();
+    walk_head    = -1;
+    walk_started = -1;
+    walk_tracing = 1;
+    dropped    = new_frame(1, 128);
+    open_frame = new_frame(0, 64);
+    send_cell(1, 1'b1, 1'b0, END_GOOD, dropped, 0);
+    send_cell(0, 1'b1, 1'b0, END_GOOD, open_frame, 0);
+    send_cell(1, 1'b0, 1'b1, END_FCS_ERROR, dropped, 1);
+    @(negedge clk);
+    stream_tag <= '0;
+    repeat (4) @(negedge clk);
+    if (allocations.size() != 3) begin
+      check(0, $sformatf("%s: %0d cells taken by the first three cells", name, allocations.size()));
+      walk_tracing = 0;
+      return;
+    end
+    cell_a    = allocations[0].cell_number;
+    cell_b    = allocations[1].cell_number;
+    cell_c    = allocations[2].cell_number;
+    walk_head = cell_a;
+    frame_ended(dropped, 0, 0, 0, ACTION_BAD_FRAME);
+
+    // The chain is popped in the cycle before the walk frees A. Port 1 has
+    // room again only once the free of A is back in its reservation, and its
+    // lookup a cycle ahead of the allocation must see that room. The first
+    // cell is therefore placed to reach the allocation three cycles after the
+    // walk frees A, the earliest that port 1 can take it, which is also the
+    // cycle in which C reaches the free list.
+    reused = new_frame(1, 64);
+    waited = 0;
+    while (walk_started < 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(walk_started >= 0, {name, ": the dropped chain never reached the walk"});
+    @(negedge clk);
+    drive_cell(1, 1'b1, 1'b0, END_GOOD, reused, 0);
+    @(negedge clk);
+    stream_tag <= '0;
+    repeat (40) @(negedge clk);
+    walk_tracing = 0;
+
+    // Expected end state
+    trace = $sformatf("walk reads%s, walk frees at the list%s, allocations%s (cell@cycle after the chain pop)",
+                      trace_text(walk_reads), trace_text(walk_pushes), trace_text(allocations));
+    if (verbose) $display("%s: A=%0d B=%0d C=%0d, %s", name, cell_a, cell_b, cell_c, trace);
+    check(frame_kind[dropped] == EVENT_NO_DESTINATION && frame_event_cells[dropped] == 2,
+          $sformatf("%s: event %0d with %0d cells", name, frame_kind[dropped], frame_event_cells[dropped]));
+    check(walk_pushes.size() == 2 && walk_pushes[0].cell_number == cell_a && walk_pushes[1].cell_number == cell_c
+          && walk_pushes[0].port == 1 && walk_pushes[1].port == 1,
+          $sformatf("%s: walk frees A then C of port 1 expected, %s", name, trace));
+    check(walk_reads.size() == 1 && walk_reads[0].cell_number == cell_a,
+          $sformatf("%s: one walk read, of the link of A, expected, %s", name, trace));
+    check(allocations.size() == 4 && allocations[3].cell_number == cell_a && allocations[3].port == 1,
+          $sformatf("%s: port 1 must take A again, %s", name, trace));
+    if (walk_pushes.size() == 2 && walk_reads.size() == 1 && allocations.size() == 4) begin
+      read_a      = walk_reads[0].cycle;
+      push_a      = walk_pushes[0].cycle;
+      push_c      = walk_pushes[1].cycle;
+      taken_again = allocations[3].cycle;
+      check(taken_again == push_a + 2 && taken_again <= push_c,
+            $sformatf("%s: port 1 must take A at its first chance, before C can be taken, %s", name, trace));
+      check(read_a == push_a - 1,
+            $sformatf("%s: link of A read %0d cycles after the cycle that freed it, %s", name,
+                      read_a - (push_a - 1), trace));
+      check(taken_again > read_a,
+            $sformatf("%s: A taken again %0d cycles before its link read returned, %s", name,
+                      read_a + 1 - taken_again, trace));
+    end
+
+    check(dut.buffer_manager.frame_open[0] && int'(dut.buffer_manager.frame_head[0]) == cell_b
+          && dut.buffer_manager.frame_cells[0] == 6'd1,
+          $sformatf("%s: port 0 holds %0d cells from cell %0d, B (%0d) expected", name,
+                    dut.buffer_manager.frame_cells[0], dut.buffer_manager.frame_head[0], cell_b));
+    check(dut.buffer_manager.frame_open[1] && int'(dut.buffer_manager.frame_head[1]) == cell_a
+          && dut.buffer_manager.frame_cells[1] == 6'd1,
+          $sformatf("%s: port 1 holds %0d cells from cell %0d, A (%0d) expected", name,
+                    dut.buffer_manager.frame_cells[1], dut.buffer_manager.frame_head[1], cell_a));
+    check(free_cell_count == 1 && dut.buffer_manager.free_head_valid
+          && int'(dut.buffer_manager.free_head_cell) == cell_c,
+          $sformatf("%s: %0d cells free with %0d at the head, C (%0d) alone expected", name, free_cell_count,
+                    dut.buffer_manager.free_head_cell, cell_c));
+    check(port_cell_count[0] == CELL_BITS'(RESERVED_CELLS) && port_cell_count[1] == CELL_BITS'(RESERVED_CELLS - 1)
+          && shared_free_count == 0,
+          $sformatf("%s: ports 0 and 1 charged %0d and %0d cells, %0d shared free", name, port_cell_count[0],
+                    port_cell_count[1], shared_free_count));
+    check(cell_holds(cell_a, reused, 0) && cell_holds(cell_b, open_frame, 0),
+          $sformatf("%s: A or B does not hold the bytes of its new frame", name));
+    check(dut.buffer_manager.link_ram.storage[cell_a][PORT_BITS-1:0] == 0
+          && dut.buffer_manager.link_ram.storage[cell_c][PORT_BITS-1:0] == 0,
+          $sformatf("%s: read count of A or C not zero", name));
+    check(!dut.buffer_manager.walk_active && !dut.buffer_manager.chain_waiting,
+          $sformatf("%s: walk still busy", name));
+    check(ownership_errors == 0, $sformatf("%s: %0d cells allocated or freed twice", name, ownership_errors));
+    check(error_flags == 0, $sformatf("%s: error flags %b", name, error_flags));
+  endtask
+
   // Beats are kept in banks of 1,024, each its own RAM.
   task automatic flip_bits(input int beat, input int first, input int second);
     logic [287:0] word;
@@ -1039,6 +1265,7 @@ module buffer_tb;
     switch_config  = '0;
     tx_open        = '1;
     trace_cell     = -1;
+    walk_tracing   = 0;
     if (!$value$plusargs("test=%s", only)) only = "all";
     verbose = $test$plusargs("verbose");
     if (only == "all" || only == "broadcast") test_broadcast();
@@ -1058,6 +1285,7 @@ module buffer_tb;
     if (only == "all" || only == "ecc")       test_ecc();
     if (only == "all" || only == "abort")     test_replay_abort();
     if (only == "all" || only == "readcount") test_replay_read_count();
+    if (only == "all" || only == "walklink")  test_replay_walk_link();
     if (only == "all" || only == "backlog")   test_chain_backlog();
     if (only == "all" || only == "lost")      test_lost_clocks();
     $display("%0d passed, %0d failed", passed, failed);

@@ -12,13 +12,28 @@ caught=0
 
 plant() {
   name=$1 file=$2 pattern=$3 replacement=$4 test=$5
+  plant_script "$name" "$file" "$test" <<EOF
+s/$pattern/$replacement/
+EOF
+}
+
+# Reads sed expressions from standard input, one a line. Every one of them
+# must change the file, or the fault counts as missed.
+plant_script() {
+  name=$1 file=$2 test=$3
   directory=$build/$name
   rm -rf "$directory"
   mkdir -p "$directory"
   for source in $sources; do cp "$source" "$directory/"; done
   target=$directory/$(basename "$file")
-  sed -i "s/$pattern/$replacement/" "$target"
-  if cmp -s "$file" "$target"; then
+  cat > "$directory/plant.sed"
+  applied=1
+  while IFS= read -r expression; do
+    cp "$target" "$directory/before"
+    sed -i "$expression" "$target"
+    cmp -s "$directory/before" "$target" && applied=0
+  done < "$directory/plant.sed"
+  if [ "$applied" -eq 0 ]; then
     echo "$name: pattern not found"
     missed=$((missed + 1))
     return
@@ -71,6 +86,19 @@ plant replay_abort_drops_chain rtl/core/buffer_manager.sv \
   "\&\& d1_frame.cell_count != 0;" "\&\& d1_frame.cell_count != 0 \&\& d1_frame.status != END_ABORTED;" abort
 plant replay_no_count_forwarding rtl/core/buffer_manager.sv \
   'if (writing \&\& slot.valid' 'if (1'"'"'b0 \&\& slot.valid' readcount
+
+# The walk frees a cell and reads its link two slots later, so that the
+# freed cell is taken again before the read, as in the faulted Murphi model.
+plant_script replay_walk_link_late rtl/core/buffer_manager.sv walklink <<'EOF'
+s/^  logic                 walk_returned;$/&\n  logic [1:0]           walk_freed;      \/\/ slots since the free/
+s/^  assign walk_read = slot_phase \&\& walk_active \&\& walk_left != 1;$/  assign walk_read = slot_phase \&\& walk_active \&\& walk_freed == 2'd2;/
+s/^      walk_returned <= 1'b0;$/&\n      walk_freed    <= 2'd0;/
+s/^        walk_left   <= chain_head.cell_count;$/&\n        walk_freed  <= 2'd0;/
+s/^      end else if (slot_phase \&\& walk_active) begin$/      end else if (slot_phase \&\& walk_active \&\& walk_freed == 2'd0) begin\n        walk_freed <= 2'(walk_left != 1);/
+s/^      end else if (walk_returned) begin$/      end else if (slot_phase \&\& walk_active) begin\n        walk_freed <= walk_freed == 2'd2 ? 2'd0 : 2'd2;\n&/
+s/free_push <= slot_phase ? walk_active :/free_push <= slot_phase ? walk_active \&\& walk_freed == 2'd0 :/
+s/given\[port\] <= slot_phase ? walk_active \&\&/given[port] <= slot_phase ? walk_active \&\& walk_freed == 2'd0 \&\&/
+EOF
 
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]

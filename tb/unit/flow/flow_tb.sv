@@ -307,6 +307,60 @@ module flow_tb;
     end
   end
 
+  // UNDEFINED READS
+  // The memory model returns X for a way read in the cycle it is written, and
+  // --x-assign unique makes that a random word, which never matches a key.
+  // With mixed_reads set, the word is replaced before the fabric register
+  // takes it by one whose every bit comes from the old or the new entry,
+  // whichever agrees with the key being looked up. The block RAM may return
+  // any such mix, and this one matches the key whenever a mix can.
+  bit mixed_reads = 1'b0;
+  int matching_mixes = 0;
+
+  function automatic logic [107:0] mixed_word(input logic [107:0] old_word, input logic [107:0] new_word,
+                                              input logic [71:0] key);
+    logic [107:0] word;
+    word     = new_word;
+    word[89] = old_word[89] | new_word[89];
+    for (int index = 0; index < 72; index++)
+      if (old_word[17 + index] == key[index]) word[17 + index] = old_word[17 + index];
+    if (!new_word[89]) word[16:0] = old_word[16:0];
+    return word;
+  endfunction
+
+  task automatic mix_read(input logic [107:0] old_word, input logic [107:0] new_word, output logic [107:0] word);
+    word = mixed_word(old_word, new_word, dut.read.key);
+    if (word[89] && word[88:17] == dut.read.key) matching_mixes++;
+  endtask
+
+  for (genvar way = 0; way < WAYS; way++) begin : undefined_reads
+    logic [107:0] old_a, old_b, word;
+    logic [8:0]   address_a, address_b;
+    bit           collide_a = 1'b0, collide_b = 1'b0;
+
+    always @(negedge clk) begin
+      if (mixed_reads && dut.read.valid && !dut.read.command) begin
+        if (collide_a) begin
+          mix_read(old_a, dut.ways[way].memory_a.storage[address_a], word);
+          dut.ways[way].memory_a.read_data = word;
+        end
+        if (collide_b) begin
+          mix_read(old_b, dut.ways[way].memory_b.storage[address_b], word);
+          dut.ways[way].memory_b.read_data = word;
+        end
+      end
+
+      collide_a = dut.ways[way].memory_a.write_enable
+               && dut.ways[way].memory_a.write_address == dut.ways[way].memory_a.read_address;
+      collide_b = dut.ways[way].memory_b.write_enable
+               && dut.ways[way].memory_b.write_address == dut.ways[way].memory_b.read_address;
+      address_a = dut.ways[way].memory_a.write_address;
+      address_b = dut.ways[way].memory_b.write_address;
+      old_a     = dut.ways[way].memory_a.storage[address_a];
+      old_b     = dut.ways[way].memory_b.storage[address_b];
+    end
+  end
+
   // DRIVERS
   // Each driver changes its inputs on the falling edge.
   logic [13:0] answer_slot;
@@ -867,6 +921,74 @@ module flow_tb;
     read_back();
   endtask
 
+  // A command, and a lookup offset cycles after it
+  task automatic write_beside_lookup(input logic [2:0] operation, input logic [71:0] key, input logic [16:0] data,
+                                     input logic [71:0] looked_up, input int offset);
+    settle();
+    fork
+      begin
+        repeat (3) @(negedge clk);
+        command(operation, key, data);
+      end
+      begin
+        repeat (offset + 3) @(negedge clk);
+        lookup(frame_for(looked_up), 2);
+      end
+    join
+  endtask
+
+  // A lookup of key K reads the sets of key N while N is written, where N
+  // holds every one bit of K and the two differ by a kernel vector, so that
+  // they share both sets. A mix of the free slot and N, or of N and the
+  // cleared slot, then equals K. K is absent in the first four steps, and in
+  // the last it is present in the other table, where a second match would
+  // change its action.
+  task automatic run_read_during_write();
+    logic [71:0] difference, written, looked_up, filler;
+    string       steps [5];
+    int          pick, mixes_before, wrong;
+    find_kernel();
+    pick       = $urandom_range(kernel.size() - 1);
+    difference = kernel[pick];
+    written    = random_key() | difference;
+    looked_up  = written ^ difference;
+    filler     = written ^ kernel[(pick + 1) % kernel.size()];
+    if (set_a_of(looked_up) != set_a_of(written) || set_b_of(looked_up) != set_b_of(written))
+      fail("the looked-up key does not share the sets of the written key");
+    steps = '{"insert into table a", "delete from table a", "insert into table b", "delete from table b",
+              "insert beside a present key"};
+    mixed_reads = 1'b1;
+    wrong = 0;
+
+    for (int step = 0; step < 5; step++) begin
+      mixes_before = matching_mixes;
+      if (step == 2) command(INSERT, filler, random_action());
+      if (step == 4) command(INSERT, looked_up, numbered_action(1));
+      for (int offset = 3; offset <= 7; offset++) begin
+        if (step % 2 == 0) begin
+          if (model_find(written) >= 0) command(DELETE, written);
+          write_beside_lookup(INSERT, written, numbered_action(2), looked_up, offset);
+        end else begin
+          if (model_find(written) < 0) command(INSERT, written, numbered_action(2));
+          write_beside_lookup(DELETE, written, '0, looked_up, offset);
+        end
+      end
+      settle();
+      if (matching_mixes == mixes_before) begin
+        wrong++;
+        $display("  %s: no lookup read a way while it was written", steps[step]);
+      end else if (step == 2 && model_find(written) < TABLE_SLOTS) begin
+        wrong++;
+        $display("  %s: the written key did not go to table b", steps[step]);
+      end
+    end
+    mixed_reads = 1'b0;
+    settle();
+    $display("  read_during_write: %0d reads during a write could match the looked-up key, %0d lookups collided",
+             matching_mixes, collided_lookups);
+    if (wrong != 0) fail("a step did not set up its read during a write");
+  endtask
+
   // The CRC above against the address-table vectors of the specification
   task automatic check_crc();
     logic [59:0] keys [4] = '{{12'd1, 48'h0011_2233_4455}, {12'd1, 48'hFFFF_FFFF_FFFF},
@@ -913,6 +1035,7 @@ module flow_tb;
       "back_to_back":     run_back_to_back();
       "interleave":       run_interleave();
       "stash_neighbours": run_stash_neighbours();
+      "read_during_write": run_read_during_write();
       default:            fail({"unknown scenario ", scenario});
     endcase
     settle();

@@ -65,12 +65,15 @@ The memories are declared without a defined read-during-write result (`no_rw_che
 | back_to_back | inserts, replacements and deletes that each change the entry, and read slots, for a key in a set and a key in the stash, with four lookups of that key starting at every offset from 3 cycles before the command to 10 after | 114 lookups took a command's outcome |
 | interleave | 20,008 lookups at one every second cycle (with a gap one time in sixteen) and about 4,300 commands back to back on 80 keys, 48 of them in two pairs of sets, read-back | 178 refused, about 100 lookups took a command's outcome, about 280 read a way being written, about 870 commands waited behind a lookup |
 | stash_neighbours | a key in the stash beside its 72 single-bit neighbours, seven at a time, after both sets of each were filled with keys that hash to them, every stash key looked up by frame and by command, read-back | 11 batches, 828 filler keys, 0 wrong actions |
+| read_during_write | a key inserted into and deleted from table a, then table b, then inserted beside a present key, each five times with a lookup of a second key 3 to 7 cycles after the command | 5 lookups read a way while it was written, each of the 5 undefined words equal to the looked-up key, 0 wrong |
 
 The frames of every scenario carry their key in a random form where the key allows a choice (untagged or priority-tagged for the default VID, L3_OTHER with a stray IP protocol, `l4_valid` clear with stray ports). The colliding keys differ by vectors of the kernel of both set functions over the EtherType, IP protocol and port bits, found by elimination, so that frames can carry them.
 
 Keys one bit apart share no set, except a pair that differs only in key bit 64 (VID bit 8), which leaves the table b index unchanged. `fields` therefore exercises the compare of a set only for that bit, and the stash compare not at all. `stash_neighbours` fills both sets of a key and of each neighbour with colliding keys first, so that every one of them goes to the stash. Its actions carry their number and its complement. Two entries that both match return the OR of their actions, which then equals neither.
 
-The tests run with `+verilator+rand+reset+2`, so the memories start with random contents and every X read is random. Faults are planted in copies of the RTL under `build/flow/mutants` from `mutants.txt` by `make -f rtl/core/flow.mk flow-mutants`. A fault is caught when one of the tests named on its line fails. The last run on the present RTL and testbench caught all 19 faults.
+`read_during_write` gives the mask of a way read while it is written a failing case. A random X never matches a key, so there the testbench replaces the undefined word before the fabric register takes it. Every bit of the replacement comes from the old or the new entry, whichever agrees with the key being looked up. The block RAM may return any such word. The written key N holds every one bit of the looked-up key K and the two differ by one kernel vector, so they share both sets, and a mix of N with a free or a cleared slot equals K. K is absent in the first four steps, so a lookup that takes the way gets a wrong hit. In the last step K is present in the other table, and a second match changes its action.
+
+The tests run with `+verilator+rand+reset+2`, so the memories start with random contents and every X read is random. Faults are planted in copies of the RTL under `build/flow/mutants` from `mutants.txt` by `make -f rtl/core/flow.mk flow-mutants`. A fault is caught when one of the tests named on its line fails. The last run on the present RTL and testbench caught all 21 faults.
 
 | Fault | Caught by | First error |
 |---|---|---|
@@ -87,6 +90,7 @@ The tests run with `+verilator+rand+reset+2`, so the memories start with random 
 | `protocol_not_zeroed`, `ports_not_zeroed` | fields | miss on the zeroed key |
 | `compare_skips_ethertype_bit` | stash_neighbours | the neighbour across EtherType bit 0 taken for a replace of the base key |
 | `clear_half_the_sets` | fill | first insert sent to table b by a set a left uncleared |
+| `no_read_write_mask_a`, `no_read_write_mask_b` | read_during_write | hit on the absent key whose mix was read, and for table a also the OR of two actions on the present key |
 
 ## Out-of-context results
 
@@ -122,7 +126,8 @@ The worst path has the same shape in both, so we read the drop as a different pl
 ## Open points
 
 - `clear_half_the_sets` was missed on the first run, because the memories started at zero without `+verilator+rand+reset+2`. The option was then added to the runs. `read_slot_stash_way` did not apply after a change of alignment and its expression was corrected. `back_to_back` did not catch `no_pending_override` at first, because most of its commands left the entry as it was. It now changes the entry with every command. `compare_skips_ethertype_bit` was missed until `stash_neighbours` was added.
-- The masking of a way read while it is written has no failing case in simulation. A random X never matches a key, so removing the mask passes every scenario.
+- The masking of a way read while it is written fails only in `read_during_write`, where the testbench chooses the undefined word. In every other scenario a random X never matches a key, so removing the mask passes them.
+- After the CRC moved into `rtl/lib/set_hash.sv`, the fault runner did not copy that file, so none of the 19 faults built, and `hash_b_wrong_bits` no longer applied to `flow_table.sv`. The runner now copies `set_hash.sv`, and that fault is planted there, with table b taking CRC bits 25:17 as before.
 - The model shares its author with the RTL. The placement counts of `collide`, the single-bit neighbours and the VID cases carry expected values of their own to guard against a shared misreading.
 - A refusal is not counted here. FT_RESULT bit 1 and the IRQ_STATUS toggle belong to the register decoder, from `command_refused`.
 - The fill figure is one fill. The refusal rate over many fills comes from the model program behind `make table-fill`.
