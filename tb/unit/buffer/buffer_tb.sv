@@ -779,6 +779,140 @@ module buffer_tb;
     check(frames_checked >= 150, $sformatf("close toggle: %0d frames received", frames_checked));
   endtask
 
+  // CLOSE BETWEEN PICK AND SELECT
+  // The first new-frame pick of window_port after arming, the first cycle
+  // from that pick on in which its FIFO was closed, and the cell select of
+  // the pick. A cycle is numbered by the count at the edge that ends it.
+  int window_port = -1;
+  int window_pick;
+  int window_close;
+  int window_select;
+  bit window_open_at_select;
+  bit window_was_closed;
+  int closed_credit_errors;  // credit counts other than four after a closed cycle
+
+  always @(posedge clk) begin
+    if (!reset && window_port >= 0) begin
+      if (window_was_closed && dut.egress_scheduler.credit[window_port] != 3'd4) closed_credit_errors++;
+      window_was_closed = !tx_open[window_port];
+
+      if (window_pick < 0 && dut.egress_scheduler.choose && dut.egress_scheduler.grant[window_port]
+          && dut.egress_scheduler.candidates_new)
+        window_pick = cycle;
+      if (window_pick >= 0 && window_close < 0 && !tx_open[window_port]) window_close = cycle;
+      if (window_pick >= 0 && window_select < 0 && dut.egress_scheduler.select
+          && dut.egress_scheduler.pick_new && int'(dut.egress_scheduler.pick_port) == window_port) begin
+        window_select         = cycle;
+        window_open_at_select = tx_open[window_port];
+      end
+    end
+  end
+
+  // The close is driven from the pick as the scheduler makes it (choose) or
+  // as it leaves on pick_valid one cycle later.
+  task automatic close_in_window(input int port, input bit at_pick, input int closed_cycles,
+                                 input int lost);
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (waited < 2000
+           && !(at_pick ? dut.egress_scheduler.choose && dut.egress_scheduler.grant[port]
+                          && dut.egress_scheduler.candidates_new
+                        : dut.egress_scheduler.pick_valid && dut.egress_scheduler.pick_new
+                          && int'(dut.egress_scheduler.pick_port) == port)) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited < 2000, $sformatf("close after pick: no new frame picked for port %0d", port));
+    tx_open[port] <= 1'b0;
+    if (verbose) $display("%0d: port %0d closed, %0d-cycle close", cycle, port, closed_cycles);
+
+    // The lost frame leaves the expected list before any beat of it could arrive
+    if (expected_count(port) != 0 && expected_ids[port][expected_head[port] % MAX_FRAMES] == lost)
+      expected_head[port]++;
+    else
+      check(0, $sformatf("close after pick: frame %0d is not next for port %0d", lost, port));
+
+    repeat (closed_cycles) @(negedge clk);
+    tx_open[port] <= 1'b1;
+  endtask
+
+  // Two frames are queued for port 5 and its FIFO closes after the first
+  // one's first cell is picked but before that cell is selected. The first
+  // frame is lost with its cells read and freed, and the second one is sent
+  // whole. Closes of one or two cycles never come from the FIFO reset, which
+  // holds tx_open low for at least five cycles, but they are the only ones
+  // that reopen before the select. Each case therefore starts with an idle
+  // close of eight cycles, so that the drain count is zero and a short close
+  // cannot hand the scheduler a stale one.
+  task automatic test_close_after_pick();
+    bit at_pick       [5];
+    int closed_cycles [5];
+    int lost_length   [5];
+    start_test("transmit FIFO closed between a pick and its cell select");
+    at_pick       = '{1, 0, 1, 1, 0};
+    closed_cycles = '{6, 6, 2, 1, 1};
+    lost_length   = '{300, 64, 300, 130, 300};
+    closed_credit_errors = 0;
+    window_port = 5;
+
+    for (int case_number = 0; case_number < 5; case_number++) begin
+      int    lost;
+      int    kept;
+      int    received_before;
+      bit    reopens;
+      string closed_from;
+      string name;
+      closed_from = at_pick[case_number] ? "the pick" : "the cycle after the pick";
+      name        = $sformatf("close after pick, %0d-cycle close from %s", closed_cycles[case_number],
+                              closed_from);
+      reopens     = closed_cycles[case_number] + (at_pick[case_number] ? 0 : 1) <= 2;
+
+      // Idle close
+      @(negedge clk);
+      tx_open[5] <= 1'b0;
+      repeat (8) @(negedge clk);
+      tx_open[5] <= 1'b1;
+      repeat (8) @(negedge clk);
+
+      // Two frames held, then released together
+      received_before = frames_checked;
+      send_frame(0, lost_length[case_number], 1 << 5, -1, 0, END_GOOD, lost);
+      send_frame(1, 200, 1 << 5, -1, 0, END_GOOD, kept);
+      window_pick   = -1;
+      window_close  = -1;
+      window_select = -1;
+      fork
+        close_in_window(5, at_pick[case_number], closed_cycles[case_number], lost);
+        release_held();
+      join
+      wait_quiet(name);
+      check_idle(name);
+
+      // Window hit
+      if (verbose)
+        $display("%s: pick at %0d, closed from %0d, select at %0d", name, window_pick, window_close,
+                 window_select);
+      check(window_pick >= 0 && window_close == window_pick + (at_pick[case_number] ? 0 : 1)
+            && window_select == window_pick + 2 && window_open_at_select == reopens,
+            $sformatf("%s: pick at %0d, closed from %0d, select at %0d, open at the select %0b", name,
+                      window_pick, window_close, window_select, window_open_at_select));
+
+      // Outcome
+      check(frame_kind[lost] == EVENT_QUEUED && frame_kind[kept] == EVENT_QUEUED,
+            $sformatf("%s: events %0d and %0d", name, frame_kind[lost], frame_kind[kept]));
+      check(frames_checked == received_before + 1,
+            $sformatf("%s: %0d frames received, only the second one expected", name,
+                      frames_checked - received_before));
+      check(dut.egress_scheduler.credit[5] == 3'd4,
+            $sformatf("%s: %0d credits once idle", name, dut.egress_scheduler.credit[5]));
+    end
+
+    check(closed_credit_errors == 0,
+          $sformatf("close after pick: credits other than four %0d times while closed", closed_credit_errors));
+    window_port = -1;
+  endtask
+
   // Short frames of four ports interleaved, with every decision as late as
   // allowed, fill the decision wait as far as the stream can.
   task automatic test_decision_wait();
@@ -1280,6 +1414,7 @@ module buffer_tb;
     if (only == "all" || only == "drops")     test_drops();
     if (only == "all" || only == "closed")    test_closed_port();
     if (only == "all" || only == "toggle")    test_close_toggle();
+    if (only == "all" || only == "pickclose") test_close_after_pick();
     if (only == "all" || only == "wait")      test_decision_wait();
     if (only == "all" || only == "priority")  test_priority();
     if (only == "all" || only == "ecc")       test_ecc();

@@ -74,8 +74,11 @@ plant chain_walk_short rtl/core/buffer_manager.sv \
   "walk_active \&\& walk_left != 1;" "walk_active \&\& walk_left > 2;" drops
 plant closed_port_charged rtl/core/egress_scheduler.sv \
   "charged = taken \&\& !(!candidates_new \&\& discard\[port\]);" "charged = taken;" closed
+# Only a close of one or two cycles between the pick and the select tells
+# this fault apart. The FIFO reset never closes tx_open for fewer than five
+# cycles, so in the whole switch the fault is equivalent.
 plant close_after_pick_written rtl/core/egress_scheduler.sv \
-  "tx_open\[pick_port\] \&\& !pick_cancel" "tx_open[pick_port]" toggle
+  "tx_open\[pick_port\] \&\& !pick_cancel" "tx_open[pick_port]" pickclose
 plant no_frame_release rtl/core/buffer_manager.sv \
   "count_write \&\& write_free \&\& write_last;" "1'b0;" broadcast
 plant chain_queue_shallow rtl/core/buffer_manager.sv \
