@@ -159,7 +159,11 @@ a port waiting to start a frame.
 A transmit FIFO reset (from either side) returns every credit, including the
 credits of cells that were picked but not yet written. The scheduler holds the
 port's credit count at four while ``tx_open`` is low and discards the writes of
-that time, so the port reopens with exactly four credits.
+that time, so the port reopens with exactly four credits. The scheduler relies on a
+close lasting longer than its two-beat pipeline. The FIFO reset holds ``tx_open`` low
+for at least five core cycles (three reset stages and a two-stage synchronizer), and a
+close of one cycle right after a select would let the second beat of a cancelled cell
+into the reopened FIFO.
 
 Clocks
 ------
@@ -1914,10 +1918,13 @@ chain, a walk that reads a link after the free) was caught. Each counterexample 
 kept as a directed case in ``tests/cases/murphi_*.txt``. The buffer unit test replays
 the abort and read-count cases and the parse unit test the three context cases, and
 each replay fails on a copy with its fix taken out (``make buffer-mutants`` and
-``make parse-mutants``). The case of the walk that reads a link after the free is not
-replayed: at full size it needs all but three cells held, and even then the reused
-cell's link is rewritten only by its frame's second allocation, which the case never
-reaches, so a late read would not show.
+``make parse-mutants``). The case of the walk that reads a link after the free is
+replayed at full size, with 1,533 cells held so that the dropped chain's first cell is
+taken again by port 1's next frame at the earliest cycle. Taking a cell does not rewrite
+its link, so a late read still returns the old link and the outcome is the same. The
+replay therefore also checks the timing rule: the link is read in the cycle that frees
+the cell, and the cell is not handed out again before that read returns. The planted
+late read is caught by that rule alone.
 
 The models fixed these rules, which the sections above rely on:
 

@@ -81,15 +81,15 @@ handling, and the soft resets of every domain.
 |---|---|---|
 | `make ci` from a clean checkout, empty HOME | every stage passed, in 24.4 minutes (seven place-and-route runs sharing the machine) and in 25.1 minutes | commits 9c23011 and 3451de8 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
-| Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 306 + 65, address table and forwarding 23, flow table 7, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 75f8717 |
-| Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 13/13, address table 29/29, flow table 19/19, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
+| Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215 |
+| Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
 | Top-level CI scenarios, seed 1 | 59 passed, 0 failed (38 scenarios, 21 planted-fault cases) | commit 9c23011, in the clean-checkout CI run |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
 | Line coverage of rtl/ from the testbench | 93.3 % (2,761 of 2,958 lines), target 90 %, 21 coverage cases passed | RTL of b83d05b |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | RTL of b83d05b |
 | Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, FREE_CELLS and 7 counters over SPI, passed (345 s); a planted netlist fault caught | tree of f3ec7d3 with uncommitted buffer and statistics edits |
-| Murphi models | no error; every planted fault caught; five of six counterexamples replayed by unit tests | runs/murphi-models.md |
+| Murphi models | no error; every planted fault caught; six of six counterexamples replayed by unit tests, the walk-link-late one caught only by its timing check | runs/murphi-models.md, commit c049e5c |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
@@ -156,9 +156,13 @@ Each item stays here until it is closed, with the reason it is open.
    function only; Icarus could not elaborate the netlist with the block RAM model, so no four-state
    gate-level run exists. It takes about 23 minutes with synthesis and is not in CI. Its DP16KD
    model covers only the modes synthesis uses here and stops the run on any other.
-6. **One Murphi counterexample not replayed.** The walk that reads a link after the free needs all
-   but three cells held at full size, and the reused cell's link is rewritten only by its frame's
-   second allocation, so a late read would not show in a unit test.
+6. **Walk-link-late replay shows the fault by timing only.** The replay holds 1,533 cells, but
+   taking a cell does not rewrite its link, so a late read returns the old link and the outcome
+   is the same; the planted late read fails only the replay's timing check (commit c049e5c).
+   In the buffer fault list, close_after_pick_written is caught by a one- or two-cycle close that
+   the FIFO reset never makes (it holds a close for at least five core cycles), so that fault is
+   equivalent in the whole switch (commit 73c7215). The flow-table fault runner had failed to
+   build any row from commit 75f8717 until c049e5c, so the 19 of 19 figure before it was stale.
 7. **The R17 drop onset is not predicted.** The specification derives about 0.97 s for a +100 ppm
    sender into a -100 ppm switch; the model does not predict it and the longest run is 30.9 ms.
 8. **The queue limit counts an egress port's four queues together.** The RTL and the model limit
@@ -172,9 +176,7 @@ Each item stays here until it is closed, with the reason it is open.
    `*_all_counters` rows of tb_full.list were not run; CI reads every counter only in smoke.
 10. **Checks not yet seen to fail on a bad input.** In the top-level testbench: the MISO, reserved
    status bit and DEVICE_ID checks, `irq_n` low with every interrupt disabled, the MDIO timing
-   checks, and the clock-hold check's "not held" and "still held" branches. In the flow table, the
-   mask of a way read while it is written has no failing case (a random unknown never matches a
-   key).
+   checks, and the clock-hold check's "not held" and "still held" branches.
 11. **Coverage gaps.** The core register decoder is at 66.7 % and the register bridge at 77.6 % of
    their lines, because no top-level scenario issues address-table commands or lets a core access
    time out; the unit tests cover both (`make stats-test`, `make mgmt-test`).
