@@ -258,7 +258,9 @@ apart, and their order is free otherwise.
      - The SPI transfer under way is abandoned. A core access that the core had
        accepted completes on the core side with the address and data it copied,
        and its answer is lost.
-     - The next transfer framed after the reset is served normally.
+     - A transfer whose CS_N falls in the first management clock cycle after the
+       reset is ignored (MISO stays released). The next transfer framed after that
+       is served normally.
    * - two learns into one set in consecutive slots
      - The second sees the first's way taken and uses another way, the other set
        or the stash.

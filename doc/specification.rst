@@ -1498,7 +1498,9 @@ behind it is in reset:
 
 * A receive MAC takes a frame only if it saw the line idle after its reset and its
   FIFO is open on both sides and the core is ready when the SFD arrives. Any other
-  frame is discarded whole and counted.
+  frame is discarded whole and counted in RX_DISCARDED, except a frame already under
+  way when the MAC leaves reset, which is ignored until the line is idle and not
+  counted.
 * ``rx_words_available`` reads zero while a receive FIFO is closed.
 * ``tx_open`` is low while a transmit FIFO is closed, and a transmit MAC starts no
   frame while its FIFO is closed.

@@ -72,10 +72,24 @@ bool Checker::begin(const std::string& scenario, uint32_t seed) {
 }
 
 bool Checker::plant(const std::string& fault) {
-  if (fault != "threshold_high") return false;
-  plant_threshold_high_ = true;
-  setup_ = setup_writes(scenario_, programmed_shift());
-  return true;
+  if (fault == "threshold_high") {
+    plant_threshold_high_ = true;
+    setup_ = setup_writes(scenario_, programmed_shift());
+    return true;
+  }
+  if (fault == "unseen_expected") {
+    for (int port = 0; port < NUM_PORTS; port++) {
+      auto& frames = scenario_.frames[size_t(port)];
+      for (size_t i = 0; i < frames.size(); i++) {
+        if (frames[i].fate != FATE_UNSEEN || frames[i].erased) continue;
+        frames[i].fate = FATE_NORMAL;
+        auto& order = parse_order_[size_t(port)];
+        order.insert(std::upper_bound(order.begin(), order.end(), int(i)), int(i));
+        return true;
+      }
+    }
+  }
+  return false;
 }
 
 // The register field is three bits, signed
@@ -158,6 +172,11 @@ int Checker::frame_gap(int port) const {
 int Checker::frame_rx_error(int port) const {
   const GeneratedFrame* frame = current(port);
   return frame ? frame->rx_error : -1;
+}
+
+int Checker::frame_at_release(int port) const {
+  const GeneratedFrame* frame = current(port);
+  return frame && frame->at_release ? 1 : 0;
 }
 
 int Checker::clock_ppm(int port) const {

@@ -836,17 +836,26 @@ void pulled_cable(Plan& plan, int trigger, bool walk, unsigned pulled, bool wors
 }
 
 // Cells of one port meet in consecutive slots only when two of them are
-// complete at once and no other port has a cell ready. The cells of a long
-// frame arrive a cell time apart, so the stop is put on a 65-byte frame,
-// whose first cell is published in a burst with its last word right behind,
-// while the other ports pause. The frame behind it is cut on the pins with
-// fewer than 64 bytes, so the abort finds no frame open.
-void pulled_back_to_back(Plan& plan) {
+// complete at once and no other port has a cell ready, which a 65-byte frame
+// gives with its last word right behind its first cell. The clock is stopped
+// when that second cell takes its context from the write-back register. To
+// let the 1,518-byte frame behind it pass 64 bytes before the stop, the
+// other eleven ports each end a 64-byte frame around the pair's first cell,
+// and a 64-byte frame of port 3 before them makes it the last port in the
+// round, so the pair waits eleven slots. Port 4 ends its frame one byte time
+// ahead of the pair's first cell, so that it still comes first in the round.
+// The long frame follows the pair after 7 idle bytes rather than 12, which
+// the MAC takes because it needs only one idle byte. The receive FIFO
+// publishes the first 64 bytes of a frame one word per receive cycle, and
+// only with the shorter gap is the long frame's first cell complete before
+// the stop. That needs exact timing, so every clock runs at its nominal rate.
+void pulled_back_to_back(Plan& plan, Scenario& scenario) {
   const int port = 3;
   const unsigned others = ALL_PORTS & ~(1u << port);
   const long pause = 200;
   uint64_t to = station_mac(port ^ 1, 1);
   uint64_t from = station_mac(port, 1);
+  scenario.clock_ppm_tenths.fill(0);
 
   long start = plan.announce(ALL_PORTS, 0);
   background(plan, others, start, 30, false);
@@ -855,16 +864,26 @@ void pulled_back_to_back(Plan& plan) {
   long quiet = 0;
   for (int other = 0; other < NUM_PORTS; other++) quiet = std::max(quiet, plan.time(other));
   quiet += pause;
-  GeneratedFrame& pair = plan.send(port, udp4(to, from, 65), quiet);
+  plan.send(port, udp4(to, from, 64), quiet);
+  long pair_start = quiet + pause;
+  GeneratedFrame& pair = plan.send(port, udp4(to, from, 65), pair_start);
   int index = int(&pair - &plan.frames(port)[0]);
-  plan.act(quiet, ACTION_STOP_BACK_TO_BACK, port, 0, uint32_t(index));
-  GeneratedFrame& cut = plan.send(port, udp4(to, from, 1518));
+  // In round order from port 4, 2 byte times apart, which is faster than the
+  // arbiter serves them, so that no cell falls behind the round and slips in
+  // between the pair.
+  for (int turn = 0; turn < NUM_PORTS - 1; turn++) {
+    int other = (port + 1 + turn) % NUM_PORTS;
+    plan.send(other, udp4(station_mac(other ^ 1, 1), station_mac(other, 1), 64), pair_start - 1 + 2 * turn);
+  }
+  plan.act(pair_start, ACTION_STOP_BACK_TO_BACK, port, 0, uint32_t(index));
+  GeneratedFrame& cut = plan.send(port, udp4(to, from, 1518), -1, -5);
   cut.fate = FATE_ABORTABLE;
+  cut.abort_required = true;
 
-  long restart = quiet + 60 * MICROSECOND_BYTES;
+  long restart = pair_start + 60 * MICROSECOND_BYTES;
   plan.act(restart, ACTION_RX_CLOCK_START, port, 0, 0);
   plan.resume(port, restart);
-  background(plan, others, quiet + pause, 90, false);
+  background(plan, others, pair_start + pause + 10, 90, false);
   after_return(plan, port);
   plan.read(-1, REG_PORT_CLOCK_STATUS);
   plan.read_counters(1u << port);
@@ -903,31 +922,64 @@ void reset_tx_alone(Plan& plan, Scenario&) {
   plan.read_counters(ALL_PORTS);
 }
 
+// The port's bit is set in the middle of a long frame and cleared after that
+// frame's end. The next frame waits on the pins until the port leaves reset
+// and reaches the MAC in its first cycle, before the MAC has seen the line
+// idle, so it is skipped whole and not counted.
 void reset_rx_port_alone(Plan& plan, Scenario&) {
   const int port = 4;
+  uint64_t to = station_mac(port ^ 1, 1);
+  uint64_t from = station_mac(port, 1);
   long start = plan.announce(ALL_PORTS, 0);
   background(plan, ALL_PORTS & ~(1u << port), start, 150, false);
-  plan.send(port, udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 300), start);
-  GeneratedFrame& cut = plan.send(port, udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 1518), -1);
+  plan.send(port, udp4(to, from, 300), start);
+  GeneratedFrame& cut = plan.send(port, udp4(to, from, 1518), -1);
   cut.fate = FATE_ABORTABLE;
   long at = plan.time(port) - 800;
-  soft_reset(plan, at, 1u << (16 + port));
-  plan.resume(port, at + 2 * MICROSECOND_BYTES);
+  long clear = plan.time(port) + 2 * MICROSECOND_BYTES;
+  plan.write(at, REG_SOFT_RESET, 1u << (16 + port));
+  plan.write(clear, REG_SOFT_RESET, 0);
+
+  GeneratedFrame& first = plan.send(port, udp4(to, from, 200), clear - MICROSECOND_BYTES);
+  first.at_release = true;
+  first.fate = FATE_UNSEEN;
   after_return(plan, port);
   plan.read_counters(1u << port);
 }
 
-// Four ports send port 0 more than it can send on, so its queue still holds
-// a backlog when the core is reset 5 us after the last frame has arrived.
-// The frame on port 0's wire ends with TX_ER and the backlog is lost.
+// Four ports send port 0 more than it can send on, so its queue holds a
+// backlog, and every port is in the middle of a long frame when the core is
+// reset. Each port's frame before that one ends at least 3 us ahead of the
+// reset, beyond the 2 us in which its decision and counts are taken, so it is
+// switched and then lost with the queues. The long frames and those sent
+// while the ports are held are discarded whole and never counted. Ports 6
+// and 7 hold a frame on the pins until they leave reset, so that it reaches
+// the MAC in its first cycle and is skipped.
 void reset_core_alone(Plan& plan, Scenario&) {
   long start = plan.announce(ALL_PORTS, 0);
   background(plan, ALL_PORTS, start, 20, false);
   for (int port = 2; port <= 5; port++)
     for (int k = 0; k < 5; k++) plan.send(port, udp4(station_mac(0, 1), station_mac(port, 1), 1518));
-  long at = 0;
-  for (int port = 0; port < NUM_PORTS; port++) at = std::max(at, plan.time(port));
-  at += 5 * MICROSECOND_BYTES;
+  long busy = 0;
+  for (int port = 0; port < NUM_PORTS; port++) busy = std::max(busy, plan.time(port));
+  long at = busy + 10 * MICROSECOND_BYTES;
+
+  Prng& prng = plan.prng();
+  for (int port = 0; port < NUM_PORTS; port++) {
+    uint64_t to = station_mac((port + 1) % NUM_PORTS, 1);
+    uint64_t from = station_mac(port, 1);
+    GeneratedFrame& cut = plan.send(port, udp4(to, from, 1518), at - 4 * MICROSECOND_BYTES - 50 * port);
+    cut.fate = FATE_UNSEEN;
+    for (int k = 0; k < 3; k++) {
+      GeneratedFrame& held = plan.send(port, udp4(to, from, prng.range(64, 600)));
+      held.fate = FATE_UNSEEN;
+    }
+    if (port == 6 || port == 7) {
+      GeneratedFrame& first = plan.send(port, udp4(to, from, 300), at + 60 * MICROSECOND_BYTES);
+      first.at_release = true;
+      first.fate = FATE_UNSEEN;
+    }
+  }
   soft_reset(plan, at, 1u << 0);
   plan.expect(at + 2 * MICROSECOND_BYTES, REG_FREE_CELLS, 0);
 
@@ -936,7 +988,7 @@ void reset_core_alone(Plan& plan, Scenario&) {
   long again = at + 250 * MICROSECOND_BYTES;
   long resumed = plan.announce(ALL_PORTS, again);
   background(plan, ALL_PORTS, resumed, 20, false);
-  plan.read_counters(0x3);
+  plan.read_counters(0x43);
 }
 
 void spi_during_core_reset(Plan& plan, Scenario&) {
@@ -951,12 +1003,16 @@ void spi_during_core_reset(Plan& plan, Scenario&) {
   plan.read(at + 4000 + 100 * MICROSECOND_BYTES, REG_ADDRESS_COUNT);
 }
 
+// Two reads are served during the 50 us unlock. The third completes its
+// address phase in the first mgmt_clk cycle after the core reset ends, about
+// 10 us after the lock returns, while the core initialises.
 void spi_during_pll_unlock(Plan& plan, Scenario&) {
   long start = plan.announce(0x3, 0);
   long at = start + 5 * MICROSECOND_BYTES;
-  plan.act(at, ACTION_PLL_UNLOCK, 0, 0, 20000);
+  plan.act(at, ACTION_PLL_UNLOCK, 0, 0, 50000);
   plan.expect(at + 500, REG_FREE_CELLS, 0);
   plan.expect(at + 1000, 0x0000, 0x53570C01);
+  plan.act(at + 1100, ACTION_SPI_AT_CORE_RESET_END, 0, REG_FREE_CELLS, 0);
   plan.read(at + 200 * MICROSECOND_BYTES, REG_FREE_CELLS);
   long again = at + 300 * MICROSECOND_BYTES;
   for (int port : {0, 1}) plan.resume(port, again);
@@ -965,12 +1021,17 @@ void spi_during_pll_unlock(Plan& plan, Scenario&) {
 
 // A management reset between the key writes and the command of an insert.
 // The core is reset with it, so the table ends empty until a whole insert.
+// The first transfer after the reset has CS_N falling in the first mgmt_clk
+// cycle, which the slave cannot tell from a transfer already under way, so
+// its write of IRQ_ENABLE is ignored.
 void mgmt_reset_mid_table_write(Plan& plan, Scenario&) {
   FlowKey key = flow_key(1, 1, 0x0800, 17, 0x4000, 0x0800);
   long at = 1000;
   plan.write(at, REG_FT_KEY_L4, uint32_t(key.low & 0xFFFFFFFF));
   plan.write(at + 3000, REG_FT_KEY_TYPE, uint32_t((key.low >> 32) & 0xFFFFFF));
   plan.write(at + 6000, REG_SOFT_RESET, 1u << 31);
+  plan.act(at + 6100, ACTION_SPI_AT_MGMT_RESET_END, 0, REG_IRQ_ENABLE, 0x1F);
+  plan.expect(at + 6200, REG_IRQ_ENABLE, 0);
   plan.read(at + 300 * MICROSECOND_BYTES, REG_FLOW_COUNT);
   plan.flow_insert(at + 320 * MICROSECOND_BYTES, key, FLOW_DROP);
   plan.read(-1, REG_FLOW_COUNT);
@@ -1041,7 +1102,7 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"pulled_cable_first_cell", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_FIRST_CELL, false, 1 << 3, false); }, 0}},
       {"pulled_cable_between_beats", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_BETWEEN_BEATS, false, 1 << 3, false); }, 0}},
       {"pulled_cable_last_cell", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_LAST_CELL, false, 1 << 3, false); }, 0}},
-      {"pulled_cable_back_to_back", {[](Plan& p, Scenario&) { pulled_back_to_back(p); }, 0}},
+      {"pulled_cable_back_to_back", {pulled_back_to_back, 0}},
       {"pulled_cable_ipv6_walk", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_IPV6_WALK, true, 1 << 3, false); }, 0}},
       {"pulled_cable_two_ports", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_FIRST_CELL, false, (1 << 3) | (1 << 8), false); }, 0}},
       {"pulled_cable_all_ports", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_LAST_CELL, false, 1 << 3, true); }, 0}},

@@ -321,6 +321,7 @@ struct GeneratedFrame {
   int fate = FATE_NORMAL;
   int clock_restart = 0;       // the gap counts from a receive clock start
   bool abort_required = false; // its clock is stopped inside the core, so it must be aborted
+  bool at_release = false;     // held after its gap until its port's reset ends, see model_frame_at_release
   bool receive_error_kept() const;  // RX_ER ends the frame before the MAC does
   int stored_length() const;
 };
@@ -330,6 +331,7 @@ void classify_frame(GeneratedFrame& frame);  // status and erasure as the MAC en
 // REGISTERS
 constexpr int REG_SOFT_RESET = 0x0008;
 constexpr int REG_IRQ_STATUS = 0x000C;
+constexpr int REG_IRQ_ENABLE = 0x0010;
 constexpr int REG_SWITCH_CONFIG = 0x1000;
 constexpr int REG_AGING_TIME = 0x1004;
 constexpr int REG_PORT_CLOCK_STATUS = 0x1008;
@@ -411,6 +413,7 @@ class Checker {
   int frame_byte(int port, int index) const;
   int frame_gap(int port) const;
   int frame_rx_error(int port) const;
+  int frame_at_release(int port) const;
   int clock_ppm(int port) const;
 
   void parse_result(const ParseResult& result);

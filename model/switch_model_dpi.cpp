@@ -45,6 +45,8 @@ int model_frame_gap(int port) { return checker().frame_gap(port); }
 
 int model_frame_rx_error(int port) { return checker().frame_rx_error(port); }
 
+int model_frame_at_release(int port) { return checker().frame_at_release(port); }
+
 int model_clock_ppm(int port) { return checker().clock_ppm(port); }
 
 void model_parse_result(const svBitVecVal* result) {

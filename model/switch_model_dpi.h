@@ -26,6 +26,15 @@ enum ModelActionKind {
   ACTION_PLL_UNLOCK = 7,         // hold the PLL lock low (stop ref_clk) for data ns
   ACTION_WAIT_IDLE = 8,          // wait until the buffer has drained, as before the final reads
 
+  // Accesses placed on the first cycle after a reset ends. The testbench
+  // waits for the release inside the design and times the transfer so that
+  // it reaches the port's first flop in that cycle.
+  ACTION_SPI_AT_MGMT_RESET_END = 9,   // write data to address with CS_N falling in the first mgmt_clk
+                                      // cycle after the management reset, the transfer must be ignored
+  ACTION_SPI_AT_CORE_RESET_END = 10,  // read address, a core register, with the request reaching the
+                                      // register bridge in the first mgmt_clk cycle after the core
+                                      // reset ends, it must be answered not ready and read zero
+
   // Clock stops on an event inside the core. From the action's time on, the
   // testbench waits for the condition on frame number data of the port (its
   // index in model_next_frame order, from 0) and stops the port's receive
@@ -34,7 +43,8 @@ enum ModelActionKind {
   ACTION_STOP_BETWEEN_BEATS = 17,  // first beat of any cell but the last has entered, second not yet
   ACTION_STOP_LAST_CELL = 18,    // first beat of the cell that holds the frame's last pin byte
   ACTION_STOP_BACK_TO_BACK = 19,   // a cell of the frame enters the stream in the slot right after
-                                   // the previous cell of the same port (context forwarded)
+                                   // the previous cell of the same port, stopped in the cycle in
+                                   // which it takes its context from the write-back register
   ACTION_STOP_IPV6_WALK = 20,    // a cell of the frame enters while its parse context is in
                                  // MODE_WALK (an IPv6 extension header pending)
 };
@@ -49,6 +59,8 @@ int model_error_count();         // errors so far
 // Plants one named fault in what the model hands to the testbench, to show a
 // check catching it. "threshold_high" makes model_threshold_shift and the
 // SWITCH_CONFIG set-up write one higher than the model predicts with.
+// "unseen_expected" makes the model expect the first frame that its scenario
+// marks as never seen.
 // Returns 0 when the fault is known. Call after model_begin.
 int model_plant(const char* fault);
 
@@ -58,6 +70,10 @@ int model_frame_byte(int port, int index);  // byte index of the current frame
 int model_frame_gap(int port);   // idle bytes beyond the minimum 12, counted from the clock start
                                  // for the first frame after an ACTION_RX_CLOCK_START
 int model_frame_rx_error(int port);  // byte index that carries RX_ER, or -1
+// 1 when the current frame waits after its gap until its port's receive reset
+// ends, and starts so that its first preamble byte reaches the MAC in the
+// MAC's first cycle out of reset
+int model_frame_at_release(int port);
 int model_clock_ppm(int port);   // receive clock offset in ppm x 10
 int model_clock_mhz(int port);   // 125, or 25 for a port that runs at 25 MHz from the start
 

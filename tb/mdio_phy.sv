@@ -86,15 +86,26 @@ module mdio_phy #(
   assign mdio = phy_driving ? drive_value : 1'bz;
 
   always @(mdio) begin
-    if (phy_reset_n === 1'b1 && !phy_driving && mdc && $realtime - mdc_rise < HOLD_PS)
+    logic    high;
+    realtime since_rise;
+    high       = mdc;
+    since_rise = $realtime - mdc_rise;
+    if (phy_reset_n === 1'b1 && !phy_driving && transactions > 0 && inject_now(inject_mdio_hold)) begin
+      high       = 1'b1;
+      since_rise = 5000.0;
+    end
+    if (phy_reset_n === 1'b1 && !phy_driving && high && since_rise < HOLD_PS)
       tb_error(ERROR_MDIO, $sformatf("MDIO changed %0.1f ns after the rising MDC edge",
-                                     ($realtime - mdc_rise) / 1000.0));
+                                     since_rise / 1000.0));
     mdio_change = $realtime;
   end
 
   always @(negedge mdc) begin
-    if (phy_reset_n === 1'b1 && $realtime - mdc_rise < MDC_HALF_MIN_PS)
-      tb_error(ERROR_MDIO, $sformatf("MDC high for %0.1f ns", ($realtime - mdc_rise) / 1000.0));
+    realtime high_time;
+    high_time = $realtime - mdc_rise;
+    if (phy_reset_n === 1'b1 && transactions > 0 && inject_now(inject_mdc_high)) high_time -= 100000.0;
+    if (phy_reset_n === 1'b1 && high_time < MDC_HALF_MIN_PS)
+      tb_error(ERROR_MDIO, $sformatf("MDC high for %0.1f ns", high_time / 1000.0));
     mdc_fall = $realtime;
   end
 
@@ -116,18 +127,27 @@ module mdio_phy #(
   endtask
 
   always @(posedge mdc) begin
-    logic sampled;
-    logic data_bit;
-    int   phy;
-    int   index;
+    logic    sampled;
+    logic    data_bit;
+    int      phy;
+    int      index;
+    realtime low_time;
+    realtime since_change;
 
-    sampled = mdio;
-    if (phy_reset_n === 1'b1 && mdc_fall > 0.0 && $realtime - mdc_fall < MDC_HALF_MIN_PS)
-      tb_error(ERROR_MDIO, $sformatf("MDC low for %0.1f ns", ($realtime - mdc_fall) / 1000.0));
-    if (phy_reset_n === 1'b1 && !phy_driving && state != READ_DATA
-        && $realtime - mdio_change < SETUP_PS)
+    sampled   = mdio;
+    low_time  = $realtime - mdc_fall;
+    since_change = $realtime - mdio_change;
+    if (phy_reset_n === 1'b1 && transactions > 0 && mdc_fall > 0.0 && low_time < 2.0 * MDC_HALF_MIN_PS
+        && inject_now(inject_mdc_low))
+      low_time -= 100000.0;
+    if (phy_reset_n === 1'b1 && transactions > 0 && !phy_driving && state != READ_DATA
+        && inject_now(inject_mdio_setup))
+      since_change = 5000.0;
+    if (phy_reset_n === 1'b1 && mdc_fall > 0.0 && low_time < MDC_HALF_MIN_PS)
+      tb_error(ERROR_MDIO, $sformatf("MDC low for %0.1f ns", low_time / 1000.0));
+    if (phy_reset_n === 1'b1 && !phy_driving && state != READ_DATA && since_change < SETUP_PS)
       tb_error(ERROR_MDIO, $sformatf("MDIO changed %0.1f ns before the rising MDC edge",
-                                     ($realtime - mdio_change) / 1000.0));
+                                     since_change / 1000.0));
     mdc_rise = $realtime;
 
     if (!phy_reset_n) begin

@@ -51,6 +51,13 @@ module rgmii_source #(
   // is on the pins without RX_ER, since a shorter frame is erased by the MAC.
   int core_frames [$];
 
+  // A frame marked by the model waits after its gap until the testbench sets release_time, the
+  // moment the port's reset request falls, and then starts on the first rising edge after it.
+  logic    hold_for_release;
+  logic    release_wait;            // that frame is due and waiting
+  realtime release_time;
+  realtime release_delay;           // added by the late-frame injection
+
   logic [7:0] byte_value;
   logic       byte_dv;
   logic       byte_er;
@@ -67,6 +74,8 @@ module rgmii_source #(
     pin_index   = -1;
     idle_left   = MINIMUM_GAP + model_frame_gap(PORT);
     error_index = model_frame_rx_error(PORT);
+    hold_for_release = model_frame_at_release(PORT) != 0;
+    release_time     = 0.0;
     state       = GAP;
   endfunction
 
@@ -78,10 +87,25 @@ module rgmii_source #(
     case (state)
       WAITING: if (send) fetch_frame();
       GAP: begin
-        idle_left--;
-        if (idle_left <= 0) begin
-          state = PREAMBLE;
-          preamble_left = PREAMBLE_BYTES;
+        if (!hold_for_release) begin
+          idle_left--;
+          if (idle_left <= 0) begin
+            state = PREAMBLE;
+            preamble_left = PREAMBLE_BYTES;
+          end
+        end else if (idle_left > 0) begin
+          idle_left--;
+          release_wait = idle_left <= 0;
+        end else if (release_time > 0.0 && next_edge > release_time + release_delay) begin
+          // This byte is already the first preamble byte
+          hold_for_release = 1'b0;
+          release_wait     = 1'b0;
+          state            = PREAMBLE;
+          preamble_left    = PREAMBLE_BYTES - 1;
+          byte_value       = 8'h55;
+          byte_dv          = 1'b1;
+          $display("TB port %0d: frame %0d starts on the pins at %0.3f us after the port's release",
+                   PORT, frame_number, next_edge / 1.0e6);
         end
       end
       PREAMBLE: begin
@@ -173,6 +197,10 @@ module rgmii_source #(
     byte_frame   = -1;
     begun_frame  = -1;
     state        = WAITING;
+    hold_for_release = 1'b0;
+    release_wait     = 1'b0;
+    release_time     = 0.0;
+    release_delay    = 0.0;
 
     wait (start);
 

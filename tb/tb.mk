@@ -17,7 +17,7 @@ TB_VERILATOR_FLAGS := --binary --timing --top-module tb_switch -Wall -Wno-fatal 
   -Wno-DECLFILENAME --timescale 1ns/1ps --x-assign unique --x-initial unique -Isim/ecp5 \
   -CFLAGS -I$(CURDIR)/model -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -j 2
 
-.PHONY: tb-build tb-ci tb-full tb-four-state tb-coverage
+.PHONY: tb-build tb-ci tb-faults tb-full tb-four-state tb-coverage
 
 tb-build: $(TB_SIM)
 
@@ -31,6 +31,9 @@ $(TB_SIM): tb/tb.mk $(RTL_SOURCES) $(TB_SIM_MODELS) $(TB_SOURCES) $(TB_MODEL_SOU
 
 tb-ci: tb-build
 	bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_ci.list $(TB_DIR)/ci $(TB_JOBS) $(TB_SEED)
+
+tb-faults: tb-build
+	bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_faults.list $(TB_DIR)/faults $(TB_JOBS) $(TB_SEED)
 
 TB_FULL_JOBS ?= 2
 

@@ -13,6 +13,7 @@ package tb_pkg;
   import "DPI-C" function int  model_frame_byte(input int port, input int index);
   import "DPI-C" function int  model_frame_gap(input int port);
   import "DPI-C" function int  model_frame_rx_error(input int port);
+  import "DPI-C" function int  model_frame_at_release(input int port);
   import "DPI-C" function int  model_clock_ppm(input int port);
   import "DPI-C" function int  model_clock_mhz(input int port);
 
@@ -59,6 +60,8 @@ package tb_pkg;
   localparam int ACTION_RX_CLOCK_25MHZ     = 6;
   localparam int ACTION_PLL_UNLOCK         = 7;
   localparam int ACTION_WAIT_IDLE          = 8;
+  localparam int ACTION_SPI_AT_MGMT_RESET_END = 9;
+  localparam int ACTION_SPI_AT_CORE_RESET_END = 10;
   localparam int ACTION_STOP_FIRST_CELL    = 16;
   localparam int ACTION_STOP_BETWEEN_BEATS = 17;
   localparam int ACTION_STOP_LAST_CELL     = 18;
@@ -145,6 +148,25 @@ package tb_pkg;
   bit inject_stale_context    = 1'b0;  // alter the first good parse result of a port after its clock stop
   bit inject_clock_return     = 1'b0;  // date a clock restart 20 us late in the hold check
   bit inject_phy_register     = 1'b0;  // change one PHY register before the set-up is checked
+  bit inject_miso_low         = 1'b0;  // see one address bit on MISO high
+  bit inject_miso_released    = 1'b0;  // see MISO driven low before a transfer
+  bit inject_status_reserved  = 1'b0;  // set a reserved bit of one status byte
+  bit inject_device_id        = 1'b0;  // flip one bit of DEVICE_ID as read
+  bit inject_irq              = 1'b0;  // pull irq_n low for 1 us with every interrupt disabled
+  bit inject_mdio_setup       = 1'b0;  // date one MDIO change 5 ns before a rising MDC edge
+  bit inject_mdio_hold        = 1'b0;  // date one MDIO change 5 ns after a rising MDC edge
+  bit inject_mdc_high         = 1'b0;  // see one MDC high phase 100 ns short
+  bit inject_mdc_low          = 1'b0;  // see one MDC low phase 100 ns short
+  bit inject_hold_missing     = 1'b0;  // see a stopped port's hold as low
+  bit inject_hold_stuck       = 1'b0;  // see port 0's hold as high once its clock is steady
+  bit inject_hold_slow        = 1'b0;  // see the hold of a port at 25 MHz as low
+  bit inject_not_back_to_back = 1'b0;  // see every cell two slots behind the last one of its port
+  bit inject_not_forwarded    = 1'b0;  // see the forwarding at the back-to-back stop as missing
+  bit inject_frame_late       = 1'b0;  // start a frame held for its port's release one edge late
+  bit inject_cs_late          = 1'b0;  // drop CS_N one mgmt_clk cycle late after the management reset
+  bit inject_request_late     = 1'b0;  // raise the last address bit one mgmt_clk cycle late
+  bit inject_served           = 1'b0;  // see MISO driven in the transfer that must be ignored
+  bit inject_ready_status     = 1'b0;  // clear the not-ready bit where it is required
 
   bit inject_armed = 1'b1;
 

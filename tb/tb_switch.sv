@@ -159,8 +159,13 @@ module tb_switch;
   longint  core_cycle          = 0;
   logic [NUM_PORTS-1:0] port_clock_stopped = '0;  // for the stale context injection
 
+  realtime core_edge_time = 0.0;
+  realtime core_period    = 12800.0;
+
   always @(posedge core_clk) begin
     core_cycle++;
+    core_period    = $realtime - core_edge_time;
+    core_edge_time = $realtime;
     if (core_in_reset) core_reset_seen <= 1'b1;
   end
 
@@ -168,8 +173,14 @@ module tb_switch;
   // resets that come later are reported to it.
   logic settings_loaded = 1'b0;
 
+  logic [NUM_PORTS-1:0] frame_on_pins;  // data bytes of a frame on the receive pins
+
   always @(posedge core_clk) begin
-    if (settings_loaded && core_in_reset && !core_reset_reported) model_core_reset();
+    if (settings_loaded && core_in_reset && !core_reset_reported) begin
+      model_core_reset();
+      $display("TB core reset at %0.3f us, frames on the receive pins of ports %03h",
+               $realtime / MICROSECOND, frame_on_pins);
+    end
     core_reset_reported = core_in_reset;
   end
 
@@ -245,6 +256,8 @@ module tb_switch;
       ACTION_RX_CLOCK_25MHZ:     return "clock at 25 MHz";
       ACTION_PLL_UNLOCK:         return "PLL unlock";
       ACTION_WAIT_IDLE:          return "wait for idle";
+      ACTION_SPI_AT_MGMT_RESET_END: return "SPI write after the management reset";
+      ACTION_SPI_AT_CORE_RESET_END: return "SPI read after the core reset";
       ACTION_STOP_FIRST_CELL:    return "stop in the first cell";
       ACTION_STOP_BETWEEN_BEATS: return "stop between beats";
       ACTION_STOP_LAST_CELL:     return "stop in the last cell";
@@ -260,9 +273,19 @@ module tb_switch;
     return last_start + (length - last_start + 1) / 2;
   endfunction
 
+  function automatic void stop_clock(int port, int frame, int pin_bytes, int pin_frame);
+    clock_mode[port] = CLOCK_STOP;
+    port_clock_stopped[port] = 1'b1;
+    $display("TB port %0d: %s of frame %0d at %0.3f us, %0d bytes of frame %0d on the pins", port,
+             action_name(trigger_kind[port]), frame, $realtime / MICROSECOND, pin_bytes, pin_frame);
+    model_action_done(trigger_action[port]);
+    trigger_action[port] = -1;
+  endfunction
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_trigger
     int         stream_frame = -1;
     longint     previous_beat = -10;
+    longint     forward_deadline = -1;  // a back-to-back stop waits for its forwarded context
     logic [1:0] walk_mode = MODE_STOPPED;
 
     always @(posedge core_clk) begin
@@ -277,25 +300,35 @@ module tb_switch;
         if (tag.first_cell)
           stream_frame = g_port[port].u_source.core_frames.size() > 0
                        ? g_port[port].u_source.core_frames.pop_front() : -1;
-        back_to_back  = core_cycle - previous_beat == 2;
+        back_to_back  = core_cycle - previous_beat == 2 && !inject_not_back_to_back;
         previous_beat = core_cycle;
 
         if (trigger_action[port] >= 0 && stream_frame == trigger_frame[port]) begin
           case (trigger_kind[port])
             ACTION_STOP_FIRST_CELL:    matched = tag.first_cell;
             ACTION_STOP_BETWEEN_BEATS: matched = !tag.last_cell;
-            ACTION_STOP_BACK_TO_BACK:  matched = back_to_back;
             ACTION_STOP_IPV6_WALK:     matched = !tag.first_cell && walk_mode == MODE_WALK;
             default:                   matched = 1'b0;
           endcase
-          if (matched) begin
-            clock_mode[port] = CLOCK_STOP;
-            port_clock_stopped[port] = 1'b1;
-            $display("TB port %0d: %s of frame %0d at %0.3f us", port,
-                     action_name(trigger_kind[port]), stream_frame, $realtime / MICROSECOND);
-            model_action_done(trigger_action[port]);
-            trigger_action[port] = -1;
-          end
+          if (matched) stop_clock(port, stream_frame, g_port[port].u_source.pin_index,
+                     g_port[port].u_source.frame_number);
+
+          // The stop waits for the cell to take its context from the write-back register
+          if (trigger_kind[port] == ACTION_STOP_BACK_TO_BACK && back_to_back && forward_deadline < 0)
+            forward_deadline = core_cycle + 24;
+        end
+      end
+
+      if (forward_deadline >= 0) begin
+        if (dut.u_core.u_parse.state_bank.late_4 && !inject_not_forwarded
+            && int'(dut.u_core.u_parse.state_bank.stage_port[4]) == port) begin
+          stop_clock(port, stream_frame, g_port[port].u_source.pin_index,
+                     g_port[port].u_source.frame_number);
+          forward_deadline = -1;
+        end else if (core_cycle > forward_deadline) begin
+          tb_error(ERROR_CHECK, $sformatf("port %0d: a cell two cycles behind the last one of its port read no forwarded context",
+                                          port));
+          forward_deadline = -1;
         end
       end
 
@@ -371,20 +404,25 @@ module tb_switch;
     end
 
     initial begin
+      logic held;
       wait (model_started);
       forever begin
         #(MICROSECOND);
+        held = hold;
+        if (inject_hold_missing && !source_running[port]) held = 1'b0;
+        if (inject_hold_slow && clock_mode[port] == CLOCK_SLOW) held = 1'b0;
+        if (inject_hold_stuck && port == 0 && steady) held = 1'b1;
         if (core_reset_seen && !core_in_reset && !reported) begin
-          if (!hold && !source_running[port] && $realtime - changed_at > LOST_LIMIT) begin
+          if (!held && !source_running[port] && $realtime - changed_at > LOST_LIMIT) begin
             tb_error(ERROR_CHECK, $sformatf("port %0d not held %0.2f us after its clock stopped",
                                             port, ($realtime - changed_at) / MICROSECOND));
             reported = 1'b1;
           end
-          if (!hold && clock_mode[port] == CLOCK_SLOW && $realtime - changed_at > RETURN_LATEST) begin
+          if (!held && clock_mode[port] == CLOCK_SLOW && $realtime - changed_at > RETURN_LATEST) begin
             tb_error(ERROR_CHECK, $sformatf("port %0d not held with its clock at 25 MHz", port));
             reported = 1'b1;
           end
-          if (hold && steady && !soft_reset_ports[port]
+          if (held && steady && !soft_reset_ports[port]
               && $realtime - steady_since > RETURN_LATEST
               && $realtime - soft_reset_clear[port] > 5.0 * MICROSECOND) begin
             tb_error(ERROR_CHECK, $sformatf("port %0d still held %0.2f us after its clock became steady",
@@ -394,6 +432,129 @@ module tb_switch;
         end
       end
     end
+  end
+
+  // RECEIVE PORT RELEASE
+  // A frame held for its port's release starts on the first rising receive clock edge after the
+  // port's reset request falls. The request leaves a core_clk flop, so its fall is known half a
+  // core cycle ahead from the clock monitor's next hold value. The reset synchronizer releases
+  // the MAC three rx_clk edges after the request falls, when the first byte has just passed the
+  // IDDR and the byte register, so that byte is the MAC input in its first cycle out of reset.
+  logic final_checks = 1'b0;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_release
+    assign frame_on_pins[port] = g_port[port].u_source.pin_index >= 0;
+
+    logic armed      = 1'b0;
+    logic checking   = 1'b0;
+    logic reset_last = 1'b1;
+    logic dv_last    = 1'b0;
+    int   edges      = 0;
+
+    always @(negedge core_clk) begin
+      if (!g_port[port].u_source.release_wait) begin
+        armed = 1'b0;
+      end else if (!armed) begin
+        if (!dut.rx_reset_request[port]) begin
+          tb_error(ERROR_ACTION, $sformatf("port %0d: a frame waits for the port's release, but the port is open",
+                                           port));
+          g_port[port].u_source.release_time = $realtime;
+          armed = 1'b1;
+        end else if (!core_in_reset && dut.u_core.u_clock_monitor.port_hold[port]
+                     && !dut.u_core.u_clock_monitor.hold_next[port]) begin
+          if (inject_now(inject_frame_late)) g_port[port].u_source.release_delay = 8.0 * NANOSECOND;
+          g_port[port].u_source.release_time = core_edge_time + core_period;
+          armed    = 1'b1;
+          checking = 1'b1;
+          edges    = 0;
+        end
+      end
+    end
+
+    always @(posedge dut.g_port[port].u_rx_port.rx_clk) begin
+      logic reset_now;
+      logic dv_now;
+      reset_now = dut.g_port[port].u_rx_port.rx_reset;
+      dv_now    = dut.g_port[port].u_rx_port.rx_dv;
+      if (checking && !reset_now) begin
+        edges++;
+        if (reset_last && dv_last) begin
+          tb_error(ERROR_CHECK, $sformatf("port %0d: the frame held for the release was under way when the MAC left reset",
+                                          port));
+          checking = 1'b0;
+        end else if (dv_now) begin
+          if (edges != 1)
+            tb_error(ERROR_CHECK, $sformatf("port %0d: the first byte of the frame held for the release reached the MAC %0d cycles after the reset ended",
+                                            port, edges));
+          else
+            $display("TB port %0d: first preamble byte at the MAC in its first cycle after reset, %0.3f us",
+                     port, $realtime / MICROSECOND);
+          checking = 1'b0;
+        end
+      end
+      reset_last = reset_now;
+      dv_last    = dv_now;
+    end
+
+    always @(posedge final_checks) begin
+      if (g_port[port].u_source.hold_for_release)
+        tb_error(ERROR_ACTION, $sformatf("port %0d: the frame held for the port's release never started", port));
+    end
+  end
+
+  // MANAGEMENT AND CORE RELEASE
+  // The transfer placed after a management reset must have CS_N sampled low by the SPI slave on the
+  // first mgmt_clk edge after the release, and the read placed after a core reset must reach the
+  // register bridge on the first mgmt_clk edge after core_clk released the core.
+  logic mgmt_boundary_armed = 1'b0;
+  logic mgmt_reset_last     = 1'b1;
+  logic cs_n_last           = 1'b1;
+  int   mgmt_edges          = 0;
+  logic core_boundary_armed = 1'b0;
+  logic core_released       = 1'b0;
+  int   core_release_edges  = 0;
+
+  always @(posedge dut.u_clock_reset.mgmt_clk) begin
+    logic reset_now;
+    logic cs_n_now;
+    reset_now = dut.u_clock_reset.mgmt_reset;
+    cs_n_now  = spi_cs_n;
+    if (mgmt_boundary_armed && !reset_now) begin
+      mgmt_edges++;
+      if (mgmt_reset_last && !cs_n_last) begin
+        tb_error(ERROR_CHECK, "CS_N was low before the management reset ended");
+        mgmt_boundary_armed = 1'b0;
+      end else if (!cs_n_now) begin
+        if (mgmt_edges != 1)
+          tb_error(ERROR_CHECK, $sformatf("CS_N first sampled low %0d mgmt_clk cycles after the management reset ended",
+                                          mgmt_edges));
+        else
+          $display("TB CS_N sampled low in the first mgmt_clk cycle after the management reset, %0.3f us",
+                   $realtime / MICROSECOND);
+        mgmt_boundary_armed = 1'b0;
+      end
+    end
+    mgmt_reset_last = reset_now;
+    cs_n_last       = cs_n_now;
+
+    if (core_boundary_armed && dut.u_management.u_bridge.access_request) begin
+      if (!core_released)
+        tb_error(ERROR_CHECK, "the read meant for the first cycle after the core reset reached the bridge before it");
+      else if (core_release_edges != 0)
+        tb_error(ERROR_CHECK, $sformatf("the read reached the register bridge %0d mgmt_clk cycles after the core reset ended",
+                                        core_release_edges + 1));
+      else
+        $display("TB read at the register bridge in the first mgmt_clk cycle after the core reset, %0.3f us",
+                 $realtime / MICROSECOND);
+      core_boundary_armed = 1'b0;
+    end else if (core_released) begin
+      core_release_edges++;
+    end
+  end
+
+  always @(negedge core_in_reset) begin
+    core_released      = core_boundary_armed;
+    core_release_edges = 0;
   end
 
   // TRANSMIT FIFO OCCUPANCY
@@ -464,17 +625,23 @@ module tb_switch;
   logic        previous_strict  = 1'b0;
   logic [15:0] previous_address = '0;
   logic        expect_running   = 1'b0;  // PLL locked and core ready are expected in the status
+  logic        expect_not_ready = 1'b0;  // for the next access
+  logic        previous_not_ready = 1'b0;
   int          register_accesses = 0;
 
   task automatic register_access(input logic write, input logic [15:0] address,
                                  input logic [31:0] write_data, output logic [31:0] read_data,
-                                 input logic strict);
+                                 input logic strict, input int hold_index = -1);
     logic [7:0] status;
 
-    u_spi.transfer(write, address, write_data, read_data, status);
+    u_spi.transfer(write, address, write_data, read_data, status, 1'b0, hold_index);
     register_accesses++;
     if (previous_pending && inject_now(inject_spi_status)) status[0] = ~status[0];
 
+    if (previous_pending && previous_not_ready && inject_now(inject_ready_status)) status[0] = 1'b0;
+    if (previous_pending && previous_not_ready && status[1:0] != 2'b01)
+      tb_error(ERROR_REGISTER, $sformatf("access to 0x%04h not answered not ready, status byte %02h",
+                                         previous_address, status));
     if (previous_pending && status[1:0] != 2'b00) begin
       if (previous_strict)
         tb_error(ERROR_REGISTER, $sformatf("access to 0x%04h %s", previous_address,
@@ -487,9 +654,11 @@ module tb_switch;
       tb_error(ERROR_REGISTER, $sformatf("status byte %02h with the PLL locked and the core ready",
                                          status));
 
-    previous_pending = 1'b1;
-    previous_strict  = strict;
-    previous_address = address;
+    previous_pending   = 1'b1;
+    previous_strict    = strict;
+    previous_address   = address;
+    previous_not_ready = expect_not_ready;
+    expect_not_ready   = 1'b0;
   endtask
 
   task automatic register_write(input logic [15:0] address, input logic [31:0] data,
@@ -632,7 +801,40 @@ module tb_switch;
 
     case (kind)
       ACTION_SPI_WRITE: begin
+        expect_not_ready = port == 1;
         register_write(16'(address), data, 1'b0);
+        model_action_done(index);
+      end
+      ACTION_SPI_AT_MGMT_RESET_END: begin
+        logic [31:0] unused;
+        logic [7:0]  status;
+        wait (dut.u_clock_reset.mgmt_reset === 1'b1 || timed_out);
+        wait (dut.u_clock_reset.mgmt_reset === 1'b0 || timed_out);
+        mgmt_boundary_armed = 1'b1;
+        mgmt_edges          = 0;
+        #(NANOSECOND);
+        if (inject_now(inject_cs_late)) #(40.0 * NANOSECOND);
+        u_spi.transfer(1'b1, 16'(address), data, unused, status, 1'b1);
+        previous_pending = 1'b0;
+        model_action_done(index);
+      end
+      ACTION_SPI_AT_CORE_RESET_END: begin
+        core_boundary_armed = 1'b1;
+        core_released       = 1'b0;
+        u_spi.hold_released = 1'b0;
+        fork
+          begin
+            @(posedge dut.u_clock_reset.lock_count[8]);
+            #(NANOSECOND);
+            if (inject_now(inject_request_late)) #(40.0 * NANOSECOND);
+            u_spi.hold_released = 1'b1;
+          end
+        join_none
+        expect_not_ready = 1'b1;
+        register_access(1'b0, 16'(address), '0, value, 1'b0, 23);
+        if (value != data)
+          tb_error(ERROR_REGISTER, $sformatf("read of 0x%04h after the core reset gave 0x%08h, expected 0x%08h",
+                                             16'(address), value, data));
         model_action_done(index);
       end
       ACTION_SPI_READ_EXPECT: begin
@@ -826,6 +1028,25 @@ module tb_switch;
     inject_stale_context    = (inject == "stale_context");
     inject_clock_return     = (inject == "clock_return");
     inject_phy_register     = (inject == "phy_register");
+    inject_miso_low         = (inject == "miso_low");
+    inject_miso_released    = (inject == "miso_released");
+    inject_status_reserved  = (inject == "status_reserved");
+    inject_device_id        = (inject == "device_id");
+    inject_irq              = (inject == "irq");
+    inject_mdio_setup       = (inject == "mdio_setup");
+    inject_mdio_hold        = (inject == "mdio_hold");
+    inject_mdc_high         = (inject == "mdc_high");
+    inject_mdc_low          = (inject == "mdc_low");
+    inject_hold_missing     = (inject == "hold_missing");
+    inject_hold_stuck       = (inject == "hold_stuck");
+    inject_hold_slow        = (inject == "hold_slow");
+    inject_not_back_to_back = (inject == "not_back_to_back");
+    inject_not_forwarded    = (inject == "not_forwarded");
+    inject_frame_late       = (inject == "frame_late");
+    inject_cs_late          = (inject == "cs_late");
+    inject_request_late     = (inject == "request_late");
+    inject_served           = (inject == "served");
+    inject_ready_status     = (inject == "ready_status");
     if (inject != "")
       $display("TB injecting %s", inject);
 
@@ -852,8 +1073,14 @@ module tb_switch;
       wait (phy_reset_n === 1'b1 || timed_out);
       #(MICROSECOND);
       register_read(REG_DEVICE_ID, value);
+      if (inject_now(inject_device_id)) value[0] = ~value[0];
       if (value != DEVICE_ID_VALUE)
         tb_error(ERROR_REGISTER, $sformatf("DEVICE_ID reads 0x%08h", value));
+      if (inject_irq) begin
+        force irq_n = 1'b0;
+        #(MICROSECOND);
+        release irq_n;
+      end
       if (phy_setup_mask != 0) phy_setup(phy_setup_mask);
 
       wait_core_ready(ready);
@@ -924,6 +1151,12 @@ module tb_switch;
                  $realtime / MICROSECOND, register_accesses);
       end
     end
+
+    // Accesses placed at a release that never came
+    if (mgmt_boundary_armed) tb_error(ERROR_ACTION, "no transfer was seen after the management reset");
+    if (core_boundary_armed) tb_error(ERROR_ACTION, "no read reached the register bridge after the core reset");
+    final_checks = 1'b1;
+    #(NANOSECOND);
 
     // Verdict
     model_errors = model_end();
