@@ -70,6 +70,8 @@ PNR_SCRIPTS := scripts/flow/place_clocks.py scripts/flow/floorplan.py scripts/fl
   scripts/flow/rgmii_delays.py
 
 # A failed nextpnr run still leaves its reports, so every check runs and the target fails if any did.
+# HeAP's default limit on legalisation attempts per cell overflows an int above 46,341 cells and
+# falls back to 10,000, which the bank regions need more than, so the limit is turned off.
 pnr: synth
 	@mkdir -p $(PNR_DIR)
 	status=0; \
@@ -78,7 +80,8 @@ pnr: synth
 	  env RGMII_DELAYS=$(PNR_DIR)/rgmii_delays.txt FLOORPLAN_REPORT=$(PNR_DIR)/floorplan.txt \
 	  PIN_TABLE=scripts/pins/pins.csv \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) \
-	  --placer static --json $(SYNTH_JSON) --lpf $(LPF) \
+	  --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --threads 2 \
+	  --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --pre-pack scripts/flow/place_clocks.py --pre-place scripts/flow/floorplan.py \
 	  --pre-route scripts/flow/route_clocks.py --post-route scripts/flow/rgmii_delays.py \
 	  --textcfg $(PNR_DIR)/switch_top.config --write $(PNR_DIR)/routed.json \

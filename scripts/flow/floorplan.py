@@ -6,14 +6,17 @@ import sys
 from collections import defaultdict
 
 # Run by nextpnr-ecp5 --pre-place. Keeps each port's rx_clk and tx_clk logic in a
-# rectangle beside the bank that holds its pins. The core_clk halves of the FIFOs
-# and every cell that also feeds core_clk logic stay free.
+# rectangle beside the bank that holds its pins, and the core's carry chains and LUT
+# RAM out of those rectangles. The core_clk halves of the FIFOs and every cell that
+# also feeds core_clk logic stay with the core.
 
 PIN_TABLE = os.environ.get("PIN_TABLE", "scripts/pins/pins.csv")
 REPORT = os.environ.get("FLOORPLAN_REPORT")
 NUM_PORTS = 12
-FILL = 0.5                    # share of a region's LUTs or flops the port may use
+LUT_FILL = 0.5                # share of a region's LUTs its port cells may need
+FLOP_FILL = 0.3               # share of a region's tiles its flop control sets may need
 CELLS_PER_TILE = 8            # LUTs, and separately flops, of one PLC tile
+RAMW_SLOTS = 2                # a LUT RAM write port blocks both LUTs of its slice
 
 PORT_PIN = re.compile(r"rgmii_(rxc|rx_ctl|rxd|txc|tx_ctl|txd)\[(\d+)\]$")
 RX_CLOCK = re.compile(r"(?:^|\.)rx_clk\[(\d+)\]$")
@@ -148,7 +151,7 @@ def join(first, second):
 
 BOUND_INPUTS = {"FCI", "DI", "WCK", "WRE", "WAD0", "WAD1", "WAD2", "WAD3", "WD0", "WD1", "WD"}
 for name, cell in cells.items():
-    if cell.type not in decided:
+    if name not in decided:
         continue
     for key, port in listed(cell.ports):
         if port.net is None or str(port.type) != "PortType.PORT_OUT":
@@ -163,24 +166,41 @@ groups = defaultdict(list)
 for name in decided:
     groups[root(name)].append(name)
 
+# A cluster with cells of one port goes with that port, even where one of its cells also
+# feeds the core, because the placer cannot split a carry chain or LUT RAM between regions.
+# The transmit FIFOs' LUT RAMs stay in the core. Each takes a whole tile, and in a bank
+# region crowded with single cells the legaliser finds no free tile for them.
 assignment = {}
 for members in groups.values():
+    if any(cells[name].type == "TRELLIS_RAMW" for name in members):
+        continue
     regions = set().union(*(decided[name] for name in members))
-    if len(regions) == 1 and FREE not in regions:
-        region = next(iter(regions))
+    banks = regions - {FREE}
+    if len(banks) == 1 and (FREE not in regions or len(members) > 1):
+        region = next(iter(banks))
         for name in members:
             assignment[name] = region
 
 # REGION SIZES
-lut_count = defaultdict(int)
-flop_count = defaultdict(int)
+# Every flop of a PLC tile shares one clock and one LSR net, so a region needs a tile
+# for every eight flops of each clock and LSR pair, whatever its flop count says.
+def net_name(cell, pin):
+    port = {key: value for key, value in listed(cell.ports)}.get(pin)
+    return port.net.name if port is not None and port.net is not None else None
+
+
+lut_slots = defaultdict(int)
+flop_sets = defaultdict(lambda: defaultdict(int))
 for name, region in assignment.items():
-    if cells[name].type == "TRELLIS_FF":
-        flop_count[region] += 1
+    kind = cells[name].type
+    if kind == "TRELLIS_FF":
+        flop_sets[region][(net_name(cells[name], "CLK"), net_name(cells[name], "LSR"))] += 1
     else:
-        lut_count[region] += 1
+        lut_slots[region] += RAMW_SLOTS if kind == "TRELLIS_RAMW" else 1
+flop_tiles = {region: sum(math.ceil(count / CELLS_PER_TILE) for count in sets.values())
+              for region, sets in flop_sets.items()}
 for port, region in region_of_port.items():
-    if flop_count[region] == 0 or lut_count[region] == 0:
+    if flop_tiles.get(region, 0) == 0 or lut_slots[region] == 0:
         fail(f"no rx_clk or tx_clk cells found for port {port}")
 
 
@@ -204,21 +224,54 @@ def rectangle(bank, tiles_needed):
     fail(f"bank {bank} needs {tiles_needed} tiles, more than half the die")
 
 
-lines = ["region   x0   y0   x1   y1  tiles   luts  flops  lut_fill  flop_fill"]
+lines = ["region   x0   y0   x1   y1  tiles  lut_slots  flop_tiles  lut_fill  flop_fill"]
+port_tiles = set()
 for bank in sorted(set(bank_of_port.values()), key=int):
     region = f"bank{bank}"
-    needed = math.ceil(max(lut_count[region], flop_count[region]) / CELLS_PER_TILE / FILL)
+    needed = math.ceil(max(lut_slots[region] / CELLS_PER_TILE / LUT_FILL, flop_tiles[region] / FLOP_FILL))
     (x0, y0, x1, y1), tiles = rectangle(bank, needed)
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    capacity = tiles * CELLS_PER_TILE
-    lines.append(f"{region:7s} {x0:4d} {y0:4d} {x1:4d} {y1:4d}  {tiles:5d}  {lut_count[region]:5d}  "
-                 f"{flop_count[region]:5d}  {lut_count[region] / capacity:8.2f}  {flop_count[region] / capacity:9.2f}")
+    inside = {(x, y) for x, y in logic_tiles if x0 <= x <= x1 and y0 <= y <= y1}
+    if inside & port_tiles:
+        fail(f"{region} overlaps another bank's region")
+    port_tiles |= inside
+    lines.append(f"{region:7s} {x0:4d} {y0:4d} {x1:4d} {y1:4d}  {tiles:5d}  {lut_slots[region]:9d}  "
+                 f"{flop_tiles[region]:10d}  {lut_slots[region] / (tiles * CELLS_PER_TILE):8.2f}  "
+                 f"{flop_tiles[region] / tiles:9.2f}")
+
+# CORE REGION
+# The strict legaliser never rips up a placed carry chain or LUT RAM, so core clusters
+# that spread into a bank region would leave its port cells no site. Single core cells
+# may still use a bank region's spare sites, where port cells can displace them.
+LOGIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+core_tiles = sorted(logic_tiles - port_tiles)
+ctx.createRectangularRegion("core", *core_tiles[0], *core_tiles[0])
+for bel in listed(ctx.getBels()):
+    location = ctx.getBelLocation(bel)
+    if ctx.getBelType(bel) in LOGIC_BELS and (location.x, location.y) not in port_tiles:
+        ctx.addBelToRegion("core", bel)
+
+
+def clustered(cell):
+    if cell.type == "TRELLIS_RAMW":
+        return True
+    pins = {key: port for key, port in listed(cell.ports)}
+    return cell.type == "TRELLIS_COMB" and any(pin in pins and pins[pin].net is not None
+                                               for pin in ("FCI", "FCO", "WRE"))
+
 
 for name, region in sorted(assignment.items()):
     ctx.constrainCellToRegion(name, region)
+core_cells = [name for name, cell in cells.items()
+              if cell.type in LOGIC_BELS and name not in assignment and not cell.bel and clustered(cell)]
+for name in core_cells:
+    ctx.constrainCellToRegion(name, "core")
 
-lines.append(f"{len(assignment)} cells constrained, "
-             f"{sum(1 for name in decided if name not in assignment)} logic cells left free")
+core_luts = sum(RAMW_SLOTS if cells[name].type == "TRELLIS_RAMW" else 1
+                for name in core_cells if cells[name].type != "TRELLIS_FF")
+lines.append(f"core: {len(core_tiles)} tiles, {core_luts} LUT slots, "
+             f"fill {core_luts / (len(core_tiles) * CELLS_PER_TILE):.2f}")
+lines.append(f"{len(assignment)} cells in bank regions, {len(core_cells)} in the core region")
 print("\n".join(f"floorplan: {line}" for line in lines))
 if REPORT:
     with open(REPORT, "w") as handle:
