@@ -70,8 +70,9 @@ PNR_SCRIPTS := scripts/flow/place_clocks.py scripts/flow/floorplan.py scripts/fl
   scripts/flow/rgmii_delays.py
 
 # A failed nextpnr run still leaves its reports, so every check runs and the target fails if any did.
-# HeAP's default limit on legalisation attempts per cell overflows an int above 46,341 cells and
-# falls back to 10,000, which the bank regions need more than, so the limit is turned off.
+# The static placer legalises the bank regions on every seed tried; HeAP's strict legaliser
+# loops on some seeds when a region's cell is solved outside its region. A run that does not
+# end in three hours fails.
 pnr: synth
 	@mkdir -p $(PNR_DIR)
 	status=0; \
@@ -79,8 +80,8 @@ pnr: synth
 	  --outputs $(PNR_DIR)/switch_top.config $(PNR_DIR)/report.json -- \
 	  env RGMII_DELAYS=$(PNR_DIR)/rgmii_delays.txt FLOORPLAN_REPORT=$(PNR_DIR)/floorplan.txt \
 	  PIN_TABLE=scripts/pins/pins.csv \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) \
-	  --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --threads 2 \
+	  timeout 10800 nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) \
+	  --placer static --router router2 --threads 2 \
 	  --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --pre-pack scripts/flow/place_clocks.py --pre-place scripts/flow/floorplan.py \
 	  --pre-route scripts/flow/route_clocks.py --post-route scripts/flow/rgmii_delays.py \

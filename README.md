@@ -36,9 +36,10 @@ verilator 5, iverilog 13, g++, python3 and make, with the Trellis database under
 
 The test command, which CI runs:
 
-    make ci
+    make -j4 --output-sync=target ci
 
-It lints the RTL, checks the pin plan against the Trellis database, runs the model's unit tests
+Four stages run side by side (the top-level cases themselves on eight jobs) and each stage's
+output is printed whole when it ends. It lints the RTL, checks the pin plan against the Trellis database, runs the model's unit tests
 and every unit testbench, runs the short top-level scenarios in Verilator against the model
 (configuration, counters and table commands all over SPI),
 synthesizes the whole image, packs the netlist onto the device's cells with nextpnr
@@ -167,16 +168,16 @@ Each item stays here until it is closed, with the reason it is open.
    sender into a -100 ppm switch; the model does not predict it and the longest run is 30.9 ms.
 8. **The queue limit counts an egress port's four queues together.** The RTL and the model limit
    the sum of a port's four queues rather than each queue, as the specification states.
-9. **Top-level scenarios weaker than intended.** pulled_cable_back_to_back stops the clock on a
-   65-byte frame, whose two cells are back to back, but the frame behind it never reaches the core,
-   so an abort with cells in the core right after a back-to-back pair is not exercised; a long
-   frame's cells at line rate are never in consecutive slots. reset_core_alone has its receive side
-   idle at the reset. The access "in the first cycle after a reset" is placed by time, not on an
-   exact core cycle. flow_fill through SPI (0.4 s simulated), phy_setup_all_phys and the
-   `*_all_counters` rows of tb_full.list were not run; CI reads every counter only in smoke.
-10. **Checks not yet seen to fail on a bad input.** In the top-level testbench: the MISO, reserved
-   status bit and DEVICE_ID checks, `irq_n` low with every interrupt disabled, the MDIO timing
-   checks, and the clock-hold check's "not held" and "still held" branches.
+9. **Top-level scenarios weaker than intended.** pulled_cable_back_to_back now stops the clock
+   in the cycle that the second cell of a pair takes its context from the write-back register,
+   with the frame behind it already in the core, but only by about 2 bytes of margin, at seed 1
+   and with every clock offset at zero. No access is placed in the first cycle after a transmit
+   reset, because nothing but the scheduler writes into the transmit domain, and none after a
+   core soft reset, because that release is caused by an SPI write; the core case uses a PLL
+   unlock instead (commit 420739d).
+10. **Full-length rows of tb_full.list.** The `*_all_counters` rows and phy_setup_all_phys ran on
+   the tree of commit 288e368 (see Status); flow_fill, 4,096 inserts over SPI in 0.4 s of
+   simulated time, is listed there with its result.
 11. **Coverage gaps.** The core register decoder is at 66.7 % and the register bridge at 77.6 % of
    their lines, because no top-level scenario issues address-table commands or lets a core access
    time out; the unit tests cover both (`make stats-test`, `make mgmt-test`).
