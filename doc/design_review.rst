@@ -31,11 +31,13 @@ commit 0029f7e, with every unit built, unless the row names another run.
        closed until both have left reset, and the discarded contents are
        accounted. The clock-activity toggle runs outside the port reset.
      - ``reset_rx_port_alone``, ``reset_tx_alone`` and ``reset_core_alone``,
-       passed: each soft reset alone in mid-traffic, with a frame or SPI access
-       timed for the first cycle after the reset ends and the model checking that
-       no frame outside the reset port is duplicated, stale or lost. The access is
-       placed by time, not on an exact core cycle, and the receive side is idle at
-       the core reset. The pulled-cable scenarios cover the lost-clock case.
+       passed: each soft reset alone in mid-traffic (all twelve ports mid-frame at
+       the core reset), with the model checking that no frame outside the reset
+       port is duplicated, stale or lost. After a receive port release the next
+       frame's first byte reaches the MAC in its first cycle, asserted by cycle
+       count. No access is placed in the first cycle after a transmit reset,
+       because only the scheduler writes into that domain. The pulled-cable
+       scenarios cover the lost-clock case.
    * - R2
      - During a PLL unlock the core never acknowledges a read, so SPI shifts out
        stale data, and a request still high when the core leaves reset is taken
@@ -45,7 +47,10 @@ commit 0029f7e, with every unit built, unless the row names another run.
        data copied on acceptance, and a request accepted only after it was seen
        low.
      - ``spi_during_core_reset``, ``spi_during_pll_unlock`` and
-       ``mgmt_reset_mid_table_write``, passed. The management unit test
+       ``mgmt_reset_mid_table_write``, passed. In the last two an SPI request
+       reaches the bridge in the first management clock cycle after the core
+       reset ends, and CS_N falls in the first cycle after the management reset
+       ends, each asserted by cycle count. The management unit test
        (``make mgmt-test``) also holds a request high across a core reset and
        checks that it is not taken, and resets the management domain in the
        middle of a core write.

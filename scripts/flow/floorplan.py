@@ -267,11 +267,11 @@ core_cells = [name for name, cell in cells.items()
 for name in core_cells:
     ctx.constrainCellToRegion(name, "core")
 
-core_luts = sum(RAMW_SLOTS if cells[name].type == "TRELLIS_RAMW" else 1
-                for name in core_cells if cells[name].type != "TRELLIS_FF")
-lines.append(f"core: {len(core_tiles)} tiles, {core_luts} LUT slots, "
-             f"fill {core_luts / (len(core_tiles) * CELLS_PER_TILE):.2f}")
-lines.append(f"{len(assignment)} cells in bank regions, {len(core_cells)} in the core region")
+core_luts = sum(RAMW_SLOTS if cell.type == "TRELLIS_RAMW" else 1 for name, cell in cells.items()
+                if cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW") and name not in assignment)
+lines.append(f"core: {len(core_tiles)} tiles outside the bank regions, {core_luts} LUT slots of core logic, "
+             f"fill {core_luts / (len(core_tiles) * CELLS_PER_TILE):.2f} if none used a bank region")
+lines.append(f"{len(assignment)} cells in bank regions, {len(core_cells)} carry and LUT RAM cells in the core region")
 print("\n".join(f"floorplan: {line}" for line in lines))
 if REPORT:
     with open(REPORT, "w") as handle:

@@ -80,11 +80,11 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make ci` from a clean checkout, empty HOME | every stage passed, in 24.4 minutes (seven place-and-route runs sharing the machine) and in 25.1 minutes | commits 9c23011 and 3451de8 |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 13.0 minutes, with eight place-and-route runs sharing the machine | commit 1df01d5 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
 | Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215 |
 | Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
-| Top-level CI scenarios, seed 1 | 59 passed, 0 failed (38 scenarios, 21 planted-fault cases) | commit 9c23011, in the clean-checkout CI run |
+| Top-level CI scenarios, seed 1 | 78 passed, 0 failed (38 scenarios, 40 planted-fault cases) | commit 1df01d5, in the clean-checkout CI run |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
 | Line coverage of rtl/ from the testbench | 93.3 % (2,761 of 2,958 lines), target 90 %, 21 coverage cases passed | RTL of b83d05b |
@@ -94,16 +94,15 @@ handling, and the soft resets of every domain.
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Whole image, placed from commit 0029f7e's RTL (runs/pnr-whole-image.md): 62,698 logic
-cells (74 %), 40,127 flip-flops, 163 DP16KD (78 %), 153 I/O, 15 global clocks, no multipliers.
-The floorplanned flow did not finish placement (the static placer's strict legalisation ran for
-over 40 minutes on all eight runs without returning, and HeAP could not place a port 2 receive
-LUT in its bank's region), so the image was placed without the bank regions, which the
-pre-integration runs needed to meet tx_clk. Post-placement estimates on grade 8, seeds 1 to 4 and a HeAP run of seed 1:
-core_clk 62.79 to 77.55 MHz, tx_clk 74.27 to 117.50 MHz, slowest rx_clk 120.03 MHz and above.
-Routing did not converge in the time the session allowed: after 18 to 23 minutes each router
-still had 228,000 to 275,000 arcs to resolve, and the runs were stopped. No routed figure, hold
-bound, RGMII or crossing check exists for the complete image yet.
+Whole image, RTL of commit 288e368 with the flow of commit 1df01d5
+(runs/pnr-complete-floorplan.md): 61,974 logic cells (74 %), 40,074 flip-flops, 163 DP16KD (78 %),
+153 I/O, 15 global clocks, no multipliers. The floorplanned flow now places it on every seed tried
+(grade 8 seeds 1 to 4, grade 7 seeds 1 and 2). Post-placement estimates on grade 8: core_clk 54.70
+to 68.35 MHz, tx_clk 87.10 to 107.60 MHz, slowest rx_clk 146.39 MHz or more; on grade 7 core_clk
+49.69 and 63.67 MHz, tx_clk 65.41 and 74.00 MHz, slowest rx_clk 131.30 MHz. Routing does not
+converge: router2's overuse falls to about 30,000 wires and then grows on every run, with the
+congestion concentrated at the block RAM rows around the address and flow tables (57 % of it
+between them by router2's ninth iteration). No routed figure, hold bound, RGMII or crossing check exists for the complete image.
 
 The last image that met every clock is the pre-integration image of commit 5de6000 with the
 floorplan, on all four grade 8 seeds (runs/floorplan-grade8.md): core_clk 85.84 to 94.27 MHz,
@@ -132,16 +131,18 @@ Two figures in a cell are seeds 1 and 2.
 
 Each item stays here until it is closed, with the reason it is open.
 
-1. **Whole image not closed on either grade.** The complete image has no routed result. Placed
-   from commit 0029f7e's RTL at 74 % of the logic cells, the floorplanned flow never finished
-   placement, and without the bank regions the post-placement estimates on grade 8 are core_clk
-   62.79 to 77.55 MHz and tx_clk 74.27 to 117.50 MHz, and on grade 7 core_clk 48.05 and 67.01 MHz
-   (runs/pnr-whole-image.md); routing did not converge before the runs were stopped. What limits
-   it, as far as was seen: the bank regions were sized on the pre-integration netlist and the
-   integrated one no longer legalises in them, and without them the transmit paths cross the die
-   again and the core spreads out. The units meet their out-of-context targets on both grades but
-   one (item 13). The next step is to derive the regions from the integrated netlist and read the
-   routed worst paths, the parse engine's context loop among them.
+1. **Whole image not closed on either grade.** The complete image places with the floorplan on
+   every seed tried but does not route (runs/pnr-complete-floorplan.md, flow of commit 1df01d5):
+   router2's overuse stops falling at about 27,000 to 35,000 wires and grows again. What limits
+   it: routing congestion at the block RAM rows, 57 % of it on the address and flow tables, whose
+   whole-set reads from 68 block RAMs fan out to the key comparators; and, before routing, core_clk
+   estimates of 54.70 to 68.35 MHz on grade 8 (49.69 and 63.67 MHz on grade 7) and tx_clk of 87.10
+   to 107.60 MHz, because the transmit FIFO LUT RAMs could not be legalised inside the bank regions
+   and stay in the core. Attempts so far: the bank regions of the pre-integration image, the image
+   without regions (router1 not converged, runs/pnr-whole-image.md), and the regions re-derived and
+   made placeable here. The next step is to compare each table way beside its block RAMs so that
+   only match bits cross the die. The parse engine's context loop figure in the complete image
+   could not be read without a routed result.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
    bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
    of 0.3 ns, both assumed.
@@ -189,8 +190,12 @@ Each item stays here until it is closed, with the reason it is open.
    grade 7 by about 0.1 ns with the HeAP placer, because the static placer stalls on its block
    RAMs on several seeds; each remaining path starts at a block RAM output through the
    read-during-write logic that Yosys adds to every ram_1r1w.
-14. **Estimates.** The whole image takes 62,698 logic cells (74 %) against the requirements'
-   55,300 LUTs (66 %), and 163 DP16KD against 136 (the specification's 167). Address table and
+14. **Estimates.** The whole image takes 61,974 logic cells (74 %, RTL of 288e368; 62,698 at
+   0029f7e) against the requirements' 55,300 LUTs (66 %), and 163 DP16KD against 136 (the
+   specification's 167). Of the logic cells, 42,054 are LUT4 from synthesis; the rest are
+   the halves of 3,384 carry cells, the LUTs of 1,775 LUT RAMs and cells that nextpnr adds in
+   packing. The address table takes 32 DP16KD (estimate 16), because its 4,096 entries sit in
+   8,192 slots of two hash tables. Address table and
    forwarding take 9,701 LUT4 (estimate 3,500), the segmenter and arbiter about 7,500 (6,000),
    statistics and the register decoder about 2,900 LUT4 and 6 DP16KD (2,500 and 4), the flow table
    4,551 (4,500). Each is what the design needs; none was padded or cut.
@@ -207,6 +212,3 @@ Each item stays here until it is closed, with the reason it is open.
 18. **Clock monitor return after a rate change.** A window that straddles a change can still count
    as good, so a port can return up to about 100 cycles before two full windows (still more than
    100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.
-19. **CI time.** `make ci` took 24.4 and 25.1 minutes from a clean checkout (commits 9c23011 and
-   3451de8), above the 20-minute aim; the 59 top-level cases take about 3,000 case-seconds on
-   eight parallel jobs, and the CI set was not trimmed.
