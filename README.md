@@ -87,9 +87,9 @@ handling, and the soft resets of every domain.
 | Top-level CI scenarios, seed 1 | 78 passed, 0 failed (38 scenarios, 40 planted-fault cases) | commit 1df01d5, in the clean-checkout CI run |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
-| Line coverage of rtl/ from the testbench | 93.3 % (2,761 of 2,958 lines), target 90 %, 21 coverage cases passed | RTL of b83d05b |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | RTL of b83d05b |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, FREE_CELLS and 7 counters over SPI, passed (345 s); a planted netlist fault caught | tree of f3ec7d3 with uncommitted buffer and statistics edits |
+| Line coverage of rtl/ from the testbench | 93.8 % (2,754 of 2,936 lines), target 90 %, 21 coverage cases passed | tree of 90f5bb9 |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 90f5bb9 |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (316 s); a planted netlist fault caught (that part at f3ec7d3 only) | tree of 90f5bb9 |
 | Murphi models | no error; every planted fault caught; six of six counterexamples replayed by unit tests, the walk-link-late one caught only by its timing check | runs/murphi-models.md, commit c049e5c |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
@@ -181,7 +181,9 @@ Each item stays here until it is closed, with the reason it is open.
    simulated time, is listed there with its result.
 11. **Coverage gaps.** The core register decoder is at 66.7 % and the register bridge at 77.6 % of
    their lines, because no top-level scenario issues address-table commands or lets a core access
-   time out; the unit tests cover both (`make stats-test`, `make mgmt-test`).
+   time out; the unit tests run both (`make stats-test`, `make mgmt-test`). set_hash.sv shows
+   3 of its 18 lines although every lookup of both tables goes through it; why Verilator counts it
+   so was not looked into.
 12. **Address table command bound.** A command waits for a slot with no frame; the 56-cycle bound
    rests on an estimated wire-to-cell spread of about 250 ns, not a measured one, and the 64-cycle
    simulation check has not run under top-level traffic with commands.
