@@ -5,6 +5,27 @@ of 83,640, 74 %; 40,074 flip-flops, 47 %; 1,775 LUT RAM write ports; 163 DP16KD 
 placed with the bank regions on grade 8, seeds 1 to 4, and grade 7, seeds 1 and 2, and routed with
 router2. Every run placed; none routed.
 
+## Utilisation beside the estimates
+
+Counts per unit from the synthesized netlist (Yosys `synth_ecp5 -nowidelut`), against the
+requirements' estimates.
+
+| Unit | LUT4 | CCU2C | DPR16X4 | DP16KD | Estimate LUTs | Estimate RAMs |
+|---|---|---|---|---|---|---|
+| RGMII MACs, receive and transmit FIFOs (12) | 7,999 | 939 | 804 | 12 | 24,000 | 12 |
+| Segmenter and arbiter | 2,593 | 128 | 768 | 0 | 2,500 | 4 |
+| Parse engine | 4,953 | 289 | 131 | 9 | 9,000 | 16 |
+| Flow table | 4,563 | 56 | 0 | 36 | 4,500 | 32 |
+| Address table and forwarding | 9,587 | 78 | 14 | 32 | 3,500 | 16 |
+| Buffer manager | 1,936 | 361 | 23 | 53 | 4,500 | 52 |
+| Egress queues and scheduler | 6,842 | 1,013 | 0 | 15 | 4,800 | 0 |
+| Statistics, register decoder, management, clock monitor | 3,512 | 498 | 35 | 6 | 2,500 | 4 |
+| Clocks, resets and activity counters | 69 | 22 | 0 | 0 | | |
+| Whole image | 42,054 | 3,384 | 1,775 | 163 | 55,300 | 136 |
+
+nextpnr packs this into 61,974 of 83,640 logic cells (74 %), 40,074 flip-flops (47 %), 1,775 LUT
+RAM write ports and 163 of 208 block RAMs (78 %).
+
 ## Cause of the earlier placement failures
 
 runs/pnr-whole-image.md recorded that the bank regions no longer legalised once the management
