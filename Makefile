@@ -138,6 +138,7 @@ release: ci
 	$(MAKE) --no-print-directory seeds SPEED=7
 	$(MAKE) --no-print-directory pack SPEED=7 SEED=1
 	$(MAKE) --no-print-directory tb-full
+	$(MAKE) --no-print-directory tb-faults
 	$(MAKE) --no-print-directory tb-coverage
 	$(MAKE) --no-print-directory tb-four-state
 	$(MAKE) --no-print-directory gate-smoke

@@ -54,7 +54,8 @@ Outside CI:
 | `make seeds SPEED=8` | seeds 1 to 4 side by side |
 | `make pack` | ecppack of the routed image and the bank 8 configuration-pin check |
 | `make gate-smoke` | the smoke scenario on the synthesized netlist, pins only |
-| `make tb-full` | full-length line-rate run on all twelve ports |
+| `make tb-full` | full-length line-rate runs on all twelve ports, flow_fill over SPI, every CI scenario again with every counter read |
+| `make tb-faults` | planted-fault cases of the top-level testbench that take more than a minute |
 | `make tb-coverage` | line coverage of the RTL from the top-level testbench |
 | `make tb-four-state` | short four-state run in Icarus |
 | `make model` | the Murphi models |
