@@ -86,8 +86,9 @@ handling, and the soft resets of every domain.
 | Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215 |
 | Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
 | Top-level CI scenarios, seed 1 | 78 passed, 0 failed (38 scenarios, 40 planted-fault cases) | commit 1df01d5, in the clean-checkout CI run |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, RTL of 0029f7e |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 288e368 |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 288e368 |
+| Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 288e368 |
 | Line coverage of rtl/ from the testbench | 93.8 % (2,754 of 2,936 lines), target 90 %, 21 coverage cases passed | tree of 90f5bb9 |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 90f5bb9 |
 | Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (316 s); a planted netlist fault caught (that part at f3ec7d3 only) | tree of 90f5bb9 |
@@ -177,9 +178,8 @@ Each item stays here until it is closed, with the reason it is open.
    reset, because nothing but the scheduler writes into the transmit domain, and none after a
    core soft reset, because that release is caused by an SPI write; the core case uses a PLL
    unlock instead (commit 420739d).
-10. **Full-length rows of tb_full.list.** The `*_all_counters` rows and phy_setup_all_phys ran on
-   the tree of commit 288e368 (see Status); flow_fill, 4,096 inserts over SPI in 0.4 s of
-   simulated time, is listed there with its result.
+10. **Full-length runs on an older testbench.** tb_full.list last ran on the tree of 288e368
+   (every row passed), before the strengthened scenarios of commit 420739d; those ran in CI only.
 11. **Coverage gaps.** The core register decoder is at 66.7 % and the register bridge at 77.6 % of
    their lines, because no top-level scenario issues address-table commands or lets a core access
    time out; the unit tests run both (`make stats-test`, `make mgmt-test`). set_hash.sv shows

@@ -26,3 +26,20 @@ without the management units, flow entries or counter reads, in 18.77 ms.
 Not run: the `*_all_counters` rows of tb_full.list (each CI scenario again with every counter
 read), flow_fill (0.4 s simulated) and phy_setup_all_phys. The R17 onset (about 0.97 s) is still
 beyond any run.
+
+## Rerun on commit 288e368, with every row of tb_full.list
+
+After the buffer and egress pipelining of commit b83d05b, the whole of tests/cases/tb_full.list
+was run on the tree of commit 288e368 (`make tb-full TB_FULL_JOBS=6`, Verilator, seed 1) and
+passed: 40 passed, 0 failed, every case with 0 model errors.
+
+| Run | Simulated | Wall | Result |
+|---|---|---|---|
+| line_rate_full | 30.94 ms | 1,204 s | 240,012 frames sent, 240,132 received, 0 model errors |
+| line_rate_65 | 23.60 ms | 751 s | 240,012 frames sent, 240,132 received, 0 model errors |
+| flow_fill: 4,096 flow inserts over SPI (one key in 64 taken from a probe frame, with drop, priority or mask actions), probe frames checked against the model | 403.30 ms | 15,988 s | passed, 0 model errors |
+| phy_setup_all_phys: all twelve PHYs set up over MDIO ahead of the smoke traffic | 16.44 ms | 235 s | passed |
+| the 36 CI scenarios again with every counter of every port read over SPI (`*_all_counters`) | 10.0 to 19.6 ms each | 113 to 316 s each | all passed, 0 model errors |
+
+The testbench of this tree predates the strengthened scenarios of commit 420739d, which were run
+in CI only. The R17 onset (about 0.97 s) is still beyond any run.
