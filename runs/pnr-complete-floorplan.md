@@ -80,7 +80,11 @@ FIFO RAMs, whose read is in the tx_clk path, had to stay in the core.
 
 On every run router2's overuse fell to about 27,000 to 35,000 wires by its fifth to ninth
 iteration and then grew again while the wire count kept rising, so the runs were stopped after
-12 to 16 iterations (45 to 60 minutes of routing). No run reached a routed result, so there is no
+12 to 16 iterations (45 to 60 minutes of routing). Two further attempts on the same placement
+flow: grade 8 seed 2 with `--router2-alt-weights` (the high-density weighting) got down to 23,623
+overused wires by iteration 51, about 100 fewer per iteration, and was stopped after 70 minutes of
+routing; grade 8 seed 3 with router1 still had 273,602 of 289,514 arcs to route after 23 minutes,
+barely moving, and was stopped. No run reached a routed result, so there is no
 worst path per clock, hold bound, RGMII delay check, crossing check or bitstream for the complete
 image.
 
@@ -120,5 +124,4 @@ logic row of the die is filled.
 - No routed result, so no routed timing, hold bound, RGMII delay check, crossing check or ecppack
   on either grade. Grade 8 seeds 1 to 4 and grade 7 seeds 1 and 2 were placed; grade 7 seeds 3
   and 4 were not.
-- router1 was not tried on the floorplanned placement.
 - The parse engine's context loop figure in the complete image could not be read.
