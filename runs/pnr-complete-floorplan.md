@@ -55,7 +55,8 @@ units were in. Three causes were found:
   floorplan.py at 0.6 and 0.35 fill), and HeAP could not place a port 0 RAM.
 - The static placer stays. HeAP with the limit turned off placed grade 8 seed 1 and grade 7
   seed 1 but looped in its first legalisation on grade 8 seeds 2 to 4 and grade 7 seed 2 for over
-  15 minutes. An exclusive core region with the bank regions at 0.8 fill did not legalise
+  15 minutes. HeAP's grade 7 seed 1 routing went the same way as the static runs (32,506
+  overused wires at iteration 10, 50,001 at 19). An exclusive core region with the bank regions at 0.8 fill did not legalise
   either (HeAP over 25 minutes in its first legalisation, the static placer over 6 minutes).
 - router2 replaces router1, which had not converged in 20 minutes on the unconstrained image.
 
