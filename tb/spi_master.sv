@@ -27,10 +27,12 @@ module spi_master (
     mosi = 1'b0;
   end
 
-  // One bit: MOSI was set on the previous falling edge, MISO is taken at the rising edge.
-  task automatic shift_bit(input logic out_bit, output logic in_bit);
+  // One bit: MOSI was set on the previous falling edge, MISO is taken at the rising edge. A held
+  // bit waits before its rising edge until hold_released is set.
+  task automatic shift_bit(input logic out_bit, output logic in_bit, input logic hold = 1'b0);
     mosi = out_bit;
     #(HALF_BIT_PS);
+    if (hold) wait (hold_released);
     in_bit = miso;
     sck = 1'b1;
     #(HALF_BIT_PS);
@@ -75,17 +77,7 @@ module spi_master (
     #(CS_SETUP_PS - HALF_BIT_PS);
 
     for (int index = 0; index < length; index++) begin
-      if (index == hold_index) begin
-        mosi = out_bits[63 - index];
-        #(HALF_BIT_PS);
-        wait (hold_released);
-        in_bit = miso;
-        sck = 1'b1;
-        #(HALF_BIT_PS);
-        sck = 1'b0;
-      end else begin
-        shift_bit(out_bits[63 - index], in_bit);
-      end
+      shift_bit(out_bits[63 - index], in_bit, index == hold_index);
 
       if (ignored) begin
         if (index == 0 && inject_now(inject_served)) in_bit = 1'b0;

@@ -85,9 +85,13 @@ region_of_port = {port: f"bank{bank}" for port, bank in bank_of_port.items()}
 cells = {name: cell for name, cell in listed(ctx.cells)}
 
 
+def net_of(cell, pin):
+    port = {key: port for key, port in listed(cell.ports)}.get(pin)
+    return port.net if port is not None else None
+
+
 def flop_region(name, cell):
-    ports = {key: port for key, port in listed(cell.ports)}
-    clock = ports["CLK"].net if "CLK" in ports else None
+    clock = net_of(cell, "CLK")
     if clock is None:
         return FREE
     match = RX_CLOCK.search(clock.name)
@@ -185,8 +189,12 @@ for members in groups.values():
 # Every flop of a PLC tile shares one clock and one LSR net, so a region needs a tile
 # for every eight flops of each clock and LSR pair, whatever its flop count says.
 def net_name(cell, pin):
-    port = {key: value for key, value in listed(cell.ports)}.get(pin)
-    return port.net.name if port is not None and port.net is not None else None
+    net = net_of(cell, pin)
+    return net.name if net is not None else None
+
+
+def lut_slots_of(cell):
+    return RAMW_SLOTS if cell.type == "TRELLIS_RAMW" else 1
 
 
 lut_slots = defaultdict(int)
@@ -196,7 +204,7 @@ for name, region in assignment.items():
     if kind == "TRELLIS_FF":
         flop_sets[region][(net_name(cells[name], "CLK"), net_name(cells[name], "LSR"))] += 1
     else:
-        lut_slots[region] += RAMW_SLOTS if kind == "TRELLIS_RAMW" else 1
+        lut_slots[region] += lut_slots_of(cells[name])
 flop_tiles = {region: sum(math.ceil(count / CELLS_PER_TILE) for count in sets.values())
               for region, sets in flop_sets.items()}
 for port, region in region_of_port.items():
@@ -255,9 +263,7 @@ for bel in listed(ctx.getBels()):
 def clustered(cell):
     if cell.type == "TRELLIS_RAMW":
         return True
-    pins = {key: port for key, port in listed(cell.ports)}
-    return cell.type == "TRELLIS_COMB" and any(pin in pins and pins[pin].net is not None
-                                               for pin in ("FCI", "FCO", "WRE"))
+    return cell.type == "TRELLIS_COMB" and any(net_of(cell, pin) is not None for pin in ("FCI", "FCO", "WRE"))
 
 
 for name, region in sorted(assignment.items()):
@@ -267,7 +273,7 @@ core_cells = [name for name, cell in cells.items()
 for name in core_cells:
     ctx.constrainCellToRegion(name, "core")
 
-core_luts = sum(RAMW_SLOTS if cell.type == "TRELLIS_RAMW" else 1 for name, cell in cells.items()
+core_luts = sum(lut_slots_of(cell) for name, cell in cells.items()
                 if cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW") and name not in assignment)
 lines.append(f"core: {len(core_tiles)} tiles outside the bank regions, {core_luts} LUT slots of core logic, "
              f"fill {core_luts / (len(core_tiles) * CELLS_PER_TILE):.2f} if none used a bank region")

@@ -123,6 +123,33 @@ module buffer_tb;
     decision_action.push_back(action >= 0 ? action : mask != 0 ? ACTION_FLOOD : ACTION_FILTERED);
   endtask
 
+  // One cell in two beats, bytes past its count zero. Beat 0 is driven at
+  // once, so that a caller can place a cell on an exact cycle. No idle cycle
+  // is left behind the cell.
+  task automatic drive_cell(input int port, input bit first, input bit last, input logic [1:0] status,
+                            input int id, input int cell_number, input int bytes = 64);
+    for (int beat = 0; beat < 2; beat++) begin
+      if (beat != 0) @(negedge clk);
+      stream_tag            <= '0;
+      stream_tag.valid      <= 1'b1;
+      stream_tag.second     <= beat[0];
+      stream_tag.port       <= PORT_BITS'(port);
+      stream_tag.first_cell <= first;
+      stream_tag.last_cell  <= last;
+      stream_tag.bytes      <= 7'(bytes);
+      stream_tag.status     <= status;
+      for (int index = 0; index < BEAT_BYTES; index++)
+        stream_data[8*index +: 8] <= 32 * beat + index < bytes
+            ? frame_byte(id, 64 * cell_number + 32 * beat + index) : 8'h00;
+    end
+  endtask
+
+  task automatic send_cell(input int port, input bit first, input bit last, input logic [1:0] status,
+                           input int id, input int cell_number, input int bytes = 64);
+    @(negedge clk);
+    drive_cell(port, first, last, status, id, cell_number, bytes);
+  endtask
+
   // Cells go one per slot. The gap cycle after each cell is dropped so that
   // a frame's cells follow back to back.
   task automatic send_frame(input int port, input int length, input int mask,
@@ -134,22 +161,7 @@ module buffer_tb;
     for (int cell_number = 0; cell_number < cells; cell_number++) begin
       int bytes;
       bytes = cell_number == cells - 1 ? length - 64 * cell_number : 64;
-      @(negedge clk);
-      stream_tag             <= '0;
-      stream_tag.valid       <= 1'b1;
-      stream_tag.port        <= PORT_BITS'(port);
-      stream_tag.first_cell  <= cell_number == 0;
-      stream_tag.last_cell   <= cell_number == cells - 1;
-      stream_tag.bytes       <= 7'(bytes);
-      stream_tag.status      <= status;
-      for (int index = 0; index < BEAT_BYTES; index++)
-        stream_data[8*index +: 8] <= index < bytes ? frame_byte(id, 64 * cell_number + index)
-                                                   : 8'h00;
-      @(negedge clk);
-      stream_tag.second <= 1'b1;
-      for (int index = 0; index < BEAT_BYTES; index++)
-        stream_data[8*index +: 8] <= 32 + index < bytes ? frame_byte(id, 64 * cell_number + 32 + index)
-                                                       : 8'h00;
+      send_cell(port, cell_number == 0, cell_number == cells - 1, status, id, cell_number, bytes);
     end
     @(negedge clk);
     stream_tag <= '0;
@@ -174,20 +186,8 @@ module buffer_tb;
         cells = (lengths[frame] + 63) / 64;
         if (sent[frame] < cells) begin
           bytes = sent[frame] == cells - 1 ? lengths[frame] - 64 * sent[frame] : 64;
-          for (int beat = 0; beat < 2; beat++) begin
-            @(negedge clk);
-            stream_tag            <= '0;
-            stream_tag.valid      <= 1'b1;
-            stream_tag.second     <= beat[0];
-            stream_tag.port       <= PORT_BITS'(ports[frame]);
-            stream_tag.first_cell <= sent[frame] == 0;
-            stream_tag.last_cell  <= sent[frame] == cells - 1;
-            stream_tag.bytes      <= 7'(bytes);
-            stream_tag.status     <= END_GOOD;
-            for (int index = 0; index < BEAT_BYTES; index++)
-              stream_data[8*index +: 8] <= 32 * beat + index < bytes
-                  ? frame_byte(ids[frame], 64 * sent[frame] + 32 * beat + index) : 8'h00;
-          end
+          send_cell(ports[frame], sent[frame] == 0, sent[frame] == cells - 1, END_GOOD, ids[frame],
+                    sent[frame], bytes);
           sent[frame]++;
           if (sent[frame] == cells) begin
             @(negedge clk);
@@ -286,20 +286,8 @@ module buffer_tb;
                   : (sent[chosen] == cells - 1 ? length - 64 * sent[chosen] : 64);
         next_port = (chosen + 1) % NUM_PORTS;
         if (sent[chosen] == 0) id[chosen] = new_frame(chosen, length);
-        for (int beat = 0; beat < 2; beat++) begin
-          @(negedge clk);
-          stream_tag            <= '0;
-          stream_tag.valid      <= 1'b1;
-          stream_tag.second     <= beat[0];
-          stream_tag.port       <= PORT_BITS'(chosen);
-          stream_tag.first_cell <= sent[chosen] == 0 && bytes != 0;
-          stream_tag.last_cell  <= sent[chosen] == cells - 1;
-          stream_tag.bytes      <= 7'(bytes);
-          stream_tag.status     <= 2'(paced_status[chosen][number]);
-          for (int index = 0; index < BEAT_BYTES; index++)
-            stream_data[8*index +: 8] <= 32 * beat + index < bytes
-                ? frame_byte(id[chosen], 64 * sent[chosen] + 32 * beat + index) : 8'h00;
-        end
+        send_cell(chosen, sent[chosen] == 0 && bytes != 0, sent[chosen] == cells - 1,
+                  2'(paced_status[chosen][number]), id[chosen], sent[chosen], bytes);
         sent[chosen]++;
         if (sent[chosen] < cells) begin
           ready[chosen] += aborted && sent[chosen] == cells - 1 ? 0
@@ -1118,31 +1106,6 @@ module buffer_tb;
     check(trace_frees.size() == 1 && trace_frees[0] == 7,
           $sformatf("%s: frees at %p, one at 7 expected", name, trace_frees));
     trace_cell = -1;
-  endtask
-
-  // Beat 0 is driven at once, so that a caller can place a cell on an exact
-  // cycle. No idle cycle is left behind the cell.
-  task automatic drive_cell(input int port, input bit first, input bit last, input logic [1:0] status,
-                            input int id, input int cell_number);
-    for (int beat = 0; beat < 2; beat++) begin
-      if (beat != 0) @(negedge clk);
-      stream_tag            <= '0;
-      stream_tag.valid      <= 1'b1;
-      stream_tag.second     <= beat[0];
-      stream_tag.port       <= PORT_BITS'(port);
-      stream_tag.first_cell <= first;
-      stream_tag.last_cell  <= last;
-      stream_tag.bytes      <= 7'd64;
-      stream_tag.status     <= status;
-      for (int index = 0; index < BEAT_BYTES; index++)
-        stream_data[8*index +: 8] <= frame_byte(id, 64 * cell_number + 32 * beat + index);
-    end
-  endtask
-
-  task automatic send_cell(input int port, input bit first, input bit last, input logic [1:0] status,
-                           input int id, input int cell_number);
-    @(negedge clk);
-    drive_cell(port, first, last, status, id, cell_number);
   endtask
 
   // Each first cell starts a new frame on its port, and the frame before it
