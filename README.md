@@ -81,11 +81,11 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 9.7 minutes (13.0 minutes at 1df01d5 with eight place-and-route runs sharing the machine) | commit 807ae64 |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 11.8 minutes (9.7 at 807ae64; 13.0 at 1df01d5 with eight place-and-route runs sharing the machine) | commit 827387c |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
 | Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215 |
 | Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
-| Top-level CI scenarios, seed 1 | 78 passed, 0 failed (38 scenarios, 40 planted-fault cases) | commit 807ae64, in the clean-checkout CI run |
+| Top-level CI scenarios, seed 1 | 78 passed, 0 failed (38 scenarios, 40 planted-fault cases) | commit 827387c, in the clean-checkout CI run |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 288e368 |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 288e368 |
 | Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 288e368 |
