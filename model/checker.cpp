@@ -531,6 +531,10 @@ void Checker::core_reset() {
     for (auto& counter : port_counters) counter = CounterRange();
   for (auto& counter : switch_counters_) counter = CounterRange();
   flow_result_ = 0;
+  at_mac_low_ = 0;
+  at_mac_high_ = 0;
+  at_data_ = 0;
+  at_result_ = 0;
   // The frame that a transmit MAC ends with TX_ER at the reset may land on
   // either side of the core's new starting point.
   for (auto& port_counters : counters_) port_counters[TX_ERRORS].high = 1;

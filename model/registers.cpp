@@ -37,6 +37,11 @@ void Checker::action_done(int index) {
   actions_done_[size_t(index)] = true;
   const ScheduledAction& action = scenario_.actions[size_t(index)];
   if (action.kind == ACTION_SPI_WRITE && action.port == 0) write_register(action.address, action.data);
+  if (action.kind == ACTION_SPI_READ_TIMED_OUT) irq_status_ |= 1u << 3;
+  if (action.kind == ACTION_REFERENCE_WANDER) {
+    irq_status_ |= 1u << 0;
+    irq_known_ |= 1u << 0;
+  }
 }
 
 void Checker::write_register(int address, uint32_t data) {
@@ -61,6 +66,10 @@ void Checker::write_register(int address, uint32_t data) {
       break;
     }
     case REG_IRQ_STATUS: irq_status_ &= ~data; break;
+    case REG_AT_MAC_LOW: at_mac_low_ = data; break;
+    case REG_AT_MAC_HIGH: at_mac_high_ = data & 0x0FFFFFFFu; break;
+    case REG_AT_DATA: at_data_ = data & 0x70Fu; break;
+    case REG_AT_COMMAND: address_command(data); break;
     case REG_FT_KEY_L4: flow_key_registers_[0] = data; break;
     case REG_FT_KEY_TYPE: flow_key_registers_[1] = data; break;
     case REG_FT_KEY_PORT: flow_key_registers_[2] = data; break;
@@ -91,6 +100,27 @@ void Checker::flow_command(uint32_t data) {
     default: break;
   }
   flow_result_ = uint32_t(result.hit) | uint32_t(result.refused) << 1;
+}
+
+// AT_DATA holds the port in bits 3:0, static 8, valid 9 and age 10. A lookup
+// or read by slot loads it, and a read by slot loads the key registers too.
+void Checker::address_command(uint32_t data) {
+  int operation = int(data & 7);
+  uint16_t vid = uint16_t((at_mac_high_ >> 16) & 0xFFF);
+  uint64_t mac = uint64_t(at_mac_high_ & 0xFFFF) << 32 | at_mac_low_;
+  AddressCommandResult result = table_.command(operation, vid, mac, (at_data_ >> 8) & 1, int(at_data_ & 0xF),
+                                               int((data >> 16) & 0x3FFF));
+  if (!result.done) return;
+  at_result_ = uint32_t(result.slot & 0x3FFF) << 16 | uint32_t(result.refused) << 1 | uint32_t(result.hit);
+  if (operation == 1 || operation == 4) {
+    const TableSlot& entry = result.entry;
+    at_data_ = uint32_t(entry.valid) << 10 | uint32_t(result.hit) << 9 | uint32_t(entry.fixed) << 8 |
+               uint32_t(entry.port & 0xF);
+  }
+  if (operation == 4) {
+    at_mac_high_ = uint32_t((result.entry.key_low >> 32) & 0x0FFFFFFF);
+    at_mac_low_ = uint32_t(result.entry.key_low & 0xFFFFFFFF);
+  }
 }
 
 // STATISTICS
@@ -135,9 +165,13 @@ bool Checker::register_expected(int address, uint32_t* value, uint32_t* mask) co
       *value = flow_result_;
       *mask = 3;
       return true;
+    case REG_AT_MAC_LOW: *value = at_mac_low_; return true;
+    case REG_AT_MAC_HIGH: *value = at_mac_high_; return true;
+    case REG_AT_DATA: *value = at_data_; return true;
+    case REG_AT_RESULT: *value = at_result_; return true;
     case REG_IRQ_STATUS:
       *value = irq_status_;
-      *mask = 1u << 4;
+      *mask = irq_known_;
       return true;
     case REG_PORT_CLOCK_STATUS: {
       uint32_t status = 0;

@@ -407,9 +407,10 @@ void priority_tagged_hosts(Plan& plan) {
 // Stations whose address hashes give the same set in both tables, so that
 // learning them fills the two sets and then the stash. The CRC is affine in
 // the key, so the addresses base ^ x with x in the kernel of its linear part
-// all collide, and that kernel is searched over the low 24 address bits.
-std::vector<uint64_t> colliding_stations(int count) {
-  const uint64_t base = 0x02AA00000000ull;
+// all collide, and that kernel is searched over the low 24 address bits. It
+// holds only 16 addresses, so more are taken from the cosets that address
+// bits 31:24 select.
+std::vector<uint64_t> colliding_stations(int count, uint64_t base = 0x02AA00000000ull) {
   auto pair_of = [](uint64_t mac) {
     uint32_t crc = address_crc(1, mac);
     return (address_hash_a(crc) << 10) | address_hash_b(crc);
@@ -428,8 +429,11 @@ std::vector<uint64_t> colliding_stations(int count) {
   }
 
   std::vector<uint64_t> stations;
-  for (uint32_t x = 0; x < (1u << 24) && int(stations.size()) < count; x++)
-    if ((low[x & 0xFFF] ^ high[x >> 12]) == 0) stations.push_back(base ^ x);
+  for (uint64_t top = 0; top < 256 && int(stations.size()) < count; top++) {
+    uint32_t target = pair_of(base ^ (top << 24)) ^ origin;
+    for (uint32_t x = 0; x < (1u << 24) && int(stations.size()) < count; x++)
+      if ((low[x & 0xFFF] ^ high[x >> 12]) == target) stations.push_back(base ^ (top << 24) ^ x);
+  }
   return stations;
 }
 
@@ -1068,6 +1072,213 @@ void pool_exhausted(Plan& plan, Scenario& scenario) {
     for (int k = 0; k < 40; k++) plan.send(port, udp4(station_mac(0, 1), station_mac(port, 1), 1518), k == 0 ? start : -1);
 }
 
+// ADDRESS TABLE COMMANDS
+// Register accesses back to back. A write is placed so that its transfer
+// starts at the cursor, and its time is that of its last data bit.
+class SpiSequence {
+ public:
+  SpiSequence(Plan& plan, long start) : plan_(plan), time_(start) {}
+  long write(int address, uint32_t data) {
+    long at = time_ + 2330;
+    plan_.write(at, address, data);
+    time_ += 2420;
+    return at;
+  }
+  void read(int address) {
+    plan_.read(time_, address);
+    time_ += 2760;
+  }
+  void expect(int address, uint32_t data) {
+    plan_.expect(time_, address, data);
+    time_ += 2760;
+  }
+  void wait_until(long at) { time_ = std::max(time_, at); }
+  long time() const { return time_; }
+
+ private:
+  Plan& plan_;
+  long time_;
+};
+
+struct Probe {
+  long at;
+  int port;
+  FrameShape shape;
+};
+
+bool sets_meet(uint64_t mac, const std::vector<uint64_t>& others) {
+  uint32_t crc = address_crc(1, mac);
+  for (uint64_t other : others) {
+    uint32_t other_crc = address_crc(1, other);
+    if (address_hash_a(crc) == address_hash_a(other_crc) || address_hash_b(crc) == address_hash_b(other_crc))
+      return true;
+  }
+  return false;
+}
+
+// Every AT_COMMAND operation over SPI while all twelve ports send at line
+// rate. A static entry forwards as written and is not moved by a learn, an
+// update moves it, and a delete makes its address unknown again. Seventeen
+// keys of one set pair fill both sets and the stash, and the last is
+// refused. Frames that meet a command's key are kept 15 us away from the
+// command, beyond the 2 us in which the order is free.
+void address_commands(Plan& plan, Scenario&) {
+  Prng& prng = plan.prng();
+  long start = plan.announce(ALL_PORTS, 0);
+  std::vector<uint64_t> stations;
+  for (int port = 0; port < NUM_PORTS; port++) stations.push_back(station_mac(port, 1));
+
+  // Slots of the announced stations, learned in port order into an empty table
+  AddressTable learned;
+  for (int port = 0; port < NUM_PORTS; port++) learned.learn(1, stations[size_t(port)], port);
+  const int looked_up = 3;
+  int station_slot = learned.command(1, 1, stations[looked_up], false, 0, 0).slot;
+
+  // Keys whose sets no station uses
+  uint64_t fixed = 0x02CC00000010ull;
+  while (sets_meet(fixed, stations)) fixed++;
+  std::vector<uint64_t> crowd;
+  for (uint64_t base = 0x02BB00000000ull;; base += 0x01000000ull) {
+    crowd = colliding_stations(17, base);
+    std::vector<uint64_t> taken = stations;
+    taken.push_back(fixed);
+    if (!sets_meet(crowd[0], taken)) break;
+  }
+
+  auto high_of = [](uint64_t mac) { return 1u << 16 | uint32_t(mac >> 32); };
+  auto low_of = [](uint64_t mac) { return uint32_t(mac & 0xFFFFFFFF); };
+  const long settle = 15 * MICROSECOND_BYTES;
+  std::vector<Probe> probes;
+  auto toward = [&](long at, uint64_t destination, int length) {
+    probes.push_back({at, 2, udp4(destination, station_mac(2, 1), length)});
+  };
+
+  SpiSequence spi(plan, start + 10 * MICROSECOND_BYTES);
+
+  // Lookup of a learned station, then a read of its slot and of an empty one
+  spi.write(REG_AT_MAC_LOW, low_of(stations[looked_up]));
+  spi.write(REG_AT_MAC_HIGH, high_of(stations[looked_up]));
+  spi.write(REG_AT_COMMAND, 1);
+  spi.read(REG_AT_RESULT);
+  spi.read(REG_AT_DATA);
+  spi.write(REG_AT_COMMAND, uint32_t(station_slot) << 16 | 4);
+  for (int address : {REG_AT_MAC_LOW, REG_AT_MAC_HIGH, REG_AT_DATA, REG_AT_RESULT}) spi.read(address);
+  spi.write(REG_AT_COMMAND, 8199u << 16 | 4);
+  for (int address : {REG_AT_RESULT, REG_AT_DATA, REG_AT_MAC_LOW}) spi.read(address);
+
+  // Static entry on port 9, frames to it and one from it on port 4
+  spi.write(REG_AT_MAC_LOW, low_of(fixed));
+  spi.write(REG_AT_MAC_HIGH, high_of(fixed));
+  spi.write(REG_AT_DATA, 1u << 8 | 9);
+  long written = spi.write(REG_AT_COMMAND, 2);
+  spi.read(REG_AT_RESULT);
+  toward(written + settle, fixed, 64);
+  toward(written + settle + 400, fixed, 300);
+  probes.push_back({written + settle + 1200, 4, udp4(station_mac(5, 1), fixed, 64)});
+  toward(written + 2 * settle + 1200, fixed, 128);
+  spi.wait_until(written + 3 * settle + 1200);
+  spi.write(REG_AT_COMMAND, 1);
+  spi.read(REG_AT_RESULT);
+  spi.read(REG_AT_DATA);
+
+  // A write of the present key moves it to port 10
+  spi.write(REG_AT_DATA, 1u << 8 | 10);
+  long moved = spi.write(REG_AT_COMMAND, 2);
+  spi.read(REG_AT_RESULT);
+  toward(moved + settle, fixed, 64);
+  spi.wait_until(moved + 2 * settle);
+  spi.write(REG_AT_COMMAND, 1);
+  spi.read(REG_AT_DATA);
+
+  // Delete, after which the address is flooded, then a lookup and a delete that miss
+  long deleted = spi.write(REG_AT_COMMAND, 3);
+  spi.read(REG_AT_RESULT);
+  toward(deleted + settle, fixed, 64);
+  spi.wait_until(deleted + 2 * settle);
+  spi.write(REG_AT_COMMAND, 1);
+  spi.read(REG_AT_RESULT);
+  spi.read(REG_AT_DATA);
+  spi.write(REG_AT_COMMAND, 3);
+  spi.read(REG_AT_RESULT);
+
+  // An undefined operation leaves AT_RESULT as it was
+  spi.write(REG_AT_COMMAND, 7);
+  spi.read(REG_AT_RESULT);
+
+  // Both sets and the stash fill, and the seventeenth write is refused
+  spi.write(REG_AT_MAC_HIGH, high_of(crowd[0]));
+  spi.write(REG_AT_DATA, 11);
+  long filled = 0;
+  for (size_t i = 0; i < crowd.size(); i++) {
+    spi.write(REG_AT_MAC_LOW, low_of(crowd[i]));
+    filled = spi.write(REG_AT_COMMAND, 2);
+    if (i == 0 || i == 8 || i + 1 == crowd.size()) spi.read(REG_AT_RESULT);
+  }
+  toward(filled + settle, crowd[9], 64);
+
+  // Traffic on every port until the last command, probes in their places
+  long end = std::max(spi.time(), probes.back().at) + 2000;
+  for (int port = 0; port < NUM_PORTS; port++) {
+    auto fill = [&](long until) {
+      while (plan.time(port) < until) {
+        FrameShape shape = udp4(station_mac(port ^ 1, 1), station_mac(port, 1), prng.range(64, 600));
+        plan.send(port, shape, plan.time(port) < start ? start : -1);
+      }
+    };
+    for (const Probe& probe : probes) {
+      if (probe.port != port) continue;
+      fill(probe.at - 700);
+      plan.send(port, probe.shape, probe.at);
+    }
+    fill(end);
+  }
+}
+
+// A core read while the PLL has lost lock on a disturbed reference. The
+// stopped core_clk leaves core_ready high in the management domain, so the
+// bridge waits for an acknowledge that never comes and times out.
+void core_access_timeout(Plan& plan, Scenario&) {
+  long start = plan.announce(0x3, 0);
+  long at = start + 10 * MICROSECOND_BYTES;
+  plan.write(at, REG_IRQ_ENABLE, 1u << 3);
+  plan.act(at + 500, ACTION_REFERENCE_WANDER, 0, 0, 40000);
+  plan.act(at + 625, ACTION_SPI_READ_TIMED_OUT, 0, REG_FREE_CELLS, 0);
+  plan.read(at + 7000, REG_IRQ_STATUS);
+  plan.write(at + 12500, REG_IRQ_STATUS, (1u << 3) | (1u << 0));
+  plan.read(at + 12600, REG_IRQ_STATUS);
+  plan.read(at + 250 * MICROSECOND_BYTES, REG_FREE_CELLS);
+  long again = at + 300 * MICROSECOND_BYTES;
+  for (int port : {0, 1}) plan.resume(port, again);
+  plan.announce(0x3, again);
+}
+
+// A core soft reset ended by an SPI write, with a core read in the next
+// transfer. The read reaches the bridge about 8.4 us after the release,
+// while the core still initialises. Once the core is ready its registers
+// read their reset values.
+void core_reset_spi_release(Plan& plan, Scenario&) {
+  long start = plan.announce(0x3, 0);
+  long at = start + 10 * MICROSECOND_BYTES;
+  plan.write(at, REG_SOFT_RESET, 1);
+  plan.expect(at + 1000, REG_FREE_CELLS, 0);
+  plan.act(at + 4000, ACTION_SPI_AFTER_CORE_RELEASE, 0, REG_FREE_CELLS, 0);
+  plan.read(at + 200 * MICROSECOND_BYTES, REG_FREE_CELLS);
+
+  SpiSequence spi(plan, at + 200 * MICROSECOND_BYTES + 2800);
+  spi.expect(REG_SWITCH_CONFIG, 0);
+  spi.expect(REG_AGING_TIME, 300);
+  spi.expect(REG_PORT_CONTROL + 16 * 5, 0x11);
+  spi.write(REG_PORT_CONTROL + 16 * 5, 0x11);
+  spi.write(REG_FT_COMMAND, 1);
+  spi.read(REG_FT_RESULT);
+  spi.write(REG_FT_COMMAND, 4);
+  spi.expect(REG_FT_ACTION, 0);
+  spi.expect(REG_FT_KEY_PORT, 0);
+  long again = at + 300 * MICROSECOND_BYTES;
+  for (int port : {0, 1}) plan.resume(port, again);
+  plan.announce(0x3, again);
+}
+
 struct ScenarioEntry {
   std::function<void(Plan&, Scenario&)> build;
   uint16_t congested_mask;
@@ -1099,6 +1310,9 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"flow_one_bit", {flow_one_bit, 0}},
       {"flow_actions", {flow_actions, 0}},
       {"flow_refused", {flow_refused, 0}},
+      {"address_commands", {address_commands, 0}},
+      {"core_access_timeout", {core_access_timeout, 0}},
+      {"core_reset_spi_release", {core_reset_spi_release, 0}},
       {"pulled_cable_first_cell", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_FIRST_CELL, false, 1 << 3, false); }, 0}},
       {"pulled_cable_between_beats", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_BETWEEN_BEATS, false, 1 << 3, false); }, 0}},
       {"pulled_cable_last_cell", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_LAST_CELL, false, 1 << 3, false); }, 0}},

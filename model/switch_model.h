@@ -116,6 +116,7 @@ enum class Placement { TABLE_A, TABLE_B, STASH, REFUSED, FOUND };
 
 struct TableSlot {
   bool valid = false;
+  bool fixed = false;  // static, written through the registers
   uint64_t key_high = 0;
   uint64_t key_low = 0;
   int port = 0;
@@ -133,6 +134,7 @@ class SetTable {
   int slot_number(uint64_t key_high, uint64_t key_low, uint32_t hash_a, uint32_t hash_b) const;
   bool erase(uint64_t key_high, uint64_t key_low, uint32_t hash_a, uint32_t hash_b);
   int count() const;
+  const TableSlot* numbered(int number) const;  // nullptr outside both tables and the stash
 
  private:
   TableSlot* slot(bool table_b, uint32_t set, int way);
@@ -142,7 +144,19 @@ class SetTable {
   std::vector<TableSlot> stash_;
 };
 
-enum class LearnOutcome { LEARNED, REFRESHED, MOVED, REFUSED };
+// KEPT is a learn that met a static entry, which the table leaves alone and
+// does not report as learned.
+enum class LearnOutcome { LEARNED, REFRESHED, MOVED, KEPT, REFUSED };
+
+// Outcome of an AT_COMMAND operation. The model does not age, so every
+// valid entry has its age bit set.
+struct AddressCommandResult {
+  bool done = false;  // operation 1 to 4
+  bool hit = false;
+  bool refused = false;
+  int slot = 0;
+  TableSlot entry;    // the entry found by a lookup or read by slot
+};
 
 class AddressTable {
  public:
@@ -150,6 +164,7 @@ class AddressTable {
   void clear();
   int lookup(uint16_t vid, uint64_t mac);
   LearnOutcome learn(uint16_t vid, uint64_t mac, int port);
+  AddressCommandResult command(int operation, uint16_t vid, uint64_t mac, bool fixed, int port, int slot);
   uint64_t refused_count() const { return refused_; }
   int count() const { return table_.count(); }
 
@@ -344,6 +359,11 @@ constexpr int REG_SHARED_FREE = 0x1028;
 constexpr int REG_PORT_CONTROL = 0x1100;  // + 16 port
 constexpr int REG_PORT_FORWARD_MASK = 0x1104;
 constexpr int REG_PORT_PCP_MAP = 0x1108;
+constexpr int REG_AT_MAC_LOW = 0x2000;
+constexpr int REG_AT_MAC_HIGH = 0x2004;
+constexpr int REG_AT_DATA = 0x2008;
+constexpr int REG_AT_COMMAND = 0x200C;
+constexpr int REG_AT_RESULT = 0x2010;
 constexpr int REG_FT_KEY_L4 = 0x3000;
 constexpr int REG_FT_KEY_TYPE = 0x3004;
 constexpr int REG_FT_KEY_PORT = 0x3008;
@@ -481,6 +501,7 @@ class Checker {
   void count_event(const Expected& e, int kind, unsigned limited);
   void write_register(int address, uint32_t data);
   void flow_command(uint32_t data);
+  void address_command(uint32_t data);
   void report(const std::string& fault, int port);
 
   Scenario scenario_;
@@ -521,7 +542,12 @@ class Checker {
   std::array<uint32_t, 3> flow_key_registers_{};
   uint32_t flow_action_ = 0;
   uint32_t flow_result_ = 0;
+  uint32_t at_mac_low_ = 0;
+  uint32_t at_mac_high_ = 0;
+  uint32_t at_data_ = 0;
+  uint32_t at_result_ = 0;
   uint32_t irq_status_ = 0;
+  uint32_t irq_known_ = (1u << 3) | (1u << 4);  // IRQ_STATUS bits the model follows
   std::vector<std::pair<int, uint32_t>> setup_;
   std::vector<bool> actions_done_;
   int held_low_address_ = -1;

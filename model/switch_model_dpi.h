@@ -34,6 +34,16 @@ enum ModelActionKind {
   ACTION_SPI_AT_CORE_RESET_END = 10,  // read address, a core register, with the request reaching the
                                       // register bridge in the first mgmt_clk cycle after the core
                                       // reset ends, it must be answered not ready and read zero
+  ACTION_SPI_AFTER_CORE_RELEASE = 13,  // write 0 to SOFT_RESET, which ends a core soft reset, and
+                                       // read address, a core register, in the next transfer after
+                                       // the shortest gap, it must be answered not ready and read zero
+
+  // A core access that times out. The reference alternates between periods
+  // 2 % short and 2 % long, so the PLL loses lock and stops core_clk and
+  // tx_clk while mgmt_clk runs on and core_ready stays high in its flop.
+  ACTION_REFERENCE_WANDER = 11,    // disturb the reference for data ns
+  ACTION_SPI_READ_TIMED_OUT = 12,  // read address, a core register, while core_clk is stopped, it
+                                   // must end with the timeout status and read zero
 
   // Clock stops on an event inside the core. From the action's time on, the
   // testbench waits for the condition on frame number data of the port (its

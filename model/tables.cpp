@@ -1,5 +1,7 @@
 #include "switch_model.h"
 
+#include <algorithm>
+
 namespace switch_model {
 
 PortConfig port_config_default(int port) {
@@ -106,6 +108,15 @@ int SetTable::slot_number(uint64_t key_high, uint64_t key_low, uint32_t hash_a, 
   return -1;
 }
 
+const TableSlot* SetTable::numbered(int number) const {
+  int sets_ways = int(table_a_.size());
+  if (number < 0) return nullptr;
+  if (number < sets_ways) return &table_a_[size_t(number)];
+  if (number < 2 * sets_ways) return &table_b_[size_t(number - sets_ways)];
+  if (number < 2 * sets_ways + int(stash_.size())) return &stash_[size_t(number - 2 * sets_ways)];
+  return nullptr;
+}
+
 bool SetTable::erase(uint64_t key_high, uint64_t key_low, uint32_t hash_a, uint32_t hash_b) {
   TableSlot* entry = find(key_high, key_low, hash_a, hash_b);
   if (!entry) return false;
@@ -135,6 +146,7 @@ LearnOutcome AddressTable::learn(uint16_t vid, uint64_t mac, int port) {
   uint32_t hash_b = address_hash_b(crc);
 
   if (TableSlot* entry = table_.find(0, key, hash_a, hash_b)) {
+    if (entry->fixed) return LearnOutcome::KEPT;
     if (entry->port == port) return LearnOutcome::REFRESHED;
     entry->port = port;
     return LearnOutcome::MOVED;
@@ -144,6 +156,54 @@ LearnOutcome AddressTable::learn(uint16_t vid, uint64_t mac, int port) {
     return LearnOutcome::REFUSED;
   }
   return LearnOutcome::LEARNED;
+}
+
+// Lookup, write, delete and read by slot as AT_COMMAND gives them. A write
+// of a present key rewrites its port and static bit where it is, and a new
+// key is placed as a learn would place it. A miss and a refusal give slot 0.
+AddressCommandResult AddressTable::command(int operation, uint16_t vid, uint64_t mac, bool fixed, int port,
+                                           int slot) {
+  uint32_t crc = address_crc(vid, mac);
+  uint64_t key = (uint64_t(vid & 0xFFF) << 48) | (mac & 0xFFFFFFFFFFFFull);
+  uint32_t hash_a = address_hash_a(crc);
+  uint32_t hash_b = address_hash_b(crc);
+  AddressCommandResult result;
+  result.done = operation >= 1 && operation <= 4;
+
+  switch (operation) {
+    case 1:
+      if (const TableSlot* entry = table_.find(0, key, hash_a, hash_b)) {
+        result.hit = true;
+        result.entry = *entry;
+        result.slot = table_.slot_number(0, key, hash_a, hash_b);
+      }
+      break;
+    case 2: {
+      TableSlot* entry = table_.find(0, key, hash_a, hash_b);
+      result.hit = entry != nullptr;
+      if (!entry) {
+        result.refused = table_.insert(0, key, hash_a, hash_b, port) == Placement::REFUSED;
+        entry = table_.find(0, key, hash_a, hash_b);
+      }
+      if (entry) {
+        entry->port = port;
+        entry->fixed = fixed;
+        result.slot = table_.slot_number(0, key, hash_a, hash_b);
+      }
+      break;
+    }
+    case 3:
+      result.slot = std::max(table_.slot_number(0, key, hash_a, hash_b), 0);
+      result.hit = table_.erase(0, key, hash_a, hash_b);
+      break;
+    case 4:
+      result.slot = slot;
+      if (const TableSlot* entry = table_.numbered(slot)) result.entry = *entry;
+      result.hit = result.entry.valid;
+      break;
+    default: break;
+  }
+  return result;
 }
 
 // FLOW TABLE
@@ -262,7 +322,7 @@ Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTa
   uint64_t source = result[PR_SOURCE_MAC];
   if ((source >> 40) & 1) return d;
   LearnOutcome outcome = table.learn(uint16_t(d[FD_VID]), source, port);
-  d[FD_LEARN] = outcome != LearnOutcome::REFUSED;
+  d[FD_LEARN] = outcome != LearnOutcome::REFUSED && outcome != LearnOutcome::KEPT;
   return d;
 }
 

@@ -62,6 +62,9 @@ package tb_pkg;
   localparam int ACTION_WAIT_IDLE          = 8;
   localparam int ACTION_SPI_AT_MGMT_RESET_END = 9;
   localparam int ACTION_SPI_AT_CORE_RESET_END = 10;
+  localparam int ACTION_REFERENCE_WANDER   = 11;
+  localparam int ACTION_SPI_READ_TIMED_OUT = 12;
+  localparam int ACTION_SPI_AFTER_CORE_RELEASE = 13;
   localparam int ACTION_STOP_FIRST_CELL    = 16;
   localparam int ACTION_STOP_BETWEEN_BEATS = 17;
   localparam int ACTION_STOP_LAST_CELL     = 18;
@@ -85,6 +88,7 @@ package tb_pkg;
   localparam logic [15:0] REG_FREE_CELLS        = 16'h1020;
   localparam logic [15:0] REG_FREE_FRAMES       = 16'h1024;
   localparam logic [15:0] REG_SHARED_FREE       = 16'h1028;
+  localparam logic [15:0] REG_AT_RESULT         = 16'h2010;
   localparam logic [15:0] REG_PORT_COUNTERS     = 16'h4000;
   localparam logic [15:0] REG_SWITCH_COUNTERS   = 16'h4C00;
   localparam int          PORT_COUNTERS         = 18;
@@ -167,6 +171,10 @@ package tb_pkg;
   bit inject_request_late     = 1'b0;  // raise the last address bit one mgmt_clk cycle late
   bit inject_served           = 1'b0;  // see MISO driven in the transfer that must be ignored
   bit inject_ready_status     = 1'b0;  // clear the not-ready bit where it is required
+  bit inject_timeout_status   = 1'b0;  // clear the timeout bit where it is required
+  bit inject_at_result        = 1'b0;  // flip the hit bit of the first AT_RESULT read
+  bit inject_tx_open_early    = 1'b0;  // see tx_open high in a transmit FIFO's first cycle out of reset
+  bit inject_release_read_late = 1'b0; // start the read after a core release by SPI one mgmt_clk cycle late
 
   bit inject_armed = 1'b1;
 

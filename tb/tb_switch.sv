@@ -76,10 +76,31 @@ module tb_switch;
   );
 
   // REFERENCE CLOCK
+  realtime ref_half = REF_HALF_PS;
+
+  /* verilator lint_off ZERODLY */
   initial begin
     ref_clk = 1'b0;
-    forever #(REF_HALF_PS) ref_clk = ~ref_clk;
+    forever #(ref_half) ref_clk = ~ref_clk;
   end
+  /* verilator lint_on ZERODLY */
+
+  // REFERENCE WANDER
+  // The half period is made 2 % short at two rising edges and 2 % long at the next two, so the PLL
+  // model never sees a run of steady periods. It drops LOCK and stops its outputs, while mgmt_clk runs
+  // on from the same pin.
+  task automatic reference_wander(input realtime duration);
+    realtime finish;
+    int      edges;
+    finish = $realtime + duration;
+    edges = 0;
+    while ($realtime < finish) begin
+      @(posedge ref_clk);
+      ref_half = (edges % 4 < 2) ? 0.98 * REF_HALF_PS : 1.02 * REF_HALF_PS;
+      edges++;
+    end
+    ref_half = REF_HALF_PS;
+  endtask
 
   // PLL UNLOCK
   // The lock output is held low while the reference keeps running, so mgmt_clk still serves SPI
@@ -258,6 +279,9 @@ module tb_switch;
       ACTION_WAIT_IDLE:          return "wait for idle";
       ACTION_SPI_AT_MGMT_RESET_END: return "SPI write after the management reset";
       ACTION_SPI_AT_CORE_RESET_END: return "SPI read after the core reset";
+      ACTION_SPI_AFTER_CORE_RELEASE: return "SPI write ending the core reset and read after it";
+      ACTION_REFERENCE_WANDER:   return "reference wander";
+      ACTION_SPI_READ_TIMED_OUT: return "SPI read that times out";
       ACTION_STOP_FIRST_CELL:    return "stop in the first cell";
       ACTION_STOP_BETWEEN_BEATS: return "stop between beats";
       ACTION_STOP_LAST_CELL:     return "stop in the last cell";
@@ -557,6 +581,60 @@ module tb_switch;
     core_release_edges = 0;
   end
 
+  // CORE RELEASE BY SPI
+  // The SPI write that clears the core soft reset bit still holds the bus when the core leaves
+  // reset, so no request can reach the bridge in the first cycle after that release. The read
+  // placed in the next transfer is the earliest one. CS_N high for 200 ns, the CS_N set-up of 200 ns
+  // and 24 command and address bits at 3 MHz put its last address bit 8.4 us, 210 mgmt_clk cycles,
+  // after the write's last data bit, and both bits pass the same SCK synchronizer. The release is
+  // counted in core_clk edges from the fall of core_soft_reset.
+  localparam longint RELEASE_WRITE_TO_READ = 210;  // mgmt_clk edges from the write's issue to the read
+  localparam longint RELEASE_STAGES        = 3;    // core_clk edges through the reset synchronizer
+
+  logic    spi_release_armed     = 1'b0;
+  longint  mgmt_edge_count       = 0;
+  longint  release_write_edge    = -1;
+  longint  soft_reset_fall_cycle = -1;
+  longint  release_cycle         = -1;
+  longint  release_mgmt_edge     = -1;
+  realtime release_time          = 0.0;
+
+  always @(posedge dut.u_clock_reset.mgmt_clk) begin
+    mgmt_edge_count++;
+    if (spi_release_armed) begin
+      if (release_write_edge < 0 && dut.u_management.access_request && dut.u_management.access_write
+          && dut.u_management.access_address == REG_SOFT_RESET)
+        release_write_edge = mgmt_edge_count;
+
+      if (dut.u_management.u_bridge.access_request) begin
+        if (release_write_edge < 0 || release_cycle < 0)
+          tb_error(ERROR_CHECK, "a core access reached the register bridge before the SPI write ended the core reset");
+        else if (mgmt_edge_count - release_write_edge != RELEASE_WRITE_TO_READ)
+          tb_error(ERROR_CHECK, $sformatf("the read after the core release reached the register bridge %0d mgmt_clk cycles after the write that ended the reset, not %0d",
+                                          mgmt_edge_count - release_write_edge, RELEASE_WRITE_TO_READ));
+        else
+          $display("TB read at the register bridge %0d mgmt_clk cycles (%0.3f us) after the core left reset by SPI",
+                   mgmt_edge_count - release_mgmt_edge, ($realtime - release_time) / MICROSECOND);
+        spi_release_armed = 1'b0;
+      end
+    end
+  end
+
+  always @(negedge dut.u_clock_reset.core_soft_reset) begin
+    if (spi_release_armed) soft_reset_fall_cycle = core_cycle;
+  end
+
+  always @(negedge core_in_reset) begin
+    if (spi_release_armed && soft_reset_fall_cycle >= 0 && release_cycle < 0) begin
+      release_cycle     = core_cycle;
+      release_mgmt_edge = mgmt_edge_count;
+      release_time      = $realtime;
+      if (release_cycle - soft_reset_fall_cycle != RELEASE_STAGES)
+        tb_error(ERROR_CHECK, $sformatf("the core left reset %0d core_clk edges after core_soft_reset fell, not %0d",
+                                        release_cycle - soft_reset_fall_cycle, RELEASE_STAGES));
+    end
+  end
+
   // TRANSMIT FIFO OCCUPANCY
   // Cells are counted from their first beat written until the core sees them drained. That count
   // is never below the true FIFO level, and the scheduler's credits must keep it at four or less.
@@ -609,6 +687,58 @@ module tb_switch;
     end
   end
 
+  // TRANSMIT FIFO RELEASE
+  // A transmit FIFO's write side leaves reset closed. write_open (tx_open) comes from a synchronizer
+  // that the same reset clears, so it is still low in the first core cycle after the release and
+  // rises two edges later at the earliest. The scheduler registers tx_write from tx_open and the FIFO
+  // takes a write only while open, so no beat can be written in that cycle. It is checked at every
+  // release of every port, the one after power-up included.
+  int tx_releases = 0;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_release
+    logic reset_last = 1'b1;
+
+    always @(posedge core_clk) begin
+      logic reset_now;
+      logic open_now;
+      logic write_now;
+      reset_now = dut.g_port[port].u_tx_port.u_tx_fifo.write_reset;
+      if (reset_last && !reset_now) begin
+        open_now  = dut.g_port[port].u_tx_port.u_tx_fifo.write_open;
+        write_now = dut.g_port[port].u_tx_port.u_tx_fifo.write_enable;
+        if (inject_now(inject_tx_open_early)) open_now = 1'b1;
+        if (write_now)
+          tb_error(ERROR_CHECK, $sformatf("port %0d: transmit FIFO written in its first core cycle out of reset",
+                                          port));
+        else if (open_now)
+          tb_error(ERROR_CHECK, $sformatf("port %0d: transmit FIFO open in its first core cycle out of reset",
+                                          port));
+        tx_releases++;
+      end
+      reset_last = reset_now;
+    end
+  end
+
+  // ADDRESS TABLE COMMAND WAIT
+  int address_commands_seen = 0;
+  int address_command_longest = 0;  // core cycles from command_valid to command_done
+  int address_command_cycles = -1;
+
+  always @(posedge core_clk) begin
+    if (core_in_reset) begin
+      address_command_cycles = -1;
+    end else if (dut.u_core.u_address.command_valid) begin
+      address_command_cycles = 0;
+      address_commands_seen++;
+    end else if (address_command_cycles >= 0) begin
+      address_command_cycles++;
+      if (dut.u_core.u_address.command_done) begin
+        if (address_command_cycles > address_command_longest) address_command_longest = address_command_cycles;
+        address_command_cycles = -1;
+      end
+    end
+  end
+
   // INTERRUPT
   // Nothing may pull irq_n low while every interrupt is disabled.
   logic [4:0] irq_enable = '0;
@@ -626,7 +756,9 @@ module tb_switch;
   logic [15:0] previous_address = '0;
   logic        expect_running   = 1'b0;  // PLL locked and core ready are expected in the status
   logic        expect_not_ready = 1'b0;  // for the next access
+  logic        expect_timed_out = 1'b0;
   logic        previous_not_ready = 1'b0;
+  logic        previous_timed_out = 1'b0;
   int          register_accesses = 0;
 
   task automatic register_access(input logic write, input logic [15:0] address,
@@ -641,6 +773,10 @@ module tb_switch;
     if (previous_pending && previous_not_ready && inject_now(inject_ready_status)) status[0] = 1'b0;
     if (previous_pending && previous_not_ready && status[1:0] != 2'b01)
       tb_error(ERROR_REGISTER, $sformatf("access to 0x%04h not answered not ready, status byte %02h",
+                                         previous_address, status));
+    if (previous_pending && previous_timed_out && inject_now(inject_timeout_status)) status[1] = 1'b0;
+    if (previous_pending && previous_timed_out && status[1:0] != 2'b10)
+      tb_error(ERROR_REGISTER, $sformatf("access to 0x%04h not ended by the timeout, status byte %02h",
                                          previous_address, status));
     if (previous_pending && status[1:0] != 2'b00) begin
       if (previous_strict)
@@ -658,7 +794,9 @@ module tb_switch;
     previous_strict    = strict;
     previous_address   = address;
     previous_not_ready = expect_not_ready;
+    previous_timed_out = expect_timed_out;
     expect_not_ready   = 1'b0;
+    expect_timed_out   = 1'b0;
   endtask
 
   task automatic register_write(input logic [15:0] address, input logic [31:0] data,
@@ -837,6 +975,53 @@ module tb_switch;
                                              16'(address), value, data));
         model_action_done(index);
       end
+      ACTION_SPI_AFTER_CORE_RELEASE: begin
+        logic [31:0] status_value;
+        expect_running = 1'b0;
+
+        // Starting 5 ns after a mgmt_clk edge fixes the phase of every SCK edge that follows, so
+        // the cycle count from the write to the read is exact.
+        @(posedge dut.u_clock_reset.mgmt_clk);
+        #(5.0 * NANOSECOND);
+        spi_release_armed     = 1'b1;
+        release_write_edge    = -1;
+        soft_reset_fall_cycle = -1;
+        release_cycle         = -1;
+        register_write(REG_SOFT_RESET, 32'h0);
+        if (inject_release_read_late) #(40.0 * NANOSECOND);
+        expect_not_ready = 1'b1;
+        register_read(16'(address), value, 1'b0);
+        if (value != data)
+          tb_error(ERROR_REGISTER, $sformatf("read of 0x%04h after the core release by SPI gave 0x%08h, expected 0x%08h",
+                                             16'(address), value, data));
+        register_read(REG_STATUS, status_value, 1'b0);
+        if (status_value[3:2] != 2'b01)
+          tb_error(ERROR_REGISTER, $sformatf("STATUS reads 0x%08h after a read answered not ready while the core initialises",
+                                             status_value));
+        model_action_done(index);
+      end
+      ACTION_REFERENCE_WANDER: begin
+        expect_running = 1'b0;
+        fork
+          reference_wander(real'(data) * NANOSECOND);
+        join_none
+        model_action_done(index);
+      end
+      ACTION_SPI_READ_TIMED_OUT: begin
+        logic [31:0] status_value;
+        wait (dut.u_clock_reset.pll_lock === 1'b0 || timed_out);
+        expect_timed_out = 1'b1;
+        register_read(16'(address), value, 1'b0);
+        if (value != data)
+          tb_error(ERROR_REGISTER, $sformatf("read of 0x%04h that timed out gave 0x%08h, expected 0x%08h",
+                                             16'(address), value, data));
+        if (irq_enable[3] && irq_n !== 1'b0)
+          tb_error(ERROR_REGISTER, "irq_n high after a core access timed out with its interrupt enabled");
+        register_read(REG_STATUS, status_value, 1'b0);
+        if (status_value[3:2] != 2'b10)
+          tb_error(ERROR_REGISTER, $sformatf("STATUS reads 0x%08h after a core access timed out", status_value));
+        model_action_done(index);
+      end
       ACTION_SPI_READ_EXPECT: begin
         register_read(16'(address), value, 1'b0);
         if (value != data)
@@ -846,6 +1031,9 @@ module tb_switch;
       end
       ACTION_SPI_READ_MODEL: begin
         register_read(16'(address), value, 1'b0);
+        if (16'(address) == REG_AT_RESULT && inject_now(inject_at_result)) value[0] = ~value[0];
+        if (address >= 'h2000 && address < 'h3000)
+          $display("TB read of 0x%04h gave 0x%08h", 16'(address), value);
         void'(model_register_read(address, value));
         model_action_done(index);
       end
@@ -1047,6 +1235,10 @@ module tb_switch;
     inject_request_late     = (inject == "request_late");
     inject_served           = (inject == "served");
     inject_ready_status     = (inject == "ready_status");
+    inject_timeout_status   = (inject == "timeout_status");
+    inject_at_result        = (inject == "at_result");
+    inject_tx_open_early    = (inject == "tx_open_early");
+    inject_release_read_late = (inject == "release_read_late");
     if (inject != "")
       $display("TB injecting %s", inject);
 
@@ -1155,6 +1347,9 @@ module tb_switch;
     // Accesses placed at a release that never came
     if (mgmt_boundary_armed) tb_error(ERROR_ACTION, "no transfer was seen after the management reset");
     if (core_boundary_armed) tb_error(ERROR_ACTION, "no read reached the register bridge after the core reset");
+    if (spi_release_armed) tb_error(ERROR_ACTION, "no read reached the register bridge after the core release by SPI");
+    if (tx_releases < NUM_PORTS)
+      tb_error(ERROR_CHECK, $sformatf("%0d transmit FIFO releases seen, fewer than one a port", tx_releases));
     final_checks = 1'b1;
     #(NANOSECOND);
 
@@ -1167,6 +1362,11 @@ module tb_switch;
     $display("TB frames sent %0d, received at the transmit pins %0d", total(frames_sent),
              total(frames_received));
     $display("TB transmit FIFO peak %0d beats of %0d", tx_fifo_peak, 2 * TX_FIFO_CELLS);
+    $display("TB transmit FIFO write sides left reset %0d times, closed in each first cycle unless reported",
+             tx_releases);
+    if (address_commands_seen > 0)
+      $display("TB %0d address table commands, the longest answered %0d core cycles after command_valid",
+               address_commands_seen, address_command_longest);
     $display("TB RESULT case=%s scenario=%s seed=%0d status=%s model_errors=%0d monitor_errors=%0d check_errors=%0d idle_errors=%0d setup_errors=%0d register_errors=%0d mdio_errors=%0d action_errors=%0d timeout=%0d sim_us=%0d",
              case_name, scenario, seed, passed ? "PASS" : "FAIL", model_errors,
              error_count[ERROR_MONITOR], error_count[ERROR_CHECK], error_count[ERROR_IDLE],
