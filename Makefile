@@ -32,12 +32,13 @@ LPF := constraints/switch.lpf
 -include tb/gate/gate.mk
 -include murphi/murphi.mk
 
-.PHONY: help lint synth pnr pack pack-check pins-check timing-check mutation-check ci release seeds
+.PHONY: help lint synth pnr place pack pack-check pins-check timing-check mutation-check ci release seeds
 
 help:
 	@echo "make ci          lint, unit tests, top-level testbench, synthesis and pack check (the CI set)"
 	@echo "make synth       synthesize switch_top"
 	@echo "make pnr         place and route, SPEED=8|7 SEED=n"
+	@echo "make place       placement alone, its picture and a core_clk path estimate, SPEED=8|7 SEED=n"
 	@echo "make pack        ecppack the routed image"
 	@echo "make seeds       place and route on seeds 1 to 4 at SPEED"
 	@echo "make model       Murphi models (outside CI)"
@@ -95,6 +96,22 @@ pnr: synth
 
 timing-check:
 	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
+
+# Placement alone, for the placement picture and a core_clk path estimate where routing does not
+# finish. nextpnr prints paths only after routing, so placed_paths.py estimates them.
+PLACE_DIR := $(BUILD)/place/grade$(SPEED)-seed$(SEED)
+
+place: synth
+	@mkdir -p $(PLACE_DIR)
+	env FLOORPLAN_REPORT=$(PLACE_DIR)/floorplan.txt PIN_TABLE=scripts/pins/pins.csv \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --placer static --threads 2 \
+	  --json $(SYNTH_JSON) --lpf $(LPF) \
+	  --pre-pack scripts/flow/place_clocks.py --pre-place scripts/flow/floorplan.py \
+	  --no-route --write $(PLACE_DIR)/placed.json -l $(PLACE_DIR)/nextpnr.log -q
+	python3 scripts/flow/placement_png.py $(PLACE_DIR)/placed.json $(PLACE_DIR)/placement.png
+	env PLACED_PATHS=$(PLACE_DIR)/placed_paths.txt \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(PLACE_DIR)/placed.json --lpf $(LPF) \
+	  --no-pack --no-place --pre-route scripts/flow/placed_paths.py -l $(PLACE_DIR)/paths.log -q
 
 pack: pnr
 	ecppack --compress $(PNR_DIR)/switch_top.config $(PNR_DIR)/switch_top.bit

@@ -35,9 +35,11 @@ commit 0029f7e, with every unit built, unless the row names another run.
        the core reset), with the model checking that no frame outside the reset
        port is duplicated, stale or lost. After a receive port release the next
        frame's first byte reaches the MAC in its first cycle, asserted by cycle
-       count. No access is placed in the first cycle after a transmit reset,
-       because only the scheduler writes into that domain. The pulled-cable
-       scenarios cover the lost-clock case.
+       count. No beat can be written in the first core cycle after a transmit
+       FIFO's write side leaves reset, because tx_open comes from a synchronizer
+       that the same reset clears. The testbench asserts at every release of every
+       port that tx_open and the write are low in that cycle (commit 0a51081). The
+       pulled-cable scenarios cover the lost-clock case.
    * - R2
      - During a PLL unlock the core never acknowledges a read, so SPI shifts out
        stale data, and a request still high when the core leaves reset is taken
@@ -50,7 +52,12 @@ commit 0029f7e, with every unit built, unless the row names another run.
        ``mgmt_reset_mid_table_write``, passed. In the last two an SPI request
        reaches the bridge in the first management clock cycle after the core
        reset ends, and CS_N falls in the first cycle after the management reset
-       ends, each asserted by cycle count. The management unit test
+       ends, each asserted by cycle count. After a core soft reset ended by an SPI
+       write, ``core_reset_spi_release`` places the earliest possible read (210
+       management cycles after the write, because that write still holds the bus
+       when the core leaves reset) and checks its not-ready answer.
+       ``core_access_timeout`` stops core_clk under an accepted access and checks
+       the timeout status and IRQ_N (both commit 0a51081). The management unit test
        (``make mgmt-test``) also holds a request high across a core reset and
        checks that it is not taken, and resets the management domain in the
        middle of a core write.

@@ -13,8 +13,8 @@ from collections import defaultdict
 PIN_TABLE = os.environ.get("PIN_TABLE", "scripts/pins/pins.csv")
 REPORT = os.environ.get("FLOORPLAN_REPORT")
 NUM_PORTS = 12
-LUT_FILL = 0.5                # share of a region's LUTs its port cells may need
-FLOP_FILL = 0.3               # share of a region's tiles its flop control sets may need
+LUT_FILL = 0.7                # share of a region's LUTs its port cells may need
+FLOP_FILL = 0.6               # share of a region's tiles its flop control sets may need
 CELLS_PER_TILE = 8            # LUTs, and separately flops, of one PLC tile
 RAMW_SLOTS = 2                # a LUT RAM write port blocks both LUTs of its slice
 
@@ -249,8 +249,10 @@ for bank in sorted(set(bank_of_port.values()), key=int):
 
 # CORE REGION
 # The strict legaliser never rips up a placed carry chain or LUT RAM, so core clusters
-# that spread into a bank region would leave its port cells no site. Single core cells
-# may still use a bank region's spare sites, where port cells can displace them.
+# that spread into a bank region would leave its port cells no site. Core flops stay out
+# as well, because a core flop makes its whole tile unusable for a port flop (one clock
+# and LSR per tile) and the legaliser displaces only the cell on the site it wants.
+# Single core LUTs may still use a bank region's spare sites.
 LOGIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 core_tiles = sorted(logic_tiles - port_tiles)
 ctx.createRectangularRegion("core", *core_tiles[0], *core_tiles[0])
@@ -260,8 +262,8 @@ for bel in listed(ctx.getBels()):
         ctx.addBelToRegion("core", bel)
 
 
-def clustered(cell):
-    if cell.type == "TRELLIS_RAMW":
+def held_in_core(cell):
+    if cell.type in ("TRELLIS_RAMW", "TRELLIS_FF"):
         return True
     return cell.type == "TRELLIS_COMB" and any(net_of(cell, pin) is not None for pin in ("FCI", "FCO", "WRE"))
 
@@ -269,15 +271,58 @@ def clustered(cell):
 for name, region in sorted(assignment.items()):
     ctx.constrainCellToRegion(name, region)
 core_cells = [name for name, cell in cells.items()
-              if cell.type in LOGIC_BELS and name not in assignment and not cell.bel and clustered(cell)]
+              if cell.type in LOGIC_BELS and name not in assignment and not cell.bel and held_in_core(cell)]
 for name in core_cells:
     ctx.constrainCellToRegion(name, "core")
+
+# TABLE BLOCK RAMS
+# The address and flow tables are laid along the two lowest block RAM rows by the entry
+# bits that each RAM holds, with every way's RAM of one bit slice side by side. A key bit,
+# a write data bit and a read slot's multiplexer then stay within one slice, where the
+# placer's own order spread each of them along the whole row.
+FLOW_RAM = re.compile(r"u_core\.u_flow\.ways\[(\d+)\]\.memory_([ab])\.storage\.0\.(\d+)$")
+ADDRESS_RAM = re.compile(r"u_core\.u_address\.memory_([ab])\.storage\.0\.(\d+)$")
+ADDRESS_SLICES = 4            # 18-bit RAMs per 72-bit address table entry
+
+ram_sites = defaultdict(list)
+for bel in listed(ctx.getBels()):
+    if ctx.getBelType(bel) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        ram_sites[location.y].append((location.x, str(bel)))
+ram_rows = sorted(ram_sites)
+
+flow_rams = []
+address_rams = []
+for name, cell in cells.items():
+    if cell.type != "DP16KD":
+        continue
+    match = FLOW_RAM.fullmatch(name)
+    if match:
+        flow_rams.append(((int(match.group(3)), match.group(2), int(match.group(1))), name))
+    match = ADDRESS_RAM.fullmatch(name)
+    if match:
+        index = int(match.group(2))
+        address_rams.append(((index % ADDRESS_SLICES, match.group(1), index // ADDRESS_SLICES), name))
+if len(flow_rams) != 36 or len(address_rams) != 32:
+    fail(f"found {len(flow_rams)} flow and {len(address_rams)} address table block RAMs, expected 36 and 32")
+
+
+def lay(rams, sites):
+    for (_, name), (_, bel) in zip(sorted(rams), sites):
+        cells[name].setAttr("BEL", bel)
+        ctx.bindBel(bel, cells[name], STRENGTH_USER)
+
+
+lay(flow_rams, sorted(ram_sites[ram_rows[-1]])[:len(flow_rams)])
+lay(address_rams, sorted(ram_sites[ram_rows[-2]])[-len(address_rams):])
+lines.append(f"tables: {len(flow_rams)} flow table RAMs in row {ram_rows[-1]}, "
+             f"{len(address_rams)} address table RAMs in row {ram_rows[-2]}, by bit slice")
 
 core_luts = sum(lut_slots_of(cell) for name, cell in cells.items()
                 if cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW") and name not in assignment)
 lines.append(f"core: {len(core_tiles)} tiles outside the bank regions, {core_luts} LUT slots of core logic, "
              f"fill {core_luts / (len(core_tiles) * CELLS_PER_TILE):.2f} if none used a bank region")
-lines.append(f"{len(assignment)} cells in bank regions, {len(core_cells)} carry and LUT RAM cells in the core region")
+lines.append(f"{len(assignment)} cells in bank regions, {len(core_cells)} flop, carry and LUT RAM cells in the core region")
 print("\n".join(f"floorplan: {line}" for line in lines))
 if REPORT:
     with open(REPORT, "w") as handle:

@@ -51,6 +51,7 @@ Outside CI:
 | Target | What it does |
 |---|---|
 | `make pnr SPEED=8 SEED=1` | full place and route with the floorplan, timing, hold bound, RGMII delay and crossing checks, placement picture |
+| `make place SPEED=8 SEED=1` | placement alone, its picture and a core_clk path estimate (scripts/flow/placed_paths.py) |
 | `make seeds SPEED=8` | seeds 1 to 4 side by side |
 | `make pack` | ecppack of the routed image and the bank 8 configuration-pin check |
 | `make gate-smoke` | the smoke scenario on the synthesized netlist, pins only |
@@ -81,30 +82,31 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 11.8 minutes (9.7 at 807ae64; 13.0 at 1df01d5 with eight place-and-route runs sharing the machine) | commit 827387c |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 10.1 minutes, with place-and-route runs and the full-length runs sharing the machine (11.8 at 827387c) | commit 0a51081 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
 | Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215 |
 | Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
-| Top-level CI scenarios, seed 1 | 78 passed, 0 failed (38 scenarios, 40 planted-fault cases) | commit 827387c, in the clean-checkout CI run |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 288e368 |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 288e368 |
-| Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 288e368 |
-| Line coverage of rtl/ from the testbench | 93.8 % (2,754 of 2,936 lines), target 90 %, 21 coverage cases passed | tree of 90f5bb9 |
+| Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 0a51081, in the clean-checkout CI run |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
+| Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
+| Line coverage of rtl/ from the testbench | 96.3 % (2,827 of 2,936 lines), target 90 %, 24 coverage cases passed | tree of 0a51081 |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 90f5bb9 |
 | Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (316 s); a planted netlist fault caught (that part at f3ec7d3 only) | tree of 90f5bb9 |
 | Murphi models | no error; every planted fault caught; six of six counterexamples replayed by unit tests, the walk-link-late one caught only by its timing check | runs/murphi-models.md, commit c049e5c |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Whole image, RTL of commit 288e368 with the flow of commit 1df01d5
-(runs/pnr-complete-floorplan.md): 61,974 logic cells (74 %), 40,074 flip-flops, 163 DP16KD (78 %),
-153 I/O, 15 global clocks, no multipliers. The floorplanned flow now places it on every seed tried
-(grade 8 seeds 1 to 4, grade 7 seeds 1 and 2). Post-placement estimates on grade 8: core_clk 54.70
-to 68.35 MHz, tx_clk 87.10 to 107.60 MHz, slowest rx_clk 146.39 MHz or more; on grade 7 core_clk
-49.69 and 63.67 MHz, tx_clk 65.41 and 74.00 MHz, slowest rx_clk 131.30 MHz. Routing does not
-converge: router2's overuse falls to about 30,000 wires and then grows on every run, with the
-congestion concentrated at the block RAM rows around the address and flow tables (57 % of it
-between them by router2's ninth iteration). No routed figure, hold bound, RGMII or crossing check exists for the complete image.
+Whole image, RTL of commit 288e368 (runs/pnr-complete-floorplan.md): 61,974 logic cells (74 %),
+40,074 flip-flops, 163 DP16KD (78 %), 153 I/O, 15 global clocks, no multipliers. With the flow of
+commit 1df01d5 it placed on every seed tried and router2's overuse stopped at about 30,000 wires.
+The committed flow (runs/pnr-compact-regions.md) narrows the bank regions, holds core flops in
+the core and lays the table RAMs by bit slice: on grade 8 seeds 1 and 2 the post-placement
+estimates are core_clk 64.85 and 62.79 MHz, tx_clk 91.69 and 88.67 MHz, slowest rx_clk 149.21 MHz
+or more; on grade 7 seed 1 core_clk 60.64 MHz, tx_clk 70.98 MHz, slowest rx_clk 143.33 MHz. The
+least overuse is now 16,885 wires with router2 (11,058 with its alternative weights, still falling
+slowly when stopped), and routing still does not converge. No routed figure, hold bound, RGMII or
+crossing check exists for the complete image.
 
 The last image that met every clock is the pre-integration image of commit 5de6000 with the
 floorplan, on all four grade 8 seeds (runs/floorplan-grade8.md): core_clk 85.84 to 94.27 MHz,
@@ -133,18 +135,21 @@ Two figures in a cell are seeds 1 and 2.
 
 Each item stays here until it is closed, with the reason it is open.
 
-1. **Whole image not closed on either grade.** The complete image places with the floorplan on
-   every seed tried but does not route (runs/pnr-complete-floorplan.md, flow of commit 1df01d5):
-   router2's overuse stops falling at about 27,000 to 35,000 wires and grows again. What limits
-   it: routing congestion at the block RAM rows, 57 % of it on the address and flow tables, whose
-   whole-set reads from 68 block RAMs fan out to the key comparators; and, before routing, core_clk
-   estimates of 54.70 to 68.35 MHz on grade 8 (49.69 and 63.67 MHz on grade 7) and tx_clk of 87.10
-   to 107.60 MHz, because the transmit FIFO LUT RAMs could not be legalised inside the bank regions
-   and stay in the core. Attempts so far: the bank regions of the pre-integration image, the image
-   without regions (router1 not converged, runs/pnr-whole-image.md), and the regions re-derived and
-   made placeable here. The next step is to compare each table way beside its block RAMs so that
-   only match bits cross the die. The parse engine's context loop figure in the complete image
-   could not be read without a routed result.
+1. **Whole image not closed on either grade.** The complete image places on every seed tried
+   but does not route (runs/pnr-complete-floorplan.md, runs/pnr-compact-regions.md). Best figures:
+   router2's least overuse 16,885 wires (11,058 with `--router2-alt-weights` after 150
+   iterations), post-placement core_clk 70.16 MHz on grade 8 and 60.64 MHz on grade 7, tx_clk
+   126.10 MHz on grade 8 and 73.96 MHz on grade 7, each on its best variant. What limits it: half
+   of the congestion is still on the address and flow tables at the two lowest block RAM rows, the
+   design fills 74 % of the logic cells (the LUT RAMs of the transmit FIFOs and the segmenter alone
+   take 9,400), and the transmit FIFO RAMs, which no bank region could legalise, stay in the core,
+   so tx_clk varies by seed. The worst core_clk paths after placement are single flops fanning out
+   to all twelve ports (clock monitor window end, core reset, transmit FIFO open flags) and
+   unit-to-unit paths across the die. Attempts: the pre-integration bank regions, no regions, the
+   re-derived regions, and this session's compact regions with bit-slice table RAMs. The next steps
+   are RTL ones: fewer wide compares in the address table, transmit FIFO storage out of LUT RAM,
+   and replicated twelve-port control flops. The parse engine's context loop figure in the
+   complete image could not be read without a routed result.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
    bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
    of 0.3 ns, both assumed.
@@ -174,20 +179,26 @@ Each item stays here until it is closed, with the reason it is open.
 9. **Top-level scenarios weaker than intended.** pulled_cable_back_to_back now stops the clock
    in the cycle that the second cell of a pair takes its context from the write-back register,
    with the frame behind it already in the core, but only by about 2 bytes of margin, at seed 1
-   and with every clock offset at zero. No access is placed in the first cycle after a transmit
-   reset, because nothing but the scheduler writes into the transmit domain, and none after a
-   core soft reset, because that release is caused by an SPI write; the core case uses a PLL
-   unlock instead (commit 420739d).
-10. **Full-length runs on an older testbench.** tb_full.list last ran on the tree of 288e368
-   (every row passed), before the strengthened scenarios of commit 420739d; those ran in CI only.
-11. **Coverage gaps.** The core register decoder is at 66.7 % and the register bridge at 77.6 % of
-   their lines, because no top-level scenario issues address-table commands or lets a core access
-   time out; the unit tests run both (`make stats-test`, `make mgmt-test`). set_hash.sv shows
-   3 of its 18 lines although every lookup of both tables goes through it; why Verilator counts it
-   so was not looked into.
+   and with every clock offset at zero (commit 420739d). No access can reach the core in its
+   first cycle after a core soft reset, because the SPI write that ends the reset still holds the
+   bus; core_reset_spi_release places the earliest read, 210 management cycles later, and the
+   first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
+   after a transmit FIFO release (tx_open is still low then), so that cycle is asserted empty
+   rather than used (commit 0a51081).
+10. **Full-length rows in two runs.** tb_full.list passed on the tree of 28a8e27 (RTL of 288e368,
+   with the scenarios of commit 420739d); the three rows added in commit 0a51081 passed on that
+   commit in a run of their own, so no single run covers the whole list of the final tree.
+11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
+   Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
+   every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18
+   lines because its two functions only compute constants at elaboration. The register bridge's
+   path for a request that arrives while the previous acknowledge is still high is not hit
+   (91.8 %).
 12. **Address table command bound.** A command waits for a slot with no frame; the 56-cycle bound
-   rests on an estimated wire-to-cell spread of about 250 ns, not a measured one, and the 64-cycle
-   simulation check has not run under top-level traffic with commands.
+   rests on an estimated wire-to-cell spread of about 250 ns, not a measured one. Under traffic on
+   all twelve ports (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at
+   seeds 2 and 3) and the 64-cycle check never fired, but random traffic does not come near the
+   worst case.
 13. **Out-of-context misses and thin margins.** tx_port's tx_clk reaches 161.84 MHz on grade 7
    seed 2 against 166 MHz (the look-ahead into the head register, 6.18 ns). The buffer block meets
    grade 7 by about 0.1 ns with the HeAP placer, because the static placer stalls on its block
@@ -211,7 +222,8 @@ Each item stays here until it is closed, with the reason it is open.
 17. **Duplicated logic.** buffer_egress repeats the wiring of switch_core for the out-of-context
    runs of the buffer and egress block, the Gray encode and decode functions stand in both
    asynchronous FIFOs, and the clock monitor's status toggle is left unconnected because the
-   register decoder keeps its own change toggle for PORT_CLOCK_STATUS.
+   register decoder keeps its own change toggle for PORT_CLOCK_STATUS. placed_paths.py repeats floorplan.py's
+   iterator helper, because each runs as a script inside nextpnr and they share no module.
 18. **Clock monitor return after a rate change.** A window that straddles a change can still count
    as good, so a port can return up to about 100 cycles before two full windows (still more than
    100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.

@@ -43,3 +43,22 @@ passed: 40 passed, 0 failed, every case with 0 model errors.
 
 The testbench of this tree predates the strengthened scenarios of commit 420739d, which were run
 in CI only. The R17 onset (about 0.97 s) is still beyond any run.
+
+## Rerun on commit 28a8e27, with the strengthened scenarios
+
+The RTL is unchanged since commit 288e368. The whole of tests/cases/tb_full.list was run again on
+the tree of commit 28a8e27, which carries the strengthened scenarios of commit 420739d
+(`make tb-full TB_FULL_JOBS=4`, Verilator, seed 1, on a machine shared with place-and-route runs):
+40 passed, 0 failed, every case with 0 model errors.
+
+| Run | Simulated | Wall | Result |
+|---|---|---|---|
+| line_rate_full | 30.94 ms | 1,090 s | 240,012 frames sent, 240,132 received, 0 model errors, 573 register accesses |
+| line_rate_65 | 23.60 ms | 776 s | 240,012 frames sent, 240,132 received, 0 model errors, 453 register accesses |
+| flow_fill | 403.30 ms | 15,065 s | passed, 0 model errors, 20,935 register accesses |
+| phy_setup_all_phys | | 225 s | passed |
+| the 36 CI scenarios again with every counter read (`*_all_counters`) | | 110 to 212 s each | all passed, 0 model errors |
+
+The three rows that commit 0a51081 added to tb_full.list (address_commands,
+core_reset_spi_release and core_access_timeout with every counter read) passed on that commit
+in 184, 135 and 154 s; they were not part of this rerun.
