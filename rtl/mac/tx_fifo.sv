@@ -85,6 +85,7 @@ module tx_fifo
   logic                    filled_after_hold;
   logic                    head_filled_next;
   logic [ADDRESS_BITS-1:0] lookup_address;       // entry the head registers load next
+  logic [POINTER_BITS-1:0] lookup_gray;          // the same entry as a Gray pointer
 
   assign fill_level   = write_pointer - read_pointer_seen;
   assign write_accept = write_enable && write_open && fill_level != POINTER_BITS'(DEPTH);
@@ -118,6 +119,7 @@ module tx_fifo
       write_pointer_seen    <= '0;
       head_filled           <= 1'b0;
       lookup_address        <= '0;
+      lookup_gray           <= '0;
     end else begin
       if (read_pop) begin
         read_pointer          <= read_pointer_plus_one;
@@ -126,8 +128,10 @@ module tx_fifo
         read_gray             <= read_gray_plus_one;
         read_gray_plus_one    <= to_gray(read_pointer_plus_one + 1'b1);
         lookup_address        <= filled_after_pop ? read_address_plus_two : read_pointer_plus_one[ADDRESS_BITS-1:0];
+        lookup_gray           <= filled_after_pop ? to_gray(read_pointer_plus_one + 1'b1) : read_gray_plus_one;
       end else begin
         lookup_address        <= filled_after_hold ? read_pointer_plus_one[ADDRESS_BITS-1:0] : read_pointer[ADDRESS_BITS-1:0];
+        lookup_gray           <= filled_after_hold ? read_gray_plus_one : read_gray;
       end
       write_pointer_seen <= from_gray(write_gray_seen);
       head_filled        <= head_filled_next;
@@ -193,37 +197,45 @@ module tx_fifo
 
   // Wide register controls
   // The 256 data flops take their load and shift from two flops worked out
-  // a cycle ahead from the head flags and the MAC state of the next cycle.
-  // A pop straight from the MAC reached them through two long routes.
+  // a cycle ahead. The look-ahead starts from those two flops, which equal the
+  // MAC's load and shift, never from the pop logic, and it works out the held
+  // and the loaded head separately so that the registered load picks one last.
+  logic                    lookup_empty;          // nothing written at the lookup entry
+  logic                    starts_frame;
+  logic                    lookup_starts_frame;
+  logic                    last_byte_held;
+  logic                    load_empty;
+  logic                    pop_if_load;
+  logic                    pop_if_hold;
   logic                    last_byte_next;
-  logic                    second_next;
-  logic                    first_cell_next;
-  logic                    pop_next;
   logic                    data_load;
   logic                    data_shift;
 
-  assign last_byte_next  = head_load ? lookup_entry[BEAT_BITS+10] :
-                           read_shift ? head_bytes_left == 5'd1 : head_last_byte;
-  assign second_next     = head_load ? lookup_entry[BEAT_BITS] : head_second;
-  assign first_cell_next = head_load ? lookup_entry[BEAT_BITS+1] : head_first_cell;
+  assign lookup_empty        = write_gray_seen == lookup_gray;
+  assign load_empty          = data_load && lookup_empty;
+  assign starts_frame        = head_first_cell && !head_second;
+  assign lookup_starts_frame = lookup_entry[BEAT_BITS+1] && !lookup_entry[BEAT_BITS];
+  assign last_byte_held      = data_shift ? head_bytes_left == 5'd1 : head_last_byte;
 
-  always_comb begin
-    pop_next = 1'b0;
-    if (head_filled_next) begin
-      if (pop_rule_next[0]) pop_next = !(first_cell_next && !second_next);
-      if (pop_rule_next[1]) pop_next = last_byte_next;
-      if (pop_rule_next[2]) pop_next = second_next;
-      if (pop_rule_next[3]) pop_next = 1'b1;
-    end
-  end
+  // Pop rules of the next cycle
+  assign pop_if_load = pop_rule_next[0] && !lookup_starts_frame
+                    || pop_rule_next[1] && lookup_entry[BEAT_BITS+10]
+                    || pop_rule_next[2] && lookup_entry[BEAT_BITS]
+                    || pop_rule_next[3];
+  assign pop_if_hold = pop_rule_next[0] && !starts_frame
+                    || pop_rule_next[1] && last_byte_held
+                    || pop_rule_next[2] && head_second
+                    || pop_rule_next[3];
+
+  assign last_byte_next = data_load ? lookup_entry[BEAT_BITS+10] : last_byte_held;
 
   always_ff @(posedge read_clk or posedge read_reset) begin
     if (read_reset) begin
       data_load  <= 1'b1;
       data_shift <= 1'b0;
     end else begin
-      data_load  <= !head_filled_next || pop_next;
-      data_shift <= head_filled_next && pop_rule_next[1] && !last_byte_next;
+      data_load  <= load_empty || (data_load ? pop_if_load : pop_if_hold);
+      data_shift <= !load_empty && pop_rule_next[1] && !last_byte_next;
     end
   end
 

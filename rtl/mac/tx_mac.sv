@@ -82,14 +82,18 @@ module tx_mac
 
   assign fifo_shift = state == STATE_DATA && beat_valid && !fifo_last_byte;
 
-  // The FIFO decides the load and shift of its wide head register a cycle
-  // ahead from the next state, so the pop never drives those flops directly.
+  // NEXT STATE
+  logic start_frame;
+  logic drain_done;
+
+  assign start_frame = beat_valid && head_starts_frame && gap_done && fifo_beats >= POINTER_BITS'(2);
+  assign drain_done  = !fifo_open || (beat_valid && head_last_cell && head_second);
+
   always_comb begin
     state_next = state;
     case (state)
       STATE_IDLE:
-        if (beat_valid && head_starts_frame && gap_done && fifo_beats >= POINTER_BITS'(2))
-          state_next = STATE_PREAMBLE;
+        if (start_frame) state_next = STATE_PREAMBLE;
       STATE_PREAMBLE:
         if (preamble_count == 3'(PREAMBLE_BYTES - 1)) state_next = STATE_DATA;
       STATE_DATA:
@@ -98,14 +102,40 @@ module tx_mac
       STATE_FINISH:
         if (beat_valid || !fifo_open) state_next = STATE_IDLE;
       STATE_DRAIN:
-        if (!fifo_open || (beat_valid && head_last_cell && head_second)) state_next = STATE_IDLE;
+        if (drain_done) state_next = STATE_IDLE;
       default:
         state_next = STATE_IDLE;
     endcase
   end
 
-  assign pop_rule_next = {state_next == STATE_DRAIN, state_next == STATE_FINISH,
-                          state_next == STATE_DATA, state_next == STATE_IDLE};
+  // The FIFO works out the load and shift of its wide head register a cycle
+  // ahead from these rules. Each is decoded from the present state, not from
+  // state_next, which saves a level on that path.
+  always_comb begin
+    pop_rule_next = '0;
+    case (state)
+      STATE_IDLE:
+        pop_rule_next[0] = !start_frame;
+      STATE_PREAMBLE:
+        pop_rule_next[1] = preamble_count == 3'(PREAMBLE_BYTES - 1);
+      STATE_DATA: begin
+        pop_rule_next[0] = beat_valid && fifo_last_byte && fifo_ends_frame && head_second;
+        pop_rule_next[1] = beat_valid && !(fifo_last_byte && fifo_ends_frame);
+        pop_rule_next[2] = beat_valid && fifo_last_byte && fifo_ends_frame && !head_second;
+        pop_rule_next[3] = !beat_valid;
+      end
+      STATE_FINISH: begin
+        pop_rule_next[0] = beat_valid || !fifo_open;
+        pop_rule_next[2] = !beat_valid && fifo_open;
+      end
+      STATE_DRAIN: begin
+        pop_rule_next[0] = drain_done;
+        pop_rule_next[3] = !drain_done;
+      end
+      default:
+        pop_rule_next[0] = 1'b1;
+    endcase
+  end
 
   // SEQUENCE
   always_ff @(posedge clk or posedge reset) begin

@@ -58,7 +58,7 @@ no_error_flag|tb_tx_port|rtl/mac/tx_mac.sv|s/tx_er       <= head_error;/tx_er   
 head_skips_entry|tb_tx_port|rtl/mac/tx_fifo.sv|s/filled_after_pop ? read_address_plus_two :/filled_after_pop ? read_address_plus_two + 1'b1 :/
 last_byte_early|tb_tx_port|rtl/mac/tx_fifo.sv|s/head_last_byte  <= head_bytes_left == 5'd1;/head_last_byte  <= head_bytes_left == 5'd2;/
 one_byte_beat_lost|tb_tx_port|rtl/mac/tx_fifo.sv|s/{write_last_offset == '0, /{1'b0, /
-shift_on_last_byte|tb_tx_port|rtl/mac/tx_fifo.sv|s/data_shift <= head_filled_next \&\& pop_rule_next\[1\] \&\& !last_byte_next;/data_shift <= head_filled_next \&\& pop_rule_next[1];/
+shift_on_last_byte|tb_tx_port|rtl/mac/tx_fifo.sv|s/data_shift <= !load_empty \&\& pop_rule_next\[1\] \&\& !last_byte_next;/data_shift <= !load_empty \&\& pop_rule_next[1];/
 error_frame_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/(frame_done \&\& (frame_error || head_error))/(frame_done \&\& head_error)/
 reset_cut_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/count_event <= {(reset \&\& sending) || /count_event <= {/
 octets_skip_error_byte|tb_tx_port|rtl/mac/tx_mac.sv|s/!reset \&\& state == STATE_DATA,/!reset \&\& state == STATE_DATA \&\& beat_valid,/

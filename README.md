@@ -127,7 +127,7 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | Clock monitor | 104 MHz | 189.1 MHz | 158.3 MHz |
 | Management domain | 33.3 MHz | 127.2 MHz | 109.2 MHz |
 | rx_port, rx_clk / core_clk | 166 / 104 MHz | 214.32 / 194.06 MHz | 189.93 / 167.95 MHz, seed 2 180.02 / 153.00 |
-| tx_port, tx_clk / core_clk | 166 / 104 MHz | 217.11 / 199.32 MHz | 178.16 / 155.93 MHz, seed 2 161.84 (missed) / 165.45 |
+| tx_port, tx_clk / core_clk | 166 / 104 MHz | 185.19 / 209.51 MHz | 176.68 / 177.81 MHz, seed 2 175.75 / 160.31, seed 3 193.91 / 159.80 |
 
 Two figures in a cell are seeds 1 and 2.
 
@@ -199,8 +199,11 @@ Each item stays here until it is closed, with the reason it is open.
    all twelve ports (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at
    seeds 2 and 3) and the 64-cycle check never fired, but random traffic does not come near the
    worst case.
-13. **Out-of-context misses and thin margins.** tx_port's tx_clk reaches 161.84 MHz on grade 7
-   seed 2 against 166 MHz (the look-ahead into the head register, 6.18 ns). The buffer block meets
+13. **Out-of-context thin margins.** tx_port's tx_clk now meets 166 MHz on grade 7 seeds 1 to 3
+   (175.75 MHz at worst, runs/ooc-units-grade7.md); its grade 8 figure fell from 217.11 to
+   185.19 MHz and the new worst path, inside the transmit MAC's state logic, was not traced.
+   `make mac-timing` applies 166 MHz to core_clk as well, so it exits with a failure on grade 7
+   although core_clk needs only 104 MHz. The buffer block meets
    grade 7 by about 0.1 ns with the HeAP placer, because the static placer stalls on its block
    RAMs on several seeds; each remaining path starts at a block RAM output through the
    read-during-write logic that Yosys adds to every ram_1r1w.

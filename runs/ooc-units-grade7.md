@@ -63,3 +63,27 @@ the head register's load and shift flops (6.18 ns); seed 1 reaches 178.16 MHz.
 
 Hold (nextpnr-ecp5 does not analyse it), second seeds where a table shows one, and grade 8 seed 2
 for the flow table.
+
+## tx_port look-ahead restructured
+
+The grade 7 seed 2 miss (161.84 MHz, 6.18 ns) ran from the transmit MAC's state flop through its
+pop, the FIFO's pop-selected Gray compare, the next-state head flags and a decode of state_next into
+the data_load and data_shift flops, six LUT levels. The look-ahead now starts from those two flops
+(which equal the MAC's load and shift, as the existing simulation check asserts), keeps the lookup
+entry as a Gray pointer so that "next head filled" is one compare, works out the pop rule for a
+loaded and a held head separately, and takes the pop rules from the present state. `make mac-test`
+(3 passed) and `make mac-mutants` (19 of 19 caught; row shift_on_last_byte follows its rewritten
+line) were rerun.
+
+| Run | tx_clk before | tx_clk after | tx_port core_clk before, after |
+|---|---|---|---|
+| grade 7 seed 1 | 178.16 MHz | 176.68 MHz | 155.93, 177.81 MHz |
+| grade 7 seed 2 | **161.84 MHz** | 175.75 MHz | 165.45, 160.31 MHz |
+| grade 7 seed 3 | 168.72 MHz | 193.91 MHz | 160.77, 159.80 MHz |
+| grade 8 seed 1 | 217.11 MHz | 185.19 MHz | 199.32, 209.51 MHz |
+
+rx_port was unchanged. The grade 7 seed 1 figure came from the same place-and-route commands run
+outside make on the same sources rather than from `make mac-timing`. The new worst tx_clk path (5.69 ns
+on grade 7 seed 2) stays inside the MAC's state logic and was not traced. mac.mk times core_clk at
+166 MHz too, not at its 104 MHz target, so `make mac-timing` still exits with a failure on grade 7.
+No equivalence check of the new pop rules against the old decode was run; only simulation covers it.

@@ -73,7 +73,7 @@ fanning out to all twelve ports. Replicating or pipelining them is the next RTL 
 
 ## Placement picture
 
-runs/pnr-compact-regions-seed1.png: run 5, grade 8 seed 1 (`make place`), coloured as in
+runs/pnr-compact-regions-seed1.png: run 5, grade 8 seed 1 (the commands of `make place`, run outside make), coloured as in
 runs/pnr-complete-floorplan.md. The transmit FIFO RAMs (red) now ring the die just inside the
 narrower bank regions; the address table (green) and flow table (cyan) fill the lower half.
 
