@@ -82,7 +82,7 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 10.1 minutes, with place-and-route runs and the full-length runs sharing the machine (11.8 at 827387c) | commit 0a51081 |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 13.4 minutes, tb_ci 85 passed (10.1 minutes at 0a51081) | commit 4715c4e |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
 | Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215 |
 | Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
@@ -104,8 +104,8 @@ The committed flow (runs/pnr-compact-regions.md) narrows the bank regions, holds
 the core and lays the table RAMs by bit slice: on grade 8 seeds 1 and 2 the post-placement
 estimates are core_clk 64.85 and 62.79 MHz, tx_clk 91.69 and 88.67 MHz, slowest rx_clk 149.21 MHz
 or more; on grade 7 seed 1 core_clk 60.64 MHz, tx_clk 70.98 MHz, slowest rx_clk 143.33 MHz. The
-least overuse is now 16,885 wires with router2 (11,058 with its alternative weights, still falling
-slowly when stopped), and routing still does not converge. No routed figure, hold bound, RGMII or
+least overuse is now 16,885 wires with router2 (10,334 with its alternative weights, still near 11,000
+at iteration 169 when stopped), and routing still does not converge. No routed figure, hold bound, RGMII or
 crossing check exists for the complete image.
 
 The last image that met every clock is the pre-integration image of commit 5de6000 with the
@@ -137,8 +137,8 @@ Each item stays here until it is closed, with the reason it is open.
 
 1. **Whole image not closed on either grade.** The complete image places on every seed tried
    but does not route (runs/pnr-complete-floorplan.md, runs/pnr-compact-regions.md). Best figures:
-   router2's least overuse 16,885 wires (11,058 with `--router2-alt-weights` after 150
-   iterations), post-placement core_clk 70.16 MHz on grade 8 and 60.64 MHz on grade 7, tx_clk
+   router2's least overuse 16,885 wires (10,334 with `--router2-alt-weights` at its iteration 152 of
+   169), post-placement core_clk 70.16 MHz on grade 8 and 60.64 MHz on grade 7, tx_clk
    126.10 MHz on grade 8 and 73.96 MHz on grade 7, each on its best variant. What limits it: half
    of the congestion is still on the address and flow tables at the two lowest block RAM rows, the
    design fills 74 % of the logic cells (the LUT RAMs of the transmit FIFOs and the segmenter alone

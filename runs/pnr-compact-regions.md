@@ -41,7 +41,7 @@ Post-placement estimates from nextpnr; overuse is router2's count of overused wi
 | 5: as 3, table RAMs by bit slice (committed), seed 1 | 64.85 MHz | 91.69 MHz | 164.23 MHz | 584,460 | 16,885 at 9, 23,351 at 16 |
 | 5, seed 2 | 62.79 MHz | 88.67 MHz | 149.21 MHz | 592,004 | 18,825 at 8, 24,164 at 15 |
 | 5, grade 7 seed 1 | 60.64 MHz | 70.98 MHz | 143.33 MHz | | 18,772 at 9, 23,159 at 15 |
-| 5, seed 1, `--router2-alt-weights` | | | | | 11,058 by iteration 150, still falling by about 30 an iteration |
+| 5, seed 1, `--router2-alt-weights` | | | | | 10,334 at iteration 152, 11,005 at 169 when stopped |
 | 6: as 5, each bank's transmit FIFO RAMs in a strip beside its region, seeds 1 and 2 | | | | | second strict legalisation did not return in 20 min |
 
 At router2's ninth iteration on run 3, the heatmap still gave 26.7 % of the congestion to the
@@ -80,8 +80,7 @@ narrower bank regions; the address table (green) and flow table (cyan) fill the 
 ## Not run or not checked
 
 - No run routed, so there is still no routed timing, hold bound, RGMII delay check, crossing
-  check or bitstream for the complete image. The alt-weights run was stopped when this record was
-  written.
+  check or bitstream for the complete image. The alt-weights run was stopped at its iteration 169.
 - Grade 8 seeds 3 and 4 and grade 7 seeds 2 to 4 were not run with the committed flow.
 - placed_paths.py read 8 % slower than nextpnr's own post-placement figure on the placement of
   runs/pnr-complete-floorplan.md (17.05 ns against 15.55 ns); its cell delays are rough.
