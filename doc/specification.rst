@@ -17,7 +17,7 @@ transmit FIFOs, and the transmit MACs send them on one common 125 MHz transmit
 clock. A microcontroller reaches the registers and both tables over SPI, and sets
 up the PHYs over MDIO.
 
-The figures in this document are derived by hand from the sizes in
+The figures in this document are derived from the sizes in
 ``rtl/switch_pkg.sv`` unless a run is named next to them.
 
 Rates and slot budget
@@ -1965,7 +1965,7 @@ Checks behind this document
   ``scripts/flow/crossing_report.py`` on its report. Grade 7 and the other seeds were
   not run for this document.
 * The model-checking results are those of ``runs/murphi-models.md``.
-* The SPI, MDIO and reset timings are derived by hand from the clock rates and the
+* The SPI, MDIO and reset timings are derived from the clock rates and the
   RTL and were not simulated, because the register bus and the MDIO master are not
   built. The PHY and microcontroller figures are ASSUMED, since no data sheet of
   either is part of the project.

@@ -90,9 +90,9 @@ handling, and the soft resets of every domain.
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
-| Line coverage of rtl/ from the testbench | 96.3 % (2,827 of 2,936 lines), target 90 %, 24 coverage cases passed | tree of 0a51081 |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 90f5bb9 |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (316 s); a planted netlist fault caught (that part at f3ec7d3 only) | tree of 90f5bb9 |
+| Line coverage of rtl/ from the testbench | 96.3 % (2,840 of 2,949 lines), target 90 %, 24 coverage cases passed | tree of 25f04fe (RTL of 4715c4e) |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 25f04fe (RTL of 4715c4e) |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (13 minutes with the netlist build); a planted netlist fault caught (that part at f3ec7d3 only) | tree of 25f04fe (RTL of 4715c4e) |
 | Murphi models | no error; every planted fault caught; six of six counterexamples replayed by unit tests, the walk-link-late one caught only by its timing check | runs/murphi-models.md, commit c049e5c |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
@@ -146,7 +146,12 @@ Each item stays here until it is closed, with the reason it is open.
    so tx_clk varies by seed. The worst core_clk paths after placement are single flops fanning out
    to all twelve ports (clock monitor window end, core reset, transmit FIFO open flags) and
    unit-to-unit paths across the die. Attempts: the pre-integration bank regions, no regions, the
-   re-derived regions, and this session's compact regions with bit-slice table RAMs. The next steps
+   re-derived regions, and the compact regions with bit-slice table RAMs; on the last, router2,
+   router2 with its alternative weights and router1 (runs/pnr-router1.md, RTL of 4715c4e, 281,786
+   of 290,140 arcs still unrouted after 90 minutes on grade 8) all failed to converge. On the RTL
+   of 4715c4e the post-placement estimates are core_clk 66.68 MHz and tx_clk 77.95 MHz on grade 8
+   seed 1, and core_clk 57.21 MHz, tx_clk 71.34 MHz and port 10's rx_clk 120.32 MHz on grade 7
+   seed 1. The next steps
    are RTL ones: fewer wide compares in the address table, transmit FIFO storage out of LUT RAM,
    and replicated twelve-port control flops. The parse engine's context loop figure in the
    complete image could not be read without a routed result.

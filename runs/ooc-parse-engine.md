@@ -24,6 +24,6 @@ Resources of the final build: 5,017 LUT4, 289 CCU2C, 131 DPR16X4, 5,857 flip-flo
 Yosys' count (6,381 LUT4 in nextpnr's), against an estimate of 9,000 LUTs and 16 DP16KD.
 
 In this Yosys, synth_ecp5 always maps through abc9, and `-abc9` gave a byte-identical netlist. The
-older `abc -lut 4` mapping, run by hand, gave 94.6 / 99.3 / 104.0 MHz on grade 8, so it was not used.
+older `abc -lut 4` mapping, run outside make, gave 94.6 / 99.3 / 104.0 MHz on grade 8, so it was not used.
 
 Not checked: hold (nextpnr-ecp5 does not analyse it), and the loop's margin on its own.

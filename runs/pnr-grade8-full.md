@@ -57,7 +57,7 @@ crossing_report: every crossing synchronized and within one period of the faster
 
 Seed 3 routed port 7's receive clock from its pad to the DCCA at TDCC8 in 0.945 ns, against 0.574 ns
 on seeds 1, 2 and 4, so the 21 DELAYG steps no longer matched and rgmii_check stopped the run. The
-site is now fixed by hand, but the route into it is not. Earlier in this session, with the site
+site is now fixed in the flow, but the route into it is not. In earlier runs, with the site
 left to the packer, seeds 1 and 3 put the same DCCA at TDCC0 (0.679 ns) and TDCC5 (1.043 ns).
 
 Seed 4 missed rx_clk[1] at 110.46 MHz. Its path runs from the receive MAC's byte counter through the

@@ -126,7 +126,7 @@ Decisions come in parse-result order, 9 or 10 cycles after the parse result with
 | aging_time | visit times for `aging_time` 1, 2, 7, 3 and 5 against the exact schedule, and 0 | at most 1.8 cycles off over 60 visits, no visit at 0 |
 | aging_rate | built with `CORE_HZ` 78,125,000, 256 visits at `aging_time` 1 | 38,146.97 cycles a visit on average, at most 1.9 cycles off |
 
-A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. In the last full run all 29 faults were caught. `stash_patch_ignores_aging` is caught by `stash_aging`, where the relearned station stays in its stash entry instead of taking the free way. That run came before the read-slot decode moved to s + 3, so the faults on the command result and on the rewritten lines (`write_resets_age`, `stash_patch_ignores_aging`, `read_wrong_table`, `slot_of_table_b`, `refusal_not_reported`) were run again on the present RTL, and all five were caught. The faults are built only in the fast testbench, so `aging_rate` was checked by hand against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
+A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. In the last full run all 29 faults were caught. `stash_patch_ignores_aging` is caught by `stash_aging`, where the relearned station stays in its stash entry instead of taking the free way. That run came before the read-slot decode moved to s + 3, so the faults on the command result and on the rewritten lines (`write_resets_age`, `stash_patch_ignores_aging`, `read_wrong_table`, `slot_of_table_b`, `refusal_not_reported`) were run again on the present RTL, and all five were caught. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
 
 ## Out-of-context results
 
@@ -182,4 +182,4 @@ The LUT count is now 2.8 times the 3,500 of the plan, where it was 2.2 times bef
 - Only seeds 1 and 2 were run on each grade. Grade 7 seed 1 passes with 0.04 ns of slack on the loop's source compare, so another seed or a small change elsewhere can fail it.
 - The command wait bound rests on the twelve-slot service of the arbiter and on an estimate of about 250 ns for the spread of the delay from the wire to a full cell. Neither was measured here, and `busy_slots` drives the table directly, not through the cell stream. The top-level testbench issues no address table command, so the `$error` check in the table has not yet run under port traffic.
 - The fill figures are one fill each. The refusal rate over many fills was not measured here.
-- The model shares its author with the RTL. The directed cases in `rules` and `commands` carry expected values typed in by hand to guard against a shared misreading.
+- The model shares its author with the RTL. The directed cases in `rules` and `commands` carry expected values written out in the testbench to guard against a shared misreading.

@@ -114,7 +114,7 @@ Every worst path has five LUT levels of the 72-bit key compare, and its first ho
 
 Yosys counts 4,551 LUT4 against the 4,500 LUTs of the estimate. The 36 DP16KD are four more than the estimate of 32 RAMs, because each 108-bit way takes three blocks.
 
-Earlier figures were taken by hand with the same commands on a netlist from before two rewrites for Icarus (the collision vector and the command state update), which mapped to 4,541 LUT4:
+Earlier figures were taken outside the runner with the same commands on a netlist from before two rewrites for Icarus (the collision vector and the command state update), which mapped to 4,541 LUT4:
 
 | Grade, seed 1 | Before the rewrites | Present RTL |
 |---|---|---|
