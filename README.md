@@ -82,7 +82,7 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 13.4 minutes, tb_ci 85 passed (10.1 minutes at 0a51081) | commit 4715c4e |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 10.9 minutes, tb_ci 85 passed (13.4 minutes at 4715c4e) | commit dce3ac9 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
 | Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215 |
 | Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
