@@ -151,9 +151,9 @@ Each item stays here until it is closed, with the reason it is open.
    of 290,140 arcs still unrouted after 90 minutes on grade 8) all failed to converge. On the RTL
    of 4715c4e the post-placement estimates are core_clk 66.68 MHz and tx_clk 77.95 MHz on grade 8
    seed 1, and core_clk 57.21 MHz, tx_clk 71.34 MHz and port 10's rx_clk 120.32 MHz on grade 7
-   seed 1. The next steps
-   are RTL ones: fewer wide compares in the address table, transmit FIFO storage out of LUT RAM,
-   and replicated twelve-port control flops. The parse engine's context loop figure in the
+   seed 1. The next steps are RTL ones: the segmenter's cell storage and the transmit FIFO storage
+   out of LUT RAM into block RAM, fewer wide compares in the address table, and replicated
+   twelve-port control flops. The parse engine's context loop figure in the
    complete image could not be read without a routed result.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
    bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
