@@ -1966,7 +1966,8 @@ Checks behind this document
   not run for this document.
 * The model-checking results are those of ``runs/murphi-models.md``.
 * The SPI, MDIO and reset timings are derived from the clock rates and the
-  RTL and were not simulated, because the register bus and the MDIO master are not
-  built. The PHY and microcontroller figures are ASSUMED, since no data sheet of
-  either is part of the project.
+  RTL. They are simulated by the management unit tests (``make mgmt-test``) and the
+  top-level scenarios, with a PHY register model answering on MDIO, not on a board.
+  The PHY and microcontroller figures are ASSUMED, since no data sheet of either is
+  part of the project.
 * The documents were built with docutils with warnings treated as errors.

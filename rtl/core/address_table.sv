@@ -308,10 +308,13 @@ module address_table
   set_t                  fabric_a, fabric_b;
   logic [1:0][WAYS-1:0][PORT_BITS-1:0] memory_destination_ports;
 
+  // A read of the set being written returns an undefined word, so no bypass
+  // is built around the block RAMs. Such a read always meets its set in
+  // recent or older below, which replaces the memory data.
   assign write_a      = !init_done || (write_pending && !recent_table_b);
   assign write_b      = !init_done || (write_pending && recent_table_b);
 
-  ram_1r1w #(.WIDTH(WAYS * ENTRY_BITS), .DEPTH(SETS)) memory_a (
+  ram_1r1w #(.WIDTH(WAYS * ENTRY_BITS), .DEPTH(SETS), .UNDEFINED_COLLISION(1'b1)) memory_a (
     .clk           (clk),
     .write_enable  (write_a),
     .write_address (init_done ? recent_index_a : init_count[SET_BITS-1:0]),
@@ -321,7 +324,7 @@ module address_table
     .read_data     (read_a)
   );
 
-  ram_1r1w #(.WIDTH(WAYS * ENTRY_BITS), .DEPTH(SETS)) memory_b (
+  ram_1r1w #(.WIDTH(WAYS * ENTRY_BITS), .DEPTH(SETS), .UNDEFINED_COLLISION(1'b1)) memory_b (
     .clk           (clk),
     .write_enable  (write_b),
     .write_address (init_done ? recent_index_b : init_count[SET_BITS-1:0]),
@@ -331,10 +334,10 @@ module address_table
     .read_data     (read_b)
   );
 
-  // The read address is registered one cycle ahead, because the memory adds
-  // collision logic behind it that leaves no room for the issue choice. A
-  // slot start reads the held frame's destination sets whether or not a
-  // frame starts, and only a frame uses them.
+  // The read address is registered one cycle ahead, which keeps the issue
+  // choice off the block RAM address inputs. A slot start reads the held
+  // frame's destination sets whether or not a frame starts, and only a frame
+  // uses them.
   always_ff @(posedge clk) begin
     if (slot_phase) begin
       read_index_a <= request_valid ? destination_hashes[SET_BITS-1:0] : held.destination_a;

@@ -92,6 +92,30 @@ module clock_monitor
     logic                   off_rate_last;
     logic [1:0]             good_next;
 
+    // Window copies
+    // Every port keeps its own copy of the window end, worked out a cycle
+    // ahead, because one flop fanning out to twelve ports was the longest
+    // core_clk path after placement. Synthesis keeps the copies (synth.tcl).
+    logic                   window_end_copy;
+    logic                   window_judged_copy;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        window_end_copy    <= 1'b0;
+        window_judged_copy <= 1'b0;
+      end else begin
+        window_end_copy    <= window_count == {{(WINDOW_BITS-1){1'b1}}, 1'b0};
+        window_judged_copy <= window_end_copy;
+      end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (!reset && (window_end_copy !== window_end || window_judged_copy !== window_judged))
+        $error("clock_monitor: port %0d window copy differs from the window counter", port);
+    end
+`endif
+
     assign off_rate_last = port_off_rate[port];
     assign loss_starts   = !edge_seen[port] && silent_cycles == 7'(LOST_CYCLES - 1);
     assign lost          = (port_lost[port] || loss_starts) && !edge_seen[port];
@@ -102,7 +126,7 @@ module clock_monitor
     always_comb begin
       off_rate  = off_rate_last;
       good_next = good_windows;
-      if (window_judged) begin
+      if (window_judged_copy) begin
         off_rate = !in_rate;
         if (in_rate && !lost_in_last_window && !lost)
           good_next = good_windows == 2'd2 ? 2'd2 : good_windows + 2'd1;
@@ -137,7 +161,7 @@ module clock_monitor
         if (edge_seen[port])                             silent_cycles <= '0;
         else if (silent_cycles != 7'(LOST_CYCLES - 1))   silent_cycles <= silent_cycles + 7'd1;
 
-        if (window_end) begin
+        if (window_end_copy) begin
           edge_count          <= '0;
           window_total        <= window_edges;
           lost_in_window      <= lost_next[port];

@@ -3,7 +3,7 @@
 #   make -f rtl/core/flow.mk flow-test
 
 FLOW_BUILD   ?= build/flow
-FLOW_SOURCES := rtl/switch_pkg.sv rtl/lib/set_hash.sv rtl/core/flow_memory.sv rtl/core/flow_table.sv
+FLOW_SOURCES := rtl/switch_pkg.sv rtl/lib/set_hash.sv rtl/lib/ram_1r1w.sv rtl/core/flow_table.sv
 FLOW_TESTS   := fill collide fields vid back_to_back interleave stash_neighbours read_during_write
 FLOW_SEED    ?= 1
 

@@ -272,20 +272,22 @@ module flow_table
   entry_t [WAYS-1:0]     fabric_a, fabric_b;
 
   for (genvar way = 0; way < WAYS; way++) begin : ways
-    flow_memory #(.WIDTH(ENTRY_BITS), .DEPTH(SETS)) memory_a (
+    ram_1r1w #(.WIDTH(ENTRY_BITS), .DEPTH(SETS), .UNDEFINED_COLLISION(1'b1)) memory_a (
       .clk           (clk),
       .write_enable  (!init_done || (write_valid && !write_table_b && write_way == 3'(way))),
       .write_address (init_done ? write_set : init_count[SET_BITS-1:0]),
       .write_data    (write_entry),
+      .read_enable   (1'b1),
       .read_address  (issue.set_a),
       .read_data     (read_a[way])
     );
 
-    flow_memory #(.WIDTH(ENTRY_BITS), .DEPTH(SETS)) memory_b (
+    ram_1r1w #(.WIDTH(ENTRY_BITS), .DEPTH(SETS), .UNDEFINED_COLLISION(1'b1)) memory_b (
       .clk           (clk),
       .write_enable  (!init_done || (write_valid && write_table_b && write_way == 3'(way))),
       .write_address (init_done ? write_set : init_count[SET_BITS-1:0]),
       .write_data    (write_entry),
+      .read_enable   (1'b1),
       .read_address  (issue.set_b),
       .read_data     (read_b[way])
     );

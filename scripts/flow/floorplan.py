@@ -280,8 +280,8 @@ for name in core_cells:
 # bits that each RAM holds, with every way's RAM of one bit slice side by side. A key bit,
 # a write data bit and a read slot's multiplexer then stay within one slice, where the
 # placer's own order spread each of them along the whole row.
-FLOW_RAM = re.compile(r"u_core\.u_flow\.ways\[(\d+)\]\.memory_([ab])\.storage\.0\.(\d+)$")
-ADDRESS_RAM = re.compile(r"u_core\.u_address\.memory_([ab])\.storage\.0\.(\d+)$")
+FLOW_RAM = re.compile(r"u_core\.u_flow\.ways\[(\d+)\]\.memory_([ab])\.g_undefined\.storage\.0\.(\d+)$")
+ADDRESS_RAM = re.compile(r"u_core\.u_address\.memory_([ab])\.g_undefined\.storage\.0\.(\d+)$")
 ADDRESS_SLICES = 4            # 18-bit RAMs per 72-bit address table entry
 
 ram_sites = defaultdict(list)

@@ -15,6 +15,12 @@ read_slang -D SYNTHESIS -v $cell_library -v rtl/top/ecp5_io.svh {*}$sources --to
 # kept so that every port has its own beside its logic.
 setattr -set keep 1 $top/n:*.chain
 
+# Flops whose output ends in _copy are per-port copies of one value, each placed beside its port.
+# A keep on the wire does not stop opt_merge from merging flops with the same inputs, so the
+# flops that drive those wires are kept.
+proc
+setattr -set keep 1 $top/w:*_copy %ci1 $top/c:* %i
+
 # MAP
 synth_ecp5 -top $top -nowidelut -json $output
 

@@ -580,15 +580,15 @@ module address_tb;
     mismatches = 0;
     for (int set = 0; set < SETS; set++)
       for (int way = 0; way < WAYS; way++) begin
-        if (stations.memory_a.storage[set][72*way +: 72] != model_a[set][way]) begin
+        if (stations.memory_a.g_undefined.storage[set][72*way +: 72] != model_a[set][way]) begin
           mismatches++;
           if (mismatches <= 4) $display("  table a set %0d way %0d: %018h, model %018h", set, way,
-                                        stations.memory_a.storage[set][72*way +: 72], model_a[set][way]);
+                                        stations.memory_a.g_undefined.storage[set][72*way +: 72], model_a[set][way]);
         end
-        if (stations.memory_b.storage[set][72*way +: 72] != model_b[set][way]) begin
+        if (stations.memory_b.g_undefined.storage[set][72*way +: 72] != model_b[set][way]) begin
           mismatches++;
           if (mismatches <= 4) $display("  table b set %0d way %0d: %018h, model %018h", set, way,
-                                        stations.memory_b.storage[set][72*way +: 72], model_b[set][way]);
+                                        stations.memory_b.g_undefined.storage[set][72*way +: 72], model_b[set][way]);
         end
       end
     for (int slot = 0; slot < STASH; slot++)
@@ -989,9 +989,9 @@ module address_tb;
     count = 0;
     for (int set = 0; set < SETS; set++)
       for (int way = 0; way < WAYS; way++) begin
-        entry = stations.memory_a.storage[set][72*way +: 72];
+        entry = stations.memory_a.g_undefined.storage[set][72*way +: 72];
         count += entry_matches(entry, key);
-        entry = stations.memory_b.storage[set][72*way +: 72];
+        entry = stations.memory_b.g_undefined.storage[set][72*way +: 72];
         count += entry_matches(entry, key);
       end
     for (int slot = 0; slot < STASH; slot++) count += entry_matches(stations.stash[slot], key);

@@ -341,11 +341,11 @@ module flow_tb;
     always @(negedge clk) begin
       if (mixed_reads && dut.read.valid && !dut.read.command) begin
         if (collide_a) begin
-          mix_read(old_a, dut.ways[way].memory_a.storage[address_a], word);
+          mix_read(old_a, dut.ways[way].memory_a.g_undefined.storage[address_a], word);
           dut.ways[way].memory_a.read_data = word;
         end
         if (collide_b) begin
-          mix_read(old_b, dut.ways[way].memory_b.storage[address_b], word);
+          mix_read(old_b, dut.ways[way].memory_b.g_undefined.storage[address_b], word);
           dut.ways[way].memory_b.read_data = word;
         end
       end
@@ -356,8 +356,8 @@ module flow_tb;
                && dut.ways[way].memory_b.write_address == dut.ways[way].memory_b.read_address;
       address_a = dut.ways[way].memory_a.write_address;
       address_b = dut.ways[way].memory_b.write_address;
-      old_a     = dut.ways[way].memory_a.storage[address_a];
-      old_b     = dut.ways[way].memory_b.storage[address_b];
+      old_a     = dut.ways[way].memory_a.g_undefined.storage[address_a];
+      old_b     = dut.ways[way].memory_b.g_undefined.storage[address_b];
     end
   end
 

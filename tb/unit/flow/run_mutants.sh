@@ -3,7 +3,7 @@ set -u
 list=$1
 work=$2
 root=$(pwd)
-sources="rtl/switch_pkg.sv rtl/lib/set_hash.sv rtl/core/flow_memory.sv rtl/core/flow_table.sv"
+sources="rtl/switch_pkg.sv rtl/lib/set_hash.sv rtl/lib/ram_1r1w.sv rtl/core/flow_table.sv"
 caught=0
 missed=0
 
@@ -19,8 +19,8 @@ while IFS=$'\t' read -r name file expression tests; do
   rm -rf "$copy"
   mkdir -p "$copy/rtl/core" "$copy/rtl/lib" "$copy/tb/unit/flow"
   cp "$root/rtl/switch_pkg.sv" "$copy/rtl/"
-  cp "$root/rtl/lib/set_hash.sv" "$copy/rtl/lib/"
-  cp "$root/rtl/core/flow_memory.sv" "$root/rtl/core/flow_table.sv" "$copy/rtl/core/"
+  cp "$root/rtl/lib/set_hash.sv" "$root/rtl/lib/ram_1r1w.sv" "$copy/rtl/lib/"
+  cp "$root/rtl/core/flow_table.sv" "$copy/rtl/core/"
   cp "$root/tb/unit/flow/flow_tb.sv" "$copy/tb/unit/flow/"
   sed -i -e "$expression" "$copy/$file"
   if cmp -s "$root/$file" "$copy/$file"; then

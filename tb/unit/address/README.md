@@ -180,6 +180,6 @@ The LUT count is now 2.8 times the 3,500 of the plan, where it was 2.2 times bef
 ## Open points
 
 - Only seeds 1 and 2 were run on each grade. Grade 7 seed 1 passes with 0.04 ns of slack on the loop's source compare, so another seed or a small change elsewhere can fail it.
-- The command wait bound rests on the twelve-slot service of the arbiter and on an estimate of about 250 ns for the spread of the delay from the wire to a full cell. Neither was measured here, and `busy_slots` drives the table directly, not through the cell stream. The top-level testbench issues no address table command, so the `$error` check in the table has not yet run under port traffic.
+- The command wait bound rests on the twelve-slot service of the arbiter and on an estimate of about 250 ns for the spread of the delay from the wire to a full cell. Neither was measured here, and `busy_slots` drives the table directly, not through the cell stream. The top-level scenario `address_commands` issues table commands over SPI under traffic on all twelve ports. There the longest wait was 8 core cycles (10 at seeds 2 and 3, commit 0a51081) and the `$error` check never fired, but random traffic does not come near the worst case.
 - The fill figures are one fill each. The refusal rate over many fills was not measured here.
 - The model shares its author with the RTL. The directed cases in `rules` and `commands` carry expected values written out in the testbench to guard against a shared misreading.
