@@ -121,11 +121,14 @@ commit 0029f7e, with every unit built, unless the row names another run.
      - The segmenter's 24 cell buffers fit only in LUT RAM or registers, about
        6,100 LUTs against an estimate of 2,500.
      - minor
-     - The estimate is 6,000 LUTs and the total 58,800 (70 %). The grade 7 margin
-       is judged on the full place and route.
-     - Utilisation of the full place and route of the whole image
-       (``runs/pnr-whole-image.md``): 74 % of the logic cells and 163 DP16KD. The
-       segmenter and arbiter take about 7,500 LUTs.
+     - The cell buffers are now eight DP16KD lanes shared by the twelve ports in a
+       rotating write schedule, which brings the estimate to 4,500 LUTs and the
+       total to 57,300 (69 %). The grade 7 margin is judged on the full place and
+       route.
+     - Synthesis of the segmenter and arbiter alone: 4,367 LUT4, 5,856 flip-flops
+       and 8 DP16KD, against 2,602 LUT4 and 768 LUT RAMs before. The whole image
+       packs into 58,878 logic cells (70 %) and 171 DP16KD
+       (``runs/pnr-table-congestion.md``).
    * - R10
      - With IPv6 addresses folded to 32 bits, two unrelated flows share a key and
        a drop entry for one drops the other.

@@ -95,8 +95,8 @@ Buffers and FIFOs
      - 512 words x 36 bits, 2 KB of data
      - one DP16KD, written on rx_clk, read on core_clk
    * - Segmenter cell buffers
-     - two cells per port
-     - LUT RAM and registers
+     - four cells per port, 48 cells
+     - 8 DP16KD, one per 32-bit lane, written and read on core_clk
    * - Cell buffer
      - 1,536 cells, 96 KB of data
      - 48 DP16KD, 288 bits wide (256 data, 32 check), 3,072 beats deep
@@ -106,13 +106,14 @@ Buffers and FIFOs
 
 A receive FIFO word holds 32 data bits and a status nibble. The longest frame that
 is stored is 2,004 bytes (an over-length frame keeps one word past 2,000 bytes), or
-501 words. The FIFO does not fill in normal operation. The segmenter reads one word
-per core cycle from all ports in parallel (78.1 M words/s against 31.25 M words/s
-arriving), its two cell buffers per port are emptied by the arbiter, and a port
-with a full cell is served within twelve slots (307 ns) while the next cell takes
-512 ns to arrive. The MAC keeps one word of room in reserve. A FIFO that fills all
-the same ends a published frame with an FCS-error word and erases an unpublished
-one, and the rest of the frame is skipped.
+501 words. The FIFO does not fill in normal operation. The segmenter writes each
+port's words into its block RAM lanes in eight of every twelve core cycles, so a
+port reads up to 52.1 M words/s against 31.25 M words/s arriving, its four cell
+buffers per port are emptied by the arbiter, and a port with a full cell is served
+within twelve slots (307 ns) while the next cell takes 512 ns to arrive. The MAC
+keeps one word of room in reserve. A FIFO that fills all the same ends a published
+frame with an FCS-error word and erases an unpublished one, and the rest of the
+frame is skipped.
 
 The cell buffer is eight DP16KD wide and six deep. Each 64-bit quarter of a beat
 carries its own SECDED code of 8 check bits. A single-bit error is corrected on the
@@ -1823,8 +1824,8 @@ design. The device has 83,640 LUTs and 208 DP16KD.
    * - segmenter and arbiter
      - 2,500
      - 4
-     - 6,000
-     - 0
+     - 4,500
+     - 8
    * - parse engine with banked context store
      - 9,000
      - 16
@@ -1858,14 +1859,18 @@ design. The device has 83,640 LUTs and 208 DP16KD.
    * - total
      - 55,300 (66 %)
      - 136 (65 %)
-     - 58,800 (70 %)
-     - 167 (80 %)
+     - 57,300 (69 %)
+     - 175 (84 %)
 
-The segmenter is larger than first estimated because its 24 cell buffers, 12,288
-bits written 384 bits per cycle, can only sit in LUT RAM or registers, which with
-the 12-to-1 output multiplexer comes to about 6,000 LUTs. The tables and queues take
-more block RAM so that 4K entries fit with two hash functions and one queue can hold
-every frame that the buffer can. The grade 7 margin is judged on the full place and
+The segmenter is larger than first estimated because its twelve ports write 384 bits
+per cycle into block RAM that has eight write ports. The ports share the eight
+32-bit lanes in a rotating schedule, and each lane's write data is an OR of the
+twelve ports' registers, about 1,300 LUTs. A cell may start in any lane, so every
+beat read is turned by the cell's start lane, about 800 LUTs. With the control of
+four cell buffers per port this comes to about 4,500 LUTs, where the cell buffers
+in LUT RAM took about 7,600 logic cells. The tables and queues take more block RAM
+so that 4K entries fit with two hash functions and one queue can hold every frame
+that the buffer can. The grade 7 margin is judged on the full place and
 route, not on these estimates. No multipliers are used.
 
 The same first place and route used 40,246 of 83,640 logic cells (TRELLIS_COMB, 48 %),

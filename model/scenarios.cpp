@@ -846,8 +846,12 @@ void pulled_cable(Plan& plan, int trigger, bool walk, unsigned pulled, bool wors
 // let the 1,518-byte frame behind it pass 64 bytes before the stop, the
 // other eleven ports each end a 64-byte frame around the pair's first cell,
 // and a 64-byte frame of port 3 before them makes it the last port in the
-// round, so the pair waits eleven slots. Port 4 ends its frame one byte time
-// ahead of the pair's first cell, so that it still comes first in the round.
+// round, so the pair waits eleven slots. Port 4 ends its frame seven byte
+// times ahead of the pair's first cell, so that it still comes first in the
+// round. The segmenter writes a port's words in eight of every twelve core
+// cycles, which completes the 64-byte cells of the other ports later than the
+// pair's first cell unless they start earlier. Offsets of 3 to 11 byte times
+// pass at seed 1, 1 and 15 do not.
 // The long frame follows the pair after 7 idle bytes rather than 12, which
 // the MAC takes because it needs only one idle byte. The receive FIFO
 // publishes the first 64 bytes of a frame one word per receive cycle, and
@@ -877,7 +881,7 @@ void pulled_back_to_back(Plan& plan, Scenario& scenario) {
   // between the pair.
   for (int turn = 0; turn < NUM_PORTS - 1; turn++) {
     int other = (port + 1 + turn) % NUM_PORTS;
-    plan.send(other, udp4(station_mac(other ^ 1, 1), station_mac(other, 1), 64), pair_start - 1 + 2 * turn);
+    plan.send(other, udp4(station_mac(other ^ 1, 1), station_mac(other, 1), 64), pair_start - 7 + 2 * turn);
   }
   plan.act(pair_start, ACTION_STOP_BACK_TO_BACK, port, 0, uint32_t(index));
   GeneratedFrame& cut = plan.send(port, udp4(to, from, 1518), -1, -5);

@@ -1,4 +1,4 @@
-// Receive FIFO reader that assembles 64-byte cells, two cell buffers per port.
+// Receive FIFO reader that assembles 64-byte cells in block RAM, four cell buffers per port.
 module cell_segmenter
   import switch_pkg::*;
 (
@@ -16,11 +16,14 @@ module cell_segmenter
   output cell_tag_t [NUM_PORTS-1:0]     cell_tag,
   input  logic                          take_valid,
   input  logic [PORT_BITS-1:0]          take_port,
-  output logic [BEAT_BITS-1:0]          cell_data     // beat 0 three cycles after the take
+  output logic [BEAT_BITS-1:0]          cell_data     // beat 0 four cycles after the take
 );
 
   localparam int LANES        = BEAT_BYTES / 4;
   localparam int LAST_INDEX   = CELL_BYTES / 4 - 1;
+  localparam int BUFFERS      = 4;
+  localparam int BUFFER_BITS  = 2;
+  localparam int ADDRESS_BITS = PORT_BITS + BUFFER_BITS + 1;   // port, buffer, row
 
   function automatic logic [1:0] end_status(input logic [1:0] kind);
     case (kind)
@@ -30,24 +33,55 @@ module cell_segmenter
     endcase
   endfunction
 
+  typedef struct packed {
+    logic                   write;
+    logic [BUFFER_BITS-1:0] buffer;
+    logic                   row;
+    logic [31:0]            data;
+  } lane_entry_t;
+
+  typedef struct packed {
+    logic [6:0]             bytes;
+    logic [2:0]             start;                // lane of the cell's first word
+    logic                   first;
+    logic                   last;
+    logic [1:0]             status;
+  } sideband_t;
+
+  // LANE SCHEDULE
+  // Lane L is written in cycle t by port (t - L) mod 12, so a port owns lanes
+  // 0 to 7 on eight consecutive cycles and then waits four.
+  logic [LANES-1:0][PORT_BITS-1:0] lane_owner;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int lane = 0; lane < LANES; lane++)
+        lane_owner[lane] <= PORT_BITS'((NUM_PORTS - lane) % NUM_PORTS);
+    end else begin
+      lane_owner[0] <= lane_owner[0] == PORT_BITS'(NUM_PORTS - 1) ? '0 : lane_owner[0] + 1'b1;
+      for (int lane = 1; lane < LANES; lane++)
+        lane_owner[lane] <= lane_owner[lane-1];
+    end
+  end
+
   // READ-OUT PIPELINE
-  // A taken cell is read half by half on the two cycles after the take and
-  // its buffer is released after the second half. Its buffer and byte count
-  // are picked with the registered port a cycle after the take, so the
-  // arbiter's pick does not run into a wide multiplexer. The head buffer has
-  // flipped by then and the taken buffer is the other one.
+  // The first half of a taken cell is read a cycle after the take and the
+  // second half a cycle later. Buffer, start lane and byte count come from
+  // copies of each port's head, registered every cycle and picked with the
+  // registered port, so the arbiter's pick does not run into a multiplexer.
   logic                       first_half_valid, second_half_valid;
   logic [PORT_BITS-1:0]       first_half_port, second_half_port;
-  logic                       first_half_buffer, second_half_buffer;
+  logic [BUFFER_BITS-1:0]     first_half_buffer, second_half_buffer;
+  logic [2:0]                 first_half_start, second_half_start;
   logic [6:0]                 first_half_bytes, second_half_bytes;
-  logic [NUM_PORTS-1:0]       head_buffers;
-  logic [NUM_PORTS-1:0][1:0][6:0] port_buffer_bytes;
 
-  assign first_half_buffer = ~head_buffers[first_half_port];
-  logic [1:0][6:0]            first_half_pair;
+  logic [NUM_PORTS-1:0][BUFFER_BITS-1:0] head_seen;
+  logic [NUM_PORTS-1:0][2:0]             start_seen;
+  logic [NUM_PORTS-1:0][6:0]             bytes_seen;
 
-  assign first_half_pair   = port_buffer_bytes[first_half_port];
-  assign first_half_bytes  = first_half_pair[first_half_buffer];
+  assign first_half_buffer = head_seen[first_half_port];
+  assign first_half_start  = start_seen[first_half_port];
+  assign first_half_bytes  = bytes_seen[first_half_port];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -60,41 +94,52 @@ module cell_segmenter
     first_half_port    <= take_port;
     second_half_port   <= first_half_port;
     second_half_buffer <= first_half_buffer;
+    second_half_start  <= first_half_start;
     second_half_bytes  <= first_half_bytes;
   end
 
-  logic                       read_active;
-  logic [6:0]                 read_bytes;
+  logic                    read_valid;
+  logic [ADDRESS_BITS-1:0] read_address;
 
-  assign read_active = first_half_valid | second_half_valid;
-  assign read_bytes  = second_half_valid ? second_half_bytes : first_half_bytes;
+  assign read_valid   = first_half_valid | second_half_valid;
+  assign read_address = second_half_valid ? {second_half_port, second_half_buffer, 1'b1}
+                                          : {first_half_port, first_half_buffer, 1'b0};
 
-  // PER-PORT BUFFERS
-  logic [NUM_PORTS-1:0][BEAT_BITS-1:0] port_beats;
+  // PER-PORT CONTROL
+  lane_entry_t [NUM_PORTS-1:0][LANES-1:0] lane_entries;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
-    logic [1:0]       occupied;             // complete cell, taken or not
-    logic [1:0]       sending;              // taken, being read out
-    logic             fill_buffer;
-    logic             head_buffer;
-    logic [3:0]       fill_count;           // words written into the fill buffer
-    logic             frame_open;           // a cell of this frame is complete
-    logic             abort_owed;
-    logic [2:0]       reads_in_flight;      // bit 2 arrives this cycle
-    logic [2:0]       requested;            // as reads_in_flight, kept through an abort, bit 0 is rx_read
-    logic             available_many;       // FIFO count, registered again on this side: 4 or more
-    logic [1:0]       available_low;        // the count's low bits
+    logic [BUFFERS-1:0]     occupied;             // complete cell, taken or not
+    logic [BUFFER_BITS-1:0] fill_buffer;
+    logic [BUFFER_BITS-1:0] head_buffer;
+    logic [2:0]             waiting;              // complete cells not taken
+    logic                   ready;                // waiting is not zero
+    logic [3:0]             fill_count;           // words written into the fill buffer
+    logic                   frame_open;           // a cell of this frame is complete
+    logic                   abort_owed;
+    logic [2:0]             reads_in_flight;      // bit 2 arrives this cycle
+    logic [2:0]             requested;            // as reads_in_flight, kept through an abort, bit 0 is rx_read
+    logic                   available_many;       // FIFO count, registered again on this side: 4 or more
+    logic [1:0]             available_low;        // the count's low bits
+    logic [NUM_PORTS-1:0]   phase_away;           // bit j clear when the port is at phase j next cycle
+    logic [NUM_PORTS-1:0]   phase_next;
+    logic [LANES-1:0]       next_lane;            // one-hot, lane of the word after the last one read
+    logic                   zero_used;            // lane 0 read in this round
+    logic                   zero_parked;          // lane 0 word waiting for the port's turn
+    logic                   zero_completes;       // and it completes its cell
+    logic [BUFFER_BITS-1:0] zero_buffer;
+    logic                   zero_row;
+    logic [31:0]            zero_data;
 
-    logic [1:0][6:0]  buffer_bytes;
-    logic [1:0]       buffer_first;
-    logic [1:0]       buffer_last;
-    logic [1:0][1:0]  buffer_status;
+    sideband_t [BUFFERS-1:0] sideband;
 
     logic [35:0]      word;
     logic             arriving;
     logic             word_last;
     logic             cell_done;
     logic             place_abort;
+    logic             parked_done;
+    logic             completing;
     logic             taken;
     logic             released;
 
@@ -102,20 +147,54 @@ module cell_segmenter
     assign arriving    = reads_in_flight[2] & ~rx_abort[port];
     assign word_last   = word[35:34] != WORD_DATA;
     assign cell_done   = arriving & (word_last | fill_count == 4'(LAST_INDEX));
-    assign place_abort = abort_owed & ~occupied[fill_buffer] & ~rx_abort[port];
+    assign place_abort = abort_owed & ~occupied[fill_buffer] & ~zero_parked & ~rx_abort[port];
     assign taken       = take_valid & take_port == PORT_BITS'(port);
     assign released    = second_half_valid & second_half_port == PORT_BITS'(port);
 
+    // Lanes
+    // A word arriving now is written next cycle, in the lane that the port
+    // owns then. Words for lane 0 arrive in the five cycles before the port's
+    // turn on it and wait in a parking register. A read decided now arrives
+    // three cycles later.
+    logic [2:0]       arrival_lane;
+    logic             zero_arrival;
+    logic             owns_zero;
+    logic [LANES-1:0] landing_lane;
+
+    always_comb begin
+      arrival_lane = '0;
+      for (int lane = 1; lane < LANES; lane++)
+        if (phase_next[lane]) arrival_lane = 3'(lane);
+
+      for (int lane = 1; lane < LANES; lane++)
+        landing_lane[lane] = phase_next[(lane + NUM_PORTS - 3) % NUM_PORTS];
+      landing_lane[0] = 1'b0;
+      for (int phase = LANES; phase <= NUM_PORTS; phase++)
+        landing_lane[0] |= phase_next[(phase + NUM_PORTS - 3) % NUM_PORTS];
+    end
+
+    assign phase_next   = ~phase_away;
+    assign zero_arrival = ~|phase_next[LANES-1:1];
+    assign owns_zero    = phase_next[1];
+    assign parked_done  = owns_zero & zero_parked & zero_completes;
+    assign completing   = cell_done ? ~zero_arrival : ~arriving & place_abort;
+
     // Read admission
+    // Words of a cell sit in consecutive lanes, so a read continues the lane
+    // sequence of the reads before it. Only a port with no word of an
+    // unfinished cell written or in flight may start in any lane, and lane 0
+    // takes one word per round because it has a single parking register.
+    //
     // Any word still in flight may end the frame, and the word after it then
-    // needs the other buffer. A read is issued only when every word already
-    // in flight and the new one are sure to find room, so no word is lost
-    // and the FIFO never has to be stalled. Frames hold at least 16 words.
-    // The sums are small, so they are written as compares of the fill count
-    // against a limit picked by the words in flight, which keeps carry chains
-    // out of the read decision.
+    // starts the next buffer. A read is issued only when the buffer that the
+    // new word can reach is free, so no word is lost and the FIFO never has
+    // to be stalled. Frames hold at least 16 words, so the words in flight
+    // complete at most one full cell and one last cell.
     logic [1:0]       pending;
     logic [1:0]       unseen;               // requests the FIFO count does not show yet
+    logic [1:0]       reach;                // buffers past the fill buffer that the new word can need
+    logic             fresh;
+    logic             in_sequence;
     logic             room;
     logic             word_waiting;
     logic             read_now;
@@ -124,19 +203,23 @@ module cell_segmenter
     assign unseen   = 2'(requested[0]) + 2'(requested[1]) + 2'(requested[2]);
 
     always_comb begin
-      if (!occupied[~fill_buffer])
-        room = pending < 2'd2 || fill_count <= 4'(16 - pending);
-      else if (!frame_open)
-        room = fill_count <= 4'(15 - pending);
-      else
-        room = pending == 2'd0;
+      case (pending)
+        2'd0:    reach = 2'd0;
+        2'd1:    reach = 2'd1;
+        2'd2:    reach = fill_count == 4'd15 ? 2'd2 : 2'd1;
+        default: reach = fill_count >= 4'd14 ? 2'd2 : 2'd1;
+      endcase
     end
+
+    assign fresh       = fill_count == 4'd0 && pending == 2'd0;
+    assign in_sequence = |(next_lane & landing_lane) | fresh & ~(landing_lane[0] & zero_used);
+    assign room        = ~occupied[fill_buffer + reach];
 
     // The FIFO count is registered on both sides of the die and lags the
     // requests by three cycles, which the count of unseen requests makes up.
     // The request itself leaves from a flop.
     assign word_waiting = available_many || available_low > unseen;
-    assign read_now     = room & ~occupied[fill_buffer] & ~abort_owed & ~rx_abort[port] & word_waiting;
+    assign read_now     = in_sequence & room & ~abort_owed & ~rx_abort[port] & word_waiting;
     assign rx_read[port] = requested[0] & ~reset;
 
     always_ff @(posedge clk) begin
@@ -144,21 +227,69 @@ module cell_segmenter
       available_low  <= rx_words_available[port][1:0];
     end
 
+    // Lane registers
+    // Lanes 1 to 7 are fed from registers that hold zero unless the port owns
+    // the lane next cycle, so each lane's write is an OR of the ports. The
+    // lane 0 register keeps a parked word until the port's turn and is gated
+    // with the ownership instead. An abort cell waits for a parked word to be
+    // written, because that word can belong to the discarded cell in the
+    // buffer that the abort cell takes.
+    for (genvar lane = 1; lane < LANES; lane++) begin : g_entry
+      lane_entry_t entry;
+
+      always_ff @(posedge clk) begin
+        if (phase_away[lane]) entry <= '0;
+        else                  entry <= {arriving, fill_buffer, fill_count[3], word[31:0]};
+      end
+
+      assign lane_entries[port][lane] = entry;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        zero_parked    <= 1'b0;
+        zero_completes <= 1'b0;
+      end else if (arriving && zero_arrival) begin
+        zero_parked    <= 1'b1;
+        zero_completes <= cell_done;
+      end else if (owns_zero) begin
+        zero_parked    <= 1'b0;
+        zero_completes <= 1'b0;
+      end
+      if (arriving && zero_arrival) begin
+        zero_buffer <= fill_buffer;
+        zero_row    <= fill_count[3];
+        zero_data   <= word[31:0];
+      end
+    end
+
+    assign lane_entries[port][0] = owns_zero ? {zero_parked, zero_buffer, zero_row, zero_data} : '0;
+
     // Cell state
     always_ff @(posedge clk) begin
       if (reset) begin
-        occupied        <= 2'b00;
-        sending         <= 2'b00;
-        fill_buffer     <= 1'b0;
-        head_buffer     <= 1'b0;
+        occupied        <= '0;
+        fill_buffer     <= '0;
+        head_buffer     <= '0;
         fill_count      <= 4'd0;
         frame_open      <= 1'b0;
         abort_owed      <= 1'b0;
         reads_in_flight <= 3'b000;
         requested       <= 3'b000;
+        phase_away      <= ~(NUM_PORTS'(1) << ((NUM_PORTS + 1 - port) % NUM_PORTS));
+        next_lane       <= '0;
+        zero_used       <= 1'b0;
       end else begin
         reads_in_flight <= {reads_in_flight[1:0], read_now};
         requested       <= {requested[1:0], read_now};
+        phase_away      <= {phase_away[NUM_PORTS-2:0], phase_away[NUM_PORTS-1]};
+
+        if (read_now) next_lane <= {landing_lane[LANES-2:0], landing_lane[LANES-1]};
+        if (read_now && landing_lane[0]) zero_used <= 1'b1;
+        else if (landing_lane[1])        zero_used <= 1'b0;
+
+        // A cell whose last word is parked becomes ready once that word is written
+        if (parked_done) occupied[zero_buffer] <= 1'b1;
 
         if (rx_abort[port]) begin
           reads_in_flight <= 3'b000;
@@ -166,121 +297,227 @@ module cell_segmenter
           frame_open      <= 1'b0;
           if (frame_open) abort_owed <= 1'b1;
         end else if (cell_done) begin
-          occupied[fill_buffer] <= 1'b1;
-          fill_buffer           <= ~fill_buffer;
-          fill_count            <= 4'd0;
-          frame_open            <= ~word_last;
+          if (!zero_arrival) occupied[fill_buffer] <= 1'b1;
+          fill_buffer <= fill_buffer + 1'b1;
+          fill_count  <= 4'd0;
+          frame_open  <= ~word_last;
         end else if (arriving) begin
           fill_count <= fill_count + 4'd1;
         end else if (place_abort) begin
           occupied[fill_buffer] <= 1'b1;
-          fill_buffer           <= ~fill_buffer;
+          fill_buffer           <= fill_buffer + 1'b1;
           abort_owed            <= 1'b0;
         end
 
-        if (taken) begin
-          sending[head_buffer] <= 1'b1;
-          head_buffer          <= ~head_buffer;
-        end
+        if (taken) head_buffer <= head_buffer + 1'b1;
 
-        if (released) begin
-          occupied[second_half_buffer] <= 1'b0;
-          sending[second_half_buffer]  <= 1'b0;
-        end
+        if (released) occupied[second_half_buffer] <= 1'b0;
+      end
+    end
+
+    // Ready flag
+    // The arbiter's pick starts from this flop rather than from the occupied
+    // bit of the head buffer, which takes two levels of logic.
+    logic [2:0] waiting_sum;
+
+    assign waiting_sum = waiting + 3'(completing) + 3'(parked_done);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        waiting <= 3'd0;
+        ready   <= 1'b0;
+      end else begin
+        waiting <= waiting_sum - 3'(taken);
+        ready   <= waiting_sum >= 3'd2 || waiting_sum == 3'd1 && !taken;
       end
     end
 
     // Cell sideband
-    always_ff @(posedge clk) begin
+    // Word k of a cell sits in lane (start + k) mod 8, so the start lane
+    // follows from the lane and index of the word that completes the cell.
+    sideband_t completed;
+
+    always_comb begin
+      completed = '0;
       if (cell_done) begin
-        buffer_bytes[fill_buffer]  <= word_last ? {fill_count, 2'b00} + 7'(word[33:32]) + 7'd1
-                                                : 7'(CELL_BYTES);
-        buffer_first[fill_buffer]  <= ~frame_open;
-        buffer_last[fill_buffer]   <= word_last;
-        buffer_status[fill_buffer] <= word_last ? end_status(word[35:34]) : END_GOOD;
-      end else if (place_abort) begin
-        buffer_bytes[fill_buffer]  <= 7'd0;
-        buffer_first[fill_buffer]  <= 1'b0;
-        buffer_last[fill_buffer]   <= 1'b1;
-        buffer_status[fill_buffer] <= END_ABORTED;
+        completed.bytes  = word_last ? {word[33:32] == 2'd3 ? 5'(fill_count) + 5'd1 : 5'(fill_count), word[33:32] + 2'd1}
+                                     : 7'(CELL_BYTES);
+        completed.start  = arrival_lane - fill_count[2:0];
+        completed.first  = ~frame_open;
+        completed.last   = word_last;
+        completed.status = word_last ? end_status(word[35:34]) : END_GOOD;
+      end else begin
+        completed.last   = 1'b1;
+        completed.status = END_ABORTED;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (cell_done || place_abort) sideband[fill_buffer] <= completed;
     end
 
     cell_tag_t tag;
 
     always_comb begin
       tag             = '0;
-      tag.valid       = occupied[head_buffer] & ~sending[head_buffer];
+      tag.valid       = ready;
       tag.port        = PORT_BITS'(port);
-      tag.first_cell  = buffer_first[head_buffer];
-      tag.last_cell   = buffer_last[head_buffer];
-      tag.bytes       = buffer_bytes[head_buffer];
-      tag.status      = buffer_status[head_buffer];
+      tag.first_cell  = sideband[head_buffer].first;
+      tag.last_cell   = sideband[head_buffer].last;
+      tag.bytes       = sideband[head_buffer].bytes;
+      tag.status      = sideband[head_buffer].status;
     end
 
-    assign cell_tag[port]          = tag;
-    assign cell_ready[port]        = tag.valid;
-    assign head_buffers[port]      = head_buffer;
-    assign port_buffer_bytes[port] = buffer_bytes;
+    assign cell_tag[port]   = tag;
+    assign cell_ready[port] = tag.valid;
 
-    // Cell storage
-    // Word k of a cell goes to lane k mod 8 at address {buffer, k / 8}, so
-    // one read of all eight lanes gives a whole beat. A port that is not
-    // being read points at address 4, which is never written and holds zero,
-    // so the output multiplexer reduces to an OR of the twelve ports.
-    logic [2:0] read_address;
+    logic [BUFFER_BITS-1:0] seen_buffer;
+    logic [2:0]             seen_start;
+    logic [6:0]             seen_bytes;
 
     always_ff @(posedge clk) begin
-      if (taken)
-        read_address <= {1'b0, head_buffer, 1'b0};
-      else if (first_half_valid && first_half_port == PORT_BITS'(port))
-        read_address <= {1'b0, ~head_buffer, 1'b1};
-      else
-        read_address <= 3'b100;
+      seen_buffer <= head_buffer;
+      seen_start  <= sideband[head_buffer].start;
+      seen_bytes  <= sideband[head_buffer].bytes;
     end
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      logic [31:0] words [8];
+    assign head_seen[port]  = seen_buffer;
+    assign start_seen[port] = seen_start;
+    assign bytes_seen[port] = seen_bytes;
 
-      initial for (int index = 0; index < 8; index++) words[index] = '0;
+    // SIMULATION CHECKS
+`ifndef SYNTHESIS
+    logic [2:0] expected_lane;
 
-      always_ff @(posedge clk) begin
-        if (arriving && fill_count[2:0] == 3'(lane))
-          words[{1'b0, fill_buffer, fill_count[3]}] <= word[31:0];
+    always @(posedge clk) begin
+      if (!reset && arriving) begin
+        if (fill_count != 4'd0 && arrival_lane != expected_lane)
+          $error("cell_segmenter: port %0d word %0d arrives for lane %0d, expected %0d",
+                 port, fill_count, arrival_lane, expected_lane);
+        if (zero_arrival && zero_parked && !owns_zero)
+          $error("cell_segmenter: port %0d parks a second word for lane 0", port);
+        if (occupied[fill_buffer])
+          $error("cell_segmenter: port %0d word arrives for complete buffer %0d", port, fill_buffer);
+        expected_lane <= arrival_lane + 3'd1;
       end
-
-      assign port_beats[port][32*lane +: 32] = words[read_address];
+      if (!reset && ready !== occupied[head_buffer])
+        $error("cell_segmenter: port %0d ready flag differs from the head buffer", port);
     end
+`endif
   end
 
-  // OUTPUT MULTIPLEXER
-  logic [BEAT_BITS-1:0] selected_beat;
-  logic [BEAT_BITS-1:0] held_beat;
-  logic                 held_valid;
-  logic                 held_half;
-  logic [6:0]           held_bytes;
+  // CELL STORAGE
+  // One block RAM per lane, addressed by port, buffer and row. A beat is one
+  // row of all eight lanes. A buffer is written only while it fills and read
+  // only once it is complete, so a lane is never read at the row it writes.
+  logic [LANES-1:0][31:0] lane_read;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic                    write_enable;
+    logic [ADDRESS_BITS-1:0] write_address;
+    logic [31:0]             write_data;
+    lane_entry_t [NUM_PORTS:0] merged;
+
+    (* ram_style = "block", no_rw_check *) logic [31:0] words [1 << ADDRESS_BITS];
+
+    initial begin
+      for (int index = 0; index < (1 << ADDRESS_BITS); index++) words[index] = '0;
+    end
+
+    assign merged[0] = '0;
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : g_merge
+      assign merged[port+1] = merged[port] | lane_entries[port][lane];
+    end
+
+    assign write_enable  = merged[NUM_PORTS].write;
+    assign write_address = {lane_owner[lane], merged[NUM_PORTS].buffer, merged[NUM_PORTS].row};
+    assign write_data    = merged[NUM_PORTS].data;
+
+    always_ff @(posedge clk) begin
+      if (write_enable) words[write_address] <= write_data;
+    end
+
+    logic [31:0] read_word;
+
+    always_ff @(posedge clk) begin
+      read_word <= words[read_address];
+    end
+
+    assign lane_read[lane] = read_word;
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (!reset && write_enable && read_valid && write_address == read_address)
+        $error("cell_segmenter: lane %0d read at row %0d while it is written", lane, read_address);
+    end
+`endif
+  end
+
+  // BEAT ASSEMBLY
+  // The block RAM output goes straight into a register because of its long
+  // clock-to-out. The next stage turns the lanes by the start lane and
+  // clears the bytes past the cell's count, which the buffers keep from
+  // earlier cells.
+  logic                   held_valid;
+  logic                   held_half;
+  logic [2:0]             held_start;
+  logic [6:0]             held_bytes;
+
+  always_ff @(posedge clk) begin
+    held_valid <= read_valid & ~reset;
+    held_half  <= second_half_valid;
+    held_start <= second_half_valid ? second_half_start : first_half_start;
+    held_bytes <= second_half_valid ? second_half_bytes : first_half_bytes;
+  end
+
+  // Byte mask
+  // The count is split into whole words and bytes of a partial word, which
+  // keeps the compares out of carry chains.
+  logic [5:0]             beat_count;           // bytes of the cell in this beat, 0 to 32
+  logic [LANES-1:0]       whole_words;
+  logic [LANES-1:0]       partial_word;
+  logic [3:0]             partial_bytes;
+  logic [BEAT_BYTES-1:0]  kept;
 
   always_comb begin
-    selected_beat = '0;
-    for (int port = 0; port < NUM_PORTS; port++) selected_beat |= port_beats[port];
+    if (held_half) beat_count = held_bytes[6] ? 6'd32 : held_bytes[5] ? {1'b0, held_bytes[4:0]} : 6'd0;
+    else           beat_count = held_bytes[6] | held_bytes[5] ? 6'd32 : {1'b0, held_bytes[4:0]};
+  end
+
+  assign whole_words   = ~({LANES{1'b1}} << beat_count[4:2]);
+  assign partial_word  = LANES'(1) << beat_count[4:2];
+  assign partial_bytes = ~(4'hF << beat_count[1:0]);
+
+  for (genvar index = 0; index < BEAT_BYTES; index++) begin : g_kept
+    assign kept[index] = beat_count[5] | whole_words[index / 4] | partial_word[index / 4] & partial_bytes[index % 4];
+  end
+
+  logic [LANES-1:0][31:0] beat_words;
+  logic [2:0]             beat_start;
+  logic [BEAT_BYTES-1:0]  beat_mask;
+
+  always_ff @(posedge clk) begin
+    beat_words <= lane_read;
+    beat_start <= held_start;
+    beat_mask  <= held_valid ? kept : '0;
+  end
+
+  // Rotation
+  logic [LANES-1:0][31:0] turned_four, turned_two, turned_one;
+  logic [BEAT_BITS-1:0]   cleared;
+
+  for (genvar index = 0; index < LANES; index++) begin : g_turn
+    assign turned_four[index] = beat_start[2] ? beat_words[(index + 4) % LANES] : beat_words[index];
+    assign turned_two[index]  = beat_start[1] ? turned_four[(index + 2) % LANES] : turned_four[index];
+    assign turned_one[index]  = beat_start[0] ? turned_two[(index + 1) % LANES] : turned_two[index];
+  end
+
+  for (genvar index = 0; index < BEAT_BYTES; index++) begin : g_clear
+    assign cleared[8*index +: 8] = beat_mask[index] ? turned_one[index / 4][8*(index % 4) +: 8] : 8'h00;
   end
 
   always_ff @(posedge clk) begin
-    held_valid <= read_active & ~reset;
-    held_beat  <= selected_beat;
-    held_half  <= second_half_valid;
-    held_bytes <= read_bytes;
-  end
-
-  // Bytes past the cell's count are cleared here, because the buffers keep
-  // whatever the previous cell left in them.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < BEAT_BYTES; index++) begin
-      if (held_valid && 7'({held_half, 5'(index)}) < held_bytes)
-        cell_data[8*index +: 8] <= held_beat[8*index +: 8];
-      else
-        cell_data[8*index +: 8] <= 8'h00;
-    end
+    cell_data <= cleared;
   end
 
 endmodule

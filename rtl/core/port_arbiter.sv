@@ -19,9 +19,9 @@ module port_arbiter
   output logic [BEAT_BITS-1:0]          stream_data
 );
 
-  // The segmenter gives beat 0 three cycles after the take and the announce
+  // The segmenter gives beat 0 four cycles after the take and the announce
   // leaves one cycle after it, so the data waits here for the rest.
-  localparam int SEGMENTER_LATENCY = 3;
+  localparam int SEGMENTER_LATENCY = 4;
   localparam int DATA_STAGES       = ANNOUNCE_LEAD + 1 - SEGMENTER_LATENCY;
   localparam int TAG_STAGES        = ANNOUNCE_LEAD - 1;
 

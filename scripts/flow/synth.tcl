@@ -18,7 +18,7 @@ setattr -set keep 1 $top/n:*.chain
 # Flops whose output ends in _copy are per-port copies of one value, each placed beside its port.
 # A keep on the wire does not stop opt_merge from merging flops with the same inputs, so the
 # flops that drive those wires are kept.
-proc
+yosys proc
 setattr -set keep 1 $top/w:*_copy %ci1 $top/c:* %i
 
 # MAP

@@ -42,6 +42,8 @@ module segmenter_tb;
   int    drain_limit;                    // cycles from the last wire byte to the last cell, 0 for none
   int    burst_frames;                   // frames at the start sent five times faster
   int    reset_period;                   // cycles between core resets, 0 for none
+  int    paced_frames;                   // frames under random fill patterns, ahead of a line-rate run
+  int    line_peak_limit;                // FIFO words during that line-rate run
 
   int        frame_length [NUM_PORTS][MAX_FRAMES];
   logic [1:0] frame_kind  [NUM_PORTS][MAX_FRAMES];
@@ -96,11 +98,121 @@ module segmenter_tb;
   int          fifo_read      [NUM_PORTS];
   int          peak_level     [NUM_PORTS];
   int          abort_left     [NUM_PORTS];
+  int          line_peak      [NUM_PORTS];   // peak level of the line-rate run after the fill patterns
+  longint      line_start = -1;
   int          closed_left    [NUM_PORTS];   // cycles from the close to the abort
   logic [35:0] read_delay     [NUM_PORTS];
 
   int errors;
   longint cycle;
+
+  function automatic int last_cell_words(input int length);
+    return ((length - 1) % 64) / 4 + 1;
+  endfunction
+
+  // FILL PATTERNS
+  // Fast bursts run the wire at four times line rate, 1.6 words per core
+  // cycle, which is as fast as a FIFO publishes a backlog. They put a frame
+  // end and the start of the next frame in the FIFO together. A fast burst
+  // never follows another or starts above 64 words, to keep the FIFO model
+  // from overflowing when all ports burst at once.
+  localparam int PACE_LINE    = 0;
+  localparam int PACE_FAST    = 1;
+  localparam int PACE_TRICKLE = 2;
+  localparam int PACE_IDLE    = 3;
+
+  int        pace_mode  [NUM_PORTS];
+  int        pace_left  [NUM_PORTS];   // words, or cycles when idle
+  longint    pace_next  [NUM_PORTS];   // cycle of the next single word
+  int        pace_count [NUM_PORTS][4];
+  bit [12:1] gaps_seen  [NUM_PORTS];
+  longint    wire_start [NUM_PORTS];
+  int        wire_limit [NUM_PORTS];   // frames released to the wire
+
+  task automatic pick_pace(input int port);
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 25 && pace_mode[port] != PACE_FAST && fifo_written[port] - fifo_read[port] < 64) begin
+      pace_mode[port] = PACE_FAST;
+      pace_left[port] = $urandom_range(160, 32);
+    end else if (choice < 55) begin
+      pace_mode[port] = PACE_LINE;
+      pace_left[port] = $urandom_range(300, 16);
+    end else if (choice < 85) begin
+      pace_mode[port] = PACE_TRICKLE;
+      pace_left[port] = $urandom_range(64, 8);
+      pace_next[port] = cycle;
+    end else begin
+      pace_mode[port] = PACE_IDLE;
+      pace_left[port] = $urandom_range(2000, 200);
+    end
+    pace_count[port][pace_mode[port]]++;
+  endtask
+
+  task automatic pace_step(input int port);
+    int written;
+    int gap;
+    written = fifo_written[port];
+    case (pace_mode[port])
+      PACE_LINE, PACE_FAST: begin
+        credit[port] += pace_mode[port] == PACE_FAST ? 4.0 * byte_rate[port] : byte_rate[port];
+        while (credit[port] >= 1.0 && wire_frame[port] < wire_limit[port]) begin
+          credit[port] -= 1.0;
+          wire_step(port);
+        end
+      end
+      // One word, with preamble and gap skipped
+      PACE_TRICKLE:
+        if (cycle >= pace_next[port]) begin
+          gap = $urandom_range(12, 1);
+          gaps_seen[port][gap] = 1'b1;
+          pace_next[port] = cycle + gap;
+          for (int step = 0; step < 100 && fifo_written[port] == written &&
+                             wire_frame[port] < wire_limit[port]; step++)
+            wire_step(port);
+        end
+      default:
+        pace_left[port]--;
+    endcase
+    if (pace_mode[port] != PACE_IDLE) pace_left[port] -= fifo_written[port] - written;
+    if (pace_left[port] <= 0) pick_pace(port);
+  endtask
+
+  // FIFO COVERAGE
+  // Core cycle modulo 12 at which each frame start, later cell start and
+  // frame end is published, and frame ends whose next frame was already
+  // requested when the last word arrived
+  bit [11:0] start_phases    [NUM_PORTS];
+  bit [11:0] cell_phases     [NUM_PORTS];
+  bit [11:0] end_phases      [NUM_PORTS];
+  int        end_frame       [NUM_PORTS];
+  longint    end_cycle       [NUM_PORTS];
+  int        ends_in_flight  [NUM_PORTS];
+  bit [16:1] in_flight_fills;                 // last-cell words of those frames, all ports
+
+  task automatic note_publish(input int port, input int word, input bit frame_end);
+    int phase;
+    phase = int'(cycle % 12);
+    if (word == 15) start_phases[port][phase] = 1'b1;
+    if (word > 15 && word % 16 == 0) cell_phases[port][phase] = 1'b1;
+    if (frame_end) end_phases[port][phase] = 1'b1;
+  endtask
+
+  task automatic note_read(input int port, input int index);
+    int frame;
+    frame = fifo_frame[port][index];
+
+    // The last word arrives two cycles after its read
+    if (frame == end_frame[port] + 1 && cycle - end_cycle[port] <= 2) begin
+      ends_in_flight[port]++;
+      in_flight_fills[last_cell_words(frame_length[port][end_frame[port]])] = 1'b1;
+      end_cycle[port] = -100;
+    end
+    if (fifo_word[port][index][35:34] != WORD_DATA) begin
+      end_frame[port] = frame;
+      end_cycle[port] = cycle;
+    end
+  endtask
 
   task automatic fail(input string message);
     errors++;
@@ -117,6 +229,7 @@ module segmenter_tb;
     fifo_offset[port][index] = 4 * ((wire_count[port] - 1) / 4);
     fifo_written[port]++;
     if (frame_end || wire_count[port] >= 64) fifo_published[port] = fifo_written[port];
+    note_publish(port, (wire_count[port] - 1) / 4, frame_end);
   endtask
 
   task automatic wire_step(input int port);
@@ -200,6 +313,7 @@ module segmenter_tb;
           if (fifo_published[port] - fifo_read[port] <= 0)
             fail($sformatf("port %0d read with no word available", port));
           value = fifo_word[port][fifo_read[port] % FIFO_WORDS];
+          note_read(port, fifo_read[port] % FIFO_WORDS);
           fifo_read[port]++;
         end
         read_delay[port]   <= value;
@@ -218,16 +332,22 @@ module segmenter_tb;
         rx_abort[port] <= abort_left[port] > 0;
 
         // Wire
-        if (port_active[port] && closed_left[port] == 0 && abort_left[port] == 0) begin
-          credit[port] += wire_frame[port] < burst_frames ? 5.0 * byte_rate[port] : byte_rate[port];
-          while (credit[port] >= 1.0) begin
-            credit[port] -= 1.0;
-            wire_step(port);
+        if (port_active[port] && closed_left[port] == 0 && abort_left[port] == 0 &&
+            cycle >= wire_start[port] && wire_frame[port] < wire_limit[port]) begin
+          if (wire_frame[port] < paced_frames) begin
+            pace_step(port);
+          end else begin
+            credit[port] += wire_frame[port] < burst_frames ? 5.0 * byte_rate[port] : byte_rate[port];
+            while (credit[port] >= 1.0 && wire_frame[port] < wire_limit[port]) begin
+              credit[port] -= 1.0;
+              wire_step(port);
+            end
           end
         end
 
         level = fifo_written[port] - fifo_read[port];
         if (level > peak_level[port]) peak_level[port] = level;
+        if (line_start >= 0 && level > line_peak[port]) line_peak[port] = level;
         if (closed_left[port] > 0 || abort_left[port] > 0) rx_words_available[port] <= '0;
         else rx_words_available[port] <= 10'(fifo_published[port] - read_before);
       end
@@ -249,6 +369,19 @@ module segmenter_tb;
   int          back_to_back;
   int          last_port_announced;
   bit          slot_owed;
+
+  // DELIVERY COVERAGE
+  bit [3:0] fills_seen    [NUM_PORTS][16];   // last-cell words by last-word bytes
+  bit       lengths_seen  [NUM_PORTS][MAX_STORED_BYTES / 4 + 1];   // in words
+  int       shortest_seen [NUM_PORTS];
+  int       longest_seen  [NUM_PORTS];
+
+  task automatic note_delivery(input int port, input int length);
+    fills_seen[port][last_cell_words(length) - 1][(length - 1) % 4] = 1'b1;
+    lengths_seen[port][(length + 3) / 4] = 1'b1;
+    if (shortest_seen[port] == 0 || length < shortest_seen[port]) shortest_seen[port] = length;
+    if (length > longest_seen[port]) longest_seen[port] = length;
+  endtask
 
   task automatic check_cell_contents(input cell_tag_t tag, input logic [2*BEAT_BITS-1:0] data);
     int port, frame, index, remaining, bytes;
@@ -327,6 +460,7 @@ module segmenter_tb;
       endcase
       if (tag.status != status) fail($sformatf("port %0d frame %0d status wrong", port, frame));
       if (frame_cut[port][frame]) fail($sformatf("port %0d cut frame %0d arrived whole", port, frame));
+      if (frame < paced_frames) note_delivery(port, frame_length[port][frame]);
       check_frame[port]++;
       check_cell[port] = 0;
     end else begin
@@ -472,6 +606,8 @@ module segmenter_tb;
     drain_limit          = 0;
     burst_frames         = 0;
     reset_period         = 0;
+    paced_frames         = 0;
+    line_peak_limit      = 0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       port_active[port] = 1'b1;
       byte_rate[port]   = line_rate;
@@ -530,6 +666,17 @@ module segmenter_tb;
         abort_chance  = 300;
         peak_limit    = FIFO_WORDS;
       end
+      "alignments": begin
+        random_status   = 1'b1;
+        paced_frames    = ALIGNMENT_FRAMES;
+        frames_per_port = ALIGNMENT_FRAMES + LINE_FRAMES;
+        peak_limit      = FIFO_WORDS;
+        drain_limit     = 100;
+        // A 65-byte frame peaks at 17 words. A port served more slowly than
+        // its words arrive would gain the shortfall over the whole line-rate
+        // run, so 24 words limits it to 7 of the 14,450 words per port.
+        line_peak_limit = 24;
+      end
       default: begin
         $display("unknown scenario %s", scenario);
         $display("RESULT FAIL %s", scenario);
@@ -542,15 +689,127 @@ module segmenter_tb;
         frame_kind[port][frame]   = pick_kind();
         frame_gap[port][frame]    = random_gap ? $urandom_range(40) : 0;
       end
+    if (paced_frames != 0)
+      for (int port = 0; port < NUM_PORTS; port++) plan_alignments(port);
+  endtask
+
+  // ALIGNMENTS
+  // Every port gets its own shuffle of one frame for each fill of the last
+  // cell (65 to 128 bytes), the 16- and 33-word lengths, one longer frame for
+  // each fill, 1,518 bytes and the over-length frames up to the longest
+  // stored, topped up with random lengths. A run of 65-byte frames at line
+  // rate follows once every fill-pattern frame is out.
+  localparam int ALIGNMENT_FRAMES = 400;
+  localparam int LINE_FRAMES      = 850;   // 20,400 cells over the twelve ports
+  localparam int LINE_CELLS       = 20_000;
+
+  task automatic plan_alignments(input int port);
+    int lengths [$];
+    int other;
+    int held;
+    lengths.push_back(MIN_FRAME_BYTES);
+    for (int length = 65; length <= 132; length++) lengths.push_back(length);
+    for (int fill = 1; fill <= 64; fill++)
+      lengths.push_back(64 * $urandom_range(fill <= MAX_STORED_BYTES % 64 ? 31 : 30, 2) + fill);
+    lengths.push_back(1518);
+    for (int length = MAX_FRAME_BYTES + 1; length <= MAX_STORED_BYTES; length++) lengths.push_back(length);
+    while (lengths.size() < ALIGNMENT_FRAMES) lengths.push_back(pick_length());
+
+    for (int index = ALIGNMENT_FRAMES - 1; index > 0; index--) begin
+      other          = $urandom_range(index);
+      held           = lengths[index];
+      lengths[index] = lengths[other];
+      lengths[other] = held;
+    end
+
+    for (int frame = 0; frame < frames_per_port; frame++) begin
+      frame_gap[port][frame] = 0;
+      if (frame < ALIGNMENT_FRAMES) begin
+        frame_length[port][frame] = lengths[frame];
+        if (lengths[frame] > MAX_FRAME_BYTES) frame_kind[port][frame] = WORD_LAST_LENGTH;
+      end else begin
+        frame_length[port][frame] = 65;
+        frame_kind[port][frame]   = WORD_LAST_GOOD;
+      end
+    end
+  endtask
+
+  // Ports start in twelve different phases of a 12-cycle schedule
+  task automatic stagger_starts();
+    int order [NUM_PORTS];
+    int other;
+    int held;
+    for (int port = 0; port < NUM_PORTS; port++) order[port] = port;
+    for (int port = NUM_PORTS - 1; port > 0; port--) begin
+      other       = $urandom_range(port);
+      held         = order[port];
+      order[port]  = order[other];
+      order[other] = held;
+    end
+    for (int port = 0; port < NUM_PORTS; port++)
+      wire_start[port] = cycle + 12 * $urandom_range(20) + order[port];
+  endtask
+
+  function automatic bit delivered(input int frames);
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (check_frame[port] < frames) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_alignments(input int line_cells);
+    int lengths [6] = '{16, 17, 24, 31, 32, 33};
+
+    // Last-cell fills, lengths and schedule phases
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int words = 1; words <= 16; words++)
+        if (fills_seen[port][words - 1] != 4'b1111)
+          fail($sformatf("port %0d delivered last cells of %0d words with last-word bytes %04b only",
+                         port, words, fills_seen[port][words - 1]));
+      foreach (lengths[index])
+        if (!lengths_seen[port][lengths[index]])
+          fail($sformatf("port %0d delivered no frame of %0d words", port, lengths[index]));
+      if (shortest_seen[port] != MIN_FRAME_BYTES || longest_seen[port] < 1518)
+        fail($sformatf("port %0d frames only from %0d to %0d bytes", port, shortest_seen[port], longest_seen[port]));
+      if (start_phases[port] != '1 || cell_phases[port] != '1 || end_phases[port] != '1)
+        fail($sformatf("port %0d phases of frame starts %03h, cell starts %03h, frame ends %03h",
+                       port, start_phases[port], cell_phases[port], end_phases[port]));
+
+      // Fill patterns
+      if (gaps_seen[port] != '1) fail($sformatf("port %0d single-word gaps %03h", port, gaps_seen[port]));
+      for (int mode = PACE_LINE; mode <= PACE_IDLE; mode++)
+        if (pace_count[port][mode] == 0) fail($sformatf("port %0d never in fill pattern %0d", port, mode));
+      if (ends_in_flight[port] == 0) fail($sformatf("port %0d never read past a frame end", port));
+
+      // Line-rate run
+      if (line_peak[port] > line_peak_limit)
+        fail($sformatf("port %0d FIFO reached %0d words at line rate, limit %0d",
+                       port, line_peak[port], line_peak_limit));
+    end
+    // A one-word last cell is left out because the full cell before it may
+    // still wait for its slot, and admission may then hold every read
+    if (in_flight_fills[16:2] != '1)
+      fail($sformatf("reads past a frame end only after last cells of words %04h", in_flight_fills));
+    if (line_cells < LINE_CELLS)
+      fail($sformatf("only %0d cells at line rate", line_cells));
   endtask
 
   int drain_cycles;
 
   initial begin
     int seed;
+    bit seeded;
     bit drained;
+    int line_cells;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "line_rate_65";
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    seeded = $value$plusargs("seed=%d", seed);
+    if (!seeded && scenario == "alignments") begin
+      seed   = 1;
+      seeded = 1'b1;
+    end
+    if (seeded) begin
+      void'($urandom(seed));
+      $display("scenario %s seed %0d", scenario, seed);
+    end
     configure();
 
     rx_words_available = '0;
@@ -562,10 +821,25 @@ module segmenter_tb;
       credit[port]      = $urandom_range(99) / 100.0;
       closed_left[port] = 0;
       abort_left[port]  = 0;
+      wire_limit[port]  = paced_frames != 0 ? paced_frames : frames_per_port;
+      end_frame[port]   = -2;
     end
 
     repeat (10) @(negedge clk);
     reset = 1'b0;
+
+    // Fill patterns, then 65-byte frames at line rate from empty FIFOs
+    if (paced_frames != 0) begin
+      stagger_starts();
+      for (int port = 0; port < NUM_PORTS; port++) pick_pace(port);
+      while (!delivered(paced_frames)) @(posedge clk);
+      @(negedge clk);
+      line_start = cycle;
+      line_cells = cells_seen;
+      stagger_starts();
+      for (int port = 0; port < NUM_PORTS; port++) wire_limit[port] = frames_per_port;
+      $display("fill patterns done at cycle %0d, %0d cells", cycle, cells_seen);
+    end
 
     // Run until every frame is on the wire, then until the stream drains
     while (!wire_done()) @(posedge clk);
@@ -590,11 +864,25 @@ module segmenter_tb;
       fail($sformatf("stream took %0d cycles to drain after the wire, limit %0d", drain_cycles, drain_limit));
     if (back_to_back < minimum_back_to_back)
       fail($sformatf("only %0d same-port back-to-back cells", back_to_back));
+    if (paced_frames != 0) begin
+      line_cells = cells_seen - line_cells;
+      check_alignments(line_cells);
+    end
 
     $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets, %0d cycles, drained in %0d, %0d cut cells past the close",
              scenario, cells_seen, abort_cells, back_to_back, resets_done, cycle, drain_cycles, past_close_cells);
     for (int port = 0; port < NUM_PORTS; port++)
-      if (port_active[port]) $display("  port %0d peak FIFO level %0d words", port, peak_level[port]);
+      if (!port_active[port])
+        continue;
+      else if (paced_frames == 0)
+        $display("  port %0d peak FIFO level %0d words", port, peak_level[port]);
+      else
+        $display("  port %0d peak FIFO level %0d words, %0d at line rate, %0d frame ends read past, patterns line %0d fast %0d single %0d idle %0d",
+                 port, peak_level[port], line_peak[port], ends_in_flight[port], pace_count[port][PACE_LINE],
+                 pace_count[port][PACE_FAST], pace_count[port][PACE_TRICKLE], pace_count[port][PACE_IDLE]);
+    if (paced_frames != 0)
+      $display("  %0d cells at line rate, limit %0d FIFO words, reads past frame ends after last cells of words %04h",
+               line_cells, line_peak_limit, in_flight_fills);
     if (errors == 0) $display("RESULT PASS %s", scenario);
     else             $display("RESULT FAIL %s errors=%0d", scenario, errors);
     $finish;

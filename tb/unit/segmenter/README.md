@@ -1,40 +1,72 @@
 # Cell segmenter and port arbiter
 
-The segmenter reads all twelve receive FIFOs at once, one 36-bit word per port and cycle, and assembles 64-byte cells in two buffers per port. The arbiter picks one port with a complete cell every two cycles, round robin, and sends the cell as two 256-bit beats. Both run on core_clk.
+The segmenter reads the twelve receive FIFOs, up to one 36-bit word per port and cycle, and assembles 64-byte cells in four buffers per port, kept in eight block RAMs. The arbiter picks one port with a complete cell every two cycles, round robin, and sends the cell as two 256-bit beats. Both run on core_clk.
 
 ## Cell buffers
 
-Each port has two 16-word buffers in LUT RAM. Word k of a cell is written to lane k mod 8 at address {buffer, k / 8}, so one read of the eight lanes gives a whole beat. A port that is not being read addresses row 4, which is never written and holds zero from configuration (and from an `initial` loop in simulation). The 12-to-1 output multiplexer is therefore a plain OR of the ports. Bytes past the cell's count are cleared in the stage after the OR, because a buffer keeps whatever the previous cell left in it.
+The cells are kept in eight lanes, each one DP16KD written and read on core_clk. A lane holds one 32-bit word of every row, and a row is addressed by port, buffer and row in the cell (4 + 2 + 1 bits, so 96 of its 512 rows are used). A beat is one row of all eight lanes. The status nibble of a FIFO word is not stored, because it only matters when the cell is completed.
 
-A cell is complete when its 16th word is written or when a last word (any kind other than WORD_DATA) arrives. Its sideband is set then:
+The lanes are shared by a static write schedule. In cycle t lane L is written by port (t - L) mod 12, so a port owns lanes 0 to 7 on eight consecutive cycles and then waits four. Word k of a cell is written to lane (s + k) mod 8 in row k / 8, where s is the lane of the cell's first word. A cell can therefore start in any lane, which is needed because a word already in flight can turn out to be the first word of the next frame.
+
+A port's word reaches a lane through a register per port and lane (32 data bits, write flag, buffer and row). For lanes 1 to 7 the register holds zero unless the port owns the lane in the next cycle. This is the flip-flop's synchronous reset, driven from a ring of twelve flops per port, so it costs no logic, and each lane's write is the OR of the twelve ports' registers. Words for lane 0 arrive in any of the five cycles from the port's turn on lane 7 to the cycle before its turn on lane 0. They wait in the lane 0 register, which is gated with the ownership before the OR. A cell that such a parked word completes becomes ready when the word is written.
+
+The read of a beat addresses the same row in all eight lanes. The block RAM output goes straight into a register, because its clock-to-out is about 5 ns on grade 7. In the next cycle the beat is turned by s (output word i comes from lane (s + i) mod 8) and the bytes past the cell's count are cleared, because a row keeps whatever an earlier cell left in it.
+
+A buffer is written only while it fills and read only after its last word has been written, and it is released after its second half has been read, so a lane is never read at the row that it writes. A parked word can still belong to a cell that an abort discarded. The abort cell, which takes the same buffer, is therefore placed only after the parked word has been written. A simulation check in every lane fails on a read of the row that is written in the same cycle, and further checks cover the lane of every word, a second parked word, a word for a complete buffer and the ready flag.
+
+A cell is complete when its 16th word arrives or when a last word (any kind other than WORD_DATA) arrives. Its sideband is set then:
 
 | Field | Value |
 |---|---|
 | bytes | 64 for a full cell, 4 x (words - 1) + valid bytes of the last word otherwise |
+| start | lane of the first word, lane of the completing word less its index mod 8 |
 | first_cell | no earlier cell of the frame has been completed |
 | last_cell | the cell holds the last word |
 | status | WORD_LAST_GOOD to END_GOOD, WORD_LAST_FCS to END_FCS_ERROR, WORD_LAST_LENGTH to END_LENGTH_ERROR |
 | buffer_cell | zero |
 
+The buffers of a port are filled and taken in ring order. The head's sideband goes to the arbiter as `cell_tag`. `cell_ready` is a flop that follows a count of the complete cells not yet taken, so the arbiter's pick does not start from a 4-to-1 multiplexer.
+
+Synthesis of `cell_segmenter` alone (synth_ecp5 -nowidelut):
+
+| Cells | LUT RAM design | Block RAM design |
+|---|---|---|
+| LUT4 | 2,423 | 4,270 |
+| CCU2C | 128 | 36 |
+| TRELLIS_DPR16X4 | 768 | 0 |
+| DP16KD | 0 | 8 |
+| TRELLIS_FF | 1,091 | 5,473 |
+
+The LUT4 figure is higher, but the LUT RAMs took about 4,600 logic cells with their write ports. Placed out of context with the arbiter, the pair uses 4,489 logic cells (TRELLIS_COMB) and no RAM write cells, against 7,628 logic cells and 768 RAM write cells before. About 1,300 LUTs form the write OR and about 800 the rotation with the byte clearing. The lane registers (3,456 flops) are most of the 4,400 extra flip-flops. Two logic cells and two flip-flops share a slice, so the pair needs at least 2,928 slices, against 3,814 before.
+
 ## Read admission
 
-The receive FIFOs sit beside their pins, far from the segmenter, so nothing crosses the die between two LUTs. `rx_read` leaves a flop, and the FIFO's `words_available` is computed from the FIFO's own pointers and registered again here. A read is decided in cycle d, reaches the FIFO in d + 1, and its word arrives in d + 3. The count seen here shows a read from d + 4 on, so a port reads only while the count exceeds its requests of the last three cycles.
+The receive FIFOs sit beside their pins, far from the segmenter, so nothing crosses the die between two LUTs. `rx_read` leaves a flop, and the FIFO's `words_available` is computed from the FIFO's own pointers and registered again here. A read is decided in cycle d, reaches the FIFO in d + 1, and its word arrives in d + 3 and is written in d + 4. The count seen here shows a read from d + 4 on, so a port reads only while the count exceeds its requests of the last three cycles.
 
-We only learn whether a word ends the frame when it arrives. The word after a last word must start the other buffer. A read is issued only when every word still in flight and the new word are sure to find room:
+A read must continue the lane sequence of the reads before it. Its word goes to the lane that the port owns in d + 4, or to lane 0 when that cycle is one of the four in which the port owns none, and that lane must follow the lane of the previous read. A port with no word of an unfinished cell written or in flight may start in any lane, because its next word starts a cell. Lane 0 takes one word per round, as it has a single parking register. A port that keeps reading therefore reads 8 words in 12 cycles (52.1 M words/s against 31.25 M words/s arriving), and a port that had to pause picks up its sequence at most 11 cycles later. Every cycle can start a cell, so every port reads in the first cycle after reset.
 
-- With the other buffer free, the new word may reach at most the first position of the other buffer (fill count plus words in flight at most 16).
-- With the other buffer busy and a frame's first cell filling, the new word must fit in the fill buffer (at most 15).
-- With the other buffer busy and a later cell filling, no word may be in flight, which gives one read every four cycles.
+We only learn whether a word ends the frame when it arrives. The word after a last word must start the next buffer, and so must the word after a 16th word. A read is issued only when the buffer that the new word can reach is free. The new word is at most `reach` buffers past the fill buffer:
 
-The second rule relies on the FIFO contract that a frame holds at least 16 words (the receive MAC erases shorter frames). A shorter frame would overwrite a waiting cell. The third rule reads at 1.0 byte per cycle against 1.6 at line rate, but it applies only while the other buffer waits for its slot. The extra cycle costs no slot: every scenario below delivers the same cells as with a two-cycle read, two cycles later at the end of the run.
+| Words in flight | reach |
+|---|---|
+| 0 | 0 |
+| 1 | 1 |
+| 2 | 2 if the fill count is 15, 1 otherwise |
+| 3 | 2 if the fill count is 14 or more, 1 otherwise |
+
+Any word in flight may be a last word, which gives the first buffer step. A full cell completed by a word in flight gives the second step only if a later word in flight can end the next cell, which needs fill count plus words in flight of at least 17. This relies on the FIFO contract that a frame holds at least 16 words (the receive MAC erases shorter frames), so no two last words are in flight together. A shorter frame would overwrite a waiting cell. Buffers are used in ring order and released in order, so a free buffer at `reach` means that every buffer before it is free too.
+
+No scenario has two cells of a port waiting while a full cell and a one-word last cell complete in flight, so the second step is not exercised. The planted fault that moves it one word later (admission_one_word_late) is not caught.
 
 ## Timing
 
 | Cycle | Event |
 |---|---|
 | a | arbiter takes the port's head cell (`take_valid`, `take_port`), the cell leaves its port's eligibility at once |
-| a + 1 = t | `announce_valid`, `announce_port`, first half read, tag and byte count picked with the registered port |
-| t + 1 | second half read, buffer released at the end of the cycle |
+| a + 1 = t | `announce_valid`, `announce_port`, first half row addressed, buffer, start lane and byte count picked with the registered port |
+| t + 1 | second half row addressed, buffer released at the end of the cycle, first half registered from the block RAMs |
+| t + 2 | first half turned and cleared into `cell_data`, second half registered from the block RAMs |
+| t + 3 | beat 0 on `cell_data`, four cycles after the take (arbiter SEGMENTER_LATENCY = 4, one data stage) |
 | t + 4 | beat 0 (`stream_tag.second` = 0, bytes 0 to 31) |
 | t + 5 | beat 1 (bytes 32 to 63) |
 
@@ -57,29 +89,36 @@ The clock monitor closes the FIFO eight cycles before the abort. Because the cou
 | cell_ready | seg. out | 12 | head cell complete and not taken |
 | cell_tag | seg. out | 12 x cell_tag_t | sideband of each head cell |
 | take_valid, take_port | arb. out | 1, 4 | cell taken, see timing |
-| cell_data | seg. out | 256 | beat 0 three cycles after the take, beat 1 a cycle later |
+| cell_data | seg. out | 256 | beat 0 four cycles after the take, beat 1 a cycle later |
 | announce_valid, announce_port | arb. out | 1, 4 | cell stream announce |
 | stream_tag, stream_data | arb. out | cell_tag_t, 256 | cell stream beats |
 
 ## Testbench
 
-`segmenter_tb.sv` drives twelve FIFO models that put frames on the wire at their own byte rate, pack them into words and publish a frame's words from its 16th word on. Each model's count leaves out the reads of the current cycle, as the FIFO's registered count does. The testbench checks every cell against the frame it came from (bytes, sideband, zero tail, order), the announce spacing and beat timing, that a ready cell never waits through a free slot, that no FIFO is read empty or overflows, and the peak FIFO level. At line rate a lost slot would leave a backlog, so those scenarios also bound the peak level to 24 words and the drain after the last wire byte to 100 cycles. Receive clocks run 100 ppm fast against a core clock 100 ppm slow. An abort closes the FIFO model one to eight cycles before `rx_abort`, so that some aborts still find reads in flight, and a cut frame is checked only up to the bytes read before the close. `make segmenter-test` runs every scenario in Verilator with two jobs (`make -f rtl/core/fwd.mk fwd-test` runs the same with the address table).
+`segmenter_tb.sv` drives twelve FIFO models that put frames on the wire at their own byte rate, pack them into words and publish a frame's words from its 16th word on. Each model's count leaves out the reads of the current cycle, as the FIFO's registered count does. The testbench checks every cell against the frame it came from (bytes, sideband, zero tail, order), the announce spacing and beat timing, that a ready cell never waits through a free slot, that no FIFO is read empty or overflows, and the peak FIFO level. At line rate a lost slot would leave a backlog, so those scenarios also bound the peak level to 24 words and the drain after the last wire byte to 100 cycles. Receive clocks run 100 ppm fast against a core clock 100 ppm slow. An abort closes the FIFO model one to eight cycles before `rx_abort`, so that some aborts still find reads in flight, and a cut frame is checked only up to the bytes read before the close.
+
+The alignments scenario gives every port its own shuffle of one frame for each fill of the last cell (1 to 16 words, 1 to 4 bytes in the last word), frames of 64, 1,518 and 2,001 to 2,004 bytes, and random lengths, all back to back. Each port switches at random between bursts at line rate, bursts at 1.6 words per cycle (as fast as a FIFO publishes a backlog), single words 1 to 12 cycles apart and idle gaps of 200 to 2,000 cycles. The ports start in twelve different phases of a 12-cycle schedule. The seed is printed and `+seed=n` sets it. Besides the common checks, the scenario fails unless every port delivered every last-cell fill and frames of 16, 17, 24, 31, 32 and 33 words, published frame starts, later cell starts and frame ends in all twelve phases, and read past a frame end, and unless reads past a frame end were seen after last cells of 2 to 16 words. A one-word last cell is left out there, because admission may hold every read while the full cell before it waits for its slot.
+
+When every such frame is out, all ports send 850 frames of 65 bytes at line rate (20,400 cells) from empty FIFOs. The FIFO level is bounded to 24 words and the drain to 100 cycles. A 65-byte frame peaks at 17 words, and a port served more slowly than its words arrive would keep the shortfall for the rest of the run, so the bound allows a loss of 7 of the 14,450 words of each port.
+
+`make segmenter-test` runs every scenario in Verilator with two jobs (`make -f rtl/core/fwd.mk fwd-test` runs the same with the address table).
 
 | Scenario | Traffic | Cells | Peak FIFO words (limit) | Drain cycles |
 |---|---|---|---|---|
-| line_rate_65 | 2,500 frames of 65 bytes per port, all ports, 90.4 % of the slots | 60,000 | 17 (24) | 72 |
-| overspeed_65 | as above with the wire 8 % fast, 97.6 % of the slots | 60,000 | 17 (24) | 72 |
-| line_rate_64 | 2,500 frames of 64 bytes per port | 30,000 | 16 (24) | 48 |
-| line_rate_1518 | 120 frames of 1,518 bytes per port | 34,560 | 17 (24) | 33 |
-| mixed | 400 frames of 64 to 2,004 bytes per port, FCS and length errors, random gaps | 33,546 | 17 (128) | 12 |
-| backlog | as mixed, the first ten frames at five times line rate | 24,851 | 184 (512) | 12 |
-| back_to_back | port 5 alone, 65-byte frames, 1,000 same-port cells two cycles apart | 2,000 | 17 (128) | 29 |
-| aborts | as mixed with random closes and aborts on every port, 304 abort cells, 14 cells completed after a close | 30,243 | 17 (512) | 15 |
-| core_reset | as mixed with a core reset every 20,011 cycles (five in the run), one frame waiting in every FIFO as each reset ends | 33,077 | 483 (512) | 12 |
+| line_rate_65 | 2,500 frames of 65 bytes per port, all ports, 90.4 % of the slots | 60,000 | 17 (24) | 76 |
+| overspeed_65 | as above with the wire 8 % fast, 97.6 % of the slots | 60,000 | 17 (24) | 76 |
+| line_rate_64 | 2,500 frames of 64 bytes per port | 30,000 | 16 (24) | 53 |
+| line_rate_1518 | 120 frames of 1,518 bytes per port | 34,560 | 18 (24) | 40 |
+| mixed | 400 frames of 64 to 2,004 bytes per port, FCS and length errors, random gaps | 33,546 | 18 (128) | 15 |
+| backlog | as mixed, the first ten frames at five times line rate | 24,851 | 173 (512) | 22 |
+| back_to_back | port 5 alone, 65-byte frames, 583 same-port cells two cycles apart | 2,000 | 17 (128) | 37 |
+| aborts | as mixed with random closes and aborts on every port, 300 abort cells, 11 cells completed after a close | 30,179 | 18 (512) | 17 |
+| core_reset | as mixed with a core reset every 20,011 cycles (five in the run), one frame waiting in every FIFO as each reset ends | 33,072 | 483 (512) | 15 |
+| alignments | 400 frames of 64 to 2,004 bytes per port under random fill patterns, then 850 frames of 65 bytes at line rate | 59,227 | 146 (512), 17 (24) at line rate | 36 |
 
 The figures are from one run of each scenario with the default seed. The core_reset peak comes from the frame preloaded during the reset, up to 501 words.
 
-Every check was seen to fail on a planted fault. `make segmenter-mutants` plants each fault of `mutants.txt` in a copy of the RTL and expects the named scenarios to fail.
+Every check of the unit was seen to fail on a planted fault. The coverage checks of alignments judge the stimulus and were not. `make segmenter-mutants` plants each fault of `mutants.txt` in a copy of the RTL and expects the named scenarios to fail.
 
 ## Out-of-context results
 
@@ -87,13 +126,15 @@ Every check was seen to fail on a planted fault. `make segmenter-mutants` plants
 
 | Grade, seed | Fmax | Worst path |
 |---|---|---|
-| 7, 1 | 111.5 MHz | arbiter `last_port` through the pick and `taken` into a port's `read_address`, 8.97 ns with 6.64 ns of routing |
-| 7, 2 | 116.1 MHz | |
-| 8, 1 | 132.5 MHz | |
+| 7, 1 | 122.7 MHz | arbiter `last_port` through the pick and `taken` into a port's `ready`, 8.15 ns with 6.24 ns of routing |
+| 7, 2 | 122.3 MHz | arbiter `last_port` through the pick and `taken` into a port's `head_buffer` enable, 8.18 ns with 6.05 ns of routing |
+| 8, 1 | 136.8 MHz | a port's `ready` through the pick and `taken` into another port's `head_buffer` enable, 7.31 ns with 5.47 ns of routing |
 
-Before the tag and byte count were picked with the registered port, grade 7 reached 103.4 MHz (seed 1, from the head flags through the pick into the 12-to-1 tag multiplexer). The cell buffers still take 768 16 x 4 LUT RAMs, and the zero-row OR multiplexer about 1,000 LUTs.
+With the cell buffers in LUT RAM the same runs had reached 111.5 and 116.1 MHz on grade 7 and 132.5 MHz on grade 8, with the worst path from `last_port` through the pick into a port's read address. A rerun of that design on grade 8, seed 1, with the installed tools gives 123.7 MHz. The block RAM outputs are registered without logic, and none of their paths is the worst.
 
 ## Open points
 
-- The testbench does not run in Icarus 13 (its string `case` fails at run time). The RTL elaborates in Icarus, and the four-state behaviour of the zero row rests on the `initial` loop.
+- The testbench does not run in Icarus 13 (its string `case` fails at run time). The RTL elaborates in Icarus.
 - A runt in the FIFO, which the MAC contract excludes, is not detected here.
+- With seeds other than the default, aborts can fail with an abort cell for an uncut frame. When the FIFO model closes one cycle before `rx_abort`, the word read in the close cycle arrives with the abort and is dropped, while the model counts its frame as whole. Of seeds 1 to 14 the LUT RAM design fails 8, 9 and 13 and the block RAM design fails 5 and 13.
+- core_reset with seeds 2 and 3 fails the read check after its last reset in both designs, because some ports have sent all their frames by then and have nothing to read.
