@@ -84,8 +84,8 @@ handling, and the soft resets of every domain.
 |---|---|---|
 | `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 10.9 minutes, tb_ci 85 passed (13.4 minutes at 4715c4e) | commit dce3ac9 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
-| Unit testbenches | MACs 3, segmenter 9, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215 |
-| Planted faults in the unit tests | MACs 19/19, segmenter 22/22 (the last after a testbench fix, by a rerun of the abort faults only), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
+| Unit testbenches | MACs 3, segmenter 10 (alignments added at 2a619ca), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, segmenter 2a619ca |
+| Planted faults in the unit tests | MACs 19/19, segmenter 34 of 35 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
 | Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 0a51081, in the clean-checkout CI run |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
@@ -108,6 +108,12 @@ least overuse is now 16,885 wires with router2 (10,334 with its alternative weig
 at iteration 169 when stopped), and routing still does not converge. No routed figure, hold bound, RGMII or
 crossing check exists for the complete image.
 
+The router2 heatmap puts 72 % of the congestion on nets of the address and flow tables, at the
+bottom edge of the die around their block RAM rows (runs/pnr-table-congestion.md). With the
+segmenter's cell buffers in block RAM (commit 2a619ca) the image packs into 58,878 logic cells
+(70 %), 43,011 flip-flops and 171 DP16KD (82 %); router2's least overuse is 16,339 wires on grade 8
+seed 1 and 23,846 on grade 7, and routing still does not converge.
+
 The last image that met every clock is the pre-integration image of commit 5de6000 with the
 floorplan, on all four grade 8 seeds (runs/floorplan-grade8.md): core_clk 85.84 to 94.27 MHz,
 tx_clk 162.87 to 169.98 MHz, slowest rx_clk 136.07 to 143.14 MHz, hold bound +0.296 ns or more,
@@ -119,7 +125,7 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 |---|---|---|---|
 | Parse engine | 104 MHz | 127.8 to 130.0 MHz, 3 seeds | 106.8 to 108.9 MHz, 3 seeds |
 | Buffer manager and egress (HeAP placer) | 104 MHz | 121.48 / 119.72 MHz | 104.92 / 105.27 MHz |
-| Segmenter and arbiter | 104 MHz | 132.45 MHz | 111.52 / 116.08 MHz |
+| Segmenter and arbiter (cell buffers in block RAM, 2a619ca) | 104 MHz | 136.80 MHz | 122.67 / 122.29 MHz |
 | Address table and forwarding | 104 MHz | 130.34 / 122.90 MHz | 104.48 / 107.47 MHz |
 | Flow table | 104 MHz | 141.66 MHz | 132.00 / 138.66 MHz |
 | Statistics | 104 MHz | 145.67 MHz | 127.28 MHz |
@@ -136,25 +142,27 @@ Two figures in a cell are seeds 1 and 2.
 Each item stays here until it is closed, with the reason it is open.
 
 1. **Whole image not closed on either grade.** The complete image places on every seed tried
-   but does not route (runs/pnr-complete-floorplan.md, runs/pnr-compact-regions.md). Best figures:
-   router2's least overuse 16,885 wires (10,334 with `--router2-alt-weights` at its iteration 152 of
-   169), post-placement core_clk 70.16 MHz on grade 8 and 60.64 MHz on grade 7, tx_clk
-   126.10 MHz on grade 8 and 73.96 MHz on grade 7, each on its best variant. What limits it: half
-   of the congestion is still on the address and flow tables at the two lowest block RAM rows, the
-   design fills 74 % of the logic cells (the LUT RAMs of the transmit FIFOs and the segmenter alone
-   take 9,400), and the transmit FIFO RAMs, which no bank region could legalise, stay in the core,
-   so tx_clk varies by seed. The worst core_clk paths after placement are single flops fanning out
-   to all twelve ports (clock monitor window end, core reset, transmit FIFO open flags) and
-   unit-to-unit paths across the die. Attempts: the pre-integration bank regions, no regions, the
+   but does not route (runs/pnr-complete-floorplan.md, runs/pnr-compact-regions.md,
+   runs/pnr-router1.md, runs/pnr-table-congestion.md). Best figures: router2's least overuse
+   10,334 wires with `--router2-alt-weights` on the RTL of 288e368, and 16,339 wires with the
+   committed flow on the RTL of 2a619ca; post-placement core_clk 70.16 MHz on grade 8 and
+   60.64 MHz on grade 7, tx_clk 126.10 MHz on grade 8 and 73.96 MHz on grade 7, each on its best
+   variant. What limits it: 72 % of the congestion is on nets of the address and flow tables,
+   whose logic (about 13,600 LUT slots and 8,400 flip-flops) the placer packs beside their RAM
+   rows at the die's bottom edge. Attempts: the pre-integration bank regions, no regions, the
    re-derived regions, and the compact regions with bit-slice table RAMs; on the last, router2,
-   router2 with its alternative weights and router1 (runs/pnr-router1.md, RTL of 4715c4e, 281,786
-   of 290,140 arcs still unrouted after 90 minutes on grade 8) all failed to converge. On the RTL
-   of 4715c4e the post-placement estimates are core_clk 66.68 MHz and tx_clk 77.95 MHz on grade 8
-   seed 1, and core_clk 57.21 MHz, tx_clk 71.34 MHz and port 10's rx_clk 120.32 MHz on grade 7
-   seed 1. The next steps are RTL ones: the segmenter's cell storage and the transmit FIFO storage
-   out of LUT RAM into block RAM, fewer wide compares in the address table, and replicated
-   twelve-port control flops. The parse engine's context loop figure in the
-   complete image could not be read without a routed result.
+   router2 with its alternative weights and router1; then a netlist without the address table's
+   read-during-write bypass, the address table RAMs in the middle row, the HeAP placer with a
+   density limit, the segmenter's cell buffers in block RAM (3,232 logic cells fewer) and the
+   table logic held in a band of its own, which did not legalise. None converged. A probe without the segmenter and transmit FIFO storage (10,500 logic cells fewer)
+   still turned upward from 10,256 wires. On the RTL of 2a619ca the post-placement estimates are
+   core_clk 64.52 MHz, tx_clk 76.84 MHz and slowest rx_clk 153.78 MHz on grade 8 seed 1, and
+   core_clk 56.04 MHz, tx_clk 68.56 MHz and slowest rx_clk 115.19 MHz on grade 7 seed 1. The next
+   step is in the RTL of the tables: fewer compare copies in the address table, which compares each
+   key against the recent, older and decided sets as well as the memory words to forward its own
+   writes, and a flow table key that is not sent to twelve ways and eight stash entries from one
+   register. The transmit FIFO storage (804 LUT RAMs) is still in LUT RAM. The parse engine's
+   context loop figure in the complete image could not be read without a routed result.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
    bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
    of 0.3 ns, both assumed.
@@ -183,8 +191,10 @@ Each item stays here until it is closed, with the reason it is open.
    the sum of a port's four queues rather than each queue, as the specification states.
 9. **Top-level scenarios weaker than intended.** pulled_cable_back_to_back now stops the clock
    in the cycle that the second cell of a pair takes its context from the write-back register,
-   with the frame behind it already in the core, but only by about 2 bytes of margin, at seed 1
-   and with every clock offset at zero (commit 420739d). No access can reach the core in its
+   with the frame behind it already in the core, at seed 1 and with every clock offset at zero.
+   It depends on the segmenter's timing: with the block RAM segmenter the other ports' frames
+   start six byte times earlier than before, and offsets of 3 to 11 byte times pass where 1 and 15
+   do not (commit 2a619ca). No access can reach the core in its
    first cycle after a core soft reset, because the SPI write that ends the reset still holds the
    bus; core_reset_spi_release places the earliest read, 210 management cycles later, and the
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
@@ -212,13 +222,14 @@ Each item stays here until it is closed, with the reason it is open.
    grade 7 by about 0.1 ns with the HeAP placer, because the static placer stalls on its block
    RAMs on several seeds; each remaining path starts at a block RAM output through the
    read-during-write logic that Yosys adds to every ram_1r1w.
-14. **Estimates.** The whole image takes 61,974 logic cells (74 %, RTL of 288e368; 62,698 at
-   0029f7e) against the requirements' 55,300 LUTs (66 %), and 163 DP16KD against 136 (the
-   specification's 167). Of the logic cells, 42,054 are LUT4 from synthesis; the rest are
+14. **Estimates.** The whole image takes 58,878 logic cells (70 %, RTL of 2a619ca; 61,974 at
+   288e368) against the requirements' 55,300 LUTs (66 %), and 171 DP16KD against 136 (the
+   specification's 175). The figures below are of the RTL of 288e368. Of the logic cells, 42,054 are LUT4 from synthesis; the rest are
    the halves of 3,384 carry cells, the LUTs of 1,775 LUT RAMs and cells that nextpnr adds in
    packing. The address table takes 32 DP16KD (estimate 16), because its 4,096 entries sit in
    8,192 slots of two hash tables. Address table and
-   forwarding take 9,701 LUT4 (estimate 3,500), the segmenter and arbiter about 7,500 (6,000),
+   forwarding take 9,701 LUT4 (estimate 3,500), the segmenter and arbiter about 7,500 (4,367 LUT4,
+   5,856 flip-flops and 8 DP16KD at 2a619ca, estimate 4,500),
    statistics and the register decoder about 2,900 LUT4 and 6 DP16KD (2,500 and 4), the flow table
    4,551 (4,500). Each is what the design needs; none was padded or cut.
 15. **Bank 8 release.** The packed bitstream leaves the slave SPI, master SPI and slave parallel
@@ -232,6 +243,18 @@ Each item stays here until it is closed, with the reason it is open.
    asynchronous FIFOs, and the clock monitor's status toggle is left unconnected because the
    register decoder keeps its own change toggle for PORT_CLOCK_STATUS. placed_paths.py repeats floorplan.py's
    iterator helper, because each runs as a script inside nextpnr and they share no module.
+   ram_1r1w's two memory templates repeat the write and registered read of ram_1r1w_dual_clock
+   and statistics_ram, each with its own attributes.
 18. **Clock monitor return after a rate change.** A window that straddles a change can still count
    as good, so a port can return up to about 100 cycles before two full windows (still more than
    100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.
+19. **Segmenter gaps.** The planted fault admission_one_word_late (the second buffer step of the
+   read admission moved one word later) is not caught, because no scenario has two cells of a
+   port waiting while a full cell and a one-word last cell complete in flight. At other seeds than
+   the default, aborts fails at seeds 5 and 13 and core_reset at seeds 2 and 3, in the block RAM
+   and the LUT RAM design alike: the FIFO model drops the word read in the cycle it closes, and
+   core_reset runs out of frames after its last reset. Both are testbench races, not fixed.
+20. **Results not rerun on the block RAM segmenter.** Line coverage, the four-state run, the
+   gate-level smoke test and the full-length runs in the table above are of the tree of 25f04fe
+   or earlier, before the segmenter's cell buffers moved into block RAM at 2a619ca. The gate
+   smoke test's DP16KD model has not run the segmenter's lane mode.
