@@ -82,17 +82,17 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 10.9 minutes, tb_ci 85 passed (13.4 minutes at 4715c4e) | commit dce3ac9 |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 12.5 minutes, tb_ci 85 passed (10.9 minutes at dce3ac9) | commit 768c54a |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
-| Unit testbenches | MACs 3, segmenter 10 (alignments added at 2a619ca), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, segmenter 2a619ca |
+| Unit testbenches | MACs 3, segmenter 10 (alignments added at 2a619ca, all rerun in the CI run of 768c54a), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, segmenter 2a619ca |
 | Planted faults in the unit tests | MACs 19/19, segmenter 34 of 35 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
-| Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 0a51081, in the clean-checkout CI run |
+| Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 768c54a, in the clean-checkout CI run |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Line coverage of rtl/ from the testbench | 96.3 % (2,840 of 2,949 lines), target 90 %, 24 coverage cases passed | tree of 25f04fe (RTL of 4715c4e) |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 25f04fe (RTL of 4715c4e) |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (13 minutes with the netlist build); a planted netlist fault caught (that part at f3ec7d3 only) | tree of 25f04fe (RTL of 4715c4e) |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (13 minutes with the netlist build at 4715c4e); a planted netlist fault caught (that part at f3ec7d3 only) | RTL of 2a619ca, and tree of 25f04fe (RTL of 4715c4e) |
 | Murphi models | no error; every planted fault caught; six of six counterexamples replayed by unit tests, the walk-link-late one caught only by its timing check | runs/murphi-models.md, commit c049e5c |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
@@ -254,7 +254,7 @@ Each item stays here until it is closed, with the reason it is open.
    the default, aborts fails at seeds 5 and 13 and core_reset at seeds 2 and 3, in the block RAM
    and the LUT RAM design alike: the FIFO model drops the word read in the cycle it closes, and
    core_reset runs out of frames after its last reset. Both are testbench races, not fixed.
-20. **Results not rerun on the block RAM segmenter.** Line coverage, the four-state run, the
-   gate-level smoke test and the full-length runs in the table above are of the tree of 25f04fe
-   or earlier, before the segmenter's cell buffers moved into block RAM at 2a619ca. The gate
-   smoke test's DP16KD model has not run the segmenter's lane mode.
+20. **Results not rerun on the block RAM segmenter.** Line coverage, the four-state run and the
+   full-length runs in the table above are of the tree of 25f04fe or earlier, before the
+   segmenter's cell buffers moved into block RAM at 2a619ca. The gate-level smoke test passed on
+   the RTL of 2a619ca; its planted netlist fault was not rerun.
