@@ -705,8 +705,6 @@ module segmenter_tb;
 
   task automatic plan_alignments(input int port);
     int lengths [$];
-    int other;
-    int held;
     lengths.push_back(MIN_FRAME_BYTES);
     for (int length = 65; length <= 132; length++) lengths.push_back(length);
     for (int fill = 1; fill <= 64; fill++)
@@ -715,12 +713,7 @@ module segmenter_tb;
     for (int length = MAX_FRAME_BYTES + 1; length <= MAX_STORED_BYTES; length++) lengths.push_back(length);
     while (lengths.size() < ALIGNMENT_FRAMES) lengths.push_back(pick_length());
 
-    for (int index = ALIGNMENT_FRAMES - 1; index > 0; index--) begin
-      other          = $urandom_range(index);
-      held           = lengths[index];
-      lengths[index] = lengths[other];
-      lengths[other] = held;
-    end
+    lengths.shuffle();
 
     for (int frame = 0; frame < frames_per_port; frame++) begin
       frame_gap[port][frame] = 0;
@@ -737,15 +730,8 @@ module segmenter_tb;
   // Ports start in twelve different phases of a 12-cycle schedule
   task automatic stagger_starts();
     int order [NUM_PORTS];
-    int other;
-    int held;
     for (int port = 0; port < NUM_PORTS; port++) order[port] = port;
-    for (int port = NUM_PORTS - 1; port > 0; port--) begin
-      other       = $urandom_range(port);
-      held         = order[port];
-      order[port]  = order[other];
-      order[other] = held;
-    end
+    order.shuffle();
     for (int port = 0; port < NUM_PORTS; port++)
       wire_start[port] = cycle + 12 * $urandom_range(20) + order[port];
   endtask

@@ -114,7 +114,7 @@ When every such frame is out, all ports send 850 frames of 65 bytes at line rate
 | back_to_back | port 5 alone, 65-byte frames, 583 same-port cells two cycles apart | 2,000 | 17 (128) | 37 |
 | aborts | as mixed with random closes and aborts on every port, 300 abort cells, 11 cells completed after a close | 30,179 | 18 (512) | 17 |
 | core_reset | as mixed with a core reset every 20,011 cycles (five in the run), one frame waiting in every FIFO as each reset ends | 33,072 | 483 (512) | 15 |
-| alignments | 400 frames of 64 to 2,004 bytes per port under random fill patterns, then 850 frames of 65 bytes at line rate | 59,227 | 146 (512), 17 (24) at line rate | 36 |
+| alignments | 400 frames of 64 to 2,004 bytes per port under random fill patterns, then 850 frames of 65 bytes at line rate | 59,278 | 156 (512), 17 (24) at line rate | 36 |
 
 The figures are from one run of each scenario with the default seed. The core_reset peak comes from the frame preloaded during the reset, up to 501 words.
 
