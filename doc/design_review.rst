@@ -252,3 +252,78 @@ commit 0029f7e, with every unit built, unless the row names another run.
      - The unicast destination is ANDed with the ingress port's ``forward_mask``.
        A frame left with no destination is dropped and counted (ACTION_MASKED).
      - ``masked_unicast``, passed.
+
+Later changes
+-------------
+
+Two changes to the architecture were reviewed the same way after the first
+design work, on the specification text alone: the segmenter's cell buffers in
+eight block RAM lanes, and the address table's forwarding into the fabric
+registers with one comparator bank for both keys. Rows (e) to (k) are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - \(e)
+     - The register bus text said that every frame entering after an address
+       table command sees its result, but the command waits for a slot that no
+       frame uses. A delete of X followed by frames to X in 24 of 25 slots lets
+       those frames hit X.
+     - moderate
+     - The specification now states that frames issued before the command's slot
+       come first. The interface leaves the order free within 2 µs, as before.
+     - Address unit test ``learn_write`` with its planted fault
+       ``command_ahead_of_frame``, passed and caught.
+   * - \(f)
+     - If the destination patch replaced only the match bits, a station that slot
+       s - 2 moves to another port would still be looked up on its old port in
+       slot s.
+     - serious if built so
+     - The patched lookup takes the port from the set that slot s - 2 wrote, as
+       the RTL does; the specification now says so.
+     - Address unit test ``moves``, passed, with ``recent_patch_ignores_write``
+       caught.
+   * - \(g)
+     - An aging visit that read its set through the destination read would miss
+       a refresh in slot s - 2 and remove a live station.
+     - serious if built so
+     - Visits and commands read and write through the source sets, which take
+       the sets of slots s - 2 and s - 4; now stated.
+     - Address unit test ``aging``, passed.
+   * - \(h)
+     - An aging visit that starts in the cycle a command comes takes the free
+       slot, so the command can wait 25 slots, and the stated bound of 56 cycles
+       is 58.
+     - minor
+     - Bound corrected to 58 cycles, still within the 64 the register bus allows.
+     - ``busy_slots`` measures 56 cycles without a visit. The visit case is not
+       driven by any test.
+   * - \(i)
+     - The lane rule was not written down: which port owns lane L in cycle t,
+       which lane word k of a cell takes, and what a port with no word does at its
+       turn.
+     - minor
+     - Stated in "Buffers and FIFOs" as the RTL builds it.
+     - Segmenter unit tests ``alignments`` and ``back_to_back``, passed.
+   * - \(j)
+     - A lost clock can meet a word that waits for lane 0 in the parking
+       register, and the text did not say which cell it belongs to.
+     - minor
+     - The abort cell waits until the parked word is written and takes its
+       buffer; now stated.
+     - Segmenter unit test ``aborts``, passed, and the top-level pulled-cable
+       scenarios, passed. Whether a close in the last cycle before
+       ``rx_abort`` is handled is open (README known issues).
+   * - \(k)
+     - The text derived the four cell buffers from 64-byte cells only. A 65-byte
+       frame completes two cells 32 ns apart, and the second can wait 24 slots.
+     - minor
+     - Derivation added: at most three buffers are in use.
+     - Segmenter unit test ``line_rate_65``, passed.

@@ -115,6 +115,21 @@ keeps one word of room in reserve. A FIFO that fills all the same ends a publish
 frame with an FCS-error word and erases an unpublished one, and the rest of the
 frame is skipped.
 
+Lane L is written in cycle t by port (t - L) mod 12, so each port owns the eight
+lanes in eight consecutive cycles of every twelve. Word k of a cell goes to lane
+(start + k) mod 8, where start is the lane of its first word, and the read turns
+each beat back by the start lane. The segmenter reads a word from the FIFO only in
+the cycle that lands it in the next lane that its port owns, so a word does not wait
+for its lane. The one exception is lane 0: a word for it may be read in the five
+cycles before the port's turn and waits in a parking register, one per port. A port
+with no word at its turn leaves the lane unwritten. A lost clock can find a word in
+the parking register. That word belongs to the cell that the abort discards, so the
+abort cell waits until it is written and then takes the same buffer.
+
+A 65-byte frame completes two cells 32 ns apart. The second waits up to 24 slots
+(614 ns) for its turn, while the next frame's first cell needs 672 ns to fill, so a
+port holds at most three of its four cell buffers.
+
 The cell buffer is eight DP16KD wide and six deep. Each 64-bit quarter of a beat
 carries its own SECDED code of 8 check bits. A single-bit error is corrected on the
 read. A cell with an uncorrectable word is still sent, and its beat carries the
@@ -766,11 +781,38 @@ Bits      Field   Meaning
 47:0      mac     frame byte 0 in bits 47:40
 ========  ======  ===================================================
 
-A frame uses the table once per slot at most. The destination sets are read at the
-start of the slot and the source sets one cycle later, and a set write lands four
-cycles after its compare. A read therefore misses the two most recent set writes,
-and those two sets are held in registers and replace the memory data wherever
-table and set index agree.
+A frame uses the table once per slot at most. Slots start on even cycles. The
+destination sets are read at the start of the slot and the source sets one cycle
+later. A slot decides at s + 4 and writes one set of one table at s + 5, so the
+reads of the next two slots miss that write. The missed set replaces the memory
+word on its way into the fabric register wherever table and set index agree:
+
+=====  =====================================================================
+Cycle  Step
+=====  =====================================================================
+s      destination sets read
+s + 1  source sets read; the destination words registered, with the set that
+       slot s - 4 decided in their place where it matches
+s + 2  destination key compared with both destination sets and the stash; the
+       source words registered, with the set that slot s - 2 decides in this
+       cycle, or else the set of slot s - 4, in their place where it matches
+s + 3  source key compared with both source sets and the stash; the
+       destination matches patched with the ways that slot s - 2 rewrote or
+       removed in the set or stash entry that the destination read
+s + 4  decision, new set, stash update, lookup result
+s + 5  set write
+=====  =====================================================================
+
+Aging visits and commands read and write through the source sets, so only the
+lookup uses the destination read. One bank of eight way comparators and one of
+eight stash comparators serve both keys, the destination key in even cycles and
+the source key in odd ones. The source side needs no patch, because its words and
+the stash already hold every earlier slot's result when it compares. The
+destination side compares a cycle before slot s - 2 decides. Where its set is the
+one that slot wrote, a way that slot rewrote matches only if the destination key
+equals the key it wrote (a ninth comparator), a way it removed no longer matches,
+every other way keeps its compare result, and the port of a match is taken from
+the set that slot wrote.
 
 The reference model fills each table with 4,096 distinct random keys under the
 insertion rule above (``make table-fill``, which runs ``table_fill 2000`` with seed
@@ -1033,12 +1075,15 @@ register_read_data  32     valid with register_done, zero for a write
 The two tables take commands from the decoder on one port each. A command is
 issued with ``command_valid`` for one cycle, only after the previous one's
 ``command_done``, and answered with ``command_done`` for one cycle within 64 core
-cycles, in the table's own read-modify-write pipeline. A frame's lookup that enters
-in the same cycle as the command or earlier comes before it, and every later one
-sees its result. The address table runs a command in a slot that no frame uses. Any 25
-consecutive slots hold at most 24 frame ends (one per slot, 672 ns per frame on each
-port, the arbiter's twelve-slot service, and a wire-to-cell spread under 422 ns), so
-a command is answered within 56 cycles.
+cycles, in the table's own read-modify-write pipeline. In the flow table a frame's
+lookup that enters in the same cycle as the command or earlier comes before it, and
+every later one sees its result. The address table runs a command in the first slot
+that no frame uses, so the frames issued before that slot come first and every later
+one sees its result. A command waits ahead of an aging visit, but a visit that starts
+in the cycle the command comes delays it by one slot. Any 25 consecutive slots hold
+at most 24 frame ends (one per slot, 672 ns per frame on each port, the arbiter's
+twelve-slot service, and a wire-to-cell spread under 422 ns), so a command is
+answered within 58 cycles.
 
 ==================  =====  ==================================================
 Signal              Bits   Meaning

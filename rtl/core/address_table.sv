@@ -293,14 +293,13 @@ module address_table
 
   // TABLE MEMORIES
   // Destination sets are read at the slot start and source or aging sets one
-  // cycle later. Each read is registered once more in fabric for timing.
-  // Both tables keep their own copy of the last two written sets, so no
-  // forwarding path has to choose between tables.
+  // cycle later. Each read is registered once more in fabric, and a set that
+  // the read missed replaces the memory word on its way into that register.
   logic                  write_pending;        // recent set goes to memory this cycle
-  logic                  recent_valid, older_valid;
-  logic                  recent_table_b, older_table_b;
+  logic                  recent_valid;
+  logic                  recent_table_b;
   logic [SET_BITS-1:0]   recent_index_a, recent_index_b;
-  set_t                  recent_set_a, recent_set_b, older_set_a, older_set_b;
+  set_t                  recent_set_a, recent_set_b;
 
   logic [SET_BITS-1:0]   read_index_a, read_index_b;
   logic                  write_a, write_b;
@@ -309,8 +308,8 @@ module address_table
   logic [1:0][WAYS-1:0][PORT_BITS-1:0] memory_destination_ports;
 
   // A read of the set being written returns an undefined word, so no bypass
-  // is built around the block RAMs. Such a read always meets its set in
-  // recent or older below, which replaces the memory data.
+  // is built around the block RAMs. Such a read always takes a forwarded set
+  // below instead of the memory data.
   assign write_a      = !init_done || (write_pending && !recent_table_b);
   assign write_b      = !init_done || (write_pending && recent_table_b);
 
@@ -348,71 +347,92 @@ module address_table
     end
   end
 
+  // FORWARDING
+  // A slot's reads miss the set writes of the two slots before it. The
+  // destination words, registered in the odd cycle, take the set in recent
+  // (slot s - 4). The source words, registered in the even cycle, take the set
+  // that slot s - 2 decides in that cycle, or else the one in recent. Slot
+  // s - 2 decides too late for the destination words, so their matches are
+  // patched in the compare step instead.
+  //
+  // The selects are registered a cycle ahead, with a copy for each way so
+  // that no select spans the RAM row. The set of slot s - 2 is taken whether
+  // or not it writes, because an operation that writes nothing leaves its set
+  // as it read it. An aging visit ages the set of the other table too without
+  // writing it, and an operation before init_done read a set that may not be
+  // cleared yet, so neither of those is taken.
+  set_t                  new_set_a, new_set_b;
+  logic                  new_write, new_table_b;
+  logic [1:0][WAYS-1:0]  take_decided_copy, take_recent_copy;
+  logic [1:0]            destination_same_written;
+
   always_ff @(posedge clk) begin
-    fabric_a <= read_a;
-    fabric_b <= read_b;
+    for (int way = 0; way < WAYS; way++) begin
+      if (slot_phase) begin
+        take_decided_copy[0][way] <= stage3.valid && stage3.live && !(stage3.visit && stage3.table_b)
+                                     && stage3.source_a == stage1.source_a;
+        take_decided_copy[1][way] <= stage3.valid && stage3.live && !(stage3.visit && !stage3.table_b)
+                                     && stage3.source_b == stage1.source_b;
+        take_recent_copy[0][way]  <= recent_valid && !recent_table_b && recent_index_a == stage1.source_a;
+        take_recent_copy[1][way]  <= recent_valid && recent_table_b && recent_index_b == stage1.source_b;
+      end else begin
+        take_decided_copy[0][way] <= 1'b0;
+        take_decided_copy[1][way] <= 1'b0;
+        take_recent_copy[0][way]  <= new_write && !new_table_b && stage4.source_a == held.destination_a;
+        take_recent_copy[1][way]  <= new_write && new_table_b && stage4.source_b == held.destination_b;
+      end
+    end
+    destination_same_written <= {stage2.destination_b == stage4.source_b,
+                                 stage2.destination_a == stage4.source_a};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      fabric_a[way] <= take_decided_copy[0][way] ? new_set_a[way]
+                     : take_recent_copy[0][way]  ? recent_set_a[way] : read_a[way];
+      fabric_b[way] <= take_decided_copy[1][way] ? new_set_b[way]
+                     : take_recent_copy[1][way]  ? recent_set_b[way] : read_b[way];
+    end
+  end
+
+  // COMPARE
+  // One comparator bank serves both keys: the destination key in the even
+  // cycle and the source key in the odd one. Each table and the stash have
+  // their own copy of the key register, placed beside their comparators.
+  entry_t [STASH-1:0]    stash;
+  logic [KEY_BITS-1:0]   key_a_copy, key_b_copy, key_stash_copy;
+  logic [1:0][WAYS-1:0]  way_match;
+  logic [STASH-1:0]      stash_match;
+
+  always_ff @(posedge clk) begin
+    key_a_copy     <= slot_phase ? stage1.destination_key : stage2.source_key;
+    key_b_copy     <= slot_phase ? stage1.destination_key : stage2.source_key;
+    key_stash_copy <= slot_phase ? stage1.destination_key : stage2.source_key;
+  end
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_match[0][way] = key_equal(fabric_a[way], key_a_copy);
+      way_match[1][way] = key_equal(fabric_b[way], key_b_copy);
+    end
+    for (int slot = 0; slot < STASH; slot++)
+      stash_match[slot] = key_equal(stash[slot], key_stash_copy);
+  end
+
+  // Destination results, held for the patch
+  logic [1:0][WAYS-1:0]  memory_destination_match;
+  logic [STASH-1:0]      base_stash_destination_match;
+  logic                  writer_destination_match;
+
+  always_ff @(posedge clk) begin
+    memory_destination_match     <= way_match;
+    base_stash_destination_match <= stash_match;
+    writer_destination_match     <= stage2.destination_key == stage4.source_key;
     for (int way = 0; way < WAYS; way++) begin
       memory_destination_ports[0][way] <= fabric_a[way].port;
       memory_destination_ports[1][way] <= fabric_b[way].port;
     end
   end
-
-  // EARLY COMPARE
-  // Reads miss the writes of the two slots before their own, because a write
-  // lands four cycles after its compare. Those sets are held in recent and
-  // older and replace the memory data wherever table and index agree.
-  // Everything but the source memory data is compared one cycle ahead, in
-  // the cycle before the compare step:
-  //   older    the set in recent now, which moves to older at the cycle end
-  //   recent   the sets that the deciding slot started from, its key, and
-  //            which ways it rewrites or ages out, patched in a cycle later
-  //   stash    the stash before the deciding slot changes it, patched alike
-  // The index comparisons are made here too.
-  entry_t [STASH-1:0]    stash;
-  set_t                  older_candidate;
-  set_t                  decide_set_a, decide_set_b;
-  logic [3:0]            early_recent, early_older;   // source a, source b, destination a, destination b
-  logic [WAYS-1:0]       older_source_match, older_destination_match;
-  logic [1:0][WAYS-1:0]  memory_destination_match;
-  logic [1:0][WAYS-1:0]  base_source_match, base_destination_match;
-  logic [STASH-1:0]      base_stash_source_match, base_stash_destination_match;
-  logic                  writer_source_match, writer_destination_match;
-
-  assign older_candidate = recent_table_b ? recent_set_b : recent_set_a;
-
-  always_ff @(posedge clk) begin
-    early_recent <= {stage2.destination_b == stage4.source_b, stage2.destination_a == stage4.source_a,
-                     stage2.source_b == stage4.source_b, stage2.source_a == stage4.source_a};
-    early_older  <= {stage2.destination_b == recent_index_b, stage2.destination_a == recent_index_a,
-                     stage2.source_b == recent_index_b, stage2.source_a == recent_index_a};
-
-    for (int way = 0; way < WAYS; way++) begin
-      older_source_match[way]          <= key_equal(older_candidate[way], stage2.source_key);
-      older_destination_match[way]     <= key_equal(older_candidate[way], stage2.destination_key);
-      memory_destination_match[0][way] <= key_equal(fabric_a[way], stage2.destination_key);
-      memory_destination_match[1][way] <= key_equal(fabric_b[way], stage2.destination_key);
-      base_source_match[0][way]        <= key_equal(decide_set_a[way], stage2.source_key);
-      base_source_match[1][way]        <= key_equal(decide_set_b[way], stage2.source_key);
-      base_destination_match[0][way]   <= key_equal(decide_set_a[way], stage2.destination_key);
-      base_destination_match[1][way]   <= key_equal(decide_set_b[way], stage2.destination_key);
-    end
-    for (int slot = 0; slot < STASH; slot++) begin
-      base_stash_source_match[slot]      <= key_equal(stash[slot], stage2.source_key);
-      base_stash_destination_match[slot] <= key_equal(stash[slot], stage2.destination_key);
-    end
-    writer_source_match      <= stage2.source_key == stage4.source_key;
-    writer_destination_match <= stage2.destination_key == stage4.source_key;
-  end
-
-  // COMPARE
-  function automatic logic [1:0] forward_select(input logic table_b, input logic same_as_recent,
-                                                input logic same_as_older);
-    // bit 0 takes recent, bit 1 takes older
-    logic use_recent, use_older;
-    use_recent = recent_valid && recent_table_b == table_b && same_as_recent;
-    use_older  = older_valid && older_table_b == table_b && same_as_older && !use_recent;
-    return {use_older, use_recent};
-  endfunction
 
   function automatic logic [2:0] valid_count(input set_t set);
     logic [2:0] count;
@@ -439,71 +459,42 @@ module address_table
     return '0;
   endfunction
 
-  // What the deciding slot changed, for the patches above
+  // What the deciding slot changed, for the patch
   logic [1:0][WAYS-1:0]  last_put, last_removed;
   logic [STASH-1:0]      last_stash_put, last_stash_removed;
   logic                  last_written_valid;
 
-  logic [1:0]            source_select_a, source_select_b;
-  logic [1:0]            destination_select_a, destination_select_b;
+  logic [1:0]            patch;
   set_t                  source_set_a, source_set_b;
-  logic [1:0][WAYS-1:0]  recent_source_match, recent_destination_match;
   logic [1:0][WAYS-1:0]  source_match, source_modify, destination_match;
   logic [1:0][WAYS-1:0][PORT_BITS-1:0] destination_ports;
   logic [STASH-1:0]      stash_source_match, stash_destination_match;
   logic                  modifying, inserting;
 
   always_comb begin
-    source_select_a      = forward_select(1'b0, early_recent[0], early_older[0]);
-    source_select_b      = forward_select(1'b1, early_recent[1], early_older[1]);
-    destination_select_a = forward_select(1'b0, early_recent[2], early_older[2]);
-    destination_select_b = forward_select(1'b1, early_recent[3], early_older[3]);
+    source_set_a       = fabric_a;
+    source_set_b       = fabric_b;
+    source_match       = way_match;
+    stash_source_match = stash_match;
 
-    source_set_a = source_select_a[0] ? recent_set_a : source_select_a[1] ? older_set_a : fabric_a;
-    source_set_b = source_select_b[0] ? recent_set_b : source_select_b[1] ? older_set_b : fabric_b;
-
-    // Patch the early matches with the deciding slot's changes. The tables
-    // are written out because Icarus rejects two variable packed indices.
+    // The destination set is the one slot s - 2 wrote. The tables are written
+    // out because Icarus rejects two variable packed indices.
+    patch = {recent_valid && recent_table_b && destination_same_written[1],
+             recent_valid && !recent_table_b && destination_same_written[0]};
     for (int way = 0; way < WAYS; way++) begin
-      recent_source_match[0][way] = last_put[0][way] ? last_written_valid && writer_source_match
-                                                     : base_source_match[0][way] && !last_removed[0][way];
-      recent_source_match[1][way] = last_put[1][way] ? last_written_valid && writer_source_match
-                                                     : base_source_match[1][way] && !last_removed[1][way];
-      recent_destination_match[0][way] = last_put[0][way] ? last_written_valid && writer_destination_match
-                                                          : base_destination_match[0][way] && !last_removed[0][way];
-      recent_destination_match[1][way] = last_put[1][way] ? last_written_valid && writer_destination_match
-                                                          : base_destination_match[1][way] && !last_removed[1][way];
+      destination_match[0][way] = !patch[0] ? memory_destination_match[0][way]
+                                : last_put[0][way] ? last_written_valid && writer_destination_match
+                                : memory_destination_match[0][way] && !last_removed[0][way];
+      destination_match[1][way] = !patch[1] ? memory_destination_match[1][way]
+                                : last_put[1][way] ? last_written_valid && writer_destination_match
+                                : memory_destination_match[1][way] && !last_removed[1][way];
+      destination_ports[0][way] = patch[0] ? recent_set_a[way].port : memory_destination_ports[0][way];
+      destination_ports[1][way] = patch[1] ? recent_set_b[way].port : memory_destination_ports[1][way];
     end
-    for (int slot = 0; slot < STASH; slot++) begin
-      stash_source_match[slot] =
-          last_stash_put[slot] ? last_written_valid && writer_source_match
-                               : base_stash_source_match[slot] && !last_stash_removed[slot];
+    for (int slot = 0; slot < STASH; slot++)
       stash_destination_match[slot] =
           last_stash_put[slot] ? last_written_valid && writer_destination_match
                                : base_stash_destination_match[slot] && !last_stash_removed[slot];
-    end
-
-    // Only the source key meets the memory data in this cycle
-    for (int way = 0; way < WAYS; way++) begin
-      source_match[0][way] = source_select_a[0] ? recent_source_match[0][way]
-                           : source_select_a[1] ? older_source_match[way]
-                           :                      key_equal(fabric_a[way], stage3.source_key);
-      source_match[1][way] = source_select_b[0] ? recent_source_match[1][way]
-                           : source_select_b[1] ? older_source_match[way]
-                           :                      key_equal(fabric_b[way], stage3.source_key);
-      destination_match[0][way] = destination_select_a[0] ? recent_destination_match[0][way]
-                                : destination_select_a[1] ? older_destination_match[way]
-                                :                           memory_destination_match[0][way];
-      destination_match[1][way] = destination_select_b[0] ? recent_destination_match[1][way]
-                                : destination_select_b[1] ? older_destination_match[way]
-                                :                           memory_destination_match[1][way];
-      destination_ports[0][way] = destination_select_a[0] ? recent_set_a[way].port
-                                : destination_select_a[1] ? older_set_a[way].port
-                                :                           memory_destination_ports[0][way];
-      destination_ports[1][way] = destination_select_b[0] ? recent_set_b[way].port
-                                : destination_select_b[1] ? older_set_b[way].port
-                                :                           memory_destination_ports[1][way];
-    end
 
     // A learn leaves static entries alone, a write or delete does not
     modifying = stage3.valid && stage3.live && (stage3.learn || stage3.write || stage3.remove);
@@ -515,8 +506,9 @@ module address_table
   end
 
   // Everything the decision needs is reduced to a few bits here, one cycle
-  // ahead, because the decision and the set it writes must fit in one cycle
-  // to be forwarded to the next slot.
+  // ahead, because the set it writes must reach the next slot's source words
+  // in the same cycle.
+  set_t                  decide_set_a, decide_set_b;
   logic                  decide_inserting;
   logic                  found_a, found_b, found_stash;
   logic [1:0][WAYS-1:0]  decide_match;
@@ -572,10 +564,8 @@ module address_table
   logic                  visiting, present, keep_age;
   logic                  insert, take_a, take_b, take_stash;
   logic                  move_a, move_b, move_stash;
-  logic                  new_write, new_table_b;
   logic [1:0][WAYS-1:0]  put, removed;
   logic [STASH-1:0]      put_slot, stash_removed;
-  set_t                  new_set_a, new_set_b;
   entry_t [STASH-1:0]    new_stash;
   logic                  learned, refused;
   logic                  lookup_hit;
@@ -715,7 +705,6 @@ module address_table
     if (reset) begin
       write_pending    <= 1'b0;
       recent_valid     <= 1'b0;
-      older_valid      <= 1'b0;
       stash            <= '0;
       refused_count    <= '0;
       response_valid   <= 1'b0;
@@ -723,10 +712,7 @@ module address_table
       command_done     <= 1'b0;
     end else begin
       write_pending <= new_write;
-      if (!slot_phase) begin
-        recent_valid <= new_write;
-        older_valid  <= recent_valid;
-      end
+      if (!slot_phase) recent_valid <= new_write;
       stash          <= new_stash;
       refused_count  <= refused_count + 32'(refused && stage4.frame);
       response_valid <= stage4.valid && stage4.frame;
@@ -739,9 +725,6 @@ module address_table
       recent_index_b <= stage4.source_b;
       recent_set_a   <= new_set_a;
       recent_set_b   <= new_set_b;
-      older_table_b  <= recent_table_b;
-      older_set_a    <= recent_set_a;
-      older_set_b    <= recent_set_b;
     end
     last_put           <= put;
     last_removed       <= removed;

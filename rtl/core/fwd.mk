@@ -75,7 +75,9 @@ $(FWD_BUILD)/ooc/segmenter.json: $(FWD_SEGMENTER) tb/unit/segmenter/segmenter_oo
 
 $(FWD_BUILD)/ooc/forwarding.json: $(FWD_ADDRESS) tb/unit/address/forwarding_ooc.sv
 	mkdir -p $(FWD_BUILD)/ooc
-	yosys -q -l $(FWD_BUILD)/ooc/forwarding_synth.log -p "read_slang -D SYNTHESIS $^ --top forwarding_ooc; synth_ecp5 -nowidelut -top forwarding_ooc -json $@; stat"
+	yosys -q -l $(FWD_BUILD)/ooc/forwarding_synth.log -p "read_slang -D SYNTHESIS $^ --top forwarding_ooc; \
+	  proc; setattr -set keep 1 forwarding_ooc/w:*_copy %ci1 forwarding_ooc/c:* %i; \
+	  synth_ecp5 -nowidelut -top forwarding_ooc -json $@; stat"
 
 $(FWD_BUILD)/ooc/%_report.json: $(FWD_BUILD)/ooc/%.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 104 --seed 1 \

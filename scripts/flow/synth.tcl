@@ -15,7 +15,7 @@ read_slang -D SYNTHESIS -v $cell_library -v rtl/top/ecp5_io.svh {*}$sources --to
 # kept so that every port has its own beside its logic.
 setattr -set keep 1 $top/n:*.chain
 
-# Flops whose output ends in _copy are per-port copies of one value, each placed beside its port.
+# Flops whose output ends in _copy are copies of one value, each placed beside its own loads.
 # A keep on the wire does not stop opt_merge from merging flops with the same inputs, so the
 # flops that drive those wires are kept.
 yosys proc

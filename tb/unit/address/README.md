@@ -25,25 +25,23 @@ Slots start every second cycle. A frame's destination sets are read at the slot 
 | Cycle | Step |
 |---|---|
 | s | read destination sets |
-| s + 1 | read source sets (or the set of an aging visit or a read command) |
-| s + 2 | early compare of both keys against everything but the source sets from memory |
-| s + 3 | compare the source key against the source sets from memory, patch the early matches, reduce to match and insert bits |
+| s + 1 | read source sets (or the set of an aging visit or a read command); register the destination words |
+| s + 2 | compare the destination key against both destination sets and the stash; register the source words |
+| s + 3 | compare the source key against both source sets and the stash, patch the destination matches, reduce to match and insert bits |
 | s + 4 | decide, build the new sets, update the stash, select a command's entry in table a, table b and the stash |
 | s + 5 | write the set, frame answer visible, command answer taken from the first place that holds the key |
 | s + 6 | command answer visible |
 
-A read at s misses the writes of slots s - 2 and s - 4, which land at s + 3 and s + 1. The sets written by those two slots are held in `recent` and `older` and replace the memory data where table and index agree, the younger one first. Each table keeps its own copy of both, so no path has to choose between tables, and the index comparisons are made one cycle ahead.
+A slot writes one set of one table, and the reads of the next two slots miss it. The missed set replaces the memory word on its way into the fabric register wherever table and index agree:
 
-The early compare at s + 2 works from registers only. It compares both keys against:
+- The destination words of slot s, registered at s + 1, take the set of slot s - 4, which is in `recent` while it is written.
+- The source words of slot s, registered at s + 2, take the set that slot s - 2 decides in that very cycle, or else the set of slot s - 4 in `recent`.
 
-- the set in `recent`, which becomes `older` at the end of that cycle
-- the destination sets from memory
-- the sets that slot s - 2 started from and its key, since slot s - 2 decides in that cycle
-- the stash before slot s - 2 changes it
+Slot s - 2 decides after the destination words are registered, so the destination matches are patched at s + 3 from what that slot did. A way that it rewrote matches if the destination key equals the key it wrote and the written entry is valid, a way that it aged out no longer matches, and every other way keeps its compare result. The stash is compared at s + 2 for the destination and patched alike, and at s + 3 for the source, when it already holds the result of slot s - 2.
 
-At s + 3 the matches against slot s - 2's result are rebuilt from the early ones and from what that slot did. A way that it rewrote matches if our key equals its key and the written entry is valid, a way that it aged out no longer matches, and every other way keeps its early match. The stash is patched the same way. Only the source key against eight ways of memory data is left on the s + 3 path, where the previous design compared each key against sixteen ways there.
+One comparator bank of eight ways and one of eight stash entries serve both keys through one key register, which holds the destination key in the even cycle and the source key in the odd one. Besides those, only the destination key against the key that slot s - 2 wrote is compared, 17 comparisons of 60 bits in all. Learns into one set in consecutive slots, a station moving between ports in consecutive slots, a learn and a write command to one key and an aging visit right after a refresh all see the previous slot's result.
 
-The stash is written at the decide step and read at the compare step one slot later, through the same patch. Learns into one set in consecutive slots, a station moving between ports in consecutive slots, a learn and a write command to one key and an aging visit right after a refresh all see the previous slot's result.
+The forwarding into the source words is the longest path here: the decision of slot s - 2, the new set and the forwarding multiplexer in one cycle.
 
 Within one frame the destination is looked up before the source is learned, so a frame never finds its own source. Requests come at most every second cycle and wait at most one cycle for a slot. A command takes the first slot that has no frame, and an aging visit the first slot that has neither.
 
@@ -72,7 +70,7 @@ A command has no time limit of its own. It waits for a slot without a frame, and
 - A port ends at most one frame every 672 ns on the wire (a 64-byte frame with preamble and gap, "Rates and slot budget" in the specification, 671.9 ns with the receive clock at +100 ppm).
 - Between the wire and the stream a last cell is delayed by a varying amount. A port with a full cell is served within twelve slots (307 ns, "Buffers and FIFOs"), and a 64-byte frame becomes a full cell up to about 250 ns later than a long one, because its 16 words are published only after byte 64 (within 176 ns) and are then read at one word per core cycle.
 
-The last cells of one port that fall into 25 consecutive slots (24 slot times, 614 ns) left the wire within 614 + 307 + 250 = 1,171 ns of each other. That is less than two frame times (1,344 ns), so each port has at most two of them and the twelve ports at most 24. Every 25 consecutive slots therefore hold a free one. A command reaches a slot start within 2 cycles, waits behind at most 24 frames (48 cycles) and is answered 6 cycles after it issues, so `command_done` comes at most 56 cycles after `command_valid`. The bound holds while the varying part of the delay stays below 422 ns.
+The last cells of one port that fall into 25 consecutive slots (24 slot times, 614 ns) left the wire within 614 + 307 + 250 = 1,171 ns of each other. That is less than two frame times (1,344 ns), so each port has at most two of them and the twelve ports at most 24. Every 25 consecutive slots therefore hold a free one. A command reaches a slot start within 2 cycles, waits behind at most 24 frames (48 cycles) and is answered 6 cycles after it issues, so `command_done` comes at most 56 cycles after `command_valid`. An aging visit that starts in the cycle the command comes takes the free slot before the command is pending, and adds one slot, 58 cycles. The bound holds while the varying part of the delay stays below 422 ns.
 
 The `busy_slots` scenario drives that worst case, 24 frames in consecutive slots and then one free slot, and measures exactly 56 cycles. Outside synthesis the table raises `$error` when `command_done` has not come 64 cycles after `command_valid`, which stops a Verilator run. With bursts of 30 frames (`+burst=30`) the check fires.
 
@@ -126,7 +124,7 @@ Decisions come in parse-result order, 9 or 10 cycles after the parse result with
 | aging_time | visit times for `aging_time` 1, 2, 7, 3 and 5 against the exact schedule, and 0 | at most 1.8 cycles off over 60 visits, no visit at 0 |
 | aging_rate | built with `CORE_HZ` 78,125,000, 256 visits at `aging_time` 1 | 38,146.97 cycles a visit on average, at most 1.9 cycles off |
 
-A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. In the last full run all 29 faults were caught. `stash_patch_ignores_aging` is caught by `stash_aging`, where the relearned station stays in its stash entry instead of taking the free way. That run came before the read-slot decode moved to s + 3, so the faults on the command result and on the rewritten lines (`write_resets_age`, `stash_patch_ignores_aging`, `read_wrong_table`, `slot_of_table_b`, `refusal_not_reported`) were run again on the present RTL, and all five were caught. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
+A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. With the forwarding into the fabric registers, five rows follow their logic to new lines: `no_recent_forwarding` (the set of slot s - 2), `no_older_forwarding` (the set in `recent`), `older_from_table_a` (the recent set taken for the wrong table), `recent_patch_ignores_write` and `stash_patch_ignores_aging` (now on the destination patch, since the source side has none). In the last run 27 of the 29 faults were caught. `stash_patch_ignores_aging` and `older_from_table_a` were missed: no scenario looks up a stash station in the slot after an aging visit removes it, or learns into a table a set whose index equals that of a table b set written two slots before. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
 
 ## Out-of-context results
 
@@ -149,6 +147,8 @@ A visit that rounded every gap up or down would drift by 7 cycles or more over t
 | present, read slot decoded a cycle early | 8 | 2 | 122.9 MHz | 9,701 | 5,802 | 32 |
 | present, read slot decoded a cycle early | 7 | 1 | 104.5 MHz | 9,701 | 5,802 | 32 |
 | present, read slot decoded a cycle early | 7 | 2 | 107.5 MHz | 9,701 | 5,802 | 32 |
+| forwarding into the fabric registers, one comparator bank | 8 | 1 | 137.4 MHz | 6,962 | 4,145 | 32 |
+| forwarding into the fabric registers, one comparator bank | 7 | 1 | 119.6 MHz | 6,962 | 4,145 | 32 |
 
 The grade 7 critical path before this work ran from the destination key in stage 3 through the 60-bit compare against the forwarded sets to `lookup_match`, 7 LUT levels and 7.7 ns of routing. The early compare took that path out. The first run after it failed on the read address instead (`slot_phase` through the issue choice and the memory's collision compare), which led to the registered read address.
 
@@ -175,11 +175,21 @@ That compare is the part of the loop that the early compare leaves, and seed 1 h
 
 Against the version with the answer in the decide cycle, the present one has 29 fewer LUT4 cells (9,701 against 9,730) and 303 more flip-flops (5,802 against 5,499): three held entries of 67 bits, the command key, the slot and the one-hot read selects.
 
-The LUT count is now 2.8 times the 3,500 of the plan, where it was 2.2 times before. The command port costs its key hash, the command hold and a 16-way selection of the result entry, and the early compare adds ten key comparisons and a second copy of the forwarded sets.
+The early compare doubled the key comparisons and kept two copies of the forwarded sets, and in the complete image the address table then took a third of router2's overused wires at the edge of the die. The present version forwards into the fabric registers instead (see Pipeline), with 17 key comparisons in place of 58 and one set in `recent`. Its first run, with the forwarding selects decoded in the cycle they are used, failed 104 MHz on both grades (98.4 and 100.0 MHz on grade 8 and 7 across seeds). The path ran from `stage1` through the 10-bit index compare against `recent` to the select of 288 multiplexer bits, 6.6 to 8.0 ns of routing. The selects are now registered a cycle ahead with a copy for each way, and the key register has a copy for each table and one for the stash (flops named `*_copy`, which synthesis keeps). The worst paths are then the stash compare into `found_stash` on grade 8 (5.6 ns of routing) and the entry count on grade 7 (6.2 ns):
+
+```
+Info: 1.65 ns logic, 5.62 ns routing
+Info: Max frequency for clock 'clk': 137.44 MHz (PASS at 104.00 MHz)
+Info: 2.12 ns logic, 6.24 ns routing
+Info: Max frequency for clock 'clk': 119.63 MHz (PASS at 104.00 MHz)
+```
+
+The LUT count is 2.0 times the 3,500 of the plan. The command port costs its key hash, the command hold and a 16-way selection of the result entry.
 
 ## Open points
 
-- Only seeds 1 and 2 were run on each grade. Grade 7 seed 1 passes with 0.04 ns of slack on the loop's source compare, so another seed or a small change elsewhere can fail it.
+- Only seed 1 was run on each grade with the present version.
+- Two planted faults on the new forwarding are missed (see Testbench).
 - The command wait bound rests on the twelve-slot service of the arbiter and on an estimate of about 250 ns for the spread of the delay from the wire to a full cell. Neither was measured here, and `busy_slots` drives the table directly, not through the cell stream. The top-level scenario `address_commands` issues table commands over SPI under traffic on all twelve ports. There the longest wait was 8 core cycles (10 at seeds 2 and 3, commit 0a51081) and the `$error` check never fired, but random traffic does not come near the worst case.
 - The fill figures are one fill each. The refusal rate over many fills was not measured here.
 - The model shares its author with the RTL. The directed cases in `rules` and `commands` carry expected values written out in the testbench to guard against a shared misreading.
