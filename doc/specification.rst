@@ -1533,6 +1533,12 @@ mgmt_clk cycles (10.2 µs). The core and transmit resets are released through
 locked. The raw lock output also asserts both resets directly, because a lost
 reference stops mgmt_clk as well and the filtered lock would then never fall.
 
+The core and transmit resets are not distributed from their ``reset_sync``
+directly. Each core unit, each port's FIFO sides and each transmit MAC take them
+from a flop of their own beside their logic, asserted with the reset and released
+one cycle after it, so that a reset net reaches a few flops instead of spanning the
+die. All copies of one reset are released in the same cycle.
+
 The soft reset bits of SOFT_RESET are flops in mgmt_clk. The core and transmit bits
 feed their domains' asynchronous reset requests, and the receive port bits reach
 the clock monitor through a synchronizer in core_clk, which holds the port.

@@ -44,6 +44,15 @@ module switch_core
   output frame_event_t                frame_event
 );
 
+  // RESET COPIES
+  // Every unit takes the core reset from a flop of its own, so that no reset
+  // net spans the die. All the copies are released in the same cycle.
+  localparam int RESET_COPIES = 14;
+
+  logic [RESET_COPIES-1:0] reset_copy;
+
+  reset_copy #(.WIDTH(RESET_COPIES)) u_reset_copy (.clk(clk), .reset(reset), .copy(reset_copy));
+
   // REGISTERS
   logic                         register_request;
   logic                         register_write;
@@ -57,7 +66,7 @@ module switch_core
 
   register_bridge_core u_bridge (
     .clk                 (clk),
-    .reset               (reset),
+    .reset               (reset_copy[0]),
     .bridge_request      (bridge_request),
     .bridge_write        (bridge_write),
     .bridge_address      (bridge_address),
@@ -82,7 +91,7 @@ module switch_core
 
   clock_monitor u_clock_monitor (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (reset_copy[1]),
     .activity_toggle (activity_toggle),
     .rx_soft_reset   (rx_soft_reset),
     .port_hold       (port_hold),
@@ -101,7 +110,7 @@ module switch_core
 
   cell_segmenter u_segmenter (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset_copy[2]),
     .rx_words_available (rx_words_available),
     .rx_read            (rx_read),
     .rx_read_word       (rx_read_word),
@@ -120,7 +129,7 @@ module switch_core
 
   port_arbiter u_arbiter (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (reset_copy[3]),
     .cell_ready     (cell_ready),
     .cell_tag       (cell_tag),
     .take_valid     (take_valid),
@@ -138,7 +147,7 @@ module switch_core
 
   parse_engine u_parse (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (reset_copy[4]),
     .announce_valid (announce_valid),
     .announce_port  (announce_port),
     .stream_tag     (stream_tag),
@@ -175,7 +184,7 @@ module switch_core
 
   address_table u_address (
     .clk                 (clk),
-    .reset               (reset),
+    .reset               (reset_copy[5]),
     .init_done           (address_ready),
     .request_valid       (table_request_valid),
     .request_vid         (table_request_vid),
@@ -229,7 +238,7 @@ module switch_core
 
   flow_table u_flow (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (reset_copy[6]),
     .init_done         (flow_ready),
     .port_config       (port_config),
     .result_valid      (result_valid),
@@ -260,9 +269,9 @@ module switch_core
   logic [FLOW_LATENCY:0] flow_expected;
 
   always_ff @(posedge clk) begin
-    if (reset) flow_expected <= '0;
+    if (reset_copy[13]) flow_expected <= '0;
     else       flow_expected <= {flow_expected[FLOW_LATENCY-1:0], result_valid};
-    if (!reset && flow_valid != flow_expected[FLOW_LATENCY-1])
+    if (!reset_copy[13] && flow_valid != flow_expected[FLOW_LATENCY-1])
       $error("flow result out of step with its parse result");
   end
   // synthesis translate_on
@@ -272,7 +281,7 @@ module switch_core
 
   forwarding #(.FLOW_LATENCY(FLOW_LATENCY)) u_forwarding (
     .clk                       (clk),
-    .reset                     (reset),
+    .reset                     (reset_copy[7]),
     .port_config               (port_config),
     .result_valid              (result_valid),
     .result                    (result),
@@ -330,7 +339,7 @@ module switch_core
 
   buffer_manager u_buffer (
     .clk                    (clk),
-    .reset                  (reset),
+    .reset                  (reset_copy[8]),
     .init_done              (buffer_ready),
     .slot_phase             (slot_phase),
     .stream_tag             (stream_tag),
@@ -381,7 +390,7 @@ module switch_core
 
   egress_queues u_egress (
     .clk                  (clk),
-    .reset                (reset),
+    .reset                (reset_copy[9]),
     .init_done            (egress_ready),
     .enqueue_valid        (enqueue_valid),
     .enqueue_descriptor   (enqueue_descriptor),
@@ -405,7 +414,7 @@ module switch_core
 
   egress_scheduler u_scheduler (
     .clk                    (clk),
-    .reset                  (reset),
+    .reset                  (reset_copy[10]),
     .slot_phase             (slot_phase),
     .queue_ready            (queue_ready),
     .pick_valid             (pick_valid),
@@ -443,7 +452,7 @@ module switch_core
 
   statistics u_statistics (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset_copy[11]),
     .init_done          (statistics_ready),
     .frame_event_valid  (frame_event_valid),
     .frame_event        (frame_event),
@@ -462,7 +471,7 @@ module switch_core
 
   core_registers u_registers (
     .clk                       (clk),
-    .reset                     (reset),
+    .reset                     (reset_copy[12]),
     .register_request          (register_request),
     .register_write            (register_write),
     .register_address          (register_address),
@@ -511,7 +520,7 @@ module switch_core
 
   // READY
   always_ff @(posedge clk) begin
-    if (reset) core_ready <= 1'b0;
+    if (reset_copy[13]) core_ready <= 1'b0;
     else       core_ready <= buffer_ready && egress_ready && address_ready && flow_ready
                           && statistics_ready;
   end

@@ -72,6 +72,13 @@ module rx_port #(
     .discard_count_gray (discard_count_gray)
   );
 
+  // CORE RESET COPY
+  // The FIFO's read side takes the core reset from a flop of its own, so
+  // that the core reset net does not run from port to port.
+  logic core_reset_copy;
+
+  reset_copy u_core_reset_copy (.clk(core_clk), .reset(core_reset), .copy(core_reset_copy));
+
   rx_fifo u_rx_fifo (
     .write_clk           (rx_clk),
     .write_reset_request (rx_reset),
@@ -82,7 +89,7 @@ module rx_port #(
     .write_open          (fifo_open),
     .write_room_short    (fifo_room_short),
     .read_clk            (core_clk),
-    .read_reset_request  (core_reset),
+    .read_reset_request  (core_reset_copy),
     .read_request        (read_request),
     .read_word           (read_word),
     .words_available     (words_available)

@@ -57,9 +57,18 @@ module tx_port
 
   assign write_ends_frame = write_beat.last_cell && (write_beat.second || !long_cell);
 
+  // RESET COPIES
+  // The port takes both resets from flops of its own, so that no reset net
+  // runs from port to port.
+  logic core_reset_copy;
+  logic tx_reset_copy;
+
+  reset_copy u_core_reset_copy (.clk(core_clk), .reset(core_reset), .copy(core_reset_copy));
+  reset_copy u_tx_reset_copy   (.clk(tx_clk),   .reset(tx_reset),   .copy(tx_reset_copy));
+
   tx_fifo u_tx_fifo (
     .write_clk           (core_clk),
-    .write_reset_request (core_reset),
+    .write_reset_request (core_reset_copy),
     .write_enable        (write_enable),
     .write_data          (write_data),
     .write_beat          (write_beat),
@@ -68,7 +77,7 @@ module tx_port
     .write_open          (open),
     .cells_drained       (cells_drained),
     .read_clk            (tx_clk),
-    .read_reset_request  (tx_reset),
+    .read_reset_request  (tx_reset_copy),
     .read_pop            (fifo_pop),
     .read_shift          (fifo_shift),
     .pop_rule_next       (pop_rule_next),
@@ -86,7 +95,7 @@ module tx_port
 
   tx_mac u_tx_mac (
     .clk              (tx_clk),
-    .reset            (tx_reset),
+    .reset            (tx_reset_copy),
     .fifo_open        (fifo_open),
     .fifo_beats       (fifo_beats),
     .fifo_valid       (fifo_valid),

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 build=build/mac
 mkdir -p "$build"
 
-rtl="rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/ram_1r1w_dual_clock.sv
+rtl="rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/reset_copy.sv rtl/lib/ram_1r1w_dual_clock.sv
      rtl/lib/fifo_reset.sv rtl/mac/rgmii_rx.sv rtl/mac/rgmii_tx.sv rtl/mac/rx_mac.sv rtl/mac/rx_fifo.sv rtl/mac/rx_port.sv
      rtl/mac/tx_fifo.sv rtl/mac/tx_mac.sv rtl/mac/tx_port.sv rtl/top/clock_reset.sv"
 models="sim/ecp5/DELAYG.sv sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv sim/ecp5/EHXPLLL.sv sim/ecp5/DCCA.sv"
