@@ -1934,7 +1934,7 @@ these figures do not yet judge the estimates, and grade 7 was not run.
 Model checking
 --------------
 
-Two Murphi models in ``murphi/`` are run by ``make model`` outside CI with rumur.
+Three Murphi models in ``murphi/`` are run by ``make model`` outside CI with rumur.
 The run record with sizes, state counts and the earlier runs that changed the models
 is ``runs/murphi-models.md``.
 
@@ -1969,11 +1969,27 @@ Both context banks use one module, so the model covers both. It leaves out the w
 table and the carried bytes, single-cell frames, the allocation link write and the
 chain walk reads of the link RAM.
 
+The address table model (``address_table.m``) follows the table's read-modify-write
+pipeline cycle by cycle, with the memories, their undefined word on a read of the set
+being written, the fabric registers, ``recent``, the stash and the patch state, and
+only the three bypasses of "Address table". It runs with two sets of one way in each
+table, one stash entry, three keys and two ports, against a ghost table that takes
+each operation whole in slot order. The full mix of frames, aging visits and
+commands did not finish within five minutes, so it is checked in three runs of two
+kinds each (frames and visits, frames and commands, visits and commands). It leaves
+out a window that holds all three kinds, refusals, more than one way or stash entry,
+the lookup and read-slot commands and the aging timer.
+
 In the final recorded run every passing model found no error with its covers hit,
 and each deliberately broken variant (no forwarding, forwarding at the loop input
 only, no compare in the read stage, a loop of three stages, an abort that drops its
-chain, a walk that reads a link after the free) was caught. Each counterexample is
-kept as a directed case in ``tests/cases/murphi_*.txt``. The buffer unit test replays
+chain, a walk that reads a link after the free, and in the address table no
+forwarding of the deciding slot's set, no forwarding of ``recent``, no destination
+patch and a patch without its index check) was caught. Each counterexample of the
+first two models is kept as a directed case in ``tests/cases/murphi_*.txt``. Those of
+the address table are not. Its unit test plants the first three of its faults
+(``no_recent_forwarding``, ``no_older_forwarding``, ``recent_patch_ignores_write``)
+and catches each, and the fourth has no planted fault. The buffer unit test replays
 the abort and read-count cases and the parse unit test the three context cases, and
 each replay fails on a copy with its fix taken out (``make buffer-mutants`` and
 ``make parse-mutants``). The case of the walk that reads a link after the free is

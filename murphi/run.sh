@@ -112,6 +112,26 @@ check read_count_no_forwarding_ownership rmw_pipelines \
   'invariant "no lost increment" failed' \
   CHECK_CONTEXT=false FORWARDING=false CHECK_DATA=false || failures=$((failures + 1))
 
+# ADDRESS TABLE PIPELINE
+check address_learning address_table pass \
+  WRITES=false DELETES=false || failures=$((failures + 1))
+check address_commands address_table pass \
+  VISITS=false || failures=$((failures + 1))
+check address_command_aging address_table pass \
+  FRAMES=false || failures=$((failures + 1))
+check address_no_decided_forwarding address_table \
+  "learn or command outcome differs from sequential execution" \
+  WRITES=false DELETES=false FORWARD_DECIDED=false || failures=$((failures + 1))
+check address_no_recent_forwarding address_table \
+  "undefined word reaches a compare" \
+  WRITES=false DELETES=false FORWARD_RECENT=false || failures=$((failures + 1))
+check address_no_destination_patch address_table \
+  "lookup result differs from sequential execution" \
+  WRITES=false DELETES=false PATCH_DESTINATION=false || failures=$((failures + 1))
+check address_patch_without_index_check address_table \
+  "lookup result differs from sequential execution" \
+  WRITES=false DELETES=false PATCH_INDEX_CHECK=false || failures=$((failures + 1))
+
 if [ $failures -ne 0 ]; then
   echo "$failures check(s) failed" >&2
   exit 1

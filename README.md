@@ -33,6 +33,7 @@ RGMII timing budgets in doc/rgmii_timing.rst. Run records are under runs/.
 Tools expected on the path: yosys (with read_slang), yosys-config, nextpnr-ecp5, ecppack,
 verilator 5, iverilog 13, g++, python3 and make, with the Trellis database under
 /usr/local/share/trellis. `.ci/run` installs the Debian packages and checks the rest.
+`make model` also needs rumur (Debian package rumur), which CI does not use.
 
 The test command, which CI runs:
 
