@@ -10,7 +10,7 @@ FWD_ADDRESS    := rtl/switch_pkg.sv rtl/lib/ram_1r1w.sv rtl/lib/set_hash.sv rtl/
 FWD_SEGMENTER_TESTS := line_rate_65 overspeed_65 line_rate_64 line_rate_1518 mixed backlog back_to_back aborts core_reset \
                        alignments
 FWD_ADDRESS_TESTS   := rules same_set moves fill aging commands static write_fill learn_write mixed aging_time \
-                       stash_aging busy_slots
+                       stash_aging slot_pairs busy_slots
 
 FWD_VERILATE := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 

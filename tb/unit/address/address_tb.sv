@@ -84,7 +84,7 @@ module address_tb;
   logic [59:0] removed_stash_key;        // stash entry that a visit removed
   bit          stash_removal;
 
-  function automatic logic [19:0] hashes(input logic [59:0] key);
+  function automatic logic [31:0] address_crc(input logic [59:0] key);
     /* verilator no_inline_task */
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
@@ -94,6 +94,13 @@ module address_tb;
       crc = {crc[30:0], 1'b0};
       if (feedback) crc = crc ^ 32'h04C1_1DB7;
     end
+    return crc;
+  endfunction
+
+  function automatic logic [19:0] hashes(input logic [59:0] key);
+    /* verilator no_inline_task */
+    logic [31:0] crc;
+    crc = address_crc(key);
     return {crc[25:16], crc[9:0]};
   endfunction
 
@@ -461,6 +468,8 @@ module address_tb;
   longint last_frame_issue;
   int     last_frame_set;
   longint visit_cycles [$];
+  longint frame_issues [$];
+  longint command_issues [$];
   longint last_issue;
 
   command_t        command_sent [$];
@@ -508,6 +517,7 @@ module address_tb;
                            expected.destinations));
           expected_queue.push_back(expected);
           issued.push_back(entry);
+          frame_issues.push_back(cycle);
           last_frame_issue = cycle;
           last_frame_set   = hashes(source_key) % SETS;
         end
@@ -518,6 +528,7 @@ module address_tb;
         end else begin
           model_command(command_sent.pop_front(), expected);
           command_expected.push_back(expected);
+          command_issues.push_back(cycle);
         end
       end else begin
         int index;
@@ -1318,6 +1329,274 @@ module address_tb;
     aging_time = 2;
   endtask
 
+  // SLOT PAIRS
+  // An operation followed by frames in the next two slots, two and four
+  // cycles after it. Both read their sets before the operation writes.
+  localparam int                   LOOKING_PORT = 11;
+  localparam logic [47:0]          GROUP_SOURCE = 48'h0100_5E00_0001;
+  localparam logic [NUM_PORTS-1:0] ALL_PORTS    = {NUM_PORTS{1'b1}};
+
+  int followed;             // operations with both frames in the next two slots
+
+  // A frame with a group source learns nothing and only looks its
+  // destination up. A negative owner means a miss.
+  function automatic sent_t lookup_frame(input logic [59:0] key, input int owner);
+    sent_t entry;
+    entry          = '0;
+    entry.frame    = make_frame(LOOKING_PORT, key[47:0], GROUP_SOURCE, 0, 0, END_GOOD);
+    entry.directed = 1'b1;
+    entry.vid      = key[59:48];
+    if (owner < 0) begin
+      entry.action       = ACTION_FLOOD;
+      entry.destinations = ALL_PORTS & ~(NUM_PORTS'(1) << LOOKING_PORT);
+    end else begin
+      entry.action       = ACTION_UNICAST;
+      entry.destinations = NUM_PORTS'(1) << owner;
+    end
+    return entry;
+  endfunction
+
+  function automatic sent_t learn_frame(input logic [59:0] key, input int port);
+    sent_t entry;
+    entry              = '0;
+    entry.frame        = make_frame(port, 48'hFFFF_FFFF_FFFF, key[47:0], 0, 0, END_GOOD);
+    entry.directed     = 1'b1;
+    entry.action       = ACTION_FLOOD;
+    entry.destinations = ALL_PORTS & ~(NUM_PORTS'(1) << port);
+    entry.vid          = key[59:48];
+    entry.learn        = 1'b1;
+    return entry;
+  endfunction
+
+  // Called on a falling edge, drives the frame in that cycle
+  task automatic drive_frame(input sent_t entry);
+    entry.settings = port_config;
+    entry.flow     = NO_FLOW;
+    sent.push_back(entry);
+    result          = entry.frame;
+    result_valid    = 1'b1;
+    flow_for_result = NO_FLOW;
+    @(negedge clk);
+    result_valid = 1'b0;
+  endtask
+
+  task automatic check_followers(input longint operation, input int first, input string what);
+    longint gap_first, gap_second;
+    while (frame_issues.size() < first + 2) @(negedge clk);
+    gap_first  = frame_issues[first] - operation;
+    gap_second = frame_issues[first + 1] - operation;
+    if (gap_first == 2 && gap_second == 4) followed++;
+    else fail($sformatf("%s: frames issued %0d and %0d cycles after the operation", what, gap_first, gap_second));
+  endtask
+
+  task automatic frame_slots(input sent_t operation, input sent_t first, input sent_t second, input string what);
+    int frames;
+    frames = frame_issues.size();
+    push_frame(operation.frame, NO_FLOW, operation, 2);
+    push_frame(first.frame, NO_FLOW, first, 2);
+    push_frame(second.frame, NO_FLOW, second, 2);
+    while (frame_issues.size() <= frames) @(negedge clk);
+    check_followers(frame_issues[frames], frames + 1, what);
+  endtask
+
+  // A frame whose request comes one cycle after command_valid issues in the
+  // slot after the command.
+  task automatic command_slots(input command_t command, input sent_t first, input sent_t second, input string what);
+    int frames, commands, previous;
+    frames   = frame_issues.size();
+    commands = command_issues.size();
+    previous = answered;
+    @(negedge clk);
+    drive_command(command);
+    @(negedge clk);
+    command_valid = 1'b0;
+    drive_frame(first);
+    @(negedge clk);
+    drive_frame(second);
+    for (int waited = 0; answered == previous && waited < 200; waited++) @(negedge clk);
+    if (answered == previous) fail($sformatf("%s: command never answered", what));
+    else                      check_followers(command_issues[commands], frames, what);
+  endtask
+
+  // A frame driven in the first cycle of visit_due issues in the slot after
+  // the visit, whether the visit starts in that cycle or the next.
+  task automatic visit_slots(input int index, input sent_t first, input sent_t second, input string what);
+    int frames, visits;
+    @(negedge clk);
+    while (int'(stations.visit_index) != index) @(negedge clk);
+    frames = frame_issues.size();
+    visits = visit_cycles.size();
+    while (!stations.visit_due) @(negedge clk);
+    drive_frame(first);
+    @(negedge clk);
+    drive_frame(second);
+    check_followers(visit_cycles[visits], frames, what);
+    compare_tables();
+  endtask
+
+  task automatic expect_slot(input logic [59:0] key, input int expected, input string what);
+    int slot;
+    model_find(key, slot);
+    if (slot != expected) fail($sformatf("%s at slot %0d, expected %0d", what, slot, expected));
+  endtask
+
+  // The model CRC and the table hash against the test vectors
+  task automatic check_hash(input logic [59:0] key, input logic [31:0] crc, input int set_a, input int set_b);
+    @(negedge clk);
+    command_key = key;
+    @(negedge clk);
+    if (address_crc(key) != crc || hashes(key) != {10'(set_b), 10'(set_a)} ||
+        stations.command_hashes != {10'(set_b), 10'(set_a)})
+      fail($sformatf("key %015h: CRC %08h, table sets %0d and %0d, expected %08h, %0d and %0d", key,
+                     address_crc(key), stations.command_hashes[9:0], stations.command_hashes[19:10], crc, set_a,
+                     set_b));
+  endtask
+
+  task automatic run_slot_pairs();
+    logic [59:0] crowd [$];
+    logic [59:0] station;
+    logic [19:0] hash, group;
+    int          set_a, set_b, start, station_owner;
+    int          owner [10];
+    int          written [6] = '{0, 1, 8, 2, 3, 9};     // deleted ones first
+    int          sweep_order [$];
+
+    check_hash({12'd1, 48'h0011_2233_4455}, 32'hAAF9_36F0, 752, 761);
+    check_hash({12'd1, 48'hFFFF_FFFF_FFFF}, 32'hBC21_C9C6, 454, 33);
+    check_hash({12'd0, 48'h0000_0000_0000}, 32'h3644_79D8, 472, 580);
+    check_hash({12'd4095, 48'h0200_0000_0001}, 32'h5AAF_C429, 41, 687);
+
+    // The sweep stands still until the visit cases
+    aging_time = 0;
+    repeat (4) @(negedge clk);
+    start = stations.visit_index;
+
+    // Ten stations in sets A and B, which the sweep reaches after the stash
+    // entries and which differ from the sets of the group source, and one
+    // station in set B of table a
+    find_kernel();
+    group = hashes({12'd1, GROUP_SOURCE});
+    do begin
+      crowd_keys(12'd1, 10, crowd);
+      hash  = hashes(crowd[0]);
+      set_a = hash[9:0];
+      set_b = hash[19:10];
+    end while (set_a == set_b || set_a < STASH || set_b < STASH || set_a <= start || set_b <= start ||
+               int'(group[9:0]) inside {set_a, set_b} || int'(group[19:10]) inside {set_a, set_b});
+    do begin
+      station = {12'd1, random_station()};
+      hash    = hashes(station);
+    end while (int'(hash[9:0]) != set_b || int'(hash[19:10]) inside {set_a, set_b});
+
+    // Inserts alternate between table a and table b, then fill the stash
+    for (int index = 0; index < 10; index++) begin
+      owner[index] = index;
+      frame_slots(learn_frame(crowd[index], index), lookup_frame(crowd[index], index),
+                  lookup_frame(crowd[index], index), $sformatf("insert of station %0d", index));
+    end
+    owner[1]      = 5;
+    station_owner = 10;
+    frame_slots(learn_frame(crowd[1], 5), learn_frame(station, 10), lookup_frame(crowd[1], 5),
+                "insert into set B of table a after a move in set B of table b");
+    settle();
+    expect_slot(crowd[0], set_a * 4, "station 0");
+    expect_slot(crowd[1], 4096 + set_b * 4, "station 1");
+    expect_slot(crowd[2], set_a * 4 + 1, "station 2");
+    expect_slot(crowd[3], 4096 + set_b * 4 + 1, "station 3");
+    expect_slot(crowd[8], 8192, "station 8");
+    expect_slot(crowd[9], 8193, "station 9");
+    expect_slot(station, set_b * 4, "station in set B of table a");
+    compare_tables();
+
+    // Moves, then refreshes
+    for (int round = 0; round < 2; round++)
+      for (int index = 0; index < 10; index++) begin
+        if (round == 0) owner[index] = (index + 3) % LOOKING_PORT;
+        frame_slots(learn_frame(crowd[index], owner[index]), lookup_frame(crowd[index], owner[index]),
+                    lookup_frame(crowd[index], owner[index]),
+                    $sformatf("%s of station %0d", round == 0 ? "move" : "refresh", index));
+      end
+    settle();
+    compare_tables();
+
+    // Moves in set B of one table next to a move in set B of the other
+    frame_slots(learn_frame(crowd[3], 7), learn_frame(station, 9), lookup_frame(station, 9),
+                "table a in the slot after table b");
+    frame_slots(learn_frame(station, 2), learn_frame(crowd[5], 0), lookup_frame(crowd[5], 0),
+                "table b in the slot after table a");
+    frame_slots(learn_frame(crowd[7], 1), lookup_frame(crowd[7], 1), learn_frame(station, 6),
+                "table a two slots after table b");
+    frame_slots(learn_frame(station, 3), lookup_frame(station, 3), learn_frame(crowd[1], 8),
+                "table b two slots after table a");
+    owner[3]      = 7;
+    owner[5]      = 0;
+    owner[7]      = 1;
+    owner[1]      = 8;
+    station_owner = 3;
+    settle();
+    compare_tables();
+
+    // Deletes, then writes of the deleted keys and of present ones
+    command_slots({DELETE, crowd[0], 5'd0, 14'd0}, lookup_frame(crowd[0], -1), lookup_frame(crowd[0], -1),
+                  "delete in table a");
+    command_slots({DELETE, crowd[1], 5'd0, 14'd0}, lookup_frame(crowd[1], -1), lookup_frame(crowd[1], -1),
+                  "delete in table b");
+    command_slots({DELETE, crowd[8], 5'd0, 14'd0}, lookup_frame(crowd[8], -1), lookup_frame(crowd[8], -1),
+                  "delete in the stash");
+    foreach (written[index]) begin
+      owner[written[index]] = 4 + index;
+      command_slots({WRITE, crowd[written[index]], 5'(4 + index), 14'd0}, lookup_frame(crowd[written[index]], 4 + index),
+                    lookup_frame(crowd[written[index]], 4 + index),
+                    $sformatf("write of %s station %0d", index < 3 ? "deleted" : "present", written[index]));
+    end
+    settle();
+    expect_slot(crowd[0], set_a * 4, "station 0 written again");
+    expect_slot(crowd[1], 4096 + set_b * 4, "station 1 written again");
+    expect_slot(crowd[8], 8192, "station 8 written again");
+    compare_tables();
+
+    // Two sweeps. The first clears every age bit and the second removes the
+    // stations that were not learned since. A learn two slots after the visit
+    // of the other table's set with its index catches a forwarded set of the
+    // wrong table, because only a visit changes the set it did not write.
+    aging_time = 2;
+    sweep_order = '{0, 1, set_a, set_b, SETS + set_a, SETS + set_b};
+    sweep_order.sort() with ((item - start + 2 * SETS) % (2 * SETS));
+    for (int sweep = 0; sweep < 2; sweep++)
+      foreach (sweep_order[position]) begin
+        int index;
+        index = sweep_order[position];
+        if (index < STASH) begin
+          visit_slots(index, lookup_frame(crowd[8 + index], sweep == 0 ? owner[8 + index] : -1),
+                      lookup_frame(crowd[8 + index], sweep == 0 ? owner[8 + index] : -1),
+                      $sformatf("sweep %0d, stash entry %0d", sweep + 1, index));
+        end else if (index == set_a) begin
+          visit_slots(index, lookup_frame(crowd[0], owner[0]), lookup_frame(crowd[2], sweep == 0 ? owner[2] : -1),
+                      $sformatf("sweep %0d, set A of table a", sweep + 1));
+        end else if (index == set_b) begin
+          owner[1] = sweep == 0 ? 1 : 6;
+          visit_slots(index, lookup_frame(station, sweep == 0 ? station_owner : -1), learn_frame(crowd[1], owner[1]),
+                      $sformatf("sweep %0d, set B of table a", sweep + 1));
+        end else if (index == SETS + set_a && sweep == 0) begin
+          owner[0] = 7;
+          visit_slots(index, lookup_frame(crowd[4], owner[4]), learn_frame(crowd[0], owner[0]),
+                      "sweep 1, set A of table b");
+        end else if (index == SETS + set_a) begin
+          owner[0] = 0;
+          visit_slots(index, learn_frame(crowd[0], owner[0]), lookup_frame(crowd[0], owner[0]),
+                      "sweep 2, set A of table b");
+        end else begin
+          visit_slots(index, lookup_frame(crowd[3], sweep == 0 ? owner[3] : -1),
+                      lookup_frame(sweep == 0 ? crowd[5] : crowd[1], sweep == 0 ? owner[5] : owner[1]),
+                      $sformatf("sweep %0d, set B of table b", sweep + 1));
+        end
+      end
+
+    $display("  slot pairs: sets A %0d and B %0d, %0d operations with frames 2 and 4 cycles after them", set_a,
+             set_b, followed);
+    if (followed != 56) fail($sformatf("%0d of 56 operations had frames in both slots after them", followed));
+  endtask
+
   // Commands among bursts of back-to-back frames, each burst followed by one
   // free slot. At the port rate no more than 24 frames fill any 25 slots.
   task automatic run_busy_slots();
@@ -1433,6 +1712,7 @@ module address_tb;
       "learn_write": run_learn_write();
       "mixed":       run_mixed();
       "stash_aging": run_stash_aging();
+      "slot_pairs":  run_slot_pairs();
       "busy_slots":  run_busy_slots();
       "aging_time":  run_aging_time();
       "aging_rate":  run_aging_rate();

@@ -120,11 +120,14 @@ Decisions come in parse-result order, 9 or 10 cycles after the parse result with
 | learn_write | 72 trials of a learn and a write to one key, the write from 4 cycles before to 4 after the learn's request, static and not | one entry per key, the later one wins, learn first in the same cycle |
 | mixed | 400 random commands between bursts of 12 frames every 26 slots | longest command 32 cycles |
 | stash_aging | a station in stash entry n learned in the slot right after the visit of set n of table a that removes it, with a way free in its sets | the learn misses the removed entry and takes the free way, 2 of 2 attempts landed in that slot |
+| slot_pairs | the four hash test vectors in the model and the table, then inserts, moves, refreshes, deletes, writes and aging visits in a way of table a, a way of table b and the stash, each followed by frames in the next two slots that look the key up or learn into the set of the other table with the same index | 56 of 56 operations with frames 2 and 4 cycles after them, 147 decisions |
 | busy_slots | 300 random commands among bursts of 24 frames in consecutive slots, each followed by one free slot | longest command 56 cycles |
 | aging_time | visit times for `aging_time` 1, 2, 7, 3 and 5 against the exact schedule, and 0 | at most 1.8 cycles off over 60 visits, no visit at 0 |
 | aging_rate | built with `CORE_HZ` 78,125,000, 256 visits at `aging_time` 1 | 38,146.97 cycles a visit on average, at most 1.9 cycles off |
 
-A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. With the forwarding into the fabric registers, five rows follow their logic to new lines: `no_recent_forwarding` (the set of slot s - 2), `no_older_forwarding` (the set in `recent`), `older_from_table_a` (the recent set taken for the wrong table), `recent_patch_ignores_write` and `stash_patch_ignores_aging` (now on the destination patch, since the source side has none). In the last run 27 of the 29 faults were caught. `stash_patch_ignores_aging` and `older_from_table_a` were missed: no scenario looks up a stash station in the slot after an aging visit removes it, or learns into a table a set whose index equals that of a table b set written two slots before. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
+A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. With the forwarding into the fabric registers, five rows follow their logic to new lines: `no_recent_forwarding` (the set of slot s - 2), `no_older_forwarding` (the set in `recent`), `older_from_table_a` (the recent set taken for the wrong table), `recent_patch_ignores_write` and `stash_patch_ignores_aging` (now on the destination patch, since the source side has none). In the last run 29 of the 29 faults were caught. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
+
+`stash_patch_ignores_aging` and `older_from_table_a` are caught by slot_pairs alone. The second fault shows only after an aging visit of table b. Such a visit ages the table a set of the same index without writing it, and the fault forwards that aged set into the source words of a learn two slots later. After a frame or a command the table a set in `recent` equals the memory word, so there the fault changes nothing. slot_pairs therefore moves a station of set A of table a two slots after the visit of set A of table b, while the other three ways of that set have a clear age bit, and the fault then erases them. slot_pairs checks the issue cycle of every operation and of the two frames after it, so a change in the request or visit timing fails the scenario instead of moving its cases apart. Its key placements and the hits, ports and misses of its lookups are typed in, and the model must agree with them.
 
 ## Out-of-context results
 
@@ -189,7 +192,6 @@ The LUT count is 2.0 times the 3,500 of the plan. The command port costs its key
 ## Open points
 
 - Only seed 1 was run on each grade with the present version.
-- Two planted faults on the new forwarding are missed (see Testbench).
 - The command wait bound rests on the twelve-slot service of the arbiter and on an estimate of about 250 ns for the spread of the delay from the wire to a full cell. Neither was measured here, and `busy_slots` drives the table directly, not through the cell stream. The top-level scenario `address_commands` issues table commands over SPI under traffic on all twelve ports. There the longest wait was 8 core cycles (10 at seeds 2 and 3, commit 0a51081) and the `$error` check never fired, but random traffic does not come near the worst case.
 - The fill figures are one fill each. The refusal rate over many fills was not measured here.
-- The model shares its author with the RTL. The directed cases in `rules` and `commands` carry expected values written out in the testbench to guard against a shared misreading.
+- The model shares its author with the RTL. The directed cases in `rules`, `commands` and `slot_pairs` carry expected values written out in the testbench to guard against a shared misreading.
