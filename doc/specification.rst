@@ -149,7 +149,10 @@ unsent cells.
 The scheduler picks one port per slot among the ports that hold a credit and have
 a queued frame. A port in the middle of a frame is preferred, and ports of equal
 standing are served round robin from the port after the last pick. A port is not
-picked in the slot right after it starts a frame. A transmit MAC starts a frame
+picked in the slot right after it starts a frame. The grant is found and registered
+in the first cycle of a slot and the pick is made from it in the second, so the
+credit and busy updates of the pick start from flops and no slot is lost. A
+transmit MAC starts a frame
 once both beats of its first cell are in the FIFO and the 12-byte gap has passed.
 The next cell of a frame then arrives in time:
 
@@ -180,6 +183,40 @@ close lasting longer than its two-beat pipeline. The FIFO reset holds ``tx_open`
 for at least five core cycles (three reset stages and a two-stage synchronizer), and a
 close of one cycle right after a select would let the second beat of a cancelled cell
 into the reopened FIFO.
+
+The write sides of the transmit FIFOs are placed beside their ports at the die edge,
+and the scheduler is central. The scheduler therefore registers ``tx_open`` and
+``tx_cells_drained`` once at its inputs, and every decision inside it uses only these
+copies. To the scheduler a FIFO then closes one cycle later than it does and reopens
+one cycle later, after a close of the same length. We checked each rule against that
+shift:
+
+* Credits. A drained cell returns its credit one cycle later. A late credit can only
+  hold back a pick, never allow one past the four cell places.
+* Credit hold. A pick in the first cycle of a close can still charge a credit. In the
+  next cycle the copy of ``tx_open`` is low and the count is set to four. Both flags
+  are cleared by the same FIFO reset, so both copies fall on the same edge. Nothing is
+  written in the cycle between the reopen and the reopen of the copy, so the drain
+  count cannot move then, and the port reopens with exactly four credits.
+* Pick cancel. The pick is cancelled when the copy is low at the pick or in the cycle
+  after it, and the select writes only while the copy is high. A close that begins in
+  the select cycle is seen one cycle after the select. The two beats of that cell are
+  still in the read pipeline then, and every pipeline stage drops its beat while the
+  copy is low.
+* Beats in a FIFO that has just closed. A beat can still reach ``tx_write`` in the
+  first cycle of a close. The FIFO takes a write only while its own
+  ``tx_open`` is high, so it discards that beat itself, and its reset has already
+  cleared its pointers.
+* Reset rules. ``tx_open`` is still low in the first core cycle after a transmit FIFO's
+  write side leaves reset, and its copy is low for one cycle more. ``tx_write`` is
+  registered from the copy, so no beat can be written in that cycle or the one after
+  it. The five-cycle close is five cycles of the copy as well, longer than the two-beat
+  pipeline.
+* Frames lost to a transmit reset. A frame is started only while the copy is high, so
+  the frames lost are those picked before the copy fell. That includes a frame picked
+  in the first cycle of the close, exactly as if the reset had arrived one core cycle
+  (12.8 ns) later. The reset is asynchronous to the core, so this is not visible at the
+  ports. Queued frames stay queued and are sent whole after the reopen.
 
 Clocks
 ------
@@ -1442,7 +1479,33 @@ that advance by at most one per cycle of their own clock. The core synchronizes 
 Gray value with two flops, converts it to binary, and adds the difference from the
 value it saw last (modulo 2^16) to the 64-bit counter. Every such source is visited
 at least once every 256 core cycles (3.3 µs), in which no MAC counter can advance by
-more than 410, so no count is lost. Counter 17 and the ECC counts are collected the
+more than 410, so no count is lost.
+
+The sources of a bank are spread over the die, so a visit takes a source in two
+registered steps. The first cycle takes the source of the index within each group of
+four sources into that group's register, and the second takes the group's register
+into the sample register. A visit then converts the sample and waits for a free issue
+cycle. An event update takes at most every second issue cycle and a register read at
+most one cycle per access, so the wait is at most four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Cycles
+   * - Group register, sample register, convert
+     - 3
+   * - Wait for an issue cycle (update, read, update, issue)
+     - 4
+   * - Visit
+     - 7
+   * - Round of the largest bank, 26 sources
+     - 182
+
+A round takes at most 182 core cycles (2.33 µs), within the 256 cycles. A 16-bit
+counter that advances once per cycle of its 125 MHz clock moves by at most 292 in that
+time, and it would take 65,536 cycles (524 µs) to wrap. Counter 17 and the ECC counts are collected the
 same way from 16-bit binary counters in core_clk, which a core reset clears. The MAC counters have no reset, so a
 port or transmit reset never moves them backwards, and after a core reset the core
 takes the first value it sees from each as its starting point. A transmit MAC

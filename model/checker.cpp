@@ -10,8 +10,10 @@ namespace {
 constexpr int PRINT_LIMIT = 100;
 
 // A frame started up to this many core cycles after a transmit reset is
-// reported is lost as well. The scheduler registers its candidates a cycle
-// ahead, and the reset edge can share a time step with a core edge.
+// reported is lost as well. The scheduler sees tx_open through a register of
+// its own and registers its grant a cycle ahead of the pick, so the last such
+// pick leaves three core edges after the report, or four when the reset edge
+// shares a time step with a core edge.
 constexpr long TX_RESET_PICK_WINDOW = 4;
 
 // The end of a frame cut by a transmit reset reaches the pins within a few

@@ -3,6 +3,7 @@ module rgmii_sink #(
   parameter int PORT = 0
 ) (
   input  logic       phy_reset_n,
+  input  logic       tx_reset,          // transmit domain, which may cut a frame in its preamble
   input  logic       txc,
   input  logic       tx_ctl,
   input  logic [3:0] txd,
@@ -36,7 +37,7 @@ module rgmii_sink #(
     if (state == DATA) begin
       model_tx_end(PORT, int'(frame_error));
       frames_received++;
-    end else begin
+    end else if (!tx_reset) begin
       tb_error(ERROR_MONITOR, $sformatf("port %0d: TX_EN dropped before the SFD", PORT));
     end
     state      = IDLE;

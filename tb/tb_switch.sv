@@ -157,6 +157,7 @@ module tb_switch;
 
     rgmii_sink #(.PORT(port)) u_sink (
       .phy_reset_n     (phy_reset_n),
+      .tx_reset        (dut.tx_reset),
       .txc             (rgmii_txc[port]),
       .tx_ctl          (rgmii_tx_ctl[port]),
       .txd             (rgmii_txd[4*port +: 4]),
@@ -690,8 +691,8 @@ module tb_switch;
   // TRANSMIT FIFO RELEASE
   // A transmit FIFO's write side leaves reset closed. write_open (tx_open) comes from a synchronizer
   // that the same reset clears, so it is still low in the first core cycle after the release and
-  // rises two edges later at the earliest. The scheduler registers tx_write from tx_open and the FIFO
-  // takes a write only while open, so no beat can be written in that cycle. It is checked at every
+  // rises two edges later at the earliest. The scheduler registers tx_write from its own registered
+  // copy of tx_open and the FIFO takes a write only while open, so no beat can be written in that cycle. It is checked at every
   // release of every port, the one after power-up included.
   int tx_releases = 0;
 

@@ -46,6 +46,7 @@ module buffer_egress
 
   logic [NUM_PORTS-1:0]                queue_ready;
   logic                                pick_valid;
+  logic [NUM_PORTS-1:0]                pick_ports;
   logic [PORT_BITS-1:0]                pick_port;
   logic                                pick_new;
   logic [FRAME_BITS-1:0]               dequeue_frame;
@@ -120,6 +121,7 @@ module buffer_egress
     .queue_frames,
     .queue_ready,
     .pick_valid,
+    .pick_ports,
     .pick_port,
     .pick_new,
     .dequeue_frame,
@@ -134,6 +136,7 @@ module buffer_egress
     .slot_phase,
     .queue_ready,
     .pick_valid,
+    .pick_ports,
     .pick_port,
     .pick_new,
     .dequeue_frame,

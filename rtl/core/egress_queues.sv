@@ -21,6 +21,7 @@ module egress_queues
   // to and from the scheduler
   output logic [NUM_PORTS-1:0]                queue_ready,
   input  logic                                pick_valid,
+  input  logic [NUM_PORTS-1:0]                pick_ports,          // one-hot, with pick_valid
   input  logic [PORT_BITS-1:0]                pick_port,
   input  logic                                pick_new,
   output logic [FRAME_BITS-1:0]               dequeue_frame,
@@ -137,7 +138,7 @@ module egress_queues
     logic [1:0]                                top;
 
     assign joined  = link_valid && link_destinations[port];
-    assign leaving = dequeue && pick_port == PORT_BITS'(port);
+    assign leaving = pick_ports[port] && pick_new;
 
     // NEXT FRAME LINKS
     // Links are written in phase 1 and read in phase 0, never in one cycle,
@@ -224,7 +225,7 @@ module egress_queues
         logic [CELL_BITS-1:0] cells_joined;
         logic [CELL_BITS-1:0] cells_joined_picked;
         joined              = enqueue_valid && enqueue_destinations[port];
-        picked              = pick_valid && pick_port == PORT_BITS'(port);
+        picked              = pick_ports[port];
         cells_joined        = queue_cells[port] + CELL_BITS'(enqueue_descriptor.cell_count);
         cells_joined_picked = cells_joined - 1'b1;
         case ({joined, picked})

@@ -9,6 +9,7 @@ module egress_scheduler
   // queues
   input  logic [NUM_PORTS-1:0]                queue_ready,
   output logic                                pick_valid,
+  output logic [NUM_PORTS-1:0]                pick_ports,      // one-hot, with pick_valid
   output logic [PORT_BITS-1:0]                pick_port,
   output logic                                pick_new,
   input  logic [FRAME_BITS-1:0]               dequeue_frame,
@@ -43,6 +44,23 @@ module egress_scheduler
 
   localparam int CREDITS = 4;
 
+  // TRANSMIT FIFO STATE
+  // The FIFOs' write sides sit at the die edge beside their ports. Their flags
+  // are registered once here, and only these copies are used below, so every
+  // close and reopen is seen one cycle late and as a whole.
+  logic [NUM_PORTS-1:0]      fifo_open;
+  logic [NUM_PORTS-1:0][2:0] fifo_drained;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_open    <= '0;
+      fifo_drained <= '0;
+    end else begin
+      fifo_open    <= tx_open;
+      fifo_drained <= tx_cells_drained;
+    end
+  end
+
   // PORT STATE
   logic [NUM_PORTS-1:0][2:0]             credit;
   logic [NUM_PORTS-1:0][2:0]             drained_seen;
@@ -58,40 +76,61 @@ module egress_scheduler
   logic [NUM_PORTS-1:0][PORT_BITS-1:0]   source_port;
 
   // ARBITRATION
-  // Candidates are registered in phase 0 and the pick is made in phase 1. In
-  // between, credits and queues can only gain, so a registered candidate is
+  // The grant is registered in phase 0 and the pick is made in phase 1. In
+  // between, credits and queues can only gain, so a registered grant is
   // never stale in the unsafe direction. Ports in the middle of a frame go
   // first, and each group is served round robin from the port after the
   // last pick.
   logic [NUM_PORTS-1:0] continuing;
   logic [NUM_PORTS-1:0] starting;
-  logic [NUM_PORTS-1:0] requests;
-  logic [NUM_PORTS-1:0] upper_requests;
-  logic [NUM_PORTS-1:0] candidates;
+  logic [NUM_PORTS-1:0] upper_continuing;
+  logic [NUM_PORTS-1:0] upper_starting;
+  logic [NUM_PORTS-1:0] next_grant;
   logic                 candidates_new;  // no port is in the middle of a frame
   logic [NUM_PORTS-1:0] ending;          // one cell left in the frame
   logic [NUM_PORTS-1:0] above_last;      // ports after the last pick
-  logic [NUM_PORTS-1:0] up_to_grant;
   logic [NUM_PORTS-1:0] grant;
+  logic                 granted;
   logic                 choose;
   logic [PORT_BITS-1:0] chosen;
+
+  function automatic logic [NUM_PORTS-1:0] lowest(input logic [NUM_PORTS-1:0] ports);
+    logic [NUM_PORTS-1:0] result;
+    logic                 below;
+    result = '0;
+    below  = 1'b0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      result[port] = ports[port] && !below;
+      below        = below || ports[port];
+    end
+    return result;
+  endfunction
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       continuing[port] = busy[port] && credit[port] != 0 && !blocked[port];
       // A closed FIFO starts no frame, so frames queued during a transmit reset stay queued.
       starting[port]   = !busy[port] && queue_ready[port] && credit[port] != 0 && !blocked[port]
-                      && tx_open[port];
+                      && fifo_open[port];
     end
-    requests       = continuing != 0 ? continuing : starting;
-    upper_requests = requests & above_last;
+    upper_continuing = continuing & above_last;
+    upper_starting   = starting & above_last;
+
+    // The four round-robin choices are found side by side, and only the
+    // choice among them waits for the request flags.
+    if (upper_continuing != 0)    next_grant = lowest(upper_continuing);
+    else if (continuing != 0)     next_grant = lowest(continuing);
+    else if (upper_starting != 0) next_grant = lowest(upper_starting);
+    else                          next_grant = lowest(starting);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      candidates <= '0;
+      grant   <= '0;
+      granted <= 1'b0;
     end else if (!slot_phase) begin
-      candidates <= upper_requests != 0 ? upper_requests : requests;
+      grant   <= next_grant;
+      granted <= (continuing | starting) != 0;
     end
     if (!slot_phase) begin
       candidates_new <= continuing == 0;
@@ -101,25 +140,33 @@ module egress_scheduler
   end
 
   always_comb begin
-    up_to_grant = candidates ^ (candidates - 1'b1);
-    grant       = candidates & up_to_grant;
-    choose      = slot_phase && candidates != 0;
-    chosen      = '0;
+    choose = slot_phase && granted;
+    chosen = '0;
     for (int port = 0; port < NUM_PORTS; port++)
       if (grant[port]) chosen |= PORT_BITS'(port);
   end
 
-  // PICK REGISTER, valid in the two cycles after the pick
+  // PICK REGISTER, held in the two cycles after the pick
+  // pick_valid and pick_ports are flops of their own, because the queues
+  // decode them in every port and slot_phase reaches the whole core.
   logic pick_held;
   logic pick_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_held  <= 1'b0;
+      pick_valid <= 1'b0;
+      pick_ports <= '0;
       above_last <= '1;
-    end else if (slot_phase) begin
-      pick_held <= choose;
-      if (choose) above_last <= ~up_to_grant;
+    end else begin
+      pick_valid <= choose;
+      pick_ports <= choose ? grant : '0;
+      if (slot_phase) begin
+        pick_held <= choose;
+        if (choose)
+          for (int port = 0; port < NUM_PORTS; port++)
+            above_last[port] <= (grant & ((NUM_PORTS'(1) << port) - 1'b1)) != 0;
+      end
     end
     if (slot_phase) begin
       pick_port <= chosen;
@@ -128,16 +175,14 @@ module egress_scheduler
     end
   end
 
-  assign pick_valid = pick_held && !slot_phase;
-
   // A FIFO that closes at any time between the pick and the cell select
   // loses the credit of that pick, so the cell must not be written.
   logic [NUM_PORTS-1:0] open_at_pick;
   logic                 pick_cancel;
 
   always_ff @(posedge clk) begin
-    if (slot_phase) open_at_pick <= tx_open;
-    if (pick_valid) pick_cancel <= !open_at_pick[pick_port] || !tx_open[pick_port];
+    if (slot_phase) open_at_pick <= fifo_open;
+    if (pick_valid) pick_cancel <= !open_at_pick[pick_port] || !fifo_open[pick_port];
   end
 
   // CELL SELECT, in the second cycle after the pick
@@ -164,7 +209,7 @@ module egress_scheduler
   logic                  descriptor_last;
 
   assign select                = pick_held && slot_phase;
-  assign select_write          = tx_open[pick_port] && !pick_cancel
+  assign select_write          = fifo_open[pick_port] && !pick_cancel
                               && (pick_new || !discard[pick_port]);
   assign descriptor_last_bytes = dequeue_last_bytes;
   assign descriptor_last       = dequeue_single;
@@ -238,14 +283,14 @@ module egress_scheduler
         // restarts empty, so its credits and drain count restart too. The
         // rest of a frame cut by the close is read without credits, because
         // those cells are never written.
-        drained_seen[port] <= tx_cells_drained[port];
-        if (!tx_open[port])
+        drained_seen[port] <= fifo_drained[port];
+        if (!fifo_open[port])
           credit[port] <= 3'(CREDITS);
         else
-          credit[port] <= credit[port] + (tx_cells_drained[port] - drained_seen[port])
+          credit[port] <= credit[port] + (fifo_drained[port] - drained_seen[port])
                         - 3'(charged);
 
-        if (!tx_open[port])
+        if (!fifo_open[port])
           discard[port] <= 1'b1;
         else if (select && pick_new && select_write && pick_port == PORT_BITS'(port))
           discard[port] <= 1'b0;
@@ -324,9 +369,9 @@ module egress_scheduler
       data_info     <= '0;
       check_info    <= '0;
     end else begin
-      info_returned <= still_open(read_info, tx_open);
-      data_info     <= still_open(info_returned, tx_open);
-      check_info    <= still_open(data_info, tx_open);
+      info_returned <= still_open(read_info, fifo_open);
+      data_info     <= still_open(info_returned, fifo_open);
+      check_info    <= still_open(data_info, fifo_open);
     end
   end
 
@@ -349,7 +394,7 @@ module egress_scheduler
 
   always_ff @(posedge clk) begin
     if (reset) fixed_info <= '0;
-    else       fixed_info <= still_open(check_info, tx_open);
+    else       fixed_info <= still_open(check_info, fifo_open);
     for (int word = 0; word < 4; word++) begin
       fixed_data[64*word +: 64] <= ecc_pkg::corrected(check_data[64*word +: 64],
                                                       check_syndrome[8*word +: 8]);
@@ -376,7 +421,7 @@ module egress_scheduler
       ecc_uncorrectable <= 1'b0;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++)
-        tx_write[port] <= fixed_info.valid && fixed_info.write && tx_open[port]
+        tx_write[port] <= fixed_info.valid && fixed_info.write && fifo_open[port]
                        && fixed_info.port == PORT_BITS'(port);
       ecc_corrected     <= fixed_info.valid && word_fixed != 0;
       ecc_uncorrectable <= fixed_info.valid && word_bad != 0;

@@ -27,6 +27,9 @@ module statistics_bank
 );
 
   localparam int INDEX_BITS = $clog2(SOURCES);
+  localparam int GROUP_BITS = 2;
+  localparam int GROUP_SIZE = 2 ** GROUP_BITS;
+  localparam int GROUPS     = (SOURCES + GROUP_SIZE - 1) / GROUP_SIZE;
 
   typedef struct packed {
     logic        valid;
@@ -55,11 +58,14 @@ module statistics_bank
   end
 
   // SWEEP
-  typedef enum logic [1:0] {SWEEP_SAMPLE, SWEEP_CONVERT, SWEEP_READY} sweep_phase_t;
+  typedef enum logic [1:0] {SWEEP_GROUP, SWEEP_SAMPLE, SWEEP_CONVERT, SWEEP_READY} sweep_phase_t;
 
   sweep_phase_t          sweep_phase;
   logic [INDEX_BITS-1:0] sweep_index;
   logic                  sweep_started;     // a whole round has passed since reset
+  logic [15:0]           group_sample [GROUPS];
+  logic [GROUP_BITS-1:0] sweep_member;
+  logic [INDEX_BITS-GROUP_BITS-1:0] sweep_group;
   logic [15:0]           sweep_sample;
   logic                  sweep_sample_gray;
   logic [15:0]           sweep_binary;
@@ -72,16 +78,17 @@ module statistics_bank
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sweep_phase   <= SWEEP_SAMPLE;
+      sweep_phase   <= SWEEP_GROUP;
       sweep_index   <= '0;
       sweep_started <= 1'b0;
     end else if (init_done) begin
       case (sweep_phase)
+        SWEEP_GROUP:   sweep_phase <= SWEEP_SAMPLE;
         SWEEP_SAMPLE:  sweep_phase <= SWEEP_CONVERT;
         SWEEP_CONVERT: sweep_phase <= SWEEP_READY;
         default:
           if (sweep_issue) begin
-            sweep_phase <= SWEEP_SAMPLE;
+            sweep_phase <= SWEEP_GROUP;
             if (sweep_index == INDEX_BITS'(SOURCES - 1)) begin
               sweep_index   <= '0;
               sweep_started <= 1'b1;
@@ -93,11 +100,28 @@ module statistics_bank
     end
   end
 
+  // The sources are spread over the die, so the value is taken in two
+  // registered steps: first the source of the index within every group of
+  // four, then the group.
+  assign sweep_member = sweep_index[GROUP_BITS-1:0];
+  assign sweep_group  = sweep_index[INDEX_BITS-1:GROUP_BITS];
+
+  always_ff @(posedge clk) begin
+    if (sweep_phase == SWEEP_GROUP) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_sample[group] <= '0;
+        for (int member = 0; member < GROUP_SIZE; member++)
+          if (group * GROUP_SIZE + member < SOURCES && sweep_member == GROUP_BITS'(member))
+            group_sample[group] <= source_value[group * GROUP_SIZE + member];
+      end
+    end
+  end
+
   // A Gray source takes its first value after reset as its starting point. A
   // binary source is cleared by the same reset and counts from zero.
   always_ff @(posedge clk) begin
     if (sweep_phase == SWEEP_SAMPLE) begin
-      sweep_sample      <= source_value[sweep_index];
+      sweep_sample      <= group_sample[sweep_group];
       sweep_sample_gray <= source_gray[sweep_index];
     end
     if (sweep_phase == SWEEP_CONVERT) begin
@@ -227,9 +251,9 @@ module statistics_bank
 
 `ifndef SYNTHESIS
   // SWEEP BOUND
-  // A step is a sample, a convert and at most four cycles of waiting (an
-  // update, a read, an update), so a round of 26 sources takes at most 156
-  // cycles.
+  // A step is a group sample, a sample, a convert and at most four cycles of
+  // waiting (an update, a read, an update), so a round of 26 sources takes at
+  // most 182 cycles. A source is sampled when its group register takes it.
   longint unsigned cycle;
   longint unsigned sampled_at [SOURCES];
   logic [SOURCES-1:0] sampled;
@@ -242,7 +266,7 @@ module statistics_bank
       longest_gap <= 0;
     end else begin
       cycle <= cycle + 1;
-      if (init_done && sweep_phase == SWEEP_SAMPLE) begin
+      if (init_done && sweep_phase == SWEEP_GROUP) begin
         if (sampled[sweep_index]) begin
           if (cycle - sampled_at[sweep_index] > 64'(SWEEP_BOUND))
             $error("statistics_bank: source %0d sampled %0d cycles after its previous sample",

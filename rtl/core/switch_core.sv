@@ -379,6 +379,7 @@ module switch_core
   logic                    egress_ready;
   logic [NUM_PORTS-1:0]    queue_ready;
   logic                    pick_valid;
+  logic [NUM_PORTS-1:0]    pick_ports;
   logic [PORT_BITS-1:0]    pick_port;
   logic                    pick_new;
   logic [FRAME_BITS-1:0]   dequeue_frame;
@@ -404,6 +405,7 @@ module switch_core
     .queue_frames         (queue_frames),
     .queue_ready          (queue_ready),
     .pick_valid           (pick_valid),
+    .pick_ports           (pick_ports),
     .pick_port            (pick_port),
     .pick_new             (pick_new),
     .dequeue_frame        (dequeue_frame),
@@ -418,6 +420,7 @@ module switch_core
     .slot_phase             (slot_phase),
     .queue_ready            (queue_ready),
     .pick_valid             (pick_valid),
+    .pick_ports             (pick_ports),
     .pick_port              (pick_port),
     .pick_new               (pick_new),
     .dequeue_frame          (dequeue_frame),

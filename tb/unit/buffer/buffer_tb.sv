@@ -777,12 +777,14 @@ module buffer_tb;
   int window_select;
   bit window_open_at_select;
   bit window_was_closed;
+  bit window_seen_closed;    // the scheduler's own copy of tx_open, one edge later
   int closed_credit_errors;  // credit counts other than four after a closed cycle
 
   always @(posedge clk) begin
     if (!reset && window_port >= 0) begin
-      if (window_was_closed && dut.egress_scheduler.credit[window_port] != 3'd4) closed_credit_errors++;
-      window_was_closed = !tx_open[window_port];
+      if (window_seen_closed && dut.egress_scheduler.credit[window_port] != 3'd4) closed_credit_errors++;
+      window_seen_closed = window_was_closed;
+      window_was_closed  = !tx_open[window_port];
 
       if (window_pick < 0 && dut.egress_scheduler.choose && dut.egress_scheduler.grant[window_port]
           && dut.egress_scheduler.candidates_new)

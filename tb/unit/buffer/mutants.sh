@@ -78,7 +78,7 @@ plant closed_port_charged rtl/core/egress_scheduler.sv \
 # this fault apart. The FIFO reset never closes tx_open for fewer than five
 # cycles, so in the whole switch the fault is equivalent.
 plant close_after_pick_written rtl/core/egress_scheduler.sv \
-  "tx_open\[pick_port\] \&\& !pick_cancel" "tx_open[pick_port]" pickclose
+  "fifo_open\[pick_port\] \&\& !pick_cancel" "fifo_open[pick_port]" pickclose
 plant no_frame_release rtl/core/buffer_manager.sv \
   "count_write \&\& write_free \&\& write_last;" "1'b0;" broadcast
 plant chain_queue_shallow rtl/core/buffer_manager.sv \

@@ -43,13 +43,15 @@ Priority at issue is event update, then register read, then sweep. A register re
 
 Each bank walks its own swept sources in turn. A step samples the synchronized value, converts Gray to binary and takes the difference from the value of the previous visit (modulo 2^16), and then waits for a free issue cycle. The first visit of a Gray source after a core reset only records its value. TX_LIMITED and the ECC counts are reset with the core and count from zero.
 
+The sources come from all over the die, so the sample is taken in two registered levels. In the group cycle every group of four sources registers its member of the swept index, and in the sample cycle the index's group register is taken. Both multiplexers then have a cycle each, and only the first one sees the long wires.
+
 The bound that the specification requires (every source visited within 256 core cycles):
 
-- A step takes one cycle to sample and one to convert.
+- A step takes one cycle for the group registers, one to sample and one to convert.
 - An event update takes at most every second issue cycle, and a register read at most one cycle per access, because the decoder waits for its answer. A step therefore waits at most four cycles (update, read, update, issue).
-- A step takes at most six cycles. The largest bank has 26 sources, so a round takes at most 156 cycles.
+- A step takes at most seven cycles. The largest bank has 26 sources, so a round takes at most 182 cycles.
 
-`statistics_bank` checks the bound in simulation and stops with an error when a source is sampled more than 256 cycles after its previous sample. The longest gaps seen in the unit tests were 93 to 104 cycles.
+`statistics_bank` checks the bound in simulation and stops with an error when a source is sampled more than 256 cycles after its previous sample. A source counts as sampled when its group register takes it. The longest gaps seen in the unit tests were 98 to 123 cycles.
 
 ## Resets
 
