@@ -256,11 +256,11 @@ commit 0029f7e, with every unit built, unless the row names another run.
 Later changes
 -------------
 
-Two changes to the architecture were reviewed the same way after the first
+Three changes to the architecture were reviewed the same way after the first
 design work, on the specification text alone: the segmenter's cell buffers in
-eight block RAM lanes, and the address table's forwarding into the fabric
-registers with one comparator bank for both keys. Rows (e) to (k) are its
-findings.
+eight block RAM lanes, the address table's forwarding into the fabric registers
+with one comparator bank for both keys (rows (e) to (k)), and the flow table's
+two-cycle reads from one memory per way (rows (l) to (p)).
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +327,48 @@ findings.
      - minor
      - Derivation added: at most three buffers are in use.
      - Segmenter unit test ``line_rate_65``, passed.
+   * - \(l)
+     - With a lookup taking two consecutive read cycles and a command issued only
+       after three cycles without a lookup, lookups three cycles apart leave single
+       free read cycles that no command can use. Within the frame-end bound a
+       command could wait 80 cycles (86 for a read slot), past the 64 of the
+       register bus.
+     - serious
+     - A waiting command takes a single free read cycle and postpones the lookup
+       that would read in the next one, and that lookup skips the last result
+       register, so the latency stays fixed at 9. The specification derives
+       answers by c + 57 and c + 63.
+     - Flow unit test ``interleave_bound`` (slowest answers 54 and 60 cycles),
+       passed, with ``command_beats_lookup`` and ``postponed_not_skipped``
+       caught. ``interleave``, whose lookups exceed the frame-end bound, fails
+       (README known issues).
+   * - \(m)
+     - The flow table paragraph of the working text and the register bus paragraph
+       disagreed on the command bound and on the slot parity.
+     - moderate
+     - Both paragraphs now state the same bound and rule; lookups may come at any
+       phase.
+     - Text only.
+   * - \(n)
+     - The interface document still said that a flow entry is written as 108 bits.
+     - minor
+     - Corrected to 90 bits, written in one cycle.
+     - Text only.
+   * - \(o)
+     - The text did not say how a lookup given after ``command_valid`` but read
+       before the command's issue sees its result, for example an insert that will
+       be refused.
+     - moderate (vague)
+     - Such a lookup answers from its own reads as the command will leave the
+       table (present unless the insert is refused, absent after a delete); now
+       stated.
+     - Flow unit test ``back_to_back`` (84 such lookups), passed. No planted fault
+       covers that rule.
+   * - \(p)
+     - The text did not state whether abort cells count toward the bound of 24
+       frame ends in 25 slots, which both command bounds use.
+     - minor (vague)
+     - None in this change. Every parse result, aborts included, is a lookup, so
+       the bound must hold for all of them; that is not derived.
+     - Not covered.
+

@@ -216,7 +216,7 @@ apart, and their order is free otherwise.
      - The order is free within 2 µs. A later AT_COMMAND lookup finds exactly one
        entry, with the port of the later request.
    * - a flow insert and a lookup of the same key
-     - An entry is written in one cycle, all 108 bits at once, so a lookup sees
+     - An entry is written in one cycle, all 90 bits at once, so a lookup sees
        either the old contents of the slot or the new ones, not a mix. A delete
        behaves the same way.
      - A frame of that flow ending more than 2 µs after the insert's last data bit

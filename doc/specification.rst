@@ -890,9 +890,10 @@ entries would need more block RAM than the device has left. Matching on addresse
 is a limit of this specification.
 
 The table has 6,144 slots in two hash tables of 512 six-way sets, and a stash of 8
-entries. An entry is 108 bits (three DP16KD wide), of which the valid bit, the key
-and the action take 90 bits. Each way is one 512 x 108 memory, and the table takes
-36 DP16KD.
+entries in registers. An entry is 90 bits: the valid bit, the key and the action.
+Each way is one 1,024 x 90 memory of five DP16KD in their 1,024 x 18 form, which
+holds set s of table a at word s and set s of table b at word 512 + s. The table
+takes 30 DP16KD.
 
 ===========  =====  ================================================
 Field        Bits   Meaning
@@ -912,8 +913,52 @@ in the lowest free stash entry, and is refused when all are full. Inserting a ke
 that is present replaces its action. A refused insert leaves the table as it was,
 sets FT_RESULT bit 1 and IRQ_STATUS bit 4. A frame looks the table up with its key
 when its parse result leaves the parse engine, and the forwarding unit takes the
-flow result ``FLOW_LATENCY`` cycles later. The VID of the key is computed from the
-parse result and the ingress port's ``default_vid`` by the VID rule above.
+flow result ``FLOW_LATENCY`` (9) cycles later. The VID of the key is computed from
+the parse result and the ingress port's ``default_vid`` by the VID rule above.
+
+A lookup reads table a from the six memories two cycles after its parse result and
+table b in the next cycle. One bank of six way comparators serves both cycles, and
+each cycle also compares four of the stash entries. Commands use the same read ports
+and comparators. A waiting command is issued in a cycle whose next read cycle is
+free, and it reads table a there and table b in the cycle after. A lookup that would
+read table a in that second cycle is postponed by one cycle, and so is each later
+lookup that would then meet the one before it. Lookups are at least two cycles
+apart, so no lookup is postponed twice, and the run of postponed lookups ends at the
+first gap of three cycles or more between parse results. A postponed lookup skips
+the last register of the flow result, which keeps every result exactly
+``FLOW_LATENCY`` cycles after its parse result. A command is answered 7 cycles after
+the cycle in which it is issued.
+
+Lookups given in the same cycle as ``command_valid`` or earlier read before the
+command, and later ones read after it or, while it waits, answer from their own
+reads as the command will leave the table. This is the ordering rule of the register
+bus.
+
+Every command is answered within the 64 cycles of the register bus. We take the
+bound on frame ends (Register bus in the core) as at most 24 parse results in any 50
+consecutive cycles, at any phase. The arithmetic is as follows:
+
+- A command given in cycle c waits from cycle w = c + 1. A read slot first divides
+  its slot number by six, two quotient bits per cycle, and waits from w = c + 7.
+- It is issued in the first cycle from w on whose next read cycle is free. The
+  previous command was answered by cycle c, so it was issued in a cycle e with
+  e <= c - 7 <= w - 8.
+- Suppose that every read cycle from w + 1 to w + 50 is busy. The run of busy read
+  cycles that holds them is made of back-to-back pairs. A postponed lookup directly
+  follows a command or another postponed lookup. If no command reads in the run, no
+  lookup in it was postponed, and 25 of its lookups have parse results two cycles
+  apart, within 49 cycles.
+- Otherwise the last command that reads in the run was issued in cycle e or
+  earlier, and reads table a by cycle w - 7. At least 28 lookups follow it in the
+  run. Their parse results are two cycles apart,
+  except for one gap of three where the postponed run ends, so 25 of them lie within
+  50 cycles.
+- Both cases break the bound. The command is therefore issued by cycle w + 49 and
+  answered by w + 56, that is by c + 57, and a read slot by c + 63.
+
+Above the bound the 64 cycles are not guaranteed. Lookups two cycles apart with a
+gap of three one time in sixteen leave one free read cycle per gap, and every command
+uses two, so commands given back to back wait for about two gaps each.
 
 Buffer accounting
 -----------------
@@ -1949,7 +1994,7 @@ design. The device has 83,640 LUTs and 208 DP16KD.
      - 4,500
      - 32
      - 4,500
-     - 36
+     - 30
    * - address table with learning
      - 3,500
      - 16
@@ -1974,7 +2019,7 @@ design. The device has 83,640 LUTs and 208 DP16KD.
      - 55,300 (66 %)
      - 136 (65 %)
      - 57,300 (69 %)
-     - 175 (84 %)
+     - 169 (81 %)
 
 The segmenter is larger than first estimated because its twelve ports write 384 bits
 per cycle into block RAM that has eight write ports. The ports share the eight

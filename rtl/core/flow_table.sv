@@ -40,14 +40,17 @@ module flow_table
 );
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY     = 7;                   // parse result to flow result, cycles
+  localparam int LATENCY     = 9;                   // parse result to flow result, cycles
   /* verilator lint_on UNUSEDPARAM */
   localparam int SETS        = 512;
   localparam int SET_BITS    = 9;
+  localparam int WORDS       = 2 * SETS;            // table a in words 0 to 511, table b above
+  localparam int WORD_BITS   = 10;
   localparam int WAYS        = 6;
   localparam int STASH       = 8;
+  localparam int HALF        = STASH / 2;           // stash entries compared per cycle
   localparam int KEY_BITS    = 72;
-  localparam int ENTRY_BITS  = 108;
+  localparam int ENTRY_BITS  = 90;
   localparam int TABLE_SLOTS = SETS * WAYS;         // 3,072
   localparam int STASH_BASE  = 2 * TABLE_SLOTS;     // 6,144
 
@@ -65,7 +68,6 @@ module flow_table
   } action_t;
 
   typedef struct packed {
-    logic [17:0]           spare;
     logic                  valid;
     logic [KEY_BITS-1:0]   key;
     action_t               action;
@@ -75,13 +77,12 @@ module flow_table
     logic                  valid;
     logic                  command;
     logic                  live;          // issued after both tables were cleared
+    logic                  waiting;       // lookup given while a command waited to issue
     logic                  lookup_command;
     logic                  insert;
     logic                  remove;
     logic                  read_slot;
     logic [KEY_BITS-1:0]   key;
-    action_t               data;
-    logic [13:0]           slot;          // read slot
     logic                  slot_table_b;
     logic                  slot_stash;
     logic                  slot_outside;  // past the last stash entry
@@ -89,14 +90,16 @@ module flow_table
     logic [SET_BITS-1:0]   set_a;
     logic [SET_BITS-1:0]   set_b;
     logic                  pending;       // an older insert or delete of this key has not been written
-    logic [WAYS-1:0]       collision_a;   // way read while it was written
-    logic [WAYS-1:0]       collision_b;
+    logic                  ahead;         // a younger insert or delete of this key has not been read
+    logic                  delayed;       // entered one cycle late, behind a command
   } operation_t;
 
-  // INITIALISATION
-  logic [SET_BITS:0] init_count;
+  operation_t front, postponed, issue;
 
-  assign init_done = init_count[SET_BITS];
+  // INITIALISATION
+  logic [WORD_BITS:0] init_count;
+
+  assign init_done = init_count[WORD_BITS];
 
   always_ff @(posedge clk) begin
     if (reset)           init_count <= '0;
@@ -116,9 +119,9 @@ module flow_table
   end
 
   // COMMAND HOLD
-  // A command is held until it enters the pipeline and kept until it is
-  // answered. A read slot first divides its slot number by six, one quotient
-  // bit per cycle, which takes 12 cycles of the 64 allowed.
+  // A command is held from command_valid until it is answered. A read slot
+  // first divides its slot number by six, two quotient bits per cycle, so
+  // that it can still wait for a free slot within the 64 cycles allowed.
   typedef enum logic [1:0] {COMMAND_IDLE, COMMAND_DIVIDE, COMMAND_WAIT, COMMAND_RUN} command_state_t;
 
   command_state_t       command_state;
@@ -129,13 +132,18 @@ module flow_table
   logic                 held_table_b, held_stash, held_outside;
   logic [11:0]          quotient;              // slot within its table, then its set
   logic [2:0]           remainder;
-  logic [3:0]           divide_count;
-  logic [3:0]           partial;
-  logic                 command_direct, take_command, command_finished;
+  logic [2:0]           divide_count;
+  logic [4:0]           partial;
+  logic [1:0]           digit;
+  logic                 take_command, command_finished;
 
-  assign partial        = {remainder, quotient[11]};
-  assign command_direct = command_valid && command_state == COMMAND_IDLE && command_operation != OPERATION_READ;
-  assign take_command   = !result_valid && init_done && (command_state == COMMAND_WAIT || command_direct);
+  assign partial = {remainder, quotient[11:10]};
+  assign digit   = partial >= 5'd18 ? 2'd3 : partial >= 5'd12 ? 2'd2 : partial >= 5'd6 ? 2'd1 : 2'd0;
+
+  // A command is issued in any cycle whose read port is free, with no
+  // lookup entering and none reading table b. Its table b read then takes the
+  // next cycle, and a lookup due to enter there is postponed by one.
+  assign take_command   = init_done && !front.valid && !postponed.valid && !issue.valid && command_state == COMMAND_WAIT;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,13 +151,10 @@ module flow_table
     end else begin
       case (command_state)
         COMMAND_IDLE:
-          if (command_valid) begin
-            if (take_command)                             command_state <= COMMAND_RUN;
-            else if (command_operation == OPERATION_READ) command_state <= COMMAND_DIVIDE;
-            else                                          command_state <= COMMAND_WAIT;
-          end
+          if (command_valid && command_operation == OPERATION_READ) command_state <= COMMAND_DIVIDE;
+          else if (command_valid)                                   command_state <= COMMAND_WAIT;
         COMMAND_DIVIDE:
-          if (divide_count == 4'd1) command_state <= COMMAND_WAIT;
+          if (divide_count == 3'd1) command_state <= COMMAND_WAIT;
         COMMAND_WAIT:
           if (take_command) command_state <= COMMAND_RUN;
         default:
@@ -167,147 +172,170 @@ module flow_table
       held_outside   <= command_slot >= 14'(STASH_BASE + STASH);
       quotient       <= command_slot >= 14'(TABLE_SLOTS) ? 12'(command_slot - 14'(TABLE_SLOTS)) : command_slot[11:0];
       remainder      <= '0;
-      divide_count   <= 4'd12;
+      divide_count   <= 3'd6;
     end else if (command_state == COMMAND_DIVIDE) begin
-      quotient     <= {quotient[10:0], partial >= 4'd6};
-      remainder    <= partial >= 4'd6 ? 3'(partial - 4'd6) : partial[2:0];
+      quotient     <= {quotient[9:0], digit};
+      remainder    <= 3'(partial - 5'd6 * 5'(digit));
       divide_count <= divide_count - 1'b1;
     end
   end
 
   // FRONT
-  // A lookup always takes the front register, and a command takes it in a
-  // cycle without one. A command given in a cycle without a lookup goes
-  // straight in, so every lookup after command_valid sees its result.
-  operation_t front;
-  logic       command_from_hold;
-  logic [2:0] operation;
-
-  assign command_from_hold = command_state == COMMAND_WAIT;
-  assign operation         = command_from_hold ? held_operation : command_operation;
-
+  // Only lookups take the front register. In a cycle without one its key
+  // register is loaded with the command key instead, which the hash then
+  // takes when the command is issued. A lookup given in the cycle that its
+  // waiting command is issued enters after it, so it is not marked waiting.
   always_ff @(posedge clk) begin
     if (reset) front.valid <= 1'b0;
-    else       front.valid <= result_valid || take_command;
+    else       front.valid <= result_valid;
 
-    front.command        <= !result_valid;
+    front.command        <= 1'b0;
     front.live           <= init_done;
-    front.lookup_command <= !result_valid && operation == OPERATION_LOOKUP;
-    front.insert         <= !result_valid && operation == OPERATION_INSERT;
-    front.remove         <= !result_valid && operation == OPERATION_DELETE;
-    front.read_slot      <= !result_valid && operation == OPERATION_READ;
-    front.key            <= result_valid ? lookup_key : command_from_hold ? held_key : command_key;
-    front.data           <= command_from_hold ? held_data : action_t'(command_data);
-    front.slot           <= held_slot;
-    front.slot_table_b   <= held_table_b;
-    front.slot_stash     <= held_stash;
-    front.slot_outside   <= held_outside;
-    front.slot_way       <= held_stash ? held_slot[2:0] : remainder;
-    front.set_a          <= quotient[SET_BITS-1:0];
-    front.set_b          <= quotient[SET_BITS-1:0];
+    front.waiting        <= command_state == COMMAND_WAIT && !take_command;
+    front.lookup_command <= 1'b0;
+    front.insert         <= 1'b0;
+    front.remove         <= 1'b0;
+    front.read_slot      <= 1'b0;
+    front.key            <= result_valid ? lookup_key : command_state == COMMAND_IDLE ? command_key : held_key;
+    front.slot_table_b   <= 1'b0;
+    front.slot_stash     <= 1'b0;
+    front.slot_outside   <= 1'b0;
+    front.slot_way       <= '0;
+    front.set_a          <= '0;
+    front.set_b          <= '0;
     front.pending        <= 1'b0;
-    front.collision_a    <= '0;
-    front.collision_b    <= '0;
+    front.ahead          <= 1'b0;
+    front.delayed        <= 1'b0;
   end
 
-  // HASH
-  operation_t            issue;
+  // ISSUE
+  // Lookups are at least two cycles apart, so one that was postponed never
+  // meets a table b read and enters in the next cycle. The lookup behind it
+  // is postponed in turn only if it came two cycles later.
+  operation_t            command_entry, front_entry, entering;
   logic [2*SET_BITS-1:0] front_hashes;
+  logic [SET_BITS-1:0]   entering_set_a;
+  logic [WORD_BITS-1:0]  table_address;        // table a set, then table b set one cycle later
 
   set_hash #(.KEY_BITS(KEY_BITS), .SET_BITS(SET_BITS)) u_front_hash (
     .key    (front.key),
     .hashes (front_hashes)
   );
 
+  always_comb begin
+    command_entry                = '0;
+    command_entry.valid          = take_command;
+    command_entry.command        = 1'b1;
+    command_entry.live           = 1'b1;
+    command_entry.lookup_command = held_operation == OPERATION_LOOKUP;
+    command_entry.insert         = held_operation == OPERATION_INSERT;
+    command_entry.remove         = held_operation == OPERATION_DELETE;
+    command_entry.read_slot      = held_operation == OPERATION_READ;
+    command_entry.key            = front.key;
+    command_entry.slot_table_b   = held_table_b;
+    command_entry.slot_stash     = held_stash;
+    command_entry.slot_outside   = held_outside;
+    command_entry.slot_way       = held_stash ? held_slot[2:0] : remainder;
+    command_entry.set_a          = command_entry.read_slot ? quotient[SET_BITS-1:0] : front_hashes[SET_BITS-1:0];
+    command_entry.set_b          = command_entry.read_slot ? quotient[SET_BITS-1:0]
+                                 : front_hashes[2*SET_BITS-1:SET_BITS];
+
+    front_entry       = front;
+    front_entry.set_a = front_hashes[SET_BITS-1:0];
+    front_entry.set_b = front_hashes[2*SET_BITS-1:SET_BITS];
+
+    if (postponed.valid)   entering = postponed;
+    else if (take_command) entering = command_entry;
+    else begin
+      entering       = front_entry;
+      entering.valid = front.valid && !issue.valid;
+    end
+    entering_set_a = entering.set_a;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      issue.valid <= 1'b0;
+      postponed.valid <= 1'b0;
+      issue.valid     <= 1'b0;
     end else begin
-      issue <= front;
-      if (!front.read_slot) begin
-        issue.set_a <= front_hashes[SET_BITS-1:0];
-        issue.set_b <= front_hashes[2*SET_BITS-1:SET_BITS];
-      end
+      postponed       <= front_entry;
+      postponed.valid <= front.valid && issue.valid;
+      issue           <= entering;
     end
+    postponed.delayed <= 1'b1;
+
+    table_address <= entering.valid ? {1'b0, entering_set_a} : {1'b1, issue.set_b};
   end
 
   // PIPELINE REGISTERS
-  // An insert or delete is written five cycles after its read. A lookup that
-  // reads in those cycles notes whether it has the same key, and then takes
-  // the command's outcome instead of the table's. Any other key's result is
-  // unchanged by the write, because an insert only fills a free slot or the
-  // slot of its own key. For the same reason a way that is read while it is
-  // written is left out of the lookup's compare.
+  // An insert or delete is written five cycles after its table b read. A
+  // lookup that reads in between notes whether it has the same key, and then
+  // takes the command's outcome instead of the table's. A lookup given after
+  // command_valid that still reads before the command does the same from its
+  // own reads, which see the tables exactly as the command will. Any other
+  // key's result is unchanged by the write, because an insert only fills a
+  // free slot or the slot of its own key. For the same reason a way that is
+  // read while it is written is left out of the compare.
   /* verilator lint_off UNUSEDSIGNAL */
-  operation_t read, compare, select, decide;
+  operation_t read, compare_a, compare_b, select, decide;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                 command_writing;       // insert or delete read, not yet written
+  logic                 same_key;
   logic                 write_valid;
   logic                 write_table_b;
   logic [2:0]           write_way;
   logic [SET_BITS-1:0]  write_set;
   entry_t               write_entry;
 
+  assign same_key = issue.key == held_key;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      read.valid    <= 1'b0;
-      compare.valid <= 1'b0;
-      select.valid  <= 1'b0;
-      decide.valid  <= 1'b0;
+      read.valid      <= 1'b0;
+      compare_a.valid <= 1'b0;
+      compare_b.valid <= 1'b0;
+      select.valid    <= 1'b0;
+      decide.valid    <= 1'b0;
     end else begin
-      read             <= issue;
-      read.pending     <= !issue.command && command_writing && issue.key == held_key;
-      read.collision_a <= (write_valid && !write_table_b && write_set == issue.set_a) ? WAYS'(1) << write_way : '0;
-      read.collision_b <= (write_valid && write_table_b && write_set == issue.set_b) ? WAYS'(1) << write_way : '0;
-      compare          <= read;
-      select           <= compare;
-      decide           <= select;
+      read         <= issue;
+      read.pending <= !issue.command && command_writing && same_key;
+      read.ahead   <= !issue.command && issue.waiting && (held_operation == OPERATION_INSERT
+                      || held_operation == OPERATION_DELETE) && same_key;
+      compare_a    <= read;
+      compare_b    <= compare_a;
+      select       <= compare_b;
+      decide       <= select;
     end
   end
 
   // TABLE MEMORIES
-  // One 512 x 108 memory per way, cleared after reset with write_entry held
-  // at zero. Reads are registered once more in fabric.
-  entry_t [WAYS-1:0]     read_a, read_b;
-  entry_t [WAYS-1:0]     fabric_a, fabric_b;
+  // One 1,024 x 90 memory per way holds both tables and is cleared after
+  // reset with write_entry held at zero. Reads are registered once more in
+  // fabric, together with the ways that were written in the cycle of the read.
+  entry_t [WAYS-1:0]     read_word, fabric;
+  logic [WAYS-1:0]       read_collided, collided;
 
   for (genvar way = 0; way < WAYS; way++) begin : ways
-    ram_1r1w #(.WIDTH(ENTRY_BITS), .DEPTH(SETS), .UNDEFINED_COLLISION(1'b1)) memory_a (
+    ram_1r1w #(.WIDTH(ENTRY_BITS), .DEPTH(WORDS), .UNDEFINED_COLLISION(1'b1)) memory (
       .clk           (clk),
-      .write_enable  (!init_done || (write_valid && !write_table_b && write_way == 3'(way))),
-      .write_address (init_done ? write_set : init_count[SET_BITS-1:0]),
+      .write_enable  (!init_done || (write_valid && write_way == 3'(way))),
+      .write_address (init_done ? {write_table_b, write_set} : init_count[WORD_BITS-1:0]),
       .write_data    (write_entry),
       .read_enable   (1'b1),
-      .read_address  (issue.set_a),
-      .read_data     (read_a[way])
-    );
-
-    ram_1r1w #(.WIDTH(ENTRY_BITS), .DEPTH(SETS), .UNDEFINED_COLLISION(1'b1)) memory_b (
-      .clk           (clk),
-      .write_enable  (!init_done || (write_valid && write_table_b && write_way == 3'(way))),
-      .write_address (init_done ? write_set : init_count[SET_BITS-1:0]),
-      .write_data    (write_entry),
-      .read_enable   (1'b1),
-      .read_address  (issue.set_b),
-      .read_data     (read_b[way])
+      .read_address  (table_address),
+      .read_data     (read_word[way])
     );
   end
 
-  // SLOT BASES
-  logic [13:0] read_base_a, read_base_b, compare_base_a, compare_base_b;
-
-  assign read_base_a = {3'b0, read.set_a, 2'b0} + {4'b0, read.set_a, 1'b0};
-  assign read_base_b = {3'b0, read.set_b, 2'b0} + {4'b0, read.set_b, 1'b0} + 14'(TABLE_SLOTS);
-
   always_ff @(posedge clk) begin
-    fabric_a       <= read_a;
-    fabric_b       <= read_b;
-    compare_base_a <= read_base_a;
-    compare_base_b <= read_base_b;
+    read_collided <= (write_valid && {write_table_b, write_set} == table_address) ? WAYS'(1) << write_way : '0;
+    collided      <= read_collided;
+    fabric        <= read_word;
   end
 
   // COMPARE
-  // Only the valid bit and the key take part in a match.
+  // Table a is compared in the first cycle and table b in the second, each
+  // with half of the stash. Only the valid bit and the key take part in a match.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic key_equal(input entry_t entry, input logic [KEY_BITS-1:0] key);
     return entry.valid && entry.key == key;
@@ -336,48 +364,100 @@ module flow_table
   endfunction
 
   entry_t [STASH-1:0]    stash;
-  logic [WAYS-1:0]       match_a, match_b;
-  logic [STASH-1:0]      match_stash;
-  action_t [WAYS-1:0]    action_a, action_b;
-  action_t [STASH-1:0]   action_stash;
-  logic [2:0]            count_a, count_b;
-  logic [2:0]            free_way_a, free_way_b, free_entry;
+  entry_t [HALF-1:0]     stash_half;
+  logic [KEY_BITS-1:0]   compare_key;
+  logic [WAYS-1:0]       match;
+  logic [HALF-1:0]       match_half;
+  action_t [WAYS-1:0]    action;
+  action_t [HALF-1:0]    action_half;
+  logic [2:0]            count, free_way, free_entry;
   logic                  stash_full;
-  entry_t                slot_entry_a, slot_entry_b, slot_entry_stash;
-  logic [13:0]           select_base_a, select_base_b;
+  logic [13:0]           base_a, base_b;
 
-  logic [WAYS-1:0]       collided_a, collided_b;
-
-  assign collided_a = compare.collision_a;
-  assign collided_b = compare.collision_b;
+  // The key is loaded once and held for both compare cycles, and a stash
+  // entry is chosen ahead of each comparator, so that the key drives ten
+  // comparators.
+  always_comb
+    for (int entry = 0; entry < HALF; entry++)
+      stash_half[entry] = compare_b.valid ? stash[entry + HALF] : stash[entry];
 
   always_ff @(posedge clk) begin
-    logic [WAYS-1:0]  valid_a, valid_b;
+    logic [WAYS-1:0]  valid;
     logic [STASH-1:0] valid_stash;
+    if (read.valid) compare_key <= read.key;
+
     for (int way = 0; way < WAYS; way++) begin
-      match_a[way]  <= key_equal(fabric_a[way], compare.key) && !collided_a[way];
-      match_b[way]  <= key_equal(fabric_b[way], compare.key) && !collided_b[way];
-      action_a[way] <= fabric_a[way].action;
-      action_b[way] <= fabric_b[way].action;
-      valid_a[way]  = fabric_a[way].valid;
-      valid_b[way]  = fabric_b[way].valid;
+      match[way]  <= key_equal(fabric[way], compare_key) && !collided[way];
+      action[way] <= fabric[way].action;
+      valid[way]  = fabric[way].valid;
     end
-    for (int entry = 0; entry < STASH; entry++) begin
-      match_stash[entry]  <= key_equal(stash[entry], compare.key);
-      action_stash[entry] <= stash[entry].action;
-      valid_stash[entry]  = stash[entry].valid;
+    for (int entry = 0; entry < HALF; entry++) begin
+      match_half[entry]  <= key_equal(stash_half[entry], compare_key);
+      action_half[entry] <= stash_half[entry].action;
     end
-    count_a          <= valid_count(valid_a);
-    count_b          <= valid_count(valid_b);
-    free_way_a       <= lowest_clear({2'b11, valid_a});
-    free_way_b       <= lowest_clear({2'b11, valid_b});
-    free_entry       <= lowest_clear(valid_stash);
-    stash_full       <= &valid_stash;
-    slot_entry_a     <= fabric_a[compare.slot_way];
-    slot_entry_b     <= fabric_b[compare.slot_way];
-    slot_entry_stash <= stash[compare.slot_way];
-    select_base_a    <= compare_base_a;
-    select_base_b    <= compare_base_b;
+    for (int entry = 0; entry < STASH; entry++) valid_stash[entry] = stash[entry].valid;
+    count      <= valid_count(valid);
+    free_way   <= lowest_clear({2'b11, valid});
+    free_entry <= lowest_clear(valid_stash);
+    stash_full <= &valid_stash;
+    base_a     <= {3'b0, compare_b.set_a, 2'b0} + {4'b0, compare_b.set_a, 1'b0};
+    base_b     <= {3'b0, compare_b.set_b, 2'b0} + {4'b0, compare_b.set_b, 1'b0} + 14'(TABLE_SLOTS);
+  end
+
+  // TABLE A RESULTS
+  logic                  first_found;
+  action_t               first_action, first_stash_action;
+  logic [2:0]            first_way, first_count, first_free_way;
+  logic [HALF-1:0]       first_match_half;
+
+  always_ff @(posedge clk) begin
+    action_t selected, selected_stash;
+    selected       = '0;
+    selected_stash = '0;
+    for (int way = 0; way < WAYS; way++)
+      if (match[way]) selected |= action[way];
+    for (int entry = 0; entry < HALF; entry++)
+      if (match_half[entry]) selected_stash |= action_half[entry];
+    first_found        <= |match;
+    first_action       <= selected;
+    first_way          <= encode({2'b0, match});
+    first_count        <= count;
+    first_free_way     <= free_way;
+    first_match_half   <= match_half;
+    first_stash_action <= selected_stash;
+  end
+
+  // READ SLOT
+  // The way or stash entry is picked by a one-hot select registered ahead of
+  // the data, one cycle for table a and the stash and the next for table b.
+  logic [WAYS-1:0]       slot_pick;
+  logic [STASH-1:0]      slot_pick_stash;
+  logic                  slot_load;
+  entry_t                slot_entry;
+
+  always_ff @(posedge clk) begin
+    logic first_read, second_read;
+    first_read  = read.valid && read.read_slot && !read.slot_table_b;
+    second_read = compare_a.valid && compare_a.read_slot && compare_a.slot_table_b;
+    slot_load       <= first_read || second_read;
+    slot_pick       <= '0;
+    slot_pick_stash <= '0;
+    if (first_read && read.slot_stash)
+      slot_pick_stash <= STASH'(1) << read.slot_way;
+    else if (first_read && !read.slot_outside)
+      slot_pick <= WAYS'(1) << read.slot_way;
+    else if (second_read)
+      slot_pick <= WAYS'(1) << compare_a.slot_way;
+  end
+
+  always_ff @(posedge clk) begin
+    entry_t picked;
+    picked = '0;
+    for (int way = 0; way < WAYS; way++)
+      picked |= fabric[way] & {ENTRY_BITS{slot_pick[way]}};
+    for (int entry = 0; entry < STASH; entry++)
+      picked |= stash[entry] & {ENTRY_BITS{slot_pick_stash[entry]}};
+    if (slot_load) slot_entry <= picked;
   end
 
   // SELECT
@@ -391,56 +471,59 @@ module flow_table
   logic [2:0]            target_way;
   logic [STASH-1:0]      stash_target, stash_found;
   logic [13:0]           count_up, count_down;
-  /* verilator lint_off UNUSEDSIGNAL */
-  entry_t                slot_entry;                // spare bits unused
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Insert rule: the less loaded set, table a on a tie, at its lowest free
   // way, then the lowest free stash entry. The chosen set is full only when
   // both are.
   always_ff @(posedge clk) begin
-    action_t selected;
-    logic    use_b, any_a, any_b, any_stash;
-    selected = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      if (match_a[way]) selected |= action_a[way];
-      if (match_b[way]) selected |= action_b[way];
-    end
-    for (int entry = 0; entry < STASH; entry++)
-      if (match_stash[entry]) selected |= action_stash[entry];
-    any_a     = |match_a;
-    any_b     = |match_b;
+    action_t          selected;
+    logic             use_b, any_a, any_b, any_stash;
+    logic [2:0]       count_a, count_b, way_b;
+    logic [STASH-1:0] match_stash;
+    selected = first_action | first_stash_action;
+    for (int way = 0; way < WAYS; way++)
+      if (match[way]) selected |= action[way];
+    for (int entry = 0; entry < HALF; entry++)
+      if (match_half[entry]) selected |= action_half[entry];
+    match_stash = {match_half, first_match_half};
+    way_b     = encode({2'b0, match});
+    count_a   = first_count;
+    count_b   = count;
+    any_a     = first_found;
+    any_b     = |match;
     any_stash = |match_stash;
     use_b     = count_b < count_a;
 
     found_action   <= selected;
     found          <= any_a || any_b || any_stash;
     found_table    <= any_a || any_b;
-    found_slot     <= any_a ? select_base_a + 14'(encode({2'b0, match_a}))
-                    : any_b ? select_base_b + 14'(encode({2'b0, match_b}))
+    found_slot     <= any_a ? base_a + 14'(first_way)
+                    : any_b ? base_b + 14'(way_b)
                     :         14'(STASH_BASE) + 14'(encode(match_stash));
     insert_slot    <= !(use_b || count_a != 3'(WAYS)) ? 14'(STASH_BASE) + 14'(free_entry)
-                    : use_b ? select_base_b + 14'(free_way_b) : select_base_a + 14'(free_way_a);
+                    : use_b ? base_b + 14'(free_way) : base_a + 14'(first_free_way);
     room           <= use_b || count_a != 3'(WAYS);
     full           <= stash_full;
     target_table_b <= (any_a || any_b) ? !any_a : use_b;
-    target_way     <= any_a ? encode({2'b0, match_a}) : any_b ? encode({2'b0, match_b})
-                    : use_b ? free_way_b : free_way_a;
+    target_way     <= any_a ? first_way : any_b ? way_b
+                    : use_b ? free_way : first_free_way;
     stash_target   <= STASH'(1) << free_entry;
     stash_found    <= match_stash;
     count_up       <= entry_count + 1'b1;
     count_down     <= entry_count - 1'b1;
-
-    slot_entry     <= select.slot_outside ? '0 : select.slot_stash ? slot_entry_stash
-                    : select.slot_table_b ? slot_entry_b : slot_entry_a;
   end
 
   // DECIDE
+  // A command's key and action are taken from the hold, which keeps them
+  // until the answer.
   logic     is_lookup, is_insert, is_delete, is_read;
   logic     place_table, place_stash, refused;
   entry_t   new_entry;
   logic     outcome_present;
   action_t  outcome_action;
+  logic     skip, last_valid;            // postponed lookup, result in the last register
+
+  assign skip = decide.valid && decide.delayed;
 
   always_comb begin
     is_lookup   = decide.valid && decide.lookup_command;
@@ -453,8 +536,8 @@ module flow_table
 
     new_entry        = '0;
     new_entry.valid  = 1'b1;
-    new_entry.key    = decide.key;
-    new_entry.action = decide.data;
+    new_entry.key    = held_key;
+    new_entry.action = held_data;
   end
 
   always_ff @(posedge clk) begin
@@ -464,6 +547,7 @@ module flow_table
       entry_count     <= '0;
       command_writing <= 1'b0;
       command_done    <= 1'b0;
+      last_valid      <= 1'b0;
       flow_valid      <= 1'b0;
     end else begin
       write_valid <= place_table || ((is_insert || is_delete) && found_table);
@@ -481,7 +565,8 @@ module flow_table
       else if (command_done) command_writing <= 1'b0;
 
       command_done <= decide.valid && decide.command;
-      flow_valid   <= decide.valid && !decide.command;
+      last_valid   <= decide.valid && !decide.command && !skip;
+      flow_valid   <= last_valid || skip;
     end
 
     write_table_b <= target_table_b;
@@ -491,40 +576,50 @@ module flow_table
 
     if (is_insert || is_delete) begin
       outcome_present <= is_insert && !refused;
-      outcome_action  <= decide.data;
+      outcome_action  <= held_data;
     end
   end
 
   // ANSWERS
-  action_t lookup_action;
-  logic    lookup_hit;
+  // A lookup ahead of a waiting insert answers as the insert will leave the
+  // table: present unless the insert is refused.
+  action_t lookup_action, last_action;
+  logic    lookup_hit, last_hit, ahead_present;
 
   always_comb begin
-    lookup_hit    = decide.pending ? outcome_present : found && decide.live;
-    lookup_action = !lookup_hit ? '0 : decide.pending ? outcome_action : found_action;
+    ahead_present = held_operation == OPERATION_INSERT && (found || room || !full);
+    lookup_hit    = decide.pending ? outcome_present : decide.live && (decide.ahead ? ahead_present : found);
+    lookup_action = !lookup_hit ? '0 : decide.pending ? outcome_action : decide.ahead ? held_data : found_action;
   end
 
   logic keyed;
 
   assign keyed = is_lookup || is_insert || is_delete;
 
+  // A lookup that was not postponed spends one cycle in the last register,
+  // which keeps every result LATENCY cycles after its parse result.
   always_ff @(posedge clk) begin
+    action_t out_action;
+    out_action = skip ? lookup_action : last_action;
+    last_hit    <= lookup_hit;
+    last_action <= lookup_action;
+
     command_hit     <= keyed ? found : is_read && slot_entry.valid;
     command_refused <= refused;
-    result_slot     <= is_read ? decide.slot
+    result_slot     <= is_read ? held_slot
                      : keyed && found ? found_slot
                      : place_table || place_stash ? insert_slot
                      : '0;
-    result_key      <= is_read ? slot_entry.key : decide.key;
-    result_data     <= is_read ? slot_entry.action : is_insert ? decide.data
+    result_key      <= is_read ? slot_entry.key : held_key;
+    result_data     <= is_read ? slot_entry.action : is_insert ? held_data
                      : keyed && found ? found_action : '0;
 
-    flow_hit          <= lookup_hit;
-    flow_drop         <= lookup_action.drop;
-    flow_set_priority <= lookup_action.set_priority;
-    flow_priority     <= lookup_action.egress_priority;
-    flow_set_mask     <= lookup_action.set_mask;
-    flow_mask         <= lookup_action.mask;
+    flow_hit          <= skip ? lookup_hit : last_hit;
+    flow_drop         <= out_action.drop;
+    flow_set_priority <= out_action.set_priority;
+    flow_priority     <= out_action.egress_priority;
+    flow_set_mask     <= out_action.set_mask;
+    flow_mask         <= out_action.mask;
   end
 
   assign command_finished = decide.valid && decide.command;

@@ -213,7 +213,7 @@ module switch_core
   );
 
   // FLOW TABLE
-  localparam int FLOW_LATENCY = 7;  // flow_table LATENCY
+  localparam int FLOW_LATENCY = 9;  // flow_table LATENCY
 
   logic                 flow_ready;
   logic                 flow_valid;

@@ -280,7 +280,7 @@ for name in core_cells:
 # bits that each RAM holds, with every way's RAM of one bit slice side by side. A key bit,
 # a write data bit and a read slot's multiplexer then stay within one slice, where the
 # placer's own order spread each of them along the whole row.
-FLOW_RAM = re.compile(r"u_core\.u_flow\.ways\[(\d+)\]\.memory_([ab])\.g_undefined\.storage\.0\.(\d+)$")
+FLOW_RAM = re.compile(r"u_core\.u_flow\.ways\[(\d+)\]\.memory\.g_undefined\.storage\.0\.(\d+)$")
 ADDRESS_RAM = re.compile(r"u_core\.u_address\.memory_([ab])\.g_undefined\.storage\.0\.(\d+)$")
 ADDRESS_SLICES = 4            # 18-bit RAMs per 72-bit address table entry
 
@@ -298,13 +298,13 @@ for name, cell in cells.items():
         continue
     match = FLOW_RAM.fullmatch(name)
     if match:
-        flow_rams.append(((int(match.group(3)), match.group(2), int(match.group(1))), name))
+        flow_rams.append(((int(match.group(2)), int(match.group(1))), name))
     match = ADDRESS_RAM.fullmatch(name)
     if match:
         index = int(match.group(2))
         address_rams.append(((index % ADDRESS_SLICES, match.group(1), index // ADDRESS_SLICES), name))
-if len(flow_rams) != 36 or len(address_rams) != 32:
-    fail(f"found {len(flow_rams)} flow and {len(address_rams)} address table block RAMs, expected 36 and 32")
+if len(flow_rams) != 30 or len(address_rams) != 32:
+    fail(f"found {len(flow_rams)} flow and {len(address_rams)} address table block RAMs, expected 30 and 32")
 
 
 def lay(rams, sites):

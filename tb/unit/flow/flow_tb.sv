@@ -8,6 +8,8 @@ module flow_tb;
   localparam int  TABLE_SLOTS = SETS * WAYS;
   localparam int  STASH_BASE  = 2 * TABLE_SLOTS;
   localparam int  ANSWER_TIME = 64;
+  localparam int  FRAME_ENDS  = 24;     // lookups at most in any BOUND_CYCLES consecutive cycles
+  localparam int  BOUND_CYCLES = 50;
   localparam real CORE_PERIOD = 12.8;
 
   localparam logic [2:0] LOOKUP = 3'd1;
@@ -42,7 +44,7 @@ module flow_tb;
 
   // Flow results are due this many cycles after their parse result, the
   // FLOW_LATENCY that the forwarding unit is built with
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 9;
 
   // MODEL
   typedef struct packed {
@@ -167,7 +169,8 @@ module flow_tb;
   longint          cycle = 0;
   int              errors = 0;
   int              lookups_checked = 0, commands_checked = 0;
-  int              refusals = 0, pending_lookups = 0, collided_lookups = 0, commands_behind_lookup = 0;
+  int              refusals = 0, pending_lookups = 0, ahead_lookups = 0, collided_lookups = 0;
+  int              commands_behind_lookup = 0, postponed_lookups = 0;
   int              slowest_command [8] = '{default: 0};
 
   task automatic fail(input string message);
@@ -301,8 +304,13 @@ module flow_tb;
         void'(commands.pop_front());
       end
 
+      // The memory output belongs to the table a read of the read stage or
+      // the table b read of the first compare stage.
       if (dut.read.valid && dut.read.pending) pending_lookups++;
-      if (dut.read.valid && !dut.read.command && (dut.read.collision_a != 0 || dut.read.collision_b != 0))
+      if (dut.read.valid && dut.read.ahead) ahead_lookups++;
+      if (dut.postponed.valid) postponed_lookups++;
+      if (dut.read_collided != 0 && ((dut.read.valid && !dut.read.command)
+                                     || (dut.compare_a.valid && !dut.compare_a.command)))
         collided_lookups++;
     end
   end
@@ -317,9 +325,9 @@ module flow_tb;
   bit mixed_reads = 1'b0;
   int matching_mixes = 0;
 
-  function automatic logic [107:0] mixed_word(input logic [107:0] old_word, input logic [107:0] new_word,
-                                              input logic [71:0] key);
-    logic [107:0] word;
+  function automatic logic [89:0] mixed_word(input logic [89:0] old_word, input logic [89:0] new_word,
+                                             input logic [71:0] key);
+    logic [89:0] word;
     word     = new_word;
     word[89] = old_word[89] | new_word[89];
     for (int index = 0; index < 72; index++)
@@ -328,36 +336,34 @@ module flow_tb;
     return word;
   endfunction
 
-  task automatic mix_read(input logic [107:0] old_word, input logic [107:0] new_word, output logic [107:0] word);
-    word = mixed_word(old_word, new_word, dut.read.key);
-    if (word[89] && word[88:17] == dut.read.key) matching_mixes++;
+  task automatic mix_read(input logic [89:0] old_word, input logic [89:0] new_word, input logic [71:0] key,
+                          output logic [89:0] word);
+    word = mixed_word(old_word, new_word, key);
+    if (word[89] && word[88:17] == key) matching_mixes++;
   endtask
 
+  // A word read in one cycle leaves the memory in the next, where its lookup
+  // is in the read stage (table a) or the first compare stage (table b).
   for (genvar way = 0; way < WAYS; way++) begin : undefined_reads
-    logic [107:0] old_a, old_b, word;
-    logic [8:0]   address_a, address_b;
-    bit           collide_a = 1'b0, collide_b = 1'b0;
+    logic [89:0] old_word, word;
+    logic [9:0]  address;
+    bit          collide = 1'b0;
 
     always @(negedge clk) begin
-      if (mixed_reads && dut.read.valid && !dut.read.command) begin
-        if (collide_a) begin
-          mix_read(old_a, dut.ways[way].memory_a.g_undefined.storage[address_a], word);
-          dut.ways[way].memory_a.read_data = word;
-        end
-        if (collide_b) begin
-          mix_read(old_b, dut.ways[way].memory_b.g_undefined.storage[address_b], word);
-          dut.ways[way].memory_b.read_data = word;
+      if (mixed_reads && collide) begin
+        if (dut.read.valid && !dut.read.command) begin
+          mix_read(old_word, dut.ways[way].memory.g_undefined.storage[address], dut.read.key, word);
+          dut.ways[way].memory.read_data = word;
+        end else if (dut.compare_a.valid && !dut.compare_a.command) begin
+          mix_read(old_word, dut.ways[way].memory.g_undefined.storage[address], dut.compare_a.key, word);
+          dut.ways[way].memory.read_data = word;
         end
       end
 
-      collide_a = dut.ways[way].memory_a.write_enable
-               && dut.ways[way].memory_a.write_address == dut.ways[way].memory_a.read_address;
-      collide_b = dut.ways[way].memory_b.write_enable
-               && dut.ways[way].memory_b.write_address == dut.ways[way].memory_b.read_address;
-      address_a = dut.ways[way].memory_a.write_address;
-      address_b = dut.ways[way].memory_b.write_address;
-      old_a     = dut.ways[way].memory_a.g_undefined.storage[address_a];
-      old_b     = dut.ways[way].memory_b.g_undefined.storage[address_b];
+      collide  = dut.ways[way].memory.write_enable
+              && dut.ways[way].memory.write_address == dut.ways[way].memory.read_address;
+      address  = dut.ways[way].memory.write_address;
+      old_word = dut.ways[way].memory.g_undefined.storage[address];
     end
   end
 
@@ -778,20 +784,37 @@ module flow_tb;
         join
       end
     settle();
-    $display("  back_to_back: %0d lookups took a pending command's outcome", pending_lookups);
+    $display("  back_to_back: %0d lookups took a pending command's outcome, %0d ran ahead of a waiting command",
+             pending_lookups, ahead_lookups);
     if (pending_lookups == 0) fail("no lookup met a pending command");
   endtask
 
-  // Lookups every second cycle with commands as fast as they are answered
-  task automatic run_interleave();
-    logic [71:0] keys [$];
+  // 80 keys, 48 of them in two pairs of sets
+  task automatic interleave_keys(output logic [71:0] keys [$]);
     logic [71:0] more [$];
-    bit          running;
     find_kernel();
     colliding_keys(random_key(), 24, keys);
     colliding_keys(random_key(), 24, more);
     foreach (more[index]) keys.push_back(more[index]);
     for (int index = 0; index < 32; index++) keys.push_back(random_key());
+  endtask
+
+  task automatic random_command(input logic [71:0] keys [$]);
+    int which;
+    which = $urandom_range(keys.size() - 1);
+    case ($urandom_range(9))
+      0, 1, 2, 3, 4: command(INSERT, keys[which], random_action());
+      5, 6:       command(DELETE, keys[which]);
+      7, 8:       command(LOOKUP, keys[which]);
+      default:    command(READ, '0, '0, 14'(set_a_of(keys[which]) * WAYS + $urandom_range(WAYS - 1)));
+    endcase
+  endtask
+
+  // Lookups every second cycle with commands as fast as they are answered
+  task automatic run_interleave();
+    logic [71:0] keys [$];
+    bit          running;
+    interleave_keys(keys);
     running = 1'b1;
     fork
       begin
@@ -799,22 +822,55 @@ module flow_tb;
           lookup(frame_for(keys[$urandom_range(keys.size() - 1)]), $urandom_range(15) == 0 ? 3 : 2);
         running = 1'b0;
       end
-      while (running) begin
-        int which;
-        which = $urandom_range(keys.size() - 1);
-        case ($urandom_range(9))
-          0, 1, 2, 3, 4: command(INSERT, keys[which], random_action());
-          5, 6:       command(DELETE, keys[which]);
-          7, 8:       command(LOOKUP, keys[which]);
-          default:    command(READ, '0, '0, 14'(set_a_of(keys[which]) * WAYS + $urandom_range(WAYS - 1)));
-        endcase
-      end
+      while (running) random_command(keys);
     join
     settle();
     $display("  interleave: %0d lookups, %0d commands, %0d refused, %0d pending, %0d collided, %0d commands behind a lookup",
              lookups_checked, commands_checked, refusals, pending_lookups, collided_lookups, commands_behind_lookup);
     if (pending_lookups == 0 || collided_lookups == 0 || commands_behind_lookup == 0 || refusals == 0)
       fail("interleave did not reach every hazard");
+    read_back();
+  endtask
+
+  // Lookups at the densest traffic that the bound on frame ends allows. Gaps
+  // of two and three cycles are drawn at random, and a gap is widened only
+  // where 25 lookups would otherwise fall within 50 cycles.
+  task automatic bounded_lookups(input logic [71:0] keys [$], output int widened);
+    longint starts [$];
+    longint start = 0;
+    int     gap;
+    widened = 0;
+    for (int index = 0; index < 20000; index++) begin
+      starts.push_back(start);
+      if (starts.size() > FRAME_ENDS) void'(starts.pop_front());
+      gap = $urandom_range(7) == 0 ? 3 : 2;
+      if (starts.size() == FRAME_ENDS && start + gap - starts[0] < BOUND_CYCLES) begin
+        gap = int'(starts[0] + BOUND_CYCLES - start);
+        widened++;
+      end
+      lookup(frame_for(keys[$urandom_range(keys.size() - 1)]), gap);
+      start += gap;
+    end
+  endtask
+
+  // The mix of interleave within the bound on frame ends
+  task automatic run_interleave_bound();
+    logic [71:0] keys [$];
+    int          widened;
+    bit          running = 1'b1;
+    interleave_keys(keys);
+    fork
+      begin bounded_lookups(keys, widened); running = 1'b0; end
+      while (running) random_command(keys);
+    join
+    settle();
+    $display("  interleave_bound: %0d lookups, %0d commands, %0d refused, %0d pending, %0d ahead, %0d collided",
+             lookups_checked, commands_checked, refusals, pending_lookups, ahead_lookups, collided_lookups);
+    $display("  interleave_bound: %0d commands behind a lookup, %0d lookups postponed, %0d gaps widened",
+             commands_behind_lookup, postponed_lookups, widened);
+    if (pending_lookups == 0 || ahead_lookups == 0 || collided_lookups == 0 || commands_behind_lookup == 0
+        || refusals == 0 || postponed_lookups == 0 || widened == 0)
+      fail("interleave_bound did not reach every hazard");
     read_back();
   endtask
 
@@ -1034,6 +1090,7 @@ module flow_tb;
       "vid":              run_vid();
       "back_to_back":     run_back_to_back();
       "interleave":       run_interleave();
+      "interleave_bound": run_interleave_bound();
       "stash_neighbours": run_stash_neighbours();
       "read_during_write": run_read_during_write();
       default:            fail({"unknown scenario ", scenario});
