@@ -17,9 +17,10 @@ setattr -set keep 1 $top/n:*.chain
 
 # Flops whose output ends in _copy are copies of one value, each placed beside its own loads.
 # A keep on the wire does not stop opt_merge from merging flops with the same inputs, so the
-# flops that drive those wires are kept.
+# flops that drive those wires are kept. A copy made by a reset_copy instance drives its port
+# wire through a connection, so the flop is found from the instance's own output wire.
 yosys proc
-setattr -set keep 1 $top/w:*_copy %ci1 $top/c:* %i
+setattr -set keep 1 $top/w:*_copy $top/w:*_copy.copy %u %ci1 $top/c:* %i
 
 # MAP
 synth_ecp5 -top $top -nowidelut -json $output

@@ -85,16 +85,16 @@ handling, and the soft resets of every domain.
 |---|---|---|
 | `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 12.5 minutes, tb_ci 85 passed (10.9 minutes at dce3ac9) | commit 768c54a |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
-| Unit testbenches | MACs 3, segmenter 10 (alignments added at 2a619ca, all rerun in the CI run of 768c54a), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 23, flow table 8, statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, segmenter 2a619ca |
-| Planted faults in the unit tests | MACs 19/19, segmenter 34 of 35 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit |
+| Unit testbenches | MACs 3, segmenter 10, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 22), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, segmenter 2a619ca, address table 9cf8ab6, buffer and statistics ba5f287, MACs df58c45 |
+| Planted faults in the unit tests | MACs 19/19, segmenter 34 of 35 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21 (rows reworked for the two-cycle reads), statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (address table 9cf8ab6, buffer and statistics ba5f287) |
 | Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 768c54a, in the clean-checkout CI run |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
-| Line coverage of rtl/ from the testbench | 96.3 % (2,840 of 2,949 lines), target 90 %, 24 coverage cases passed | tree of 25f04fe (RTL of 4715c4e) |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 25f04fe (RTL of 4715c4e) |
+| Line coverage of rtl/ from the testbench | 96.4 % (2,916 of 3,026 lines), target 90 %, 24 coverage cases passed | commit f97ec9b (block RAM segmenter, before the table and reset changes) |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit f97ec9b |
 | Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (13 minutes with the netlist build at 4715c4e); a planted netlist fault caught (that part at f3ec7d3 only) | RTL of 2a619ca, and tree of 25f04fe (RTL of 4715c4e) |
-| Murphi models | no error; every planted fault caught; six of six counterexamples replayed by unit tests, the walk-link-late one caught only by its timing check | runs/murphi-models.md, commit c049e5c |
+| Murphi models | no error; every planted fault caught; six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check; the address table pipeline model (three runs) and its four faulted variants, whose counterexamples are not replayed | runs/murphi-models.md, commits c049e5c and d265019 (`make model` 14 min 47 s) |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
@@ -115,6 +115,12 @@ segmenter's cell buffers in block RAM (commit 2a619ca) the image packs into 58,8
 (70 %), 43,011 flip-flops and 171 DP16KD (82 %); router2's least overuse is 16,339 wires on grade 8
 seed 1 and 23,846 on grade 7, and routing still does not converge.
 
+With the address table's forwarding into its fabric registers and the flow table's two-cycle
+reads (runs/pnr-table-restructure.md) router2's least overuse fell to 4,284 wires on grade 8 and
+4,875 on grade 7 on a netlist with the first flow table version, and routing still does not
+converge. The image of this commit packs into 55,318 logic cells (66 %), 41,797 flip-flops and 165
+DP16KD (79 %); it was not placed.
+
 The last image that met every clock is the pre-integration image of commit 5de6000 with the
 floorplan, on all four grade 8 seeds (runs/floorplan-grade8.md): core_clk 85.84 to 94.27 MHz,
 tx_clk 162.87 to 169.98 MHz, slowest rx_clk 136.07 to 143.14 MHz, hold bound +0.296 ns or more,
@@ -125,11 +131,11 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | Unit | Target | Grade 8 | Grade 7 |
 |---|---|---|---|
 | Parse engine | 104 MHz | 127.8 to 130.0 MHz, 3 seeds | 106.8 to 108.9 MHz, 3 seeds |
-| Buffer manager and egress (HeAP placer) | 104 MHz | 121.48 / 119.72 MHz | 104.92 / 105.27 MHz |
+| Buffer manager and egress (HeAP placer, scheduler change of ba5f287) | 104 MHz | 108.39 / 122.40 MHz | 104.16 / 98.01 MHz (seed 2 misses) |
 | Segmenter and arbiter (cell buffers in block RAM, 2a619ca) | 104 MHz | 136.80 MHz | 122.67 / 122.29 MHz |
-| Address table and forwarding | 104 MHz | 130.34 / 122.90 MHz | 104.48 / 107.47 MHz |
-| Flow table | 104 MHz | 141.66 MHz | 132.00 / 138.66 MHz |
-| Statistics | 104 MHz | 145.67 MHz | 127.28 MHz |
+| Address table and forwarding (forwarding into the fabric registers, 9fd1c89) | 104 MHz | 137.44 MHz | 119.63 MHz |
+| Flow table (two-cycle reads, first version without postponement; the committed version was not routed, placement estimate 139.18 MHz on grade 8) | 104 MHz | 144.86 MHz | 123.20 MHz |
+| Statistics (two-level sweep, ba5f287) | 104 MHz | 147.49 MHz | 128.88 MHz |
 | Core register decoder | 104 MHz | 194.63 MHz | 174.70 MHz |
 | Clock monitor | 104 MHz | 189.1 MHz | 158.3 MHz |
 | Management domain | 33.3 MHz | 127.2 MHz | 109.2 MHz |
@@ -144,26 +150,25 @@ Each item stays here until it is closed, with the reason it is open.
 
 1. **Whole image not closed on either grade.** The complete image places on every seed tried
    but does not route (runs/pnr-complete-floorplan.md, runs/pnr-compact-regions.md,
-   runs/pnr-router1.md, runs/pnr-table-congestion.md). Best figures: router2's least overuse
-   10,334 wires with `--router2-alt-weights` on the RTL of 288e368, and 16,339 wires with the
-   committed flow on the RTL of 2a619ca; post-placement core_clk 70.16 MHz on grade 8 and
-   60.64 MHz on grade 7, tx_clk 126.10 MHz on grade 8 and 73.96 MHz on grade 7, each on its best
-   variant. What limits it: 72 % of the congestion is on nets of the address and flow tables,
-   whose logic (about 13,600 LUT slots and 8,400 flip-flops) the placer packs beside their RAM
-   rows at the die's bottom edge. Attempts: the pre-integration bank regions, no regions, the
-   re-derived regions, and the compact regions with bit-slice table RAMs; on the last, router2,
-   router2 with its alternative weights and router1; then a netlist without the address table's
-   read-during-write bypass, the address table RAMs in the middle row, the HeAP placer with a
-   density limit, the segmenter's cell buffers in block RAM (3,232 logic cells fewer) and the
-   table logic held in a band of its own, which did not legalise. None converged. A probe without the segmenter and transmit FIFO storage (10,500 logic cells fewer)
-   still turned upward from 10,256 wires. On the RTL of 2a619ca the post-placement estimates are
-   core_clk 64.52 MHz, tx_clk 76.84 MHz and slowest rx_clk 153.78 MHz on grade 8 seed 1, and
-   core_clk 56.04 MHz, tx_clk 68.56 MHz and slowest rx_clk 115.19 MHz on grade 7 seed 1. The next
-   step is in the RTL of the tables: fewer compare copies in the address table, which compares each
-   key against the recent, older and decided sets as well as the memory words to forward its own
-   writes, and a flow table key that is not sent to twelve ways and eight stash entries from one
-   register. The transmit FIFO storage (804 LUT RAMs) is still in LUT RAM. The parse engine's
-   context loop figure in the complete image could not be read without a routed result.
+   runs/pnr-router1.md, runs/pnr-table-congestion.md, runs/pnr-table-restructure.md). Attempts
+   before this one: the pre-integration bank regions, no regions, re-derived and compact regions
+   with bit-slice table RAMs, router2, its alternative weights and router1, the address table RAMs
+   in the middle row, HeAP with a density limit, the segmenter's cell buffers in block RAM and a
+   band of its own for the table logic. The restructured tables (forwarding into the fabric
+   registers, 17 address comparisons instead of 58; the flow table's two tables read in turn
+   from one memory per way) lowered router2's least overuse from 16,339 to 4,284 wires on grade 8
+   (seed 2) and 4,875 on grade 7, on a netlist with the first flow table version, and it still
+   turned upward. With the scheduler change and per-way flow key copies added it was 8,366 and
+   11,886, with the congestion spread over the flow table (29 %), parse engine, segmenter and
+   buffer. Post-placement estimates there: core_clk 66.46 to 73.78 MHz on grade 8 and 56.57 MHz
+   on grade 7, tx_clk 85.38 to 87.23 MHz and 72.44 MHz. What limits it now: the flow table's
+   fabric register, key and read-slot entry beside its RAM row, and, for timing, the scheduler's
+   pick into the egress descriptor RAM (16.8 ns estimated) and the core and transmit reset
+   requests that reached every port from one merged copy (15.2 ns on tx_clk); the copies are kept
+   apart from this commit on, which was not placed. The committed flow table and the transmit
+   FIFO storage (804 LUT RAMs, still in LUT RAM) were not placed and routed in the complete image.
+   The parse engine's context loop figure in the complete image could not be read without a
+   routed result.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
    bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
    of 0.3 ns, both assumed.
@@ -210,11 +215,12 @@ Each item stays here until it is closed, with the reason it is open.
    lines because its two functions only compute constants at elaboration. The register bridge's
    path for a request that arrives while the previous acknowledge is still high is not hit
    (91.8 %).
-12. **Address table command bound.** A command waits for a slot with no frame; the 56-cycle bound
-   rests on an estimated wire-to-cell spread of about 250 ns, not a measured one. Under traffic on
+12. **Address table command bound.** A command waits for a slot with no frame; the 58-cycle bound
+   (56 cycles, and one slot more when an aging visit starts in the cycle the command comes) rests
+   on an estimated wire-to-cell spread of about 250 ns, not a measured one. Under traffic on
    all twelve ports (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at
    seeds 2 and 3) and the 64-cycle check never fired, but random traffic does not come near the
-   worst case.
+   worst case, and no test drives the visit case.
 13. **Out-of-context thin margins.** tx_port's tx_clk now meets 166 MHz on grade 7 seeds 1 to 3
    (175.75 MHz at worst, runs/ooc-units-grade7.md); its grade 8 figure fell from 217.11 to
    185.19 MHz and the new worst path, inside the transmit MAC's state logic, was not traced.
@@ -222,17 +228,20 @@ Each item stays here until it is closed, with the reason it is open.
    although core_clk needs only 104 MHz. The buffer block meets
    grade 7 by about 0.1 ns with the HeAP placer, because the static placer stalls on its block
    RAMs on several seeds; each remaining path starts at a block RAM output through the
-   read-during-write logic that Yosys adds to every ram_1r1w.
-14. **Estimates.** The whole image takes 58,878 logic cells (70 %, RTL of 2a619ca; 61,974 at
-   288e368) against the requirements' 55,300 LUTs (66 %), and 171 DP16KD against 136 (the
-   specification's 175). The figures below are of the RTL of 288e368. Of the logic cells, 42,054 are LUT4 from synthesis; the rest are
-   the halves of 3,384 carry cells, the LUTs of 1,775 LUT RAMs and cells that nextpnr adds in
-   packing. The address table takes 32 DP16KD (estimate 16), because its 4,096 entries sit in
-   8,192 slots of two hash tables. Address table and
-   forwarding take 9,701 LUT4 (estimate 3,500), the segmenter and arbiter about 7,500 (4,367 LUT4,
-   5,856 flip-flops and 8 DP16KD at 2a619ca, estimate 4,500),
-   statistics and the register decoder about 2,900 LUT4 and 6 DP16KD (2,500 and 4), the flow table
-   4,551 (4,500). Each is what the design needs; none was padded or cut.
+   read-during-write logic that Yosys adds to every ram_1r1w. With the scheduler change of
+   commit ba5f287 the buffer and egress block misses 104 MHz on grade 7 seed 2 (98.01 MHz, from
+   the chain queue RAM output into `held_value`) and falls to 108.39 MHz on grade 8 seed 1
+   (from 121.48); both worst paths lie in the buffer manager and egress queues, which the
+   change does not touch, and were not traced.
+14. **Estimates.** The whole image takes 55,318 logic cells (66 %) and 41,797 flip-flops after
+   packing, 40,314 LUT4 from synthesis and 165 DP16KD (79 %) at this commit (nextpnr
+   `--pack-only`), against the requirements' 55,300 LUTs (66 %) and 136 DP16KD (the
+   specification's 169). Of the logic cells, the rest beyond the LUT4 are the halves of 3,288
+   carry cells, the LUTs of 1,007 LUT RAMs and cells that nextpnr adds in packing. The address
+   table takes 32 DP16KD (estimate 16), because its 4,096 entries sit in 8,192 slots of two hash
+   tables. Address table and forwarding take 6,962 LUT4 (estimate 3,500), the flow table 3,473
+   with 30 DP16KD (4,500 and 32), the segmenter and arbiter 4,367 LUT4 and 8 DP16KD at 2a619ca
+   (4,500). Each is what the design needs; none was padded or cut.
 15. **Bank 8 release.** The packed bitstream leaves the slave SPI, master SPI and slave parallel
    ports disabled and the five pins as plain I/O (runs/floorplan-grade8.md), but the Trellis
    encodings behind that were found by experiment there, and no board has confirmed it.
@@ -255,7 +264,20 @@ Each item stays here until it is closed, with the reason it is open.
    the default, aborts fails at seeds 5 and 13 and core_reset at seeds 2 and 3, in the block RAM
    and the LUT RAM design alike: the FIFO model drops the word read in the cycle it closes, and
    core_reset runs out of frames after its last reset. Both are testbench races, not fixed.
-20. **Results not rerun on the block RAM segmenter.** Line coverage, the four-state run and the
-   full-length runs in the table above are of the tree of 25f04fe or earlier, before the
-   segmenter's cell buffers moved into block RAM at 2a619ca. The gate-level smoke test passed on
-   the RTL of 2a619ca; its planted netlist fault was not rerun.
+20. **Results not rerun on the present RTL.** Line coverage (96.4 %) and the four-state run passed
+   on commit f97ec9b, after the segmenter moved into block RAM but before the address table,
+   reset copy and scheduler changes. The full-length runs are of the tree of 28a8e27. The
+   gate-level smoke test passed on the RTL of 2a619ca and its planted netlist fault was not rerun.
+21. **Stale lint target.** `make mac-lint` lints switch_top with a stub core that no longer
+   matches the core's ports and fails (at commit f97ec9b as well). It is not part of CI, whose
+   `lint` stage lints the whole design.
+22. **Flow table commands above the frame-end bound.** A lookup takes two read cycles, so the
+   64-cycle command answer holds only while parse results keep to the specification's bound
+   (24 in any 50 cycles). The unit scenario `interleave` sends lookups two cycles apart with a
+   gap of three one time in sixteen, beyond that bound; it answered 350 commands with the slowest
+   after 65 cycles and fails. It stays in flow-test as a known miss, and flow-test fails if it
+   ever passes. The earlier flow table, which read both tables at once, passed it.
+   `interleave_bound` drives the same commands with lookups inside the bound and passes (slowest
+   answers 54 and 60 cycles). The worst case of the derivation (c + 63) is not a directed test,
+   no planted fault covers the rule that a waiting command's early lookups answer as the command
+   will leave the table, and whether abort cells keep to the frame-end bound is not derived.
