@@ -83,11 +83,11 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 12.5 minutes, tb_ci 85 passed (10.9 minutes at dce3ac9) | commit 768c54a |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 13.7 minutes, tb_ci 85 passed, flow-test 8 passed with interleave a known miss | commit a3edfc9 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
 | Unit testbenches | MACs 3, segmenter 10, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 22), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, segmenter 2a619ca, address table 9cf8ab6, buffer and statistics ba5f287, MACs df58c45 |
 | Planted faults in the unit tests | MACs 19/19, segmenter 34 of 35 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 21/21 (rows reworked for the two-cycle reads), statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (address table 9cf8ab6, buffer and statistics ba5f287) |
-| Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 768c54a, in the clean-checkout CI run |
+| Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit a3edfc9, in the clean-checkout CI run |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
 | Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
