@@ -119,7 +119,7 @@ With the address table's forwarding into its fabric registers and the flow table
 reads (runs/pnr-table-restructure.md) router2's least overuse fell to 4,284 wires on grade 8 and
 4,875 on grade 7 on a netlist with the first flow table version, and routing still does not
 converge. The image of this commit packs into 55,318 logic cells (66 %), 41,797 flip-flops and 165
-DP16KD (79 %); it was not placed.
+DP16KD (79 %); its least overuse is 10,705 wires on grade 8 and 11,176 on grade 7.
 
 The last image that met every clock is the pre-integration image of commit 5de6000 with the
 floorplan, on all four grade 8 seeds (runs/floorplan-grade8.md): core_clk 85.84 to 94.27 MHz,
@@ -160,13 +160,14 @@ Each item stays here until it is closed, with the reason it is open.
    (seed 2) and 4,875 on grade 7, on a netlist with the first flow table version, and it still
    turned upward. With the scheduler change and per-way flow key copies added it was 8,366 and
    11,886, with the congestion spread over the flow table (29 %), parse engine, segmenter and
-   buffer. Post-placement estimates there: core_clk 66.46 to 73.78 MHz on grade 8 and 56.57 MHz
-   on grade 7, tx_clk 85.38 to 87.23 MHz and 72.44 MHz. What limits it now: the flow table's
+   buffer. On the committed RTL (a3edfc9) it was 10,705 and 12,875 on grade 8 and 11,176 on
+   grade 7, with the segmenter's lane nets the second hot spot after the flow table, and the
+   post-placement estimates were core_clk 69.45 and 71.95 MHz, tx_clk 121.27 and 122.19 MHz on
+   grade 8, and 62.13 and 92.36 MHz on grade 7. What limits it now: the flow table's
    fabric register, key and read-slot entry beside its RAM row, and, for timing, the scheduler's
    pick into the egress descriptor RAM (16.8 ns estimated) and the core and transmit reset
-   requests that reached every port from one merged copy (15.2 ns on tx_clk); the copies are kept
-   apart from this commit on, which was not placed. The committed flow table and the transmit
-   FIFO storage (804 LUT RAMs, still in LUT RAM) were not placed and routed in the complete image.
+   requests that reached every port from one merged copy (15.2 ns on tx_clk), now kept apart.
+   The transmit FIFO storage (804 LUT RAMs) is still in LUT RAM.
    The parse engine's context loop figure in the complete image could not be read without a
    routed result.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py

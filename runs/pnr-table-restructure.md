@@ -45,6 +45,9 @@ nextpnr's after placement.
 | int2: int1 with the scheduler and statistics change and a flow key copy per way | ba5f287 with that flow table and copies | 55,120 (65 %) | 40,116 / 42,054 | 8,366 (13) | 66.46 / 85.38 MHz |
 | int2, seed 2 | as int2 | 55,120 | | 8,926 (12) | 73.78 / 87.23 MHz |
 | int2, grade 7 seed 1 | as int2 | 55,120 | | 11,886 (12) | 56.57 / 72.44 MHz |
+| final: the committed RTL of 2ccd25e with the keep of a3edfc9 | a3edfc9 | 55,318 (66 %) | 40,314 / 41,797 | 10,705 (14) | 69.45 / 121.27 MHz |
+| final, seed 2 | as final | 55,318 | | 12,875 (11) | 71.95 / 122.19 MHz |
+| final, grade 7 seed 1 | as final | 55,318 | | 11,176 (12) | 62.13 / 92.36 MHz |
 
 The address table's share of the congestion fell from 8,707 to 434 wire counts on addr1, and
 the flow table then held 49 %. On int1 seed 2 at its least overuse the flow table held 65 % of
@@ -68,9 +71,17 @@ Before the scheduler change the worst core_clk estimate was 18.00 ns (addr3 plac
 tx_clk path other than the reset requests was 7.34 ns or less there. The per-port reset copies
 did not survive synthesis: synth.tcl kept only flops on wires named `*_copy`, and a
 reset_copy instance drives its port wire through a connection, so synthesis merged the twelve
-copies into one flop (`g_port[0].u_rx_port.core_reset_copy` above). This commit keeps the
-instance's own output wire as well. That was checked on a small design (four flops kept instead
-of three) and by the flop count of the final synthesis, not by another placement.
+copies into one flop (`g_port[0].u_rx_port.core_reset_copy` above). Commit a3edfc9 keeps the
+instance's own output wire as well, checked on a small design (four flops kept instead of three),
+by the 50 reset copy flops of the final synthesis and by the final runs below.
+
+On the committed RTL the reset copies are kept apart and the tx_clk estimate rises to 121 to
+122 MHz on grade 8 (from 85 to 103 MHz), which puts tx_clk in reach once the image routes. The
+overuse, however, is more than twice that of int1: at iteration 14 of grade 8 seed 1 the flow
+table holds 27 % and the segmenter 24 %, the segmenter's lane nets having become the second hot
+spot. Between int1 and the committed RTL come the scheduler and statistics change, the kept
+reset copies and the flow table's postponement; which of them moved the placement was not
+separated.
 
 ## Placement picture
 
@@ -80,7 +91,7 @@ runs/pnr-complete-floorplan.md.
 ## Not run or not checked
 
 - No run routed, so there is no routed timing, hold bound, RGMII or crossing check.
-- The committed flow table (with postponement, `FLOW_LATENCY` 9) and the corrected keep of the
-  reset copies were not placed and routed.
+- The best figures (int1) are of a netlist that was not committed as such; the committed RTL
+  was placed and routed once per grade 8 seed 1 and 2 and grade 7 seed 1 (the final rows).
 - Seeds 3 and 4 were not run. int1 and int2 ran on grade 8 seeds 1 and 2 and grade 7 seed 1.
 - The effect of the scheduler change and of the flow key copies was not separated.
