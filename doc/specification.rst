@@ -147,8 +147,8 @@ Transmit FIFO and underrun
 The scheduler holds four credits per transmit FIFO, one per cell place. A credit is
 taken when the scheduler picks the port and returned when the transmit MAC has read
 the last beat of a cell (``tx_cells_drained``). The first beat of a picked cell
-reaches the FIFO about eight cycles after the pick (buffer read, registered output,
-ECC check and correction). A scheduler that looked at the FIFO level would therefore
+reaches the FIFO about nine cycles after the pick (buffer read, registered output,
+ECC check and correction, the port's write stage). A scheduler that looked at the FIFO level would therefore
 pick a port that streams alone several times before its level moved, and overwrite
 unsent cells.
 
@@ -248,6 +248,25 @@ shift:
   in the first cycle of the close, exactly as if the reset had arrived one core cycle
   (12.8 ns) later. The reset is asynchronous to the core, so this is not visible at the
   ports. Queued frames stay queued and are sent whole after the reopen.
+
+Each transmit port takes its write (its bit of ``tx_write``, the beat and its
+``tx_beat_t``) into a write stage of its own flops, and the FIFO is written from the
+stage one core cycle later. The beat layout that the FIFO stores with the beat (last
+byte offset, frame end) is worked out from the staged flops, beside the FIFO. The
+stage loads only on the port's own ``tx_write``, so the twelve stages, and the layout
+logic after them, cannot be merged into one copy that feeds every port across the
+die. The stage takes a write only while the port's ``tx_open`` is high and is cleared
+by the core reset. The rules above hold with the stage:
+
+* Credits. The stage adds one cycle between a pick and its write, for both cells of a
+  frame alike, so it drops out of the underrun budget like the rest of the pick-to-write
+  latency. A beat in the stage has its credit taken already.
+* Beats in a FIFO that has just closed. A beat staged in the last cycle before a close
+  reaches the FIFO in the first cycle of the close, and the FIFO discards it, as it
+  discards a beat of ``tx_write`` in that cycle.
+* Reset rules. The stage is empty in the first core cycle after a transmit FIFO's write
+  side leaves reset, because ``tx_open`` was low in the cycle before and the stage loads
+  only while it is high. No beat is written in that cycle.
 
 Clocks
 ------

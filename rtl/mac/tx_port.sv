@@ -22,6 +22,9 @@ module tx_port
   output logic [15:0]          error_count_gray    // TX_ERRORS, no reset
 );
 
+  logic                 staged_enable;       // the scheduler's beat, one cycle later
+  logic [BEAT_BITS-1:0] staged_data;
+  tx_beat_t             staged_beat;
   logic                 long_cell;           // more than one beat of bytes
   logic [4:0]           bytes_less_one;
   logic [4:0]           write_last_offset;
@@ -43,20 +46,6 @@ module tx_port
   logic                 tx_en;
   logic                 tx_er;
 
-  // BEAT LAYOUT
-  // Worked out on the core side and stored with the beat. Both beats of a
-  // long cell end at bytes less one modulo 32, so no wide subtraction is
-  // needed. A cell of zero bytes gets offset 0, as an empty beat.
-  assign long_cell      = write_beat.bytes > 7'd32;
-  assign bytes_less_one = write_beat.bytes[4:0] - 5'd1;
-
-  assign write_last_offset = !write_beat.last_cell  ? 5'd31 :
-                             write_beat.second      ? (long_cell ? bytes_less_one : 5'd0) :
-                             long_cell              ? 5'd31 :
-                             write_beat.bytes == '0 ? 5'd0 : bytes_less_one;
-
-  assign write_ends_frame = write_beat.last_cell && (write_beat.second || !long_cell);
-
   // RESET COPIES
   // The port takes both resets from flops of its own, so that no reset net
   // runs from port to port.
@@ -66,12 +55,41 @@ module tx_port
   reset_copy u_core_reset_copy (.clk(core_clk), .reset(core_reset), .copy(core_reset_copy));
   reset_copy u_tx_reset_copy   (.clk(tx_clk),   .reset(tx_reset),   .copy(tx_reset_copy));
 
+  // WRITE STAGE
+  // The scheduler's beat crosses the die to reach this port, so the port takes it into
+  // flops of its own first and works out the beat layout from them. Each port's flops
+  // load on that port's own write, so synthesis cannot merge them, or the layout logic
+  // after them, between ports. A beat staged while the FIFO was open and landing after
+  // it closed is discarded by the FIFO like any write into a closed FIFO.
+  always_ff @(posedge core_clk) begin
+    if (core_reset_copy) staged_enable <= 1'b0;
+    else                 staged_enable <= write_enable && open;
+    if (write_enable) begin
+      staged_data <= write_data;
+      staged_beat <= write_beat;
+    end
+  end
+
+  // BEAT LAYOUT
+  // Worked out on the core side and stored with the beat. Both beats of a
+  // long cell end at bytes less one modulo 32, so no wide subtraction is
+  // needed. A cell of zero bytes gets offset 0, as an empty beat.
+  assign long_cell      = staged_beat.bytes > 7'd32;
+  assign bytes_less_one = staged_beat.bytes[4:0] - 5'd1;
+
+  assign write_last_offset = !staged_beat.last_cell  ? 5'd31 :
+                             staged_beat.second      ? (long_cell ? bytes_less_one : 5'd0) :
+                             long_cell               ? 5'd31 :
+                             staged_beat.bytes == '0 ? 5'd0 : bytes_less_one;
+
+  assign write_ends_frame = staged_beat.last_cell && (staged_beat.second || !long_cell);
+
   tx_fifo u_tx_fifo (
     .write_clk           (core_clk),
     .write_reset_request (core_reset_copy),
-    .write_enable        (write_enable),
-    .write_data          (write_data),
-    .write_beat          (write_beat),
+    .write_enable        (staged_enable),
+    .write_data          (staged_data),
+    .write_beat          (staged_beat),
     .write_last_offset   (write_last_offset),
     .write_ends_frame    (write_ends_frame),
     .write_open          (open),
