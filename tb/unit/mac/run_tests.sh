@@ -43,6 +43,10 @@ fi
 # MUTANTS
 # Each line plants one fault in a copy of a file. The test must fail on it.
 # name | test | file | sed expression
+# Not listed because it is equivalent: the write stage kept through the core reset
+# (s/if (core_reset_copy) staged_enable <= 1'b0;/if (1'b0) staged_enable <= 1'b0;/ in
+# rtl/mac/tx_port.sv). The reset copy clears open at once through the FIFO reset, so
+# the gate by open empties the stage in every cycle in which the reset would.
 mutants="
 gray_jump|tb_rx_port|rtl/mac/rx_fifo.sv|s/published_pointer <= published_pointer + 1'b1;/published_pointer <= commit_pointer;/; s/published_gray    <= to_gray(published_pointer + 1'b1);/published_gray    <= to_gray(commit_pointer);/
 runt_published|tb_rx_port|rtl/mac/rx_mac.sv|s/near_minimum <= frame_bytes == LENGTH_BITS'(MIN_FRAME_BYTES - 2);/near_minimum <= frame_bytes == LENGTH_BITS'(30);/
@@ -62,6 +66,14 @@ shift_on_last_byte|tb_tx_port|rtl/mac/tx_fifo.sv|s/data_shift <= !load_empty \&\
 error_frame_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/(frame_done \&\& (frame_error || head_error))/(frame_done \&\& head_error)/
 reset_cut_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/count_event <= {(reset \&\& sending) || /count_event <= {/
 octets_skip_error_byte|tb_tx_port|rtl/mac/tx_mac.sv|s/!reset \&\& state == STATE_DATA,/!reset \&\& state == STATE_DATA \&\& beat_valid,/
+stage_enable_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_enable),/(write_enable),/
+stage_data_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_data),/(write_data),/
+stage_flags_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_beat),/(write_beat),/
+layout_from_bus|tb_tx_port|rtl/mac/tx_port.sv|s/staged_beat\./write_beat./g
+stage_ignores_open|tb_tx_port|rtl/mac/tx_port.sv|s/staged_enable <= write_enable \&\& open;/staged_enable <= write_enable;/
+stage_loads_every_cycle|tb_tx_port|rtl/mac/tx_port.sv|s/if (write_enable) begin/if (1'b1) begin/
+closed_fifo_written|tb_tx_port|rtl/mac/tx_fifo.sv|s/write_enable \&\& write_open \&\& fill_level/write_enable \&\& fill_level/
+write_open_not_reset|tb_tx_port|rtl/lib/fifo_reset.sv|s/\.reset    (write_reset),/.reset    (1'b0),/
 filtered_lock_only|tb_clock_reset|rtl/top/clock_reset.sv|s/assign pll_reset_request = pll_hold | !pll_lock;/assign pll_reset_request = pll_hold;/
 "
 

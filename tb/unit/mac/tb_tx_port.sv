@@ -73,6 +73,18 @@ module tb_tx_port;
 
   logic [7:0] frame_data[$];
 
+  // The beat bus is shared by every port, so it carries other beats while
+  // this port's write_enable is low.
+  task automatic random_beat();
+    for (int word = 0; word < BEAT_BITS / 32; word++) write_data[32 * word +: 32] = $urandom;
+    write_beat = tx_beat_t'($urandom);
+  endtask
+
+  task automatic bus_idle();
+    write_enable = 1'b0;
+    random_beat();
+  endtask
+
   task automatic write_cell(input int first, input int bytes,
                             input bit first_cell, input bit last_cell, input bit error_beat = 1'b0);
     while (credits == 0) @(posedge core_clk);
@@ -90,7 +102,7 @@ module tb_tx_port;
       write_beat.error      = error_beat && beat == 1;
     end
     @(negedge core_clk);
-    write_enable = 1'b0;
+    bus_idle();
   endtask
 
   // Writes a whole frame. error_cell >= 0 marks that cell's second beat.
@@ -199,6 +211,70 @@ module tb_tx_port;
     if (dut.u_tx_fifo.fill_level > 4'd8) fail("transmit FIFO above eight beats");
   end
 
+  // WRITE STAGE
+  // Sampled at each core edge, before the DUT's flops update. Nothing may drive
+  // the port's inputs on the rising edge itself.
+  logic                 started = 1'b0;              // low until the first edge has reset the stage
+  logic                 offered = 1'b0;              // beat taken with open high at the last edge
+  logic [BEAT_BITS-1:0] offered_data;
+  tx_beat_t             offered_beat;
+  logic                 open_before = 1'b0;
+  logic                 enable_before = 1'b0;
+  logic                 closed_offer_before = 1'b0;
+  logic                 write_reset_before = 1'b1;
+  logic [BEAT_BITS-1:0] staged_data_before;
+  tx_beat_t             staged_beat_before;
+  int                   fifo_writes = 0;
+  int                   closing_discards = 0;        // beat staged in the last cycle before a close
+  int                   closed_offers = 0;           // beats offered while open was low
+  int                   last_closed_offers = 0;      // in the cycle before open rose
+  int                   first_open_offers = 0;       // in the first cycle with open high
+  int                   release_checks = 0;          // first cycles after the write side left reset
+
+  always @(posedge core_clk) begin
+    logic accepted;
+    accepted = dut.u_tx_fifo.write_accept;
+
+    // Written one edge after the offer
+    if (started && accepted !== (offered && open)) begin
+      if (accepted) fail("FIFO written with no beat offered at the edge before");
+      else          fail("beat offered at the edge before was not written");
+    end
+    if (accepted && (dut.u_tx_fifo.write_data !== offered_data || dut.u_tx_fifo.write_beat !== offered_beat))
+      fail("FIFO written with a beat other than the one offered");
+    if (accepted) fifo_writes++;
+    if (offered && !open) closing_discards++;
+
+    // Stage loads only on the port's own write
+    if (!enable_before && (dut.staged_data !== staged_data_before || dut.staged_beat !== staged_beat_before))
+      fail("write stage loaded without write_enable");
+
+    // Offers around a close
+    if (write_enable && !open) closed_offers++;
+    if (closed_offer_before && open) last_closed_offers++;
+    if (write_enable && open && !open_before) first_open_offers++;
+
+    // First cycle after the write side leaves reset
+    if (write_reset_before && !dut.u_tx_fifo.write_reset) begin
+      release_checks++;
+      if (open) fail("open high in the first cycle after the write side left reset");
+      if (dut.staged_enable !== 1'b0) fail("write stage holds a beat in the first cycle after the write side left reset");
+      if (accepted || dut.u_tx_fifo.write_pointer != '0)
+        fail("beat written in the first cycle after the write side left reset");
+    end
+
+    offered             = write_enable && open;
+    offered_data        = write_data;
+    offered_beat        = write_beat;
+    open_before         = open;
+    enable_before       = write_enable;
+    closed_offer_before = write_enable && !open;
+    write_reset_before  = dut.u_tx_fifo.write_reset;
+    staged_data_before  = dut.staged_data;
+    staged_beat_before  = dut.staged_beat;
+    started             = 1'b1;
+  end
+
   // STATISTICS COUNTERS
   function automatic logic [15:0] from_gray(input logic [15:0] gray);
     logic [15:0] value;
@@ -242,6 +318,76 @@ module tb_tx_port;
       if (!in_frame && dut.u_tx_fifo.beats_available == '0) quiet++;
       else quiet = 0;
     end
+  endtask
+
+  // Offers a beat of no frame at every core edge while open is low, and
+  // returns just after the edge at which open rises.
+  task automatic offer_while_closed();
+    @(negedge core_clk);
+    while (!open) begin
+      write_enable = 1'b1;
+      random_beat();
+      @(posedge core_clk);
+      #1;
+    end
+    bus_idle();
+  endtask
+
+  // Closes the FIFO from one side right after a beat of a frame in progress,
+  // offers beats until it reopens and starts a frame in the first open cycle.
+  task automatic close_after_beat(input bit transmit_side, input int seed);
+    string step;
+    int    frames_before;
+    int    cut_before;
+    int    discards_before;
+    int    last_closed_before;
+    int    first_open_before;
+    int    releases_before;
+
+    step               = transmit_side ? "transmit reset after a beat" : "core reset after a beat";
+    frames_before      = received_frames;
+    cut_before         = truncated_frames;
+    discards_before    = closing_discards;
+    last_closed_before = last_closed_offers;
+    first_open_before  = first_open_offers;
+    releases_before    = release_checks;
+
+    fork
+      send_frame(1000, seed);
+      begin
+        repeat (300) @(posedge tx_clk);
+        do @(posedge core_clk); while (!(write_enable && open));
+        if (transmit_side) begin
+          reset_cut_allowed = 1'b1;
+          @(posedge tx_clk);
+          tx_reset = 1'b1;
+          repeat (3) @(posedge tx_clk);
+          tx_reset = 1'b0;
+        end else begin
+          @(negedge core_clk);
+          core_reset = 1'b1;
+          repeat (3) @(negedge core_clk);
+          core_reset = 1'b0;
+        end
+      end
+    join_any
+    disable fork;
+
+    offer_while_closed();
+    send_frame(70, seed + 1);
+    wait_idle();
+
+    if (closing_discards != discards_before + 1) fail($sformatf("%s: no beat staged in the last open cycle", step));
+    if (last_closed_offers != last_closed_before + 1) fail($sformatf("%s: no beat offered in the last closed cycle", step));
+    if (first_open_offers != first_open_before + 1) fail($sformatf("%s: no beat offered in the first open cycle", step));
+    if (release_checks != releases_before + 1) fail($sformatf("%s: write side did not leave reset once", step));
+    if (reset_cut_allowed) fail($sformatf("%s: no frame was cut", step));
+    if (truncated_frames != cut_before + 1 || received_frames != frames_before + 2)
+      fail($sformatf("%s: %0d frames and %0d cut, expected 2 and 1", step,
+                     received_frames - frames_before, truncated_frames - cut_before));
+    if (expected_lengths.size() != 0) fail($sformatf("%s: %0d frames never sent", step, expected_lengths.size()));
+    check_counters(step, transmit_side ? 2 : 0);
+    sent_octets = from_gray(octet_count_gray);
   endtask
 
   // SEQUENCE
@@ -318,7 +464,7 @@ module tb_tx_port;
         repeat (300) @(posedge tx_clk);
         @(negedge core_clk);
         core_reset = 1'b1;
-        repeat (3) @(posedge core_clk);
+        repeat (3) @(negedge core_clk);
         core_reset = 1'b0;
       end
     join_any
@@ -365,6 +511,12 @@ module tb_tx_port;
     wait_idle();
     if (received_frames != frames_before + 1) fail("frame after the transmit reset was not sent alone");
     check_counters("after transmit reset");
+
+    // A beat in the last cycle before a close, beats while closed, a frame in
+    // the first cycle after the reopen
+    close_after_beat(1'b0, 60);
+    close_after_beat(1'b1, 62);
+    if (fifo_writes == 0 || closed_offers == 0) fail("write stage checks never ran");
 
     if (errors == 0) $display("PASS tb_tx_port: %0d frames sent", received_frames);
     else             $display("FAIL tb_tx_port: %0d errors", errors);
