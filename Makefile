@@ -32,13 +32,14 @@ LPF := constraints/switch.lpf
 -include tb/gate/gate.mk
 -include murphi/murphi.mk
 
-.PHONY: help lint synth pnr place pack pack-check pins-check timing-check mutation-check ci release seeds
+.PHONY: help lint synth pnr place paths pack pack-check pins-check timing-check mutation-check ci release seeds
 
 help:
 	@echo "make ci          lint, unit tests, top-level testbench, synthesis and pack check (the CI set)"
 	@echo "make synth       synthesize switch_top"
 	@echo "make pnr         place and route, SPEED=8|7 SEED=n"
 	@echo "make place       placement alone, its picture and a core_clk path estimate, SPEED=8|7 SEED=n"
+	@echo "make paths       worst core_clk paths of a routed image and the parse loop, SPEED=8|7 SEED=n"
 	@echo "make pack        ecppack the routed image"
 	@echo "make seeds       place and route on seeds 1 to 4 at SPEED"
 	@echo "make model       Murphi models (outside CI)"
@@ -110,9 +111,18 @@ place: synth
 	  --pre-pack scripts/flow/place_clocks.py --pre-place scripts/flow/floorplan.py \
 	  --no-route --write $(PLACE_DIR)/placed.json -l $(PLACE_DIR)/nextpnr.log -q
 	python3 scripts/flow/placement_png.py $(PLACE_DIR)/placed.json $(PLACE_DIR)/placement.png
-	env PLACED_PATHS=$(PLACE_DIR)/placed_paths.txt \
+	env PLACED_PATHS=$(PLACE_DIR)/placed_paths.txt PLACED_PATHS_GRADE=$(SPEED) \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(PLACE_DIR)/placed.json --lpf $(LPF) \
 	  --no-pack --no-place --pre-route scripts/flow/placed_paths.py -l $(PLACE_DIR)/paths.log -q
+
+# The worst core_clk paths of a routed image, with the parse engine's context loop listed on its
+# own. The walk takes the routed delay of every connection and nextpnr's cell delays for the grade.
+PARSE_LOOP := u_parse\.(in_low|in_eight|low_outcome|eight_outcome|merge_exit|state_bank)
+
+paths:
+	env PLACED_PATHS=$(PNR_DIR)/routed_paths.txt PLACED_PATHS_GRADE=$(SPEED) PLACED_PATHS_MATCH='$(PARSE_LOOP)' \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(PNR_DIR)/routed.json --lpf $(LPF) \
+	  --no-pack --no-place --pre-route scripts/flow/placed_paths.py -l $(PNR_DIR)/paths.log -q
 
 pack: pnr
 	ecppack --compress $(PNR_DIR)/switch_top.config $(PNR_DIR)/switch_top.bit
@@ -153,8 +163,10 @@ ci: lint pins-check model-test mac-test parse-test buffer-test fwd-test flow-tes
 release: ci
 	$(MAKE) --no-print-directory seeds SPEED=8
 	$(MAKE) --no-print-directory pack SPEED=8 SEED=1
+	$(MAKE) --no-print-directory paths SPEED=8 SEED=1
 	$(MAKE) --no-print-directory seeds SPEED=7
 	$(MAKE) --no-print-directory pack SPEED=7 SEED=1
+	$(MAKE) --no-print-directory paths SPEED=7 SEED=1
 	$(MAKE) --no-print-directory tb-full
 	$(MAKE) --no-print-directory tb-faults
 	$(MAKE) --no-print-directory tb-coverage

@@ -372,10 +372,11 @@ two-cycle reads from one memory per way (rows (l) to (p)).
        the bound must hold for all of them; that is not derived.
      - Not covered.
 
-Three later changes were checked for the hazards below while they were made, from their
+Four later changes were checked for the hazards below while they were made, from their
 timing and the specification, without a separate review of the text: the segmenter's group
-and landing registers, the flow table's read slot without a multiplexer, and the buffer and
-egress RAMs built without read-during-write logic (rows (q) to (s)).
+and landing registers, the flow table's read slot without a multiplexer, the buffer and
+egress RAMs built without read-during-write logic (rows (q) to (s)), and the transmit
+port's write stage (row (t)).
 
 .. list-table::
    :header-rows: 1
@@ -414,4 +415,15 @@ egress RAMs built without read-during-write logic (rows (q) to (s)).
      - A simulation check of the next cell of every copy read stops
        ``worst_case_mix`` with the forwarding taken out; the buffer unit test
        never reaches the case.
-
+   * - \(t)
+     - The transmit port's write stage delays every FIFO write by a core cycle. A
+       beat staged in the last cycle before a close lands in the first closed cycle,
+       and a stage loaded while the FIFO is closed could write into the reopened FIFO.
+     - serious if built so
+     - The stage loads only while the port's ``tx_open`` is high and is cleared by
+       the core reset, and the FIFO takes a write only while it is open; stated in
+       the specification.
+     - The transmit port unit test checks each rule at every core edge and around a
+       core and a transmit reset; its planted faults ``stage_ignores_open`` and
+       ``closed_fifo_written`` are caught, and the stage kept through the core reset
+       is equivalent.

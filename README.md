@@ -53,6 +53,7 @@ Outside CI:
 |---|---|
 | `make pnr SPEED=8 SEED=1` | full place and route with the floorplan, timing, hold bound, RGMII delay and crossing checks, placement picture |
 | `make place SPEED=8 SEED=1` | placement alone, its picture and a core_clk path estimate (scripts/flow/placed_paths.py) |
+| `make paths SPEED=8 SEED=1` | the worst core_clk paths of a routed image from its routed delays, the parse engine's context loop listed on its own |
 | `make seeds SPEED=8` | seeds 1 to 4 side by side |
 | `make pack` | ecppack of the routed image and the bank 8 configuration-pin check |
 | `make gate-smoke` | the smoke scenario on the synthesized netlist, pins only |
@@ -85,58 +86,41 @@ handling, and the soft resets of every domain.
 |---|---|---|
 | `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 14.4 minutes (with place and route runs sharing the machine), tb_ci 85 passed, flow-test 8 passed with interleave a known miss | commit 70f7f0f |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
-| Unit testbenches | MACs 3, segmenter 10, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 22), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs df58c45, segmenter, address table and forwarding b5bf6b5, flow table 193df52, buffer 0472276 |
-| Planted faults in the unit tests | MACs 19/19, segmenter 37 of 38 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 26/26, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (address table 9cf8ab6, statistics ba5f287, segmenter b5bf6b5, buffer 0472276); flow table on 193df52 before its key copy, whose one rewritten row was rerun after it |
-| Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 0472276 (`make tb-ci`) |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
-| Rest of tb_full.list: flow_fill (4,096 inserts over SPI, 403 ms simulated), phy_setup_all_phys and every CI scenario with every counter read | 38 passed, 0 failed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368) |
-| Line coverage of rtl/ from the testbench | 96.4 % (3,059 of 3,172 lines), target 90 %, 24 coverage cases passed | commit 0472276 |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit 0472276 |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (13 minutes with the netlist build at 4715c4e); a planted netlist fault caught (that part at f3ec7d3 only) | RTL of 2a619ca, and tree of 25f04fe (RTL of 4715c4e) |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 10, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 22), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter, address table and forwarding b5bf6b5, flow table 193df52, buffer 0472276 |
+| Planted faults in the unit tests | MACs 27/27, segmenter 37 of 38 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 26/26, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table 9cf8ab6, statistics ba5f287, segmenter b5bf6b5, buffer 0472276); flow table on 193df52 before its key copy, whose one rewritten row was rerun after it |
+| Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 53f4121 (`make tb-ci`) |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
+| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | runs/full-length-managed.md, tree of b8a4502 |
+| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368); the run on b8a4502 had not finished (known issue 20) |
+| Line coverage of rtl/ from the testbench | 96.4 % (3,065 of 3,178 lines), target 90 %, 24 coverage cases passed | commit 53f4121 |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit 53f4121 |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (294 s run after the netlist build); a planted netlist fault caught (that part at f3ec7d3 only) | commit 53f4121 |
 | Murphi models | no error; every planted fault caught; six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check; the address table pipeline model (three runs) and its four faulted variants, whose counterexamples are not replayed | runs/murphi-models.md, commits c049e5c and d265019 (`make model` 14 min 47 s) |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Whole image, RTL of commit 288e368 (runs/pnr-complete-floorplan.md): 61,974 logic cells (74 %),
-40,074 flip-flops, 163 DP16KD (78 %), 153 I/O, 15 global clocks, no multipliers. With the flow of
-commit 1df01d5 it placed on every seed tried and router2's overuse stopped at about 30,000 wires.
-The committed flow (runs/pnr-compact-regions.md) narrows the bank regions, holds core flops in
-the core and lays the table RAMs by bit slice: on grade 8 seeds 1 and 2 the post-placement
-estimates are core_clk 64.85 and 62.79 MHz, tx_clk 91.69 and 88.67 MHz, slowest rx_clk 149.21 MHz
-or more; on grade 7 seed 1 core_clk 60.64 MHz, tx_clk 70.98 MHz, slowest rx_clk 143.33 MHz. The
-least overuse is now 16,885 wires with router2 (10,334 with its alternative weights, still near 11,000
-at iteration 169 when stopped), and routing still does not converge. No routed figure, hold bound, RGMII or
-crossing check exists for the complete image.
+Whole image, RTL of commit b8a4502 (runs/pnr-write-stage.md, `make seeds` on both grades with
+router1): 56,857 logic cells (68 %), 43,399 flip-flops, 1,030 LUT RAM cells, 165 DP16KD (79 %),
+153 I/O and 15 global clocks.
 
-The router2 heatmap puts 72 % of the congestion on nets of the address and flow tables, at the
-bottom edge of the die around their block RAM rows (runs/pnr-table-congestion.md). With the
-segmenter's cell buffers in block RAM (commit 2a619ca) the image packs into 58,878 logic cells
-(70 %), 43,011 flip-flops and 171 DP16KD (82 %); router2's least overuse is 16,339 wires on grade 8
-seed 1 and 23,846 on grade 7, and routing still does not converge.
+| Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Checks |
+|---|---|---|---|---|---|
+| 7, 1 | 94.21 MHz | 140.06 MHz | 158.38 MHz | 109.15 MHz | all met, packed |
+| 7, 2 | 97.27 MHz | 146.48 MHz | 154.56 MHz | 104.22 MHz | all met |
+| 7, 3 | 80.35 MHz | 152.72 MHz | 155.26 MHz | 106.54 MHz | all met |
+| 7, 4 | 88.17 MHz | 149.12 MHz | 137.78 MHz | 99.79 MHz | all met |
+| 8, 1 | 106.88 MHz | 169.43 MHz | 186.74 MHz | 108.44 MHz | all met, packed |
+| 8, 2 | 108.47 MHz | 168.12 MHz | 161.55 MHz | 117.23 MHz | all met |
+| 8, 3 and 4 | router1 stalled (known issue 1) | | | | |
 
-With the address table's forwarding into its fabric registers and the flow table's two-cycle
-reads (runs/pnr-table-restructure.md) router2's least overuse fell to 4,284 wires on grade 8 and
-4,875 on grade 7 on a netlist with the first flow table version, and routing still does not
-converge. The image of commit a3edfc9 packs into 55,318 logic cells (66 %), 41,797 flip-flops
-and 165 DP16KD (79 %); its least overuse is 10,705 wires on grade 8 and 11,176 on grade 7.
-
-With the segmenter's group and landing registers and the flow table's read slot without a
-multiplexer (runs/pnr-segmenter-groups.md) the image of commit 0472276 packs into 56,615 logic
-cells (67 %), 40,183 flip-flops and 165 DP16KD (79 %), and router2's least overuse falls to
-3,142 and 4,932 wires on grade 8 seeds 1 and 2 and 3,600 on grade 7 (2,073 to 2,361 on grade 8
-for the netlist before the flow table's key copy and the buffer change). Routing still does not
-converge, and 60 % of what is left lies on the flow table. router1 routes that netlist: on grade
-8 seeds 1 to 4 every clock is met (core_clk 91.54, 89.12, 86.33 and 94.68 MHz, tx_clk 153.14,
-163.80, 164.28 and 166.72 MHz, slowest rx_clk 168.55 MHz or more, mgmt_clk 121.76 MHz or more),
-the hold bound is +0.296 ns or more, the RGMII delay and crossing checks pass on every seed, and
-seed 1 packs with ecppack with every bank 8 pin released to user I/O (runs/pnr-segmenter-groups.md, RTL of 0472276, which is
-that of commit e4c2cdf).
-
-The last image that met every clock is the pre-integration image of commit 5de6000 with the
-floorplan, on all four grade 8 seeds (runs/floorplan-grade8.md): core_clk 85.84 to 94.27 MHz,
-tx_clk 162.87 to 169.98 MHz, slowest rx_clk 136.07 to 143.14 MHz, hold bound +0.296 ns or more,
-RGMII delay and crossing checks passing, seed 1 packed with the bank 8 pins checked.
+"All met" means every clock against its constraint (78.125 MHz core, 125 MHz port clocks,
+25 MHz management), a hold bound of +0.296 ns or more, and the RGMII delay and crossing checks
+passing. Both packed bitstreams pass the bank 8 check, with every configuration port released.
+The parse engine's context loop takes 8.90 to 9.64 ns on grade 7 and 7.43 and 8.20 ns on
+grade 8 against the 12.8 ns period (`make paths`). The earlier images, each change and what it
+gained are in runs/pnr-complete-floorplan.md, runs/pnr-compact-regions.md,
+runs/pnr-table-congestion.md, runs/pnr-table-restructure.md and runs/pnr-segmenter-groups.md.
 
 Out-of-context timing of the units (each at a third above its clock, runs/ooc-units-grade7.md):
 
@@ -151,8 +135,8 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | Core register decoder | 104 MHz | 194.63 MHz | 174.70 MHz |
 | Clock monitor | 104 MHz | 189.1 MHz | 158.3 MHz |
 | Management domain | 33.3 MHz | 127.2 MHz | 109.2 MHz |
-| rx_port, rx_clk / core_clk | 166 / 104 MHz | 214.32 / 194.06 MHz | 189.93 / 167.95 MHz, seed 2 180.02 / 153.00 |
-| tx_port, tx_clk / core_clk | 166 / 104 MHz | 185.19 / 209.51 MHz | 176.68 / 177.81 MHz, seed 2 175.75 / 160.31, seed 3 193.91 / 159.80 |
+| rx_port, rx_clk / core_clk (b8a4502) | 166 / 104 MHz | 206.74 / 182.08 MHz, seed 2 223.11 / 180.64 | 186.01 / 162.50 MHz, seed 2 198.49 / 156.20, seed 3 203.54 / 158.15 |
+| tx_port with the write stage, tx_clk / core_clk (b8a4502) | 166 / 104 MHz | 202.18 / 190.01 MHz, seed 2 191.68 / 186.19 | 193.39 / 174.61 MHz, seed 2 185.22 / 188.04, seed 3 178.48 / 168.07 |
 
 Two figures in a cell are seeds 1 and 2.
 
@@ -160,22 +144,17 @@ Two figures in a cell are seeds 1 and 2.
 
 Each item stays here until it is closed, with the reason it is open.
 
-1. **Whole image closed on grade 8 only.** On the RTL of commit e4c2cdf (the RTL of 0472276)
-   router1 routed grade 8 seeds 1 to 4 with every clock met, the hold bound, RGMII
-   delay and crossing checks passing, and seed 1 packed with ecppack and its bank 8 pins
-   checked (runs/pnr-segmenter-groups.md). On grade 7, router1 on seeds 1 and 2 still had about
-   230,000 and 212,000 of 255,610 arcs to route after 20 to 30 minutes, each batch of 1,000 arcs
-   taking three to six minutes, and the runs were stopped unfinished; their post-placement
-   core_clk estimates were 66.35 and 50.64 MHz. What still stands: grade 7 is not closed; the
-   grade 8 margin on core_clk is 11 to 21 %, and the worst core_clk path is the
-   scheduler's transmit beat into the LUT RAM of a transmit FIFO at the far side of the die
-   (10.92 ns on seed 1); the transmit FIFO storage (804 LUT RAMs) is still in LUT RAM; router2
-   does not route the image (its least overuse was 2,073 to 4,932 wires, 60 % of it on the flow
-   table beside the lowest block RAM row), so `make pnr` uses router1; the runs were made outside
-   make with its nextpnr arguments; the parse engine's context loop figure in the complete image
-   was not read from the routed reports. Earlier attempts are in runs/pnr-complete-floorplan.md,
-   runs/pnr-compact-regions.md, runs/pnr-router1.md, runs/pnr-table-congestion.md and
-   runs/pnr-table-restructure.md.
+1. **Grade 8 seeds 3 and 4 do not route.** On the netlist of commit b8a4502 every clock is met
+   on grade 7 seeds 1 to 4 and grade 8 seeds 1 and 2, so the committed seed and at least one
+   other meet at each grade (runs/pnr-write-stage.md). On grade 8 seeds 3 and 4 router1 stalled,
+   with each batch of 1,000 arcs taking one to thirteen minutes and 77,000 and 171,000 arcs left,
+   and `make pnr` stopped them at its three-hour limit. Seed 4's placement routed alone with
+   another arc order stalled later in the same way, and no placement or netlist property behind
+   the stalls was found. router2 does not route the image either (runs/pnr-segmenter-groups.md).
+   The grade 7 core_clk margin is 3 % on seed 3 (80.35 MHz), where the egress `queue_ready` into
+   the scheduler's grant takes 12.45 ns; the segmenter's `ready` into the arbiter and the
+   buffer's count into its write word are the other long paths. The transmit FIFO storage is
+   still in LUT RAM.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
    bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
    of 0.3 ns, both assumed.
@@ -213,9 +192,9 @@ Each item stays here until it is closed, with the reason it is open.
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
    after a transmit FIFO release (tx_open is still low then), so that cycle is asserted empty
    rather than used (commit 0a51081).
-10. **Full-length rows in two runs.** tb_full.list passed on the tree of 28a8e27 (RTL of 288e368,
-   with the scenarios of commit 420739d); the three rows added in commit 0a51081 passed on that
-   commit in a run of their own, so no single run covers the whole list of the final tree.
+10. **Full-length rows in one run, flow_fill apart.** Every row of tb_full.list but flow_fill
+   passed on the tree of b8a4502 (42 rows). flow_fill takes over four hours, and its run on that
+   tree had not finished when these figures were written; it last passed on the tree of 28a8e27.
 11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
    Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
    every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18
@@ -228,39 +207,28 @@ Each item stays here until it is closed, with the reason it is open.
    all twelve ports (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at
    seeds 2 and 3) and the 64-cycle check never fired, but random traffic does not come near the
    worst case, and no test drives the visit case.
-13. **Out-of-context thin margins.** tx_port's tx_clk now meets 166 MHz on grade 7 seeds 1 to 3
-   (175.75 MHz at worst, runs/ooc-units-grade7.md); its grade 8 figure fell from 217.11 to
-   185.19 MHz and the new worst path, inside the transmit MAC's state logic, was not traced.
-   `make mac-timing` applies 166 MHz to core_clk as well, so it exits with a failure on grade 7
-   although core_clk needs only 104 MHz. The buffer and egress block, placed with HeAP because
-   the static placer stalls on its block RAMs on several seeds, missed 104 MHz on grade 7 seed 2
-   after the scheduler change of ba5f287 (98.01 MHz). With the pick, the select flags, the
-   decision outcome and the allocation enable registered a cycle ahead and the queue, free
-   list, descriptor and link RAMs built without read-during-write logic,
-   `make -f rtl/core/buffer.mk ooc-buffer` gives 109.47 and 104.36 MHz on grade 7 and 125.23
-   and 131.41 MHz on grade 8, seeds 1 and 2. Grade 7 seed 2 holds by
-   0.03 ns, from the frame-number list RAM, placed at the die corner, through the prefetch
-   select. Seed 1's worst path is the queue-limit compare into the kept destinations
-   (9.13 ns), and grade 7 seed 3, run outside make, gives 110.08 MHz. The link RAM's
-   forwarding of a copy read that meets the count write of its cell is not reached by the
-   buffer unit test, only by the top-level scenarios. In a placement of the whole image with
-   this RTL (`make place SPEED=8 SEED=1`) the pick's selects, the allocation enables and the
-   decision flags are off the list of the 40 worst core_clk paths (all above 10.03 ns), but
-   three egress and decision paths stay above the 11 ns that routing needs: a queue count of
-   port 10 into the write enable of its next-frame link RAM (13.73 ns, the worst core_clk
-   path), the pick into port 11's frame count (12.40 ns) and the queue-limit compare into the
-   kept destinations (11.97 ns), each with one wire of 4.6 to 5.5 ns.
-14. **Estimates.** The whole image takes 56,615 logic cells (67 %) and 40,183 flip-flops after
-   packing, 41,471 LUT4 from synthesis and 165 DP16KD (79 %) at commit 0472276 (nextpnr's
-   utilisation before placement), against the requirements' 55,300 LUTs (66 %) and 136 DP16KD
-   (the specification's 169). Of the logic cells, the rest beyond the LUT4 are the halves of
-   3,289 carry cells, the LUTs of 1,030 LUT RAMs and cells that nextpnr adds in packing. The
-   address table takes 32 DP16KD (estimate 16), because its 4,096 entries sit in 8,192 slots of
-   two hash tables. Address table and forwarding take 6,962 LUT4 (estimate 3,500), the flow
-   table 2,935 with 30 DP16KD and 23 LUT RAMs (4,500 and 32), the segmenter and arbiter 4,367
-   LUT4 and 8 DP16KD at 2a619ca (4,500); its landing registers then added 1,352 LUT4 and took
-   2,498 flip-flops out of the whole image's synthesis (commit b5bf6b5). Each is what the design needs; none was
-   padded or cut.
+13. **Out-of-context thin margins.** `make mac-timing` applies 166 MHz to core_clk as well, so
+   it exits with a failure on grade 7 (rx_port's core_clk side at 156.20 to 162.50 MHz), although
+   core_clk needs only 104 MHz. The buffer and egress block, placed with HeAP because the static
+   placer stalls on its block RAMs on several seeds, gives 109.47 and 104.36 MHz on grade 7 and
+   125.23 and 131.41 MHz on grade 8, seeds 1 and 2 (`make -f rtl/core/buffer.mk ooc-buffer`,
+   commit 0472276). Grade 7 seed 2 holds by 0.03 ns, from the frame-number list RAM, placed at
+   the die corner, through the prefetch select, and grade 7 seed 3, run outside make, gives
+   110.08 MHz. The link RAM's forwarding of a copy read that meets the count write of its cell
+   is not reached by the buffer unit test, only by the top-level scenarios. In the whole image
+   the egress `queue_ready` into the scheduler's grant is the worst core_clk path on three of
+   the six routed seeds (12.45 ns on grade 7 seed 3).
+14. **Estimates.** The whole image takes 56,857 logic cells (68 %) and 43,399 flip-flops after
+   packing, 41,607 LUT4 from synthesis and 165 DP16KD (79 %) at commit b8a4502, against the
+   requirements' 55,300 LUTs (66 %) and 136 DP16KD (the specification's 169). Of the logic cells,
+   the rest beyond the LUT4 are the halves of 3,320 carry cells, the LUTs of 1,030 LUT RAMs and
+   cells that nextpnr adds in packing. The transmit ports' write stages take 3,216 of the
+   flip-flops. The address table takes 32 DP16KD (estimate 16), because its 4,096 entries sit in
+   8,192 slots of two hash tables. Address table and forwarding take 6,962 LUT4 (estimate
+   3,500), the flow table 2,935 with 30 DP16KD and 23 LUT RAMs (4,500 and 32), the segmenter and
+   arbiter 4,367 LUT4 and 8 DP16KD at 2a619ca (4,500); its landing registers then added 1,352
+   LUT4 and took 2,498 flip-flops out of the whole image's synthesis (commit b5bf6b5). Each is
+   what the design needs; none was padded or cut.
 15. **Bank 8 release.** The packed bitstream leaves the slave SPI, master SPI and slave parallel
    ports disabled and the five pins as plain I/O (runs/floorplan-grade8.md), but the Trellis
    encodings behind that were found by experiment there, and no board has confirmed it.
@@ -283,12 +251,11 @@ Each item stays here until it is closed, with the reason it is open.
    the default, aborts fails at seeds 5 and 13 and core_reset at seeds 2 and 3, in the block RAM
    and the LUT RAM design alike: the FIFO model drops the word read in the cycle it closes, and
    core_reset runs out of frames after its last reset. Both are testbench races, not fixed.
-20. **Results not rerun on the present RTL.** The full-length runs are of the tree of 28a8e27,
-   before the table, segmenter, buffer and egress changes since. The gate-level smoke test
-   passed on the RTL of 2a619ca and its planted netlist fault was not rerun. The Murphi model of
-   the address table pipeline is of commit d265019; the segmenter's group registers and the
-   buffer's look-ahead have no model. Line coverage and the four-state run were rerun on
-   commit 0472276.
+20. **Results not rerun on the present RTL.** flow_fill is of the tree of 28a8e27 (known issue
+   10). The gate-level smoke test passed on commit 53f4121, and its planted netlist fault was
+   last run at f3ec7d3. The Murphi model of the address table pipeline is of commit d265019; the
+   segmenter's group registers, the buffer's look-ahead and the transmit port's write stage have
+   no model.
 21. **Stale lint target.** `make mac-lint` lints switch_top with a stub core that no longer
    matches the core's ports and fails (at commit f97ec9b as well). It is not part of CI, whose
    `lint` stage lints the whole design.

@@ -62,3 +62,18 @@ the tree of commit 28a8e27, which carries the strengthened scenarios of commit 4
 The three rows that commit 0a51081 added to tb_full.list (address_commands,
 core_reset_spi_release and core_access_timeout with every counter read) passed on that commit
 in 184, 135 and 154 s; they were not part of this rerun.
+
+## Rerun on the tree of commit b8a4502, with the transmit port's write stage
+
+The whole of tests/cases/tb_full.list was run on the tree of commit b8a4502 (`make tb-full
+TB_FULL_JOBS=6`, Verilator, seed 1, on a machine shared with eight place-and-route runs). 42 rows
+passed with 0 model errors; flow_fill had reached 136 ms of its 403 ms when these figures were
+written and had not finished.
+
+| Run | Simulated | Wall | Result |
+|---|---|---|---|
+| line_rate_full | 30.94 ms | 1,498 s | 240,012 frames sent, 240,132 received, 0 model errors, 573 register accesses |
+| line_rate_65 | 23.60 ms | 1,057 s | 240,012 frames sent, 240,132 received, 0 model errors, 453 register accesses |
+| phy_setup_all_phys | 16.44 ms | 315 s | passed, 765 register accesses |
+| the 39 CI scenarios again with every counter read (`*_all_counters`) | | 154 to 333 s each | all passed, 0 model errors |
+| flow_fill | | | not finished |
