@@ -4,7 +4,9 @@ MAC_RTL    := rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/li
               rtl/lib/ram_1r1w_dual_clock.sv rtl/lib/fifo_reset.sv rtl/mac/rgmii_rx.sv rtl/mac/rgmii_tx.sv \
               rtl/mac/rx_mac.sv rtl/mac/rx_fifo.sv rtl/mac/rx_port.sv \
               rtl/mac/tx_fifo.sv rtl/mac/tx_mac.sv rtl/mac/tx_port.sv
-TOP_RTL    := $(MAC_RTL) rtl/top/clock_reset.sv rtl/top/switch_top.sv
+TOP_RTL    := $(MAC_RTL) rtl/lib/clock_activity.sv rtl/mgmt/spi_slave.sv rtl/mgmt/mgmt_registers.sv \
+              rtl/mgmt/mdio_master.sv rtl/mgmt/register_bridge.sv rtl/mgmt/management.sv \
+              rtl/top/clock_reset.sv rtl/top/switch_top.sv
 ECP5_MODELS := $(wildcard sim/ecp5/*.sv)
 ECP5_LIBRARY := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v -v rtl/top/ecp5_io.svh
 
@@ -24,7 +26,7 @@ mac-mutants:
 # LINT
 mac-lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Irtl -Irtl/lib $(wildcard rtl/lib/*.vlt) rtl/mac/mac.vlt \
-	  $(TOP_RTL) $(TOP_CORE) $(ECP5_MODELS) --top-module switch_top
+	  rtl/mgmt/mgmt.vlt $(TOP_RTL) $(TOP_CORE) $(ECP5_MODELS) --top-module switch_top
 	mkdir -p $(MAC_BUILD)
 	iverilog -g2012 -o $(MAC_BUILD)/switch_top_elaborate.vvp -s switch_top $(TOP_RTL) $(TOP_CORE) $(ECP5_MODELS)
 

@@ -86,7 +86,7 @@ handling, and the soft resets of every domain.
 |---|---|---|
 | `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 14.4 minutes (with place and route runs sharing the machine), tb_ci 85 passed, flow-test 8 passed with interleave a known miss | commit 70f7f0f |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 10, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 22), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter, address table and forwarding b5bf6b5, flow table 193df52, buffer 0472276 |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 10, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter, address table and forwarding b5bf6b5, flow table 193df52, buffer 0472276 |
 | Planted faults in the unit tests | MACs 27/27, segmenter 37 of 38 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 26/26, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table 9cf8ab6, statistics ba5f287, segmenter b5bf6b5, buffer 0472276); flow table on 193df52 before its key copy, whose one rewritten row was rerun after it |
 | Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 53f4121 (`make tb-ci`) |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
@@ -256,10 +256,7 @@ Each item stays here until it is closed, with the reason it is open.
    last run at f3ec7d3. The Murphi model of the address table pipeline is of commit d265019; the
    segmenter's group registers, the buffer's look-ahead and the transmit port's write stage have
    no model.
-21. **Stale lint target.** `make mac-lint` lints switch_top with a stub core that no longer
-   matches the core's ports and fails (at commit f97ec9b as well). It is not part of CI, whose
-   `lint` stage lints the whole design.
-22. **Flow table commands above the frame-end bound.** A lookup takes two read cycles, so the
+21. **Flow table commands above the frame-end bound.** A lookup takes two read cycles, so the
    64-cycle command answer holds only while parse results keep to the specification's bound
    (24 in any 50 cycles). The unit scenario `interleave` sends lookups two cycles apart with a
    gap of three one time in sixteen, beyond that bound; it answered 350 commands with the slowest
