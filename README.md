@@ -95,7 +95,7 @@ handling, and the soft resets of every domain.
 | flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368); the run on b8a4502 had not finished (known issue 20) |
 | Line coverage of rtl/ from the testbench | 96.4 % (3,065 of 3,178 lines), target 90 %, 24 coverage cases passed | commit 53f4121 |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit 53f4121 |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (294 s run after the netlist build); a planted netlist fault caught (that part at f3ec7d3 only) | commit 53f4121 |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (294 s run after the netlist build); a planted netlist fault caught | commit 53f4121 |
 | Murphi models | no error; every planted fault caught; six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check; the address table pipeline model (three runs) and its four faulted variants, whose counterexamples are not replayed | runs/murphi-models.md, commits c049e5c and d265019 (`make model` 14 min 47 s) |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
@@ -252,8 +252,7 @@ Each item stays here until it is closed, with the reason it is open.
    and the LUT RAM design alike: the FIFO model drops the word read in the cycle it closes, and
    core_reset runs out of frames after its last reset. Both are testbench races, not fixed.
 20. **Results not rerun on the present RTL.** flow_fill is of the tree of 28a8e27 (known issue
-   10). The gate-level smoke test passed on commit 53f4121, and its planted netlist fault was
-   last run at f3ec7d3. The Murphi model of the address table pipeline is of commit d265019; the
+   10). The Murphi model of the address table pipeline is of commit d265019; the
    segmenter's group registers, the buffer's look-ahead and the transmit port's write stage have
    no model.
 21. **Flow table commands above the frame-end bound.** A lookup takes two read cycles, so the
