@@ -84,7 +84,7 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 14.4 minutes (with place and route runs sharing the machine), tb_ci 85 passed, flow-test 8 passed with interleave a known miss | commit 70f7f0f |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 15.7 minutes (with place and route runs and a full-length run sharing the machine), tb_ci 85 passed, flow-test 8 passed with interleave a known miss | commit 7ecf803 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
 | Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 10, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter, address table and forwarding b5bf6b5, flow table 193df52, buffer 0472276 |
 | Planted faults in the unit tests | MACs 27/27, segmenter 37 of 38 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 26/26, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table 9cf8ab6, statistics ba5f287, segmenter b5bf6b5, buffer 0472276); flow table on 193df52 before its key copy, whose one rewritten row was rerun after it |
@@ -112,12 +112,13 @@ router1): 56,857 logic cells (68 %), 43,399 flip-flops, 1,030 LUT RAM cells, 165
 | 7, 4 | 88.17 MHz | 149.12 MHz | 137.78 MHz | 99.79 MHz | all met |
 | 8, 1 | 106.88 MHz | 169.43 MHz | 186.74 MHz | 108.44 MHz | all met, packed |
 | 8, 2 | 108.47 MHz | 168.12 MHz | 161.55 MHz | 117.23 MHz | all met |
-| 8, 3 and 4 | router1 stalled (known issue 1) | | | | |
+| 8, 3 | 102.33 MHz | 160.95 MHz | 165.45 MHz | 128.06 MHz | all met |
+| 8, 4 | router1 stalled (known issue 1) | | | | |
 
 "All met" means every clock against its constraint (78.125 MHz core, 125 MHz port clocks,
 25 MHz management), a hold bound of +0.296 ns or more, and the RGMII delay and crossing checks
 passing. Both packed bitstreams pass the bank 8 check, with every configuration port released.
-The parse engine's context loop takes 8.90 to 9.64 ns on grade 7 and 7.43 and 8.20 ns on
+The parse engine's context loop takes 8.90 to 9.64 ns on grade 7 and 7.25 to 8.20 ns on
 grade 8 against the 12.8 ns period (`make paths`). The earlier images, each change and what it
 gained are in runs/pnr-complete-floorplan.md, runs/pnr-compact-regions.md,
 runs/pnr-table-congestion.md, runs/pnr-table-restructure.md and runs/pnr-segmenter-groups.md.
@@ -144,17 +145,18 @@ Two figures in a cell are seeds 1 and 2.
 
 Each item stays here until it is closed, with the reason it is open.
 
-1. **Grade 8 seeds 3 and 4 do not route.** On the netlist of commit b8a4502 every clock is met
-   on grade 7 seeds 1 to 4 and grade 8 seeds 1 and 2, so the committed seed and at least one
-   other meet at each grade (runs/pnr-write-stage.md). On grade 8 seeds 3 and 4 router1 stalled,
-   with each batch of 1,000 arcs taking one to thirteen minutes and 77,000 and 171,000 arcs left,
-   and `make pnr` stopped them at its three-hour limit. Seed 4's placement routed alone with
-   another arc order stalled later in the same way, and no placement or netlist property behind
-   the stalls was found. router2 does not route the image either (runs/pnr-segmenter-groups.md).
-   The grade 7 core_clk margin is 3 % on seed 3 (80.35 MHz), where the egress `queue_ready` into
-   the scheduler's grant takes 12.45 ns; the segmenter's `ready` into the arbiter and the
-   buffer's count into its write word are the other long paths. The transmit FIFO storage is
-   still in LUT RAM.
+1. **Grade 8 seed 4 does not route.** On the netlist of commit b8a4502 every clock is met on
+   grade 7 seeds 1 to 4 and grade 8 seeds 1 to 3, so the committed seed and at least one other
+   meet at each grade (runs/pnr-write-stage.md). On grade 8 seed 4 router1 stalled with about
+   171,000 arcs left, each batch of 1,000 arcs taking one to 26 minutes, and `make pnr` stops a
+   run at three hours. Seed 3 stalled twice in the same way and finished after 2 hours 10
+   minutes of routing. Seed 4's placement routed alone with another arc order passed the stall
+   point and was stopped unfinished, and no placement or netlist property behind the stalls was
+   found. router2 does not route the image either (runs/pnr-segmenter-groups.md). The grade 7
+   core_clk margin is 3 % on seed 3 (80.35 MHz), where the egress `queue_ready` into the
+   scheduler's grant takes 12.45 ns; the segmenter's `ready` into the arbiter and the buffer's
+   count into its write word are the other long paths. The transmit FIFO storage is still in
+   LUT RAM.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
    bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
    of 0.3 ns, both assumed.

@@ -1,10 +1,12 @@
 # Whole image on both grades: transmit port write stage
 
 With the transmit port's write stage (commit b8a4502) the complete image meets every clock on
-grade 7 seeds 1 to 4 and on grade 8 seeds 1 and 2, with the hold bound, the RGMII delay check
+grade 7 seeds 1 to 4 and on grade 8 seeds 1 to 3, with the hold bound, the RGMII delay check
 and the crossing check passing on each, and seed 1 of each grade packed with ecppack. The runs
 are `make seeds SPEED=7` and `make seeds SPEED=8`, run through make on one netlist, the two
-grades side by side.
+grades side by side, and both ended with success. Grade 8 seed 3 met every clock after a long
+route, and seed 4 was stopped at `make pnr`'s three-hour limit; its checks then failed for want
+of a report, as they should.
 
 ## Cause
 
@@ -47,7 +49,9 @@ flip-flops and 136 LUT4 in Yosys' count.
 ## Results
 
 Netlist of commit b8a4502: 56,857 logic cells (68.0 %), 43,399 flip-flops (51.9 %), 1,030 LUT
-RAM cells, 165 DP16KD (79.3 %), 153 I/O, 15 global clocks.
+RAM cells, 165 DP16KD (79.3 %), 153 I/O, 15 global clocks. The requirements estimate 55,300 LUTs
+(66 %) and 136 DP16KD, the specification 169 DP16KD; synthesis gives 41,607 LUT4 and 3,320 carry
+cells, and README known issue 14 breaks the difference down by unit.
 
 | Run | Post-placement core_clk | core_clk | tx_clk | slowest rx_clk | mgmt_clk | hold bound | RGMII, crossing |
 |---|---|---|---|---|---|---|---|
@@ -60,8 +64,8 @@ RAM cells, 165 DP16KD (79.3 %), 153 I/O, 15 global clocks.
 | before, grade 8 seeds 1 / 2 (0472276) | 72.66 / 61.35 MHz | 91.54 / 89.12 MHz | 153.14 / 163.80 MHz | 168.55 MHz or more | 121.76 MHz or more | +0.296 ns | pass |
 | grade 8 seed 1 | 84.01 MHz | 106.88 MHz | 169.43 MHz | 186.74 MHz | 108.44 MHz | +0.300 ns | pass |
 | grade 8 seed 2 | 83.90 MHz | 108.47 MHz | 168.12 MHz | 161.55 MHz | 117.23 MHz | +0.296 ns | pass |
-| grade 8 seed 3 | 80.41 MHz | see below | | | | | |
-| grade 8 seed 4 | 79.61 MHz | see below | | | | | |
+| grade 8 seed 3 | 80.41 MHz | 102.33 MHz | 160.95 MHz | 165.45 MHz | 128.06 MHz | +0.296 ns | pass |
+| grade 8 seed 4 | 79.61 MHz | router1 stalled (below) | | | | | |
 
 The grade 7 seeds routed in 36 to 45 minutes, at the pace of the earlier grade 8 runs. Seed 1 of
 each grade was packed (`make pack`), and the bank 8 check passed on both bitstreams: every
@@ -99,6 +103,7 @@ pattern and when it has no cell delays for the grade, and was seen to fail on bo
 | 7, 4 | 9.64 ns, `in_low` to `merge_exit` | 12.8 ns |
 | 8, 1 | 8.20 ns | 12.8 ns |
 | 8, 2 | 7.43 ns | 12.8 ns |
+| 8, 3 | 7.25 ns | 12.8 ns |
 
 The loop is 25 % or more inside the period on grade 7, so it was not restructured.
 
@@ -106,14 +111,17 @@ The loop is 25 % or more inside the period on grade 7, so it was not restructure
 
 Grade 8 seeds 3 and 4 placed at 80.41 and 79.61 MHz, better than seeds 1 and 2 of the earlier
 netlist, but router1 stalled on both. Seed 4 stopped gaining after about 165,000 arcs: each
-batch of 1,000 arcs took one to thirteen minutes and the count left stayed near 171,000. Seed 3
-stalled near 163,000 left, recovered to 77,000 left, and slowed again to five minutes a batch.
+batch of 1,000 arcs took one to 26 minutes and the count left stayed near 171,000. Seed 3
+stalled near 163,000 left, recovered, slowed again to five minutes a batch at 77,000 left and
+then finished, after 2 hours 10 minutes of routing, with every clock met.
 The earlier grade 7 runs of 0472276 stalled in the same way.
 
 The placement of seed 4 was written by a placement-only run (it reproduced the seed's estimate
 of 79.61 MHz exactly) and routed alone, with the clock constraints that packing derives added in
 a pre-route script. The router's arc order then differs, and the run passed the first stall
-point at the usual pace but slowed in the same way with about 117,000 arcs left. router1 scales
+point at the usual pace, slowed to one and a half minutes a batch with about 117,000 arcs
+left, was back at three seconds a batch with 108,000 left, and was stopped there to free the
+machine. router1 scales
 the rip-up penalty of an arc by one less its criticality, down to 5 %, so near-critical arcs can
 take each other's wires almost freely. A routing-only run of the same placement with
 `--no-tmdriv` was slow from 78,000 arcs on as well, so that explanation was not borne out, and
@@ -122,7 +130,7 @@ it was stopped. We found no placement or netlist property behind the stalls.
 ## Not checked
 
 - Hold is only bounded (README known issue 2).
-- Grade 8 seeds 3 and 4 did not finish; the routing-only runs of seed 4 are not the `make pnr`
+- Grade 8 seed 4 did not finish; the routing-only runs of its placement are not the `make pnr`
   flow and give no figure.
 - The grade 7 figures of the first table time a grade 8 routing at grade 7 delays; they were
   used to find the cause, not as results.
