@@ -320,6 +320,22 @@ module tb_tx_port;
     end
   endtask
 
+  // Resets in the middle of a frame. A transmit reset cuts the frame on the pins.
+  task automatic pulse_core_reset();
+    @(negedge core_clk);
+    core_reset = 1'b1;
+    repeat (3) @(negedge core_clk);
+    core_reset = 1'b0;
+  endtask
+
+  task automatic pulse_tx_reset();
+    reset_cut_allowed = 1'b1;
+    @(posedge tx_clk);
+    tx_reset = 1'b1;
+    repeat (3) @(posedge tx_clk);
+    tx_reset = 1'b0;
+  endtask
+
   // Offers a beat of no frame at every core edge while open is low, and
   // returns just after the edge at which open rises.
   task automatic offer_while_closed();
@@ -357,18 +373,8 @@ module tb_tx_port;
       begin
         repeat (300) @(posedge tx_clk);
         do @(posedge core_clk); while (!(write_enable && open));
-        if (transmit_side) begin
-          reset_cut_allowed = 1'b1;
-          @(posedge tx_clk);
-          tx_reset = 1'b1;
-          repeat (3) @(posedge tx_clk);
-          tx_reset = 1'b0;
-        end else begin
-          @(negedge core_clk);
-          core_reset = 1'b1;
-          repeat (3) @(negedge core_clk);
-          core_reset = 1'b0;
-        end
+        if (transmit_side) pulse_tx_reset();
+        else               pulse_core_reset();
       end
     join_any
     disable fork;
@@ -462,10 +468,7 @@ module tb_tx_port;
       send_frame(1000, 50);
       begin
         repeat (300) @(posedge tx_clk);
-        @(negedge core_clk);
-        core_reset = 1'b1;
-        repeat (3) @(negedge core_clk);
-        core_reset = 1'b0;
+        pulse_core_reset();
       end
     join_any
     disable fork;
@@ -488,11 +491,7 @@ module tb_tx_port;
       send_frame(1000, 52);
       begin
         repeat (300) @(posedge tx_clk);
-        reset_cut_allowed = 1'b1;
-        @(posedge tx_clk);
-        tx_reset = 1'b1;
-        repeat (3) @(posedge tx_clk);
-        tx_reset = 1'b0;
+        pulse_tx_reset();
       end
     join_any
     disable fork;
