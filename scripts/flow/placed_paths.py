@@ -47,6 +47,10 @@ cells = {name: cell for name, cell in listed(ctx.cells)}
 pins = {name: {key: port for key, port in listed(cell.ports)} for name, cell in cells.items()}
 
 
+def mode_of(cell):
+    return {key: value for key, value in listed(cell.params)}.get("MODE", "LOGIC")
+
+
 def connection_delay(net, cell_name, pin):
     if net.driver.cell is None or net.name.startswith("$PACKER"):
         return None
@@ -74,7 +78,7 @@ def output_arrival(name, pin):
         previous[key] = None
         return start
 
-    mode = {key: value for key, value in listed(cell.params)}.get("MODE", "LOGIC")
+    mode = mode_of(cell)
     if cell.type == "TRELLIS_RAMW":
         # The write port cell only passes the write data and address on to its LUT RAMs
         inputs, delay = ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1"), 0.0
@@ -105,7 +109,7 @@ def output_arrival(name, pin):
 # ENDPOINTS
 endpoints = []
 for name, cell in cells.items():
-    lut_ram = cell.type == "TRELLIS_COMB" and {k: v for k, v in listed(cell.params)}.get("MODE") == "DPRAM"
+    lut_ram = cell.type == "TRELLIS_COMB" and mode_of(cell) == "DPRAM"
     if cell.type not in ("TRELLIS_FF", "DP16KD", "TRELLIS_RAMW") and not lut_ram:
         continue
     clock = next((pins[name][pin].net for pin in CLOCK_PINS if pin in pins[name] and pins[name][pin].net), None)
@@ -149,6 +153,11 @@ def path_of(name, pin, driver, driver_pin, wire):
     return key[0], list(reversed(steps))
 
 
+def listing(start, time, name, pin, steps):
+    return [f"\n{time:.2f} ns  {start} -> {name}.{pin}"] + [
+        f"    {wire_delay:5.2f} ns wire to {step}.{step_pin}" for step, step_pin, wire_delay in steps]
+
+
 worst = endpoints[0][0]
 pairs = collections.Counter()
 near = collections.Counter()
@@ -163,8 +172,7 @@ for time, name, pin, driver, driver_pin, wire in endpoints:
     pairs[pair] += 1
     if shown < SHOWN and pairs[pair] <= 2:
         shown += 1
-        lines.append(f"\n{time:.2f} ns  {start} -> {name}.{pin}")
-        lines.extend(f"    {wire_delay:5.2f} ns wire to {step}.{step_pin}" for step, step_pin, wire_delay in steps)
+        lines.extend(listing(start, time, name, pin, steps))
 lines.append("\nendpoints within 2 ns of the worst, by start and end unit:")
 lines.extend(f"    {count:5d}  {start} -> {end}" for (start, end), count in near.most_common())
 
@@ -175,8 +183,7 @@ if MATCH:
     lines.append(f"\nworst paths into endpoints matching {MATCH}:")
     for time, name, pin, driver, driver_pin, wire in chosen[:10]:
         start, steps = path_of(name, pin, driver, driver_pin, wire)
-        lines.append(f"\n{time:.2f} ns  {start} -> {name}.{pin}")
-        lines.extend(f"    {wire_delay:5.2f} ns wire to {step}.{step_pin}" for step, step_pin, wire_delay in steps)
+        lines.extend(listing(start, time, name, pin, steps))
 with open(REPORT, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print(f"placed_paths: {lines[0]}, written to {REPORT}")
