@@ -75,7 +75,9 @@ PNR_SCRIPTS := scripts/flow/place_clocks.py scripts/flow/floorplan.py scripts/fl
 # The static placer legalises the bank regions on every seed tried; HeAP's strict legaliser
 # loops on some seeds when a region's cell is solved outside its region. router1 routes the
 # complete image where router2's overuse stops falling at a few thousand wires and grows again
-# (runs/pnr-segmenter-groups.md). A run that does not end in three hours fails.
+# (runs/pnr-segmenter-groups.md). A run that does not end in PNR_TIME_LIMIT seconds fails.
+PNR_TIME_LIMIT ?= 10800
+
 pnr: synth
 	@mkdir -p $(PNR_DIR)
 	status=0; \
@@ -83,7 +85,7 @@ pnr: synth
 	  --outputs $(PNR_DIR)/switch_top.config $(PNR_DIR)/report.json -- \
 	  env RGMII_DELAYS=$(PNR_DIR)/rgmii_delays.txt FLOORPLAN_REPORT=$(PNR_DIR)/floorplan.txt \
 	  PIN_TABLE=scripts/pins/pins.csv \
-	  timeout 10800 nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) \
+	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) \
 	  --placer static --router router1 --threads 2 \
 	  --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --pre-pack scripts/flow/place_clocks.py --pre-place scripts/flow/floorplan.py \

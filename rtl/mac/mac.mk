@@ -45,19 +45,23 @@ top-pnr: top-synth lpf-check
 	cat $(TOP_BUILD)/rgmii_delays.txt
 	ecppack $(TOP_BUILD)/switch_top.config $(TOP_BUILD)/switch_top.bit
 
-# OUT-OF-CONTEXT TIMING, MAC PORTS AT 166 MHZ, SPEED=8|7 SEED=n
+# OUT-OF-CONTEXT TIMING, SPEED=8|7 SEED=n
+# Each clock is timed a third above its own rate, 166.7 MHz for the port clock
+# and 104.2 MHz for core_clk.
 # The DDR registers need located pins, so each port keeps the pins of port 0
 # and every core-side port is placed freely. tx_port is timed inside a harness
 # that narrows its 256-bit write port to fit the package.
-$(MAC_BUILD)/rx_port.lpf: constraints/switch.lpf
+$(MAC_BUILD)/rx_port.lpf: constraints/switch.lpf rtl/mac/mac.mk
 	mkdir -p $(MAC_BUILD)
 	grep -E '^(LOCATE COMP|IOBUF PORT) "(rgmii_rxd\[[0-3]\]|rgmii_rx_ctl\[0\]|rgmii_rxc\[0\])"' $< | \
 	  sed -e 's/rgmii_rx_ctl\[0\]/rgmii_rx_ctl/' -e 's/rgmii_rxc\[0\]/rx_clk/' > $@
+	printf 'FREQUENCY PORT "rx_clk" 166.7 MHZ;\nFREQUENCY PORT "core_clk" 104.2 MHZ;\n' >> $@
 
-$(MAC_BUILD)/tx_port.lpf: constraints/switch.lpf
+$(MAC_BUILD)/tx_port.lpf: constraints/switch.lpf rtl/mac/mac.mk
 	mkdir -p $(MAC_BUILD)
 	grep -E '^(LOCATE COMP|IOBUF PORT) "(rgmii_txd\[[0-3]\]|rgmii_tx_ctl\[0\]|rgmii_txc\[0\])"' $< | \
 	  sed -e 's/rgmii_tx_ctl\[0\]/rgmii_tx_ctl/' -e 's/rgmii_txc\[0\]/rgmii_txc/' > $@
+	printf 'FREQUENCY PORT "tx_clk" 166.7 MHZ;\nFREQUENCY PORT "core_clk" 104.2 MHZ;\n' >> $@
 
 MAC_TIMING := $(MAC_BUILD)/ooc/grade$(SPEED)-seed$(SEED)
 
@@ -68,7 +72,7 @@ mac-timing: $(MAC_BUILD)/rx_port.lpf $(MAC_BUILD)/tx_port.lpf
 	  yosys -q -l $(MAC_TIMING)/$$unit.synth.log -p "read_slang -D SYNTHESIS $(ECP5_LIBRARY) \
 	    $(MAC_RTL) tb/unit/mac/tx_port_timing.sv --top $$top; \
 	    synth_ecp5 -top $$top -nowidelut -json $(MAC_TIMING)/$$unit.json" || exit 1; \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --freq 166 --lpf-allow-unconstrained \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --lpf-allow-unconstrained \
 	    --lpf $(MAC_BUILD)/$$unit.lpf --json $(MAC_TIMING)/$$unit.json --report $(MAC_TIMING)/$$unit.timing.json \
 	    --log $(MAC_TIMING)/$$unit.pnr.log || failed="$$failed $$unit"; \
 	  grep "Max frequency for clock" $(MAC_TIMING)/$$unit.pnr.log | tail -2; \

@@ -181,8 +181,10 @@ Each item stays here until it is closed, with the reason it is open.
    build any row from commit 75f8717 until c049e5c, so the 19 of 19 figure before it was stale.
 7. **The R17 drop onset is not predicted.** The specification derives about 0.97 s for a +100 ppm
    sender into a -100 ppm switch; the model does not predict it and the longest run is 30.9 ms.
-8. **The queue limit counts an egress port's four queues together.** The RTL and the model limit
-   the sum of a port's four queues rather than each queue, as the specification states.
+8. **The queue limit counts an egress port's four queues together.** The specification
+   ("Queue limits"), the RTL and the model limit the sum of a port's four queues, so frames of a
+   congested low-priority queue can take the room that a higher-priority queue of the same port
+   would need. A limit per queue would keep that room apart; it is not built.
 9. **Top-level scenarios weaker than intended.** pulled_cable_back_to_back now stops the clock
    in the cycle that the second cell of a pair takes its context from the write-back register,
    with the frame behind it already in the core, at seed 1 and with every clock offset at zero.
@@ -209,9 +211,7 @@ Each item stays here until it is closed, with the reason it is open.
    all twelve ports (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at
    seeds 2 and 3) and the 64-cycle check never fired, but random traffic does not come near the
    worst case, and no test drives the visit case.
-13. **Out-of-context thin margins.** `make mac-timing` applies 166 MHz to core_clk as well, so
-   it exits with a failure on grade 7 (rx_port's core_clk side at 156.20 to 162.50 MHz), although
-   core_clk needs only 104 MHz. The buffer and egress block, placed with HeAP because the static
+13. **Out-of-context thin margins.** The buffer and egress block, placed with HeAP because the static
    placer stalls on its block RAMs on several seeds, gives 109.47 and 104.36 MHz on grade 7 and
    125.23 and 131.41 MHz on grade 8, seeds 1 and 2 (`make -f rtl/core/buffer.mk ooc-buffer`,
    commit 0472276). Grade 7 seed 2 holds by 0.03 ns, from the frame-number list RAM, placed at
