@@ -136,8 +136,8 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | Core register decoder | 104 MHz | 194.63 MHz | 174.70 MHz |
 | Clock monitor | 104 MHz | 189.1 MHz | 158.3 MHz |
 | Management domain | 33.3 MHz | 127.2 MHz | 109.2 MHz |
-| rx_port, rx_clk / core_clk (b8a4502) | 166 / 104 MHz | 206.74 / 182.08 MHz, seed 2 223.11 / 180.64 | 186.01 / 162.50 MHz, seed 2 198.49 / 156.20, seed 3 203.54 / 158.15 |
-| tx_port with the write stage, tx_clk / core_clk (b8a4502) | 166 / 104 MHz | 202.18 / 190.01 MHz, seed 2 191.68 / 186.19 | 193.39 / 174.61 MHz, seed 2 185.22 / 188.04, seed 3 178.48 / 168.07 |
+| rx_port, rx_clk / core_clk (b8a4502; seeds 1 and 2 rerun with a target per clock on f811a89, same figures, all passing) | 166 / 104 MHz | 206.74 / 182.08 MHz, seed 2 223.11 / 180.64 | 186.01 / 162.50 MHz, seed 2 198.49 / 156.20, seed 3 203.54 / 158.15 |
+| tx_port with the write stage, tx_clk / core_clk (b8a4502; seeds 1 and 2 rerun on f811a89 in the same way) | 166 / 104 MHz | 202.18 / 190.01 MHz, seed 2 191.68 / 186.19 | 193.39 / 174.61 MHz, seed 2 185.22 / 188.04, seed 3 178.48 / 168.07 |
 
 Two figures in a cell are seeds 1 and 2.
 
@@ -254,9 +254,9 @@ Each item stays here until it is closed, with the reason it is open.
    and the LUT RAM design alike: the FIFO model drops the word read in the cycle it closes, and
    core_reset runs out of frames after its last reset. Both are testbench races, not fixed.
 20. **Results not rerun on the present RTL.** flow_fill is of the tree of 28a8e27 (known issue
-   10). The Murphi model of the address table pipeline is of commit d265019; the
-   segmenter's group registers, the buffer's look-ahead and the transmit port's write stage have
-   no model.
+   10). The Murphi models were rerun on the tree of 31e28c3 with the same results
+   (runs/murphi-models.md), but the segmenter's group registers, the buffer's look-ahead and the
+   transmit port's write stage have no model.
 21. **Flow table commands above the frame-end bound.** A lookup takes two read cycles, so the
    64-cycle command answer holds only while parse results keep to the specification's bound
    (24 in any 50 cycles). The unit scenario `interleave` sends lookups two cycles apart with a

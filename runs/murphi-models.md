@@ -175,3 +175,17 @@ These go into the specification.
 - The address table model never mixes a frame, a visit and a command in one window of three slots, never reaches a refusal, and in table a its index compare fails only against a visit of the empty set 1. Its faulted variants run only with frames and visits.
 - Where the specification leaves the address table open, the address table RTL chose as the model does. It takes the port of a patched way from the set in `recent` and the port of a stash hit from the stash in the decision cycle, reads both tables for a visit and writes one, and makes the index compares for the source words a cycle early, where neither operand changes before it is used. No difference between the RTL and the specification was found, and the model found no counterexample in the design.
 - The models were not run at larger sizes, and the faulted variants were run on one thread only.
+
+## Rerun on commit 31e28c3
+
+`make model` was run again on the tree of commit 31e28c3 (RTL of b8a4502) with rumur v2025.02.02 installed from Debian's package, in 9 min 22 s wall. Every passing run passed with the state and rule counts of the results table above, and every faulted variant was caught with its expected message after the same number of states. The model files are unchanged since the address table model went in, so this rerun shows that the results still stand with this tool installation. It does not extend them: the segmenter's group registers, the buffer's look-ahead and the transmit port's write stage still have no model.
+
+| Run | States | Time |
+|---|---|---|
+| buffer_cells | 3,926,657 | 149 s |
+| context | 58,558 | 0 s |
+| read_count | 1,591 | 0 s |
+| address_learning | 396,883 | 77 s |
+| address_commands | 398,980 | 87 s |
+| address_command_aging | 1,472,679 | 58 s |
+| 12 faulted variants | as above, all caught | 0 to 1 s each |
