@@ -2189,10 +2189,10 @@ The models fixed these rules, which the sections above rely on:
 * Allocations, egress frees and walk frees commute, so their order inside one slot
   does not matter for ownership.
 
-Two points stay open. The buffer manager flags a decision that finds no ended frame
+One point stays open. The buffer manager flags a decision that finds no ended frame
 but does not compare the decision's port with the port of the oldest ended frame.
-The chain queue holds 32 dropped chains while the walk frees one cell per slot, and
-no bound has been derived that keeps a burst of cuts and drops from overflowing it.
+The chain queue is not modelled at its size. Its bound of 204 chains against 512
+entries is derived in "Buffer accounting" and measured by the buffer unit test.
 The models were not run at larger sizes.
 
 Checks behind this document
