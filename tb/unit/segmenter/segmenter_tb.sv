@@ -271,11 +271,17 @@ module segmenter_tb;
   // checked only up to the bytes read before the close.
   localparam int CLOSE_TO_ABORT = 8;
 
-  task automatic start_close(input int port);
+  task automatic start_close(input int port, input int words_read_now);
     int first_unread;
     int cut_from;
     int last_cut;
-    first_unread = fifo_read[port];
+    closed_left[port] = $urandom_range(CLOSE_TO_ABORT, 1);
+
+    // A word read in the cycle of the close arrives two cycles later. After a
+    // one-cycle close that is the first abort cycle, and the segmenter drops
+    // the word, so it counts as unread. Without this a frame whose last word
+    // is dropped there looks whole.
+    first_unread = fifo_read[port] - (closed_left[port] == 1 ? words_read_now : 0);
     if (first_unread < fifo_written[port]) cut_from = fifo_frame[port][first_unread % FIFO_WORDS];
     else                                   cut_from = wire_frame[port];
     last_cut = (wire_phase[port] == 2) ? wire_frame[port] - 1 : wire_frame[port];
@@ -294,7 +300,6 @@ module segmenter_tb;
     end
     fifo_read[port]      = fifo_written[port];
     fifo_published[port] = fifo_written[port];
-    closed_left[port]    = $urandom_range(CLOSE_TO_ABORT, 1);
   endtask
 
   always @(posedge clk) begin
@@ -327,7 +332,7 @@ module segmenter_tb;
           abort_left[port]--;
         end else if (port_active[port] && abort_chance > 0 &&
                      $urandom_range(999_999) < abort_chance) begin
-          start_close(port);
+          start_close(port, fifo_read[port] - read_before);
         end
         rx_abort[port] <= abort_left[port] > 0;
 
