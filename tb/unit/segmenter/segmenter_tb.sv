@@ -38,6 +38,7 @@ module segmenter_tb;
   bit    random_gap;
   int    abort_chance;                   // per port and cycle, in parts per million
   int    minimum_back_to_back;
+  int    minimum_full_resets;            // resets that end with a frame in every FIFO
   int    peak_limit;
   int    drain_limit;                    // cycles from the last wire byte to the last cell, 0 for none
   int    burst_frames;                   // frames at the start sent five times faster
@@ -517,12 +518,14 @@ module segmenter_tb;
   // CORE RESETS
   // A core reset empties every receive FIFO and drops the frames on the wire
   // and any frame partly delivered, without an abort cell. One frame is
-  // waiting in each FIFO when the reset ends, so the first cycle after it
-  // must read.
+  // waiting in the FIFO of each port that has frames left when the reset
+  // ends, so exactly those ports must read in the first cycle after it.
   int  reset_cycles;
   int  resets_done;
+  int  full_resets;                        // resets that ended with a frame in every FIFO
   bit  first_after_reset;
   int  samples_after_reset;
+  logic [NUM_PORTS-1:0] preloaded;
 
   task automatic start_core_reset();
     rx_words_available = '0;
@@ -549,6 +552,7 @@ module segmenter_tb;
   endtask
 
   task automatic preload_frames();
+    preloaded = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       int frame;
       frame = wire_frame[port];
@@ -557,12 +561,16 @@ module segmenter_tb;
       wire_count[port] = 0;
       while (wire_frame[port] == frame) wire_step(port);
       rx_words_available[port] = 10'(fifo_published[port] - fifo_read[port]);
+      preloaded[port] = 1'b1;
     end
+    if (preloaded == '1) full_resets++;
   endtask
 
+  // A reset that has begun is always released, even if it dropped the last
+  // frame on every wire.
   always @(negedge clk) begin
-    if (reset_period != 0 && cycle > 100 && !wire_done()) begin
-      if (!reset && cycle % reset_period == 0) begin
+    if (reset_period != 0 && cycle > 100) begin
+      if (!reset && !wire_done() && cycle % reset_period == 0) begin
         start_core_reset();
         resets_done++;
         reset        = 1'b1;
@@ -589,7 +597,8 @@ module segmenter_tb;
       if (samples_after_reset < 3 && rx_read != '0)
         fail($sformatf("reads %03h before the first decision after reset", rx_read));
       if (samples_after_reset == 3) begin
-        if (rx_read != '1) fail($sformatf("reads %03h from the first decision after reset", rx_read));
+        if (rx_read != preloaded)
+          fail($sformatf("reads %03h from the first decision after reset, frames waiting in %03h", rx_read, preloaded));
         first_after_reset = 1'b0;
       end
     end
@@ -607,6 +616,7 @@ module segmenter_tb;
     random_gap           = 1'b0;
     abort_chance         = 0;
     minimum_back_to_back = 0;
+    minimum_full_resets  = 0;
     peak_limit           = 128;
     drain_limit          = 0;
     burst_frames         = 0;
@@ -660,10 +670,11 @@ module segmenter_tb;
         for (int port = 0; port < NUM_PORTS; port++) port_active[port] = port == 5;
       end
       "core_reset": begin
-        random_status = 1'b1;
-        random_gap    = 1'b1;
-        reset_period  = 20_011;
-        peak_limit    = FIFO_WORDS;
+        random_status       = 1'b1;
+        random_gap          = 1'b1;
+        reset_period        = 20_011;
+        peak_limit          = FIFO_WORDS;
+        minimum_full_resets = 4;
       end
       "aborts": begin
         random_status = 1'b1;
@@ -855,13 +866,15 @@ module segmenter_tb;
       fail($sformatf("stream took %0d cycles to drain after the wire, limit %0d", drain_cycles, drain_limit));
     if (back_to_back < minimum_back_to_back)
       fail($sformatf("only %0d same-port back-to-back cells", back_to_back));
+    if (full_resets < minimum_full_resets)
+      fail($sformatf("only %0d core resets ended with a frame in every FIFO", full_resets));
     if (paced_frames != 0) begin
       line_cells = cells_seen - line_cells;
       check_alignments(line_cells);
     end
 
-    $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets, %0d cycles, drained in %0d, %0d cut cells past the close",
-             scenario, cells_seen, abort_cells, back_to_back, resets_done, cycle, drain_cycles, past_close_cells);
+    $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets (%0d with a frame in every FIFO), %0d cycles, drained in %0d, %0d cut cells past the close",
+             scenario, cells_seen, abort_cells, back_to_back, resets_done, full_resets, cycle, drain_cycles, past_close_cells);
     for (int port = 0; port < NUM_PORTS; port++)
       if (!port_active[port])
         continue;
