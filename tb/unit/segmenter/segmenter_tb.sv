@@ -42,6 +42,8 @@ module segmenter_tb;
   int    peak_limit;
   int    drain_limit;                    // cycles from the last wire byte to the last cell, 0 for none
   int    burst_frames;                   // frames at the start sent five times faster
+  bit    one_word_tails;                 // lengths of 64 k + 1 to 64 k + 4 bytes only
+  int    minimum_second_steps;           // reads held by the second buffer step alone
   int    reset_period;                   // cycles between core resets, 0 for none
   int    paced_frames;                   // frames under random fill patterns, ahead of a line-rate run
   int    line_peak_limit;                // FIFO words during that line-rate run
@@ -360,6 +362,37 @@ module segmenter_tb;
     end
   end
 
+  // ADMISSION COVERAGE
+  // Decisions that only the second buffer step of the read admission holds.
+  // Two cells of the port wait, a full cell completes in flight and the
+  // newest word in flight is a one-word last cell, so the next word would
+  // start the buffer after that cell, which still waits. Sampled mid-cycle,
+  // when the FIFO model has served every request but the one leaving now.
+  int second_steps [NUM_PORTS];
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_admission
+    always @(negedge clk) begin
+      int          newest;
+      logic [1:0]  fill_buffer;
+      logic [3:0]  fill_count;
+      logic [1:0]  pending;
+      logic [3:0]  occupied;
+      if (!reset && !rx_abort[port] && closed_left[port] == 0 && abort_left[port] == 0) begin
+        fill_buffer = segmenter.g_port[port].fill_buffer;
+        fill_count  = segmenter.g_port[port].fill_count;
+        pending     = segmenter.g_port[port].pending;
+        occupied    = segmenter.g_port[port].occupied;
+        newest      = (fifo_read[port] + FIFO_WORDS - 1 + int'(rx_read[port])) % FIFO_WORDS;
+        if ((pending == 2'd2 && fill_count == 4'd15 || pending == 2'd3 && fill_count == 4'd14) &&
+            !occupied[fill_buffer + 2'd1] && occupied[fill_buffer + 2'd2] &&
+            segmenter.g_port[port].in_sequence && segmenter.g_port[port].word_waiting &&
+            !segmenter.g_port[port].abort_owed &&
+            fifo_word[port][newest][35:34] != WORD_DATA && fifo_offset[port][newest] % 64 == 0)
+          second_steps[port]++;
+      end
+    end
+  end
+
   // STREAM CHECKS
   longint      last_announce;
   longint      beat_due [$];
@@ -620,6 +653,8 @@ module segmenter_tb;
     peak_limit           = 128;
     drain_limit          = 0;
     burst_frames         = 0;
+    one_word_tails       = 1'b0;
+    minimum_second_steps = 0;
     reset_period         = 0;
     paced_frames         = 0;
     line_peak_limit      = 0;
@@ -676,6 +711,14 @@ module segmenter_tb;
         peak_limit          = FIFO_WORDS;
         minimum_full_resets = 4;
       end
+      "second_step": begin
+        random_status        = 1'b1;
+        one_word_tails       = 1'b1;
+        burst_frames         = 12;
+        frames_per_port      = 300;
+        peak_limit           = FIFO_WORDS;
+        minimum_second_steps = 40;
+      end
       "aborts": begin
         random_status = 1'b1;
         random_gap    = 1'b1;
@@ -701,7 +744,9 @@ module segmenter_tb;
     endcase
     for (int port = 0; port < NUM_PORTS; port++)
       for (int frame = 0; frame < MAX_FRAMES; frame++) begin
-        frame_length[port][frame] = frame < burst_frames ? $urandom_range(128, 64) : pick_length();
+        if (one_word_tails)            frame_length[port][frame] = 64 * $urandom_range(3, 1) + $urandom_range(4, 1);
+        else if (frame < burst_frames) frame_length[port][frame] = $urandom_range(128, 64);
+        else                           frame_length[port][frame] = pick_length();
         frame_kind[port][frame]   = pick_kind();
         frame_gap[port][frame]    = random_gap ? $urandom_range(40) : 0;
       end
@@ -802,6 +847,7 @@ module segmenter_tb;
     bit seeded;
     bit drained;
     int line_cells;
+    int second_step_total;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "line_rate_65";
     seeded = $value$plusargs("seed=%d", seed);
     if (!seeded && scenario == "alignments") begin
@@ -866,6 +912,11 @@ module segmenter_tb;
       fail($sformatf("stream took %0d cycles to drain after the wire, limit %0d", drain_cycles, drain_limit));
     if (back_to_back < minimum_back_to_back)
       fail($sformatf("only %0d same-port back-to-back cells", back_to_back));
+    second_step_total = 0;
+    for (int port = 0; port < NUM_PORTS; port++) second_step_total += second_steps[port];
+    if (second_step_total < minimum_second_steps)
+      fail($sformatf("the second buffer step held %0d reads, at least %0d expected",
+                     second_step_total, minimum_second_steps));
     if (full_resets < minimum_full_resets)
       fail($sformatf("only %0d core resets ended with a frame in every FIFO", full_resets));
     if (paced_frames != 0) begin
@@ -875,6 +926,7 @@ module segmenter_tb;
 
     $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets (%0d with a frame in every FIFO), %0d cycles, drained in %0d, %0d cut cells past the close",
              scenario, cells_seen, abort_cells, back_to_back, resets_done, full_resets, cycle, drain_cycles, past_close_cells);
+    $display("  %0d reads held by the second buffer step", second_step_total);
     for (int port = 0; port < NUM_PORTS; port++)
       if (!port_active[port])
         continue;
