@@ -50,7 +50,7 @@ while IFS=$'\t' read -r name file expression bench tests; do
     grep -q "^RESULT PASS $test" "$copy/$test.log" || failing="$failing $test"
   done
   if [ -n "$failing" ]; then
-    echo "CAUGHT $name by$failing: $(grep -m1 -h 'ERROR\|RESULT FAIL' "$copy"/*.log | head -1)"
+    echo "CAUGHT $name by$failing: $(grep -m1 -h 'ERROR\|%Error\|RESULT FAIL' "$copy"/*.log | head -1)"
     caught=$((caught + 1))
   else
     echo "MISSED $name"
