@@ -60,7 +60,7 @@ We only learn whether a word ends the frame when it arrives. The word after a la
 
 Any word in flight may be a last word, which gives the first buffer step. A full cell completed by a word in flight gives the second step only if a later word in flight can end the next cell, which needs fill count plus words in flight of at least 17. This relies on the FIFO contract that a frame holds at least 16 words (the receive MAC erases shorter frames), so no two last words are in flight together. A shorter frame would overwrite a waiting cell. Buffers are used in ring order and released in order, so a free buffer at `reach` means that every buffer before it is free too.
 
-No scenario has two cells of a port waiting while a full cell and a one-word last cell complete in flight, so the second step is not exercised. The planted fault that moves it one word later (admission_one_word_late) is not caught.
+The second step holds a read only when two cells of the port wait, a full cell completes in flight and the newest word in flight is a one-word last cell. The next word would then start the buffer after that last cell, which still holds the older waiting cell. The second_step scenario reaches this state.
 
 ## Timing
 
@@ -99,11 +99,15 @@ The clock monitor closes the FIFO eight cycles before the abort. Because the cou
 
 ## Testbench
 
-`segmenter_tb.sv` drives twelve FIFO models that put frames on the wire at their own byte rate, pack them into words and publish a frame's words from its 16th word on. Each model's count leaves out the reads of the current cycle, as the FIFO's registered count does. The testbench checks every cell against the frame it came from (bytes, sideband, zero tail, order), the announce spacing and beat timing, that a ready cell never waits through a free slot, that no FIFO is read empty or overflows, and the peak FIFO level. At line rate a lost slot would leave a backlog, so those scenarios also bound the peak level to 24 words and the drain after the last wire byte to 100 cycles. Receive clocks run 100 ppm fast against a core clock 100 ppm slow. An abort closes the FIFO model one to eight cycles before `rx_abort`, so that some aborts still find reads in flight, and a cut frame is checked only up to the bytes read before the close.
+`segmenter_tb.sv` drives twelve FIFO models that put frames on the wire at their own byte rate, pack them into words and publish a frame's words from its 16th word on. Each model's count leaves out the reads of the current cycle, as the FIFO's registered count does. The testbench checks every cell against the frame it came from (bytes, sideband, zero tail, order), the announce spacing and beat timing, that a ready cell never waits through a free slot, that no FIFO is read empty or overflows, and the peak FIFO level. At line rate a lost slot would leave a backlog, so those scenarios also bound the peak level to 24 words and the drain after the last wire byte to 100 cycles. Receive clocks run 100 ppm fast against a core clock 100 ppm slow. An abort closes the FIFO model one to eight cycles before `rx_abort`, so that some aborts still find reads in flight, and a cut frame is checked only up to the bytes read before the close. A word read in the cycle of a one-cycle close arrives in the first abort cycle and is dropped, so the model counts it as unread.
 
 The alignments scenario gives every port its own shuffle of one frame for each fill of the last cell (1 to 16 words, 1 to 4 bytes in the last word), frames of 64, 1,518 and 2,001 to 2,004 bytes, and random lengths, all back to back. Each port switches at random between bursts at line rate, bursts at 1.6 words per cycle (as fast as a FIFO publishes a backlog), single words 1 to 12 cycles apart and idle gaps of 200 to 2,000 cycles. The ports start in twelve different phases of a 12-cycle schedule. The seed is printed and `+seed=n` sets it. Besides the common checks, the scenario fails unless every port delivered every last-cell fill and frames of 16, 17, 24, 31, 32 and 33 words, published frame starts, later cell starts and frame ends in all twelve phases, and read past a frame end, and unless reads past a frame end were seen after last cells of 2 to 16 words. A one-word last cell is left out there, because admission may hold every read while the full cell before it waits for its slot.
 
 When every such frame is out, all ports send 850 frames of 65 bytes at line rate (20,400 cells) from empty FIFOs. The FIFO level is bounded to 24 words and the drain to 100 cycles. A 65-byte frame peaks at 17 words, and a port served more slowly than its words arrive would keep the shortfall for the rest of the run, so the bound allows a loss of 7 of the 14,450 words of each port.
+
+The second_step scenario sends frames of 64 k + 1 to 64 k + 4 bytes (k from 1 to 3) on every port, the first twelve of each port at five times line rate. The FIFOs then hold a backlog, every port has cells waiting behind the arbiter, and the full cell and the one-word last cell of a frame are often in flight together. In the middle of each cycle the testbench counts the reads that only the second buffer step holds. These are the cycles in which the words in flight and the fill count fall in a row of the reach table that gives 2, the buffer after the fill buffer is free and the next one is occupied, the port could otherwise read, and the newest word in flight is a last word at a cell boundary. The count reads internal signals of `cell_segmenter`. The scenario fails if it is below 40. It was 63 at the default seed, 52 to 70 at seeds 1 to 20 and zero in every other scenario. With the step moved one word later, the next frame's first word arrives for the buffer of the waiting cell. The segmenter's own check of a word for a complete buffer stops the run, and with the simulation checks left out (SYNTHESIS defined) the testbench finds the overwritten cell.
+
+After a core reset, the ports that still have frames to send are given one each, and exactly those ports must read in the first decision. The scenario fails unless at least four resets end with a frame in every FIFO. Late in a run some ports have sent every frame. At seeds 1 to 20 the runs had five or six resets, four or five of them with a frame in every FIFO.
 
 `make segmenter-test` runs every scenario in Verilator with two jobs (`make -f rtl/core/fwd.mk fwd-test` runs the same with the address table).
 
@@ -117,12 +121,13 @@ When every such frame is out, all ports send 850 frames of 65 bytes at line rate
 | backlog | as mixed, the first ten frames at five times line rate | 24,851 | 173 (512) | 23 |
 | back_to_back | port 5 alone, 65-byte frames, 583 same-port cells two cycles apart | 2,000 | 17 (128) | 38 |
 | aborts | as mixed with random closes and aborts on every port, 300 abort cells, 11 cells completed after a close | 30,179 | 18 (512) | 18 |
-| core_reset | as mixed with a core reset every 20,011 cycles (five in the run), one frame waiting in every FIFO as each reset ends | 33,071 | 483 (512) | 16 |
+| core_reset | as mixed with a core reset every 20,011 cycles (five in the run), one frame waiting in the FIFO of every port with frames left as each reset ends | 33,071 | 483 (512) | 16 |
 | alignments | 400 frames of 64 to 2,004 bytes per port under random fill patterns, then 850 frames of 65 bytes at line rate | 59,278 | 156 (512), 17 (24) at line rate | 37 |
+| second_step | 300 frames of 64 k + 1 to 64 k + 4 bytes per port, FCS and length errors, the first twelve at five times line rate, 63 reads held by the second buffer step | 10,803 | 316 (512) | 21 |
 
-The figures are from one run of each scenario with the default seed, with the group registers in; each drain is one cycle longer than without them, and core_reset delivers one cell fewer (33,072 before); which cell a reset now discards was not traced, and the scenario's checks pass. The core_reset peak comes from the frame preloaded during the reset, up to 501 words.
+The figures are from one run of each scenario with the default seed, with the group registers in; each drain is one cycle longer than without them, and core_reset delivers one cell fewer (33,072 before); which cell a reset now discards was not traced, and the scenario's checks pass. The core_reset peak comes from the frame preloaded during the reset, up to 501 words. Every scenario also passed at each of `+seed=1` to `+seed=20` (220 runs). The make targets run the default seed only.
 
-Every check of the unit was seen to fail on a planted fault. The coverage checks of alignments judge the stimulus and were not. `make segmenter-mutants` plants each fault of `mutants.txt` in a copy of the RTL and expects the named scenarios to fail.
+Every check of the unit was seen to fail on a planted fault. The coverage checks of alignments judge the stimulus and were not. The count of second-step holds, the count of resets with a frame in every FIFO and the read check after a core reset were seen to fail once each in a planted copy of the tree (second_step without its fast frames, a reset period of 30,011 cycles, and `zero_used` set by reset), and these faults are not in `mutants.txt`. `make segmenter-mutants` plants each fault of `mutants.txt` in a copy of the RTL and expects the named scenarios to fail.
 
 ## Out-of-context results
 
@@ -149,5 +154,4 @@ With the cell buffers in LUT RAM the same runs had reached 111.5 and 116.1 MHz o
 
 - The testbench does not run in Icarus 13 (its string `case` fails at run time). The RTL elaborates in Icarus.
 - A runt in the FIFO, which the MAC contract excludes, is not detected here.
-- With seeds other than the default, aborts can fail with an abort cell for an uncut frame. When the FIFO model closes one cycle before `rx_abort`, the word read in the close cycle arrives with the abort and is dropped, while the model counts its frame as whole. Of seeds 1 to 14 the LUT RAM design fails 8, 9 and 13 and the block RAM design fails 5 and 13.
-- core_reset with seeds 2 and 3 fails the read check after its last reset in both designs, because some ports have sent all their frames by then and have nothing to read.
+- The count of second-step holds reads `pending`, `fill_count`, `fill_buffer`, `occupied`, `in_sequence`, `word_waiting` and `abort_owed` of each port, so renaming one of them breaks the testbench build.
