@@ -247,12 +247,15 @@ Each item stays here until it is closed, with the reason it is open.
 18. **Clock monitor return after a rate change.** A window that straddles a change can still count
    as good, so a port can return up to about 100 cycles before two full windows (still more than
    100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.
-19. **Segmenter gaps.** The planted fault admission_one_word_late (the second buffer step of the
-   read admission moved one word later) is not caught, because no scenario has two cells of a
-   port waiting while a full cell and a one-word last cell complete in flight. At other seeds than
-   the default, aborts fails at seeds 5 and 13 and core_reset at seeds 2 and 3, in the block RAM
-   and the LUT RAM design alike: the FIFO model drops the word read in the cycle it closes, and
-   core_reset runs out of frames after its last reset. Both are testbench races, not fixed.
+19. **Segmenter gaps, closed at 8c12ff5.** The scenario second_step keeps two cells of a port
+   waiting while a full cell and a one-word last cell complete in flight, and it catches
+   admission_one_word_late, so the segmenter's planted faults are 38 of 38 caught at 8c12ff5. The
+   FIFO model counts a word read in the cycle of a one-cycle close as unread, because it arrives
+   in the first abort cycle and is dropped (52b3dfb). After a core reset only the ports that were
+   given a frame must read (c2d9a21). All eleven scenarios pass at the default seed and at seeds
+   1 to 20. aborts and core_reset also pass at those seeds on the LUT RAM design of 9246f66,
+   with the testbench less its second-step count. The unit test and planted fault rows above
+   still give the figures of b5bf6b5.
 20. **Results not rerun on the present RTL.** flow_fill is of the tree of 28a8e27 (known issue
    10). The Murphi model of the address table pipeline is of commit d265019; the
    segmenter's group registers, the buffer's look-ahead and the transmit port's write stage have
