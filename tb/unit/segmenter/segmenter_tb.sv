@@ -38,9 +38,12 @@ module segmenter_tb;
   bit    random_gap;
   int    abort_chance;                   // per port and cycle, in parts per million
   int    minimum_back_to_back;
+  int    minimum_full_resets;            // resets that end with a frame in every FIFO
   int    peak_limit;
   int    drain_limit;                    // cycles from the last wire byte to the last cell, 0 for none
   int    burst_frames;                   // frames at the start sent five times faster
+  bit    one_word_tails;                 // lengths of 64 k + 1 to 64 k + 4 bytes only
+  int    minimum_second_steps;           // reads held by the second buffer step alone
   int    reset_period;                   // cycles between core resets, 0 for none
   int    paced_frames;                   // frames under random fill patterns, ahead of a line-rate run
   int    line_peak_limit;                // FIFO words during that line-rate run
@@ -271,11 +274,17 @@ module segmenter_tb;
   // checked only up to the bytes read before the close.
   localparam int CLOSE_TO_ABORT = 8;
 
-  task automatic start_close(input int port);
+  task automatic start_close(input int port, input int words_read_now);
     int first_unread;
     int cut_from;
     int last_cut;
-    first_unread = fifo_read[port];
+    closed_left[port] = $urandom_range(CLOSE_TO_ABORT, 1);
+
+    // A word read in the cycle of the close arrives two cycles later. After a
+    // one-cycle close that is the first abort cycle, and the segmenter drops
+    // the word, so it counts as unread. Without this a frame whose last word
+    // is dropped there looks whole.
+    first_unread = fifo_read[port] - (closed_left[port] == 1 ? words_read_now : 0);
     if (first_unread < fifo_written[port]) cut_from = fifo_frame[port][first_unread % FIFO_WORDS];
     else                                   cut_from = wire_frame[port];
     last_cut = (wire_phase[port] == 2) ? wire_frame[port] - 1 : wire_frame[port];
@@ -294,7 +303,6 @@ module segmenter_tb;
     end
     fifo_read[port]      = fifo_written[port];
     fifo_published[port] = fifo_written[port];
-    closed_left[port]    = $urandom_range(CLOSE_TO_ABORT, 1);
   endtask
 
   always @(posedge clk) begin
@@ -327,7 +335,7 @@ module segmenter_tb;
           abort_left[port]--;
         end else if (port_active[port] && abort_chance > 0 &&
                      $urandom_range(999_999) < abort_chance) begin
-          start_close(port);
+          start_close(port, fifo_read[port] - read_before);
         end
         rx_abort[port] <= abort_left[port] > 0;
 
@@ -350,6 +358,37 @@ module segmenter_tb;
         if (line_start >= 0 && level > line_peak[port]) line_peak[port] = level;
         if (closed_left[port] > 0 || abort_left[port] > 0) rx_words_available[port] <= '0;
         else rx_words_available[port] <= 10'(fifo_published[port] - read_before);
+      end
+    end
+  end
+
+  // ADMISSION COVERAGE
+  // Decisions that only the second buffer step of the read admission holds.
+  // Two cells of the port wait, a full cell completes in flight and the
+  // newest word in flight is a one-word last cell, so the next word would
+  // start the buffer after that cell, which still waits. Sampled mid-cycle,
+  // when the FIFO model has served every request but the one leaving now.
+  int second_steps [NUM_PORTS];
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_admission
+    always @(negedge clk) begin
+      int          newest;
+      logic [1:0]  fill_buffer;
+      logic [3:0]  fill_count;
+      logic [1:0]  pending;
+      logic [3:0]  occupied;
+      if (!reset && !rx_abort[port] && closed_left[port] == 0 && abort_left[port] == 0) begin
+        fill_buffer = segmenter.g_port[port].fill_buffer;
+        fill_count  = segmenter.g_port[port].fill_count;
+        pending     = segmenter.g_port[port].pending;
+        occupied    = segmenter.g_port[port].occupied;
+        newest      = (fifo_read[port] + FIFO_WORDS - 1 + int'(rx_read[port])) % FIFO_WORDS;
+        if ((pending == 2'd2 && fill_count == 4'd15 || pending == 2'd3 && fill_count == 4'd14) &&
+            !occupied[fill_buffer + 2'd1] && occupied[fill_buffer + 2'd2] &&
+            segmenter.g_port[port].in_sequence && segmenter.g_port[port].word_waiting &&
+            !segmenter.g_port[port].abort_owed &&
+            fifo_word[port][newest][35:34] != WORD_DATA && fifo_offset[port][newest] % 64 == 0)
+          second_steps[port]++;
       end
     end
   end
@@ -512,12 +551,14 @@ module segmenter_tb;
   // CORE RESETS
   // A core reset empties every receive FIFO and drops the frames on the wire
   // and any frame partly delivered, without an abort cell. One frame is
-  // waiting in each FIFO when the reset ends, so the first cycle after it
-  // must read.
+  // waiting in the FIFO of each port that has frames left when the reset
+  // ends, so exactly those ports must read in the first cycle after it.
   int  reset_cycles;
   int  resets_done;
+  int  full_resets;                        // resets that ended with a frame in every FIFO
   bit  first_after_reset;
   int  samples_after_reset;
+  logic [NUM_PORTS-1:0] preloaded;
 
   task automatic start_core_reset();
     rx_words_available = '0;
@@ -544,6 +585,7 @@ module segmenter_tb;
   endtask
 
   task automatic preload_frames();
+    preloaded = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       int frame;
       frame = wire_frame[port];
@@ -552,12 +594,16 @@ module segmenter_tb;
       wire_count[port] = 0;
       while (wire_frame[port] == frame) wire_step(port);
       rx_words_available[port] = 10'(fifo_published[port] - fifo_read[port]);
+      preloaded[port] = 1'b1;
     end
+    if (preloaded == '1) full_resets++;
   endtask
 
+  // A reset that has begun is always released, even if it dropped the last
+  // frame on every wire.
   always @(negedge clk) begin
-    if (reset_period != 0 && cycle > 100 && !wire_done()) begin
-      if (!reset && cycle % reset_period == 0) begin
+    if (reset_period != 0 && cycle > 100) begin
+      if (!reset && !wire_done() && cycle % reset_period == 0) begin
         start_core_reset();
         resets_done++;
         reset        = 1'b1;
@@ -584,7 +630,8 @@ module segmenter_tb;
       if (samples_after_reset < 3 && rx_read != '0)
         fail($sformatf("reads %03h before the first decision after reset", rx_read));
       if (samples_after_reset == 3) begin
-        if (rx_read != '1) fail($sformatf("reads %03h from the first decision after reset", rx_read));
+        if (rx_read != preloaded)
+          fail($sformatf("reads %03h from the first decision after reset, frames waiting in %03h", rx_read, preloaded));
         first_after_reset = 1'b0;
       end
     end
@@ -602,9 +649,12 @@ module segmenter_tb;
     random_gap           = 1'b0;
     abort_chance         = 0;
     minimum_back_to_back = 0;
+    minimum_full_resets  = 0;
     peak_limit           = 128;
     drain_limit          = 0;
     burst_frames         = 0;
+    one_word_tails       = 1'b0;
+    minimum_second_steps = 0;
     reset_period         = 0;
     paced_frames         = 0;
     line_peak_limit      = 0;
@@ -655,10 +705,19 @@ module segmenter_tb;
         for (int port = 0; port < NUM_PORTS; port++) port_active[port] = port == 5;
       end
       "core_reset": begin
-        random_status = 1'b1;
-        random_gap    = 1'b1;
-        reset_period  = 20_011;
-        peak_limit    = FIFO_WORDS;
+        random_status       = 1'b1;
+        random_gap          = 1'b1;
+        reset_period        = 20_011;
+        peak_limit          = FIFO_WORDS;
+        minimum_full_resets = 4;
+      end
+      "second_step": begin
+        random_status        = 1'b1;
+        one_word_tails       = 1'b1;
+        burst_frames         = 12;
+        frames_per_port      = 300;
+        peak_limit           = FIFO_WORDS;
+        minimum_second_steps = 40;
       end
       "aborts": begin
         random_status = 1'b1;
@@ -685,7 +744,9 @@ module segmenter_tb;
     endcase
     for (int port = 0; port < NUM_PORTS; port++)
       for (int frame = 0; frame < MAX_FRAMES; frame++) begin
-        frame_length[port][frame] = frame < burst_frames ? $urandom_range(128, 64) : pick_length();
+        if (one_word_tails)            frame_length[port][frame] = 64 * $urandom_range(3, 1) + $urandom_range(4, 1);
+        else if (frame < burst_frames) frame_length[port][frame] = $urandom_range(128, 64);
+        else                           frame_length[port][frame] = pick_length();
         frame_kind[port][frame]   = pick_kind();
         frame_gap[port][frame]    = random_gap ? $urandom_range(40) : 0;
       end
@@ -786,6 +847,7 @@ module segmenter_tb;
     bit seeded;
     bit drained;
     int line_cells;
+    int second_step_total;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "line_rate_65";
     seeded = $value$plusargs("seed=%d", seed);
     if (!seeded && scenario == "alignments") begin
@@ -850,13 +912,21 @@ module segmenter_tb;
       fail($sformatf("stream took %0d cycles to drain after the wire, limit %0d", drain_cycles, drain_limit));
     if (back_to_back < minimum_back_to_back)
       fail($sformatf("only %0d same-port back-to-back cells", back_to_back));
+    second_step_total = 0;
+    for (int port = 0; port < NUM_PORTS; port++) second_step_total += second_steps[port];
+    if (second_step_total < minimum_second_steps)
+      fail($sformatf("the second buffer step held %0d reads, at least %0d expected",
+                     second_step_total, minimum_second_steps));
+    if (full_resets < minimum_full_resets)
+      fail($sformatf("only %0d core resets ended with a frame in every FIFO", full_resets));
     if (paced_frames != 0) begin
       line_cells = cells_seen - line_cells;
       check_alignments(line_cells);
     end
 
-    $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets, %0d cycles, drained in %0d, %0d cut cells past the close",
-             scenario, cells_seen, abort_cells, back_to_back, resets_done, cycle, drain_cycles, past_close_cells);
+    $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets (%0d with a frame in every FIFO), %0d cycles, drained in %0d, %0d cut cells past the close",
+             scenario, cells_seen, abort_cells, back_to_back, resets_done, full_resets, cycle, drain_cycles, past_close_cells);
+    $display("  %0d reads held by the second buffer step", second_step_total);
     for (int port = 0; port < NUM_PORTS; port++)
       if (!port_active[port])
         continue;
