@@ -30,6 +30,7 @@ fwd-lint:
 
 # UNIT TESTS
 $(FWD_BUILD)/segmenter_obj/segmenter_tb: $(FWD_SEGMENTER) tb/unit/segmenter/segmenter_tb.sv
+	@mkdir -p $(FWD_BUILD)
 	$(FWD_VERILATE) --top-module segmenter_tb --Mdir $(FWD_BUILD)/segmenter_obj -o segmenter_tb $^
 
 $(FWD_BUILD)/address_obj/address_tb: $(FWD_ADDRESS) tb/unit/address/address_tb.sv

@@ -91,6 +91,7 @@ SEGMENTER_OOC   := $(SEGMENTER_BUILD)/ooc/grade$(SPEED)-seed$(SEED)
 .PHONY: segmenter-test segmenter-mutants segmenter-timing
 
 $(SEGMENTER_BUILD)/obj/segmenter_tb: $(SEGMENTER_RTL) tb/unit/segmenter/segmenter_tb.sv
+	@mkdir -p $(SEGMENTER_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module segmenter_tb --Mdir $(SEGMENTER_BUILD)/obj -o segmenter_tb $^
 

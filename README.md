@@ -86,8 +86,8 @@ handling, and the soft resets of every domain.
 |---|---|---|
 | `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 15.7 minutes (with place and route runs and a full-length run sharing the machine), tb_ci 85 passed, flow-test 8 passed with interleave a known miss | commit 7ecf803 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 10, parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter, address table and forwarding b5bf6b5, flow table 193df52, buffer 0472276 |
-| Planted faults in the unit tests | MACs 27/27, segmenter 37 of 38 (admission_one_word_late missed, known issue 19), parse context 3/3, buffer 14/14, address table 29/29, flow table 26/26, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table 9cf8ab6, statistics ba5f287, segmenter b5bf6b5, buffer 0472276); flow table on 193df52 before its key copy, whose one rewritten row was rerun after it |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 11 (at seeds 1 to 20 as well), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter 8c12ff5, address table and forwarding b5bf6b5, flow table 193df52, buffer 0472276 |
+| Planted faults in the unit tests | MACs 27/27, segmenter 38/38, parse context 3/3, buffer 14/14, address table 29/29, flow table 26/26, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table 9cf8ab6, statistics ba5f287, segmenter 8c12ff5, buffer 0472276); flow table on 193df52 before its key copy, whose one rewritten row was rerun after it |
 | Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 53f4121 (`make tb-ci`) |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
@@ -254,8 +254,8 @@ Each item stays here until it is closed, with the reason it is open.
    in the first abort cycle and is dropped (52b3dfb). After a core reset only the ports that were
    given a frame must read (c2d9a21). All eleven scenarios pass at the default seed and at seeds
    1 to 20. aborts and core_reset also pass at those seeds on the LUT RAM design of 9246f66,
-   with the testbench less its second-step count. The unit test and planted fault rows above
-   still give the figures of b5bf6b5.
+   with the testbench less its second-step count. The seed sweep is not a make target, and the
+   testbench's second-step count reads seven of the segmenter's internal signals by name.
 20. **Results not rerun on the present RTL.** flow_fill is of the tree of 28a8e27 (known issue
    10). The Murphi models were rerun on the tree of 31e28c3 with the same results
    (runs/murphi-models.md), but the segmenter's group registers, the buffer's look-ahead and the
