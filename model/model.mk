@@ -2,7 +2,7 @@ MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MODEL_BUILD := $(MODEL_ROOT)/build/model
 
 MODEL_SOURCES := $(addprefix $(MODEL_ROOT)/model/, \
-  records.cpp parser.cpp tables.cpp frames.cpp accounting.cpp scenarios.cpp checker.cpp registers.cpp \
+  records.cpp parser.cpp tables.cpp frames.cpp accounting.cpp onset.cpp scenarios.cpp checker.cpp registers.cpp \
   switch_model_dpi.cpp)
 MODEL_HEADERS := $(MODEL_ROOT)/model/switch_model.h $(MODEL_ROOT)/model/switch_model_dpi.h
 MODEL_LIBRARY := $(MODEL_BUILD)/libswitch_model.a
@@ -25,7 +25,7 @@ MODEL_BAD_CASES := $(addprefix $(MODEL_ROOT)/tests/cases/, \
   model_known_answers_bad.txt frames_parse_bad.txt model_forwarding_bad.txt model_accounting_bad.txt \
   model_loopback_bad.txt)
 
-.PHONY: model-library model-test table-fill
+.PHONY: model-library model-test table-fill onset-table
 
 model-library: $(MODEL_LIBRARY)
 
@@ -48,3 +48,9 @@ model-test: $(MODEL_BUILD)/model_test
 
 table-fill: $(MODEL_BUILD)/table_fill
 	$(MODEL_BUILD)/table_fill 2000
+
+$(MODEL_BUILD)/onset_table: $(MODEL_ROOT)/model/onset_table.cpp $(MODEL_LIBRARY) $(MODEL_HEADERS)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_LIBRARY) -o $@
+
+onset-table: $(MODEL_BUILD)/onset_table
+	$(MODEL_BUILD)/onset_table

@@ -278,6 +278,34 @@ bool snapshot_legal(int shared_free, int port_cells, int free_cells, std::string
 bool queue_limit_legal(int queue_frames, int queue_cells, int free_frames, int shared_free,
                        int frame_cells, int threshold_shift);
 
+// CLOCK OFFSET ONSET
+// A one-to-one line-rate flow from port 0 to port 1, stepped core cycle by
+// core cycle through BufferAccounts until its first refused frame. Times
+// run from the first preamble byte of the flow.
+struct OnsetFlow {
+  int ingress_ppm_tenths = 0;    // the sender's clock
+  int reference_ppm_tenths = 0;  // the switch reference, so tx_clk and core_clk
+  int frame_bytes = 65;
+  int threshold_shift = 0;
+  double egress_shift_ns = 0.0;  // moves the transmit side against the decisions
+  double time_limit_us = 2.0e6;
+};
+
+struct OnsetResult {
+  long first_refused = -1;  // frame of the flow, -1 when none within the time limit
+  int kind = EVENT_QUEUED;
+  double decision_us = 0.0;
+  int queue_cells = 0;      // egress queue at the decision
+  int queue_frames = 0;
+  int shared_free = 0;      // the cycle before the decision
+  int port_cells = 0;       // charged to the ingress port at the decision
+  int transmit_cells = 0;   // picked and not yet drained by the MAC
+  long frames_held = 0;     // admitted and not yet freed, the one on the wire included
+  long frames_accepted = 0;
+};
+
+OnsetResult predict_onset(const OnsetFlow& flow);
+
 // PRNG
 class Prng {
  public:

@@ -1,6 +1,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <algorithm>
+#include <cmath>
 #include <cstring>
 #include <fstream>
 #include <map>
@@ -1000,6 +1001,39 @@ Outcome check_admit(const Line& line) {
   return outcome;
 }
 
+// ONSET OF QUEUE-LIMIT DROPS
+// onset <offsets in ppm, factor, frame length> -> <figures of the first refusal>
+Outcome check_onset(const Line& line) {
+  Outcome outcome;
+  auto w = line.words;
+  auto arrow = std::find(w.begin(), w.end(), "->");
+  auto flow_values = settings(std::vector<std::string>(w.begin(), arrow), 1);
+  auto want = settings(std::vector<std::string>(arrow, w.end()), 1);
+  OnsetFlow flow;
+  flow.ingress_ppm_tenths = int(std::lround(std::atof(flow_values["ingress_ppm"].c_str()) * 10.0));
+  flow.reference_ppm_tenths = int(std::lround(std::atof(flow_values["reference_ppm"].c_str()) * 10.0));
+  flow.threshold_shift = int(std::strtol(flow_values["shift"].c_str(), nullptr, 0));
+  flow.frame_bytes = int(number(flow_values["bytes"]));
+  if (want.empty() || flow.frame_bytes < MIN_FRAME_BYTES) {
+    outcome.fail("nothing to compare");
+    return outcome;
+  }
+  OnsetResult r = predict_onset(flow);
+  char decision[32];
+  snprintf(decision, sizeof decision, "%.1f", r.decision_us);
+  std::map<std::string, std::string> got = {
+      {"refused", std::to_string(r.first_refused)},    {"kind", std::to_string(r.kind)},
+      {"decision_us", decision},                        {"queue_cells", std::to_string(r.queue_cells)},
+      {"shared_free", std::to_string(r.shared_free)},   {"transmit_cells", std::to_string(r.transmit_cells)},
+      {"held", std::to_string(r.frames_held)}};
+  for (const auto& field : want) {
+    auto found = got.find(field.first);
+    if (found == got.end()) outcome.fail("unknown figure " + field.first);
+    else if (found->second != field.second) outcome.fail(field.first + " " + found->second);
+  }
+  return outcome;
+}
+
 // GENERATOR PROPERTIES
 Outcome check_scenario(const Line& line) {
   Outcome outcome;
@@ -1172,6 +1206,8 @@ void run_file(const std::string& path, bool expect_failure, Tally& tally) {
       outcome = check_actions(line);
     } else if (kind == "admit" && line.words.size() >= 5 && line.words[line.words.size() - 4] == "->") {
       outcome = check_admit(line);
+    } else if (kind == "onset" && std::count(line.words.begin(), line.words.end(), "->") == 1) {
+      outcome = check_onset(line);
     } else if (kind == "scenario" && line.words.size() >= 3) {
       outcome = check_scenario(line);
     } else if (kind == "quiet" && line.words.size() == 7) {
