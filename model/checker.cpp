@@ -20,6 +20,11 @@ constexpr long TX_RESET_PICK_WINDOW = 4;
 // transmit cycles of the reset.
 constexpr long TX_RESET_END_WINDOW = 16;
 
+// The predicted onset is a window of frames, found with the transmit side
+// moved this far earlier and later against the decisions. It stands for the
+// pick, write and credit latencies that the prediction takes as fixed.
+constexpr double ONSET_EGRESS_SPREAD_NS = 200.0;
+
 int popcount(unsigned value) {
   int count = 0;
   for (; value; value &= value - 1) count++;
@@ -62,6 +67,7 @@ bool Checker::begin(const std::string& scenario, uint32_t seed) {
   threshold_shift_ = scenario_.threshold_shift;
   setup_ = setup_writes(scenario_, programmed_shift());
   actions_done_.assign(scenario_.actions.size(), false);
+  predict_flow_onset();
   for (int port = 0; port < NUM_PORTS; port++) {
     const auto& frames = scenario_.frames[size_t(port)];
     for (size_t i = 0; i < frames.size(); i++) {
@@ -78,6 +84,11 @@ bool Checker::plant(const std::string& fault) {
     plant_threshold_high_ = true;
     setup_ = setup_writes(scenario_, programmed_shift());
     return true;
+  }
+  if (fault == "onset_factor") {
+    plant_onset_factor_ = true;
+    predict_flow_onset();
+    return scenario_.onset_port >= 0;
   }
   if (fault == "unseen_expected") {
     for (int port = 0; port < NUM_PORTS; port++) {
@@ -111,6 +122,12 @@ int Checker::end() {
   for (const auto& order : parse_order_) traffic = traffic || !order.empty();
   if (!accounts_.running()) error(-1, -1, "no core cycle was reported, so the buffer accounting went unchecked");
   else if (traffic && accounting_events_ == 0) error(-1, -1, "no allocation, free or pick was reported");
+  if (scenario_.onset_port >= 0 && !onset_seen_) {
+    char text[160];
+    snprintf(text, sizeof text, "no queue-limit refusal of the flow, predicted at its frame %ld to %ld",
+             onset_earliest_, onset_latest_);
+    error(scenario_.onset_port, -1, text);
+  }
   if (accounts_.frames_out() != 0)
     error(-1, -1, std::to_string(accounts_.frames_out()) + " frame numbers taken and never returned");
   for (size_t i = 0; i < actions_done_.size(); i++)
@@ -179,6 +196,46 @@ int Checker::frame_rx_error(int port) const {
 int Checker::frame_at_release(int port) const {
   const GeneratedFrame* frame = current(port);
   return frame && frame->at_release ? 1 : 0;
+}
+
+// ONSET OF QUEUE-LIMIT DROPS
+// The flow's first refusal must fall in the predicted window. The planted
+// fault predicts with twice the factor the switch is set to.
+void Checker::predict_flow_onset() {
+  if (scenario_.onset_port < 0) return;
+  const auto& frames = scenario_.frames[size_t(scenario_.onset_port)];
+  OnsetFlow flow;
+  flow.ingress_ppm_tenths = scenario_.clock_ppm_tenths[size_t(scenario_.onset_port)];
+  flow.reference_ppm_tenths = scenario_.reference_ppm_tenths;
+  flow.frame_bytes = int(frames[size_t(scenario_.onset_first_frame)].bytes.size());
+  flow.threshold_shift = threshold_shift_ + (plant_onset_factor_ ? 1 : 0);
+  onset_ = predict_onset(flow);
+  flow.egress_shift_ns = -ONSET_EGRESS_SPREAD_NS;
+  OnsetResult early = predict_onset(flow);
+  flow.egress_shift_ns = ONSET_EGRESS_SPREAD_NS;
+  OnsetResult late = predict_onset(flow);
+  onset_earliest_ = std::min(early.first_refused, late.first_refused);
+  onset_latest_ = std::max(early.first_refused, late.first_refused);
+  double rx_byte_ns = 8.0 / (1.0 + flow.ingress_ppm_tenths * 1.0e-7);
+  printf("model: onset predicted at frame %ld of the flow (%ld to %ld), decision %.1f us after its first preamble "
+         "and %.1f us after the start of traffic, with %d cells queued and %d in the transmit FIFO\n",
+         onset_.first_refused, onset_earliest_, onset_latest_, onset_.decision_us,
+         onset_.decision_us + double(scenario_.onset_start_bytes) * rx_byte_ns / 1000.0, onset_.queue_cells,
+         onset_.transmit_cells);
+}
+
+void Checker::check_onset(int sequence) {
+  if (onset_seen_) return;
+  onset_seen_ = true;
+  long frame = long(sequence - scenario_.onset_first_frame);
+  printf("model: first queue-limit refusal of the flow at its frame %ld, predicted %ld (%ld to %ld)\n", frame,
+         onset_.first_refused, onset_earliest_, onset_latest_);
+  if (onset_earliest_ < 0 || frame < onset_earliest_ || frame > onset_latest_) {
+    char text[160];
+    snprintf(text, sizeof text, "first queue-limit refusal at frame %ld of the flow, predicted %ld to %ld", frame,
+             onset_earliest_, onset_latest_);
+    error(scenario_.onset_port, sequence, text);
+  }
 }
 
 int Checker::clock_ppm(int port) const {
@@ -405,6 +462,8 @@ void Checker::frame_event(const FrameEvent& event, int shared_free, int port_cel
     }
     count_event(e, kind, limited);
   }
+
+  if (kind == EVENT_QUEUE_LIMIT && e.port == scenario_.onset_port) check_onset(e.sequence);
 
   // QUEUE THE COPIES
   if (kind != EVENT_QUEUED || kept == 0) return;

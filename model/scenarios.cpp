@@ -572,6 +572,20 @@ void tx_backpressure(Plan& plan) {
       plan.send(port, udp4(station_mac(11, 1), station_mac(port, 1), random_length(prng)), k == 0 ? start : -1);
 }
 
+// CLOCK OFFSET ONSET
+// Port 0 sends port 1 65-byte frames at line rate, its clock 100 ppm fast.
+// The switch reference is 0.8 % slow, so tx_clk falls behind by 0.81 % in
+// all and the queue of port 1 reaches its limit after about 24 ms instead of
+// about a second. The flow runs on for about 1.6 ms past the onset.
+void clock_offset_onset(Plan& plan, Scenario& scenario) {
+  scenario.clock_ppm_tenths[0] = 1000;
+  scenario.reference_ppm_tenths = -80000;
+  long start = plan.announce(0x3, 0);
+  scenario.onset_port = 0;
+  scenario.onset_first_frame = int(plan.frames(0).size());
+  scenario.onset_start_bytes = start;
+  for (int k = 0; k < 38000; k++) plan.send(0, udp4(station_mac(1, 1), station_mac(0, 1), 65), k == 0 ? start : -1);
+}
 
 // FLOW TABLE
 FlowKey key_of_frame(const GeneratedFrame& frame, int port, const PortConfig& config) {
@@ -1308,6 +1322,7 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"masked_unicast", {[](Plan& p, Scenario& s) { masked_unicast(p, s); }, 0}},
       {"tx_backpressure", {[](Plan& p, Scenario&) { tx_backpressure(p); }, 1 << 11}},
       {"line_rate_65", {[](Plan& p, Scenario&) { line_rate_65(p, 20000); }, 0}},
+      {"clock_offset_onset", {clock_offset_onset, 1 << 1}},
       {"line_rate_full", {[](Plan& p, Scenario& s) { line_rate_full(p, s, 20000); }, 0}},
       {"pool_exhausted", {pool_exhausted, 1 << 0}},
       {"flow_fill", {flow_fill, 0}},

@@ -429,6 +429,10 @@ struct Scenario {
   int aging_time = 300;
   std::array<int, NUM_PORTS> clock_mhz{};   // 0 for 125 MHz
   std::vector<ScheduledAction> actions;
+  int reference_ppm_tenths = 0;   // ref_clk offset, which core_clk and tx_clk follow
+  int onset_port = -1;            // ingress port of a flow whose first refusal is predicted
+  int onset_first_frame = 0;      // the flow's first frame on that port
+  long onset_start_bytes = 0;     // its preamble, in byte times from the start of traffic
 };
 
 std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift);
@@ -463,6 +467,7 @@ class Checker {
   int frame_rx_error(int port) const;
   int frame_at_release(int port) const;
   int clock_ppm(int port) const;
+  int reference_ppm() const { return scenario_.reference_ppm_tenths; }
 
   void parse_result(const ParseResult& result);
   void decision(const Decision& decision);
@@ -531,6 +536,8 @@ class Checker {
   void flow_command(uint32_t data);
   void address_command(uint32_t data);
   void report(const std::string& fault, int port);
+  void predict_flow_onset();
+  void check_onset(int sequence);
 
   Scenario scenario_;
   bool active_ = false;
@@ -538,6 +545,11 @@ class Checker {
   int printed_ = 0;
   bool idle_seen_ = false;
   bool plant_threshold_high_ = false;
+  bool plant_onset_factor_ = false;
+  long onset_earliest_ = -1;   // first refused frame of the flow, transmit side early
+  long onset_latest_ = -1;     // and late
+  OnsetResult onset_;          // at the nominal timing
+  bool onset_seen_ = false;
   AddressTable table_;
   FlowTable flows_;
   PortConfigs config_;

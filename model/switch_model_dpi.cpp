@@ -49,6 +49,8 @@ int model_frame_at_release(int port) { return checker().frame_at_release(port); 
 
 int model_clock_ppm(int port) { return checker().clock_ppm(port); }
 
+int model_reference_ppm() { return checker().reference_ppm(); }
+
 void model_parse_result(const svBitVecVal* result) {
   checker().parse_result(unpack<PR_FIELDS>(parse_layout, result));
 }

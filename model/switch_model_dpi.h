@@ -70,7 +70,9 @@ int model_error_count();         // errors so far
 // check catching it. "threshold_high" makes model_threshold_shift and the
 // SWITCH_CONFIG set-up write one higher than the model predicts with.
 // "unseen_expected" makes the model expect the first frame that its scenario
-// marks as never seen.
+// marks as never seen. "onset_factor" predicts the onset of a scenario's
+// queue-limit drops with twice the factor that the switch is set to, and
+// leaves every other check as it is.
 // Returns 0 when the fault is known. Call after model_begin.
 int model_plant(const char* fault);
 
@@ -86,6 +88,7 @@ int model_frame_rx_error(int port);  // byte index that carries RX_ER, or -1
 int model_frame_at_release(int port);
 int model_clock_ppm(int port);   // receive clock offset in ppm x 10
 int model_clock_mhz(int port);   // 125, or 25 for a port that runs at 25 MHz from the start
+int model_reference_ppm();       // ref_clk offset in ppm x 10, followed by core_clk and tx_clk
 
 // OBSERVATIONS
 void model_parse_result(const svBitVecVal* result);  // parse_result_t as given by the parse engine

@@ -16,6 +16,7 @@ package tb_pkg;
   import "DPI-C" function int  model_frame_at_release(input int port);
   import "DPI-C" function int  model_clock_ppm(input int port);
   import "DPI-C" function int  model_clock_mhz(input int port);
+  import "DPI-C" function int  model_reference_ppm();
 
   import "DPI-C" function void model_parse_result(input bit [221:0] result);
   import "DPI-C" function void model_decision(input bit [33:0] decision);

@@ -77,6 +77,7 @@ module tb_switch;
 
   // REFERENCE CLOCK
   realtime ref_half = REF_HALF_PS;
+  realtime ref_steady_half = REF_HALF_PS;  // with the scenario's reference offset
 
   /* verilator lint_off ZERODLY */
   initial begin
@@ -96,10 +97,10 @@ module tb_switch;
     edges = 0;
     while ($realtime < finish) begin
       @(posedge ref_clk);
-      ref_half = (edges % 4 < 2) ? 0.98 * REF_HALF_PS : 1.02 * REF_HALF_PS;
+      ref_half = (edges % 4 < 2) ? 0.98 * ref_steady_half : 1.02 * ref_steady_half;
       edges++;
     end
-    ref_half = REF_HALF_PS;
+    ref_half = ref_steady_half;
   endtask
 
   // PLL UNLOCK
@@ -196,6 +197,7 @@ module tb_switch;
   logic settings_loaded = 1'b0;
 
   logic [NUM_PORTS-1:0] frame_on_pins;  // data bytes of a frame on the receive pins
+  logic                 queue_limit_seen = 1'b0;
 
   always @(posedge core_clk) begin
     if (settings_loaded && core_in_reset && !core_reset_reported) begin
@@ -233,6 +235,11 @@ module tb_switch;
         frame_event = dut.u_core.frame_event;
         if (inject_now(inject_event)) frame_event.cell_count[0] = ~frame_event.cell_count[0];
         model_free_frames(int'(dut.u_core.u_egress.free_frame_count));
+        if (frame_event.kind == EVENT_QUEUE_LIMIT && !queue_limit_seen) begin
+          queue_limit_seen = 1'b1;
+          $display("TB first queue-limit refusal, port %0d, at %0.3f us after the start of traffic",
+                   frame_event.port, ($realtime - traffic_start) / MICROSECOND);
+        end
         model_frame_event(frame_event, int'(dut.u_core.u_buffer.shared_free_count),
                           int'(dut.u_core.u_buffer.port_cell_count[frame_event.port]),
                           int'(dut.u_core.u_buffer.free_cell_count));
@@ -1185,6 +1192,7 @@ module tb_switch;
     logic [31:0] value;
     realtime     ready_time;
     int          setup_count;
+    int          reference_ppm;
     int          model_errors;
     bit          passed;
 
@@ -1258,6 +1266,17 @@ module tb_switch;
                                         port, clock_ppm[port]));
       $display("TB port %0d receive clock %0.1f ppm%s", port, real'(clock_ppm[port]) / 10.0,
                clock_mode[port] == CLOCK_SLOW ? " at 25 MHz" : "");
+    end
+
+    // The reference moves core_clk and tx_clk with it. Within 1 % every receive clock stays inside
+    // the clock monitor's rate window, and the PLL model keeps its lock through the step.
+    reference_ppm = model_reference_ppm();
+    if (reference_ppm > 100000 || reference_ppm < -100000)
+      tb_error(ERROR_SETUP, $sformatf("reference offset %0d ppm x 10 outside +/-1 %%", reference_ppm));
+    else if (reference_ppm != 0) begin
+      ref_steady_half = REF_HALF_PS / (1.0 + real'(reference_ppm) * 1.0e-7);
+      ref_half        = ref_steady_half;
+      $display("TB reference clock %0.1f ppm", real'(reference_ppm) / 10.0);
     end
     model_started = 1'b1;
 
