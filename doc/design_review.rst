@@ -195,11 +195,16 @@ commit 0029f7e, with every unit built, unless the row names another run.
        one-to-one line-rate flow, and the queue limit drops frames after a while.
      - minor
      - None in the design, because the gain is inherent. The specification
-       derives the onset (about 0.97 s at factor 1).
-     - Not covered. ``line_rate_full`` (``make tb-full``) drifts every clock by up
-       to ±100 ppm but runs 20,000 frames per port (about 14 ms), far short of the
-       onset, and the model does not predict the onset yet. That run passed with
-       no model error over 240,012 frames (commit c4af059).
+       derives the onset (0.981 s at factor 1, with 574 cells queued), and the
+       model predicts it by stepping the flow through its buffer accounting
+       (``make onset-table``, commit 651fe50).
+     - ``clock_offset_onset`` (``make tb-full``): the same flow with the reference
+       0.8 % slow. Passed on the tree of commit 0b56ef3, seed 1, with the first
+       refusal at frame 35,606 of the flow against 35,590 to 35,662 predicted,
+       24.23 ms after the start of traffic, and no model error over 38,002
+       frames. The planted ``onset_factor`` was caught. The onset at ±100 ppm
+       itself is predicted only, since a run to 0.98 s would take about ten
+       hours.
    * - R18
      - A PHY linked at 100 Mb/s gives a 25 MHz receive clock and every frame fails.
        A PHY that stops its receive clock in low-power idle trips the lost-clock

@@ -1130,11 +1130,69 @@ Clock offset onset
 
 A sender 100 ppm fast into a switch whose tx_clk is 100 ppm slow gains 200 ppm of
 1.4706 M frames/s, 294 frames/s, on a one-to-one line-rate flow of 65-byte frames.
-With factor 1 the single growing queue is limited near 576 cells. Counting the
-frame being received and the cells held in the transmit FIFO, the first frame is
-refused with about 572 cells (286 frames of two cells) queued, about 0.97 s after
-the flow starts. The reference model does not predict the onset yet, and no test
-runs long enough to reach it.
+The egress port sends back to back from the flow's first frame, so the whole gain
+stays in the switch. The receive side adds a fixed delay and no gain.
+
+A frame's two cells are charged to the shared pool before its decision, so with
+factor 1 the frame is linked while q + 2 <= 1,152 - q - 2, that is while the queue
+holds at most 574 cells (287 frames). A cell picked in the few cycles before the
+decision has left the queue but is not yet freed, and the first refusal falls on
+such a decision. The transmit FIFO then holds four cells, the frame on the wire and
+the next one. They have been read and freed, so they count in neither figure and add
+to the frames gained. With 287 frames queued and two in the transmit FIFO, against
+one frame on the wire at the flow's start, the flow has gained about 288.5 frames,
+and the first frame is refused 288.5 / 294.1 = 0.981 s after the flow starts.
+
+The reference model steps such a flow through its buffer accounting core cycle by
+core cycle (``predict_onset``, printed by ``make onset-table``), with the queue
+limit above, the transmit FIFO credits and the MAC on tx_clk. It refuses frame
+1,442,808 of the flow, 981.0 ms after its first preamble byte, with 574 cells
+queued. An earlier version of this section took the transmit FIFO's cells off the
+queue instead and gave 572 cells and about 0.97 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 18 18 20
+
+   * - Sender
+     - Reference
+     - Factor
+     - First refused frame
+     - Decision
+     - Queue at refusal
+   * - +100 ppm
+     - -100 ppm
+     - 1/2
+     - 962,760
+     - 654.6 ms
+     - 382 cells
+   * - +100 ppm
+     - -100 ppm
+     - 1
+     - 1,442,808
+     - 981.0 ms
+     - 574 cells
+   * - +100 ppm
+     - -100 ppm
+     - 2
+     - 1,922,856
+     - 1,307.4 ms
+     - 766 cells
+   * - +100 ppm
+     - -0.8 %
+     - 1
+     - 35,626
+     - 24.22 ms
+     - 574 cells
+
+The last row is the top-level case ``clock_offset_onset``. Its reference is 0.8 %
+slow, which slows core_clk and tx_clk alike, so the same mechanism reaches the limit
+within a full-length run. The testbench fails the case unless the flow's first
+refusal falls between frames 35,590 and 35,662, the onset predicted with the
+transmit side moved 200 ns earlier and later against the decisions. That window
+stands for the pick, write and credit latencies, which the prediction takes as
+fixed figures. Every admission of the run is also predicted exactly from the
+allocation, free and pick events, as in every scenario.
 
 Management interface
 --------------------
@@ -2201,6 +2259,8 @@ Checks behind this document
 * The hash test vectors were computed by a bit-serial evaluation of the rule and
   agree with the model's ``address_crc``.
 * The refusal figures come from one run of ``table_fill 2000`` on the model sources.
+* The clock offset onsets come from ``make onset-table`` and the model unit tests on
+  the model sources. The top-level case was run once, on seed 1.
 * The pin table was read from ``constraints/switch.lpf`` and the Trellis database by
   a one-off script, which also found each port's pins in one bank and each RXC on a
   PCLKT pin. ``scripts/pins/check_pins.py`` reported 153 pins and no fault on the

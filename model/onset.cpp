@@ -38,7 +38,6 @@ constexpr int INGRESS = 0;
 constexpr int EGRESS = 1;
 
 struct FlowFrame {
-  long index = 0;
   int number = -1;
   int cells_picked = 0;
   int cells_freed = 0;
@@ -122,7 +121,6 @@ OnsetResult predict_onset(const OnsetFlow& flow) {
         return result;
       }
       FlowFrame frame;
-      frame.index = next_event_frame;
       frame.number = free_numbers.front();
       free_numbers.pop_front();
       frame.linked = cycle;

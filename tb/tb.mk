@@ -32,8 +32,9 @@ $(TB_SIM): tb/tb.mk $(RTL_SOURCES) $(TB_SIM_MODELS) $(TB_SOURCES) $(TB_MODEL_SOU
 tb-ci: tb-build
 	bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_ci.list $(TB_DIR)/ci $(TB_JOBS) $(TB_SEED)
 
+# The clock offset onset rows take about 17 minutes each.
 tb-faults: tb-build
-	bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_faults.list $(TB_DIR)/faults $(TB_JOBS) $(TB_SEED)
+	TB_WALL_LIMIT=3600 bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_faults.list $(TB_DIR)/faults $(TB_JOBS) $(TB_SEED)
 
 TB_FULL_JOBS ?= 2
 

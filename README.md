@@ -179,8 +179,15 @@ Each item stays here until it is closed, with the reason it is open.
    the FIFO reset never makes (it holds a close for at least five core cycles), so that fault is
    equivalent in the whole switch (commit 73c7215). The flow-table fault runner had failed to
    build any row from commit 75f8717 until c049e5c, so the 19 of 19 figure before it was stale.
-7. **The R17 drop onset is not predicted.** The specification derives about 0.97 s for a +100 ppm
-   sender into a -100 ppm switch; the model does not predict it and the longest run is 30.9 ms.
+7. **The R17 drop onset is reached only with a larger offset.** The model predicts the onset by
+   stepping the flow through its buffer accounting (`make onset-table`, commit 651fe50). A
+   +100 ppm sender into a -100 ppm switch has its first frame refused 0.981 s after the flow
+   starts, with 574 cells queued, and the specification now gives that figure in place of its
+   earlier 0.97 s and 572 cells. At the top level, `clock_offset_onset` runs the same flow with
+   the reference 0.8 % slow. On the tree of commit 0b56ef3 (seed 1, 994 s) its first refusal came
+   at frame 35,606 of the flow, inside the predicted 35,590 to 35,662, with no model error, and
+   the planted `onset_factor` was caught (run record "Clock offset onset at the top level"). No run reaches the onset
+   at ±100 ppm itself, which would take about ten hours.
 8. **The queue limit counts an egress port's four queues together.** The specification
    ("Queue limits"), the RTL and the model limit the sum of a port's four queues, so frames of a
    congested low-priority queue can take the room that a higher-priority queue of the same port
