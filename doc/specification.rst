@@ -1136,8 +1136,8 @@ stays in the switch. The receive side adds a fixed delay and no gain.
 A frame's two cells are charged to the shared pool before its decision, so with
 factor 1 the frame is linked while q + 2 <= 1,152 - q - 2, that is while the queue
 holds at most 574 cells (287 frames). A cell picked in the few cycles before the
-decision has left the queue but is not yet freed, and the first refusal falls on
-such a decision. The transmit FIFO then holds four cells, the frame on the wire and
+decision has left the queue but is not yet freed, and in the stepped model below
+the first refusal falls on such a decision. The transmit FIFO then holds four cells, the frame on the wire and
 the next one. They have been read and freed, so they count in neither figure and add
 to the frames gained. With 287 frames queued and two in the transmit FIFO, against
 one frame on the wire at the flow's start, the flow has gained about 288.5 frames,

@@ -186,8 +186,8 @@ Each item stays here until it is closed, with the reason it is open.
    earlier 0.97 s and 572 cells. At the top level, `clock_offset_onset` runs the same flow with
    the reference 0.8 % slow. On the tree of commit 0b56ef3 (seed 1, 994 s) its first refusal came
    at frame 35,606 of the flow, inside the predicted 35,590 to 35,662, with no model error, and
-   the planted `onset_factor` was caught (run record "Clock offset onset at the top level"). No run reaches the onset
-   at ±100 ppm itself, which would take about ten hours.
+   the planted `onset_factor` was caught (run record "Clock offset onset at the top level"). No
+   run reaches the onset at ±100 ppm itself, which would take about ten hours.
 8. **The queue limit counts an egress port's four queues together.** The specification
    ("Queue limits"), the RTL and the model limit the sum of a port's four queues, so frames of a
    congested low-priority queue can take the room that a higher-priority queue of the same port
