@@ -278,6 +278,34 @@ bool snapshot_legal(int shared_free, int port_cells, int free_cells, std::string
 bool queue_limit_legal(int queue_frames, int queue_cells, int free_frames, int shared_free,
                        int frame_cells, int threshold_shift);
 
+// CLOCK OFFSET ONSET
+// A one-to-one line-rate flow from port 0 to port 1, stepped core cycle by
+// core cycle through BufferAccounts until its first refused frame. Times
+// run from the first preamble byte of the flow.
+struct OnsetFlow {
+  int ingress_ppm_tenths = 0;    // the sender's clock
+  int reference_ppm_tenths = 0;  // the switch reference, so tx_clk and core_clk
+  int frame_bytes = 65;
+  int threshold_shift = 0;
+  double egress_shift_ns = 0.0;  // moves the transmit side against the decisions
+  double time_limit_us = 2.0e6;
+};
+
+struct OnsetResult {
+  long first_refused = -1;  // frame of the flow, -1 when none within the time limit
+  int kind = EVENT_QUEUED;
+  double decision_us = 0.0;
+  int queue_cells = 0;      // egress queue at the decision
+  int queue_frames = 0;
+  int shared_free = 0;      // the cycle before the decision
+  int port_cells = 0;       // charged to the ingress port at the decision
+  int transmit_cells = 0;   // picked and not yet drained by the MAC
+  long frames_held = 0;     // admitted and not yet freed, the one on the wire included
+  long frames_accepted = 0;
+};
+
+OnsetResult predict_onset(const OnsetFlow& flow);
+
 // PRNG
 class Prng {
  public:
@@ -401,6 +429,10 @@ struct Scenario {
   int aging_time = 300;
   std::array<int, NUM_PORTS> clock_mhz{};   // 0 for 125 MHz
   std::vector<ScheduledAction> actions;
+  int reference_ppm_tenths = 0;   // ref_clk offset, which core_clk and tx_clk follow
+  int onset_port = -1;            // ingress port of a flow whose first refusal is predicted
+  int onset_first_frame = 0;      // the flow's first frame on that port
+  long onset_start_bytes = 0;     // its preamble, in byte times from the start of traffic
 };
 
 std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift);
@@ -435,6 +467,7 @@ class Checker {
   int frame_rx_error(int port) const;
   int frame_at_release(int port) const;
   int clock_ppm(int port) const;
+  int reference_ppm() const { return scenario_.reference_ppm_tenths; }
 
   void parse_result(const ParseResult& result);
   void decision(const Decision& decision);
@@ -503,6 +536,8 @@ class Checker {
   void flow_command(uint32_t data);
   void address_command(uint32_t data);
   void report(const std::string& fault, int port);
+  void predict_flow_onset();
+  void check_onset(int sequence);
 
   Scenario scenario_;
   bool active_ = false;
@@ -510,6 +545,11 @@ class Checker {
   int printed_ = 0;
   bool idle_seen_ = false;
   bool plant_threshold_high_ = false;
+  bool plant_onset_factor_ = false;
+  long onset_earliest_ = -1;   // first refused frame of the flow, transmit side early
+  long onset_latest_ = -1;     // and late
+  OnsetResult onset_;          // at the nominal timing
+  bool onset_seen_ = false;
   AddressTable table_;
   FlowTable flows_;
   PortConfigs config_;
