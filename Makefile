@@ -32,7 +32,7 @@ LPF := constraints/switch.lpf
 -include tb/gate/gate.mk
 -include murphi/murphi.mk
 
-.PHONY: help lint synth pnr place paths pack pack-check pins-check timing-check mutation-check ci release seeds
+.PHONY: help lint synth pnr place paths pack pack-check pins-check doc-check timing-check mutation-check ci release seeds
 
 help:
 	@echo "make ci          lint, unit tests, top-level testbench, synthesis and pack check (the CI set)"
@@ -54,6 +54,9 @@ lint:
 
 pins-check:
 	python3 scripts/pins/check_pins.py $(LPF)
+
+doc-check:
+	python3 scripts/docs/check_docs.py $(sort $(wildcard doc/*.rst))
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -156,7 +159,7 @@ mutation-check:
 	python3 scripts/mutation/run.py
 
 # CI SET
-ci: lint pins-check model-test mac-test parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
+ci: lint pins-check doc-check model-test mac-test parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
     tb-ci synth pack-check mutation-check
 	@echo "ci: every stage passed"
 

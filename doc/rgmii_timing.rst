@@ -23,7 +23,7 @@ before that edge to Th after it, and board skew b eats into both sides. Inside t
 device the clock reaches the IDDRX1F a time Δ after the undelayed data, and DELAYG
 adds D to the data. The margins are then
 
-.. code-block:: none
+::
 
    setup margin = Ts - b + Δ - D - tSU
    hold margin  = Th - b - Δ + D - tH

@@ -1267,16 +1267,16 @@ The decoder answers with exactly one one-cycle done, carrying the read data, at
 most 96 core cycles (1.23 µs) later. The core then raises the acknowledge level,
 which the bridge synchronizes, and lowers it after the request falls.
 
-==================  =====  ==================================================
-Signal              Bits   Meaning
-==================  =====  ==================================================
-register_request    1      one cycle per accepted access
-register_write      1      write, otherwise read
-register_address    16     byte address
-register_write_data 32
-register_done       1      one cycle, exactly one per request
-register_read_data  32     valid with register_done, zero for a write
-==================  =====  ==================================================
+====================  =====  ==================================================
+Signal                Bits   Meaning
+====================  =====  ==================================================
+register_request      1      one cycle per accepted access
+register_write        1      write, otherwise read
+register_address      16     byte address
+register_write_data   32
+register_done         1      one cycle, exactly one per request
+register_read_data    32     valid with register_done, zero for a write
+====================  =====  ==================================================
 
 The two tables take commands from the decoder on one port each. A command is
 issued with ``command_valid`` for one cycle, only after the previous one's
@@ -1291,23 +1291,23 @@ at most 24 frame ends (one per slot, 672 ns per frame on each port, the arbiter'
 twelve-slot service, and a wire-to-cell spread under 422 ns), so a command is
 answered within 58 cycles.
 
-==================  =====  ==================================================
-Signal              Bits   Meaning
-==================  =====  ==================================================
-command_valid       1
-command_operation   3      1 lookup, 2 write or insert, 3 delete, 4 read slot
-command_key         60/72  address table {vid, mac}, flow table key
-command_data        5/17   address table {static, port}, flow table action
-                           {drop, set_mask, mask, set_priority, priority}
-command_slot        14     slot for read slot
-command_done        1
-command_hit         1      key found (lookup, write, delete), entry valid (read)
-command_refused     1      write or insert refused, all candidates full
-result_slot         14     slot of the key or of the read
-result_key          60/72  key of the slot (read slot)
-result_data         6/17   address table {age, static, port}, flow action
-entry_count         14     valid entries, held between commands
-==================  =====  ==================================================
+====================  =====  ==================================================
+Signal                Bits   Meaning
+====================  =====  ==================================================
+command_valid         1
+command_operation     3      1 lookup, 2 write or insert, 3 delete, 4 read slot
+command_key           60/72  address table {vid, mac}, flow table key
+command_data          5/17   address table {static, port}, flow table action
+                             {drop, set_mask, mask, set_priority, priority}
+command_slot          14     slot for read slot
+command_done          1
+command_hit           1      key found (lookup, write, delete), entry valid (read)
+command_refused       1      write or insert refused, all candidates full
+result_slot           14     slot of the key or of the read
+result_key            60/72  key of the slot (read slot)
+result_data           6/17   address table {age, static, port}, flow action
+entry_count           14     valid entries, held between commands
+====================  =====  ==================================================
 
 The core raises an interrupt source by toggling a level, which the management
 domain synchronizes and turns into the IRQ_STATUS bit. PORT_CLOCK_STATUS, the learn
@@ -2276,4 +2276,5 @@ Checks behind this document
   top-level scenarios, with a PHY register model answering on MDIO, not on a board.
   The PHY and microcontroller figures are ASSUMED, since no data sheet of either is
   part of the project.
-* The documents were built with docutils with warnings treated as errors.
+* ``make doc-check``, part of CI, builds the documents with docutils and fails on any
+  warning.

@@ -33,14 +33,16 @@ RGMII timing budgets in doc/rgmii_timing.rst. Run records are under runs/.
 Tools expected on the path: yosys (with read_slang), yosys-config, nextpnr-ecp5, ecppack,
 verilator 5, iverilog 13, g++, python3 and make, with the Trellis database under
 /usr/local/share/trellis. `.ci/run` installs the Debian packages and checks the rest.
-`make model` also needs rumur (Debian package rumur), which CI does not use.
+`make model` also needs rumur (Debian package rumur), which CI does not use. The document check
+needs docutils, which `.ci/run` installs.
 
 The test command, which CI runs:
 
     make -j4 --output-sync=target ci
 
 Four stages run side by side (the top-level cases themselves on eight jobs) and each stage's
-output is printed whole when it ends. It lints the RTL, checks the pin plan against the Trellis database, runs the model's unit tests
+output is printed whole when it ends. It lints the RTL, checks the pin plan against the Trellis database, builds the documents
+with docutils and fails on any warning, runs the model's unit tests
 and every unit testbench, runs the short top-level scenarios in Verilator against the model
 (configuration, counters and table commands all over SPI),
 synthesizes the whole image, packs the netlist onto the device's cells with nextpnr
