@@ -153,8 +153,12 @@ Each item stays here until it is closed, with the reason it is open.
    171,000 arcs left, each batch of 1,000 arcs taking one to 26 minutes, and `make pnr` stops a
    run at three hours. Seed 3 stalled twice in the same way and finished after 2 hours 10
    minutes of routing. Seed 4's placement routed alone with another arc order passed the stall
-   point and was stopped unfinished, and no placement or netlist property behind the stalls was
-   found. router2 does not route the image either (runs/pnr-segmenter-groups.md). The grade 7
+   point and was stopped unfinished. A rerun given five hours repeated the stall arc for arc and
+   was stopped after 32 minutes of routing,
+   and a routing run with the router's debug output found the stall in a crowded region at the
+   right edge, where the statistics synchronizers, all on one core reset copy that spans the die,
+   meet the transmit write bus of ports 8 to 11 (runs/pnr-seed4-stall.md). The RTL fix that
+   follows from it is not made. router2 does not route the image either (runs/pnr-segmenter-groups.md). The grade 7
    core_clk margin is 3 % on seed 3 (80.35 MHz), where the egress `queue_ready` into the
    scheduler's grant takes 12.45 ns; the segmenter's `ready` into the arbiter and the buffer's
    count into its write word are the other long paths. The transmit FIFO storage is still in
