@@ -32,6 +32,9 @@ LPF := constraints/switch.lpf
 -include tb/gate/gate.mk
 -include murphi/murphi.mk
 
+# WORST-CASE COMMAND SCENARIOS
+FWD_ADDRESS_TESTS += command_visit_wait
+
 .PHONY: help lint synth pnr place paths pack pack-check pins-check timing-check mutation-check ci release seeds
 
 help:

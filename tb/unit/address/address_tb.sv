@@ -478,6 +478,7 @@ module address_tb;
   longint          command_start;
   int              answered;
   int              max_command_latency;
+  int              last_command_latency;
 
   always @(posedge clk) begin
     cycle++;
@@ -547,6 +548,7 @@ module address_tb;
       int              latency;
       latency = int'(cycle - command_start);
       if (latency > max_command_latency) max_command_latency = latency;
+      last_command_latency = latency;
       if (latency > 64) fail($sformatf("command answered %0d cycles after it was issued", latency));
       last_result = {command_hit, command_refused, result_slot, result_key, result_data};
       answered++;
@@ -1631,6 +1633,114 @@ module address_tb;
              burst_length, answered, max_command_latency);
   endtask
 
+  // WORST COMMAND WAIT
+  // Bursts of 24 frames in consecutive slots, each followed by one free slot,
+  // is the densest traffic that the frame-end bound allows. A command comes
+  // in the cycle of a free slot, in one half of the trials while an aging
+  // visit starts there and in the other with aging off, and must take the
+  // next free slot, 25 slots later.
+  localparam int COMMAND_BOUND  = 58;    // command_valid to command_done, aging visit included
+  localparam int BUSY_SLOTS     = 24;
+  localparam int WORST_TRIALS   = 40;
+
+  int worst_wait_visit, worst_wait_idle;
+
+  function automatic bit frame_issued_at(input longint issue_cycle);
+    foreach (frame_issues[index]) if (frame_issues[index] == issue_cycle) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit visit_issued_at(input longint issue_cycle);
+    foreach (visit_cycles[index]) if (visit_cycles[index] == issue_cycle) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic worst_command_trial(input logic [59:0] pool [32], input bit with_visit);
+    command_t command;
+    longint   arrival, expected_issue;
+    int       commands, previous, slot, waited;
+    logic [59:0] key;
+
+    // Free slot after a full burst, visit or not as the trial wants
+    do begin
+      @(negedge clk);
+    end while (!(!stations.slot_phase && !stations.held.valid && !stations.command_pending
+                 && stations.visit_due == with_visit && cycle - last_frame_issue == 1
+                 && frame_issues.size() > BUSY_SLOTS));
+
+    key = pool[$urandom_range(31)];
+    model_find(key, slot);
+    if (slot < 0) slot = $urandom_range(8199);
+    commands = command_issues.size();
+    previous = answered;
+    drive_command({3'($urandom_range(1, 4)), key, 5'($urandom_range(11)), 14'(slot)});
+    @(negedge clk);
+    command_valid = 1'b0;
+    arrival       = command_start;
+
+    // Stop ahead of the table's own 64-cycle check, so that the figure is printed
+    for (waited = 1; answered == previous && waited <= COMMAND_BOUND; waited++) @(negedge clk);
+    if (answered == previous) begin
+      if (with_visit) fail($sformatf("command given with a visit not answered within %0d cycles", COMMAND_BOUND));
+      else            fail($sformatf("command given without a visit not answered within %0d cycles", COMMAND_BOUND));
+      return;
+    end
+
+    // The worst case was built
+    for (int back = 1; back <= BUSY_SLOTS; back++)
+      if (!frame_issued_at(arrival - 2 * back) || !frame_issued_at(arrival + 2 * back))
+        fail($sformatf("slot %0d cycles from the command holds no frame", back * 2));
+    if (with_visit && !visit_issued_at(arrival)) fail("no aging visit started in the cycle the command came");
+    if (!with_visit && (visit_issued_at(arrival) || frame_issued_at(arrival)))
+      fail("the slot of the command's arrival was not left free");
+
+    // The first free slot after the arrival, and the answer six cycles later
+    expected_issue = arrival + 2 * (BUSY_SLOTS + 1);
+    if (command_issues.size() <= commands) fail("command answered but not seen issued");
+    else if (command_issues[commands] != expected_issue)
+      fail($sformatf("command issued %0d cycles after it came, expected %0d", command_issues[commands] - arrival,
+                     expected_issue - arrival));
+    else if (last_command_latency != int'(command_issues[commands] - arrival) + 6)
+      fail($sformatf("command answered %0d cycles after its issue, expected 6",
+                     last_command_latency - int'(command_issues[commands] - arrival)));
+    if (last_command_latency > COMMAND_BOUND)
+      fail($sformatf("command answered %0d cycles after command_valid, bound %0d", last_command_latency,
+                     COMMAND_BOUND));
+
+    if (with_visit && last_command_latency > worst_wait_visit) worst_wait_visit = last_command_latency;
+    if (!with_visit && last_command_latency > worst_wait_idle) worst_wait_idle = last_command_latency;
+  endtask
+
+  task automatic run_command_visit_wait();
+    logic [59:0] pool [32];
+    bit          sending;
+    for (int index = 0; index < 32; index++) pool[index] = {12'd1, random_station()};
+    sending = 1'b1;
+    fork
+      while (sending) begin
+        for (int index = 0; index < BUSY_SLOTS; index++)
+          send(make_frame($urandom_range(NUM_PORTS - 1), pool[$urandom_range(31)][47:0],
+                          pool[$urandom_range(31)][47:0], 0, 0, END_GOOD), NO_FLOW, 2);
+        repeat (2) @(negedge clk);
+      end
+      begin
+        for (int trial = 0; trial < WORST_TRIALS; trial++) begin
+          aging_time = trial < WORST_TRIALS / 2 ? 16'd2 : 16'd0;
+          worst_command_trial(pool, trial < WORST_TRIALS / 2);
+        end
+        sending = 1'b0;
+      end
+    join
+
+    // The traffic kept to 24 frames in any 25 slots
+    for (int index = BUSY_SLOTS; index < frame_issues.size(); index++)
+      if (frame_issues[index] - frame_issues[index - BUSY_SLOTS] < 2 * BUSY_SLOTS + 2)
+        fail($sformatf("25 frames within %0d cycles", frame_issues[index] - frame_issues[index - BUSY_SLOTS]));
+    $display("  command_visit_wait: %0d trials, longest wait %0d cycles with a visit in the arrival cycle, %0d without, bound %0d",
+             WORST_TRIALS, worst_wait_visit, worst_wait_idle, COMMAND_BOUND);
+    if (worst_wait_visit == 0 || worst_wait_idle == 0) fail("a half of the trials was not run");
+  endtask
+
   // Visit times against the exact rate, CORE_HZ x aging_time / 2,048 cycles
   task automatic check_visit_rate(input int setting, input int count);
     real    period, deviation, worst;
@@ -1714,6 +1824,7 @@ module address_tb;
       "stash_aging": run_stash_aging();
       "slot_pairs":  run_slot_pairs();
       "busy_slots":  run_busy_slots();
+      "command_visit_wait": run_command_visit_wait();
       "aging_time":  run_aging_time();
       "aging_rate":  run_aging_rate();
       default:    fail({"unknown scenario ", scenario});
