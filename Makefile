@@ -34,6 +34,7 @@ LPF := constraints/switch.lpf
 
 # WORST-CASE COMMAND SCENARIOS
 FWD_ADDRESS_TESTS += command_visit_wait
+FLOW_TESTS        += command_worst_wait
 
 .PHONY: help lint synth pnr place paths pack pack-check pins-check timing-check mutation-check ci release seeds
 

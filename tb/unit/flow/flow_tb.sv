@@ -874,6 +874,154 @@ module flow_tb;
     read_back();
   endtask
 
+  // WORST COMMAND WAIT
+  // Lookups repeat every 50 cycles at offsets 0, 4, 6, ... 48, which is 24 in
+  // any 50 cycles. From offset 4 to the next offset 0 they run two cycles apart
+  // and leave no free read cycle, so a command that starts to wait one cycle
+  // after offset 4 is issued three cycles after the last of those 24 lookups.
+  // A 25th lookup two cycles apart would break the bound, which is why this
+  // is the longest wait the bound allows.
+  localparam int PERIOD           = 50;
+  localparam int WORST_ANSWER     = 56;    // command_valid to command_done
+  localparam int WORST_READ       = 62;
+  localparam int DERIVED_ANSWER   = 57;    // bound of the specification's derivation
+  localparam int DERIVED_READ     = 63;
+  localparam int WORST_ROUNDS     = 5;
+  localparam int WORST_KINDS      = 8;
+
+  int worst_answer [2];                    // other commands, read slot
+
+  function automatic bit lookup_offset(input int offset);
+    return offset == 0 || (offset >= 4 && offset % 2 == 0);
+  endfunction
+
+  task automatic run_command_worst_wait();
+    logic [71:0] full_group [$], present [$], absent [$];
+    logic [71:0] key, looked_up;
+    logic [2:0]  operation [WORST_ROUNDS * WORST_KINDS];
+    logic [71:0] command_keys [WORST_ROUNDS * WORST_KINDS];
+    logic [13:0] slots [WORST_ROUNDS * WORST_KINDS];
+    longint      starts [$];
+    int          trials, trial, command_step, answered_trials, latency, bound, expected;
+    int          ahead_before;
+    bit          waiting;
+
+    // A pair of sets and the stash full, so that one more key is refused
+    find_kernel();
+    colliding_keys(random_key(), 21, full_group);
+    for (int index = 0; index < 20; index++) command(INSERT, full_group[index], random_action());
+    for (int index = 0; index < 16; index++) begin
+      present.push_back(random_key());
+      command(INSERT, present[index], random_action());
+    end
+    for (int index = 0; index < 16; index++) absent.push_back(random_key());
+    if (answer_refused || stash_used() != STASH) fail("the setup did not fill a pair of sets and the stash");
+    settle();
+
+    // One of each kind per round, drawn before the traffic starts
+    trials = WORST_ROUNDS * WORST_KINDS;
+    for (int index = 0; index < trials; index++) begin
+      slots[index] = '0;
+      case (index % WORST_KINDS)
+        0: begin operation[index] = INSERT; command_keys[index] = absent[index / WORST_KINDS]; end
+        1: begin operation[index] = INSERT; command_keys[index] = present[index / WORST_KINDS]; end
+        2: begin operation[index] = DELETE; command_keys[index] = present[8 + index / WORST_KINDS]; end
+        3: begin operation[index] = INSERT; command_keys[index] = full_group[20]; end
+        4: begin operation[index] = DELETE; command_keys[index] = absent[8 + index / WORST_KINDS]; end
+        5: begin operation[index] = LOOKUP; command_keys[index] = present[index / WORST_KINDS]; end
+        6: begin
+          operation[index]    = READ;
+          command_keys[index] = full_group[index / WORST_KINDS];
+          slots[index]        = 14'(model_find(command_keys[index]));
+        end
+        default: begin
+          operation[index]    = READ;
+          command_keys[index] = full_group[12 + index / WORST_KINDS];
+          slots[index]        = 14'(STASH_BASE + index / WORST_KINDS);
+        end
+      endcase
+    end
+
+    // Trial n owns periods 2n + 1 and 2n + 2. A read slot comes six cycles
+    // early, because it divides its slot number before it waits.
+    ahead_before    = ahead_lookups;
+    answered_trials = 0;
+    trial           = 0;
+    waiting         = 1'b0;
+    worst_answer    = '{0, 0};
+    for (int step = 0; step < (2 * trials + 2) * PERIOD; step++) begin
+      int offset, owner, start;
+      @(negedge clk);
+      offset = step % PERIOD;
+
+      if (waiting && command_done) begin
+        latency  = step - command_step;
+        bound    = operation[answered_trials] == READ ? DERIVED_READ : DERIVED_ANSWER;
+        expected = operation[answered_trials] == READ ? WORST_READ : WORST_ANSWER;
+        if (latency > bound)
+          fail($sformatf("command %0d answered %0d cycles after command_valid, derived bound %0d",
+                         operation[answered_trials], latency, bound));
+        else if (latency != expected)
+          fail($sformatf("command %0d answered %0d cycles after command_valid, the worst case is %0d",
+                         operation[answered_trials], latency, expected));
+        if (latency > worst_answer[operation[answered_trials] == READ])
+          worst_answer[operation[answered_trials] == READ] = latency;
+        answered_trials++;
+        waiting = 1'b0;
+      end
+      if (waiting && step - command_step > DERIVED_READ) begin
+        fail($sformatf("command %0d not answered within %0d cycles", operation[answered_trials], DERIVED_READ));
+        answered_trials++;
+        waiting = 1'b0;
+      end
+
+      // Command
+      command_valid = 1'b0;
+      if (trial < trials) begin
+        start = (2 * trial + 1) * PERIOD + 4 - (operation[trial] == READ ? 6 : 0);
+        if (step == start) begin
+          command_valid     = 1'b1;
+          command_operation = operation[trial];
+          command_key       = command_keys[trial];
+          command_data      = random_action();
+          command_slot      = slots[trial];
+          command_step      = step;
+          waiting           = 1'b1;
+          trial++;
+        end
+      end
+
+      // Lookups, mostly of the key of the command in flight
+      owner = step / PERIOD >= 1 ? (step / PERIOD - 1) / 2 : 0;
+      if (owner >= trials) owner = trials - 1;
+      if (lookup_offset(offset)) begin
+        looked_up = $urandom_range(3) != 0 ? command_keys[owner] : present[$urandom_range(present.size() - 1)];
+        result       = frame_for(looked_up);
+        result_valid = 1'b1;
+        starts.push_back(step);
+      end else begin
+        result_valid = 1'b0;
+        result       = parse_result_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      end
+    end
+    @(negedge clk);
+    result_valid  = 1'b0;
+    command_valid = 1'b0;
+    settle();
+
+    // The traffic kept to the bound on frame ends
+    for (int index = FRAME_ENDS; index < starts.size(); index++)
+      if (starts[index] - starts[index - FRAME_ENDS] < BOUND_CYCLES)
+        fail($sformatf("%0d lookups within %0d cycles", FRAME_ENDS + 1, starts[index] - starts[index - FRAME_ENDS] + 1));
+    $display("  command_worst_wait: %0d commands, slowest %0d cycles (derived bound %0d), read slot %0d (%0d)",
+             answered_trials, worst_answer[0], DERIVED_ANSWER, worst_answer[1], DERIVED_READ);
+    $display("  command_worst_wait: %0d lookups ran ahead of a waiting command, %0d refused", ahead_lookups - ahead_before,
+             refusals);
+    if (answered_trials != trials || ahead_lookups == ahead_before || refusals < WORST_ROUNDS)
+      fail("command_worst_wait did not reach every case");
+    read_back();
+  endtask
+
   // A key and its single-bit neighbours side by side in the stash. Keys one
   // bit apart share no set (except across key bit 64, in table b), so a
   // compare that misses a key bit can only show here. Both sets of every key
@@ -1093,6 +1241,7 @@ module flow_tb;
       "interleave_bound": run_interleave_bound();
       "stash_neighbours": run_stash_neighbours();
       "read_during_write": run_read_during_write();
+      "command_worst_wait": run_command_worst_wait();
       default:            fail({"unknown scenario ", scenario});
     endcase
     settle();
