@@ -203,12 +203,19 @@ Each item stays here until it is closed, with the reason it is open.
    lines because its two functions only compute constants at elaboration. The register bridge's
    path for a request that arrives while the previous acknowledge is still high is not hit
    (91.8 %).
-12. **Address table command bound.** A command waits for a slot with no frame; the 58-cycle bound
-   (56 cycles, and one slot more when an aging visit starts in the cycle the command comes) rests
-   on an estimated wire-to-cell spread of about 250 ns, not a measured one. Under traffic on
-   all twelve ports (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at
-   seeds 2 and 3) and the 64-cycle check never fired, but random traffic does not come near the
-   worst case, and no test drives the visit case.
+12. **Address table command bound.** A command waits for a slot with no frame, and the
+   specification's 58-cycle bound rests on an estimated wire-to-cell spread of about 250 ns, not a
+   measured one. The unit scenario command_visit_wait (commit b32c016) drives the table at the
+   worst case that bound allows, 24 frames in consecutive slots before and after a free slot, with
+   the command given in that free slot while an aging visit starts there, and again with aging
+   off. All 40 commands were issued in the next free slot and answered after 56 cycles, with the
+   visit and without. The visit adds no slot, because a command is pending only from the cycle
+   after `command_valid` and could not have used the slot that the visit takes. The planted fault
+   visit_ahead_of_command is caught by it. A wait of one slot more (58 cycles) would still meet
+   the bound and is caught only by the scenario's check of the issue slot. The scenario drives the
+   table directly, not through the cell stream. Under traffic on all twelve ports
+   (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at seeds 2 and 3)
+   and the 64-cycle check never fired.
 13. **Out-of-context thin margins.** `make mac-timing` applies 166 MHz to core_clk as well, so
    it exits with a failure on grade 7 (rx_port's core_clk side at 156.20 to 162.50 MHz), although
    core_clk needs only 104 MHz. The buffer and egress block, placed with HeAP because the static
@@ -264,6 +271,11 @@ Each item stays here until it is closed, with the reason it is open.
    after 65 cycles and fails. It stays in flow-test as a known miss, and flow-test fails if it
    ever passes. The earlier flow table, which read both tables at once, passed it.
    `interleave_bound` drives the same commands with lookups inside the bound and passes (slowest
-   answers 54 and 60 cycles). The worst case of the derivation (c + 63) is not a directed test,
-   no planted fault covers the rule that a waiting command's early lookups answer as the command
-   will leave the table, and whether abort cells keep to the frame-end bound is not derived.
+   answers 54 and 56 cycles). `command_worst_wait` (commit 32616ab) builds the longest wait the
+   bound allows, 24 lookups two cycles apart over the whole wait, and its 40 commands answered
+   after 56 cycles and its read slots after 62, one cycle inside the derived c + 57 and c + 63.
+   That no traffic waits longer is argued in the Testbench section of the flow table unit notes,
+   not searched for exhaustively.
+   The rule that a waiting command's early lookups answer as the command will leave the table has
+   three planted faults, all caught. Whether abort cells keep to the frame-end bound is not
+   derived.
