@@ -303,8 +303,10 @@ two-cycle reads from one memory per way (rows (l) to (p)).
        is 58.
      - minor
      - Bound corrected to 58 cycles, still within the 64 the register bus allows.
-     - ``busy_slots`` measures 56 cycles without a visit. The visit case is not
-       driven by any test.
+     - ``busy_slots`` measures 56 cycles without a visit, and
+       ``command_visit_wait`` 56 cycles with a visit starting in the cycle the
+       command comes, so the visit adds no slot. Both passed, with
+       ``visit_ahead_of_command`` caught.
    * - \(i)
      - The lane rule was not written down: which port owns lane L in cycle t,
        which lane word k of a cell takes, and what a port with no word does at its
@@ -338,10 +340,11 @@ two-cycle reads from one memory per way (rows (l) to (p)).
        that would read in the next one, and that lookup skips the last result
        register, so the latency stays fixed at 9. The specification derives
        answers by c + 57 and c + 63.
-     - Flow unit test ``interleave_bound`` (slowest answers 54 and 60 cycles),
+     - Flow unit test ``interleave_bound`` (slowest answers 54 and 56 cycles),
        passed, with ``command_beats_lookup`` and ``postponed_not_skipped``
-       caught. ``interleave``, whose lookups exceed the frame-end bound, fails
-       (README known issues).
+       caught. ``command_worst_wait`` builds the longest wait the bound allows
+       and answers after 56 and 62 cycles, passed. ``interleave``, whose lookups
+       exceed the frame-end bound, fails (README known issues).
    * - \(m)
      - The flow table paragraph of the working text and the register bus paragraph
        disagreed on the command bound and on the slot parity.
@@ -362,8 +365,9 @@ two-cycle reads from one memory per way (rows (l) to (p)).
      - Such a lookup answers from its own reads as the command will leave the
        table (present unless the insert is refused, absent after a delete); now
        stated.
-     - Flow unit test ``back_to_back`` (84 such lookups), passed. No planted fault
-       covers that rule.
+     - Flow unit tests ``back_to_back`` (84 such lookups) and
+       ``command_worst_wait``, passed, with ``ahead_answers_table``,
+       ``ahead_ignores_refusal`` and ``arrival_lookup_waits`` caught.
    * - \(p)
      - The text did not state whether abort cells count toward the bound of 24
        frame ends in 25 slots, which both command bounds use.
