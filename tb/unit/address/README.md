@@ -70,9 +70,9 @@ A command has no time limit of its own. It waits for a slot without a frame, and
 - A port ends at most one frame every 672 ns on the wire (a 64-byte frame with preamble and gap, "Rates and slot budget" in the specification, 671.9 ns with the receive clock at +100 ppm).
 - Between the wire and the stream a last cell is delayed by a varying amount. A port with a full cell is served within twelve slots (307 ns, "Buffers and FIFOs"), and a 64-byte frame becomes a full cell up to about 250 ns later than a long one, because its 16 words are published only after byte 64 (within 176 ns) and are then read at one word per core cycle.
 
-The last cells of one port that fall into 25 consecutive slots (24 slot times, 614 ns) left the wire within 614 + 307 + 250 = 1,171 ns of each other. That is less than two frame times (1,344 ns), so each port has at most two of them and the twelve ports at most 24. Every 25 consecutive slots therefore hold a free one. A command reaches a slot start within 2 cycles, waits behind at most 24 frames (48 cycles) and is answered 6 cycles after it issues, so `command_done` comes at most 56 cycles after `command_valid`. An aging visit that starts in the cycle the command comes takes the free slot before the command is pending, and adds one slot, 58 cycles. The bound holds while the varying part of the delay stays below 422 ns.
+The last cells of one port that fall into 25 consecutive slots (24 slot times, 614 ns) left the wire within 614 + 307 + 250 = 1,171 ns of each other. That is less than two frame times (1,344 ns), so each port has at most two of them and the twelve ports at most 24. Every 25 consecutive slots therefore hold a free one. A command reaches a slot start within 2 cycles, waits behind at most 24 frames (48 cycles) and is answered 6 cycles after it issues, so `command_done` comes at most 56 cycles after `command_valid`. The specification allows one slot more, 58 cycles, for an aging visit that starts in the cycle the command comes. Here that visit costs nothing, because a command is pending only from the cycle after `command_valid` and could not have taken that slot anyway, so 56 cycles holds with or without the visit. The bound holds while the varying part of the delay stays below 422 ns.
 
-The `busy_slots` scenario drives that worst case, 24 frames in consecutive slots and then one free slot, and measures exactly 56 cycles. Outside synthesis the table raises `$error` when `command_done` has not come 64 cycles after `command_valid`, which stops a Verilator run. With bursts of 30 frames (`+burst=30`) the check fires.
+The `busy_slots` scenario drives that worst case, 24 frames in consecutive slots and then one free slot, and measures exactly 56 cycles. `command_visit_wait` gives each command in the free slot itself, half of the trials while a visit starts there and half with aging off, and checks that 24 frames fill the slots before and after it, that the command issues in the next free slot 50 cycles later and that it is answered 6 cycles after that, within 58 cycles. A command that lost that slot would wait 25 slots more, past the 64 cycles. A delay of one slot would still meet 58 cycles and is caught only by the check of the issue slot. A copy of the testbench with bursts of 25 frames measured 58 cycles and failed that check and the check of 24 frames in any 25 slots. Outside synthesis the table raises `$error` when `command_done` has not come 64 cycles after `command_valid`, which stops a Verilator run. With bursts of 30 frames (`+burst=30`) the check fires.
 
 A learn never changes a static entry and does not report `learn` for it. Aging neither removes nor refreshes a static entry. A write may clear the static bit, and the entry then ages like a learned one.
 
@@ -122,10 +122,11 @@ Decisions come in parse-result order, 9 or 10 cycles after the parse result with
 | stash_aging | a station in stash entry n learned in the slot right after the visit of set n of table a that removes it, with a way free in its sets | the learn misses the removed entry and takes the free way, 2 of 2 attempts landed in that slot |
 | slot_pairs | the four hash test vectors in the model and the table, then inserts, moves, refreshes, deletes, writes and aging visits in a way of table a, a way of table b and the stash, each followed by frames in the next two slots that look the key up or learn into the set of the other table with the same index | 56 of 56 operations with frames 2 and 4 cycles after them, 147 decisions |
 | busy_slots | 300 random commands among bursts of 24 frames in consecutive slots, each followed by one free slot | longest command 56 cycles |
+| command_visit_wait | bursts of 24 frames and one free slot, 40 random commands each given in a free slot, 20 of them while an aging visit starts there and 20 with aging off | every command issued 50 cycles after it came and answered after 56 cycles, with the visit and without |
 | aging_time | visit times for `aging_time` 1, 2, 7, 3 and 5 against the exact schedule, and 0 | at most 1.8 cycles off over 60 visits, no visit at 0 |
 | aging_rate | built with `CORE_HZ` 78,125,000, 256 visits at `aging_time` 1 | 38,146.97 cycles a visit on average, at most 1.9 cycles off |
 
-A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. With the forwarding into the fabric registers, five rows follow their logic to new lines: `no_recent_forwarding` (the set of slot s - 2), `no_older_forwarding` (the set in `recent`), `older_from_table_a` (the recent set taken for the wrong table), `recent_patch_ignores_write` and `stash_patch_ignores_aging` (now on the destination patch, since the source side has none). In the last run 29 of the 29 faults were caught. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
+A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. With the forwarding into the fabric registers, five rows follow their logic to new lines: `no_recent_forwarding` (the set of slot s - 2), `no_older_forwarding` (the set in `recent`), `older_from_table_a` (the recent set taken for the wrong table), `recent_patch_ignores_write` and `stash_patch_ignores_aging` (now on the destination patch, since the source side has none). In the last run 30 of the 30 faults were caught. `visit_ahead_of_command` lets a due aging visit take the free slot ahead of a waiting command, and `command_visit_wait` catches it when its command is not answered within 58 cycles. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
 
 `stash_patch_ignores_aging` and `older_from_table_a` are caught by slot_pairs alone. The second fault shows only after an aging visit of table b. Such a visit ages the table a set of the same index without writing it, and the fault forwards that aged set into the source words of a learn two slots later. After a frame or a command the table a set in `recent` equals the memory word, so there the fault changes nothing. slot_pairs therefore moves a station of set A of table a two slots after the visit of set A of table b, while the other three ways of that set have a clear age bit, and the fault then erases them. slot_pairs checks the issue cycle of every operation and of the two frames after it, so a change in the request or visit timing fails the scenario instead of moving its cases apart. Its key placements and the hits, ports and misses of its lookups are typed in, and the model must agree with them.
 
@@ -192,6 +193,7 @@ The LUT count is 2.0 times the 3,500 of the plan. The command port costs its key
 ## Open points
 
 - Only seed 1 was run on each grade with the present version.
-- The command wait bound rests on the twelve-slot service of the arbiter and on an estimate of about 250 ns for the spread of the delay from the wire to a full cell. Neither was measured here, and `busy_slots` drives the table directly, not through the cell stream. The top-level scenario `address_commands` issues table commands over SPI under traffic on all twelve ports. There the longest wait was 8 core cycles (10 at seeds 2 and 3, commit 0a51081) and the `$error` check never fired, but random traffic does not come near the worst case.
+- The command wait bound rests on the twelve-slot service of the arbiter and on an estimate of about 250 ns for the spread of the delay from the wire to a full cell. Neither was measured here, and `busy_slots` and `command_visit_wait` drive the table directly, not through the cell stream. The top-level scenario `address_commands` issues table commands over SPI under traffic on all twelve ports. There the longest wait was 8 core cycles (10 at seeds 2 and 3, commit 0a51081) and the `$error` check never fired, but random traffic does not come near the worst case.
+- The top Makefile adds `command_visit_wait` to the list of `fwd.mk`, so `make -f rtl/core/fwd.mk fwd-test` alone does not run it.
 - The fill figures are one fill each. The refusal rate over many fills was not measured here.
 - The model shares its author with the RTL. The directed cases in `rules`, `commands` and `slot_pairs` carry expected values written out in the testbench to guard against a shared misreading.

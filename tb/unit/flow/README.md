@@ -60,7 +60,7 @@ The memories are declared without a defined read-during-write result (`no_rw_che
 
 `flow_tb.sv` checks the table against a sequential model of its own, written from the insertion rule and the slot numbering, with a bit-serial CRC that is checked first against the four address-table vectors of the specification. The model applies a command in the cycle it is given, after any lookup of the same cycle. Every flow result is checked for its cycle and contents, and every answer for hit, refusal, slot, key, data and `entry_count`, and for coming within 64 cycles. Where a scenario ends with a read-back, every slot from 0 to 6,153 and slot 16,383 is read through the command port and compared with the model.
 
-`make -f rtl/core/flow.mk flow-test` (seed 1) passes eight scenarios and fails `interleave`:
+`make flow-test` (seed 1) passes nine scenarios and fails `interleave`. The top Makefile adds `command_worst_wait` to the list of `flow.mk`, so `make -f rtl/core/flow.mk flow-test` alone runs the other nine.
 
 | Scenario | Content | Result |
 |---|---|---|
@@ -73,16 +73,19 @@ The memories are declared without a defined read-during-write result (`no_rw_che
 | interleave_bound | the keys and command mix of `interleave`, with 20,008 lookups two or three cycles apart (three one time in eight) and a gap widened only where 25 lookups would fall within 50 cycles, read-back | 1,430 commands during the lookups, slowest 54 cycles (insert, delete) and 56 (read slot), 9,265 cycles with a postponed lookup, 389 gaps widened, 34 pending, 127 ahead, 60 collided, 48 refused |
 | stash_neighbours | a key in the stash beside its 72 single-bit neighbours, seven at a time, after both sets of each were filled with keys that hash to them, every stash key looked up by frame and by command, read-back | 11 batches, 828 filler keys, 0 wrong actions |
 | read_during_write | a key inserted into and deleted from table a, then table b, then inserted beside a present key, each five times with a lookup of a second key 3 to 7 cycles after the command | 5 lookups read a way while it was written, each of the 5 undefined words equal to the looked-up key, 0 wrong |
+| command_worst_wait | 20 keys filling a pair of sets and the stash, 16 more keys, then 40 commands (5 each of insert of a new key, insert of a present key, delete of a present key, refused insert, delete of an absent key, lookup, read slot of a way and of the stash entry), each at the longest wait inside the bound on frame ends, among lookups that carry the command's key three times in four, read-back | every command answered after 56 cycles and every read slot after 62, 448 lookups ran ahead of a waiting command, 5 refused |
 
 The frames of every scenario carry their key in a random form where the key allows a choice (untagged or priority-tagged for the default VID, L3_OTHER with a stray IP protocol, `l4_valid` clear with stray ports). The colliding keys differ by vectors of the kernel of both set functions over the EtherType, IP protocol and port bits, found by elimination, so that frames can carry them.
 
 Keys one bit apart share no set, except a pair that differs only in key bit 64 (VID bit 8), which leaves the table b index unchanged. `fields` therefore exercises the compare of a set only for that bit, and the stash compare not at all. `stash_neighbours` fills both sets of a key and of each neighbour with colliding keys first, so that every one of them goes to the stash. Its actions carry their number and its complement. Two entries that both match return the OR of their actions, which then equals neither.
 
+`command_worst_wait` sends lookups every 50 cycles at offsets 0, 4, 6 and so on to 48, 24 in any 50 cycles. From offset 4 to the next offset 0 they come two cycles apart, 24 of them, and hold every read cycle from offset 5 to offset 52. A command given with the lookup at offset 4 waits from offset 5 and is issued in the free read cycle at offset 53, so it is answered 56 cycles after `command_valid`. A read slot, given six cycles earlier so that it waits from the same cycle, is answered after 62. No traffic inside the bound gives a longer wait. Every read cycle from the first cycle of the wait up to the issue must be taken by a lookup, because the previous command was issued at least 8 cycles before the wait. If none of those lookups was postponed, they come two cycles apart, since any longer gap leaves a free read cycle, and the cycle before the first of their reads is free, so the wait starts at that first read at the earliest. The gap in front of them is three cycles or more and 25 lookups cannot fall within 50 cycles, so there are at most 24 of them, with 48 read cycles. If the previous command postponed some of them, their run started at least 8 cycles before the wait and ended at a gap of three, and the same count leaves at most 42 read cycles inside the wait. The derivation's c + 57 and c + 63 allow 49 busy read cycles and are one cycle above what the bound allows. The scenario checks both: the derived bound, and an answer at exactly 56 or 62 cycles, which fails if the traffic no longer builds the worst case. It also checks that no 25 lookups fall within 50 cycles.
+
 `interleave` cannot pass. Its lookups are two cycles apart with a gap of three one time in sixteen, which leaves one free read cycle per gap, about one in 33 cycles. Every command uses two read cycles, the free one and one taken from the lookups, and the run of postponed lookups behind it gives that cycle back only at the next gap. A command given as soon as the one before it is answered therefore waits for the gap after next, and its answer comes about 65 cycles after `command_valid`, against the 64 allowed. The traffic exceeds the specification's bound on frame ends whenever 24 gaps of two come in a row (25 lookups in 49 cycles), and the bound of 64 cycles is derived only under that bound. The scenario is kept unchanged. `interleave_bound` runs the same mix within the bound.
 
 `read_during_write` gives the mask of a way read while it is written a failing case. A random X never matches a key, so there the testbench replaces the undefined word before the fabric register takes it. The word is replaced at the output of the way's memory in the cycle after the read, where the lookup is in the read stage for table a and in the first compare stage for table b. Every bit of the replacement comes from the old or the new entry, whichever agrees with the key being looked up. The block RAM may return any such word. The written key N holds every one bit of the looked-up key K and the two differ by one kernel vector, so they share both sets, and a mix of N with a free or a cleared slot equals K. K is absent in the first four steps, so a lookup that takes the way gets a wrong hit. In the last step K is present in the other table, and a second match changes its action.
 
-The tests run with `+verilator+rand+reset+2`, so the memories start with random contents and every X read is random. Faults are planted in copies of the RTL under `build/flow/mutants` from `mutants.txt` by `make -f rtl/core/flow.mk flow-mutants`. A fault is caught when one of the tests named on its line fails. The last run on the present RTL and testbench reported all 26 faults caught. `command_beats_lookup` lets a command be issued in a cycle in which a lookup enters, and the lookup is then lost. It and `postponed_not_skipped`, which sends a postponed lookup through the last register as well, are caught by `back_to_back` and `interleave_bound`, both of which pass without a fault. `replace_ignored`, `delete_keeps_entry`, `no_pending_override` and `pending_window_short` also name `interleave`, which fails without a fault, and each of them is caught by the other test on its line.
+The tests run with `+verilator+rand+reset+2`, so the memories start with random contents and every X read is random. Faults are planted in copies of the RTL under `build/flow/mutants` from `mutants.txt` by `make -f rtl/core/flow.mk flow-mutants`. A fault is caught when one of the tests named on its line fails. The last run on the present RTL and testbench reported all 29 faults caught. `command_beats_lookup` lets a command be issued in a cycle in which a lookup enters, and the lookup is then lost. It and `postponed_not_skipped`, which sends a postponed lookup through the last register as well, are caught by `back_to_back` and `interleave_bound`, both of which pass without a fault. `replace_ignored`, `delete_keeps_entry`, `no_pending_override` and `pending_window_short` also name `interleave`, which fails without a fault, and each of them is caught by the other test on its line.
 
 | Fault | Caught by | First error |
 |---|---|---|
@@ -105,6 +108,9 @@ The tests run with `+verilator+rand+reset+2`, so the memories start with random 
 | `stash_copy_one_entry`, `stash_copy_entry_skipped` | collide | read slot of a stash entry answered from a stale copy; the copy check fires on the second |
 | `stash_copy_valid_ignored` | fill | read slot of an empty stash entry returned the copy's old word |
 | `stash_upper_half_unseen` | collide, stash_neighbours | a lookup command of a key in stash entry 0 answered with slot 6148 (entry 4) |
+| `ahead_answers_table` | command_worst_wait, back_to_back | a lookup ahead of an insert of a new key missed it |
+| `ahead_ignores_refusal` | command_worst_wait | a lookup ahead of a refused insert hit the key |
+| `arrival_lookup_waits` | command_worst_wait | a lookup given with `command_valid` answered as after the command |
 
 ## Out-of-context results
 
@@ -144,8 +150,8 @@ The postponed register and the last register of the flow result add 148 LUT4 and
 
 - `clear_half_the_sets` was missed on the first run, because the memories started at zero without `+verilator+rand+reset+2`. The option was then added to the runs. `read_slot_stash_way` did not apply after a change of alignment and its expression was corrected. `back_to_back` did not catch `no_pending_override` at first, because most of its commands left the entry as it was. It now changes the entry with every command. `compare_skips_ethertype_bit` was missed until `stash_neighbours` was added.
 - One collision mask now serves the reads of both tables, so `no_read_write_mask_b`, which removed the table b mask, left the list with its logic. `no_read_write_mask_a` follows the shared mask.
-- The answer of a lookup that runs ahead of a waiting command has no planted fault. Removing it by hand (the lookup then answers from the table alone) made `back_to_back` fail.
-- The bound of 64 cycles for a command holds only under the bound on frame ends (specification, Flow table), which `interleave` exceeds. In `interleave_bound` the slowest read slot took 56 cycles, against 63 in the derivation. The worst case of the derivation (a read slot answered 63 cycles after `command_valid`) was not constructed as a directed test.
+- The answer of a lookup that runs ahead of a waiting command has three planted faults: `ahead_answers_table` (the lookup answers from the table alone), `ahead_ignores_refusal` (an insert that will be refused is taken as present) and `arrival_lookup_waits` (a lookup given in the cycle of `command_valid` is taken as running ahead). The first is also caught by `back_to_back`. In single runs of the planted copies at seed 1, `back_to_back` passed the second and failed the third, `interleave_bound` failed both, and `collide` passed both.
+- The bound of 64 cycles for a command holds only under the bound on frame ends (specification, Flow table), which `interleave` exceeds. In `interleave_bound` the slowest read slot took 56 cycles, and in `command_worst_wait` 62, against 63 in the derivation. That no traffic inside the bound waits longer rests on the argument above. A cycle model of the issue rule gave the same 56 and 62 for that pattern, and a short random search over other patterns found no longer wait, but no exhaustive search was made.
 - A lookup given in the cycle that its command is issued is not marked as running ahead. It reads after the command and takes the command's outcome as a pending lookup, which overrides the ahead answer, so removing that qualification would not change a result and has no planted fault.
 - The masking of a way read while it is written fails only in `read_during_write`, where the testbench chooses the undefined word. In every other scenario a random X never matches a key, so removing the mask passes them.
 - After the CRC moved into `rtl/lib/set_hash.sv`, the fault runner did not copy that file, so none of the 19 faults built, and `hash_b_wrong_bits` no longer applied to `flow_table.sv`. The runner now copies `set_hash.sv`, and that fault is planted there, with table b taking CRC bits 25:17 as before.
