@@ -88,8 +88,8 @@ handling, and the soft resets of every domain.
 |---|---|---|
 | `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 15.7 minutes (with place and route runs and a full-length run sharing the machine), tb_ci 85 passed, flow-test 8 passed with interleave a known miss | commit 7ecf803 |
 | Model unit tests | 262 passed, 0 failed | commit 9c23011 |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 11 (at seeds 1 to 20 as well), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 25, flow table 8 of 9 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter 8c12ff5, address table and forwarding b5bf6b5, flow table 193df52, buffer 0472276 |
-| Planted faults in the unit tests | MACs 27/27, segmenter 38/38, parse context 3/3, buffer 14/14, address table 29/29, flow table 26/26, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table 9cf8ab6, statistics ba5f287, segmenter 8c12ff5, buffer 0472276); flow table on 193df52 before its key copy, whose one rewritten row was rerun after it |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 11 (at seeds 1 to 20 as well), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 16 (fwd-test 27 with the segmenter's 11), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter 8c12ff5, address table and forwarding b32c016, flow table 32616ab, buffer 0472276 |
+| Planted faults in the unit tests | MACs 27/27, segmenter 38/38, parse context 3/3, buffer 14/14, address table 30/30, flow table 29/29, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table b32c016, flow table 32616ab, statistics ba5f287, segmenter 8c12ff5, buffer 0472276) |
 | Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 53f4121 (`make tb-ci`) |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
@@ -218,12 +218,19 @@ Each item stays here until it is closed, with the reason it is open.
    lines because its two functions only compute constants at elaboration. The register bridge's
    path for a request that arrives while the previous acknowledge is still high is not hit
    (91.8 %).
-12. **Address table command bound.** A command waits for a slot with no frame; the 58-cycle bound
-   (56 cycles, and one slot more when an aging visit starts in the cycle the command comes) rests
-   on an estimated wire-to-cell spread of about 250 ns, not a measured one. Under traffic on
-   all twelve ports (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at
-   seeds 2 and 3) and the 64-cycle check never fired, but random traffic does not come near the
-   worst case, and no test drives the visit case.
+12. **Address table command bound.** A command waits for a slot with no frame, and the
+   specification's 58-cycle bound rests on an estimated wire-to-cell spread of about 250 ns, not a
+   measured one. The unit scenario command_visit_wait (commit b32c016) drives the table at the
+   worst case that bound allows, 24 frames in consecutive slots before and after a free slot, with
+   the command given in that free slot while an aging visit starts there, and again with aging
+   off. All 40 commands were issued in the next free slot and answered after 56 cycles, with the
+   visit and without. The visit adds no slot, because a command is pending only from the cycle
+   after `command_valid` and could not have used the slot that the visit takes. The planted fault
+   visit_ahead_of_command is caught by it. A wait of one slot more (58 cycles) would still meet
+   the bound and is caught only by the scenario's check of the issue slot. The scenario drives the
+   table directly, not through the cell stream. Under traffic on all twelve ports
+   (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at seeds 2 and 3)
+   and the 64-cycle check never fired.
 13. **Out-of-context thin margins.** The buffer and egress block, placed with HeAP because the static
    placer stalls on its block RAMs on several seeds, gives 109.47 and 104.36 MHz on grade 7 and
    125.23 and 131.41 MHz on grade 8, seeds 1 and 2 (`make -f rtl/core/buffer.mk ooc-buffer`,
@@ -280,6 +287,11 @@ Each item stays here until it is closed, with the reason it is open.
    after 65 cycles and fails. It stays in flow-test as a known miss, and flow-test fails if it
    ever passes. The earlier flow table, which read both tables at once, passed it.
    `interleave_bound` drives the same commands with lookups inside the bound and passes (slowest
-   answers 54 and 60 cycles). The worst case of the derivation (c + 63) is not a directed test,
-   no planted fault covers the rule that a waiting command's early lookups answer as the command
-   will leave the table, and whether abort cells keep to the frame-end bound is not derived.
+   answers 54 and 56 cycles). `command_worst_wait` (commit 32616ab) builds the longest wait the
+   bound allows, 24 lookups two cycles apart over the whole wait, and its 40 commands answered
+   after 56 cycles and its read slots after 62, one cycle inside the derived c + 57 and c + 63.
+   That no traffic waits longer is argued in the Testbench section of the flow table unit notes,
+   not searched for exhaustively.
+   The rule that a waiting command's early lookups answer as the command will leave the table has
+   three planted faults, all caught. Whether abort cells keep to the frame-end bound is not
+   derived.
