@@ -839,62 +839,72 @@ void pulled_cable(Plan& plan, int trigger, bool walk, unsigned pulled, bool wors
   plan.read_counters(pulled);
 }
 
-// Cells of one port meet in consecutive slots only when two of them are
-// complete at once and no other port has a cell ready, which a 65-byte frame
-// gives with its last word right behind its first cell. The clock is stopped
-// when that second cell takes its context from the write-back register. To
-// let the 1,518-byte frame behind it pass 64 bytes before the stop, the
-// other eleven ports each end a 64-byte frame around the pair's first cell,
-// and a 64-byte frame of port 3 before them makes it the last port in the
-// round, so the pair waits eleven slots. Port 4 ends its frame seven byte
-// times ahead of the pair's first cell, so that it still comes first in the
-// round. The segmenter writes a port's words in eight of every twelve core
-// cycles, which completes the 64-byte cells of the other ports later than the
-// pair's first cell unless they start earlier. Offsets of 3 to 11 byte times
-// pass at seed 1, 1 and 15 do not.
-// The long frame follows the pair after 7 idle bytes rather than 12, which
-// the MAC takes because it needs only one idle byte. The receive FIFO
-// publishes the first 64 bytes of a frame one word per receive cycle, and
-// only with the shorter gap is the long frame's first cell complete before
-// the stop. That needs exact timing, so every clock runs at its nominal rate.
-void pulled_back_to_back(Plan& plan, Scenario& scenario) {
-  const int port = 3;
-  const unsigned others = ALL_PORTS & ~(1u << port);
-  const long pause = 200;
-  uint64_t to = station_mac(port ^ 1, 1);
+// Cells of one port meet in consecutive slots only when both are complete,
+// no other port has a cell ready, and the round-robin arbiter comes back to
+// the port. A 65-byte frame completes its two cells one core cycle apart, or
+// six when its first word went to lane 0, because its last word then waits
+// for the port's next turn on that lane. The pair is held by one 64-byte
+// frame from each other port, in arbiter order from the pair's port and one
+// core cycle (8/5 byte times) apart, which is the step of the segmenter's
+// lane ring from one port to the next. Every port of the block then sees the
+// same ring phase and completes its cell one cycle after the previous one,
+// while the arbiter takes one every two cycles. A 64-byte frame of the pair's
+// port just before makes that port the last of the round, so the pair's
+// first cell waits for the whole block and its second cell follows it. The
+// block must lead the pair by enough that its first cell completes before
+// the pair's, and by little enough that the 1,518-byte frame behind the pair
+// has its first cell in the receive FIFO at the stop. One idle byte ahead of
+// that frame, which the MAC accepts, widens the range.
+//
+// A cell that starts in lane 1 ends in lane 0 and completes five cycles
+// late. When the block's ring phase lies on that step, some of its ports are
+// late, the arbiter passes them and one of them takes the slot after the
+// pair. The second attempt, on port 9, is placed a whole number of 96-byte
+// ring periods later with the block turned by six ports, so its block is half
+// a ring away in phase and at most one attempt can meet the step. It leads by
+// four byte times more, which covers the low end of the first attempt's
+// range. An attempt that misses is stopped in its long frame all
+// the same, so every frame has one outcome.
+bool pair_offset_given = false;
+long pair_offset_option = 0;
+
+void back_to_back_attempt(Plan& plan, int port, long pair_start, long offset, unsigned skipped) {
+  uint64_t to = station_mac(port ^ 1, 2);  // never a source, so the frames here are flooded
   uint64_t from = station_mac(port, 1);
-  scenario.clock_ppm_tenths.fill(0);
-
-  long start = plan.announce(ALL_PORTS, 0);
-  background(plan, others, start, 30, false);
-  plan.send(port, udp4(to, from, 300), start);
-
-  long quiet = 0;
-  for (int other = 0; other < NUM_PORTS; other++) quiet = std::max(quiet, plan.time(other));
-  quiet += pause;
-  plan.send(port, udp4(to, from, 64), quiet);
-  long pair_start = quiet + pause;
+  plan.send(port, udp4(to, from, 64), pair_start - 300);
   GeneratedFrame& pair = plan.send(port, udp4(to, from, 65), pair_start);
   int index = int(&pair - &plan.frames(port)[0]);
-  // In round order from port 4, 2 byte times apart, which is faster than the
-  // arbiter serves them, so that no cell falls behind the round and slips in
-  // between the pair.
-  for (int turn = 0; turn < NUM_PORTS - 1; turn++) {
-    int other = (port + 1 + turn) % NUM_PORTS;
-    plan.send(other, udp4(station_mac(other ^ 1, 1), station_mac(other, 1), 64), pair_start - 7 + 2 * turn);
-  }
   plan.act(pair_start, ACTION_STOP_BACK_TO_BACK, port, 0, uint32_t(index));
-  GeneratedFrame& cut = plan.send(port, udp4(to, from, 1518), -1, -5);
+  GeneratedFrame& cut = plan.send(port, udp4(to, from, 1518), -1, -11);
   cut.fate = FATE_ABORTABLE;
   cut.abort_required = true;
+
+  for (int turn = 0; turn < NUM_PORTS - 1; turn++) {
+    int other = (port + 1 + turn) % NUM_PORTS;
+    if ((skipped >> other) & 1) continue;
+    plan.send(other, udp4(station_mac(other ^ 1, 2), station_mac(other, 1), 64),
+              pair_start - offset + 8 * turn / 5);
+  }
 
   long restart = pair_start + 60 * MICROSECOND_BYTES;
   plan.act(restart, ACTION_RX_CLOCK_START, port, 0, 0);
   plan.resume(port, restart);
-  background(plan, others, pair_start + pause + 10, 90, false);
-  after_return(plan, port);
+}
+
+void pulled_back_to_back(Plan& plan, Scenario&) {
+  const long offset = pair_offset_given ? pair_offset_option : 10;
+  const long first = 400;
+  const long second = first + 13 * 96;
+  back_to_back_attempt(plan, 3, first, offset, 0);
+  back_to_back_attempt(plan, 9, second + 4, offset + 4, 1u << 3);
+
+  const unsigned pulled = (1u << 3) | (1u << 9);
+  long start = plan.announce(ALL_PORTS & ~pulled, second + 400);
+  background(plan, ALL_PORTS & ~pulled, start, 90, false);
+  after_return(plan, 3);
+  after_return(plan, 9);
   plan.read(-1, REG_PORT_CLOCK_STATUS);
-  plan.read_counters(1u << port);
+  plan.read_counters(pulled);
 }
 
 // One port at 25 MHz for the whole run is held off and reported, and its
@@ -1346,6 +1356,11 @@ const std::vector<std::string>& scenario_names() {
     return list;
   }();
   return names;
+}
+
+void set_pair_offset(int byte_times) {
+  pair_offset_given = true;
+  pair_offset_option = byte_times;
 }
 
 bool build_scenario(const std::string& name, uint32_t seed, Scenario& scenario) {

@@ -406,6 +406,7 @@ struct Scenario {
 std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift);
 
 bool build_scenario(const std::string& name, uint32_t seed, Scenario& scenario);
+void set_pair_offset(int byte_times);  // lead of the other ports in pulled_cable_back_to_back
 const std::vector<std::string>& scenario_names();
 uint64_t station_mac(int port, int host);
 

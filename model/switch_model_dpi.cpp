@@ -71,6 +71,8 @@ void model_buffer_idle(int free_cells, int free_frames, int shared_free) {
 
 int model_plant(const char* fault) { return checker().plant(fault ? fault : "") ? 0 : 1; }
 
+void model_pair_offset(int byte_times) { switch_model::set_pair_offset(byte_times); }
+
 int model_clock_mhz(int port) {
   if (port < 0 || port >= NUM_PORTS) return 0;
   int mhz = checker().scenario().clock_mhz[size_t(port)];

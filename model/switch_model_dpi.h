@@ -54,7 +54,10 @@ enum ModelActionKind {
   ACTION_STOP_LAST_CELL = 18,    // first beat of the cell that holds the frame's last pin byte
   ACTION_STOP_BACK_TO_BACK = 19,   // a cell of the frame enters the stream in the slot right after
                                    // the previous cell of the same port, stopped in the cycle in
-                                   // which it takes its context from the write-back register
+                                   // which it takes its context from the write-back register. A
+                                   // frame whose cells never meet so has its clock stopped at byte
+                                   // 192 of the next frame instead, and the run fails unless one
+                                   // such action of the scenario met its cells back to back.
   ACTION_STOP_IPV6_WALK = 20,    // a cell of the frame enters while its parse context is in
                                  // MODE_WALK (an IPv6 extension header pending)
 };
@@ -73,6 +76,11 @@ int model_error_count();         // errors so far
 // marks as never seen.
 // Returns 0 when the fault is known. Call after model_begin.
 int model_plant(const char* fault);
+
+// Byte times by which the other ports' first frame leads each back-to-back
+// pair in pulled_cable_back_to_back, in place of the scenario's own value.
+// Call before model_begin.
+void model_pair_offset(int byte_times);
 
 // STIMULUS
 int model_next_frame(int port);  // length in bytes of the port's next frame, FCS included, 0 at the end

@@ -8,6 +8,7 @@ package tb_pkg;
   import "DPI-C" function int  model_end();
   import "DPI-C" function int  model_error_count();
   import "DPI-C" function int  model_plant(input string fault);
+  import "DPI-C" function void model_pair_offset(input int byte_times);
 
   import "DPI-C" function int  model_next_frame(input int port);
   import "DPI-C" function int  model_frame_byte(input int port, input int index);

@@ -33,6 +33,7 @@ module tb_switch;
   int      limit_us;
   int      phy_setup_mask;
   int      counter_ports;
+  int      pair_offset;
   realtime time_limit;
   bit      timed_out = 1'b0;  // written only by the time limit process, see below
 
@@ -298,19 +299,37 @@ module tb_switch;
     return last_start + (length - last_start + 1) / 2;
   endfunction
 
-  function automatic void stop_clock(int port, int frame, int pin_bytes, int pin_frame);
+  function automatic void stop_clock(int port, int frame, int pin_bytes, int pin_frame, string event_name = "");
     clock_mode[port] = CLOCK_STOP;
     port_clock_stopped[port] = 1'b1;
     $display("TB port %0d: %s of frame %0d at %0.3f us, %0d bytes of frame %0d on the pins", port,
-             action_name(trigger_kind[port]), frame, $realtime / MICROSECOND, pin_bytes, pin_frame);
+             event_name != "" ? event_name : action_name(trigger_kind[port]), frame, $realtime / MICROSECOND,
+             pin_bytes, pin_frame);
     model_action_done(trigger_action[port]);
     trigger_action[port] = -1;
+  endfunction
+
+  // BACK-TO-BACK ATTEMPTS
+  // A frame whose cells do not meet back to back is stopped at FALLBACK_BYTES of the frame behind
+  // it, so that the model sees the same outcome. The run fails if no attempt met its pair.
+  localparam int FALLBACK_BYTES = 192;
+
+  int back_to_back_planned = 0;
+  int back_to_back_reached = 0;
+  int back_to_back_missed  = 0;
+
+  function automatic void count_back_to_back_miss();
+    back_to_back_missed++;
+    if (back_to_back_reached == 0 && back_to_back_missed >= back_to_back_planned)
+      tb_error(ERROR_ACTION, $sformatf("none of %0d back-to-back stops met its pair of cells back to back",
+                                       back_to_back_planned));
   endfunction
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_trigger
     int         stream_frame = -1;
     longint     previous_beat = -10;
     longint     forward_deadline = -1;  // a back-to-back stop waits for its forwarded context
+    logic       fallback = 1'b0;        // its cells were not back to back
     logic [1:0] walk_mode = MODE_STOPPED;
 
     always @(posedge core_clk) begin
@@ -320,6 +339,7 @@ module tb_switch;
       logic        back_to_back;
 
       tag = dut.u_core.stream_tag;
+      if (trigger_action[port] < 0) fallback = 1'b0;
       if (core_reset_seen && !core_in_reset && tag.valid && !tag.second
           && int'(tag.port) == port) begin
         if (tag.first_cell)
@@ -341,6 +361,12 @@ module tb_switch;
           // The stop waits for the cell to take its context from the write-back register
           if (trigger_kind[port] == ACTION_STOP_BACK_TO_BACK && back_to_back && forward_deadline < 0)
             forward_deadline = core_cycle + 24;
+          else if (trigger_kind[port] == ACTION_STOP_BACK_TO_BACK && tag.last_cell && forward_deadline < 0
+                   && !fallback) begin
+            fallback = 1'b1;
+            $display("TB port %0d: cells of frame %0d not back to back at %0.3f us", port, stream_frame,
+                     $realtime / MICROSECOND);
+          end
         end
       end
 
@@ -350,11 +376,21 @@ module tb_switch;
           stop_clock(port, stream_frame, g_port[port].u_source.pin_index,
                      g_port[port].u_source.frame_number);
           forward_deadline = -1;
+          back_to_back_reached++;
         end else if (core_cycle > forward_deadline) begin
           tb_error(ERROR_CHECK, $sformatf("port %0d: a cell two cycles behind the last one of its port read no forwarded context",
                                           port));
           forward_deadline = -1;
         end
+      end
+
+      if (fallback && trigger_action[port] >= 0 && trigger_kind[port] == ACTION_STOP_BACK_TO_BACK
+          && g_port[port].u_source.frame_number == trigger_frame[port] + 1
+          && g_port[port].u_source.pin_index >= FALLBACK_BYTES) begin
+        stop_clock(port, trigger_frame[port], g_port[port].u_source.pin_index,
+                   g_port[port].u_source.frame_number, "stop behind cells not back to back");
+        fallback = 1'b0;
+        count_back_to_back_miss();
       end
 
       if (trigger_action[port] >= 0 && trigger_kind[port] == ACTION_STOP_LAST_CELL
@@ -1244,8 +1280,20 @@ module tb_switch;
       $display("TB injecting %s", inject);
 
     // Model and clocks
+    if ($value$plusargs("pair_offset=%d", pair_offset)) model_pair_offset(pair_offset);
     if (model_begin(scenario, seed) != 0)
       tb_error(ERROR_SETUP, $sformatf("the model does not know scenario %s", scenario));
+    for (int index = 0; index < model_action_count(); index++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      longint time_ns;
+      int     kind;
+      int     port;
+      int     address;
+      int     data;
+      /* verilator lint_on UNUSEDSIGNAL */
+      model_action(index, time_ns, kind, port, address, data);
+      if (kind == ACTION_STOP_BACK_TO_BACK) back_to_back_planned++;
+    end
     if (plant != "" && model_plant(plant) != 0)
       tb_error(ERROR_SETUP, $sformatf("the model cannot plant %s", plant));
 
