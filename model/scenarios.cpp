@@ -859,12 +859,13 @@ void pulled_cable(Plan& plan, int trigger, bool walk, unsigned pulled, bool wors
 // A cell that starts in lane 1 ends in lane 0 and completes five cycles
 // late. When the block's ring phase lies on that step, some of its ports are
 // late, the arbiter passes them and one of them takes the slot after the
-// pair. The second attempt, on port 9, is placed a whole number of 96-byte
-// ring periods later with the block turned by six ports, so its block is half
-// a ring away in phase and at most one attempt can meet the step. It leads by
-// four byte times more, which covers the low end of the first attempt's
-// range. An attempt that misses is stopped in its long frame all
-// the same, so every frame has one outcome.
+// pair. Two more attempts, on ports 9 and 0, are placed a whole number of
+// 96-byte ring periods later with the block turned by six and by nine ports,
+// so that the three blocks lie a quarter and half a ring apart in phase and
+// no two of them can meet the step. Those two lead by four byte times more,
+// which keeps them clear of the low end of the range, where the first
+// block's cell can complete after the pair's. An attempt that misses is
+// stopped in its long frame all the same, so every frame has one outcome.
 bool pair_offset_given = false;
 long pair_offset_option = 0;
 
@@ -895,14 +896,15 @@ void pulled_back_to_back(Plan& plan, Scenario&) {
   const long offset = pair_offset_given ? pair_offset_option : 10;
   const long first = 400;
   const long second = first + 13 * 96;
+  const long third = second + 13 * 96;
   back_to_back_attempt(plan, 3, first, offset, 0);
   back_to_back_attempt(plan, 9, second + 4, offset + 4, 1u << 3);
+  back_to_back_attempt(plan, 0, third + 4, offset + 4, (1u << 3) | (1u << 9));
 
-  const unsigned pulled = (1u << 3) | (1u << 9);
-  long start = plan.announce(ALL_PORTS & ~pulled, second + 400);
+  const unsigned pulled = (1u << 0) | (1u << 3) | (1u << 9);
+  long start = plan.announce(ALL_PORTS & ~pulled, third + 400);
   background(plan, ALL_PORTS & ~pulled, start, 90, false);
-  after_return(plan, 3);
-  after_return(plan, 9);
+  for (int port : {0, 3, 9}) after_return(plan, port);
   plan.read(-1, REG_PORT_CLOCK_STATUS);
   plan.read_counters(pulled);
 }
