@@ -861,11 +861,13 @@ void pulled_cable(Plan& plan, int trigger, bool walk, unsigned pulled, bool wors
 // late, the arbiter passes them and one of them takes the slot after the
 // pair. Two more attempts, on ports 9 and 0, are placed a whole number of
 // 96-byte ring periods later with the block turned by six and by nine ports,
-// so that the three blocks lie a quarter and half a ring apart in phase and
-// no two of them can meet the step. Those two lead by four byte times more,
-// which keeps them clear of the low end of the range, where the first
-// block's cell can complete after the pair's. An attempt that misses is
-// stopped in its long frame all the same, so every frame has one outcome.
+// so that their blocks lie half and a quarter of a ring from the first one's
+// and a quarter from each other, and at most one of them can meet the step.
+// They keep a lead of 10 byte times whatever the offset, because their
+// blocks lack the ports already stopped and end two cycles earlier for each,
+// which lowers the longest lead that still has the long frame's first cell
+// in the FIFO. An attempt that misses is stopped in its long frame all the
+// same, so every frame has one outcome.
 bool pair_offset_given = false;
 long pair_offset_option = 0;
 
@@ -898,8 +900,8 @@ void pulled_back_to_back(Plan& plan, Scenario&) {
   const long second = first + 13 * 96;
   const long third = second + 13 * 96;
   back_to_back_attempt(plan, 3, first, offset, 0);
-  back_to_back_attempt(plan, 9, second + 4, offset + 4, 1u << 3);
-  back_to_back_attempt(plan, 0, third + 4, offset + 4, (1u << 3) | (1u << 9));
+  back_to_back_attempt(plan, 9, second, 10, 1u << 3);
+  back_to_back_attempt(plan, 0, third, 10, (1u << 3) | (1u << 9));
 
   const unsigned pulled = (1u << 0) | (1u << 3) | (1u << 9);
   long start = plan.announce(ALL_PORTS & ~pulled, third + 400);
