@@ -183,12 +183,18 @@ Each item stays here until it is closed, with the reason it is open.
    sender into a -100 ppm switch; the model does not predict it and the longest run is 30.9 ms.
 8. **The queue limit counts an egress port's four queues together.** The RTL and the model limit
    the sum of a port's four queues rather than each queue, as the specification states.
-9. **Top-level scenarios weaker than intended.** pulled_cable_back_to_back now stops the clock
+9. **Top-level scenarios weaker than intended.** pulled_cable_back_to_back stops a port's clock
    in the cycle that the second cell of a pair takes its context from the write-back register,
-   with the frame behind it already in the core, at seed 1 and with every clock offset at zero.
-   It depends on the segmenter's timing: with the block RAM segmenter the other ports' frames
-   start six byte times earlier than before, and offsets of 3 to 11 byte times pass where 1 and 15
-   do not (commit 2a619ca). No access can reach the core in its
+   with the frame behind it already in the core, while every clock keeps its random offset
+   (commits d91e8c6, a6d067b and 0b06ee8). The other ports' frames are placed one segmenter ring
+   step apart, and three attempts on ports 3, 9 and 0, whose blocks lie a quarter or half a ring
+   apart in phase, each stop their port. An attempt whose cells are not back to back is stopped
+   in the frame behind them, and the run fails unless one attempt was back to back. Every lead
+   of the first attempt (`+pair_offset`) from 0 to 15 byte times passed at seeds 1 to 5. The pair
+   is still not back to back by construction: the range rests on the two fixed attempts not both
+   meeting the ring step where a cell completes five cycles late, and a back-to-back stop leaves
+   only 88 to 106 bytes of the frame behind on the pins, where 84 bytes were seen to lose that
+   frame. No access can reach the core in its
    first cycle after a core soft reset, because the SPI write that ends the reset still holds the
    bus; core_reset_spi_release places the earliest read, 210 management cycles later, and the
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
