@@ -86,19 +86,20 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 15.7 minutes (with place and route runs and a full-length run sharing the machine), tb_ci 85 passed, flow-test 8 passed with interleave a known miss | commit 7ecf803 |
-| Model unit tests | 262 passed, 0 failed | commit 9c23011 |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 8.6 minutes (with a full-length run sharing the machine), doc-check passed, tb_ci 87 passed, flow-test 9 passed with interleave a known miss | commit 0f4490d |
+| Model unit tests | 270 passed, 0 failed, with the clock offset onset cases | commit 1e55799 (`make ci` in a clone) |
 | Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 11 (at seeds 1 to 20 as well), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 16 (fwd-test 27 with the segmenter's 11), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter 8c12ff5, address table and forwarding b32c016, flow table 32616ab, buffer 0472276 |
 | Planted faults in the unit tests | MACs 27/27, segmenter 38/38, parse context 3/3, buffer 14/14, address table 30/30, flow table 29/29, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table b32c016, flow table 32616ab, statistics ba5f287, segmenter 8c12ff5, buffer 0472276) |
-| Top-level CI scenarios, seed 1 | 85 passed, 0 failed (41 scenarios, 44 planted-fault cases) | commit 53f4121 (`make tb-ci`) |
+| Top-level CI scenarios, seed 1 | 87 passed, 0 failed (41 scenarios, 2 more leads of the back-to-back pulled cable, 44 planted-fault cases) | commit 0f4490d (`make tb-ci` in CI) |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
+| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,606, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | runs/clock-offset-onset.md, tree of 0b56ef3 |
 | Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | runs/full-length-managed.md, tree of b8a4502 |
 | flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368); the run on b8a4502 had not finished (known issue 20) |
 | Line coverage of rtl/ from the testbench | 96.4 % (3,065 of 3,178 lines), target 90 %, 24 coverage cases passed | commit 53f4121 |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit 53f4121 |
 | Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (294 s run after the netlist build); a planted netlist fault caught | commit 53f4121 |
-| Murphi models | no error; every planted fault caught; six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check; the address table pipeline model (three runs) and its four faulted variants, whose counterexamples are not replayed | runs/murphi-models.md, commits c049e5c and d265019 (`make model` 14 min 47 s) |
+| Murphi models | no error; every planted fault caught; six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check; the address table pipeline model (three runs) and its four faulted variants, whose counterexamples are not replayed | runs/murphi-models.md, commits c049e5c and d265019 (`make model` 14 min 47 s), rerun with the same results on the tree of 31e28c3 (9 min 22 s) |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
