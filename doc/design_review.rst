@@ -85,8 +85,8 @@ commit 0029f7e, with every unit built, unless the row names another run.
        test ``fill`` (``make fwd-test``), 4,096 stations learned with none refused,
        passed. Flow table unit test ``fill`` (``make flow-test``), 4,096 keys with
        none refused and every slot equal to the model, passed. ``flow_fill``, the
-       same fill through SPI at the top level, is in ``tb_full.list`` and was not
-       run (its inserts take about 0.4 s simulated).
+       same fill through SPI at the top level (``make tb-full``, 403 ms simulated),
+       passed with no model error on the tree of commit 31e28c3, RTL of b8a4502.
    * - R5
      - Ten ports send line-rate 1,518-byte frames to port 0 and take every cell
        it frees, so port 7's frames to idle port 5 are cut ten times in eleven.

@@ -95,7 +95,7 @@ handling, and the soft resets of every domain.
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
 | Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,606, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | runs/clock-offset-onset.md, tree of 0b56ef3 |
 | Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | runs/full-length-managed.md, tree of b8a4502 |
-| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed | runs/full-length-managed.md, tree of 28a8e27 (RTL of 288e368); the run on b8a4502 had not finished (known issue 20) |
+| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors, 20,935 register accesses, 14,526 s | runs/full-length-managed.md, tree of 31e28c3 (RTL of b8a4502, unchanged since) |
 | Line coverage of rtl/ from the testbench | 96.4 % (3,065 of 3,178 lines), target 90 %, 24 coverage cases passed | commit 53f4121 |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit 53f4121 |
 | Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (294 s run after the netlist build); a planted netlist fault caught | commit 53f4121 |
@@ -216,9 +216,11 @@ Each item stays here until it is closed, with the reason it is open.
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
    after a transmit FIFO release (tx_open is still low then), so that cycle is asserted empty
    rather than used (commit 0a51081).
-10. **Full-length rows in one run, flow_fill apart.** Every row of tb_full.list but flow_fill
-   passed on the tree of b8a4502 (42 rows). flow_fill takes over four hours, and its run on that
-   tree had not finished when these figures were written; it last passed on the tree of 28a8e27.
+10. **Full-length rows on an earlier testbench.** Every row of tb_full.list passed on the RTL
+   of b8a4502, in two runs: 42 rows on the tree of b8a4502 and flow_fill, which takes about four
+   hours, on the tree of 31e28c3. The testbench has changed since (the pulled-cable attempts and
+   the reference clock offset), and these rows were not run again on it. clock_offset_onset was
+   run once, on the tree of 0b56ef3.
 11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
    Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
    every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18
@@ -283,10 +285,9 @@ Each item stays here until it is closed, with the reason it is open.
    1 to 20. aborts and core_reset also pass at those seeds on the LUT RAM design of 9246f66,
    with the testbench less its second-step count. The seed sweep is not a make target, and the
    testbench's second-step count reads seven of the segmenter's internal signals by name.
-20. **Results not rerun on the present RTL.** flow_fill is of the tree of 28a8e27 (known issue
-   10). The Murphi models were rerun on the tree of 31e28c3 with the same results
-   (runs/murphi-models.md), but the segmenter's group registers, the buffer's look-ahead and the
-   transmit port's write stage have no model.
+20. **Parts without a Murphi model.** The Murphi models were rerun on the tree of 31e28c3 with
+   the same results (runs/murphi-models.md), but the segmenter's group registers, the buffer's
+   look-ahead and the transmit port's write stage have no model.
 21. **Flow table commands above the frame-end bound.** A lookup takes two read cycles, so the
    64-cycle command answer holds only while parse results keep to the specification's bound
    (24 in any 50 cycles). The unit scenario `interleave` sends lookups two cycles apart with a

@@ -76,4 +76,25 @@ written and had not finished.
 | line_rate_65 | 23.60 ms | 1,057 s | 240,012 frames sent, 240,132 received, 0 model errors, 453 register accesses |
 | phy_setup_all_phys | 16.44 ms | 315 s | passed, 765 register accesses |
 | the 39 CI scenarios again with every counter read (`*_all_counters`) | | 154 to 333 s each | all passed, 0 model errors |
-| flow_fill | | | not finished |
+| flow_fill | | | not finished in that run, passed in the run below |
+
+## flow_fill on the tree of commit 31e28c3
+
+The RTL is that of b8a4502, and no file under rtl/ other than the unit test make files changed
+up to commit 9e960df. flow_fill was run alone in a clone of commit 31e28c3 (`bash tb/run_cases.sh
+build/tb/obj/tb_switch` with a one-row list, Verilator 5.046, seed 1), on a machine shared with
+unit test, place and route and CI runs, and passed:
+
+| Run | Simulated | Wall | Result |
+|---|---|---|---|
+| flow_fill | 403.30 ms | 14,526 s (27.8 us per second) | passed, 0 model errors, 20,935 register accesses, 76 frames sent and 379 received at the transmit pins |
+
+```
+TB final reads done at 403303.687 us, 20935 register accesses in all
+TB RESULT case=flow_fill scenario=flow_fill seed=1 status=PASS model_errors=0 monitor_errors=0 check_errors=0 idle_errors=0 setup_errors=0 register_errors=0 mdio_errors=0 action_errors=0 timeout=0 sim_us=403304
+```
+
+With it, every row of tests/cases/tb_full.list as it stood at 31e28c3 has passed on the RTL of
+b8a4502. The testbench changed after 31e28c3 (the pulled-cable back-to-back attempts and the
+reference clock offset); flow_fill was not run again on it. The clock_offset_onset row that
+tb_full.list gained afterwards was run once on the tree of 0b56ef3 (runs/clock-offset-onset.md).
