@@ -91,10 +91,10 @@ handling, and the soft resets of every domain.
 | Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 11 (at seeds 1 to 20 as well), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 16 (fwd-test 27 with the segmenter's 11), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter 8c12ff5, address table and forwarding b32c016, flow table 32616ab, buffer 0472276 |
 | Planted faults in the unit tests | MACs 27/27, segmenter 38/38, parse context 3/3, buffer 14/14, address table 30/30, flow table 29/29, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table b32c016, flow table 32616ab, statistics ba5f287, segmenter 8c12ff5, buffer 0472276) |
 | Top-level CI scenarios, seed 1 | 87 passed, 0 failed (41 scenarios, 2 more leads of the back-to-back pulled cable, 44 planted-fault cases) | commit 0f4490d (`make tb-ci` in CI) |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of b8a4502 |
-| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,606, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | runs/clock-offset-onset.md, tree of 0b56ef3 |
-| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | runs/full-length-managed.md, tree of b8a4502 |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 80d504c |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 80d504c |
+| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,606, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | runs/clock-offset-onset.md, tree of 0b56ef3, and the same refusal on the tree of 80d504c (runs/full-length-managed.md) |
+| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | runs/full-length-managed.md, tree of 80d504c |
 | flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors, 20,935 register accesses, 14,526 s | runs/full-length-managed.md, tree of 31e28c3 (RTL of b8a4502, unchanged since) |
 | Line coverage of rtl/ from the testbench | 96.4 % (3,065 of 3,178 lines), target 90 %, 24 coverage cases passed | commit 53f4121 |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit 53f4121 |
@@ -216,11 +216,10 @@ Each item stays here until it is closed, with the reason it is open.
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
    after a transmit FIFO release (tx_open is still low then), so that cycle is asserted empty
    rather than used (commit 0a51081).
-10. **Full-length rows on an earlier testbench.** Every row of tb_full.list passed on the RTL
-   of b8a4502, in two runs: 42 rows on the tree of b8a4502 and flow_fill, which takes about four
-   hours, on the tree of 31e28c3. The testbench has changed since (the pulled-cable attempts and
-   the reference clock offset), and these rows were not run again on it. clock_offset_onset was
-   run once, on the tree of 0b56ef3.
+10. **flow_fill on an earlier testbench.** Every row of tb_full.list but flow_fill passed on the
+   tree of 80d504c (43 rows). flow_fill, which takes about four hours, passed on the tree of
+   31e28c3, which has the same RTL but not the later testbench changes (the pulled-cable
+   attempts and the reference clock offset).
 11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
    Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
    every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18

@@ -98,3 +98,20 @@ With it, every row of tests/cases/tb_full.list as it stood at 31e28c3 has passed
 b8a4502. The testbench changed after 31e28c3 (the pulled-cable back-to-back attempts and the
 reference clock offset); flow_fill was not run again on it. The clock_offset_onset row that
 tb_full.list gained afterwards was run once on the tree of 0b56ef3 (runs/clock-offset-onset.md).
+
+## Rerun on commit 80d504c, with the present testbench
+
+Every row of tests/cases/tb_full.list but flow_fill (43 rows, clock_offset_onset included) was run
+again on the tree of commit 80d504c (`make tb-build`, then `bash tb/run_cases.sh` with the list
+less flow_fill, six jobs, Verilator 5.046, seed 1), on a machine shared with a CI run for its
+first ten minutes: 43 passed, 0 failed, every case with 0 model errors.
+
+| Run | Simulated | Wall | Result |
+|---|---|---|---|
+| line_rate_full | 30.94 ms | 918 s | 240,012 frames sent, 240,132 received, 0 model errors, 573 register accesses |
+| line_rate_65 | 23.60 ms | 650 s | 240,012 frames sent, 240,132 received, 0 model errors, 453 register accesses |
+| clock_offset_onset | 28.19 ms | 1,095 s | first refusal at frame 35,606 (predicted 35,626, window 35,590 to 35,662), 0 model errors |
+| phy_setup_all_phys | 16.44 ms | 185 s | passed, 765 register accesses |
+| the 39 CI scenarios again with every counter read (`*_all_counters`) | | 97 to 210 s each | all passed, 0 model errors |
+
+flow_fill was not run on this testbench; its last pass is the run above on 31e28c3.
