@@ -86,7 +86,7 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 8.6 minutes (with a full-length run sharing the machine), doc-check passed, tb_ci 87 passed, flow-test 9 passed with interleave a known miss | commit 0f4490d |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 10.1 minutes (with full-length runs sharing the machine), doc-check passed, tb_ci 87 passed, flow-test 9 passed with interleave a known miss | commit 80d504c |
 | Model unit tests | 270 passed, 0 failed, with the clock offset onset cases | commit 1e55799 (`make ci` in a clone) |
 | Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 11 (at seeds 1 to 20 as well), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 16 (fwd-test 27 with the segmenter's 11), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter 8c12ff5, address table and forwarding b32c016, flow table 32616ab, buffer 0472276 |
 | Planted faults in the unit tests | MACs 27/27, segmenter 38/38, parse context 3/3, buffer 14/14, address table 30/30, flow table 29/29, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table b32c016, flow table 32616ab, statistics ba5f287, segmenter 8c12ff5, buffer 0472276) |
