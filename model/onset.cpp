@@ -80,10 +80,8 @@ OnsetResult predict_onset(const OnsetFlow& flow) {
   int transmit_cells = 0;                // picked and not yet drained
   std::deque<double> drains;
 
-  auto cell_end_ns = [&](long frame, int cell) {
-    int bytes = std::min(length, CELL_BYTES * (cell + 1));
-    return double(frame) * frame_ns + (PREAMBLE_BYTES + bytes) * rx_byte_ns;
-  };
+  auto bytes_through = [&](int cell) { return PREAMBLE_BYTES + std::min(length, CELL_BYTES * (cell + 1)); };
+  auto cell_end_ns = [&](long frame, int cell) { return double(frame) * frame_ns + bytes_through(cell) * rx_byte_ns; };
   auto event_cycle = [&](long frame) {
     double decision = cell_end_ns(frame, cells - 1) + DECISION_LAG_NS;
     return long(std::ceil(decision / core_ns)) + ADMISSION_LAG;
@@ -180,8 +178,7 @@ OnsetResult predict_onset(const OnsetFlow& flow) {
       double start = double(start_cycle) * tx_byte_ns;
       if (start <= now_ns) {
         for (int cell = 0; cell < cells; cell++) {
-          int bytes = std::min(length, CELL_BYTES * (cell + 1));
-          double drained = start + (PREAMBLE_BYTES + bytes) * tx_byte_ns;
+          double drained = start + bytes_through(cell) * tx_byte_ns;
           drains.push_back(drained);
           credit_returns.push_back(drained + CREDIT_TX_CYCLES * tx_byte_ns + CREDIT_CORE_CYCLES * core_ns);
         }
@@ -198,7 +195,6 @@ OnsetResult predict_onset(const OnsetFlow& flow) {
       picking--;
       for (auto& entry : frees) entry.second--;
     }
-    result.frames_accepted = next_event_frame;
   }
   return result;
 }

@@ -882,8 +882,7 @@ void pulled_cable(Plan& plan, int trigger, bool walk, unsigned pulled, bool wors
 // which lowers the longest lead that still has the long frame's first cell
 // in the FIFO. An attempt that misses is stopped in its long frame all the
 // same, so every frame has one outcome.
-bool pair_offset_given = false;
-long pair_offset_option = 0;
+long pair_offset = 10;
 
 void back_to_back_attempt(Plan& plan, int port, long pair_start, long offset, unsigned skipped) {
   uint64_t to = station_mac(port ^ 1, 2);  // never a source, so the frames here are flooded
@@ -909,18 +908,20 @@ void back_to_back_attempt(Plan& plan, int port, long pair_start, long offset, un
 }
 
 void pulled_back_to_back(Plan& plan, Scenario&) {
-  const long offset = pair_offset_given ? pair_offset_option : 10;
-  const long first = 400;
-  const long second = first + 13 * 96;
-  const long third = second + 13 * 96;
-  back_to_back_attempt(plan, 3, first, offset, 0);
-  back_to_back_attempt(plan, 9, second, 10, 1u << 3);
-  back_to_back_attempt(plan, 0, third, 10, (1u << 3) | (1u << 9));
+  const int attempt_ports[] = {3, 9, 0};
+  unsigned pulled = 0;
+  long pair_start = 0;
+  for (int attempt = 0; attempt < 3; attempt++) {
+    int port = attempt_ports[attempt];
+    pair_start = 400 + attempt * 13 * 96;
+    back_to_back_attempt(plan, port, pair_start, attempt == 0 ? pair_offset : 10, pulled);
+    pulled |= 1u << port;
+  }
 
-  const unsigned pulled = (1u << 0) | (1u << 3) | (1u << 9);
-  long start = plan.announce(ALL_PORTS & ~pulled, third + 400);
+  long start = plan.announce(ALL_PORTS & ~pulled, pair_start + 400);
   background(plan, ALL_PORTS & ~pulled, start, 90, false);
-  for (int port : {0, 3, 9}) after_return(plan, port);
+  for (int port = 0; port < NUM_PORTS; port++)
+    if ((pulled >> port) & 1) after_return(plan, port);
   plan.read(-1, REG_PORT_CLOCK_STATUS);
   plan.read_counters(pulled);
 }
@@ -1377,10 +1378,7 @@ const std::vector<std::string>& scenario_names() {
   return names;
 }
 
-void set_pair_offset(int byte_times) {
-  pair_offset_given = true;
-  pair_offset_option = byte_times;
-}
+void set_pair_offset(int byte_times) { pair_offset = byte_times; }
 
 bool build_scenario(const std::string& name, uint32_t seed, Scenario& scenario) {
   auto found = scenario_table().find(name);

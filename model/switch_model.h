@@ -301,7 +301,6 @@ struct OnsetResult {
   int port_cells = 0;       // charged to the ingress port at the decision
   int transmit_cells = 0;   // picked and not yet drained by the MAC
   long frames_held = 0;     // admitted and not yet freed, the one on the wire included
-  long frames_accepted = 0;
 };
 
 OnsetResult predict_onset(const OnsetFlow& flow);

@@ -1645,13 +1645,8 @@ module address_tb;
 
   int worst_wait_visit, worst_wait_idle;
 
-  function automatic bit frame_issued_at(input longint issue_cycle);
-    foreach (frame_issues[index]) if (frame_issues[index] == issue_cycle) return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit visit_issued_at(input longint issue_cycle);
-    foreach (visit_cycles[index]) if (visit_cycles[index] == issue_cycle) return 1'b1;
+  function automatic bit issued_at(const ref longint issues [$], input longint issue_cycle);
+    foreach (issues[index]) if (issues[index] == issue_cycle) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1688,10 +1683,10 @@ module address_tb;
 
     // The worst case was built
     for (int back = 1; back <= BUSY_SLOTS; back++)
-      if (!frame_issued_at(arrival - 2 * back) || !frame_issued_at(arrival + 2 * back))
+      if (!issued_at(frame_issues, arrival - 2 * back) || !issued_at(frame_issues, arrival + 2 * back))
         fail($sformatf("slot %0d cycles from the command holds no frame", back * 2));
-    if (with_visit && !visit_issued_at(arrival)) fail("no aging visit started in the cycle the command came");
-    if (!with_visit && (visit_issued_at(arrival) || frame_issued_at(arrival)))
+    if (with_visit && !issued_at(visit_cycles, arrival)) fail("no aging visit started in the cycle the command came");
+    if (!with_visit && (issued_at(visit_cycles, arrival) || issued_at(frame_issues, arrival)))
       fail("the slot of the command's arrival was not left free");
 
     // The first free slot after the arrival, and the answer six cycles later

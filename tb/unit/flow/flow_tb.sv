@@ -955,17 +955,18 @@ module flow_tb;
       offset = step % PERIOD;
 
       if (waiting && command_done) begin
-        latency  = step - command_step;
-        bound    = operation[answered_trials] == READ ? DERIVED_READ : DERIVED_ANSWER;
-        expected = operation[answered_trials] == READ ? WORST_READ : WORST_ANSWER;
+        bit read_slot;
+        read_slot = operation[answered_trials] == READ;
+        latency   = step - command_step;
+        bound     = read_slot ? DERIVED_READ : DERIVED_ANSWER;
+        expected  = read_slot ? WORST_READ : WORST_ANSWER;
         if (latency > bound)
           fail($sformatf("command %0d answered %0d cycles after command_valid, derived bound %0d",
                          operation[answered_trials], latency, bound));
         else if (latency != expected)
           fail($sformatf("command %0d answered %0d cycles after command_valid, the worst case is %0d",
                          operation[answered_trials], latency, expected));
-        if (latency > worst_answer[operation[answered_trials] == READ])
-          worst_answer[operation[answered_trials] == READ] = latency;
+        if (latency > worst_answer[read_slot]) worst_answer[read_slot] = latency;
         answered_trials++;
         waiting = 1'b0;
       end
