@@ -36,19 +36,22 @@ module statistics
   localparam int DROP_SOURCES     = 2 * NUM_PORTS;
 
   // GRAY SYNCHRONIZERS
+  // No reset, so that the core reset stays inside this unit. The banks clear
+  // for 128 cycles after a reset and take the first value of each Gray source
+  // as its starting point, so what these flops held is never counted.
   logic [NUM_PORTS-1:0][15:0] rx_runt_sync, rx_discard_sync;
   logic [NUM_PORTS-1:0][15:0] tx_frame_sync, tx_octet_sync, tx_error_sync;
 
-  sync_bit #(.WIDTH(16 * NUM_PORTS)) rx_runt_synchronizer (
-    .clk (clk), .reset (reset), .async_in (rx_runt_gray), .sync_out (rx_runt_sync));
-  sync_bit #(.WIDTH(16 * NUM_PORTS)) rx_discard_synchronizer (
-    .clk (clk), .reset (reset), .async_in (rx_discard_gray), .sync_out (rx_discard_sync));
-  sync_bit #(.WIDTH(16 * NUM_PORTS)) tx_frame_synchronizer (
-    .clk (clk), .reset (reset), .async_in (tx_frame_gray), .sync_out (tx_frame_sync));
-  sync_bit #(.WIDTH(16 * NUM_PORTS)) tx_octet_synchronizer (
-    .clk (clk), .reset (reset), .async_in (tx_octet_gray), .sync_out (tx_octet_sync));
-  sync_bit #(.WIDTH(16 * NUM_PORTS)) tx_error_synchronizer (
-    .clk (clk), .reset (reset), .async_in (tx_error_gray), .sync_out (tx_error_sync));
+  sync_sample #(.WIDTH(16 * NUM_PORTS)) rx_runt_synchronizer (
+    .clk (clk), .async_in (rx_runt_gray), .sync_out (rx_runt_sync));
+  sync_sample #(.WIDTH(16 * NUM_PORTS)) rx_discard_synchronizer (
+    .clk (clk), .async_in (rx_discard_gray), .sync_out (rx_discard_sync));
+  sync_sample #(.WIDTH(16 * NUM_PORTS)) tx_frame_synchronizer (
+    .clk (clk), .async_in (tx_frame_gray), .sync_out (tx_frame_sync));
+  sync_sample #(.WIDTH(16 * NUM_PORTS)) tx_octet_synchronizer (
+    .clk (clk), .async_in (tx_octet_gray), .sync_out (tx_octet_sync));
+  sync_sample #(.WIDTH(16 * NUM_PORTS)) tx_error_synchronizer (
+    .clk (clk), .async_in (tx_error_gray), .sync_out (tx_error_sync));
 
   // FRAME EVENT DECODE
   logic         event_valid;

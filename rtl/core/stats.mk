@@ -4,7 +4,7 @@
 
 STATS_BUILD     ?= build/stats
 STATS_WAIVERS   := tb/unit/statistics/lint_waivers.vlt
-STATS_RTL       := rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/core/statistics_ram.sv \
+STATS_RTL       := rtl/switch_pkg.sv rtl/lib/sync_sample.sv rtl/core/statistics_ram.sv \
                    rtl/core/statistics_bank.sv rtl/core/statistics.sv
 REGISTERS_RTL   := rtl/switch_pkg.sv rtl/core/core_registers.sv
 
