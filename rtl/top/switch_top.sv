@@ -88,6 +88,30 @@ module switch_top
   frame_event_t                 frame_event;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // TRANSMIT WRITE BUS
+  // The scheduler's beat goes to one register per side of the die (ports 0 to 3
+  // left, 4 to 7 top, 8 to 11 right), and each side register feeds the write
+  // stages of its own four ports. A side's data loads only on a write to one of
+  // its ports, so synthesis keeps the three copies apart. They have no reset,
+  // because the scheduler holds tx_write low through a core reset and every
+  // transmit FIFO stays closed until that reset has ended.
+  localparam int SIDES          = 3;
+  localparam int PORTS_PER_SIDE = NUM_PORTS / SIDES;
+
+  logic [NUM_PORTS-1:0]             side_write;
+  logic [SIDES-1:0][BEAT_BITS-1:0]  side_write_data;
+  tx_beat_t                         side_write_beat [SIDES];
+
+  for (genvar side = 0; side < SIDES; side++) begin : g_side
+    always_ff @(posedge core_clk) begin
+      side_write[PORTS_PER_SIDE * side +: PORTS_PER_SIDE] <= tx_write[PORTS_PER_SIDE * side +: PORTS_PER_SIDE];
+      if (|tx_write[PORTS_PER_SIDE * side +: PORTS_PER_SIDE]) begin
+        side_write_data[side] <= tx_write_data;
+        side_write_beat[side] <= tx_write_beat;
+      end
+    end
+  end
+
   // core_ready fans out to twelve synchronizers, so it leaves a flop first
   always_ff @(posedge core_clk) begin
     core_ready_registered <= core_ready && !core_reset;
@@ -130,9 +154,9 @@ module switch_top
     tx_port u_tx_port (
       .core_clk      (core_clk),
       .core_reset    (core_reset),
-      .write_enable  (tx_write[port]),
-      .write_data    (tx_write_data),
-      .write_beat    (tx_write_beat),
+      .write_enable  (side_write[port]),
+      .write_data    (side_write_data[port / PORTS_PER_SIDE]),
+      .write_beat    (side_write_beat[port / PORTS_PER_SIDE]),
       .open          (tx_open[port]),
       .cells_drained (tx_cells_drained[port]),
       .tx_clk        (tx_clk),
