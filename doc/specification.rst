@@ -1335,8 +1335,9 @@ Management registers, in mgmt_clk:
    * - 0x0000
      - DEVICE_ID
      - RO
-     - 0x53570C01
-     - 31:16 0x5357, 15:8 number of ports, 7:0 revision
+     - 0x53570C10
+     - 31:16 0x5357, 15:8 number of ports, 7:4 major and 3:0 minor release (0x10 is
+       release 1.0)
    * - 0x0004
      - STATUS
      - RO

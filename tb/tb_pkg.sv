@@ -95,7 +95,7 @@ package tb_pkg;
   localparam logic [15:0] REG_SWITCH_COUNTERS   = 16'h4C00;
   localparam int          PORT_COUNTERS         = 18;
   localparam int          SWITCH_COUNTERS       = 2;
-  localparam logic [31:0] DEVICE_ID_VALUE       = 32'h53570C01;
+  localparam logic [31:0] DEVICE_ID_VALUE       = 32'h53570C10;
 
   // ERROR COUNTS
   typedef enum int {

@@ -47,7 +47,7 @@ module mgmt_registers
   localparam logic [15:0] ADDRESS_PHY_CONTROL  = 16'h0014;
   localparam logic [15:0] ADDRESS_MDIO_COMMAND = 16'h0020;
 
-  localparam logic [31:0] DEVICE_ID = {16'h5357, 8'(NUM_PORTS), 8'h01};
+  localparam logic [31:0] DEVICE_ID = {16'h5357, 8'(NUM_PORTS), 8'h10};
 
   localparam int IRQ_PLL_LOCK_LOST = 0;
   localparam int IRQ_PORT_CLOCK    = 1;

@@ -24,7 +24,7 @@ module tb_gate;
   localparam logic [15:0] REG_ADDRESS_COUNT = 16'h1014;
   localparam logic [15:0] REG_FREE_CELLS    = 16'h1020;
   localparam logic [15:0] REG_PORT_COUNTERS = 16'h4000;
-  localparam logic [31:0] DEVICE_ID_VALUE   = 32'h53570C01;
+  localparam logic [31:0] DEVICE_ID_VALUE   = 32'h53570C10;
   localparam int          NUM_CELLS         = 1536;
   localparam int          RX_FRAMES         = 0;
   localparam int          RX_OCTETS         = 1;

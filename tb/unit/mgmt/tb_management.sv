@@ -520,7 +520,7 @@ module tb_management;
     // Status byte with the PLL locked and the core ready
     spi_read(DEVICE_ID, data, status);
     check(status == 8'hC0, $sformatf("status byte %h, expected C0", status));
-    check(data == 32'h53570C01, $sformatf("DEVICE_ID %h", data));
+    check(data == 32'h53570C10, $sformatf("DEVICE_ID %h", data));
 
     // Write and read back
     write_register(IRQ_ENABLE, 32'h0000_0015);
@@ -556,7 +556,7 @@ module tb_management;
 
     // A read that is ended early still leaves the next transfer served
     spi_transfer({8'h0B, DEVICE_ID, 8'h00, 32'h0}, 40, bits_in);
-    expect_register(DEVICE_ID, 32'h53570C01, "read after an early end");
+    expect_register(DEVICE_ID, 32'h53570C10, "read after an early end");
 
     // Read data of every bit pattern through the shift path
     for (int i = 0; i < 5; i++) begin
@@ -799,7 +799,7 @@ module tb_management;
     logic [7:0]  status;
     logic [31:0] soft_values [5] = '{32'h0000_0001, 32'h0000_0002, 32'h0FFF_0000, 32'h0555_0003, 32'h0};
 
-    expect_register(DEVICE_ID, 32'h53570C01, "DEVICE_ID");
+    expect_register(DEVICE_ID, 32'h53570C10, "DEVICE_ID");
     expect_register(STATUS, 32'h3, "STATUS locked and ready");
     #1 pll_locked = 1'b0;
     repeat (4) @(posedge mgmt_clk);

@@ -13,7 +13,7 @@ The netlist is written with numbered net and cell names, aliases and unused wire
 
 The testbench plays the board. It drives the 25 MHz reference, twelve RGMII receive clocks that start when `phy_reset_n` rises (each with its own phase and an offset between -90 and +90 ppm), and the SPI pins in mode 0 at 3 MHz. MDIO is left to a pull-up.
 
-1. Once `phy_reset_n` is high, DEVICE_ID is read and must be 0x53570C01.
+1. Once `phy_reset_n` is high, DEVICE_ID is read and must be 0x53570C10.
 2. STATUS is polled until it reads PLL locked and core ready, at most 40 times.
 3. The testbench waits 105 µs, the time a receive port is held after a core reset (two rate windows).
 4. Six frames are sent one at a time, each 5 µs after the previous one ended on the line.
