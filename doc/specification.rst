@@ -417,6 +417,124 @@ not need once the device is configured. The LPF turns off the master and slave S
 configuration ports after configuration and sets the configuration I/O voltage to
 3.3 V.
 
+Floorplan
+---------
+
+The floorplan is not a file. It is made again in every place-and-route run by three
+nextpnr hooks that read the committed pin table (``scripts/pins/pins.csv``) and the
+netlist, so that a change of the netlist or of a pin moves it with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Script
+     - nextpnr hook
+     - What it fixes
+   * - ``place_clocks.py``
+     - before packing
+     - the DCCA site of each of the twelve receive clocks
+   * - ``floorplan.py``
+     - before placement
+     - a region per bank for the port logic, the core region, and the block RAM rows of
+       the address and flow tables
+   * - ``route_clocks.py``
+     - before routing
+     - the route of port 7's receive clock from its pad into its DCCA
+
+``rgmii_delays.py`` runs after routing and writes the routed delay of every receive
+clock, which ``rgmii_check.py`` compares with the DELAYG setting of each port.
+
+Port regions
+~~~~~~~~~~~~
+
+Each bank that carries two ports gets one rectangle against the device edge beside its
+pins, as deep as the two ports need. It holds every flop clocked by the ports' rx_clk,
+the flops of their transmit MACs and FIFO read sides on tx_clk, and each LUT and carry
+chain whose flops all lie in that region. The core_clk halves of the FIFOs, the
+transmit FIFO storage (LUT RAM, which takes whole tiles) and any cell that also feeds
+core logic stay in the core. A region is sized so that its port LUTs fill at most 70 %
+of its LUT sites and its flops 60 % of its tiles, counting a tile for every eight flops
+of each clock and reset pair, because a tile has one clock and one LSR. The rest of the
+die is the core region. Core flops, carry chains and LUT RAM are kept out of the bank
+regions, and single core LUTs may use their spare sites.
+
+The regions of the netlist of commit b8a4502, as ``floorplan.py`` reported them (every seed gets
+the same regions, because they depend on the netlist only):
+
+=======  ========================  =====  =========  ==========
+Region   Tiles (x0, y0 to x1, y1)  Tiles  LUT fill   Flop fill
+=======  ========================  =====  =========  ==========
+bank0    6, 2 to 65, 7             360    0.58       0.52
+bank1    69, 2 to 112, 9           352    0.59       0.53
+bank2    113, 17 to 124, 44        312    0.67       0.60
+bank3    116, 47 to 124, 86        333    0.63       0.56
+bank6    2, 47 to 10, 86           333    0.63       0.56
+bank7    2, 14 to 12, 44           319    0.65       0.58
+=======  ========================  =====  =========  ==========
+
+The 30 block RAMs of the flow table are laid along the lowest block RAM row and the
+32 of the address table along the row above it, ordered by the entry bits that each
+holds, with the RAMs of one bit slice side by side. A key bit and a read slot's
+multiplexer then stay within one slice of the row.
+
+Clock buffers
+~~~~~~~~~~~~~
+
+Each receive clock enters on its bank's PCLKT pin and is bound to a DCCA before
+packing, on a site that the pin's dedicated clock route reaches:
+
+====  ==========  ========  ===============
+Port  Pin         Function  DCCA site
+====  ==========  ========  ===============
+0     F2          PCLKT7_0  X3/Y46/LDCC2
+1     G3          PCLKT7_1  X3/Y46/LDCC3
+2     H2          PCLKT6_0  X3/Y46/LDCC0
+3     G2          PCLKT6_1  X3/Y46/LDCC1
+4     B11         PCLKT0_0  X67/Y0/TDCC2
+5     A10         PCLKT0_1  X67/Y0/TDCC0
+6     B12         PCLKT1_0  X67/Y0/TDCC1
+7     D11         PCLKT1_1  X67/Y0/TDCC8
+8     J20         PCLKT2_0  X123/Y46/RDCC10
+9     J19         PCLKT2_1  X123/Y46/RDCC1
+10    L19         PCLKT3_0  X123/Y46/RDCC2
+11    L20         PCLKT3_1  X123/Y46/RDCC3
+====  ==========  ========  ===============
+
+Binding only the BEL attribute is not enough, because the packer places the DCCAs it
+adds for tx_clk and core_clk before the placer reads those attributes, and the static
+placer stops when one of them has taken a reserved site.
+
+The Trellis database has no arc from port 7's pad to the PCLKT input of the top edge.
+Its clock therefore reaches TDCC8 through general routing and the fabric clock input,
+and ``route_clocks.py`` binds and locks the nine pips of a 0.574 ns path (0.605 ns on
+grade 7) before the router starts, so that the route, and the 21 DELAYG steps of
+``RX_DELAY_STEPS_LONG`` in ``switch_top`` that rest on it, are the same on every seed.
+The RGMII timing note gives the arithmetic.
+
+Changing a pin or a bank
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pin is changed in ``scripts/pins/pins.csv``, and ``scripts/pins/make_lpf.py``
+writes the LPF from it. ``make pins-check`` then compares each pin's bank, ball
+function and I/O standard with the Trellis database. Beyond that:
+
+* A receive clock must stay on a PCLKT pin of a bank at 2.5 V, and its DCCA site in
+  ``place_clocks.py`` must be one that the pin's dedicated route reaches. A pin
+  without such a route needs a locked route in ``route_clocks.py`` and a new DELAYG
+  setting, worked out as the RGMII timing note does for port 7.
+* A port moved to another bank moves its region with it, since ``floorplan.py`` takes
+  the regions from the pin table. It fails when a bank's pins are not on one edge or a
+  region would need more than half the die, and two ports per bank is what the regions
+  are sized for.
+* Every pin of a port must stay in one bank, so that its RGMII inputs and outputs sit
+  beside its region.
+* Bank 8 holds the 3.3 V signals on configuration pins that are free after
+  configuration. ``make pack`` checks that every configuration port is released in
+  the bitstream.
+* After any change the receive delays are checked again in a full place and route of
+  both grades, and the RGMII budgets are recomputed from the new routed delays.
+
 Records
 -------
 
@@ -2054,7 +2172,7 @@ leave the device edge aligned.
 The receive and transmit budgets, with the PHY window from "Reduced Gigabit Media
 Independent Interface (RGMII) Version 2.0" (section on timing specifics) marked
 ASSUMED, the register figures, the routed delays behind the delay setting and what
-the budgets leave out, are in the RGMII timing note (``doc/rgmii_timing.rst``).
+the budgets leave out, are in the RGMII timing note.
 Every full place and route checks that the routed clock delays still match the
 delay setting of each port.
 
