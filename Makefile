@@ -99,6 +99,7 @@ pnr: synth
 	python3 scripts/flow/rgmii_check.py $(PNR_DIR)/rgmii_delays.txt rtl/top/switch_top.sv || status=1; \
 	python3 scripts/flow/crossing_report.py $(PNR_DIR)/report.json || status=1; \
 	python3 scripts/flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
+	python3 scripts/flow/route_summary.py $(PNR_DIR)/nextpnr.log $(PNR_DIR)/routed.json || status=1; \
 	exit $$status
 
 timing-check:
@@ -164,18 +165,8 @@ ci: lint pins-check doc-check model-test mac-test parse-test buffer-test fwd-tes
 	@echo "ci: every stage passed"
 
 # FULL-SIZE RESULTS
-# Everything the release needs, from committed files; run outside CI from a clean checkout.
-release: ci
-	$(MAKE) --no-print-directory seeds SPEED=8
-	$(MAKE) --no-print-directory pack SPEED=8 SEED=1
-	$(MAKE) --no-print-directory paths SPEED=8 SEED=1
-	$(MAKE) --no-print-directory seeds SPEED=7
-	$(MAKE) --no-print-directory pack SPEED=7 SEED=1
-	$(MAKE) --no-print-directory paths SPEED=7 SEED=1
-	$(MAKE) --no-print-directory tb-full
-	$(MAKE) --no-print-directory tb-faults
-	$(MAKE) --no-print-directory tb-coverage
-	$(MAKE) --no-print-directory tb-four-state
-	$(MAKE) --no-print-directory gate-smoke
-	$(MAKE) --no-print-directory model
-	$(MAKE) --no-print-directory ooc-parse ooc-buffer ooc-fwd ooc-flow ooc-stats ooc-mgmt mac-timing
+# Everything the release needs, from committed files, run outside CI from a clean checkout with an
+# empty build folder. The parts run side by side, each with its exit status and wall time in
+# build/release/summary.txt.
+release:
+	bash scripts/flow/release.sh

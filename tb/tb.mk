@@ -17,7 +17,7 @@ TB_VERILATOR_FLAGS := --binary --timing --top-module tb_switch -Wall -Wno-fatal 
   -Wno-DECLFILENAME --timescale 1ns/1ps --x-assign unique --x-initial unique -Isim/ecp5 \
   -CFLAGS -I$(CURDIR)/model -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -j 2
 
-.PHONY: tb-build tb-ci tb-faults tb-full tb-four-state tb-coverage
+.PHONY: tb-build tb-ci tb-ci-seeds tb-faults tb-full tb-fill tb-four-state tb-coverage
 
 tb-build: $(TB_SIM)
 
@@ -41,6 +41,19 @@ TB_FULL_JOBS ?= 2
 tb-full: tb-build
 	TB_WALL_LIMIT=36000 bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_full.list $(TB_DIR)/full \
 	  $(TB_FULL_JOBS) $(TB_SEED)
+
+# flow_fill alone takes about four hours, so the release starts it first.
+tb-fill: tb-build
+	TB_WALL_LIMIT=25200 bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_fill.list $(TB_DIR)/fill 1 $(TB_SEED)
+
+# The CI list again at other seeds, since each seed draws other clock offsets.
+TB_CI_SEEDS ?= 2 3 4 5
+
+tb-ci-seeds: tb-build
+	status=0; for seed in $(TB_CI_SEEDS); do \
+	  echo "tb-ci-seeds: seed $$seed"; \
+	  bash tb/run_cases.sh $(TB_SIM) tests/cases/tb_ci.list $(TB_DIR)/ci-seed$$seed $(TB_JOBS) $$seed || status=1; \
+	done; exit $$status
 
 # FOUR-STATE RUN
 TB_FOUR_STATE_DIR := $(TB_DIR)/four_state

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+import json
+import re
+import sys
+
+# Placement and routing effort of one run, from its nextpnr log and routed netlist. The wire count
+# is every wire that a routed net holds, the routing resource that a congested region runs short of.
+
+
+def fail(message):
+    print(f"route_summary: FAIL: {message}")
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: route_summary.py NEXTPNR_LOG ROUTED_JSON")
+    try:
+        with open(sys.argv[1]) as handle:
+            log = handle.read()
+        with open(sys.argv[2]) as handle:
+            netlist = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"input unreadable: {error}")
+
+    # PLACEMENT
+    placer = [float(value) for value in re.findall(r"^Info: (?:SA )?[Pp]lacement time ([0-9.]+)s", log, re.M)]
+    wirelength = re.findall(r"wirelen = ([0-9]+)", log)
+    if not placer or not wirelength:
+        fail("no placement time or wire length estimate in the log")
+
+    # ROUTING
+    arcs = re.search(r"^Info: Routing ([0-9]+) arcs\.", log, re.M)
+    router = re.search(r"^Info: Router1 time ([0-9.]+)s", log, re.M)
+    if not arcs or not router:
+        fail("routing did not finish in this log")
+
+    wires = 0
+    pips = 0
+    nets = 0
+    modules = netlist.get("modules", {})
+    if len(modules) != 1:
+        fail(f"routed netlist has {len(modules)} top modules")
+    for net in next(iter(modules.values()))["netnames"].values():
+        routing = net.get("attributes", {}).get("ROUTING")
+        if not routing:
+            continue
+        fields = routing.split(";")
+        if len(fields) % 3:
+            fail("a ROUTING attribute is not a list of wire, pip and strength")
+        nets += 1
+        wires += len(fields) // 3
+        pips += sum(1 for index in range(1, len(fields), 3) if fields[index])
+    if nets == 0:
+        fail("no routed nets in the netlist")
+
+    print(f"placement {sum(placer):.0f} s, final placer wire length {int(wirelength[-1])}")
+    print(f"routing {float(router.group(1)):.0f} s for {int(arcs.group(1))} arcs")
+    print(f"routed {nets} nets on {wires} wires through {pips} pips")
+
+
+if __name__ == "__main__":
+    main()
