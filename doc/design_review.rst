@@ -381,11 +381,12 @@ two-cycle reads from one memory per way (rows (l) to (p)).
        the bound must hold for all of them; that is not derived.
      - Not covered.
 
-Four later changes were checked for the hazards below while they were made, from their
+Later changes were checked for the hazards below while they were made, from their
 timing and the specification, without a separate review of the text: the segmenter's group
 and landing registers, the flow table's read slot without a multiplexer, the buffer and
-egress RAMs built without read-during-write logic (rows (q) to (s)), and the transmit
-port's write stage (row (t)).
+egress RAMs built without read-during-write logic (rows (q) to (s)), the transmit
+port's write stage (row (t)), and the side registers of the transmit write bus and the
+statistics synchronizers without the core reset (rows (u) and (v)).
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +437,27 @@ port's write stage (row (t)).
        core and a transmit reset; its planted faults ``stage_ignores_open`` and
        ``closed_fifo_written`` are caught, and the stage kept through the core reset
        is equivalent.
+   * - \(u)
+     - The side register of the transmit write bus delays every write by one more
+       core cycle and has no reset. A write launched before a FIFO closes could land
+       after it reopens, and a side register holding a write across a core reset
+       could replay it.
+     - serious if built so
+     - None needed: a FIFO stays closed for at least five core cycles, longer than
+       the two cycles from the scheduler to the FIFO, and the write stage takes a
+       write only while its FIFO is open. The scheduler holds ``tx_write`` low
+       through a core reset, so the side registers are empty before any FIFO
+       reopens.
+     - ``tb-ci`` at seed 1 with the side registers (commit 62baccc), whose transmit
+       release check asserts at every release of every port that no beat is written
+       in its first open cycle, and the transmit reset and core reset scenarios.
+       No planted fault targets the side register itself.
+   * - \(v)
+     - The statistics unit's Gray synchronizers have no reset, so they hold values
+       from before a core reset when the reset ends.
+     - moderate if reached
+     - None needed: the banks clear for 128 cycles after the reset, and the first
+       value of each Gray source after that is taken as its starting point and
+       not counted; stated in the specification.
+     - The statistics unit test ``core_reset`` passed on commit 50a50f4; a reset in
+       mid-traffic with moving counters is added to the same unit test.

@@ -147,8 +147,8 @@ Transmit FIFO and underrun
 The scheduler holds four credits per transmit FIFO, one per cell place. A credit is
 taken when the scheduler picks the port and returned when the transmit MAC has read
 the last beat of a cell (``tx_cells_drained``). The first beat of a picked cell
-reaches the FIFO about nine cycles after the pick (buffer read, registered output,
-ECC check and correction, the port's write stage). A scheduler that looked at the FIFO level would therefore
+reaches the FIFO about ten cycles after the pick (buffer read, registered output,
+ECC check and correction, the side register and the port's write stage). A scheduler that looked at the FIFO level would therefore
 pick a port that streams alone several times before its level moved, and overwrite
 unsent cells.
 
@@ -267,6 +267,16 @@ by the core reset. The rules above hold with the stage:
 * Reset rules. The stage is empty in the first core cycle after a transmit FIFO's write
   side leaves reset, because ``tx_open`` was low in the cycle before and the stage loads
   only while it is high. No beat is written in that cycle.
+
+Between the scheduler and the write stages the bus passes one more register per side
+of the die: ports 0 to 3 on the left, 4 to 7 at the top and 8 to 11 on the right. Each
+side register takes the write bits of its own four ports and loads the beat only when
+one of them is written, so synthesis keeps the three copies apart. It has no reset,
+because ``tx_write`` is low throughout a core reset. The side register adds one more
+cycle between a pick and its write, the same for every cell, so the rules above hold
+with it. A beat now reaches its write stage two cycles after ``tx_write``, and a FIFO
+stays closed for at least five cycles, so a beat launched before a close can land only
+in the closed FIFO, which discards it.
 
 Clocks
 ------
@@ -1796,7 +1806,10 @@ counter that advances once per cycle of its 125 MHz clock moves by at most 292 i
 time, and it would take 65,536 cycles (524 µs) to wrap. Counter 17 and the ECC counts are collected the
 same way from 16-bit binary counters in core_clk, which a core reset clears. The MAC counters have no reset, so a
 port or transmit reset never moves them backwards, and after a core reset the core
-takes the first value it sees from each as its starting point. A transmit MAC
+takes the first value it sees from each as its starting point. Their two-flop
+synchronizers in core_clk have no reset either, so that the core reset net stays
+inside the statistics unit. Whatever they hold when a core reset ends is replaced
+within two cycles, long before the banks have cleared their 128 words. A transmit MAC
 counts a frame cut by a transmit reset in TX_ERRORS as the reset arrives.
 
 Every update of a block RAM counter is a read-modify-write with youngest-match
