@@ -274,7 +274,7 @@ side register takes the write bits of its own four ports and loads the beat only
 one of them is written, so synthesis keeps the three copies apart. It has no reset,
 because ``tx_write`` is low throughout a core reset. The side register adds one more
 cycle between a pick and its write, the same for every cell, so the rules above hold
-with it. A beat now reaches its write stage two cycles after ``tx_write``, and a FIFO
+with it. A beat is now written into its FIFO two cycles after ``tx_write``, and a FIFO
 stays closed for at least five cycles, so a beat launched before a close can land only
 in the closed FIFO, which discards it.
 
