@@ -2,9 +2,13 @@
 import json
 import re
 import sys
+from collections import Counter
 
 # Placement and routing effort of one run, from its nextpnr log and routed netlist. The wire count
-# is every wire that a routed net holds, the routing resource that a congested region runs short of.
+# is every wire that a routed net holds, the routing resource that a congested region runs short of,
+# and the busiest windows of WINDOW by WINDOW tiles show where it is used most.
+WINDOW = 6
+TILE = re.compile(r"^X(\d+)/Y(\d+)/")
 
 
 def fail(message):
@@ -38,11 +42,12 @@ def main():
     wires = 0
     pips = 0
     nets = 0
+    windows = Counter()
     modules = netlist.get("modules", {})
     if len(modules) != 1:
         fail(f"routed netlist has {len(modules)} top modules")
-    for net in next(iter(modules.values()))["netnames"].values():
-        routing = net.get("attributes", {}).get("ROUTING")
+    for name, net in next(iter(modules.values()))["netnames"].items():
+        routing = net.get("attributes", {}).get("ROUTING", "").strip()
         if not routing:
             continue
         fields = routing.split(";")
@@ -50,13 +55,21 @@ def main():
             fail("a ROUTING attribute is not a list of wire, pip and strength")
         nets += 1
         wires += len(fields) // 3
+        # The global clock networks have wires of their own, so they do not count toward a window.
+        for index in range(0, len(fields), 3):
+            tile = None if name.startswith("$glbnet$") else TILE.match(fields[index])
+            if tile:
+                windows[(int(tile.group(1)) // WINDOW, int(tile.group(2)) // WINDOW)] += 1
         pips += sum(1 for index in range(1, len(fields), 3) if fields[index])
     if nets == 0:
         fail("no routed nets in the netlist")
 
-    print(f"placement {sum(placer):.0f} s, final placer wire length {int(wirelength[-1])}")
+    print(f"simulated annealing {sum(placer):.0f} s, final placer wire length {int(wirelength[-1])}")
     print(f"routing {float(router.group(1)):.0f} s for {int(arcs.group(1))} arcs")
     print(f"routed {nets} nets on {wires} wires through {pips} pips")
+    for (column, row), count in windows.most_common(3):
+        x, y = column * WINDOW, row * WINDOW
+        print(f"busy window X{x}-{x + WINDOW - 1} Y{y}-{y + WINDOW - 1}: {count} wires")
 
 
 if __name__ == "__main__":
