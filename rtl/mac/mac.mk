@@ -47,33 +47,40 @@ top-pnr: top-synth lpf-check
 
 # OUT-OF-CONTEXT TIMING, SPEED=8|7 SEED=n
 # Each clock is timed a third above its own rate, 166.7 MHz for the port clock
-# and 104.2 MHz for core_clk.
-# The DDR registers need located pins, so each port keeps the pins of port 0
-# and every core-side port is placed freely. tx_port is timed inside a harness
-# that narrows its 256-bit write port to fit the package.
-$(MAC_BUILD)/rx_port.lpf: constraints/switch.lpf rtl/mac/mac.mk
-	mkdir -p $(MAC_BUILD)
-	grep -E '^(LOCATE COMP|IOBUF PORT) "(rgmii_rxd\[[0-3]\]|rgmii_rx_ctl\[0\]|rgmii_rxc\[0\])"' $< | \
-	  sed -e 's/rgmii_rx_ctl\[0\]/rgmii_rx_ctl/' -e 's/rgmii_rxc\[0\]/rx_clk/' > $@
-	printf 'FREQUENCY PORT "rx_clk" 166.7 MHZ;\nFREQUENCY PORT "core_clk" 104.2 MHZ;\n' >> $@
-
-$(MAC_BUILD)/tx_port.lpf: constraints/switch.lpf rtl/mac/mac.mk
-	mkdir -p $(MAC_BUILD)
-	grep -E '^(LOCATE COMP|IOBUF PORT) "(rgmii_txd\[[0-3]\]|rgmii_tx_ctl\[0\]|rgmii_txc\[0\])"' $< | \
-	  sed -e 's/rgmii_tx_ctl\[0\]/rgmii_tx_ctl/' -e 's/rgmii_txc\[0\]/rgmii_txc/' > $@
-	printf 'FREQUENCY PORT "tx_clk" 166.7 MHZ;\nFREQUENCY PORT "core_clk" 104.2 MHZ;\n' >> $@
-
+# and 104.2 MHz for core_clk. Each unit is timed inside a harness, and tx_port's
+# harness narrows the 256-bit write port to fit the package.
+# The harnesses register every core-side port in core_clk and the transmit reset
+# in tx_clk, so the only ports on pins are the RGMII pins, the clocks, the
+# asynchronous receive reset request and the Gray counts. In the whole image the
+# reset request is asynchronous and the Gray counts cross into the statistics
+# synchronizers, so no pin here stands for a synchronous path of the image.
 MAC_TIMING := $(MAC_BUILD)/ooc/grade$(SPEED)-seed$(SEED)
 
-mac-timing: $(MAC_BUILD)/rx_port.lpf $(MAC_BUILD)/tx_port.lpf
+# Port 0 keeps its RGMII pins, the clocks take the receive clock pins of ports
+# 0 to 2, and unit_lpf.py puts every other port on a free 2.5 V data ball.
+RX_PORT_PINS := --place 'rx_clk=rgmii_rxc[0]' --place 'core_clk=rgmii_rxc[1]' \
+                --place 'rgmii_rx_ctl=rgmii_rx_ctl[0]' $(foreach bit,0 1 2 3,--place 'rgmii_rxd[$(bit)]=rgmii_rxd[$(bit)]') \
+                --frequency rx_clk=166.7 --frequency core_clk=104.2
+TX_PORT_PINS := --place 'tx_clk=rgmii_rxc[2]' --place 'core_clk=rgmii_rxc[1]' \
+                --place 'rgmii_txc=rgmii_txc[0]' --place 'rgmii_tx_ctl=rgmii_tx_ctl[0]' \
+                $(foreach bit,0 1 2 3,--place 'rgmii_txd[$(bit)]=rgmii_txd[$(bit)]') \
+                --frequency tx_clk=166.7 --frequency core_clk=104.2
+
+$(MAC_TIMING)/%.json: $(MAC_RTL) tb/unit/mac/%_timing.sv
 	mkdir -p $(MAC_TIMING)
+	yosys -q -l $(MAC_TIMING)/$*.synth.log -p "read_slang -D SYNTHESIS $(ECP5_LIBRARY) $^ --top $*_timing; \
+	  synth_ecp5 -top $*_timing -nowidelut -json $@"
+
+$(MAC_TIMING)/rx_port.lpf: $(MAC_TIMING)/rx_port.json scripts/pins/unit_lpf.py scripts/pins/pins.csv
+	python3 scripts/pins/unit_lpf.py --netlist $< --top rx_port_timing $(RX_PORT_PINS) --output $@
+
+$(MAC_TIMING)/tx_port.lpf: $(MAC_TIMING)/tx_port.json scripts/pins/unit_lpf.py scripts/pins/pins.csv
+	python3 scripts/pins/unit_lpf.py --netlist $< --top tx_port_timing $(TX_PORT_PINS) --output $@
+
+mac-timing: $(MAC_TIMING)/rx_port.lpf $(MAC_TIMING)/tx_port.lpf
 	failed=""; for unit in rx_port tx_port; do \
-	  top=$$unit; [ $$unit = tx_port ] && top=tx_port_timing; \
-	  yosys -q -l $(MAC_TIMING)/$$unit.synth.log -p "read_slang -D SYNTHESIS $(ECP5_LIBRARY) \
-	    $(MAC_RTL) tb/unit/mac/tx_port_timing.sv --top $$top; \
-	    synth_ecp5 -top $$top -nowidelut -json $(MAC_TIMING)/$$unit.json" || exit 1; \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --lpf-allow-unconstrained \
-	    --lpf $(MAC_BUILD)/$$unit.lpf --json $(MAC_TIMING)/$$unit.json --report $(MAC_TIMING)/$$unit.timing.json \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --lpf $(MAC_TIMING)/$$unit.lpf \
+	    --json $(MAC_TIMING)/$$unit.json --report $(MAC_TIMING)/$$unit.timing.json \
 	    --log $(MAC_TIMING)/$$unit.pnr.log || failed="$$failed $$unit"; \
 	  grep "Max frequency for clock" $(MAC_TIMING)/$$unit.pnr.log | tail -2; \
 	done; \

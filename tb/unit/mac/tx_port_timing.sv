@@ -1,4 +1,4 @@
-// Out-of-context timing harness for tx_port with a narrow core-side input.
+// Out-of-context timing harness for tx_port with a narrow core side in flops.
 module tx_port_timing
   import switch_pkg::*;
 (
@@ -22,23 +22,34 @@ module tx_port_timing
   logic [BEAT_BITS-1:0] write_data;
   tx_beat_t             write_beat;
   logic                 write_enable_registered;
+  logic                 core_reset_registered;
+  logic                 port_open;
+  logic [2:0]           port_cells_drained;
+  logic                 tx_reset_registered;
 
+  // CORE SIDE
   always_ff @(posedge core_clk) begin
     write_data              <= {write_data[BEAT_BITS-17:0], write_slice};
     write_beat              <= write_beat_bits;
     write_enable_registered <= write_enable;
+    core_reset_registered   <= core_reset;
+    open                    <= port_open;
+    cells_drained           <= port_cells_drained;
   end
+
+  // TRANSMIT RESET
+  always_ff @(posedge tx_clk) tx_reset_registered <= tx_reset;
 
   tx_port u_tx_port (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset_registered),
     .write_enable  (write_enable_registered),
     .write_data    (write_data),
     .write_beat    (write_beat),
-    .open          (open),
-    .cells_drained (cells_drained),
+    .open          (port_open),
+    .cells_drained (port_cells_drained),
     .tx_clk        (tx_clk),
-    .tx_reset      (tx_reset),
+    .tx_reset      (tx_reset_registered),
     .rgmii_txc     (rgmii_txc),
     .rgmii_txd     (rgmii_txd),
     .rgmii_tx_ctl  (rgmii_tx_ctl),

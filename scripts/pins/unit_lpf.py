@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import sys
+from pathlib import Path
+
+from check_pins import DEVICE_DB, read_device
+from make_lpf import read_table
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+def port_bits(netlist_path, top):
+    # One name per bit, as nextpnr names the I/O cells
+    netlist = json.loads(netlist_path.read_text())
+    if top not in netlist.get("modules", {}):
+        sys.exit(f"{netlist_path}: no module {top}")
+    names = []
+    for name, port in netlist["modules"][top]["ports"].items():
+        width = len(port["bits"])
+        if width == 1:
+            names.append(name)
+            continue
+        offset = port.get("offset", 0)
+        for index in range(width):
+            bit = offset + width - 1 - index if port.get("upto") else offset + index
+            names.append(f"{name}[{bit}]")
+    return names
+
+
+def pairs(items, option):
+    result = {}
+    for item in items:
+        key, separator, value = item.partition("=")
+        if not separator or not key or not value:
+            sys.exit(f"{option} {item}: expected PORT=VALUE")
+        if key in result:
+            sys.exit(f"{option} {item}: {key} given twice")
+        result[key] = value
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Write an LPF that puts every top-level port of a unit on a pin of the pin table.")
+    parser.add_argument("--netlist", required=True, type=Path, help="Yosys JSON netlist of the unit")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--place", action="append", default=[], metavar="PORT=SIGNAL",
+                        help="put PORT on the ball of SIGNAL in the pin table")
+    parser.add_argument("--frequency", action="append", default=[], metavar="PORT=MHZ",
+                        help="clock port, which must also be placed on a PCLKT ball")
+    parser.add_argument("--io-type", default="LVCMOS25", help="standard of the balls given to other ports")
+    parser.add_argument("--table", default=ROOT / "scripts/pins/pins.csv", type=Path)
+    parser.add_argument("--device-db", default=DEVICE_DB, type=Path)
+    parser.add_argument("--output", required=True, type=Path)
+    args = parser.parse_args()
+
+    ports = port_bits(args.netlist, args.top)
+    rows = {row["signal"]: row for row in read_table(args.table)}
+    place = pairs(args.place, "--place")
+    frequency = pairs(args.frequency, "--frequency")
+    if not args.device_db.is_file():
+        sys.exit(f"device database {args.device_db} not found")
+    balls = read_device(args.device_db)
+
+    # PLACED PORTS
+    for port, signal in place.items():
+        if port not in ports:
+            sys.exit(f"--place {port}: {args.top} has no such port")
+        if signal not in rows:
+            sys.exit(f"--place {port}={signal}: {signal} is not in {args.table}")
+    used = [rows[signal]["ball"] for signal in place.values()]
+    if len(set(used)) != len(used):
+        sys.exit("--place puts two ports on one ball")
+
+    # CLOCKS ON PCLKT BALLS
+    for port, mhz in frequency.items():
+        if port not in place:
+            sys.exit(f"--frequency {port}: a clock port must be placed with --place")
+        ball = rows[place[port]]["ball"]
+        function = balls.get(ball, (None, ""))[1]
+        if not function.startswith("PCLKT"):
+            sys.exit(f"clock {port} is on {ball} ({function or 'no clock function'}), not a PCLKT pin")
+        try:
+            float(mhz)
+        except ValueError:
+            sys.exit(f"--frequency {port}={mhz}: not a number")
+
+    # OTHER PORTS ON FREE DATA BALLS
+    # Clock pins of the table are left out, so that a data port never takes a PCLKT ball.
+    free = [row for row in rows.values()
+            if row["io_type"] == args.io_type and not row["frequency_mhz"] and row["ball"] not in used]
+    others = [port for port in ports if port not in place]
+    if len(others) > len(free):
+        sys.exit(f"{args.top} needs {len(others)} free {args.io_type} balls, the table has {len(free)}")
+
+    lines = ["# CLOCKS"]
+    lines += [f'FREQUENCY PORT "{port}" {mhz} MHZ;' for port, mhz in frequency.items()]
+    for title, assignment in (("PLACED PORTS", [(port, rows[signal]) for port, signal in place.items()]),
+                              ("OTHER PORTS", list(zip(others, free)))):
+        lines += ["", f"# {title}"]
+        for port, row in assignment:
+            lines.append(f'LOCATE COMP "{port}" SITE "{row["ball"]}";')
+            lines.append(f'IOBUF PORT "{port}" IO_TYPE={row["io_type"]};')
+    args.output.parent.mkdir(parents=True, exist_ok=True)
+    args.output.write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
