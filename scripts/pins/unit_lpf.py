@@ -4,7 +4,7 @@ import json
 import sys
 from pathlib import Path
 
-from check_pins import DEVICE_DB, read_device
+from check_pins import DEVICE_DB, PACKAGE, read_device
 from make_lpf import read_table
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -26,6 +26,11 @@ def port_bits(netlist_path, top):
             bit = offset + width - 1 - index if port.get("upto") else offset + index
             names.append(f"{name}[{bit}]")
     return names
+
+
+def ball_positions(path):
+    database = json.loads(path.read_text())
+    return {ball: (site["row"], site["col"]) for ball, site in database["packages"][PACKAGE].items()}
 
 
 def pairs(items, option):
@@ -62,6 +67,7 @@ def main():
     if not args.device_db.is_file():
         sys.exit(f"device database {args.device_db} not found")
     balls = read_device(args.device_db)
+    positions = ball_positions(args.device_db)
 
     # PLACED PORTS
     for port, signal in place.items():
@@ -88,8 +94,16 @@ def main():
 
     # OTHER PORTS ON FREE DATA BALLS
     # Clock pins of the table are left out, so that a data port never takes a PCLKT ball.
+    # The nearest balls to the placed ones are taken first, because the placer pulls the
+    # unit toward its pins and far pins would stretch the unit's own paths.
     free = [row for row in rows.values()
             if row["io_type"] == args.io_type and not row["frequency_mhz"] and row["ball"] not in used]
+    for row in free + [rows[signal] for signal in place.values()]:
+        if row["ball"] not in positions:
+            sys.exit(f"{row['ball']} of {row['signal']} is not a {PACKAGE} ball")
+    if used:
+        centre = [sum(positions[ball][axis] for ball in used) / len(used) for axis in (0, 1)]
+        free.sort(key=lambda row: sum(abs(positions[row["ball"]][axis] - centre[axis]) for axis in (0, 1)))
     others = [port for port in ports if port not in place]
     if len(others) > len(free):
         sys.exit(f"{args.top} needs {len(others)} free {args.io_type} balls, the table has {len(free)}")
