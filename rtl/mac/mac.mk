@@ -78,6 +78,10 @@ $(MAC_TIMING)/tx_port.lpf: $(MAC_TIMING)/tx_port.json scripts/pins/unit_lpf.py s
 	python3 scripts/pins/unit_lpf.py --netlist $< --top tx_port_timing $(TX_PORT_PINS) --output $@
 
 mac-timing: $(MAC_TIMING)/rx_port.lpf $(MAC_TIMING)/tx_port.lpf
+	python3 scripts/pins/unit_lpf.py --netlist $(MAC_TIMING)/rx_port.json --top rx_port_timing $(RX_PORT_PINS) \
+	  --check $(MAC_TIMING)/rx_port.lpf
+	python3 scripts/pins/unit_lpf.py --netlist $(MAC_TIMING)/tx_port.json --top tx_port_timing $(TX_PORT_PINS) \
+	  --check $(MAC_TIMING)/tx_port.lpf
 	failed=""; for unit in rx_port tx_port; do \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --lpf $(MAC_TIMING)/$$unit.lpf \
 	    --json $(MAC_TIMING)/$$unit.json --report $(MAC_TIMING)/$$unit.timing.json \

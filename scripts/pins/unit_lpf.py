@@ -4,7 +4,7 @@ import json
 import sys
 from pathlib import Path
 
-from check_pins import DEVICE_DB, PACKAGE, read_device
+from check_pins import BANK_VOLTS, DEVICE_DB, IO_TYPE_VOLTS, PACKAGE, read_device, read_lpf
 from make_lpf import read_table
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -45,6 +45,42 @@ def pairs(items, option):
     return result
 
 
+def check(lpf_path, ports, balls, placed_balls, clocks):
+    # Reads the LPF back on its own, so that a fault in the writer is caught too
+    faults = []
+    locate, io_type, frequency, _ = read_lpf(lpf_path, faults)
+    for name, mhz in clocks.items():
+        if frequency.get(name) != float(mhz):
+            faults.append(f"clock {name} has no FREQUENCY of {mhz} MHz")
+    for name, ball in placed_balls.items():
+        if locate[name] != [ball]:
+            faults.append(f"{name} is on {', '.join(locate[name]) or 'no ball'}, not on {ball}")
+    for name in sorted(set(locate) | set(io_type) | set(frequency)):
+        if name not in ports:
+            faults.append(f"{name} is constrained but is not a port")
+    users = {}
+    for name in ports:
+        if len(locate[name]) != 1:
+            faults.append(f"{name} is located {len(locate[name])} times")
+            continue
+        if len(io_type[name]) != 1:
+            faults.append(f"{name} has {len(io_type[name])} IO_TYPE settings")
+            continue
+        ball = locate[name][0]
+        if ball in users:
+            faults.append(f"ball {ball} is used by {users[ball]} and {name}")
+        users[ball] = name
+        if ball not in balls:
+            faults.append(f"{name} is on {ball}, which is not a {PACKAGE} I/O ball")
+            continue
+        bank, function = balls[ball]
+        if BANK_VOLTS.get(bank) != IO_TYPE_VOLTS.get(io_type[name][0]):
+            faults.append(f"{name} is {io_type[name][0]} in bank {bank}, which runs at {BANK_VOLTS.get(bank)} V")
+        if name in frequency and not function.startswith("PCLKT"):
+            faults.append(f"clock {name} is on {ball} ({function or 'no clock function'}), not a PCLKT pin")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write an LPF that puts every top-level port of a unit on a pin of the pin table.")
@@ -57,8 +93,12 @@ def main():
     parser.add_argument("--io-type", default="LVCMOS25", help="standard of the balls given to other ports")
     parser.add_argument("--table", default=ROOT / "scripts/pins/pins.csv", type=Path)
     parser.add_argument("--device-db", default=DEVICE_DB, type=Path)
-    parser.add_argument("--output", required=True, type=Path)
+    parser.add_argument("--output", type=Path)
+    parser.add_argument("--check", type=Path, metavar="LPF",
+                        help="check LPF against the netlist, the placements, the clocks and the bank voltages")
     args = parser.parse_args()
+    if (args.output is None) == (args.check is None):
+        parser.error("give exactly one of --output and --check")
 
     ports = port_bits(args.netlist, args.top)
     rows = {row["signal"]: row for row in read_table(args.table)}
@@ -91,6 +131,16 @@ def main():
             float(mhz)
         except ValueError:
             sys.exit(f"--frequency {port}={mhz}: not a number")
+
+    if args.check:
+        if not args.check.is_file():
+            sys.exit(f"{args.check} not found")
+        faults = check(args.check, ports, balls, {port: rows[signal]["ball"] for port, signal in place.items()},
+                       frequency)
+        for fault in faults:
+            print(f"FAULT {fault}")
+        print(f"{args.check}: {len(ports)} ports checked, {len(faults)} faults")
+        sys.exit(1 if faults else 0)
 
     # OTHER PORTS ON FREE DATA BALLS
     # Clock pins of the table are left out, so that a data port never takes a PCLKT ball.
