@@ -139,8 +139,8 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | Core register decoder | 104 MHz | 194.63 MHz | 174.70 MHz |
 | Clock monitor | 104 MHz | 189.1 MHz | 158.3 MHz |
 | Management domain | 33.3 MHz | 127.2 MHz | 109.2 MHz |
-| rx_port, rx_clk / core_clk (b8a4502; seeds 1 and 2 rerun with a target per clock on f811a89, same figures, all passing) | 166 / 104 MHz | 206.74 / 182.08 MHz, seed 2 223.11 / 180.64 | 186.01 / 162.50 MHz, seed 2 198.49 / 156.20, seed 3 203.54 / 158.15 |
-| tx_port with the write stage, tx_clk / core_clk (b8a4502; seeds 1 and 2 rerun on f811a89 in the same way) | 166 / 104 MHz | 202.18 / 190.01 MHz, seed 2 191.68 / 186.19 | 193.39 / 174.61 MHz, seed 2 185.22 / 188.04, seed 3 178.48 / 168.07 |
+| rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table, 65c401f; run record "Port timing with every pin constrained") | 166 / 104 MHz | 190.62 / 172.59 MHz, seed 2 175.59 / 160.93 | 171.64 / 146.61 MHz, seed 2 187.90 / 141.14, seed 3 195.50 / 147.62 |
+| tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin, 65c401f; same run record) | 166 / 104 MHz | 218.72 / 203.54 MHz, seed 2 196.46 / 183.25 | 166.97 / 167.73 MHz, seed 2 182.08 / 174.43, seed 3 169.15 / 187.41 |
 
 Two figures in a cell are seeds 1 and 2.
 
@@ -247,7 +247,10 @@ Each item stays here until it is closed, with the reason it is open.
    110.08 MHz. The link RAM's forwarding of a copy read that meets the count write of its cell
    is not reached by the buffer unit test, only by the top-level scenarios. In the whole image
    the egress `queue_ready` into the scheduler's grant is the worst core_clk path on three of
-   the six routed seeds (12.45 ns on grade 7 seed 3).
+   the six routed seeds (12.45 ns on grade 7 seed 3). tx_port alone with every port on a pin
+   (`make mac-timing`, commit 65c401f) meets tx_clk on grade 7 seed 1 by about 0.01 ns (166.97
+   MHz), through the transmit MAC's next-state logic from the FIFO's pointer compare, and seed 3
+   gives 169.15 MHz.
 14. **Estimates.** The whole image takes 56,857 logic cells (68 %) and 43,399 flip-flops after
    packing, 41,607 LUT4 from synthesis and 165 DP16KD (79 %) at commit b8a4502, against the
    requirements' 55,300 LUTs (66 %) and 136 DP16KD (the specification's 169). Of the logic cells,
