@@ -139,8 +139,8 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | Core register decoder | 104 MHz | 194.63 MHz | 174.70 MHz |
 | Clock monitor | 104 MHz | 189.1 MHz | 158.3 MHz |
 | Management domain | 33.3 MHz | 127.2 MHz | 109.2 MHz |
-| rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table, 65c401f; run record "Port timing with every pin constrained") | 166 / 104 MHz | 190.62 / 172.59 MHz, seed 2 175.59 / 160.93 | 171.64 / 146.61 MHz, seed 2 187.90 / 141.14, seed 3 195.50 / 147.62 |
-| tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin, 65c401f; same run record) | 166 / 104 MHz | 218.72 / 203.54 MHz, seed 2 196.46 / 183.25 | 166.97 / 167.73 MHz, seed 2 182.08 / 174.43, seed 3 169.15 / 187.41 |
+| rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table, 65c401f; run record "Port timing with every pin constrained") | 166 / 104 MHz | 190.62 / 172.59 MHz, seed 2 175.59 / 160.93, seed 3 201.98 / 164.39 | 171.64 / 146.61 MHz, seed 2 187.90 / 141.14, seed 3 195.50 / 147.62 |
+| tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin, 65c401f; same run record) | 166 / 104 MHz | 218.72 / 203.54 MHz, seed 2 196.46 / 183.25, seed 3 203.50 / 186.05 | 166.97 / 167.73 MHz, seed 2 182.08 / 174.43, seed 3 169.15 / 187.41 |
 
 Two figures in a cell are seeds 1 and 2.
 

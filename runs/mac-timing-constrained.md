@@ -48,11 +48,13 @@ b8a4502.
 |---|---|---|---|
 | rx_port, grade 8 seed 1 | 206.74 / 182.08 | 177.84 / 171.20 | 190.62 / 172.59 |
 | rx_port, grade 8 seed 2 | 223.11 / 180.64 | 211.60 / 167.48 | 175.59 / 160.93 |
+| rx_port, grade 8 seed 3 | not run | not run | 201.98 / 164.39 |
 | rx_port, grade 7 seed 1 | 186.01 / 162.50 | 174.83 / 141.88 | 171.64 / 146.61 |
 | rx_port, grade 7 seed 2 | 198.49 / 156.20 | **159.57** / 147.12 | 187.90 / 141.14 |
 | rx_port, grade 7 seed 3 | 203.54 / 158.15 (README) | not run | 195.50 / 147.62 |
 | tx_port, grade 8 seed 1 | 202.18 / 190.01 | 177.78 / 171.94 | 218.72 / 203.54 |
 | tx_port, grade 8 seed 2 | 191.68 / 186.19 | 207.13 / 193.69 | 196.46 / 183.25 |
+| tx_port, grade 8 seed 3 | not run | not run | 203.50 / 186.05 |
 | tx_port, grade 7 seed 1 | 193.39 / 174.61 | **162.42** / 149.95 | 166.97 / 167.73 |
 | tx_port, grade 7 seed 2 | 185.22 / 188.04 | 170.65 / 161.08 | 182.08 / 174.43 |
 | tx_port, grade 7 seed 3 | 178.48 / 168.07 (README) | not run | 169.15 / 187.41 |
@@ -103,5 +105,5 @@ ports share a ball and when the table has too few free balls.
   the whole image (the segmenter's and the transmit write stage's own paths) is timed only in
   their own runs and in the whole image.
 - The clock-crossing paths between rx_clk or tx_clk and core_clk are listed by nextpnr but have no
-  target here. Grade 8 seed 3 was not run, and no seed was run on the first layout beyond 1 and 2.
+  target here. Seed 3 was run only on the final flow, and seed 4 not at all.
 - The LPF check has no test of its own in CI, because mac-timing runs only at a release.
