@@ -10,7 +10,10 @@ SYNCHRONIZER = re.compile(r"\.first_stage(_|\[|$)")
 # request on one mgmt_clk edge and holds both, and the core copies the access only after the
 # request has passed its two-flop synchronizer, at least two core_clk cycles later. Each such
 # net is bounded to one period of the faster clock, less than those two cycles.
-HANDSHAKE = re.compile(r"^u_core\.u_bridge\.register_(write|address|write_data)(_TRELLIS|\[|$)")
+# The answer comes back the same way: the core holds its read data while the acknowledge is
+# high, and the management side takes it only once the acknowledge has passed its synchronizer.
+HANDSHAKE = re.compile(r"^(u_core\.u_bridge\.register_(write|address|write_data)"
+                       r"|u_management\.u_bridge\.access_read_data)(_TRELLIS|\[|$)")
 ASYNC_RESET_PORTS = {"LSR"}
 
 
