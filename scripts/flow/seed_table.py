@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# One row per place-and-route folder: routing time, routed wires, each clock's worst path, and the
+# exit status of make pnr. Written for the run records, from the files that make pnr leaves.
+CLOCKS = ["$glbnet$core_clk", "$glbnet$tx_clk", "mgmt_clk"]
+SUMMARY = Path(__file__).resolve().parent / "route_summary.py"
+
+
+def worst_paths(report):
+    worst = {}
+    for path in report["critical_paths"]:
+        if path["from"] != path["to"] or not path["path"]:
+            continue
+        clock = path["to"].split(" ", 1)[1]
+        total = sum(step["delay"] for step in path["path"])
+        start = path["path"][0]["from"]["cell"]
+        end = path["path"][-1]["to"]["cell"]
+        if clock not in worst or total > worst[clock][0]:
+            worst[clock] = (total, start, end)
+    return worst
+
+
+def short(cell):
+    return re.sub(r"_TRELLIS_.*|\$.*", "", cell)
+
+
+def main():
+    print("| Run | make pnr | Routing | Wires | core_clk | tx_clk | slowest rx_clk | mgmt_clk |")
+    print("|---|---|---|---|---|---|---|---|")
+    details = []
+    for folder in map(Path, sys.argv[1:]):
+        status = (folder / "status").read_text().strip() if (folder / "status").exists() else "running"
+        try:
+            report = json.loads((folder / "report.json").read_text())
+        except (OSError, ValueError):
+            print(f"| {folder.name} | exit {status} | no report | | | | | |")
+            continue
+        summary = subprocess.run([sys.executable, str(SUMMARY), str(folder / "nextpnr.log"),
+                                  str(folder / "routed.json")], capture_output=True, text=True).stdout
+        routing = re.search(r"routing ([0-9]+) s", summary)
+        wires = re.search(r"on ([0-9]+) wires", summary)
+        fmax = {clock: figures["achieved"] for clock, figures in report["fmax"].items()}
+        receive = min((value, clock) for clock, value in fmax.items() if clock.startswith("rx_clk"))
+        cells = [f"{fmax[clock]:.2f} MHz" if clock in fmax else "missing" for clock in CLOCKS]
+        print(f"| {folder.name} | exit {status} | {routing.group(1) + ' s' if routing else 'unfinished'} | "
+              f"{wires.group(1) if wires else ''} | {cells[0]} | {cells[1]} | "
+              f"{receive[0]:.2f} MHz ({receive[1]}) | {cells[2]} |")
+        for clock, (total, start, end) in sorted(worst_paths(report).items()):
+            details.append(f"{folder.name}: {clock.replace('$glbnet$', '')} {total:.2f} ns, "
+                           f"{short(start)} to {short(end)}")
+    print()
+    for line in details:
+        print(f"- {line}")
+
+
+if __name__ == "__main__":
+    main()
