@@ -2,3 +2,4 @@
 
 // Reset bridges take their asserted value at configuration
 lint_off -rule PROCASSINIT -file "*rtl/lib/reset_sync.sv"
+lint_off -rule PROCASSINIT -file "*rtl/lib/reset_copy.sv"

@@ -4,7 +4,7 @@ module reset_copy #(
 ) (
   input  logic             clk,
   input  logic             reset,
-  output logic [WIDTH-1:0] copy
+  output logic [WIDTH-1:0] copy = '1  // asserted at configuration, as in reset_sync
 );
 
   always_ff @(posedge clk or posedge reset) begin
