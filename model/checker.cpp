@@ -66,6 +66,10 @@ bool Checker::begin(const std::string& scenario, uint32_t seed) {
   config_ = scenario_.config;
   threshold_shift_ = scenario_.threshold_shift;
   setup_ = setup_writes(scenario_, programmed_shift());
+  for (const auto& [key, action] : scenario_.flows) {
+    FlowCommandResult result = flows_.insert(key, action);
+    flow_result_ = uint32_t(result.hit) | uint32_t(result.refused) << 1;
+  }
   actions_done_.assign(scenario_.actions.size(), false);
   predict_flow_onset();
   for (int port = 0; port < NUM_PORTS; port++) {

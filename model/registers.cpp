@@ -24,6 +24,16 @@ std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int
       writes.push_back({REG_PORT_FORWARD_MASK + base, config.forward_mask & 0xFFFu});
     if (config.pcp_map != reset.pcp_map) writes.push_back({REG_PORT_PCP_MAP + base, config.pcp_map});
   }
+
+  // Flow entries come after the port settings, because a key holds the VID that the settings give
+  for (const auto& [key, action] : scenario.flows) {
+    uint32_t vid = uint32_t((key.high & 0xF) << 8 | (key.low >> 56));
+    writes.push_back({REG_FT_KEY_L4, uint32_t(key.low & 0xFFFFFFFF)});
+    writes.push_back({REG_FT_KEY_TYPE, uint32_t((key.low >> 32) & 0xFFFFFF)});
+    writes.push_back({REG_FT_KEY_PORT, uint32_t((key.high >> 4) & 0xF) << 12 | vid});
+    writes.push_back({REG_FT_ACTION, action});
+    writes.push_back({REG_FT_COMMAND, 2});
+  }
   return writes;
 }
 

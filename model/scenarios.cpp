@@ -1312,6 +1312,72 @@ void core_reset_spi_release(Plan& plan, Scenario&) {
   plan.announce(0x3, again);
 }
 
+// BRING-UP
+// The settings and the flow entries are written over SPI during the
+// bring-up, before the receive ports are let go. Port 10 is disabled, port 2
+// takes priority 2 by default and port 5 does not forward to port 7. Frames
+// of port 1 meet a drop and a priority entry and those of port 4 a
+// replacement mask, and port 3 loses its receive clock in a long frame.
+void bring_up(Plan& plan, Scenario& scenario) {
+  const int disabled = 10;
+  const int pulled = 3;
+  scenario.config[disabled].enable = false;
+  scenario.config[2].default_priority = 2;
+  scenario.config[5].forward_mask &= uint16_t(~(1u << 7));
+
+  auto flow_frame = [](int port, int destination_port) {
+    FrameShape shape = udp4(station_mac(port ^ 1, 1), station_mac(port, 1), 200);
+    shape.destination_port = uint16_t(destination_port);
+    return shape;
+  };
+  struct Entry {
+    int port;
+    int destination_port;
+    uint32_t action;
+  };
+  const Entry entries[] = {{1, 100, FLOW_DROP}, {1, 200, flow_priority(3)}, {4, 300, flow_mask((1u << 6) | (1u << 7))}};
+  for (const Entry& entry : entries) {
+    Prng copy(11);
+    GeneratedFrame probe;
+    probe.bytes = build_frame(flow_frame(entry.port, entry.destination_port), copy);
+    classify_frame(probe);
+    scenario.flows.push_back({key_of_frame(probe, entry.port, scenario.config[size_t(entry.port)]), entry.action});
+  }
+
+  long start = plan.announce(ALL_PORTS & ~(1u << disabled), 0);
+
+  // Flow hits ahead of each port's own traffic, and one frame of each port that hits nothing
+  for (int round = 0; round < 3; round++) {
+    for (int destination_port : {100, 200, 500}) plan.send(1, flow_frame(1, destination_port), start, 100);
+    for (int destination_port : {300, 500}) plan.send(4, flow_frame(4, destination_port), start, 100);
+  }
+
+  // The disabled port, and port 5 toward the port outside its mask
+  for (int k = 0; k < 3; k++) {
+    plan.send(disabled, udp4(station_mac(11, 1), station_mac(disabled, 1), 64 + 100 * k), start, 200);
+    plan.send(5, udp4(station_mac(7, 1), station_mac(5, 1), 64 + 100 * k), start, 200);
+  }
+  plan.send(5, udp4(BROADCAST, station_mac(5, 1), 128), -1, 200);
+
+  unsigned busy = ALL_PORTS & ~((1u << disabled) | (1u << pulled) | (1u << 11));
+  background(plan, busy, start, 40, false);
+  for (int k = 0; k < 20; k++) {
+    int length = plan.prng().range(64, 600);
+    plan.send(11, udp4(station_mac(9, 1), station_mac(11, 1), length), k == 0 ? start : -1, line_gap(length, 50));
+  }
+
+  plan.send(pulled, udp4(station_mac(pulled ^ 1, 1), station_mac(pulled, 1), 300), start);
+  pulled_frame(plan, pulled, plan.time(pulled) + 200, ACTION_STOP_FIRST_CELL, false);
+  after_return(plan, pulled);
+
+  const std::pair<int, int> counters[] = {{pulled, RX_ABORTS}, {1, DROP_FLOW}, {disabled, DROP_MASKED}, {5, DROP_MASKED}};
+  for (const auto& [port, counter] : counters) {
+    plan.read(-1, REG_COUNTERS + 256 * port + 8 * counter);
+    plan.read(-1, REG_COUNTERS + 256 * port + 8 * counter + 4);
+  }
+  plan.read(-1, REG_IRQ_STATUS);
+}
+
 struct ScenarioEntry {
   std::function<void(Plan&, Scenario&)> build;
   uint16_t congested_mask;
@@ -1363,6 +1429,7 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"mgmt_reset_mid_table_write", {mgmt_reset_mid_table_write, 0}},
       {"spi_back_to_back_reads", {spi_back_to_back_reads, 0}},
       {"counters_back_to_back", {counters_back_to_back, 1 << 5}},
+      {"bring_up", {bring_up, 0}},
   };
   return table;
 }

@@ -432,6 +432,7 @@ struct Scenario {
   int onset_port = -1;            // ingress port of a flow whose first refusal is predicted
   int onset_first_frame = 0;      // the flow's first frame on that port
   long onset_start_bytes = 0;     // its preamble, in byte times from the start of traffic
+  std::vector<std::pair<FlowKey, uint32_t>> flows;  // inserted over SPI with the set-up writes
 };
 
 std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift);

@@ -82,6 +82,7 @@ package tb_pkg;
   localparam logic [15:0] REG_DEVICE_ID         = 16'h0000;
   localparam logic [15:0] REG_STATUS            = 16'h0004;
   localparam logic [15:0] REG_SOFT_RESET        = 16'h0008;
+  localparam logic [15:0] REG_IRQ_STATUS        = 16'h000C;
   localparam logic [15:0] REG_IRQ_ENABLE        = 16'h0010;
   localparam logic [15:0] REG_MDIO_COMMAND      = 16'h0020;
   localparam logic [15:0] REG_PORT_CLOCK_STATUS = 16'h1008;
@@ -91,6 +92,9 @@ package tb_pkg;
   localparam logic [15:0] REG_FREE_FRAMES       = 16'h1024;
   localparam logic [15:0] REG_SHARED_FREE       = 16'h1028;
   localparam logic [15:0] REG_AT_RESULT         = 16'h2010;
+  localparam logic [15:0] REG_FT_KEY_L4         = 16'h3000;
+  localparam logic [15:0] REG_FT_COMMAND        = 16'h3010;
+  localparam logic [15:0] REG_FT_RESULT         = 16'h3014;
   localparam logic [15:0] REG_PORT_COUNTERS     = 16'h4000;
   localparam logic [15:0] REG_SWITCH_COUNTERS   = 16'h4C00;
   localparam int          PORT_COUNTERS         = 18;
@@ -177,6 +181,9 @@ package tb_pkg;
   bit inject_at_result        = 1'b0;  // flip the hit bit of the first AT_RESULT read
   bit inject_tx_open_early    = 1'b0;  // see tx_open high in a transmit FIFO's first cycle out of reset
   bit inject_release_read_late = 1'b0; // start the read after a core release by SPI one mgmt_clk cycle late
+  bit inject_access_early     = 1'b0;  // start the bring-up at 10 us, inside the management reset
+  bit inject_skip_port_hold   = 1'b0;  // leave out the receive port hold of the bring-up
+  bit inject_skip_irq_clear   = 1'b0;  // leave out the IRQ_STATUS clear ahead of IRQ_ENABLE
 
   bit inject_armed = 1'b1;
 

@@ -804,12 +804,15 @@ module tb_switch;
   logic        previous_not_ready = 1'b0;
   logic        previous_timed_out = 1'b0;
   int          register_accesses = 0;
+  logic        spi_in_use = 1'b0;  // the interrupt handler of the bring-up shares the bus
 
   task automatic register_access(input logic write, input logic [15:0] address,
                                  input logic [31:0] write_data, output logic [31:0] read_data,
                                  input logic strict, input int hold_index = -1);
     logic [7:0] status;
 
+    while (spi_in_use) @(negedge spi_in_use);
+    spi_in_use = 1'b1;
     u_spi.transfer(write, address, write_data, read_data, status, 1'b0, hold_index);
     register_accesses++;
     if (previous_pending && inject_now(inject_spi_status)) status[0] = ~status[0];
@@ -841,11 +844,16 @@ module tb_switch;
     previous_timed_out = expect_timed_out;
     expect_not_ready   = 1'b0;
     expect_timed_out   = 1'b0;
+    spi_in_use         = 1'b0;
   endtask
 
   task automatic register_write(input logic [15:0] address, input logic [31:0] data,
                                 input logic strict = 1'b1);
     logic [31:0] unused;
+
+    // The write takes effect at its last data bit, before the transfer ends, so both sets of
+    // enables count while it is under way.
+    if (address == REG_IRQ_ENABLE) irq_enable |= data[4:0];
     register_access(1'b1, address, data, unused, strict);
     if (address == REG_IRQ_ENABLE) irq_enable = data[4:0];
     if (address == REG_SOFT_RESET && data[31]) irq_enable = '0;
@@ -906,7 +914,7 @@ module tb_switch;
     read_data = value[15:0];
   endtask
 
-  task automatic phy_setup(input int mask);
+  task automatic phy_setup(input int mask, input bit discard_check = 1'b1);
     logic [15:0] value;
     logic [15:0] unused;
     int          transactions_before;
@@ -920,6 +928,10 @@ module tb_switch;
       mdio_command(1'b0, phy, 13, 16'h4003, unused);
       mdio_command(1'b1, phy, 14, 16'h0000, value);
       mdio_command(1'b0, phy, 14, value & ~CLOCK_STOP_BIT, unused);
+      if (!discard_check) begin
+        mdio_command(1'b0, phy, 0, PHY_CONTROL, unused);
+        continue;
+      end
 
       // A command written while the last one runs must be discarded.
       transactions_before = u_phys.transactions;
@@ -1208,6 +1220,234 @@ module tb_switch;
                                        dut.u_core.u_buffer.port_cell_count[port]));
   endtask
 
+  // BRING-UP
+  // The bring_up scenario takes the switch from configuration to traffic over SPI alone, step by
+  // step and with the polls of "Bring-up" in the switch interface document. The PHY of the late
+  // port links only once its set-up is done, so that port's clock starts during the sequence and
+  // leaves IRQ_STATUS bit 1 set for the clear ahead of IRQ_ENABLE.
+  localparam realtime FIRST_ACCESS     = 50.0 * MICROSECOND;  // the management reset ends at 41 us
+  localparam realtime CORE_READY_BOUND = 20.0 * MICROSECOND;  // after the read that shows the lock
+  localparam realtime CLOCK_STATUS_BOUND = 2.0 * WINDOW + MICROSECOND;
+  localparam realtime IRQ_LOST_LIMIT   = LOST_LIMIT + 0.3 * MICROSECOND;
+  localparam logic [NUM_PORTS-1:0] BRING_UP_PHYS = 12'h801;
+  localparam int      LATE_LINK_PORT   = 11;
+  localparam int      STATUS_POLLS     = 10;
+  localparam int      CLOCK_STATUS_POLLS = 10;
+  localparam logic [31:0] RECEIVE_HOLD = 32'h0FFF0000;
+  localparam logic [31:0] IRQ_ALL      = 32'h0000001F;
+
+  logic                 bring_up_mode     = 1'b0;
+  logic                 bring_up_holding  = 1'b0;  // no receive port may leave reset
+  logic                 irq_handler_on    = 1'b0;
+  int                   irq_handled       = 0;
+  logic [31:0]          clock_status_seen = '0;    // bits the handler has read set
+  logic [31:0]          clock_status_last = '0;
+  logic [NUM_PORTS-1:0] stopped_ports     = '0;    // ports whose clock the scenario stops
+  realtime              last_clock_stop   = 0.0;
+  realtime              irq_latency       = -1.0;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_bring_up
+    always @(negedge dut.rx_reset_request[port]) begin
+      if (bring_up_holding && core_reset_seen && !core_in_reset)
+        tb_error(ERROR_CHECK, $sformatf("port %0d left reset during the bring-up, before SOFT_RESET let it go",
+                                        port));
+    end
+
+    always @(negedge source_running[port]) begin
+      if (traffic_on) last_clock_stop = $realtime;
+    end
+  end
+
+  always @(negedge irq_n) begin
+    if (irq_handler_on && last_clock_stop > 0.0 && irq_latency < 0.0) begin
+      irq_latency = $realtime - last_clock_stop;
+      if (irq_latency > IRQ_LOST_LIMIT)
+        tb_error(ERROR_CHECK, $sformatf("irq_n fell %0.3f us after the receive clock stopped",
+                                        irq_latency / MICROSECOND));
+    end
+  end
+
+  // IRQ_STATUS is cleared before PORT_CLOCK_STATUS is read, so a change after the read raises
+  // irq_n again.
+  task automatic handle_interrupt();
+    logic [31:0] status;
+    logic [31:0] clock_status;
+    logic [31:0] allowed;
+
+    register_read(REG_IRQ_STATUS, status);
+    irq_handled++;
+    if (status != 32'h2)
+      tb_error(ERROR_REGISTER, $sformatf("IRQ_STATUS reads 0x%08h in the handler, only bit 1 may be set",
+                                         status));
+    register_write(REG_IRQ_STATUS, status);
+    register_read(REG_PORT_CLOCK_STATUS, clock_status);
+    allowed = {4'd0, stopped_ports, 4'd0, stopped_ports};
+    if ((clock_status & ~allowed) != '0)
+      tb_error(ERROR_REGISTER, $sformatf("PORT_CLOCK_STATUS reads 0x%08h with the clocks of ports %03h stopped",
+                                         clock_status, stopped_ports));
+    clock_status_seen |= clock_status;
+    clock_status_last = clock_status;
+    $display("TB interrupt %0d at %0.3f us: IRQ_STATUS 0x%08h, PORT_CLOCK_STATUS 0x%08h", irq_handled,
+             $realtime / MICROSECOND, status, clock_status);
+  endtask
+
+  initial begin
+    wait (irq_handler_on);
+    forever begin
+      wait (irq_n === 1'b0 || final_checks);
+      if (final_checks) break;
+      handle_interrupt();
+    end
+  end
+
+  task automatic bring_up(output logic ready);
+    logic [31:0] value;
+    realtime     read_start;
+    realtime     locked_read;
+    realtime     link_time;
+    int          polls;
+    int          inserts;
+    logic [15:0] buffer_registers [3] = '{REG_FREE_CELLS, REG_FREE_FRAMES, REG_SHARED_FREE};
+
+    ready = 1'b0;
+    bring_up_holding = 1'b1;
+
+    // 1. Management reset and PLL lock
+    /* verilator lint_off ZERODLY */
+    #((inject_now(inject_access_early) ? 10.0 * MICROSECOND : FIRST_ACCESS) - $realtime);
+    /* verilator lint_on ZERODLY */
+    polls = 0;
+    do begin
+      read_start = $realtime;
+      register_read(REG_STATUS, value);
+      polls++;
+      if (value[31:4] != '0)
+        tb_error(ERROR_REGISTER, $sformatf("STATUS reads 0x%08h at %0.3f us", value, read_start / MICROSECOND));
+    end while ((value[31:4] != '0 || !value[0]) && polls < STATUS_POLLS && !timed_out);
+    if (value[31:4] != '0 || !value[0]) begin
+      tb_error(ERROR_REGISTER, $sformatf("STATUS shows no PLL lock after %0d reads", polls));
+      return;
+    end
+    locked_read = read_start;
+    $display("TB bring-up: PLL locked in STATUS read %0d at %0.3f us", polls, read_start / MICROSECOND);
+
+    // 2. Identity
+    register_read(REG_DEVICE_ID, value);
+    if (value != DEVICE_ID_VALUE)
+      tb_error(ERROR_REGISTER, $sformatf("DEVICE_ID reads 0x%08h", value));
+
+    // 3. Receive ports held until the set-up is done
+    if (!inject_now(inject_skip_port_hold)) register_write(REG_SOFT_RESET, RECEIVE_HOLD);
+
+    // 4. Core initialised
+    polls = 0;
+    do begin
+      read_start = $realtime;
+      register_read(REG_STATUS, value);
+      polls++;
+      if (value[31:4] != '0 || !value[0])
+        tb_error(ERROR_REGISTER, $sformatf("STATUS reads 0x%08h while the core initialises", value));
+      if (!value[1] && read_start - locked_read >= CORE_READY_BOUND)
+        tb_error(ERROR_REGISTER, $sformatf("core not ready %0.3f us after STATUS showed the PLL lock",
+                                           (read_start - locked_read) / MICROSECOND));
+    end while (!value[1] && polls < STATUS_POLLS && !timed_out);
+    if (!value[1]) begin
+      tb_error(ERROR_REGISTER, $sformatf("STATUS shows the core not ready after %0d reads", polls));
+      return;
+    end
+    expect_running = 1'b1;
+    $display("TB bring-up: core ready in STATUS read %0d at %0.3f us", polls, read_start / MICROSECOND);
+    foreach (buffer_registers[index]) begin
+      register_read(buffer_registers[index], value);
+      void'(model_register_read(int'(buffer_registers[index]), int'(value)));
+    end
+
+    // 5. PHYs over MDIO, the late port's PHY linking once it is set up
+    for (int phy = 0; phy < NUM_PORTS; phy++) begin
+      if (!BRING_UP_PHYS[phy]) continue;
+      phy_setup(1 << phy, 1'b0);
+      if (phy == LATE_LINK_PORT) begin
+        clock_mode[phy] = CLOCK_RUN;
+        link_time = $realtime;
+        $display("TB bring-up: PHY %0d linked at %0.3f us", phy, link_time / MICROSECOND);
+      end
+    end
+
+    // 6. Port settings, then every linked port's clock within the rate
+    for (int index = 0; index < model_setup_write_count(); index++) begin
+      int address;
+      int data;
+      model_setup_write(index, address, data);
+      if (16'(address) < REG_FT_KEY_L4) register_write(16'(address), data);
+    end
+    polls = 0;
+    do begin
+      read_start = $realtime;
+      register_read(REG_PORT_CLOCK_STATUS, value);
+      polls++;
+      if (value != '0 && read_start - link_time > CLOCK_STATUS_BOUND)
+        tb_error(ERROR_REGISTER, $sformatf("PORT_CLOCK_STATUS reads 0x%08h %0.3f us after PHY %0d linked", value,
+                                           (read_start - link_time) / MICROSECOND, LATE_LINK_PORT));
+    end while (value != '0 && polls < CLOCK_STATUS_POLLS && !timed_out);
+    if (value != '0) begin
+      tb_error(ERROR_REGISTER, $sformatf("PORT_CLOCK_STATUS reads 0x%08h after %0d reads", value, polls));
+      return;
+    end
+    $display("TB bring-up: PORT_CLOCK_STATUS reads 0 in read %0d at %0.3f us", polls, read_start / MICROSECOND);
+
+    // 7. Flow entries. Each key is new to the table, so an insert neither hits nor is refused.
+    inserts = 0;
+    for (int index = 0; index < model_setup_write_count(); index++) begin
+      int address;
+      int data;
+      model_setup_write(index, address, data);
+      if (16'(address) < REG_FT_KEY_L4) continue;
+      register_write(16'(address), data);
+      if (16'(address) != REG_FT_COMMAND) continue;
+      inserts++;
+      register_read(REG_FT_RESULT, value);
+      if (value[1:0] != 2'b00)
+        tb_error(ERROR_REGISTER, $sformatf("FT_RESULT reads 0x%08h after insert %0d", value, inserts));
+    end
+    if (inserts == 0) tb_error(ERROR_SETUP, "the bring-up installs no flow entry");
+    register_read(REG_FLOW_COUNT, value);
+    void'(model_register_read(int'(REG_FLOW_COUNT), int'(value)));
+    register_settle();
+    settings_loaded = 1'b1;
+
+    // 8. Interrupts
+    if (!inject_now(inject_skip_irq_clear)) register_write(REG_IRQ_STATUS, IRQ_ALL);
+    register_read(REG_IRQ_STATUS, value);
+    if (value != '0) tb_error(ERROR_REGISTER, $sformatf("IRQ_STATUS reads 0x%08h after the clear", value));
+    register_write(REG_IRQ_ENABLE, IRQ_ALL);
+    #(MICROSECOND);
+    if (irq_n !== 1'b1) tb_error(ERROR_REGISTER, "irq_n low after IRQ_ENABLE was written");
+    irq_handler_on = 1'b1;
+
+    // 9. Receive ports let go
+    bring_up_holding = 1'b0;
+    register_write(REG_SOFT_RESET, 32'h0);
+    register_settle();
+    $display("TB bring-up: %0d flow entries, receive ports let go at %0.3f us", inserts, $realtime / MICROSECOND);
+    ready = 1'b1;
+  endtask
+
+  task automatic bring_up_final_checks();
+    if (irq_handled == 0) tb_error(ERROR_REGISTER, "no interrupt was handled for the stopped receive clock");
+    if (irq_latency < 0.0) tb_error(ERROR_CHECK, "irq_n did not fall after the receive clock stopped");
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (!stopped_ports[port]) continue;
+      if (!clock_status_seen[port] || !clock_status_seen[16 + port])
+        tb_error(ERROR_REGISTER, $sformatf("the handler never read port %0d lost and off rate, PORT_CLOCK_STATUS bits seen 0x%08h",
+                                           port, clock_status_seen));
+    end
+    if (clock_status_last != '0)
+      tb_error(ERROR_REGISTER, $sformatf("the handler last read PORT_CLOCK_STATUS as 0x%08h", clock_status_last));
+    if (irq_n !== 1'b1) tb_error(ERROR_REGISTER, "irq_n low at the end of the run");
+    $display("TB bring-up: %0d interrupts handled, irq_n fell %0.3f us after the receive clock stopped",
+             irq_handled, irq_latency / MICROSECOND);
+  endtask
+
   // SCENARIO
   function automatic int total(int counts [NUM_PORTS]);
     int sum = 0;
@@ -1284,6 +1524,9 @@ module tb_switch;
     inject_at_result        = (inject == "at_result");
     inject_tx_open_early    = (inject == "tx_open_early");
     inject_release_read_late = (inject == "release_read_late");
+    inject_access_early     = (inject == "access_early");
+    inject_skip_port_hold   = (inject == "skip_port_hold");
+    inject_skip_irq_clear   = (inject == "skip_irq_clear");
     if (inject != "")
       $display("TB injecting %s", inject);
 
@@ -1301,6 +1544,8 @@ module tb_switch;
       /* verilator lint_on UNUSEDSIGNAL */
       model_action(index, time_ns, kind, port, address, data);
       if (kind == ACTION_STOP_BACK_TO_BACK) back_to_back_planned++;
+      if ((kind == ACTION_RX_CLOCK_STOP || kind >= ACTION_STOP_FIRST_CELL) && port >= 0 && port < NUM_PORTS)
+        stopped_ports[port] = 1'b1;
     end
     if (plant != "" && model_plant(plant) != 0)
       tb_error(ERROR_SETUP, $sformatf("the model cannot plant %s", plant));
@@ -1326,10 +1571,15 @@ module tb_switch;
       ref_half        = ref_steady_half;
       $display("TB reference clock %0.1f ppm", real'(reference_ppm) / 10.0);
     end
+    bring_up_mode = scenario == "bring_up";
+    if (bring_up_mode) clock_mode[LATE_LINK_PORT] = CLOCK_STOP;
     model_started = 1'b1;
 
     // Management domain out of reset, then the PHYs
-    if (error_count[ERROR_SETUP] == 0) begin
+    if (error_count[ERROR_SETUP] == 0 && bring_up_mode) begin
+      bring_up(ready);
+      if (!ready) tb_error(ERROR_SETUP, "the bring-up stopped before the receive ports were let go");
+    end else if (error_count[ERROR_SETUP] == 0) begin
       wait (phy_reset_n === 1'b1 || timed_out);
       #(MICROSECOND);
       register_read(REG_DEVICE_ID, value);
@@ -1351,17 +1601,18 @@ module tb_switch;
     if (error_count[ERROR_SETUP] == 0) begin
       ready_time     = $realtime;
       expect_running = 1'b1;
-      $display("TB core ready over SPI at %0.3f us", ready_time / MICROSECOND);
-
-      setup_count = model_setup_write_count();
-      for (int index = 0; index < setup_count; index++) begin
-        int address;
-        int data;
-        model_setup_write(index, address, data);
-        register_write(16'(address), data);
+      setup_count    = model_setup_write_count();
+      if (!bring_up_mode) begin
+        $display("TB core ready over SPI at %0.3f us", ready_time / MICROSECOND);
+        for (int index = 0; index < setup_count; index++) begin
+          int address;
+          int data;
+          model_setup_write(index, address, data);
+          register_write(16'(address), data);
+        end
+        register_settle();
+        settings_loaded = 1'b1;
       end
-      register_settle();
-      settings_loaded = 1'b1;
 
       while (!ports_open() && !timed_out && $realtime - ready_time < OPEN_LIMIT) #(MICROSECOND);
       if (!ports_open()) begin
@@ -1418,6 +1669,7 @@ module tb_switch;
     if (spi_release_armed) tb_error(ERROR_ACTION, "no read reached the register bridge after the core release by SPI");
     if (tx_releases < NUM_PORTS)
       tb_error(ERROR_CHECK, $sformatf("%0d transmit FIFO releases seen, fewer than one a port", tx_releases));
+    if (bring_up_mode && traffic_on) bring_up_final_checks();
     final_checks = 1'b1;
     #(NANOSECOND);
 
