@@ -332,6 +332,259 @@ The specification gives what a reset of each domain alone does. Seen from the pi
      - A transfer under way is ignored until ``spi_cs_n`` rises. The next transfer
        is served, and core addresses answer not ready until the core is ready.
 
+Bring-up
+--------
+
+The management microcontroller takes the switch from configuration to traffic over
+SPI alone. We hold every receive port with SOFT_RESET while the PHYs, the port
+settings, the flow entries and the interrupt are set up, and let the ports go last,
+so that no frame is switched on reset settings. Registers are named as in the
+register map of the switch core specification.
+
+Steps
+~~~~~
+
+#. **Management reset and PLL lock.** The management domain leaves reset 1,024
+   reference cycles (41 µs) after configuration, as "Resets" of the switch core
+   specification gives. Until then MISO is high impedance
+   and every transfer is ignored, so the microcontroller starts no transfer earlier.
+   It then reads STATUS until bit 0 (PLL locked) is set. Bits 31:4 read zero
+   whenever the management domain answers. PLL locked is set once the PLL's lock
+   output has held for 256 management clock cycles (10.2 µs).
+
+#. **Identity.** DEVICE_ID bits 31:16 read 0x5357 and bits 15:8 the number of
+   ports, 12. Bits 7:0 hold the revision of the image, which the microcontroller
+   records rather than checks.
+
+#. **Receive ports held.** SOFT_RESET reads 0 after power-up, so no domain waits
+   for a release. The microcontroller writes 0x0FFF0000 to hold all twelve receive
+   ports (bits 27:16) until step 9. A held port takes no frame. After a core reset
+   no port opens earlier than two rate windows (105 µs) after that reset ends, and
+   the core reset ends as PLL locked is set. At 3 MHz the rest of one STATUS read,
+   a second STATUS read, the DEVICE_ID read and this write take at most about 76 µs
+   after PLL locked is set, so the write is in time when it follows step 2
+   directly.
+
+#. **Core initialised.** The microcontroller reads STATUS until bit 1 (core ready)
+   is set. The core fills its free lists and clears its tables in about 1,538 core
+   cycles (19.7 µs) after its reset ends, so bit 1 follows bit 0 by about 20 µs.
+   Until then every access from 0x1000 up is answered not ready. A read returns
+   zero, a write has no effect, and the next transfer's status byte has bit 0 set
+   (STATUS bit 2 likewise). Once the core is ready FREE_CELLS reads 1,536,
+   FREE_FRAMES 1,024 and SHARED_FREE 1,152.
+
+#. **PHYs over MDIO.** The PHYs leave reset with the management domain. A PHY that
+   needs a longer reset pulse than those 41 µs is held with PHY_CONTROL bit 0
+   (``phy_reset_n`` low), which is cleared again before the set-up. Each PHY then
+   takes the register writes listed in the specification's "MDIO and the PHY
+   set-up", one MDIO transaction each, at the PHY address equal to its port number
+   (ASSUMED there). A write of MDIO_COMMAND starts a transaction, with bit 26 set
+   for a read, the PHY address in bits 25:21, the PHY register in bits 20:16 and the
+   write data in bits 15:0. A transaction takes 64 MDC periods (25.6 µs). The
+   microcontroller then reads MDIO_COMMAND until bit 31 (busy) is clear and takes a
+   read's data from bits 15:0. A write of MDIO_COMMAND while bit 31 is set is
+   discarded, so the poll cannot be left out. Until a PHY has linked at 1000 Mb/s
+   its port has no 125 MHz receive clock and reads lost or off rate in
+   PORT_CLOCK_STATUS.
+
+#. **Port settings.** The microcontroller writes PORT_CONTROL, PORT_FORWARD_MASK
+   and PORT_PCP_MAP of the ports whose reset values do not fit, and clears the
+   enable bit of a port that must not switch. It writes SWITCH_CONFIG and
+   AGING_TIME only to change the queue limit factor (1) or the aging time (300 s).
+   It then reads PORT_CLOCK_STATUS until bits i and 16 + i are clear for every port
+   i whose PHY has linked. Bit i clears at the first clock edge. Bit 16 + i clears at
+   the end of the first rate window within the rate, at most two windows (105 µs)
+   after the clock starts.
+
+#. **Flow entries.** For each entry the microcontroller writes FT_KEY_L4,
+   FT_KEY_TYPE, FT_KEY_PORT and FT_ACTION, then FT_COMMAND with operation 2 (insert).
+   The VID of the key is the VID the frame is switched on, which for an untagged or
+   priority-tagged frame is the ingress port's ``default_vid``. That is why the port
+   settings come first. The write of FT_COMMAND is acknowledged only after the
+   command has run (within 64 core cycles), so FT_RESULT is read in the next
+   transfer. FLOW_COUNT gives the number of entries.
+
+#. **Interrupt.** Every PORT_CLOCK_STATUS change since the core left reset, such as
+   a PHY linking in step 5, has set IRQ_STATUS bit 1. The microcontroller writes
+   0x1F to IRQ_STATUS, reads it back as 0 and then writes IRQ_ENABLE, 0x1F for all
+   five sources. ``irq_n`` must then be high.
+
+#. **Receive ports let go.** The microcontroller writes 0 to SOFT_RESET. A port
+   whose clock has been within the rate for two whole windows opens at once and
+   takes the first frame whose preamble starts after it opened. A port whose clock
+   came later opens after its second consecutive window within the rate. No register
+   shows the hold itself, only its clock causes in PORT_CLOCK_STATUS.
+
+The polls and their bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - Step
+     - Register
+     - Read until
+     - Bound
+   * - 1
+     - STATUS
+     - bit 0 set, bits 31:4 clear
+     - 10.2 µs after the PLL's lock output rises, and not before 41 µs after
+       configuration
+   * - 4
+     - STATUS
+     - bit 1 set
+     - about 20 µs after bit 0 (1,538 core cycles)
+   * - 5
+     - MDIO_COMMAND
+     - bit 31 clear
+     - 25.6 µs after the write that started the transaction
+   * - 6
+     - PORT_CLOCK_STATUS
+     - bits i and 16 + i clear for every linked port i
+     - 105 µs after the port's clock starts
+   * - 7
+     - FT_RESULT
+     - one read after each FT_COMMAND
+     - the command is complete when its write is acknowledged
+   * - 8
+     - IRQ_STATUS
+     - 0 after the clear
+     - at once
+
+Every transfer also shows PLL locked (bit 7) and core ready (bit 6) in the status
+byte that MISO returns during the command byte. Bits 1 and 0 of that byte report a
+timeout or a not-ready answer of the previous access, which the microcontroller then
+repeats.
+
+Flow table commands
+~~~~~~~~~~~~~~~~~~~
+
+Each command leaves its outcome in FT_RESULT, with the slot of the key or of the read
+in bits 28:16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 20 34
+
+   * - FT_COMMAND operation
+     - FT_RESULT bit 0
+     - FT_RESULT bit 1
+     - Other registers loaded
+   * - 1, lookup
+     - key found
+     - 0
+     - FT_ACTION, bit 31 set when found
+   * - 2, insert
+     - key was present, its action replaced
+     - insert refused
+     -
+   * - 3, delete
+     - key found and removed
+     - 0
+     -
+   * - 4, read slot (bits 28:16)
+     - entry valid
+     - 0
+     - FT_KEY_L4, FT_KEY_TYPE, FT_KEY_PORT, FT_ACTION
+
+An insert is refused when both candidate sets and the eight stash entries are full.
+A refused insert leaves the table as it was and sets FT_RESULT bit 1 and IRQ_STATUS
+bit 4, which pulls ``irq_n`` low once enabled.
+
+Interrupts
+~~~~~~~~~~
+
+``irq_n`` is low while a bit of IRQ_STATUS is set that is also set in IRQ_ENABLE.
+The handler reads IRQ_STATUS and writes the bits it read back to clear them, and only
+then reads the register behind each bit. An event after the clear sets its bit again
+and pulls ``irq_n`` low again, so no change is missed. An event in the same cycle as
+the clear wins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 22 50
+
+   * - Bit
+     - Event
+     - Register read
+     - Action
+   * - 0
+     - PLL lock lost
+     - STATUS
+     - The core and transmit domains were reset, so tables, counters and port
+       settings are lost. The PHYs keep their set-up. The microcontroller holds the
+       receive ports again (step 3) and repeats steps 4 and 6 to 9.
+   * - 1
+     - PORT_CLOCK_STATUS changed
+     - PORT_CLOCK_STATUS
+     - See the lost receive clock below.
+   * - 2
+     - learn refused
+     - LEARN_REFUSED
+     - None is needed. Frames to a station that could not be learned are flooded.
+   * - 3
+     - core access timed out
+     - STATUS
+     - The previous core access read zero, or its write may not have taken effect.
+       It is repeated once STATUS shows the core ready again.
+   * - 4
+     - flow insert refused
+     - FT_RESULT
+     - As in step 7.
+
+Lost receive clock
+~~~~~~~~~~~~~~~~~~
+
+A pulled cable or a PHY that loses its link stops the port's receive clock. The
+switch handles that by itself, as "Lost receive clock" of the specification gives:
+
+* After 78 core cycles (1 µs) without a clock edge the port is lost. PORT_CLOCK_STATUS
+  bit i is set, and ``irq_n`` falls a few management clock cycles later when IRQ_ENABLE
+  bit 1 is set.
+* The port's receive domain and FIFO are held in reset. A frame in progress is ended
+  with an abort, its cells are freed and it is counted in RX_ABORTS. No other port
+  loses a frame.
+* At the end of the rate window bit 16 + i is set as well, because a stopped clock is
+  off rate too.
+* When the clock returns, bit i clears at its first edge and bit 16 + i at the end of
+  the first window within the rate. The port opens after two consecutive windows
+  within the rate without a loss, 105 µs to 157 µs after the clock returned, with no
+  register write.
+
+Every change of either bit sets IRQ_STATUS bit 1, so a cable pulled for longer than a
+window and put back gives up to four interrupts. A PHY that links at 100 Mb/s gives a
+25 MHz clock, which sets bit 16 + i alone and holds the port until the clock is back
+at 125 MHz.
+
+The microcontroller need not act. It may read RX_ABORTS of the port. It may hold the
+port with its SOFT_RESET bit while it repeats the PHY set-up of step 5, and let it go
+as in step 9. It may also delete the stations learned on the port with AT_COMMAND,
+because the address table keeps them until aging removes them.
+
+Restarts
+~~~~~~~~
+
+A core soft reset clears the tables, counters and port settings. The microcontroller
+writes 0x0FFF0001 and then 0x0FFF0000 to SOFT_RESET, so the receive ports stay held,
+and resumes at step 4. A management soft reset (SOFT_RESET bit 31) also resets the
+PHYs and clears SOFT_RESET, and the sequence starts again at step 1.
+
+In the testbench
+~~~~~~~~~~~~~~~~
+
+Time zero of the testbench stands for the end of configuration, and the first
+transfer starts at 50 µs. Only PHYs 0 and 11 are set up over MDIO, to keep the case
+within its CI time. The PHY model has no link state, so the testbench starts port 11's
+receive clock when its set-up ends, and the other receive clocks run from power-up.
+The scenario writes the port settings of three ports and keeps SWITCH_CONFIG,
+AGING_TIME and every PORT_PCP_MAP at their reset values. It stops the receive clock
+of one port for 60 µs in the middle of a frame. PHY_CONTROL, FT_COMMAND operations
+other than insert, a refused insert, interrupt bits 0, 2, 3 and 4, the optional
+actions after a lost clock and the restarts are not exercised by it.
+
+The ``bring_up`` scenario of the top-level testbench follows this section step by
+step, so the two are changed together.
+
 Observation points
 ------------------
 
