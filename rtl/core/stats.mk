@@ -8,7 +8,7 @@ STATS_RTL       := rtl/switch_pkg.sv rtl/lib/sync_sample.sv rtl/core/statistics_
                    rtl/core/statistics_bank.sv rtl/core/statistics.sv
 REGISTERS_RTL   := rtl/switch_pkg.sv rtl/core/core_registers.sv
 
-STATS_TESTS     := back_to_back classes limited gray core_reset wide_read
+STATS_TESTS     := back_to_back classes limited gray core_reset wide_read reset_in_traffic
 REGISTERS_TESTS := reset_values map commands toggles
 STATS_SEED_GRADE8 ?= 1
 STATS_SEED_GRADE7 ?= 1

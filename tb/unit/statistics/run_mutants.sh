@@ -16,7 +16,7 @@ while IFS=$'\t' read -r name file expression bench tests; do
 
   case "$bench" in
     statistics)
-      sources="rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/core/statistics_ram.sv rtl/core/statistics_bank.sv"
+      sources="rtl/switch_pkg.sv rtl/lib/sync_sample.sv rtl/core/statistics_ram.sv rtl/core/statistics_bank.sv"
       sources="$sources rtl/core/statistics.sv rtl/core/core_registers.sv tb/unit/statistics/statistics_tb.sv"
       top=statistics_tb ;;
     core_registers)

@@ -293,9 +293,10 @@ module statistics_tb;
     ecc_uncorrectable <= ecc_run && $urandom_range(0, 99) < 3;
   end
 
+  // A pulse sampled in reset is lost with the counts of before the reset.
   always @(posedge clk) begin
-    if (ecc_corrected)     expected_ecc[0]++;
-    if (ecc_uncorrectable) expected_ecc[1]++;
+    if (ecc_corrected && !reset)     expected_ecc[0]++;
+    if (ecc_uncorrectable && !reset) expected_ecc[1]++;
   end
 
   // REGISTER BUS
@@ -495,6 +496,234 @@ module statistics_tb;
     end
   endtask
 
+  // RESET IN TRAFFIC
+  // A core reset lands among frame events every second cycle while the MAC
+  // counters move. Every counter must then hold exactly what happened after
+  // the reset, with each MAC counter counted from the first value that the
+  // core samples after it.
+  localparam int MAC_COUNTERS = 5;
+  localparam int SAMPLE_DELAY = 4;   // two synchronizer flops, group and sample registers
+
+  int mac_counter [MAC_COUNTERS] = '{RX_RUNTS, RX_DISCARDED, TX_FRAMES, TX_OCTETS, TX_ERRORS};
+
+  bit              events_on;
+  longint unsigned before_release [NUM_PORTS][MAC_COUNTERS];   // MAC steps three cycles before the release
+  longint          reset_started, reset_ended, init_ended, last_event_before;
+  int              first_read_wait;
+
+  function automatic longint unsigned mac_steps(input int port, input int counter);
+    case (counter)
+      RX_RUNTS:     return runt_steps[port];
+      RX_DISCARDED: return discard_steps[port];
+      TX_FRAMES:    return frame_steps[port];
+      TX_OCTETS:    return octet_steps[port];
+      default:      return error_steps[port];
+    endcase
+  endfunction
+
+  task automatic snapshot_steps(output longint unsigned steps [NUM_PORTS][MAC_COUNTERS]);
+    for (int port = 0; port < NUM_PORTS; port++)
+      foreach (mac_counter[index]) steps[port][index] = mac_steps(port, mac_counter[index]);
+  endtask
+
+  // Events to random ports until events_on falls, each applied to the model
+  // as it is driven.
+  task automatic event_traffic();
+    while (events_on) begin
+      frame_event_t record;
+      record = random_event($urandom_range(0, NUM_PORTS - 1));
+      send_event(record, $urandom_range(2, 3));
+    end
+  endtask
+
+  // One access whose request is sampled at the end of the present cycle,
+  // which the caller enters just after a falling edge.
+  task automatic access_now(input logic [15:0] address, input int limit, output logic [31:0] value,
+                            output int waited);
+    register_request = 1'b1;
+    register_write   = 1'b0;
+    register_address = address;
+    @(negedge clk);
+    register_request = 1'b0;
+    waited = 1;
+    while (!register_done && waited <= limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    value = register_done ? register_read_data : 'x;
+    if (!register_done) fail($sformatf("access to %h not answered within %0d cycles", address, limit));
+    @(negedge clk);
+    if (register_done) fail($sformatf("second done for access to %h", address));
+  endtask
+
+  // The reset is asserted zero to two cycles after the last event, so that
+  // an event is still in the pipeline or is sampled with the reset itself.
+  // Reads in the first cycle after the reset and in the first cycle after
+  // initialisation must find every counter cleared. The bridge answers not
+  // ready while the core initialises, so the decoder's 96-cycle answer is
+  // not required of the first read, which may wait for the 128-cycle clear.
+  task automatic reset_among_events(input int port, input bit freeze_at_release);
+    logic [31:0] value;
+    int          waited;
+    events_on = 1'b1;
+    fork
+      event_traffic();
+      begin
+        repeat ($urandom_range(300, 2000)) @(negedge clk);
+        events_on = 1'b0;
+      end
+    join
+    repeat ($urandom_range(0, 2)) @(negedge clk);
+    ecc_run = 1'b0;
+    reset   = 1'b1;
+    reset_started     = cycle;
+    last_event_before = previous_event_cycle;
+    clear_model();
+    forget_steps();
+    repeat ($urandom_range(1, 9)) @(negedge clk);
+    snapshot_steps(before_release);
+    repeat (3) @(negedge clk);
+
+    // First cycle after the reset
+    reset = 1'b0;
+    reset_ended = cycle;
+    if (freeze_at_release) begin
+      source_run   = '0;
+      transmit_run = 1'b0;
+    end
+    ecc_run = 1'b1;
+    access_now(counter_address(port, RX_FRAMES), 128 + 96, value, waited);
+    first_read_wait = waited;
+    if (value !== 32'd0)
+      fail($sformatf("RX_FRAMES of port %0d reads %0d in the first cycle after the reset", port, value));
+
+    // First cycle after initialisation
+    while (!init_done) @(negedge clk);
+    init_ended = cycle;
+    access_now(counter_address(port, RX_RUNTS), 96, value, waited);
+    if (value !== 32'd0)
+      fail($sformatf("RX_RUNTS of port %0d reads %0d in the first cycle after initialisation", port, value));
+    access_now(counter_address(port, RX_FRAMES) + 16'd4, 96, value, waited);
+    if (value !== 32'd0)
+      fail($sformatf("RX_FRAMES of port %0d has high word %0d after initialisation", port, value));
+  endtask
+
+  // Events and MAC counters resume together and stop before the check.
+  task automatic traffic_after(input int cycles);
+    source_run   = '1;
+    transmit_run = 1'b1;
+    ecc_run      = 1'b1;
+    events_on    = 1'b1;
+    fork
+      event_traffic();
+      begin
+        repeat (cycles) @(negedge clk);
+        events_on = 1'b0;
+      end
+    join
+    ecc_run = 1'b0;
+    @(negedge clk);
+  endtask
+
+  task automatic check_mac_range(input longint unsigned lowest [NUM_PORTS][MAC_COUNTERS],
+                                 input longint unsigned highest [NUM_PORTS][MAC_COUNTERS]);
+    longint unsigned value;
+    for (int port = 0; port < NUM_PORTS; port++)
+      foreach (mac_counter[index]) begin
+        read_counter(counter_address(port, mac_counter[index]), value);
+        if (value < lowest[port][index] || value > highest[port][index])
+          fail($sformatf("port %0d counter %0d reads %0d, %0d to %0d expected", port, mac_counter[index],
+                         value, lowest[port][index], highest[port][index]));
+      end
+  endtask
+
+  task automatic run_reset_in_traffic();
+    longint unsigned at_release [NUM_PORTS][MAC_COUNTERS];
+    longint unsigned at_window  [NUM_PORTS][MAC_COUNTERS];
+    longint unsigned at_end     [NUM_PORTS][MAC_COUNTERS];
+    longint unsigned lowest     [NUM_PORTS][MAC_COUNTERS];
+    longint unsigned highest    [NUM_PORTS][MAC_COUNTERS];
+    longint unsigned value;
+
+    // MAC counters moving throughout
+    // The first value seen can come from any cycle between the release and
+    // one sweep bound after initialisation, so each MAC counter is held to
+    // that range and every other counter is exact.
+    source_run   = '1;
+    transmit_run = 1'b1;
+    ecc_run      = 1'b1;
+    reset_among_events(2, 1'b0);
+    at_release = before_release;
+    while (cycle < init_ended + 256 + SAMPLE_DELAY) @(negedge clk);
+    snapshot_steps(at_window);
+    traffic_after(6000);
+    stop_sources_only();
+    snapshot_steps(at_end);
+    for (int port = 0; port < NUM_PORTS; port++)
+      foreach (mac_counter[index]) begin
+        lowest[port][index]  = at_end[port][index] - at_window[port][index];
+        highest[port][index] = at_end[port][index] - at_release[port][index];
+      end
+    check_mac_range(lowest, highest);
+    check_all_but_mac();
+    $display("moving counters: reset at cycle %0d, %0d cycles after the last event, for %0d cycles, first read answered in %0d cycles, initialised %0d cycles after the release",
+             reset_started, reset_started - last_event_before, reset_ended - reset_started, first_read_wait,
+             init_ended - reset_ended);
+    forget_steps();
+
+    // MAC counters moving through the reset, held from its release
+    source_run   = '1;
+    transmit_run = 1'b1;
+    reset_among_events(9, 1'b1);
+    while (cycle < init_ended + 2 * 256 + SAMPLE_DELAY) @(negedge clk);
+    forget_steps();
+    traffic_after(6000);
+    stop_sources();
+    check_all();
+    $display("counters held from the release: reset at cycle %0d, %0d cycles after the last event, for %0d cycles, first read answered in %0d cycles",
+             reset_started, reset_started - last_event_before, reset_ended - reset_started, first_read_wait);
+
+    // MAC counters held at their values across the reset
+    source_run   = '0;
+    transmit_run = 1'b0;
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (frame_count[port] == 0 || octet_count[port] == 0 || error_count[port] == 0)
+        fail($sformatf("transmit counters of port %0d held at zero", port));
+    reset_among_events(5, 1'b1);
+    while (cycle < init_ended + 2 * 256 + SAMPLE_DELAY) @(negedge clk);
+    read_counter(counter_address(5, TX_OCTETS), value);
+    if (value != 0) fail($sformatf("TX_OCTETS of port 5 reads %0d before the counters move", value));
+    forget_steps();
+    traffic_after(6000);
+    stop_sources();
+    $display("counters held across: reset at cycle %0d, %0d cycles after the last event, for %0d cycles, first read answered in %0d cycles",
+             reset_started, reset_started - last_event_before, reset_ended - reset_started, first_read_wait);
+  endtask
+
+  // As stop_sources, without folding the steps into the model.
+  task automatic stop_sources_only();
+    source_run   = '0;
+    transmit_run = 1'b0;
+    repeat (600) @(posedge clk);
+  endtask
+
+  task automatic check_all_but_mac();
+    longint unsigned value;
+    for (int port = 0; port < NUM_PORTS; port++)
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        if (counter inside {RX_RUNTS, RX_DISCARDED, TX_FRAMES, TX_OCTETS, TX_ERRORS}) continue;
+        read_counter(counter_address(port, counter), value);
+        if (value != expected[port][counter])
+          fail($sformatf("port %0d counter %0d reads %0d, expected %0d", port, counter, value,
+                         expected[port][counter]));
+      end
+    for (int counter = 0; counter < 2; counter++) begin
+      read_counter(16'(16'h4C00 + 8 * counter), value);
+      if (value != expected_ecc[counter])
+        fail($sformatf("switch counter %0d reads %0d, expected %0d", counter, value, expected_ecc[counter]));
+    end
+  endtask
+
   task automatic wait_init();
     @(posedge clk);
     while (!init_done) @(posedge clk);
@@ -527,6 +756,7 @@ module statistics_tb;
       "gray":         run_sources(60000);
       "core_reset":   run_core_reset();
       "wide_read":    run_wide_read();
+      "reset_in_traffic": run_reset_in_traffic();
       default:        fail({"unknown scenario ", scenario});
     endcase
     repeat (20) @(negedge clk);

@@ -55,7 +55,9 @@ The bound that the specification requires (every source visited within 256 core 
 
 ## Resets
 
-After a core reset every bank clears its 128 words in 128 cycles, and `init_done` is low meanwhile. An event in that time is lost, which the simulation reports. The core does not deliver frame events until its tables have cleared (1,024 cycles), so this does not happen in the design. The Gray synchronizers use `sync_bit`, whose first stage is `first_stage`, which the crossing report recognizes.
+After a core reset every bank clears its 128 words in 128 cycles, and `init_done` is low meanwhile. An event in that time is lost, which the simulation reports. The core does not deliver frame events until its tables have cleared (1,024 cycles), so this does not happen in the design. A register read that arrives during the clear waits for it. The bridge answers not ready while the core initialises, so such a read does not occur in the design either.
+
+The Gray synchronizers use `sync_sample`, two flops without a reset, so a core reset leaves in them whatever they sampled last. That value is never counted, because the first visit of each Gray source after the reset only records its value. The first visit comes after the clear, within one sweep round.
 
 ## Unit tests
 
@@ -69,5 +71,14 @@ After a core reset every bank clears its 128 words in 128 cycles, and `init_done
 | gray | MAC counters on twelve receive clocks with periods spread 0.15 % around 8 ns and a slow transmit clock, started close to the 16-bit wrap, with ECC pulses and events |
 | core_reset | a core reset right after traffic, counters read zero, then the starting-point rule with MAC counters that stood still across the reset |
 | wide_read | RX_OCTETS preset just below a multiple of 2^32 while events add 2,000 every second cycle, low and high word read across the carry |
+| reset_in_traffic | three core resets, each one to five cycles after the last of a run of events every second or third cycle, then events and MAC counters again (see below) |
 
-Every scenario also reads the unmapped counter addresses, which must return zero. `make -f rtl/core/stats.mk stats-mutants` plants each fault of `mutants.txt` in a copy under `build/stats/mutants` and fails unless the named tests catch it.
+Every scenario also reads the unmapped counter addresses, which must return zero.
+
+In reset_in_traffic the MAC counters move in a different way around each of the three resets:
+
+- They keep moving through the reset, the clear and the first sweep round. The first value that the core takes can then come from any cycle between three cycles before the release and 260 cycles after the clear (the sweep bound and the synchronizer and sample registers), so each MAC counter is held to the range of counts that this window allows. Every other counter must be exact.
+- They move during the reset and stand still from its release until two sweep rounds after the clear, then move again. Every counter must be exact.
+- They stand still at nonzero values from before the reset until two sweep rounds after the clear. Every counter must be exact.
+
+In each case a read is requested in the first cycle after the reset and another in the first cycle after `init_done` rises, and both must return zero. The first read waits for the clear and was answered 133 cycles after its request at the default seed on the RTL of 50a50f4. The decoder's 96-cycle answer is not required of it. ECC pulses stop during the reset and count again from its release, and TX_LIMITED counts the events after the clear. The scenario was seen to fail on three planted faults (`starting_point_after_reset`, `first_visit_not_rearmed`, `read_before_clear` in `mutants.txt`). `make -f rtl/core/stats.mk stats-mutants` plants each fault of `mutants.txt` in a copy under `build/stats/mutants` and fails unless the named tests catch it.
