@@ -226,7 +226,7 @@ module buffer_tb;
   // tenths of a byte time, so a slot is 32 units. Ports that are ready are
   // served round robin, one cell per slot. An aborted frame sends its full
   // cells and then an abort cell, and the port sends nothing after it.
-  localparam int PACED_FRAMES = 32;
+  localparam int PACED_FRAMES = 256;
 
   int paced_count  [NUM_PORTS];
   int paced_length [NUM_PORTS][PACED_FRAMES];
@@ -375,7 +375,7 @@ module buffer_tb;
   bit  receiving      [NUM_PORTS];
   bit  receive_bad    [NUM_PORTS];
   int  received_frames;
-  int  received_order [64];  // frame ids in arrival order, loose ports only
+  int  received_order [256]; // frame ids in arrival order, loose ports only
   int  received_loose;
   int  received_errors;
   bit  loose        [NUM_PORTS];  // frames named by their first byte, none expected
@@ -384,6 +384,69 @@ module buffer_tb;
   int  frames_checked;
   int  headless_cells;
   int  overfull;
+
+  // LINE-RATE TRANSMIT MACS
+  // Time counts in tenths of a byte time, 16 to a core cycle. A MAC starts a
+  // frame once both beats of its first cell are in the FIFO and the 12-byte
+  // gap has passed, sends the preamble and then the bytes, and returns a
+  // cell's credit as it reads the cell's last beat. A cell that is not in the
+  // FIFO when the cell before it has been sent is an underrun. Cells are kept
+  // in rings of eight, twice the FIFO's four.
+  bit     line_rate    [NUM_PORTS];
+  int     cell_bytes   [NUM_PORTS][8];
+  bit     cell_last    [NUM_PORTS][8];
+  longint cell_time    [NUM_PORTS][8];   // both beats in the FIFO
+  longint return_time  [NUM_PORTS][8];
+  int     cells_written  [NUM_PORTS];
+  int     cells_started  [NUM_PORTS];
+  int     cells_returned [NUM_PORTS];
+  longint mac_free     [NUM_PORTS];      // last byte sent, or the gap after a frame passed
+  bit     mac_in_frame [NUM_PORTS];
+  longint mac_busy     [NUM_PORTS];      // tenths of byte times on preamble, bytes and gap
+  int     underruns;
+
+  task automatic clear_mac(input int port);
+    cells_written[port]  = 0;
+    cells_started[port]  = 0;
+    cells_returned[port] = 0;
+    mac_in_frame[port]   = 0;
+  endtask
+
+  task automatic note_cell(input int port);
+    int slot;
+    slot = cells_written[port] % 8;
+    cell_bytes[port][slot] = int'(tx_write_beat.bytes);
+    cell_last[port][slot]  = tx_write_beat.last_cell;
+    cell_time[port][slot]  = 16 * longint'(cycle + 1);
+    cells_written[port]++;
+  endtask
+
+  task automatic mac_step(input int port);
+    longint now;
+    int     slot;
+    longint start;
+    now = 16 * longint'(cycle + 1);
+    while (cells_started[port] < cells_written[port] && mac_free[port] <= now) begin
+      slot = cells_started[port] % 8;
+      if (mac_in_frame[port]) begin
+        if (cell_time[port][slot] > mac_free[port]) underruns++;
+        start = cell_time[port][slot] > mac_free[port] ? cell_time[port][slot] : mac_free[port];
+      end else begin
+        start = (cell_time[port][slot] > mac_free[port] ? cell_time[port][slot] : mac_free[port]) + 80;
+        mac_busy[port] += 80;
+      end
+      return_time[port][slot] = start + (cell_bytes[port][slot] > 32 ? 320 : 0);
+      mac_free[port]     = start + 10 * cell_bytes[port][slot] + (cell_last[port][slot] ? 120 : 0);
+      mac_busy[port]    += 10 * cell_bytes[port][slot] + (cell_last[port][slot] ? 120 : 0);
+      mac_in_frame[port] = !cell_last[port][slot];
+      cells_started[port]++;
+    end
+    while (cells_returned[port] < cells_started[port] && return_time[port][cells_returned[port] % 8] <= now) begin
+      cells_returned[port]++;
+      fifo_beats[port] -= 2;
+      drained[port]++;
+    end
+  endtask
 
   always @(posedge clk) begin
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -396,6 +459,7 @@ module buffer_tb;
         fifo_beats[port] = 0;
         drained[port]    = 0;
         receiving[port]  = 0;
+        clear_mac(port);
       end else begin
         if (tx_write[port]) begin
           fifo_beats[port]++;
@@ -404,9 +468,12 @@ module buffer_tb;
             overfull++;
             if (verbose) $display("%0d: port %0d FIFO at %0d beats", cycle, port, fifo_beats[port]);
           end
+          if (tx_write_beat.second) note_cell(port);
           receive_beat(port);
         end
-        if (drain_period[port] != 0 && fifo_beats[port] >= 2) begin
+        if (line_rate[port]) begin
+          mac_step(port);
+        end else if (drain_period[port] != 0 && fifo_beats[port] >= 2) begin
           drain_timer[port]++;
           if (drain_timer[port] >= drain_period[port]) begin
             drain_timer[port] = 0;
@@ -453,7 +520,7 @@ module buffer_tb;
     if (tx_write_beat.second && tx_write_beat.last_cell) begin
       receiving[port] = 0;
       received_frames++;
-      if (loose[port] && received_loose < 64) begin
+      if (loose[port] && received_loose < 256) begin
         received_order[received_loose] = received_id[port];
         received_loose++;
       end
@@ -502,6 +569,193 @@ module buffer_tb;
     if (!reset && dut.egress_queues.enqueue_valid)
       stored_head[dut.egress_queues.frame_next] = int'(dut.egress_queues.descriptor_write.head_cell);
 
+  // SLOT ACCOUNTING
+  // The scheduler is followed slot by slot with the rules of the
+  // specification. A pick is made in the second cycle of a slot (t), and
+  // pick_valid shows it in t + 1. A port has work at t when it holds a
+  // credit and either is in the middle of a frame that it did not start at
+  // t - 2, or has no frame open and a frame linked at t - 4 or earlier, and
+  // did not start a frame at t - 2. The credit counts every pick up to t - 2
+  // and the cells that tx_cells_drained showed up to t - 3, one cycle for the
+  // scheduler's input register and one for the credit flop. A new frame is
+  // the oldest of the highest priority linked at t - 2 or earlier.
+  localparam int LINK_TO_PICK   = 4;  // a link four cycles before the frame can first be picked
+  localparam int LINK_TO_TOP    = 2;  // a link at t - 2 is counted in t - 1
+  localparam int RETURN_TO_PICK = 3;
+
+  typedef struct {
+    int frame;
+    int link;
+    int level;
+  } linked_t;
+
+  localparam int LINKED_DEPTH = 512;  // frames not yet started, per port, oldest first
+
+  bit         slot_watch;
+  int         watch_port = -1;           // port whose new-frame picks are listed
+  linked_t    linked        [NUM_PORTS][LINKED_DEPTH];
+  int         linked_count  [NUM_PORTS];
+  int         frame_cells   [NUM_FRAMES];
+  int         cells_left    [NUM_PORTS];
+  int         frame_start   [NUM_PORTS];
+  int         charged       [NUM_PORTS];
+  int         returned      [NUM_PORTS][5];   // returns shown by cycle c - index
+  logic [2:0] drained_shown [NUM_PORTS];
+  int         watched_slots, picked_slots, lost_slots, early_picks, skipped_continuations;
+  int         odd_links;                  // links outside the second cycle of a slot
+  int         expected_frames [$];        // as the rules give them
+  int         pick_cycles   [$];
+  int         reordered;                  // new picks that passed an older frame
+  int         all_levels;                 // new picks with frames of all four priorities waiting
+  int         link_cycles   [NUM_FRAMES];
+
+  task automatic clear_slot_watch();
+    slot_watch = 0;
+    watch_port = -1;
+    watched_slots = 0;
+    picked_slots  = 0;
+    lost_slots    = 0;
+    early_picks   = 0;
+    skipped_continuations = 0;
+    odd_links     = 0;
+    reordered     = 0;
+    all_levels    = 0;
+    expected_frames.delete();
+    pick_cycles.delete();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      linked_count[port] = 0;
+      cells_left[port]    = 0;
+      frame_start[port]   = -100;
+      charged[port]       = 0;
+      drained_shown[port] = 0;
+      for (int age = 0; age < 5; age++) returned[port][age] = 0;
+    end
+  endtask
+
+  function automatic bit credit_at(input int port);
+    return 4 - charged[port] + returned[port][RETURN_TO_PICK + 1] > 0;
+  endfunction
+
+  // Index of the frame that a new pick at t must take, -1 if none
+  function automatic int top_frame(input int port, input int t);
+    int best;
+    best = -1;
+    for (int index = 0; index < linked_count[port]; index++)
+      if (linked[port][index].link <= t - LINK_TO_TOP
+          && (best < 0 || linked[port][index].level > linked[port][best].level))
+        best = index;
+    return best;
+  endfunction
+
+  task automatic remove_linked(input int port, input int position);
+    for (int index = position; index < linked_count[port] - 1; index++)
+      linked[port][index] = linked[port][index + 1];
+    linked_count[port]--;
+  endtask
+
+  function automatic bit work_at(input int port, input int t);
+    bit open_frame;
+    bit new_frame;
+    open_frame = cells_left[port] > 0 && frame_start[port] <= t - 4;
+    new_frame  = 0;
+    if (cells_left[port] == 0 && frame_start[port] != t - 2 && linked_count[port] != 0)
+      new_frame = linked[port][0].link <= t - LINK_TO_PICK;
+    return credit_at(port) && (open_frame || new_frame);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!reset && init_done && dut.egress_queues.enqueue_valid)
+      frame_cells[dut.egress_queues.frame_next] = int'(dut.egress_queues.enqueue_descriptor.cell_count);
+    if (!reset && slot_watch) begin
+      int  t;
+      bit  any_work;
+      bit  any_open;
+      int  port;
+
+      // Credits returned
+      for (int index = 0; index < NUM_PORTS; index++) begin
+        for (int age = 4; age > 0; age--) returned[index][age] = returned[index][age - 1];
+        returned[index][0] += int'(3'(tx_cells_drained[index] - drained_shown[index]));
+        drained_shown[index] = tx_cells_drained[index];
+      end
+
+      // Links
+      if (dut.egress_queues.link_valid) begin
+        if (!dut.slot_phase) odd_links++;
+        link_cycles[dut.egress_queues.link_frame] = cycle;
+        for (int index = 0; index < NUM_PORTS; index++)
+          if (dut.egress_queues.link_destinations[index]) begin
+            if (linked_count[index] == LINKED_DEPTH)
+              $fatal(1, "slot accounting: more than %0d frames linked to port %0d", LINKED_DEPTH, index);
+            linked[index][linked_count[index]] = '{int'(dut.egress_queues.link_frame), cycle,
+                                                   int'(dut.egress_queues.link_priority)};
+            linked_count[index]++;
+          end
+      end
+
+      // The pick slot that ended one cycle ago
+      if (!dut.slot_phase) begin
+        t = cycle - 1;
+        any_work = 0;
+        any_open = 0;
+        for (int index = 0; index < NUM_PORTS; index++) begin
+          any_work |= work_at(index, t);
+          any_open |= work_at(index, t) && cells_left[index] > 0;
+        end
+        watched_slots++;
+        if (dut.egress_scheduler.pick_valid) begin
+          port = int'(dut.egress_scheduler.pick_port);
+          picked_slots++;
+          if (!work_at(port, t)) begin
+            early_picks++;
+            if (verbose || early_picks <= 3)
+              $display("%0d: port %0d picked without a credit or a frame it may take", t, port);
+          end
+          if (dut.egress_scheduler.pick_new && any_open) skipped_continuations++;
+          charged[port]++;
+          if (dut.egress_scheduler.pick_new) begin
+            int chosen;
+            chosen = top_frame(port, t);
+            if (chosen >= 0) begin
+              bit [3:0] levels;
+              levels = 0;
+              for (int index = 0; index < linked_count[port]; index++)
+                if (linked[port][index].link <= t - LINK_TO_TOP) levels[linked[port][index].level] = 1;
+              if (levels == 4'b1111) all_levels++;
+              if (chosen != 0 && linked[port][0].link <= t - LINK_TO_TOP) reordered += port == watch_port;
+              if (port == watch_port) begin
+                expected_frames.push_back(linked[port][chosen].frame);
+                pick_cycles.push_back(t);
+              end
+              cells_left[port] = frame_cells[linked[port][chosen].frame] - 1;
+              remove_linked(port, chosen);
+            end else begin
+              cells_left[port] = 0;
+              if (port == watch_port) begin
+                expected_frames.push_back(-1);
+                pick_cycles.push_back(t);
+              end
+            end
+            frame_start[port] = t;
+          end else if (cells_left[port] > 0) begin
+            cells_left[port]--;
+          end
+        end else if (any_work) begin
+          lost_slots++;
+          if (verbose || lost_slots <= 3) begin
+            $display("%0d: no pick while a port had a cell and a credit", t);
+            for (int index = 0; index < NUM_PORTS; index++)
+              if (work_at(index, t))
+                $display("  port %0d: %0d picked, %0d returned, %0d cells left, frame started at %0d, %0d linked from %0d",
+                         index, charged[index], returned[index][RETURN_TO_PICK + 1], cells_left[index],
+                         frame_start[index], linked_count[index],
+                         linked_count[index] != 0 ? linked[index][0].link : -1);
+          end
+        end
+      end
+    end
+  end
+
   // SET-UP
   task automatic start_test(input string name);
     $display("-- %s", name);
@@ -529,6 +783,8 @@ module buffer_tb;
     for (int kind = 0; kind < 8; kind++) event_count[kind] = 0;
     for (int cell_number = 0; cell_number < NUM_CELLS; cell_number++) cell_used[cell_number] = 0;
     ownership_errors = 0;
+    underruns        = 0;
+    clear_slot_watch();
     ended_peak       = 0;
     chain_peak       = 0;
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -542,6 +798,10 @@ module buffer_tb;
       drained[port]      = 0;
       paced_count[port]  = 0;
       receiving[port]    = 0;
+      line_rate[port]    = 0;
+      mac_free[port]     = 0;
+      mac_busy[port]     = 0;
+      clear_mac(port);
       for (int stage = 0; stage < 3; stage++) drained_delay[port][stage] = '0;
     end
     repeat (4) @(negedge clk);
@@ -923,6 +1183,234 @@ module buffer_tb;
     check(frames_checked == 240, $sformatf("decision wait: %0d frames received", frames_checked));
     check(ended_peak <= 32, $sformatf("decision wait: %0d frames waited", ended_peak));
     $display("decision wait: at most %0d ended frames waited", ended_peak);
+  endtask
+
+  // LINE RATE
+  // Twelve ports deliver 65-byte frames at line rate, 90.4 % of the cell
+  // slots. Ingress port p sends frame n to port (p + 1 + n mod 11) mod 12,
+  // so every egress port gets line rate, and every sixteenth frame also goes
+  // to the next port other than its own. The transmit MACs drain at line
+  // rate, so those copies build a backlog that drains after the stream. Every
+  // frame must be queued and leave whole without an underrun, and no pick
+  // slot may pass while a port has a cell and a credit.
+  localparam int RATE_FRAMES = 200;
+
+  task automatic test_line_rate();
+    int start_cycle;
+    int cells_in;
+    int copies;
+    int slots;
+    int picks;
+    real busy_share;
+    start_test("twelve ports at line rate, 65-byte frames");
+    copies = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      line_rate[port] = 1;
+      for (int frame = 0; frame < RATE_FRAMES; frame++) begin
+        int destination;
+        int mask;
+        destination = (port + 1 + frame % 11) % NUM_PORTS;
+        mask        = 1 << destination;
+        if (frame % 16 == 15) mask |= 1 << ((destination + 1) % NUM_PORTS == port ? (destination + 2) % NUM_PORTS
+                                                                               : (destination + 1) % NUM_PORTS);
+        add_paced(port, 65, mask);
+        copies += $countones(mask);
+      end
+    end
+    slot_watch = 1;
+    start_cycle = cycle;
+    cells_in    = 0;
+    fork
+      send_paced();
+      while (slot_watch) begin
+        @(negedge clk);
+        if (stream_tag.valid && !stream_tag.second) cells_in++;
+      end
+      begin
+        wait (frame_count == NUM_PORTS * RATE_FRAMES && ended_ids.size() == 0 && decision_ids.size() == 0);
+        slots = watched_slots;
+        picks = picked_slots;
+        wait_quiet("line rate");
+        slot_watch = 0;
+      end
+    join
+    check_idle("line rate");
+    check(event_count[EVENT_QUEUED] == NUM_PORTS * RATE_FRAMES,
+          $sformatf("line rate: %0d of %0d frames queued", event_count[EVENT_QUEUED], NUM_PORTS * RATE_FRAMES));
+    check(frames_checked == copies, $sformatf("line rate: %0d of %0d copies received", frames_checked, copies));
+    check(underruns == 0, $sformatf("line rate: %0d transmit underruns", underruns));
+    check(lost_slots == 0, $sformatf("line rate: %0d pick slots lost while a port had a cell and a credit",
+                                     lost_slots));
+    check(early_picks == 0, $sformatf("line rate: %0d picks of a port without a credit or a frame it may take",
+                                      early_picks));
+    check(skipped_continuations == 0,
+          $sformatf("line rate: %0d new frames picked while a port in mid-frame waited", skipped_continuations));
+    check(odd_links == 0, $sformatf("line rate: %0d links in the first cycle of a slot", odd_links));
+    busy_share = 0.0;
+    for (int port = 0; port < NUM_PORTS; port++)
+      busy_share += real'(mac_busy[port]) / (16.0 * real'(cycle - start_cycle)) / NUM_PORTS;
+    $display("line rate: %0d cells in over %0d slots (%.1f %% of the slots), %0d cells of %0d copies to send (%.1f %%), %0d picks in those slots (%.1f %%)",
+             cells_in, slots, 100.0 * cells_in / slots, 2 * copies, copies, 200.0 * copies / slots, picks,
+             100.0 * picks / slots);
+    $display("line rate: %0d slots watched to idle, %0d picks, %0d idle, %0d lost with work waiting, %0d underruns, transmit MACs %.1f %% busy",
+             watched_slots, picked_slots, watched_slots - picked_slots, lost_slots, underruns, 100.0 * busy_share);
+  endtask
+
+  // PRIORITY AT THE FRAME BOUNDARY
+  // Port 9 starts frame A (five cells, priority 0) and drains slowly, so its
+  // next frame starts at a boundary P set by the credits. Frame B (priority
+  // 1) is linked after A has started, and frame H (priority 3) is released
+  // so that its link falls at every cycle from eleven before P to four after
+  // it. A link of cycle P - 2 is counted in P - 1, so H must then go first.
+  // A link of cycle P is counted in neither, so B goes first and H follows
+  // it whole. A link never falls in P - 1, the first cycle of a slot. With
+  // nothing queued behind A, H must start at P, or four cycles after its
+  // link when that is later.
+  task automatic priority_case(input bit with_lower, input int release_after, output int first_start,
+                               output int boundary, output int released, output int high_link,
+                               output int order);
+    int first;
+    int lower;
+    int high;
+    int waited;
+    start_test($sformatf("priority at the boundary, %s, H released %0d cycles after A starts",
+                         with_lower ? "B queued" : "nothing queued", release_after));
+    loose[9]        = 1;
+    drain_period[9] = 40;
+    watch_port      = 9;
+    slot_watch      = 1;
+    send_frame(0, 320, 1 << 9, 0, 0, END_GOOD, first);
+    if (with_lower) send_frame(1, 64, 1 << 9, 30, 1, END_GOOD, lower);
+    send_frame(2, 128, 1 << 9, -1, 3, END_GOOD, high);
+    waited = 0;
+    while (pick_cycles.size() == 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    first_start = pick_cycles.size() != 0 ? pick_cycles[0] : 0;
+    while (cycle < first_start + release_after) @(negedge clk);
+    released = cycle;
+    release_held();
+    wait_quiet("priority at the boundary");
+    check_idle("priority at the boundary");
+    slot_watch = 0;
+    boundary  = pick_cycles.size() >= 2 ? pick_cycles[1] : -1;
+    high_link = frame_number[high] >= 0 ? link_cycles[frame_number[high]] : -1;
+    order     = -1;
+    if (received_loose == (with_lower ? 3 : 2) && received_order[0] == first)
+      order = received_order[1] == high ? 1 : 0;
+    check(order >= 0, $sformatf("priority at the boundary: %0d frames received, A first expected", received_loose));
+    check(early_picks == 0 && lost_slots == 0 && odd_links == 0,
+          $sformatf("priority at the boundary: %0d early picks, %0d lost slots, %0d odd links", early_picks,
+                    lost_slots, odd_links));
+  endtask
+
+  function automatic string from_boundary(input int distance);
+    if (distance == 0) return "P";
+    return distance < 0 ? $sformatf("P - %0d", -distance) : $sformatf("P + %0d", distance);
+  endfunction
+
+  task automatic test_priority_window();
+    int first_start;
+    int boundary;
+    int released;
+    int high_link;
+    int order;
+    int boundary_after;   // P less the start of A
+    int link_after;       // H's link less its release
+    bit offsets_seen [int];
+
+    // Calibration with H released long after the boundary
+    priority_case(1, 600, first_start, boundary, released, high_link, order);
+    boundary_after = boundary - first_start;
+    link_after     = high_link - released;
+    check(boundary > first_start && high_link > boundary && order == 0,
+          $sformatf("priority window: calibration boundary %0d, A started %0d, H linked %0d", boundary,
+                    first_start, high_link));
+    $display("priority window: P is %0d cycles after A starts, H is linked %0d cycles after its release",
+             boundary_after, link_after);
+
+    for (int variant = 0; variant < 2; variant++)
+      for (int offset = -11; offset <= 4; offset++) begin
+        int distance;
+        priority_case(variant == 0, boundary_after - link_after + offset, first_start, boundary, released,
+                      high_link, order);
+        if (variant == 0) begin
+          distance = high_link - boundary;
+          offsets_seen[distance] = 1;
+          $display("priority window: H linked at %s, %s first", from_boundary(distance), order == 1 ? "H" : "B");
+          check(boundary == first_start + boundary_after,
+                $sformatf("priority window: boundary at A + %0d, A + %0d expected", boundary - first_start,
+                          boundary_after));
+          check(distance % 2 == 0, $sformatf("priority window: H linked at %s, in the first cycle of a slot",
+                                             from_boundary(distance)));
+          if (distance <= -LINK_TO_TOP)
+            check(order == 1, $sformatf("priority window: H linked at %s but B went first", from_boundary(distance)));
+          else if (distance >= 0)
+            check(order == 0, $sformatf("priority window: H linked at %s but went first", from_boundary(distance)));
+        end else begin
+          int expected_start;
+          expected_start = high_link + LINK_TO_PICK > first_start + boundary_after
+                         ? high_link + LINK_TO_PICK : first_start + boundary_after;
+          distance = high_link - (first_start + boundary_after);
+          $display("priority window, nothing queued: H linked at %s, started at %s", from_boundary(distance),
+                   from_boundary(boundary - (first_start + boundary_after)));
+          check(boundary == expected_start,
+                $sformatf("priority window: H linked at %s started at %s, %s expected", from_boundary(distance),
+                          from_boundary(boundary - (first_start + boundary_after)),
+                          from_boundary(expected_start - (first_start + boundary_after))));
+        end
+      end
+    check(offsets_seen.exists(-4) && offsets_seen.exists(-2) && offsets_seen.exists(0) && offsets_seen.exists(2),
+          "priority window: the links did not fall at P - 4, P - 2, P and P + 2");
+  endtask
+
+  // Frames of all four priorities from eleven ports queue for port 9 while
+  // it drains, some linked in the very slots of its frame boundaries. Every
+  // new frame must be the oldest of the highest priority linked two cycles
+  // before its pick or earlier.
+  localparam int MIX_FRAMES = 200;
+
+  task automatic test_priority_mix();
+    int id;
+    int mismatches;
+    int first_mismatch;
+    start_test("four priorities into one port");
+    loose[9]        = 1;
+    drain_period[9] = 40;
+    watch_port      = 9;
+    slot_watch      = 1;
+    for (int frame = 0; frame < MIX_FRAMES; frame++) begin
+      int source;
+      source = $urandom_range(0, NUM_PORTS - 2);
+      if (source >= 9) source++;
+      send_frame(source, $urandom_range(64, 256), 1 << 9, $urandom_range(0, 60), $urandom_range(0, 3),
+                 END_GOOD, id);
+      repeat ($urandom_range(20, 130)) @(negedge clk);
+    end
+    wait_quiet("priority mix");
+    check_idle("priority mix");
+    slot_watch = 0;
+    check(received_loose == MIX_FRAMES && expected_frames.size() == MIX_FRAMES,
+          $sformatf("priority mix: %0d frames received, %0d boundaries, %0d expected", received_loose,
+                    expected_frames.size(), MIX_FRAMES));
+    mismatches     = 0;
+    first_mismatch = -1;
+    for (int position = 0; position < received_loose && position < expected_frames.size(); position++)
+      if (frame_number[received_order[position]] != expected_frames[position]) begin
+        mismatches++;
+        if (first_mismatch < 0) first_mismatch = position;
+      end
+    check(mismatches == 0, $sformatf("priority mix: %0d frames out of priority order, the first at boundary %0d",
+                                     mismatches, first_mismatch));
+    check(early_picks == 0 && lost_slots == 0 && odd_links == 0,
+          $sformatf("priority mix: %0d early picks, %0d lost slots, %0d odd links", early_picks, lost_slots,
+                    odd_links));
+    check(reordered >= 20 && all_levels >= 1,
+          $sformatf("priority mix: only %0d boundaries passed an older frame, %0d with all four priorities waiting",
+                    reordered, all_levels));
+    $display("priority mix: %0d boundaries, %0d passed an older frame, %0d with all four priorities waiting",
+             expected_frames.size(), reordered, all_levels);
   endtask
 
   // Frames queued behind a stalled port leave in strict priority order.
@@ -1388,6 +1876,9 @@ module buffer_tb;
     if (only == "all" || only == "walklink")  test_replay_walk_link();
     if (only == "all" || only == "backlog")   test_chain_backlog();
     if (only == "all" || only == "lost")      test_lost_clocks();
+    if (only == "all" || only == "linerate")  test_line_rate();
+    if (only == "all" || only == "window")    test_priority_window();
+    if (only == "all" || only == "mix")       test_priority_mix();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "buffer unit tests failed");
     $finish;

@@ -106,5 +106,26 @@ s/free_push <= slot_phase ? walk_active :/free_push <= slot_phase ? walk_active 
 s/given\[port\] <= slot_phase ? walk_active \&\&/given[port] <= slot_phase ? walk_active \&\& walk_freed == 2'd0 \&\&/
 EOF
 
+# Slot use and strict priority at the frame boundary
+plant_script pick_slot_skipped rtl/core/egress_scheduler.sv linerate <<'EOF'
+s/^  logic \[NUM_PORTS-1:0\] continuing;$/&\n  logic [5:0] skip_count;\n  always_ff @(posedge clk) if (reset) skip_count <= '0; else if (slot_phase) skip_count <= skip_count + 1'b1;/
+s/choose = slot_phase \&\& granted;/choose = slot_phase \&\& granted \&\& skip_count != 6'd0;/
+EOF
+plant_script queue_ready_stale rtl/core/egress_scheduler.sv linerate <<'EOF'
+s/^  logic \[NUM_PORTS-1:0\] continuing;$/&\n  logic [NUM_PORTS-1:0] ready_late;\n  logic [NUM_PORTS-1:0] ready_later;\n  always_ff @(posedge clk) begin\n    ready_late  <= queue_ready;\n    ready_later <= ready_late;\n  end/
+s/starting\[port\]   = !busy\[port\] \&\& queue_ready\[port\]/starting[port]   = !busy[port] \&\& queue_ready[port] \&\& ready_later[port]/
+EOF
+plant priority_reversed rtl/core/egress_queues.sv \
+  "if (count\[level\] != 0) top = 2'(level);" "if (count[3 - level] != 0) top = 2'(3 - level);" mix
+# A queue that has just become non-empty enters the top choice two cycles
+# late. The registered descriptor address and the snapshot then agree, so
+# the queues' own dequeue check does not fire, and only a link at P - 2
+# shows the fault.
+plant_script top_level_late rtl/core/egress_queues.sv window <<'EOF'
+s/^    logic \[1:0\]                                top;$/&\n    logic [NUM_PRIORITIES-1:0]                 level_seen;\n    logic [NUM_PRIORITIES-1:0]                 level_seen_later;/
+s/if (count\[level\] != 0) top = 2'(level);/if (count[level] != 0 \&\& level_seen_later[level]) top = 2'(level);/
+s/^      top_priority\[port\] <= top;$/&\n      level_seen_later <= level_seen;\n      for (int level = 0; level < NUM_PRIORITIES; level++) level_seen[level] <= count[level] != 0;/
+EOF
+
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]
