@@ -7,7 +7,7 @@ FWD_WAIVERS    := tb/unit/segmenter/lint_waivers.vlt
 FWD_SEGMENTER  := rtl/switch_pkg.sv rtl/core/cell_segmenter.sv rtl/core/port_arbiter.sv
 FWD_ADDRESS    := rtl/switch_pkg.sv rtl/lib/ram_1r1w.sv rtl/lib/set_hash.sv rtl/core/address_table.sv rtl/core/forwarding.sv
 
-FWD_SEGMENTER_TESTS := line_rate_65 overspeed_65 line_rate_64 line_rate_1518 mixed backlog back_to_back aborts core_reset \
+FWD_SEGMENTER_TESTS := line_rate_65 offsets_65 overspeed_65 line_rate_64 line_rate_1518 mixed backlog back_to_back aborts core_reset \
                        alignments second_step
 FWD_ADDRESS_TESTS   := rules same_set moves fill aging commands static write_fill learn_write mixed aging_time \
                        stash_aging slot_pairs busy_slots command_visit_wait

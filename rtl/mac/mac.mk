@@ -84,7 +84,7 @@ mac-timing: $(MAC_BUILD)/rx_port.lpf $(MAC_BUILD)/tx_port.lpf
 # pair placed alone at 104 MHz on either grade.
 SEGMENTER_BUILD := $(MAC_BUILD)/segmenter
 SEGMENTER_RTL   := rtl/switch_pkg.sv rtl/core/cell_segmenter.sv rtl/core/port_arbiter.sv
-SEGMENTER_TESTS := line_rate_65 overspeed_65 line_rate_64 line_rate_1518 mixed backlog back_to_back aborts core_reset \
+SEGMENTER_TESTS := line_rate_65 offsets_65 overspeed_65 line_rate_64 line_rate_1518 mixed backlog back_to_back aborts core_reset \
                    alignments second_step
 SEGMENTER_OOC   := $(SEGMENTER_BUILD)/ooc/grade$(SPEED)-seed$(SEED)
 

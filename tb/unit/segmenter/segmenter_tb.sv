@@ -47,6 +47,8 @@ module segmenter_tb;
   int    reset_period;                   // cycles between core resets, 0 for none
   int    paced_frames;                   // frames under random fill patterns, ahead of a line-rate run
   int    line_peak_limit;                // FIFO words during that line-rate run
+  int    wait_limit;                     // cycles a ready head cell may wait for its take, 0 for none
+  int    held_limit;                     // cell buffers a port may hold, 0 for none
 
   int        frame_length [NUM_PORTS][MAX_FRAMES];
   logic [1:0] frame_kind  [NUM_PORTS][MAX_FRAMES];
@@ -108,6 +110,14 @@ module segmenter_tb;
 
   int errors;
   longint cycle;
+
+  // Slot waits, counted below
+  int cells_begun  [NUM_PORTS];
+  int cells_taken  [NUM_PORTS];
+  int head_wait    [NUM_PORTS];
+  int longest_wait [NUM_PORTS];
+  int most_held    [NUM_PORTS];
+  int waits_over;
 
   function automatic int last_cell_words(input int length);
     return ((length - 1) % 64) / 4 + 1;
@@ -322,6 +332,7 @@ module segmenter_tb;
             fail($sformatf("port %0d read with no word available", port));
           value = fifo_word[port][fifo_read[port] % FIFO_WORDS];
           note_read(port, fifo_read[port] % FIFO_WORDS);
+          if (fifo_offset[port][fifo_read[port] % FIFO_WORDS] % 64 == 0) cells_begun[port]++;
           fifo_read[port]++;
         end
         read_delay[port]   <= value;
@@ -548,6 +559,38 @@ module segmenter_tb;
     end
   end
 
+  // SLOT WAITS
+  // A head cell's wait counts the cycles in which cell_ready stays high
+  // before its take. The specification serves a port with a full cell
+  // within twelve slots, 24 cycles. A port holds a cell buffer from the read
+  // of the cell's first word until the take, and at line rate a port of
+  // 65-byte frames holds at most three of its four.
+  always @(posedge clk) begin
+    if (reset) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        head_wait[port]   = 0;
+        cells_begun[port] = 0;
+        cells_taken[port] = 0;
+      end
+    end else begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (take_valid && take_port == PORT_BITS'(port)) begin
+          cells_taken[port]++;
+          head_wait[port] = 0;
+        end else if (cell_ready[port]) begin
+          head_wait[port]++;
+          if (head_wait[port] > longest_wait[port]) longest_wait[port] = head_wait[port];
+          if (wait_limit != 0 && head_wait[port] == wait_limit + 1) begin
+            waits_over++;
+            fail($sformatf("port %0d: ready cell not taken within %0d cycles", port, wait_limit));
+          end
+        end
+        if (cells_begun[port] - cells_taken[port] > most_held[port])
+          most_held[port] = cells_begun[port] - cells_taken[port];
+      end
+    end
+  end
+
   // CORE RESETS
   // A core reset empties every receive FIFO and drops the frames on the wire
   // and any frame partly delivered, without an abort cell. One frame is
@@ -658,6 +701,8 @@ module segmenter_tb;
     reset_period         = 0;
     paced_frames         = 0;
     line_peak_limit      = 0;
+    wait_limit           = 24;
+    held_limit           = 0;
     for (int port = 0; port < NUM_PORTS; port++) begin
       port_active[port] = 1'b1;
       byte_rate[port]   = line_rate;
@@ -668,6 +713,19 @@ module segmenter_tb;
         frames_per_port = 2500;
         peak_limit      = 24;
         drain_limit     = 100;
+        held_limit      = 3;
+      end
+      // Receive clocks spread evenly from 100 ppm slow to 100 ppm fast, so
+      // that the ports' word phases drift against each other, with the core
+      // clock 100 ppm slow.
+      "offsets_65": begin
+        fixed_length    = 65;
+        frames_per_port = 2500;
+        peak_limit      = 24;
+        drain_limit     = 100;
+        held_limit      = 3;
+        for (int port = 0; port < NUM_PORTS; port++)
+          byte_rate[port] = 1.6 * (1.0 + (-100.0 + 200.0 * port / (NUM_PORTS - 1)) * 1.0e-6) / (1.0 - 100.0e-6);
       end
       "overspeed_65": begin
         fixed_length    = 65;
@@ -917,6 +975,9 @@ module segmenter_tb;
     if (second_step_total < minimum_second_steps)
       fail($sformatf("the second buffer step held %0d reads, at least %0d expected",
                      second_step_total, minimum_second_steps));
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (held_limit != 0 && most_held[port] > held_limit)
+        fail($sformatf("port %0d held %0d cell buffers, limit %0d", port, most_held[port], held_limit));
     if (full_resets < minimum_full_resets)
       fail($sformatf("only %0d core resets ended with a frame in every FIFO", full_resets));
     if (paced_frames != 0) begin
@@ -927,11 +988,24 @@ module segmenter_tb;
     $display("scenario %s: %0d cells, %0d abort cells, %0d same-port back-to-back, %0d core resets (%0d with a frame in every FIFO), %0d cycles, drained in %0d, %0d cut cells past the close",
              scenario, cells_seen, abort_cells, back_to_back, resets_done, full_resets, cycle, drain_cycles, past_close_cells);
     $display("  %0d reads held by the second buffer step", second_step_total);
+    begin
+      int wait_worst;
+      int held_worst;
+      wait_worst = 0;
+      held_worst = 0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (longest_wait[port] > wait_worst) wait_worst = longest_wait[port];
+        if (most_held[port] > held_worst) held_worst = most_held[port];
+      end
+      $display("  longest wait of a ready head cell %0d cycles (%0d slots), limit %0d, most cell buffers held %0d, limit %0d",
+               wait_worst, (wait_worst + 1) / 2, wait_limit, held_worst, held_limit);
+    end
     for (int port = 0; port < NUM_PORTS; port++)
       if (!port_active[port])
         continue;
       else if (paced_frames == 0)
-        $display("  port %0d peak FIFO level %0d words", port, peak_level[port]);
+        $display("  port %0d peak FIFO level %0d words, longest head wait %0d cycles, %0d buffers held", port,
+                 peak_level[port], longest_wait[port], most_held[port]);
       else
         $display("  port %0d peak FIFO level %0d words, %0d at line rate, %0d frame ends read past, patterns line %0d fast %0d single %0d idle %0d",
                  port, peak_level[port], line_peak[port], ends_in_flight[port], pace_count[port][PACE_LINE],

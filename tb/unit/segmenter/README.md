@@ -99,7 +99,7 @@ The clock monitor closes the FIFO eight cycles before the abort. Because the cou
 
 ## Testbench
 
-`segmenter_tb.sv` drives twelve FIFO models that put frames on the wire at their own byte rate, pack them into words and publish a frame's words from its 16th word on. Each model's count leaves out the reads of the current cycle, as the FIFO's registered count does. The testbench checks every cell against the frame it came from (bytes, sideband, zero tail, order), the announce spacing and beat timing, that a ready cell never waits through a free slot, that no FIFO is read empty or overflows, and the peak FIFO level. At line rate a lost slot would leave a backlog, so those scenarios also bound the peak level to 24 words and the drain after the last wire byte to 100 cycles. Receive clocks run 100 ppm fast against a core clock 100 ppm slow. An abort closes the FIFO model one to eight cycles before `rx_abort`, so that some aborts still find reads in flight, and a cut frame is checked only up to the bytes read before the close. A word read in the cycle of a one-cycle close arrives in the first abort cycle and is dropped, so the model counts it as unread.
+`segmenter_tb.sv` drives twelve FIFO models that put frames on the wire at their own byte rate, pack them into words and publish a frame's words from its 16th word on. Each model's count leaves out the reads of the current cycle, as the FIFO's registered count does. The testbench checks every cell against the frame it came from (bytes, sideband, zero tail, order), the announce spacing and beat timing, that a ready cell never waits through a free slot, that no FIFO is read empty or overflows, and the peak FIFO level. In every scenario a head cell may wait at most 24 cycles with `cell_ready` high before its take, the twelve slots within which the specification serves a port with a full cell. The 65-byte line-rate scenarios also count the cell buffers that each port holds, from the read of a cell's first word to its take, against the specification's three of four. At line rate a lost slot would leave a backlog, so those scenarios also bound the peak level to 24 words and the drain after the last wire byte to 100 cycles. Receive clocks run 100 ppm fast against a core clock 100 ppm slow. An abort closes the FIFO model one to eight cycles before `rx_abort`, so that some aborts still find reads in flight, and a cut frame is checked only up to the bytes read before the close. A word read in the cycle of a one-cycle close arrives in the first abort cycle and is dropped, so the model counts it as unread.
 
 The alignments scenario gives every port its own shuffle of one frame for each fill of the last cell (1 to 16 words, 1 to 4 bytes in the last word), frames of 64, 1,518 and 2,001 to 2,004 bytes, and random lengths, all back to back. Each port switches at random between bursts at line rate, bursts at 1.6 words per cycle (as fast as a FIFO publishes a backlog), single words 1 to 12 cycles apart and idle gaps of 200 to 2,000 cycles. The ports start in twelve different phases of a 12-cycle schedule. The seed is printed and `+seed=n` sets it. Besides the common checks, the scenario fails unless every port delivered every last-cell fill and frames of 16, 17, 24, 31, 32 and 33 words, published frame starts, later cell starts and frame ends in all twelve phases, and read past a frame end, and unless reads past a frame end were seen after last cells of 2 to 16 words. A one-word last cell is left out there, because admission may hold every read while the full cell before it waits for its slot.
 
@@ -114,6 +114,7 @@ After a core reset, the ports that still have frames to send are given one each,
 | Scenario | Traffic | Cells | Peak FIFO words (limit) | Drain cycles |
 |---|---|---|---|---|
 | line_rate_65 | 2,500 frames of 65 bytes per port, all ports, 90.4 % of the slots | 60,000 | 17 (24) | 77 |
+| offsets_65 | as above with the receive clocks spread from 100 ppm slow to 100 ppm fast, port by port | 60,000 | 17 (24) | 55 |
 | overspeed_65 | as above with the wire 8 % fast, 97.6 % of the slots | 60,000 | 17 (24) | 77 |
 | line_rate_64 | 2,500 frames of 64 bytes per port | 30,000 | 16 (24) | 54 |
 | line_rate_1518 | 120 frames of 1,518 bytes per port | 34,560 | 18 (24) | 41 |
@@ -125,9 +126,9 @@ After a core reset, the ports that still have frames to send are given one each,
 | alignments | 400 frames of 64 to 2,004 bytes per port under random fill patterns, then 850 frames of 65 bytes at line rate | 59,278 | 156 (512), 17 (24) at line rate | 37 |
 | second_step | 300 frames of 64 k + 1 to 64 k + 4 bytes per port, FCS and length errors, the first twelve at five times line rate, 63 reads held by the second buffer step | 10,803 | 316 (512) | 21 |
 
-The figures are from one run of each scenario with the default seed, with the group registers in; each drain is one cycle longer than without them, and core_reset delivers one cell fewer (33,072 before); which cell a reset now discards was not traced, and the scenario's checks pass. The core_reset peak comes from the frame preloaded during the reset, up to 501 words. Every scenario also passed at each of `+seed=1` to `+seed=20` (220 runs). The make targets run the default seed only.
+The offsets_65 row is from the commit that added the scenario, with the RTL of 50a50f4. There the longest wait of a head cell was 23 cycles on every port, each port held at most two cell buffers, and 127 cells followed a cell of their own port in the next slot, against none in line_rate_65, because the ports' word phases drift against each other. line_rate_65 also gave 23 cycles and two buffers. The other figures are from one run of each scenario with the default seed, with the group registers in; each drain is one cycle longer than without them, and core_reset delivers one cell fewer (33,072 before); which cell a reset now discards was not traced, and the scenario's checks pass. The core_reset peak comes from the frame preloaded during the reset, up to 501 words. Every scenario also passed at each of `+seed=1` to `+seed=20` (220 runs). With offsets_65 and the wait bound added, the twelve scenarios passed again at those seeds (240 runs), with head waits of at most 23 cycles and at most two buffers held in the two 65-byte line-rate scenarios. The make targets run the default seed only.
 
-Every check of the unit was seen to fail on a planted fault. The coverage checks of alignments judge the stimulus and were not. The count of second-step holds, the count of resets with a frame in every FIFO and the read check after a core reset were seen to fail once each in a planted copy of the tree (second_step without its fast frames, a reset period of 30,011 cycles, and `zero_used` set by reset), and these faults are not in `mutants.txt`. `make segmenter-mutants` plants each fault of `mutants.txt` in a copy of the RTL and expects the named scenarios to fail.
+Every check of the unit was seen to fail on a planted fault. The wait bound catches `arbiter_skips_next_port` (a round robin that passes over the port after the last one served), which every other check of line_rate_65, overspeed_65, line_rate_64, mixed and backlog lets through. The limit on held buffers was seen to fail only with the limit planted at one in a copy of the testbench, because no planted arbiter fault made a port hold more than three. A fixed-priority arbiter and one that serves port 11 only when no other port is ready both reached three, with head waits of 45 cycles. The coverage checks of alignments judge the stimulus and were not. The count of second-step holds, the count of resets with a frame in every FIFO and the read check after a core reset were seen to fail once each in a planted copy of the tree (second_step without its fast frames, a reset period of 30,011 cycles, and `zero_used` set by reset), and these faults are not in `mutants.txt`. `make segmenter-mutants` plants each fault of `mutants.txt` in a copy of the RTL and expects the named scenarios to fail.
 
 ## Out-of-context results
 
