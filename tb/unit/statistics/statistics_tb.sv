@@ -497,8 +497,8 @@ module statistics_tb;
   endtask
 
   // RESET IN TRAFFIC
-  // A core reset lands among frame events every second cycle while the MAC
-  // counters move. Every counter must then hold exactly what happened after
+  // A core reset lands among frame events every second or third cycle while
+  // the MAC counters move. Every counter must then hold exactly what happened after
   // the reset, with each MAC counter counted from the first value that the
   // core samples after it.
   localparam int MAC_COUNTERS = 5;
@@ -556,15 +556,17 @@ module statistics_tb;
     if (register_done) fail($sformatf("second done for access to %h", address));
   endtask
 
-  // The reset is asserted zero to two cycles after the last event, so that
-  // an event is still in the pipeline or is sampled with the reset itself.
-  // Reads in the first cycle after the reset and in the first cycle after
-  // initialisation must find every counter cleared. The bridge answers not
+  // The reset follows the last counted event by one to five cycles, while
+  // its updates are still in the bank pipelines. Events and ECC pulses go on
+  // during the reset and must not be counted. Reads in the first cycle after
+  // the reset and in the first cycle after initialisation must find every
+  // counter cleared. The bridge answers not
   // ready while the core initialises, so the decoder's 96-cycle answer is
   // not required of the first read, which may wait for the 128-cycle clear.
   task automatic reset_among_events(input int port, input bit freeze_at_release);
     logic [31:0] value;
     int          waited;
+    ecc_run   = 1'b1;
     events_on = 1'b1;
     fork
       event_traffic();
@@ -574,15 +576,16 @@ module statistics_tb;
       end
     join
     repeat ($urandom_range(0, 2)) @(negedge clk);
-    ecc_run = 1'b0;
-    reset   = 1'b1;
+    reset = 1'b1;
     reset_started     = cycle;
     last_event_before = previous_event_cycle;
     clear_model();
     forget_steps();
-    repeat ($urandom_range(1, 9)) @(negedge clk);
+    events_in_reset(2 * $urandom_range(1, 5));
     snapshot_steps(before_release);
-    repeat (3) @(negedge clk);
+    events_in_reset(2);
+    @(negedge clk);
+    frame_event_valid = 1'b0;
 
     // First cycle after the reset
     reset = 1'b0;
@@ -591,7 +594,6 @@ module statistics_tb;
       source_run   = '0;
       transmit_run = 1'b0;
     end
-    ecc_run = 1'b1;
     access_now(counter_address(port, RX_FRAMES), 128 + 96, value, waited);
     first_read_wait = waited;
     if (value !== 32'd0)
@@ -606,6 +608,16 @@ module statistics_tb;
     access_now(counter_address(port, RX_FRAMES) + 16'd4, 96, value, waited);
     if (value !== 32'd0)
       fail($sformatf("RX_FRAMES of port %0d has high word %0d after initialisation", port, value));
+  endtask
+
+  // Events every second cycle that the model does not take, for the cycles
+  // of a reset.
+  task automatic events_in_reset(input int cycles);
+    for (int index = 0; index < cycles; index++) begin
+      frame_event_valid = index % 2 == 0;
+      frame_event       = random_event($urandom_range(0, NUM_PORTS - 1));
+      @(negedge clk);
+    end
   endtask
 
   // Events and MAC counters resume together and stop before the check.

@@ -81,4 +81,4 @@ In reset_in_traffic the MAC counters move in a different way around each of the 
 - They move during the reset and stand still from its release until two sweep rounds after the clear, then move again. Every counter must be exact.
 - They stand still at nonzero values from before the reset until two sweep rounds after the clear. Every counter must be exact.
 
-In each case a read is requested in the first cycle after the reset and another in the first cycle after `init_done` rises, and both must return zero. The first read waits for the clear and was answered 133 cycles after its request at the default seed on the RTL of 50a50f4. The decoder's 96-cycle answer is not required of it. ECC pulses stop during the reset and count again from its release, and TX_LIMITED counts the events after the clear. The scenario was seen to fail on three planted faults (`starting_point_after_reset`, `first_visit_not_rearmed`, `read_before_clear` in `mutants.txt`). `make -f rtl/core/stats.mk stats-mutants` plants each fault of `mutants.txt` in a copy under `build/stats/mutants` and fails unless the named tests catch it.
+In each case a read is requested in the first cycle after the reset and another in the first cycle after `init_done` rises, and both must return zero. The first read waits for the clear and was answered 133 cycles after its request at the default seed on the RTL of 50a50f4. The decoder's 96-cycle answer is not required of it. Frame events every second cycle and ECC pulses go on during the reset and must not be counted, and TX_LIMITED counts the events after the clear. The scenario was seen to fail on three planted faults (`starting_point_after_reset`, `first_visit_not_rearmed`, `read_before_clear` in `mutants.txt`). `make -f rtl/core/stats.mk stats-mutants` plants each fault of `mutants.txt` in a copy under `build/stats/mutants` and fails unless the named tests catch it.
