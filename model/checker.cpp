@@ -731,8 +731,14 @@ bool Checker::end_cut_frame(int port, const std::vector<uint8_t>& bytes, int tx_
 
   if (!cut.core) {
     auto& counters = counters_[size_t(port)];
+    // The MAC counts a frame as sent when it loads the last byte into its
+    // output register, so a reset in that byte time loses the byte at the
+    // pins after the frame was counted in TX_FRAMES.
+    bool last_byte_only = truncated && !tx_error && bytes.size() + 1 == sent.size();
     if (whole) {
       counters[TX_FRAMES].add(1);
+    } else if (last_byte_only) {
+      counters[TX_FRAMES].high += 1;
     } else {
       counters[TX_ERRORS].low += 1;
     }

@@ -1034,7 +1034,7 @@ void spi_during_core_reset(Plan& plan, Scenario&) {
   plan.write(at, REG_SOFT_RESET, 1);
   plan.expect(at + 1000, REG_FREE_CELLS, 0);
   plan.act(at + 2000, ACTION_SPI_WRITE, 1, REG_PORT_PCP_MAP, 0);  // answered not ready, no effect
-  plan.expect(at + 3000, 0x0000, 0x53570C01);
+  plan.expect(at + 3000, REG_DEVICE_ID, DEVICE_ID_VALUE);
   plan.write(at + 4000, REG_SOFT_RESET, 0);
   plan.expect(at + 4000 + 100 * MICROSECOND_BYTES, REG_PORT_PCP_MAP, 0xFA50);
   plan.read(at + 4000 + 100 * MICROSECOND_BYTES, REG_ADDRESS_COUNT);
@@ -1048,7 +1048,7 @@ void spi_during_pll_unlock(Plan& plan, Scenario&) {
   long at = start + 5 * MICROSECOND_BYTES;
   plan.act(at, ACTION_PLL_UNLOCK, 0, 0, 50000);
   plan.expect(at + 500, REG_FREE_CELLS, 0);
-  plan.expect(at + 1000, 0x0000, 0x53570C01);
+  plan.expect(at + 1000, REG_DEVICE_ID, DEVICE_ID_VALUE);
   plan.act(at + 1100, ACTION_SPI_AT_CORE_RESET_END, 0, REG_FREE_CELLS, 0);
   plan.read(at + 200 * MICROSECOND_BYTES, REG_FREE_CELLS);
   long again = at + 300 * MICROSECOND_BYTES;

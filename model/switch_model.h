@@ -371,6 +371,8 @@ struct GeneratedFrame {
 void classify_frame(GeneratedFrame& frame);  // status and erasure as the MAC ends the frame
 
 // REGISTERS
+constexpr int REG_DEVICE_ID = 0x0000;
+constexpr uint32_t DEVICE_ID_VALUE = 0x53570C10;  // release 1.0
 constexpr int REG_SOFT_RESET = 0x0008;
 constexpr int REG_IRQ_STATUS = 0x000C;
 constexpr int REG_IRQ_ENABLE = 0x0010;
