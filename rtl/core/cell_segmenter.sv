@@ -334,8 +334,8 @@ module cell_segmenter
     end
 
     // Ready flag
-    // The arbiter's pick starts from this flop rather than from the occupied
-    // bit of the head buffer, which takes two levels of logic.
+    // The arbiter copies this flop for its pick rather than the occupied bit
+    // of the head buffer, which takes two levels of logic.
     logic [2:0] waiting_sum;
 
     assign waiting_sum = waiting + 3'(completing_late) + 3'(parked_done_late);
@@ -420,6 +420,8 @@ module cell_segmenter
       end
       if (!reset && ready !== occupied[head_buffer])
         $error("cell_segmenter: port %0d ready flag differs from the head buffer", port);
+      if (!reset && taken && !ready)
+        $error("cell_segmenter: port %0d taken with no complete cell", port);
     end
 `endif
   end

@@ -25,27 +25,53 @@ module port_arbiter
   localparam int DATA_STAGES       = ANNOUNCE_LEAD + 1 - SEGMENTER_LATENCY;
   localparam int TAG_STAGES        = ANNOUNCE_LEAD - 1;
 
-  // ROUND ROBIN
-  logic                     slot_busy;           // took a cell last cycle
-  logic [PORT_BITS-1:0]     last_port;
+  // READY COPY
+  // The ready flags are registered before the pick, because each port's flag
+  // is placed with its own logic near its receive FIFO. A pick comes at least
+  // two cycles after the one before and its take reaches the segmenter in the
+  // same cycle, so the copy already leaves out every cell taken so far. The
+  // mask of the ports after the last one served does not change between a
+  // take and the next possible pick, so it is applied ahead of the copy.
+  logic [NUM_PORTS-1:0]     ready_seen;
+  logic [NUM_PORTS-1:0]     ready_later;         // ready_seen of the ports after the last one served
   logic [NUM_PORTS-1:0]     later_ports;
-  logic [PORT_BITS-1:0]     pick;
-  logic                     pick_found;
+
+  always_ff @(posedge clk) begin
+    ready_seen  <= reset ? '0 : cell_ready;
+    ready_later <= reset ? '0 : cell_ready & later_ports;
+  end
+
+  // ROUND ROBIN
+  // The pick is put together from groups of four ports, because a plain
+  // priority loop over the twelve flags maps to a chain of eight LUTs.
+  localparam int PICK_GROUPS = NUM_PORTS / 4;
+
+  logic                           slot_busy;     // took a cell last cycle
+  logic [PORT_BITS-1:0]           pick;
+  logic                           pick_found;
+  logic [PICK_GROUPS-1:0]         later_any;     // group holds a flagged port
+  logic [PICK_GROUPS-1:0]         seen_any;
+  logic [PICK_GROUPS-1:0][1:0]    later_first;   // lowest flagged member
+  logic [PICK_GROUPS-1:0][1:0]    seen_first;
+
+  // The fourth member is the one left when the lower three are clear
+  function automatic logic [1:0] first_member(input logic [2:0] lower);
+    return lower[0] ? 2'd0 : lower[1] ? 2'd1 : lower[2] ? 2'd2 : 2'd3;
+  endfunction
 
   always_comb begin
-    for (int port = 0; port < NUM_PORTS; port++)
-      later_ports[port] = PORT_BITS'(port) > last_port;
+    for (int group = 0; group < PICK_GROUPS; group++) begin
+      later_any[group]   = |ready_later[4*group +: 4];
+      seen_any[group]    = |ready_seen[4*group +: 4];
+      later_first[group] = first_member(ready_later[4*group +: 3]);
+      seen_first[group]  = first_member(ready_seen[4*group +: 3]);
+    end
 
+    pick_found = |seen_any;
     pick       = '0;
-    pick_found = 1'b0;
-    for (int port = NUM_PORTS - 1; port >= 0; port--)
-      if (cell_ready[port]) begin
-        pick       = PORT_BITS'(port);
-        pick_found = 1'b1;
-      end
-    for (int port = NUM_PORTS - 1; port >= 0; port--)
-      if (cell_ready[port] && later_ports[port])
-        pick = PORT_BITS'(port);
+    for (int group = PICK_GROUPS - 1; group >= 0; group--)
+      if (|later_any ? later_any[group] : seen_any[group])
+        pick = PORT_BITS'(4 * group) + PORT_BITS'(|later_any ? later_first[group] : seen_first[group]);
   end
 
   assign take_valid = pick_found & ~slot_busy & ~reset;
@@ -54,12 +80,14 @@ module port_arbiter
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_busy      <= 1'b0;
-      last_port      <= PORT_BITS'(NUM_PORTS - 1);
+      later_ports    <= '0;
       announce_valid <= 1'b0;
     end else begin
       slot_busy      <= take_valid;
       announce_valid <= take_valid;
-      if (take_valid) last_port <= pick;
+      if (take_valid)
+        for (int port = 0; port < NUM_PORTS; port++)
+          later_ports[port] <= PORT_BITS'(port) > pick;
     end
     announce_port <= pick;
   end

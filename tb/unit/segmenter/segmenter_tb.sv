@@ -408,6 +408,7 @@ module segmenter_tb;
   int          back_to_back;
   int          last_port_announced;
   bit          slot_owed;
+  bit          ready_before;                 // a flag of cell_ready the cycle before
 
   // DELIVERY COVERAGE
   bit [3:0] fills_seen    [NUM_PORTS][16];   // last-cell words by last-word bytes
@@ -509,9 +510,10 @@ module segmenter_tb;
 
   always @(posedge clk) begin
     if (!reset) begin
-      // Work conservation: a ready cell is taken unless a slot is in use
+      // Work conservation: a cell flagged ready is announced two cycles
+      // later unless a slot is in use, because the arbiter registers the flags
       if (slot_owed && !announce_valid) fail("ready cell left waiting in a free slot");
-      slot_owed = (|cell_ready) && !announce_valid;
+      slot_owed = ready_before && !announce_valid;
 
       if (announce_valid) begin
         if (cycle - last_announce < 2) fail("announces closer than two cycles");
@@ -546,6 +548,7 @@ module segmenter_tb;
         void'(beat_port.pop_front());
       end
     end
+    ready_before = |cell_ready && !reset;
   end
 
   // CORE RESETS

@@ -74,7 +74,7 @@ The second step holds a read only when two cells of the port wait, a full cell c
 | t + 4 | beat 0 (`stream_tag.second` = 0, bytes 0 to 31) |
 | t + 5 | beat 1 (bytes 32 to 63) |
 
-An announce may come in any cycle at least two cycles after the previous one. The arbiter serves the first ready port after the last one served, so the same port follows itself only when no other port is ready. While `reset` is high no FIFO word is read and no cell is taken. The first cycle after reset decides the reads, and the requests leave in the second.
+An announce may come in any cycle at least two cycles after the previous one. The arbiter registers `cell_ready` and serves the first port flagged in the cycle before the take, counting from the port after the last one served, so the same port follows itself only when no other port is ready. A cell is therefore taken one cycle after its flag rises at the earliest. While `reset` is high no FIFO word is read and no cell is taken. The first cycle after reset decides the reads, and the requests leave in the second.
 
 ## Lost-clock abort
 
