@@ -88,7 +88,7 @@ SEGMENTER_TESTS := line_rate_65 overspeed_65 line_rate_64 line_rate_1518 mixed b
                    alignments second_step
 SEGMENTER_OOC   := $(SEGMENTER_BUILD)/ooc/grade$(SPEED)-seed$(SEED)
 
-.PHONY: segmenter-test segmenter-mutants segmenter-timing
+.PHONY: segmenter-test segmenter-mutants segmenter-timing segmenter-seeds
 
 $(SEGMENTER_BUILD)/obj/segmenter_tb: $(SEGMENTER_RTL) tb/unit/segmenter/segmenter_tb.sv
 	@mkdir -p $(SEGMENTER_BUILD)
@@ -112,6 +112,34 @@ segmenter-timing: $(SEGMENTER_RTL) tb/unit/segmenter/segmenter_ooc.sv
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --seed $(SEED) --out-of-context --placer static --freq 104 \
 	  --json $(SEGMENTER_OOC)/segmenter.json --report $(SEGMENTER_OOC)/report.json --log $(SEGMENTER_OOC)/pnr.log
 	grep "Max frequency for clock" $(SEGMENTER_OOC)/pnr.log | tail -1
+
+# The same placement on grade 7 seeds 1 to 3 and grade 8 seeds 1 and 2, all
+# from one netlist and one thread each, so that make -j3 keeps to three cores.
+# Each run must meet 104 MHz, and a run that ends without a figure or with an
+# error fails.
+SEGMENTER_SEEDS_BUILD := $(SEGMENTER_BUILD)/seeds
+SEGMENTER_RUNS        := grade7-seed1 grade7-seed2 grade7-seed3 grade8-seed1 grade8-seed2
+
+$(SEGMENTER_SEEDS_BUILD)/segmenter.json: $(SEGMENTER_RTL) tb/unit/segmenter/segmenter_ooc.sv
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang $^ --top segmenter_ooc; \
+	  synth_ecp5 -nowidelut -top segmenter_ooc -json $@; stat"
+
+$(SEGMENTER_SEEDS_BUILD)/%/status: $(SEGMENTER_SEEDS_BUILD)/segmenter.json
+	mkdir -p $(@D)
+	rm -f $(@D)/pnr.log $(@D)/report.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed $(patsubst grade%,%,$(firstword $(subst -, ,$*))) \
+	  --seed $(patsubst seed%,%,$(lastword $(subst -, ,$*))) --out-of-context --placer static --freq 104 \
+	  --threads 1 --json $< --report $(@D)/report.json --log $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $@
+
+segmenter-seeds: $(foreach run,$(SEGMENTER_RUNS),$(SEGMENTER_SEEDS_BUILD)/$(run)/status)
+	@failed=0; for run in $(SEGMENTER_RUNS); do \
+	  figure=$$(grep "Max frequency for clock" $(SEGMENTER_SEEDS_BUILD)/$$run/pnr.log 2>/dev/null | tail -1); \
+	  echo "$$run: exit $$(cat $(SEGMENTER_SEEDS_BUILD)/$$run/status), $${figure:-no figure}"; \
+	  if [ "$$(cat $(SEGMENTER_SEEDS_BUILD)/$$run/status)" != 0 ] || ! echo "$$figure" | grep -q "PASS at 104.00 MHz"; then \
+	    failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$failed of $(words $(SEGMENTER_RUNS)) runs missed 104 MHz"; test $$failed -eq 0
 
 # PINS
 lpf-check:
