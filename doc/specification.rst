@@ -110,10 +110,10 @@ is stored is 2,004 bytes (an over-length frame keeps one word past 2,000 bytes),
 port's words into its block RAM lanes in eight of every twelve core cycles, so a
 port reads up to 52.1 M words/s against 31.25 M words/s arriving, its four cell
 buffers per port are emptied by the arbiter, and a port with a full cell is served
-within twelve slots (307 ns) while the next cell takes 512 ns to arrive. The MAC
-keeps one word of room in reserve. A FIFO that fills all the same ends a published
-frame with an FCS-error word and erases an unpublished one, and the rest of the
-frame is skipped.
+within twelve slots and one cycle (320 ns) while the next cell takes 512 ns to
+arrive. The MAC keeps one word of room in reserve. A FIFO that fills all the same
+ends a published frame with an FCS-error word and erases an unpublished one, and
+the rest of the frame is skipped.
 
 Lane L is written in cycle t by port (t - L) mod 12, so each port owns the eight
 lanes in eight consecutive cycles of every twelve. Word k of a cell goes to lane
@@ -133,8 +133,8 @@ A cell is marked complete a cycle after its last word arrives or, for a parked w
 leaves the parking register, so that no cell is read before its last word is written.
 
 A 65-byte frame completes two cells 32 ns apart. The second waits up to 24 slots
-(614 ns) for its turn, while the next frame's first cell needs 672 ns to fill, so a
-port holds at most three of its four cell buffers.
+and one cycle (627 ns) for its turn, while the next frame's first cell needs 672 ns
+to fill, so a port holds at most three of its four cell buffers.
 
 The cell buffer is eight DP16KD wide and six deep. Each 64-bit quarter of a beat
 carries its own SECDED code of 8 check bits. A single-bit error is corrected on the
@@ -445,6 +445,24 @@ the second bytes 32 to 63, byte k of a beat in bits 8k+7:8k, and bytes past the
 cell's count are zero. A cell of the same port may follow in the very next slot. An
 abort is a cell with no bytes, ``last_cell`` set and the aborted status, and uses
 one slot. A frame's length is 64 x (cells - 1) plus the bytes of its last cell.
+
+The arbiter serves the ports round robin, from the port after the last one served,
+and takes at most one cell every two cycles. The segmenter's ready flag of each port
+is placed with that port's logic, which follows its receive FIFO around the die. The
+arbiter therefore registers the twelve flags and picks from the copy, so that no
+route across the die shares a cycle with the round robin. A flag reaches a pick one
+cycle after it is set. The extra cycle is safe for three reasons:
+
+- A take reaches the segmenter in the cycle of its pick, and the taken port's flag
+  is updated at the end of that cycle and copied at the end of the next. The next
+  pick can come no earlier than that, so its copy already leaves out the taken cell.
+  No cell is taken twice, and a port whose second cell waits can still follow
+  itself in the very next slot.
+- A cell is taken in every cycle in which the slot is free and a copied flag is
+  set. The register delays a cell by one cycle but costs no slot, so 65-byte frames
+  on all twelve ports still use 90.4 % of the slots.
+- The longest wait of a cell grows by one cycle (12.8 ns), which the figures of
+  section Buffers and FIFOs include.
 
 The sideband ``cell_tag_t`` goes with each beat:
 
