@@ -448,7 +448,7 @@ one slot. A frame's length is 64 x (cells - 1) plus the bytes of its last cell.
 
 The arbiter serves the ports round robin, from the port after the last one served,
 and takes at most one cell every two cycles. The segmenter's ready flag of each port
-is placed with that port's logic, which follows its receive FIFO around the die. The
+can be placed with that port's logic, near its receive FIFO on one side of the die. The
 arbiter therefore registers the twelve flags and picks from the copy, so that no
 route across the die shares a cycle with the round robin. A flag reaches a pick one
 cycle after it is set. The extra cycle is safe for three reasons:

@@ -26,8 +26,8 @@ module port_arbiter
   localparam int TAG_STAGES        = ANNOUNCE_LEAD - 1;
 
   // READY COPY
-  // The ready flags are registered before the pick, because each port's flag
-  // is placed with its own logic near its receive FIFO. A pick comes at least
+  // The ready flags are registered before the pick, because a port's flag can
+  // be placed far away with the logic of its receive FIFO. A pick comes at least
   // two cycles after the one before and its take reaches the segmenter in the
   // same cycle, so the copy already leaves out every cell taken so far. The
   // mask of the ports after the last one served does not change between a
