@@ -45,17 +45,25 @@ module buffer_free_list #(
   logic [ADDRESS_BITS-1:0] write_pointer;
   logic [ADDRESS_BITS-1:0] read_pointer;
   logic [ADDRESS_BITS:0]   stored;
-  logic                    read_pending;
+  logic                    read_pending;   // word at the RAM output
+  logic                    read_landed;    // word in read_word
   logic [1:0]              held;
   logic [2:0][WIDTH-1:0]   held_value;
   logic [WIDTH-1:0]        read_data;
+  logic [WIDTH-1:0]        read_word;
+  logic                    room;
   logic                    issue_read;
   logic                    bypass;
 
-  // Entries go straight into the prefetch while the RAM is empty, so an index
-  // freed into an empty list can be allocated two cycles later.
-  assign issue_read = (stored != 0) && (2'(held) + 2'(read_pending) <= 2'd1);
-  assign bypass     = write && (stored == 0) && (2'(held) + 2'(read_pending) <= 2'd1);
+  // The RAM output is registered before the prefetch select, because the
+  // RAM can be placed far from it and its clock-to-out is long. With two
+  // reads on the way the prefetch still refills between pops, which come at
+  // most every second cycle. Entries go straight into the prefetch while
+  // nothing is stored or on its way, so an index freed into an empty list
+  // can be allocated two cycles later.
+  assign room       = 3'(held) + 3'(read_pending) + 3'(read_landed) <= 3'd2;
+  assign issue_read = stored != 0 && room;
+  assign bypass     = write && stored == 0 && !read_pending && room;
 
   // A read and a write meet on one word only when the RAM holds DEPTH
   // entries, and no list holds more than ENTRIES (at most DEPTH) indices, so
@@ -70,6 +78,8 @@ module buffer_free_list #(
     .read_data
   );
 
+  always_ff @(posedge clk) read_word <= read_data;
+
   // PREFETCH
   logic [1:0]            held_after_pop;
   logic [2:0][WIDTH-1:0] shifted;
@@ -81,8 +91,8 @@ module buffer_free_list #(
     held_after_pop = held - 2'(pop);
     next_value     = shifted;
     next_held      = held_after_pop;
-    if (read_pending) begin
-      next_value[next_held] = read_data;
+    if (read_landed) begin
+      next_value[next_held] = read_word;
       next_held             = next_held + 1'b1;
     end
     if (bypass) begin
@@ -97,6 +107,7 @@ module buffer_free_list #(
       read_pointer  <= '0;
       stored        <= '0;
       read_pending  <= 1'b0;
+      read_landed   <= 1'b0;
       held          <= '0;
       count         <= '0;
     end else begin
@@ -104,6 +115,7 @@ module buffer_free_list #(
       if (issue_read) read_pointer <= read_pointer + 1'b1;
       stored       <= stored + (ADDRESS_BITS+1)'(write && !bypass) - (ADDRESS_BITS+1)'(issue_read);
       read_pending <= issue_read;
+      read_landed  <= read_pending;
       held         <= next_held;
       if (write && !pop)      count <= count + 1'b1;
       else if (pop && !write) count <= count - 1'b1;
@@ -120,6 +132,8 @@ module buffer_free_list #(
   always @(posedge clk) begin
     if (!reset && !filling && push && !pop && count == (WIDTH+1)'(ENTRIES))
       $error("buffer_free_list: push into a list that holds all %0d indices", ENTRIES);
+    if (!reset && pop && held == 0)
+      $error("buffer_free_list: pop of an empty prefetch with %0d indices held", count);
   end
 `endif
 

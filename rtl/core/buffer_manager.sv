@@ -452,7 +452,9 @@ module buffer_manager
   // DECISION STAGE 1
   // Only the queue limit waits for the compares. The other outcomes are
   // settled in stage 0, so each flag that leaves this stage is the OR of the
-  // kept ports and at most two other inputs.
+  // kept ports and at most two other inputs. The kept ports themselves are
+  // registered without that OR, because a frame that keeps none is queued
+  // nowhere and its mask is zero either way.
   logic [NUM_PORTS-1:0] wanted;
   logic [NUM_PORTS-1:0] kept;
   logic                 any_kept;
@@ -505,7 +507,7 @@ module buffer_manager
     end else begin
       d2_valid  <= d1_valid;
       d2_queued <= queued;
-      d2_kept   <= queued ? kept : '0;
+      d2_kept   <= limit_applies ? kept : '0;
       d2_drop   <= d1_droppable && !queued;
     end
     d2_kind       <= kind;
@@ -664,10 +666,12 @@ module buffer_manager
     consume_word <= ready_word;
   end
 
+  // Copy reads are issued in phase 0 only, so the write stage is empty
+  // whenever the consume stage holds a read, and the consume stage needs no
+  // compare against the write. A write to the same cell two slots earlier has
+  // reached the slot by forwarding.
   always_comb begin
-    if (write_valid && write_cell == count_consume.cell_number) entry_count = write_word.count;
-    else if (count_consume.forwarded)                   entry_count = count_consume.forward_count;
-    else                                                entry_count = consume_word.count;
+    entry_count = count_consume.forwarded ? count_consume.forward_count : consume_word.count;
     incremented = entry_count + 1'b1;
     last_copy   = incremented == count_consume.destinations;
   end
@@ -836,6 +840,9 @@ module buffer_manager
   always @(posedge clk) begin
     if (!reset && slot_phase && link_read && link_write && link_read_cell == link_write_cell)
       $error("buffer_manager: walk read of cell %0d meets its link write", link_read_cell);
+    if (!reset && write_valid && count_consume.valid)
+      $error("buffer_manager: count of cell %0d consumed beside the write of cell %0d",
+             count_consume.cell_number, write_cell);
     copy_returned      <= !reset && !slot_phase && copy_valid;
     copy_returned_cell <= copy_cell;
     if (copy_returned

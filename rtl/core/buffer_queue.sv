@@ -61,17 +61,23 @@ module buffer_queue #(
     logic [ADDRESS_BITS-1:0] write_pointer;
     logic [ADDRESS_BITS-1:0] read_pointer;
     logic [ADDRESS_BITS:0]   stored;       // in the RAM, not yet read
-    logic                    read_pending;
+    logic                    read_pending; // word at the RAM output
+    logic                    read_landed;  // word in read_word
     logic [1:0]              held;
     logic [2:0][WIDTH-1:0]   held_value;
     logic [WIDTH-1:0]        read_data;
+    logic [WIDTH-1:0]        read_word;
+    logic                    room;
     logic                    issue_read;
     logic                    bypass;
 
-    // A push into an empty RAM goes straight into the prefetch, so the queue
-    // answers as early as the distributed one.
-    assign issue_read = (stored != 0) && (2'(held) + 2'(read_pending) <= 2'd1);
-    assign bypass     = write && (stored == 0) && (2'(held) + 2'(read_pending) <= 2'd1);
+    // The RAM output is registered before the prefetch select, as in the free
+    // list. A push into an empty queue goes straight into the prefetch, so the
+    // queue answers as early as the distributed one. It waits for a read that
+    // is still at the RAM output, to keep the order.
+    assign room       = 3'(held) + 3'(read_pending) + 3'(read_landed) <= 3'd2;
+    assign issue_read = stored != 0 && room;
+    assign bypass     = write && stored == 0 && !read_pending && room;
 
     // A read and a write meet on one word only when the RAM holds DEPTH
     // entries, and then the queue is full and takes no write. The RAM is
@@ -86,6 +92,8 @@ module buffer_queue #(
       .read_data
     );
 
+    always_ff @(posedge clk) read_word <= read_data;
+
     // PREFETCH
     logic                  take;
     logic [2:0][WIDTH-1:0] next_value;
@@ -96,8 +104,8 @@ module buffer_queue #(
     always_comb begin
       next_value = take ? {held_value[2], held_value[2:1]} : held_value;
       next_held  = held - 2'(take);
-      if (read_pending) begin
-        next_value[next_held] = read_data;
+      if (read_landed) begin
+        next_value[next_held] = read_word;
         next_held             = next_held + 1'b1;
       end
       if (bypass) begin
@@ -112,12 +120,14 @@ module buffer_queue #(
         read_pointer  <= '0;
         stored        <= '0;
         read_pending  <= 1'b0;
+        read_landed   <= 1'b0;
         held          <= '0;
       end else begin
         if (write && !bypass) write_pointer <= write_pointer + 1'b1;
         if (issue_read) read_pointer <= read_pointer + 1'b1;
         stored       <= stored + (ADDRESS_BITS+1)'(write && !bypass) - (ADDRESS_BITS+1)'(issue_read);
         read_pending <= issue_read;
+        read_landed  <= read_pending;
         held         <= next_held;
       end
     end

@@ -161,6 +161,7 @@ module egress_queues
     logic [FRAME_BITS-1:0]                     next_frame;
     logic [FRAME_BITS-1:0]                     next_read;
     logic [1:0]                                top;
+    logic [COUNT_BITS-1:0]                     queued;  // frames in all four queues
 
     assign joined  = link_valid && link_destinations[port];
     assign leaving = pick_ports[port] && pick_new;
@@ -233,9 +234,28 @@ module egress_queues
     always_ff @(posedge clk) begin
       top_priority[port] <= top;
       top_head[port]     <= head[top];
-      if (reset) queue_ready[port] <= 1'b0;
-      else       queue_ready[port] <= count != '0;
     end
+
+    // READY FLAG
+    // The scheduler registers queue_ready again before its grant, so the flag
+    // is worked out a cycle ahead: it is set while the queues are not empty
+    // in the next cycle, after this cycle's link and dequeue.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        queued            <= '0;
+        queue_ready[port] <= 1'b0;
+      end else begin
+        queued            <= queued + COUNT_BITS'(joined) - COUNT_BITS'(leaving);
+        queue_ready[port] <= joined || (queued != 0 && !(leaving && queued == COUNT_BITS'(1)));
+      end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (!reset && queue_ready[port] != (count != '0))
+        $error("egress_queues: port %0d ready flag %0b with counts %p", port, queue_ready[port], count);
+    end
+`endif
   end
 
   // THRESHOLD COUNTS

@@ -62,6 +62,17 @@ module egress_scheduler
     end
   end
 
+  // QUEUE STATE
+  // Each port's queue logic can be placed far from here, so its ready flag is
+  // registered before the grant. The queues give the flag a cycle ahead, and
+  // this copy shows the queues as they are in the present cycle.
+  logic [NUM_PORTS-1:0] frames_waiting;
+
+  always_ff @(posedge clk) begin
+    if (reset) frames_waiting <= '0;
+    else       frames_waiting <= queue_ready;
+  end
+
   // PORT STATE
   logic [NUM_PORTS-1:0][2:0]             credit;
   logic [NUM_PORTS-1:0][2:0]             drained_seen;
@@ -111,7 +122,7 @@ module egress_scheduler
     for (int port = 0; port < NUM_PORTS; port++) begin
       continuing[port] = busy[port] && credit[port] != 0 && !blocked[port];
       // A closed FIFO starts no frame, so frames queued during a transmit reset stay queued.
-      starting[port]   = !busy[port] && queue_ready[port] && credit[port] != 0 && !blocked[port]
+      starting[port]   = !busy[port] && frames_waiting[port] && credit[port] != 0 && !blocked[port]
                       && fifo_open[port];
     end
     upper_continuing = continuing & above_last;
@@ -201,13 +212,12 @@ module egress_scheduler
 
   // CELL SELECT, in the second cycle after the pick
   // A port picked in consecutive slots needs the next cell of the previous
-  // pick, which is still at the link RAM output.
+  // pick, which is returned from the link RAM only at the end of the select.
   logic                  op_valid;
   logic [PORT_BITS-1:0]  op_port;
   logic [CELL_BITS-1:0]  op_cell;
   logic                  op_from_copy;
   logic [CELL_BITS-1:0]  op_head_cell;
-  logic [CELL_BITS-1:0]  op_copy_cell;
   logic [CELL_BITS-1:0]  op_held_cell;
   logic                  op_first;
   logic                  op_last;
@@ -228,23 +238,44 @@ module egress_scheduler
   assign descriptor_last_bytes = dequeue_last_bytes;
   assign descriptor_last       = dequeue_single;
 
-  // Both block RAM outputs arrive late in the select cycle, so each candidate
-  // cell is registered as it is and the choice is made after the registers.
-  // The choice and the held next cell are taken in the cycle before, when
-  // the pick and the previous cell select are already settled.
+  // RETURNED NEXT CELL
+  // The link RAM can be placed far off and its output is late, so the next
+  // cell of each copy read is registered once here, at the end of the op's
+  // phase 1 cycle, and held through the next op. Only this copy is used below.
+  logic                 returned_valid;
+  logic [PORT_BITS-1:0] returned_port;
+  logic [CELL_BITS-1:0] returned_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) returned_valid <= 1'b0;
+    else       returned_valid <= op_valid && slot_phase;
+    if (op_valid && slot_phase) begin
+      returned_port <= op_port;
+      returned_next <= copy_next_cell;
+    end
+  end
+
+  // The descriptor RAM output arrives late in the select cycle, so each
+  // candidate cell is registered as it is and the choice is made after the
+  // registers. The choice and the held next cell are taken in the cycle
+  // before, when the pick and the previous cell select are already settled.
+  // The port's next cell is written from the returned copy in that same
+  // cycle, so a port picked two slots after its last cell takes the copy.
+  // A port picked in consecutive slots reads the copy while its op runs.
   logic                 choose_copy;
   logic [CELL_BITS-1:0] held_next_cell;
 
   always_ff @(posedge clk) begin
     if (!slot_phase) begin
       choose_copy    <= op_valid && op_port == pick_port;
-      held_next_cell <= next_cell[pick_port];
+      held_next_cell <= returned_valid && returned_port == pick_port ? returned_next
+                                                                     : next_cell[pick_port];
     end
   end
 
   always_comb begin
     if (op_first)          op_cell = op_head_cell;
-    else if (op_from_copy) op_cell = op_copy_cell;
+    else if (op_from_copy) op_cell = returned_next;
     else                   op_cell = op_held_cell;
   end
 
@@ -258,7 +289,6 @@ module egress_scheduler
       op_port      <= pick_port;
       op_from_copy <= choose_copy;
       op_head_cell <= dequeue_descriptor.head_cell;
-      op_copy_cell <= copy_next_cell;
       op_held_cell <= held_next_cell;
       op_first     <= pick_new;
       op_write     <= select_write;
@@ -330,8 +360,8 @@ module egress_scheduler
           source_port[port]       <= dequeue_descriptor.source_port;
         end
 
-        if (op_valid && slot_phase && op_port == PORT_BITS'(port))
-          next_cell[port] <= copy_next_cell;
+        if (returned_valid && returned_port == PORT_BITS'(port))
+          next_cell[port] <= returned_next;
       end
     end
   end
