@@ -603,10 +603,10 @@ module buffer_manager
   // The copy read is issued in stage 0, the word is at the RAM output in
   // stage 1 and registered in stage 2, the count is incremented in stage 3
   // and written back in stage 4. A write in stage 4 is forwarded into every
-  // earlier stage that holds the same cell, the youngest writer last, since
-  // one cell can be read for eleven ports in consecutive slots. A cell is
-  // written back with count zero when its last copy is read, so every free
-  // cell holds zero for its next allocation.
+  // later read of the same cell that has not yet passed stage 3, the
+  // youngest writer last, since one cell can be read for eleven ports in
+  // consecutive slots. A cell is written back with count zero when its last
+  // copy is read, so every free cell holds zero for its next allocation.
   typedef struct packed {
     logic                  valid;
     logic [CELL_BITS-1:0]  cell_number;
@@ -631,6 +631,9 @@ module buffer_manager
   logic [PORT_BITS-1:0] write_source;
   logic                 write_last;
   logic [FRAME_BITS-1:0] write_frame;
+  logic                 last_write_valid; // the write of the cycle before
+  logic [CELL_BITS-1:0] last_write_cell;
+  link_word_t           last_write_word;
   logic [PORT_BITS-1:0] entry_count;
   logic [PORT_BITS-1:0] incremented;
   logic                 last_copy;
@@ -652,18 +655,25 @@ module buffer_manager
   assign count_issue    = {copy_valid && !slot_phase, copy_cell, copy_destination_count,
                            copy_source_port, copy_last_cell, copy_frame, 1'b0, PORT_BITS'(0)};
 
+  // Reads and writes both come in phase 0. A read issued beside a write
+  // takes it from a copy of the write one stage later, so that no compare
+  // follows the scheduler's cell select in the issue cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
-      count_returned <= '0;
-      count_ready    <= '0;
-      count_consume  <= '0;
+      count_returned   <= '0;
+      count_ready      <= '0;
+      count_consume    <= '0;
+      last_write_valid <= 1'b0;
     end else begin
-      count_returned <= forward(count_issue, write_valid, write_cell, write_word.count);
-      count_ready    <= forward(count_returned, write_valid, write_cell, write_word.count);
-      count_consume  <= forward(count_ready, write_valid, write_cell, write_word.count);
+      count_returned   <= count_issue;
+      count_ready      <= forward(count_returned, last_write_valid, last_write_cell, last_write_word.count);
+      count_consume    <= forward(count_ready, write_valid, write_cell, write_word.count);
+      last_write_valid <= write_valid;
     end
-    ready_word   <= copy_link_word;
-    consume_word <= ready_word;
+    last_write_cell <= write_cell;
+    last_write_word <= write_word;
+    ready_word      <= copy_link_word;
+    consume_word    <= ready_word;
   end
 
   // Copy reads are issued in phase 0 only, so the write stage is empty
@@ -729,17 +739,16 @@ module buffer_manager
   // read in phase 0 does meet the count write of the same cell when a cell is
   // read for ports two slots apart. Its count is forwarded by the pipeline,
   // and its next cell is taken here from the write, which keeps the link.
-  logic                 copy_collided;
-  logic [CELL_BITS-1:0] collided_next;
+  // The compare is made from registers in the cycle after the read, beside
+  // the RAM's own clock-to-out.
+  logic copy_collided;
 
-  always_ff @(posedge clk) begin
-    copy_collided <= !slot_phase && copy_valid && link_write && link_write_cell == copy_cell;
-    collided_next <= link_write_word.next;
-  end
+  assign copy_collided = count_returned.valid && last_write_valid
+                      && count_returned.cell_number == last_write_cell;
 
   always_comb begin
     copy_link_word = link_read_word;
-    if (copy_collided) copy_link_word.next = collided_next;
+    if (copy_collided) copy_link_word.next = last_write_word.next;
   end
 
   ram_1r1w #(.WIDTH(LINK_BITS), .DEPTH(2048), .UNDEFINED_COLLISION(1'b1)) link_ram (
