@@ -181,6 +181,25 @@ The pick-to-write latency is the same for both cells and drops out. Twelve ports
 mid-frame take at most 23.4 M cells/s of the 39.06 M slots/s, which leaves slots for
 a port waiting to start a frame.
 
+Each port's queue logic can be placed far from the scheduler, so the scheduler
+registers ``queue_ready`` at its input and the grant uses only that copy. The queues
+set ``queue_ready`` a cycle ahead, from a count of the port's frames in all four
+queues, the link written in the same cycle and the dequeue made in it. The flag in
+cycle t is therefore set exactly when the port's queues hold a frame in cycle t, and
+its copy in cycle t + 1 shows them as they were in cycle t. The grant in a first
+cycle t + 1 sees the queues one cycle old, and two events can change them in cycle t:
+
+* A link, written in the second cycle of a slot. The copy misses the new frame, so
+  the port can only be passed over for one slot, never granted an empty queue.
+* A dequeue, made in the cycle after a new-frame pick in the slot before. The port
+  is not picked in the slot right after it starts a frame, so its copy is not used
+  in that grant, and in the next slot the copy already shows the dequeue.
+
+The grant is the same, cycle for cycle, as one made from the queue counts of the
+cycle before, so no slot is lost at line rate and the rules of this section are
+unchanged. A simulation check in the queues compares the flag with the counts in
+every cycle.
+
 A new frame's descriptor is read in the cycle after its pick (cycle t + 1 for a pick
 in cycle t). Its address is registered in cycle t from the grant, so that no port
 select lies in front of the descriptor RAM. The address is the head of the granted
@@ -205,6 +224,14 @@ The cell select in cycle t + 2 uses a one-hot copy of the pick, each port's star
 enable and the port's discard flag, all registered in cycle t + 1. In cycle t + 1 the
 discard flag can only rise, when the copy of ``tx_open`` is low, and that low copy
 also cancels the pick, so the write decision is the one the present flag would give.
+
+The link RAM can be placed far from the scheduler, so the next cell of each copy read
+is registered in the scheduler at the end of the read's second cycle and held
+through the next read. A port picked in the next slot takes its cell from that
+register while its own read runs, and the port's stored next cell is written from it
+in the first cycle after. A port picked two slots after its last cell has its held
+next cell taken in that same cycle, so it takes the register directly when the
+returned cell is its own.
 
 A transmit FIFO reset (from either side) returns every credit, including the
 credits of cells that were picked but not yet written. The scheduler holds the
@@ -1043,6 +1070,15 @@ list holds more indices than it was filled with (1,536 cells in 2,048 words, 1,0
 frame numbers in 1,024 words). A simulation check flags a push into a free list
 that already holds every index.
 
+The RAM word is registered before the three-entry prefetch that gives the head, so a
+read reaches the prefetch two cycles after it is issued. A read is issued while the
+prefetch and the reads on their way hold at most two entries. A push goes straight
+into the prefetch while the RAM holds nothing and no read is at its output, which
+keeps the order of the chain queue. Pops come at most every second cycle (one
+allocation, decision or chain per slot), and at that rate the prefetch holds an
+entry whenever the list or queue holds one. A simulation check flags an empty
+prefetch with entries held, one cycle or more after the last pop.
+
 At a frame's last cell the decision is applied. A frame with a bad end status, an
 abort or an empty mask has its cells returned to the free list
 (EVENT_NO_DESTINATION). A good frame with destinations gets one of 1,024 frame
@@ -1076,10 +1112,17 @@ cell writes its count back to zero, so each free cell has a count of zero for it
 next allocation. A frame number is returned when the last copy of the frame's last
 cell has been read.
 
+Copy reads are issued only in the first cycle of a slot, so the increment stage never
+holds a read beside a write and needs no compare against it. A read issued beside
+the write of the same cell compares with a register copy of that write in the next
+cycle, when the read enters its registered stage, and takes the count then. No
+compare follows the scheduler's cell select in the issue cycle. A simulation check
+flags an increment beside a write.
+
 The link RAM has no read-during-write logic. A copy read meets the count write of the
 same cell when the cell is read for two ports two slots apart (the write comes four
 cycles after the first read). That read takes its count from the forwarding and its
-next cell from the write, which keeps the link as it was. A walk read never meets a
+next cell from the copy of the write, which keeps the link as it was. A walk read never meets a
 link write, because the walked cell belongs to a dropped or cut frame and the linked cell to
 a frame in progress. Simulation checks flag a walk read that meets a link write and a
 copy read whose next cell differs from the stored link.

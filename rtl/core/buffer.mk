@@ -11,7 +11,7 @@ BUFFER_RTL := \
 	rtl/core/egress_scheduler.sv \
 	rtl/core/buffer_egress.sv
 
-BUFFER_SEEDS := 1 2
+BUFFER_SEEDS := 1 2 3
 BUFFER_RUNS  := $(foreach grade,8 7,$(foreach seed,$(BUFFER_SEEDS),grade$(grade)-seed$(seed)))
 
 .PHONY: ooc-buffer $(addprefix ooc-buffer-,$(BUFFER_RUNS)) buffer-test buffer-lint buffer-mutants
@@ -46,15 +46,16 @@ $(BUFFER_BUILD)/buffer_egress.json: $(BUFFER_RTL)
 		-p "synth_ecp5 -nowidelut -top buffer_egress -json $@"
 
 # The static placer legalises the block RAMs only once their overlap is below
-# 15 %, and it has no iteration limit. On this block the overlap often stalls
-# at 16 of the 68 RAMs, and which seeds converge changes with the netlist, so
-# a stalled run would hold the target until the time-out. HeAP legalises in
-# every iteration and always finishes.
+# 15 %, and it has no iteration limit. On the netlist before the registered
+# RAM words the overlap stalled at 16 of the 68 RAMs on several seeds, and HeAP
+# was used. The present netlist places every RAM on each seed of BUFFER_SEEDS
+# on both grades. A stalled run still ends at the time-out and fails.
 # A run records its exit status instead of stopping the others, so that every
-# report is written before the result is judged. Use make -j2 to place two at once.
+# report is written before the result is judged. Each run takes one thread,
+# so make -j3 places three at once on three cores.
 $(addprefix ooc-buffer-,$(BUFFER_RUNS)): ooc-buffer-%: $(BUFFER_BUILD)/buffer_egress.json
 	rm -f $(BUFFER_BUILD)/ooc-$*.status $(BUFFER_BUILD)/ooc-$*.log
-	timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --out-of-context --placer heap --freq 104 \
+	timeout 3600 nextpnr-ecp5 --85k --package CABGA381 --out-of-context --placer static --threads 1 --freq 104 \
 		--speed $(patsubst grade%,%,$(word 1,$(subst -, ,$*))) \
 		--seed $(patsubst seed%,%,$(word 2,$(subst -, ,$*))) --json $< \
 		--report $(BUFFER_BUILD)/ooc-$*.json --log $(BUFFER_BUILD)/ooc-$*.log > /dev/null 2>&1; \

@@ -128,12 +128,17 @@ module buffer_free_list #(
   assign head_value = held_value[0];
 
   // SIMULATION CHECKS
+  // Pops come at most every second cycle, and the prefetch must then hold an
+  // index whenever the list does, or a pop would wait for a word on its way.
 `ifndef SYNTHESIS
+  logic popped;
+
   always @(posedge clk) begin
     if (!reset && !filling && push && !pop && count == (WIDTH+1)'(ENTRIES))
       $error("buffer_free_list: push into a list that holds all %0d indices", ENTRIES);
-    if (!reset && pop && held == 0)
-      $error("buffer_free_list: pop of an empty prefetch with %0d indices held", count);
+    if (!reset && !popped && held == 0 && count != 0)
+      $error("buffer_free_list: prefetch empty with %0d indices in the list", count);
+    popped <= !reset && pop;
   end
 `endif
 

@@ -137,6 +137,19 @@ module buffer_queue #(
     assign head_valid = held != 0;
     assign head_value = held_value[0];
 
+    // SIMULATION CHECKS
+    // With pops at most every second cycle the prefetch holds the head
+    // whenever the queue holds an entry.
+`ifndef SYNTHESIS
+    logic popped;
+
+    always @(posedge clk) begin
+      if (!reset && !popped && held == 0 && entries != 0)
+        $error("buffer_queue: prefetch empty with %0d entries in the queue", entries);
+      popped <= !reset && take;
+    end
+`endif
+
   end
 
 endmodule
