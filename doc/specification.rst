@@ -184,21 +184,21 @@ a port waiting to start a frame.
 Each port's queue logic can be placed far from the scheduler, so the scheduler
 registers ``queue_ready`` at its input and the grant uses only that copy. The queues
 set ``queue_ready`` a cycle ahead, from a count of the port's frames in all four
-queues, the link written in the same cycle and the dequeue made in it. The flag in
-cycle t is therefore set exactly when the port's queues hold a frame in cycle t, and
-its copy in cycle t + 1 shows them as they were in cycle t. The grant in a first
-cycle t + 1 sees the queues one cycle old, and two events can change them in cycle t:
+queues, the link written in the same cycle and the dequeue made in it, so the flag is
+set in a cycle exactly when the queues hold a frame in that cycle. The copy used by
+the grant in the first cycle of a slot shows the queues as they were in the second
+cycle of the slot before. Two things can differ from the present queues:
 
-* A link, written in the second cycle of a slot. The copy misses the new frame, so
-  the port can only be passed over for one slot, never granted an empty queue.
-* A dequeue, made in the cycle after a new-frame pick in the slot before. The port
-  is not picked in the slot right after it starts a frame, so its copy is not used
-  in that grant, and in the next slot the copy already shows the dequeue.
+* A frame linked in that cycle is not yet in the copy. The port can only be passed
+  over for one slot, never granted an empty queue.
+* A frame picked in that cycle is still in the copy, because its dequeue is made in
+  the grant cycle. The port has just started a frame and is not picked in this slot,
+  and in the next slot the copy shows the dequeue.
 
-The grant is the same, cycle for cycle, as one made from the queue counts of the
-cycle before, so no slot is lost at line rate and the rules of this section are
-unchanged. A simulation check in the queues compares the flag with the counts in
-every cycle.
+Without the copy, the grant took a flag registered from the counts, which had the
+same one-cycle lag. The grant is therefore unchanged cycle for cycle, no slot is lost
+at line rate and the rules of this section still hold. A simulation check in the
+queues compares the flag with the counts in every cycle.
 
 A new frame's descriptor is read in the cycle after its pick (cycle t + 1 for a pick
 in cycle t). Its address is registered in cycle t from the grant, so that no port
@@ -225,13 +225,12 @@ enable and the port's discard flag, all registered in cycle t + 1. In cycle t + 
 discard flag can only rise, when the copy of ``tx_open`` is low, and that low copy
 also cancels the pick, so the write decision is the one the present flag would give.
 
-The link RAM can be placed far from the scheduler, so the next cell of each copy read
-is registered in the scheduler at the end of the read's second cycle and held
-through the next read. A port picked in the next slot takes its cell from that
-register while its own read runs, and the port's stored next cell is written from it
-in the first cycle after. A port picked two slots after its last cell has its held
-next cell taken in that same cycle, so it takes the register directly when the
-returned cell is its own.
+The link RAM can be placed far from the scheduler, so the next cell returned by each
+copy read is registered in the scheduler at the end of the read's second cycle and
+held through the next slot. A port picked in the next slot reads its cell from that
+register. The port's stored next cell is written from the register one cycle later,
+in the cycle that takes the held next cell for the following pick, so a port picked
+two slots after its last cell takes that cell from the register directly.
 
 A transmit FIFO reset (from either side) returns every credit, including the
 credits of cells that were picked but not yet written. The scheduler holds the
@@ -1077,7 +1076,7 @@ into the prefetch while the RAM holds nothing and no read is at its output, whic
 keeps the order of the chain queue. Pops come at most every second cycle (one
 allocation, decision or chain per slot), and at that rate the prefetch holds an
 entry whenever the list or queue holds one. A simulation check flags an empty
-prefetch with entries held, one cycle or more after the last pop.
+prefetch with entries held in any cycle that does not follow a pop.
 
 At a frame's last cell the decision is applied. A frame with a bad end status, an
 abort or an empty mask has its cells returned to the free list
