@@ -238,8 +238,8 @@ module egress_queues
 
     // READY FLAG
     // The scheduler registers queue_ready again before its grant, so the flag
-    // is worked out a cycle ahead: it is set while the queues are not empty
-    // in the next cycle, after this cycle's link and dequeue.
+    // is loaded from the counts after this cycle's link and dequeue, and it
+    // matches the counts in every cycle.
     always_ff @(posedge clk) begin
       if (reset) begin
         queued            <= '0;

@@ -64,8 +64,8 @@ module egress_scheduler
 
   // QUEUE STATE
   // Each port's queue logic can be placed far from here, so its ready flag is
-  // registered before the grant. The queues give the flag a cycle ahead, and
-  // this copy shows the queues as they are in the present cycle.
+  // registered before the grant. The queues give the flag a cycle ahead, so
+  // this copy lags the counts by one cycle, as the flag itself used to.
   logic [NUM_PORTS-1:0] frames_waiting;
 
   always_ff @(posedge clk) begin
