@@ -181,6 +181,25 @@ The pick-to-write latency is the same for both cells and drops out. Twelve ports
 mid-frame take at most 23.4 M cells/s of the 39.06 M slots/s, which leaves slots for
 a port waiting to start a frame.
 
+Each port's queue logic can be placed far from the scheduler, so the scheduler
+registers ``queue_ready`` at its input and the grant uses only that copy. The queues
+set ``queue_ready`` a cycle ahead, from a count of the port's frames in all four
+queues, the link written in the same cycle and the dequeue made in it, so the flag is
+set in a cycle exactly when the queues hold a frame in that cycle. The copy used by
+the grant in the first cycle of a slot shows the queues as they were in the second
+cycle of the slot before. Two things can differ from the present queues:
+
+* A frame linked in that cycle is not yet in the copy. The port can only be passed
+  over for one slot, never granted an empty queue.
+* A frame picked in that cycle is still in the copy, because its dequeue is made in
+  the grant cycle. The port has just started a frame and is not picked in this slot,
+  and in the next slot the copy shows the dequeue.
+
+Without the copy, the grant took a flag registered from the counts, which had the
+same one-cycle lag. The grant is therefore unchanged cycle for cycle, no slot is lost
+at line rate and the rules of this section still hold. A simulation check in the
+queues compares the flag with the counts in every cycle.
+
 A new frame's descriptor is read in the cycle after its pick (cycle t + 1 for a pick
 in cycle t). Its address is registered in cycle t from the grant, so that no port
 select lies in front of the descriptor RAM. The address is the head of the granted
@@ -205,6 +224,13 @@ The cell select in cycle t + 2 uses a one-hot copy of the pick, each port's star
 enable and the port's discard flag, all registered in cycle t + 1. In cycle t + 1 the
 discard flag can only rise, when the copy of ``tx_open`` is low, and that low copy
 also cancels the pick, so the write decision is the one the present flag would give.
+
+The link RAM can be placed far from the scheduler, so the next cell returned by each
+copy read is registered in the scheduler at the end of the read's second cycle and
+held through the next slot. A port picked in the next slot reads its cell from that
+register. The port's stored next cell is written from the register one cycle later,
+in the cycle that takes the held next cell for the following pick, so a port picked
+two slots after its last cell takes that cell from the register directly.
 
 A transmit FIFO reset (from either side) returns every credit, including the
 credits of cells that were picked but not yet written. The scheduler holds the
@@ -1189,6 +1215,15 @@ list holds more indices than it was filled with (1,536 cells in 2,048 words, 1,0
 frame numbers in 1,024 words). A simulation check flags a push into a free list
 that already holds every index.
 
+The RAM word is registered before the three-entry prefetch that gives the head, so a
+read reaches the prefetch two cycles after it is issued. A read is issued while the
+prefetch and the reads on their way hold at most two entries. A push goes straight
+into the prefetch while the RAM holds nothing and no read is at its output, which
+keeps the order of the chain queue. Pops come at most every second cycle (one
+allocation, decision or chain per slot), and at that rate the prefetch holds an
+entry whenever the list or queue holds one. A simulation check flags an empty
+prefetch with entries held in any cycle that does not follow a pop.
+
 At a frame's last cell the decision is applied. A frame with a bad end status, an
 abort or an empty mask has its cells returned to the free list
 (EVENT_NO_DESTINATION). A good frame with destinations gets one of 1,024 frame
@@ -1222,10 +1257,17 @@ cell writes its count back to zero, so each free cell has a count of zero for it
 next allocation. A frame number is returned when the last copy of the frame's last
 cell has been read.
 
+Copy reads are issued only in the first cycle of a slot, so the increment stage never
+holds a read beside a write and needs no compare against it. A read issued beside
+the write of the same cell compares with a register copy of that write in the next
+cycle, when the read enters its registered stage, and takes the count then. No
+compare follows the scheduler's cell select in the issue cycle. A simulation check
+flags an increment beside a write.
+
 The link RAM has no read-during-write logic. A copy read meets the count write of the
 same cell when the cell is read for two ports two slots apart (the write comes four
 cycles after the first read). That read takes its count from the forwarding and its
-next cell from the write, which keeps the link as it was. A walk read never meets a
+next cell from the copy of the write, which keeps the link as it was. A walk read never meets a
 link write, because the walked cell belongs to a dropped or cut frame and the linked cell to
 a frame in progress. Simulation checks flag a walk read that meets a link write and a
 copy read whose next cell differs from the stored link.

@@ -452,7 +452,9 @@ module buffer_manager
   // DECISION STAGE 1
   // Only the queue limit waits for the compares. The other outcomes are
   // settled in stage 0, so each flag that leaves this stage is the OR of the
-  // kept ports and at most two other inputs.
+  // kept ports and at most two other inputs. The kept ports themselves are
+  // registered without that OR, because a frame that keeps none is queued
+  // nowhere and its mask is zero either way.
   logic [NUM_PORTS-1:0] wanted;
   logic [NUM_PORTS-1:0] kept;
   logic                 any_kept;
@@ -505,7 +507,7 @@ module buffer_manager
     end else begin
       d2_valid  <= d1_valid;
       d2_queued <= queued;
-      d2_kept   <= queued ? kept : '0;
+      d2_kept   <= limit_applies ? kept : '0;
       d2_drop   <= d1_droppable && !queued;
     end
     d2_kind       <= kind;
@@ -601,10 +603,10 @@ module buffer_manager
   // The copy read is issued in stage 0, the word is at the RAM output in
   // stage 1 and registered in stage 2, the count is incremented in stage 3
   // and written back in stage 4. A write in stage 4 is forwarded into every
-  // earlier stage that holds the same cell, the youngest writer last, since
-  // one cell can be read for eleven ports in consecutive slots. A cell is
-  // written back with count zero when its last copy is read, so every free
-  // cell holds zero for its next allocation.
+  // later read of the same cell that has not yet passed stage 3, the
+  // youngest writer last, since one cell can be read for eleven ports in
+  // consecutive slots. A cell is written back with count zero when its last
+  // copy is read, so every free cell holds zero for its next allocation.
   typedef struct packed {
     logic                  valid;
     logic [CELL_BITS-1:0]  cell_number;
@@ -629,6 +631,9 @@ module buffer_manager
   logic [PORT_BITS-1:0] write_source;
   logic                 write_last;
   logic [FRAME_BITS-1:0] write_frame;
+  logic                 last_write_valid; // the write of the cycle before
+  logic [CELL_BITS-1:0] last_write_cell;
+  link_word_t           last_write_word;
   logic [PORT_BITS-1:0] entry_count;
   logic [PORT_BITS-1:0] incremented;
   logic                 last_copy;
@@ -650,24 +655,33 @@ module buffer_manager
   assign count_issue    = {copy_valid && !slot_phase, copy_cell, copy_destination_count,
                            copy_source_port, copy_last_cell, copy_frame, 1'b0, PORT_BITS'(0)};
 
+  // Reads and writes both come in phase 0. A read issued beside a write
+  // takes it from a copy of the write one stage later, so that no compare
+  // follows the scheduler's cell select in the issue cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
-      count_returned <= '0;
-      count_ready    <= '0;
-      count_consume  <= '0;
+      count_returned   <= '0;
+      count_ready      <= '0;
+      count_consume    <= '0;
+      last_write_valid <= 1'b0;
     end else begin
-      count_returned <= forward(count_issue, write_valid, write_cell, write_word.count);
-      count_ready    <= forward(count_returned, write_valid, write_cell, write_word.count);
-      count_consume  <= forward(count_ready, write_valid, write_cell, write_word.count);
+      count_returned   <= count_issue;
+      count_ready      <= forward(count_returned, last_write_valid, last_write_cell, last_write_word.count);
+      count_consume    <= forward(count_ready, write_valid, write_cell, write_word.count);
+      last_write_valid <= write_valid;
     end
-    ready_word   <= copy_link_word;
-    consume_word <= ready_word;
+    last_write_cell <= write_cell;
+    last_write_word <= write_word;
+    ready_word      <= copy_link_word;
+    consume_word    <= ready_word;
   end
 
+  // Copy reads are issued in phase 0 only, so the write stage is empty
+  // whenever the consume stage holds a read, and the consume stage needs no
+  // compare against the write. A write to the same cell two slots earlier has
+  // reached the slot by forwarding.
   always_comb begin
-    if (write_valid && write_cell == count_consume.cell_number) entry_count = write_word.count;
-    else if (count_consume.forwarded)                   entry_count = count_consume.forward_count;
-    else                                                entry_count = consume_word.count;
+    entry_count = count_consume.forwarded ? count_consume.forward_count : consume_word.count;
     incremented = entry_count + 1'b1;
     last_copy   = incremented == count_consume.destinations;
   end
@@ -725,17 +739,16 @@ module buffer_manager
   // read in phase 0 does meet the count write of the same cell when a cell is
   // read for ports two slots apart. Its count is forwarded by the pipeline,
   // and its next cell is taken here from the write, which keeps the link.
-  logic                 copy_collided;
-  logic [CELL_BITS-1:0] collided_next;
+  // The compare is made from registers in the cycle after the read, beside
+  // the RAM's own clock-to-out.
+  logic copy_collided;
 
-  always_ff @(posedge clk) begin
-    copy_collided <= !slot_phase && copy_valid && link_write && link_write_cell == copy_cell;
-    collided_next <= link_write_word.next;
-  end
+  assign copy_collided = count_returned.valid && last_write_valid
+                      && count_returned.cell_number == last_write_cell;
 
   always_comb begin
     copy_link_word = link_read_word;
-    if (copy_collided) copy_link_word.next = collided_next;
+    if (copy_collided) copy_link_word.next = last_write_word.next;
   end
 
   ram_1r1w #(.WIDTH(LINK_BITS), .DEPTH(2048), .UNDEFINED_COLLISION(1'b1)) link_ram (
@@ -836,6 +849,9 @@ module buffer_manager
   always @(posedge clk) begin
     if (!reset && slot_phase && link_read && link_write && link_read_cell == link_write_cell)
       $error("buffer_manager: walk read of cell %0d meets its link write", link_read_cell);
+    if (!reset && write_valid && count_consume.valid)
+      $error("buffer_manager: count of cell %0d consumed beside the write of cell %0d",
+             count_consume.cell_number, write_cell);
     copy_returned      <= !reset && !slot_phase && copy_valid;
     copy_returned_cell <= copy_cell;
     if (copy_returned
