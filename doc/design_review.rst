@@ -385,8 +385,9 @@ Later changes were checked for the hazards below while they were made, from thei
 timing and the specification, without a separate review of the text: the segmenter's group
 and landing registers, the flow table's read slot without a multiplexer, the buffer and
 egress RAMs built without read-during-write logic (rows (q) to (s)), the transmit
-port's write stage (row (t)), and the side registers of the transmit write bus and the
-statistics synchronizers without the core reset (rows (u) and (v)).
+port's write stage (row (t)), the side registers of the transmit write bus and the
+statistics synchronizers without the core reset (rows (u) and (v)), and the registered
+copies in front of the port arbiter and the egress scheduler (rows (w) and (x)).
 
 .. list-table::
    :header-rows: 1
@@ -459,5 +460,38 @@ statistics synchronizers without the core reset (rows (u) and (v)).
      - None needed: the banks clear for 128 cycles after the reset, and the first
        value of each Gray source after that is taken as its starting point and
        not counted; stated in the specification.
-     - The statistics unit test ``core_reset`` passed on commit 50a50f4; a reset in
-       mid-traffic with moving counters is added to the same unit test.
+     - The statistics unit tests ``core_reset`` and ``reset_in_traffic`` (three core
+       resets with the Gray counters moving, stopping at the release or held at nonzero
+       values, and reads in the first cycle after the reset and after initialisation)
+       passed on commit 50a50f4. Its planted fault ``starting_point_after_reset`` is
+       caught.
+   * - \(w)
+     - The port arbiter picks from a registered copy of the segmenter's ready flags.
+       A copy that still shows a cell just taken would let the same cell be taken
+       twice, and a copy one cycle late could leave a slot idle.
+     - serious if built so
+     - The taken port's flag is cleared in the cycle of the take and copied in the
+       next, and the next pick comes no earlier, so the copy never shows a taken
+       cell. The cell waits one cycle more, and no slot is lost; stated in the
+       specification, with the longer waits.
+     - The segmenter unit scenarios, including ``offsets_65`` (twelve ports of 65-byte
+       frames at -100 to +100 ppm, longest wait 23 cycles against the bound of 24), and
+       a simulation check that fails on a take of a port without a complete cell. The
+       planted faults ``arbiter_skips_next_port`` and ``round_robin_mask_dropped`` are
+       caught; ``ready_before_write`` became equivalent and is kept as a listed row.
+   * - \(x)
+     - The egress scheduler grants from a registered copy of ``queue_ready``, and the
+       free lists, the chain queue and the link RAM answer through added registers. A
+       stale copy could grant an empty queue, or pass over a waiting frame and lose a
+       slot, and a registered RAM word could reach the prefetch out of order.
+     - serious if built so
+     - The queues set the flag a cycle ahead, so the copy has the same one-cycle lag
+       as the flag it replaced and the grant is unchanged cycle for cycle. A push
+       enters the prefetch directly only while no read is in flight. Stated in the
+       specification.
+     - Simulation checks of the flag against the counts, of an empty prefetch while
+       entries are held, and of an increment beside a write, each failing on a planted
+       fault. The buffer unit scenarios ``linerate`` (0 slots lost while a port had a
+       cell and a credit), ``window`` and ``mix`` (strict priority at each frame
+       boundary) and the CI list. The chain queue's order with a push overtaking a
+       read in flight is not tested.
