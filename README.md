@@ -10,9 +10,9 @@ port and sent on a common 125 MHz transmit clock. A microcontroller configures t
 reads its 64-bit statistics over SPI, reaches the PHYs through the MDIO master, and is told of
 lost receive clocks, refused learns and refused flow inserts by IRQ_N.
 
-The design is described in doc/specification.rst, what is seen at the pins and registers in
-doc/interface.rst, the review findings and what covers them in doc/design_review.rst, and the
-RGMII timing budgets in doc/rgmii_timing.rst. Run records are under runs/.
+The documents under doc/ are the switch core specification, the switch interface (what is seen
+at the pins and registers, and the bring-up sequence), the design review (the findings and what
+covers them) and the RGMII timing note. Run records are under runs/.
 
 ## Layout
 
@@ -53,19 +53,21 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SPEED=8 SEED=1` | full place and route with the floorplan, timing, hold bound, RGMII delay and crossing checks, placement picture |
+| `make pnr SPEED=8 SEED=1` | full place and route with the floorplan, timing, hold bound, RGMII delay and crossing checks, placement picture, routing time and routed wires (scripts/flow/route_summary.py) |
 | `make place SPEED=8 SEED=1` | placement alone, its picture and a core_clk path estimate (scripts/flow/placed_paths.py) |
 | `make paths SPEED=8 SEED=1` | the worst core_clk paths of a routed image from its routed delays, the parse engine's context loop listed on its own |
 | `make seeds SPEED=8` | seeds 1 to 4 side by side |
 | `make pack` | ecppack of the routed image and the bank 8 configuration-pin check |
 | `make gate-smoke` | the smoke scenario on the synthesized netlist, pins only |
-| `make tb-full` | full-length line-rate runs on all twelve ports, flow_fill over SPI, every CI scenario again with every counter read |
+| `make tb-full` | full-length line-rate runs on all twelve ports, the clock offset onset, every CI scenario again with every counter read |
+| `make tb-fill` | flow_fill, 4,096 flow inserts over SPI (about four hours) |
+| `make tb-ci-seeds` | the CI list again at seeds 2 to 5 |
 | `make tb-faults` | planted-fault cases of the top-level testbench that take more than a minute |
 | `make tb-coverage` | line coverage of the RTL from the top-level testbench |
 | `make tb-four-state` | short four-state run in Icarus |
 | `make model` | the Murphi models |
 | `make ooc-parse`, `ooc-buffer`, `ooc-fwd`, `ooc-flow`, `ooc-stats`, `ooc-mgmt`, `mac-timing` | units placed and routed alone |
-| `make release` | every full-size result above, from a clean checkout |
+| `make release` | every full-size result above, from a clean checkout, its parts side by side (scripts/flow/release.sh), with each part's exit status and wall time in build/release/summary.txt |
 
 A stage is redone when the content of its inputs changes (scripts/flow/stage.py). Build output
 goes to build/, which may be a link to a cache folder.
