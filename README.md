@@ -146,6 +146,49 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 
 Two figures in a cell are seeds 1 and 2.
 
+## Release 1.0
+
+Release 1.0 is the image described above: twelve RGMII ports at 1 Gb/s, the 96 KB shared
+buffer with ECC, the cell-based parse engine with a context per port, the learned address
+table and the 4K-entry exact-match flow table, four strict priorities per egress port, the
+statistics counters and the SPI register interface, on one LFE5U-85F (CABGA381) at 78.125 MHz
+on speed grades 8 and 7. DEVICE_ID reads 0x53570C10.
+
+The release run (`make release` from a clean checkout with an empty build folder) has not yet
+been made on the release commit, so no figure of this README comes from it. Until it is, the
+figures above name the commits and runs that made them.
+
+Tools on the development machine, as `make release` records them:
+
+| Tool | Version |
+|---|---|
+| Yosys | 0.69+post (read_slang built in) |
+| nextpnr-ecp5 | 0.11.1 |
+| ecppack and the Trellis database | Project Trellis 1.4-12-ge821bcb; the database carries no version, so the release run records a digest of its LFE5U-85F and timing files |
+| Verilator | 5.046 |
+| Icarus Verilog | 13.0 |
+| rumur | 2025.02.02 (Debian package) |
+
+To build the bitstream of grade 8 from a clean checkout (grade 7 with `SPEED=7`):
+
+    make synth
+    make pnr SPEED=8 SEED=1
+    make pack SPEED=8 SEED=1
+
+The bitstream is build/pnr/grade8-seed1/switch_top.bit. `make pnr` fails unless every clock
+meets its constraint and the hold bound, the RGMII delay check and the crossing check pass.
+
+Hand-off documents, under doc/:
+
+| Document | Contents |
+|---|---|
+| Switch core specification | rates, buffers, clocks, pins and banks, the floorplan, records, every unit, the register map, resets, clock crossings, external interface timing, resources |
+| Switch interface | what is seen at the pins and registers, the outcome where requests meet, and the bring-up sequence |
+| RGMII timing | the receive and transmit budgets with the assumed PHY figures marked |
+| Design review | the failing cases found in the plan and later changes, their fixes and what covers them |
+
+What is met and what is open is in Status above and in Known issues below.
+
 ## Known issues
 
 Each item stays here until it is closed, with the reason it is open.
