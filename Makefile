@@ -95,14 +95,16 @@ pnr: synth
 	  --pre-route scripts/flow/route_clocks.py --post-route scripts/flow/rgmii_delays.py \
 	  --textcfg $(PNR_DIR)/switch_top.config --write $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report -l $(PNR_DIR)/nextpnr.log -q || status=1; \
-	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log || status=1; \
+	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log \
+	  --netlist $(PNR_DIR)/routed.json --grade $(SPEED) || status=1; \
 	python3 scripts/flow/rgmii_check.py $(PNR_DIR)/rgmii_delays.txt rtl/top/switch_top.sv || status=1; \
 	python3 scripts/flow/crossing_report.py $(PNR_DIR)/report.json || status=1; \
 	python3 scripts/flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
 	exit $$status
 
 timing-check:
-	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
+	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log \
+	  --netlist $(PNR_DIR)/routed.json --grade $(SPEED)
 
 # Placement alone, for the placement picture and a core_clk path estimate where routing does not
 # finish. nextpnr prints paths only after routing, so placed_paths.py estimates them.

@@ -8,13 +8,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from placement_png import unit_of  # noqa: E402
+import hold_bound  # noqa: E402
 
-# Hold is not analysed by nextpnr-ecp5, so the margin is bounded from the routed net delays.
-# Both figures are assumed, not taken from a data sheet table.
-ASSUMED_HOLD_NS = 0.0
-ASSUMED_GLOBAL_SKEW_NS = 0.3
-
-DATA_PORTS = {"DI", "M", "CE", "LSR", "DI0", "DI1"}
 USED_CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B",
               "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL"]
 
@@ -27,6 +22,9 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
+    parser.add_argument("--netlist", required=True, help="routed netlist written by nextpnr --write")
+    parser.add_argument("--grade", required=True, choices=["7", "8"])
+    parser.add_argument("--database", default=str(hold_bound.DATABASE), help="Trellis ECP5 timing database")
     parser.add_argument("--log", help="nextpnr log, for the global network count")
     parser.add_argument("--min-clocks", type=int, default=15)
     parser.add_argument("--paths", type=int, default=8)
@@ -69,25 +67,12 @@ def main():
             failing.append(f"{clock} at {achieved:.2f} MHz against {target:.2f} MHz")
 
     # HOLD BOUND
-    print(f"HOLD (bound from routed net delays, hold {ASSUMED_HOLD_NS} ns and skew "
-          f"{ASSUMED_GLOBAL_SKEW_NS} ns assumed)")
-    shortest = {}
-    for net in report["detailed_net_timings"]:
-        for endpoint in net["endpoints"]:
-            if endpoint["port"] not in DATA_PORTS or not endpoint["event"].startswith("posedge"):
-                continue
-            delay = endpoint["delay"][0]
-            clock = endpoint["event"].split(" ", 1)[1]
-            if clock not in shortest or delay < shortest[clock][0]:
-                shortest[clock] = (delay, net["net"], endpoint["cell"])
-    if not shortest:
-        failing.append("no register endpoints in the detailed net timings")
-    for clock, (delay, net, cell) in sorted(shortest.items()):
-        margin = delay - ASSUMED_HOLD_NS - ASSUMED_GLOBAL_SKEW_NS
-        verdict = "met" if margin >= 0 else "FAILED"
-        print(f"  {clock:40s} margin {margin:6.3f} ns  ({net} to {cell})  {verdict}")
-        if margin < 0:
-            failing.append(f"hold bound on {clock} at {margin:.3f} ns")
+    try:
+        lines, hold_failures = hold_bound.bound(report, args.netlist, args.grade, args.database)
+    except hold_bound.CheckError as error:
+        fail(f"hold bound: {error}")
+    print("\n".join(lines))
+    failing.extend(hold_failures)
 
     # WORST PATHS
     print("WORST PATHS")
