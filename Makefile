@@ -32,7 +32,8 @@ LPF := constraints/switch.lpf
 -include tb/gate/gate.mk
 -include murphi/murphi.mk
 
-.PHONY: help lint synth pnr place paths pack pack-check pins-check doc-check timing-check mutation-check ci release seeds
+.PHONY: help lint synth pnr place paths pack pack-check pins-check doc-check timing-check timing-selftest mutation-check \
+  ci release seeds
 
 help:
 	@echo "make ci          lint, unit tests, top-level testbench, synthesis and pack check (the CI set)"
@@ -41,6 +42,7 @@ help:
 	@echo "make place       placement alone, its picture and a core_clk path estimate, SPEED=8|7 SEED=n"
 	@echo "make paths       worst core_clk paths of a routed image and the parse loop, SPEED=8|7 SEED=n"
 	@echo "make pack        ecppack the routed image"
+	@echo "make timing-selftest  the timing and hold check on hand-written reports (part of ci)"
 	@echo "make seeds       place and route on seeds 1 to 4 at SPEED"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make release     every full-size result from committed files"
@@ -106,6 +108,10 @@ timing-check:
 	python3 scripts/flow/timing_report.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log \
 	  --netlist $(PNR_DIR)/routed.json --grade $(SPEED)
 
+# The good case must pass with its stated margins and every _bad case must fail with its message.
+timing-selftest:
+	python3 scripts/flow/timing_selftest.py --work $(BUILD)/timing-selftest $(sort $(wildcard tests/cases/timing_hold*.json))
+
 # Placement alone, for the placement picture and a core_clk path estimate where routing does not
 # finish. nextpnr prints paths only after routing, so placed_paths.py estimates them.
 PLACE_DIR := $(BUILD)/place/grade$(SPEED)-seed$(SEED)
@@ -161,7 +167,7 @@ mutation-check:
 	python3 scripts/mutation/run.py
 
 # CI SET
-ci: lint pins-check doc-check model-test mac-test parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
+ci: lint pins-check doc-check timing-selftest model-test mac-test parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
     tb-ci synth pack-check mutation-check
 	@echo "ci: every stage passed"
 
