@@ -2036,6 +2036,131 @@ and within one period of the faster clock. The floorplanned grade 8 runs of comm
 (runs/floorplan-grade8.md). The register bus, soft reset, activity toggle and MAC
 counter crossings have not yet been measured in a routed image.
 
+Hold within a clock domain
+--------------------------
+
+Every path from a register to a register on the same clock edge must meet hold, with an
+allowance for the skew of the global network between the two registers. nextpnr-ecp5
+gives every global net a delay of zero, so it cannot see that skew. Each full place and
+route therefore bounds hold per clock from nextpnr's detailed timing report, the routed
+netlist and the Trellis timing database of the speed grade
+(``scripts/flow/timing_report.py``, which calls ``scripts/flow/hold_bound.py``). For
+every register input the margin is
+
+::
+
+   margin = A - tCO(nextpnr) + tCO(database) - tH(database) - skew
+
+Each endpoint of nextpnr's report carries a delay pair. The first figure is the least
+and the second the greatest arrival time at that input, counted from the launching
+clock edge, and each holds the launching cell's clock-to-output, the delays of any
+cells in between and the routed delay of every connection on the way. It is not the
+delay of the connection alone. nextpnr times each connection with one routed figure,
+so for a direct flip-flop connection the pair differs exactly by the spread of the
+flip-flop's clock-to-output.
+
+A is the least of the pair. We replace nextpnr's clock-to-output of the launching cell
+with the least database figure for that cell in its mode, and subtract the largest
+database hold figure of the capturing input and the skew. Where the input is driven
+straight from a register, the launching cell is known. Where it is driven through
+logic, the check walks the routed netlist back to every register that can launch into
+it and takes the smallest clock-to-output difference among them, so the bound can only
+come out low. The check prints the worst margin of each clock, its path and the skew
+that path would tolerate, and it fails on a negative margin.
+
+The check reads these figures from the database at run time. The times are in ns, the
+least of the database's three values for a clock-to-output and the largest for a hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Cell and pin
+     - Database entry
+     - Grade 8
+     - Grade 7
+   * - Flip-flop clock to Q
+     - SLOGICB, CLK to Q0 or Q1
+     - 0.328
+     - 0.378
+   * - Flip-flop hold at DI or M
+     - SLOGICB, DI0, DI1, M0, M1
+     - 0.232
+     - 0.269
+   * - Flip-flop hold at CE
+     - SLOGICB, CE
+     - 0.116
+     - 0.133
+   * - LUT RAM hold at WD, WAD, WRE
+     - SDPRAME
+     - 0.224, 0.278, 0
+     - 0.260, 0.320, 0
+   * - LUT RAM read after write, WCK to F
+     - SDPRAME
+     - 0.706
+     - 0.806
+   * - DP16KD port A read, NOREG, NORMAL
+     - REGMODE table, CLKA to DOA
+     - 4.074
+     - 4.804
+   * - DP16KD port B read, NOREG, READBEFOREWRITE
+     - WRITEMODE_B table, CLKB to DOB
+     - 4.248
+     - 4.982
+   * - DP16KD hold at any input
+     - REGMODE table
+     - 0 to 0.323
+     - 0 to 0.357
+   * - IDDRX1F clock to RXDATA
+     - IOLOGIC, MODE=IDDRX1F
+     - 0.281
+     - 0.318
+   * - ODDRX1F hold at D0 and D1
+     - IOLOGIC, MODE=ODDRX1F
+     - none
+     - none
+
+nextpnr's own clock-to-output is the SLOGICB figure for CLK to Q0, the NOREG table of
+DP16KD for every block RAM mode and a flat 0.5 ns for every IOLOGIC output. The check
+compares the first segment of each critical path in the report with that model and
+fails if they differ. The database varies WRITEMODE on port B only, and there it
+changes no setup or hold figure, so block RAM holds come from the REGMODE table in
+every write mode.
+
+The skew of 0.3 ns is ASSUMED. It stands for the difference in arrival of one global
+clock at two registers anywhere on the die, through the primary clock network's
+centre, spines and branches, and for the variation of that network on one die. It
+does not cover two different clocks, because every crossing is synchronized and
+bounded on its own (Clock crossings), nor the insertion delay of a receive clock at
+its I/O registers, which the RGMII budgets carry. Neither the Trellis database nor
+nextpnr has a figure for the primary clock network, and we could not confirm the
+family data sheet's primary clock skew from a stored copy. The figure is therefore
+kept from the first hold bound, and the printed tolerance of each clock lets it be
+compared with a data sheet figure once one is confirmed.
+
+These parts are not bounded, or rest on an assumption:
+
+* Where the database has no figure, the check lists the cells and assumes 0 ns. In
+  this design that is the hold of ODDRX1F at D0 and D1.
+* Routing is taken at nextpnr's single figure per connection. The database's least
+  pip delays are not used, because their ratio to the largest ranges from 0 to about
+  1.5 over the pip classes, so a fast die's shorter routing is covered only by the
+  skew allowance.
+* nextpnr starts no path at a LUT RAM's write clock. The check bounds read after write
+  with the routing and logic after the RAM taken as zero.
+* An input reached from registers on more than one clock takes the least arrival over
+  all of them.
+* Pin inputs, among them the RGMII IDDRX1F data, and crossings between clocks are
+  counted and left to the RGMII budgets and the crossing check.
+* An asynchronous reset input is held to the database's LSR hold of 0 ns. The
+  database has no removal time.
+
+``make timing-selftest``, part of CI, runs the check on a hand-written report and
+netlist with a known margin per clock, and on six altered copies that it must refuse:
+a connection of near zero delay, an unknown cell type, a missing database, a scalar
+endpoint delay, a changed nextpnr clock-to-output and a constrained clock with no
+endpoint.
+
 External interface timing
 -------------------------
 
