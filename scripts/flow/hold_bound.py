@@ -455,7 +455,10 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
                  else f"    {len(endpoints)} endpoints read, none skipped")
     if database.missing:
         lines.append("  assumed where the database has no figure:")
-        lines.extend(f"    {what} ({len(cells)} cells)" for what, cells in sorted(database.missing.items()))
+        for what, cells in sorted(database.missing.items()):
+            named = sorted(cells)
+            more = f" and {len(named) - 3} more" if len(named) > 3 else ""
+            lines.append(f"    {what} ({len(named)} cells: {', '.join(named[:3])}{more})")
     for note, cells in sorted(database.notes.items()):
         lines.append(f"  note: {note} ({len(cells)} cells)")
     return lines, failures
