@@ -2066,7 +2066,10 @@ straight from a register, the launching cell is known. Where it is driven throug
 logic, the check walks the routed netlist back to every register that can launch into
 it and takes the smallest clock-to-output difference among them, so the bound can only
 come out low. The check prints the worst margin of each clock, its path and the skew
-that path would tolerate, and it fails on a negative margin.
+that path would tolerate, and it fails on a negative margin. It also fails when a
+register input that a register on its own clock can reach has no arrival in the report,
+so no such input goes unchecked. The walks through logic follow the arcs of each cell
+(the LUT RAM write port's arcs as the database lists them).
 
 The check reads these figures from the database at run time. The times are in ns, the
 least of the database's three values for a clock-to-output and the largest for a hold.
@@ -2156,10 +2159,10 @@ These parts are not bounded, or rest on an assumption:
   database has no removal time.
 
 ``make timing-selftest``, part of CI, runs the check on a hand-written report and
-netlist with a known margin per clock, and on six altered copies that it must refuse:
-a connection of near zero delay, an unknown cell type, a missing database, a scalar
-endpoint delay, a changed nextpnr clock-to-output and a constrained clock with no
-endpoint.
+netlist with a known margin per clock, and on seven altered copies that it must
+refuse: a connection of near zero delay, an unknown cell type, a missing database, a
+scalar endpoint delay, a changed nextpnr clock-to-output, a constrained clock with no
+endpoint and a register input left out of the report.
 
 External interface timing
 -------------------------

@@ -92,8 +92,8 @@ def io_modes(cell, name):
 
 
 # CAPTURING INPUTS
-def capture(database, name, cell, port):
-    """Hold time of a register input as (clock event key part, hold ns); None if not a register input."""
+def capture(database, name, cell, port, record=True):
+    """Hold time of a register input as ((clock pin, edge), hold ns), or None if not a register input."""
     kind = cell["type"]
     if kind == "TRELLIS_FF":
         if port not in SLICE_REGISTER_PINS:
@@ -101,13 +101,13 @@ def capture(database, name, cell, port):
         pins = SLICE_REGISTER_PINS[port]
         figures = [database.hold(table, "CLK", pins) for table in ("SLOGICB", "SCCU2C")]
         return ("CLK", edge(cell, "CLKMUX")), looked_up(database, figures, f"TRELLIS_FF {port}",
-                                                       f"SLOGICB {'/'.join(pins)} hold", name)
+                                                       f"SLOGICB {'/'.join(pins)} hold", name, record)
     if kind == "TRELLIS_COMB":
         if parameter(cell, "MODE") != "DPRAM" or port not in DPRAM_WRITE_PINS:
             return None
         pins = DPRAM_WRITE_PINS[port]
         return ("WCK", edge(cell, "WCKMUX")), looked_up(database, [database.hold("SDPRAME", "WCK", pins)],
-                                                       f"LUT RAM {port}", f"SDPRAME {'/'.join(pins)} hold", name)
+                                                       f"LUT RAM {port}", f"SDPRAME {'/'.join(pins)} hold", name, record)
     if kind == "DP16KD":
         if port in ("CLKA", "CLKB") or port.startswith("DO"):
             return None
@@ -116,11 +116,11 @@ def capture(database, name, cell, port):
             raise CheckError(f"{name}: DP16KD port {port} is not known to the hold check")
         table = ram_tables(cell)
         clock = f"CLK{side}"
-        if parameter(cell, f"WRITEMODE_{side}", "NORMAL") != "NORMAL":
+        if record and parameter(cell, f"WRITEMODE_{side}", "NORMAL") != "NORMAL":
             database.notes[f"DP16KD WRITEMODE_{side}={parameter(cell, f'WRITEMODE_{side}')}: hold from "
                            f"{table}, since the database's WRITEMODE tables change no setup or hold"].add(name)
         return (clock, edge(cell, f"{clock}MUX")), looked_up(database, [database.hold(table, clock, (port,))],
-                                                           f"DP16KD {port}", f"{table} {port} hold", name)
+                                                           f"DP16KD {port}", f"{table} {port} hold", name, record)
     if kind in IO_LOGIC:
         if port in ("CLK", "PADDI", "IOLDOI", "DIRECTION", "MOVE", "LOADN", "ECLK"):
             return None
@@ -137,17 +137,18 @@ def capture(database, name, cell, port):
             raise CheckError(f"{name}: IOLOGIC port {port} is used but mode "
                              f"{parameter(cell, 'MODE')} has no register for it")
         return ("CLK", edge(cell, mux)), looked_up(database, [database.hold(table, "CLK", (port,))],
-                                                  f"{kind} {port}", f"{table} {port} hold", name)
+                                                  f"{kind} {port}", f"{table} {port} hold", name, record)
     if kind in COMBINATIONAL or kind in UNCLOCKED_SOURCES:
         return None
     raise CheckError(f"{name}: cell type {kind} is not known to the hold check")
 
 
-def looked_up(database, figures, what, lookup, name):
+def looked_up(database, figures, what, lookup, name, record):
     figures = [figure for figure in figures if figure is not None]
     if figures:
         return max(figures)
-    database.missing[f"hold 0 ns at {what}: no {lookup} in the database"].add(name)
+    if record:
+        database.missing[f"hold 0 ns at {what}: no {lookup} in the database"].add(name)
     return 0.0
 
 
@@ -263,6 +264,21 @@ class Netlist:
         return f"{sense} {self.names[bit]}"
 
 
+# COMBINATIONAL ARCS
+def combinational_inputs(database, cell, output):
+    # The LUT RAM write port cell passes each slice pin to one write signal, as the database lists.
+    if cell["type"] == "TRELLIS_RAMW":
+        return {entry["from_pin"] for entry in database.entries("SRAMWB", "IOPath") if entry["to_pin"] == output}
+    if parameter(cell, "MODE") == "DPRAM":
+        return {"A", "B", "C", "D"}
+    if output == "OFX":
+        return {"A", "B", "C", "D", "M", "F1", "FXA", "FXB", "FCI"}
+    if output in ("F", "FCO"):
+        return {"A", "B", "C", "D", "FCI"}
+    return {port for port, direction in cell["port_directions"].items()
+            if direction == "input" and port not in ("WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3")}
+
+
 # BACKWARD CONE
 def launch_clocks(database, netlist, bit, memo):
     """For one net, the least (database - nextpnr) clock-to-output of every register that can
@@ -287,7 +303,7 @@ def launch_clocks(database, netlist, bit, memo):
                 memo[current] = ({netlist.clock_key(name, pin, sense): ours - theirs}, False)
             continue
         inputs = [bits[0] for input_port, bits in cell["connections"].items()
-                  if cell["port_directions"].get(input_port) == "input" and input_port != "WCK"
+                  if input_port in combinational_inputs(database, cell, port)
                   and bits and isinstance(bits[0], int)]
         if not expanded:
             stack.append((current, True))
@@ -324,10 +340,12 @@ def reachable_captures(database, netlist, bit, memo, seen=None):
             if clock not in result or hold > result[clock][0]:
                 result[clock] = (hold, f"{name} ({cell['type']}.{port})")
             continue
-        if cell["type"] not in COMBINATIONAL or port == "WCK":
+        if cell["type"] not in COMBINATIONAL:
             continue
         for output_port, bits in cell["connections"].items():
             if cell["port_directions"].get(output_port) != "output" or not bits or not isinstance(bits[0], int):
+                continue
+            if port not in combinational_inputs(database, cell, output_port):
                 continue
             for clock, entry in reachable_captures(database, netlist, bits[0], memo, seen).items():
                 if clock not in result or entry[0] > result[clock][0]:
@@ -404,6 +422,34 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
         if clock not in worst or margin < worst[clock][0]:
             worst[clock] = (margin, arrival, clocks[clock], hold, path)
 
+    # COVERAGE
+    # A register input that a same-clock register reaches must be in the report, or its hold
+    # would go unchecked.
+    reported = {(name, port) for name, port, _ in endpoints}
+    unreported = Counter()
+    for name, cell in netlist.cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "input" or (name, port) in reported:
+                continue
+            found = capture(database, name, cell, port, record=False)
+            if found is None:
+                continue
+            if not bits or not isinstance(bits[0], int) or bits[0] not in netlist.driver:
+                unreported["undriven or constant"] += 1
+                continue
+            (pin, sense), _ = found
+            if netlist.bit(name, pin) is None:
+                unreported["unclocked"] += 1
+                continue
+            clocks, source = launch_clocks(database, netlist, bits[0], memo)
+            if netlist.clock_key(name, pin, sense) in clocks:
+                failures.append(f"{name}.{port} ({cell['type']}) has a same-clock launch but no arrival "
+                                f"in the report")
+            elif not clocks and not source:
+                unreported["undriven or constant"] += 1
+            else:
+                unreported["without a same-clock launch"] += 1
+
     lines.append(f"HOLD (Trellis database {database.path.parent.name}, "
                  f"global skew {ASSUMED_GLOBAL_SKEW_NS} ns assumed)")
     for clock in sorted(worst):
@@ -453,6 +499,9 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
     lines.append(f"    {len(endpoints)} endpoints read, "
                  + ", ".join(f"{count} {what}" for what, count in sorted(skipped.items())) if skipped
                  else f"    {len(endpoints)} endpoints read, none skipped")
+    if unreported:
+        lines.append("    register inputs not in the report: "
+                     + ", ".join(f"{count} {what}" for what, count in sorted(unreported.items())))
     if database.missing:
         lines.append("  assumed where the database has no figure:")
         for what, cells in sorted(database.missing.items()):
