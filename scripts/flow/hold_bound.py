@@ -1,4 +1,5 @@
 import json
+import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -357,6 +358,7 @@ def reachable_captures(database, netlist, bit, memo, seen=None):
 # BOUND
 def bound(report, netlist_path, grade, database_root=DATABASE):
     """Returns the output lines and the failures of the hold bound."""
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
     database = TimingDatabase(database_root, grade)
     netlist = Netlist(netlist_path)
     lines, failures = [], []
