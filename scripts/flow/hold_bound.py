@@ -75,6 +75,21 @@ def ram_tables(cell):
     return f"DP16KD:REGMODE_A={regmode_a},REGMODE_B={regmode_b}"
 
 
+def wide_ram(cell):
+    width = parameter(cell, "DATA_WIDTH_A", "18")
+    return int(width, 2 if set(width) <= {"0", "1"} and len(width) > 2 else 10) == 36
+
+
+def ram_clock(cell, port):
+    # In the 36-bit mode every write pin of either port is clocked by CLKA and every read pin by
+    # CLKB, as nextpnr times them. Otherwise each pin belongs to the port its name ends in.
+    side = port.rstrip("0123456789")[-1]
+    if not wide_ram(cell):
+        return f"CLK{side}"
+    reads = {"OCEB", "CEB"} | {f"ADB{bit}" for bit in range(5, 14)}
+    return "CLKB" if port.startswith("DO") or port in reads else "CLKA"
+
+
 def io_modes(cell, name):
     # nextpnr joins the input and output register modes of one IOLOGIC, as in IDDRX1_ODDRX1.
     mode = parameter(cell, "MODE", "")
@@ -116,12 +131,16 @@ def capture(database, name, cell, port, record=True):
         if side not in "AB":
             raise CheckError(f"{name}: DP16KD port {port} is not known to the hold check")
         table = ram_tables(cell)
-        clock = f"CLK{side}"
+        clock = ram_clock(cell, port)
         if record and parameter(cell, f"WRITEMODE_{side}", "NORMAL") != "NORMAL":
             database.notes[f"DP16KD WRITEMODE_{side}={parameter(cell, f'WRITEMODE_{side}')}: hold from "
                            f"{table}, since the database's WRITEMODE tables change no setup or hold"].add(name)
-        return (clock, edge(cell, f"{clock}MUX")), looked_up(database, [database.hold(table, clock, (port,))],
-                                                           f"DP16KD {port}", f"{table} {port} hold", name, record)
+        if record and wide_ram(cell):
+            database.notes["DP16KD 36-bit mode: the database has no table for it, so each pin takes its own "
+                           "figure at the clock its name ends in, as nextpnr does"].add(name)
+        hold = database.hold(table, f"CLK{side}", (port,))
+        return (clock, edge(cell, f"{clock}MUX")), looked_up(database, [hold], f"DP16KD {port}",
+                                                           f"{table} {port} hold", name, record)
     if kind in IO_LOGIC:
         if port in ("CLK", "PADDI", "IOLDOI", "DIRECTION", "MOVE", "LOADN", "ECLK"):
             return None
@@ -172,6 +191,9 @@ def launch(database, name, cell, port):
             raise CheckError(f"{name}: DP16KD output {port} is not known to the hold check")
         side = port[2]
         clock = f"CLK{side}"
+        if wide_ram(cell):
+            database.notes["DP16KD 36-bit mode: the database has no table for it, so each pin takes its own "
+                           "figure at the clock its name ends in, as nextpnr does"].add(name)
         regmode = parameter(cell, f"REGMODE_{side}", "NOREG")
         writemode = parameter(cell, f"WRITEMODE_{side}", "NORMAL")
         if regmode == "OUTREG" or writemode == "NORMAL":
@@ -187,7 +209,8 @@ def launch(database, name, cell, port):
         if figure is None:
             database.missing[f"clock-to-output 0 ns at DP16KD {port}: no {table} {clock} to {port}"].add(name)
             figure = (0.0, 0.0)
-        return "register", clock, edge(cell, f"{clock}MUX"), figure[0], theirs[0]
+        launching = ram_clock(cell, port)
+        return "register", launching, edge(cell, f"{launching}MUX"), figure[0], theirs[0]
     if kind in IO_LOGIC:
         if port in ("INDD", "IOLDO", "IOLTO", "IOLDOD", "CFLAG"):
             return ("source",)
@@ -429,15 +452,16 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
     # would go unchecked.
     reported = {(name, port) for name, port, _ in endpoints}
     unreported = Counter()
+    tied = 0
     for name, cell in netlist.cells.items():
         for port, bits in cell["connections"].items():
-            if cell["port_directions"].get(port) != "input" or (name, port) in reported:
+            if cell["port_directions"].get(port) != "input" or (name, port) in reported or not bits:
+                continue
+            if not isinstance(bits[0], int) or bits[0] not in netlist.driver:
+                tied += 1
                 continue
             found = capture(database, name, cell, port, record=False)
             if found is None:
-                continue
-            if not bits or not isinstance(bits[0], int) or bits[0] not in netlist.driver:
-                unreported["undriven or constant"] += 1
                 continue
             (pin, sense), _ = found
             if netlist.bit(name, pin) is None:
@@ -448,7 +472,7 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
                 failures.append(f"{name}.{port} ({cell['type']}) has a same-clock launch but no arrival "
                                 f"in the report")
             elif not clocks and not source:
-                unreported["undriven or constant"] += 1
+                unreported["driven by a constant"] += 1
             else:
                 unreported["without a same-clock launch"] += 1
 
@@ -471,9 +495,11 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
     # bounded here with the routing and logic after it taken as zero.
     forward = {}
     ram_worst = {}
+    ram_cells = 0
     for name, cell in netlist.cells.items():
         if cell["type"] != "TRELLIS_COMB" or parameter(cell, "MODE") != "DPRAM":
             continue
+        ram_cells += 1
         output = netlist.bit(name, "F")
         if output is None or netlist.bit(name, "WCK") is None:
             continue
@@ -489,6 +515,8 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
                 ram_worst[clock] = (margin, f"{name} (WCK to F {read[0]:.3f}) -> {target}, hold {hold:.3f}")
     if ram_worst:
         lines.append("  LUT RAM read after write, with the routing and logic after it taken as zero:")
+    else:
+        lines.append(f"  LUT RAM read after write: none of {ram_cells} LUT RAM cells is read on its write clock")
     for clock in sorted(ram_worst):
         margin, path = ram_worst[clock]
         verdict = "met" if margin >= 0 else "FAILED"
@@ -504,6 +532,7 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
     if unreported:
         lines.append("    register inputs not in the report: "
                      + ", ".join(f"{count} {what}" for what, count in sorted(unreported.items())))
+    lines.append(f"    {tied} cell inputs tied off or without a driving cell, not classified")
     if database.missing:
         lines.append("  assumed where the database has no figure:")
         for what, cells in sorted(database.missing.items()):
