@@ -2128,7 +2128,9 @@ DP16KD for every block RAM mode and a flat 0.5 ns for every IOLOGIC output. The 
 compares the first segment of each critical path in the report with that model and
 fails if they differ. The database varies WRITEMODE on port B only, and there it
 changes no setup or hold figure, so block RAM holds come from the REGMODE table in
-every write mode.
+every write mode. The database has no table for the 36-bit mode either. There every
+write pin is clocked by CLKA and every read pin by CLKB, and each pin takes its own
+figure at the clock its name ends in, as nextpnr does.
 
 The skew of 0.3 ns is ASSUMED. It stands for the difference in arrival of one global
 clock at two registers anywhere on the die, through the primary clock network's
@@ -2159,10 +2161,12 @@ These parts are not bounded, or rest on an assumption:
   database has no removal time.
 
 ``make timing-selftest``, part of CI, runs the check on a hand-written report and
-netlist with a known margin per clock, and on seven altered copies that it must
-refuse: a connection of near zero delay, an unknown cell type, a missing database, a
-scalar endpoint delay, a changed nextpnr clock-to-output, a constrained clock with no
-endpoint and a register input left out of the report.
+netlist with a known margin per clock, on a copy with a 36-bit block RAM whose write
+clock differs from its read clock, and on eight altered copies that it must refuse: a
+connection of near zero delay, an unknown cell type, a missing database, a scalar
+endpoint delay, a changed nextpnr clock-to-output, a constrained clock with no
+endpoint, a register input left out of the report and a report clock that the netlist
+does not give the input.
 
 External interface timing
 -------------------------
