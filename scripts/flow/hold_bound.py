@@ -122,8 +122,9 @@ def capture(database, name, cell, port, record=True):
         if parameter(cell, "MODE") != "DPRAM" or port not in DPRAM_WRITE_PINS:
             return None
         pins = DPRAM_WRITE_PINS[port]
-        return ("WCK", edge(cell, "WCKMUX")), looked_up(database, [database.hold("SDPRAME", "WCK", pins)],
-                                                       f"LUT RAM {port}", f"SDPRAME {'/'.join(pins)} hold", name, record)
+        hold = database.hold("SDPRAME", "WCK", pins)
+        return ("WCK", edge(cell, "WCKMUX")), looked_up(database, [hold], f"LUT RAM {port}",
+                                                       f"SDPRAME {'/'.join(pins)} hold", name, record)
     if kind == "DP16KD":
         if port in ("CLKA", "CLKB") or port.startswith("DO"):
             return None
@@ -392,7 +393,8 @@ def bound(report, netlist_path, grade, database_root=DATABASE):
     for net in report["detailed_net_timings"]:
         for endpoint in net["endpoints"]:
             delay = endpoint.get("delay")
-            if not (isinstance(delay, list) and len(delay) == 2 and all(isinstance(x, (int, float)) for x in delay)):
+            pair = isinstance(delay, list) and len(delay) == 2
+            if not pair or not all(isinstance(figure, (int, float)) for figure in delay):
                 raise CheckError(f"net {net['net']}: endpoint delay {delay!r} is not a [min, max] pair")
             key = (endpoint["cell"], endpoint["port"], endpoint["event"])
             if key not in endpoints or delay[0] < endpoints[key][0]:
