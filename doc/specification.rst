@@ -2160,6 +2160,64 @@ These parts are not bounded, or rest on an assumption:
 * An asynchronous reset input is held to the database's LSR hold of 0 ns. The
   database has no removal time.
 
+The check was run on the routed images of commit 38264e9 made by ``make pnr``. Margins
+are in ns, and the receive column is the least of the twelve receive clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 14 24
+
+   * - Image
+     - core_clk
+     - tx_clk
+     - rx_clk[0] to [11]
+     - mgmt_clk
+     - LUT RAM read after write
+   * - grade 8 seed 1
+     - 0.026
+     - 0.106
+     - 0.106
+     - 0.106
+     - 0.174
+   * - grade 8 seed 2
+     - 0.106
+     - 0.106
+     - 0.106
+     - 0.106
+     - 0.174
+   * - grade 7 seed 1
+     - 0.170
+     - 0.170
+     - 0.163
+     - 0.170
+     - 0.238
+   * - grade 7 seed 2
+     - 0.071
+     - 0.170
+     - 0.170
+     - 0.170
+     - 0.238
+   * - grade 7 seed 3
+     - 0.071
+     - 0.170
+     - 0.170
+     - 0.170
+     - 0.238
+   * - grade 7 seed 4
+     - 0.071
+     - 0.170
+     - 0.170
+     - 0.170
+     - 0.238
+
+Most worst paths are a flip-flop into the M input of a neighbouring slice, which routes
+in no less than 0.310 ns at grade 8 and 0.361 ns at grade 7. The core_clk figures of
+0.026 and 0.071 ns come from a receive FIFO or chain queue read pointer into the read
+address of its 36-bit block RAM (ADB11 or ADB6), routed in 0.084 ns at grade 8, with the
+hold of ADB at CLKB. The grade 7 seed 1 receive figure is a receive word into DIB15 of the
+same RAM, with the hold of DIB at CLKB although the 36-bit mode writes it on CLKA. Grade
+8 seed 3 had not finished routing when this table was made.
+
 ``make timing-selftest``, part of CI, runs the check on a hand-written report and
 netlist with a known margin per clock, on a copy with a 36-bit block RAM whose write
 clock differs from its read clock, and on eight altered copies that it must refuse: a

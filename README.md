@@ -164,9 +164,16 @@ Each item stays here until it is closed, with the reason it is open.
    scheduler's grant takes 12.45 ns; the segmenter's `ready` into the arbiter and the buffer's
    count into its write word are the other long paths. The transmit FIFO storage is still in
    LUT RAM.
-2. **Hold is bounded, not analysed.** nextpnr-ecp5 does not check hold. scripts/flow/timing_report.py
-   bounds it from the shortest routed register input delay with a hold time of 0 ns and a clock skew
-   of 0.3 ns, both assumed.
+2. **Hold is bounded, not analysed.** nextpnr-ecp5 gives every global net zero delay, so it sees no
+   clock skew. scripts/flow/timing_report.py bounds hold per clock from nextpnr's least arrival at
+   each register input, with the clock-to-output and hold figures of the Trellis timing database
+   and a global skew of 0.3 ns that is assumed and has no data-sheet source (specification, "Hold
+   within a clock domain"). The database has no hold figure for the ODDRX1F data inputs (0 ns is
+   taken) and no table for the 36-bit block RAM mode, routing is taken at nextpnr's single figure
+   per connection, and LUT RAM read after write is bounded with no routing at all. On the images
+   of commit 38264e9 (grade 8 seeds 1 and 2, grade 7 seeds 1 to 4) the worst margin is +0.026 ns
+   at grade 8 seed 1 and +0.071 ns at grade 7, both on core_clk into a block RAM read address, so
+   a real skew above 0.326 ns would break hold there.
 3. **Receive timing rests on assumed figures.** nextpnr gives the global clock network zero delay and
    writes only DEL_VALUE for DELAYG, so the receive budget uses the routed pad-to-DCCA delay, an
    assumed 25 ps DELAYG step and the assumed PHY window (doc/rgmii_timing.rst). All twelve receive
