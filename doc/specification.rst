@@ -2185,6 +2185,12 @@ are in ns, and the receive column is the least of the twelve receive clocks.
      - 0.106
      - 0.106
      - 0.174
+   * - grade 8 seed 3
+     - 0.026
+     - 0.106
+     - 0.106
+     - 0.106
+     - 0.174
    * - grade 7 seed 1
      - 0.170
      - 0.170
@@ -2215,8 +2221,7 @@ in no less than 0.310 ns at grade 8 and 0.361 ns at grade 7. The core_clk figure
 0.026 and 0.071 ns come from a receive FIFO or chain queue read pointer into the read
 address of its 36-bit block RAM (ADB11 or ADB6), routed in 0.084 ns at grade 8, with the
 hold of ADB at CLKB. The grade 7 seed 1 receive figure is a receive word into DIB15 of the
-same RAM, with the hold of DIB at CLKB although the 36-bit mode writes it on CLKA. Grade
-8 seed 3 had not finished routing when this table was made.
+same RAM, with the hold of DIB at CLKB although the 36-bit mode writes it on CLKA.
 
 ``make timing-selftest``, part of CI, runs the check on a hand-written report and
 netlist with a known margin per clock, on a copy with a 36-bit block RAM whose write

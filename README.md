@@ -171,9 +171,9 @@ Each item stays here until it is closed, with the reason it is open.
    within a clock domain"). The database has no hold figure for the ODDRX1F data inputs (0 ns is
    taken) and no table for the 36-bit block RAM mode, routing is taken at nextpnr's single figure
    per connection, and LUT RAM read after write is bounded with no routing at all. On the images
-   of commit 38264e9 (grade 8 seeds 1 and 2, grade 7 seeds 1 to 4) the worst margin is +0.026 ns
-   at grade 8 seed 1 and +0.071 ns at grade 7, both on core_clk into a block RAM read address, so
-   a real skew above 0.326 ns would break hold there.
+   of commit 38264e9 (grade 8 seeds 1 to 3, grade 7 seeds 1 to 4) the worst margin is +0.026 ns
+   at grade 8 seeds 1 and 3 and +0.071 ns at grade 7, all on core_clk into a block RAM read
+   address, so a real skew above 0.326 ns would break hold there.
 3. **Receive timing rests on assumed figures.** nextpnr gives the global clock network zero delay and
    writes only DEL_VALUE for DELAYG, so the receive budget uses the routed pad-to-DCCA delay, an
    assumed 25 ps DELAYG step and the assumed PHY window (doc/rgmii_timing.rst). All twelve receive
