@@ -291,18 +291,20 @@ Each item stays here until it is closed, with the reason it is open.
    table directly, not through the cell stream. Under traffic on all twelve ports
    (address_commands, commit 0a51081) the longest wait was 8 core cycles (10 at seeds 2 and 3)
    and the 64-cycle check never fired.
-13. **Out-of-context thin margins.** The buffer and egress block, placed with HeAP because the static
-   placer stalls on its block RAMs on several seeds, gives 109.47 and 104.36 MHz on grade 7 and
-   125.23 and 131.41 MHz on grade 8, seeds 1 and 2 (`make -f rtl/core/buffer.mk ooc-buffer`,
-   commit 0472276). Grade 7 seed 2 holds by 0.03 ns, from the frame-number list RAM, placed at
-   the die corner, through the prefetch select, and grade 7 seed 3, run outside make, gives
-   110.08 MHz. The link RAM's forwarding of a copy read that meets the count write of its cell
-   is not reached by the buffer unit test, only by the top-level scenarios. In the whole image
-   the egress `queue_ready` into the scheduler's grant is the worst core_clk path on three of
-   the six routed seeds (12.45 ns on grade 7 seed 3). tx_port alone with every port on a pin
-   (`make mac-timing`, commit 65c401f) meets tx_clk on grade 7 seed 1 by about 0.01 ns (166.97
-   MHz), through the transmit MAC's next-state logic from the FIFO's pointer compare, and seed 3
-   gives 169.15 MHz.
+13. **Out-of-context margins.** The buffer and egress block now meets its 104 MHz target on
+   grade 7 seeds 1 to 3 (117.07, 124.04 and 115.55 MHz) and grade 8 seeds 1 to 3 (126.84, 134.50
+   and 136.37 MHz) with the static placer, which placed all 68 block RAMs on every seed
+   (`make ooc-buffer`, commit c578382, runs/ooc-buffer-margin.md). Its worst grade 7 path is now
+   the scheduler's own grant logic, about seven LUT levels from scheduler flops (8.65 ns on seed
+   3). The link RAM's forwarding of a copy read that meets the count write of its cell, and the
+   new forwarding from the registered copy of a write, are reached only by the top-level
+   scenarios, and a chain-queue push that overtakes a read in flight passes the unit test and the
+   CI list, so the chain queue's order is argued, not tested. The port arbiter's path back from
+   its pick through the take into every port's segmenter flops is still one cycle across the die
+   (6.20 to 7.48 ns out of context, runs/ooc-segmenter-margin.md). tx_port alone with every port
+   on a pin (`make mac-timing`, commit 65c401f) meets tx_clk on grade 7 seed 1 by about 0.01 ns
+   (166.97 MHz), through the transmit MAC's next-state logic from the FIFO's pointer compare, and
+   seed 3 gives 169.15 MHz.
 14. **Estimates.** The whole image takes 56,857 logic cells (68 %) and 43,399 flip-flops after
    packing, 41,607 LUT4 from synthesis and 165 DP16KD (79 %) at commit b8a4502, against the
    requirements' 55,300 LUTs (66 %) and 136 DP16KD (the specification's 169). Of the logic cells,
