@@ -133,8 +133,8 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | Unit | Target | Grade 8 | Grade 7 |
 |---|---|---|---|
 | Parse engine | 104 MHz | 127.8 to 130.0 MHz, 3 seeds | 106.8 to 108.9 MHz, 3 seeds |
-| Buffer manager and egress (HeAP placer, pick and decision look-ahead, `make -f rtl/core/buffer.mk ooc-buffer`) | 104 MHz | 125.23 / 131.41 MHz | 109.47 / 104.36 MHz |
-| Segmenter and arbiter (group registers and a landing register per port, b5bf6b5 before its generate-loop rewrite, logic unchanged) | 104 MHz | 146.26 MHz | 122.76 MHz (seed 1 only) |
+| Buffer manager and egress (static placer, registered `queue_ready` copy and RAM words, c578382, `make ooc-buffer`) | 104 MHz | 126.84 / 134.50 / 136.37 MHz | 117.07 / 124.04 / 115.55 MHz |
+| Segmenter and arbiter (registered ready flags in the arbiter, 363fb6d, `make segmenter-seeds`) | 104 MHz | 144.30 / 161.34 MHz | 132.73 / 133.71 / 137.80 MHz |
 | Address table and forwarding (forwarding into the fabric registers, 9fd1c89) | 104 MHz | 137.44 MHz | 119.63 MHz |
 | Flow table (read slot from zero-loaded fabric registers and a LUT RAM stash copy, 193df52 without its key copy) | 104 MHz | 157.13 MHz | 132.49 MHz |
 | Statistics (two-level sweep, ba5f287) | 104 MHz | 147.49 MHz | 128.88 MHz |
@@ -144,7 +144,7 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table, 65c401f; run record "Port timing with every pin constrained") | 166 / 104 MHz | 190.62 / 172.59 MHz, seed 2 175.59 / 160.93, seed 3 201.98 / 164.39 | 171.64 / 146.61 MHz, seed 2 187.90 / 141.14, seed 3 195.50 / 147.62 |
 | tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin, 65c401f; same run record) | 166 / 104 MHz | 218.72 / 203.54 MHz, seed 2 196.46 / 183.25, seed 3 203.50 / 186.05 | 166.97 / 167.73 MHz, seed 2 182.08 / 174.43, seed 3 169.15 / 187.41 |
 
-Two figures in a cell are seeds 1 and 2.
+Several figures in a cell are seeds 1, 2 and 3.
 
 ## Release 1.0
 
