@@ -113,7 +113,7 @@ s/choose = slot_phase \&\& granted;/choose = slot_phase \&\& granted \&\& skip_c
 EOF
 plant_script queue_ready_stale rtl/core/egress_scheduler.sv linerate <<'EOF'
 s/^  logic \[NUM_PORTS-1:0\] continuing;$/&\n  logic [NUM_PORTS-1:0] ready_late;\n  logic [NUM_PORTS-1:0] ready_later;\n  always_ff @(posedge clk) begin\n    ready_late  <= queue_ready;\n    ready_later <= ready_late;\n  end/
-s/starting\[port\]   = !busy\[port\] \&\& queue_ready\[port\]/starting[port]   = !busy[port] \&\& queue_ready[port] \&\& ready_later[port]/
+s/starting\[port\]   = !busy\[port\] \&\& frames_waiting\[port\]/starting[port]   = !busy[port] \&\& frames_waiting[port] \&\& ready_later[port]/
 EOF
 plant priority_reversed rtl/core/egress_queues.sv \
   "if (count\[level\] != 0) top = 2'(level);" "if (count[3 - level] != 0) top = 2'(3 - level);" mix
