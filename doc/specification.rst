@@ -514,6 +514,13 @@ The 30 block RAMs of the flow table are laid along the lowest block RAM row and 
 holds, with the RAMs of one bit slice side by side. A key bit and a read slot's
 multiplexer then stay within one slice of the row.
 
+Every flop that drives a block RAM data input is kept out of the logic row just
+above each block RAM row, together with the cells packed with it. From that row a
+flop reaches the RAM's data inputs on a wire of about 0.07 ns, and on grade 7 the
+data then arrives 0.465 ns after the clock edge, against the RAM's 0.228 ns data hold
+and the 0.3 ns allowed for global skew (see "Hold within a clock domain"). The next
+shortest connection, from the row below, arrives at 0.69 ns.
+
 Clock buffers
 ~~~~~~~~~~~~~
 
@@ -1961,7 +1968,9 @@ The core and transmit resets are not distributed from their ``reset_sync``
 directly. Each core unit, each port's FIFO sides and each transmit MAC take them
 from a flop of their own beside their logic, asserted with the reset and released
 one cycle after it, so that a reset net reaches a few flops instead of spanning the
-die. All copies of one reset are released in the same cycle.
+die. All copies of one reset are released in the same cycle. The clock monitor goes one
+step further and gives each port's state a copy of its own unit reset copy, so that
+state leaves reset one cycle after the monitor's window counter.
 
 The soft reset bits of SOFT_RESET are flops in mgmt_clk. The core and transmit bits
 feed their domains' asynchronous reset requests, and the receive port bits reach

@@ -234,11 +234,13 @@ def rectangle(bank, tiles_needed):
 
 lines = ["region   x0   y0   x1   y1  tiles  lut_slots  flop_tiles  lut_fill  flop_fill"]
 port_tiles = set()
+bank_boxes = {}
 for bank in sorted(set(bank_of_port.values()), key=int):
     region = f"bank{bank}"
     needed = math.ceil(max(lut_slots[region] / CELLS_PER_TILE / LUT_FILL, flop_tiles[region] / FLOP_FILL))
     (x0, y0, x1, y1), tiles = rectangle(bank, needed)
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    bank_boxes[region] = (x0, y0, x1, y1)
     inside = {(x, y) for x, y in logic_tiles if x0 <= x <= x1 and y0 <= y <= y1}
     if inside & port_tiles:
         fail(f"{region} overlaps another bank's region")
@@ -262,6 +264,52 @@ for bel in listed(ctx.getBels()):
         ctx.addBelToRegion("core", bel)
 
 
+# HOLD ROWS
+# A flop in the logic row just above a block RAM row can reach the RAM's data inputs on a
+# wire of about 0.07 ns. On grade 7 that leaves 0.465 ns from the clock edge against the
+# RAM's 0.228 ns data hold and the 0.3 ns allowed for global skew, so hold fails there. Every
+# flop that drives a block RAM data input, with the cluster it belongs to, is kept out of
+# those rows. The next shortest route, from the row below, arrives at 0.69 ns.
+ram_rows_y = sorted({ctx.getBelLocation(bel).y for bel in listed(ctx.getBels())
+                     if ctx.getBelType(bel) == "DP16KD"})
+hold_rows = {y - 1 for y in ram_rows_y}
+
+ram_input_groups = set()
+for name, cell in cells.items():
+    if cell.type != "DP16KD":
+        continue
+    for key, port in listed(cell.ports):
+        if str(key).startswith("DI") and port.net is not None and port.net.driver.cell is not None:
+            driver = port.net.driver.cell
+            if driver.type == "TRELLIS_FF" and driver.name in decided:
+                ram_input_groups.add(root(driver.name))
+if not ram_input_groups:
+    fail("no flop drives a block RAM data input")
+
+hold_regions = {}
+for bel in listed(ctx.getBels()):
+    location = ctx.getBelLocation(bel)
+    if ctx.getBelType(bel) not in LOGIC_BELS or location.y in hold_rows:
+        continue
+    tile = (location.x, location.y)
+    if tile in port_tiles:
+        region = next((f"{name}_hold" for name, box in bank_boxes.items()
+                       if box[0] <= tile[0] <= box[2] and box[1] <= tile[1] <= box[3]), None)
+    else:
+        region = "core_hold"
+    if region is None:
+        fail(f"tile {tile} lies in no region")
+    if region not in hold_regions:
+        ctx.createRectangularRegion(region, *tile, *tile)
+        hold_regions[region] = 0
+    ctx.addBelToRegion(region, bel)
+    hold_regions[region] += 1
+
+
+def region_for(name, region):
+    return f"{region}_hold" if root(name) in ram_input_groups else region
+
+
 def held_in_core(cell):
     if cell.type in ("TRELLIS_RAMW", "TRELLIS_FF"):
         return True
@@ -269,11 +317,14 @@ def held_in_core(cell):
 
 
 for name, region in sorted(assignment.items()):
-    ctx.constrainCellToRegion(name, region)
+    ctx.constrainCellToRegion(name, region_for(name, region))
 core_cells = [name for name, cell in cells.items()
               if cell.type in LOGIC_BELS and name not in assignment and not cell.bel and held_in_core(cell)]
 for name in core_cells:
-    ctx.constrainCellToRegion(name, "core")
+    ctx.constrainCellToRegion(name, region_for(name, "core"))
+held_apart = sum(1 for name in list(assignment) + core_cells if root(name) in ram_input_groups)
+lines.append(f"hold rows {sorted(hold_rows)}: {held_apart} cells of {len(ram_input_groups)} clusters "
+             f"that drive block RAM data inputs kept out of them")
 
 # TABLE BLOCK RAMS
 # The address and flow tables are laid along the two lowest block RAM rows by the entry
