@@ -77,6 +77,10 @@ module clock_monitor
   logic [NUM_PORTS-1:0] hold_next;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+    // Each port's state takes the reset from a flop of its own, placed with that
+    // state, because the unit's reset reaching all twelve was a longest path after
+    // routing. The port state leaves reset one cycle after the window counter.
+    logic                   port_reset;
     logic [6:0]             silent_cycles;
     logic [9:0]             edge_count;        // saturates, so a fast clock stays off rate
     logic [9:0]             window_total;
@@ -99,8 +103,10 @@ module clock_monitor
     logic                   window_end_copy;
     logic                   window_judged_copy;
 
+    reset_copy u_reset_copy (.clk(clk), .reset(reset), .copy(port_reset));
+
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (port_reset) begin
         window_end_copy    <= 1'b0;
         window_judged_copy <= 1'b0;
       end else begin
@@ -145,7 +151,7 @@ module clock_monitor
                           || good_next != 2'd2 || abort_delay != '0;
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (port_reset) begin
         silent_cycles       <= '0;
         edge_count          <= '0;
         window_total        <= '0;
