@@ -5,8 +5,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-# One row per place-and-route folder: routing time, routed wires, each clock's worst path, and the
-# exit status of make pnr. Written for the run records, from the files that make pnr leaves.
+# One row per place-and-route folder: routing time, routed wires, the worst path of core_clk,
+# tx_clk, mgmt_clk and the slowest receive clock, and the exit status of make pnr. Written for the run records, from the files that make pnr leaves.
 CLOCKS = ["$glbnet$core_clk", "$glbnet$tx_clk", "mgmt_clk"]
 SUMMARY = Path(__file__).resolve().parent / "route_summary.py"
 
@@ -51,6 +51,8 @@ def main():
               f"{wires.group(1) if wires else ''} | {cells[0]} | {cells[1]} | "
               f"{receive[0]:.2f} MHz ({receive[1]}) | {cells[2]} |")
         for clock, (total, start, end) in sorted(worst_paths(report).items()):
+            if clock not in CLOCKS and clock != receive[1]:
+                continue
             details.append(f"{folder.name}: {clock.replace('$glbnet$', '')} {total:.2f} ns, "
                            f"{short(start)} to {short(end)}")
     print()
