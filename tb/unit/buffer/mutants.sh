@@ -111,9 +111,17 @@ plant_script pick_slot_skipped rtl/core/egress_scheduler.sv linerate <<'EOF'
 s/^  logic \[NUM_PORTS-1:0\] continuing;$/&\n  logic [5:0] skip_count;\n  always_ff @(posedge clk) if (reset) skip_count <= '0; else if (slot_phase) skip_count <= skip_count + 1'b1;/
 s/choose = slot_phase \&\& granted;/choose = slot_phase \&\& granted \&\& skip_count != 6'd0;/
 EOF
-plant_script queue_ready_stale rtl/core/egress_scheduler.sv linerate <<'EOF'
-s/^  logic \[NUM_PORTS-1:0\] continuing;$/&\n  logic [NUM_PORTS-1:0] ready_late;\n  logic [NUM_PORTS-1:0] ready_later;\n  always_ff @(posedge clk) begin\n    ready_late  <= queue_ready;\n    ready_later <= ready_late;\n  end/
-s/starting\[port\]   = !busy\[port\] \&\& frames_waiting\[port\]/starting[port]   = !busy[port] \&\& frames_waiting[port] \&\& ready_later[port]/
+# queue_ready_stale is equivalent since the scheduler registers queue_ready
+# (frames_waiting): a flag rises only in the first cycle of a slot, so the copy
+# two cycles back equals the one-cycle copy at every grant. It stays listed
+# and is not run; queue_ready_two_slots_stale is planted in its place.
+# plant_script queue_ready_stale rtl/core/egress_scheduler.sv linerate <<'EOF'
+# s/^  logic \[NUM_PORTS-1:0\] continuing;$/&\n  logic [NUM_PORTS-1:0] ready_late;\n  logic [NUM_PORTS-1:0] ready_later;\n  always_ff @(posedge clk) begin\n    ready_late  <= queue_ready;\n    ready_later <= ready_late;\n  end/
+# s/starting\[port\]   = !busy\[port\] \&\& frames_waiting\[port\]/starting[port]   = !busy[port] \&\& frames_waiting[port] \&\& ready_later[port]/
+# EOF
+plant_script queue_ready_two_slots_stale rtl/core/egress_scheduler.sv linerate <<'EOF'
+s/^  logic \[NUM_PORTS-1:0\] continuing;$/&\n  logic [NUM_PORTS-1:0] ready_late;\n  logic [NUM_PORTS-1:0] ready_later;\n  logic [NUM_PORTS-1:0] ready_latest;\n  always_ff @(posedge clk) begin\n    ready_late   <= queue_ready;\n    ready_later  <= ready_late;\n    ready_latest <= ready_later;\n  end/
+s/starting\[port\]   = !busy\[port\] \&\& frames_waiting\[port\]/starting[port]   = !busy[port] \&\& frames_waiting[port] \&\& ready_latest[port]/
 EOF
 plant priority_reversed rtl/core/egress_queues.sv \
   "if (count\[level\] != 0) top = 2'(level);" "if (count[3 - level] != 0) top = 2'(3 - level);" mix
