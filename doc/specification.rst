@@ -495,18 +495,18 @@ of each clock and reset pair, because a tile has one clock and one LSR. The rest
 die is the core region. Core flops, carry chains and LUT RAM are kept out of the bank
 regions, and single core LUTs may use their spare sites.
 
-The regions of the netlist of commit b8a4502, as ``floorplan.py`` reported them (every seed gets
+The regions of the netlist of commit 2300830, as ``floorplan.py`` reported them (every seed gets
 the same regions, because they depend on the netlist only):
 
 =======  ========================  =====  =========  ==========
 Region   Tiles (x0, y0 to x1, y1)  Tiles  LUT fill   Flop fill
 =======  ========================  =====  =========  ==========
 bank0    6, 2 to 65, 7             360    0.58       0.52
-bank1    69, 2 to 112, 9           352    0.59       0.53
+bank1    69, 2 to 112, 9           352    0.60       0.53
 bank2    113, 17 to 124, 44        312    0.67       0.60
 bank3    116, 47 to 124, 86        333    0.63       0.56
 bank6    2, 47 to 10, 86           333    0.63       0.56
-bank7    2, 14 to 12, 44           319    0.65       0.58
+bank7    2, 14 to 12, 44           319    0.66       0.58
 =======  ========================  =====  =========  ==========
 
 The 30 block RAMs of the flow table are laid along the lowest block RAM row and the

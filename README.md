@@ -88,45 +88,49 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 10.1 minutes (with full-length runs sharing the machine), doc-check passed, tb_ci 87 passed, flow-test 9 passed with interleave a known miss | commit 80d504c |
-| Model unit tests | 270 passed, 0 failed, with the clock offset onset cases | commit 1e55799 (`make ci` in a clone) |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 11 (at seeds 1 to 20 as well), parse engine 20,008 frames, buffer and ECC 405 + 65, address table and forwarding 16 (fwd-test 27 with the segmenter's 11), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 10, management and clock monitor 16, all passed | commits 4170ac2 to 73c7215, statistics ba5f287, MACs 53f4121, segmenter 8c12ff5, address table and forwarding b32c016, flow table 32616ab, buffer 0472276 |
-| Planted faults in the unit tests | MACs 27/27, segmenter 38/38, parse context 3/3, buffer 14/14, address table 30/30, flow table 29/29, statistics 24/24, management 38/38 caught | each unit's mutants target, at its commit (MACs 53f4121, address table b32c016, flow table 32616ab, statistics ba5f287, segmenter 8c12ff5, buffer 0472276) |
-| Top-level CI scenarios, seed 1 | 87 passed, 0 failed (41 scenarios, 2 more leads of the back-to-back pulled cable, 44 planted-fault cases) | commit 0f4490d (`make tb-ci` in CI) |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated | runs/full-length-managed.md, tree of 80d504c |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated | runs/full-length-managed.md, tree of 80d504c |
-| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,606, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | runs/clock-offset-onset.md, tree of 0b56ef3, and the same refusal on the tree of 80d504c (runs/full-length-managed.md) |
-| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | runs/full-length-managed.md, tree of 80d504c |
-| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors, 20,935 register accesses, 14,526 s | runs/full-length-managed.md, tree of 31e28c3 (RTL of b8a4502, unchanged since) |
+| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 12.0 minutes (with eight place-and-route runs sharing the machine), timing-selftest 10 cases, doc-check passed, tb_ci 91 passed, flow-test 9 passed with interleave a known miss | commit 441c28d |
+| Model unit tests | 270 passed, 0 failed, with the clock offset onset cases | commit 441c28d (clean-checkout CI) |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,008 frames, buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | commit 441c28d (clean-checkout CI) |
+| Planted faults in the unit tests | MACs 27/27, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 441c28d, MACs 53f4121, address table b32c016, flow table 32616ab |
+| Top-level CI scenarios | 91 passed, 0 failed at seeds 1 and 2 (42 scenarios with bring_up, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases); 91 of 91 at seed 3 on the RTL before the clock monitor's reset copies | tree of 441c28d; seed 3 on 703a0cd |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated (951 s) | `make tb-full`, tree of 703a0cd (RTL of 915e700) |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (666 s) | `make tb-full`, tree of 703a0cd |
+| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors | `make tb-full`, tree of 703a0cd; the planted onset factor was caught on the tree of 0b56ef3 (runs/clock-offset-onset.md) |
+| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | `make tb-full`, tree of 703a0cd |
+| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors, 20,935 register accesses, 14,526 s | runs/full-length-managed.md, tree of 31e28c3 (RTL of b8a4502); not run on the present RTL (known issue 10) |
 | Line coverage of rtl/ from the testbench | 96.4 % (3,065 of 3,178 lines), target 90 %, 24 coverage cases passed | commit 53f4121 |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | commit 53f4121 |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 703a0cd |
 | Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (294 s run after the netlist build); a planted netlist fault caught | commit 53f4121 |
 | Murphi models | no error; every planted fault caught; six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check; the address table pipeline model (three runs) and its four faulted variants, whose counterexamples are not replayed | runs/murphi-models.md, commits c049e5c and d265019 (`make model` 14 min 47 s), rerun with the same results on the tree of 31e28c3 (9 min 22 s) |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Whole image, RTL of commit b8a4502 (runs/pnr-write-stage.md, `make seeds` on both grades with
-router1): 56,857 logic cells (68 %), 43,399 flip-flops, 1,030 LUT RAM cells, 165 DP16KD (79 %),
-153 I/O and 15 global clocks.
+Whole image, netlist of commit 2300830 (runs/pnr-margin-stages.md, `make pnr` on both grades,
+seeds 1 to 4, in a clone): 57,265 logic cells (68.5 %), 44,451 flip-flops, 41,823 LUT4 from
+synthesis, 1,030 LUT RAM cells, 165 DP16KD (79 %), 153 I/O and 15 global clocks.
 
-| Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Checks |
-|---|---|---|---|---|---|
-| 7, 1 | 94.21 MHz | 140.06 MHz | 158.38 MHz | 109.15 MHz | all met, packed |
-| 7, 2 | 97.27 MHz | 146.48 MHz | 154.56 MHz | 104.22 MHz | all met |
-| 7, 3 | 80.35 MHz | 152.72 MHz | 155.26 MHz | 106.54 MHz | all met |
-| 7, 4 | 88.17 MHz | 149.12 MHz | 137.78 MHz | 99.79 MHz | all met |
-| 8, 1 | 106.88 MHz | 169.43 MHz | 186.74 MHz | 108.44 MHz | all met, packed |
-| 8, 2 | 108.47 MHz | 168.12 MHz | 161.55 MHz | 117.23 MHz | all met |
-| 8, 3 | 102.33 MHz | 160.95 MHz | 165.45 MHz | 128.06 MHz | all met |
-| 8, 4 | router1 stalled (known issue 1) | | | | |
+| Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Worst hold | Routing |
+|---|---|---|---|---|---|---|
+| 7, 1 | 89.02 MHz | 135.83 MHz | 145.94 MHz | 103.79 MHz | +0.071 ns | 1,074 s |
+| 7, 2 | 89.80 MHz | 139.88 MHz | 143.66 MHz | 106.43 MHz | +0.071 ns | 994 s |
+| 7, 3 | 97.08 MHz | 140.23 MHz | 167.39 MHz | 113.20 MHz | +0.071 ns | 1,159 s |
+| 7, 4 | 92.33 MHz | 145.62 MHz | 164.12 MHz | 111.23 MHz | +0.071 ns | 1,250 s |
+| 8, 1 | 101.21 MHz | 163.53 MHz | 183.86 MHz | 114.14 MHz | +0.026 ns | 1,126 s |
+| 8, 2 | 108.58 MHz | 154.42 MHz | 189.72 MHz | 119.39 MHz | +0.026 ns | 917 s |
+| 8, 3 | 110.16 MHz | 162.07 MHz | 197.32 MHz | 122.85 MHz | +0.026 ns | 984 s |
+| 8, 4 | 108.12 MHz | 155.52 MHz | 165.51 MHz | 123.23 MHz | +0.026 ns | 1,214 s |
 
-"All met" means every clock against its constraint (78.125 MHz core, 125 MHz port clocks,
-25 MHz management), a hold bound of +0.296 ns or more, and the RGMII delay and crossing checks
-passing. Both packed bitstreams pass the bank 8 check, with every configuration port released.
-The parse engine's context loop takes 8.90 to 9.64 ns on grade 7 and 7.25 to 8.20 ns on
-grade 8 against the 12.8 ns period (`make paths`). The earlier images, each change and what it
-gained are in runs/pnr-complete-floorplan.md, runs/pnr-compact-regions.md,
-runs/pnr-table-congestion.md, runs/pnr-table-restructure.md and runs/pnr-segmenter-groups.md.
+Every clock met its constraint (78.125 MHz core, 125 MHz port clocks, 25 MHz management) on all
+eight seeds, hold was bounded from the timing database with the assumed 0.3 ns global skew
+(known issue 2), and the RGMII delay and crossing checks passed. Before the register stages
+(RTL of b8a4502) core_clk was 94.21 / 97.27 / 80.35 / 88.17 MHz on grade 7 and 106.88 / 108.47 /
+102.33 MHz on grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md). These runs were
+not packed, and `make paths` was not run on them. The last packed bitstreams, of grade 7 and 8
+seed 1 of b8a4502, passed the bank 8 check (runs/pnr-write-stage.md), where the parse engine's
+context loop took 8.90 to 9.64 ns on grade 7 and 7.25 to 8.20 ns on grade 8. The earlier
+images, each change and what it gained are in runs/pnr-complete-floorplan.md,
+runs/pnr-compact-regions.md, runs/pnr-table-congestion.md, runs/pnr-table-restructure.md,
+runs/pnr-segmenter-groups.md, runs/pnr-write-stage.md and runs/pnr-stall-fix.md.
 
 Out-of-context timing of the units (each at a third above its clock, runs/ooc-units-grade7.md):
 
@@ -193,31 +197,26 @@ What is met and what is open is in Status above and in Known issues below.
 
 Each item stays here until it is closed, with the reason it is open.
 
-1. **Grade 8 seed 4 does not route.** On the netlist of commit b8a4502 every clock is met on
-   grade 7 seeds 1 to 4 and grade 8 seeds 1 to 3, so the committed seed and at least one other
-   meet at each grade (runs/pnr-write-stage.md). On grade 8 seed 4 router1 stalled with about
-   171,000 arcs left, each batch of 1,000 arcs taking one to 26 minutes, and `make pnr` stops a
-   run at three hours. Seed 3 stalled twice in the same way and finished after 2 hours 10
-   minutes of routing. Seed 4's placement routed alone with another arc order passed the stall
-   point and was stopped unfinished. A rerun given five hours repeated the stall arc for arc and
-   was stopped after 32 minutes of routing,
-   and a routing run with the router's debug output found the stall in a crowded region at the
-   right edge, where the statistics synchronizers, all on one core reset copy that spans the die,
-   meet the transmit write bus of ports 8 to 11 (runs/pnr-seed4-stall.md). The RTL fix that
-   follows from it is not made. router2 does not route the image either (runs/pnr-segmenter-groups.md). The grade 7
-   core_clk margin is 3 % on seed 3 (80.35 MHz), where the egress `queue_ready` into the
-   scheduler's grant takes 12.45 ns; the segmenter's `ready` into the arbiter and the buffer's
-   count into its write word are the other long paths. The transmit FIFO storage is still in
-   LUT RAM.
+1. **Release run not made.** Every seed of both grades now routes and meets every clock and the
+   hold bound on the netlist of 2300830 (above). The router stall of grade 8 seed 4 was a crowded
+   region at the right edge, fixed by the side registers of the transmit write bus and the
+   reset-free statistics synchronizers (runs/pnr-stall-fix.md). The grade 7 core_clk margin is 14
+   % on its slowest seed, and the worst paths are now the parse engine's `low_tag` into
+   `cell_count` and its result into the forwarding frame queue (11.23 and 11.14 ns on grade 7).
+   These figures come from `make pnr` in a clone, not from `make release` from a clean
+   checkout, which has not been run on any commit. router2 does not route the image
+   (runs/pnr-segmenter-groups.md). The transmit FIFO storage is still in LUT RAM.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 gives every global net zero delay, so it sees no
    clock skew. scripts/flow/timing_report.py bounds hold per clock from nextpnr's least arrival at
    each register input, with the clock-to-output and hold figures of the Trellis timing database
    and a global skew of 0.3 ns that is assumed and has no data-sheet source (specification, "Hold
    within a clock domain"). The database has no hold figure for the ODDRX1F data inputs (0 ns is
    taken) and no table for the 36-bit block RAM mode, routing is taken at nextpnr's single figure
-   per connection, and LUT RAM read after write is bounded with no routing at all. On the images
-   of commit 38264e9 (grade 8 seeds 1 to 3, grade 7 seeds 1 to 4) the worst margin is +0.026 ns
-   at grade 8 seeds 1 and 3 and +0.071 ns at grade 7, all on core_clk into a block RAM read
+   per connection, and LUT RAM read after write is bounded with no routing at all. On the
+   netlist of 915e700 it failed on grade 7 seeds 1, 2 and 4 by 0.064 ns, each a flop in the row
+   above a block RAM row driving a RAM data input; the floorplan now keeps those flops out of
+   that row (runs/pnr-margin-stages.md). On the netlist of 2300830 the worst margin is +0.026 ns
+   on every grade 8 seed and +0.071 ns on every grade 7 seed, on core_clk into a block RAM read
    address, so a real skew above 0.326 ns would break hold there.
 3. **Receive timing rests on assumed figures.** nextpnr gives the global clock network zero delay and
    writes only DEL_VALUE for DELAYG, so the receive budget uses the routed pad-to-DCCA delay, an
@@ -268,10 +267,10 @@ Each item stays here until it is closed, with the reason it is open.
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
    after a transmit FIFO release (tx_open is still low then), so that cycle is asserted empty
    rather than used (commit 0a51081).
-10. **flow_fill on an earlier testbench.** Every row of tb_full.list but flow_fill passed on the
-   tree of 80d504c (43 rows). flow_fill, which takes about four hours, passed on the tree of
-   31e28c3, which has the same RTL but not the later testbench changes (the pulled-cable
-   attempts and the reference clock offset).
+10. **flow_fill on earlier RTL.** flow_fill, which takes about four hours, last passed on the tree
+   of 31e28c3 (RTL of b8a4502). It has not been run on the RTL with the side registers, the
+   register stages for core_clk margin and the reset-free statistics synchronizers. It now has its
+   own list and target (`make tb-fill`) and starts first in `make release`.
 11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
    Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
    every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18
@@ -305,10 +304,11 @@ Each item stays here until it is closed, with the reason it is open.
    on a pin (`make mac-timing`, commit 65c401f) meets tx_clk on grade 7 seed 1 by about 0.01 ns
    (166.97 MHz), through the transmit MAC's next-state logic from the FIFO's pointer compare, and
    seed 3 gives 169.15 MHz.
-14. **Estimates.** The whole image takes 56,857 logic cells (68 %) and 43,399 flip-flops after
-   packing, 41,607 LUT4 from synthesis and 165 DP16KD (79 %) at commit b8a4502, against the
+14. **Estimates.** The whole image takes 57,265 logic cells (68.5 %) and 44,451 flip-flops after
+   packing, 41,823 LUT4 from synthesis and 165 DP16KD (79 %) at commit 2300830 (56,857, 43,399
+   and 41,607 at b8a4502, before the register stages and side registers), against the
    requirements' 55,300 LUTs (66 %) and 136 DP16KD (the specification's 169). Of the logic cells,
-   the rest beyond the LUT4 are the halves of 3,320 carry cells, the LUTs of 1,030 LUT RAMs and
+   the rest beyond the LUT4 are the halves of 3,392 carry cells, the LUTs of 1,030 LUT RAMs and
    cells that nextpnr adds in packing. The transmit ports' write stages take 3,216 of the
    flip-flops. The address table takes 32 DP16KD (estimate 16), because its 4,096 entries sit in
    8,192 slots of two hash tables. Address table and forwarding take 6,962 LUT4 (estimate
@@ -343,7 +343,9 @@ Each item stays here until it is closed, with the reason it is open.
    testbench's second-step count reads seven of the segmenter's internal signals by name.
 20. **Parts without a Murphi model.** The Murphi models were rerun on the tree of 31e28c3 with
    the same results (runs/murphi-models.md), but the segmenter's group registers, the buffer's
-   look-ahead and the transmit port's write stage have no model.
+   look-ahead, the transmit port's write stage and the register stages added to the buffer, the
+   egress scheduler and the port arbiter for core_clk margin have no model, and `make model` was
+   not rerun after those stages.
 21. **Flow table commands above the frame-end bound.** A lookup takes two read cycles, so the
    64-cycle command answer holds only while parse results keep to the specification's bound
    (24 in any 50 cycles). The unit scenario `interleave` sends lookups two cycles apart with a
@@ -359,3 +361,28 @@ Each item stays here until it is closed, with the reason it is open.
    The rule that a waiting command's early lookups answer as the command will leave the table has
    three planted faults, all caught. Whether abort cells keep to the frame-end bound is not
    derived.
+22. **Crossing check rests on nextpnr's clock of a net.** crossing_report.py judges each net by
+   the clock that nextpnr's report gives it, and a LUT net fed from two clocks is given one of
+   them. On the images of 62baccc the management bridge's read-data multiplexer was given core_clk
+   where earlier images had mgmt_clk, so that crossing (held under the acknowledge handshake) had
+   never been classed. The bridge's capture registers are now classed as handshake-held
+   (runs/pnr-stall-fix.md), but a crossing through logic whose last net is named after the
+   capturing clock is still not seen.
+23. **Bring-up scenario limits.** `bring_up` follows the Bring-up section of the switch interface
+   over SPI for PHYs 0 and 11 only. The MDIO PHY model has no link state, so the testbench starts
+   port 11's clock when its set-up ends. It does not use PHY_CONTROL, flow commands other than
+   insert, a refused insert, interrupt bits 0, 2, 3 and 4, the optional steps after a lost clock
+   or the restarts, and it leaves SWITCH_CONFIG, AGING_TIME and PORT_PCP_MAP at their reset
+   values. It compares FT_RESULT after each insert with a fixed value. The receive-port hold that
+   bring-up sets through SOFT_RESET is seen in no register, so the microcontroller can only wait
+   out its bound, and it must be written within 105 us of the core leaving reset, which holds at
+   the specified 3 MHz SPI clock (about 76 us at worst).
+24. **Top-level list at seeds other than 1.** CI runs the top-level list at seed 1 only. Until
+   commit ce52a22 every scenario stopped at the first core_clk edge at seeds 2, 5 and 6, because
+   the reset_copy flops had no initial value in simulation and a reset that is high at power-up
+   has no edge. At seed 2, reset_tx_alone then showed a frame cut by a transmit reset in the byte
+   time of its last byte: the MAC counts the frame in TX_FRAMES when it loads that byte, and the
+   reset clears the byte before the pins. The model now allows that count (commit 744cf4d); the
+   MAC was left as it is, so such a frame, which the partner drops on its FCS, counts as sent.
+   The list passed 91 of 91 at seeds 1, 2 and 3 on the tree of 703a0cd. Seeds 4 and 5 run in the
+   release (`make tb-ci-seeds`).
