@@ -341,10 +341,13 @@ module statistics_tb;
 
   logic [15:0] unmapped [6] = '{16'h4090, 16'h40F8, 16'h4B90, 16'h4C10, 16'h4D00, 16'h4FF8};
 
-  task automatic check_all();
+  // The MAC counters are left out where their first sample after a reset may
+  // fall anywhere in a window.
+  task automatic check_all(bit skip_mac = 1'b0);
     longint unsigned value;
     for (int port = 0; port < NUM_PORTS; port++)
       for (int counter = 0; counter < COUNTERS; counter++) begin
+        if (skip_mac && counter inside {RX_RUNTS, RX_DISCARDED, TX_FRAMES, TX_OCTETS, TX_ERRORS}) continue;
         read_counter(counter_address(port, counter), value);
         if (value != expected[port][counter])
           fail($sformatf("port %0d counter %0d reads %0d, expected %0d", port, counter, value,
@@ -355,6 +358,8 @@ module statistics_tb;
       if (value != expected_ecc[counter])
         fail($sformatf("switch counter %0d reads %0d, expected %0d", counter, value, expected_ecc[counter]));
     end
+    if (skip_mac) return;
+
     // Addresses past the counters hold nothing
     foreach (unmapped[index]) begin
       read_counter(unmapped[index], value);
@@ -677,7 +682,7 @@ module statistics_tb;
         highest[port][index] = at_end[port][index] - at_release[port][index];
       end
     check_mac_range(lowest, highest);
-    check_all_but_mac();
+    check_all(1'b1);
     $display("moving counters: reset at cycle %0d, %0d cycles after the last event, for %0d cycles, first read answered in %0d cycles, initialised %0d cycles after the release",
              reset_started, reset_started - last_event_before, reset_ended - reset_started, first_read_wait,
              init_ended - reset_ended);
@@ -717,23 +722,6 @@ module statistics_tb;
     source_run   = '0;
     transmit_run = 1'b0;
     repeat (600) @(posedge clk);
-  endtask
-
-  task automatic check_all_but_mac();
-    longint unsigned value;
-    for (int port = 0; port < NUM_PORTS; port++)
-      for (int counter = 0; counter < COUNTERS; counter++) begin
-        if (counter inside {RX_RUNTS, RX_DISCARDED, TX_FRAMES, TX_OCTETS, TX_ERRORS}) continue;
-        read_counter(counter_address(port, counter), value);
-        if (value != expected[port][counter])
-          fail($sformatf("port %0d counter %0d reads %0d, expected %0d", port, counter, value,
-                         expected[port][counter]));
-      end
-    for (int counter = 0; counter < 2; counter++) begin
-      read_counter(16'(16'h4C00 + 8 * counter), value);
-      if (value != expected_ecc[counter])
-        fail($sformatf("switch counter %0d reads %0d, expected %0d", counter, value, expected_ecc[counter]));
-    end
   endtask
 
   task automatic wait_init();
