@@ -249,20 +249,13 @@ for bank in sorted(set(bank_of_port.values()), key=int):
                  f"{flop_tiles[region]:10d}  {lut_slots[region] / (tiles * CELLS_PER_TILE):8.2f}  "
                  f"{flop_tiles[region] / tiles:9.2f}")
 
-# CORE REGION
-# The strict legaliser never rips up a placed carry chain or LUT RAM, so core clusters
-# that spread into a bank region would leave its port cells no site. Core flops stay out
-# as well, because a core flop makes its whole tile unusable for a port flop (one clock
-# and LSR per tile) and the legaliser displaces only the cell on the site it wants.
-# Single core LUTs may still use a bank region's spare sites.
-LOGIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-core_tiles = sorted(logic_tiles - port_tiles)
-ctx.createRectangularRegion("core", *core_tiles[0], *core_tiles[0])
+# BLOCK RAM SITES
+ram_sites = defaultdict(list)
 for bel in listed(ctx.getBels()):
-    location = ctx.getBelLocation(bel)
-    if ctx.getBelType(bel) in LOGIC_BELS and (location.x, location.y) not in port_tiles:
-        ctx.addBelToRegion("core", bel)
-
+    if ctx.getBelType(bel) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        ram_sites[location.y].append((location.x, str(bel)))
+ram_rows = sorted(ram_sites)
 
 # HOLD ROWS
 # A flop in the logic row just above a block RAM row can reach the RAM's data inputs on a
@@ -270,9 +263,7 @@ for bel in listed(ctx.getBels()):
 # RAM's 0.228 ns data hold and the 0.3 ns allowed for global skew, so hold fails there. Every
 # flop that drives a block RAM data input, with the cluster it belongs to, is kept out of
 # those rows. The next shortest route, from the row below, arrives at 0.69 ns.
-ram_rows_y = sorted({ctx.getBelLocation(bel).y for bel in listed(ctx.getBels())
-                     if ctx.getBelType(bel) == "DP16KD"})
-hold_rows = {y - 1 for y in ram_rows_y}
+hold_rows = {y - 1 for y in ram_rows}
 
 ram_input_groups = set()
 for name, cell in cells.items():
@@ -286,24 +277,36 @@ for name, cell in cells.items():
 if not ram_input_groups:
     fail("no flop drives a block RAM data input")
 
-hold_regions = {}
+# CORE REGION
+# The strict legaliser never rips up a placed carry chain or LUT RAM, so core clusters
+# that spread into a bank region would leave its port cells no site. Core flops stay out
+# as well, because a core flop makes its whole tile unusable for a port flop (one clock
+# and LSR per tile) and the legaliser displaces only the cell on the site it wants.
+# Single core LUTs may still use a bank region's spare sites. Each region also has a
+# copy without the hold rows, for the clusters that drive block RAM data inputs.
+LOGIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+core_tiles = sorted(logic_tiles - port_tiles)
+ctx.createRectangularRegion("core", *core_tiles[0], *core_tiles[0])
+hold_regions = set()
 for bel in listed(ctx.getBels()):
-    location = ctx.getBelLocation(bel)
-    if ctx.getBelType(bel) not in LOGIC_BELS or location.y in hold_rows:
+    if ctx.getBelType(bel) not in LOGIC_BELS:
         continue
+    location = ctx.getBelLocation(bel)
     tile = (location.x, location.y)
     if tile in port_tiles:
-        region = next((f"{name}_hold" for name, box in bank_boxes.items()
+        region = next((name for name, box in bank_boxes.items()
                        if box[0] <= tile[0] <= box[2] and box[1] <= tile[1] <= box[3]), None)
+        if region is None:
+            fail(f"tile {tile} lies in no region")
     else:
-        region = "core_hold"
-    if region is None:
-        fail(f"tile {tile} lies in no region")
-    if region not in hold_regions:
-        ctx.createRectangularRegion(region, *tile, *tile)
-        hold_regions[region] = 0
-    ctx.addBelToRegion(region, bel)
-    hold_regions[region] += 1
+        region = "core"
+        ctx.addBelToRegion("core", bel)
+    if location.y in hold_rows:
+        continue
+    if f"{region}_hold" not in hold_regions:
+        ctx.createRectangularRegion(f"{region}_hold", *tile, *tile)
+        hold_regions.add(f"{region}_hold")
+    ctx.addBelToRegion(f"{region}_hold", bel)
 
 
 def region_for(name, region):
@@ -334,13 +337,6 @@ lines.append(f"hold rows {sorted(hold_rows)}: {held_apart} cells of {len(ram_inp
 FLOW_RAM = re.compile(r"u_core\.u_flow\.ways\[(\d+)\]\.memory\.g_undefined\.storage\.0\.(\d+)$")
 ADDRESS_RAM = re.compile(r"u_core\.u_address\.memory_([ab])\.g_undefined\.storage\.0\.(\d+)$")
 ADDRESS_SLICES = 4            # 18-bit RAMs per 72-bit address table entry
-
-ram_sites = defaultdict(list)
-for bel in listed(ctx.getBels()):
-    if ctx.getBelType(bel) == "DP16KD":
-        location = ctx.getBelLocation(bel)
-        ram_sites[location.y].append((location.x, str(bel)))
-ram_rows = sorted(ram_sites)
 
 flow_rams = []
 address_rams = []
