@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 import json
 import re
-import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from route_summary import SummaryError, summarise  # noqa: E402
+
 # One row per place-and-route folder: routing time, routed wires, the worst path of core_clk,
-# tx_clk, mgmt_clk and the slowest receive clock, and the exit status of make pnr. Written for the run records, from the files that make pnr leaves.
+# tx_clk, mgmt_clk and the slowest receive clock, and the exit status of make pnr. Written for
+# the run records, from the files that make pnr leaves.
 CLOCKS = ["$glbnet$core_clk", "$glbnet$tx_clk", "mgmt_clk"]
-SUMMARY = Path(__file__).resolve().parent / "route_summary.py"
 
 
 def worst_paths(report):
@@ -40,15 +42,15 @@ def main():
         except (OSError, ValueError):
             print(f"| {folder.name} | exit {status} | no report | | | | | |")
             continue
-        summary = subprocess.run([sys.executable, str(SUMMARY), str(folder / "nextpnr.log"),
-                                  str(folder / "routed.json")], capture_output=True, text=True).stdout
-        routing = re.search(r"routing ([0-9]+) s", summary)
-        wires = re.search(r"on ([0-9]+) wires", summary)
+        try:
+            summary = summarise(folder / "nextpnr.log", folder / "routed.json")
+            routing, wires = f"{summary['routing']:.0f} s", str(summary["wires"])
+        except SummaryError:
+            routing, wires = "unfinished", ""
         fmax = {clock: figures["achieved"] for clock, figures in report["fmax"].items()}
         receive = min((value, clock) for clock, value in fmax.items() if clock.startswith("rx_clk"))
         cells = [f"{fmax[clock]:.2f} MHz" if clock in fmax else "missing" for clock in CLOCKS]
-        print(f"| {folder.name} | exit {status} | {routing.group(1) + ' s' if routing else 'unfinished'} | "
-              f"{wires.group(1) if wires else ''} | {cells[0]} | {cells[1]} | "
+        print(f"| {folder.name} | exit {status} | {routing} | {wires} | {cells[0]} | {cells[1]} | "
               f"{receive[0]:.2f} MHz ({receive[1]}) | {cells[2]} |")
         for clock, (total, start, end) in sorted(worst_paths(report).items()):
             if clock not in CLOCKS and clock != receive[1]:
