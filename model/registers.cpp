@@ -5,6 +5,13 @@
 
 namespace switch_model {
 
+// FLOW KEY WORDS
+std::array<uint32_t, 3> flow_key_words(const FlowKey& key) {
+  uint32_t vid = uint32_t((key.high & 0xF) << 8 | (key.low >> 56));
+  return {uint32_t(key.low & 0xFFFFFFFF), uint32_t((key.low >> 32) & 0xFFFFFF),
+          uint32_t((key.high >> 4) & 0xF) << 12 | vid};
+}
+
 // SET-UP WRITES
 // Only registers that differ from their reset values are written.
 std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift) {
@@ -27,10 +34,10 @@ std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int
 
   // Flow entries come after the port settings, because a key holds the VID that the settings give
   for (const auto& [key, action] : scenario.flows) {
-    uint32_t vid = uint32_t((key.high & 0xF) << 8 | (key.low >> 56));
-    writes.push_back({REG_FT_KEY_L4, uint32_t(key.low & 0xFFFFFFFF)});
-    writes.push_back({REG_FT_KEY_TYPE, uint32_t((key.low >> 32) & 0xFFFFFF)});
-    writes.push_back({REG_FT_KEY_PORT, uint32_t((key.high >> 4) & 0xF) << 12 | vid});
+    auto words = flow_key_words(key);
+    writes.push_back({REG_FT_KEY_L4, words[0]});
+    writes.push_back({REG_FT_KEY_TYPE, words[1]});
+    writes.push_back({REG_FT_KEY_PORT, words[2]});
     writes.push_back({REG_FT_ACTION, action});
     writes.push_back({REG_FT_COMMAND, 2});
   }

@@ -82,10 +82,10 @@ class Plan {
   void expect(long at, int address, uint32_t data) { act(at, ACTION_SPI_READ_EXPECT, 0, address, data); }
 
   void flow_insert(long at, const FlowKey& key, uint32_t action, int spacing = 3000) {
-    uint32_t vid = uint32_t((key.high & 0xF) << 8 | (key.low >> 56));
-    write(at, REG_FT_KEY_L4, uint32_t(key.low & 0xFFFFFFFF));
-    write(at + spacing, REG_FT_KEY_TYPE, uint32_t((key.low >> 32) & 0xFFFFFF));
-    write(at + 2 * spacing, REG_FT_KEY_PORT, uint32_t((key.high >> 4) & 0xF) << 12 | vid);
+    auto words = flow_key_words(key);
+    write(at, REG_FT_KEY_L4, words[0]);
+    write(at + spacing, REG_FT_KEY_TYPE, words[1]);
+    write(at + 2 * spacing, REG_FT_KEY_PORT, words[2]);
     write(at + 3 * spacing, REG_FT_ACTION, action);
     write(at + 4 * spacing, REG_FT_COMMAND, 2);
   }
@@ -1064,8 +1064,9 @@ void spi_during_pll_unlock(Plan& plan, Scenario&) {
 void mgmt_reset_mid_table_write(Plan& plan, Scenario&) {
   FlowKey key = flow_key(1, 1, 0x0800, 17, 0x4000, 0x0800);
   long at = 1000;
-  plan.write(at, REG_FT_KEY_L4, uint32_t(key.low & 0xFFFFFFFF));
-  plan.write(at + 3000, REG_FT_KEY_TYPE, uint32_t((key.low >> 32) & 0xFFFFFF));
+  auto words = flow_key_words(key);
+  plan.write(at, REG_FT_KEY_L4, words[0]);
+  plan.write(at + 3000, REG_FT_KEY_TYPE, words[1]);
   plan.write(at + 6000, REG_SOFT_RESET, 1u << 31);
   plan.act(at + 6100, ACTION_SPI_AT_MGMT_RESET_END, 0, REG_IRQ_ENABLE, 0x1F);
   plan.expect(at + 6200, REG_IRQ_ENABLE, 0);

@@ -438,6 +438,7 @@ struct Scenario {
 };
 
 std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift);
+std::array<uint32_t, 3> flow_key_words(const FlowKey& key);  // FT_KEY_L4, FT_KEY_TYPE, FT_KEY_PORT
 
 bool build_scenario(const std::string& name, uint32_t seed, Scenario& scenario);
 void set_pair_offset(int byte_times);  // lead of the other ports in pulled_cable_back_to_back
