@@ -75,7 +75,8 @@ goes to build/, which may be a link to a cache folder.
 ## Status
 
 Each figure names the commit or run that made it, and runs/ holds a record of each run that
-decided something.
+decided something. "Release run" is `make release` from a clean checkout of commit 22792b2 with
+an empty build folder (runs/release-1.0.md), whose 28 parts all passed.
 
 What is built: the top level with all 153 pins, the PLL and the fifteen global clocks, twelve
 RGMII receive MACs and receive FIFOs, the cell segmenter and port arbiter, the parse engine with
@@ -88,46 +89,46 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 --output-sync=target ci` from a clean checkout, empty HOME | every stage passed in 12.0 minutes (with eight place-and-route runs sharing the machine), timing-selftest 10 cases, doc-check passed, tb_ci 91 passed, flow-test 9 passed with interleave a known miss | commit 441c28d |
-| Model unit tests | 270 passed, 0 failed, with the clock offset onset cases | commit 441c28d (clean-checkout CI) |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,008 frames, buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | commit 441c28d (clean-checkout CI) |
+| `make -j3 ci` | every stage passed in 1,616 s beside the other lanes: timing-selftest 10 cases, tb_ci 91 passed, flow-test 9 passed with interleave a known miss, planted faults 4 caught | release run |
+| Model unit tests | 270 passed, 0 failed, with the clock offset onset cases | release run (ci) |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,008 frames, buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | release run (ci) |
 | Planted faults in the unit tests | MACs 27/27, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 441c28d, MACs 53f4121, address table b32c016, flow table 32616ab |
-| Top-level CI scenarios | 91 passed, 0 failed at seeds 1 and 2 (42 scenarios with bring_up, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases); 91 of 91 at seed 3 on the RTL before the clock monitor's reset copies | tree of 441c28d; seed 3 on 703a0cd |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated (951 s) | `make tb-full`, tree of 703a0cd (RTL of 915e700) |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (666 s) | `make tb-full`, tree of 703a0cd |
-| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors | `make tb-full`, tree of 703a0cd; the planted onset factor was caught on the tree of 0b56ef3 (runs/clock-offset-onset.md) |
-| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | `make tb-full`, tree of 703a0cd |
-| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors, 20,935 register accesses, 14,526 s | runs/full-length-managed.md, tree of 31e28c3 (RTL of b8a4502); not run on the present RTL (known issue 10) |
-| Line coverage of rtl/ from the testbench | 96.4 % (3,065 of 3,178 lines), target 90 %, 24 coverage cases passed | commit 53f4121 |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | tree of 703a0cd |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed (294 s run after the netlist build); a planted netlist fault caught | commit 53f4121 |
-| Murphi models | no error; every planted fault caught; six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check; the address table pipeline model (three runs) and its four faulted variants, whose counterexamples are not replayed | runs/murphi-models.md, commits c049e5c and d265019 (`make model` 14 min 47 s), rerun with the same results on the tree of 31e28c3 (9 min 22 s) |
+| Top-level CI scenarios | 91 passed, 0 failed at each of seeds 1 to 5 (42 scenarios with bring_up, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | release run (ci and tb-ci-seeds) |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated (1,290 s) | release run (tb-full) |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (919 s) | release run (tb-full) |
+| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | release run (tb-full and tb-faults) |
+| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | release run (tb-full) |
+| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors (14,295 s) | release run (tb-fill) |
+| Line coverage of rtl/ from the testbench | 96.6 % (3,111 of 3,222 lines), target 90 %, 25 coverage cases passed | release run (tb-coverage) |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | release run (tb-four-state) |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed; a planted netlist fault caught | release run (gate-smoke, gate-fault) |
+| Murphi models | no error; every planted fault caught (`make model` 598 s); six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check (runs/murphi-models.md); the address table pipeline model and its four faulted variants, whose counterexamples are not replayed | release run (model) |
 | Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Whole image, netlist of commit 2300830 (runs/pnr-margin-stages.md, `make pnr` on both grades,
-seeds 1 to 4, in a clone): 57,265 logic cells (68.5 %), 44,451 flip-flops, 41,823 LUT4 from
+Whole image, release run (`make seeds` on both grades, seeds 1 to 4; the netlist of commit
+22792b2 is that of 2300830, and runs/pnr-margin-stages.md gave the same figures): 57,265 logic cells (68.5 %), 44,451 flip-flops, 41,823 LUT4 from
 synthesis, 1,030 LUT RAM cells, 165 DP16KD (79 %), 153 I/O and 15 global clocks.
 
-| Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Worst hold | Routing |
+| Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Worst hold | Routing (shared machine) |
 |---|---|---|---|---|---|---|
-| 7, 1 | 89.02 MHz | 135.83 MHz | 145.94 MHz | 103.79 MHz | +0.071 ns | 1,074 s |
-| 7, 2 | 89.80 MHz | 139.88 MHz | 143.66 MHz | 106.43 MHz | +0.071 ns | 994 s |
-| 7, 3 | 97.08 MHz | 140.23 MHz | 167.39 MHz | 113.20 MHz | +0.071 ns | 1,159 s |
-| 7, 4 | 92.33 MHz | 145.62 MHz | 164.12 MHz | 111.23 MHz | +0.071 ns | 1,250 s |
-| 8, 1 | 101.21 MHz | 163.53 MHz | 183.86 MHz | 114.14 MHz | +0.026 ns | 1,126 s |
-| 8, 2 | 108.58 MHz | 154.42 MHz | 189.72 MHz | 119.39 MHz | +0.026 ns | 917 s |
-| 8, 3 | 110.16 MHz | 162.07 MHz | 197.32 MHz | 122.85 MHz | +0.026 ns | 984 s |
-| 8, 4 | 108.12 MHz | 155.52 MHz | 165.51 MHz | 123.23 MHz | +0.026 ns | 1,214 s |
+| 7, 1 | 89.02 MHz | 135.83 MHz | 145.94 MHz | 103.79 MHz | +0.071 ns | 1,507 s |
+| 7, 2 | 89.80 MHz | 139.88 MHz | 143.66 MHz | 106.43 MHz | +0.071 ns | 1,441 s |
+| 7, 3 | 97.08 MHz | 140.23 MHz | 167.39 MHz | 113.20 MHz | +0.071 ns | 1,616 s |
+| 7, 4 | 92.33 MHz | 145.62 MHz | 164.12 MHz | 111.23 MHz | +0.071 ns | 1,729 s |
+| 8, 1 | 101.21 MHz | 163.53 MHz | 183.86 MHz | 114.14 MHz | +0.026 ns | 1,548 s |
+| 8, 2 | 108.58 MHz | 154.42 MHz | 189.72 MHz | 119.39 MHz | +0.026 ns | 1,314 s |
+| 8, 3 | 110.16 MHz | 162.07 MHz | 197.32 MHz | 122.85 MHz | +0.026 ns | 1,444 s |
+| 8, 4 | 108.12 MHz | 155.52 MHz | 165.51 MHz | 123.23 MHz | +0.026 ns | 1,690 s |
 
 Every clock met its constraint (78.125 MHz core, 125 MHz port clocks, 25 MHz management) on all
 eight seeds, hold was bounded from the timing database with the assumed 0.3 ns global skew
 (known issue 2), and the RGMII delay and crossing checks passed. Before the register stages
 (RTL of b8a4502) core_clk was 94.21 / 97.27 / 80.35 / 88.17 MHz on grade 7 and 106.88 / 108.47 /
-102.33 MHz on grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md). These runs were
-not packed, and `make paths` was not run on them. The last packed bitstreams, of grade 7 and 8
-seed 1 of b8a4502, passed the bank 8 check (runs/pnr-write-stage.md), where the parse engine's
-context loop took 8.90 to 9.64 ns on grade 7 and 7.25 to 8.20 ns on grade 8. The earlier
+102.33 MHz on grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md). The release run
+packed seed 1 of each grade with ecppack, and both passed the bank 8 check. `make paths` on them
+gave the parse engine's context loop 8.88 ns on grade 7 and 8.61 ns on grade 8, against the
+12.8 ns period. The earlier
 images, each change and what it gained are in runs/pnr-complete-floorplan.md,
 runs/pnr-compact-regions.md, runs/pnr-table-congestion.md, runs/pnr-table-restructure.md,
 runs/pnr-segmenter-groups.md, runs/pnr-write-stage.md and runs/pnr-stall-fix.md.
@@ -136,15 +137,15 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 
 | Unit | Target | Grade 8 | Grade 7 |
 |---|---|---|---|
-| Parse engine | 104 MHz | 127.8 to 130.0 MHz, 3 seeds | 106.8 to 108.9 MHz, 3 seeds |
-| Buffer manager and egress (static placer, registered `queue_ready` copy and RAM words, c578382, `make ooc-buffer`) | 104 MHz | 126.84 / 134.50 / 136.37 MHz | 117.07 / 124.04 / 115.55 MHz |
+| Parse engine (22792b2, runs/parse-engine-baseline.md; the release run gave 129.67 MHz on grade 8 seed 1) | 104 MHz | 129.67 / 129.99 / 127.78 MHz | 108.23 / 108.94 / 106.77 MHz |
+| Buffer manager and egress (static placer, registered `queue_ready` copy and RAM words, `make ooc-buffer`, release run) | 104 MHz | 126.84 / 134.50 / 136.37 MHz | 117.07 / 124.04 / 115.55 MHz |
 | Segmenter and arbiter (registered ready flags in the arbiter, 363fb6d, `make segmenter-seeds`) | 104 MHz | 144.30 / 161.34 MHz | 132.73 / 133.71 / 137.80 MHz |
 | Address table and forwarding (forwarding into the fabric registers, 9fd1c89) | 104 MHz | 137.44 MHz | 119.63 MHz |
-| Flow table (read slot from zero-loaded fabric registers and a LUT RAM stash copy, 193df52 without its key copy) | 104 MHz | 157.13 MHz | 132.49 MHz |
-| Statistics (two-level sweep, ba5f287) | 104 MHz | 147.49 MHz | 128.88 MHz |
-| Core register decoder | 104 MHz | 194.63 MHz | 174.70 MHz |
-| Clock monitor | 104 MHz | 189.1 MHz | 158.3 MHz |
-| Management domain | 33.3 MHz | 127.2 MHz | 109.2 MHz |
+| Flow table (read slot from zero-loaded fabric registers and a LUT RAM stash copy, without its key copy, release run) | 104 MHz | 157.46 MHz | 129.07 MHz |
+| Statistics (two-level sweep, release run) | 104 MHz | 139.06 MHz | 124.84 MHz |
+| Core register decoder (release run) | 104 MHz | 189.18 MHz | 166.58 MHz |
+| Clock monitor (release run) | 104 MHz | 191.46 MHz | 168.07 MHz |
+| Management domain (release run) | 33.3 MHz | 125.66 MHz | 105.99 MHz |
 | rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table, 65c401f; run record "Port timing with every pin constrained") | 166 / 104 MHz | 190.62 / 172.59 MHz, seed 2 175.59 / 160.93, seed 3 201.98 / 164.39 | 171.64 / 146.61 MHz, seed 2 187.90 / 141.14, seed 3 195.50 / 147.62 |
 | tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin, 65c401f; same run record) | 166 / 104 MHz | 218.72 / 203.54 MHz, seed 2 196.46 / 183.25, seed 3 203.50 / 186.05 | 166.97 / 167.73 MHz, seed 2 182.08 / 174.43, seed 3 169.15 / 187.41 |
 
@@ -158,9 +159,13 @@ table and the 4K-entry exact-match flow table, four strict priorities per egress
 statistics counters and the SPI register interface, on one LFE5U-85F (CABGA381) at 78.125 MHz
 on speed grades 8 and 7. DEVICE_ID reads 0x53570C10.
 
-The release run (`make release` from a clean checkout with an empty build folder) has not yet
-been made on the release commit, so no figure of this README comes from it. Until it is, the
-figures above name the commits and runs that made them.
+The release commit is 22792b2. `make release` ran on it from a clean checkout with an empty
+build folder in 4 h 1 min, and all 28 of its parts passed: eight place-and-route runs, packing
+and the path walk of seed 1 on both grades, CI, the full-length runs, the CI list at seeds 2
+to 5, the planted-fault runs, the four-state run, the gate-level smoke test, coverage, the
+Murphi models, the out-of-context units and flow_fill. runs/release-1.0.md gives each part's
+result and wall time, the tool versions and the database digest, and the Status figures
+marked "release run" come from it.
 
 Tools on the development machine, as `make release` records them:
 
@@ -197,15 +202,13 @@ What is met and what is open is in Status above and in Known issues below.
 
 Each item stays here until it is closed, with the reason it is open.
 
-1. **Release run not made.** Every seed of both grades now routes and meets every clock and the
-   hold bound on the netlist of 2300830 (above). The router stall of grade 8 seed 4 was a crowded
-   region at the right edge, fixed by the side registers of the transmit write bus and the
-   reset-free statistics synchronizers (runs/pnr-stall-fix.md). The grade 7 core_clk margin is 14
-   % on its slowest seed, and the worst paths are now the parse engine's `low_tag` into
+1. **Grade 7 core_clk margin and routing.** Every seed of both grades routes and meets every
+   clock and the hold bound in the release run. The grade 7 core_clk margin is 14 % on its
+   slowest seed (89.02 MHz), and the worst paths are the parse engine's `low_tag` into
    `cell_count` and its result into the forwarding frame queue (11.23 and 11.14 ns on grade 7).
-   These figures come from `make pnr` in a clone, not from `make release` from a clean
-   checkout, which has not been run on any commit. router2 does not route the image
-   (runs/pnr-segmenter-groups.md). The transmit FIFO storage is still in LUT RAM.
+   The tunnel header that follows this release will take room in the core. router2 does not
+   route the image (runs/pnr-segmenter-groups.md), and the transmit FIFO storage is still in LUT
+   RAM.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 gives every global net zero delay, so it sees no
    clock skew. scripts/flow/timing_report.py bounds hold per clock from nextpnr's least arrival at
    each register input, with the clock-to-output and hold figures of the Trellis timing database
@@ -267,10 +270,8 @@ Each item stays here until it is closed, with the reason it is open.
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
    after a transmit FIFO release (tx_open is still low then), so that cycle is asserted empty
    rather than used (commit 0a51081).
-10. **flow_fill on earlier RTL.** flow_fill, which takes about four hours, last passed on the tree
-   of 31e28c3 (RTL of b8a4502). It has not been run on the RTL with the side registers, the
-   register stages for core_clk margin and the reset-free statistics synchronizers. It now has its
-   own list and target (`make tb-fill`) and starts first in `make release`.
+10. **flow_fill only in the release run.** flow_fill takes about four hours (14,295 s in the
+   release run, where it passed), so it runs only in `make release` (`make tb-fill`), never in CI.
 11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
    Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
    every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18
@@ -344,8 +345,8 @@ Each item stays here until it is closed, with the reason it is open.
 20. **Parts without a Murphi model.** The Murphi models were rerun on the tree of 31e28c3 with
    the same results (runs/murphi-models.md), but the segmenter's group registers, the buffer's
    look-ahead, the transmit port's write stage and the register stages added to the buffer, the
-   egress scheduler and the port arbiter for core_clk margin have no model, and `make model` was
-   not rerun after those stages.
+   egress scheduler and the port arbiter for core_clk margin have no model. `make model` passed in
+   the release run with the same models.
 21. **Flow table commands above the frame-end bound.** A lookup takes two read cycles, so the
    64-cycle command answer holds only while parse results keep to the specification's bound
    (24 in any 50 cycles). The unit scenario `interleave` sends lookups two cycles apart with a
@@ -384,5 +385,16 @@ Each item stays here until it is closed, with the reason it is open.
    time of its last byte: the MAC counts the frame in TX_FRAMES when it loads that byte, and the
    reset clears the byte before the pins. The model now allows that count (commit 744cf4d); the
    MAC was left as it is, so such a frame, which the partner drops on its FCS, counts as sent.
-   The list passed 91 of 91 at seeds 1, 2 and 3 on the tree of 703a0cd. Seeds 4 and 5 run in the
-   release (`make tb-ci-seeds`).
+   The list passed 91 of 91 at seeds 1 to 5 in the release run (`make tb-ci-seeds` for seeds 2 to
+   5), but CI still runs seed 1 only.
+25. **Tunnel header not built.** The requirements ask, after this release, for one more tunnel
+   header (GRE) in the parse engine within a tenth of its size, with both grades closed again.
+   It is not part of this tree. Its reference figures are the parse engine's own build at the
+   release commit (runs/parse-engine-baseline.md): 6,691 LUT4 in nextpnr's count, 5,857
+   flip-flops and 9 DP16KD.
+26. **Path walk and nextpnr differ on the release images.** On seed 1 of the release run,
+   `make paths` gives a worst core_clk path of 11.13 ns on grade 7 and 9.27 ns on grade 8, where
+   nextpnr reports 11.23 and 9.88 ns on another path (`low_tag` into `cell_count`, which the walk
+   puts at 10.89 ns on grade 7). On the images of b8a4502 the two agreed within 0.05 ns. The
+   difference has not been looked into, so the walk's context-loop figure (8.88 and 8.61 ns) may
+   be low by as much.
