@@ -91,7 +91,7 @@ handling, and the soft resets of every domain.
 |---|---|---|
 | `make -j3 ci` | every stage passed in 1,616 s beside the other lanes: timing-selftest 10 cases, tb_ci 91 passed, flow-test 9 passed with interleave a known miss, planted faults 4 caught | release run |
 | Model unit tests | 270 passed, 0 failed, with the clock offset onset cases | release run (ci) |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,008 frames, buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | release run (ci) |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,008 frames, buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | release run (ci); the segmenter's extra seeds on earlier trees (known issue 19) |
 | Planted faults in the unit tests | MACs 27/27, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 441c28d, MACs 53f4121, address table b32c016, flow table 32616ab |
 | Top-level CI scenarios | 91 passed, 0 failed at each of seeds 1 to 5 (42 scenarios with bring_up, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | release run (ci and tb-ci-seeds) |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated (1,290 s) | release run (tb-full) |
@@ -107,8 +107,9 @@ handling, and the soft resets of every domain.
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
 Whole image, release run (`make seeds` on both grades, seeds 1 to 4; the netlist of commit
-22792b2 is that of 2300830, and runs/pnr-margin-stages.md gave the same figures): 57,265 logic cells (68.5 %), 44,451 flip-flops, 41,823 LUT4 from
-synthesis, 1,030 LUT RAM cells, 165 DP16KD (79 %), 153 I/O and 15 global clocks.
+22792b2 is that of 2300830, and runs/pnr-margin-stages.md gave the same figures): 57,265 logic
+cells (68.5 %), 44,451 flip-flops, 41,823 LUT4 from synthesis, 1,030 LUT RAM cells, 165 DP16KD
+(79 %), 153 I/O and 15 global clocks.
 
 | Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Worst hold | Routing (shared machine) |
 |---|---|---|---|---|---|---|
@@ -128,8 +129,8 @@ eight seeds, hold was bounded from the timing database with the assumed 0.3 ns g
 102.33 MHz on grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md). The release run
 packed seed 1 of each grade with ecppack, and both passed the bank 8 check. `make paths` on them
 gave the parse engine's context loop 8.88 ns on grade 7 and 8.61 ns on grade 8, against the
-12.8 ns period. The earlier
-images, each change and what it gained are in runs/pnr-complete-floorplan.md,
+12.8 ns period. The earlier images, each change and what it gained are in
+runs/pnr-complete-floorplan.md,
 runs/pnr-compact-regions.md, runs/pnr-table-congestion.md, runs/pnr-table-restructure.md,
 runs/pnr-segmenter-groups.md, runs/pnr-write-stage.md and runs/pnr-stall-fix.md.
 
