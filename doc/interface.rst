@@ -404,6 +404,12 @@ Steps
    command has run (within 64 core cycles), so FT_RESULT is read in the next
    transfer. FLOW_COUNT gives the number of entries.
 
+   To drop the frames of an entry, FT_ACTION has bit 1 set and a mask of zero in
+   27:16. For frames inside a GRE tunnel, FT_KEY_TYPE has bit 24 set, the GRE
+   protocol type in 23:8 and 47 in 7:0, and FT_KEY_L4 holds the GRE key, zero for a
+   header without K. Such an entry matches only tunnel frames, and an entry with bit
+   24 clear matches only frames that are not recognised as GRE.
+
 #. **Interrupt.** Every PORT_CLOCK_STATUS change since the core left reset, such as
    a PHY linking in step 5, has set IRQ_STATUS bit 1. The microcontroller writes
    0x1F to IRQ_STATUS, reads it back as 0 and then writes IRQ_ENABLE, 0x1F for all

@@ -665,8 +665,12 @@ ip_protocol      8      IPv4 protocol, or the last next-header value for IPv6
 extension_count  3      IPv6 extension headers walked
 l4_valid         1      L4 fields found
 l4_offset        8      frame byte of the L4 header
-l4_source        16     source port, or the ICMP type in bits 7:0
-l4_destination   16     destination port, zero for ICMP
+l4_source        16     source port, the ICMP type in bits 7:0, or bits 31:16
+                        of the GRE key
+l4_destination   16     destination port, zero for ICMP, or bits 15:0 of the
+                        GRE key
+tunnel           1      GRE header recognised at ``l4_offset``
+tunnel_type      16     GRE protocol type, zero unless ``tunnel``
 flags            5      see the parse limits
 ===============  =====  ===================================================
 
@@ -757,6 +761,24 @@ taken, or of ICMP (1) or ICMPv6 (58), whose type is taken into ``l4_source[7:0]`
 with ``l4_destination`` zero. Any other next header ends the walk with
 ``l4_valid`` clear and no flag.
 
+GRE (47) is recognised in the place where the walk would take an L4 header: after
+an IPv4 header that is not a later fragment, with or without options, and after the
+IPv6 header and its extension headers. We take version 0 with the checksum (C), key
+(K) and sequence number (S) bits of RFC 2784 and RFC 2890. A recognised header sets
+``tunnel`` and ``l4_valid``, gives its protocol type in ``tunnel_type`` and its key in
+the L4 fields, zero when K is clear. ``l4_offset`` is the GRE header and
+``ip_protocol`` stays 47. A version other than 0 or the routing bit (R) of the older
+GRE leaves the frame with ``l4_valid`` clear and no flag, as an unlisted protocol
+does.
+
+The headers inside a tunnel are not walked, so ``extension_count`` and the flags
+describe the outer headers only. Classifying on the inner headers is a limit of this
+specification. Walking them would need walk outcomes at a second slot phase (inner
+IPv6 extension headers start 2 or 6 bytes off the outer phase, whichever the GRE
+length gives), a second set of nodes to tell an inner chain from an outer one, and a
+second header count, which together come to about twice the flip-flops that the
+parse engine may add for the tunnel.
+
 The parse window is the first three cells, 192 bytes. A frame that runs past a
 limit gets a flag and is classified on what was found before it:
 
@@ -773,8 +795,9 @@ limit gets a flag and is classified on what was found before it:
        follows
    * - 1
      - FLAG_L4_OUTSIDE
-     - the L4 header is found but its port pair (bytes ``l4_offset`` to
-       ``l4_offset`` + 3) is not wholly inside the window
+     - the L4 header is found but the bytes it needs are not wholly inside the
+       window: the port pair (bytes ``l4_offset`` to ``l4_offset`` + 3), or the
+       GRE header and key
    * - 2
      - FLAG_FRAGMENT
      - a non-first IP fragment (IPv4 fragment offset or IPv6 fragment header
@@ -803,6 +826,11 @@ the four FCS bytes, and the stop limit is the smaller of E and 192.
 - A header is walked when the bytes it needs lie before the stop limit: bytes p and p+1 of
   hop-by-hop, routing and destination options, p to p+3 of a fragment header and of TCP,
   UDP or SCTP, and byte p of ICMP. The rest of a header need not lie inside the window.
+- GRE at byte p needs bytes p to p + 3 (flags, version and protocol type), and when K
+  is set the four key bytes from p + 4, or from p + 8 when C is set. The four header
+  bytes are checked first and the version and R are read only when they are inside.
+  A needed byte at or past the stop limit sets the flag that the ports would set and
+  leaves ``tunnel`` and ``l4_valid`` clear. The S bit moves nothing that is read.
   The fixed Ethernet, tag, IPv4 and IPv6 fields are not checked, because every stored frame
   holds at least 60 bytes before its FCS.
 - A needed byte at or past the stop limit sets FLAG_MALFORMED when E is 192 or less, and
@@ -848,7 +876,7 @@ the announce, so a cell's beats arrive in stages 4 and 5.
      - 14
      - ``walk_state_t``, the only bank inside the loop, entry in stage 12
    * - field
-     - 201
+     - 214
      - 10
      - 16
      - ``field_context_t``, the result fields found so far, merged in stage 14
@@ -880,10 +908,27 @@ as well when it is the frame's last cell.
 The field word holds ``destination_mac`` (48 bits), ``source_mac`` (48),
 ``tag_count`` (2), ``outer_tci`` (16), ``inner_tci`` (16), ``ethertype`` (16),
 ``l3`` (2), ``ip_protocol`` (8), four flags (incomplete, fragment, IP options,
-malformed), ``l4_found`` (1), ``l4_offset`` (8) and the first four bytes of the L4
-header (32), in that order from the most significant end. A first cell replaces the
-stored context with the fields taken from its own first beat, and a last cell
-writes the state back as zero.
+malformed), ``l4_found`` (1), ``l4_offset`` (8), the L4 word (32) and the GRE state
+(13), in that order from the most significant end. The L4 word is the first four
+bytes of the L4 header, or the GRE key. A first cell replaces the stored context
+with the fields taken from its own first beat, and a last cell writes the state back
+as zero.
+
+=====  ===========  ==========================================================
+Bits   Field        Meaning
+=====  ===========  ==========================================================
+12     gre          a GRE header of version 0 without R was read at
+                    ``l4_offset``
+11:10  extent       bytes of GRE that must lie inside: 0 for 4, 1 for 8 (K),
+                    2 for 12 (K and C)
+9:8    key_wait     0, or the window word (1 or 2) of the port's next cell that
+                    holds the key
+7:0    type_low     bits 7:0 of the GRE protocol type
+=====  ===========  ==========================================================
+
+While ``gre`` is set the protocol is 47 by definition, so the word's ``ip_protocol``
+holds bits 15:8 of the GRE protocol type instead. That keeps the word inside the six
+DP16KD of the bank, which hold 216 bits.
 
 The carry bank needs no forwarding, because the next cell of a port reads it in its
 stage 5, at least two cycles after the write in stage 6. The cell count, the slot
@@ -906,6 +951,22 @@ For each candidate the engine computes, in parallel, the next header type and
 position, and composes those steps into the outcome of walking from each candidate.
 The loop only selects among these outcomes with the entry state. Field extraction at
 data-dependent offsets follows the loop and is feed-forward.
+
+For that extraction the cell window waits in LUT RAM from stage 6 as eighteen
+words, word i starting at window byte 2 + 4i, where window byte k of cell n is
+frame byte 64n + k - 8. Every slot of either phase and every IPv4 L4 offset starts at
+one of these words. Stage 14 takes the word at the final header's slot, or at the
+IPv4 L4 offset when that lies in the cell, together with the type byte. Stage 15 takes
+the GRE key, one word further on, or two when C is set, through the same
+multiplexer. The window words are held for both stages, which is safe because the
+next cell of any port is at least two cycles behind.
+
+A key that starts at word 17 or 18 runs into the next cell. The field word then
+records in ``key_wait`` that the port's next cell holds it at word 1 or 2, and that
+cell takes it in its own stage 15. When the next cell is two cycles behind, its
+stage 14 entry is the write-back register of this cell, so the waiting key is seen
+in time. A last cell has no next cell, and there the key fails the corner rules.
+Word 17 holds only two frame bytes and is read for an ICMP type at slot 8.
 
 A context read issued for a cell can return a context that an earlier cell of the
 same port has not written back yet. The read stage and the three stages after it
@@ -948,10 +1009,10 @@ that applies gives the action:
    * - destination 01-80-C2-00-00-00 to 0F
      - ACTION_LINK_LOCAL
      - none
-   * - flow hit with drop
+   * - flow hit with a replacement mask of zero
      - ACTION_FLOW_DROP
      - none
-   * - flow hit with a replacement mask
+   * - flow hit with another replacement mask
      - ACTION_FLOOD, or ACTION_MASKED if no destination is left
      - replacement mask AND allowed mask, less the ingress port
    * - broadcast, multicast or address-table miss
@@ -1100,20 +1161,24 @@ checked with a one-off program that calls it.
 Flow table
 ~~~~~~~~~~
 
-The flow key is the service tuple of a frame, 72 bits:
+The flow key is the service tuple of a frame, 73 bits:
 
 =======  ===============  ================================================
 Bits     Field            Source
 =======  ===============  ================================================
+72       tunnel           ``tunnel``
 71:68    port             ingress port
 67:56    vid              VID of the forwarding decision
-55:40    ethertype        EtherType after the tags
+55:40    ethertype        EtherType after the tags, or ``tunnel_type``
 39:32    ip_protocol      zero when ``l3`` is L3_OTHER
 31:16    l4_source        zero when ``l4_valid`` is clear
 15:0     l4_destination   zero when ``l4_valid`` is clear
 =======  ===============  ================================================
 
-The key is the same for IPv4 and IPv6 and is matched exactly on every bit. IP
+The key is the same for IPv4 and IPv6 and is matched exactly on every bit. A tunnel
+frame carries its GRE protocol type where the EtherType would be and its GRE key in
+the L4 fields, so that an IPv4 and an IPv6 service inside one tunnel, and tunnels
+with different keys, stay apart. IP
 addresses are not part of the key, because a full IPv6 pair is 256 bits and 4K such
 entries would need more block RAM than the device has left. Matching on addresses
 is a limit of this specification.
@@ -1128,13 +1193,16 @@ takes 30 DP16KD.
 Field        Bits   Meaning
 ===========  =====  ================================================
 valid        1
-key          72
-drop         1      drop the frame (ACTION_FLOW_DROP)
-set_mask     1      replace the destination mask
+key          73
+set_mask     1      replace the destination mask, or drop the frame
+                    (ACTION_FLOW_DROP) when ``mask`` is zero
 mask         12     replacement mask
 set_prio     1      replace the egress priority
 priority     2
 ===========  =====  ================================================
+
+A drop is a replacement mask of zero. It takes no bit of its own, which leaves room
+for the tunnel bit of the key in the 90-bit entry.
 
 Entries are installed and removed only by the microcontroller. An insert places the
 key in the less loaded candidate set (table a on a tie), in the lowest free way, or
@@ -1491,9 +1559,9 @@ Signal                Bits   Meaning
 ====================  =====  ==================================================
 command_valid         1
 command_operation     3      1 lookup, 2 write or insert, 3 delete, 4 read slot
-command_key           60/72  address table {vid, mac}, flow table key
-command_data          5/17   address table {static, port}, flow table action
-                             {drop, set_mask, mask, set_priority, priority}
+command_key           60/73  address table {vid, mac}, flow table key
+command_data          5/16   address table {static, port}, flow table action
+                             {set_mask, mask, set_priority, priority}
 command_slot          14     slot for read slot
 command_done          1
 command_hit           1      key found (lookup, write, delete), entry valid (read)
@@ -1711,7 +1779,7 @@ set x 6 + way, and 6,144 + entry for the stash.
      - FT_KEY_TYPE
      - RW
      - 0
-     - 23:8 ``ethertype``, 7:0 ``ip_protocol``
+     - 24 ``tunnel``, 23:8 ``ethertype``, 7:0 ``ip_protocol``
    * - 0x3008
      - FT_KEY_PORT
      - RW
@@ -1721,8 +1789,8 @@ set x 6 + way, and 6,144 + entry for the stash.
      - FT_ACTION
      - RW
      - 0
-     - 0 drop, 1 replace mask, 2 replace priority, 5:4 priority, 27:16 mask,
-       31 valid (read)
+     - 1 replace mask (drop when the mask is zero), 2 replace priority, 5:4
+       priority, 27:16 mask, 31 valid (read). Bit 0 reads as zero.
    * - 0x3010
      - FT_COMMAND
      - WO
