@@ -79,8 +79,10 @@ package switch_pkg;
     logic [2:0]             extension_count;
     logic                   l4_valid;
     logic [7:0]             l4_offset;    // frame byte of the L4 header
-    logic [15:0]            l4_source;    // ICMP type in bits 7:0
+    logic [15:0]            l4_source;    // ICMP type in bits 7:0, GRE key 31:16
     logic [15:0]            l4_destination;
+    logic                   tunnel;       // GRE header at l4_offset
+    logic [15:0]            tunnel_type;  // GRE protocol type
     logic [NUM_FLAGS-1:0]   flags;
   } parse_result_t;
 
