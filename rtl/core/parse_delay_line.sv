@@ -6,6 +6,7 @@ module parse_delay_line #(
   input  logic             clk,
   input  logic             reset,
   input  logic [WIDTH-1:0] data_in,
+  input  logic             read_enable,   // data_out holds while low
   output logic [WIDTH-1:0] data_out
 );
 
@@ -22,7 +23,7 @@ module parse_delay_line #(
 
   always_ff @(posedge clk) begin
     storage[write_pointer] <= data_in;
-    data_out <= storage[read_pointer];
+    if (read_enable) data_out <= storage[read_pointer];
   end
 
 endmodule

@@ -67,7 +67,9 @@ module parse_engine
   end
 
   // FIRST CELL HEADERS, stage 5
-  field_context_t header_fields;
+  /* verilator lint_off UNUSEDSIGNAL */
+  field_context_t header_fields;   // the GRE state is zero
+  /* verilator lint_on UNUSEDSIGNAL */
   walk_state_t    header_walk;
   logic           header_phase_two, header_ipv4_l4;
   logic [7:0]     header_ipv4_offset;
@@ -112,14 +114,14 @@ module parse_engine
 
   // CELL REGISTERS, stage 6
   cell_info_t     info_6;
-  field_context_t fresh_fields_6;
+  logic [FRESH_BITS-1:0] fresh_fields_6;   // the GRE state of a fresh frame is zero
   walk_state_t    fresh_walk_6;
   logic           ipv4_l4_6;
   logic [7:0]     ipv4_offset_6;
 
   always_ff @(posedge clk) begin
     if (low_valid) begin
-      fresh_fields_6 <= header_fields;
+      fresh_fields_6 <= header_fields[$bits(field_context_t)-1 -: FRESH_BITS];
       fresh_walk_6   <= header_walk;
       ipv4_l4_6      <= low_tag.first_cell ? header_ipv4_l4 : ipv4_l4_register[low_tag.port];
       ipv4_offset_6  <= low_tag.first_cell ? header_ipv4_offset : ipv4_offset_register[low_tag.port];
@@ -168,32 +170,31 @@ module parse_engine
       : {window[6 + 8 * slot], window[7 + 8 * slot], window[8 + 8 * slot], window[9 + 8 * slot]};
   end
 
-  // IPv4 ports that end by byte 61 are taken from cell 0, the rest from cell 1
-  // through its carried bytes. The offset is always 2 mod 4.
-  localparam int IPV4_STARTS = 18;   // window bytes 2, 6, ... 70
+  // WINDOW WORDS
+  // Word i starts at window byte 2 + 4i, so every slot of either phase and every
+  // IPv4 L4 offset starts a word. Word 17 holds only window bytes 70 and 71.
+  localparam int WINDOW_STORE_BITS = 32 * (WINDOW_WORDS - 1) + 16;
 
-  logic        ipv4_capture;
-  logic [6:0]  ipv4_window_byte;
-  logic [31:0] ipv4_word;
-  logic [IPV4_STARTS-1:0][31:0] ipv4_candidates;
+  logic [WINDOW_WORDS-1:0][31:0] window_words;
 
-  for (genvar start = 0; start < IPV4_STARTS; start++) begin : ipv4_candidate
-    assign ipv4_candidates[start] = ipv4_window_byte == 7'(2 + 4 * start)
-      ? {window[2 + 4 * start], window[3 + 4 * start], window[4 + 4 * start], window[5 + 4 * start]}
-      : 32'd0;
+  for (genvar word = 0; word < WINDOW_WORDS; word++) begin : window_word
+    assign window_words[word] = {window[2 + 4 * word], window[3 + 4 * word],
+                                 window[4 + 4 * word], window[5 + 4 * word]};
   end
+
+  // IPv4 L4 words that end by byte 61 are taken from cell 0, the rest from cell 1
+  // through its carried bytes. The offset is always 2 mod 4.
+  logic       ipv4_capture;
+  logic [4:0] ipv4_index;
 
   always_comb begin
     if (info_6.first_cell) begin
-      ipv4_capture     = ipv4_l4_6 && ipv4_offset_6 <= 8'd58;
-      ipv4_window_byte = 7'(ipv4_offset_6 + 8'd8);
+      ipv4_capture = ipv4_l4_6 && ipv4_offset_6 <= 8'd58;
+      ipv4_index   = 5'((ipv4_offset_6 + 8'd6) >> 2);
     end else begin
-      ipv4_capture     = ipv4_l4_6 && info_6.index == 3'd1 && ipv4_offset_6 >= 8'd62;
-      ipv4_window_byte = 7'(ipv4_offset_6 - 8'd56);
+      ipv4_capture = ipv4_l4_6 && info_6.index == 3'd1 && ipv4_offset_6 >= 8'd62;
+      ipv4_index   = 5'((ipv4_offset_6 - 8'd58) >> 2);
     end
-
-    ipv4_word = '0;
-    for (int start = 0; start < IPV4_STARTS; start++) ipv4_word |= ipv4_candidates[start];
   end
 
   // A needed byte at or past the limit stops the walk: the frame end in a
@@ -211,27 +212,23 @@ module parse_engine
 
   // STAGE 7 REGISTERS
   typedef struct packed {
-    logic                       ipv4_capture;
-    logic [31:0]                ipv4_word;
-    logic [NUM_SLOTS-1:0][31:0] slot_words;
-  } merge_data_t;
-
-  typedef struct packed {
-    field_context_t fresh_fields;
-    merge_data_t    merge_data;
+    logic [FRESH_BITS-1:0] fresh_fields;
+    logic                  ipv4_capture;
+    logic [4:0]            ipv4_index;
   } cell_data_t;
 
-  cell_data_t cell_data_7;
-  logic [6:0] limit_7;
-  logic       final_walk_7;
+  cell_data_t                 cell_data_7;
+  logic [NUM_SLOTS-1:0][31:0] slot_words_7;
+  logic [6:0]                 limit_7;
+  logic                       final_walk_7;
 
   always_ff @(posedge clk) begin
-    cell_data_7.fresh_fields            <= fresh_fields_6;
-    cell_data_7.merge_data.ipv4_capture <= ipv4_capture;
-    cell_data_7.merge_data.ipv4_word    <= ipv4_word;
-    cell_data_7.merge_data.slot_words   <= slot_words;
-    limit_7      <= limit;
-    final_walk_7 <= final_walk;
+    cell_data_7.fresh_fields <= fresh_fields_6;
+    cell_data_7.ipv4_capture <= ipv4_capture;
+    cell_data_7.ipv4_index   <= ipv4_index;
+    slot_words_7             <= slot_words;
+    limit_7                  <= limit;
+    final_walk_7             <= final_walk;
   end
 
   // CELL PIPELINE
@@ -261,7 +258,7 @@ module parse_engine
     .clk        (clk),
     .reset      (reset),
     .cell_valid (announced[7]),
-    .slot_words (cell_data_7.merge_data.slot_words),
+    .slot_words (slot_words_7),
     .phase_two  (info_pipe[7].phase_two),
     .index      (info_pipe[7].index[1:0]),
     .last_cell  (info_pipe[7].last_cell),
@@ -271,17 +268,39 @@ module parse_engine
   );
 
   // Wide cell data waits in LUT RAM until the field merge.
-  cell_data_t  cell_data_fresh;
-  merge_data_t cell_data_merge;
+  cell_data_t cell_data_fresh;
+  logic       ipv4_capture_merge;
+  logic [4:0] ipv4_index_merge;
 
   parse_delay_line #(.WIDTH($bits(cell_data_t)), .DELAY(MERGE_STAGE - 8)) cell_data_delay (
-    .clk      (clk),
-    .reset    (reset),
-    .data_in  (cell_data_7),
-    .data_out (cell_data_fresh)
+    .clk         (clk),
+    .reset       (reset),
+    .data_in     (cell_data_7),
+    .read_enable (1'b1),
+    .data_out    (cell_data_fresh)
   );
 
-  always_ff @(posedge clk) cell_data_merge <= cell_data_fresh.merge_data;
+  always_ff @(posedge clk) begin
+    ipv4_capture_merge <= cell_data_fresh.ipv4_capture;
+    ipv4_index_merge   <= cell_data_fresh.ipv4_index;
+  end
+
+  // The window words are read out for stage 14 and held through stage 15, when
+  // the GRE key is taken. The next cell reaches stage 13 two cycles later at the
+  // earliest.
+  logic [WINDOW_STORE_BITS-1:0]  window_stored;
+  logic [WINDOW_WORDS-1:0][31:0] merge_words;
+
+  parse_delay_line #(.WIDTH(WINDOW_STORE_BITS), .DELAY(MERGE_STAGE - 6)) window_delay (
+    .clk         (clk),
+    .reset       (reset),
+    .data_in     ({window_words[WINDOW_WORDS-1][31:16], window_words[WINDOW_WORDS-2:0]}),
+    .read_enable (announced[MERGE_STAGE-1]),
+    .data_out    (window_stored)
+  );
+
+  assign merge_words = {window_stored[WINDOW_STORE_BITS-1 -: 16], 16'd0,
+                        window_stored[WINDOW_STORE_BITS-17:0]};
 
   // STATE BANK
   walk_state_t state_entry, state_stored;
@@ -443,18 +462,33 @@ module parse_engine
     .read_valid  (announced[FIELD_READ_STAGE]),
     .read_port   (announced_port[FIELD_READ_STAGE]),
     .fresh_valid (announced[MERGE_STAGE-1] && info_pipe[MERGE_STAGE-1].first_cell),
-    .fresh_data  (cell_data_fresh.fresh_fields),
+    .fresh_data  ({cell_data_fresh.fresh_fields, gre_context_t'('0)}),
     .entry_data  (field_entry),
     .write_data  (field_stored)
   );
 
-  // FIELD MERGE
-  field_context_t             merged;
-  logic [3:0]                 capture_slot;
-  logic                       capture;
-  logic [NUM_SLOTS*32-1:0]    merge_words;
+  // WORD SELECT
+  // One multiplexer takes the L4 word in stage 14 and the GRE key in stage 15.
+  // The two never meet because cells are at least two cycles apart.
+  logic [WINDOW_WORDS-1:0] header_select, key_select, word_select;
+  logic [31:0]             selected_word;
 
-  assign merge_words = cell_data_merge.slot_words;
+  assign word_select = announced[MERGE_STAGE] ? header_select : key_select;
+
+  always_comb begin
+    selected_word = '0;
+    for (int word = 0; word < WINDOW_WORDS; word++) begin
+      if (word_select[word]) selected_word |= merge_words[word];
+    end
+  end
+
+  // FIELD MERGE, stage 14
+  field_context_t merged;
+  logic [3:0]     capture_slot;
+  logic           capture;
+  logic [7:0]     type_byte;
+
+  assign type_byte = merge_words[{merge_type_slot, !info_merge.phase_two}][31:24];
 
   always_comb begin
     capture      = 1'b0;
@@ -469,8 +503,14 @@ module parse_engine
       end
     end
 
+    header_select = '0;
+    if (capture)            header_select[{capture_slot, !info_merge.phase_two}] = 1'b1;
+    if (ipv4_capture_merge) header_select[ipv4_index_merge] = 1'b1;
+  end
+
+  always_comb begin
     merged = field_entry;
-    if (merge_type_valid) merged.ip_protocol = merge_words[32 * merge_type_slot + 24 +: 8];
+    if (merge_type_valid) merged.ip_protocol = type_byte;
     merged.flags[CONTEXT_INCOMPLETE] |= merge_flags[2];
     merged.flags[CONTEXT_FRAGMENT]   |= merge_flags[1];
     merged.flags[CONTEXT_MALFORMED]  |= merge_flags[0];
@@ -478,8 +518,7 @@ module parse_engine
       merged.l4_found  = 1'b1;
       merged.l4_offset = slot_position(info_merge.phase_two, merge_exit.slot);
     end
-    if (capture)                           merged.l4_word = merge_words[32 * capture_slot +: 32];
-    else if (cell_data_merge.ipv4_capture) merged.l4_word = cell_data_merge.ipv4_word;
+    if (capture || ipv4_capture_merge) merged.l4_word = selected_word;
   end
 
   // L4 LIMITS
@@ -497,70 +536,141 @@ module parse_engine
 
   logic [LENGTH_BITS-1:0] merge_length;
   logic                   merge_short;
-  logic signed [12:0]     merge_limit_single, merge_limit_pair;
+  logic signed [12:0]     merge_limit_single, merge_limit_pair, merge_limit_eight, merge_limit_twelve;
 
   always_ff @(posedge clk) begin
     merge_length       <= exit_length;
     merge_short        <= exit_frame_end <= 13'sd192;
     merge_limit_single <= exit_limit;
     merge_limit_pair   <= exit_limit - 13'sd3;
+    merge_limit_eight  <= exit_limit - 13'sd7;
+    merge_limit_twelve <= exit_limit - 13'sd11;
   end
 
-  field_context_t         final_fields;
-  logic [2:0]             extension_count;
-  logic [LENGTH_BITS-1:0] length;
-  logic                   frame_short, port_pair, icmp, beyond_single, beyond_pair;
+  field_context_t          final_fields;
+  logic [2:0]              extension_count;
+  logic [LENGTH_BITS-1:0]  length;
+  logic                    frame_short, port_pair, icmp, beyond_single, beyond_pair;
+  logic                    beyond_eight, beyond_twelve, tunnel_protocol, header_taken;
+  logic [WINDOW_WORDS-1:0] header_taken_select;
+
+  // The GRE state of the field word overlays ip_protocol, so a recognised tunnel
+  // is never read as a port pair.
+  always_ff @(posedge clk) begin
+    final_fields        <= merged;
+    extension_count     <= merge_exit.count;
+    length              <= merge_length;
+    frame_short         <= merge_short;
+    port_pair           <= !merged.gre.valid && (merged.ip_protocol == 8'd6 || merged.ip_protocol == 8'd17
+                                                 || merged.ip_protocol == 8'd132);
+    icmp                <= !merged.gre.valid && (merged.ip_protocol == 8'd1 || merged.ip_protocol == 8'd58);
+    tunnel_protocol     <= merged.gre.valid || merged.ip_protocol == 8'd47;
+    beyond_single       <= $signed({5'd0, merged.l4_offset}) >= merge_limit_single;
+    beyond_pair         <= $signed({5'd0, merged.l4_offset}) >= merge_limit_pair;
+    beyond_eight        <= $signed({5'd0, merged.l4_offset}) >= merge_limit_eight;
+    beyond_twelve       <= $signed({5'd0, merged.l4_offset}) >= merge_limit_twelve;
+    header_taken        <= capture || ipv4_capture_merge;
+    header_taken_select <= header_select;
+  end
+
+  // GRE HEADER AND KEY, stage 15
+  // The key is one word past the header, two with C. A key from word 17 on runs
+  // into the next cell, which takes it from its word key_wait.
+  field_context_t            closed;
+  logic                      gre_new, gre_checksum, gre_key, key_here;
+  logic [1:0]                key_wait;
+  logic [WINDOW_WORDS+1:0]   key_position;
+
+  always_comb begin
+    gre_checksum = final_fields.l4_word[31];
+    gre_key      = final_fields.l4_word[29];
+    gre_new      = header_taken && tunnel_protocol && !final_fields.l4_word[30]
+                   && final_fields.l4_word[18:16] == 3'd0;
+
+    key_position = gre_checksum ? {header_taken_select, 2'b00} : {1'b0, header_taken_select, 1'b0};
+    key_here     = |key_position[WINDOW_WORDS-2:0];
+    key_wait     = key_position[WINDOW_WORDS+1] ? 2'd3
+                 : key_position[WINDOW_WORDS] ? 2'd2
+                 : key_position[WINDOW_WORDS-1] ? 2'd1 : 2'd0;
+
+    key_select = '0;
+    if (announced[MERGE_STAGE+1]) begin
+      if (gre_new && gre_key) key_select[WINDOW_WORDS-2:0] = key_position[WINDOW_WORDS-2:0];
+      else if (final_fields.gre.key_wait != 2'd0) key_select[{3'd0, final_fields.gre.key_wait}] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    closed = final_fields;
+    if (gre_new) begin
+      closed.gre.valid    = 1'b1;
+      closed.gre.extent   = !gre_key ? 2'd0 : gre_checksum ? 2'd2 : 2'd1;
+      closed.gre.key_wait = gre_key ? key_wait : 2'd0;
+      closed.gre.type_low = final_fields.l4_word[7:0];
+      closed.ip_protocol  = final_fields.l4_word[15:8];
+      closed.l4_word      = gre_key && key_here ? selected_word : 32'd0;
+    end else if (final_fields.gre.key_wait != 2'd0) begin
+      closed.gre.key_wait = 2'd0;
+      closed.l4_word      = selected_word;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    final_fields    <= merged;
-    extension_count <= merge_exit.count;
-    field_stored    <= info_pipe[RESULT_STAGE].last_cell ? '0 : final_fields;
-    length          <= merge_length;
-    frame_short     <= merge_short;
-    port_pair       <= merged.ip_protocol == 8'd6 || merged.ip_protocol == 8'd17
-                       || merged.ip_protocol == 8'd132;
-    icmp            <= merged.ip_protocol == 8'd1 || merged.ip_protocol == 8'd58;
-    beyond_single   <= $signed({5'd0, merged.l4_offset}) >= merge_limit_single;
-    beyond_pair     <= $signed({5'd0, merged.l4_offset}) >= merge_limit_pair;
+    field_stored <= info_pipe[RESULT_STAGE].last_cell ? '0 : closed;
   end
 
   // RESULT
-  logic          candidate, beyond;
+  logic          candidate, beyond, tunnel_candidate, key_beyond, tunnel_beyond, tunnel;
   parse_result_t assembled;
 
   always_comb begin
-    candidate = final_fields.l4_found && (port_pair || icmp);
+    candidate = closed.l4_found && (port_pair || icmp);
     beyond    = port_pair ? beyond_pair : beyond_single;
+
+    tunnel_candidate = closed.l4_found && tunnel_protocol;
+    key_beyond       = closed.gre.extent == 2'd2 ? beyond_twelve : beyond_eight;
+    tunnel_beyond    = beyond_pair || (closed.gre.valid && closed.gre.extent != 2'd0 && key_beyond);
+    tunnel           = tunnel_candidate && closed.gre.valid && !tunnel_beyond;
 
     assembled = '0;
     assembled.port   = info_result.port;
     assembled.status = info_result.status;
     assembled.length = length;
     if (info_result.status != END_ABORTED) begin
-      assembled.destination_mac = final_fields.destination_mac;
-      assembled.source_mac      = final_fields.source_mac;
-      assembled.tag_count       = final_fields.tag_count;
-      assembled.outer_tci       = final_fields.outer_tci;
-      assembled.inner_tci       = final_fields.inner_tci;
-      assembled.ethertype       = final_fields.ethertype;
-      assembled.l3              = final_fields.l3;
-      assembled.ip_protocol     = final_fields.ip_protocol;
+      assembled.destination_mac = closed.destination_mac;
+      assembled.source_mac      = closed.source_mac;
+      assembled.tag_count       = closed.tag_count;
+      assembled.outer_tci       = closed.outer_tci;
+      assembled.inner_tci       = closed.inner_tci;
+      assembled.ethertype       = closed.ethertype;
+      assembled.l3              = closed.l3;
+      assembled.ip_protocol     = closed.gre.valid ? 8'd47 : closed.ip_protocol;
       assembled.extension_count = extension_count;
-      assembled.flags[FLAG_INCOMPLETE] = final_fields.flags[CONTEXT_INCOMPLETE];
-      assembled.flags[FLAG_FRAGMENT]   = final_fields.flags[CONTEXT_FRAGMENT];
-      assembled.flags[FLAG_IP_OPTIONS] = final_fields.flags[CONTEXT_IP_OPTIONS];
-      assembled.flags[FLAG_MALFORMED]  = final_fields.flags[CONTEXT_MALFORMED]
-                                         || (candidate && beyond && frame_short);
-      assembled.flags[FLAG_L4_OUTSIDE] = candidate && beyond && !frame_short;
+      assembled.flags[FLAG_INCOMPLETE] = closed.flags[CONTEXT_INCOMPLETE];
+      assembled.flags[FLAG_FRAGMENT]   = closed.flags[CONTEXT_FRAGMENT];
+      assembled.flags[FLAG_IP_OPTIONS] = closed.flags[CONTEXT_IP_OPTIONS];
+      assembled.flags[FLAG_MALFORMED]  = closed.flags[CONTEXT_MALFORMED]
+                                         || ((candidate && beyond || tunnel_candidate && tunnel_beyond)
+                                             && frame_short);
+      assembled.flags[FLAG_L4_OUTSIDE] = (candidate && beyond || tunnel_candidate && tunnel_beyond)
+                                         && !frame_short;
       if (candidate && !beyond) begin
         assembled.l4_valid  = 1'b1;
-        assembled.l4_offset = final_fields.l4_offset;
+        assembled.l4_offset = closed.l4_offset;
         if (port_pair) begin
-          assembled.l4_source      = final_fields.l4_word[31:16];
-          assembled.l4_destination = final_fields.l4_word[15:0];
+          assembled.l4_source      = closed.l4_word[31:16];
+          assembled.l4_destination = closed.l4_word[15:0];
         end else begin
-          assembled.l4_source = {8'd0, final_fields.l4_word[31:24]};
+          assembled.l4_source = {8'd0, closed.l4_word[31:24]};
         end
+      end
+      if (tunnel) begin
+        assembled.l4_valid       = 1'b1;
+        assembled.l4_offset      = closed.l4_offset;
+        assembled.l4_source      = closed.l4_word[31:16];
+        assembled.l4_destination = closed.l4_word[15:0];
+        assembled.tunnel         = 1'b1;
+        assembled.tunnel_type    = {closed.ip_protocol, closed.gre.type_low};
       end
     end
   end

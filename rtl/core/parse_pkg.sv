@@ -11,6 +11,7 @@ package parse_pkg;
   localparam int NUM_SLOTS        = 9;
   localparam int WINDOW_BYTES     = 74;    // 6 carried bytes, 64 cell bytes, zero padding
   localparam int CARRIED_BYTES    = 6;
+  localparam int WINDOW_WORDS     = 18;    // word i starts at window byte 2 + 4i
 
   // WALK MODES
   localparam logic [1:0] MODE_STOPPED = 2'd0;  // no walk, or it stopped without an L4 header
@@ -75,6 +76,16 @@ package parse_pkg;
   localparam int CONTEXT_IP_OPTIONS = 2;
   localparam int CONTEXT_MALFORMED  = 3;
 
+  // GRE STATE of the field word
+  // While valid is set the protocol is 47, so the field word's ip_protocol holds
+  // bits 15:8 of the GRE protocol type.
+  typedef struct packed {
+    logic                   valid;      // version 0 header without R at l4_offset
+    logic [1:0]             extent;     // needed bytes: 0 for 4, 1 for 8, 2 for 12
+    logic [1:0]             key_wait;   // window word of the next cell that holds the key
+    logic [7:0]             type_low;
+  } gre_context_t;
+
   typedef struct packed {
     logic [47:0]            destination_mac;
     logic [47:0]            source_mac;
@@ -87,8 +98,12 @@ package parse_pkg;
     logic [3:0]             flags;
     logic                   l4_found;
     logic [7:0]             l4_offset;
-    logic [31:0]            l4_word;    // four bytes from the L4 header, first byte in 31:24
+    logic [31:0]            l4_word;    // four bytes from the L4 header or the GRE key, first byte in 31:24
+    gre_context_t           gre;
   } field_context_t;
+
+  // Fields that a first cell takes from its own beat, ahead of the walk results.
+  localparam int FRESH_BITS = $bits(field_context_t) - $bits(gre_context_t);
 
   // CELL ATTRIBUTES carried down the pipeline
   typedef struct packed {
