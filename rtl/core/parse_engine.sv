@@ -269,8 +269,6 @@ module parse_engine
 
   // Wide cell data waits in LUT RAM until the field merge.
   cell_data_t cell_data_fresh;
-  logic       ipv4_capture_merge;
-  logic [4:0] ipv4_index_merge;
 
   parse_delay_line #(.WIDTH($bits(cell_data_t)), .DELAY(MERGE_STAGE - 8)) cell_data_delay (
     .clk         (clk),
@@ -279,11 +277,6 @@ module parse_engine
     .read_enable (1'b1),
     .data_out    (cell_data_fresh)
   );
-
-  always_ff @(posedge clk) begin
-    ipv4_capture_merge <= cell_data_fresh.ipv4_capture;
-    ipv4_index_merge   <= cell_data_fresh.ipv4_index;
-  end
 
   // The window words are read out for stage 14 and held through stage 15, when
   // the GRE key is taken. The next cell reaches stage 13 two cycles later at the
@@ -453,6 +446,41 @@ module parse_engine
     merge_type_slot  <= type_slot;
   end
 
+  // HEADER WORD SELECT, stage 13
+  // Formed beside the exit state from the same registers, so that the word
+  // multiplexer in stage 14 starts from a register.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [WINDOW_WORDS-1:0] slot_word_select(input logic [4:0] slot,
+                                                               input cell_info_t info);
+  /* verilator lint_on UNUSEDSIGNAL */
+    logic [WINDOW_WORDS-1:0] select;
+    select = '0;
+    if (!info.index[2] && slot[4:3] == info.index[1:0]) begin
+      select[{1'b0, slot[2:0], !info.phase_two}] = 1'b1;
+    end else if (info.last_cell && info.index <= 3'd2 && slot == {info.index[1:0] + 2'd1, 3'd0}) begin
+      select[{4'd8, !info.phase_two}] = 1'b1;
+    end
+    return select;
+  endfunction
+
+  logic [WINDOW_WORDS-1:0] header_select_next, header_select;
+
+  always_comb begin
+    header_select_next = '0;
+    if (walking && in_low && !limit_hit && low_outcome.kind == KIND_END) begin
+      header_select_next = slot_word_select(low_outcome.slot, info_exit);
+    end else if (walking && !in_low && in_eight && !limit_hit && eight_outcome.kind == KIND_END) begin
+      header_select_next = slot_word_select(eight_outcome.slot, info_exit);
+    end else if (entry.mode == MODE_ENDED) begin
+      header_select_next = slot_word_select(entry.slot, info_exit);
+    end
+    if (cell_data_fresh.ipv4_capture) header_select_next[cell_data_fresh.ipv4_index] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    header_select <= announced[LOOP_STAGE+1] ? header_select_next : '0;
+  end
+
   // FIELD BANK
   field_context_t field_entry, field_stored;
 
@@ -469,11 +497,12 @@ module parse_engine
 
   // WORD SELECT
   // One multiplexer takes the L4 word in stage 14 and the GRE key in stage 15.
-  // The two never meet because cells are at least two cycles apart.
-  logic [WINDOW_WORDS-1:0] header_select, key_select, word_select;
+  // Both selects are registered and zero without a cell in their stage, and
+  // cells are at least two cycles apart, so at most one of them is set.
+  logic [WINDOW_WORDS-1:0] key_select, word_select;
   logic [31:0]             selected_word;
 
-  assign word_select = announced[MERGE_STAGE] ? header_select : key_select;
+  assign word_select = header_select | key_select;
 
   always_comb begin
     selected_word = '0;
@@ -484,29 +513,11 @@ module parse_engine
 
   // FIELD MERGE, stage 14
   field_context_t merged;
-  logic [3:0]     capture_slot;
   logic           capture;
   logic [7:0]     type_byte;
 
+  assign capture   = |header_select;
   assign type_byte = merge_words[{merge_type_slot, !info_merge.phase_two}][31:24];
-
-  always_comb begin
-    capture      = 1'b0;
-    capture_slot = {1'b0, merge_exit.slot[2:0]};
-    if (merge_exit.mode == MODE_ENDED) begin
-      if (!info_merge.index[2] && merge_exit.slot[4:3] == info_merge.index[1:0]) begin
-        capture = 1'b1;
-      end else if (info_merge.last_cell && info_merge.index <= 3'd2
-                   && merge_exit.slot == {info_merge.index[1:0] + 2'd1, 3'd0}) begin
-        capture      = 1'b1;
-        capture_slot = 4'd8;
-      end
-    end
-
-    header_select = '0;
-    if (capture)            header_select[{capture_slot, !info_merge.phase_two}] = 1'b1;
-    if (ipv4_capture_merge) header_select[ipv4_index_merge] = 1'b1;
-  end
 
   always_comb begin
     merged = field_entry;
@@ -518,7 +529,25 @@ module parse_engine
       merged.l4_found  = 1'b1;
       merged.l4_offset = slot_position(info_merge.phase_two, merge_exit.slot);
     end
-    if (capture || ipv4_capture_merge) merged.l4_word = selected_word;
+    if (capture) merged.l4_word = selected_word;
+  end
+
+  // The key is one word past the header, two with C, and is taken in stage 15
+  // whether or not the header turns out to be GRE. A waiting key is at word 1 or 2.
+  logic [WINDOW_WORDS-1:0] key_select_next;
+
+  always_comb begin
+    key_select_next = '0;
+    if (capture) begin
+      key_select_next[WINDOW_WORDS-2:0] = selected_word[31] ? {header_select[WINDOW_WORDS-4:0], 2'b00}
+                                                            : {header_select[WINDOW_WORDS-3:0], 1'b0};
+    end else if (field_entry.gre.key_wait != 2'd0) begin
+      key_select_next[{3'd0, field_entry.gre.key_wait}] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_select <= announced[MERGE_STAGE] ? key_select_next : '0;
   end
 
   // L4 LIMITS
@@ -569,7 +598,7 @@ module parse_engine
     beyond_pair         <= $signed({5'd0, merged.l4_offset}) >= merge_limit_pair;
     beyond_eight        <= $signed({5'd0, merged.l4_offset}) >= merge_limit_eight;
     beyond_twelve       <= $signed({5'd0, merged.l4_offset}) >= merge_limit_twelve;
-    header_taken        <= capture || ipv4_capture_merge;
+    header_taken        <= capture;
     header_taken_select <= header_select;
   end
 
@@ -593,11 +622,6 @@ module parse_engine
                  : key_position[WINDOW_WORDS] ? 2'd2
                  : key_position[WINDOW_WORDS-1] ? 2'd1 : 2'd0;
 
-    key_select = '0;
-    if (announced[MERGE_STAGE+1]) begin
-      if (gre_new && gre_key) key_select[WINDOW_WORDS-2:0] = key_position[WINDOW_WORDS-2:0];
-      else if (final_fields.gre.key_wait != 2'd0) key_select[{3'd0, final_fields.gre.key_wait}] = 1'b1;
-    end
   end
 
   always_comb begin
