@@ -1072,8 +1072,10 @@ in bits 47:40. A CRC-32 is computed with polynomial 0x04C11DB7, initial value
 time from bit 59 down to bit 0. The set index in table a is ``crc[9:0]`` and in
 table b ``crc[25:16]``.
 
-The flow key is 72 bits and is shifted in the same way from bit 71 down. The set
-index is ``crc[8:0]`` in table a and ``crc[24:16]`` in table b.
+Bits 71:0 of the flow key are shifted in the same way from bit 71 down. The set
+index is ``crc[8:0]`` in table a and ``crc[24:16]`` in table b. The tunnel bit is
+compared but not hashed, so a tunnel key shares its two sets with the plain key of
+the same fields.
 
 We use these address keys as test vectors for the RTL and the model (values from a
 bit-serial evaluation of the rule above):
