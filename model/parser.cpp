@@ -45,7 +45,38 @@ class Walk {
   ParseResult& result_;
 };
 
+// Only version 0 without R is taken. The four header bytes are checked
+// before the version is read, and the key after it, so a frame that ends
+// inside an unrecognised header is still flagged.
+void parse_gre(Walk& walk, ParseResult& r, int offset) {
+  if (!walk.has(offset + 3, FLAG_L4_OUTSIDE)) return;
+  unsigned flags = walk.byte(offset);
+  unsigned version = walk.byte(offset + 1) & 7;
+  if (version != 0 || (flags & 0x40)) return;
+
+  unsigned key_source = 0;
+  unsigned key_destination = 0;
+  if (flags & 0x20) {
+    int key = offset + ((flags & 0x80) ? 8 : 4);
+    if (!walk.has(key + 3, FLAG_L4_OUTSIDE)) return;
+    key_source = walk.word(key);
+    key_destination = walk.word(key + 2);
+  }
+
+  r[PR_TUNNEL] = 1;
+  r[PR_TUNNEL_TYPE] = walk.word(offset + 2);
+  r[PR_L4_VALID] = 1;
+  r[PR_L4_OFFSET] = unsigned(offset);
+  r[PR_L4_SOURCE] = key_source;
+  r[PR_L4_DESTINATION] = key_destination;
+}
+
 void parse_transport(Walk& walk, ParseResult& r, int offset, unsigned protocol) {
+  if (protocol == 47) {
+    parse_gre(walk, r, offset);
+    return;
+  }
+
   bool ports = protocol == 6 || protocol == 17 || protocol == 132;
   bool icmp = protocol == 1 || protocol == 58;
   if (!ports && !icmp) return;

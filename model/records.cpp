@@ -8,7 +8,8 @@ const FieldLayout parse_layout[PR_FIELDS] = {
     {"outer_tci", 16},     {"inner_tci", 16},       {"ethertype", 16},
     {"l3", 2},             {"ip_protocol", 8},      {"extension_count", 3},
     {"l4_valid", 1},       {"l4_offset", 8},        {"l4_source", 16},
-    {"l4_destination", 16}, {"flags", 5},
+    {"l4_destination", 16}, {"tunnel", 1},          {"tunnel_type", 16},
+    {"flags", 5},
 };
 
 const FieldLayout decision_layout[FD_FIELDS] = {
