@@ -8,8 +8,17 @@ namespace switch_model {
 // FLOW KEY WORDS
 std::array<uint32_t, 3> flow_key_words(const FlowKey& key) {
   uint32_t vid = uint32_t((key.high & 0xF) << 8 | (key.low >> 56));
-  return {uint32_t(key.low & 0xFFFFFFFF), uint32_t((key.low >> 32) & 0xFFFFFF),
+  uint32_t tunnel = uint32_t((key.high >> 8) & 1);
+  return {uint32_t(key.low & 0xFFFFFFFF), tunnel << 24 | uint32_t((key.low >> 32) & 0xFFFFFF),
           uint32_t((key.high >> 4) & 0xF) << 12 | vid};
+}
+
+FlowKey flow_key_from_words(const std::array<uint32_t, 3>& words) {
+  uint32_t l4 = words[0];
+  uint32_t type = words[1];
+  uint32_t port_vid = words[2];
+  return flow_key(int((port_vid >> 12) & 0xF), int(port_vid & 0xFFF), int((type >> 8) & 0xFFFF), int(type & 0xFF),
+                  int(l4 >> 16), int(l4 & 0xFFFF), (type >> 24) & 1);
 }
 
 // SET-UP WRITES
@@ -97,11 +106,7 @@ void Checker::write_register(int address, uint32_t data) {
 }
 
 void Checker::flow_command(uint32_t data) {
-  uint32_t port_vid = flow_key_registers_[2];
-  uint32_t type = flow_key_registers_[1];
-  uint32_t l4 = flow_key_registers_[0];
-  FlowKey key = flow_key(int((port_vid >> 12) & 0xF), int(port_vid & 0xFFF), int((type >> 8) & 0xFFFF),
-                         int(type & 0xFF), int(l4 >> 16), int(l4 & 0xFFFF));
+  FlowKey key = flow_key_from_words(flow_key_registers_);
   FlowCommandResult result;
   switch (data & 7) {
     case 1: {

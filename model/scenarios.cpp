@@ -597,7 +597,7 @@ FlowKey key_of_frame(const GeneratedFrame& frame, int port, const PortConfig& co
 
 FlowKey random_key(Prng& prng) {
   FlowKey key;
-  key.high = prng.next() & 0xFF;
+  key.high = prng.next() & 0x1FF;
   key.low = prng.next();
   return key;
 }
@@ -737,11 +737,10 @@ void flow_actions(Plan& plan, Scenario& scenario) {
 
   // Delete the drop entry and send its frame again
   time = plan.time(1) + 2000;
-  FlowKey dropped = key_for(1, 100);
-  uint32_t vid = uint32_t((dropped.high & 0xF) << 8 | (dropped.low >> 56));
-  plan.write(time, REG_FT_KEY_L4, uint32_t(dropped.low & 0xFFFFFFFF));
-  plan.write(time + 3000, REG_FT_KEY_TYPE, uint32_t((dropped.low >> 32) & 0xFFFFFF));
-  plan.write(time + 6000, REG_FT_KEY_PORT, 1u << 12 | vid);
+  auto dropped = flow_key_words(key_for(1, 100));
+  plan.write(time, REG_FT_KEY_L4, dropped[0]);
+  plan.write(time + 3000, REG_FT_KEY_TYPE, dropped[1]);
+  plan.write(time + 6000, REG_FT_KEY_PORT, dropped[2]);
   plan.write(time + 9000, REG_FT_COMMAND, 3);
   plan.send(1, shape_for(1, 100), time + 14000, 200);
   plan.read(-1, REG_FLOW_COUNT);

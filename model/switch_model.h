@@ -177,11 +177,12 @@ class AddressTable {
 // The action is kept as FT_ACTION bits 27:0 (drop 0, replace mask 1,
 // replace priority 2, priority 5:4, mask 27:16).
 struct FlowKey {
-  uint64_t high = 0;  // bits 71:64
+  uint64_t high = 0;  // bits 72:64, the tunnel bit in 72
   uint64_t low = 0;   // bits 63:0
 };
 
-FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination);
+FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination,
+                 bool tunnel = false);
 FlowKey flow_key_of(const ParseResult& result, int vid);
 
 struct FlowCommandResult {
@@ -439,6 +440,7 @@ struct Scenario {
 
 std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift);
 std::array<uint32_t, 3> flow_key_words(const FlowKey& key);  // FT_KEY_L4, FT_KEY_TYPE, FT_KEY_PORT
+FlowKey flow_key_from_words(const std::array<uint32_t, 3>& words);
 
 bool build_scenario(const std::string& name, uint32_t seed, Scenario& scenario);
 void set_pair_offset(int byte_times);  // lead of the other ports in pulled_cable_back_to_back

@@ -207,22 +207,27 @@ AddressCommandResult AddressTable::command(int operation, uint16_t vid, uint64_t
 }
 
 // FLOW TABLE
-FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination) {
+FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination,
+                 bool tunnel) {
   FlowKey key;
-  key.high = uint64_t(port & 0xF) << 4 | uint64_t((vid >> 8) & 0xF);
+  key.high = uint64_t(tunnel) << 8 | uint64_t(port & 0xF) << 4 | uint64_t((vid >> 8) & 0xF);
   key.low = uint64_t(vid & 0xFF) << 56 | uint64_t(ethertype & 0xFFFF) << 40 | uint64_t(ip_protocol & 0xFF) << 32 |
             uint64_t(l4_source & 0xFFFF) << 16 | uint64_t(l4_destination & 0xFFFF);
   return key;
 }
 
+// A tunnel frame gives its GRE protocol type in place of the EtherType
 FlowKey flow_key_of(const ParseResult& result, int vid) {
   bool l4 = result[PR_L4_VALID] != 0;
-  return flow_key(int(result[PR_PORT]), vid, int(result[PR_ETHERTYPE]),
+  bool tunnel = result[PR_TUNNEL] != 0;
+  return flow_key(int(result[PR_PORT]), vid, int(result[tunnel ? PR_TUNNEL_TYPE : PR_ETHERTYPE]),
                   result[PR_L3] == L3_OTHER ? 0 : int(result[PR_IP_PROTOCOL]), l4 ? int(result[PR_L4_SOURCE]) : 0,
-                  l4 ? int(result[PR_L4_DESTINATION]) : 0);
+                  l4 ? int(result[PR_L4_DESTINATION]) : 0, tunnel);
 }
 
-uint32_t flow_crc(const FlowKey& key) { return hash_crc_bits(key.high, key.low, 72); }
+// Only key bits 71:0 are hashed, so a tunnel key shares its set pair with
+// the plain key of the same fields. The compare takes all 73 bits.
+uint32_t flow_crc(const FlowKey& key) { return hash_crc_bits(key.high & 0xFF, key.low, 72); }
 
 FlowTable::FlowTable() : table_(512, 6, 8) {}
 
