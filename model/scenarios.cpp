@@ -602,8 +602,8 @@ FlowKey random_key(Prng& prng) {
   return key;
 }
 
-constexpr uint32_t FLOW_DROP = 1;
-uint32_t flow_mask(unsigned mask) { return 2 | (mask & 0xFFF) << 16; }
+constexpr uint32_t flow_mask(unsigned mask) { return 2 | (mask & 0xFFF) << 16; }
+constexpr uint32_t FLOW_DROP = flow_mask(0);
 uint32_t flow_priority(int priority) { return 4 | uint32_t(priority & 3) << 4; }
 
 // 4,096 random keys with no refusal, then traffic that hits a sample of them

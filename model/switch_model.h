@@ -174,8 +174,10 @@ class AddressTable {
 };
 
 // FLOW TABLE
-// The action is kept as FT_ACTION bits 27:0 (drop 0, replace mask 1,
-// replace priority 2, priority 5:4, mask 27:16).
+// The action is kept as FT_ACTION bits 27:0 (replace mask 1, replace
+// priority 2, priority 5:4, mask 27:16). A replacement mask of zero drops.
+constexpr uint32_t FLOW_ACTION_BITS = 0x0FFF0036;
+
 struct FlowKey {
   uint64_t high = 0;  // bits 72:64, the tunnel bit in 72
   uint64_t low = 0;   // bits 63:0

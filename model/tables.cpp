@@ -244,7 +244,7 @@ FlowCommandResult FlowTable::insert(const FlowKey& key, uint32_t action) {
   uint32_t hash_a = crc & 0x1FF;
   uint32_t hash_b = (crc >> 16) & 0x1FF;
   FlowCommandResult result;
-  Placement placement = table_.insert(key.high, key.low, hash_a, hash_b, int(action & 0x0FFF0037));
+  Placement placement = table_.insert(key.high, key.low, hash_a, hash_b, int(action & FLOW_ACTION_BITS));
   result.hit = placement == Placement::FOUND;
   result.refused = placement == Placement::REFUSED;
   if (!result.refused) result.slot = table_.slot_number(key.high, key.low, hash_a, hash_b);
@@ -284,6 +284,8 @@ Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTa
   // A flow hit may set the priority whatever the action
   int flow = flows ? flows->lookup(flow_key_of(result, int(d[FD_VID]))) : -1;
   if (flow >= 0 && (flow >> 2) & 1) d[FD_EGRESS_PRIORITY] = unsigned(flow >> 4) & 3;
+  bool replace_mask = flow >= 0 && ((flow >> 1) & 1);
+  unsigned replacement = (unsigned(flow) >> 16) & 0xFFF;
 
   if (result[PR_STATUS] != END_GOOD) {
     d[FD_ACTION] = ACTION_BAD_FRAME;
@@ -299,10 +301,10 @@ Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTa
   uint64_t destination = result[PR_DESTINATION_MAC];
   if ((destination & ~0xFull) == 0x0180C2000000ull) {
     d[FD_ACTION] = ACTION_LINK_LOCAL;
-  } else if (flow >= 0 && (flow & 1)) {
+  } else if (replace_mask && replacement == 0) {
     d[FD_ACTION] = ACTION_FLOW_DROP;
-  } else if (flow >= 0 && (flow >> 1) & 1) {
-    uint16_t mask = uint16_t((unsigned(flow) >> 16) & others);
+  } else if (replace_mask) {
+    uint16_t mask = uint16_t(replacement & others);
     d[FD_ACTION] = mask ? ACTION_FLOOD : ACTION_MASKED;
     d[FD_DESTINATIONS] = mask;
   } else if ((destination >> 40) & 1) {
