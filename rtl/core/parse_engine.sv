@@ -552,16 +552,21 @@ module parse_engine
 
   // L4 LIMITS
   // A needed L4 byte at or past the frame end is malformed, past the window it
-  // is outside, and the frame end wins when it comes first. The arithmetic is
-  // spread over the exit, merge and result stages.
+  // is outside, and the frame end wins when it comes first. The length is formed
+  // in stage 12 and each limit in stage 13 from it alone, with the offset of the
+  // last needed byte folded into the constant.
   logic [LENGTH_BITS-1:0] exit_length;
-  logic signed [12:0]     exit_frame_end, exit_limit;
 
-  always_comb begin
-    exit_length    = {info_exit.cells_before[4:0], 6'd0} + LENGTH_BITS'(info_exit.bytes);
-    exit_frame_end = $signed({2'b00, exit_length}) - 13'sd4;
-    exit_limit     = exit_frame_end <= 13'sd192 ? exit_frame_end : 13'sd192;
+  always_ff @(posedge clk) begin
+    exit_length <= {info_loop.cells_before[4:0], 6'd0} + LENGTH_BITS'(info_loop.bytes);
   end
+
+  function automatic logic signed [12:0] needed_limit(input logic [LENGTH_BITS-1:0] length,
+                                                      input int needed);
+    logic signed [12:0] frame_limit;
+    frame_limit = $signed({2'b00, length}) - 13'(4 + needed);
+    return length <= LENGTH_BITS'(196) ? frame_limit : 13'(192 - needed);
+  endfunction
 
   logic [LENGTH_BITS-1:0] merge_length;
   logic                   merge_short;
@@ -569,11 +574,11 @@ module parse_engine
 
   always_ff @(posedge clk) begin
     merge_length       <= exit_length;
-    merge_short        <= exit_frame_end <= 13'sd192;
-    merge_limit_single <= exit_limit;
-    merge_limit_pair   <= exit_limit - 13'sd3;
-    merge_limit_eight  <= exit_limit - 13'sd7;
-    merge_limit_twelve <= exit_limit - 13'sd11;
+    merge_short        <= exit_length <= LENGTH_BITS'(196);
+    merge_limit_single <= needed_limit(exit_length, 0);
+    merge_limit_pair   <= needed_limit(exit_length, 3);
+    merge_limit_eight  <= needed_limit(exit_length, 7);
+    merge_limit_twelve <= needed_limit(exit_length, 11);
   end
 
   field_context_t          final_fields;
