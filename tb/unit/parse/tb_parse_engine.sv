@@ -107,6 +107,26 @@ module tb_parse_engine;
     return offset + 8 * (units + 1);
   endfunction
 
+  // GRE flag bits in the first header byte
+  localparam int GRE_C = 8'h80;
+  localparam int GRE_R = 8'h40;
+  localparam int GRE_K = 8'h20;
+  localparam int GRE_S = 8'h10;
+
+  // The checksum and sequence number words keep their random fill.
+  function automatic void put_gre(input int offset, input int bits, input int version,
+                                  input int protocol_type, input logic [31:0] key);
+    int key_offset;
+    build[offset]     = 8'(bits);
+    build[offset + 1] = 8'(version);
+    put16(offset + 2, protocol_type);
+    key_offset = (bits & GRE_C) != 0 ? offset + 8 : offset + 4;
+    if ((bits & GRE_K) != 0) begin
+      put16(key_offset, key[31:16]);
+      put16(key_offset + 2, key[15:0]);
+    end
+  endfunction
+
   // REFERENCE MODEL
   function automatic logic is_tpid(input int value);
     return value == 16'h8100 || value == 16'h88A8 || value == 16'h9100;
@@ -118,7 +138,7 @@ module tb_parse_engine;
 
   function automatic parse_result_t reference();
     parse_result_t expected;
-    int length, frame_end, limit, l3, ethertype, tags, offset, kind, count, needed;
+    int length, frame_end, limit, l3, ethertype, tags, offset, kind, count, needed, key_offset;
     logic short_frame, walk_done;
 
     expected = '0;
@@ -223,17 +243,526 @@ module tb_parse_engine;
         end
       end
     end
+
+    // GRE
+    // The version and R are read only once the four header bytes are
+    // inside, and the key is needed only for a version 0 header without R.
+    if (kind == 47) begin
+      if (offset + 3 >= limit) begin
+        if (short_frame) expected.flags[FLAG_MALFORMED] = 1'b1;
+        else             expected.flags[FLAG_L4_OUTSIDE] = 1'b1;
+      end else if (!build[offset][6] && build[offset + 1][2:0] == 3'd0) begin
+        key_offset = build[offset][7] ? offset + 8 : offset + 4;
+        if (build[offset][5] && key_offset + 3 >= limit) begin
+          if (short_frame) expected.flags[FLAG_MALFORMED] = 1'b1;
+          else             expected.flags[FLAG_L4_OUTSIDE] = 1'b1;
+        end else begin
+          expected.tunnel      = 1'b1;
+          expected.tunnel_type = 16'(get16(offset + 2));
+          expected.l4_valid    = 1'b1;
+          expected.l4_offset   = 8'(offset);
+          if (build[offset][5]) begin
+            expected.l4_source      = 16'(get16(key_offset));
+            expected.l4_destination = 16'(get16(key_offset + 2));
+          end
+        end
+      end
+    end
     return expected;
   endfunction
 
   // DIRECTED FRAMES
-  localparam int DIRECTED_CASES = 24;
+  localparam int PLAIN_CASES        = 24;
+  localparam int GRE_NAMED_CASES    = 39;
+  localparam int GRE_FLAG_CASES     = 16;
+  localparam int GRE_OPTION_CASES   = 33;
+  localparam int GRE_CHAIN_CASES    = 15;
+  localparam int GRE_POSITION_CASES = 60;
+  localparam int DIRECTED_CASES     = PLAIN_CASES + GRE_NAMED_CASES + GRE_FLAG_CASES
+                                      + GRE_OPTION_CASES + GRE_CHAIN_CASES + GRE_POSITION_CASES;
 
   string case_name;
+
+  // Outcome that a GRE case states from the way it was built. The reference
+  // model must agree with it.
+  logic        pin_valid;
+  logic        pin_tunnel;
+  int          pin_offset;
+  int          pin_type;
+  logic [31:0] pin_key;
+  int          pin_flags;
+  int          pin_protocol;
+  int          pin_count;        // extension headers, -1 when not stated
+
+  function automatic void pin(input logic tunnel, input int offset, input int protocol_type,
+                              input logic [31:0] key, input int flags);
+    pin_valid    = 1'b1;
+    pin_tunnel   = tunnel;
+    pin_offset   = offset;
+    pin_type     = protocol_type;
+    pin_key      = key;
+    pin_flags    = flags;
+    pin_protocol = 47;
+    pin_count    = -1;
+  endfunction
+
+  // IPv6 header whose walk ends in GRE at position, through one destination
+  // options header when the position lies past the first slot. Returns the
+  // extension count.
+  function automatic int put_ipv6_to(input int position);
+    int tags, l3, gap, offset;
+    if (position % 8 == 2)        tags = 1;
+    else if (position % 16 == 14) tags = 2;
+    else                          tags = 0;
+    l3  = put_ethernet(tags, 16'h86DD);
+    gap = position - l3 - 40;
+    if (gap == 0) begin
+      put_ipv6(l3, 47);
+    end else begin
+      put_ipv6(l3, 60);
+      offset = put_extension(l3 + 40, 60, 47, gap / 8 - 1, 0);
+    end
+    return gap == 0 ? 0 : 1;
+  endfunction
+
+  // IPv4 header with protocol 47 whose L4 offset is position. The tag count
+  // is the first from first_tags on that allows an IHL of 5 to 15. Returns
+  // the IHL.
+  function automatic int put_ipv4_to(input int position, input int first_tags,
+                                     input int fragment_offset);
+    int tags, candidate, header_length, l3;
+    tags = -1;
+    for (int step = 0; step < 3; step++) begin
+      candidate     = (first_tags + step) % 3;
+      header_length = (position - 14 - 4 * candidate) / 4;
+      if (tags < 0 && header_length >= 5 && header_length <= 15) tags = candidate;
+    end
+    l3 = put_ethernet(tags, 16'h0800);
+    header_length = (position - l3) / 4;
+    put_ipv4(l3, header_length, 47, fragment_offset);
+    return header_length;
+  endfunction
+
+  function automatic int gre_type(input int number);
+    case (number % 4)
+      0:       return 16'h0800;
+      1:       return 16'h86DD;
+      2:       return 16'h6558;
+      default: return 16'h88BE;
+    endcase
+  endfunction
+
+  function automatic int chain_kind(input int header);
+    case (header)
+      0:       return 0;
+      1:       return 43;
+      2:       return 44;
+      default: return 60;
+    endcase
+  endfunction
+
+  localparam int OUTSIDE   = 1 << FLAG_L4_OUTSIDE;
+  localparam int FRAGMENT  = 1 << FLAG_FRAGMENT;
+  localparam int OPTIONS   = 1 << FLAG_IP_OPTIONS;
+  localparam int MALFORMED = 1 << FLAG_MALFORMED;
+
+  task automatic build_gre_named(input int number);
+    int l3, offset, count, header_length, protocol_type;
+    logic [31:0] key;
+    key = next_random();
+    protocol_type = gre_type(number);
+    case (number)
+      // recognition and the two frames that break naive L4 capture
+      0: begin
+        case_name = "GRE 00 00 08 00 at byte 34 after untagged IPv4";
+        clear_build(64);
+        header_length = put_ipv4_to(34, 0, 0);
+        put_gre(34, 0, 0, 16'h0800, 0);
+        pin(1'b1, 34, 16'h0800, 0, 0);
+      end
+      1: begin
+        case_name = "IPv6 later fragment at byte 54 with next header 47";
+        clear_build(128);
+        l3 = put_ethernet(0, 16'h86DD);
+        put_ipv6(l3, 44);
+        offset = put_extension(54, 44, 47, 0, 185);
+        put_gre(62, GRE_K, 0, 16'h0800, key);
+        pin(1'b0, 0, 0, 0, FRAGMENT);
+        pin_count = 1;
+      end
+      2: begin
+        case_name = "Destination options at byte 110 leading to GRE at 118";
+        clear_build(160);
+        l3 = put_ethernet(0, 16'h86DD);
+        put_ipv6(l3, 0);
+        offset = put_extension(54, 0, 60, 6, 0);
+        offset = put_extension(110, 60, 47, 0, 0);
+        put_gre(118, GRE_K, 0, 16'h86DD, key);
+        pin(1'b1, 118, 16'h86DD, key, 0);
+        pin_count = 2;
+      end
+      3: begin
+        case_name = "Same bytes at 110 after an unlisted next header";
+        clear_build(160);
+        l3 = put_ethernet(0, 16'h86DD);
+        put_ipv6(l3, 0);
+        offset = put_extension(54, 0, 253, 6, 0);
+        offset = put_extension(110, 60, 47, 0, 0);
+        put_gre(118, GRE_K, 0, 16'h86DD, key);
+        pin(1'b0, 0, 0, 0, 0);
+        pin_protocol = 253;
+        pin_count = 1;
+      end
+
+      // version and R
+      4: begin
+        case_name = "GRE version 1 with K and S";
+        clear_build(100);
+        header_length = put_ipv4_to(34, 0, 0);
+        put_gre(34, GRE_K | GRE_S, 1, 16'h880B, key);
+        pin(1'b0, 0, 0, 0, 0);
+      end
+      5: begin
+        case_name = "GRE with R and K";
+        clear_build(100);
+        header_length = put_ipv4_to(34, 0, 0);
+        put_gre(34, GRE_R | GRE_K, 0, 16'h0800, key);
+        pin(1'b0, 0, 0, 0, 0);
+      end
+      6: begin
+        case_name = "GRE with R alone after single-tagged IPv6";
+        clear_build(100);
+        count = put_ipv6_to(58);
+        put_gre(58, GRE_R, 0, 16'h86DD, 0);
+        pin(1'b0, 0, 0, 0, 0);
+      end
+      7: begin
+        case_name = "GRE version 7 after untagged IPv6";
+        clear_build(100);
+        count = put_ipv6_to(54);
+        put_gre(54, GRE_K, 7, 16'h0800, key);
+        pin(1'b0, 0, 0, 0, 0);
+      end
+      8: begin
+        // Only the version and R decide, so the other reserved bits are ignored.
+        case_name = "GRE with every reserved bit set except R and version";
+        clear_build(100);
+        header_length = put_ipv4_to(38, 1, 0);
+        put_gre(38, GRE_K | 8'h0F, 8'hF8, 16'h6558, key);
+        pin(1'b1, 38, 16'h6558, key, 0);
+      end
+      9: begin
+        case_name = "IPv4 later fragment with protocol 47";
+        clear_build(100);
+        header_length = put_ipv4_to(34, 0, 185);
+        put_gre(34, GRE_K, 0, 16'h0800, key);
+        pin(1'b0, 0, 0, 0, FRAGMENT);
+      end
+      10: begin
+        case_name = "IPv4 first fragment with MF and GRE";
+        clear_build(100);
+        header_length = put_ipv4_to(42, 2, 0);
+        build[28] = build[28] | 8'h20;
+        put_gre(42, GRE_K, 0, 16'h86DD, key);
+        pin(1'b1, 42, 16'h86DD, key, 0);
+      end
+
+      // window end, frames of 256 bytes
+      11: begin
+        case_name = "GRE key ending at byte 189";
+        clear_build(256);
+        count = put_ipv6_to(182);
+        put_gre(182, GRE_K, 0, protocol_type, key);
+        pin(1'b1, 182, protocol_type, key, 0);
+      end
+      12: begin
+        case_name = "GRE key ending at byte 193";
+        clear_build(256);
+        count = put_ipv6_to(182);
+        put_gre(182, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, OUTSIDE);
+      end
+      13: begin
+        case_name = "GRE with checksum and key ending at byte 189";
+        clear_build(256);
+        count = put_ipv6_to(178);
+        put_gre(178, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b1, 178, protocol_type, key, 0);
+      end
+      14: begin
+        case_name = "GRE header ending at byte 189, no key";
+        clear_build(256);
+        count = put_ipv6_to(186);
+        put_gre(186, 0, 0, protocol_type, key);
+        pin(1'b1, 186, protocol_type, 0, 0);
+      end
+      15: begin
+        case_name = "GRE at byte 186, key ending at byte 193";
+        clear_build(256);
+        count = put_ipv6_to(186);
+        put_gre(186, GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, OUTSIDE);
+      end
+      16: begin
+        case_name = "GRE header at bytes 190 to 193";
+        clear_build(256);
+        count = put_ipv6_to(190);
+        put_gre(190, 0, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, OUTSIDE);
+      end
+      17: begin
+        case_name = "GRE version 1 whose key would end at byte 193";
+        clear_build(256);
+        count = put_ipv6_to(186);
+        put_gre(186, GRE_K, 1, protocol_type, key);
+        pin(1'b0, 0, 0, 0, 0);
+      end
+      18: begin
+        case_name = "GRE at byte 186 with C alone, checksum past the window";
+        clear_build(256);
+        count = put_ipv6_to(186);
+        put_gre(186, GRE_C, 0, protocol_type, key);
+        pin(1'b1, 186, protocol_type, 0, 0);
+      end
+      19: begin
+        case_name = "GRE key ending at byte 189, sequence number past the window";
+        clear_build(256);
+        count = put_ipv6_to(182);
+        put_gre(182, GRE_K | GRE_S, 0, protocol_type, key);
+        pin(1'b1, 182, protocol_type, key, 0);
+      end
+      20: begin
+        case_name = "GRE version 1 header at bytes 190 to 193";
+        clear_build(256);
+        count = put_ipv6_to(190);
+        put_gre(190, GRE_K, 1, protocol_type, key);
+        pin(1'b0, 0, 0, 0, OUTSIDE);
+      end
+
+      // frame end
+      21: begin
+        case_name = "GRE key ending at byte 189, data end 190";
+        clear_build(194);
+        count = put_ipv6_to(182);
+        put_gre(182, GRE_K, 0, protocol_type, key);
+        pin(1'b1, 182, protocol_type, key, 0);
+      end
+      22: begin
+        case_name = "GRE key ending at byte 189, data end 189";
+        clear_build(193);
+        count = put_ipv6_to(182);
+        put_gre(182, GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, MALFORMED);
+      end
+      23: begin
+        case_name = "GRE key ending at byte 193, data end 192";
+        clear_build(196);
+        count = put_ipv6_to(182);
+        put_gre(182, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, MALFORMED);
+      end
+      24: begin
+        case_name = "GRE key ending at byte 193, data end 193";
+        clear_build(197);
+        count = put_ipv6_to(182);
+        put_gre(182, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, OUTSIDE);
+      end
+      25: begin
+        case_name = "GRE key across byte 64 ending the data";
+        clear_build(70);
+        count = put_ipv6_to(54);
+        put_gre(54, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b1, 54, protocol_type, key, 0);
+      end
+      26: begin
+        case_name = "GRE key across byte 64, data one byte short";
+        clear_build(69);
+        count = put_ipv6_to(54);
+        put_gre(54, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, MALFORMED);
+      end
+      27: begin
+        case_name = "GRE key ending the data at byte 61, FCS in cell 1";
+        clear_build(66);
+        header_length = put_ipv4_to(50, 0, 0);
+        put_gre(50, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b1, 50, protocol_type, key, OPTIONS);
+      end
+      28: begin
+        case_name = "GRE key at bytes 58 to 61, data one byte short";
+        clear_build(65);
+        header_length = put_ipv4_to(50, 0, 0);
+        put_gre(50, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, OPTIONS | MALFORMED);
+      end
+      29: begin
+        case_name = "GRE key across byte 128 ending the data";
+        clear_build(134);
+        count = put_ipv6_to(118);
+        put_gre(118, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b1, 118, protocol_type, key, 0);
+      end
+      30: begin
+        case_name = "GRE key across byte 128, data one byte short";
+        clear_build(133);
+        count = put_ipv6_to(118);
+        put_gre(118, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, MALFORMED);
+      end
+      31: begin
+        case_name = "GRE key in the FCS, last cell ending at its last byte";
+        clear_build(130);
+        count = put_ipv6_to(118);
+        put_gre(118, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, MALFORMED);
+      end
+      32: begin
+        case_name = "GRE key due in the cell after a last cell";
+        clear_build(128);
+        count = put_ipv6_to(118);
+        put_gre(118, GRE_C | GRE_K, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, MALFORMED);
+      end
+      33: begin
+        case_name = "GRE header across byte 128 ending the data";
+        clear_build(134);
+        count = put_ipv6_to(126);
+        put_gre(126, 0, 0, protocol_type, key);
+        pin(1'b1, 126, protocol_type, 0, 0);
+      end
+      34: begin
+        case_name = "GRE header across byte 128, data one byte short";
+        clear_build(133);
+        count = put_ipv6_to(126);
+        put_gre(126, 0, 0, protocol_type, key);
+        pin(1'b0, 0, 0, 0, MALFORMED);
+      end
+
+      // An abort cell takes the place of the cell that holds a pending key,
+      // and the next frame of the port must not see that key.
+      35: begin
+        case_name = "Abort while a GRE key is due in cell 1";
+        clear_build(300);
+        count = put_ipv6_to(58);
+        put_gre(58, GRE_C | GRE_K, 0, protocol_type, key);
+        build_abort = 1;
+      end
+      36: begin
+        case_name = "IPv4 UDP after an abort with a GRE key due";
+        clear_build(150);
+        l3 = put_ethernet(0, 16'h0800);
+        put_ipv4(l3, 5, 17, 0);
+      end
+      37: begin
+        case_name = "Lost clock while a GRE key is due in cell 2";
+        clear_build(400);
+        count = put_ipv6_to(118);
+        put_gre(118, GRE_C | GRE_K, 0, protocol_type, key);
+        build_abort = 2;
+      end
+      default: begin
+        case_name = "GRE without key after a lost clock with a GRE key due";
+        clear_build(200);
+        header_length = put_ipv4_to(34, 0, 0);
+        put_gre(34, 0, 0, 16'h0800, key);
+        pin(1'b1, 34, 16'h0800, 0, 0);
+      end
+    endcase
+  endtask
+
+  task automatic build_gre(input int number);
+    int l3, offset, count, header_length, protocol_type, bits, tags, position, next_kind;
+    logic [31:0] key;
+    pin_valid = 1'b0;
+    if (number < GRE_NAMED_CASES) begin
+      build_gre_named(number);
+    end else if (number < GRE_NAMED_CASES + GRE_FLAG_CASES) begin
+      // each combination of C, K and S, key in cell 0 after IPv4 and from
+      // byte 62 or 66 after single-tagged IPv6
+      number -= GRE_NAMED_CASES;
+      bits = ((number & 4) != 0 ? GRE_C : 0) | ((number & 2) != 0 ? GRE_K : 0)
+             | ((number & 1) != 0 ? GRE_S : 0);
+      key  = 32'h1234_ABCD;
+      clear_build(100);
+      if (number < 8) begin
+        position = 34;
+        protocol_type     = 16'h0800;
+        header_length = put_ipv4_to(position, 0, 0);
+      end else begin
+        position = 58;
+        protocol_type     = 16'h86DD;
+        count = put_ipv6_to(position);
+      end
+      put_gre(position, bits, 0, protocol_type, key);
+      pin(1'b1, position, protocol_type, (bits & GRE_K) != 0 ? key : 32'd0, 0);
+      if (number >= 8) pin_count = 0;
+      case_name = $sformatf("GRE flags %h at byte %0d", 8'(bits), position);
+    end else if (number < GRE_NAMED_CASES + GRE_FLAG_CASES + GRE_OPTION_CASES) begin
+      // IHL 5 to 15 with zero, one and two tags
+      number -= GRE_NAMED_CASES + GRE_FLAG_CASES;
+      header_length = 5 + number / 3;
+      tags     = number % 3;
+      position = 14 + 4 * tags + 4 * header_length;
+      bits     = GRE_K | (header_length % 2 == 1 ? GRE_C : 0) | (tags == 1 ? GRE_S : 0);
+      protocol_type     = gre_type(number);
+      key      = next_random();
+      clear_build(128);
+      l3 = put_ethernet(tags, 16'h0800);
+      put_ipv4(l3, header_length, 47, 0);
+      put_gre(position, bits, 0, protocol_type, key);
+      pin(1'b1, position, protocol_type, key, header_length > 5 ? OPTIONS : 0);
+      case_name = $sformatf("GRE after IPv4 IHL %0d, %0d tags", header_length, tags);
+    end else if (number < GRE_NAMED_CASES + GRE_FLAG_CASES + GRE_OPTION_CASES + GRE_CHAIN_CASES) begin
+      // 0 to 4 extension headers in the order hop-by-hop, routing, first
+      // fragment, destination options, with zero, one and two tags
+      number -= GRE_NAMED_CASES + GRE_FLAG_CASES + GRE_OPTION_CASES;
+      count = number / 3;
+      tags  = number % 3;
+      protocol_type  = gre_type(number);
+      key   = next_random();
+      clear_build(200);
+      l3 = put_ethernet(tags, 16'h86DD);
+      put_ipv6(l3, count == 0 ? 47 : 0);
+      offset = l3 + 40;
+      for (int header = 0; header < count; header++) begin
+        next_kind = header == count - 1 ? 47 : chain_kind(header + 1);
+        offset = put_extension(offset, chain_kind(header), next_kind, tags, 0);
+        if (chain_kind(header) == 44) build[offset - 5] = build[offset - 5] | 8'h01;
+      end
+      bits = GRE_C | GRE_K | (number % 2 == 1 ? GRE_S : 0);
+      put_gre(offset, bits, 0, protocol_type, key);
+      pin(1'b1, offset, protocol_type, key, 0);
+      pin_count = count;
+      case_name = $sformatf("GRE after IPv6 with %0d extension headers, %0d tags", count, tags);
+    end else begin
+      // every GRE position from 50 to 134, IPv4 up to 82 and IPv6 from 54,
+      // key right after the header or after the checksum
+      number -= GRE_NAMED_CASES + GRE_FLAG_CASES + GRE_OPTION_CASES + GRE_CHAIN_CASES;
+      bits = GRE_K | (number % 2 == 1 ? GRE_C : 0);
+      protocol_type = gre_type(number / 2);
+      key  = next_random();
+      clear_build(200);
+      if (number / 2 < 9) begin
+        position = 50 + 4 * (number / 2);
+        header_length = put_ipv4_to(position, (number / 2) % 3, 0);
+        pin(1'b1, position, protocol_type, key, header_length > 5 ? OPTIONS : 0);
+        case_name = $sformatf("GRE at byte %0d after IPv4, flags %h", position, 8'(bits));
+      end else begin
+        position = 54 + 4 * (number / 2 - 9);
+        count = put_ipv6_to(position);
+        pin(1'b1, position, protocol_type, key, 0);
+        pin_count = count;
+        case_name = $sformatf("GRE at byte %0d after IPv6, flags %h", position, 8'(bits));
+      end
+      put_gre(position, bits, 0, protocol_type, key);
+    end
+  endtask
 
   task automatic build_directed(input int number);
     int l3, offset;
     build_case = number;
+    pin_valid  = 1'b0;
     case (number)
       0: begin
         case_name = "IPv4 TCP untagged, 64 bytes";
@@ -407,18 +936,31 @@ module tb_parse_engine;
         l3 = put_ethernet(2, 16'h8100);
         put16(l3, 16'h0800);
       end
-      default: begin
+      23: begin
         case_name = "FCS error frame with IPv4 ICMP";
         clear_build(190);
         l3 = put_ethernet(0, 16'h0800);
         put_ipv4(l3, 6, 1, 0);
         build_status = END_FCS_ERROR;
       end
+      default: build_gre(number - PLAIN_CASES);
     endcase
   endtask
 
   // Spot checks that pin the reference model to the rules on key frames.
   function automatic int check_reference(input parse_result_t expected);
+    if (build_case >= PLAIN_CASES) begin
+      if (build_abort >= 0)
+        return int'(expected.status == END_ABORTED && expected.length == LENGTH_BITS'(64 * build_abort)
+                    && !expected.tunnel && !expected.l4_valid);
+      if (!pin_valid) return 1;
+      return int'(expected.tunnel == pin_tunnel && expected.l4_valid == pin_tunnel
+                  && int'(expected.flags) == pin_flags && int'(expected.ip_protocol) == pin_protocol
+                  && (pin_count < 0 || int'(expected.extension_count) == pin_count)
+                  && int'(expected.l4_offset) == (pin_tunnel ? pin_offset : 0)
+                  && int'(expected.tunnel_type) == (pin_tunnel ? pin_type : 0)
+                  && {expected.l4_source, expected.l4_destination} == (pin_tunnel ? pin_key : 32'd0));
+    end
     case (build_case)
       8:  return int'(expected.flags == (1 << FLAG_L4_OUTSIDE) && expected.extension_count == 3'd4
                       && expected.ip_protocol == 8'd17 && !expected.l4_valid);
@@ -449,7 +991,7 @@ module tb_parse_engine;
   endfunction
 
   function automatic int random_final_kind();
-    case (pick(8))
+    case (pick(9))
       0: return 6;
       1: return 17;
       2: return 132;
@@ -457,12 +999,25 @@ module tb_parse_engine;
       4: return 1;
       5: return 59;
       6: return 51;
+      7: return 47;
       default: return pick(256);
     endcase
   endfunction
 
+  // Mostly version 0 without R, so that most random GRE headers are taken.
+  task automatic put_random_gre(input int offset);
+    int bits, version, protocol_type;
+    bits = (pick(2) == 0 ? GRE_C : 0) | (pick(2) == 0 ? GRE_K : 0) | (pick(2) == 0 ? GRE_S : 0);
+    if (pick(16) == 0) bits = bits | GRE_R;
+    if (pick(8) == 0)  bits = bits | pick(16);
+    version = pick(16) == 0 ? 1 + pick(7) : 0;
+    if (pick(8) == 0) version = version | (pick(32) << 3);
+    protocol_type = pick(4) == 0 ? pick(65536) : gre_type(pick(4));
+    put_gre(offset, bits, version, protocol_type, next_random());
+  endtask
+
   task automatic build_random();
-    int length, tags, l3, offset, kind, next_kind, headers, units, choice;
+    int length, tags, l3, offset, kind, next_kind, headers, units, choice, header_length;
     build_case = -1;
     case_name = "random";
     case (pick(6))
@@ -496,10 +1051,13 @@ module tb_parse_engine;
         offset = put_extension(offset, kind, next_kind, units, pick(4) == 0 ? 1 + pick(8000) : 0);
         kind = next_kind;
       end
+      if (kind == 47 && offset + 16 < MAX_BYTES) put_random_gre(offset);
     end else if (choice < 8) begin
       l3 = put_ethernet(tags, 16'h0800);
-      put_ipv4(l3, pick(8) == 0 ? pick(16) : 5 + pick(11), random_final_kind(),
-               pick(6) == 0 ? pick(8192) : 0);
+      header_length = pick(8) == 0 ? pick(16) : 5 + pick(11);
+      kind = random_final_kind();
+      put_ipv4(l3, header_length, kind, pick(6) == 0 ? pick(8192) : 0);
+      if (kind == 47 && header_length >= 5) put_random_gre(l3 + 4 * header_length);
       if (pick(32) == 0) build[l3] = 8'h60 | build[l3][3:0];
     end else begin
       l3 = put_ethernet(tags, pick(2) == 0 ? 16'h0806 : pick(65536));
@@ -557,13 +1115,13 @@ module tb_parse_engine;
 
   // COVERAGE
   // Each bin must be hit, or the run fails: flags, L4 kinds, header counts,
-  // and the distance in cycles between two cells of one port.
-  localparam int BINS = 14;
+  // the distance in cycles between two cells of one port, and GRE.
+  localparam int BINS = 16;
   int    coverage [BINS];
   string bin_name [BINS] = '{"incomplete", "L4 outside", "fragment", "IP options", "malformed",
                              "L4 ports", "ICMP type", "four extension headers", "aborted",
                              "same port at 2 cycles", "at 3 cycles", "at 4 cycles", "at 5 cycles",
-                             "at 6 or more"};
+                             "at 6 or more", "tunnel", "tunnel key"};
   int    last_cell_cycle [NUM_PORTS];
 
   task automatic cover_result(input parse_result_t value);
@@ -574,6 +1132,8 @@ module tb_parse_engine;
     if (value.l4_valid && (value.ip_protocol == 8'd1 || value.ip_protocol == 8'd58)) coverage[6]++;
     if (value.extension_count == 3'd4) coverage[7]++;
     if (value.status == END_ABORTED) coverage[8]++;
+    if (value.tunnel) coverage[14]++;
+    if (value.tunnel && {value.l4_source, value.l4_destination} != 32'd0) coverage[15]++;
   endtask
 
   // Announce the next cell of a port and queue its beats and result.
