@@ -1292,25 +1292,39 @@ module tb_parse_engine;
     .write_data  (replay_write)
   );
 
-  task automatic replay_context(input string name, input int read_cycle [], input int read_port [],
-                                input bit read_first [], input int check_cycle, input int check_value);
+  // The reads go through module arrays because Icarus 13 crashes on
+  // dynamic array arguments.
+  localparam int REPLAY_READS = 8;
+
+  int replay_reads;
+  int replay_cycle [REPLAY_READS];
+  int replay_port  [REPLAY_READS];
+  bit replay_first [REPLAY_READS];
+
+  function automatic void replay_read(input int cycle, input int port, input bit first);
+    replay_cycle[replay_reads] = cycle;
+    replay_port[replay_reads]  = port;
+    replay_first[replay_reads] = first;
+    replay_reads++;
+  endfunction
+
+  task automatic replay_context(input string name, input int check_cycle, input int check_value);
     int   reader     [REPLAY_CYCLES];  // index of the read issued in each cycle, or -1
     logic [1:0] shadow [NUM_PORTS];    // context in program order
-    logic [1:0] expected [];
-    logic [1:0] seen     [];
+    logic [1:0] expected [REPLAY_READS];
+    logic [1:0] seen     [REPLAY_READS];
     int   errors;
-    expected = new[read_cycle.size()];
-    seen     = new[read_cycle.size()];
     for (int cycle = 0; cycle < REPLAY_CYCLES; cycle++) reader[cycle] = -1;
-    for (int index = 0; index < read_cycle.size(); index++) reader[read_cycle[index]] = index;
+    for (int index = 0; index < replay_reads; index++) reader[replay_cycle[index]] = index;
     // Every case starts from stored contexts of zero.
     for (int port = 0; port < NUM_PORTS; port++) begin
       shadow[port]                  = 2'd0;
       replay_bank.ram.storage[port] = 2'd0;
     end
-    for (int index = 0; index < read_cycle.size(); index++) begin
-      expected[index]          = read_first[index] ? 2'd1 : shadow[read_port[index]];
-      shadow[read_port[index]] = expected[index] + 2'd1;
+    for (int index = 0; index < replay_reads; index++) begin
+      expected[index]            = replay_first[index] ? 2'd1 : shadow[replay_port[index]];
+      shadow[replay_port[index]] = expected[index] + 2'd1;
+      seen[index]                = 2'd0;
     end
 
     // The entry is sampled after the inputs of its cycle have settled,
@@ -1318,8 +1332,8 @@ module tb_parse_engine;
     errors = 0;
     for (int cycle = 0; cycle < REPLAY_CYCLES; cycle++) begin
       replay_read_valid  <= reader[cycle] >= 0;
-      replay_read_port   <= reader[cycle] >= 0 ? PORT_BITS'(read_port[reader[cycle]]) : '0;
-      replay_fresh_valid <= cycle >= 3 && reader[cycle - 3] >= 0 && read_first[reader[cycle - 3]];
+      replay_read_port   <= reader[cycle] >= 0 ? PORT_BITS'(replay_port[reader[cycle]]) : '0;
+      replay_fresh_valid <= cycle >= 3 && reader[cycle - 3] >= 0 && replay_first[reader[cycle - 3]];
       replay_write       <= cycle >= 6 && reader[cycle - 6] >= 0 ? seen[reader[cycle - 6]] + 2'd1 : 2'd0;
       #2;
       if (cycle >= 4 && reader[cycle - 4] >= 0) begin
@@ -1328,7 +1342,7 @@ module tb_parse_engine;
         seen[index] = replay_entry;
         if (replay_entry !== expected[index]) begin
           $display("FAIL: %s: read %0d of port %0d at cycle %0d took %0d at its loop input, %0d expected",
-                   name, index, read_port[index], read_cycle[index], replay_entry, expected[index]);
+                   name, index, replay_port[index], replay_cycle[index], replay_entry, expected[index]);
           errors++;
         end else if (cycle == check_cycle && replay_entry != 2'(check_value)) begin
           $display("FAIL: %s: entry %0d at cycle %0d, %0d expected", name, replay_entry, check_cycle,
@@ -1348,12 +1362,28 @@ module tb_parse_engine;
   endtask
 
   task automatic replay_contexts();
-    replay_context("murphi_context_no_forwarding", '{0, 2, 4, 6}, '{1, 1, 1, 1},
-                   '{1'b1, 1'b0, 1'b1, 1'b1}, 6, 2);
-    replay_context("murphi_context_forward_at_loop_only", '{0, 3, 5, 7}, '{1, 1, 1, 0},
-                   '{1'b1, 1'b0, 1'b1, 1'b1}, 7, 2);
-    replay_context("murphi_context_read_during_write", '{0, 2, 4, 6, 8, 10}, '{1, 0, 0, 1, 0, 0},
-                   '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1}, 10, 2);
+    replay_reads = 0;
+    replay_read(0, 1, 1'b1);
+    replay_read(2, 1, 1'b0);
+    replay_read(4, 1, 1'b1);
+    replay_read(6, 1, 1'b1);
+    replay_context("murphi_context_no_forwarding", 6, 2);
+
+    replay_reads = 0;
+    replay_read(0, 1, 1'b1);
+    replay_read(3, 1, 1'b0);
+    replay_read(5, 1, 1'b1);
+    replay_read(7, 0, 1'b1);
+    replay_context("murphi_context_forward_at_loop_only", 7, 2);
+
+    replay_reads = 0;
+    replay_read(0, 1, 1'b1);
+    replay_read(2, 0, 1'b1);
+    replay_read(4, 0, 1'b1);
+    replay_read(6, 1, 1'b0);
+    replay_read(8, 0, 1'b1);
+    replay_read(10, 0, 1'b1);
+    replay_context("murphi_context_read_during_write", 10, 2);
   endtask
 
   initial begin
