@@ -282,7 +282,7 @@ module parse_engine
   // the GRE key is taken. The next cell reaches stage 13 two cycles later at the
   // earliest.
   logic [WINDOW_STORE_BITS-1:0]  window_stored;
-  logic [WINDOW_WORDS-1:0][31:0] merge_words;
+  logic [WINDOW_WORDS*32-1:0]    merge_words;   // flat for an indexed part-select
 
   parse_delay_line #(.WIDTH(WINDOW_STORE_BITS), .DELAY(MERGE_STAGE - 6)) window_delay (
     .clk         (clk),
@@ -507,7 +507,7 @@ module parse_engine
   always_comb begin
     selected_word = '0;
     for (int word = 0; word < WINDOW_WORDS; word++) begin
-      if (word_select[word]) selected_word |= merge_words[word];
+      if (word_select[word]) selected_word |= merge_words[32 * word +: 32];
     end
   end
 
@@ -516,8 +516,9 @@ module parse_engine
   logic           capture;
   logic [7:0]     type_byte;
 
-  assign capture   = |header_select;
-  assign type_byte = merge_words[{merge_type_slot, !info_merge.phase_two}][31:24];
+  assign capture = |header_select;
+
+  assign type_byte = merge_words[32 * {merge_type_slot, !info_merge.phase_two} + 24 +: 8];
 
   always_comb begin
     merged = field_entry;
