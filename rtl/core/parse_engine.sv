@@ -219,6 +219,13 @@ module parse_engine
 
   cell_data_t                 cell_data_7;
   logic [NUM_SLOTS-1:0][31:0] slot_words_7;
+  logic [NUM_SLOTS-1:0][8:0]  slot_targets, slot_targets_7;
+
+  // The slot that an extension header points to is added up a stage early, to
+  // keep one carry chain out of the walk table's decode.
+  for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : slot_target
+    assign slot_targets[slot] = 9'(slot + 1) + {1'b0, slot_words[slot][23:16]};
+  end
   logic [6:0]                 limit_7;
   logic                       final_walk_7;
 
@@ -227,6 +234,7 @@ module parse_engine
     cell_data_7.ipv4_capture <= ipv4_capture;
     cell_data_7.ipv4_index   <= ipv4_index;
     slot_words_7             <= slot_words;
+    slot_targets_7           <= slot_targets;
     limit_7                  <= limit;
     final_walk_7             <= final_walk;
   end
@@ -255,16 +263,17 @@ module parse_engine
   outcome_table_t outcomes;
 
   parse_walk_table walk_table (
-    .clk        (clk),
-    .reset      (reset),
-    .cell_valid (announced[7]),
-    .slot_words (slot_words_7),
-    .phase_two  (info_pipe[7].phase_two),
-    .index      (info_pipe[7].index[1:0]),
-    .last_cell  (info_pipe[7].last_cell),
-    .limit      (limit_7),
-    .final_walk (final_walk_7),
-    .outcomes   (outcomes)
+    .clk          (clk),
+    .reset        (reset),
+    .cell_valid   (announced[7]),
+    .slot_words   (slot_words_7),
+    .slot_targets (slot_targets_7),
+    .phase_two    (info_pipe[7].phase_two),
+    .index        (info_pipe[7].index[1:0]),
+    .last_cell    (info_pipe[7].last_cell),
+    .limit        (limit_7),
+    .final_walk   (final_walk_7),
+    .outcomes     (outcomes)
   );
 
   // Wide cell data waits in LUT RAM until the field merge.

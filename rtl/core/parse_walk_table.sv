@@ -8,6 +8,7 @@ module parse_walk_table
 
   input  logic                                cell_valid,
   input  logic [NUM_SLOTS-1:0][31:0]          slot_words,   // first header byte in 31:24
+  input  logic [NUM_SLOTS-1:0][8:0]           slot_targets, // slot + 1 + extension length
   input  logic                                phase_two,
   input  logic [1:0]                          index,        // cell 0 to 3
   input  logic                                last_cell,
@@ -26,23 +27,25 @@ module parse_walk_table
   // SLOT DECODE
   // Pure function of its arguments, so that every simulator re-evaluates it
   // when the cell attributes change.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic slot_step_t decode_step(input int slot, input logic fragment,
-                                             input logic [31:0] word, input walk_cell_t attributes);
+                                             input logic [31:0] word, input logic [8:0] extension_target,
+                                             input walk_cell_t attributes);
+  /* verilator lint_on UNUSEDSIGNAL */
     slot_step_t step;
     logic [NUM_NODES-1:0] follow;
-    logic [7:0] next_header, extension_length;
+    logic [7:0] next_header;
     logic [15:0] fragment_offset;
     logic [1:0] next_class;
     int first, needed, target, base;
 
     first            = slot_window_byte(attributes.phase_two, slot);
     next_header      = word[31:24];
-    extension_length = word[23:16];
     fragment_offset  = word[15:0];
     next_class       = header_class(next_header);
     needed           = first + (fragment ? 3 : 1);
     base             = 8 * int'(attributes.index);
-    target           = slot + 1 + (fragment ? 0 : int'(extension_length));
+    target           = fragment ? slot + 1 : int'(extension_target);
 
     step   = '0;
     follow = '0;
@@ -103,7 +106,8 @@ module parse_walk_table
   assign attributes = {phase_two, index, last_cell, limit, final_walk};
 
   for (genvar node = 0; node < NUM_NODES; node++) begin : decode
-    assign decoded[node] = decode_step(node / 2, node % 2 != 0, slot_words[node / 2], attributes);
+    assign decoded[node] = decode_step(node / 2, node % 2 != 0, slot_words[node / 2],
+                                       slot_targets[node / 2], attributes);
     assign decoded_outcomes[node] = decoded[node].outcome;
   end
 
