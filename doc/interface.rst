@@ -404,11 +404,15 @@ Steps
    command has run (within 64 core cycles), so FT_RESULT is read in the next
    transfer. FLOW_COUNT gives the number of entries.
 
-   To drop the frames of an entry, FT_ACTION has bit 1 set and a mask of zero in
-   27:16. For frames inside a GRE tunnel, FT_KEY_TYPE has bit 24 set, the GRE
-   protocol type in 23:8 and 47 in 7:0, and FT_KEY_L4 holds the GRE key, zero for a
-   header without K. Such an entry matches only tunnel frames, and an entry with bit
-   24 clear matches only frames that are not recognised as GRE.
+   A drop is stored as bit 1 of FT_ACTION with a mask of zero in 27:16, and a write
+   of bit 0 is stored the same way. Such an entry counts its frames in DROP_FLOW,
+   including an entry written with bit 1 and a zero mask, which earlier images
+   counted in DROP_MASKED. For frames inside a GRE tunnel, FT_KEY_TYPE has bit 24
+   set, the GRE protocol type in 23:8 and 47 in 7:0, and FT_KEY_L4 holds the GRE key,
+   zero for a header without K. Such an entry matches only tunnel frames, and an
+   entry with bit 24 clear matches only frames that are not recognised as GRE, so
+   entries written for protocol 47 by earlier images must be rewritten per protocol
+   type and key.
 
 #. **Interrupt.** Every PORT_CLOCK_STATUS change since the core left reset, such as
    a PHY linking in step 5, has set IRQ_STATUS bit 1. The microcontroller writes

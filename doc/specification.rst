@@ -774,10 +774,15 @@ does.
 The headers inside a tunnel are not walked, so ``extension_count`` and the flags
 describe the outer headers only. Classifying on the inner headers is a limit of this
 specification. Walking them would need walk outcomes at a second slot phase (inner
-IPv6 extension headers start 2 or 6 bytes off the outer phase, whichever the GRE
+IPv6 extension headers start on the outer phase or 4 bytes off it, whichever the GRE
 length gives), a second set of nodes to tell an inner chain from an outer one, and a
 second header count, which together come to about twice the flip-flops that the
 parse engine may add for the tunnel.
+
+Entries of the flow table written for protocol 47 before GRE was recognised no longer
+match a recognised tunnel frame, because its key now carries the tunnel bit, the GRE
+protocol type and the key. One entry can no longer cover every GRE frame of a port,
+and entries that must keep doing so are rewritten per protocol type and key.
 
 The parse window is the first three cells, 192 bytes. A frame that runs past a
 limit gets a flag and is classified on what was found before it:
@@ -826,13 +831,14 @@ the four FCS bytes, and the stop limit is the smaller of E and 192.
 - A header is walked when the bytes it needs lie before the stop limit: bytes p and p+1 of
   hop-by-hop, routing and destination options, p to p+3 of a fragment header and of TCP,
   UDP or SCTP, and byte p of ICMP. The rest of a header need not lie inside the window.
+  The fixed Ethernet, tag, IPv4 and IPv6 fields are not checked, because every stored frame
+  holds at least 60 bytes before its FCS.
 - GRE at byte p needs bytes p to p + 3 (flags, version and protocol type), and when K
   is set the four key bytes from p + 4, or from p + 8 when C is set. The four header
   bytes are checked first and the version and R are read only when they are inside.
   A needed byte at or past the stop limit sets the flag that the ports would set and
-  leaves ``tunnel`` and ``l4_valid`` clear. The S bit moves nothing that is read.
-  The fixed Ethernet, tag, IPv4 and IPv6 fields are not checked, because every stored frame
-  holds at least 60 bytes before its FCS.
+  leaves ``tunnel`` and ``l4_valid`` clear. The S bit moves nothing that is read, and
+  the other reserved bits are not checked.
 - A needed byte at or past the stop limit sets FLAG_MALFORMED when E is 192 or less, and
   otherwise FLAG_INCOMPLETE for a header or FLAG_L4_OUTSIDE for the ports. Never both.
 - The four-header limit is checked first. A fifth extension header sets FLAG_INCOMPLETE with
@@ -956,12 +962,14 @@ For that extraction the cell window waits in LUT RAM from stage 6 as eighteen
 words, word i starting at window byte 2 + 4i, where window byte k of cell n is
 frame byte 64n + k - 8. Every slot of either phase and every IPv4 L4 offset starts at
 one of these words. Stage 14 takes the word at the final header's slot, or at the
-IPv4 L4 offset when that lies in the cell, together with the type byte. Stage 15 takes
+IPv4 L4 offset, together with the type byte. The word is taken by the cell whose words
+0 to 16 hold all four of its bytes, so an IPv4 offset up to 58 is taken in cell 0 and
+one from 62 in cell 1. Stage 15 takes
 the GRE key, one word further on, or two when C is set, through the same
 multiplexer. The window words are held for both stages, which is safe because the
 next cell of any port is at least two cycles behind.
 
-A key that starts at word 17 or 18 runs into the next cell. The field word then
+A key that starts at word 17, or one word past it, runs into the next cell. The field word then
 records in ``key_wait`` that the port's next cell holds it at word 1 or 2, and that
 cell takes it in its own stage 15. When the next cell is two cycles behind, its
 stage 14 entry is the write-back register of this cell, so the waiting key is seen
@@ -1009,10 +1017,10 @@ that applies gives the action:
    * - destination 01-80-C2-00-00-00 to 0F
      - ACTION_LINK_LOCAL
      - none
-   * - flow hit with a replacement mask of zero
+   * - flow hit with ``set_mask`` and a mask of zero
      - ACTION_FLOW_DROP
      - none
-   * - flow hit with another replacement mask
+   * - flow hit with ``set_mask`` and a mask that is not zero
      - ACTION_FLOOD, or ACTION_MASKED if no destination is left
      - replacement mask AND allowed mask, less the ingress port
    * - broadcast, multicast or address-table miss
@@ -1569,8 +1577,9 @@ command_done          1
 command_hit           1      key found (lookup, write, delete), entry valid (read)
 command_refused       1      write or insert refused, all candidates full
 result_slot           14     slot of the key or of the read
-result_key            60/72  key of the slot (read slot)
-result_data           6/17   address table {age, static, port}, flow action
+result_key            60/73  key of the slot (read slot)
+result_data           6/16   address table {age, static, port}, flow action
+                             {set_mask, mask, set_priority, priority}
 entry_count           14     valid entries, held between commands
 ====================  =====  ==================================================
 
@@ -1791,8 +1800,9 @@ set x 6 + way, and 6,144 + entry for the stash.
      - FT_ACTION
      - RW
      - 0
-     - 1 replace mask (drop when the mask is zero), 2 replace priority, 5:4
-       priority, 27:16 mask, 31 valid (read). Bit 0 reads as zero.
+     - 0 drop (write), 1 replace mask (drop when the mask is zero), 2 replace
+       priority, 5:4 priority, 27:16 mask, 31 valid (read). A write with bit 0 set
+       is stored as bit 1 set with a zero mask, and bit 0 reads as zero.
    * - 0x3010
      - FT_COMMAND
      - WO
