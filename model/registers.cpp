@@ -99,7 +99,7 @@ void Checker::write_register(int address, uint32_t data) {
     case REG_FT_KEY_L4: flow_key_registers_[0] = data; break;
     case REG_FT_KEY_TYPE: flow_key_registers_[1] = data; break;
     case REG_FT_KEY_PORT: flow_key_registers_[2] = data; break;
-    case REG_FT_ACTION: flow_action_ = data & FLOW_ACTION_BITS; break;
+    case REG_FT_ACTION: flow_action_ = flow_action_written(data); break;
     case REG_FT_COMMAND: flow_command(data); break;
     default: break;
   }

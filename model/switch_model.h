@@ -178,6 +178,11 @@ class AddressTable {
 // priority 2, priority 5:4, mask 27:16). A replacement mask of zero drops.
 constexpr uint32_t FLOW_ACTION_BITS = 0x0FFF0036;
 
+// A write of the drop bit (bit 0) is kept as a replacement mask of zero
+constexpr uint32_t flow_action_written(uint32_t data) {
+  return (data & 1) ? (data & FLOW_ACTION_BITS & ~0x0FFF0000u) | 2u : data & FLOW_ACTION_BITS;
+}
+
 struct FlowKey {
   uint64_t high = 0;  // bits 72:64, the tunnel bit in 72
   uint64_t low = 0;   // bits 63:0
