@@ -19,6 +19,7 @@ CHECKS = [
     ("rtl/core/egress_", "buffer-test"),
     ("rtl/core/ecc_", "buffer-test"),
     ("rtl/core/address_", "fwd-test"),
+    ("rtl/core/flow_table", "flow-test"),
     ("rtl/core/forwarding", "fwd-test"),
     ("rtl/core/cell_segmenter", "fwd-test"),
     ("rtl/core/port_arbiter", "fwd-test"),
@@ -34,7 +35,7 @@ def check_for(path):
     return None
 
 
-def candidates(paths, operator_names):
+def candidates(paths, operator_names, ranges):
     found = []
     for path in paths:
         lines = (ROOT / path).read_text().splitlines()
@@ -44,6 +45,8 @@ def candidates(paths, operator_names):
             occurrence = seen.get(anchor, 0)
             seen[anchor] = occurrence + 1
             if not anchor or anchor.startswith("//") or anchor.startswith("#"):
+                continue
+            if ranges and not any(path == file and first <= number <= last for file, first, last in ranges):
                 continue
             usable = [name for name in operator_names if OPERATORS[name](line) is not None]
             if usable:
@@ -56,7 +59,15 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--rtl", type=int, default=2, help="faults to draw in the RTL")
     parser.add_argument("--constraints", type=int, default=1, help="faults to draw in the constraints")
+    parser.add_argument("--within", action="append", default=[], metavar="FILE:FIRST-LAST",
+                        help="draw only from these line ranges, for a change's new logic")
     args = parser.parse_args()
+
+    ranges = []
+    for text in args.within:
+        file, span = text.rsplit(":", 1)
+        first, last = span.split("-")
+        ranges.append((file, int(first), int(last)))
 
     rows = []
     if TABLE.exists():
@@ -69,7 +80,9 @@ def main():
     groups = [(rtl_files, RTL_OPERATORS, args.rtl),
               (["constraints/switch.lpf"], CONSTRAINT_OPERATORS, args.constraints)]
     for paths, operator_names, count in groups:
-        pool = candidates(paths, operator_names)
+        pool = candidates(paths, operator_names, ranges)
+        if len(pool) < count:
+            sys.exit(f"only {len(pool)} lines to draw {count} faults from")
         for _ in range(count):
             path, number, occurrence, anchor, usable = pool.pop(generator.randrange(len(pool)))
             rows.append({
