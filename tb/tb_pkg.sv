@@ -19,7 +19,7 @@ package tb_pkg;
   import "DPI-C" function int  model_clock_mhz(input int port);
   import "DPI-C" function int  model_reference_ppm();
 
-  import "DPI-C" function void model_parse_result(input bit [221:0] result);
+  import "DPI-C" function void model_parse_result(input bit [238:0] result);
   import "DPI-C" function void model_decision(input bit [33:0] decision);
   import "DPI-C" function void model_frame_event(input bit [62:0] frame_event, input int shared_free,
                                                  input int port_cells, input int free_cells);

@@ -35,8 +35,8 @@ module core_registers
   // FLOW TABLE COMMANDS
   output logic                          flow_command_valid,
   output logic [2:0]                    flow_command_operation,
-  output logic [71:0]                   flow_command_key,
-  output logic [16:0]                   flow_command_data,
+  output logic [72:0]                   flow_command_key,
+  output logic [15:0]                   flow_command_data,
   output logic [13:0]                   flow_command_slot,
   input  logic                          flow_command_done,
   input  logic                          flow_command_hit,
@@ -44,8 +44,8 @@ module core_registers
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [13:0]                   flow_result_slot,   // 6,151 at most, bit 13 stays zero
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [71:0]                   flow_result_key,
-  input  logic [16:0]                   flow_result_data,
+  input  logic [72:0]                   flow_result_key,
+  input  logic [15:0]                   flow_result_data,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [13:0]                   flow_entry_count,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -176,9 +176,9 @@ module core_registers
   logic [13:0]    at_result_slot;
   logic [2:0]     address_operation;
   logic [31:0]    ft_key_l4;
-  logic [23:0]    ft_key_type;
+  logic [24:0]    ft_key_type;          // 24 tunnel, 23:8 EtherType, 7:0 IP protocol
   logic [15:0]    ft_key_port;
-  logic [16:0]    ft_action;            // drop, set_mask, mask, set_priority, priority
+  logic [15:0]    ft_action;            // set_mask, mask, set_priority, priority
   logic           ft_valid;
   logic [1:0]     ft_result;
   logic [12:0]    ft_result_slot;
@@ -187,7 +187,7 @@ module core_registers
 
   assign address_command_key  = {at_mac_high[27:16], at_mac_high[15:0], at_mac_low};
   assign address_command_data = {at_static, at_port};
-  assign flow_command_key     = {ft_key_port, ft_key_type, ft_key_l4};
+  assign flow_command_key     = {ft_key_type[24], ft_key_port, ft_key_type[23:0], ft_key_l4};
   assign flow_command_data    = ft_action;
 
   // PORT SETTINGS READ-BACK
@@ -258,10 +258,10 @@ module core_registers
       REG_AT_DATA:           read_value = {21'd0, at_age, at_valid, at_static, 4'd0, at_port};
       REG_AT_RESULT:         read_value = {2'd0, at_result_slot, 14'd0, at_result};
       REG_FT_KEY_L4:         read_value = ft_key_l4;
-      REG_FT_KEY_TYPE:       read_value = {8'd0, ft_key_type};
+      REG_FT_KEY_TYPE:       read_value = {7'd0, ft_key_type};
       REG_FT_KEY_PORT:       read_value = {16'd0, ft_key_port};
       REG_FT_ACTION:         read_value = {ft_valid, 3'd0, ft_action[14:3], 10'd0, ft_action[1:0],
-                                           1'b0, ft_action[2], ft_action[15], ft_action[16]};
+                                           1'b0, ft_action[2], ft_action[15], 1'b0};
       REG_FT_RESULT:         read_value = {3'd0, ft_result_slot, 14'd0, ft_result};
       REG_STATS_HIGH:        read_value = stats_high;
       default:               read_value = '0;
@@ -458,15 +458,15 @@ module core_registers
       end
       if (flow_operation == OPERATION_READ) begin
         ft_key_port <= flow_result_key[71:56];
-        ft_key_type <= flow_result_key[55:32];
+        ft_key_type <= {flow_result_key[72], flow_result_key[55:32]};
         ft_key_l4   <= flow_result_key[31:0];
       end
     end else if (write_strobe) begin
       if (access_name == REG_FT_KEY_L4)   ft_key_l4   <= access_data;
-      if (access_name == REG_FT_KEY_TYPE) ft_key_type <= access_data[23:0];
+      if (access_name == REG_FT_KEY_TYPE) ft_key_type <= access_data[24:0];
       if (access_name == REG_FT_KEY_PORT) ft_key_port <= access_data[15:0];
       if (access_name == REG_FT_ACTION)
-        ft_action <= {access_data[0], access_data[1], access_data[27:16], access_data[2], access_data[5:4]};
+        ft_action <= {access_data[1], access_data[27:16], access_data[2], access_data[5:4]};
     end
   end
 

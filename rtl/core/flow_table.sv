@@ -18,7 +18,6 @@ module flow_table
   // LOOKUP RESULTS, LATENCY cycles after their parse result
   output logic                          flow_valid,
   output logic                          flow_hit,
-  output logic                          flow_drop,
   output logic                          flow_set_priority,
   output logic [1:0]                    flow_priority,
   output logic                          flow_set_mask,
@@ -27,15 +26,15 @@ module flow_table
   // COMMANDS, the next one after command_done
   input  logic                          command_valid,
   input  logic [2:0]                    command_operation,
-  input  logic [71:0]                   command_key,
-  input  logic [16:0]                   command_data,
+  input  logic [72:0]                   command_key,
+  input  logic [15:0]                   command_data,
   input  logic [13:0]                   command_slot,
   output logic                          command_done,
   output logic                          command_hit,
   output logic                          command_refused,
   output logic [13:0]                   result_slot,
-  output logic [71:0]                   result_key,
-  output logic [16:0]                   result_data,
+  output logic [72:0]                   result_key,
+  output logic [15:0]                   result_data,
   output logic [13:0]                   entry_count
 );
 
@@ -49,7 +48,7 @@ module flow_table
   localparam int WAYS        = 6;
   localparam int STASH       = 8;
   localparam int HALF        = STASH / 2;           // stash entries compared per cycle
-  localparam int KEY_BITS    = 72;
+  localparam int KEY_BITS    = 73;
   localparam int ENTRY_BITS  = 90;
   localparam int TABLE_SLOTS = SETS * WAYS;         // 3,072
   localparam int STASH_BASE  = 2 * TABLE_SLOTS;     // 6,144
@@ -59,8 +58,8 @@ module flow_table
   localparam logic [2:0] OPERATION_DELETE = 3'd3;
   localparam logic [2:0] OPERATION_READ   = 3'd4;
 
+  // set_mask with a zero mask drops the frame
   typedef struct packed {
-    logic                  drop;
     logic                  set_mask;
     logic [NUM_PORTS-1:0]  mask;
     logic                  set_priority;
@@ -113,7 +112,7 @@ module flow_table
   always_comb begin
     lookup_vid = (result.tag_count != 2'd0 && result.outer_tci[11:0] != 12'd0) ? result.outer_tci[11:0]
                : port_config[result.port].default_vid;
-    lookup_key = {result.port, lookup_vid, result.ethertype,
+    lookup_key = {result.tunnel, result.port, lookup_vid, result.tunnel ? result.tunnel_type : result.ethertype,
                   result.l3 != L3_OTHER ? result.ip_protocol : 8'd0,
                   result.l4_valid ? {result.l4_source, result.l4_destination} : 32'd0};
   end
@@ -667,7 +666,6 @@ module flow_table
                      : keyed && found ? found_action : '0;
 
     flow_hit          <= skip ? lookup_hit : last_hit;
-    flow_drop         <= out_action.drop;
     flow_set_priority <= out_action.set_priority;
     flow_priority     <= out_action.egress_priority;
     flow_set_mask     <= out_action.set_mask;

@@ -16,7 +16,6 @@ module forwarding
 
   // FLOW TABLE RESULT, FLOW_LATENCY cycles after its parse result
   input  logic                            flow_hit,
-  input  logic                            flow_drop,
   input  logic                            flow_set_priority,
   input  logic [1:0]                      flow_priority,
   input  logic                            flow_set_mask,
@@ -55,7 +54,7 @@ module forwarding
 
   typedef struct packed {
     logic                  hit;
-    logic                  drop;
+    logic                  drop;             // set_mask with a zero mask
     logic                  set_priority;
     logic [1:0]            egress_priority;
     logic                  set_mask;
@@ -134,8 +133,8 @@ module forwarding
   always_ff @(posedge clk) begin
     if (result_valid) frame_queue[frame_write[QUEUE_BITS-1:0]] <= frame;
     if (flow_due[FLOW_LATENCY])
-      flow_queue[flow_write[QUEUE_BITS-1:0]] <= {flow_hit, flow_drop, flow_set_priority, flow_priority,
-                                                  flow_set_mask, flow_mask};
+      flow_queue[flow_write[QUEUE_BITS-1:0]] <= {flow_hit, flow_set_mask && flow_mask == '0, flow_set_priority,
+                                                  flow_priority, flow_set_mask, flow_mask};
     if (table_response_valid)
       lookup_queue[lookup_write[QUEUE_BITS-1:0]] <= {table_response_hit, table_response_port,
                                                       table_response_learned};

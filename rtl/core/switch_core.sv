@@ -218,22 +218,21 @@ module switch_core
   logic                 flow_ready;
   logic                 flow_valid;
   logic                 flow_hit;
-  logic                 flow_drop;
   logic                 flow_set_priority;
   logic [1:0]           flow_priority;
   logic                 flow_set_mask;
   logic [NUM_PORTS-1:0] flow_mask;
   logic                 flow_command_valid;
   logic [2:0]           flow_command_operation;
-  logic [71:0]          flow_command_key;
-  logic [16:0]          flow_command_data;
+  logic [72:0]          flow_command_key;
+  logic [15:0]          flow_command_data;
   logic [13:0]          flow_command_slot;
   logic                 flow_command_done;
   logic                 flow_command_hit;
   logic                 flow_command_refused;
   logic [13:0]          flow_result_slot;
-  logic [71:0]          flow_result_key;
-  logic [16:0]          flow_result_data;
+  logic [72:0]          flow_result_key;
+  logic [15:0]          flow_result_data;
   logic [13:0]          flow_entry_count;
 
   flow_table u_flow (
@@ -245,7 +244,6 @@ module switch_core
     .result            (result),
     .flow_valid        (flow_valid),
     .flow_hit          (flow_hit),
-    .flow_drop         (flow_drop),
     .flow_set_priority (flow_set_priority),
     .flow_priority     (flow_priority),
     .flow_set_mask     (flow_set_mask),
@@ -286,7 +284,6 @@ module switch_core
     .result_valid              (result_valid),
     .result                    (result),
     .flow_hit                  (flow_hit),
-    .flow_drop                 (flow_drop),
     .flow_set_priority         (flow_set_priority),
     .flow_priority             (flow_priority),
     .flow_set_mask             (flow_set_mask),

@@ -18,7 +18,7 @@ module address_tb;
   port_config_t [NUM_PORTS-1:0] port_config;
   logic                   result_valid;
   parse_result_t          result;
-  logic                   flow_hit, flow_drop, flow_set_priority, flow_set_mask;
+  logic                   flow_hit, flow_set_priority, flow_set_mask;
   logic [1:0]             flow_priority;
   logic [NUM_PORTS-1:0]   flow_mask;
   logic                   table_request_valid;
@@ -314,7 +314,6 @@ module address_tb;
   // FORWARDING RULES
   typedef struct packed {
     logic                  hit;
-    logic                  drop;
     logic                  set_priority;
     logic [1:0]            egress_priority;
     logic                  set_mask;
@@ -348,7 +347,7 @@ module address_tb;
     if (frame.status != END_GOOD)                         expected.action = ACTION_BAD_FRAME;
     else if (!ingress.enable)                             expected.action = ACTION_MASKED;
     else if (frame.destination_mac[47:4] == 44'h0180_C200_000) expected.action = ACTION_LINK_LOCAL;
-    else if (flow.hit && flow.drop)                       expected.action = ACTION_FLOW_DROP;
+    else if (flow.hit && flow.set_mask && flow.mask == 0) expected.action = ACTION_FLOW_DROP;
     else if (flow.hit && flow.set_mask) begin
       expected.destinations = flow.mask & allowed;
       expected.destinations[frame.port] = 1'b0;
@@ -396,7 +395,6 @@ module address_tb;
   int                stash_relearns;      // learns of that key in the next slot
 
   assign flow_hit          = flow_stages[FLOW_LATENCY].hit;
-  assign flow_drop         = flow_stages[FLOW_LATENCY].drop;
   assign flow_set_priority = flow_stages[FLOW_LATENCY].set_priority;
   assign flow_priority     = flow_stages[FLOW_LATENCY].egress_priority;
   assign flow_set_mask     = flow_stages[FLOW_LATENCY].set_mask;
@@ -760,12 +758,15 @@ module address_tb;
     settle();
     port_config[6].enable = 1'b1;
 
-    // Flow table results
+    // Flow table results, a drop first
     flow = '0;
-    flow.hit  = 1'b1;
-    flow.drop = 1'b1;
+    flow.hit      = 1'b1;
+    flow.set_mask = 1'b1;
     send_expect(make_frame(0, host[1], host[0], 0, 0, END_GOOD), flow,
                 ACTION_FLOW_DROP, 12'h000, 12'd1, 2'd0, 1'b1);
+    flow.hit = 1'b0;
+    send_expect(make_frame(0, host[1], host[0], 0, 0, END_GOOD), flow,
+                ACTION_UNICAST, 12'h002, 12'd1, 2'd0, 1'b1);
     flow = '0;
     flow.hit = 1'b1;
     flow.set_priority = 1'b1;
@@ -798,7 +799,10 @@ module address_tb;
       if ($urandom_range(15) == 0) frame.destination_mac = 48'hFFFF_FFFF_FFFF;
       if ($urandom_range(31) == 0) frame.destination_mac = 48'h0180_C200_0000 | 48'($urandom_range(31));
       flow = '0;
-      if ($urandom_range(7) == 0) flow = flow_t'($bits(flow_t)'($urandom));
+      if ($urandom_range(7) == 0) begin
+        flow = flow_t'($bits(flow_t)'($urandom));
+        if ($urandom_range(1)) flow.mask = '0;
+      end
       if ($urandom_range(63) == 0) begin
         settle();
         for (int port = 0; port < NUM_PORTS; port++) begin

@@ -40,7 +40,6 @@ module forwarding_ooc
 
   forwarding decide (
     .flow_hit          (1'b0),
-    .flow_drop         (1'b0),
     .flow_set_priority (1'b0),
     .flow_priority     (2'd0),
     .flow_set_mask     (1'b0),

@@ -37,15 +37,15 @@ module core_registers_tb;
 
   logic                         flow_command_valid;
   logic [2:0]                   flow_command_operation;
-  logic [71:0]                  flow_command_key;
-  logic [16:0]                  flow_command_data;
+  logic [72:0]                  flow_command_key;
+  logic [15:0]                  flow_command_data;
   logic [13:0]                  flow_command_slot;
   logic                         flow_command_done = 1'b0;
   logic                         flow_command_hit = 1'b0;
   logic                         flow_command_refused = 1'b0;
   logic [13:0]                  flow_result_slot = '0;
-  logic [71:0]                  flow_result_key = '0;
-  logic [16:0]                  flow_result_data = '0;
+  logic [72:0]                  flow_result_key = '0;
+  logic [15:0]                  flow_result_data = '0;
   logic [13:0]                  flow_entry_count = '0;
 
   logic [10:0]                  free_cell_count = 11'd1536;
@@ -107,24 +107,24 @@ module core_registers_tb;
   } address_entry_t;
 
   typedef struct {
-    logic [71:0] key;
-    logic [16:0] data;
+    logic [72:0] key;
+    logic [15:0] data;
     logic [13:0] slot;
   } flow_entry_t;
 
   logic           address_open = 1'b0, flow_open = 1'b0;   // from command to table answer
   address_entry_t address_entries [logic [59:0]];
-  flow_entry_t    flow_entries    [logic [71:0]];
+  flow_entry_t    flow_entries    [logic [72:0]];
   logic [59:0]    address_slot_key [int];
-  logic [71:0]    flow_slot_key    [int];
+  logic [72:0]    flow_slot_key    [int];
   int             address_next_slot, flow_next_slot;
   int             address_commands, flow_commands;
   logic [2:0]     last_address_operation, last_flow_operation;
   logic [59:0]    last_address_key;
   logic [4:0]     last_address_data;
   logic [13:0]    last_address_slot;
-  logic [71:0]    last_flow_key;
-  logic [16:0]    last_flow_data;
+  logic [72:0]    last_flow_key;
+  logic [15:0]    last_flow_data;
   logic [13:0]    last_flow_slot;
 
   initial begin
@@ -209,13 +209,13 @@ module core_registers_tb;
       @(negedge clk);
       if (flow_command_valid) begin
         logic [2:0]  operation;
-        logic [71:0] key;
-        logic [16:0] data;
+        logic [72:0] key;
+        logic [15:0] data;
         logic [13:0] slot;
         logic        hit, refused;
         logic [13:0] result_slot;
-        logic [71:0] result_key;
-        logic [16:0] result_data;
+        logic [72:0] result_key;
+        logic [15:0] result_data;
         operation = flow_command_operation;
         key       = flow_command_key;
         data      = flow_command_data;
@@ -366,9 +366,9 @@ module core_registers_tb;
     rw_registers.push_back('{16'h2004, 32'h0FFF_FFFF, 32'd0, "AT_MAC_HIGH"});
     rw_registers.push_back('{16'h2008, 32'h0000_070F, 32'd0, "AT_DATA"});
     rw_registers.push_back('{16'h3000, 32'hFFFF_FFFF, 32'd0, "FT_KEY_L4"});
-    rw_registers.push_back('{16'h3004, 32'h00FF_FFFF, 32'd0, "FT_KEY_TYPE"});
+    rw_registers.push_back('{16'h3004, 32'h01FF_FFFF, 32'd0, "FT_KEY_TYPE"});
     rw_registers.push_back('{16'h3008, 32'h0000_FFFF, 32'd0, "FT_KEY_PORT"});
-    rw_registers.push_back('{16'h300C, 32'h0FFF_0037, 32'd0, "FT_ACTION"});
+    rw_registers.push_back('{16'h300C, 32'h0FFF_0036, 32'd0, "FT_ACTION"});
     foreach (rw_registers[index]) rw_values[rw_registers[index].address] = rw_registers[index].reset_value;
   endfunction
 
@@ -524,7 +524,7 @@ module core_registers_tb;
 
   task automatic run_commands();
     logic [59:0] keys [8];
-    logic [71:0] flow_keys [8];
+    logic [72:0] flow_keys [8];
 
     // Address table: inserts, a refused insert, lookups, a read by slot and a delete
     for (int index = 0; index < 8; index++) begin
@@ -580,17 +580,18 @@ module core_registers_tb;
       if (address_commands != commands_before) fail("an undefined AT operation reached the table");
     end
 
-    // Flow table: the same sequence through the flow key registers
+    // Flow table: the same sequence through the flow key registers, with
+    // every other key a tunnel key and FT_ACTION bit 0 written at random
     for (int index = 0; index < 8; index++) begin
-      logic [16:0] action;
-      flow_keys[index] = {4'(index), 12'($urandom), 16'($urandom), 8'($urandom), 24'($urandom),
+      logic [15:0] action;
+      flow_keys[index] = {1'(index % 2), 4'(index), 12'($urandom), 16'($urandom), 8'($urandom), 24'($urandom),
                           index == 6 ? 8'hEE : 8'(index)};
-      action = 17'($urandom);
+      action = 16'($urandom);
       write_register(16'h3000, flow_keys[index][31:0]);
-      write_register(16'h3004, {8'd0, flow_keys[index][55:32]});
+      write_register(16'h3004, {7'd0, flow_keys[index][72], flow_keys[index][55:32]});
       write_register(16'h3008, {16'd0, flow_keys[index][71:56]});
       write_register(16'h300C, {1'b0, 3'd0, action[14:3], 10'd0, action[1:0], 1'b0, action[2], action[15],
-                                action[16]});
+                                1'($urandom)});
       flow_command(3'd2, '0);
       if (last_flow_key !== flow_keys[index] || last_flow_data !== action || last_flow_operation !== 3'd2)
         fail($sformatf("FT insert carried key %h action %h, expected %h %h", last_flow_key, last_flow_data,
@@ -602,9 +603,9 @@ module core_registers_tb;
     expect_register(16'h1018, 32'd7, "FLOW_COUNT");
 
     for (int index = 0; index < 8; index++) begin
-      logic [16:0] action;
+      logic [15:0] action;
       write_register(16'h3000, flow_keys[index][31:0]);
-      write_register(16'h3004, {8'd0, flow_keys[index][55:32]});
+      write_register(16'h3004, {7'd0, flow_keys[index][72], flow_keys[index][55:32]});
       write_register(16'h3008, {16'd0, flow_keys[index][71:56]});
       flow_command(3'd1, '0);
       if (index == 6) begin
@@ -614,14 +615,18 @@ module core_registers_tb;
         expect_register(16'h3014, {3'd0, 13'(flow_entries[flow_keys[index]].slot), 16'd1},
                         "FT_RESULT after a lookup");
         expect_register(16'h300C, {1'b1, 3'd0, action[14:3], 10'd0, action[1:0], 1'b0, action[2], action[15],
-                                   action[16]}, "FT_ACTION after a lookup");
+                                   1'b0}, "FT_ACTION after a lookup");
       end
     end
 
+    flow_command(3'd4, 13'd5);
+    expect_register(16'h3004, {7'd0, flow_keys[5][72], flow_keys[5][55:32]},
+                    "FT_KEY_TYPE after a read slot of a tunnel key");
+    expect_register(16'h3008, {16'd0, flow_keys[5][71:56]}, "FT_KEY_PORT after a read slot of a tunnel key");
     flow_command(3'd4, 13'd4);
     if (last_flow_slot !== 14'd4) fail($sformatf("FT read slot carried slot %0d", last_flow_slot));
     expect_register(16'h3000, flow_keys[4][31:0], "FT_KEY_L4 after a read slot");
-    expect_register(16'h3004, {8'd0, flow_keys[4][55:32]}, "FT_KEY_TYPE after a read slot");
+    expect_register(16'h3004, {7'd0, flow_keys[4][72], flow_keys[4][55:32]}, "FT_KEY_TYPE after a read slot");
     expect_register(16'h3008, {16'd0, flow_keys[4][71:56]}, "FT_KEY_PORT after a read slot");
     flow_command(3'd3, '0);
     expect_register(16'h3014, {3'd0, 13'd4, 16'd1}, "FT_RESULT after a delete");

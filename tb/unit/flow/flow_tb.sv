@@ -26,18 +26,18 @@ module flow_tb;
   logic                  init_done;
   logic                  result_valid;
   parse_result_t         result;
-  logic                  flow_valid, flow_hit, flow_drop, flow_set_priority, flow_set_mask;
+  logic                  flow_valid, flow_hit, flow_set_priority, flow_set_mask;
   logic [1:0]            flow_priority;
   logic [NUM_PORTS-1:0]  flow_mask;
   logic                  command_valid;
   logic [2:0]            command_operation;
-  logic [71:0]           command_key;
-  logic [16:0]           command_data;
+  logic [72:0]           command_key;
+  logic [15:0]           command_data;
   logic [13:0]           command_slot;
   logic                  command_done, command_hit, command_refused;
   logic [13:0]           result_slot;
-  logic [71:0]           result_key;
-  logic [16:0]           result_data;
+  logic [72:0]           result_key;
+  logic [15:0]           result_data;
   logic [13:0]           entry_count;
 
   flow_table dut (.*);
@@ -49,8 +49,8 @@ module flow_tb;
   // MODEL
   typedef struct packed {
     logic        valid;
-    logic [71:0] key;
-    logic [16:0] action;
+    logic [72:0] key;
+    logic [15:0] action;
   } entry_t;
 
   entry_t model_a [SETS][WAYS];
@@ -59,7 +59,7 @@ module flow_tb;
   int     model_count = 0;
 
   // Bit-serial CRC-32 as the specification states it, key shifted in from its top bit
-  function automatic logic [31:0] crc32(input logic [71:0] key, input int bits);
+  function automatic logic [31:0] crc32(input logic [72:0] key, input int bits);
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
     for (int index = bits - 1; index >= 0; index--) begin
@@ -71,20 +71,20 @@ module flow_tb;
     return crc;
   endfunction
 
-  function automatic int set_a_of(input logic [71:0] key);
+  function automatic int set_a_of(input logic [72:0] key);
     logic [31:0] crc;
-    crc = crc32(key, 72);
+    crc = crc32(key, 73);
     return int'(crc[8:0]);
   endfunction
 
-  function automatic int set_b_of(input logic [71:0] key);
+  function automatic int set_b_of(input logic [72:0] key);
     logic [31:0] crc;
-    crc = crc32(key, 72);
+    crc = crc32(key, 73);
     return int'(crc[24:16]);
   endfunction
 
   // Slot of a key, -1 when absent
-  function automatic int model_find(input logic [71:0] key);
+  function automatic int model_find(input logic [72:0] key);
     int set_a, set_b;
     set_a = set_a_of(key);
     set_b = set_b_of(key);
@@ -112,7 +112,7 @@ module flow_tb;
 
   // Placement of a new key: the less loaded set (table a on a tie), its
   // lowest free way, then the lowest free stash entry; -1 when refused.
-  function automatic int model_place(input logic [71:0] key);
+  function automatic int model_place(input logic [72:0] key);
     int set_a, set_b, load_a, load_b;
     set_a  = set_a_of(key);
     set_b  = set_b_of(key);
@@ -135,7 +135,7 @@ module flow_tb;
   endfunction
 
   // Key of a parse result, with the VID rule and the zeroed fields
-  function automatic logic [71:0] frame_key(input parse_result_t frame, input port_config_t [NUM_PORTS-1:0] settings);
+  function automatic logic [72:0] frame_key(input parse_result_t frame, input port_config_t [NUM_PORTS-1:0] settings);
     logic [11:0] vid;
     logic [7:0]  protocol;
     logic [31:0] ports;
@@ -143,14 +143,14 @@ module flow_tb;
     if (frame.tag_count == 0 || vid == 0) vid = settings[frame.port].default_vid;
     protocol = frame.l3 == L3_OTHER ? 8'd0 : frame.ip_protocol;
     ports    = frame.l4_valid ? {frame.l4_source, frame.l4_destination} : 32'd0;
-    return {frame.port, vid, frame.ethertype, protocol, ports};
+    return {frame.tunnel, frame.port, vid, frame.tunnel ? frame.tunnel_type : frame.ethertype, protocol, ports};
   endfunction
 
   // EXPECTATIONS
   typedef struct {
     longint      due;
     logic        hit;
-    logic [16:0] action;
+    logic [15:0] action;
   } lookup_expect_t;
 
   typedef struct {
@@ -159,8 +159,8 @@ module flow_tb;
     logic        hit;
     logic        refused;
     logic [13:0] slot;
-    logic [71:0] key;
-    logic [16:0] data;
+    logic [72:0] key;
+    logic [15:0] data;
     int          count;
   } command_expect_t;
 
@@ -180,8 +180,8 @@ module flow_tb;
 
   // Applies a command to the model in the cycle it is given and returns what
   // the table must answer.
-  function automatic command_expect_t model_command(input logic [2:0] operation, input logic [71:0] key,
-                                                    input logic [16:0] data, input logic [13:0] slot);
+  function automatic command_expect_t model_command(input logic [2:0] operation, input logic [72:0] key,
+                                                    input logic [15:0] data, input logic [13:0] slot);
     command_expect_t expected;
     int              found, place;
     entry_t          entry;
@@ -269,9 +269,9 @@ module flow_tb;
             fail($sformatf("flow result %0d cycles after its lookup, expected %0d", cycle - expected.due + LATENCY,
                            LATENCY));
           if (flow_hit != expected.hit ||
-              {flow_drop, flow_set_mask, flow_mask, flow_set_priority, flow_priority} != expected.action)
-            fail($sformatf("flow result hit %0d action %05h, expected hit %0d action %05h", flow_hit,
-                           {flow_drop, flow_set_mask, flow_mask, flow_set_priority, flow_priority},
+              {flow_set_mask, flow_mask, flow_set_priority, flow_priority} != expected.action)
+            fail($sformatf("flow result hit %0d action %04h, expected hit %0d action %04h", flow_hit,
+                           {flow_set_mask, flow_mask, flow_set_priority, flow_priority},
                            expected.hit, expected.action));
         end
       end
@@ -292,10 +292,10 @@ module flow_tb;
           if (command_refused) refusals++;
           if (command_hit != expected.hit || command_refused != expected.refused || result_slot != expected.slot ||
               result_key != expected.key || result_data != expected.data || entry_count != 14'(expected.count))
-            fail({$sformatf("command %0d answered hit %0d refused %0d slot %0d key %018h data %05h count %0d, ",
+            fail({$sformatf("command %0d answered hit %0d refused %0d slot %0d key %019h data %04h count %0d, ",
                             expected.operation, command_hit, command_refused, result_slot, result_key, result_data,
                             entry_count),
-                  $sformatf("expected hit %0d refused %0d slot %0d key %018h data %05h count %0d", expected.hit,
+                  $sformatf("expected hit %0d refused %0d slot %0d key %019h data %04h count %0d", expected.hit,
                             expected.refused, expected.slot, expected.key, expected.data, expected.count)});
         end
       end
@@ -326,20 +326,20 @@ module flow_tb;
   int matching_mixes = 0;
 
   function automatic logic [89:0] mixed_word(input logic [89:0] old_word, input logic [89:0] new_word,
-                                             input logic [71:0] key);
+                                             input logic [72:0] key);
     logic [89:0] word;
     word     = new_word;
     word[89] = old_word[89] | new_word[89];
-    for (int index = 0; index < 72; index++)
-      if (old_word[17 + index] == key[index]) word[17 + index] = old_word[17 + index];
-    if (!new_word[89]) word[16:0] = old_word[16:0];
+    for (int index = 0; index < 73; index++)
+      if (old_word[16 + index] == key[index]) word[16 + index] = old_word[16 + index];
+    if (!new_word[89]) word[15:0] = old_word[15:0];
     return word;
   endfunction
 
-  task automatic mix_read(input logic [89:0] old_word, input logic [89:0] new_word, input logic [71:0] key,
+  task automatic mix_read(input logic [89:0] old_word, input logic [89:0] new_word, input logic [72:0] key,
                           output logic [89:0] word);
     word = mixed_word(old_word, new_word, key);
-    if (word[89] && word[88:17] == key) matching_mixes++;
+    if (word[89] && word[88:16] == key) matching_mixes++;
   endtask
 
   // A word read in one cycle leaves the memory in the next, where its lookup
@@ -371,10 +371,10 @@ module flow_tb;
   // Each driver changes its inputs on the falling edge.
   logic [13:0] answer_slot;
   logic        answer_hit, answer_refused;
-  logic [71:0] answer_key;
-  logic [16:0] answer_data;
+  logic [72:0] answer_key;
+  logic [15:0] answer_data;
 
-  task automatic command(input logic [2:0] operation, input logic [71:0] key, input logic [16:0] data = '0,
+  task automatic command(input logic [2:0] operation, input logic [72:0] key, input logic [15:0] data = '0,
                          input logic [13:0] slot = '0);
     @(negedge clk);
     command_valid     = 1'b1;
@@ -385,7 +385,7 @@ module flow_tb;
     @(negedge clk);
     command_valid     = 1'b0;
     command_key       = {$urandom, $urandom, $urandom};
-    command_data      = 17'($urandom);
+    command_data      = 16'($urandom);
     command_slot      = 14'($urandom);
     while (!command_done) @(negedge clk);
     answer_hit     = command_hit;
@@ -395,6 +395,12 @@ module flow_tb;
     answer_data    = result_data;
   endtask
 
+  // Random bits on the result port between lookups
+  function automatic parse_result_t random_result();
+    return parse_result_t'($bits(parse_result_t)'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                                                   $urandom, $urandom}));
+  endfunction
+
   // A lookup takes one cycle and leaves gap - 1 idle cycles behind it
   task automatic lookup(input parse_result_t frame, input int gap = 2);
     @(negedge clk);
@@ -402,18 +408,19 @@ module flow_tb;
     result_valid = 1'b1;
     @(negedge clk);
     result_valid = 1'b0;
-    result       = parse_result_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+    result       = random_result();
     repeat (gap - 2) @(negedge clk);
   endtask
 
-  task automatic lookup_answer(input parse_result_t frame, output logic hit, output logic [16:0] action);
+  task automatic lookup_answer(input parse_result_t frame, output logic hit, output logic [15:0] action);
     lookup(frame);
     while (!flow_valid) @(negedge clk);
     hit    = flow_hit;
-    action = {flow_drop, flow_set_mask, flow_mask, flow_set_priority, flow_priority};
+    action = {flow_set_mask, flow_mask, flow_set_priority, flow_priority};
   endtask
 
   function automatic string field_of(input int bit_index);
+    if (bit_index == 72) return "tunnel bit";
     if (bit_index >= 68) return $sformatf("port bit %0d", bit_index - 68);
     if (bit_index >= 56) return $sformatf("vid bit %0d", bit_index - 56);
     if (bit_index >= 40) return $sformatf("ethertype bit %0d", bit_index - 40);
@@ -428,37 +435,46 @@ module flow_tb;
   endtask
 
   // KEYS AND FRAMES
-  function automatic logic [71:0] make_key(input int port, input logic [11:0] vid, input logic [15:0] ethertype,
+  function automatic logic [72:0] make_key(input int port, input logic [11:0] vid, input logic [15:0] ethertype,
                                            input logic [7:0] protocol, input logic [15:0] source,
-                                           input logic [15:0] destination);
-    return {4'(port), vid, ethertype, protocol, source, destination};
+                                           input logic [15:0] destination, input logic tunnel = 1'b0);
+    return {tunnel, 4'(port), vid, ethertype, protocol, source, destination};
   endfunction
 
   // Random key that a frame can carry: port below 12 and a VID that is not zero
-  function automatic logic [71:0] random_key();
-    logic [71:0] key;
+  function automatic logic [72:0] random_key();
+    logic [72:0] key;
     key = {$urandom, $urandom, $urandom};
     key[71:68] = 4'($urandom_range(NUM_PORTS - 1));
     if (key[67:56] == 0) key[56] = 1'b1;
     return key;
   endfunction
 
-  function automatic logic [16:0] random_action();
-    return 17'($urandom);
+  function automatic logic [15:0] random_action();
+    return 16'($urandom);
   endfunction
 
   // Parse result that carries a key, with tagging, L3 and L4 chosen at random
-  // among the forms that give that key
-  function automatic parse_result_t frame_for(input logic [71:0] key);
+  // among the forms that give that key. A tunnel frame has an outer IPv4 or
+  // IPv6 header and its L4 fields set, and any other frame keeps a stray
+  // tunnel_type half the time.
+  function automatic parse_result_t frame_for(input logic [72:0] key);
     parse_result_t frame;
     int            port;
     logic [11:0]   vid;
-    frame = parse_result_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+    frame = random_result();
     port  = int'(key[71:68]);
     vid   = key[67:56];
-    frame.port      = key[71:68];
-    frame.status    = END_GOOD;
-    frame.ethertype = key[55:40];
+    frame.port   = key[71:68];
+    frame.status = END_GOOD;
+    frame.tunnel = key[72];
+    if (key[72]) begin
+      frame.tunnel_type = key[55:40];
+      frame.ethertype   = $urandom_range(1) ? 16'h0800 : 16'h86DD;
+    end else begin
+      frame.ethertype = key[55:40];
+      if ($urandom_range(1)) frame.tunnel_type = 16'd0;
+    end
 
     frame.tag_count       = $urandom_range(1) ? 2'd1 : 2'd2;
     frame.outer_tci[11:0] = vid;
@@ -468,13 +484,14 @@ module flow_tb;
     end
 
     frame.ip_protocol = key[39:32];
-    if (key[39:32] != 0) frame.l3 = $urandom_range(1) ? L3_IPV4 : L3_IPV6;
-    else                 frame.l3 = $urandom_range(2) == 0 ? L3_IPV4 : L3_OTHER;
+    if (key[72])              frame.l3 = frame.ethertype == 16'h0800 ? L3_IPV4 : L3_IPV6;
+    else if (key[39:32] != 0) frame.l3 = $urandom_range(1) ? L3_IPV4 : L3_IPV6;
+    else                      frame.l3 = $urandom_range(2) == 0 ? L3_IPV4 : L3_OTHER;
 
     frame.l4_source      = key[31:16];
     frame.l4_destination = key[15:0];
-    if (key[31:0] != 0) frame.l4_valid = 1'b1;
-    else                frame.l4_valid = $urandom_range(3) == 0;
+    if (key[31:0] != 0 || key[72]) frame.l4_valid = 1'b1;
+    else                           frame.l4_valid = $urandom_range(3) == 0;
     if (frame_key(frame, port_config) != key) $fatal(1, "frame_for built the wrong key");
     return frame;
   endfunction
@@ -482,20 +499,20 @@ module flow_tb;
   // Keys whose difference lies in the kernel of both set functions share
   // both sets. The kernel is found by elimination over the EtherType, IP
   // protocol and L4 port bits, so the keys stay reachable by frames.
-  logic [71:0] kernel [$];
+  logic [72:0] kernel [$];
 
   task automatic find_kernel();
     logic [17:0] pivot_syndrome [$];
-    logic [71:0] pivot_mask [$];
+    logic [72:0] pivot_mask [$];
     logic [31:0] base_crc;
-    base_crc = crc32('0, 72);
+    base_crc = crc32('0, 73);
     kernel.delete();
     for (int bit_index = 0; bit_index < 56; bit_index++) begin
       logic [17:0] syndrome;
-      logic [71:0] mask;
+      logic [72:0] mask;
       logic [31:0] crc;
-      mask     = 72'h1 << bit_index;
-      crc      = crc32(mask, 72) ^ base_crc;
+      mask     = 73'h1 << bit_index;
+      crc      = crc32(mask, 73) ^ base_crc;
       syndrome = {crc[24:16], crc[8:0]};
       for (int pivot = 0; pivot < pivot_syndrome.size(); pivot++) begin
         int top;
@@ -515,11 +532,11 @@ module flow_tb;
   endtask
 
   // Distinct keys sharing both sets with a base key
-  task automatic colliding_keys(input logic [71:0] base, input int count, output logic [71:0] keys [$]);
+  task automatic colliding_keys(input logic [72:0] base, input int count, output logic [72:0] keys [$]);
     keys.delete();
     keys.push_back(base);
     while (keys.size() < count) begin
-      logic [71:0] key;
+      logic [72:0] key;
       bit          fresh;
       key = base;
       foreach (kernel[index]) if ($urandom_range(1)) key = key ^ kernel[index];
@@ -547,8 +564,8 @@ module flow_tb;
   // SCENARIOS
   // 4,096 random keys inserted, then each looked up by command and by frame
   task automatic run_fill();
-    logic [71:0] keys [4096];
-    logic [16:0] actions [4096];
+    logic [72:0] keys [4096];
+    logic [15:0] actions [4096];
     int          misses;
     for (int index = 0; index < 4096; index++) begin
       bit fresh;
@@ -577,7 +594,7 @@ module flow_tb;
 
   // 21 keys sharing both sets: six in each set, eight in the stash, one refused
   task automatic run_collide();
-    logic [71:0] keys [$];
+    logic [72:0] keys [$];
     int          placed_a, placed_b, placed_stash, refused;
     find_kernel();
     if (kernel.size() < 30) fail($sformatf("set kernel has only %0d vectors", kernel.size()));
@@ -624,10 +641,10 @@ module flow_tb;
   // Keys one bit apart in every field, for IPv4 and for IPv6 with extension headers
   task automatic run_fields();
     parse_result_t base_frame [2];
-    logic [71:0]   base_key;
+    logic [72:0]   base_key;
     int            wrong;
     logic          hit;
-    logic [16:0]   action;
+    logic [15:0]   action;
 
     base_frame[0]                 = '0;
     base_frame[0].port            = 4'd1;
@@ -655,29 +672,31 @@ module flow_tb;
 
     wrong = 0;
     for (int family = 0; family < 2; family++) begin
-      logic [16:0] actions [73];
+      logic [15:0] actions [74];
       base_key = frame_key(base_frame[family], port_config);
-      for (int flip = 0; flip <= 72; flip++) begin
-        actions[flip] = 17'(family * 73 + flip + 1);
-        command(INSERT, flip == 72 ? base_key : base_key ^ (72'h1 << flip), actions[flip]);
+      for (int flip = 0; flip <= 73; flip++) begin
+        actions[flip] = 16'(family * 74 + flip + 1);
+        command(INSERT, neighbour_of(base_key, flip), actions[flip]);
       end
       settle();
-      for (int flip = 0; flip <= 72; flip++) begin
+      for (int flip = 0; flip <= 73; flip++) begin
         parse_result_t frame;
-        logic [71:0]   key;
-        key   = flip == 72 ? base_key : base_key ^ (72'h1 << flip);
+        logic [72:0]   key;
+        key   = neighbour_of(base_key, flip);
         frame = base_frame[family];
+        frame.tunnel         = key[72];
         frame.port           = key[71:68];
         frame.outer_tci      = {4'h2, key[67:56]};
-        frame.ethertype      = key[55:40];
+        if (key[72]) frame.tunnel_type = key[55:40];
+        else         frame.ethertype   = key[55:40];
         frame.ip_protocol    = key[39:32];
         frame.l4_source      = key[31:16];
         frame.l4_destination = key[15:0];
         lookup_answer(frame, hit, action);
         if (!hit || action != actions[flip]) begin
           wrong++;
-          $display("  %s key %s got action %05h, expected %05h", family ? "IPv6" : "IPv4",
-                   flip == 72 ? "without a flip" : {"with ", field_of(flip), " flipped"}, action, actions[flip]);
+          $display("  %s key %s got action %04h, expected %04h", family ? "IPv6" : "IPv4",
+                   flip == 73 ? "without a flip" : {"with ", field_of(flip), " flipped"}, action, actions[flip]);
         end
       end
     end
@@ -685,20 +704,20 @@ module flow_tb;
     // Fields the key zeroes: IP protocol outside IP and ports without L4
     begin
       parse_result_t frame;
-      logic [71:0]   zeroed;
+      logic [72:0]   zeroed;
       frame = base_frame[0];
       frame.l3 = L3_OTHER;
       frame.l4_valid = 1'b0;
       zeroed = frame_key(frame, port_config);
-      command(INSERT, zeroed, 17'h1_0000);
+      command(INSERT, zeroed, 16'h8000);
       lookup_answer(frame, hit, action);
-      if (!hit || action != 17'h1_0000) begin
+      if (!hit || action != 16'h8000) begin
         wrong++;
         $display("  frame without IP or L4 fields missed its zeroed key");
       end
     end
     settle();
-    $display("  fields: %0d single-bit neighbours in each family, %0d wrong actions", 72, wrong);
+    $display("  fields: %0d single-bit neighbours in each family, %0d wrong actions", 73, wrong);
     if (wrong != 0) fail("keys one bit apart did not get their own actions");
   endtask
 
@@ -706,10 +725,10 @@ module flow_tb;
   // tagged and double-tagged ones the outer VID
   task automatic run_vid();
     parse_result_t frame;
-    logic [16:0]   expected [4];
+    logic [15:0]   expected [4];
     int            wrong;
     logic          hit;
-    logic [16:0]   action;
+    logic [15:0]   action;
     port_config[4].default_vid = 12'd300;
     frame                = '0;
     frame.port           = 4'd4;
@@ -718,21 +737,21 @@ module flow_tb;
     frame.outer_tci      = 16'hA000;
     frame.inner_tci      = 16'h0123;
 
-    command(INSERT, make_key(4, 12'd300, 16'h88B8, 0, 0, 0), 17'h0_0005);
-    command(INSERT, make_key(4, 12'd0, 16'h88B8, 0, 0, 0), 17'h0_0006);
-    command(INSERT, make_key(4, 12'd77, 16'h88B8, 0, 0, 0), 17'h0_0007);
-    command(INSERT, make_key(4, 12'h123, 16'h88B8, 0, 0, 0), 17'h0_0001);
-    command(INSERT, make_key(4, 12'd1, 16'h88B8, 0, 0, 0), 17'h0_0002);
+    command(INSERT, make_key(4, 12'd300, 16'h88B8, 0, 0, 0), 16'h0005);
+    command(INSERT, make_key(4, 12'd0, 16'h88B8, 0, 0, 0), 16'h0006);
+    command(INSERT, make_key(4, 12'd77, 16'h88B8, 0, 0, 0), 16'h0007);
+    command(INSERT, make_key(4, 12'h123, 16'h88B8, 0, 0, 0), 16'h0001);
+    command(INSERT, make_key(4, 12'd1, 16'h88B8, 0, 0, 0), 16'h0002);
 
     wrong = 0;
     for (int form = 0; form < 4; form++) begin
       frame.tag_count       = form == 0 ? 2'd0 : form == 3 ? 2'd2 : 2'd1;
       frame.outer_tci[11:0] = form == 0 ? 12'd0 : form == 1 ? 12'd0 : 12'd77;
-      expected[form]        = form < 2 ? 17'h0_0005 : 17'h0_0007;
+      expected[form]        = form < 2 ? 16'h0005 : 16'h0007;
       lookup_answer(frame, hit, action);
       if (!hit || action != expected[form]) begin
         wrong++;
-        $display("  %s frame got action %05h, expected %05h",
+        $display("  %s frame got action %04h, expected %04h",
                  form == 0 ? "untagged" : form == 1 ? "priority-tagged" : form == 2 ? "tagged" : "double-tagged",
                  action, expected[form]);
       end
@@ -743,9 +762,9 @@ module flow_tb;
     port_config[4].default_vid = 12'd1;
     frame.tag_count = 2'd0;
     lookup_answer(frame, hit, action);
-    if (!hit || action != 17'h0_0002) begin
+    if (!hit || action != 16'h0002) begin
       wrong++;
-      $display("  untagged frame after a default_vid change got action %05h", action);
+      $display("  untagged frame after a default_vid change got action %04h", action);
     end
     settle();
     $display("  vid: %0d wrong of 5", wrong);
@@ -756,15 +775,15 @@ module flow_tb;
   // table, with lookups of the same key at every offset from the command.
   // One key goes to the stash, because its sets are full, and one to a set.
   task automatic run_back_to_back();
-    logic [71:0] keys [$];
-    logic [71:0] key;
+    logic [72:0] keys [$];
+    logic [72:0] key;
     logic [2:0]  operation;
     find_kernel();
     colliding_keys(random_key(), 13, keys);
     for (int index = 1; index < 13; index++) command(INSERT, keys[index], random_action());
     for (int kind = 0; kind < 8; kind++)
       for (int offset = -3; offset <= 10; offset++) begin
-        key = kind % 2 == 0 ? keys[0] : keys[1] ^ 72'h55;
+        key = kind % 2 == 0 ? keys[0] : keys[1] ^ 73'h55;
         case (kind / 2)
           0: begin operation = INSERT; command(DELETE, key); end
           1: begin operation = INSERT; command(INSERT, key, random_action()); end
@@ -790,8 +809,8 @@ module flow_tb;
   endtask
 
   // 80 keys, 48 of them in two pairs of sets
-  task automatic interleave_keys(output logic [71:0] keys [$]);
-    logic [71:0] more [$];
+  task automatic interleave_keys(output logic [72:0] keys [$]);
+    logic [72:0] more [$];
     find_kernel();
     colliding_keys(random_key(), 24, keys);
     colliding_keys(random_key(), 24, more);
@@ -799,7 +818,7 @@ module flow_tb;
     for (int index = 0; index < 32; index++) keys.push_back(random_key());
   endtask
 
-  task automatic random_command(input logic [71:0] keys [$]);
+  task automatic random_command(input logic [72:0] keys [$]);
     int which;
     which = $urandom_range(keys.size() - 1);
     case ($urandom_range(9))
@@ -812,7 +831,7 @@ module flow_tb;
 
   // Lookups every second cycle with commands as fast as they are answered
   task automatic run_interleave();
-    logic [71:0] keys [$];
+    logic [72:0] keys [$];
     bit          running;
     interleave_keys(keys);
     running = 1'b1;
@@ -835,7 +854,7 @@ module flow_tb;
   // Lookups at the densest traffic that the bound on frame ends allows. Gaps
   // of two and three cycles are drawn at random, and a gap is widened only
   // where 25 lookups would otherwise fall within 50 cycles.
-  task automatic bounded_lookups(input logic [71:0] keys [$], output int widened);
+  task automatic bounded_lookups(input logic [72:0] keys [$], output int widened);
     longint starts [$];
     longint start = 0;
     int     gap;
@@ -855,7 +874,7 @@ module flow_tb;
 
   // The mix of interleave within the bound on frame ends
   task automatic run_interleave_bound();
-    logic [71:0] keys [$];
+    logic [72:0] keys [$];
     int          widened;
     bit          running = 1'b1;
     interleave_keys(keys);
@@ -896,10 +915,10 @@ module flow_tb;
   endfunction
 
   task automatic run_command_worst_wait();
-    logic [71:0] full_group [$], present [$], absent [$];
-    logic [71:0] key, looked_up;
+    logic [72:0] full_group [$], present [$], absent [$];
+    logic [72:0] key, looked_up;
     logic [2:0]  operation [WORST_ROUNDS * WORST_KINDS];
-    logic [71:0] command_keys [WORST_ROUNDS * WORST_KINDS];
+    logic [72:0] command_keys [WORST_ROUNDS * WORST_KINDS];
     logic [13:0] slots [WORST_ROUNDS * WORST_KINDS];
     longint      starts [$];
     int          trials, trial, command_step, answered_trials, latency, bound, expected;
@@ -1002,7 +1021,7 @@ module flow_tb;
         starts.push_back(step);
       end else begin
         result_valid = 1'b0;
-        result       = parse_result_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+        result       = random_result();
       end
     end
     @(negedge clk);
@@ -1027,26 +1046,26 @@ module flow_tb;
   // bit apart share no set (except across key bit 64, in table b), so a
   // compare that misses a key bit can only show here. Both sets of every key
   // are filled first with keys that hash to both of them.
-  function automatic logic [71:0] neighbour_of(input logic [71:0] base, input int flip);
-    return flip == 72 ? base : base ^ (72'h1 << flip);
+  function automatic logic [72:0] neighbour_of(input logic [72:0] base, input int flip);
+    return flip == 73 ? base : base ^ (73'h1 << flip);
   endfunction
 
   // Each action carries its number and the complement, so the OR of two
   // actions, which is what a double match returns, equals neither.
-  function automatic logic [16:0] numbered_action(input int number);
-    return {3'($urandom), ~7'(number), 7'(number)};
+  function automatic logic [15:0] numbered_action(input int number);
+    return {2'($urandom), ~7'(number), 7'(number)};
   endfunction
 
-  task automatic fill_sets(input logic [71:0] key, input logic [71:0] base, inout int fillers);
+  task automatic fill_sets(input logic [72:0] key, input logic [72:0] base, inout int fillers);
     int attempts;
     attempts = 0;
     while (set_load(key) < 2 * WAYS) begin
-      logic [71:0] filler;
+      logic [72:0] filler;
       bit          reserved;
       filler = key;
       foreach (kernel[index]) if ($urandom_range(1)) filler = filler ^ kernel[index];
       reserved = 1'b0;
-      for (int flip = 0; flip <= 72; flip++) if (filler == neighbour_of(base, flip)) reserved = 1'b1;
+      for (int flip = 0; flip <= 73; flip++) if (filler == neighbour_of(base, flip)) reserved = 1'b1;
       if (!reserved && model_find(filler) < 0) begin
         command(INSERT, filler, random_action());
         fillers++;
@@ -1059,7 +1078,7 @@ module flow_tb;
     end
   endtask
 
-  function automatic int set_load(input logic [71:0] key);
+  function automatic int set_load(input logic [72:0] key);
     int load;
     load = 0;
     for (int way = 0; way < WAYS; way++)
@@ -1068,29 +1087,29 @@ module flow_tb;
   endfunction
 
   task automatic run_stash_neighbours();
-    logic [71:0] base, key;
-    logic [16:0] actions [73];
+    logic [72:0] base, key;
+    logic [15:0] actions [74];
     int          fillers, wrong, batches;
     logic        hit;
-    logic [16:0] action;
+    logic [15:0] action;
     find_kernel();
 
     // Ports 0 to 3 and a VID of two set bits or more keep every neighbour
     // within reach of a frame.
     do base = random_key(); while ($countones(base[67:56]) < 2);
     base[71:68] = 4'($urandom_range(3));
-    for (int flip = 0; flip <= 72; flip++) actions[flip] = numbered_action(flip);
+    for (int flip = 0; flip <= 73; flip++) actions[flip] = numbered_action(flip);
 
     fillers = 0;
     wrong   = 0;
     batches = 0;
     fill_sets(base, base, fillers);
-    command(INSERT, base, actions[72]);
+    command(INSERT, base, actions[73]);
     if (answer_slot < STASH_BASE) fail("the base key did not go to the stash");
 
-    for (int first = 0; first < 72; first += STASH - 1) begin
+    for (int first = 0; first < 73; first += STASH - 1) begin
       int last;
-      last = first + STASH - 1 > 72 ? 72 : first + STASH - 1;
+      last = first + STASH - 1 > 73 ? 73 : first + STASH - 1;
       batches++;
 
       // Neighbours in, each beside the base key
@@ -1105,14 +1124,14 @@ module flow_tb;
       // Every stash key by frame and by command
       for (int index = first; index <= last; index++) begin
         int flip;
-        flip = index == last ? 72 : index;
+        flip = index == last ? 73 : index;
         key  = neighbour_of(base, flip);
         lookup_answer(frame_for(key), hit, action);
         command(LOOKUP, key);
         if (!hit || action != actions[flip] || !answer_hit || answer_data != actions[flip]) begin
           wrong++;
-          $display("  key %s got action %05h by frame and %05h by command, expected %05h",
-                   flip == 72 ? "without a flip" : {"with ", field_of(flip), " flipped"}, action, answer_data,
+          $display("  key %s got action %04h by frame and %04h by command, expected %04h",
+                   flip == 73 ? "without a flip" : {"with ", field_of(flip), " flipped"}, action, answer_data,
                    actions[flip]);
         end
       end
@@ -1120,15 +1139,15 @@ module flow_tb;
       for (int flip = first; flip < last; flip++) command(DELETE, neighbour_of(base, flip));
     end
     settle();
-    $display("  stash_neighbours: 72 neighbours in %0d batches beside the base key, %0d filler keys, %0d wrong",
+    $display("  stash_neighbours: 73 neighbours in %0d batches beside the base key, %0d filler keys, %0d wrong",
              batches, fillers, wrong);
     if (wrong != 0) fail("keys one bit apart in the stash did not get their own actions");
     read_back();
   endtask
 
   // A command, and a lookup offset cycles after it
-  task automatic write_beside_lookup(input logic [2:0] operation, input logic [71:0] key, input logic [16:0] data,
-                                     input logic [71:0] looked_up, input int offset);
+  task automatic write_beside_lookup(input logic [2:0] operation, input logic [72:0] key, input logic [15:0] data,
+                                     input logic [72:0] looked_up, input int offset);
     settle();
     fork
       begin
@@ -1149,7 +1168,7 @@ module flow_tb;
   // the last it is present in the other table, where a second match would
   // change its action.
   task automatic run_read_during_write();
-    logic [71:0] difference, written, looked_up, filler;
+    logic [72:0] difference, written, looked_up, filler;
     string       steps [5];
     int          pick, mixes_before, wrong;
     find_kernel();
@@ -1200,7 +1219,7 @@ module flow_tb;
                               {12'd0, 48'h0000_0000_0000}, {12'd4095, 48'h0200_0000_0001}};
     logic [31:0] crcs [4] = '{32'hAAF9_36F0, 32'hBC21_C9C6, 32'h3644_79D8, 32'h5AAF_C429};
     for (int index = 0; index < 4; index++)
-      if (crc32(72'(keys[index]), 60) != crcs[index]) fail($sformatf("CRC vector %0d", index));
+      if (crc32(73'(keys[index]), 60) != crcs[index]) fail($sformatf("CRC vector %0d", index));
   endtask
 
   string scenario;

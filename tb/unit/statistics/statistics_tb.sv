@@ -62,9 +62,9 @@ module statistics_tb;
   logic                         address_command_valid, flow_command_valid;
   logic [2:0]                   address_command_operation, flow_command_operation;
   logic [59:0]                  address_command_key;
-  logic [71:0]                  flow_command_key;
+  logic [72:0]                  flow_command_key;
   logic [4:0]                   address_command_data;
-  logic [16:0]                  flow_command_data;
+  logic [15:0]                  flow_command_data;
   logic [13:0]                  address_command_slot, flow_command_slot;
   logic [2:0]                   core_event_toggle;
 
@@ -80,8 +80,8 @@ module statistics_tb;
     .flow_command_hit        (1'b0),
     .flow_command_refused    (1'b0),
     .flow_result_slot        (14'd0),
-    .flow_result_key         (72'd0),
-    .flow_result_data        (17'd0),
+    .flow_result_key         (73'd0),
+    .flow_result_data        (16'd0),
     .flow_entry_count        (14'd0),
     .free_cell_count         (11'd0),
     .free_frame_count        (11'd0),

@@ -93,8 +93,8 @@ The VID is the outer VID of a tagged frame, or the ingress port's default VID fo
 | status not good (aborts included) | ACTION_BAD_FRAME | none |
 | ingress port disabled | ACTION_MASKED | none |
 | destination 01-80-C2-00-00-00 to 0F | ACTION_LINK_LOCAL | none |
-| flow hit with drop | ACTION_FLOW_DROP | none |
-| flow hit with a mask | ACTION_FLOOD, or ACTION_MASKED when empty | flow mask AND allowed, less ingress |
+| flow hit with set_mask and a zero mask | ACTION_FLOW_DROP | none |
+| flow hit with set_mask and another mask | ACTION_FLOOD, or ACTION_MASKED when empty | flow mask AND allowed, less ingress |
 | group destination or table miss | ACTION_FLOOD | allowed less ingress, may be empty |
 | hit on the ingress port | ACTION_FILTERED | none |
 | hit on another port | ACTION_UNICAST, or ACTION_MASKED when empty | that port AND allowed |

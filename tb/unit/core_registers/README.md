@@ -6,7 +6,7 @@
 
 - A write to AT_COMMAND or FT_COMMAND issues one `command_valid` with the key and data of the access registers and is acknowledged after the table's `command_done`. AT_RESULT and FT_RESULT take the answer. A lookup or a read by slot also loads AT_DATA (valid from `command_hit`) or FT_ACTION (bit 31 from `command_hit`), and a read by slot loads the key registers with the key of the slot. A write or a delete changes only the result register.
 - A command with an operation other than 1 to 4 is acknowledged at once and never reaches the table.
-- FT_ACTION bit 31 cannot be written.
+- FT_ACTION bit 31 cannot be written. Bit 0, once the drop bit, is ignored on a write and reads as zero, because a drop is now a replacement mask of zero with bit 1 set.
 - A read of the low word of a counter asks the statistics unit for the 64-bit value, returns bits 31:0 and keeps bits 63:32 for the read of the high word. A counter address that holds no counter reads zero and does not reach the statistics unit.
 - Writes to read-only or unmapped addresses are acknowledged and change nothing. Reads of unmapped and write-only addresses return zero.
 - The port settings are read back from a copy in LUT RAM, which is loaded with the defaults in the 12 cycles after reset. A request in those cycles is held and answered after them.
@@ -22,7 +22,7 @@ An access is answered within 96 cycles as long as a table answers within 64, whi
 |---|---|
 | reset_values | every register and `port_config` against the map's reset values, again after writes and a second reset, first access inside the read-back initialisation |
 | map | every RW register written and read back four times with the settings outputs, RO registers with changing inputs, writes to RO and unmapped addresses, 27 unmapped addresses, all 218 counters low then high |
-| commands | address and flow table inserts, a refused insert, lookups, read by slot, delete, undefined operations, entry counts, no acknowledge before the table's answer |
+| commands | address and flow table inserts, a refused insert, lookups, read by slot, delete, undefined operations, entry counts, no acknowledge before the table's answer, the tunnel bit of the flow key (FT_KEY_TYPE bit 24) on every other key and in a read by slot, FT_ACTION bit 0 written at random and never passed on |
 | toggles | the three interrupt toggles, and no toggle for accepted inserts, lookups or refused address writes |
 
 Every access in both testbenches must be answered by exactly one `register_done` within 96 cycles.

@@ -1,14 +1,16 @@
 # Flow table
 
-The flow table matches the 72-bit service key of every parse result exactly and returns the action of its entry. It holds 4,096 flows in 6,144 slots: two tables (a, b) of 512 six-way sets and a stash of eight entries in registers. Each way is one 1,024 x 90 memory of five DP16KD, 30 in all, with set s of table a at word s and set s of table b at word 512 + s, so a write replaces one whole entry in one cycle. Entries are installed, read back and removed through a command port that the core register decoder drives. It runs on core_clk.
+The flow table matches the 73-bit service key of every parse result exactly and returns the action of its entry. It holds 4,096 flows in 6,144 slots: two tables (a, b) of 512 six-way sets and a stash of eight entries in registers. Each way is one 1,024 x 90 memory of five DP16KD, 30 in all, with set s of table a at word s and set s of table b at word 512 + s, so a write replaces one whole entry in one cycle. Entries are installed, read back and removed through a command port that the core register decoder drives. It runs on core_clk.
 
 | Entry bits | Field |
 |---|---|
 | 89 | valid |
-| 88:17 | key: port 71:68, VID 67:56, EtherType 55:40, IP protocol 39:32, L4 source 31:16, L4 destination 15:0 |
-| 16:0 | action: drop 16, set_mask 15, mask 14:3, set_priority 2, priority 1:0 (the layout of `command_data`) |
+| 88:16 | key: tunnel 72, port 71:68, VID 67:56, EtherType 55:40, IP protocol 39:32, L4 source 31:16, L4 destination 15:0 |
+| 15:0 | action: set_mask 15, mask 14:3, set_priority 2, priority 1:0 (the layout of `command_data`) |
 
-The key of a frame takes the port and EtherType of its parse result, the VID of the forwarding decision (the outer VID, or the port's `default_vid` for an untagged frame or a VID of 0), the IP protocol only when `l3` is not L3_OTHER and the L4 ports only when `l4_valid` is set. The set index is CRC bits 8:0 in table a and 24:16 in table b, from the CRC-32 of the specification with the key shifted in from bit 71. Each hash bit is built as a parity tree over a constant mask of key bits.
+A drop has no bit of its own. It is set_mask with a mask of zero, which the forwarding unit decodes as ACTION_FLOW_DROP when it queues the flow result. The bit this frees holds the tunnel bit of the key, so the entry stays at 90 bits.
+
+The key of a frame takes the tunnel bit, port and EtherType of its parse result, the VID of the forwarding decision (the outer VID, or the port's `default_vid` for an untagged frame or a VID of 0), the IP protocol only when `l3` is not L3_OTHER and the L4 ports only when `l4_valid` is set. For a GRE frame (`tunnel` set) the EtherType field holds `tunnel_type` instead, and the L4 fields hold the GRE key as the parse engine gives it. The set index is CRC bits 8:0 in table a and 24:16 in table b, from the CRC-32 of the specification with the key shifted in from bit 72. Adding the top bit changes only the constant part of each hash bit, because a key bit's share of the CRC depends on the number of bits shifted in after it. Each hash bit is built as a parity tree over a constant mask of key bits.
 
 An insert of a new key goes to the less loaded of its two sets (table a on a tie) at the lowest free way, then to the lowest free stash entry. It is refused when both sets and the stash are full, and the table is then left unchanged. An insert of a present key replaces its action in place. Slots are numbered table x 3,072 + set x 6 + way, and 6,144 + entry for the stash.
 
@@ -19,7 +21,7 @@ An insert of a new key goes to the less loaded of its two sets (table a on a tie
 | `init_done` | out | high once every set of both tables has been cleared, 1,024 cycles after reset |
 | `port_config` | in | `default_vid` of each port |
 | `result_valid`, `result` | in | one parse result, at most one every second cycle |
-| `flow_valid`, `flow_hit`, `flow_drop`, `flow_set_priority`, `flow_priority`, `flow_set_mask`, `flow_mask` | out | result of that lookup, exactly `LATENCY` (9) cycles after `result_valid`, in order, the action zero on a miss |
+| `flow_valid`, `flow_hit`, `flow_set_priority`, `flow_priority`, `flow_set_mask`, `flow_mask` | out | result of that lookup, exactly `LATENCY` (9) cycles after `result_valid`, in order, the action zero on a miss |
 | `command_valid`, `command_operation`, `command_key`, `command_data`, `command_slot` | in | one command: 1 lookup, 2 insert, 3 delete, 4 read slot; other codes are answered with everything zero |
 | `command_done`, `command_hit`, `command_refused`, `result_slot`, `result_key`, `result_data` | out | its answer, one cycle |
 | `entry_count` | out | valid entries, updated with `command_done` |
@@ -75,7 +77,7 @@ The memories are declared without a defined read-during-write result (`no_rw_che
 | read_during_write | a key inserted into and deleted from table a, then table b, then inserted beside a present key, each five times with a lookup of a second key 3 to 7 cycles after the command | 5 lookups read a way while it was written, each of the 5 undefined words equal to the looked-up key, 0 wrong |
 | command_worst_wait | 20 keys filling a pair of sets and the stash, 16 more keys, then 40 commands (5 each of insert of a new key, insert of a present key, delete of a present key, refused insert, delete of an absent key, lookup, read slot of a way and of the stash entry), each at the longest wait inside the bound on frame ends, among lookups that carry the command's key three times in four, read-back | every command answered after 56 cycles and every read slot after 62, 448 lookups ran ahead of a waiting command, 5 refused |
 
-The frames of every scenario carry their key in a random form where the key allows a choice (untagged or priority-tagged for the default VID, L3_OTHER with a stray IP protocol, `l4_valid` clear with stray ports). The colliding keys differ by vectors of the kernel of both set functions over the EtherType, IP protocol and port bits, found by elimination, so that frames can carry them.
+The frames of every scenario carry their key in a random form where the key allows a choice (untagged or priority-tagged for the default VID, L3_OTHER with a stray IP protocol, `l4_valid` clear with stray ports, a stray `tunnel_type` on a frame that is not a tunnel, an outer IPv4 or IPv6 EtherType on one that is). Random keys have the tunnel bit set half the time. The colliding keys differ by vectors of the kernel of both set functions over the EtherType, IP protocol and port bits, found by elimination, so that frames can carry them.
 
 Keys one bit apart share no set, except a pair that differs only in key bit 64 (VID bit 8), which leaves the table b index unchanged. `fields` therefore exercises the compare of a set only for that bit, and the stash compare not at all. `stash_neighbours` fills both sets of a key and of each neighbour with colliding keys first, so that every one of them goes to the stash. Its actions carry their number and its complement. Two entries that both match return the OR of their actions, which then equals neither.
 
@@ -155,6 +157,7 @@ The postponed register and the last register of the flow result add 148 LUT4 and
 - A lookup given in the cycle that its command is issued is not marked as running ahead. It reads after the command and takes the command's outcome as a pending lookup, which overrides the ahead answer, so removing that qualification would not change a result and has no planted fault.
 - The masking of a way read while it is written fails only in `read_during_write`, where the testbench chooses the undefined word. In every other scenario a random X never matches a key, so removing the mask passes them.
 - After the CRC moved into `rtl/lib/set_hash.sv`, the fault runner did not copy that file, so none of the 19 faults built, and `hash_b_wrong_bits` no longer applied to `flow_table.sv`. The runner now copies `set_hash.sv`, and that fault is planted there, with table b taking CRC bits 25:17 as before.
+- The specification still gives the flow key as 72 bits shifted in from bit 71 (Hash functions), and its table of the register bus signals still gives `result_key` and `result_data` their old widths (72 and 17). The RTL shifts in all 73 bits from bit 72 and answers with a 73-bit key and a 16-bit action. The reference model must hash the same way, or the slot numbers in FT_RESULT will differ from it at the top level.
 - The model and the RTL were written from the same reading of the specification. The placement counts of `collide`, the single-bit neighbours and the VID cases carry expected values of their own to guard against a shared misreading.
 - A refusal is not counted here. FT_RESULT bit 1 and the IRQ_STATUS toggle belong to the register decoder, from `command_refused`.
 - The fill figure is one fill. The refusal rate over many fills comes from the model program behind `make table-fill`.
