@@ -4,7 +4,7 @@
 
 FLOW_BUILD   ?= build/flow
 FLOW_SOURCES := rtl/switch_pkg.sv rtl/lib/set_hash.sv rtl/lib/ram_1r1w.sv rtl/core/flow_table.sv
-FLOW_TESTS   := fill collide fields vid back_to_back interleave interleave_bound stash_neighbours read_during_write \
+FLOW_TESTS   := fill collide fields vid tunnel back_to_back interleave interleave_bound stash_neighbours read_during_write \
                 command_worst_wait
 FLOW_SEED    ?= 1
 

@@ -771,6 +771,94 @@ module flow_tb;
     if (wrong != 0) fail("VID rule");
   endtask
 
+  // TUNNEL KEYS
+  // An unrecognised GRE frame (version 1) and a GRE frame without a key whose
+  // keys differ only in the tunnel bit, and GRE frames that differ only in the
+  // protocol type. The last frame carries IPv4 in GRE inside IPv6 and must
+  // take the entry of IPv4 in GRE inside IPv4, because a tunnel key holds the
+  // GRE protocol type in place of the EtherType. Each entry is installed alone
+  // and then all three together, first in their own sets and then in the
+  // stash, where a compare that skips a key bit shows.
+  task automatic run_tunnel();
+    parse_result_t frames [4];
+    int            owner [4] = '{0, 1, 2, 1};
+    string         names [4] = '{"unrecognised GRE", "GRE with IPv4", "GRE with IPv6", "GRE in IPv6 with IPv4"};
+    logic [72:0]   keys [3];
+    logic [15:0]   actions [3];
+    int            wrong, fillers;
+    logic          hit, expected_hit;
+    logic [15:0]   action;
+    string         installed, place_name;
+
+    frames[0]             = '0;
+    frames[0].port        = 4'd2;
+    frames[0].status      = END_GOOD;
+    frames[0].length      = 11'd122;
+    frames[0].tag_count   = 2'd1;
+    frames[0].outer_tci   = 16'h0014;
+    frames[0].ethertype   = 16'h0800;
+    frames[0].l3          = L3_IPV4;
+    frames[0].ip_protocol = 8'd47;
+    frames[1]             = frames[0];
+    frames[1].l4_valid    = 1'b1;
+    frames[1].l4_offset   = 8'd38;
+    frames[1].tunnel      = 1'b1;
+    frames[1].tunnel_type = 16'h0800;
+    frames[2]             = frames[1];
+    frames[2].tunnel_type = 16'h86DD;
+    frames[3]             = frames[1];
+    frames[3].ethertype   = 16'h86DD;
+    frames[3].l3          = L3_IPV6;
+    frames[3].l4_offset   = 8'd58;
+
+    for (int entry = 0; entry < 3; entry++) begin
+      keys[entry]    = frame_key(frames[entry], port_config);
+      actions[entry] = numbered_action(entry + 1);
+    end
+    if (keys[1] != (keys[0] ^ (73'h1 << 72)) || keys[2] != (keys[1] ^ (73'(16'h0800 ^ 16'h86DD) << 40))
+        || frame_key(frames[3], port_config) != keys[1])
+      $fatal(1, "the tunnel keys do not differ as intended");
+
+    find_kernel();
+    wrong   = 0;
+    fillers = 0;
+    for (int place = 0; place < 2; place++) begin
+      if (place == 1)
+        for (int entry = 0; entry < 3; entry++) fill_sets(keys[entry], keys[entry], fillers);
+
+      if (place == 1) place_name = "in the stash";
+      else            place_name = "in its sets";
+
+      for (int round = 0; round < 4; round++) begin
+        if (round == 3) installed = "every entry";
+        else            installed = {"only the ", names[round], " entry"};
+        for (int entry = 0; entry < 3; entry++)
+          if (round == entry || round == 3) begin
+            command(INSERT, keys[entry], actions[entry]);
+            if ((answer_slot >= STASH_BASE) != (place == 1))
+              fail($sformatf("the %s entry went to slot %0d", names[entry], answer_slot));
+          end
+
+        for (int index = 0; index < 4; index++) begin
+          expected_hit = round == 3 || owner[index] == round;
+          lookup_answer(frames[index], hit, action);
+          if (hit != expected_hit || (hit && action != actions[owner[index]])) begin
+            wrong++;
+            $display("  %s frame with %s %s got hit %0d action %04h, expected hit %0d action %04h", names[index],
+                     installed, place_name, hit, action, expected_hit, expected_hit ? actions[owner[index]] : 16'h0);
+          end
+        end
+
+        for (int entry = 0; entry < 3; entry++)
+          if (round == entry || round == 3) command(DELETE, keys[entry]);
+      end
+    end
+    settle();
+    $display("  tunnel: 4 frames against 3 entries in 8 rounds, %0d filler keys, %0d wrong", fillers, wrong);
+    if (wrong != 0) fail("tunnel frames did not get their own entries only");
+    read_back();
+  endtask
+
   // Inserts, replacements, deletes and reads, each one a change of the
   // table, with lookups of the same key at every offset from the command.
   // One key goes to the stash, because its sets are full, and one to a set.
@@ -1256,6 +1344,7 @@ module flow_tb;
       "collide":          run_collide();
       "fields":           run_fields();
       "vid":              run_vid();
+      "tunnel":           run_tunnel();
       "back_to_back":     run_back_to_back();
       "interleave":       run_interleave();
       "interleave_bound": run_interleave_bound();
