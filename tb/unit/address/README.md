@@ -109,7 +109,7 @@ Decisions come in parse-result order, 9 or 10 cycles after the parse result with
 
 | Scenario | Content | Result |
 |---|---|---|
-| rules | 30 directed cases with their expected decision, then 3,000 random frames at full rate with random port settings and flow results | 3,030 decisions, latency at most 10 cycles |
+| rules | 31 directed cases with their expected decision, then 3,000 random frames at full rate with random port settings and flow results | 3,031 decisions, latency at most 10 cycles |
 | same_set | 20 stations sharing both sets, learned and moved in consecutive slots | 16 held, 4 refused |
 | moves | 16 stations hopping between ports, often in consecutive slots | 16 entries, no duplicates |
 | fill | 4,096 random stations learned every second cycle, then looked up | 0 refused, 0 stash entries, 0 misses |
@@ -126,7 +126,7 @@ Decisions come in parse-result order, 9 or 10 cycles after the parse result with
 | aging_time | visit times for `aging_time` 1, 2, 7, 3 and 5 against the exact schedule, and 0 | at most 1.8 cycles off over 60 visits, no visit at 0 |
 | aging_rate | built with `CORE_HZ` 78,125,000, 256 visits at `aging_time` 1 | 38,146.97 cycles a visit on average, at most 1.9 cycles off |
 
-A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. With the forwarding into the fabric registers, five rows follow their logic to new lines: `no_recent_forwarding` (the set of slot s - 2), `no_older_forwarding` (the set in `recent`), `older_from_table_a` (the recent set taken for the wrong table), `recent_patch_ignores_write` and `stash_patch_ignores_aging` (now on the destination patch, since the source side has none). In the last run 30 of the 30 faults were caught. `visit_ahead_of_command` lets a due aging visit take the free slot ahead of a waiting command, and `command_visit_wait` catches it when its command is not answered within 58 cycles. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
+A visit that rounded every gap up or down would drift by 7 cycles or more over the 256 visits of `aging_rate`, and by 15 or more over 60 visits in `aging_time`. The stations of same_set, commands and static come from the kernel of both hash functions, found by elimination over the MAC bits. The planted faults of `mutants.txt` are run by `make -f rtl/core/fwd.mk fwd-mutants`. With the forwarding into the fabric registers, five rows follow their logic to new lines: `no_recent_forwarding` (the set of slot s - 2), `no_older_forwarding` (the set in `recent`), `older_from_table_a` (the recent set taken for the wrong table), `recent_patch_ignores_write` and `stash_patch_ignores_aging` (now on the destination patch, since the source side has none). In the last run 30 of the 30 faults were caught. The last two rows, `flow_drop_any_mask` (any replacement mask drops) and `flow_drop_without_hit` (a drop taken from a missed flow result), were added with the drop as a zero mask and run alone. `rules` caught both, the second by its directed case of a miss that carries set_mask with a zero mask. The other 30 were not run again on that change. `visit_ahead_of_command` lets a due aging visit take the free slot ahead of a waiting command, and `command_visit_wait` catches it when its command is not answered within 58 cycles. The faults are built only in the fast testbench, so `aging_rate` was checked in a separate run against `timer_drops_remainder`, which it catches with a drift of 8.0 cycles.
 
 `stash_patch_ignores_aging` and `older_from_table_a` are caught by slot_pairs alone. The second fault shows only after an aging visit of table b. Such a visit ages the table a set of the same index without writing it, and the fault forwards that aged set into the source words of a learn two slots later. After a frame or a command the table a set in `recent` equals the memory word, so there the fault changes nothing. slot_pairs therefore moves a station of set A of table a two slots after the visit of set A of table b, while the other three ways of that set have a clear age bit, and the fault then erases them. slot_pairs checks the issue cycle of every operation and of the two frames after it, so a change in the request or visit timing fails the scenario instead of moving its cases apart. Its key placements and the hits, ports and misses of its lookups are typed in, and the model must agree with them.
 

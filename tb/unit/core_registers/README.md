@@ -26,3 +26,12 @@ An access is answered within 96 cycles as long as a table answers within 64, whi
 | toggles | the three interrupt toggles, and no toggle for accepted inserts, lookups or refused address writes |
 
 Every access in both testbenches must be answered by exactly one `register_done` within 96 cycles.
+
+The decoder's planted faults are rows of `tb/unit/statistics/mutants.txt` (testbench `core_registers`), run by `make -f rtl/core/stats.mk stats-mutants`. With the tunnel bit and the drop as a zero mask, `flow_action_order` now swaps the replace-mask and replace-priority bits of an FT_ACTION write, because the drop bit it used to swap is gone. That list of 27 was run once after the change and every fault was caught. Four rows were added after it and run alone, each caught by `commands`, `tunnel_bit_not_stored` by `map` as well:
+
+| Fault | First error |
+|---|---|
+| `flow_action_bit0_taken` (bit 0 ORed into the replace-mask bit) | FT insert carried the wrong action |
+| `tunnel_bit_not_stored` (FT_KEY_TYPE keeps bits 23:0 only) | FT insert carried a key without the tunnel bit |
+| `tunnel_bit_not_in_key` (the command key takes zero in bit 72) | FT insert carried a key without the tunnel bit |
+| `tunnel_bit_not_read_back` (a read by slot clears FT_KEY_TYPE bit 24) | FT_KEY_TYPE after a read slot of a tunnel key |

@@ -62,24 +62,27 @@ The memories are declared without a defined read-during-write result (`no_rw_che
 
 `flow_tb.sv` checks the table against a sequential model of its own, written from the insertion rule and the slot numbering, with a bit-serial CRC that is checked first against the four address-table vectors of the specification. The model applies a command in the cycle it is given, after any lookup of the same cycle. Every flow result is checked for its cycle and contents, and every answer for hit, refusal, slot, key, data and `entry_count`, and for coming within 64 cycles. Where a scenario ends with a read-back, every slot from 0 to 6,153 and slot 16,383 is read through the command port and compared with the model.
 
-`make flow-test` (seed 1) passes nine scenarios and fails `interleave`.
+`make flow-test` (seed 1) passes ten scenarios and fails `interleave`.
 
 | Scenario | Content | Result |
 |---|---|---|
 | fill | 4,096 random keys inserted, each looked up by command and by a frame, read-back | 0 refused, 0 stash entries, 0 misses, every slot as the model placed it |
 | collide | 21 keys sharing both sets, then a replace, deletes from table a, table b and the stash, four more inserts, read-backs | 6 in a, 6 in b, 8 in the stash, the 21st refused and the table unchanged |
-| fields | a TCP over IPv4 key and a UDP over double-tagged IPv6 key with three extension headers, each with its 72 single-bit neighbours, every one with its own action, looked up by frames; a frame whose IP protocol and L4 ports must be zeroed | 146 neighbours, 0 wrong actions |
+| fields | a TCP over IPv4 key and a UDP over double-tagged IPv6 key with three extension headers, each with its 73 single-bit neighbours (the tunnel bit's neighbour is a GRE frame whose protocol type is the base EtherType), every one with its own action, looked up by frames; a frame whose IP protocol and L4 ports must be zeroed | 148 neighbours, 0 wrong actions |
 | vid | untagged, priority-tagged, tagged and double-tagged frames against entries for the default VID, VID 0, the outer and the inner VID, then a `default_vid` change | 0 wrong of 5 |
-| back_to_back | inserts, replacements and deletes that each change the entry, and read slots, for a key in a set and a key in the stash, with four lookups of that key starting at every offset from 3 cycles before the command to 10 after | 54 lookups took a command's outcome, 84 answered ahead of a waiting command |
-| interleave | 20,008 lookups at one every second cycle (with a gap one time in sixteen) and commands back to back on 80 keys, 48 of them in two pairs of sets, read-back | fails: 350 commands answered in time, slowest 65 cycles, 522 errors (each late command is reported, and its answer then comes without a command) |
-| interleave_bound | the keys and command mix of `interleave`, with 20,008 lookups two or three cycles apart (three one time in eight) and a gap widened only where 25 lookups would fall within 50 cycles, read-back | 1,430 commands during the lookups, slowest 54 cycles (insert, delete) and 56 (read slot), 9,265 cycles with a postponed lookup, 389 gaps widened, 34 pending, 127 ahead, 60 collided, 48 refused |
-| stash_neighbours | a key in the stash beside its 72 single-bit neighbours, seven at a time, after both sets of each were filled with keys that hash to them, every stash key looked up by frame and by command, read-back | 11 batches, 828 filler keys, 0 wrong actions |
+| tunnel | entries for an unrecognised GRE frame (version 1, `l4_valid` clear), for IPv4 in GRE and for IPv6 in GRE, all on IPv4 with protocol 47 and no GRE key, so that the first two keys differ only in the tunnel bit and the last two only in the protocol type; each entry alone and then all three, first in their own sets and then in the stash behind 36 filler keys; those three frames and IPv4 in GRE inside IPv6 looked up in every round | 32 lookups, each frame hit its own entry only, 0 wrong |
+| back_to_back | inserts, replacements and deletes that each change the entry, and read slots, for a key in a set and a key in the stash, with four lookups of that key starting at every offset from 3 cycles before the command to 10 after | 72 lookups took a command's outcome, 60 answered ahead of a waiting command |
+| interleave | 20,008 lookups at one every second cycle (with a gap one time in sixteen) and commands back to back on 80 keys, 48 of them in two pairs of sets, read-back | fails: 387 commands during the lookups, slowest 65 cycles, 492 errors (each late command is reported, and its answer then comes without a command) |
+| interleave_bound | the keys and command mix of `interleave`, with 20,008 lookups two or three cycles apart (three one time in eight) and a gap widened only where 25 lookups would fall within 50 cycles, read-back | 1,379 commands during the lookups, slowest 52 cycles (lookup, insert, read slot) and 49 (delete), 9,761 cycles with a postponed lookup, 396 gaps widened, 28 pending, 113 ahead, 58 collided, 55 refused |
+| stash_neighbours | a key in the stash beside its 73 single-bit neighbours, seven at a time, after both sets of each were filled with keys that hash to them, every stash key looked up by frame and by command, read-back | 11 batches, 840 filler keys, 0 wrong actions |
 | read_during_write | a key inserted into and deleted from table a, then table b, then inserted beside a present key, each five times with a lookup of a second key 3 to 7 cycles after the command | 5 lookups read a way while it was written, each of the 5 undefined words equal to the looked-up key, 0 wrong |
-| command_worst_wait | 20 keys filling a pair of sets and the stash, 16 more keys, then 40 commands (5 each of insert of a new key, insert of a present key, delete of a present key, refused insert, delete of an absent key, lookup, read slot of a way and of the stash entry), each at the longest wait inside the bound on frame ends, among lookups that carry the command's key three times in four, read-back | every command answered after 56 cycles and every read slot after 62, 448 lookups ran ahead of a waiting command, 5 refused |
+| command_worst_wait | 20 keys filling a pair of sets and the stash, 16 more keys, then 40 commands (5 each of insert of a new key, insert of a present key, delete of a present key, refused insert, delete of an absent key, lookup, read slot of a way and of the stash entry), each at the longest wait inside the bound on frame ends, among lookups that carry the command's key three times in four, read-back | every command answered after 56 cycles and every read slot after 62, 447 lookups ran ahead of a waiting command, 5 refused |
 
 The frames of every scenario carry their key in a random form where the key allows a choice (untagged or priority-tagged for the default VID, L3_OTHER with a stray IP protocol, `l4_valid` clear with stray ports, a stray `tunnel_type` on a frame that is not a tunnel, an outer IPv4 or IPv6 EtherType on one that is). Random keys have the tunnel bit set half the time. The colliding keys differ by vectors of the kernel of both set functions over the EtherType, IP protocol and port bits, found by elimination, so that frames can carry them.
 
-Keys one bit apart share no set, except a pair that differs only in key bit 64 (VID bit 8), which leaves the table b index unchanged. `fields` therefore exercises the compare of a set only for that bit, and the stash compare not at all. `stash_neighbours` fills both sets of a key and of each neighbour with colliding keys first, so that every one of them goes to the stash. Its actions carry their number and its complement. Two entries that both match return the OR of their actions, which then equals neither.
+Keys one bit apart share no set (the tunnel bit included), except a pair that differs only in key bit 64 (VID bit 8), which leaves the table b index unchanged. `fields` therefore exercises the compare of a set only for that bit, and the stash compare not at all. `stash_neighbours` fills both sets of a key and of each neighbour with colliding keys first, so that every one of them goes to the stash. Its actions carry their number and its complement. Two entries that both match return the OR of their actions, which then equals neither.
+
+`tunnel` runs a second pass with its entries in the stash, because keys that differ only in the tunnel bit or only in the protocol type share no set, so a compare that skips one of those bits shows only there. The first pass catches a key formed without the tunnel bit or with the outer EtherType in place of `tunnel_type`, because the frame's key then lands on the other entry's sets.
 
 `command_worst_wait` sends lookups every 50 cycles at offsets 0, 4, 6 and so on to 48, 24 in any 50 cycles. From offset 4 to the next offset 0 they come two cycles apart, 24 of them, and hold every read cycle from offset 5 to offset 52. A command given with the lookup at offset 4 waits from offset 5 and is issued in the free read cycle at offset 53, so it is answered 56 cycles after `command_valid`. A read slot, given six cycles earlier so that it waits from the same cycle, is answered after 62. No traffic inside the bound gives a longer wait. Every read cycle from the first cycle of the wait up to the issue must be taken by a lookup, because the previous command was issued at least 8 cycles before the wait. If none of those lookups was postponed, they come two cycles apart, since any longer gap leaves a free read cycle, and the cycle before the first of their reads is free, so the wait starts at that first read at the earliest. The gap in front of them is three cycles or more and 25 lookups cannot fall within 50 cycles, so there are at most 24 of them, with 48 read cycles. If the previous command postponed some of them, their run started at least 8 cycles before the wait and ended at a gap of three, and the same count leaves at most 42 read cycles inside the wait. The derivation's c + 57 and c + 63 allow 49 busy read cycles and are one cycle above what the bound allows. The scenario checks both: the derived bound, and an answer at exactly 56 or 62 cycles, which fails if the traffic no longer builds the worst case. It also checks that no 25 lookups fall within 50 cycles.
 
@@ -87,7 +90,7 @@ Keys one bit apart share no set, except a pair that differs only in key bit 64 (
 
 `read_during_write` gives the mask of a way read while it is written a failing case. A random X never matches a key, so there the testbench replaces the undefined word before the fabric register takes it. The word is replaced at the output of the way's memory in the cycle after the read, where the lookup is in the read stage for table a and in the first compare stage for table b. Every bit of the replacement comes from the old or the new entry, whichever agrees with the key being looked up. The block RAM may return any such word. The written key N holds every one bit of the looked-up key K and the two differ by one kernel vector, so they share both sets, and a mix of N with a free or a cleared slot equals K. K is absent in the first four steps, so a lookup that takes the way gets a wrong hit. In the last step K is present in the other table, and a second match changes its action.
 
-The tests run with `+verilator+rand+reset+2`, so the memories start with random contents and every X read is random. Faults are planted in copies of the RTL under `build/flow/mutants` from `mutants.txt` by `make -f rtl/core/flow.mk flow-mutants`. A fault is caught when one of the tests named on its line fails. The last run on the present RTL and testbench reported all 29 faults caught. `command_beats_lookup` lets a command be issued in a cycle in which a lookup enters, and the lookup is then lost. It and `postponed_not_skipped`, which sends a postponed lookup through the last register as well, are caught by `back_to_back` and `interleave_bound`, both of which pass without a fault. `replace_ignored`, `delete_keeps_entry`, `no_pending_override` and `pending_window_short` also name `interleave`, which fails without a fault, and each of them is caught by the other test on its line.
+The tests run with `+verilator+rand+reset+2`, so the memories start with random contents and every X read is random. Faults are planted in copies of the RTL under `build/flow/mutants` from `mutants.txt` by `make -f rtl/core/flow.mk flow-mutants`. A fault is caught when one of the tests named on its line fails. The last run on the present RTL and testbench reported all 32 faults caught. `command_beats_lookup` lets a command be issued in a cycle in which a lookup enters, and the lookup is then lost. It and `postponed_not_skipped`, which sends a postponed lookup through the last register as well, are caught by `back_to_back` and `interleave_bound`, both of which pass without a fault. `replace_ignored`, `delete_keeps_entry`, `no_pending_override` and `pending_window_short` also name `interleave`, which fails without a fault, and each of them is caught by the other test on its line.
 
 | Fault | Caught by | First error |
 |---|---|---|
@@ -107,12 +110,15 @@ The tests run with `+verilator+rand+reset+2`, so the memories start with random 
 | `clear_half_the_sets` | fill | first insert sent to table b by a set a left uncleared |
 | `no_read_write_mask_a` | read_during_write | hit on the absent key whose mix was read |
 | `fabric_not_cleared` | fill, collide | read slot answered with the OR of all six ways |
-| `stash_copy_one_entry`, `stash_copy_entry_skipped` | collide | read slot of a stash entry answered from a stale copy; the copy check fires on the second |
+| `stash_copy_one_entry`, `stash_copy_entry_skipped` | collide | the copy check stops the run at a read slot of a stash entry whose copy is stale |
 | `stash_copy_valid_ignored` | fill | read slot of an empty stash entry returned the copy's old word |
 | `stash_upper_half_unseen` | collide, stash_neighbours | a lookup command of a key in stash entry 0 answered with slot 6148 (entry 4) |
 | `ahead_answers_table` | command_worst_wait, back_to_back | a lookup ahead of an insert of a new key missed it |
 | `ahead_ignores_refusal` | command_worst_wait | a lookup ahead of a refused insert hit the key |
 | `arrival_lookup_waits` | command_worst_wait | a lookup given with `command_valid` answered as after the command |
+| `tunnel_bit_not_compared` | tunnel, stash_neighbours | the GRE frame hit the entry of the unrecognised GRE frame in the stash |
+| `tunnel_type_ignored` | tunnel, fill | IPv6 in GRE hit the entry of IPv4 in GRE, and IPv4 in GRE inside IPv6 missed it |
+| `tunnel_bit_left_out` | tunnel, fields | the GRE frame hit the entry of the unrecognised GRE frame |
 
 ## Out-of-context results
 
@@ -148,12 +154,29 @@ A first run of these changes, with the stash copy written in the same cycle as t
 
 The postponed register and the last register of the flow result add 148 LUT4 and 117 flip-flops. The same Yosys mapped that RTL to 3,473 LUT4, 62 CCU2C, 2,732 TRELLIS_FF and 30 DP16KD. A grade 8 run (seed 1) of the present RTL estimated 139.18 MHz after placement, but it was stopped after 30 minutes of routing with 2,815 arcs still overused, so it has no routed figure. Grade 7 was not run.
 
+The tunnel bit and the drop as a zero mask were measured with `make -f rtl/core/flow.mk ooc-flow` (both grades, seed 1) on the RTL of commit 7b3c32a, and on a copy of the tree before them (c375216) with the same command:
+
+| Figure | Before | With the tunnel bit |
+|---|---|---|
+| LUT4 (Yosys) | 2,941 | 3,001 |
+| CCU2C (Yosys) | 62 | 62 |
+| TRELLIS_COMB (nextpnr) | 3,245 | 3,305 |
+| TRELLIS_FF | 2,816 | 2,805 |
+| TRELLIS_RAMW | 23 | 23 |
+| DP16KD | 30 | 30 |
+| Fmax, grade 8 seed 1 | 151.08 MHz | 160.54 MHz |
+| Fmax, grade 7 seed 1 | 132.70 MHz | 131.87 MHz |
+
+We did not break the 60 LUTs down. The logic that grew is the EtherType multiplexer in front of the front register and one more key bit in each hash tree and in each of the 14 comparators. The action loses a bit in more registers than the key gains one, which fits the 11 flip-flops fewer. On grade 7 the worst path moves from a block RAM output (5.05 ns clock to output) to the way compare, from the held key to a way match register in six LUT levels (1.71 ns logic, 5.88 ns routing). On grade 8 it is the same compare (1.29 ns logic, 4.93 ns routing). Each grade was routed once on one seed, so neither the 9.5 MHz gained on grade 8 nor the 0.8 MHz lost on grade 7 is a trend. Each route took about four minutes. Hold was not checked.
+
 ## Open points
 
 - `clear_half_the_sets` was missed on the first run, because the memories started at zero without `+verilator+rand+reset+2`. The option was then added to the runs. `read_slot_stash_way` did not apply after a change of alignment and its expression was corrected. `back_to_back` did not catch `no_pending_override` at first, because most of its commands left the entry as it was. It now changes the entry with every command. `compare_skips_ethertype_bit` was missed until `stash_neighbours` was added.
+- With the 73-bit key, `compare_skips_ethertype_bit` compares key bits 72:41 and 39:0, so that it still leaves out EtherType bit 0 alone and not the tunnel bit as well.
+- The tunnel frames of the unit test are parse results written by hand. The GRE walk of the parse engine and the frames of the top-level testbench were not run with the tunnel bit.
 - One collision mask now serves the reads of both tables, so `no_read_write_mask_b`, which removed the table b mask, left the list with its logic. `no_read_write_mask_a` follows the shared mask.
 - The answer of a lookup that runs ahead of a waiting command has three planted faults: `ahead_answers_table` (the lookup answers from the table alone), `ahead_ignores_refusal` (an insert that will be refused is taken as present) and `arrival_lookup_waits` (a lookup given in the cycle of `command_valid` is taken as running ahead). The first is also caught by `back_to_back`. In single runs of the planted copies at seed 1, `back_to_back` passed the second and failed the third, `interleave_bound` failed both, and `collide` passed both.
-- The bound of 64 cycles for a command holds only under the bound on frame ends (specification, Flow table), which `interleave` exceeds. In `interleave_bound` the slowest read slot took 56 cycles, and in `command_worst_wait` 62, against 63 in the derivation. That no traffic inside the bound waits longer rests on the argument above. A cycle model of the issue rule gave the same 56 and 62 for that pattern, and a short random search over other patterns found no longer wait, but no exhaustive search was made.
+- The bound of 64 cycles for a command holds only under the bound on frame ends (specification, Flow table), which `interleave` exceeds. In `interleave_bound` the slowest read slot took 52 cycles, and in `command_worst_wait` 62, against 63 in the derivation. That no traffic inside the bound waits longer rests on the argument above. A cycle model of the issue rule gave the same 56 and 62 for that pattern, and a short random search over other patterns found no longer wait, but no exhaustive search was made.
 - A lookup given in the cycle that its command is issued is not marked as running ahead. It reads after the command and takes the command's outcome as a pending lookup, which overrides the ahead answer, so removing that qualification would not change a result and has no planted fault.
 - The masking of a way read while it is written fails only in `read_during_write`, where the testbench chooses the undefined word. In every other scenario a random X never matches a key, so removing the mask passes them.
 - After the CRC moved into `rtl/lib/set_hash.sv`, the fault runner did not copy that file, so none of the 19 faults built, and `hash_b_wrong_bits` no longer applied to `flow_table.sv`. The runner now copies `set_hash.sv`, and that fault is planted there, with table b taking CRC bits 25:17 as before.
@@ -161,4 +184,5 @@ The postponed register and the last register of the flow result add 148 LUT4 and
 - The model and the RTL were written from the same reading of the specification. The placement counts of `collide`, the single-bit neighbours and the VID cases carry expected values of their own to guard against a shared misreading.
 - A refusal is not counted here. FT_RESULT bit 1 and the IRQ_STATUS toggle belong to the register decoder, from `command_refused`.
 - The fill figure is one fill. The refusal rate over many fills comes from the model program behind `make table-fill`.
+- The out-of-context synthesis does not keep the two copies of the compare key. Its Yosys script has no keep on the `_copy` registers, unlike the whole image's, so opt_merge joins them, and the worst paths above start at `stash_key_copy` and end at a way match register. The figures are therefore for one key register, not for the layout described under Pipeline.
 - The table has not yet been simulated inside the core or placed with the rest of the design.
