@@ -465,8 +465,10 @@ module core_registers
       if (access_name == REG_FT_KEY_L4)   ft_key_l4   <= access_data;
       if (access_name == REG_FT_KEY_TYPE) ft_key_type <= access_data[24:0];
       if (access_name == REG_FT_KEY_PORT) ft_key_port <= access_data[15:0];
+      // A write of the old drop bit is kept as a replacement mask of zero
       if (access_name == REG_FT_ACTION)
-        ft_action <= {access_data[1], access_data[27:16], access_data[2], access_data[5:4]};
+        ft_action <= {access_data[1] || access_data[0], access_data[0] ? 12'd0 : access_data[27:16],
+                      access_data[2], access_data[5:4]};
     end
   end
 

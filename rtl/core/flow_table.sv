@@ -216,8 +216,9 @@ module flow_table
   logic [SET_BITS-1:0]   entering_set_a;
   logic [WORD_BITS-1:0]  table_address;        // table a set, then table b set one cycle later
 
-  set_hash #(.KEY_BITS(KEY_BITS), .SET_BITS(SET_BITS)) u_front_hash (
-    .key    (front.key),
+  // The tunnel bit is compared but not hashed, as in the specification's hash rule.
+  set_hash #(.KEY_BITS(KEY_BITS - 1), .SET_BITS(SET_BITS)) u_front_hash (
+    .key    (front.key[KEY_BITS-2:0]),
     .hashes (front_hashes)
   );
 

@@ -449,6 +449,8 @@ module core_registers_tb;
         data = $urandom;
         write_register(rw_registers[index].address, data);
         rw_values[rw_registers[index].address] = data & rw_registers[index].mask;
+        if (rw_registers[index].address == 16'h300C && data[0])
+          rw_values[16'h300C] = (data & 32'h0000_0034) | 32'h0000_0002;   // the drop bit is kept as mask zero
       end
       check_rw();
       check_outputs();
@@ -584,14 +586,17 @@ module core_registers_tb;
     // every other key a tunnel key and FT_ACTION bit 0 written at random
     for (int index = 0; index < 8; index++) begin
       logic [15:0] action;
+      logic        drop_bit;
       flow_keys[index] = {1'(index % 2), 4'(index), 12'($urandom), 16'($urandom), 8'($urandom), 24'($urandom),
                           index == 6 ? 8'hEE : 8'(index)};
-      action = 16'($urandom);
+      action   = 16'($urandom);
+      drop_bit = 1'($urandom);
       write_register(16'h3000, flow_keys[index][31:0]);
       write_register(16'h3004, {7'd0, flow_keys[index][72], flow_keys[index][55:32]});
       write_register(16'h3008, {16'd0, flow_keys[index][71:56]});
       write_register(16'h300C, {1'b0, 3'd0, action[14:3], 10'd0, action[1:0], 1'b0, action[2], action[15],
-                                1'($urandom)});
+                                drop_bit});
+      if (drop_bit) action = {1'b1, 12'd0, action[2:0]};
       flow_command(3'd2, '0);
       if (last_flow_key !== flow_keys[index] || last_flow_data !== action || last_flow_operation !== 3'd2)
         fail($sformatf("FT insert carried key %h action %h, expected %h %h", last_flow_key, last_flow_data,

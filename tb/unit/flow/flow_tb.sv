@@ -58,7 +58,7 @@ module flow_tb;
   entry_t model_stash [STASH];
   int     model_count = 0;
 
-  // Bit-serial CRC-32 as the specification states it, key shifted in from its top bit
+  // Bit-serial CRC-32 as the specification states it, key bits 71:0 shifted in from bit 71
   function automatic logic [31:0] crc32(input logic [72:0] key, input int bits);
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
@@ -73,13 +73,13 @@ module flow_tb;
 
   function automatic int set_a_of(input logic [72:0] key);
     logic [31:0] crc;
-    crc = crc32(key, 73);
+    crc = crc32(key, 72);
     return int'(crc[8:0]);
   endfunction
 
   function automatic int set_b_of(input logic [72:0] key);
     logic [31:0] crc;
-    crc = crc32(key, 73);
+    crc = crc32(key, 72);
     return int'(crc[24:16]);
   endfunction
 
