@@ -475,11 +475,11 @@ module parse_engine
   logic [WINDOW_WORDS-1:0] header_select_next, header_select;
 
   always_comb begin
+    // A walk entered at slot 8 of a last cell ends past that cell, so only the
+    // low entry can end on a word of this cell.
     header_select_next = '0;
     if (walking && in_low && !limit_hit && low_outcome.kind == KIND_END) begin
       header_select_next = slot_word_select(low_outcome.slot, info_exit);
-    end else if (walking && !in_low && in_eight && !limit_hit && eight_outcome.kind == KIND_END) begin
-      header_select_next = slot_word_select(eight_outcome.slot, info_exit);
     end else if (entry.mode == MODE_ENDED) begin
       header_select_next = slot_word_select(entry.slot, info_exit);
     end
