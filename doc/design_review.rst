@@ -495,3 +495,111 @@ copies in front of the port arbiter and the egress scheduler (rows (w) and (x)).
        cell and a credit), ``window`` and ``mix`` (strict priority at each frame
        boundary) and the CI list. The chain queue's order with a push overtaking a
        read in flight is not tested.
+
+Tunnel header
+-------------
+
+The plan for GRE recognition after release 1.0 was checked the same way before its RTL was
+written (rows T1 to T5). Rows T6 to T10 come from a reading of the specification text of the
+tunnel, with the parse engine's RTL, before its tests were complete. "Passed" in these rows
+means passed on the tree of commit 878be1f unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Walking the headers inside the tunnel needs walk outcomes at a second slot phase,
+       a second node set and a second header count. The registers of a second phase
+       alone come to about twice the flip-flops that a tenth of the parse engine allows.
+     - serious
+     - The inner headers are not walked, and the specification states it as a limit.
+       The budget was measured at the release 1.0 commit before any change.
+     - The parse engine out of context before and after (run records "Parse engine and
+       flow table alone at the release 1.0 commit" and "Parse engine with GRE"):
+       +8.7 % LUT4, +1.2 % flip-flops, no DP16KD, and 104 MHz met on both grades and
+       three seeds on e04cc5b.
+   * - T2
+     - Untagged IPv4, IHL 5, protocol 47 with GRE 00 00 08 00 at byte 34 would have its
+       first four GRE bytes reported as ports. A later IPv6 fragment with next header 47
+       would have its payload read as GRE.
+     - serious
+     - GRE is entered only where an L4 header would be taken, and for protocol 47 the L4
+       fields carry the key. A later fragment is flagged as before.
+     - Both frames as directed cases of the parse engine unit test and as
+       ``gre_ipv4_protocol_type_only`` and ``gre_behind_later_ipv6_fragment`` in the
+       model's parse cases, passed.
+   * - T3
+     - An extension header at byte 110 with next header 47 is an outer header in one
+       frame and would be an inner one in another. A table by slot and phase cannot
+       tell them apart.
+     - serious
+     - Withdrawn with the inner walk (T1). Only the outer walk reaches GRE.
+     - ``gre_after_destination_options_at_110`` and ``gre_bytes_after_unlisted_header``
+       in the model's parse cases and the same pair in the parse engine unit test,
+       passed.
+   * - T4
+     - ``extension_count`` and the flags could describe either the outer or the inner
+       headers, so the model and the RTL could each choose.
+     - serious
+     - With no inner walk they describe the outer headers only, and the GRE header's
+       bytes follow the corner rules of the other L4 headers.
+     - The model's corner cases for the key at bytes 189 and 193, at the frame's end and
+       one byte short of it, and in the FCS, passed, and the same positions in the
+       parse engine unit test.
+   * - T5
+     - Two tunnel frames of one port and VID, one carrying IPv4 and one IPv6 to the same
+       ports, give the same key, so a drop entry for one hits both.
+     - serious
+     - The key carries the GRE protocol type in its EtherType field, the GRE key in its
+       L4 fields and a tunnel bit, made room for by encoding a drop as a replacement
+       mask of zero.
+     - The flow unit test ``tunnel`` (keys that differ only in the tunnel bit or in the
+       protocol type, in sets and in the stash) passed, with its three planted faults
+       caught on commit c6f5adc. The top-level scenario ``flow_tunnel`` is listed
+       under Known issues until it has run on this tree.
+   * - T6
+     - The register bus kept ``result_key`` at 72 bits and ``result_data`` at 17, so a
+       read slot of a tunnel entry would lose its tunnel bit and a delete issued from
+       the read-back registers would miss.
+     - moderate
+     - Both widened to the new key and narrowed to the new action, in the specification
+       and the RTL.
+     - The register decoder unit test reads a tunnel key back by slot, passed.
+   * - T7
+     - A microcontroller written for release 1.0 sets FT_ACTION bit 0 to drop. With the
+       bit gone the insert would succeed with no action, and the frames would be
+       forwarded.
+     - moderate
+     - A write of bit 0 is stored as a replacement mask of zero. The interface document
+       says so, and that such entries now count in DROP_FLOW.
+     - The register decoder unit test writes bit 0 at random and checks the stored
+       action, passed.
+   * - T8
+     - A release 1.0 entry for protocol 47 with zero L4 fields no longer hits a
+       recognised GRE frame, and one entry can no longer cover every GRE frame of a
+       port.
+     - moderate
+     - None in the design. The specification and the interface document state it, and
+       such entries are written per protocol type and key.
+     - Stated only. No test covers the old entries.
+   * - T9
+     - The forwarding rule "a replacement mask of zero" could be read without
+       ``set_mask``, so an entry that only replaces the priority would drop.
+     - minor
+     - The rule names ``set_mask`` with a zero mask.
+     - The forwarding unit test, including a miss that carries ``set_mask`` with a zero
+       mask, passed on commit c6f5adc.
+   * - T10
+     - An IPv4 L4 offset of 62 starts window word 17 of cell 0, which holds only two
+       frame bytes, and a key two words on has no word to wait in.
+     - minor
+     - The word is taken by the cell whose words 0 to 16 hold all four bytes, so offset
+       62 is taken in cell 1.
+     - ``gre_header_across_byte_64_ipv4_ihl_12`` in the model's parse cases and the IPv4
+       positions of the parse engine unit test, passed.
