@@ -2,7 +2,7 @@
 
 GRE recognition may take the parse engine at most a tenth above its own build at the release
 1.0 commit (run record "Parse engine and flow table alone at the release 1.0 commit"), in
-each of nextpnr's LUT4 count, flip-flops and DP16KD. The engine with GRE at commit e04cc5b
+each of nextpnr's LUT4 count, flip-flops and DP16KD. The engine with GRE at commit 878be1f
 is within all three and meets 104 MHz on both grades and three seeds. Both were built with
 `make ooc-parse-seeds SPEED=8` and `SPEED=7` (Yosys `synth_ecp5 -nowidelut`, nextpnr
 `--out-of-context --placer static --freq 104`).
@@ -20,17 +20,17 @@ leaves. The GRE state of the field word takes 13 bits, and it fits the six DP16K
 bank because `ip_protocol` holds the high byte of the GRE protocol type while the protocol is
 known to be 47.
 
-| | Release 1.0 (22792b2) | GRE (e04cc5b) | Change | Budget |
+| | Release 1.0 (22792b2) | GRE (878be1f) | Change | Budget |
 |---|---|---|---|---|
-| nextpnr LUT4 (TRELLIS_COMB) | 6,691 | 7,275 | +584 (+8.7 %) | 7,360 |
+| nextpnr LUT4 (TRELLIS_COMB) | 6,691 | 7,259 | +568 (+8.5 %) | 7,360 |
 | Flip-flops | 5,857 | 5,925 | +68 (+1.2 %) | 6,442 |
 | DP16KD | 9 | 9 | 0 | 9 |
-| Yosys LUT4 | 5,017 | 5,141 | +124 | |
+| Yosys LUT4 | 5,017 | 5,125 | +108 | |
 | CCU2C | 289 | 328 | +39 | |
 | TRELLIS_DPR16X4 | 131 | 192 | +61 | |
 
 Most of the LUT4 increase is LUT RAM: each TRELLIS_DPR16X4 counts as six in nextpnr's figure,
-so the 61 added ones make 366 of the 584.
+so the 61 added ones make 366 of the 568. The budget leaves 101 LUT4.
 
 ## Timing
 
@@ -41,6 +41,7 @@ so the 61 added ones make 366 of the 584.
 | selects registered in stage 13 (5cf0702) | 120.82 / 120.08 / 117.01 MHz | 108.25 / 101.87 / 107.02 MHz |
 | limits in one subtraction (1645749) | 119.95 / 118.25 / 124.18 MHz | 107.94 / 100.78 / 110.46 MHz |
 | extension targets in stage 6 (e04cc5b) | 120.44 / 126.26 / 124.84 MHz | 109.39 / 105.37 / 110.51 MHz |
+| no header select for the slot-8 entry (878be1f) | 127.34 / 127.18 / 126.79 MHz | 105.32 / 110.64 / 107.49 MHz |
 
 The first GRE build decoded the word select in stage 14 from `merge_exit`, and its worst path
 ran from there through the select and the multiplexer into the stage 15 result, because the
@@ -59,9 +60,14 @@ Two paths of the release 1.0 engine then became the worst on grade 7:
 The frame length is now formed in stage 12 and each L4 limit in one subtraction in stage 13.
 The slot that an extension header points to (slot + 1 + its length) is added up in stage 6,
 where the slot words have slack, so the decode adds only the cell's base. The worst path of
-e04cc5b on grade 7 (seed 2, 9.49 ns) runs from the registered header select through the word
-multiplexer into the result register. Grade 8 is 3 to 9 % below release 1.0, and grade 7 is
-within the spread of the release 1.0 seeds.
+e04cc5b on grade 7 (seed 2, 9.49 ns) ran from the registered header select through the word
+multiplexer into the result register.
+
+The header select of 878be1f drops the branch for a walk entered at slot 8 of a last cell,
+whose final header always lies past that cell. A drawn planted fault in that branch could not
+be caught, which is how it was found. Grade 8 is now within 2 % of release 1.0. Its worst path
+on grade 7 (seed 1, 9.49 ns) runs from the carry bank's DP16KD read data (4.85 ns clock to
+output) through the stage 6 target adder into `slot_targets_7`, so the margin there is 1.3 %.
 
 ## Not run
 
