@@ -522,8 +522,8 @@ means passed on the tree of commit 878be1f unless the row names another run.
        The budget was measured at the release 1.0 commit before any change.
      - The parse engine out of context before and after (run records "Parse engine and
        flow table alone at the release 1.0 commit" and "Parse engine with GRE"):
-       +8.7 % LUT4, +1.2 % flip-flops, no DP16KD, and 104 MHz met on both grades and
-       three seeds on e04cc5b.
+       +8.5 % LUT4, +1.2 % flip-flops, no DP16KD, and 104 MHz met on both grades and
+       three seeds on 878be1f.
    * - T2
      - Untagged IPv4, IHL 5, protocol 47 with GRE 00 00 08 00 at byte 34 would have its
        first four GRE bytes reported as ports. A later IPv6 fragment with next header 47
