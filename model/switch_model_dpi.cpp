@@ -51,6 +51,15 @@ int model_clock_ppm(int port) { return checker().clock_ppm(port); }
 
 int model_reference_ppm() { return checker().reference_ppm(); }
 
+int model_record_width(int record) {
+  switch (record) {
+    case 0: return record_width(parse_layout, PR_FIELDS);
+    case 1: return record_width(decision_layout, FD_FIELDS);
+    case 2: return record_width(event_layout, FE_FIELDS);
+    default: return 0;
+  }
+}
+
 void model_parse_result(const svBitVecVal* result) {
   checker().parse_result(unpack<PR_FIELDS>(parse_layout, result));
 }

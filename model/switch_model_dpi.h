@@ -99,6 +99,7 @@ int model_clock_mhz(int port);   // 125, or 25 for a port that runs at 25 MHz fr
 int model_reference_ppm();       // ref_clk offset in ppm x 10, followed by core_clk and tx_clk
 
 // OBSERVATIONS
+int model_record_width(int record);                  // parse result 0, decision 1, frame event 2
 void model_parse_result(const svBitVecVal* result);  // parse_result_t as given by the parse engine
 void model_decision(const svBitVecVal* decision);   // forward_decision_t
 // frame_event_t with buffer_manager's shared_free_count, port_cell_count of the

@@ -19,10 +19,12 @@ package tb_pkg;
   import "DPI-C" function int  model_clock_mhz(input int port);
   import "DPI-C" function int  model_reference_ppm();
 
-  import "DPI-C" function void model_parse_result(input bit [221:0] result);
-  import "DPI-C" function void model_decision(input bit [33:0] decision);
-  import "DPI-C" function void model_frame_event(input bit [62:0] frame_event, input int shared_free,
-                                                 input int port_cells, input int free_cells);
+  import "DPI-C" function int  model_record_width(input int record);
+  import "DPI-C" function void model_parse_result(input bit [$bits(switch_pkg::parse_result_t)-1:0] result);
+  import "DPI-C" function void model_decision(input bit [$bits(switch_pkg::forward_decision_t)-1:0] decision);
+  import "DPI-C" function void model_frame_event(input bit [$bits(switch_pkg::frame_event_t)-1:0] frame_event,
+                                                 input int shared_free, input int port_cells,
+                                                 input int free_cells);
   import "DPI-C" function void model_tx_byte(input int port, input int value);
   import "DPI-C" function void model_tx_end(input int port, input int tx_error);
   import "DPI-C" function void model_buffer_idle(input int free_cells, input int free_frames,

@@ -1534,6 +1534,11 @@ module tb_switch;
     if ($value$plusargs("pair_offset=%d", pair_offset)) model_pair_offset(pair_offset);
     if (model_begin(scenario, seed) != 0)
       tb_error(ERROR_SETUP, $sformatf("the model does not know scenario %s", scenario));
+    if (model_record_width(0) != $bits(parse_result_t) || model_record_width(1) != $bits(forward_decision_t)
+        || model_record_width(2) != $bits(frame_event_t))
+      tb_error(ERROR_SETUP, $sformatf("records of %0d, %0d and %0d bits in the RTL, %0d, %0d and %0d in the model",
+                                      $bits(parse_result_t), $bits(forward_decision_t), $bits(frame_event_t),
+                                      model_record_width(0), model_record_width(1), model_record_width(2)));
     for (int index = 0; index < model_action_count(); index++) begin
       /* verilator lint_off UNUSEDSIGNAL */
       longint time_ns;
