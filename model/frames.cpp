@@ -53,8 +53,14 @@ class Bytes {
   std::vector<uint8_t> data;
 };
 
-int transport_size(uint8_t protocol) {
-  switch (protocol) {
+int gre_size(const GreHeader& gre) {
+  int words = 1 + (gre.checksum || gre.routing) + gre.key_present + gre.sequence + gre.routing;
+  return 4 * words + int(gre.payload.size());
+}
+
+int transport_size(const FrameShape& shape) {
+  switch (shape.protocol) {
+    case 47: return gre_size(shape.gre);
     case 6: return 20;
     case 17: return 8;
     case 132: return 12;
@@ -90,6 +96,19 @@ void put_transport(Bytes& b, const FrameShape& shape, Prng& prng) {
       b.put8(0);
       b.random(prng, 6);
       break;
+    case 47: {
+      const GreHeader& gre = shape.gre;
+      b.put8(unsigned(gre.checksum) << 7 | unsigned(gre.routing) << 6 | unsigned(gre.key_present) << 5 |
+             unsigned(gre.sequence) << 4);
+      b.put8(unsigned(gre.version) & 7);
+      b.put16(gre.protocol);
+      if (gre.checksum || gre.routing) b.put32(0);
+      if (gre.key_present) b.put32(gre.key);
+      if (gre.sequence) b.random(prng, 4);
+      if (gre.routing) b.put32(0);
+      for (uint8_t byte : gre.payload) b.put8(byte);
+      break;
+    }
     default:
       break;
   }
@@ -98,14 +117,23 @@ void put_transport(Bytes& b, const FrameShape& shape, Prng& prng) {
 }  // namespace
 
 int header_end(const FrameShape& shape) {
+  int transport = gre_offset(shape);
+  return shape.ethertype == 0x0800 || shape.ethertype == 0x86DD ? transport + transport_size(shape) : transport;
+}
+
+int gre_offset(const FrameShape& shape) {
   int end = 14 + 4 * int(shape.tags.size());
   if (shape.ethertype == 0x0800) {
-    end += 4 * shape.ihl + transport_size(shape.protocol);
+    end += 4 * shape.ihl;
   } else if (shape.ethertype == 0x86DD) {
-    end += 40 + transport_size(shape.protocol);
+    end += 40;
     for (const auto& extension : shape.extensions) end += extension.length;
   }
   return end;
+}
+
+int gre_key_offset(const FrameShape& shape) {
+  return gre_offset(shape) + (shape.gre.checksum || shape.gre.routing ? 8 : 4);
 }
 
 std::vector<uint8_t> build_frame(const FrameShape& shape, Prng& prng) {
@@ -186,6 +214,17 @@ std::vector<uint8_t> build_frame(const FrameShape& shape, Prng& prng) {
   // PAYLOAD AND FCS
   if (b.data.size() > data_end) b.data.resize(data_end);
   b.random(prng, int(data_end - b.data.size()));
+
+  // GRE checksum over the header and everything after it
+  size_t gre = size_t(gre_offset(shape));
+  bool ip = shape.ethertype == 0x0800 || shape.ethertype == 0x86DD;
+  if (ip && shape.protocol == 47 && shape.gre.checksum && gre + 6 <= b.data.size()) {
+    uint32_t sum = 0;
+    for (size_t i = gre; i < b.data.size(); i += 2)
+      sum += unsigned(b.data[i]) << 8 | (i + 1 < b.data.size() ? b.data[i + 1] : 0);
+    while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+    b.set16(gre + 4, ~sum & 0xFFFF);
+  }
   uint32_t check = fcs(b.data.data(), b.data.size());
   for (int k = 0; k < 4; k++) b.put8((check >> (8 * k)) & 0xFF);
   return b.data;

@@ -332,6 +332,19 @@ struct Extension {
   int length;  // bytes, a multiple of 8
 };
 
+// Written after the IP header when the protocol is 47. R is the routing bit of
+// the older GRE, which adds the offset word and an empty routing list.
+struct GreHeader {
+  bool checksum = false;
+  bool routing = false;
+  bool key_present = false;
+  bool sequence = false;
+  int version = 0;
+  uint16_t protocol = 0x0800;
+  uint32_t key = 0;
+  std::vector<uint8_t> payload;  // inner bytes after the header
+};
+
 struct FrameShape {
   uint64_t destination = 0xFFFFFFFFFFFFull;
   uint64_t source = 0;
@@ -345,11 +358,14 @@ struct FrameShape {
   int ipv6_fragment = 0;              // offset in a fragment header
   uint16_t source_port = 0;
   uint16_t destination_port = 0;
+  GreHeader gre;
   int length = 64;                    // bytes including FCS
 };
 
 std::vector<uint8_t> build_frame(const FrameShape& shape, Prng& prng);
 int header_end(const FrameShape& shape);
+int gre_offset(const FrameShape& shape);  // frame byte of the GRE header
+int gre_key_offset(const FrameShape& shape);
 
 // SCENARIOS
 // What may happen to a frame besides the normal path
