@@ -172,6 +172,162 @@ FrameShape mixed_ipv6(Prng& prng, uint64_t destination, uint64_t source, int len
   return shape;
 }
 
+// TUNNELS
+// Inner bytes of the tunnel, which the parse engine never walks. They start
+// with a header of the protocol type so that a walk into them would show.
+std::vector<uint8_t> tunnel_payload(Prng& prng, uint16_t protocol) {
+  std::vector<uint8_t> bytes;
+  auto put = [&](std::initializer_list<unsigned> list) {
+    for (unsigned value : list) bytes.push_back(uint8_t(value));
+  };
+  auto random = [&](int count) {
+    for (int i = 0; i < count; i++) bytes.push_back(uint8_t(prng.below(256)));
+  };
+  switch (protocol) {
+    case 0x0800:
+      put({0x45, 0x00, 0x00, 0x24, 0x00, 0x00, 0x40, 0x00, 0x40, 0x11, 0x00, 0x00, 0x0A});
+      random(7);
+      put({0x0A});
+      random(7);
+      break;
+    case 0x86DD:
+      put({0x60, 0x00, 0x00, 0x00, 0x00, 0x10, 0x2C, 0x40, 0x20, 0x01, 0x0D, 0xB8});
+      random(28);
+      put({0x11, 0x00, 0x00, 0x00});
+      random(4);
+      break;
+    case 0x6558:
+      random(12);
+      put({0x08, 0x00, 0x45, 0x00});
+      break;
+    default:
+      random(3);
+      put({0x01});
+      break;
+  }
+  return bytes;
+}
+
+FrameShape tunnel(FrameShape shape, uint16_t protocol, Prng& prng) {
+  shape.protocol = 47;
+  shape.gre.protocol = protocol;
+  shape.gre.payload = tunnel_payload(prng, protocol);
+  return shape;
+}
+
+FrameShape keyed_tunnel(FrameShape shape, uint16_t protocol, uint32_t key, Prng& prng) {
+  shape = tunnel(shape, protocol, prng);
+  shape.gre.key_present = true;
+  shape.gre.key = key;
+  return shape;
+}
+
+void random_gre_flags(Prng& prng, GreHeader& gre) {
+  unsigned flags = prng.below(8);
+  gre.checksum = flags & 1;
+  gre.key_present = (flags >> 1) & 1;
+  gre.sequence = (flags >> 2) & 1;
+  gre.key = uint32_t(prng.next());
+}
+
+std::vector<Tag> random_tags(Prng& prng) {
+  switch (prng.below(3)) {
+    case 0: return {};
+    case 1: return {inner_tag(prng.range(0, 7), 1)};
+    default: return {outer_tag(prng.range(0, 7), 1), inner_tag(0, prng.range(1, 4094))};
+  }
+}
+
+constexpr int GRE_KINDS = 13;
+
+// One GRE frame of the worst-case mix. Kinds 0 to 5 put the key at byte 62 or
+// 66 of a cell, so that it is taken from the port's next cell, and stay
+// within two cells. Kind 6 does the same between cells 1 and 2, and kind 11
+// ends the frame inside such a key, where no next cell comes.
+FrameShape mixed_gre(Prng& prng, uint64_t destination, uint64_t source, int kind) {
+  static const uint16_t protocols[] = {0x0800, 0x86DD, 0x6558, 0x8847};
+  uint16_t protocol = protocols[prng.below(4)];
+  uint32_t key = uint32_t(prng.next());
+  bool ipv6_outer = prng.chance(1, 2);
+  FrameShape outer = ipv6_outer ? ipv6(destination, source, 65, {}) : udp4(destination, source, 65);
+  FrameShape shape;
+
+  switch (kind) {
+    case 0:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.ihl = 11;
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 1:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.tags = {inner_tag(prng.range(0, 7), 1)};
+      shape.ihl = 9;
+      shape.gre.checksum = true;
+      break;
+    case 2:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.tags = {outer_tag(prng.range(0, 7), 1), inner_tag(0, prng.range(1, 4094))};
+      shape.ihl = 10;
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 3:
+      shape = keyed_tunnel(ipv6(destination, source, 65, {}), protocol, key, prng);
+      shape.gre.checksum = true;
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 4:
+      shape = keyed_tunnel(ipv6(destination, source, 65, {}), protocol, key, prng);
+      shape.tags = {inner_tag(prng.range(0, 7), 1)};
+      break;
+    case 5:
+      shape = keyed_tunnel(ipv6(destination, source, 65, {}), protocol, key, prng);
+      shape.tags = {outer_tag(prng.range(0, 7), 1), inner_tag(0, prng.range(1, 4094))};
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 6:
+      shape = keyed_tunnel(ipv6(destination, source, 65, {{0, 8}, {43, 56}}), protocol, key, prng);
+      shape.gre.checksum = true;
+      break;
+    case 7:
+      shape = tunnel(udp4(destination, source, 65), protocol, prng);
+      shape.tags = random_tags(prng);
+      shape.ihl = prng.range(5, 15);
+      random_gre_flags(prng, shape.gre);
+      break;
+    case 8:
+      shape = tunnel(ipv6(destination, source, 65, {}), protocol, prng);
+      shape.tags = random_tags(prng);
+      if (prng.chance(4, 5)) shape.extensions = random_extensions(prng, 64);
+      random_gre_flags(prng, shape.gre);
+      break;
+    case 9:
+    case 10:
+      shape = keyed_tunnel(outer, protocol, key, prng);
+      shape.tags = random_tags(prng);
+      if (kind == 9) shape.gre.version = 1;
+      else shape.gre.routing = true;
+      break;
+    case 11:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.ihl = 11;
+      break;
+    default:
+      shape = tunnel(outer, protocol, prng);
+      shape.tags = random_tags(prng);
+      random_gre_flags(prng, shape.gre);
+      break;
+  }
+
+  // LENGTH
+  // The key ends four bytes after its start, and the FCS takes four more.
+  int key_end = gre_key_offset(shape) + 4;
+  if (kind <= 5) shape.length = prng.range(key_end + 4, 128);
+  else if (kind == 11) shape.length = prng.range(key_end - 2, key_end + 3);
+  else if (kind == 12) shape.length = 65;
+  else shape.length = prng.chance(1, 4) ? 65 : std::max(65, header_end(shape) + 4 + prng.range(0, 64));
+  return shape;
+}
+
 int random_length(Prng& prng) {
   switch (prng.below(4)) {
     case 0: return prng.range(64, 130);
@@ -287,7 +443,8 @@ void same_port_back_to_back(Plan& plan) {
 }
 
 // With flow_source set, one IPv4 frame in eight carries UDP source port flow_source or the one
-// after it, so that it hits a flow entry.
+// after it, so that it hits a flow entry. Every fourth frame is GRE, its kind stepping through
+// mixed_gre from a different one on each port.
 void worst_case_mix(Plan& plan, int frames, long start_time = 0, int flow_source = -1) {
   Prng& prng = plan.prng();
   long start = plan.announce(ALL_PORTS, start_time);
@@ -301,10 +458,12 @@ void worst_case_mix(Plan& plan, int frames, long start_time = 0, int flow_source
         uint16_t source_port = uint16_t(prng.below(65536));
         if (flow_source >= 0 && k % 8 == 0) source_port = uint16_t(flow_source + (k / 8) % 2);
         shape.source_port = source_port;
-      } else {
+      } else if (k % 4 == 1) {
         shape = mixed_ipv6(prng, to, from, 65);
         int end = header_end(shape) + 4;
         shape.length = prng.chance(1, 4) ? 65 : std::max(65, end + prng.range(0, 64));
+      } else {
+        shape = mixed_gre(prng, to, from, (k / 4 + port) % GRE_KINDS);
       }
       plan.send(port, shape, k == 0 ? start : -1);
     }
