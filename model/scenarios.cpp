@@ -956,6 +956,217 @@ void flow_refused(Plan& plan, Scenario&) {
   plan.send(0, udp4(station_mac(1, 1), station_mac(0, 1), 64), time + 14000);
 }
 
+// TUNNEL FLOW ENTRIES
+// A tunnel key holds the GRE protocol type in place of the EtherType, protocol 47 and the GRE
+// key in the L4 fields. GRE that is not recognised keeps the outer EtherType and no L4 fields.
+FlowKey gre_flow_key(int port, int vid, uint16_t protocol, uint32_t key) {
+  return flow_key(port, vid, protocol, 47, int(key >> 16), int(key & 0xFFFF), true);
+}
+
+FlowKey plain_gre_flow_key(int port, int vid, uint16_t ethertype) { return flow_key(port, vid, ethertype, 47, 0, 0); }
+
+// Tunnel entries that differ only in the GRE protocol type, only in the key or only in the
+// tunnel bit, drops with a zero mask, and GRE of version 1, with R, behind a later fragment or
+// cut short, which must miss every tunnel entry. The keys and each frame's outcome are written
+// here from the flow key rules, not taken from the model's parser, and the drop and transmit
+// counters are read against those outcomes as well as against the model.
+void flow_tunnel(Plan& plan, Scenario&) {
+  Prng& prng = plan.prng();
+  const int ipv4_port = 2;  // untagged, VID 1
+  const int ipv6_port = 4;  // outer VID 20
+  const int station_port = 9;
+  const int vid = 20;
+  const uint32_t key = 0x1E5A0C3D;
+  const int dropped = -1;
+  const uint64_t to = station_mac(station_port, 1);
+
+  // STATIONS
+  // Port 9 is known on both VIDs, so a frame that misses every entry goes to port 9 alone.
+  const unsigned announced = (1u << ipv4_port) | (1u << ipv6_port) | (1u << station_port);
+  long start = plan.announce(int(announced), 0);
+  FrameShape tagged = udp4(BROADCAST, to, 64);
+  tagged.tags = {outer_tag(0, vid), inner_tag(0, 1)};
+  plan.send(station_port, tagged, start);
+  start += 2000;
+
+  std::array<uint64_t, NUM_PORTS> transmitted{};
+  for (int port = 0; port < NUM_PORTS; port++) {
+    for (int sender = 0; sender < NUM_PORTS; sender++)
+      if (((announced >> sender) & 1) && sender != port) transmitted[size_t(port)]++;
+    if (port != station_port) transmitted[size_t(port)]++;
+  }
+
+  // ENTRIES
+  struct Entry {
+    FlowKey key;
+    uint32_t action;
+  };
+  const Entry ipv4_drop = {gre_flow_key(ipv4_port, 1, 0x0800, 0), FLOW_DROP};
+  const Entry entries[] = {
+      {gre_flow_key(ipv4_port, 1, 0x0800, key), flow_mask(1u << 5)},
+      {gre_flow_key(ipv4_port, 1, 0x86DD, key), flow_mask(1u << 6) | flow_priority(3)},
+      {gre_flow_key(ipv4_port, 1, 0x0800, key ^ 0x00010000), flow_mask(1u << 7)},
+      ipv4_drop,
+      {plain_gre_flow_key(ipv4_port, 1, 0x0800), flow_mask(1u << 8)},
+      {gre_flow_key(ipv4_port, 1, 0x6558, key), 1},  // bit 0 alone, no action
+      {flow_key(ipv4_port, 1, 0x0800, 17, int(key >> 16), int(key & 0xFFFF)), FLOW_DROP},
+      {gre_flow_key(ipv6_port, vid, 0x86DD, key), FLOW_DROP},
+      {gre_flow_key(ipv6_port, vid, 0x0800, key), flow_mask(1u << 10)},
+      {plain_gre_flow_key(ipv6_port, vid, 0x86DD), FLOW_DROP},
+  };
+  const int spacing = 2400;
+  long time = start;
+  for (const Entry& entry : entries) {
+    plan.flow_insert(time, entry.key, entry.action, spacing);
+    time += 5 * spacing;
+  }
+
+  // FRAMES AND THEIR OUTCOMES
+  std::array<uint64_t, NUM_PORTS> flow_drops{};
+  auto send = [&](int port, const FrameShape& shape, int outcome, long at) {
+    plan.send(port, shape, at, 100);
+    if (outcome == dropped) flow_drops[size_t(port)]++;
+    else transmitted[size_t(outcome)]++;
+  };
+  auto over_ipv4 = [&](int length, int ihl = 5) {
+    FrameShape shape = udp4(to, station_mac(ipv4_port, 1), length);
+    shape.ihl = ihl;
+    return shape;
+  };
+  auto over_ipv6 = [&](int length, std::vector<Extension> extensions) {
+    FrameShape shape = ipv6(to, station_mac(ipv6_port, 1), length, std::move(extensions));
+    shape.tags = {outer_tag(1, vid), inner_tag(0, 7)};
+    return shape;
+  };
+
+  // IPv4 outer header on VID 1
+  std::vector<std::pair<FrameShape, int>> ipv4_frames;
+  auto ipv4 = [&](const FrameShape& shape, int outcome) { ipv4_frames.push_back({shape, outcome}); };
+  FrameShape shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  ipv4(shape, 5);
+  shape = keyed_tunnel(over_ipv4(140, 7), 0x0800, key, prng);
+  shape.gre.checksum = true;
+  shape.gre.sequence = true;
+  ipv4(shape, 5);
+  shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  shape.tags = {inner_tag(3, 0)};
+  ipv4(shape, 5);
+  shape = keyed_tunnel(over_ipv4(96, 10), 0x0800, key, prng);
+  shape.tags = {inner_tag(0, 1)};
+  ipv4(shape, 5);  // key at bytes 62 to 65
+  ipv4(keyed_tunnel(over_ipv4(100, 12), 0x0800, key, prng), 5);  // key at bytes 66 to 69
+  ipv4(keyed_tunnel(over_ipv4(128), 0x86DD, key, prng), 6);
+  ipv4(keyed_tunnel(over_ipv4(128), 0x0800, key ^ 0x00010000, prng), 7);
+  ipv4(keyed_tunnel(over_ipv4(128), 0x0800, key ^ 0x00000001, prng), station_port);
+  ipv4(tunnel(over_ipv4(128), 0x0800, prng), dropped);
+  const FrameShape keyless = ipv4_frames.back().first;
+  shape = tunnel(over_ipv4(128), 0x0800, prng);
+  shape.gre.checksum = true;
+  shape.gre.sequence = true;
+  ipv4(shape, dropped);
+  ipv4(tunnel(over_ipv4(128), 0x86DD, prng), station_port);
+  shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  shape.gre.version = 1;
+  ipv4(shape, 8);
+  const FrameShape version_one = shape;
+  shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  shape.gre.routing = true;
+  ipv4(shape, 8);
+  shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  shape.ipv4_fragment = 100;
+  ipv4(shape, 8);
+  ipv4(keyed_tunnel(over_ipv4(66, 11), 0x0800, key, prng), 8);  // ends inside the key
+  ipv4(keyed_tunnel(over_ipv4(128), 0x6558, key, prng), station_port);
+  shape = over_ipv4(128);
+  shape.source_port = uint16_t(key >> 16);
+  shape.destination_port = uint16_t(key & 0xFFFF);
+  ipv4(shape, dropped);
+  shape.protocol = 6;
+  ipv4(shape, station_port);
+
+  // IPv6 outer header with two tags
+  std::vector<std::pair<FrameShape, int>> ipv6_frames;
+  auto ipv6_frame = [&](const FrameShape& frame, int outcome) { ipv6_frames.push_back({frame, outcome}); };
+  ipv6_frame(keyed_tunnel(over_ipv6(200, {{0, 8}, {60, 16}}), 0x86DD, key, prng), dropped);
+  shape = keyed_tunnel(over_ipv6(220, {{0, 8}, {43, 24}, {44, 8}, {60, 8}}), 0x86DD, key, prng);
+  shape.gre.checksum = true;
+  shape.gre.sequence = true;
+  ipv6_frame(shape, dropped);
+  ipv6_frame(keyed_tunnel(over_ipv6(100, {}), 0x86DD, key, prng), dropped);  // key at bytes 66 to 69
+  shape = keyed_tunnel(over_ipv6(200, {{0, 8}, {43, 48}}), 0x86DD, key, prng);
+  shape.gre.checksum = true;
+  ipv6_frame(shape, dropped);  // key at bytes 126 to 129
+  ipv6_frame(keyed_tunnel(over_ipv6(160, {{60, 8}}), 0x0800, key, prng), 10);
+  ipv6_frame(keyed_tunnel(over_ipv6(256, {{0, 8}, {43, 112}}), 0x0800, key, prng), 10);  // key at 186 to 189
+  shape = keyed_tunnel(over_ipv6(256, {{0, 8}, {43, 112}}), 0x0800, key, prng);
+  shape.gre.checksum = true;
+  ipv6_frame(shape, dropped);  // key at 190 to 193, past the window
+  shape = keyed_tunnel(over_ipv6(160, {{0, 8}}), 0x86DD, key, prng);
+  shape.gre.version = 1;
+  ipv6_frame(shape, dropped);
+  shape = keyed_tunnel(over_ipv6(160, {{0, 8}}), 0x86DD, key, prng);
+  shape.gre.routing = true;
+  ipv6_frame(shape, dropped);
+  shape = keyed_tunnel(over_ipv6(160, {{44, 8}}), 0x86DD, key, prng);
+  shape.ipv6_fragment = 100;
+  ipv6_frame(shape, dropped);
+  ipv6_frame(keyed_tunnel(over_ipv6(160, {{0, 8}}), 0x86DD, key ^ 0x00008000, prng), station_port);
+  ipv6_frame(tunnel(over_ipv6(160, {{0, 8}}), 0x86DD, prng), station_port);
+  ipv6_frame(over_ipv6(160, {{0, 8}}), station_port);
+
+  time += 2000;
+  for (const auto& [frame, outcome] : ipv4_frames) send(ipv4_port, frame, outcome, time);
+  for (const auto& [frame, outcome] : ipv6_frames) send(ipv6_port, frame, outcome, time);
+
+  // COMMANDS
+  // The entry written with bit 0 alone reads back with no action, and the key registers keep
+  // the tunnel bit.
+  time = std::max(plan.time(ipv4_port), plan.time(ipv6_port)) + 2000;
+  auto write_key = [&](const FlowKey& flow) {
+    auto words = flow_key_words(flow);
+    plan.write(time, REG_FT_KEY_L4, words[0]);
+    plan.write(time + spacing, REG_FT_KEY_TYPE, words[1]);
+    plan.write(time + 2 * spacing, REG_FT_KEY_PORT, words[2]);
+    time += 3 * spacing;
+  };
+  auto command = [&](uint32_t operation) {
+    plan.write(time, REG_FT_COMMAND, operation);
+    plan.read(time + spacing, REG_FT_RESULT);
+    time += 2 * spacing;
+  };
+  write_key(entries[5].key);
+  command(1);
+  plan.expect(time, REG_FT_ACTION, 0x80000000u);
+  time += spacing;
+
+  write_key(entries[0].key);
+  plan.expect(time, REG_FT_KEY_TYPE, 1u << 24 | 0x0800u << 8 | 47);
+  time += spacing;
+  command(1);
+  plan.expect(time, REG_FT_ACTION, 0x80000000u | entries[0].action);
+  time += spacing;
+  write_key(flow_key(ipv4_port, 1, 0x0800, 47, int(key >> 16), int(key & 0xFFFF)));
+  command(1);
+
+  // The tunnel drop goes, and its plain twin in the same sets stays
+  write_key(ipv4_drop.key);
+  command(3);
+  command(1);
+  send(ipv4_port, keyless, station_port, time + 4 * spacing);
+  send(ipv4_port, version_one, 8, -1);
+  plan.read(-1, REG_FLOW_COUNT);
+
+  // COUNTERS
+  for (int port : {ipv4_port, ipv6_port}) {
+    plan.read(-1, REG_COUNTERS + 256 * port + 8 * DROP_FLOW);
+    plan.read(-1, REG_COUNTERS + 256 * port + 8 * DROP_FLOW + 4);
+  }
+  for (int port = 0; port < NUM_PORTS; port++) {
+    plan.expect(-1, REG_COUNTERS + 256 * port + 8 * DROP_FLOW, uint32_t(flow_drops[size_t(port)]));
+    plan.expect(-1, REG_COUNTERS + 256 * port + 8 * TX_FRAMES, uint32_t(transmitted[size_t(port)]));
+  }
+}
+
 // PULLED CABLE
 // Port 3 sends a long frame whose clock is stopped on an event inside the
 // core, gets its clock back 60 us after the frame's start and sends again
@@ -1569,6 +1780,7 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"flow_one_bit", {flow_one_bit, 0}},
       {"flow_actions", {flow_actions, 0}},
       {"flow_refused", {flow_refused, 0}},
+      {"flow_tunnel", {flow_tunnel, 0}},
       {"address_commands", {address_commands, 0}},
       {"core_access_timeout", {core_access_timeout, 0}},
       {"core_reset_spi_release", {core_reset_spi_release, 0}},

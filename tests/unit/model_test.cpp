@@ -417,6 +417,7 @@ class Loopback {
   long drop_start_after_ = -1;
   size_t next_action_ = 0;
   std::array<std::array<uint64_t, PORT_COUNTERS>, NUM_PORTS> counters_{};
+  int expect_misses_ = 0;
 };
 
 void Loopback::read_stimulus() {
@@ -508,7 +509,7 @@ int Loopback::run(const std::string& scenario, int seed) {
   if (mutation_ == "idle_counts") free_cells--;
   if (mutation_ != "no_idle") model_buffer_idle(free_cells, visible_.free_frames, visible_.shared_free);
   finish_registers();
-  return model_end();
+  return model_end() + expect_misses_;
 }
 
 bool Loopback::timed_action_left() const {
@@ -598,9 +599,9 @@ void Loopback::apply_actions() {
     } else if (kind == ACTION_SPI_WRITE && address >= REG_FT_KEY_L4 && address <= REG_FT_ACTION) {
       flow_registers_[size_t((address - REG_FT_KEY_L4) / 4)] = value;
     } else if (kind == ACTION_SPI_WRITE && address == REG_FT_COMMAND) {
-      uint32_t l4 = flow_registers_[0], type = flow_registers_[1], port_vid = flow_registers_[2];
-      FlowKey key = flow_key(int(port_vid >> 12) & 0xF, int(port_vid & 0xFFF), int(type >> 8) & 0xFFFF,
-                             int(type & 0xFF), int(l4 >> 16), int(l4 & 0xFFFF));
+      uint32_t type = flow_registers_[1];
+      if (mutation_ == "tunnel_bit_dropped") type &= ~(1u << 24);
+      FlowKey key = flow_key_from_words({flow_registers_[0], type, flow_registers_[2]});
       if ((value & 7) == 2) flows_.insert(key, flow_registers_[3]);
       if ((value & 7) == 3) flows_.erase(key);
     } else if (kind == ACTION_SPI_WRITE && address == REG_SWITCH_CONFIG) {
@@ -905,13 +906,24 @@ void Loopback::free_cell(int port) {
 }
 
 // FINAL READS
-// Each read at quiescence is answered from the loopback's own counts.
+// Each read at quiescence is answered from the loopback's own counts, and a
+// counter that the scenario expects at a fixed value is compared with them.
 void Loopback::finish_registers() {
   int total = model_action_count();
   for (int index = int(next_action_); index < total; index++) {
     long long time_ns = 0;
     int kind = 0, port = 0, address = 0, data = 0;
     model_action(index, &time_ns, &kind, &port, &address, &data);
+    if (kind == ACTION_SPI_READ_EXPECT && address >= REG_COUNTERS && address < REG_SWITCH_COUNTERS) {
+      int offset = address - REG_COUNTERS;
+      uint64_t counter = counters_[size_t(offset / 256)][size_t((offset % 256) / 8)];
+      if (mutation_ == "expected_counter_off") counter++;
+      uint32_t value = uint32_t(address % 8 == 0 ? counter : counter >> 32);
+      if (value != uint32_t(data)) {
+        printf("loopback: read of 0x%04x gave 0x%08x, the scenario expects 0x%08x\n", address, value, uint32_t(data));
+        expect_misses_++;
+      }
+    }
     if (kind == ACTION_SPI_READ_MODEL) {
       uint32_t value = 0;
       if (address >= REG_COUNTERS && address < REG_SWITCH_COUNTERS) {
