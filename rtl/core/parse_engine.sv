@@ -219,6 +219,13 @@ module parse_engine
 
   cell_data_t                 cell_data_7;
   logic [NUM_SLOTS-1:0][31:0] slot_words_7;
+  logic [NUM_SLOTS-1:0][8:0]  slot_targets, slot_targets_7;
+
+  // The slot that an extension header points to is added up a stage early, to
+  // keep one carry chain out of the walk table's decode.
+  for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : slot_target
+    assign slot_targets[slot] = 9'(slot + 1) + {1'b0, slot_words[slot][23:16]};
+  end
   logic [6:0]                 limit_7;
   logic                       final_walk_7;
 
@@ -227,6 +234,7 @@ module parse_engine
     cell_data_7.ipv4_capture <= ipv4_capture;
     cell_data_7.ipv4_index   <= ipv4_index;
     slot_words_7             <= slot_words;
+    slot_targets_7           <= slot_targets;
     limit_7                  <= limit;
     final_walk_7             <= final_walk;
   end
@@ -255,16 +263,17 @@ module parse_engine
   outcome_table_t outcomes;
 
   parse_walk_table walk_table (
-    .clk        (clk),
-    .reset      (reset),
-    .cell_valid (announced[7]),
-    .slot_words (slot_words_7),
-    .phase_two  (info_pipe[7].phase_two),
-    .index      (info_pipe[7].index[1:0]),
-    .last_cell  (info_pipe[7].last_cell),
-    .limit      (limit_7),
-    .final_walk (final_walk_7),
-    .outcomes   (outcomes)
+    .clk          (clk),
+    .reset        (reset),
+    .cell_valid   (announced[7]),
+    .slot_words   (slot_words_7),
+    .slot_targets (slot_targets_7),
+    .phase_two    (info_pipe[7].phase_two),
+    .index        (info_pipe[7].index[1:0]),
+    .last_cell    (info_pipe[7].last_cell),
+    .limit        (limit_7),
+    .final_walk   (final_walk_7),
+    .outcomes     (outcomes)
   );
 
   // Wide cell data waits in LUT RAM until the field merge.
@@ -282,7 +291,7 @@ module parse_engine
   // the GRE key is taken. The next cell reaches stage 13 two cycles later at the
   // earliest.
   logic [WINDOW_STORE_BITS-1:0]  window_stored;
-  logic [WINDOW_WORDS-1:0][31:0] merge_words;
+  logic [WINDOW_WORDS*32-1:0]    merge_words;   // flat for an indexed part-select
 
   parse_delay_line #(.WIDTH(WINDOW_STORE_BITS), .DELAY(MERGE_STAGE - 6)) window_delay (
     .clk         (clk),
@@ -507,7 +516,7 @@ module parse_engine
   always_comb begin
     selected_word = '0;
     for (int word = 0; word < WINDOW_WORDS; word++) begin
-      if (word_select[word]) selected_word |= merge_words[word];
+      if (word_select[word]) selected_word |= merge_words[32 * word +: 32];
     end
   end
 
@@ -516,8 +525,9 @@ module parse_engine
   logic           capture;
   logic [7:0]     type_byte;
 
-  assign capture   = |header_select;
-  assign type_byte = merge_words[{merge_type_slot, !info_merge.phase_two}][31:24];
+  assign capture = |header_select;
+
+  assign type_byte = merge_words[32 * {merge_type_slot, !info_merge.phase_two} + 24 +: 8];
 
   always_comb begin
     merged = field_entry;
@@ -552,16 +562,21 @@ module parse_engine
 
   // L4 LIMITS
   // A needed L4 byte at or past the frame end is malformed, past the window it
-  // is outside, and the frame end wins when it comes first. The arithmetic is
-  // spread over the exit, merge and result stages.
+  // is outside, and the frame end wins when it comes first. The length is formed
+  // in stage 12 and each limit in stage 13 from it alone, with the offset of the
+  // last needed byte folded into the constant.
   logic [LENGTH_BITS-1:0] exit_length;
-  logic signed [12:0]     exit_frame_end, exit_limit;
 
-  always_comb begin
-    exit_length    = {info_exit.cells_before[4:0], 6'd0} + LENGTH_BITS'(info_exit.bytes);
-    exit_frame_end = $signed({2'b00, exit_length}) - 13'sd4;
-    exit_limit     = exit_frame_end <= 13'sd192 ? exit_frame_end : 13'sd192;
+  always_ff @(posedge clk) begin
+    exit_length <= {info_loop.cells_before[4:0], 6'd0} + LENGTH_BITS'(info_loop.bytes);
   end
+
+  function automatic logic signed [12:0] needed_limit(input logic [LENGTH_BITS-1:0] length,
+                                                      input int needed);
+    logic signed [12:0] frame_limit;
+    frame_limit = $signed({2'b00, length}) - 13'(4 + needed);
+    return length <= LENGTH_BITS'(196) ? frame_limit : 13'(192 - needed);
+  endfunction
 
   logic [LENGTH_BITS-1:0] merge_length;
   logic                   merge_short;
@@ -569,11 +584,11 @@ module parse_engine
 
   always_ff @(posedge clk) begin
     merge_length       <= exit_length;
-    merge_short        <= exit_frame_end <= 13'sd192;
-    merge_limit_single <= exit_limit;
-    merge_limit_pair   <= exit_limit - 13'sd3;
-    merge_limit_eight  <= exit_limit - 13'sd7;
-    merge_limit_twelve <= exit_limit - 13'sd11;
+    merge_short        <= exit_length <= LENGTH_BITS'(196);
+    merge_limit_single <= needed_limit(exit_length, 0);
+    merge_limit_pair   <= needed_limit(exit_length, 3);
+    merge_limit_eight  <= needed_limit(exit_length, 7);
+    merge_limit_twelve <= needed_limit(exit_length, 11);
   end
 
   field_context_t          final_fields;
