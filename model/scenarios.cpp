@@ -240,10 +240,11 @@ std::vector<Tag> random_tags(Prng& prng) {
 
 constexpr int GRE_KINDS = 13;
 
-// One GRE frame of the worst-case mix. Kinds 0 to 5 put the key at byte 62 or
-// 66 of a cell, so that it is taken from the port's next cell, and stay
-// within two cells. Kind 6 does the same between cells 1 and 2, and kind 11
-// ends the frame inside such a key, where no next cell comes.
+// One GRE frame of the worst-case mix. Kinds 0 to 4 put the key at byte 62 or
+// 66 of cell 0, so that it is taken from the port's next cell, and kind 5
+// puts the header itself across the cell boundary. They stay within two
+// cells. Kind 6 puts the key across cells 1 and 2, and kind 11 ends the frame
+// inside a key at byte 62, where no next cell comes.
 FrameShape mixed_gre(Prng& prng, uint64_t destination, uint64_t source, int kind) {
   static const uint16_t protocols[] = {0x0800, 0x86DD, 0x6558, 0x8847};
   uint16_t protocol = protocols[prng.below(4)];
@@ -267,7 +268,8 @@ FrameShape mixed_gre(Prng& prng, uint64_t destination, uint64_t source, int kind
     case 2:
       shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
       shape.tags = {outer_tag(prng.range(0, 7), 1), inner_tag(0, prng.range(1, 4094))};
-      shape.ihl = 10;
+      shape.ihl = 9;
+      shape.gre.checksum = true;
       shape.gre.sequence = prng.chance(1, 2);
       break;
     case 3:
@@ -276,8 +278,10 @@ FrameShape mixed_gre(Prng& prng, uint64_t destination, uint64_t source, int kind
       shape.gre.sequence = prng.chance(1, 2);
       break;
     case 4:
-      shape = keyed_tunnel(ipv6(destination, source, 65, {}), protocol, key, prng);
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
       shape.tags = {inner_tag(prng.range(0, 7), 1)};
+      shape.ihl = 10;
+      shape.gre.sequence = prng.chance(1, 2);
       break;
     case 5:
       shape = keyed_tunnel(ipv6(destination, source, 65, {}), protocol, key, prng);
@@ -1008,7 +1012,7 @@ void flow_tunnel(Plan& plan, Scenario&) {
       {gre_flow_key(ipv4_port, 1, 0x0800, key ^ 0x00010000), flow_mask(1u << 7)},
       ipv4_drop,
       {plain_gre_flow_key(ipv4_port, 1, 0x0800), flow_mask(1u << 8)},
-      {gre_flow_key(ipv4_port, 1, 0x6558, key), 1},  // bit 0 alone, no action
+      {gre_flow_key(ipv4_port, 1, 0x6558, key), 1},  // the drop bit of earlier images
       {flow_key(ipv4_port, 1, 0x0800, 17, int(key >> 16), int(key & 0xFFFF)), FLOW_DROP},
       {gre_flow_key(ipv6_port, vid, 0x86DD, key), FLOW_DROP},
       {gre_flow_key(ipv6_port, vid, 0x0800, key), flow_mask(1u << 10)},
@@ -1054,7 +1058,10 @@ void flow_tunnel(Plan& plan, Scenario&) {
   shape = keyed_tunnel(over_ipv4(96, 10), 0x0800, key, prng);
   shape.tags = {inner_tag(0, 1)};
   ipv4(shape, 5);  // key at bytes 62 to 65
-  ipv4(keyed_tunnel(over_ipv4(100, 12), 0x0800, key, prng), 5);  // key at bytes 66 to 69
+  shape = keyed_tunnel(over_ipv4(100, 11), 0x0800, key, prng);
+  shape.gre.checksum = true;
+  ipv4(shape, 5);  // key at bytes 66 to 69
+  ipv4(keyed_tunnel(over_ipv4(100, 12), 0x0800, key, prng), 5);  // header at bytes 62 to 65
   ipv4(keyed_tunnel(over_ipv4(128), 0x86DD, key, prng), 6);
   ipv4(keyed_tunnel(over_ipv4(128), 0x0800, key ^ 0x00010000, prng), 7);
   ipv4(keyed_tunnel(over_ipv4(128), 0x0800, key ^ 0x00000001, prng), station_port);
@@ -1076,7 +1083,7 @@ void flow_tunnel(Plan& plan, Scenario&) {
   shape.ipv4_fragment = 100;
   ipv4(shape, 8);
   ipv4(keyed_tunnel(over_ipv4(66, 11), 0x0800, key, prng), 8);  // ends inside the key
-  ipv4(keyed_tunnel(over_ipv4(128), 0x6558, key, prng), station_port);
+  ipv4(keyed_tunnel(over_ipv4(128), 0x6558, key, prng), dropped);
   shape = over_ipv4(128);
   shape.source_port = uint16_t(key >> 16);
   shape.destination_port = uint16_t(key & 0xFFFF);
@@ -1092,7 +1099,7 @@ void flow_tunnel(Plan& plan, Scenario&) {
   shape.gre.checksum = true;
   shape.gre.sequence = true;
   ipv6_frame(shape, dropped);
-  ipv6_frame(keyed_tunnel(over_ipv6(100, {}), 0x86DD, key, prng), dropped);  // key at bytes 66 to 69
+  ipv6_frame(keyed_tunnel(over_ipv6(100, {}), 0x86DD, key, prng), dropped);  // header at bytes 62 to 65
   shape = keyed_tunnel(over_ipv6(200, {{0, 8}, {43, 48}}), 0x86DD, key, prng);
   shape.gre.checksum = true;
   ipv6_frame(shape, dropped);  // key at bytes 126 to 129
@@ -1119,8 +1126,8 @@ void flow_tunnel(Plan& plan, Scenario&) {
   for (const auto& [frame, outcome] : ipv6_frames) send(ipv6_port, frame, outcome, time);
 
   // COMMANDS
-  // The entry written with bit 0 alone reads back with no action, and the key registers keep
-  // the tunnel bit.
+  // The entry written with bit 0 reads back as a drop with a zero mask, and the key registers
+  // keep the tunnel bit.
   time = std::max(plan.time(ipv4_port), plan.time(ipv6_port)) + 2000;
   auto write_key = [&](const FlowKey& flow) {
     auto words = flow_key_words(flow);
@@ -1136,7 +1143,7 @@ void flow_tunnel(Plan& plan, Scenario&) {
   };
   write_key(entries[5].key);
   command(1);
-  plan.expect(time, REG_FT_ACTION, 0x80000000u);
+  plan.expect(time, REG_FT_ACTION, 0x80000000u | FLOW_DROP);
   time += spacing;
 
   write_key(entries[0].key);

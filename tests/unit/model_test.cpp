@@ -602,7 +602,7 @@ void Loopback::apply_actions() {
       uint32_t type = flow_registers_[1];
       if (mutation_ == "tunnel_bit_dropped") type &= ~(1u << 24);
       FlowKey key = flow_key_from_words({flow_registers_[0], type, flow_registers_[2]});
-      if ((value & 7) == 2) flows_.insert(key, flow_registers_[3]);
+      if ((value & 7) == 2) flows_.insert(key, flow_action_written(flow_registers_[3]));
       if ((value & 7) == 3) flows_.erase(key);
     } else if (kind == ACTION_SPI_WRITE && address == REG_SWITCH_CONFIG) {
       shift_ = int(value & 7) > 3 ? int(value & 7) - 8 : int(value & 7);
