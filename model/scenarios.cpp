@@ -1018,11 +1018,17 @@ void flow_tunnel(Plan& plan, Scenario&) {
       {gre_flow_key(ipv6_port, vid, 0x0800, key), flow_mask(1u << 10)},
       {plain_gre_flow_key(ipv6_port, vid, 0x86DD), FLOW_DROP},
   };
+  // Each insert is answered with the slot that the set rule gives. The tunnel bit is not
+  // hashed, so the plain twin of the keyless tunnel entry lands in the same two sets.
   const int spacing = 2400;
   long time = start;
+  FlowTable placement;
   for (const Entry& entry : entries) {
     plan.flow_insert(time, entry.key, entry.action, spacing);
-    time += 5 * spacing;
+    FlowCommandResult result = placement.insert(entry.key, entry.action);
+    plan.expect(time + 5 * spacing, REG_FT_RESULT, uint32_t(result.slot) << 16 | uint32_t(result.refused) << 1 |
+                                                        uint32_t(result.hit));
+    time += 6 * spacing;
   }
 
   // FRAMES AND THEIR OUTCOMES
