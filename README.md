@@ -386,3 +386,18 @@ Each item stays here until it is closed, with the reason it is open.
    MAC was left as it is, so such a frame, which the partner drops on its FCS, counts as sent.
    The list passed 91 of 91 at seeds 1, 2 and 3 on the tree of 703a0cd. Seeds 4 and 5 run in the
    release (`make tb-ci-seeds`).
+25. **flow_tunnel fails on two points where the flow table differs from the specification.**
+   The scenario (CI list) expects what the specification's "Flow table" section and the FT_ACTION
+   row give, and the RTL differs in two ways. A write of FT_ACTION bit 0 is dropped by
+   core_registers instead of being stored as bit 1 with a zero mask, so an entry written with
+   bit 0 does not drop its frames and reads back as 0x80000000. The flow table hashes all 73 key
+   bits from bit 72, while the specification hashes bits 71:0 and leaves the tunnel bit out, so
+   the FT_RESULT slot of every insert differs from the set rule, and a tunnel key does not share
+   its sets with its plain twin. No other scenario compares the slot, because the model checks
+   FT_RESULT bits 1:0 only and bring_up does the same. Every other expectation of the scenario is met: tunnel frames
+   hit only the entries of their own protocol type and key, and version 1, R, a later fragment
+   and a GRE frame cut short inside its key miss the tunnel entries. In a throw-away copy with
+   both points changed to follow the specification the scenario passed, and it then caught
+   the tunnel bit left out of the frame's key, the outer EtherType taken in place of
+   `tunnel_type`, and a compare that skips the tunnel bit. The last of these is caught only
+   with the hash of the specification, because it shows only where the twins share their sets.
