@@ -172,6 +172,166 @@ FrameShape mixed_ipv6(Prng& prng, uint64_t destination, uint64_t source, int len
   return shape;
 }
 
+// TUNNELS
+// Inner bytes of the tunnel, which the parse engine never walks. They start
+// with a header of the protocol type so that a walk into them would show.
+std::vector<uint8_t> tunnel_payload(Prng& prng, uint16_t protocol) {
+  std::vector<uint8_t> bytes;
+  auto put = [&](std::initializer_list<unsigned> list) {
+    for (unsigned value : list) bytes.push_back(uint8_t(value));
+  };
+  auto random = [&](int count) {
+    for (int i = 0; i < count; i++) bytes.push_back(uint8_t(prng.below(256)));
+  };
+  switch (protocol) {
+    case 0x0800:
+      put({0x45, 0x00, 0x00, 0x24, 0x00, 0x00, 0x40, 0x00, 0x40, 0x11, 0x00, 0x00, 0x0A});
+      random(7);
+      put({0x0A});
+      random(7);
+      break;
+    case 0x86DD:
+      put({0x60, 0x00, 0x00, 0x00, 0x00, 0x10, 0x2C, 0x40, 0x20, 0x01, 0x0D, 0xB8});
+      random(28);
+      put({0x11, 0x00, 0x00, 0x00});
+      random(4);
+      break;
+    case 0x6558:
+      random(12);
+      put({0x08, 0x00, 0x45, 0x00});
+      break;
+    default:
+      random(3);
+      put({0x01});
+      break;
+  }
+  return bytes;
+}
+
+FrameShape tunnel(FrameShape shape, uint16_t protocol, Prng& prng) {
+  shape.protocol = 47;
+  shape.gre.protocol = protocol;
+  shape.gre.payload = tunnel_payload(prng, protocol);
+  return shape;
+}
+
+FrameShape keyed_tunnel(FrameShape shape, uint16_t protocol, uint32_t key, Prng& prng) {
+  shape = tunnel(shape, protocol, prng);
+  shape.gre.key_present = true;
+  shape.gre.key = key;
+  return shape;
+}
+
+void random_gre_flags(Prng& prng, GreHeader& gre) {
+  unsigned flags = prng.below(8);
+  gre.checksum = flags & 1;
+  gre.key_present = (flags >> 1) & 1;
+  gre.sequence = (flags >> 2) & 1;
+  gre.key = uint32_t(prng.next());
+}
+
+std::vector<Tag> random_tags(Prng& prng) {
+  switch (prng.below(3)) {
+    case 0: return {};
+    case 1: return {inner_tag(prng.range(0, 7), 1)};
+    default: return {outer_tag(prng.range(0, 7), 1), inner_tag(0, prng.range(1, 4094))};
+  }
+}
+
+constexpr int GRE_KINDS = 13;
+
+// One GRE frame of the worst-case mix. Kinds 0 to 4 put the key at byte 62 or
+// 66 of cell 0, so that it is taken from the port's next cell, and kind 5
+// puts the header itself across the cell boundary. They stay within two
+// cells. Kind 6 puts the key across cells 1 and 2, and kind 11 ends the frame
+// inside a key at byte 62, where no next cell comes.
+FrameShape mixed_gre(Prng& prng, uint64_t destination, uint64_t source, int kind) {
+  static const uint16_t protocols[] = {0x0800, 0x86DD, 0x6558, 0x8847};
+  uint16_t protocol = protocols[prng.below(4)];
+  uint32_t key = uint32_t(prng.next());
+  bool ipv6_outer = prng.chance(1, 2);
+  FrameShape outer = ipv6_outer ? ipv6(destination, source, 65, {}) : udp4(destination, source, 65);
+  FrameShape shape;
+
+  switch (kind) {
+    case 0:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.ihl = 11;
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 1:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.tags = {inner_tag(prng.range(0, 7), 1)};
+      shape.ihl = 9;
+      shape.gre.checksum = true;
+      break;
+    case 2:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.tags = {outer_tag(prng.range(0, 7), 1), inner_tag(0, prng.range(1, 4094))};
+      shape.ihl = 9;
+      shape.gre.checksum = true;
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 3:
+      shape = keyed_tunnel(ipv6(destination, source, 65, {}), protocol, key, prng);
+      shape.gre.checksum = true;
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 4:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.tags = {inner_tag(prng.range(0, 7), 1)};
+      shape.ihl = 10;
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 5:
+      shape = keyed_tunnel(ipv6(destination, source, 65, {}), protocol, key, prng);
+      shape.tags = {outer_tag(prng.range(0, 7), 1), inner_tag(0, prng.range(1, 4094))};
+      shape.gre.sequence = prng.chance(1, 2);
+      break;
+    case 6:
+      shape = keyed_tunnel(ipv6(destination, source, 65, {{0, 8}, {43, 56}}), protocol, key, prng);
+      shape.gre.checksum = true;
+      break;
+    case 7:
+      shape = tunnel(udp4(destination, source, 65), protocol, prng);
+      shape.tags = random_tags(prng);
+      shape.ihl = prng.range(5, 15);
+      random_gre_flags(prng, shape.gre);
+      break;
+    case 8:
+      shape = tunnel(ipv6(destination, source, 65, {}), protocol, prng);
+      shape.tags = random_tags(prng);
+      if (prng.chance(4, 5)) shape.extensions = random_extensions(prng, 64);
+      random_gre_flags(prng, shape.gre);
+      break;
+    case 9:
+    case 10:
+      shape = keyed_tunnel(outer, protocol, key, prng);
+      shape.tags = random_tags(prng);
+      if (kind == 9) shape.gre.version = 1;
+      else shape.gre.routing = true;
+      break;
+    case 11:
+      shape = keyed_tunnel(udp4(destination, source, 65), protocol, key, prng);
+      shape.ihl = 11;
+      break;
+    default:
+      shape = tunnel(outer, protocol, prng);
+      shape.tags = random_tags(prng);
+      random_gre_flags(prng, shape.gre);
+      break;
+  }
+
+  // LENGTH
+  // The key ends four bytes after its start, and the FCS takes four more.
+  int key_end = gre_key_offset(shape) + 4;
+  if (kind <= 5) shape.length = prng.range(key_end + 4, 128);
+  else if (kind == 11) shape.length = prng.range(key_end - 2, key_end + 3);
+  else if (kind == 12) shape.length = 65;
+  else shape.length = prng.chance(1, 4) ? 65 : std::max(65, header_end(shape) + 4 + prng.range(0, 64));
+  return shape;
+}
+
 int random_length(Prng& prng) {
   switch (prng.below(4)) {
     case 0: return prng.range(64, 130);
@@ -287,7 +447,8 @@ void same_port_back_to_back(Plan& plan) {
 }
 
 // With flow_source set, one IPv4 frame in eight carries UDP source port flow_source or the one
-// after it, so that it hits a flow entry.
+// after it, so that it hits a flow entry. Every fourth frame is GRE, its kind stepping through
+// mixed_gre from a different one on each port.
 void worst_case_mix(Plan& plan, int frames, long start_time = 0, int flow_source = -1) {
   Prng& prng = plan.prng();
   long start = plan.announce(ALL_PORTS, start_time);
@@ -301,10 +462,12 @@ void worst_case_mix(Plan& plan, int frames, long start_time = 0, int flow_source
         uint16_t source_port = uint16_t(prng.below(65536));
         if (flow_source >= 0 && k % 8 == 0) source_port = uint16_t(flow_source + (k / 8) % 2);
         shape.source_port = source_port;
-      } else {
+      } else if (k % 4 == 1) {
         shape = mixed_ipv6(prng, to, from, 65);
         int end = header_end(shape) + 4;
         shape.length = prng.chance(1, 4) ? 65 : std::max(65, end + prng.range(0, 64));
+      } else {
+        shape = mixed_gre(prng, to, from, (k / 4 + port) % GRE_KINDS);
       }
       plan.send(port, shape, k == 0 ? start : -1);
     }
@@ -597,13 +760,13 @@ FlowKey key_of_frame(const GeneratedFrame& frame, int port, const PortConfig& co
 
 FlowKey random_key(Prng& prng) {
   FlowKey key;
-  key.high = prng.next() & 0xFF;
+  key.high = prng.next() & 0x1FF;
   key.low = prng.next();
   return key;
 }
 
-constexpr uint32_t FLOW_DROP = 1;
-uint32_t flow_mask(unsigned mask) { return 2 | (mask & 0xFFF) << 16; }
+constexpr uint32_t flow_mask(unsigned mask) { return 2 | (mask & 0xFFF) << 16; }
+constexpr uint32_t FLOW_DROP = flow_mask(0);
 uint32_t flow_priority(int priority) { return 4 | uint32_t(priority & 3) << 4; }
 
 // 4,096 random keys with no refusal, then traffic that hits a sample of them
@@ -737,11 +900,10 @@ void flow_actions(Plan& plan, Scenario& scenario) {
 
   // Delete the drop entry and send its frame again
   time = plan.time(1) + 2000;
-  FlowKey dropped = key_for(1, 100);
-  uint32_t vid = uint32_t((dropped.high & 0xF) << 8 | (dropped.low >> 56));
-  plan.write(time, REG_FT_KEY_L4, uint32_t(dropped.low & 0xFFFFFFFF));
-  plan.write(time + 3000, REG_FT_KEY_TYPE, uint32_t((dropped.low >> 32) & 0xFFFFFF));
-  plan.write(time + 6000, REG_FT_KEY_PORT, 1u << 12 | vid);
+  auto dropped = flow_key_words(key_for(1, 100));
+  plan.write(time, REG_FT_KEY_L4, dropped[0]);
+  plan.write(time + 3000, REG_FT_KEY_TYPE, dropped[1]);
+  plan.write(time + 6000, REG_FT_KEY_PORT, dropped[2]);
   plan.write(time + 9000, REG_FT_COMMAND, 3);
   plan.send(1, shape_for(1, 100), time + 14000, 200);
   plan.read(-1, REG_FLOW_COUNT);
@@ -796,6 +958,226 @@ void flow_refused(Plan& plan, Scenario&) {
   // The table still forwards after the refusal
   plan.announce(0x3, time + 9000);
   plan.send(0, udp4(station_mac(1, 1), station_mac(0, 1), 64), time + 14000);
+}
+
+// TUNNEL FLOW ENTRIES
+// A tunnel key holds the GRE protocol type in place of the EtherType, protocol 47 and the GRE
+// key in the L4 fields. GRE that is not recognised keeps the outer EtherType and no L4 fields.
+FlowKey gre_flow_key(int port, int vid, uint16_t protocol, uint32_t key) {
+  return flow_key(port, vid, protocol, 47, int(key >> 16), int(key & 0xFFFF), true);
+}
+
+FlowKey plain_gre_flow_key(int port, int vid, uint16_t ethertype) { return flow_key(port, vid, ethertype, 47, 0, 0); }
+
+// Tunnel entries that differ only in the GRE protocol type, only in the key or only in the
+// tunnel bit, drops with a zero mask, and GRE of version 1, with R, behind a later fragment or
+// cut short, which must miss every tunnel entry. The keys and each frame's outcome are written
+// here from the flow key rules, not taken from the model's parser, and the drop and transmit
+// counters are read against those outcomes as well as against the model.
+void flow_tunnel(Plan& plan, Scenario&) {
+  Prng& prng = plan.prng();
+  const int ipv4_port = 2;  // untagged, VID 1
+  const int ipv6_port = 4;  // outer VID 20
+  const int station_port = 9;
+  const int vid = 20;
+  const uint32_t key = 0x1E5A0C3D;
+  const int dropped = -1;
+  const uint64_t to = station_mac(station_port, 1);
+
+  // STATIONS
+  // Port 9 is known on both VIDs, so a frame that misses every entry goes to port 9 alone.
+  const unsigned announced = (1u << ipv4_port) | (1u << ipv6_port) | (1u << station_port);
+  long start = plan.announce(int(announced), 0);
+  FrameShape tagged = udp4(BROADCAST, to, 64);
+  tagged.tags = {outer_tag(0, vid), inner_tag(0, 1)};
+  plan.send(station_port, tagged, start);
+  start += 2000;
+
+  std::array<uint64_t, NUM_PORTS> transmitted{};
+  for (int port = 0; port < NUM_PORTS; port++) {
+    for (int sender = 0; sender < NUM_PORTS; sender++)
+      if (((announced >> sender) & 1) && sender != port) transmitted[size_t(port)]++;
+    if (port != station_port) transmitted[size_t(port)]++;
+  }
+
+  // ENTRIES
+  struct Entry {
+    FlowKey key;
+    uint32_t action;
+  };
+  const Entry ipv4_drop = {gre_flow_key(ipv4_port, 1, 0x0800, 0), FLOW_DROP};
+  const Entry entries[] = {
+      {gre_flow_key(ipv4_port, 1, 0x0800, key), flow_mask(1u << 5)},
+      {gre_flow_key(ipv4_port, 1, 0x86DD, key), flow_mask(1u << 6) | flow_priority(3)},
+      {gre_flow_key(ipv4_port, 1, 0x0800, key ^ 0x00010000), flow_mask(1u << 7)},
+      ipv4_drop,
+      {plain_gre_flow_key(ipv4_port, 1, 0x0800), flow_mask(1u << 8)},
+      {gre_flow_key(ipv4_port, 1, 0x6558, key), 1},  // the drop bit of earlier images
+      {flow_key(ipv4_port, 1, 0x0800, 17, int(key >> 16), int(key & 0xFFFF)), FLOW_DROP},
+      {gre_flow_key(ipv6_port, vid, 0x86DD, key), FLOW_DROP},
+      {gre_flow_key(ipv6_port, vid, 0x0800, key), flow_mask(1u << 10)},
+      {plain_gre_flow_key(ipv6_port, vid, 0x86DD), FLOW_DROP},
+  };
+  // Each insert is answered with the slot that the set rule gives. The tunnel bit is not
+  // hashed, so the plain twin of the keyless tunnel entry lands in the same two sets.
+  const int spacing = 2400;
+  long time = start;
+  FlowTable placement;
+  for (const Entry& entry : entries) {
+    plan.flow_insert(time, entry.key, entry.action, spacing);
+    FlowCommandResult result = placement.insert(entry.key, entry.action);
+    plan.expect(time + 5 * spacing, REG_FT_RESULT, uint32_t(result.slot) << 16 | uint32_t(result.refused) << 1 |
+                                                        uint32_t(result.hit));
+    time += 6 * spacing;
+  }
+
+  // FRAMES AND THEIR OUTCOMES
+  std::array<uint64_t, NUM_PORTS> flow_drops{};
+  auto send = [&](int port, const FrameShape& shape, int outcome, long at) {
+    plan.send(port, shape, at, 100);
+    if (outcome == dropped) flow_drops[size_t(port)]++;
+    else transmitted[size_t(outcome)]++;
+  };
+  auto over_ipv4 = [&](int length, int ihl = 5) {
+    FrameShape shape = udp4(to, station_mac(ipv4_port, 1), length);
+    shape.ihl = ihl;
+    return shape;
+  };
+  auto over_ipv6 = [&](int length, std::vector<Extension> extensions) {
+    FrameShape shape = ipv6(to, station_mac(ipv6_port, 1), length, std::move(extensions));
+    shape.tags = {outer_tag(1, vid), inner_tag(0, 7)};
+    return shape;
+  };
+
+  // IPv4 outer header on VID 1
+  std::vector<std::pair<FrameShape, int>> ipv4_frames;
+  auto ipv4 = [&](const FrameShape& shape, int outcome) { ipv4_frames.push_back({shape, outcome}); };
+  FrameShape shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  ipv4(shape, 5);
+  shape = keyed_tunnel(over_ipv4(140, 7), 0x0800, key, prng);
+  shape.gre.checksum = true;
+  shape.gre.sequence = true;
+  ipv4(shape, 5);
+  shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  shape.tags = {inner_tag(3, 0)};
+  ipv4(shape, 5);
+  shape = keyed_tunnel(over_ipv4(96, 10), 0x0800, key, prng);
+  shape.tags = {inner_tag(0, 1)};
+  ipv4(shape, 5);  // key at bytes 62 to 65
+  shape = keyed_tunnel(over_ipv4(100, 11), 0x0800, key, prng);
+  shape.gre.checksum = true;
+  ipv4(shape, 5);  // key at bytes 66 to 69
+  ipv4(keyed_tunnel(over_ipv4(100, 12), 0x0800, key, prng), 5);  // header at bytes 62 to 65
+  ipv4(keyed_tunnel(over_ipv4(128), 0x86DD, key, prng), 6);
+  ipv4(keyed_tunnel(over_ipv4(128), 0x0800, key ^ 0x00010000, prng), 7);
+  ipv4(keyed_tunnel(over_ipv4(128), 0x0800, key ^ 0x00000001, prng), station_port);
+  ipv4(tunnel(over_ipv4(128), 0x0800, prng), dropped);
+  const FrameShape keyless = ipv4_frames.back().first;
+  shape = tunnel(over_ipv4(128), 0x0800, prng);
+  shape.gre.checksum = true;
+  shape.gre.sequence = true;
+  ipv4(shape, dropped);
+  ipv4(tunnel(over_ipv4(128), 0x86DD, prng), station_port);
+  shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  shape.gre.version = 1;
+  ipv4(shape, 8);
+  const FrameShape version_one = shape;
+  shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  shape.gre.routing = true;
+  ipv4(shape, 8);
+  shape = keyed_tunnel(over_ipv4(128), 0x0800, key, prng);
+  shape.ipv4_fragment = 100;
+  ipv4(shape, 8);
+  ipv4(keyed_tunnel(over_ipv4(66, 11), 0x0800, key, prng), 8);  // ends inside the key
+  ipv4(keyed_tunnel(over_ipv4(128), 0x6558, key, prng), dropped);
+  shape = over_ipv4(128);
+  shape.source_port = uint16_t(key >> 16);
+  shape.destination_port = uint16_t(key & 0xFFFF);
+  ipv4(shape, dropped);
+  shape.protocol = 6;
+  ipv4(shape, station_port);
+
+  // IPv6 outer header with two tags
+  std::vector<std::pair<FrameShape, int>> ipv6_frames;
+  auto ipv6_frame = [&](const FrameShape& frame, int outcome) { ipv6_frames.push_back({frame, outcome}); };
+  ipv6_frame(keyed_tunnel(over_ipv6(200, {{0, 8}, {60, 16}}), 0x86DD, key, prng), dropped);
+  shape = keyed_tunnel(over_ipv6(220, {{0, 8}, {43, 24}, {44, 8}, {60, 8}}), 0x86DD, key, prng);
+  shape.gre.checksum = true;
+  shape.gre.sequence = true;
+  ipv6_frame(shape, dropped);
+  ipv6_frame(keyed_tunnel(over_ipv6(100, {}), 0x86DD, key, prng), dropped);  // header at bytes 62 to 65
+  shape = keyed_tunnel(over_ipv6(200, {{0, 8}, {43, 48}}), 0x86DD, key, prng);
+  shape.gre.checksum = true;
+  ipv6_frame(shape, dropped);  // key at bytes 126 to 129
+  ipv6_frame(keyed_tunnel(over_ipv6(160, {{60, 8}}), 0x0800, key, prng), 10);
+  ipv6_frame(keyed_tunnel(over_ipv6(256, {{0, 8}, {43, 112}}), 0x0800, key, prng), 10);  // key at 186 to 189
+  shape = keyed_tunnel(over_ipv6(256, {{0, 8}, {43, 112}}), 0x0800, key, prng);
+  shape.gre.checksum = true;
+  ipv6_frame(shape, dropped);  // key at 190 to 193, past the window
+  shape = keyed_tunnel(over_ipv6(160, {{0, 8}}), 0x86DD, key, prng);
+  shape.gre.version = 1;
+  ipv6_frame(shape, dropped);
+  shape = keyed_tunnel(over_ipv6(160, {{0, 8}}), 0x86DD, key, prng);
+  shape.gre.routing = true;
+  ipv6_frame(shape, dropped);
+  shape = keyed_tunnel(over_ipv6(160, {{44, 8}}), 0x86DD, key, prng);
+  shape.ipv6_fragment = 100;
+  ipv6_frame(shape, dropped);
+  ipv6_frame(keyed_tunnel(over_ipv6(160, {{0, 8}}), 0x86DD, key ^ 0x00008000, prng), station_port);
+  ipv6_frame(tunnel(over_ipv6(160, {{0, 8}}), 0x86DD, prng), station_port);
+  ipv6_frame(over_ipv6(160, {{0, 8}}), station_port);
+
+  time += 2000;
+  for (const auto& [frame, outcome] : ipv4_frames) send(ipv4_port, frame, outcome, time);
+  for (const auto& [frame, outcome] : ipv6_frames) send(ipv6_port, frame, outcome, time);
+
+  // COMMANDS
+  // The entry written with bit 0 reads back as a drop with a zero mask, and the key registers
+  // keep the tunnel bit.
+  time = std::max(plan.time(ipv4_port), plan.time(ipv6_port)) + 2000;
+  auto write_key = [&](const FlowKey& flow) {
+    auto words = flow_key_words(flow);
+    plan.write(time, REG_FT_KEY_L4, words[0]);
+    plan.write(time + spacing, REG_FT_KEY_TYPE, words[1]);
+    plan.write(time + 2 * spacing, REG_FT_KEY_PORT, words[2]);
+    time += 3 * spacing;
+  };
+  auto command = [&](uint32_t operation) {
+    plan.write(time, REG_FT_COMMAND, operation);
+    plan.read(time + spacing, REG_FT_RESULT);
+    time += 2 * spacing;
+  };
+  write_key(entries[5].key);
+  command(1);
+  plan.expect(time, REG_FT_ACTION, 0x80000000u | FLOW_DROP);
+  time += spacing;
+
+  write_key(entries[0].key);
+  plan.expect(time, REG_FT_KEY_TYPE, 1u << 24 | 0x0800u << 8 | 47);
+  time += spacing;
+  command(1);
+  plan.expect(time, REG_FT_ACTION, 0x80000000u | entries[0].action);
+  time += spacing;
+  write_key(flow_key(ipv4_port, 1, 0x0800, 47, int(key >> 16), int(key & 0xFFFF)));
+  command(1);
+
+  // The tunnel drop goes, and its plain twin in the same sets stays
+  write_key(ipv4_drop.key);
+  command(3);
+  command(1);
+  send(ipv4_port, keyless, station_port, time + 4 * spacing);
+  send(ipv4_port, version_one, 8, -1);
+  plan.read(-1, REG_FLOW_COUNT);
+
+  // COUNTERS
+  for (int port : {ipv4_port, ipv6_port}) {
+    plan.read(-1, REG_COUNTERS + 256 * port + 8 * DROP_FLOW);
+    plan.read(-1, REG_COUNTERS + 256 * port + 8 * DROP_FLOW + 4);
+  }
+  for (int port = 0; port < NUM_PORTS; port++) {
+    plan.expect(-1, REG_COUNTERS + 256 * port + 8 * DROP_FLOW, uint32_t(flow_drops[size_t(port)]));
+    plan.expect(-1, REG_COUNTERS + 256 * port + 8 * TX_FRAMES, uint32_t(transmitted[size_t(port)]));
+  }
 }
 
 // PULLED CABLE
@@ -1411,6 +1793,7 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"flow_one_bit", {flow_one_bit, 0}},
       {"flow_actions", {flow_actions, 0}},
       {"flow_refused", {flow_refused, 0}},
+      {"flow_tunnel", {flow_tunnel, 0}},
       {"address_commands", {address_commands, 0}},
       {"core_access_timeout", {core_access_timeout, 0}},
       {"core_reset_spi_release", {core_reset_spi_release, 0}},

@@ -64,7 +64,7 @@ struct FieldLayout {
 enum ParseField {
   PR_PORT, PR_STATUS, PR_LENGTH, PR_DESTINATION_MAC, PR_SOURCE_MAC, PR_TAG_COUNT,
   PR_OUTER_TCI, PR_INNER_TCI, PR_ETHERTYPE, PR_L3, PR_IP_PROTOCOL, PR_EXTENSION_COUNT,
-  PR_L4_VALID, PR_L4_OFFSET, PR_L4_SOURCE, PR_L4_DESTINATION, PR_FLAGS, PR_FIELDS
+  PR_L4_VALID, PR_L4_OFFSET, PR_L4_SOURCE, PR_L4_DESTINATION, PR_TUNNEL, PR_TUNNEL_TYPE, PR_FLAGS, PR_FIELDS
 };
 
 enum DecisionField {
@@ -174,14 +174,22 @@ class AddressTable {
 };
 
 // FLOW TABLE
-// The action is kept as FT_ACTION bits 27:0 (drop 0, replace mask 1,
-// replace priority 2, priority 5:4, mask 27:16).
+// The action is kept as FT_ACTION bits 27:0 (replace mask 1, replace
+// priority 2, priority 5:4, mask 27:16). A replacement mask of zero drops.
+constexpr uint32_t FLOW_ACTION_BITS = 0x0FFF0036;
+
+// A write of the drop bit (bit 0) is kept as a replacement mask of zero
+constexpr uint32_t flow_action_written(uint32_t data) {
+  return (data & 1) ? (data & FLOW_ACTION_BITS & ~0x0FFF0000u) | 2u : data & FLOW_ACTION_BITS;
+}
+
 struct FlowKey {
-  uint64_t high = 0;  // bits 71:64
+  uint64_t high = 0;  // bits 72:64, the tunnel bit in 72
   uint64_t low = 0;   // bits 63:0
 };
 
-FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination);
+FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination,
+                 bool tunnel = false);
 FlowKey flow_key_of(const ParseResult& result, int vid);
 
 struct FlowCommandResult {
@@ -329,6 +337,19 @@ struct Extension {
   int length;  // bytes, a multiple of 8
 };
 
+// Written after the IP header when the protocol is 47. R is the routing bit of
+// the older GRE, which adds the offset word and an empty routing list.
+struct GreHeader {
+  bool checksum = false;
+  bool routing = false;
+  bool key_present = false;
+  bool sequence = false;
+  int version = 0;
+  uint16_t protocol = 0x0800;
+  uint32_t key = 0;
+  std::vector<uint8_t> payload;  // inner bytes after the header
+};
+
 struct FrameShape {
   uint64_t destination = 0xFFFFFFFFFFFFull;
   uint64_t source = 0;
@@ -342,11 +363,14 @@ struct FrameShape {
   int ipv6_fragment = 0;              // offset in a fragment header
   uint16_t source_port = 0;
   uint16_t destination_port = 0;
+  GreHeader gre;
   int length = 64;                    // bytes including FCS
 };
 
 std::vector<uint8_t> build_frame(const FrameShape& shape, Prng& prng);
 int header_end(const FrameShape& shape);
+int gre_offset(const FrameShape& shape);  // frame byte of the GRE header
+int gre_key_offset(const FrameShape& shape);
 
 // SCENARIOS
 // What may happen to a frame besides the normal path
@@ -372,7 +396,7 @@ void classify_frame(GeneratedFrame& frame);  // status and erasure as the MAC en
 
 // REGISTERS
 constexpr int REG_DEVICE_ID = 0x0000;
-constexpr uint32_t DEVICE_ID_VALUE = 0x53570C10;  // release 1.0
+constexpr uint32_t DEVICE_ID_VALUE = 0x53570C11;  // release 1.1
 constexpr int REG_SOFT_RESET = 0x0008;
 constexpr int REG_IRQ_STATUS = 0x000C;
 constexpr int REG_IRQ_ENABLE = 0x0010;
@@ -439,6 +463,7 @@ struct Scenario {
 
 std::vector<std::pair<int, uint32_t>> setup_writes(const Scenario& scenario, int programmed_shift);
 std::array<uint32_t, 3> flow_key_words(const FlowKey& key);  // FT_KEY_L4, FT_KEY_TYPE, FT_KEY_PORT
+FlowKey flow_key_from_words(const std::array<uint32_t, 3>& words);
 
 bool build_scenario(const std::string& name, uint32_t seed, Scenario& scenario);
 void set_pair_offset(int byte_times);  // lead of the other ports in pulled_cable_back_to_back

@@ -207,22 +207,27 @@ AddressCommandResult AddressTable::command(int operation, uint16_t vid, uint64_t
 }
 
 // FLOW TABLE
-FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination) {
+FlowKey flow_key(int port, int vid, int ethertype, int ip_protocol, int l4_source, int l4_destination,
+                 bool tunnel) {
   FlowKey key;
-  key.high = uint64_t(port & 0xF) << 4 | uint64_t((vid >> 8) & 0xF);
+  key.high = uint64_t(tunnel) << 8 | uint64_t(port & 0xF) << 4 | uint64_t((vid >> 8) & 0xF);
   key.low = uint64_t(vid & 0xFF) << 56 | uint64_t(ethertype & 0xFFFF) << 40 | uint64_t(ip_protocol & 0xFF) << 32 |
             uint64_t(l4_source & 0xFFFF) << 16 | uint64_t(l4_destination & 0xFFFF);
   return key;
 }
 
+// A tunnel frame gives its GRE protocol type in place of the EtherType
 FlowKey flow_key_of(const ParseResult& result, int vid) {
   bool l4 = result[PR_L4_VALID] != 0;
-  return flow_key(int(result[PR_PORT]), vid, int(result[PR_ETHERTYPE]),
+  bool tunnel = result[PR_TUNNEL] != 0;
+  return flow_key(int(result[PR_PORT]), vid, int(result[tunnel ? PR_TUNNEL_TYPE : PR_ETHERTYPE]),
                   result[PR_L3] == L3_OTHER ? 0 : int(result[PR_IP_PROTOCOL]), l4 ? int(result[PR_L4_SOURCE]) : 0,
-                  l4 ? int(result[PR_L4_DESTINATION]) : 0);
+                  l4 ? int(result[PR_L4_DESTINATION]) : 0, tunnel);
 }
 
-uint32_t flow_crc(const FlowKey& key) { return hash_crc_bits(key.high, key.low, 72); }
+// Only key bits 71:0 are hashed, so a tunnel key shares its set pair with
+// the plain key of the same fields. The compare takes all 73 bits.
+uint32_t flow_crc(const FlowKey& key) { return hash_crc_bits(key.high & 0xFF, key.low, 72); }
 
 FlowTable::FlowTable() : table_(512, 6, 8) {}
 
@@ -239,7 +244,7 @@ FlowCommandResult FlowTable::insert(const FlowKey& key, uint32_t action) {
   uint32_t hash_a = crc & 0x1FF;
   uint32_t hash_b = (crc >> 16) & 0x1FF;
   FlowCommandResult result;
-  Placement placement = table_.insert(key.high, key.low, hash_a, hash_b, int(action & 0x0FFF0037));
+  Placement placement = table_.insert(key.high, key.low, hash_a, hash_b, int(action & FLOW_ACTION_BITS));
   result.hit = placement == Placement::FOUND;
   result.refused = placement == Placement::REFUSED;
   if (!result.refused) result.slot = table_.slot_number(key.high, key.low, hash_a, hash_b);
@@ -279,6 +284,8 @@ Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTa
   // A flow hit may set the priority whatever the action
   int flow = flows ? flows->lookup(flow_key_of(result, int(d[FD_VID]))) : -1;
   if (flow >= 0 && (flow >> 2) & 1) d[FD_EGRESS_PRIORITY] = unsigned(flow >> 4) & 3;
+  bool replace_mask = flow >= 0 && ((flow >> 1) & 1);
+  unsigned replacement = (unsigned(flow) >> 16) & 0xFFF;
 
   if (result[PR_STATUS] != END_GOOD) {
     d[FD_ACTION] = ACTION_BAD_FRAME;
@@ -294,10 +301,10 @@ Decision decide(const ParseResult& result, const PortConfigs& configs, AddressTa
   uint64_t destination = result[PR_DESTINATION_MAC];
   if ((destination & ~0xFull) == 0x0180C2000000ull) {
     d[FD_ACTION] = ACTION_LINK_LOCAL;
-  } else if (flow >= 0 && (flow & 1)) {
+  } else if (replace_mask && replacement == 0) {
     d[FD_ACTION] = ACTION_FLOW_DROP;
-  } else if (flow >= 0 && (flow >> 1) & 1) {
-    uint16_t mask = uint16_t((unsigned(flow) >> 16) & others);
+  } else if (replace_mask) {
+    uint16_t mask = uint16_t(replacement & others);
     d[FD_ACTION] = mask ? ACTION_FLOOD : ACTION_MASKED;
     d[FD_DESTINATIONS] = mask;
   } else if ((destination >> 40) & 1) {

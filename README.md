@@ -4,7 +4,8 @@ A twelve-port gigabit shared-memory Ethernet switch core for one LFE5U-85F in th
 package, written in SystemVerilog and built with open tools (Yosys with read_slang,
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, rumur). Frames from twelve RGMII ports are
 cut into 64-byte cells and interleaved into one 256-bit stream at 78.125 MHz, stored in a 96 KB
-shared buffer with ECC, parsed by one cell-based parse engine with a context per port, switched
+shared buffer with ECC, parsed by one cell-based parse engine with a context per port (which
+also recognises a GRE header after IPv4 or IPv6 and takes its protocol type and key), switched
 on a learned address table and an exact-match flow table, queued in four strict priorities per
 port and sent on a common 125 MHz transmit clock. A microcontroller configures the switch and
 reads its 64-bit statistics over SPI, reaches the PHYs through the MDIO master, and is told of
@@ -76,7 +77,9 @@ goes to build/, which may be a link to a cache folder.
 
 Each figure names the commit or run that made it, and runs/ holds a record of each run that
 decided something. "Release run" is `make release` from a clean checkout of commit 22792b2 with
-an empty build folder (runs/release-1.0.md), whose 28 parts all passed.
+an empty build folder (runs/release-1.0.md), whose 28 parts all passed. That commit has no GRE
+recognition; the figures of the tree with it are listed under known issue 25 until its own
+release run.
 
 What is built: the top level with all 153 pins, the PLL and the fifteen global clocks, twelve
 RGMII receive MACs and receive FIFOs, the cell segmenter and port arbiter, the parse engine with
@@ -388,11 +391,14 @@ Each item stays here until it is closed, with the reason it is open.
    MAC was left as it is, so such a frame, which the partner drops on its FCS, counts as sent.
    The list passed 91 of 91 at seeds 1 to 5 in the release run (`make tb-ci-seeds` for seeds 2 to
    5), but CI still runs seed 1 only.
-25. **Tunnel header not built.** The requirements ask, after this release, for one more tunnel
-   header (GRE) in the parse engine within a tenth of its size, with both grades closed again.
-   It is not part of this tree. Its reference figures are the parse engine's own build at the
-   release commit (runs/parse-engine-baseline.md): 6,691 LUT4 in nextpnr's count, 5,857
-   flip-flops and 9 DP16KD.
+25. **Tunnel header built, whole image not yet run with it.** GRE version 0 is recognised as the
+   specification's "Tunnel header" section states, with the flow key's tunnel bit and the drop
+   as a zero replacement mask. Out of context the parse engine grew from 6,691 to 7,259 LUT4
+   (+8.5 %), 5,857 to 5,925 flip-flops (+1.2 %) and stayed at 9 DP16KD, and met 104 MHz at
+   seeds 1 to 3 on both grades (grade 7 at 105.32 / 110.64 / 107.49 MHz, a thin margin; run
+   record runs/parse-gre-budget.md, commit 878be1f). `make -j3 ci` passed on the tree before the
+   merge (2012698), with the flow_tunnel scenario. The whole image on both grades, both
+   full-length runs, flow_fill, coverage and the four-state run have not yet been run with GRE.
 26. **Path walk and nextpnr differ on the release images.** On seed 1 of the release run,
    `make paths` gives a worst core_clk path of 11.13 ns on grade 7 and 9.27 ns on grade 8, where
    nextpnr reports 11.23 and 9.88 ns on another path (`low_tag` into `cell_count`, which the walk
