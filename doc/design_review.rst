@@ -561,8 +561,9 @@ means passed on the tree of commit 878be1f unless the row names another run.
        mask of zero.
      - The flow unit test ``tunnel`` (keys that differ only in the tunnel bit or in the
        protocol type, in sets and in the stash) passed, with its three planted faults
-       caught on commit c6f5adc. The top-level scenario ``flow_tunnel`` is listed
-       under Known issues until it has run on this tree.
+       caught on commit c6f5adc. The top-level scenario ``flow_tunnel`` passed in the CI
+       list on commit 20591f0 at seeds 1 to 5 (run record "Whole image with GRE
+       recognition, both grades").
    * - T6
      - The register bus kept ``result_key`` at 72 bits and ``result_data`` at 17, so a
        read slot of a tunnel entry would lose its tunnel bit and a delete issued from

@@ -76,10 +76,10 @@ goes to build/, which may be a link to a cache folder.
 ## Status
 
 Each figure names the commit or run that made it, and runs/ holds a record of each run that
-decided something. "Release run" is `make release` from a clean checkout of commit 22792b2 with
-an empty build folder (runs/release-1.0.md), whose 28 parts all passed. That commit has no GRE
-recognition; the figures of the tree with it are listed under known issue 25 until its own
-release run.
+decided something. "GRE run" is every part of `make release` except flow_fill, run from a clean
+checkout of commit 20591f0, the tree with GRE recognition (runs/gre-whole-image.md); all of its
+parts passed. "Release run" is `make release` on commit 22792b2, release 1.0, before GRE
+(runs/release-1.0.md), whose 28 parts all passed. Release 1.1 has not been made (known issue 25).
 
 What is built: the top level with all 153 pins, the PLL and the fifteen global clocks, twelve
 RGMII receive MACs and receive FIFOs, the cell segmenter and port arbiter, the parse engine with
@@ -92,47 +92,49 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j3 ci` | every stage passed in 1,616 s beside the other lanes: timing-selftest 10 cases, tb_ci 91 passed, flow-test 9 passed with interleave a known miss, planted faults 4 caught | release run |
-| Model unit tests | 270 passed, 0 failed, with the clock offset onset cases | release run (ci) |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,008 frames, buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 9 of 10 (interleave a known miss, known issue 21), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | release run (ci); the segmenter's extra seeds on earlier trees (known issue 19) |
+| `make -j3 ci` | every stage passed in 1,185 s beside the other lanes: timing-selftest 10 cases, tb_ci 92 passed, flow-test 10 passed with interleave a known miss, planted faults 8 caught | GRE run |
+| Model unit tests | 320 passed, 0 failed, with the clock offset onset cases and 43 GRE parse cases | GRE run (ci) |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,011 frames (163 directed GRE frames among them), buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 10 of 11 (interleave a known miss, known issue 21; tunnel among the ten), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | GRE run (ci); the segmenter's extra seeds on earlier trees (known issue 19) |
 | Planted faults in the unit tests | MACs 27/27, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 441c28d, MACs 53f4121, address table b32c016, flow table 32616ab |
-| Top-level CI scenarios | 91 passed, 0 failed at each of seeds 1 to 5 (42 scenarios with bring_up, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | release run (ci and tb-ci-seeds) |
+| Top-level CI scenarios | 92 passed, 0 failed at each of seeds 1 to 5 (43 scenarios with bring_up and flow_tunnel, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | GRE run (ci and tb-ci-seeds) |
 | Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated (1,290 s) | release run (tb-full) |
 | Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (919 s) | release run (tb-full) |
 | Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | release run (tb-full and tb-faults) |
 | Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | release run (tb-full) |
-| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors (14,295 s) | release run (tb-fill) |
-| Line coverage of rtl/ from the testbench | 96.6 % (3,111 of 3,222 lines), target 90 %, 25 coverage cases passed | release run (tb-coverage) |
+| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors (14,295 s); not run on the GRE tree | release run (tb-fill) |
+| Line coverage of rtl/ from the testbench | 96.6 % (3,168 of 3,279 lines), target 90 %, 25 coverage cases passed | GRE run (tb-coverage) |
 | Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | release run (tb-four-state) |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed; a planted netlist fault caught | release run (gate-smoke, gate-fault) |
-| Murphi models | no error; every planted fault caught (`make model` 598 s); six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check (runs/murphi-models.md); the address table pipeline model and its four faulted variants, whose counterexamples are not replayed | release run (model) |
-| Planted faults in CI | 4 active rows caught, 1 row shown equivalent | tests/mutations.csv |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed; a planted netlist fault caught | GRE run (gate-smoke, gate-fault) |
+| Murphi models | no error; every planted fault caught (`make model` 606 s); six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check (runs/murphi-models.md); the address table pipeline model and its four faulted variants, whose counterexamples are not replayed | GRE run (model) |
+| Planted faults in CI | 8 active rows caught (four of them drawn in the lines that GRE changed), 1 row shown equivalent, 1 row deleted with the dead branch it was drawn in | GRE run (ci), tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Whole image, release run (`make seeds` on both grades, seeds 1 to 4; the netlist of commit
-22792b2 is that of 2300830, and runs/pnr-margin-stages.md gave the same figures): 57,265 logic
-cells (68.5 %), 44,451 flip-flops, 41,823 LUT4 from synthesis, 1,030 LUT RAM cells, 165 DP16KD
-(79 %), 153 I/O and 15 global clocks.
+Whole image, GRE run (`make seeds` on both grades, seeds 1 to 4, netlist of 20591f0): 57,813
+logic cells (69.1 %), 44,509 flip-flops, 41,909 LUT4 from synthesis, 1,091 LUT RAM cells, 165
+DP16KD (79 %), 153 I/O and 15 global clocks. Release 1.0 took 57,265 logic cells, 44,451
+flip-flops, 41,823 LUT4 and 1,030 LUT RAM cells (release run).
 
 | Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Worst hold | Routing (shared machine) |
 |---|---|---|---|---|---|---|
-| 7, 1 | 89.02 MHz | 135.83 MHz | 145.94 MHz | 103.79 MHz | +0.071 ns | 1,507 s |
-| 7, 2 | 89.80 MHz | 139.88 MHz | 143.66 MHz | 106.43 MHz | +0.071 ns | 1,441 s |
-| 7, 3 | 97.08 MHz | 140.23 MHz | 167.39 MHz | 113.20 MHz | +0.071 ns | 1,616 s |
-| 7, 4 | 92.33 MHz | 145.62 MHz | 164.12 MHz | 111.23 MHz | +0.071 ns | 1,729 s |
-| 8, 1 | 101.21 MHz | 163.53 MHz | 183.86 MHz | 114.14 MHz | +0.026 ns | 1,548 s |
-| 8, 2 | 108.58 MHz | 154.42 MHz | 189.72 MHz | 119.39 MHz | +0.026 ns | 1,314 s |
-| 8, 3 | 110.16 MHz | 162.07 MHz | 197.32 MHz | 122.85 MHz | +0.026 ns | 1,444 s |
-| 8, 4 | 108.12 MHz | 155.52 MHz | 165.51 MHz | 123.23 MHz | +0.026 ns | 1,690 s |
+| 7, 1 | 86.59 MHz | 139.78 MHz | 176.80 MHz | 106.08 MHz | +0.161 ns | 1,310 s |
+| 7, 2 | 92.98 MHz | 133.32 MHz | 169.49 MHz | 107.22 MHz | +0.161 ns | 1,394 s |
+| 7, 3 | 91.21 MHz | 150.88 MHz | 173.91 MHz | 100.49 MHz | +0.071 ns | 1,358 s |
+| 7, 4 | 83.79 MHz | 142.53 MHz | 175.78 MHz | 110.57 MHz | +0.071 ns | 1,452 s |
+| 8, 1 | 98.99 MHz | 163.27 MHz | 181.62 MHz | 119.99 MHz | +0.026 ns | 1,230 s |
+| 8, 2 | 97.96 MHz | 169.52 MHz | 195.96 MHz | 117.97 MHz | +0.026 ns | 1,409 s |
+| 8, 3 | 101.76 MHz | 147.91 MHz | 198.77 MHz | 122.29 MHz | +0.026 ns | 1,237 s |
+| 8, 4 | 95.83 MHz | 167.06 MHz | 205.00 MHz | 115.55 MHz | +0.106 ns | 1,108 s |
 
 Every clock met its constraint (78.125 MHz core, 125 MHz port clocks, 25 MHz management) on all
 eight seeds, hold was bounded from the timing database with the assumed 0.3 ns global skew
-(known issue 2), and the RGMII delay and crossing checks passed. Before the register stages
-(RTL of b8a4502) core_clk was 94.21 / 97.27 / 80.35 / 88.17 MHz on grade 7 and 106.88 / 108.47 /
-102.33 MHz on grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md). The release run
-packed seed 1 of each grade with ecppack, and both passed the bank 8 check. `make paths` on them
-gave the parse engine's context loop 8.88 ns on grade 7 and 8.61 ns on grade 8, against the
-12.8 ns period. The earlier images, each change and what it gained are in
+(known issue 2), and the RGMII delay and crossing checks passed. In the release run core_clk
+was 89.02 / 89.80 / 97.08 / 92.33 MHz on grade 7 and 101.21 / 108.58 / 110.16 / 108.12 MHz on
+grade 8. The GRE run packed seed 1 of each grade with ecppack, and both passed the bank 8 check.
+`make paths` on them gave the parse engine's context loop 8.46 ns on grade 7 and 8.20 ns on
+grade 8 (8.88 and 8.61 ns in the release run), against the 12.8 ns period. Before the register
+stages (RTL of b8a4502) core_clk was 94.21 / 97.27 / 80.35 / 88.17 MHz on grade 7 and 106.88 /
+108.47 / 102.33 MHz on grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md).
+The earlier images, each change and what it gained are in
 runs/pnr-complete-floorplan.md,
 runs/pnr-compact-regions.md, runs/pnr-table-congestion.md, runs/pnr-table-restructure.md,
 runs/pnr-segmenter-groups.md, runs/pnr-write-stage.md and runs/pnr-stall-fix.md.
@@ -141,15 +143,15 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 
 | Unit | Target | Grade 8 | Grade 7 |
 |---|---|---|---|
-| Parse engine (22792b2, runs/parse-engine-baseline.md; the release run gave 129.67 MHz on grade 8 seed 1) | 104 MHz | 129.67 / 129.99 / 127.78 MHz | 108.23 / 108.94 / 106.77 MHz |
-| Buffer manager and egress (static placer, registered `queue_ready` copy and RAM words, `make ooc-buffer`, release run) | 104 MHz | 126.84 / 134.50 / 136.37 MHz | 117.07 / 124.04 / 115.55 MHz |
+| Parse engine with GRE (878be1f, the same parse engine RTL as 20591f0, runs/parse-gre-budget.md; the GRE run gave 127.34 MHz on grade 8 seed 1; release 1.0's engine 129.67 / 129.99 / 127.78 and 108.23 / 108.94 / 106.77 MHz) | 104 MHz | 127.34 / 127.18 / 126.79 MHz | 105.32 / 110.64 / 107.49 MHz |
+| Buffer manager and egress (static placer, registered `queue_ready` copy and RAM words, `make ooc-buffer`, GRE run and release run alike) | 104 MHz | 126.84 / 134.50 / 136.37 MHz | 117.07 / 124.04 / 115.55 MHz |
 | Segmenter and arbiter (registered ready flags in the arbiter, 363fb6d, `make segmenter-seeds`) | 104 MHz | 144.30 / 161.34 MHz | 132.73 / 133.71 / 137.80 MHz |
-| Address table and forwarding (forwarding into the fabric registers, 9fd1c89) | 104 MHz | 137.44 MHz | 119.63 MHz |
-| Flow table (read slot from zero-loaded fabric registers and a LUT RAM stash copy, without its key copy, release run) | 104 MHz | 157.46 MHz | 129.07 MHz |
-| Statistics (two-level sweep, release run) | 104 MHz | 139.06 MHz | 124.84 MHz |
-| Core register decoder (release run) | 104 MHz | 189.18 MHz | 166.58 MHz |
-| Clock monitor (release run) | 104 MHz | 191.46 MHz | 168.07 MHz |
-| Management domain (release run) | 33.3 MHz | 125.66 MHz | 105.99 MHz |
+| Address table and forwarding (forwarding into the fabric registers; grade 8 from the GRE run, with the drop as a zero mask, 137.44 MHz in the release run; grade 7 from 9fd1c89, not rerun since) | 104 MHz | 125.85 MHz | 119.63 MHz |
+| Flow table (73-bit key, 20591f0, `make ooc-flow`, runs/parse-gre-budget.md; seed 1 also in the GRE run) | 104 MHz | 154.73 / 161.68 / 159.24 MHz | 139.92 / 137.10 / 135.57 MHz |
+| Statistics (two-level sweep, GRE run) | 104 MHz | 139.06 MHz | 124.84 MHz |
+| Core register decoder (GRE run) | 104 MHz | 197.98 MHz | 170.15 MHz |
+| Clock monitor (GRE run) | 104 MHz | 191.46 MHz | 168.07 MHz |
+| Management domain (GRE run) | 33.3 MHz | 129.87 MHz | 110.16 MHz |
 | rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table, 65c401f; run record "Port timing with every pin constrained") | 166 / 104 MHz | 190.62 / 172.59 MHz, seed 2 175.59 / 160.93, seed 3 201.98 / 164.39 | 171.64 / 146.61 MHz, seed 2 187.90 / 141.14, seed 3 195.50 / 147.62 |
 | tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin, 65c401f; same run record) | 166 / 104 MHz | 218.72 / 203.54 MHz, seed 2 196.46 / 183.25, seed 3 203.50 / 186.05 | 166.97 / 167.73 MHz, seed 2 182.08 / 174.43, seed 3 169.15 / 187.41 |
 
@@ -157,7 +159,7 @@ Several figures in a cell are seeds 1, 2 and 3.
 
 ## Release 1.0
 
-Release 1.0 is the image described above: twelve RGMII ports at 1 Gb/s, the 96 KB shared
+Release 1.0 is the image described above without GRE recognition: twelve RGMII ports at 1 Gb/s, the 96 KB shared
 buffer with ECC, the cell-based parse engine with a context per port, the learned address
 table and the 4K-entry exact-match flow table, four strict priorities per egress port, the
 statistics counters and the SPI register interface, on one LFE5U-85F (CABGA381) at 78.125 MHz
@@ -170,6 +172,9 @@ to 5, the planted-fault runs, the four-state run, the gate-level smoke test, cov
 Murphi models, the out-of-context units and flow_fill. runs/release-1.0.md gives each part's
 result and wall time, the tool versions and the database digest, and the Status figures
 marked "release run" come from it.
+
+The tree after it adds GRE recognition and raises DEVICE_ID to 0x53570C11 for release 1.1,
+which has not been made (known issue 25).
 
 Tools on the development machine, as `make release` records them:
 
@@ -207,12 +212,12 @@ What is met and what is open is in Status above and in Known issues below.
 Each item stays here until it is closed, with the reason it is open.
 
 1. **Grade 7 core_clk margin and routing.** Every seed of both grades routes and meets every
-   clock and the hold bound in the release run. The grade 7 core_clk margin is 14 % on its
-   slowest seed (89.02 MHz), and the worst paths are the parse engine's `low_tag` into
-   `cell_count` and its result into the forwarding frame queue (11.23 and 11.14 ns on grade 7).
-   The tunnel header that follows this release will take room in the core. router2 does not
-   route the image (runs/pnr-segmenter-groups.md), and the transmit FIFO storage is still in LUT
-   RAM.
+   clock and the hold bound in the GRE run. The grade 7 core_clk margin is 7.3 % on its slowest
+   seed (83.79 MHz, 14 % in the release run before GRE), and the worst path of grade 7 seeds 1
+   and 4 is GRE's word multiplexer, from the registered header select into the parse result
+   (11.55 and 11.94 ns, of which 3.11 ns is one wire on seed 1; 9.49 ns out of context). The
+   multiplexer was left as it is because every seed met. router2 does not route the image
+   (runs/pnr-segmenter-groups.md), and the transmit FIFO storage is still in LUT RAM.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 gives every global net zero delay, so it sees no
    clock skew. scripts/flow/timing_report.py bounds hold per clock from nextpnr's least arrival at
    each register input, with the clock-to-output and hold figures of the Trellis timing database
@@ -276,6 +281,7 @@ Each item stays here until it is closed, with the reason it is open.
    rather than used (commit 0a51081).
 10. **flow_fill only in the release run.** flow_fill takes about four hours (14,295 s in the
    release run, where it passed), so it runs only in `make release` (`make tb-fill`), never in CI.
+   It has not run on the tree with GRE.
 11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
    Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
    every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18
@@ -309,9 +315,10 @@ Each item stays here until it is closed, with the reason it is open.
    on a pin (`make mac-timing`, commit 65c401f) meets tx_clk on grade 7 seed 1 by about 0.01 ns
    (166.97 MHz), through the transmit MAC's next-state logic from the FIFO's pointer compare, and
    seed 3 gives 169.15 MHz.
-14. **Estimates.** The whole image takes 57,265 logic cells (68.5 %) and 44,451 flip-flops after
-   packing, 41,823 LUT4 from synthesis and 165 DP16KD (79 %) at commit 2300830 (56,857, 43,399
-   and 41,607 at b8a4502, before the register stages and side registers), against the
+14. **Estimates.** The whole image takes 57,813 logic cells (69.1 %) and 44,509 flip-flops after
+   packing, 41,909 LUT4 from synthesis and 165 DP16KD (79 %) at commit 20591f0 with GRE (57,265,
+   44,451 and 41,823 at 2300830 before it, and 56,857, 43,399 and 41,607 at b8a4502, before the
+   register stages and side registers), against the
    requirements' 55,300 LUTs (66 %) and 136 DP16KD (the specification's 169). Of the logic cells,
    the rest beyond the LUT4 are the halves of 3,392 carry cells, the LUTs of 1,030 LUT RAMs and
    cells that nextpnr adds in packing. The transmit ports' write stages take 3,216 of the
@@ -333,7 +340,9 @@ Each item stays here until it is closed, with the reason it is open.
    register decoder keeps its own change toggle for PORT_CLOCK_STATUS. placed_paths.py repeats floorplan.py's
    iterator helper, because each runs as a script inside nextpnr and they share no module.
    ram_1r1w's two memory templates repeat the write and registered read of ram_1r1w_dual_clock
-   and statistics_ram, each with its own attributes.
+   and statistics_ram, each with its own attributes. The parse engine unit test writes each
+   directed GRE case as its own case block of the same few calls, where a table of positions
+   and expected fields would serve.
 18. **Clock monitor return after a rate change.** A window that straddles a change can still count
    as good, so a port can return up to about 100 cycles before two full windows (still more than
    100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.
@@ -391,17 +400,26 @@ Each item stays here until it is closed, with the reason it is open.
    MAC was left as it is, so such a frame, which the partner drops on its FCS, counts as sent.
    The list passed 91 of 91 at seeds 1 to 5 in the release run (`make tb-ci-seeds` for seeds 2 to
    5), but CI still runs seed 1 only.
-25. **Tunnel header built, whole image not yet run with it.** GRE version 0 is recognised as the
-   specification's "Tunnel header" section states, with the flow key's tunnel bit and the drop
-   as a zero replacement mask. Out of context the parse engine grew from 6,691 to 7,259 LUT4
-   (+8.5 %), 5,857 to 5,925 flip-flops (+1.2 %) and stayed at 9 DP16KD, and met 104 MHz at
-   seeds 1 to 3 on both grades (grade 7 at 105.32 / 110.64 / 107.49 MHz, a thin margin; run
-   record runs/parse-gre-budget.md, commit 878be1f). `make -j3 ci` passed on the tree before the
-   merge (2012698), with the flow_tunnel scenario. The whole image on both grades, both
-   full-length runs, flow_fill, coverage and the four-state run have not yet been run with GRE.
-26. **Path walk and nextpnr differ on the release images.** On seed 1 of the release run,
+25. **Release 1.1 not made.** GRE version 0 is recognised as the specification's "Parse limits"
+   section states, with the flow key's tunnel bit and the drop as a zero replacement mask, and
+   DEVICE_ID reads 0x53570C11. Out of context the parse engine grew from 6,691 to 7,259 LUT4
+   (+8.5 %) and 5,857 to 5,925 flip-flops (+1.2 %) and kept 9 DP16KD, against a tenth of its
+   release 1.0 build, and met 104 MHz at seeds 1 to 3 on both grades (run record
+   runs/parse-gre-budget.md, commit 878be1f). The GRE run closed the whole image on both grades
+   and passed every other part of the release, but `make release` has not run on this tree, so
+   flow_fill has not run with GRE and release 1.1 has no record yet.
+26. **Path walk and nextpnr differed on the release 1.0 images.** On seed 1 of the release run,
    `make paths` gives a worst core_clk path of 11.13 ns on grade 7 and 9.27 ns on grade 8, where
    nextpnr reports 11.23 and 9.88 ns on another path (`low_tag` into `cell_count`, which the walk
    puts at 10.89 ns on grade 7). On the images of b8a4502 the two agreed within 0.05 ns. The
    difference has not been looked into, so the walk's context-loop figure (8.88 and 8.61 ns) may
-   be low by as much.
+   be low by as much. On seed 1 of the GRE run the walk and nextpnr give the same worst path on
+   both grades (11.55 ns on grade 7, 10.10 ns on grade 8, from nextpnr's 86.59 and 98.99 MHz),
+   which does not explain the earlier difference.
+27. **GRE limits and untested points.** The parse engine checks the version and the R bit of a
+   GRE header and not its other reserved bits (the strict source route bit, the recursion
+   control and the rest of the reserved field), so a header with any of them set is recognised;
+   the specification says nothing of them. Flow entries written for protocol 47 before GRE no
+   longer hit a recognised tunnel frame; the specification and the switch interface state it,
+   and no test covers such an entry. A read by slot of a tunnel key through FT_COMMAND is tested
+   in the register decoder's unit test only, not at the top level.

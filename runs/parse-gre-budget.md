@@ -69,6 +69,28 @@ be caught, which is how it was found. Grade 8 is now within 2 % of release 1.0. 
 on grade 7 (seed 1, 9.49 ns) runs from the carry bank's DP16KD read data (4.85 ns clock to
 output) through the stage 6 target adder into `slot_targets_7`, so the margin there is 1.3 %.
 
+## Flow table
+
+The flow key gained the tunnel bit and the drop became a replacement mask of zero, so the flow
+table was built alone again, at commit 20591f0 (the merge of GRE, whose flow table RTL is that
+of bdff9da), with `make ooc-flow FLOW_PNR_SEED=n` for seeds 1 to 3, the way its release 1.0
+figures were made. nextpnr's LUT4 count was the same on all six runs.
+
+| | Release 1.0 (22792b2) | GRE (20591f0) | Change |
+|---|---|---|---|
+| nextpnr LUT4 (TRELLIS_COMB) | 3,228 | 3,277 | +49 (+1.5 %) |
+| Flip-flops | 2,816 | 2,805 | -11 |
+| DP16KD | 30 | 30 | 0 |
+| Yosys LUT4 | 2,924 | 2,973 | +49 |
+| CCU2C | 62 | 62 | 0 |
+| TRELLIS_DPR16X4 | 23 | 23 | 0 |
+| Grade 8, seeds 1 / 2 / 3 | 157.46 / 156.25 / 160.31 MHz | 154.73 / 161.68 / 159.24 MHz | |
+| Grade 7, seeds 1 / 2 / 3 | 129.07 / 126.42 / 133.16 MHz | 139.92 / 137.10 / 135.57 MHz | |
+
+The entry stays 90 bits, so the table keeps its 30 DP16KD. In the RTL the action lost its drop bit (and
+the table its `flow_drop` output) while the key gained the tunnel bit; the net change is 11
+flip-flops fewer. Which registers Yosys kept or merged was not traced.
+
 ## Not run
 
 The whole image with GRE has not been placed and routed yet, so the context loop's figure in
