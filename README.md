@@ -97,13 +97,13 @@ handling, and the soft resets of every domain.
 | Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,011 frames (163 directed GRE frames among them), buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 10 of 11 (interleave a known miss, known issue 21; tunnel among the ten), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | GRE run (ci); the segmenter's extra seeds on earlier trees (known issue 19) |
 | Planted faults in the unit tests | MACs 27/27, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 441c28d, MACs 53f4121, address table b32c016, flow table 32616ab |
 | Top-level CI scenarios | 92 passed, 0 failed at each of seeds 1 to 5 (43 scenarios with bring_up and flow_tunnel, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | GRE run (ci and tb-ci-seeds) |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read | 240,012 frames, 0 model errors, 30.94 ms simulated (1,290 s) | release run (tb-full) |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (919 s) | release run (tb-full) |
-| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | release run (tb-full and tb-faults) |
-| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 40 passed, 0 failed | release run (tb-full) |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read, every fourth frame GRE | 240,012 frames, 0 model errors, 29.98 ms simulated (1,028 s) | GRE run (tb-full) |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (731 s) | GRE run (tb-full) |
+| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | GRE run (tb-full and tb-faults) |
+| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 41 passed, 0 failed | GRE run (tb-full) |
 | flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors (14,295 s); not run on the GRE tree | release run (tb-fill) |
 | Line coverage of rtl/ from the testbench | 96.6 % (3,168 of 3,279 lines), target 90 %, 25 coverage cases passed | GRE run (tb-coverage) |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | release run (tb-four-state) |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | GRE run (tb-four-state) |
 | Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed; a planted netlist fault caught | GRE run (gate-smoke, gate-fault) |
 | Murphi models | no error; every planted fault caught (`make model` 606 s); six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check (runs/murphi-models.md); the address table pipeline model and its four faulted variants, whose counterexamples are not replayed | GRE run (model) |
 | Planted faults in CI | 8 active rows caught (four of them drawn in the lines that GRE changed), 1 row shown equivalent, 1 row deleted with the dead branch it was drawn in | GRE run (ci), tests/mutations.csv |
@@ -159,11 +159,11 @@ Several figures in a cell are seeds 1, 2 and 3.
 
 ## Release 1.0
 
-Release 1.0 is the image described above without GRE recognition: twelve RGMII ports at 1 Gb/s, the 96 KB shared
-buffer with ECC, the cell-based parse engine with a context per port, the learned address
-table and the 4K-entry exact-match flow table, four strict priorities per egress port, the
-statistics counters and the SPI register interface, on one LFE5U-85F (CABGA381) at 78.125 MHz
-on speed grades 8 and 7. DEVICE_ID reads 0x53570C10.
+Release 1.0 is the image described above without GRE recognition: twelve RGMII ports at 1 Gb/s,
+the 96 KB shared buffer with ECC, the cell-based parse engine with a context per port, the
+learned address table and the 4K-entry exact-match flow table, four strict priorities per
+egress port, the statistics counters and the SPI register interface, on one LFE5U-85F
+(CABGA381) at 78.125 MHz on speed grades 8 and 7. DEVICE_ID reads 0x53570C10.
 
 The release commit is 22792b2. `make release` ran on it from a clean checkout with an empty
 build folder in 4 h 1 min, and all 28 of its parts passed: eight place-and-route runs, packing
@@ -320,8 +320,8 @@ Each item stays here until it is closed, with the reason it is open.
    44,451 and 41,823 at 2300830 before it, and 56,857, 43,399 and 41,607 at b8a4502, before the
    register stages and side registers), against the
    requirements' 55,300 LUTs (66 %) and 136 DP16KD (the specification's 169). Of the logic cells,
-   the rest beyond the LUT4 are the halves of 3,392 carry cells, the LUTs of 1,030 LUT RAMs and
-   cells that nextpnr adds in packing. The transmit ports' write stages take 3,216 of the
+   the rest beyond the LUT4 are the halves of 3,432 carry cells, the LUTs of 1,091 LUT RAMs and
+   cells that nextpnr adds in packing (20591f0). The transmit ports' write stages take 3,216 of the
    flip-flops. The address table takes 32 DP16KD (estimate 16), because its 4,096 entries sit in
    8,192 slots of two hash tables. Address table and forwarding take 6,962 LUT4 (estimate
    3,500), the flow table 2,935 with 30 DP16KD and 23 LUT RAMs (4,500 and 32), the segmenter and
@@ -398,8 +398,8 @@ Each item stays here until it is closed, with the reason it is open.
    time of its last byte: the MAC counts the frame in TX_FRAMES when it loads that byte, and the
    reset clears the byte before the pins. The model now allows that count (commit 744cf4d); the
    MAC was left as it is, so such a frame, which the partner drops on its FCS, counts as sent.
-   The list passed 91 of 91 at seeds 1 to 5 in the release run (`make tb-ci-seeds` for seeds 2 to
-   5), but CI still runs seed 1 only.
+   The list passed 91 of 91 at seeds 1 to 5 in the release run and 92 of 92 in the GRE run
+   (`make tb-ci-seeds` for seeds 2 to 5), but CI still runs seed 1 only.
 25. **Release 1.1 not made.** GRE version 0 is recognised as the specification's "Parse limits"
    section states, with the flow key's tunnel bit and the drop as a zero replacement mask, and
    DEVICE_ID reads 0x53570C11. Out of context the parse engine grew from 6,691 to 7,259 LUT4
