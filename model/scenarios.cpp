@@ -1023,9 +1023,11 @@ void flow_tunnel(Plan& plan, Scenario&) {
   const int spacing = 2400;
   long time = start;
   FlowTable placement;
+  std::vector<int> slots;
   for (const Entry& entry : entries) {
     plan.flow_insert(time, entry.key, entry.action, spacing);
     FlowCommandResult result = placement.insert(entry.key, entry.action);
+    slots.push_back(result.slot);
     plan.expect(time + 5 * spacing, REG_FT_RESULT, uint32_t(result.slot) << 16 | uint32_t(result.refused) << 1 |
                                                         uint32_t(result.hit));
     time += 6 * spacing;
@@ -1161,8 +1163,28 @@ void flow_tunnel(Plan& plan, Scenario&) {
   write_key(flow_key(ipv4_port, 1, 0x0800, 47, int(key >> 16), int(key & 0xFFFF)));
   command(1);
 
-  // The tunnel drop goes, and its plain twin in the same sets stays
+  // READ BY SLOT
+  // The model does not carry out a read by slot, so FT_RESULT and the loaded registers are
+  // expected from the register map and the slot that the insert answered.
+  auto read_slot = [&](size_t index, uint32_t l4, uint32_t type, uint32_t port_vid) {
+    plan.write(time, REG_FT_COMMAND, uint32_t(slots[index]) << 16 | 4);
+    plan.expect(time + spacing, REG_FT_RESULT, uint32_t(slots[index]) << 16 | 1);
+    plan.expect(time + 2 * spacing, REG_FT_KEY_L4, l4);
+    plan.expect(time + 3 * spacing, REG_FT_KEY_TYPE, type);
+    plan.expect(time + 4 * spacing, REG_FT_KEY_PORT, port_vid);
+    plan.expect(time + 5 * spacing, REG_FT_ACTION, 0x80000000u | entries[index].action);
+    time += 6 * spacing;
+  };
+  const uint32_t gre_over_ipv4 = 0x0800u << 8 | 47;
+  const uint32_t ipv4_port_vid = uint32_t(ipv4_port) << 12 | 1;
+  read_slot(0, key, 1u << 24 | gre_over_ipv4, ipv4_port_vid);
+
+  // The tunnel drop goes, and its plain twin in the same sets stays. The delete takes its key
+  // from the read of the drop's slot, after a read of another entry has overwritten the key
+  // registers. The drop's key is written first only because the model keeps the written key.
   write_key(ipv4_drop.key);
+  read_slot(1, key, 1u << 24 | 0x86DDu << 8 | 47, ipv4_port_vid);
+  read_slot(3, 0, 1u << 24 | gre_over_ipv4, ipv4_port_vid);
   command(3);
   command(1);
   send(ipv4_port, keyless, station_port, time + 4 * spacing);
