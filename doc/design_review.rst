@@ -571,7 +571,11 @@ means passed on the tree of commit 878be1f unless the row names another run.
      - moderate
      - Both widened to the new key and narrowed to the new action, in the specification
        and the RTL.
-     - The register decoder unit test reads a tunnel key back by slot, passed.
+     - The register decoder unit test reads a tunnel key back by slot, passed. The
+       top-level scenario ``flow_tunnel`` reads three tunnel entries back by slot and
+       deletes one from the registers the read filled (commit 942325a), and catches the
+       tunnel bit dropped from the read-back. The model carries out no read slot, so
+       those expected values are written from the register map.
    * - T7
      - A microcontroller written for release 1.0 sets FT_ACTION bit 0 to drop. With the
        bit gone the insert would succeed with no action, and the frames would be

@@ -421,5 +421,10 @@ Each item stays here until it is closed, with the reason it is open.
    control and the rest of the reserved field), so a header with any of them set is recognised;
    the specification says nothing of them. Flow entries written for protocol 47 before GRE no
    longer hit a recognised tunnel frame; the specification and the switch interface state it,
-   and no test covers such an entry. A read by slot of a tunnel key through FT_COMMAND is tested
-   in the register decoder's unit test only, not at the top level.
+   and no test covers such an entry. flow_tunnel reads three tunnel entries back by slot through
+   FT_COMMAND and deletes one from the registers the read filled, and a tunnel bit dropped from
+   the read-back was caught by it in a throw-away copy (commit 942325a). Its expected register
+   values are written out from the register map, because the model carries out no read slot
+   (after operation 4 its FT_RESULT reads zero and its key and action registers keep their
+   values) and compares
+   FT_RESULT bits 1:0 only, so the slot field after a lookup or delete is never checked.
