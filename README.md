@@ -78,7 +78,8 @@ goes to build/, which may be a link to a cache folder.
 Each figure names the commit or run that made it, and runs/ holds a record of each run that
 decided something. "GRE run" is every part of `make release` except flow_fill, run from a clean
 checkout of commit 20591f0, the tree with GRE recognition (runs/gre-whole-image.md); all of its
-parts passed. "Release run" is `make release` on commit 22792b2, release 1.0, before GRE
+parts passed. After 20591f0 only the flow_tunnel scenario, its time limit and documents have
+changed. "Release run" is `make release` on commit 22792b2, release 1.0, before GRE
 (runs/release-1.0.md), whose 28 parts all passed. Release 1.1 has not been made (known issue 25).
 
 What is built: the top level with all 153 pins, the PLL and the fifteen global clocks, twelve
