@@ -76,11 +76,12 @@ goes to build/, which may be a link to a cache folder.
 ## Status
 
 Each figure names the commit or run that made it, and runs/ holds a record of each run that
-decided something. "GRE run" is every part of `make release` except flow_fill, run from a clean
-checkout of commit 20591f0, the tree with GRE recognition (runs/gre-whole-image.md); all of its
-parts passed. After 20591f0 only the flow_tunnel scenario, its time limit and documents have
-changed. "Release run" is `make release` on commit 22792b2, release 1.0, before GRE
-(runs/release-1.0.md), whose 28 parts all passed. Release 1.1 has not been made (known issue 25).
+decided something. "Release run" is `make release` on commit 11778e0, release 1.1, from a clean
+checkout with an empty build folder (runs/release-1.1.md), whose 28 parts all passed.
+"GRE run" is every part of `make release` except flow_fill on commit 20591f0, the first tree
+with GRE recognition (runs/gre-whole-image.md); its RTL is that of 11778e0, and the release
+run gave the same netlist and the same place-and-route figures. "Release 1.0 run" is
+`make release` on commit 22792b2, before GRE (runs/release-1.0.md).
 
 What is built: the top level with all 153 pins, the PLL and the fifteen global clocks, twelve
 RGMII receive MACs and receive FIFOs, the cell segmenter and port arbiter, the parse engine with
@@ -93,46 +94,49 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j3 ci` | every stage passed in 1,185 s beside the other lanes: timing-selftest 10 cases, tb_ci 92 passed, flow-test 10 passed with interleave a known miss, planted faults 8 caught | GRE run |
-| Model unit tests | 320 passed, 0 failed, with the clock offset onset cases and 43 GRE parse cases | GRE run (ci) |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,011 frames (163 directed GRE frames among them), buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 10 of 11 (interleave a known miss, known issue 21; tunnel among the ten), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | GRE run (ci); the segmenter's extra seeds on earlier trees (known issue 19) |
+| `make -j3 ci` | every stage passed in 1,399 s beside the other lanes: timing-selftest 10 cases, tb_ci 92 passed, flow-test 10 passed with interleave a known miss, planted faults 8 caught | release run |
+| Model unit tests | 320 passed, 0 failed, with the clock offset onset cases and 43 GRE parse cases | release run (ci) |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,011 frames (163 directed GRE frames among them), buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 10 of 11 (interleave a known miss, known issue 21; tunnel among the ten), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | release run (ci); the segmenter's extra seeds on earlier trees (known issue 19) |
 | Planted faults in the unit tests | MACs 27/27, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 441c28d, MACs 53f4121, address table b32c016, flow table 32616ab |
-| Top-level CI scenarios | 92 passed, 0 failed at each of seeds 1 to 5 (43 scenarios with bring_up and flow_tunnel, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | GRE run (ci and tb-ci-seeds) |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read, every fourth frame GRE | 240,012 frames, 0 model errors, 29.98 ms simulated (1,028 s) | GRE run (tb-full) |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (731 s) | GRE run (tb-full) |
-| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | GRE run (tb-full and tb-faults) |
-| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 41 passed, 0 failed | GRE run (tb-full) |
-| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors (14,295 s); not run on the GRE tree | release run (tb-fill) |
-| Line coverage of rtl/ from the testbench | 96.6 % (3,168 of 3,279 lines), target 90 %, 25 coverage cases passed | GRE run (tb-coverage) |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | GRE run (tb-four-state) |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed; a planted netlist fault caught | GRE run (gate-smoke, gate-fault) |
-| Murphi models | no error; every planted fault caught (`make model` 606 s); six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check (runs/murphi-models.md); the address table pipeline model and its four faulted variants, whose counterexamples are not replayed | GRE run (model) |
-| Planted faults in CI | 8 active rows caught (four of them drawn in the lines that GRE changed), 1 row shown equivalent, 1 row deleted with the dead branch it was drawn in | GRE run (ci), tests/mutations.csv |
+| Top-level CI scenarios | 92 passed, 0 failed at each of seeds 1 to 5 (43 scenarios with bring_up and flow_tunnel, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | release run (ci and tb-ci-seeds) |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read, every fourth frame GRE | 240,012 frames, 0 model errors, 29.98 ms simulated (1,183 s) | release run (tb-full) |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (827 s) | release run (tb-full) |
+| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | release run (tb-full and tb-faults) |
+| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 41 passed, 0 failed | release run (tb-full) |
+| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors (15,714 s; 14,295 s in the release 1.0 run) | release run (tb-fill) |
+| Line coverage of rtl/ from the testbench | 96.6 % (3,168 of 3,279 lines), target 90 %, 25 coverage cases passed | release run (tb-coverage) |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | release run (tb-four-state) |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed; a planted netlist fault caught | release run (gate-smoke, gate-fault) |
+| Murphi models | no error; every planted fault caught (`make model` 627 s); six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check (runs/murphi-models.md); the address table pipeline model and its four faulted variants, whose counterexamples are not replayed | release run (model) |
+| Planted faults in CI | 8 active rows caught (four of them drawn in the lines that GRE changed), 1 row shown equivalent, 1 row deleted with the dead branch it was drawn in | release run (ci), tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Whole image, GRE run (`make seeds` on both grades, seeds 1 to 4, netlist of 20591f0): 57,813
-logic cells (69.1 %), 44,509 flip-flops, 41,909 LUT4 from synthesis, 1,091 LUT RAM cells, 165
-DP16KD (79 %), 153 I/O and 15 global clocks. Release 1.0 took 57,265 logic cells, 44,451
-flip-flops, 41,823 LUT4 and 1,030 LUT RAM cells (release run).
+Whole image, release run (`make seeds` on both grades, seeds 1 to 4, netlist of 11778e0, the
+same file as the GRE run's): 57,813 logic cells (69.1 %), 44,509 flip-flops, 41,909 LUT4 from
+synthesis, 1,091 LUT RAM cells, 165 DP16KD (79 %), 153 I/O and 15 global clocks. Release 1.0
+took 57,265 logic cells, 44,451 flip-flops, 41,823 LUT4 and 1,030 LUT RAM cells (release 1.0
+run).
 
 | Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Worst hold | Routing (shared machine) |
 |---|---|---|---|---|---|---|
-| 7, 1 | 86.59 MHz | 139.78 MHz | 176.80 MHz | 106.08 MHz | +0.161 ns | 1,310 s |
-| 7, 2 | 92.98 MHz | 133.32 MHz | 169.49 MHz | 107.22 MHz | +0.161 ns | 1,394 s |
-| 7, 3 | 91.21 MHz | 150.88 MHz | 173.91 MHz | 100.49 MHz | +0.071 ns | 1,358 s |
-| 7, 4 | 83.79 MHz | 142.53 MHz | 175.78 MHz | 110.57 MHz | +0.071 ns | 1,452 s |
-| 8, 1 | 98.99 MHz | 163.27 MHz | 181.62 MHz | 119.99 MHz | +0.026 ns | 1,230 s |
-| 8, 2 | 97.96 MHz | 169.52 MHz | 195.96 MHz | 117.97 MHz | +0.026 ns | 1,409 s |
-| 8, 3 | 101.76 MHz | 147.91 MHz | 198.77 MHz | 122.29 MHz | +0.026 ns | 1,237 s |
-| 8, 4 | 95.83 MHz | 167.06 MHz | 205.00 MHz | 115.55 MHz | +0.106 ns | 1,108 s |
+| 7, 1 | 86.59 MHz | 139.78 MHz | 176.80 MHz | 106.08 MHz | +0.161 ns | 1,554 s |
+| 7, 2 | 92.98 MHz | 133.32 MHz | 169.49 MHz | 107.22 MHz | +0.161 ns | 1,621 s |
+| 7, 3 | 91.21 MHz | 150.88 MHz | 173.91 MHz | 100.49 MHz | +0.071 ns | 1,602 s |
+| 7, 4 | 83.79 MHz | 142.53 MHz | 175.78 MHz | 110.57 MHz | +0.071 ns | 1,717 s |
+| 8, 1 | 98.99 MHz | 163.27 MHz | 181.62 MHz | 119.99 MHz | +0.026 ns | 1,463 s |
+| 8, 2 | 97.96 MHz | 169.52 MHz | 195.96 MHz | 117.97 MHz | +0.026 ns | 1,628 s |
+| 8, 3 | 101.76 MHz | 147.91 MHz | 198.77 MHz | 122.29 MHz | +0.026 ns | 1,395 s |
+| 8, 4 | 95.83 MHz | 167.06 MHz | 205.00 MHz | 115.55 MHz | +0.106 ns | 1,255 s |
 
 Every clock met its constraint (78.125 MHz core, 125 MHz port clocks, 25 MHz management) on all
 eight seeds, hold was bounded from the timing database with the assumed 0.3 ns global skew
-(known issue 2), and the RGMII delay and crossing checks passed. In the release run core_clk
-was 89.02 / 89.80 / 97.08 / 92.33 MHz on grade 7 and 101.21 / 108.58 / 110.16 / 108.12 MHz on
-grade 8. The GRE run packed seed 1 of each grade with ecppack, and both passed the bank 8 check.
-`make paths` on them gave the parse engine's context loop 8.46 ns on grade 7 and 8.20 ns on
-grade 8 (8.88 and 8.61 ns in the release run), against the 12.8 ns period. Before the register
+(known issue 2), and the RGMII delay and crossing checks passed. The GRE run gave the same
+figures, wire counts and placement pictures on every seed; only the routing times differ. In
+the release 1.0 run core_clk was 89.02 / 89.80 / 97.08 / 92.33 MHz on grade 7 and 101.21 /
+108.58 / 110.16 / 108.12 MHz on grade 8. The release run packed seed 1 of each grade with
+ecppack, and both passed the bank 8 check. `make paths` on them gave the parse engine's context
+loop 8.46 ns on grade 7 and 8.20 ns on grade 8 (8.88 and 8.61 ns in the release 1.0 run),
+against the 12.8 ns period. Before the register
 stages (RTL of b8a4502) core_clk was 94.21 / 97.27 / 80.35 / 88.17 MHz on grade 7 and 106.88 /
 108.47 / 102.33 MHz on grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md).
 The earlier images, each change and what it gained are in
@@ -144,46 +148,63 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 
 | Unit | Target | Grade 8 | Grade 7 |
 |---|---|---|---|
-| Parse engine with GRE (878be1f, the same parse engine RTL as 20591f0, runs/parse-gre-budget.md; the GRE run gave 127.34 MHz on grade 8 seed 1; release 1.0's engine 129.67 / 129.99 / 127.78 and 108.23 / 108.94 / 106.77 MHz) | 104 MHz | 127.34 / 127.18 / 126.79 MHz | 105.32 / 110.64 / 107.49 MHz |
-| Buffer manager and egress (static placer, registered `queue_ready` copy and RAM words, `make ooc-buffer`, GRE run and release run alike) | 104 MHz | 126.84 / 134.50 / 136.37 MHz | 117.07 / 124.04 / 115.55 MHz |
+| Parse engine with GRE (878be1f, the same parse engine RTL as 20591f0, runs/parse-gre-budget.md; the release run gave 127.34 MHz on grade 8 seed 1; release 1.0's engine 129.67 / 129.99 / 127.78 and 108.23 / 108.94 / 106.77 MHz) | 104 MHz | 127.34 / 127.18 / 126.79 MHz | 105.32 / 110.64 / 107.49 MHz |
+| Buffer manager and egress (static placer, registered `queue_ready` copy and RAM words, `make ooc-buffer`, release run, the same as in the release 1.0 run) | 104 MHz | 126.84 / 134.50 / 136.37 MHz | 117.07 / 124.04 / 115.55 MHz |
 | Segmenter and arbiter (registered ready flags in the arbiter, 363fb6d, `make segmenter-seeds`) | 104 MHz | 144.30 / 161.34 MHz | 132.73 / 133.71 / 137.80 MHz |
-| Address table and forwarding (forwarding into the fabric registers; grade 8 from the GRE run, with the drop as a zero mask, 137.44 MHz in the release run; grade 7 from 9fd1c89, not rerun since) | 104 MHz | 125.85 MHz | 119.63 MHz |
-| Flow table (73-bit key, 20591f0, `make ooc-flow`, runs/parse-gre-budget.md; seed 1 also in the GRE run) | 104 MHz | 154.73 / 161.68 / 159.24 MHz | 139.92 / 137.10 / 135.57 MHz |
-| Statistics (two-level sweep, GRE run) | 104 MHz | 139.06 MHz | 124.84 MHz |
-| Core register decoder (GRE run) | 104 MHz | 197.98 MHz | 170.15 MHz |
-| Clock monitor (GRE run) | 104 MHz | 191.46 MHz | 168.07 MHz |
-| Management domain (GRE run) | 33.3 MHz | 129.87 MHz | 110.16 MHz |
+| Address table and forwarding (forwarding into the fabric registers, with the drop as a zero mask; grade 8 from the release run, 137.44 MHz in the release 1.0 run; grade 7 on the release run's netlist by hand, runs/release-1.1.md, 119.63 MHz at 9fd1c89 before the zero mask) | 104 MHz | 125.85 MHz | 108.51 / 113.56 / 104.26 MHz |
+| Flow table (73-bit key, 20591f0, `make ooc-flow`, runs/parse-gre-budget.md; seed 1 also in the release run) | 104 MHz | 154.73 / 161.68 / 159.24 MHz | 139.92 / 137.10 / 135.57 MHz |
+| Statistics (two-level sweep, release run) | 104 MHz | 139.06 MHz | 124.84 MHz |
+| Core register decoder (release run) | 104 MHz | 197.98 MHz | 170.15 MHz |
+| Clock monitor (release run) | 104 MHz | 191.46 MHz | 168.07 MHz |
+| Management domain (release run) | 33.3 MHz | 129.87 MHz | 110.16 MHz |
 | rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table, 65c401f; run record "Port timing with every pin constrained") | 166 / 104 MHz | 190.62 / 172.59 MHz, seed 2 175.59 / 160.93, seed 3 201.98 / 164.39 | 171.64 / 146.61 MHz, seed 2 187.90 / 141.14, seed 3 195.50 / 147.62 |
 | tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin, 65c401f; same run record) | 166 / 104 MHz | 218.72 / 203.54 MHz, seed 2 196.46 / 183.25, seed 3 203.50 / 186.05 | 166.97 / 167.73 MHz, seed 2 182.08 / 174.43, seed 3 169.15 / 187.41 |
 
 Several figures in a cell are seeds 1, 2 and 3.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the image described above without GRE recognition: twelve RGMII ports at 1 Gb/s,
-the 96 KB shared buffer with ECC, the cell-based parse engine with a context per port, the
-learned address table and the 4K-entry exact-match flow table, four strict priorities per
-egress port, the statistics counters and the SPI register interface, on one LFE5U-85F
-(CABGA381) at 78.125 MHz on speed grades 8 and 7. DEVICE_ID reads 0x53570C10.
+### Release 1.1
 
-The release commit is 22792b2. `make release` ran on it from a clean checkout with an empty
-build folder in 4 h 1 min, and all 28 of its parts passed: eight place-and-route runs, packing
-and the path walk of seed 1 on both grades, CI, the full-length runs, the CI list at seeds 2
-to 5, the planted-fault runs, the four-state run, the gate-level smoke test, coverage, the
-Murphi models, the out-of-context units and flow_fill. runs/release-1.0.md gives each part's
-result and wall time, the tool versions and the database digest, and the Status figures
-marked "release run" come from it.
+Release 1.1 is the image described above: release 1.0 with GRE version 0 recognised after
+IPv4 or IPv6 in the parse engine (the tunnel bit, the protocol type and the key in the parse
+result and the flow key, the inner headers not walked, as the specification's "Parse limits"
+section states) and the flow table's drop action written as a zero replacement mask.
+DEVICE_ID reads 0x53570C11. Flow entries written for protocol 47 under release 1.0 no longer
+hit a recognised GRE frame, and the switch interface says what the microcontroller writes now.
+Out of context the parse engine grew from 6,691 to 7,259 LUT4 (+8.5 %) and from 5,857 to
+5,925 flip-flops (+1.2 %) and kept 9 DP16KD, within a tenth of its release 1.0 build on all
+three, and met 104 MHz at seeds 1 to 3 on both grades (runs/parse-gre-budget.md, commit
+878be1f, whose parse engine RTL is that of the release).
 
-The tree after it adds GRE recognition and raises DEVICE_ID to 0x53570C11 for release 1.1,
-which has not been made (known issue 25).
+The release commit is 11778e0. `make release` ran on it from a clean checkout with an empty
+build folder in 4 h 25 min, and all 28 of its parts passed: eight place-and-route runs,
+packing and the path walk of seed 1 on both grades, CI, the full-length runs, the CI list at
+seeds 2 to 5, the planted-fault runs, the four-state run, the gate-level smoke test, coverage, the Murphi models,
+the out-of-context units and flow_fill. runs/release-1.1.md gives each part's result and wall
+time, the tool versions and the database digest, and a table against release 1.0; the Status
+figures marked "release run" come from it. Both grades close on every seed, with the grade 7
+core_clk margin down from 13.9 % to 7.3 % on the slowest seed (known issue 1).
 
-Tools on the development machine, as `make release` records them:
+### Release 1.0
+
+Release 1.0 is the image without GRE recognition: twelve RGMII ports at 1 Gb/s, the 96 KB
+shared buffer with ECC, the cell-based parse engine with a context per port, the learned
+address table and the 4K-entry exact-match flow table, four strict priorities per egress port,
+the statistics counters and the SPI register interface, on one LFE5U-85F (CABGA381) at
+78.125 MHz on speed grades 8 and 7. DEVICE_ID reads 0x53570C10. The release commit is 22792b2;
+`make release` ran on it from a clean checkout in 4 h 1 min, and all 28 of its parts passed
+(runs/release-1.0.md, the "release 1.0 run" of the Status figures).
+
+### Tools and bitstream
+
+Tools on the development machine, as `make release` recorded them for both releases:
 
 | Tool | Version |
 |---|---|
 | Yosys | 0.69+post (read_slang built in) |
 | nextpnr-ecp5 | 0.11.1 |
-| ecppack and the Trellis database | Project Trellis 1.4-12-ge821bcb; the database carries no version, so the release run records a digest of its LFE5U-85F and timing files |
+| ecppack and the Trellis database | Project Trellis 1.4-12-ge821bcb; the database carries no version, so each release run records a digest of its LFE5U-85F and timing files (1a4039f75d5f1eae for both releases) |
 | Verilator | 5.046 |
 | Icarus Verilog | 13.0 |
 | rumur | 2025.02.02 (Debian package) |
@@ -213,9 +234,10 @@ What is met and what is open is in Status above and in Known issues below.
 Each item stays here until it is closed, with the reason it is open.
 
 1. **Grade 7 core_clk margin and routing.** Every seed of both grades routes and meets every
-   clock and the hold bound in the GRE run. The grade 7 core_clk margin is 7.3 % on its slowest
-   seed (83.79 MHz, 14 % in the release run before GRE), and the worst path of grade 7 seeds 1
-   and 4 is GRE's word multiplexer, from the registered header select into the parse result
+   clock and the hold bound in the release run, as in the GRE run before it. The grade 7
+   core_clk margin is 7.3 % on its slowest seed (83.79 MHz, 14 % in release 1.0 before GRE), and
+   the worst path of grade 7 seeds 1 and 4 is GRE's word multiplexer, from the registered header
+   select into the parse result
    (11.55 and 11.94 ns, of which 3.11 ns is one wire on seed 1; 9.49 ns out of context). The
    multiplexer was left as it is because every seed met. router2 does not route the image
    (runs/pnr-segmenter-groups.md), and the transmit FIFO storage is still in LUT RAM.
@@ -280,9 +302,9 @@ Each item stays here until it is closed, with the reason it is open.
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
    after a transmit FIFO release (tx_open is still low then), so that cycle is asserted empty
    rather than used (commit 0a51081).
-10. **flow_fill only in the release run.** flow_fill takes about four hours (14,295 s in the
-   release run, where it passed), so it runs only in `make release` (`make tb-fill`), never in CI.
-   It has not run on the tree with GRE.
+10. **flow_fill only in `make release`.** flow_fill takes about four hours (15,714 s in the
+   release run and 14,295 s in the release 1.0 run, where it passed both times), so it runs only in
+   `make release` (`make tb-fill`), never in CI.
 11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
    Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
    every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18
@@ -315,9 +337,15 @@ Each item stays here until it is closed, with the reason it is open.
    (6.20 to 7.48 ns out of context, runs/ooc-segmenter-margin.md). tx_port alone with every port
    on a pin (`make mac-timing`, commit 65c401f) meets tx_clk on grade 7 seed 1 by about 0.01 ns
    (166.97 MHz), through the transmit MAC's next-state logic from the FIFO's pointer compare, and
-   seed 3 gives 169.15 MHz.
+   seed 3 gives 169.15 MHz. The address table and forwarding unit meets 104 MHz on grade 7 seed 3
+   by 0.26 MHz (104.26 MHz on the netlist of 11778e0, runs/release-1.1.md): the address table's
+   learn stage decides a refusal and adds it to the 32-bit refused count in the same cycle, and
+   that path is the worst of seeds 1 and 3. `make ooc-fwd` in the release runs grade 8 only;
+   these grade 7 figures come from the command of `make ooc-address` (both grades, one seed
+   each), run by hand on the release's netlist at seeds 1 to 3.
 14. **Estimates.** The whole image takes 57,813 logic cells (69.1 %) and 44,509 flip-flops after
-   packing, 41,909 LUT4 from synthesis and 165 DP16KD (79 %) at commit 20591f0 with GRE (57,265,
+   packing, 41,909 LUT4 from synthesis and 165 DP16KD (79 %) at commit 20591f0 with GRE, the
+   same netlist as release 1.1 at 11778e0 (57,265,
    44,451 and 41,823 at 2300830 before it, and 56,857, 43,399 and 41,607 at b8a4502, before the
    register stages and side registers), against the
    requirements' 55,300 LUTs (66 %) and 136 DP16KD (the specification's 169). Of the logic cells,
@@ -331,7 +359,11 @@ Each item stays here until it is closed, with the reason it is open.
    what the design needs; none was padded or cut.
 15. **Bank 8 release.** The packed bitstream leaves the slave SPI, master SPI and slave parallel
    ports disabled and the five pins as plain I/O (runs/floorplan-grade8.md), but the Trellis
-   encodings behind that were found by experiment there, and no board has confirmed it.
+   encodings behind that were found by experiment there, and no board has confirmed it. The
+   check prints each pin's decoded I/O setting but passes on any, and does not compare it with
+   the pin table. For irq_n it prints BIDIR_LVCMOS18 where nextpnr wrote OUTPUT_LVCMOS33: in the
+   database that tile's bits for BIDIR_LVCMOS18 are a subset of those for OUTPUT_LVCMOS33, so the
+   decoded name cannot tell them apart (release run, runs/release-1.1.md).
 16. **Assumed board figures.** The PHY reset pulse (41 us at power-on), the PHY addresses 0 to 11,
    the MMD access registers and the PHY timing window are assumed, and a management reset also
    resets the PHYs.
@@ -343,7 +375,13 @@ Each item stays here until it is closed, with the reason it is open.
    ram_1r1w's two memory templates repeat the write and registered read of ram_1r1w_dual_clock
    and statistics_ram, each with its own attributes. The parse engine unit test writes each
    directed GRE case as its own case block of the same few calls, where a table of positions
-   and expected fields would serve.
+   and expected fields would serve. parse_engine.sv writes the condition that a needed byte lies
+   past the frame's end or the window (`candidate && beyond || tunnel_candidate &&
+   tunnel_beyond`) twice, once for FLAG_MALFORMED and once for FLAG_L4_OUTSIDE, where one signal
+   could serve both; and it shifts the header select by one or two words twice, in stage 14 for
+   the key select and in stage 15 for the key position, which is wiring only. Both were left so
+   that the parse engine of release 1.1 is the one whose out-of-context and whole-image figures
+   are recorded.
 18. **Clock monitor return after a rate change.** A window that straddles a change can still count
    as good, so a port can return up to about 100 cycles before two full windows (still more than
    100 us of steady clock). A stopped clock sets both the lost and the off-rate bit.
@@ -399,25 +437,18 @@ Each item stays here until it is closed, with the reason it is open.
    time of its last byte: the MAC counts the frame in TX_FRAMES when it loads that byte, and the
    reset clears the byte before the pins. The model now allows that count (commit 744cf4d); the
    MAC was left as it is, so such a frame, which the partner drops on its FCS, counts as sent.
-   The list passed 91 of 91 at seeds 1 to 5 in the release run and 92 of 92 in the GRE run
-   (`make tb-ci-seeds` for seeds 2 to 5), but CI still runs seed 1 only.
-25. **Release 1.1 not made.** GRE version 0 is recognised as the specification's "Parse limits"
-   section states, with the flow key's tunnel bit and the drop as a zero replacement mask, and
-   DEVICE_ID reads 0x53570C11. Out of context the parse engine grew from 6,691 to 7,259 LUT4
-   (+8.5 %) and 5,857 to 5,925 flip-flops (+1.2 %) and kept 9 DP16KD, against a tenth of its
-   release 1.0 build, and met 104 MHz at seeds 1 to 3 on both grades (run record
-   runs/parse-gre-budget.md, commit 878be1f). The GRE run closed the whole image on both grades
-   and passed every other part of the release, but `make release` has not run on this tree, so
-   flow_fill has not run with GRE and release 1.1 has no record yet.
-26. **Path walk and nextpnr differed on the release 1.0 images.** On seed 1 of the release run,
+   The list passed 91 of 91 at seeds 1 to 5 in the release 1.0 run and 92 of 92 in the GRE run
+   and the release run (`make tb-ci-seeds` for seeds 2 to 5), but CI still runs seed 1 only.
+25. **Path walk and nextpnr differed on the release 1.0 images.** On seed 1 of the release 1.0 run,
    `make paths` gives a worst core_clk path of 11.13 ns on grade 7 and 9.27 ns on grade 8, where
    nextpnr reports 11.23 and 9.88 ns on another path (`low_tag` into `cell_count`, which the walk
    puts at 10.89 ns on grade 7). On the images of b8a4502 the two agreed within 0.05 ns. The
    difference has not been looked into, so the walk's context-loop figure (8.88 and 8.61 ns) may
-   be low by as much. On seed 1 of the GRE run the walk and nextpnr give the same worst path on
-   both grades (11.55 ns on grade 7, 10.10 ns on grade 8, from nextpnr's 86.59 and 98.99 MHz),
-   which does not explain the earlier difference.
-27. **GRE limits and untested points.** The parse engine checks the version and the R bit of a
+   be low by as much. On seed 1 of the release run (and of the GRE run, whose images are the
+   same) the walk and nextpnr give the same worst path on both grades (11.55 ns on grade 7,
+   10.10 ns on grade 8, from nextpnr's 86.59 and 98.99 MHz), which does not explain the earlier
+   difference.
+26. **GRE limits and untested points.** The parse engine checks the version and the R bit of a
    GRE header and not its other reserved bits (the strict source route bit, the recursion
    control and the rest of the reserved field), so a header with any of them set is recognised;
    the specification says nothing of them. Flow entries written for protocol 47 before GRE no
@@ -428,4 +459,9 @@ Each item stays here until it is closed, with the reason it is open.
    values are written out from the register map, because the model carries out no read slot
    (after operation 4 its FT_RESULT reads zero and its key and action registers keep their
    values) and compares
-   FT_RESULT bits 1:0 only, so the slot field after a lookup or delete is never checked.
+   FT_RESULT bits 1:0 only, so the slot field after a lookup or delete is never checked. At the
+   top level a port's next cell is not forced to come two cycles behind, so a GRE key taken from
+   that cell at its closest is tested only in the parse engine unit test, whose directed GRE
+   frames run alone on one port with cells two cycles apart; line_rate_full sends keys in the
+   next cell on all twelve ports at line rate, but does not place a port's cells two cycles
+   apart.

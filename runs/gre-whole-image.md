@@ -90,7 +90,7 @@ Beside release 1.0 (run record "Release 1.0 run", commit 22792b2):
 |---|---|---|
 | core_clk, grade 7 seeds 1 / 2 / 3 / 4 | 89.02 / 89.80 / 97.08 / 92.33 MHz | 86.59 / 92.98 / 91.21 / 83.79 MHz |
 | core_clk, grade 8 seeds 1 / 2 / 3 / 4 | 101.21 / 108.58 / 110.16 / 108.12 MHz | 98.99 / 97.96 / 101.76 / 95.83 MHz |
-| Slowest seed's margin over 78.125 MHz, grade 7 / grade 8 | 14.0 % / 29.6 % | 7.3 % / 22.7 % |
+| Slowest seed's margin over 78.125 MHz, grade 7 / grade 8 | 13.9 % / 29.5 % | 7.3 % / 22.7 % |
 | Context loop from `make paths`, seed 1, grade 7 / grade 8 | 8.88 / 8.61 ns | 8.46 / 8.20 ns |
 | Logic cells (nextpnr TRELLIS_COMB) | 57,265 (68.5 %) | 57,813 (69.1 %) |
 | Flip-flops | 44,451 | 44,509 |
