@@ -1,55 +1,109 @@
 // Reset of a whole asynchronous FIFO from either side, each side opening once the other is out of reset.
 module fifo_reset (
   input  logic write_clk,
-  input  logic write_reset_request,
+  input  logic write_reset_request,   // the write side's own domain, asynchronous
   input  logic read_clk,
-  input  logic read_reset_request,
-  output logic write_reset,
-  output logic read_reset,
+  input  logic read_reset_request,    // the read side's own domain, asynchronous
+  output logic write_reset,           // synchronous reset of the write side
+  output logic read_reset,            // synchronous reset of the read side
+  output logic write_held,            // the write side's own request, asserted at once
+  output logic read_held,             // the read side's own request, asserted at once
   output logic write_open,
   output logic read_open
 );
 
-  // Either side's reset clears both sides, and each side stays closed until
-  // it has seen the other side leave reset.
-  logic fifo_reset_request;
-  logic write_active;
-  logic read_active;
+  // A side's own request clears it at once, because every flop that reads the
+  // side is under that request too. The other side's request reaches it only
+  // through a synchronizer and clears it on a clock edge, so logic that keeps
+  // running beside the side never sees one of its flops change between edges.
+  // Pointers cross in three stages and requests in two, so a side is in reset
+  // by the edge at which the other side's cleared pointer arrives.
+  logic       write_request_held;
+  logic       read_request_held;
+  logic [2:0] write_waiting = '1;   // own request not yet answered by the read side
+  logic [2:0] read_waiting  = '1;
+  logic       write_own;
+  logic       read_own;
+  logic       write_in_request;     // read_own on write_clk
+  logic       read_in_request;
+  logic       write_answer;         // the read side's copy of write_own, on write_clk
+  logic       read_answer;
+  logic       write_peer_active;    // read_active on write_clk
+  logic       read_peer_active;
+  logic       write_active = 1'b0;
+  logic       read_active  = 1'b0;
 
-  assign fifo_reset_request = write_reset_request | read_reset_request;
-
-  reset_sync u_write_reset (
+  // OWN REQUESTS
+  reset_sync u_write_request (
     .clk         (write_clk),
-    .async_reset (fifo_reset_request),
-    .sync_reset  (write_reset)
+    .async_reset (write_reset_request),
+    .sync_reset  (write_request_held)
   );
 
-  reset_sync u_read_reset (
+  reset_sync u_read_request (
     .clk         (read_clk),
-    .async_reset (fifo_reset_request),
-    .sync_reset  (read_reset)
+    .async_reset (read_reset_request),
+    .sync_reset  (read_request_held)
   );
 
-  always_ff @(posedge write_clk or posedge write_reset) begin
-    if (write_reset) write_active <= 1'b0;
-    else             write_active <= 1'b1;
+  // A request holds its side until the other side has taken it and left its
+  // active state, and three cycles longer for the other side's cleared pointer
+  // to arrive. Neither side can then open against one that was not reset.
+  always_ff @(posedge write_clk or posedge write_request_held) begin
+    if (write_request_held)                     write_waiting <= '1;
+    else if (write_answer && !write_peer_active) write_waiting <= {write_waiting[1:0], 1'b0};
   end
 
-  always_ff @(posedge read_clk or posedge read_reset) begin
-    if (read_reset) read_active <= 1'b0;
-    else            read_active <= 1'b1;
+  always_ff @(posedge read_clk or posedge read_request_held) begin
+    if (read_request_held)                    read_waiting <= '1;
+    else if (read_answer && !read_peer_active) read_waiting <= {read_waiting[1:0], 1'b0};
   end
 
-  sync_bit u_read_active_sync (
+  assign write_own  = write_request_held | write_waiting[2];
+  assign read_own   = read_request_held | read_waiting[2];
+  assign write_held = write_request_held;
+  assign read_held  = read_request_held;
+
+  // THE OTHER SIDE
+  sync_bit #(
+    .WIDTH       (3),
+    .RESET_VALUE (3'b101)
+  ) u_write_peer_sync (
     .clk      (write_clk),
-    .reset    (write_reset),
+    .reset    (write_request_held),
+    .async_in ({read_own, read_in_request, read_active}),
+    .sync_out ({write_in_request, write_answer, write_peer_active})
+  );
+
+  sync_bit #(
+    .WIDTH       (3),
+    .RESET_VALUE (3'b101)
+  ) u_read_peer_sync (
+    .clk      (read_clk),
+    .reset    (read_request_held),
+    .async_in ({write_own, write_in_request, write_active}),
+    .sync_out ({read_in_request, read_answer, read_peer_active})
+  );
+
+  assign write_reset = write_own | write_in_request;
+  assign read_reset  = read_own | read_in_request;
+
+  // OPEN
+  always_ff @(posedge write_clk) write_active <= !write_reset;
+  always_ff @(posedge read_clk)  read_active  <= !read_reset;
+
+  sync_bit_clear u_read_active_sync (
+    .clk      (write_clk),
+    .reset    (write_request_held),
+    .clear    (write_reset),
     .async_in (read_active),
     .sync_out (write_open)
   );
 
-  sync_bit u_write_active_sync (
+  sync_bit_clear u_write_active_sync (
     .clk      (read_clk),
-    .reset    (read_reset),
+    .reset    (read_request_held),
+    .clear    (read_reset),
     .async_in (write_active),
     .sync_out (read_open)
   );

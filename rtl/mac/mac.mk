@@ -1,7 +1,7 @@
 MAC_BUILD  := build/mac
 TOP_BUILD  := build/top
 MAC_RTL    := rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/reset_copy.sv \
-              rtl/lib/ram_1r1w_dual_clock.sv rtl/lib/fifo_reset.sv rtl/mac/rgmii_rx.sv rtl/mac/rgmii_tx.sv \
+              rtl/lib/ram_1r1w_dual_clock.sv rtl/lib/fifo_reset.sv rtl/lib/sync_bit_clear.sv rtl/lib/reset_sync_clocked.sv rtl/mac/rgmii_rx.sv rtl/mac/rgmii_tx.sv \
               rtl/mac/rx_mac.sv rtl/mac/rx_fifo.sv rtl/mac/rx_port.sv \
               rtl/mac/tx_fifo.sv rtl/mac/tx_mac.sv rtl/mac/tx_port.sv
 TOP_RTL    := $(MAC_RTL) rtl/lib/clock_activity.sv rtl/mgmt/spi_slave.sv rtl/mgmt/mgmt_registers.sv \

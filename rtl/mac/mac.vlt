@@ -18,3 +18,6 @@ lint_off -rule SYNCASYNCNET
 // MAC statistics counters have no reset and start from their configuration value
 lint_off -rule PROCASSINIT -file "*rtl/mac/rx_mac.sv"
 lint_off -rule PROCASSINIT -file "*rtl/mac/tx_mac.sv"
+
+// The transmit reset copy asserts at configuration, as the bridge behind it does
+lint_off -rule PROCASSINIT -file "*rtl/mac/tx_port.sv"

@@ -7,7 +7,7 @@ module rx_fifo
 ) (
   // WRITE SIDE, rx_clk
   input  logic                    write_clk,
-  input  logic                    write_reset_request,  // rx port reset, asynchronous
+  input  logic                    write_reset_request,  // rx port reset
   input  logic                    write_enable,
   input  logic [35:0]             write_word,
   input  logic                    write_commit,         // publish everything written so far
@@ -17,7 +17,7 @@ module rx_fifo
 
   // READ SIDE, core_clk
   input  logic                    read_clk,
-  input  logic                    read_reset_request,   // core reset, asynchronous
+  input  logic                    read_reset_request,   // core reset
   input  logic                    read_request,
   output logic [35:0]             read_word,            // two cycles after read_request
   output logic [POINTER_BITS-1:0] words_available       // trails a read by two cycles
@@ -39,6 +39,8 @@ module rx_fifo
   // RESET OF THE WHOLE FIFO
   logic write_reset;
   logic read_reset;
+  logic write_held;
+  logic read_held;
   logic read_open;
 
   fifo_reset u_reset (
@@ -48,6 +50,8 @@ module rx_fifo
     .read_reset_request  (read_reset_request),
     .write_reset         (write_reset),
     .read_reset          (read_reset),
+    .write_held          (write_held),
+    .read_held           (read_held),
     .write_open          (write_open),
     .read_open           (read_open)
   );
@@ -71,7 +75,7 @@ module rx_fifo
   assign write_accept        = write_enable && write_open && !write_rewind;
   assign write_pointer_after = write_pointer + POINTER_BITS'(write_accept);
 
-  always_ff @(posedge write_clk or posedge write_reset) begin
+  always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_pointer  <= '0;
       commit_pointer <= '0;
@@ -86,7 +90,7 @@ module rx_fifo
   // The published pointer walks toward the commit pointer one word per cycle.
   // Publishing a frame at byte 64 would otherwise move it by 16 words at once
   // and change several Gray bits on one edge.
-  always_ff @(posedge write_clk or posedge write_reset) begin
+  always_ff @(posedge write_clk) begin
     if (write_reset) begin
       published_pointer <= '0;
       published_gray    <= '0;
@@ -100,12 +104,12 @@ module rx_fifo
     .WIDTH (POINTER_BITS)
   ) u_read_pointer_sync (
     .clk      (write_clk),
-    .reset    (write_reset),
+    .reset    (write_held),
     .async_in (read_gray),
     .sync_out (read_gray_seen)
   );
 
-  always_ff @(posedge write_clk or posedge write_reset) begin
+  always_ff @(posedge write_clk) begin
     if (write_reset) read_pointer_seen <= '0;
     else             read_pointer_seen <= from_gray(read_gray_seen);
   end
@@ -116,7 +120,7 @@ module rx_fifo
   // writes a data word at most every fourth cycle and keeps one word in
   // reserve for the closing word, which is the only one that can follow a
   // write at once.
-  always_ff @(posedge write_clk or posedge write_reset) begin
+  always_ff @(posedge write_clk) begin
     if (write_reset) write_room_short <= 1'b1;
     else             write_room_short <= fill_level > POINTER_BITS'(DEPTH - 2);
   end
@@ -148,7 +152,7 @@ module rx_fifo
     .WIDTH (POINTER_BITS)
   ) u_write_pointer_sync (
     .clk      (read_clk),
-    .reset    (read_reset),
+    .reset    (read_held),
     .async_in (published_gray),
     .sync_out (write_gray_seen)
   );
@@ -156,7 +160,7 @@ module rx_fifo
   // The count is taken from this side's own flops, without the request of
   // the cycle, because the request comes from a reader across the die. The
   // reader subtracts its own requests of the last two cycles.
-  always_ff @(posedge read_clk or posedge read_reset) begin
+  always_ff @(posedge read_clk) begin
     if (read_reset) begin
       write_pointer_seen <= '0;
       read_pointer       <= '0;
@@ -189,7 +193,7 @@ module rx_fifo
 
   assign published_gray_change = published_gray ^ published_gray_previous;
 
-  always @(posedge write_clk or posedge write_reset) begin
+  always @(posedge write_clk) begin
     if (write_reset) begin
       published_gray_previous <= '0;
     end else begin

@@ -7,7 +7,7 @@ module tx_fifo
 ) (
   // WRITE SIDE, core_clk
   input  logic                    write_clk,
-  input  logic                    write_reset_request,  // core reset, asynchronous
+  input  logic                    write_reset_request,  // core reset
   input  logic                    write_enable,
   input  logic [BEAT_BITS-1:0]    write_data,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -20,7 +20,7 @@ module tx_fifo
 
   // READ SIDE, tx_clk
   input  logic                    read_clk,
-  input  logic                    read_reset_request,   // tx reset, asynchronous
+  input  logic                    read_reset_request,   // tx reset
   input  logic                    read_pop,             // head beat done
   input  logic                    read_shift,           // next byte of the head beat
   input  logic [3:0]              pop_rule_next,        // MAC state of the next cycle
@@ -54,6 +54,8 @@ module tx_fifo
   // RESET OF THE WHOLE FIFO
   logic write_reset;
   logic read_reset;
+  logic write_held;
+  logic read_held;
 
   fifo_reset u_reset (
     .write_clk           (write_clk),
@@ -62,6 +64,8 @@ module tx_fifo
     .read_reset_request  (read_reset_request),
     .write_reset         (write_reset),
     .read_reset          (read_reset),
+    .write_held          (write_held),
+    .read_held           (read_held),
     .write_open          (write_open),
     .read_open           (read_open)
   );
@@ -69,7 +73,8 @@ module tx_fifo
   // POINTERS
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] write_gray;
-  logic [POINTER_BITS-1:0] write_gray_seen;
+  logic [POINTER_BITS-1:0] write_gray_synced;
+  logic [POINTER_BITS-1:0] write_gray_seen;      // third stage
   logic [POINTER_BITS-1:0] write_pointer_seen;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_plus_one;
@@ -90,7 +95,7 @@ module tx_fifo
   assign fill_level   = write_pointer - read_pointer_seen;
   assign write_accept = write_enable && write_open && fill_level != POINTER_BITS'(DEPTH);
 
-  always_ff @(posedge write_clk or posedge write_reset) begin
+  always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_pointer     <= '0;
       write_gray        <= '0;
@@ -109,13 +114,14 @@ module tx_fifo
   assign filled_after_hold      = write_gray_seen != read_gray;
   assign head_filled_next       = read_pop ? filled_after_pop : filled_after_hold;
 
-  always_ff @(posedge read_clk or posedge read_reset) begin
+  always_ff @(posedge read_clk) begin
     if (read_reset) begin
       read_pointer          <= '0;
       read_pointer_plus_one <= POINTER_BITS'(1);
       read_address_plus_two <= ADDRESS_BITS'(2);
       read_gray             <= '0;
       read_gray_plus_one    <= to_gray(POINTER_BITS'(1));
+      write_gray_seen       <= '0;
       write_pointer_seen    <= '0;
       head_filled           <= 1'b0;
       lookup_address        <= '0;
@@ -133,6 +139,7 @@ module tx_fifo
         lookup_address        <= filled_after_hold ? read_pointer_plus_one[ADDRESS_BITS-1:0] : read_pointer[ADDRESS_BITS-1:0];
         lookup_gray           <= filled_after_hold ? read_gray_plus_one : read_gray;
       end
+      write_gray_seen    <= write_gray_synced;
       write_pointer_seen <= from_gray(write_gray_seen);
       head_filled        <= head_filled_next;
     end
@@ -142,16 +149,16 @@ module tx_fifo
     .WIDTH (POINTER_BITS)
   ) u_write_pointer_sync (
     .clk      (read_clk),
-    .reset    (read_reset),
+    .reset    (read_held),
     .async_in (write_gray),
-    .sync_out (write_gray_seen)
+    .sync_out (write_gray_synced)
   );
 
   sync_bit #(
     .WIDTH (POINTER_BITS)
   ) u_read_pointer_sync (
     .clk      (write_clk),
-    .reset    (write_reset),
+    .reset    (write_held),
     .async_in (read_gray),
     .sync_out (read_gray_seen)
   );
@@ -164,7 +171,7 @@ module tx_fifo
   // STORAGE
   // Written on core_clk and read without a clock. An entry is used only after
   // its write pointer has crossed the synchronizer, so it has been stable for
-  // at least two tx_clk cycles when the head registers take it.
+  // at least three tx_clk cycles when the head registers take it.
   logic [ENTRY_BITS-1:0] storage [DEPTH];
 
   always_ff @(posedge write_clk) begin
@@ -229,7 +236,7 @@ module tx_fifo
 
   assign last_byte_next = data_load ? lookup_entry[BEAT_BITS+10] : last_byte_held;
 
-  always_ff @(posedge read_clk or posedge read_reset) begin
+  always_ff @(posedge read_clk) begin
     if (read_reset) begin
       data_load  <= 1'b1;
       data_shift <= 1'b0;
@@ -244,7 +251,7 @@ module tx_fifo
     else if (data_shift) head_data <= {8'd0, head_data[BEAT_BITS-1:8]};
   end
 
-  always_ff @(posedge read_clk or posedge read_reset) begin
+  always_ff @(posedge read_clk) begin
     if (read_reset) begin
       head_bytes_left <= '0;
       head_last_byte  <= 1'b0;

@@ -5,7 +5,7 @@ module tx_mac
   parameter int POINTER_BITS = 4
 ) (
   input  logic                    clk,            // tx_clk
-  input  logic                    reset,
+  input  logic                    reset,          // synchronous
   input  logic                    fifo_open,
   input  logic [POINTER_BITS-1:0] fifo_beats,
   input  logic                    fifo_valid,
@@ -42,7 +42,10 @@ module tx_mac
     STATE_DRAIN      // drop the rest of a frame after an underrun
   } state_t;
 
-  state_t      state;
+  // The state keeps its binary code so that the default arm below survives
+  // synthesis, which would otherwise recode it one-hot and leave the all-zero
+  // code with no way out.
+  (* fsm_encoding = "none" *) state_t state;
   state_t      state_next;
   logic [2:0]  preamble_count;
   logic [3:0]  gap_count;
@@ -138,15 +141,32 @@ module tx_mac
   end
 
   // SEQUENCE
-  always_ff @(posedge clk or posedge reset) begin
+  // Each register of the byte stage has a marker that says what the byte is,
+  // so that the counters can follow the byte to the output register.
+  logic octet_held;          // a byte after the SFD, TX_ER bytes included
+  logic frame_sent_held;     // the last byte of a frame sent without TX_ER
+  logic frame_failed_held;   // the byte that ends a frame with TX_ER
+  logic frame_open_held;     // a preamble or frame byte that is not the frame's last
+
+  logic frame_done;
+  logic frame_failed;
+
+  assign frame_done   = state == STATE_DATA && beat_valid && fifo_last_byte && fifo_ends_frame;
+  assign frame_failed = state == STATE_DATA && !beat_valid;
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      state          <= STATE_IDLE;
-      preamble_count <= '0;
-      gap_count      <= '0;
-      tx_data        <= '0;
-      tx_en          <= 1'b0;
-      tx_er          <= 1'b0;
-      frame_error    <= 1'b0;
+      state             <= STATE_IDLE;
+      preamble_count    <= '0;
+      gap_count         <= '0;
+      tx_data           <= '0;
+      tx_en             <= 1'b0;
+      tx_er             <= 1'b0;
+      frame_error       <= 1'b0;
+      octet_held        <= 1'b0;
+      frame_sent_held   <= 1'b0;
+      frame_failed_held <= 1'b0;
+      frame_open_held   <= 1'b0;
     end else begin
       state   <= state_next;
       tx_data <= '0;
@@ -183,28 +203,25 @@ module tx_mac
       endcase
 
       if (state == STATE_PREAMBLE || (state == STATE_DATA)) gap_count <= '0;
+
+      octet_held        <= state == STATE_DATA;
+      frame_sent_held   <= frame_done && !frame_error && !head_error;
+      frame_failed_held <= frame_failed || (frame_done && (frame_error || head_error));
+      frame_open_held   <= state == STATE_PREAMBLE || (state == STATE_DATA && state_next == STATE_DATA);
     end
   end
 
   // STATISTICS
-  // The counters and their events have no reset. A frame cut by a transmit
-  // reset is counted from sending, a flop outside the reset, on the first
-  // edge that sees the reset.
-  logic             sending      = 1'b0;   // preamble or frame bytes went out last cycle
+  // The counters and their events have no reset. A byte is counted on the
+  // edge at which the output register takes it, so a byte that a transmit
+  // reset clears first is never counted, and the frame it belonged to is
+  // counted as cut on that edge.
   logic [2:0]       count_event  = '0;     // frame, octet, error
   logic [2:0][15:0] count_binary = '0;
   logic [2:0][15:0] count_gray   = '0;
-  logic             frame_done;
-  logic             frame_failed;
-
-  assign frame_done   = state == STATE_DATA && beat_valid && fifo_last_byte && fifo_ends_frame;
-  assign frame_failed = state == STATE_DATA && !beat_valid;
 
   always_ff @(posedge clk) begin
-    sending     <= !reset && (state == STATE_PREAMBLE || (state == STATE_DATA && state_next == STATE_DATA));
-    count_event <= {(reset && sending) || frame_failed || (frame_done && (frame_error || head_error)),
-                    !reset && state == STATE_DATA,
-                    !reset && frame_done && !frame_error && !head_error};
+    count_event <= {frame_failed_held || (reset && frame_open_held), octet_held, frame_sent_held};
   end
 
   for (genvar counter = 0; counter < 3; counter++) begin : g_counter

@@ -13,7 +13,7 @@ module tx_port
 
   // TRANSMIT CLOCK DOMAIN
   input  logic                 tx_clk,
-  input  logic                 tx_reset,
+  input  logic                 tx_reset,           // synchronous
   output logic                 rgmii_txc,
   output logic [3:0]           rgmii_txd,
   output logic                 rgmii_tx_ctl,
@@ -48,12 +48,14 @@ module tx_port
 
   // RESET COPIES
   // The port takes both resets from flops of its own, so that no reset net
-  // runs from port to port.
+  // runs from port to port. tx_reset asserts on a tx_clk edge and every flop
+  // of this domain takes it synchronously, so its copy is a plain flop.
   logic core_reset_copy;
-  logic tx_reset_copy;
+  logic tx_reset_copy = 1'b1;
 
   reset_copy u_core_reset_copy (.clk(core_clk), .reset(core_reset), .copy(core_reset_copy));
-  reset_copy u_tx_reset_copy   (.clk(tx_clk),   .reset(tx_reset),   .copy(tx_reset_copy));
+
+  always_ff @(posedge tx_clk) tx_reset_copy <= tx_reset;
 
   // WRITE STAGE
   // The scheduler's beat crosses the die to reach this port, so the port takes it into

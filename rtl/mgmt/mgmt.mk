@@ -8,7 +8,7 @@ MGMT_RTL       := rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/mgmt/spi_slave.sv rt
                   rtl/mgmt/mdio_master.sv rtl/mgmt/register_bridge.sv rtl/mgmt/management.sv
 MGMT_CORE_RTL  := rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/mgmt/register_bridge_core.sv
 MONITOR_RTL    := rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_copy.sv rtl/lib/clock_activity.sv rtl/core/clock_monitor.sv
-MONITOR_TB_RTL := $(MONITOR_RTL) rtl/lib/reset_sync.sv rtl/lib/fifo_reset.sv rtl/lib/ram_1r1w_dual_clock.sv \
+MONITOR_TB_RTL := $(MONITOR_RTL) rtl/lib/reset_sync.sv rtl/lib/fifo_reset.sv rtl/lib/sync_bit_clear.sv rtl/lib/ram_1r1w_dual_clock.sv \
                   rtl/mac/rx_fifo.sv
 
 MGMT_TESTS     := spi_formats core_reads not_ready timeout core_reset_request mgmt_reset_write \

@@ -20,7 +20,7 @@ module clock_reset
   output logic                 core_clk,
   output logic                 core_reset,
   output logic                 tx_clk,
-  output logic                 tx_reset,
+  output logic                 tx_reset,           // asserted on tx_clk
   output logic [NUM_PORTS-1:0] rx_clk,
   output logic [NUM_PORTS-1:0] rx_reset_request    // asynchronous, one per port
 );
@@ -151,10 +151,15 @@ module clock_reset
     .sync_reset  (core_reset)
   );
 
-  reset_sync u_tx_reset (
-    .clk         (tx_clk),
-    .async_reset (pll_reset_request | tx_soft_reset),
-    .sync_reset  (tx_reset)
+  // The transmit reset asserts on a tx_clk edge, except when the raw lock
+  // falls and tx_clk itself is in doubt. Every transmit flop takes it
+  // synchronously, so a soft reset never clears a byte between the edge that
+  // loads it and the edge that drives it onto the pins.
+  reset_sync_clocked u_tx_reset (
+    .clk        (tx_clk),
+    .clock_lost (!pll_lock),
+    .request    (pll_hold | tx_soft_reset),
+    .sync_reset (tx_reset)
   );
 
   assign rx_reset_request = {NUM_PORTS{core_reset}} | rx_port_hold;

@@ -6,7 +6,7 @@ build=build/mac
 mkdir -p "$build"
 
 rtl="rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/reset_copy.sv rtl/lib/ram_1r1w_dual_clock.sv
-     rtl/lib/fifo_reset.sv rtl/mac/rgmii_rx.sv rtl/mac/rgmii_tx.sv rtl/mac/rx_mac.sv rtl/mac/rx_fifo.sv rtl/mac/rx_port.sv
+     rtl/lib/fifo_reset.sv rtl/lib/sync_bit_clear.sv rtl/lib/reset_sync_clocked.sv rtl/mac/rgmii_rx.sv rtl/mac/rgmii_tx.sv rtl/mac/rx_mac.sv rtl/mac/rx_fifo.sv rtl/mac/rx_port.sv
      rtl/mac/tx_fifo.sv rtl/mac/tx_mac.sv rtl/mac/tx_port.sv rtl/top/clock_reset.sv"
 models="sim/ecp5/DELAYG.sv sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv sim/ecp5/EHXPLLL.sv sim/ecp5/DCCA.sv"
 
@@ -64,8 +64,8 @@ last_byte_early|tb_tx_port|rtl/mac/tx_fifo.sv|s/head_last_byte  <= head_bytes_le
 one_byte_beat_lost|tb_tx_port|rtl/mac/tx_fifo.sv|s/{write_last_offset == '0, /{1'b0, /
 shift_on_last_byte|tb_tx_port|rtl/mac/tx_fifo.sv|s/data_shift <= !load_empty \&\& pop_rule_next\[1\] \&\& !last_byte_next;/data_shift <= !load_empty \&\& pop_rule_next[1];/
 error_frame_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/(frame_done \&\& (frame_error || head_error))/(frame_done \&\& head_error)/
-reset_cut_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/count_event <= {(reset \&\& sending) || /count_event <= {/
-octets_skip_error_byte|tb_tx_port|rtl/mac/tx_mac.sv|s/!reset \&\& state == STATE_DATA,/!reset \&\& state == STATE_DATA \&\& beat_valid,/
+reset_cut_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/count_event <= {frame_failed_held || (reset \&\& frame_open_held), /count_event <= {frame_failed_held, /
+octets_skip_error_byte|tb_tx_port|rtl/mac/tx_mac.sv|s/octet_held        <= state == STATE_DATA;/octet_held        <= state == STATE_DATA \&\& beat_valid;/
 stage_enable_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_enable),/(write_enable),/
 stage_data_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_data),/(write_data),/
 stage_flags_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_beat),/(write_beat),/
@@ -73,7 +73,7 @@ layout_from_bus|tb_tx_port|rtl/mac/tx_port.sv|s/staged_beat\./write_beat./g
 stage_ignores_open|tb_tx_port|rtl/mac/tx_port.sv|s/staged_enable <= write_enable \&\& open;/staged_enable <= write_enable;/
 stage_loads_every_cycle|tb_tx_port|rtl/mac/tx_port.sv|s/if (write_enable) begin/if (1'b1) begin/
 closed_fifo_written|tb_tx_port|rtl/mac/tx_fifo.sv|s/write_enable \&\& write_open \&\& fill_level/write_enable \&\& fill_level/
-write_open_not_reset|tb_tx_port|rtl/lib/fifo_reset.sv|s/\.reset    (write_reset),/.reset    (1'b0),/
+write_open_not_reset|tb_tx_port|rtl/lib/fifo_reset.sv|s/\.clear    (write_reset),/.clear    (1'b0),/
 filtered_lock_only|tb_clock_reset|rtl/top/clock_reset.sv|s/assign pll_reset_request = pll_hold | !pll_lock;/assign pll_reset_request = pll_hold;/
 "
 
