@@ -33,6 +33,7 @@ LPF := constraints/switch.lpf
 -include murphi/murphi.mk
 
 .PHONY: help lint synth pnr place paths pack pack-check pins-check doc-check timing-check timing-selftest mutation-check \
+  reset-check reset-check-selftest \
   ci release seeds
 
 help:
@@ -162,6 +163,16 @@ pack-check: synth
 	  --pre-pack scripts/flow/place_clocks.py --pack-only -l $(BUILD)/pack/nextpnr.log -q
 	python3 scripts/flow/pack_summary.py $(BUILD)/pack/nextpnr.log
 
+# RESET CROSSINGS
+# Every flop cleared between edges of its clock must feed, in that clock, only flops under the
+# same reset or registers without a reset. The self-test synthesizes a failing and a passing case.
+reset-check: synth
+	python3 scripts/flow/reset_crossings.py $(SYNTH_JSON) > $(BUILD)/synth/reset_crossings.txt; \
+	  status=$$?; grep -v "^reset_crossings: data " $(BUILD)/synth/reset_crossings.txt; exit $$status
+
+reset-check-selftest:
+	scripts/flow/reset_crossings_selftest.sh $(BUILD)/reset-check-selftest
+
 # PLANTED FAULTS
 # Every active row of tests/mutations.csv is planted in a copy of the tracked tree and must be caught.
 mutation-check:
@@ -169,7 +180,7 @@ mutation-check:
 
 # CI SET
 ci: lint pins-check doc-check timing-selftest model-test mac-test parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
-    tb-ci synth pack-check mutation-check
+    tb-ci synth reset-check-selftest reset-check pack-check mutation-check
 	@echo "ci: every stage passed"
 
 # FULL-SIZE RESULTS

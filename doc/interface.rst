@@ -313,9 +313,11 @@ The specification gives what a reset of each domain alone does. Seen from the pi
      - A frame that is already under way is discarded whole. The first frame
        whose preamble starts after the port opened is taken.
    * - tx
-     - Every transmit port is idle (TX_CTL low). A frame being sent is truncated,
-       and frames already taken into the transmit FIFO are lost with it. Queued
-       frames stay queued.
+     - Every transmit port is idle (TX_CTL low). A frame being sent is truncated
+       on a tx_clk edge a fixed number of cycles after the SOFT_RESET write, and
+       frames already taken into the transmit FIFO are lost with it. Queued
+       frames stay queued. TX_FRAMES, TX_OCTETS and TX_ERRORS count exactly what
+       the pins carried, a frame that lost only its last byte in TX_ERRORS.
      - The next queued frame of each port starts at a frame boundary. The lost
        frames' remaining cells were read and freed, so none of them is sent
        again.

@@ -172,10 +172,11 @@ The next cell of a frame then arrives in time:
      - 512 ns
    * - Longest wait of a mid-frame port for its next pick, twelve slots of 25.6 ns
      - 307 ns
-   * - Write pointer through the Gray synchronizer into tx_clk, three cycles
-     - 24 ns
+   * - Write pointer through the Gray synchronizer and its register into tx_clk,
+       four cycles
+     - 32 ns
    * - Margin
-     - 181 ns
+     - 173 ns
 
 The pick-to-write latency is the same for both cells and drops out. Twelve ports
 mid-frame take at most 23.4 M cells/s of the 39.06 M slots/s, which leaves slots for
@@ -1877,15 +1878,15 @@ not poll them at any interval and takes differences of successive reads.
      - EVENT_QUEUE_LIMIT
    * - 14
      - TX_FRAMES
-     - frames sent without TX_ER
+     - frames sent without TX_ER whose last byte reached the pins
    * - 15
      - TX_OCTETS
-     - bytes sent after the SFD, FCS included, frames with TX_ER too, and the byte
-       sent with TX_ER when a frame's next beat is missing
+     - bytes that reached the pins after the SFD, FCS included, frames with TX_ER
+       too, and the byte sent with TX_ER when a frame's next beat is missing
    * - 16
      - TX_ERRORS
-     - frames sent with TX_ER, and frames truncated by a transmit reset (from the
-       first preamble byte)
+     - frames sent with TX_ER, and frames cut by a transmit reset before their
+       last byte reached the pins (from the first preamble byte)
    * - 17
      - TX_LIMITED
      - copies not queued to this port because its queue was at its limit
@@ -1957,7 +1958,9 @@ takes the first value it sees from each as its starting point. Their two-flop
 synchronizers in core_clk have no reset either, so that the core reset net stays
 inside the statistics unit. Whatever they hold when a core reset ends is replaced
 within two cycles, long before the banks have cleared their 128 words. A transmit MAC
-counts a frame cut by a transmit reset in TX_ERRORS as the reset arrives.
+counts each byte and frame on the edge at which the RGMII output register takes the
+byte, and counts a frame cut by a transmit reset in TX_ERRORS on the edge at which
+the reset takes effect, so the three transmit counters equal what the pins carried.
 
 Every update of a block RAM counter is a read-modify-write with youngest-match
 forwarding, and the banks are laid out so that every update has a cycle of its own
@@ -2024,8 +2027,13 @@ monitor holds such a port off and reports it.
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through
-``reset_sync`` in its own clock.
+Each domain has its own reset. The management, core and receive resets are
+asserted asynchronously and released through ``reset_sync`` in their own clock. The
+transmit reset is taken on tx_clk by ``reset_sync_clocked``: its request passes a
+two-flop synchronizer, the reset asserts on the third tx_clk edge after the request
+rises and falls five to six edges after it falls, and every transmit flop takes it
+synchronously from its port's copy one cycle later. Only the raw PLL lock output
+asserts it at once, because tx_clk itself is then in doubt.
 
 ==========  ==================================================================
 Domain      Reset sources
@@ -2052,14 +2060,26 @@ die. All copies of one reset are released in the same cycle. The clock monitor g
 step further and gives each port's state a copy of its own unit reset copy, so that
 state leaves reset one cycle after the monitor's window counter.
 
-The soft reset bits of SOFT_RESET are flops in mgmt_clk. The core and transmit bits
-feed their domains' asynchronous reset requests, and the receive port bits reach
-the clock monitor through a synchronizer in core_clk, which holds the port.
+The soft reset bits of SOFT_RESET are flops in mgmt_clk. The core bit feeds the core
+domain's asynchronous reset request, the transmit bit the synchronizer of the
+transmit reset, and the receive port bits reach the clock monitor through a
+synchronizer in core_clk, which holds the port.
 
-Every asynchronous FIFO is reset as a whole. A reset of either side's domain resets
-both pointers through a reset synchronized into each side, and each side stays
-closed until both sides have left reset. No port accepts a transfer while the logic
-behind it is in reset:
+Every asynchronous FIFO is reset as a whole by ``fifo_reset``, and each side stays
+closed until both sides have left reset. A side's own domain reset clears it on the
+next edge of its clock and may arrive between edges, because every flop that reads
+the side is under that reset too. The other side's request reaches it only through
+a two-flop synchronizer and clears it on an edge two to three cycles later, so the
+logic that keeps running beside the side (the transmit MAC beside the read side of
+a transmit FIFO, the scheduler beside its write side, the segmenter beside the read
+side of a receive FIFO) never sees one of its flops change between edges. The
+pointers that a side uses without a register cross in three stages and the requests
+in two, so a side is in reset by the edge at which the other side's cleared pointer
+arrives. A request holds its side until the other side has taken it and left its
+active state, and three cycles longer, so neither side can open against one that
+was not reset. Each side opens once it sees the other side active.
+
+No port accepts a transfer while the logic behind it is in reset:
 
 * A receive MAC takes a frame only if it saw the line idle after its reset and its
   FIFO is open on both sides and the core is ready when the SFD arrives. Any other
@@ -2088,9 +2108,10 @@ What each reset alone does:
        starts after it has left reset.
    * - tx
      - The twelve transmit MACs stop and their outputs go idle, which truncates
-       a frame being sent (the partner drops it on its FCS). The
-       transmit FIFOs close on the core side and the scheduler returns every
-       credit. Every frame whose first cell was already picked for a port is lost:
+       a frame being sent (the partner drops it on its FCS). The reset takes
+       effect on a tx_clk edge, and the byte loaded on the edge before still
+       reaches the pins. The transmit FIFOs close on the core side two to four
+       core cycles later and the scheduler returns every credit. Every frame whose first cell was already picked for a port is lost:
        the one on the wire is truncated, those wholly or partly in the transmit
        FIFO are discarded, and the rest of their cells are still read and freed
        with the writes discarded. Queued frames stay queued and are sent whole
@@ -2099,9 +2120,11 @@ What each reset alone does:
      - Buffer, queues, address table, flow table and counters in the core are
        cleared, and the core initialises the free lists and tables with
        ``core_ready`` low. Every receive port is held in reset and frames are
-       discarded whole. Every transmit FIFO is reset, and a transmit MAC in the
-       middle of a frame ends it with TX_ER. Port settings in the core return to
-       their defaults.
+       discarded whole. Every transmit FIFO is reset, its read side on a tx_clk
+       edge two to three cycles after the request, and a transmit MAC in the
+       middle of a frame ends it with one byte under TX_ER, drops the rest and
+       sends the next queued frame whole once the FIFO reopens. Port settings
+       in the core return to their defaults.
    * - mgmt
      - The SPI slave, the register bridge, the MDIO master and the soft reset bits
        are cleared, which releases any held soft reset. The core and transmit
@@ -2134,8 +2157,9 @@ core_clk synchronizes each toggle with two flops and finds its edges.
   at 125 MHz. A window with fewer than 803 or more than 835 edges (outside 2 %) is
   off rate. A PHY linked at 100 Mb/s gives about 164.
 * A port is held while it is lost, while its last window was off rate, or while its
-  soft reset bit is set. Its receive domain and FIFO are held in reset from the
-  first cycle. Eight core cycles later, when the FIFO's read side has closed, the
+  soft reset bit is set. Its receive domain and the FIFO's write side are held in
+  reset from the first cycle, and the FIFO's read side closes on the third or fourth
+  core edge. Eight core cycles after the hold, when the read side has closed, the
   monitor pulses ``rx_abort`` for the port. The segmenter ends a frame in progress
   with an abort cell, which clears the parse context and frees the frame's cells, and
   does nothing when no frame is open. No other port's frame is touched.
@@ -2178,8 +2202,8 @@ detailed timing report of the full place and route.
      - 8.0 ns
    * - rx_clk[i]
      - core_clk
-     - receive FIFO reset from the receive side
-     - ``reset_sync``
+     - receive FIFO request and answer of the receive side
+     - ``sync_bit``, applied on core_clk
      - 8.0 ns
    * - rx_clk[i]
      - core_clk
@@ -2198,7 +2222,7 @@ detailed timing report of the full place and route.
      - 8.0 ns
    * - core_clk
      - rx_clk[i]
-     - receive FIFO read side active, core ready
+     - receive FIFO read side active, request and answer, core ready
      - ``sync_bit``
      - 8.0 ns
    * - core_clk
@@ -2209,7 +2233,7 @@ detailed timing report of the full place and route.
    * - core_clk
      - tx_clk
      - transmit FIFO write pointer
-     - Gray code, two flops
+     - Gray code, two flops and a register
      - 8.0 ns
    * - core_clk
      - tx_clk
@@ -2223,8 +2247,8 @@ detailed timing report of the full place and route.
      - 8.0 ns
    * - core_clk
      - tx_clk
-     - transmit FIFO reset from the core side
-     - ``reset_sync``
+     - transmit FIFO request and answer of the core side
+     - ``sync_bit``, applied on tx_clk
      - 8.0 ns
    * - tx_clk
      - core_clk
@@ -2238,8 +2262,8 @@ detailed timing report of the full place and route.
      - 8.0 ns
    * - tx_clk
      - core_clk
-     - transmit FIFO reset from the transmit side
-     - ``reset_sync``
+     - transmit FIFO request and answer of the transmit side
+     - ``sync_bit``, applied on core_clk
      - 8.0 ns
    * - tx_clk
      - core_clk
@@ -2247,10 +2271,15 @@ detailed timing report of the full place and route.
      - Gray code, two flops
      - 8.0 ns
    * - mgmt_clk
-     - core_clk, tx_clk
+     - core_clk
      - domain reset (management reset or PLL not locked)
      - ``reset_sync``
-     - 12.8 ns, 8.0 ns
+     - 12.8 ns
+   * - mgmt_clk
+     - tx_clk
+     - domain reset (management reset or PLL not locked)
+     - ``reset_sync_clocked``, two flops
+     - 8.0 ns
    * - mgmt_clk
      - core_clk
      - register request
@@ -2262,10 +2291,15 @@ detailed timing report of the full place and route.
      - held stable under the request
      - 12.8 ns
    * - mgmt_clk
-     - core_clk, tx_clk, rx_clk[i]
-     - soft resets
+     - core_clk, rx_clk[i]
+     - core soft reset
      - ``reset_sync``
      - 12.8 ns, 8.0 ns
+   * - mgmt_clk
+     - tx_clk
+     - transmit soft reset
+     - ``reset_sync_clocked``, two flops
+     - 8.0 ns
    * - core_clk
      - mgmt_clk
      - acknowledge, core ready, interrupt sources
@@ -2284,7 +2318,7 @@ detailed timing report of the full place and route.
    * - PLL
      - core_clk, tx_clk
      - lock, asserting the domain resets
-     - ``reset_sync``
+     - ``reset_sync``, the set of ``reset_sync_clocked``
      - none, asynchronous source
    * - pins
      - mgmt_clk
@@ -2316,6 +2350,58 @@ and within one period of the faster clock. The floorplanned grade 8 runs of comm
 5de6000 passed the same check with the worst crossing at 4.78 to 6.02 ns
 (runs/floorplan-grade8.md). The register bus, soft reset, activity toggle and MAC
 counter crossings have not yet been measured in a routed image.
+
+Resets between domains
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reset that asserts between the edges of a clock may clear flops only where every
+flop that reads them in that clock is under the same reset. Each reset that reaches
+another domain is taken there as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Reset
+     - Reaches
+     - Taken there
+   * - PLL hold or lock, core soft reset
+     - every core flop
+     - at once through ``reset_sync``, every core flop under it
+   * - PLL hold, transmit soft reset
+     - every transmit flop
+     - two-flop synchronizer in ``reset_sync_clocked``, then synchronously
+   * - PLL lock falling
+     - every transmit flop
+     - at once through the set of ``reset_sync_clocked``, while tx_clk is in doubt
+   * - core reset, port hold
+     - every flop of receive port i
+     - at once through ``reset_sync``, every receive flop of the port under it
+   * - core reset
+     - read side of each transmit FIFO
+     - two-flop synchronizer in ``fifo_reset``, then synchronously
+   * - transmit reset
+     - write side of each transmit FIFO
+     - two-flop synchronizer in ``fifo_reset``, then synchronously
+   * - receive port reset
+     - read side of each receive FIFO
+     - two-flop synchronizer in ``fifo_reset``, then synchronously
+   * - core reset
+     - write side of each receive FIFO
+     - through the port reset, and through ``fifo_reset``'s synchronizer
+
+``make reset-check`` (part of CI) runs ``scripts/flow/reset_crossings.py`` on the
+synthesized netlist. It traces every flop reset to the requests behind it through
+LUTs and the reset bridges, marks every flop that can change between edges of its
+clock (an asynchronous reset, or a synchronous reset whose pin is driven between
+edges), follows each through LUTs, carry chains and LUT RAM reads to the flops of the
+same clock, and fails on every such flop under a reset that does not contain the
+request, including a reset that synthesis folded into the next-state logic. A
+register without any reset is listed and not failed, because its own logic loads it
+before use. The netlist of commit d44af34 (the RTL of release 1.1) gave 120 failing crossings, every one
+in the transmit ports (the transmit FIFO's head and write-side flops into the
+transmit MAC's state register, its output registers and the scheduler), and the
+netlist of this tree gives none. Block RAM write ports are not followed.
 
 Hold within a clock domain
 --------------------------

@@ -39,9 +39,8 @@ MADE_UP = re.compile(r"_(TRELLIS_FF|LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP1
 
 
 def label(name):
-    """A register's name without its bit index and the suffixes that synthesis makes up."""
-    name = re.sub(r"\[\d+\]$", "", name)
-    return re.sub(r"(_(TRELLIS_FF|LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP16KD)(_[A-Z0-9]+)+(_\d+)?)+$", "", name)
+    """A register's name without its bit index."""
+    return re.sub(r"\[\d+\]$", "", name)
 
 
 def net_names(module):

@@ -9,6 +9,9 @@ module tb_clock_monitor;
   localparam int  WINDOW        = 4096;
   localparam int  LOST_CYCLES   = 78;
   localparam int  ABORT_DELAY   = 8;
+  // The read side takes the port reset through a two-flop synchronizer and applies it on the next
+  // edge, one edge later when the first sample goes the other way
+  localparam int  FIFO_CLOSE_CYCLES = 4;
   localparam real LOST_LATE     = 4 * CORE_PERIOD;   // synchronizer and registered status
 
   string scenario;
@@ -434,7 +437,7 @@ module tb_clock_monitor;
     check(aborts[0] == 1, "port 0 abort after the loss");
     $display("port 0 FIFO read side closed %0d cycles after the hold, abort at %0d",
              fifo_closed_cycle - hold_rise_cycle[0], ABORT_DELAY);
-    check(fifo_closed_cycle - hold_rise_cycle[0] <= 1, "port 0 FIFO read side closed late after a loss");
+    check(fifo_closed_cycle - hold_rise_cycle[0] <= FIFO_CLOSE_CYCLES, "port 0 FIFO read side closed late after a loss");
     rx_running[0] = 1'b1;
     expect_return(0, core_cycle, "after the loss");
     cycles(100);
@@ -446,7 +449,7 @@ module tb_clock_monitor;
     check(aborts[0] == 2, "port 0 abort after its soft reset");
     $display("port 0 FIFO read side closed %0d cycles after the soft reset hold",
              fifo_closed_cycle - hold_rise_cycle[0]);
-    check(fifo_closed_cycle - hold_rise_cycle[0] <= 1, "port 0 FIFO read side closed late after a soft reset");
+    check(fifo_closed_cycle - hold_rise_cycle[0] <= FIFO_CLOSE_CYCLES, "port 0 FIFO read side closed late after a soft reset");
     rx_soft_reset[0] = 1'b0;
   endtask
 
