@@ -2031,8 +2031,9 @@ Each domain has its own reset. The management, core and receive resets are
 asserted asynchronously and released through ``reset_sync`` in their own clock. The
 transmit reset is taken on tx_clk by ``reset_sync_clocked``: its request passes a
 two-flop synchronizer, the reset asserts on the third tx_clk edge after the request
-rises and falls five to six edges after it falls, and every transmit flop takes it
-synchronously from its port's copy one cycle later. Only the raw PLL lock output
+rises and falls five to six edges after it falls. Each port copies it into a flop
+of its own, and its transmit FIFO applies the copy to the FIFO's read side and to the
+transmit MAC, synchronously, once the FIFO's write side has answered it (see below). Only the raw PLL lock output
 asserts it at once, because tx_clk itself is then in doubt.
 
 ==========  ==================================================================
@@ -2079,6 +2080,14 @@ arrives. A request holds its side until the other side has taken it and left its
 active state, and three cycles longer, so neither side can open against one that
 was not reset. Each side opens once it sees the other side active.
 
+A transmit FIFO's write side would otherwise take beats for a MAC that is already in
+reset, so the read side keeps its own request pending until the write side has
+answered it and applies it only then, to the read side and to the MAC together. The
+write side closes and clears its pointers on the edge after it sends the answer, at
+least a core cycle before the answer reaches the read side, so the cleared pointer
+arrives after the read side is in reset. A request that ends while pending is still
+applied.
+
 No port accepts a transfer while the logic behind it is in reset:
 
 * A receive MAC takes a frame only if it saw the line idle after its reset and its
@@ -2108,10 +2117,11 @@ What each reset alone does:
        starts after it has left reset.
    * - tx
      - The twelve transmit MACs stop and their outputs go idle, which truncates
-       a frame being sent (the partner drops it on its FCS). The reset takes
-       effect on a tx_clk edge, and the byte loaded on the edge before still
-       reaches the pins. The transmit FIFOs close on the core side two to four
-       core cycles later and the scheduler returns every credit. Every frame whose first cell was already picked for a port is lost:
+       a frame being sent (the partner drops it on its FCS). Each transmit FIFO
+       closes on the core side first, and its MAC is reset on a tx_clk edge once
+       that side has answered, so no beat is taken for a MAC in reset. The byte
+       loaded on the edge before the MAC's reset still reaches the pins. The
+       scheduler returns every credit. Every frame whose first cell was already picked for a port is lost:
        the one on the wire is truncated, those wholly or partly in the transmit
        FIFO are discarded, and the rest of their cells are still read and freed
        with the writes discarded. Queued frames stay queued and are sent whole
@@ -2382,7 +2392,8 @@ another domain is taken there as follows.
      - two-flop synchronizer in ``fifo_reset``, then synchronously
    * - transmit reset
      - write side of each transmit FIFO
-     - two-flop synchronizer in ``fifo_reset``, then synchronously
+     - two-flop synchronizer in ``fifo_reset``, then synchronously, before the
+       read side and the MAC take it
    * - receive port reset
      - read side of each receive FIFO
      - two-flop synchronizer in ``fifo_reset``, then synchronously
@@ -2398,10 +2409,7 @@ edges), follows each through LUTs, carry chains and LUT RAM reads to the flops o
 same clock, and fails on every such flop under a reset that does not contain the
 request, including a reset that synthesis folded into the next-state logic. A
 register without any reset is listed and not failed, because its own logic loads it
-before use. The netlist of commit d44af34 (the RTL of release 1.1) gave 120 failing crossings, every one
-in the transmit ports (the transmit FIFO's head and write-side flops into the
-transmit MAC's state register, its output registers and the scheduler), and the
-netlist of this tree gives none. Block RAM write ports are not followed.
+before use. Block RAM write ports are not followed.
 
 Hold within a clock domain
 --------------------------

@@ -14,7 +14,7 @@ ECP5_LIBRARY := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v -v rtl/top/ecp
 # for the core. Set TOP_CORE to the core sources to check the whole image.
 TOP_CORE   ?= tb/unit/mac/switch_core_stub.sv
 
-.PHONY: mac-test mac-mutants mac-lint mac-timing top-synth top-pnr lpf-check
+.PHONY: mac-test mac-mutants mac-state-codes mac-lint mac-timing top-synth top-pnr lpf-check
 
 # UNIT TESTS
 mac-test:
@@ -22,6 +22,11 @@ mac-test:
 
 mac-mutants:
 	tb/unit/mac/run_tests.sh --mutants
+
+# tx_port synthesized alone by the flow and its netlist simulated from every code
+# of the transmit MAC's state register
+mac-state-codes:
+	tb/unit/mac/state_codes.sh
 
 # LINT
 mac-lint:

@@ -52,6 +52,9 @@ module rx_fifo
     .read_reset          (read_reset),
     .write_held          (write_held),
     .read_held           (read_held),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .reader_reset        (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .write_open          (write_open),
     .read_open           (read_open)
   );

@@ -25,6 +25,7 @@ module tx_fifo
   input  logic                    read_shift,           // next byte of the head beat
   input  logic [3:0]              pop_rule_next,        // MAC state of the next cycle
   output logic                    read_open,
+  output logic                    reader_reset,         // the MAC's synchronous reset
   output logic [POINTER_BITS-1:0] beats_available,
   output logic                    head_valid,
   output logic [7:0]              head_byte,
@@ -57,7 +58,9 @@ module tx_fifo
   logic write_held;
   logic read_held;
 
-  fifo_reset u_reset (
+  fifo_reset #(
+    .READ_AFTER_WRITE_CLOSE (1'b1)
+  ) u_reset (
     .write_clk           (write_clk),
     .write_reset_request (write_reset_request),
     .read_clk            (read_clk),
@@ -66,6 +69,7 @@ module tx_fifo
     .read_reset          (read_reset),
     .write_held          (write_held),
     .read_held           (read_held),
+    .reader_reset        (reader_reset),
     .write_open          (write_open),
     .read_open           (read_open)
   );

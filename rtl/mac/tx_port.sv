@@ -33,6 +33,7 @@ module tx_port
   logic                 fifo_shift;
   logic [3:0]           pop_rule_next;
   logic                 fifo_open;
+  logic                 mac_reset;
   logic [3:0]           fifo_beats;
   logic                 fifo_valid;
   logic [7:0]           fifo_byte;
@@ -48,8 +49,8 @@ module tx_port
 
   // RESET COPIES
   // The port takes both resets from flops of its own, so that no reset net
-  // runs from port to port. tx_reset asserts on a tx_clk edge and every flop
-  // of this domain takes it synchronously, so its copy is a plain flop.
+  // runs from port to port. tx_reset asserts on a tx_clk edge and the MAC and
+  // the FIFO's read side take it synchronously, so its copy is a plain flop.
   logic core_reset_copy;
   logic tx_reset_copy = 1'b1;
 
@@ -102,6 +103,7 @@ module tx_port
     .read_shift          (fifo_shift),
     .pop_rule_next       (pop_rule_next),
     .read_open           (fifo_open),
+    .reader_reset        (mac_reset),
     .beats_available     (fifo_beats),
     .head_valid          (fifo_valid),
     .head_byte           (fifo_byte),
@@ -115,7 +117,7 @@ module tx_port
 
   tx_mac u_tx_mac (
     .clk              (tx_clk),
-    .reset            (tx_reset_copy),
+    .reset            (mac_reset),
     .fifo_open        (fifo_open),
     .fifo_beats       (fifo_beats),
     .fifo_valid       (fifo_valid),

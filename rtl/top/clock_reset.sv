@@ -152,7 +152,7 @@ module clock_reset
   );
 
   // The transmit reset asserts on a tx_clk edge, except when the raw lock
-  // falls and tx_clk itself is in doubt. Every transmit flop takes it
+  // falls and tx_clk itself is in doubt. The transmit MACs take it
   // synchronously, so a soft reset never clears a byte between the edge that
   // loads it and the edge that drives it onto the pins.
   reset_sync_clocked u_tx_reset (

@@ -45,8 +45,13 @@ cat "$out/source.txt"
 
 # SHARED STAGES
 # The testbench and the netlist are built once, before the parts that use them start.
+# RELEASE_FILL=0 leaves out flow_fill, which takes about four hours, and the summary says so.
 part tb-build make --no-print-directory tb-build
-part tb-fill make --no-print-directory tb-fill &
+if [[ ${RELEASE_FILL:-1} != 0 ]]; then
+  part tb-fill make --no-print-directory tb-fill &
+else
+  echo "tb-fill: not run (RELEASE_FILL=0)" >> "$out/source.txt"
+fi
 part synth make --no-print-directory synth
 
 # PARTS SIDE BY SIDE

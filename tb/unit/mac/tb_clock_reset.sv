@@ -56,6 +56,31 @@ module tb_clock_reset;
   realtime edge_time;
   realtime core_period;
   realtime tx_period;
+  int      edges;
+
+  // TRANSMIT RESET TIMING
+  // tx_reset may change only on a tx_clk edge while the raw lock is high. The
+  // rise times of the lock loss and of both resets are kept for the check
+  // after the reference stops.
+  realtime tx_edge_time = 0.0;
+  realtime lock_fall_time = -1.0;
+  realtime tx_reset_rise_time = -1.0;
+  realtime core_reset_rise_time = -1.0;
+  bit      core_reset_seen = 1'b0;       // core reset asserted during the transmit soft reset
+
+  always @(posedge tx_clk) tx_edge_time = $realtime;
+
+  always @(tx_reset) begin
+    if ($realtime > 0.0 && dut.pll_lock === 1'b1 && $realtime != tx_edge_time)
+      fail($sformatf("tx_reset changed to %b between tx_clk edges", tx_reset));
+  end
+
+  always @(negedge dut.pll_lock) lock_fall_time = $realtime;
+  always @(posedge tx_reset) tx_reset_rise_time = $realtime;
+  always @(posedge core_reset) begin
+    core_reset_rise_time = $realtime;
+    core_reset_seen      = 1'b1;
+  end
 
   initial begin
     // Power-on: management reset for 1,024 reference cycles. The core and
@@ -93,11 +118,37 @@ module tb_clock_reset;
     #1;
     if (rx_reset_request !== 12'h004) fail("port hold did not reach exactly its own port");
     rx_port_hold = '0;
-    tx_soft_reset = 1'b1;
-    #1;
-    if (!tx_reset || core_reset) fail("transmit soft reset not applied alone");
+
+    // Transmit soft reset alone. The request is taken through the synchronizer
+    // and the release chain, so tx_reset asserts on the third or fourth tx_clk
+    // edge after it and falls on the fifth or sixth edge after it ends.
+    repeat (10) @(posedge core_clk);
+    @(negedge tx_clk);
+    core_reset_seen = 1'b0;
+    tx_soft_reset   = 1'b1;
+    edges           = 0;
+    #0.1;
+    while (!tx_reset && edges < 8) begin
+      @(posedge tx_clk);
+      edges++;
+      #0.1;
+    end
+    if (edges < 3 || edges > 4)
+      fail($sformatf("transmit soft reset asserted tx_reset on tx_clk edge %0d, expected 3 or 4", edges));
+    repeat (4) @(posedge tx_clk);
+    @(negedge tx_clk);
     tx_soft_reset = 1'b0;
+    edges         = 0;
+    #0.1;
+    while (tx_reset && edges < 10) begin
+      @(posedge tx_clk);
+      edges++;
+      #0.1;
+    end
+    if (edges < 5 || edges > 6)
+      fail($sformatf("transmit soft reset released tx_reset on tx_clk edge %0d, expected 5 or 6", edges));
     repeat (10) @(posedge tx_clk);
+    if (core_reset_seen || core_reset) fail("core reset asserted by the transmit soft reset");
     if (tx_reset) fail("transmit domain did not leave its soft reset");
 
     // Management soft reset: one request restarts the 1,024-cycle hold
@@ -109,9 +160,18 @@ module tb_clock_reset;
     if (!mgmt_reset) fail("management soft reset shorter than 1,024 cycles");
     wait (!core_reset && !tx_reset);
 
-    // Reference lost: lock drops and the core and transmit domains are held
+    // Reference lost: the raw lock falls, both resets assert in that time step
+    // without a clock edge, and the domains stay held
+    lock_fall_time       = -1.0;
+    tx_reset_rise_time   = -1.0;
+    core_reset_rise_time = -1.0;
     ref_running = 1'b0;
     #(2us);
+    if (lock_fall_time < 0.0) fail("raw lock did not fall after the reference stopped");
+    if (lock_fall_time >= 0.0 && tx_reset_rise_time != lock_fall_time)
+      fail($sformatf("tx_reset asserted at %0.3f ns, the raw lock fell at %0.3f ns", tx_reset_rise_time, lock_fall_time));
+    if (lock_fall_time >= 0.0 && core_reset_rise_time != lock_fall_time)
+      fail($sformatf("core reset asserted at %0.3f ns, the raw lock fell at %0.3f ns", core_reset_rise_time, lock_fall_time));
     if (!core_reset || !tx_reset) fail("domains not held after the reference stopped");
     if (rx_reset_request !== '1) fail("receive ports not held while the core is in reset");
     ref_running = 1'b1;
