@@ -179,7 +179,7 @@ mutation-check:
 	python3 scripts/mutation/run.py
 
 # CI SET
-ci: lint pins-check doc-check timing-selftest model-test mac-test parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
+ci: lint pins-check doc-check timing-selftest model-test mac-test mac-state-codes parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
     tb-ci synth reset-check-selftest reset-check pack-check mutation-check
 	@echo "ci: every stage passed"
 

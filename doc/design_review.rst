@@ -608,3 +608,57 @@ means passed on the tree of commit 878be1f unless the row names another run.
        62 is taken in cell 1.
      - ``gre_header_across_byte_64_ipv4_ihl_12`` in the model's parse cases and the IPv4
        positions of the parse engine unit test, passed.
+
+Resets between domains
+----------------------
+
+The reset scheme was checked again after a reading of the transmit port found two faults
+(rows R1 and R2). Row R3 was found while the fix was tested, and rows from R4 on come from a
+reading of the new FIFO reset handshake against its specification text, worked case by case
+apart from its design. "Passed" in these rows means passed on the tree of the run record
+"Transmit reset taken on a clock edge" unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Port 3 sends a 1,500-byte frame and a core soft reset is written. The core reset
+       cleared the transmit FIFO's head flops between tx_clk edges while the transmit MAC,
+       outside that reset, took its next state from them. A split of DATA to DRAIN left
+       the one-hot state register at zero, which no transition leaves, and the port never
+       sent again.
+     - serious
+     - A FIFO side is cleared between edges only by its own domain's reset. The other
+       side's request crosses a two-flop synchronizer and clears it on an edge, and the
+       transmit FIFO's write pointer crosses in three stages. The MAC's state register
+       keeps its binary code and every code returns to idle.
+     - ``make reset-check`` on the synthesized netlist, 120 failing crossings on the tree
+       of d44af34 and none after; ``make mac-state-codes``, 22 of 32 codes failing on
+       d44af34 and 8 of 8 passing after.
+   * - R2
+     - A transmit reset in the byte time of a frame's last byte. The MAC counted the frame
+       in TX_FRAMES and the byte in TX_OCTETS when it loaded the byte, and the reset
+       cleared the byte before the pins, so the counters read more than the pins carried.
+     - moderate
+     - The transmit reset asserts on a tx_clk edge and the MAC takes it synchronously.
+       Each byte and frame is counted on the edge at which the output register takes it,
+       and a frame cut before its last byte counts in TX_ERRORS.
+     - tb_tx_port lands transmit resets at each byte count of a frame, the last byte
+       among them, and compares the counters with the pins exactly; the top-level
+       scenario ``tx_reset_counters``; the model's allowances taken out.
+   * - R3
+     - With the transmit request reaching the core side through a synchronizer, the
+       write side of a transmit FIFO took beats for two to four core cycles while its MAC
+       was already in reset, against the rule that no port accepts a transfer while the
+       logic behind it is in reset.
+     - moderate
+     - The read side keeps its own request pending until the write side has answered it,
+       and applies it to the read side and the MAC only then.
+     - tb_tx_port fails on any beat written in a core cycle with the MAC in reset, and on
+       the planted fault ``reader_reset_at_once``.

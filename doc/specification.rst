@@ -2119,7 +2119,8 @@ What each reset alone does:
      - The twelve transmit MACs stop and their outputs go idle, which truncates
        a frame being sent (the partner drops it on its FCS). Each transmit FIFO
        closes on the core side first, and its MAC is reset on a tx_clk edge once
-       that side has answered, so no beat is taken for a MAC in reset. The byte
+       that side has answered, six to eight tx_clk cycles after the transmit reset
+       asserts, so no beat is taken for a MAC in reset. The byte
        loaded on the edge before the MAC's reset still reaches the pins. The
        scheduler returns every credit. Every frame whose first cell was already picked for a port is lost:
        the one on the wire is truncated, those wholly or partly in the transmit

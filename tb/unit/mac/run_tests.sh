@@ -74,6 +74,7 @@ stage_ignores_open|tb_tx_port|rtl/mac/tx_port.sv|s/staged_enable <= write_enable
 stage_loads_every_cycle|tb_tx_port|rtl/mac/tx_port.sv|s/if (write_enable) begin/if (1'b1) begin/
 closed_fifo_written|tb_tx_port|rtl/mac/tx_fifo.sv|s/write_enable \&\& write_open \&\& fill_level/write_enable \&\& fill_level/
 write_open_not_reset|tb_tx_port|rtl/lib/fifo_reset.sv|s/\.clear    (write_reset),/.clear    (1'b0),/
+reader_reset_at_once|tb_tx_port|rtl/mac/tx_fifo.sv|s/\.READ_AFTER_WRITE_CLOSE (1'b1)/.READ_AFTER_WRITE_CLOSE (1'b0)/
 filtered_lock_only|tb_clock_reset|rtl/top/clock_reset.sv|s/assign pll_reset_request = pll_hold | !pll_lock;/assign pll_reset_request = pll_hold;/
 "
 

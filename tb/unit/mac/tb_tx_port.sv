@@ -3,9 +3,18 @@
 module tb_tx_port;
   import switch_pkg::*;
 
-  localparam realtime TX_HALF   = 4.0;    // 125 MHz
-  localparam realtime CORE_HALF = 6.4;    // 78.125 MHz
-  localparam int      CREDITS   = 4;      // cells the scheduler may have in the FIFO
+  localparam realtime TX_HALF        = 4.0;    // 125 MHz
+  localparam realtime CORE_HALF      = 6.4;    // 78.125 MHz
+  localparam int      CREDITS        = 4;      // cells the scheduler may have in the FIFO
+  localparam int      TX_PERIOD_PS   = int'(2 * TX_HALF * 1000);
+  localparam int      CORE_PERIOD_PS = int'(2 * CORE_HALF * 1000);
+  localparam int      PREAMBLE_BYTES = 8;      // SFD included
+  localparam int      GAP_BYTES      = 12;
+  localparam int      RESET_ATTEMPTS = 4;      // frames tried for each timed transmit reset
+
+  // Bytes that the pins carry of a frame of 70 bytes, preamble and SFD included,
+  // before a transmit reset cuts it
+  int timed_reset_bytes[9] = '{4, 8, 9, 40, 76, 77, 78, 79, 85};
 
   // CLOCKS AND DUT
   logic                 tx_clk = 1'b0;
@@ -85,6 +94,8 @@ module tb_tx_port;
     random_beat();
   endtask
 
+  int cells_written = 0;
+
   task automatic write_cell(input int first, input int bytes,
                             input bit first_cell, input bit last_cell, input bit error_beat = 1'b0);
     while (credits == 0) @(posedge core_clk);
@@ -103,6 +114,7 @@ module tb_tx_port;
     end
     @(negedge core_clk);
     bus_idle();
+    cells_written++;
   endtask
 
   // Writes a whole frame. error_cell >= 0 marks that cell's second beat.
@@ -139,6 +151,9 @@ module tb_tx_port;
   int   sent_bad = 0;                   // with TX_ER, or cut by a transmit reset
   int   sent_octets = 0;
   bit   reset_cut_allowed = 1'b0;       // the next short frame without TX_ER was cut by a reset
+  int   error_bytes = 0;                // TX_ER bytes of the frame on the pins
+  int   last_carried = 0;               // bytes of the last frame on the pins, preamble and SFD included
+  int   last_error_bytes = 0;
   logic in_frame = 1'b0;
   logic [7:0] preamble[$];
 
@@ -160,6 +175,7 @@ module tb_tx_port;
         in_frame    = 1'b1;
         byte_index  = -8;
         first_error = -1;
+        error_bytes = 0;
         preamble    = {};
       end
       if (byte_index < 0) begin
@@ -174,25 +190,33 @@ module tb_tx_port;
           fail($sformatf("frame %0d byte %0d is %h, expected %h", received_frames, byte_index, value, want));
       end
       if (error && first_error < 0) first_error = byte_index;
+      if (error) error_bytes++;
       byte_index++;
     end else if (in_frame) begin
       int length;
       int error_at;
+      int carried;                      // frame bytes after the SFD
       in_frame  = 1'b0;
       gap_bytes = 1;
       length    = expected_lengths.pop_front();
       error_at  = expected_error_at.pop_front();
-      sent_octets += byte_index;
+      carried   = byte_index > 0 ? byte_index : 0;
+      last_carried     = byte_index + 8;
+      last_error_bytes = error_bytes;
+      sent_octets += carried;
       if (first_error >= 0 || byte_index < length) sent_bad++;
       else                                         sent_good++;
       if (byte_index < length && first_error < 0 && reset_cut_allowed) begin
-        repeat (length - byte_index) void'(expected_bytes.pop_front());
+        repeat (length - carried) void'(expected_bytes.pop_front());
         reset_cut_allowed = 1'b0;
         truncated_frames++;
       end else if (byte_index < length) begin
-        // An underrun cuts the frame, its remaining bytes are never sent
-        repeat (length - byte_index) void'(expected_bytes.pop_front());
-        if (first_error != byte_index - 1) fail("cut frame did not end with TX_ER");
+        // An underrun or a core reset cuts the frame with one TX_ER byte, and
+        // its remaining bytes are never sent
+        repeat (length - carried) void'(expected_bytes.pop_front());
+        if (first_error != byte_index - 1 || error_bytes != 1)
+          fail($sformatf("cut frame has %0d TX_ER bytes, first at %0d of %0d, expected one, the last",
+                         error_bytes, first_error, byte_index));
         truncated_frames++;
       end else begin
         if (byte_index != length)
@@ -204,6 +228,72 @@ module tb_tx_port;
     end else begin
       gap_bytes++;
     end
+  end
+
+  // FRAME STARTS ON THE PINS
+  longint frame_start_ps = 0;           // tx_clk edge that took the first preamble byte
+  logic   tx_ctl_before  = 1'b0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  always @(posedge tx_clk) begin
+    longint edge_ps;
+    edge_ps = now_ps();
+    #1;
+    if (rgmii_tx_ctl === 1'b1 && !tx_ctl_before) frame_start_ps = edge_ps;
+    tx_ctl_before = rgmii_tx_ctl === 1'b1;
+  end
+
+  // TRANSMIT RESET LATENCY
+  // Counted in tx_clk edges from the edge that drives tx_reset high to the
+  // first edge at which the MAC takes its reset, and kept by the phase of the
+  // pulse edge against core_clk. The request goes to the FIFO's write side and
+  // back before it reaches the MAC, so the count depends on that phase.
+  longint core_edge_ps = 0;
+  int     reset_delay[CORE_PERIOD_PS];  // by ps from the last core_clk edge, -1 if not seen
+  int     delay_phases = 0;
+  longint pulse_ps;
+  int     pulse_phase;
+  bit     pulse_pending = 1'b0;
+  longint mac_reset_ps = 0;             // edge at which the MAC last took a reset
+  int     delay_min = 1000;
+  int     delay_max = 0;
+  int     delay_measures = 0;
+
+  initial foreach (reset_delay[phase]) reset_delay[phase] = -1;
+
+  always @(posedge core_clk) core_edge_ps = now_ps();
+
+  function automatic int tx_phase();
+    return int'(now_ps() - core_edge_ps);
+  endfunction
+
+  // Sampled before the edge updates, so a high value means the MAC takes its
+  // reset at this edge
+  always @(posedge tx_clk) begin
+    if (pulse_pending && dut.mac_reset) begin
+      int delay;
+      delay = int'((now_ps() - pulse_ps) / TX_PERIOD_PS);
+      if (reset_delay[pulse_phase] < 0) delay_phases++;
+      reset_delay[pulse_phase] = delay;
+      mac_reset_ps  = now_ps();
+      pulse_pending = 1'b0;
+      delay_measures++;
+      if (delay < delay_min) delay_min = delay;
+      if (delay > delay_max) delay_max = delay;
+    end
+  end
+
+  // A FIFO reset empties the head on a tx_clk edge, and fifo_open must be low
+  // from that edge on. A MAC left in DRAIN or FINISH by a core reset would
+  // otherwise wait for a beat and take it from the next frame.
+  logic head_cleared = 1'b0;
+
+  always @(posedge tx_clk) begin
+    if (head_cleared && dut.fifo_open) fail("transmit FIFO reset emptied the head with fifo_open still high");
+    head_cleared = dut.u_tx_fifo.read_reset && dut.fifo_valid;
   end
 
   // R11: the FIFO never holds more than four cells
@@ -230,6 +320,19 @@ module tb_tx_port;
   int                   last_closed_offers = 0;      // in the cycle before open rose
   int                   first_open_offers = 0;       // in the first cycle with open high
   int                   release_checks = 0;          // first cycles after the write side left reset
+  int                   refused_in_mac_reset = 0;    // FIFO writes refused while the MAC was in reset
+
+  // MAC RESET SEEN FROM THE CORE SIDE
+  // mac_reset is sampled 1 ps after each tx_clk edge, once it has settled, and
+  // the core side counts it for every core cycle in which it was high at any
+  // time. The two clocks keep fixed periods here and their edges never come
+  // closer than 0.8 ns, so no sample falls on a core edge.
+  logic mac_reset_in_cycle = 1'b1;
+
+  always @(posedge tx_clk) begin
+    #1;
+    if (dut.mac_reset) mac_reset_in_cycle = 1'b1;
+  end
 
   always @(posedge core_clk) begin
     logic accepted;
@@ -244,6 +347,11 @@ module tb_tx_port;
       fail("FIFO written with a beat other than the one offered");
     if (accepted) fifo_writes++;
     if (offered && !open) closing_discards++;
+
+    // No beat enters the FIFO while the logic behind it is in reset
+    if (mac_reset_in_cycle && accepted) fail("beat written into the FIFO in a core cycle with the MAC in reset");
+    if (mac_reset_in_cycle && dut.u_tx_fifo.write_enable && !accepted) refused_in_mac_reset++;
+    mac_reset_in_cycle = dut.mac_reset;
 
     // Stage loads only on the port's own write
     if (!enable_before && (dut.staged_data !== staged_data_before || dut.staged_beat !== staged_beat_before))
@@ -298,16 +406,15 @@ module tb_tx_port;
     counters_previous <= counters;
   end
 
-  task automatic check_counters(input string step, input int octet_slack = 0);
-    int octets;
+  // The three counters must equal what the pins carried, exactly
+  task automatic check_counters(input string step);
     repeat (4) @(posedge tx_clk);
-    octets = from_gray(octet_count_gray);
     if (from_gray(frame_count_gray) != 16'(sent_good))
       fail($sformatf("%s: TX_FRAMES %0d, expected %0d", step, from_gray(frame_count_gray), sent_good));
     if (from_gray(error_count_gray) != 16'(sent_bad))
       fail($sformatf("%s: TX_ERRORS %0d, expected %0d", step, from_gray(error_count_gray), sent_bad));
-    if (octets < 16'(sent_octets) || octets > 16'(sent_octets + octet_slack))
-      fail($sformatf("%s: TX_OCTETS %0d, expected %0d", step, octets, sent_octets));
+    if (from_gray(octet_count_gray) != 16'(sent_octets))
+      fail($sformatf("%s: TX_OCTETS %0d, expected %0d", step, from_gray(octet_count_gray), sent_octets));
   endtask
 
   task automatic wait_idle();
@@ -328,12 +435,29 @@ module tb_tx_port;
     core_reset = 1'b0;
   endtask
 
-  task automatic pulse_tx_reset();
+  // tx_reset comes from a flop on tx_clk, so it is driven just after an edge.
+  // Called at a tx_clk edge.
+  task automatic assert_tx_reset();
     reset_cut_allowed = 1'b1;
-    @(posedge tx_clk);
-    tx_reset = 1'b1;
+    if (!dut.mac_reset && !pulse_pending) begin
+      pulse_ps      = now_ps();
+      pulse_phase   = tx_phase();
+      pulse_pending = 1'b1;
+    end
+    tx_reset <= 1'b1;
     repeat (3) @(posedge tx_clk);
-    tx_reset = 1'b0;
+    tx_reset <= 1'b0;
+  endtask
+
+  task automatic pulse_tx_reset();
+    @(posedge tx_clk);
+    assert_tx_reset();
+  endtask
+
+  task automatic wait_mac_reset(input string step);
+    for (int cycle = 0; cycle < 200 && pulse_pending; cycle++) @(posedge tx_clk);
+    if (pulse_pending) fail($sformatf("%s: the MAC did not take the transmit reset", step));
+    pulse_pending = 1'b0;
   endtask
 
   // Offers a beat of no frame at every core edge while open is low, and
@@ -349,8 +473,25 @@ module tb_tx_port;
     bus_idle();
   endtask
 
-  // Closes the FIFO from one side right after a beat of a frame in progress,
-  // offers beats until it reopens and starts a frame in the first open cycle.
+  // Offers a beat of no frame at every core edge until open has fallen and
+  // risen again, and returns just after the edge at which it rises
+  task automatic offer_across_close();
+    bit closed;
+    closed = 1'b0;
+    @(negedge core_clk);
+    while (!closed || !open) begin
+      write_enable = 1'b1;
+      random_beat();
+      @(posedge core_clk);
+      #1;
+      if (!open) closed = 1'b1;
+    end
+    bus_idle();
+  endtask
+
+  // Closes the FIFO from one side in a frame in progress with a beat offered in
+  // the last open cycle, offers beats until it reopens and starts a frame in the
+  // first open cycle.
   task automatic close_after_beat(input bit transmit_side, input int seed);
     string step;
     int    frames_before;
@@ -368,18 +509,41 @@ module tb_tx_port;
     first_open_before  = first_open_offers;
     releases_before    = release_checks;
 
-    fork
-      send_frame(1000, seed);
-      begin
-        repeat (300) @(posedge tx_clk);
-        do @(posedge core_clk); while (!(write_enable && open));
-        if (transmit_side) pulse_tx_reset();
-        else               pulse_core_reset();
-      end
-    join_any
-    disable fork;
-
-    offer_while_closed();
+    if (transmit_side) begin
+      // The write side closes two to four core cycles after tx_reset, so beats
+      // are offered at every core edge from the reset to the reopen. The writer
+      // stops after six cells, and the reset waits until one cell is left in
+      // the FIFO, so that the beats offered before the close find room and the
+      // frame is still on the pins when the reset arrives.
+      int written_before;
+      written_before = cells_written;
+      fork
+        send_frame(1000, seed, -1, 5, 100000);
+        begin
+          wait (cells_written == written_before + 6);
+          wait (credits >= CREDITS - 1);
+          fork
+            pulse_tx_reset();
+            begin
+              wait (tx_reset);
+              offer_across_close();
+            end
+          join
+        end
+      join_any
+      disable fork;
+    end else begin
+      fork
+        send_frame(1000, seed);
+        begin
+          repeat (300) @(posedge tx_clk);
+          do @(posedge core_clk); while (!(write_enable && open));
+          pulse_core_reset();
+        end
+      join_any
+      disable fork;
+      offer_while_closed();
+    end
     send_frame(70, seed + 1);
     wait_idle();
 
@@ -392,13 +556,141 @@ module tb_tx_port;
       fail($sformatf("%s: %0d frames and %0d cut, expected 2 and 1", step,
                      received_frames - frames_before, truncated_frames - cut_before));
     if (expected_lengths.size() != 0) fail($sformatf("%s: %0d frames never sent", step, expected_lengths.size()));
-    check_counters(step, transmit_side ? 2 : 0);
-    sent_octets = from_gray(octet_count_gray);
+    check_counters(step);
+  endtask
+
+  // Transmit resets on an idle port, each a few cycles later after the reopen
+  // than the one before, until eight in a row find no new phase of tx_clk
+  // against core_clk. They fill the latency table that timed resets rely on.
+  task automatic reset_idle_port();
+    string step;
+    int    frames_before;
+    int    no_new_phase;
+
+    step          = "transmit resets on an idle port";
+    frames_before = received_frames;
+    no_new_phase  = 0;
+    for (int pulse = 0; pulse < 40 && no_new_phase < 8; pulse++) begin
+      int phases_before;
+      phases_before = delay_phases;
+      wait (open);
+      repeat (pulse) @(posedge tx_clk);
+      pulse_tx_reset();
+      wait_mac_reset(step);
+      no_new_phase = delay_phases > phases_before ? 0 : no_new_phase + 1;
+    end
+    reset_cut_allowed = 1'b0;
+    wait (open);
+
+    if (no_new_phase < 8) fail($sformatf("%s: new phases still found after 40 resets", step));
+    if (received_frames != frames_before) fail($sformatf("%s: %0d frames on the pins", step, received_frames - frames_before));
+    check_counters(step);
+  endtask
+
+  // Transmit reset that the pins must show after a given number of bytes of a
+  // frame, preamble and SFD included. The pins carry the bytes from edge S,
+  // which takes the first preamble byte, to edge M, at which the MAC takes its
+  // reset, because the output registers take the byte loaded on the edge
+  // before M. The frame follows a filler frame back to back, so S is known
+  // ahead and the pulse can go in before it. The pulse goes on the first edge
+  // whose measured latency lands M, and when no edge does, or the reset lands
+  // elsewhere, the pair is sent again behind a filler one byte longer.
+  task automatic transmit_reset_at(input int length, input int seed, input int carried);
+    string step;
+    bit    landed;
+
+    step   = $sformatf("transmit reset after %0d of %0d bytes", carried, length + PREAMBLE_BYTES);
+    landed = 1'b0;
+    for (int attempt = 0; attempt < RESET_ATTEMPTS && !landed; attempt++) begin
+      int     filler;
+      longint start_ps;
+      longint target_ps;
+      bit     pulsed;
+      int     reset_carried;
+      int     expected_carried;
+      bit     whole;
+      int     frames_before;
+      int     good_before;
+      int     bad_before;
+      int     octets_before;
+
+      filler        = MIN_FRAME_BYTES + attempt;
+      pulsed        = 1'b0;
+      reset_carried = 0;
+      frames_before = received_frames;
+      good_before   = sent_good;
+      bad_before    = sent_bad;
+      octets_before = sent_octets;
+      wait (open);
+      repeat (4) @(posedge core_clk);
+
+      fork
+        begin
+          send_frame(filler, seed + 100);
+          send_frame(length, seed);
+        end
+        begin
+          do begin
+            @(posedge tx_clk);
+            start_ps = now_ps();
+            #1;
+          end while (rgmii_tx_ctl !== 1'b1);
+          start_ps  = start_ps + longint'(PREAMBLE_BYTES + filler + GAP_BYTES) * TX_PERIOD_PS;
+          target_ps = start_ps + longint'(carried - 1) * TX_PERIOD_PS;
+          forever begin
+            @(posedge tx_clk);
+            if (now_ps() + longint'(delay_min) * TX_PERIOD_PS > target_ps) break;
+            if (reset_delay[tx_phase()] >= 0 &&
+                now_ps() + longint'(reset_delay[tx_phase()]) * TX_PERIOD_PS == target_ps) begin
+              pulsed = 1'b1;
+              assert_tx_reset();
+              break;
+            end
+          end
+        end
+      join
+      if (pulsed) wait_mac_reset(step);
+      wait_idle();
+      reset_cut_allowed = 1'b0;
+
+      // Where the reset landed, from the edges
+      if (received_frames != frames_before + 2) begin
+        fail($sformatf("%s: %0d frames on the pins, expected 2", step, received_frames - frames_before));
+        break;
+      end
+      if (frame_start_ps != start_ps)
+        $display("tb_tx_port: %s, attempt %0d: frame started %0d cycles after the expected edge", step, attempt,
+                 (frame_start_ps - start_ps) / TX_PERIOD_PS);
+      if (pulsed) reset_carried = int'((mac_reset_ps - frame_start_ps) / TX_PERIOD_PS) + 1;
+      landed = pulsed && reset_carried == carried;
+      if (!landed && pulsed)
+        $display("tb_tx_port: %s, attempt %0d: reset landed after %0d bytes", step, attempt, reset_carried);
+      else if (!landed)
+        $display("tb_tx_port: %s, attempt %0d: no edge lands the reset", step, attempt);
+
+      // What the pins carried for that reset
+      expected_carried = pulsed && reset_carried < length + PREAMBLE_BYTES ? reset_carried : length + PREAMBLE_BYTES;
+      whole            = expected_carried == length + PREAMBLE_BYTES;
+      if (last_carried != expected_carried)
+        fail($sformatf("%s: the pins carried %0d bytes, expected %0d", step, last_carried, expected_carried));
+      if (last_error_bytes != 0) fail($sformatf("%s: %0d TX_ER bytes", step, last_error_bytes));
+      if (sent_good != good_before + 1 + int'(whole) || sent_bad != bad_before + int'(!whole))
+        fail($sformatf("%s: %0d whole and %0d failed frames, expected %0d and %0d", step,
+                       sent_good - good_before, sent_bad - bad_before, 1 + int'(whole), !whole));
+      if (sent_octets - octets_before - filler != (expected_carried > PREAMBLE_BYTES ? expected_carried - PREAMBLE_BYTES : 0))
+        fail($sformatf("%s: %0d octets after the SFD", step, sent_octets - octets_before - filler));
+      if (expected_lengths.size() != 0) fail($sformatf("%s: %0d frames never sent", step, expected_lengths.size()));
+      check_counters(step);
+    end
+    if (!landed) fail($sformatf("%s: no attempt of %0d landed the reset", step, RESET_ATTEMPTS));
+    wait (open);
   endtask
 
   // SEQUENCE
   initial begin
     int frames_before;
+    int good_before;
+    int bad_before;
 
     repeat (4) @(posedge core_clk);
     core_reset = 1'b0;
@@ -463,7 +755,11 @@ module tb_tx_port;
     if (truncated_frames != 1) fail($sformatf("%0d frames cut, expected 1", truncated_frames));
     check_counters("underrun");
 
-    // Core reset in the middle of a frame, then a frame right after
+    // Core reset in the middle of a frame. The MAC ends it with one TX_ER byte,
+    // which TX_OCTETS and TX_ERRORS count, and sends the next frame whole.
+    frames_before = received_frames;
+    good_before   = sent_good;
+    bad_before    = sent_bad;
     fork
       send_frame(1000, 50);
       begin
@@ -472,21 +768,26 @@ module tb_tx_port;
       end
     join_any
     disable fork;
-    write_enable = 1'b0;
+    bus_idle();
     wait_idle();
-    expected_bytes    = {};
-    expected_lengths  = {};
-    expected_error_at = {};
+    if (received_frames != frames_before + 1 || sent_bad != bad_before + 1 || sent_good != good_before)
+      fail($sformatf("core reset: %0d frames, %0d failed, expected 1 and 1", received_frames - frames_before,
+                     sent_bad - bad_before));
+    if (last_error_bytes != 1) fail($sformatf("core reset: cut frame has %0d TX_ER bytes", last_error_bytes));
+    if (expected_lengths.size() != 0) fail("core reset: frames left over");
+    check_counters("core reset");
     wait (open);
     repeat (4) @(posedge core_clk);
-    frames_before = received_frames;
     send_frame(66, 51);
     wait_idle();
-    if (received_frames != frames_before + 1) fail("frame after the core reset was not sent alone");
-    check_counters("core reset");
+    if (received_frames != frames_before + 2 || sent_good != good_before + 1 || last_carried != 66 + 8)
+      fail("frame after the core reset was not sent whole");
+    check_counters("after core reset");
 
     // Transmit reset in the middle of a frame. The frame stops without TX_ER
     // and counts as an error, and the counters keep their values.
+    frames_before = received_frames;
+    bad_before    = sent_bad;
     fork
       send_frame(1000, 52);
       begin
@@ -495,14 +796,14 @@ module tb_tx_port;
       end
     join_any
     disable fork;
-    write_enable = 1'b0;
+    bus_idle();
     wait_idle();
-    expected_bytes    = {};
-    expected_lengths  = {};
-    expected_error_at = {};
     if (reset_cut_allowed) fail("no frame was cut by the transmit reset");
-    check_counters("transmit reset", 2);
-    sent_octets = from_gray(octet_count_gray);
+    reset_cut_allowed = 1'b0;
+    if (received_frames != frames_before + 1 || sent_bad != bad_before + 1 || last_error_bytes != 0)
+      fail("transmit reset: the frame on the pins was not cut without TX_ER");
+    if (expected_lengths.size() != 0) fail("transmit reset: frames left over");
+    check_counters("transmit reset");
     wait (open);
     repeat (4) @(posedge core_clk);
     frames_before = received_frames;
@@ -511,11 +812,29 @@ module tb_tx_port;
     if (received_frames != frames_before + 1) fail("frame after the transmit reset was not sent alone");
     check_counters("after transmit reset");
 
+    // Transmit resets alone on an idle port
+    reset_idle_port();
+
+    // Transmit resets in the preamble, at the SFD, in mid-frame and around the
+    // last byte of a frame of 70 bytes (78 on the pins), then a frame of 64
+    // bytes that loses only its last byte and one whose last byte gets out
+    foreach (timed_reset_bytes[i]) transmit_reset_at(70, 70 + i, timed_reset_bytes[i]);
+    transmit_reset_at(64, 90, 71);
+    transmit_reset_at(64, 91, 72);
+
     // A beat in the last cycle before a close, beats while closed, a frame in
     // the first cycle after the reopen
     close_after_beat(1'b0, 60);
     close_after_beat(1'b1, 62);
     if (fifo_writes == 0 || closed_offers == 0) fail("write stage checks never ran");
+    if (refused_in_mac_reset == 0) fail("no beat was offered to the FIFO while the MAC was in reset");
+
+    $display("tb_tx_port: the MAC took a transmit reset %0d to %0d tx_clk cycles after tx_reset rose (%0d resets, %0d phases)",
+             delay_min, delay_max, delay_measures, delay_phases);
+    // The specification's six to eight cycles: the copy, the write side's answer through two
+    // core_clk stages and back through two tx_clk stages, and the read side's applied flop
+    if (delay_min < 6 || delay_max > 8)
+      fail($sformatf("transmit reset reached the MAC after %0d to %0d tx_clk cycles, outside 6 to 8", delay_min, delay_max));
 
     if (errors == 0) $display("PASS tb_tx_port: %0d frames sent", received_frames);
     else             $display("FAIL tb_tx_port: %0d errors", errors);
