@@ -29,10 +29,11 @@ module rx_fifo
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the parity of the Gray bits at and above it, written as its own
+  // reduction so that synthesis builds a tree per bit rather than one long chain.
   function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] gray);
     logic [POINTER_BITS-1:0] value;
-    value[POINTER_BITS-1] = gray[POINTER_BITS-1];
-    for (int i = POINTER_BITS - 2; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    for (int i = 0; i < POINTER_BITS; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 

@@ -26,7 +26,7 @@ module tx_fifo
   input  logic [3:0]              pop_rule_next,        // MAC state of the next cycle
   output logic                    read_open,
   output logic                    reader_reset,         // the MAC's synchronous reset
-  output logic [POINTER_BITS-1:0] beats_available,
+  output logic                    next_valid,           // the entry after the head is in the FIFO
   output logic                    head_valid,
   output logic [7:0]              head_byte,
   output logic                    head_last_byte,
@@ -45,10 +45,11 @@ module tx_fifo
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the parity of the Gray bits at and above it, written as its own
+  // reduction so that synthesis builds a tree per bit rather than one long chain.
   function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] gray);
     logic [POINTER_BITS-1:0] value;
-    value[POINTER_BITS-1] = gray[POINTER_BITS-1];
-    for (int i = POINTER_BITS - 2; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    for (int i = 0; i < POINTER_BITS; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -167,7 +168,13 @@ module tx_fifo
     .sync_out (read_gray_seen)
   );
 
+  // The start of a frame waits for its second beat. It is judged from the Gray
+  // pointers one stage ahead of the binary count, which keeps the subtraction
+  // off the MAC's start path.
+  logic [POINTER_BITS-1:0] beats_available;
+
   assign beats_available = read_open ? write_pointer_seen - read_pointer : '0;
+  assign next_valid      = read_open && filled_after_pop;
 
   // Two beats per cell, so the cell count is the read pointer less its low bit
   assign cells_drained = read_pointer_seen[POINTER_BITS-1:1];

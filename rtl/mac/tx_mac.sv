@@ -1,13 +1,11 @@
 // Transmit MAC: preamble, SFD, the frame bytes with their received FCS, and the gap.
 module tx_mac
   import switch_pkg::*;
-#(
-  parameter int POINTER_BITS = 4
-) (
+(
   input  logic                    clk,            // tx_clk
   input  logic                    reset,          // synchronous
   input  logic                    fifo_open,
-  input  logic [POINTER_BITS-1:0] fifo_beats,
+  input  logic                    fifo_next_valid,  // the beat after the head is in the FIFO
   input  logic                    fifo_valid,
   input  logic [7:0]              fifo_byte,
   input  logic                    fifo_last_byte,
@@ -89,7 +87,7 @@ module tx_mac
   logic start_frame;
   logic drain_done;
 
-  assign start_frame = beat_valid && head_starts_frame && gap_done && fifo_beats >= POINTER_BITS'(2);
+  assign start_frame = beat_valid && head_starts_frame && gap_done && fifo_next_valid;
   assign drain_done  = !fifo_open || (beat_valid && head_last_cell && head_second);
 
   always_comb begin

@@ -34,7 +34,7 @@ module tx_port
   logic [3:0]           pop_rule_next;
   logic                 fifo_open;
   logic                 mac_reset;
-  logic [3:0]           fifo_beats;
+  logic                 fifo_next_valid;
   logic                 fifo_valid;
   logic [7:0]           fifo_byte;
   logic                 fifo_last_byte;
@@ -104,7 +104,7 @@ module tx_port
     .pop_rule_next       (pop_rule_next),
     .read_open           (fifo_open),
     .reader_reset        (mac_reset),
-    .beats_available     (fifo_beats),
+    .next_valid          (fifo_next_valid),
     .head_valid          (fifo_valid),
     .head_byte           (fifo_byte),
     .head_last_byte      (fifo_last_byte),
@@ -119,7 +119,7 @@ module tx_port
     .clk              (tx_clk),
     .reset            (mac_reset),
     .fifo_open        (fifo_open),
-    .fifo_beats       (fifo_beats),
+    .fifo_next_valid  (fifo_next_valid),
     .fifo_valid       (fifo_valid),
     .fifo_byte        (fifo_byte),
     .fifo_last_byte   (fifo_last_byte),

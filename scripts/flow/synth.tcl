@@ -15,6 +15,10 @@ read_slang -D SYNTHESIS -v $cell_library -v rtl/top/ecp5_io.svh {*}$sources --to
 # kept so that every port has its own beside its logic.
 setattr -set keep 1 $top/n:*.chain
 
+# The crossing check knows a synchronizer by the name of its first flop, which synthesis
+# takes from the flop's output wire only while that wire is kept.
+setattr -set keep 1 $top/n:*.first_stage
+
 # Flops whose output ends in _copy are copies of one value, each placed beside its own loads.
 # A keep on the wire does not stop opt_merge from merging flops with the same inputs, so the
 # flops that drive those wires are kept. A copy made by a reset_copy instance drives its port

@@ -57,7 +57,7 @@ counter_not_gray|tb_rx_port|rtl/mac/rx_mac.sv|s/((count_binary\[counter\] + 1'b1
 count_includes_request|tb_rx_port|rtl/mac/rx_fifo.sv|s/write_pointer_seen - read_pointer : '0;/write_pointer_seen - read_pointer + 1'b1 : '0;/
 closed_read_ends_frame|tb_rx_port|rtl/mac/rx_fifo.sv|s/read_accepted ? ram_word\[35:34\] : WORD_DATA/ram_word[35:34]/
 short_gap|tb_tx_port|rtl/mac/tx_mac.sv|s/GAP_BYTES - 1/GAP_BYTES - 2/
-early_start|tb_tx_port|rtl/mac/tx_mac.sv|s/fifo_beats >= POINTER_BITS'(2)/fifo_beats >= POINTER_BITS'(1)/
+early_start|tb_tx_port|rtl/mac/tx_mac.sv|s/gap_done \&\& fifo_next_valid;/gap_done;/
 no_error_flag|tb_tx_port|rtl/mac/tx_mac.sv|s/tx_er       <= head_error;/tx_er       <= 1'b0;/
 head_skips_entry|tb_tx_port|rtl/mac/tx_fifo.sv|s/filled_after_pop ? read_address_plus_two :/filled_after_pop ? read_address_plus_two + 1'b1 :/
 last_byte_early|tb_tx_port|rtl/mac/tx_fifo.sv|s/head_last_byte  <= head_bytes_left == 5'd1;/head_last_byte  <= head_bytes_left == 5'd2;/

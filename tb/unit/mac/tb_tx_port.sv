@@ -10,7 +10,7 @@ module tb_tx_port;
   localparam int      CORE_PERIOD_PS = int'(2 * CORE_HALF * 1000);
   localparam int      PREAMBLE_BYTES = 8;      // SFD included
   localparam int      GAP_BYTES      = 12;
-  localparam int      RESET_ATTEMPTS = 4;      // frames tried for each timed transmit reset
+  localparam int      RESET_ATTEMPTS = 8;      // frames tried for each timed transmit reset
 
   // Bytes that the pins carry of a frame of 70 bytes, preamble and SFD included,
   // before a transmit reset cuts it
