@@ -314,7 +314,7 @@ The specification gives what a reset of each domain alone does. Seen from the pi
        whose preamble starts after the port opened is taken.
    * - tx
      - Every transmit port is idle (TX_CTL low). A frame being sent is truncated
-       on a tx_clk edge nine to twelve cycles after the management clock edge at
+       on a tx_clk edge nine to eleven cycles after the management clock edge at
        which SOFT_RESET changes, and
        frames already taken into the transmit FIFO are lost with it. Queued
        frames stay queued. TX_FRAMES, TX_OCTETS and TX_ERRORS count exactly what

@@ -619,10 +619,10 @@ void Checker::tx_reset() {
       cut.until = accounts_.now() + TX_RESET_END_WINDOW;
     }
 
-    // The MAC counts the frame in TX_ERRORS only if it had begun its
-    // preamble, and its last octet may not reach the pins.
+    // The MAC counts the frame in TX_ERRORS if a byte of its preamble
+    // reached the pins. The checker sees no frame without an SFD, so this
+    // stays a range until the frame's end settles it.
     counters_[size_t(port)][TX_ERRORS].high += 1;
-    counters_[size_t(port)][TX_OCTETS].high += 1;
     for (Queued* queued : started) lose(queued, port);
     started.clear();
   }
@@ -729,16 +729,14 @@ bool Checker::end_cut_frame(int port, const std::vector<uint8_t>& bytes, int tx_
   bool error_byte = tx_error && !bytes.empty() && prefix_of_sent(bytes.size() - 1);
   if (!whole && !truncated && !error_byte) return false;
 
+  // The pins showed the SFD, so the counts follow them exactly and the range
+  // that the reset gave TX_ERRORS closes. A frame that lost only its last
+  // byte is cut like any other.
   if (!cut.core) {
     auto& counters = counters_[size_t(port)];
-    // The MAC counts a frame as sent when it loads the last byte into its
-    // output register, so a reset in that byte time loses the byte at the
-    // pins after the frame was counted in TX_FRAMES.
-    bool last_byte_only = truncated && !tx_error && bytes.size() + 1 == sent.size();
     if (whole) {
       counters[TX_FRAMES].add(1);
-    } else if (last_byte_only) {
-      counters[TX_FRAMES].high += 1;
+      counters[TX_ERRORS].high -= 1;
     } else {
       counters[TX_ERRORS].low += 1;
     }

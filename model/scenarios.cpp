@@ -1363,6 +1363,35 @@ void reset_tx_alone(Plan& plan, Scenario&) {
   plan.read_counters(ALL_PORTS);
 }
 
+// Port 2 sends 1,500-byte frames one at a time to the station on port 7,
+// and transmit resets are placed in them from their start on port 7's pins:
+// in mid-frame, in the byte time of the last byte, and in the byte time
+// after it, which leaves the frame whole. A reset lands only on every fifth
+// tx_clk edge, so a placement at the frame's end waits for a frame that
+// starts in the right fifth of the mgmt_clk period. Up to 39 idle bytes on
+// top of the spacing spread the starts over that period, and frames that no
+// placement takes are sent whole. The placements in mid-frame come first,
+// because each one gives the testbench the delay at one more core_clk
+// phase. With this spacing the next frame arrives only after the reset has
+// landed, so no other frame is in the transmit FIFO when a reset lands.
+void tx_reset_counters(Plan& plan, Scenario&) {
+  const int from = 2;
+  const int to = 7;
+  const int length = 1500;
+  const int frames = 80;
+  const long spacing = 3000;
+  long start = plan.announce((1u << from) | (1u << to), 0);
+  long at = start;
+  for (int k = 0; k < frames; k++) {
+    plan.send(from, udp4(station_mac(to, 1), station_mac(from, 1), length), at);
+    at += spacing + plan.prng().range(0, 39);
+  }
+
+  for (int carried : {700, 300, 1200, 64, length - 1, length - 1, length, length - 1, length - 1})
+    plan.act(start, ACTION_TX_RESET_ON_PINS, to, length, uint32_t(carried));
+  plan.act(-1, ACTION_TX_COUNTERS_AT_PINS, to);
+}
+
 // The port's bit is set in the middle of a long frame and cleared after that
 // frame's end. The next frame waits on the pins until the port leaves reset
 // and reaches the MAC in its first cycle, before the MAC has seen the line
@@ -1828,6 +1857,7 @@ const std::map<std::string, ScenarioEntry>& scenario_table() {
       {"pulled_cable_all_ports", {[](Plan& p, Scenario&) { pulled_cable(p, ACTION_STOP_LAST_CELL, false, 1 << 3, true); }, 0}},
       {"clock_25mhz", {clock_25mhz, 0}},
       {"reset_tx_alone", {reset_tx_alone, 0}},
+      {"tx_reset_counters", {tx_reset_counters, 0}},
       {"reset_rx_port_alone", {reset_rx_port_alone, 0}},
       {"reset_core_alone", {reset_core_alone, 0}},
       {"spi_during_core_reset", {spi_during_core_reset, 0}},

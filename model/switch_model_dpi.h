@@ -60,6 +60,17 @@ enum ModelActionKind {
                                    // such action of the scenario met its cells back to back.
   ACTION_STOP_IPV6_WALK = 20,    // a cell of the frame enters while its parse context is in
                                  // MODE_WALK (an IPv6 extension header pending)
+
+  // Transmit resets placed from the pins. A placement holds a SOFT_RESET write of
+  // the transmit bit before its last rising SCK edge and places that edge from the
+  // start of a frame of port on its pins, so that the pins carry data bytes after
+  // its SFD, then writes 0. One in mid-frame lands at the first byte it can reach
+  // from data on. One at the frame's last byte (data one less than address) or
+  // after it (data equal to address) waits for a frame whose start allows it and
+  // is tried again if it lands elsewhere. The first placement of a scenario must
+  // be in mid-frame.
+  ACTION_TX_RESET_ON_PINS = 21,     // frame length in address
+  ACTION_TX_COUNTERS_AT_PINS = 22,  // TX_FRAMES, TX_OCTETS and TX_ERRORS of port against the pins
 };
 
 extern "C" {

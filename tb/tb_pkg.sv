@@ -74,6 +74,8 @@ package tb_pkg;
   localparam int ACTION_STOP_LAST_CELL     = 18;
   localparam int ACTION_STOP_BACK_TO_BACK  = 19;
   localparam int ACTION_STOP_IPV6_WALK     = 20;
+  localparam int ACTION_TX_RESET_ON_PINS   = 21;
+  localparam int ACTION_TX_COUNTERS_AT_PINS = 22;
 
   // RECEIVE CLOCK MODES
   localparam int CLOCK_RUN  = 0;  // 125 MHz with the port's offset

@@ -296,6 +296,8 @@ module tb_switch;
       ACTION_STOP_LAST_CELL:     return "stop in the last cell";
       ACTION_STOP_BACK_TO_BACK:  return "stop on back-to-back cells";
       ACTION_STOP_IPV6_WALK:     return "stop in an extension walk";
+      ACTION_TX_RESET_ON_PINS:   return "transmit reset placed on the pins";
+      ACTION_TX_COUNTERS_AT_PINS: return "transmit counters against the pins";
       default:                   return $sformatf("kind %0d", kind);
     endcase
   endfunction
@@ -959,6 +961,370 @@ module tb_switch;
              u_phys.transactions);
   endtask
 
+  // TRANSMIT PIN COUNT
+  // The port of the placed transmit resets is sampled at its pins as the sink does and counted by
+  // the rules of TX_FRAMES, TX_OCTETS and TX_ERRORS. Every frame of that scenario is good, so a
+  // frame whose last byte reached the pins ends with its own FCS and a cut one does not.
+  localparam int          TX_FRAMES_INDEX  = 14;
+  localparam int          TX_OCTETS_INDEX  = 15;
+  localparam int          TX_ERRORS_INDEX  = 16;
+  localparam logic [31:0] CRC_RESIDUE      = 32'hDEBB20E3;
+  localparam realtime     PIN_SAMPLE_DELAY = 2.0 * NANOSECOND;
+
+  int      tally_port      = -1;
+  int      pin_frames      = 0;
+  longint  pin_octets      = 0;
+  int      pin_errors      = 0;
+  int      pin_starts      = 0;
+  int      pin_ends        = 0;
+  realtime pin_start_time  = 0.0;   // TXC edge of the first preamble byte
+  realtime pin_last_time   = 0.0;   // TXC edge of the last byte with TX_EN
+  int      pin_last_bytes  = 0;     // after the SFD in the frame that ended last, -1 without one
+  logic    pin_last_whole  = 1'b0;
+  realtime placed_sample   = -1.0;  // mgmt_clk edge that is to sample SCK high
+  realtime placed_mac_time = -1.0;  // first tx_clk edge on which the MAC sees the reset
+
+  function automatic logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] value);
+    crc = crc ^ {24'd0, value};
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    return crc;
+  endfunction
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_pin_count
+    initial begin
+      realtime     edge_time;
+      logic [3:0]  low_nibble;
+      logic [7:0]  value;
+      logic        en;
+      logic        er;
+      logic        active;
+      logic        frame_error;
+      int          bytes;
+      logic [31:0] crc;
+
+      wait (model_started);
+      active = 1'b0;
+      bytes  = -1;
+      crc    = '1;
+      frame_error = 1'b0;
+      if (tally_port == port) forever begin
+        @(posedge rgmii_txc[port]);
+        edge_time = $realtime;
+        #(PIN_SAMPLE_DELAY);
+        low_nibble = rgmii_txd[4*port +: 4];
+        en         = rgmii_tx_ctl[port];
+        @(negedge rgmii_txc[port]);
+        #(PIN_SAMPLE_DELAY);
+        value = {rgmii_txd[4*port +: 4], low_nibble};
+        er    = rgmii_tx_ctl[port] ^ en;
+
+        if (en && !active) begin
+          active         = 1'b1;
+          bytes          = -1;
+          crc            = '1;
+          frame_error    = 1'b0;
+          pin_start_time = edge_time;
+          pin_starts++;
+        end
+        if (en) begin
+          frame_error   = frame_error | er;
+          pin_last_time = edge_time;
+          if (bytes >= 0) begin
+            bytes++;
+            crc = crc_byte(crc, value);
+          end else if (value == 8'hD5) begin
+            bytes = 0;
+          end
+        end else if (active) begin
+          active         = 1'b0;
+          pin_last_bytes = bytes;
+          pin_last_whole = bytes > 0 && crc == CRC_RESIDUE && !frame_error;
+          if (bytes > 0) pin_octets += longint'(bytes);
+          if (pin_last_whole) pin_frames++;
+          else pin_errors++;
+          pin_ends++;
+        end
+      end
+    end
+
+    initial begin
+      wait (model_started);
+      if (tally_port == port) forever begin
+        @(posedge tx_clk);
+        if (placed_sample >= 0.0 && placed_mac_time < 0.0 && dut.g_port[port].u_tx_port.u_tx_mac.reset)
+          placed_mac_time = $realtime;
+      end
+    end
+  end
+
+  // TRANSMIT RESET PLACED ON THE PINS
+  // The SOFT_RESET write of the transmit bit waits before its last rising SCK edge, and that edge
+  // is placed from the start of a frame on the port's pins. The write takes effect a fixed number
+  // of mgmt_clk cycles after the edge that samples SCK high, and tx_clk is locked to mgmt_clk at
+  // five cycles to one, so a reset can land on every fifth tx_clk edge. Its delay from the
+  // sampling edge is measured at the pins by the first placement of a run, which is in mid-frame,
+  // and is kept for each of the eight core_clk phases that a mgmt_clk edge can have, because the
+  // reset may reach the MAC through the transmit FIFO's handshake with the core domain, whose delay
+  // then differs by a tx_clk cycle or two between phases. A placement at the frame's last byte or
+  // after it that lands elsewhere is tried again on a later frame.
+  localparam int      LAST_WRITE_BIT   = 55;
+  localparam realtime BYTE_TIME        = 8.0 * NANOSECOND;
+  localparam realtime SCK_AFTER_EDGE   = 5.0 * NANOSECOND;
+  localparam realtime FIRST_GUESS      = 0.5 * MICROSECOND;   // delay taken by the first placement
+  localparam int      PLACEMENT_FRAMES = 30;                   // frames one try may let pass
+  localparam int      PLACEMENT_TRIES  = 8;
+  localparam realtime FRAME_WAIT       = 100.0 * MICROSECOND;
+
+  realtime     mgmt_edge_time    = 0.0;
+  realtime     mgmt_period       = 2.0 * REF_HALF_PS;
+  realtime     first_delay       = -1.0;                 // from the first placement
+  realtime     landing_delay [8] = '{default: -1.0};     // sampling edge to the reset's last byte, by phase
+  realtime     mac_to_last       = 0.0;                  // the MAC's reset edge to the last byte on the pins
+  int          placed_edges      = -1;                   // mgmt_clk edges since the sampling edge
+  int          placed_effect     = -1;                   // of them, the one that loaded tx_soft_reset
+  logic        placed_write_busy = 1'b0;
+  logic [31:0] placed_unused;
+  int          placements [3]    = '{default: 0};        // in mid-frame, at the last byte, after it
+  int          placement_misses  = 0;
+
+  always @(posedge dut.u_clock_reset.mgmt_clk) begin
+    mgmt_period    = $realtime - mgmt_edge_time;
+    mgmt_edge_time = $realtime;
+    if (placed_sample >= 0.0 && placed_effect < 0 && $realtime > placed_sample - NANOSECOND) begin
+      placed_edges++;
+      if (dut.u_clock_reset.tx_soft_reset) placed_effect = placed_edges - 1;
+    end
+  end
+
+  function automatic int core_phase(realtime edge_time);
+    realtime offset;
+    offset = edge_time - core_edge_time;
+    offset = offset - $floor(offset / core_period) * core_period;
+    return $rtoi($floor(offset * 8.0 / core_period + 0.5)) % 8;
+  endfunction
+
+  function automatic realtime abs_time(realtime value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // A phase not yet seen takes the delay of the nearest phase that has been
+  function automatic realtime delay_at(realtime edge_time);
+    int phase;
+    if (first_delay < 0.0) return FIRST_GUESS;
+    phase = core_phase(edge_time);
+    for (int distance = 0; distance <= 4; distance++) begin
+      if (landing_delay[(phase + distance) % 8] >= 0.0) return landing_delay[(phase + distance) % 8];
+      if (landing_delay[(phase + 8 - distance) % 8] >= 0.0) return landing_delay[(phase + 8 - distance) % 8];
+    end
+    return first_delay;
+  endfunction
+
+  task automatic place_tx_reset(input int port, input int length, input int carried);
+    realtime hold_from;
+    realtime frame_start;
+    realtime frame_last;      // TXC edge of the frame's own last byte
+    realtime target;
+    realtime sample;
+    realtime landing;         // TXC edge of the last byte that the reset lets reach the pins
+    int      planned;
+    int      starts;
+    int      ends;
+    int      passed;
+    int      kind;
+    int      mac_edges;
+    logic    placed;
+    logic    landed;
+    logic    cut;
+    string   fcs_note;
+
+    kind = carried < length - 1 ? 0 : carried == length - 1 ? 1 : 2;
+    if (kind != 0 && first_delay < 0.0) begin
+      tb_error(ERROR_ACTION, "the first transmit reset placed in a run must be in mid-frame");
+      return;
+    end
+
+    landed = 1'b0;
+    for (int attempt = 0; attempt < PLACEMENT_TRIES && !landed && !timed_out; attempt++) begin
+      // Write held before its last SCK edge
+      while (spi_in_use) @(negedge spi_in_use);
+      hold_from           = $realtime + u_spi.WRITE_LEAD_PS;
+      u_spi.hold_released = 1'b0;
+      placed_write_busy   = 1'b1;
+      fork
+        begin
+          register_access(1'b1, REG_SOFT_RESET, 32'h2, placed_unused, 1'b0, LAST_WRITE_BIT);
+          placed_write_busy = 1'b0;
+        end
+      join_none
+
+      // A frame whose start allows the placement
+      placed = 1'b0;
+      passed = 0;
+      starts = pin_starts;
+      while (!placed && !timed_out) begin
+        realtime deadline;
+        realtime first_edge;
+        deadline = $realtime + FRAME_WAIT;
+        while (pin_starts == starts && !timed_out && $realtime < deadline) #(BYTE_TIME);
+        if (pin_starts == starts) begin
+          tb_error(ERROR_ACTION, $sformatf("port %0d: no frame came for the transmit reset placed at byte %0d",
+                                           port, carried));
+          break;
+        end
+        starts      = pin_starts;
+        ends        = pin_ends;
+        frame_start = pin_start_time;
+        frame_last  = frame_start + real'(7 + length) * BYTE_TIME;
+        target      = frame_start + real'(7 + carried) * BYTE_TIME;
+
+        // Candidate mgmt_clk edges. One in mid-frame goes to a core_clk phase not yet seen where it
+        // can. One at the frame's end must reach the target exactly, and after three frames without
+        // such an edge it goes to an unseen phase whose guess lands within five bytes.
+        sample     = -1.0;
+        first_edge = mgmt_edge_time
+                   + $ceil((target - delay_at(target) - 2.0 * mgmt_period - mgmt_edge_time) / mgmt_period)
+                     * mgmt_period;
+        begin
+          realtime earliest;
+          realtime unseen;
+          realtime nearest;
+          earliest = -1.0;
+          unseen   = -1.0;
+          nearest  = -1.0;
+          for (int step = 0; step < 5; step++) begin
+            realtime edge_time;
+            realtime reach;
+            logic    seen;
+            edge_time = first_edge + real'(step) * mgmt_period;
+            reach     = edge_time + delay_at(edge_time);
+            seen      = landing_delay[core_phase(edge_time)] >= 0.0;
+            if (edge_time - mgmt_period + SCK_AFTER_EDGE < hold_from
+                || edge_time - mgmt_period + SCK_AFTER_EDGE < $realtime + NANOSECOND)
+              continue;
+            if (reach > target - NANOSECOND) begin
+              if (earliest < 0.0) earliest = edge_time;
+              if (!seen && unseen < 0.0) unseen = edge_time;
+            end
+            if (kind != 0 && reach > target - NANOSECOND && reach < target + NANOSECOND && sample < 0.0)
+              sample = edge_time;
+            if (!seen && first_delay >= 0.0 && abs_time(reach - target) < 5.5 * BYTE_TIME
+                && (nearest < 0.0 || abs_time(reach - target) < abs_time(nearest + delay_at(nearest) - target)))
+              nearest = edge_time;
+          end
+          if (kind == 0) sample = unseen >= 0.0 ? unseen : earliest;
+          else if (sample < 0.0 && passed >= 3) sample = nearest;
+        end
+        if (sample < 0.0) begin
+          passed++;
+          if (passed > PLACEMENT_FRAMES) begin
+            tb_error(ERROR_ACTION, $sformatf("port %0d: %0d frames passed and none allowed the transmit reset at byte %0d",
+                                             port, passed, carried));
+            break;
+          end
+          continue;
+        end
+        planned = $rtoi($floor((sample + delay_at(sample) - frame_start) / BYTE_TIME + 0.5)) - 7;
+
+        // SCK edge placed, then the frame's end at the pins
+        placed          = 1'b1;
+        placed_sample   = sample;
+        placed_edges    = -1;
+        placed_effect   = -1;
+        placed_mac_time = -1.0;
+        /* verilator lint_off ZERODLY */
+        #(sample - mgmt_period + SCK_AFTER_EDGE - $realtime);
+        /* verilator lint_on ZERODLY */
+        u_spi.hold_released = 1'b1;
+        wait (pin_ends != ends || timed_out);
+        while ((placed_effect < 0 || placed_mac_time < 0.0) && $realtime < sample + MICROSECOND && !timed_out)
+          #(BYTE_TIME);
+        if (timed_out) break;
+        if (placed_effect < 0 || placed_mac_time < 0.0) begin
+          tb_error(ERROR_CHECK, $sformatf("port %0d: the placed SOFT_RESET write reached %s", port,
+                                          placed_effect < 0 ? "no tx_soft_reset" : "no transmit MAC"));
+          break;
+        end
+        mac_edges = $rtoi($ceil((placed_mac_time - sample - real'(placed_effect) * mgmt_period) / BYTE_TIME - 0.01));
+        fcs_note  = pin_last_whole ? " and its FCS" : "";
+        cut       = pin_last_bytes < length;
+
+        // First placement, and the byte loaded on the edge before the reset still on the pins
+        if (first_delay < 0.0) begin
+          if (!cut) begin
+            tb_error(ERROR_ACTION, $sformatf("port %0d: the first transmit reset placed missed its frame", port));
+            break;
+          end
+          mac_to_last = pin_last_time - placed_mac_time;
+          first_delay = pin_last_time - sample;
+          $display("TB port %0d: SOFT_RESET took effect %0d mgmt_clk cycles after the edge that sampled SCK high, the MAC took the reset on the tx_clk edge %0d after that, and the last byte reached the pins %0.1f ns after the sampling edge",
+                   port, placed_effect, mac_edges, first_delay / NANOSECOND);
+          if (mac_to_last > NANOSECOND || mac_to_last < -NANOSECOND)
+            tb_error(ERROR_CHECK, $sformatf("port %0d: the last byte of a frame cut by a transmit reset reached the pins %0.1f ns %s the MAC's reset edge, not on it",
+                                            port, (mac_to_last < 0.0 ? -mac_to_last : mac_to_last) / NANOSECOND,
+                                            mac_to_last < 0.0 ? "before" : "after"));
+        end
+        landing = placed_mac_time + mac_to_last;
+        landing_delay[core_phase(sample)] = landing - sample;
+
+        $display("TB port %0d: transmit reset placed at byte %0d of the frame that started on the pins at %0.3f us, landed at byte %0d, and the pins carried %0d of its %0d bytes%s",
+                 port, planned, frame_start / MICROSECOND,
+                 $rtoi($floor((landing - frame_start) / BYTE_TIME + 0.5)) - 7, pin_last_bytes, length, fcs_note);
+
+        // Pins against the MAC
+        if (landing < frame_last - NANOSECOND
+            ? !cut || pin_last_time > landing + NANOSECOND || pin_last_time < landing - NANOSECOND
+            : cut || !pin_last_whole)
+          tb_error(ERROR_CHECK, $sformatf("port %0d: the pins carried %0d bytes%s of the frame, but the MAC took the reset at byte %0d",
+                                          port, pin_last_bytes, fcs_note,
+                                          $rtoi($floor((landing - frame_start) / BYTE_TIME + 0.5)) - 7));
+
+        case (kind)
+          0:       landed = cut && pin_last_bytes < length - 1;
+          1:       landed = pin_last_bytes == length - 1;
+          default: landed = !cut && landing < frame_last + NANOSECOND && landing > frame_last - NANOSECOND;
+        endcase
+        if (landed) placements[kind]++;
+        else placement_misses++;
+      end
+
+      // Reset released
+      if (!placed) u_spi.hold_released = 1'b1;
+      wait (!placed_write_busy || timed_out);
+      placed_sample = -1.0;
+      register_write(REG_SOFT_RESET, 32'h0, 1'b0);
+      if (!placed) break;
+    end
+
+    if (!landed && !timed_out)
+      tb_error(ERROR_CHECK, $sformatf("port %0d: no transmit reset landed at byte %0d of a frame of %0d bytes",
+                                      port, carried, length));
+  endtask
+
+  task automatic compare_tx_counters(input int port);
+    int          indices [3] = '{TX_FRAMES_INDEX, TX_OCTETS_INDEX, TX_ERRORS_INDEX};
+    string       names [3]   = '{"TX_FRAMES", "TX_OCTETS", "TX_ERRORS"};
+    longint      counted [3];
+    logic [31:0] low;
+    logic [31:0] high;
+    int          address;
+
+    counted = '{longint'(pin_frames), pin_octets, longint'(pin_errors)};
+    foreach (indices[index]) begin
+      address = int'(REG_PORT_COUNTERS) + 256 * port + 8 * indices[index];
+      register_read(16'(address), low);
+      void'(model_register_read(address, int'(low)));
+      register_read(16'(address + 4), high);
+      void'(model_register_read(address + 4, int'(high)));
+      if ({high, low} != 64'(counted[index]))
+        tb_error(ERROR_REGISTER, $sformatf("port %0d: %s reads %0d, the pins carried %0d", port, names[index],
+                                           {high, low}, counted[index]));
+    end
+    $display("TB port %0d: the pins carried %0d frames whole, %0d cut and %0d octets after the SFD, with %0d transmit resets landed in mid-frame, %0d at the last byte, %0d after it and %0d elsewhere",
+             port, pin_frames, pin_errors, pin_octets, placements[0], placements[1], placements[2],
+             placement_misses);
+  endtask
+
   // SCHEDULED ACTIONS
   int  quiescence_actions [$];
   logic actions_finished = 1'b0;
@@ -1118,6 +1484,14 @@ module tb_switch;
         fork
           pll_unlock(real'(data) * NANOSECOND);
         join_none
+        model_action_done(index);
+      end
+      ACTION_TX_RESET_ON_PINS: begin
+        place_tx_reset(port, address, data);
+        model_action_done(index);
+      end
+      ACTION_TX_COUNTERS_AT_PINS: begin
+        compare_tx_counters(port);
         model_action_done(index);
       end
       ACTION_WAIT_IDLE: begin
@@ -1549,8 +1923,10 @@ module tb_switch;
       /* verilator lint_on UNUSEDSIGNAL */
       model_action(index, time_ns, kind, port, address, data);
       if (kind == ACTION_STOP_BACK_TO_BACK) back_to_back_planned++;
-      if ((kind == ACTION_RX_CLOCK_STOP || kind >= ACTION_STOP_FIRST_CELL) && port >= 0 && port < NUM_PORTS)
+      if ((kind == ACTION_RX_CLOCK_STOP || (kind >= ACTION_STOP_FIRST_CELL && kind <= ACTION_STOP_IPV6_WALK))
+          && port >= 0 && port < NUM_PORTS)
         stopped_ports[port] = 1'b1;
+      if (kind == ACTION_TX_RESET_ON_PINS && port >= 0 && port < NUM_PORTS) tally_port = port;
     end
     if (plant != "" && model_plant(plant) != 0)
       tb_error(ERROR_SETUP, $sformatf("the model cannot plant %s", plant));
