@@ -32,19 +32,19 @@ module tx_mac
   localparam logic [7:0] PREAMBLE_BYTE = 8'h55;
   localparam logic [7:0] SFD_BYTE      = 8'hD5;
 
-  typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_PREAMBLE,
-    STATE_DATA,
-    STATE_FINISH,    // pop the empty second beat of a short last cell
-    STATE_DRAIN      // drop the rest of a frame after an underrun
-  } state_t;
+  // STATE
+  // One flop per state, and idle when none is set. Two flops set at once can
+  // come only from an upset, and they clear the register, so every code the
+  // flops can hold leads back to idle.
+  localparam int PREAMBLE = 0;
+  localparam int DATA     = 1;
+  localparam int FINISH   = 2;   // pop the empty second beat of a short last cell
+  localparam int DRAIN    = 3;   // drop the rest of a frame after an underrun
 
-  // The state keeps its binary code so that the default arm below survives
-  // synthesis, which would otherwise recode it one-hot and leave the all-zero
-  // code with no way out.
-  (* fsm_encoding = "none" *) state_t state;
-  state_t      state_next;
+  (* fsm_encoding = "none" *) logic [3:0] state;
+  logic [3:0]  state_next;
+  logic        idle;
+  logic        several;
   logic [2:0]  preamble_count;
   logic [3:0]  gap_count;
   logic        beat_valid;
@@ -71,72 +71,52 @@ module tx_mac
   // count stops one short of the gap.
   assign gap_done = gap_count == 4'(GAP_BYTES - 1);
 
-  always_comb begin
-    case (state)
-      STATE_IDLE:   fifo_pop = beat_valid && !head_starts_frame;
-      STATE_DATA:   fifo_pop = beat_valid && fifo_last_byte;
-      STATE_FINISH: fifo_pop = beat_valid && head_second;
-      STATE_DRAIN:  fifo_pop = beat_valid;
-      default:      fifo_pop = 1'b0;
-    endcase
-  end
+  assign idle    = state == '0;
+  assign several = (state & (state - 4'd1)) != '0;
 
-  assign fifo_shift = state == STATE_DATA && beat_valid && !fifo_last_byte;
+  // A code that only an upset can make neither pops nor shifts, so the head
+  // beat is left whole for the frame that follows
+  assign fifo_pop = !several && (idle && beat_valid && !head_starts_frame
+                              || state[DATA] && beat_valid && fifo_last_byte
+                              || state[FINISH] && beat_valid && head_second
+                              || state[DRAIN] && beat_valid);
+
+  assign fifo_shift = !several && state[DATA] && beat_valid && !fifo_last_byte;
 
   // NEXT STATE
   logic start_frame;
   logic drain_done;
+  logic preamble_done;
+  logic frame_end;
 
-  assign start_frame = beat_valid && head_starts_frame && gap_done && fifo_next_valid;
-  assign drain_done  = !fifo_open || (beat_valid && head_last_cell && head_second);
+  assign start_frame   = beat_valid && head_starts_frame && gap_done && fifo_next_valid;
+  assign drain_done    = !fifo_open || (beat_valid && head_last_cell && head_second);
+  assign preamble_done = preamble_count == 3'(PREAMBLE_BYTES - 1);
+  assign frame_end     = beat_valid && fifo_last_byte && fifo_ends_frame;
 
-  always_comb begin
-    state_next = state;
-    case (state)
-      STATE_IDLE:
-        if (start_frame) state_next = STATE_PREAMBLE;
-      STATE_PREAMBLE:
-        if (preamble_count == 3'(PREAMBLE_BYTES - 1)) state_next = STATE_DATA;
-      STATE_DATA:
-        if (!beat_valid)                          state_next = STATE_DRAIN;
-        else if (fifo_last_byte && fifo_ends_frame) state_next = state_t'(head_second ? STATE_IDLE : STATE_FINISH);
-      STATE_FINISH:
-        if (beat_valid || !fifo_open) state_next = STATE_IDLE;
-      STATE_DRAIN:
-        if (drain_done) state_next = STATE_IDLE;
-      default:
-        state_next = STATE_IDLE;
-    endcase
-  end
+  assign state_next[PREAMBLE] = idle && start_frame || state[PREAMBLE] && !preamble_done;
+  assign state_next[DATA]     = state[PREAMBLE] && preamble_done
+                             || state[DATA] && beat_valid && !(fifo_last_byte && fifo_ends_frame);
+  assign state_next[FINISH]   = state[DATA] && frame_end && !head_second
+                             || state[FINISH] && !beat_valid && fifo_open;
+  assign state_next[DRAIN]    = state[DATA] && !beat_valid || state[DRAIN] && !drain_done;
 
   // The FIFO works out the load and shift of its wide head register a cycle
-  // ahead from these rules. Each is decoded from the present state, not from
-  // state_next, which saves a level on that path.
-  always_comb begin
-    pop_rule_next = '0;
-    case (state)
-      STATE_IDLE:
-        pop_rule_next[0] = !start_frame;
-      STATE_PREAMBLE:
-        pop_rule_next[1] = preamble_count == 3'(PREAMBLE_BYTES - 1);
-      STATE_DATA: begin
-        pop_rule_next[0] = beat_valid && fifo_last_byte && fifo_ends_frame && head_second;
-        pop_rule_next[1] = beat_valid && !(fifo_last_byte && fifo_ends_frame);
-        pop_rule_next[2] = beat_valid && fifo_last_byte && fifo_ends_frame && !head_second;
-        pop_rule_next[3] = !beat_valid;
-      end
-      STATE_FINISH: begin
-        pop_rule_next[0] = beat_valid || !fifo_open;
-        pop_rule_next[2] = !beat_valid && fifo_open;
-      end
-      STATE_DRAIN: begin
-        pop_rule_next[0] = drain_done;
-        pop_rule_next[3] = !drain_done;
-      end
-      default:
-        pop_rule_next[0] = 1'b1;
-    endcase
-  end
+  // ahead from these rules, idle, data, finish and drain in the next cycle.
+  // Each is decoded from the present state, not from state_next, which saves a
+  // level on that path.
+  // A code that only an upset can make is cleared on the next edge, so its
+  // rule is idle.
+  assign pop_rule_next[0] = several
+                         || idle && !start_frame
+                         || state[DATA] && frame_end && head_second
+                         || state[FINISH] && (beat_valid || !fifo_open)
+                         || state[DRAIN] && drain_done;
+  assign pop_rule_next[1] = !several && (state[PREAMBLE] && preamble_done
+                                      || state[DATA] && beat_valid && !(fifo_last_byte && fifo_ends_frame));
+  assign pop_rule_next[2] = !several && (state[DATA] && frame_end && !head_second
+                                      || state[FINISH] && !beat_valid && fifo_open);
+  assign pop_rule_next[3] = !several && (state[DATA] && !beat_valid || state[DRAIN] && !drain_done);
 
   // SEQUENCE
   // Each register of the byte stage has a marker that says what the byte is,
@@ -149,12 +129,16 @@ module tx_mac
   logic frame_done;
   logic frame_failed;
 
-  assign frame_done   = state == STATE_DATA && beat_valid && fifo_last_byte && fifo_ends_frame;
-  assign frame_failed = state == STATE_DATA && !beat_valid;
+  assign frame_done   = state[DATA] && frame_end;
+  assign frame_failed = state[DATA] && !beat_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset || several) state <= '0;
+    else                  state <= state_next;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state             <= STATE_IDLE;
       preamble_count    <= '0;
       gap_count         <= '0;
       tx_data           <= '0;
@@ -166,46 +150,42 @@ module tx_mac
       frame_failed_held <= 1'b0;
       frame_open_held   <= 1'b0;
     end else begin
-      state   <= state_next;
       tx_data <= '0;
       tx_en   <= 1'b0;
       tx_er   <= 1'b0;
       if (!gap_done) gap_count <= gap_count + 1'b1;
 
-      case (state)
-        STATE_IDLE: begin
-          preamble_count <= '0;
-          frame_error    <= 1'b0;
+      if (idle || several) begin
+        preamble_count <= '0;
+        frame_error    <= 1'b0;
+      end
+
+      // Nothing leaves for the pins from a code that only an upset can make
+      if (state[PREAMBLE] && !several) begin
+        tx_en          <= 1'b1;
+        tx_data        <= preamble_done ? SFD_BYTE : PREAMBLE_BYTE;
+        preamble_count <= preamble_count + 1'b1;
+      end
+
+      // A late beat sends its byte with TX_ER so that the partner drops the
+      // frame, and the rest of the frame is read and dropped
+      if (state[DATA] && !several) begin
+        tx_en <= 1'b1;
+        if (!beat_valid) begin
+          tx_er <= 1'b1;
+        end else begin
+          tx_data     <= fifo_byte;
+          tx_er       <= head_error;
+          frame_error <= frame_error || head_error;
         end
+      end
 
-        STATE_PREAMBLE: begin
-          tx_en          <= 1'b1;
-          tx_data        <= preamble_count == 3'(PREAMBLE_BYTES - 1) ? SFD_BYTE : PREAMBLE_BYTE;
-          preamble_count <= preamble_count + 1'b1;
-        end
+      if (state[PREAMBLE] || state[DATA]) gap_count <= '0;
 
-        // A late beat sends its byte with TX_ER so that the partner drops the
-        // frame, and the rest of the frame is read and dropped
-        STATE_DATA: begin
-          tx_en <= 1'b1;
-          if (!beat_valid) begin
-            tx_er <= 1'b1;
-          end else begin
-            tx_data     <= fifo_byte;
-            tx_er       <= head_error;
-            frame_error <= frame_error || head_error;
-          end
-        end
-
-        default: ;
-      endcase
-
-      if (state == STATE_PREAMBLE || (state == STATE_DATA)) gap_count <= '0;
-
-      octet_held        <= state == STATE_DATA;
-      frame_sent_held   <= frame_done && !frame_error && !head_error;
-      frame_failed_held <= frame_failed || (frame_done && (frame_error || head_error));
-      frame_open_held   <= state == STATE_PREAMBLE || (state == STATE_DATA && state_next == STATE_DATA);
+      octet_held        <= state[DATA] && !several;
+      frame_sent_held   <= frame_done && !several && !frame_error && !head_error;
+      frame_failed_held <= (frame_failed || (frame_done && (frame_error || head_error))) && !several;
+      frame_open_held   <= (state[PREAMBLE] || state[DATA] && state_next[DATA]) && !several;
     end
   end
 

@@ -37,6 +37,7 @@ env RTL_SOURCES="$sources" SYNTH_JSON="$build/tx_port.json" SYNTH_TOP=tx_port \
 timeout 300 yosys -q -l "$build/mark.log" -p "
   read_slang -D SYNTHESIS -v $library/cells_bb.v -v rtl/top/ecp5_io.svh $sources --top tx_port;
   setattr -set keep 1 tx_port/n:*.chain;
+  setattr -set keep 1 tx_port/n:*.first_stage;
   proc;
   setattr -set keep 1 tx_port/w:*_copy tx_port/w:*_copy.copy %u %ci1 tx_port/c:* %i;
   synth_ecp5 -top tx_port -nowidelut -run :map_ffs;
