@@ -31,6 +31,7 @@ LPF := constraints/switch.lpf
 -include rtl/mgmt/mgmt.mk
 -include tb/gate/gate.mk
 -include murphi/murphi.mk
+-include tb/unit/fifo_reset/fifo_reset.mk
 
 .PHONY: help lint synth pnr place paths pack pack-check pins-check doc-check timing-check timing-selftest mutation-check \
   reset-check reset-check-selftest \
@@ -179,7 +180,7 @@ mutation-check:
 	python3 scripts/mutation/run.py
 
 # CI SET
-ci: lint pins-check doc-check timing-selftest model-test mac-test mac-state-codes parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
+ci: lint pins-check doc-check timing-selftest model-test mac-test mac-state-codes fifo-reset-test parse-test buffer-test fwd-test flow-test stats-test mgmt-test \
     tb-ci synth reset-check-selftest reset-check pack-check mutation-check
 	@echo "ci: every stage passed"
 

@@ -662,3 +662,27 @@ apart from its design. "Passed" in these rows means passed on the tree of the ru
        and applies it to the read side and the MAC only then.
      - tb_tx_port fails on any beat written in a core cycle with the MAC in reset, and on
        the planted fault ``reader_reset_at_once``.
+   * - R4
+     - A side's request reaches the other side one edge late (its first sample resolves the
+       old value) while the cleared pointer, sent on the next edge, does not. The third
+       pointer stage then takes the cleared pointer on the edge before the side's reset
+       arrives, against the text that a side is in reset by that edge.
+     - minor
+     - None in the RTL. The side's open has fallen by that edge, every use of the third
+       stage is gated by open or registered again under the reset, and the side is in reset
+       on the next edge, as the specification now states. A fourth stage would need a new
+       layout.
+     - ``make fifo-reset-test`` reports the check ``pointer_jump_before_reset`` at every
+       seed and in the replay ``pointer_before_reset``; both are kept as known misses. The
+       effect on the two FIFOs is argued, not simulated.
+   * - R5
+     - A side's request starts again within a cycle of its previous hold ending. With five
+       first samples resolving late on the right edges, the other side sees a one-edge gap,
+       leaves reset for an edge, and the first side opens while the other is back in reset,
+       for up to five of its edges.
+     - minor
+     - None in the RTL. Beats written in that window stay in the FIFO and are read after the
+       other side leaves reset, so none is lost; the rule that no side is open while the
+       other is in reset is broken.
+     - The Murphi model ``fifo_reset`` finds it and its replay ``open_after_gap`` fails on the
+       RTL, both kept as known misses; the random seeds never reach it.

@@ -2075,8 +2075,9 @@ logic that keeps running beside the side (the transmit MAC beside the read side 
 a transmit FIFO, the scheduler beside its write side, the segmenter beside the read
 side of a receive FIFO) never sees one of its flops change between edges. The
 pointers that a side uses without a register cross in three stages and the requests
-in two, so a side is in reset by the edge at which the other side's cleared pointer
-arrives. A request holds its side until the other side has taken it and left its
+in two, so a side has closed by the edge at which the other side's cleared pointer
+arrives and is in reset from the next, before any flop after the third stage takes
+it. A request holds its side until the other side has taken it and left its
 active state, and three cycles longer, so neither side can open against one that
 was not reset. Each side opens once it sees the other side active.
 

@@ -132,6 +132,33 @@ check address_patch_without_index_check address_table \
   "lookup result differs from sequential execution" \
   WRITES=false DELETES=false PATCH_INDEX_CHECK=false || failures=$((failures + 1))
 
+# FIFO RESET HANDSHAKE
+# The first run has every check and must find the known miss of the README's
+# known issues, a side open while the other is back in reset. The others leave
+# out the two known faults of fifo_reset.sv (CHECK_JUMP_BEFORE_RESET,
+# SPACED_REQUESTS), so that they and the deliberate faults test the rest.
+check fifo_reset_known_miss fifo_reset \
+  "open five edges into the other side's reset" \
+  CHECK_REOPEN=false MAX_STOPS=0 || failures=$((failures + 1))
+check fifo_reset_spaced fifo_reset pass \
+  CHECK_JUMP_BEFORE_RESET=false SPACED_REQUESTS=true CHECK_REOPEN=false MAX_STOPS=0 || failures=$((failures + 1))
+check fifo_reset_reopen fifo_reset pass \
+  CHECK_JUMP_BEFORE_RESET=false SPACED_REQUESTS=true MAX_REQUESTS=2 MAX_STOPS=0 || failures=$((failures + 1))
+check fifo_reset_stopped_clock fifo_reset pass \
+  CHECK_JUMP_BEFORE_RESET=false SPACED_REQUESTS=true MAX_REQUESTS=1 || failures=$((failures + 1))
+check fifo_reset_no_answer_check fifo_reset \
+  "open five edges into the other side's reset" \
+  CHECK_JUMP_BEFORE_RESET=false SPACED_REQUESTS=true CHECK_REOPEN=false MAX_STOPS=0 FAULT_NO_ANSWER_CHECK=true || failures=$((failures + 1))
+check fifo_reset_peer_request_async fifo_reset \
+  "a side's output changed between its edges" \
+  CHECK_JUMP_BEFORE_RESET=false SPACED_REQUESTS=true CHECK_REOPEN=false MAX_STOPS=0 FAULT_PEER_REQUEST_ASYNC=true || failures=$((failures + 1))
+check fifo_reset_open_not_cleared fifo_reset \
+  "open on an edge after one that saw reset" \
+  CHECK_JUMP_BEFORE_RESET=false SPACED_REQUESTS=true CHECK_REOPEN=false MAX_STOPS=0 FAULT_OPEN_NOT_CLEARED=true || failures=$((failures + 1))
+check fifo_reset_open_without_handshake fifo_reset \
+  "open five edges into the other side's reset" \
+  CHECK_JUMP_BEFORE_RESET=false SPACED_REQUESTS=true CHECK_REOPEN=false MAX_STOPS=0 FAULT_OPEN_WITHOUT_HANDSHAKE=true || failures=$((failures + 1))
+
 if [ $failures -ne 0 ]; then
   echo "$failures check(s) failed" >&2
   exit 1

@@ -19,8 +19,8 @@ module fifo_reset #(
   // side is under that request too. The other side's request reaches it only
   // through a synchronizer and clears it on a clock edge, so logic that keeps
   // running beside the side never sees one of its flops change between edges.
-  // Pointers cross in three stages and requests in two, so a side is in reset
-  // by the edge at which the other side's cleared pointer arrives.
+  // Pointers cross in three stages and requests in two, so a side has closed by
+  // the edge at which the other side's cleared pointer arrives, and resets next.
   logic       write_request_held;
   logic       read_request_raw;
   logic       read_request_told;    // seen by the write side

@@ -44,9 +44,11 @@ The test command, which CI runs:
 Four stages run side by side (the top-level cases themselves on eight jobs) and each stage's
 output is printed whole when it ends. It lints the RTL, checks the pin plan against the Trellis database, builds the documents
 with docutils and fails on any warning, runs the model's unit tests
-and every unit testbench, runs the short top-level scenarios in Verilator against the model
+and every unit testbench, runs the transmit port's netlist from every code of the MAC's state
+register, runs the short top-level scenarios in Verilator against the model
 (configuration, counters and table commands all over SPI),
-synthesizes the whole image, packs the netlist onto the device's cells with nextpnr
+synthesizes the whole image, checks its reset crossings (scripts/flow/reset_crossings.py, with a
+failing and a passing case of its own), packs the netlist onto the device's cells with nextpnr
 (`--pack-only`), and plants the faults of tests/mutations.csv in copies of the tree, each of
 which must be caught.
 
@@ -68,7 +70,7 @@ Outside CI:
 | `make tb-four-state` | short four-state run in Icarus |
 | `make model` | the Murphi models |
 | `make ooc-parse`, `ooc-buffer`, `ooc-fwd`, `ooc-flow`, `ooc-stats`, `ooc-mgmt`, `mac-timing` | units placed and routed alone |
-| `make release` | every full-size result above, from a clean checkout, its parts side by side (scripts/flow/release.sh), with each part's exit status and wall time in build/release/summary.txt |
+| `make release` | every full-size result above, from a clean checkout, its parts side by side (scripts/flow/release.sh), with each part's exit status and wall time in build/release/summary.txt; `RELEASE_FILL=0` leaves out flow_fill and says so in the summary |
 
 A stage is redone when the content of its inputs changes (scripts/flow/stage.py). Build output
 goes to build/, which may be a link to a cache folder.
@@ -373,7 +375,8 @@ Each item stays here until it is closed, with the reason it is open.
    register decoder keeps its own change toggle for PORT_CLOCK_STATUS. placed_paths.py repeats floorplan.py's
    iterator helper, because each runs as a script inside nextpnr and they share no module.
    ram_1r1w's two memory templates repeat the write and registered read of ram_1r1w_dual_clock
-   and statistics_ram, each with its own attributes. The parse engine unit test writes each
+   and statistics_ram, each with its own attributes. tb/unit/mac/state_codes.sh repeats the
+   commands of scripts/flow/synth.tcl in its marking run, and fails when the two netlists differ. The parse engine unit test writes each
    directed GRE case as its own case block of the same few calls, where a table of positions
    and expected fields would serve. parse_engine.sv writes the condition that a needed byte lies
    past the frame's end or the window (`candidate && beyond || tunnel_candidate &&
@@ -433,12 +436,12 @@ Each item stays here until it is closed, with the reason it is open.
 24. **Top-level list at seeds other than 1.** CI runs the top-level list at seed 1 only. Until
    commit ce52a22 every scenario stopped at the first core_clk edge at seeds 2, 5 and 6, because
    the reset_copy flops had no initial value in simulation and a reset that is high at power-up
-   has no edge. At seed 2, reset_tx_alone then showed a frame cut by a transmit reset in the byte
-   time of its last byte: the MAC counts the frame in TX_FRAMES when it loads that byte, and the
-   reset clears the byte before the pins. The model now allows that count (commit 744cf4d); the
-   MAC was left as it is, so such a frame, which the partner drops on its FCS, counts as sent.
-   The list passed 91 of 91 at seeds 1 to 5 in the release 1.0 run and 92 of 92 in the GRE run
-   and the release run (`make tb-ci-seeds` for seeds 2 to 5), but CI still runs seed 1 only.
+   has no edge. `make tb-ci-seeds` runs the list at seeds 2 to 5. At seeds 7 and 8 the smoke
+   scenario stops at 1.34 us on the buffer manager's assertion that a copy read returned next
+   cell 0, and at seeds 9 and 10 it reports `irq_n` low with every interrupt disabled at 0 us.
+   The smoke scenario fails the same way at each of these seeds on the tree of d44af34, whose
+   RTL is that of release 1.1, so the failures predate the present resets. They have not been
+   looked into.
 25. **Path walk and nextpnr differed on the release 1.0 images.** On seed 1 of the release 1.0 run,
    `make paths` gives a worst core_clk path of 11.13 ns on grade 7 and 9.27 ns on grade 8, where
    nextpnr reports 11.23 and 9.88 ns on another path (`low_tag` into `cell_count`, which the walk
@@ -465,3 +468,40 @@ Each item stays here until it is closed, with the reason it is open.
    frames run alone on one port with cells two cycles apart; line_rate_full sends keys in the
    next cell on all twelve ports at line rate, but does not place a port's cells two cycles
    apart.
+27. **Reset crossing check limits.** `make reset-check` fails a crossing only into a flop under
+   a reset (at its reset pin or folded by synthesis into its next-state logic). It lists the
+   crossings into registers without any reset (1,896 on the netlist of b1f9713, all of them
+   data or list registers that their own logic loads before use) without failing them, it does
+   not follow block RAM write ports, and it finds the reset tree by the names of the reset
+   bridges and synchronizers and by the shape of a reset chain, so a reset made some other way
+   would be taken as a request of its own.
+28. **One-hot state registers elsewhere.** Synthesis recodes twenty other state registers
+   one-hot (the twelve receive MACs, the core register decoder, both bridge sides, the flow
+   table's command state and the statistics sweeps), and for each the all-zero code has no way
+   out. `make reset-check` finds no reset crossing into any of them, so only an upset could put
+   one there; none has the transmit MAC's recovery.
+29. **Transmit reset on a lost lock.** The raw PLL lock output asserts the transmit reset at
+   once, because tx_clk is then in doubt, and each port takes it through a single flop
+   (`tx_reset_copy`) into its synchronous reset. Only the soft reset and the filtered lock pass
+   the two-flop synchronizer.
+30. **Transmit reset tests.** tb_tx_port places each timed transmit reset from a table of the
+   latency it measures at each phase of tx_clk against core_clk, which relies on the
+   testbench's fixed clock periods, and it forces the MAC's state codes at one moment only (the
+   gap after a frame) with bounds that have no slack. tb_clock_reset requests the transmit
+   reset at a falling edge only, so the fourth-edge assertion and sixth-edge release are never
+   seen. In `tx_reset_counters` a reset can land on every fifth tx_clk edge only, so a reset at
+   a frame's last byte waits for a frame that allows it; the outcome is fixed for a seed, and a
+   seed could run out of tries (an earlier version of the scenario failed so at seed 4). The planted
+   fault shift_on_last_byte is caught only by an assertion inside tx_fifo.sv, not by the
+   testbench's own checks.
+31. **FIFO reset handshake misses.** Two faults of `fifo_reset` are kept as known misses
+   (design review rows R4 and R5). When a side's request is sampled one edge late and the
+   cleared pointer is not, the other side's third pointer stage takes that pointer on the edge
+   before its reset; the side has closed by then and every use of the stage is gated by open or
+   registered again under the reset, which is argued from the RTL and not simulated on the two
+   FIFOs. When a request starts again within a cycle of the previous hold ending and five first
+   samples resolve late, a side can be open for up to five edges while the other is back in
+   reset; the beats written then are kept. `make fifo-reset-test` (in CI) passes while exactly
+   these checks fail and fails if either stops failing, and the Murphi model must find the
+   second. Either mend needs another layout: a fourth pointer stage, and a hold that waits for
+   the other side's gap to be seen.

@@ -13,9 +13,9 @@ A held port returns between two and three windows (104.9 to 157.3 µs) after its
 
 ## FIFO close before the abort
 
-`port_hold` is a core_clk flop, ORed in clock_reset into the port's asynchronous reset request. The request sets the port's `reset_sync` in rx_clk asynchronously, which resets the receive FIFO through `fifo_reset`, whose read-side `reset_sync` in core_clk is also set asynchronously and clears `words_available` and the read side's open flag. None of these steps waits for a clock edge, so they work with the receive clock stopped, and `words_available` is zero from the first core cycle after `port_hold` rises.
+`port_hold` is a core_clk flop, ORed in clock_reset into the port's asynchronous reset request. The request sets the port's `reset_sync` in rx_clk asynchronously, which holds the receive FIFO's write side at once, so that part works with the receive clock stopped. The read side takes that request through the two-flop synchronizer of `fifo_reset` and clears `words_available` and its open flag on the next core edge, the third after `port_hold` rises, or the fourth when the first sample goes the other way.
 
-The segmenter registers `words_available` again, so it can still decide a read in cycle 0 (the cycle that starts with `port_hold` high). That request leaves its flop in cycle 1, meets the closed FIFO and returns a data word in cycle 3. From cycle 1 on the segmenter sees a count of zero and reads nothing. The abort in cycle 8 therefore follows every word in flight with four cycles to spare and ends the frame cleanly. The fifo_close scenario below runs the monitor with the real `reset_sync`, `fifo_reset` and `rx_fifo` on port 0 and measured the close at 0 cycles after the hold, for a lost clock and for a soft reset.
+The segmenter registers `words_available` again, so the last read it can decide from a nonzero count is in cycle 3 or 4. That request leaves its flop a cycle later and returns its word two cycles after that, by cycle 7, so the abort in cycle 8 still follows every word in flight and ends the frame cleanly, with a cycle to spare. The fifo_close scenario below runs the monitor with the real `reset_sync`, `fifo_reset` and `rx_fifo` on port 0 and measured the close at 3 cycles after the hold, for a lost clock and for a soft reset, against a bound of 4.
 
 ## Testbench
 
