@@ -84,6 +84,9 @@ module tx_fifo
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_plus_one;
   logic [ADDRESS_BITS-1:0] read_address_plus_two;
+  logic [POINTER_BITS-1:0] read_pointer_plus_two;
+  logic [POINTER_BITS-1:0] read_gray_plus_two;
+  logic                    next_filled;          // entry after the head seen written, a cycle late
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_plus_one;
   logic [POINTER_BITS-1:0] read_gray_seen;
@@ -124,6 +127,9 @@ module tx_fifo
       read_pointer          <= '0;
       read_pointer_plus_one <= POINTER_BITS'(1);
       read_address_plus_two <= ADDRESS_BITS'(2);
+      read_pointer_plus_two <= POINTER_BITS'(2);
+      read_gray_plus_two    <= to_gray(POINTER_BITS'(2));
+      next_filled           <= 1'b0;
       read_gray             <= '0;
       read_gray_plus_one    <= to_gray(POINTER_BITS'(1));
       write_gray_seen       <= '0;
@@ -136,6 +142,8 @@ module tx_fifo
         read_pointer          <= read_pointer_plus_one;
         read_pointer_plus_one <= read_pointer_plus_one + 1'b1;
         read_address_plus_two <= read_address_plus_two + 1'b1;
+        read_pointer_plus_two <= read_pointer_plus_two + 1'b1;
+        read_gray_plus_two    <= to_gray(read_pointer_plus_two + 1'b1);
         read_gray             <= read_gray_plus_one;
         read_gray_plus_one    <= to_gray(read_pointer_plus_one + 1'b1);
         lookup_address        <= filled_after_pop ? read_address_plus_two : read_pointer_plus_one[ADDRESS_BITS-1:0];
@@ -147,6 +155,7 @@ module tx_fifo
       write_gray_seen    <= write_gray_synced;
       write_pointer_seen <= from_gray(write_gray_seen);
       head_filled        <= head_filled_next;
+      next_filled        <= read_pop ? write_gray_seen != read_gray_plus_two : filled_after_pop;
     end
   end
 
@@ -169,12 +178,12 @@ module tx_fifo
   );
 
   // The start of a frame waits for its second beat. It is judged from the Gray
-  // pointers one stage ahead of the binary count, which keeps the subtraction
-  // off the MAC's start path.
+  // pointers into a flop, a cycle late, which keeps the comparison off the
+  // MAC's start path.
   logic [POINTER_BITS-1:0] beats_available;
 
   assign beats_available = read_open ? write_pointer_seen - read_pointer : '0;
-  assign next_valid      = read_open && filled_after_pop;
+  assign next_valid      = read_open && next_filled;
 
   // Two beats per cell, so the cell count is the read pointer less its low bit
   assign cells_drained = read_pointer_seen[POINTER_BITS-1:1];

@@ -74,14 +74,15 @@ module tx_mac
   assign idle    = state == '0;
   assign several = (state & (state - 4'd1)) != '0;
 
-  // A code that only an upset can make neither pops nor shifts, so the head
-  // beat is left whole for the frame that follows
-  assign fifo_pop = !several && (idle && beat_valid && !head_starts_frame
-                              || state[DATA] && beat_valid && fifo_last_byte
-                              || state[FINISH] && beat_valid && head_second
-                              || state[DRAIN] && beat_valid);
+  // A code that only an upset can make pops, shifts and sets the rules below
+  // as each of its states would, for its one cycle, and may so damage the beat
+  // at the head. Gating them would add a level to the head register's paths.
+  assign fifo_pop = idle && beat_valid && !head_starts_frame
+                 || state[DATA] && beat_valid && fifo_last_byte
+                 || state[FINISH] && beat_valid && head_second
+                 || state[DRAIN] && beat_valid;
 
-  assign fifo_shift = !several && state[DATA] && beat_valid && !fifo_last_byte;
+  assign fifo_shift = state[DATA] && beat_valid && !fifo_last_byte;
 
   // NEXT STATE
   logic start_frame;
@@ -105,18 +106,15 @@ module tx_mac
   // ahead from these rules, idle, data, finish and drain in the next cycle.
   // Each is decoded from the present state, not from state_next, which saves a
   // level on that path.
-  // A code that only an upset can make is cleared on the next edge, so its
-  // rule is idle.
-  assign pop_rule_next[0] = several
-                         || idle && !start_frame
+  assign pop_rule_next[0] = idle && !start_frame
                          || state[DATA] && frame_end && head_second
                          || state[FINISH] && (beat_valid || !fifo_open)
                          || state[DRAIN] && drain_done;
-  assign pop_rule_next[1] = !several && (state[PREAMBLE] && preamble_done
-                                      || state[DATA] && beat_valid && !(fifo_last_byte && fifo_ends_frame));
-  assign pop_rule_next[2] = !several && (state[DATA] && frame_end && !head_second
-                                      || state[FINISH] && !beat_valid && fifo_open);
-  assign pop_rule_next[3] = !several && (state[DATA] && !beat_valid || state[DRAIN] && !drain_done);
+  assign pop_rule_next[1] = state[PREAMBLE] && preamble_done
+                         || state[DATA] && beat_valid && !(fifo_last_byte && fifo_ends_frame);
+  assign pop_rule_next[2] = state[DATA] && frame_end && !head_second
+                         || state[FINISH] && !beat_valid && fifo_open;
+  assign pop_rule_next[3] = state[DATA] && !beat_valid || state[DRAIN] && !drain_done;
 
   // SEQUENCE
   // Each register of the byte stage has a marker that says what the byte is,
