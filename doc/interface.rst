@@ -28,7 +28,7 @@ Pins
      - 1
      - LVCMOS25
      -
-     - 25 MHz reference, feeds the PLL and mgmt_clk
+     - 25 MHz ±100 ppm reference, feeds the PLL and mgmt_clk
    * - rgmii_rxc
      - in
      - 12
@@ -127,7 +127,8 @@ Receive
 
 A receive port takes a frame that begins with a preamble and an SFD after the line
 has been idle while the port was open. It checks the FCS and the length and passes
-on every byte after the SFD, the FCS included.
+on every byte after the SFD, the FCS included. The preamble may be shortened to the
+SFD alone, and one idle byte between frames is enough.
 
 .. list-table::
    :header-rows: 1
@@ -145,14 +146,24 @@ on every byte after the SFD, the FCS included.
      - ended there, stored and dropped as an FCS error
    * - longer than 2,000 bytes
      - stored up to 2,004 bytes, dropped, counted in RX_LENGTH_ERRORS
-   * - SFD while the port's FIFO is closed or the core is not ready
+   * - reaching a port that is held (lost or off-rate clock, its SOFT_RESET bit,
+       the windows after a core reset)
+     - discarded whole, not counted
+   * - SFD while the port is out of reset but its FIFO is not yet open on both
+       sides or the core is not ready
      - discarded whole, counted in RX_DISCARDED
+   * - RX_ER before the SFD, or a preamble with no SFD
+     - the carrier is skipped and not counted
    * - a frame under way when the port leaves reset
      - ignored until the line is idle, not counted
    * - more than the receive FIFO can hold
      - ended with an FCS error and dropped, counted in RX_FCS_ERRORS
-   * - cut by a lost receive clock
-     - ended with an abort, its cells freed, counted in RX_ABORTS
+   * - cut by a lost receive clock or another reset of its port, or whose receive
+       clock stops less than 20 rx_clk cycles (160 ns) after the rising edge that
+       samples its last byte (6 cycles for a frame of 84 bytes or more)
+     - ended with an abort, its cells freed, counted in RX_ABORTS, or not counted
+       when none of it had reached the core (always so for a frame cut before
+       byte 64)
    * - from a disabled port
      - stored and dropped (ACTION_MASKED), not learned
 
@@ -272,8 +283,8 @@ apart, and their order is free otherwise.
        not removed.
    * - a learn and the next frame's lookup of that station
      - The lookup sees the entry that the learn wrote, even in the next slot.
-     - The first frame to a station that has just sent one is unicast, not
-       flooded.
+     - A frame to that station whose last byte comes more than 2 µs after the
+       station's frame is unicast, not flooded. Within 2 µs it may be flooded.
    * - one source on two ports in consecutive slots
      - One entry, with the port of the later frame.
      - Exactly one entry for the key.
@@ -555,8 +566,11 @@ switch handles that by itself, as "Lost receive clock" of the specification give
   bit i is set, and ``irq_n`` falls a few management clock cycles later when IRQ_ENABLE
   bit 1 is set.
 * The port's receive domain and FIFO are held in reset. A frame in progress is ended
-  with an abort, its cells are freed and it is counted in RX_ABORTS. No other port
-  loses a frame.
+  with an abort, its cells are freed and it is counted in RX_ABORTS, or not counted
+  when none of it had reached the core (always so before byte 64). A frame whose
+  clock stopped less than 20 rx_clk cycles (160 ns) after its last byte is in
+  progress too (6 cycles for a frame of 84 bytes or more). No other port loses a
+  frame.
 * At the end of the rate window bit 16 + i is set as well, because a stopped clock is
   off rate too.
 * When the clock returns, bit i clears at its first edge and bit 16 + i at the end of

@@ -146,7 +146,8 @@ Transmit FIFO and underrun
 
 The scheduler holds four credits per transmit FIFO, one per cell place. A credit is
 taken when the scheduler picks the port and returned when the transmit MAC has read
-the last beat of a cell (``tx_cells_drained``). The first beat of a picked cell
+the last beat of a cell (``tx_cells_drained``, each port's count of cells read, in
+binary modulo 8, which reads 0 while ``tx_open`` is low). The first beat of a picked cell
 reaches the FIFO about ten cycles after the pick (buffer read, registered output,
 ECC check and correction, the side register and the port's write stage). A scheduler that looked at the FIFO level would therefore
 pick a port that streams alone several times before its level moved, and overwrite
@@ -329,7 +330,7 @@ Clocks
      - PLL CLKOS
      - everything between the FIFOs
    * - mgmt_clk
-     - 25 MHz
+     - 25 MHz ±100 ppm
      - reference pin, own DCCA
      - SPI slave, register bus, MDIO master, reset sequencer
 
@@ -740,11 +741,13 @@ kind          3      EVENT_QUEUED 0, EVENT_NO_DESTINATION 1 (empty mask,
                      3, EVENT_QUEUE_LIMIT 4 (every destination above its
                      threshold)
 frame         10     frame number, meaningful with EVENT_QUEUED
-cell_count    6      cells the frame held
+cell_count    6      cells the frame held, for a cut frame those it held
+                     when cut
 destinations  12     ports the frame was queued to, after the queue limit
 status        2      end status of the frame
 action        3      action of the forwarding decision
-length        11     bytes including FCS, as stored
+length        11     bytes including FCS as received, for an aborted frame
+                     64 per cell seen
 limited       12     destinations refused by their queue limit
 ============  =====  ====================================================
 
@@ -994,9 +997,10 @@ Forwarding
 VID and lookup
 ~~~~~~~~~~~~~~
 
-An untagged frame and a priority-tagged frame (VID 0) take the ingress port's
-``default_vid``. A double-tagged frame is switched on its outer VID. The address
-table is looked up with the destination MAC and that VID.
+An untagged frame, and a frame whose outer tag has VID 0 whether it carries one tag
+or two, takes the ingress port's ``default_vid``. Any other double-tagged frame is
+switched on its outer VID. The address table is looked up with the destination MAC
+and that VID.
 
 A port takes part only while its ``enable`` bit is set. The allowed mask of an
 ingress port is its ``forward_mask`` with the disabled ports removed. The first rule
@@ -1277,7 +1281,10 @@ the free cells (``free_cell_count``), the cells charged to each ingress port
 (``port_cell_count``) and the free cells of the shared pool
 (``shared_free_count``). The reference model checks at each frame event that these
 counts are consistent with each other, and at quiescence that they are back at
-1,536, 0 and 1,152. It does not predict them cycle by cycle.
+1,536, 0 and 1,152. It does not predict them cycle by cycle. ``error_flags`` holds
+five sticky flags (allocation failed, unmatched decision, decision overflow, chain
+overflow, ended overflow), each a broken sizing assumption. They stay zero in
+operation and clear with the reset.
 
 A cell index is taken from the free list as the first beat of each cell that
 holds bytes enters the buffer. When the next cell of the frame is allocated, the
@@ -1624,8 +1631,9 @@ Management registers, in mgmt_clk:
      - RW
      - 0
      - 0 core, 1 transmit, 16+i receive port i (27:16). Each is a level held
-       while the bit is set. 31 management: writing 1 pulses the reset, and the
-       bit reads 0.
+       while the bit is set. 31 management: writing 1 holds the management
+       domain in reset for 1,024 reference cycles (41 µs), as after
+       configuration, and the bit reads 0.
    * - 0x000C
      - IRQ_STATUS
      - RW1C
@@ -1816,6 +1824,10 @@ set x 6 + way, and 6,144 + entry for the stash.
      - 0
      - 0 hit, 1 refused, 28:16 slot
 
+After a lookup that misses, AT_DATA except its valid bit, FT_ACTION except bit 31 and
+the slot field of AT_RESULT and FT_RESULT are free. After a read slot of an invalid
+slot, the key registers and AT_DATA or FT_ACTION are free.
+
 Statistics are 64-bit counters at 0x4000 + 256p + 8n for port p, and the switch
 counters at 0x4C00 + 8n. Receive counters count by ingress port and transmit
 counters by egress port. A read does not clear a counter, and a core reset clears
@@ -1852,9 +1864,8 @@ not poll them at any interval and takes differences of successive reads.
      - frames ended by an abort cell
    * - 6
      - RX_DISCARDED
-     - frames discarded whole by the receive MAC because its FIFO was closed or the
-       core was not ready at the SFD, and frames cut because the FIFO closed under
-       them
+     - frames whose SFD came while the port was out of reset but its FIFO was not
+       yet open on both sides or the core was not ready
    * - 7
      - DROP_FILTERED
      - ACTION_FILTERED
@@ -2092,10 +2103,13 @@ applied.
 No port accepts a transfer while the logic behind it is in reset:
 
 * A receive MAC takes a frame only if it saw the line idle after its reset and its
-  FIFO is open on both sides and the core is ready when the SFD arrives. Any other
-  frame is discarded whole and counted in RX_DISCARDED, except a frame already under
-  way when the MAC leaves reset, which is ignored until the line is idle and not
-  counted.
+  FIFO is open on both sides and the core is ready when the SFD arrives. A frame that
+  reaches a held port is not counted, because the MAC is in reset, and the MAC and
+  its FIFO are reset together. RX_DISCARDED counts a frame whose SFD comes while the
+  port is out of reset but its FIFO is not yet open on both sides or the core is not
+  ready. A frame already under way when the MAC leaves reset is ignored until the
+  line is idle and not counted. A frame cut by a reset of its port counts in
+  RX_ABORTS when part of it had reached the core, otherwise nowhere.
 * ``rx_words_available`` reads zero while a receive FIFO is closed.
 * ``tx_open`` is low while a transmit FIFO is closed, and a transmit MAC starts no
   frame while its FIFO is closed.
@@ -2175,6 +2189,11 @@ core_clk synchronizes each toggle with two flops and finds its edges.
   monitor pulses ``rx_abort`` for the port. The segmenter ends a frame in progress
   with an abort cell, which clears the parse context and frees the frame's cells, and
   does nothing when no frame is open. No other port's frame is touched.
+* A frame is in progress when its clock stops before its end word is published: less
+  than 20 rx_clk cycles (160 ns) after the rising edge that samples its last byte
+  for a frame of 64 or 65 bytes (the input and end stages, then the Runt rule's walk
+  of the published pointer), and less than 6 for a frame of 84 bytes or more. A
+  frame cut before byte 64 never reaches the core and is not counted.
 * A held port returns after two consecutive windows within the rate, 105 µs of
   steady clock, with no loss in between, and its soft reset bit clear.
 * After a core reset every port starts held and returns by the same rule.
