@@ -474,8 +474,8 @@ netlist, so that a change of the netlist or of a pin moves it with them:
      - the DCCA site of each of the twelve receive clocks
    * - ``floorplan.py``
      - before placement
-     - a region per bank for the port logic, the core region, and the block RAM rows of
-       the address and flow tables
+     - a region per bank for the port logic, the core region, the block RAM rows of
+       the address and flow tables, and the place of the core reset flop
    * - ``route_clocks.py``
      - before routing
      - the route of port 7's receive clock from its pad into its DCCA
@@ -522,6 +522,12 @@ flop reaches the RAM's data inputs on a wire of about 0.07 ns, and on grade 7 th
 data then arrives 0.465 ns after the clock edge, against the RAM's 0.228 ns data hold
 and the 0.3 ns allowed for global skew (see "Hold within a clock domain"). The next
 shortest connection, from the row below, arrives at 0.69 ns.
+
+The core reset flop drives every receive port's reset request through one LUT in the
+port's region, and that crossing is bounded by one rx_clk period (see "Clock
+crossings"). The flop is kept in a box of five by five tiles around the core tile
+whose largest distance to a corner of a bank region is least, 101 tiles for the
+regions above.
 
 Clock buffers
 ~~~~~~~~~~~~~

@@ -319,10 +319,42 @@ def held_in_core(cell):
     return cell.type == "TRELLIS_COMB" and any(net_of(cell, pin) is not None for pin in ("FCI", "FCO", "WRE"))
 
 
+# CORE RESET
+# The core reset flop asserts every receive port's reset request at once, through a LUT in
+# the port's region, and the routed delay from the flop to the port's reset bridge is bounded
+# by one rx_clk period (specification, "Clock crossings"). Left to the placer it stood 142
+# tiles from port 4's LUT on grade 7 seed 3 of the netlist of 2bc4c11 (8.23 ns). It is kept
+# in a small box around the core tile whose largest distance to a bank region is least.
+CORE_RESET_NET = "core_reset"
+CORE_RESET_REACH = 2          # tiles of the box on each side of that tile
+nets = {name: net for name, net in listed(ctx.nets)}
+if CORE_RESET_NET not in nets or nets[CORE_RESET_NET].driver.cell is None \
+        or nets[CORE_RESET_NET].driver.cell.type != "TRELLIS_FF":
+    fail(f"no flop drives the net {CORE_RESET_NET}")
+core_reset_flop = nets[CORE_RESET_NET].driver.cell.name
+
+
+def farthest(tile, box):
+    return max(abs(tile[0] - box[0]), abs(tile[0] - box[2])) + max(abs(tile[1] - box[1]), abs(tile[1] - box[3]))
+
+
+centre = min(core_tiles, key=lambda tile: (max(farthest(tile, box) for box in bank_boxes.values()), tile))
+reset_box = (centre[0] - CORE_RESET_REACH, centre[1] - CORE_RESET_REACH,
+             centre[0] + CORE_RESET_REACH, centre[1] + CORE_RESET_REACH)
+if any((x, y) in port_tiles for x in range(reset_box[0], reset_box[2] + 1)
+       for y in range(reset_box[1], reset_box[3] + 1)):
+    fail(f"the core reset box {reset_box} reaches a bank region")
+ctx.createRectangularRegion("core_reset", *reset_box)
+ctx.constrainCellToRegion(core_reset_flop, "core_reset")
+lines.append(f"core reset: {core_reset_flop} in X{reset_box[0]}-{reset_box[2]} Y{reset_box[1]}-{reset_box[3]}, "
+             f"at most {max(farthest(centre, box) for box in bank_boxes.values())} tiles from the centre "
+             f"to a corner of a bank region")
+
 for name, region in sorted(assignment.items()):
     ctx.constrainCellToRegion(name, region_for(name, region))
 core_cells = [name for name, cell in cells.items()
-              if cell.type in LOGIC_BELS and name not in assignment and not cell.bel and held_in_core(cell)]
+              if cell.type in LOGIC_BELS and name not in assignment and not cell.bel and held_in_core(cell)
+              and name != core_reset_flop]
 for name in core_cells:
     ctx.constrainCellToRegion(name, region_for(name, "core"))
 held_apart = sum(1 for name in list(assignment) + core_cells if root(name) in ram_input_groups)
