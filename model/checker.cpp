@@ -10,11 +10,13 @@ namespace {
 constexpr int PRINT_LIMIT = 100;
 
 // A frame started up to this many core cycles after a transmit reset is
-// reported is lost as well. The scheduler sees tx_open through a register of
-// its own and registers its grant a cycle ahead of the pick, so the last such
-// pick leaves three core edges after the report, or four when the reset edge
-// shares a time step with a core edge.
-constexpr long TX_RESET_PICK_WINDOW = 4;
+// reported is lost as well. The transmit FIFO's write side takes the reset
+// through a two-flop synchronizer and clears tx_open on the edge after it,
+// the scheduler sees tx_open through a register of its own and registers its
+// grant a cycle ahead of the pick, so the last such pick leaves six core
+// edges after the report, or seven when the reset edge shares a time step
+// with a core edge.
+constexpr long TX_RESET_PICK_WINDOW = 7;
 
 // The end of a frame cut by a transmit reset reaches the pins within a few
 // transmit cycles of the reset.
