@@ -65,7 +65,7 @@ one_byte_beat_lost|tb_tx_port|rtl/mac/tx_fifo.sv|s/{write_last_offset == '0, /{1
 shift_on_last_byte|tb_tx_port|rtl/mac/tx_fifo.sv|s/data_shift <= !load_empty \&\& pop_rule_next\[1\] \&\& !last_byte_next;/data_shift <= !load_empty \&\& pop_rule_next[1];/
 error_frame_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/(frame_done \&\& (frame_error || head_error))/(frame_done \&\& head_error)/
 reset_cut_not_counted|tb_tx_port|rtl/mac/tx_mac.sv|s/count_event <= {frame_failed_held || (reset \&\& frame_open_held), /count_event <= {frame_failed_held, /
-octets_skip_error_byte|tb_tx_port|rtl/mac/tx_mac.sv|s/octet_held        <= state == STATE_DATA;/octet_held        <= state == STATE_DATA \&\& beat_valid;/
+octets_skip_error_byte|tb_tx_port|rtl/mac/tx_mac.sv|s/octet_held        <= state\[DATA\] \&\& !several;/octet_held        <= state[DATA] \&\& !several \&\& beat_valid;/
 stage_enable_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_enable),/(write_enable),/
 stage_data_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_data),/(write_data),/
 stage_flags_bypassed|tb_tx_port|rtl/mac/tx_port.sv|s/(staged_beat),/(write_beat),/
