@@ -525,9 +525,8 @@ shortest connection, from the row below, arrives at 0.69 ns.
 
 The core reset flop drives every receive port's reset request through one LUT in the
 port's region, and that crossing is bounded by one rx_clk period (see "Clock
-crossings"). The flop is kept in a box of five by five tiles around the core tile
-whose largest distance to a corner of a bank region is least, 101 tiles for the
-regions above.
+crossings"). The flop is fixed on a flop site of the core tile whose largest
+distance to a corner of a bank region is least, 101 tiles for the regions above.
 
 Clock buffers
 ~~~~~~~~~~~~~

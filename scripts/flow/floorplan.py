@@ -323,10 +323,11 @@ def held_in_core(cell):
 # The core reset flop asserts every receive port's reset request at once, through a LUT in
 # the port's region, and the routed delay from the flop to the port's reset bridge is bounded
 # by one rx_clk period (specification, "Clock crossings"). Left to the placer it stood 142
-# tiles from port 4's LUT on grade 7 seed 3 of the netlist of 2bc4c11 (8.23 ns). It is kept
-# in a small box around the core tile whose largest distance to a bank region is least.
+# tiles from port 4's LUT on grade 7 seed 3 of the netlist of 2bc4c11 (8.23 ns). It is fixed
+# on a flop site of the core tile whose largest distance to a bank region is least. A region
+# of five by five tiles around that tile was tried first: on grade 8 seed 4 the strict
+# legaliser found no site there and did not end.
 CORE_RESET_NET = "core_reset"
-CORE_RESET_REACH = 2          # tiles of the box on each side of that tile
 nets = {name: net for name, net in listed(ctx.nets)}
 if CORE_RESET_NET not in nets or nets[CORE_RESET_NET].driver.cell is None \
         or nets[CORE_RESET_NET].driver.cell.type != "TRELLIS_FF":
@@ -339,16 +340,14 @@ def farthest(tile, box):
 
 
 centre = min(core_tiles, key=lambda tile: (max(farthest(tile, box) for box in bank_boxes.values()), tile))
-reset_box = (centre[0] - CORE_RESET_REACH, centre[1] - CORE_RESET_REACH,
-             centre[0] + CORE_RESET_REACH, centre[1] + CORE_RESET_REACH)
-if any((x, y) in port_tiles for x in range(reset_box[0], reset_box[2] + 1)
-       for y in range(reset_box[1], reset_box[3] + 1)):
-    fail(f"the core reset box {reset_box} reaches a bank region")
-ctx.createRectangularRegion("core_reset", *reset_box)
-ctx.constrainCellToRegion(core_reset_flop, "core_reset")
-lines.append(f"core reset: {core_reset_flop} in X{reset_box[0]}-{reset_box[2]} Y{reset_box[1]}-{reset_box[3]}, "
-             f"at most {max(farthest(centre, box) for box in bank_boxes.values())} tiles from the centre "
-             f"to a corner of a bank region")
+centre_sites = sorted(str(bel) for bel in listed(ctx.getBels()) if ctx.getBelType(bel) == "TRELLIS_FF"
+                      and (ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).y) == centre)
+if not centre_sites:
+    fail(f"no flop site in tile {centre}")
+cells[core_reset_flop].setAttr("BEL", centre_sites[0])
+ctx.bindBel(centre_sites[0], cells[core_reset_flop], STRENGTH_USER)
+lines.append(f"core reset: {core_reset_flop} on {centre_sites[0]}, at most "
+             f"{max(farthest(centre, box) for box in bank_boxes.values())} tiles from a corner of a bank region")
 
 for name, region in sorted(assignment.items()):
     ctx.constrainCellToRegion(name, region_for(name, region))
