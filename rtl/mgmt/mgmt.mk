@@ -62,7 +62,9 @@ mgmt-test: mgmt-lint $(MGMT_BUILD)/tb_management_obj/tb_management $(MGMT_BUILD)
 # Each row of the list plants one fault in a copy of the sources and names the
 # scenarios that must catch it.
 mgmt-mutants:
-	tb/unit/mgmt/run_mutants.sh tb/unit/mgmt/mutants.txt $(MGMT_BUILD)/mutants
+	MANAGEMENT_SOURCES="$(MGMT_RTL) rtl/mgmt/register_bridge_core.sv tb/unit/mgmt/tb_management.sv" \
+	MONITOR_SOURCES="$(MONITOR_TB_RTL) tb/unit/clock_monitor/tb_clock_monitor.sv" \
+	  tb/unit/mgmt/run_mutants.sh tb/unit/mgmt/mutants.txt $(MGMT_BUILD)/mutants
 
 # OUT-OF-CONTEXT PLACE AND ROUTE
 # The management domain runs at 25 MHz and is timed at 33.3 MHz, the core-side

@@ -6,12 +6,9 @@ root=$(pwd)
 caught=0
 missed=0
 
-management_sources="rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/mgmt/spi_slave.sv rtl/mgmt/mgmt_registers.sv
-  rtl/mgmt/mdio_master.sv rtl/mgmt/register_bridge.sv rtl/mgmt/management.sv rtl/mgmt/register_bridge_core.sv
-  tb/unit/mgmt/tb_management.sv"
-monitor_sources="rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_copy.sv rtl/lib/clock_activity.sv rtl/core/clock_monitor.sv
-  rtl/lib/reset_sync.sv rtl/lib/fifo_reset.sv rtl/lib/ram_1r1w_dual_clock.sv rtl/mac/rx_fifo.sv
-  tb/unit/clock_monitor/tb_clock_monitor.sv"
+# The source lists are those of the unit tests in rtl/mgmt/mgmt.mk, which passes them in.
+management_sources=${MANAGEMENT_SOURCES:?"run from make mgmt-mutants"}
+monitor_sources=${MONITOR_SOURCES:?"run from make mgmt-mutants"}
 
 while IFS=$'\t' read -r name file expression bench tests; do
   [ -z "$name" ] && continue
