@@ -636,11 +636,14 @@ apart from its design. "Passed" in these rows means passed on the tree of the ru
      - serious
      - A FIFO side is cleared between edges only by its own domain's reset. The other
        side's request crosses a two-flop synchronizer and clears it on an edge, and the
-       transmit FIFO's write pointer crosses in three stages. The MAC's state register
-       keeps its binary code and every code returns to idle.
+       transmit FIFO's write pointer crosses in three stages. The MAC's state is one flop
+       per state with idle as none set, which synthesis does not recode, and a code with
+       two flops set clears the register on the next edge.
      - ``make reset-check`` on the synthesized netlist, 120 failing crossings on the tree
        of d44af34 and none after; ``make mac-state-codes``, 22 of 32 codes failing on
-       d44af34 and 8 of 8 passing after.
+       d44af34, and 13 of 16 passing on 2bc4c11 with 0011, 0110 and 0111 kept as known
+       misses: each shifts the head beat by a byte for its one cycle before the register
+       clears.
    * - R2
      - A transmit reset in the byte time of a frame's last byte. The MAC counted the frame
        in TX_FRAMES and the byte in TX_OCTETS when it loaded the byte, and the reset
@@ -686,3 +689,12 @@ apart from its design. "Passed" in these rows means passed on the tree of the ru
        other is in reset is broken.
      - The Murphi model ``fifo_reset`` finds it and its replay ``open_after_gap`` fails on the
        RTL, both kept as known misses; the random seeds never reach it.
+   * - R6
+     - On grade 7 seed 3 of the netlist of 2bc4c11 the placer put the core reset flop 142
+       tiles from port 4's reset request LUT, and the request reached the port's reset
+       bridge 8.23 ns after the core_clk edge, against the bound of one rx_clk period.
+     - minor
+     - The floorplan fixes the core reset flop on a site of the core tile nearest, by its
+       largest distance, to every bank region.
+     - The crossing check of every ``make pnr``; the worst such request was 5.99 ns over
+       both grades and seeds 1 to 4 of commit 09164b3.

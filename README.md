@@ -78,12 +78,27 @@ goes to build/, which may be a link to a cache folder.
 ## Status
 
 Each figure names the commit or run that made it, and runs/ holds a record of each run that
-decided something. "Release run" is `make release` on commit 11778e0, release 1.1, from a clean
-checkout with an empty build folder (runs/release-1.1.md), whose 28 parts all passed.
-"GRE run" is every part of `make release` except flow_fill on commit 20591f0, the first tree
-with GRE recognition (runs/gre-whole-image.md); its RTL is that of 11778e0, and the release
-run gave the same netlist and the same place-and-route figures. "Release 1.0 run" is
-`make release` on commit 22792b2, before GRE (runs/release-1.0.md).
+decided something. The present tree is release 1.1 with the transmit path's resets and counters
+mended (runs/transmit-reset.md). Its RTL and its synthesized netlist are those of commit 2bc4c11;
+the commits after it changed the floorplan script, the reference model's window for frames lost
+to a transmit reset, two planted-fault runners and documents. Its figures come from these runs,
+each from a clean checkout with an empty build folder:
+
+- "Reset run": `make release` on commit 2bc4c11. Of its 28 parts, 27 passed. tb-ci-seeds
+  failed reset_tx_alone at seed 4 on the model's window (mended in 37e0ccc), and within the
+  passing seeds-grade7 part seed 3 failed the crossing check (mended in the floorplan, 09164b3).
+- "Floorplan run": `make seeds` on both grades, with `make pack` and `make paths` on seed 1, on
+  commit 09164b3; the netlist is byte for byte the reset run's.
+- "Model run": tb-ci-seeds, tb-full, tb-faults, tb-coverage and tb-four-state on commit 37e0ccc,
+  the first tree with the model's new window.
+- "CI run": `.ci/run` on commit 8db8f10 with an empty HOME, as CI runs it; the commits after it
+  change only this file and runs/.
+
+"Release run" is `make release` on commit 11778e0, release 1.1, whose 28 parts all passed
+(runs/release-1.1.md). "GRE run" is every part of `make release` except flow_fill on commit
+20591f0, the first tree with GRE recognition (runs/gre-whole-image.md); its RTL is that of
+11778e0, and the release run gave the same netlist and the same place-and-route figures.
+"Release 1.0 run" is `make release` on commit 22792b2, before GRE (runs/release-1.0.md).
 
 What is built: the top level with all 153 pins, the PLL and the fifteen global clocks, twelve
 RGMII receive MACs and receive FIFOs, the cell segmenter and port arbiter, the parse engine with
@@ -96,51 +111,56 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j3 ci` | every stage passed in 1,399 s beside the other lanes: timing-selftest 10 cases, tb_ci 92 passed, flow-test 10 passed with interleave a known miss, planted faults 8 caught | release run |
-| Model unit tests | 320 passed, 0 failed, with the clock offset onset cases and 43 GRE parse cases | release run (ci) |
-| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,011 frames (163 directed GRE frames among them), buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 10 of 11 (interleave a known miss, known issue 21; tunnel among the ten), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | release run (ci); the segmenter's extra seeds on earlier trees (known issue 19) |
-| Planted faults in the unit tests | MACs 27/27, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 441c28d, MACs 53f4121, address table b32c016, flow table 32616ab |
-| Top-level CI scenarios | 92 passed, 0 failed at each of seeds 1 to 5 (43 scenarios with bring_up and flow_tunnel, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | release run (ci and tb-ci-seeds) |
-| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read, every fourth frame GRE | 240,012 frames, 0 model errors, 29.98 ms simulated (1,183 s) | release run (tb-full) |
-| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (827 s) | release run (tb-full) |
-| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | release run (tb-full and tb-faults) |
-| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 41 passed, 0 failed | release run (tb-full) |
-| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors (15,714 s; 14,295 s in the release 1.0 run) | release run (tb-fill) |
-| Line coverage of rtl/ from the testbench | 96.6 % (3,168 of 3,279 lines), target 90 %, 25 coverage cases passed | release run (tb-coverage) |
-| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | release run (tb-four-state) |
-| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed; a planted netlist fault caught | release run (gate-smoke, gate-fault) |
-| Murphi models | no error; every planted fault caught (`make model` 627 s); six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check (runs/murphi-models.md); the address table pipeline model and its four faulted variants, whose counterexamples are not replayed | release run (model) |
-| Planted faults in CI | 8 active rows caught (four of them drawn in the lines that GRE changed), 1 row shown equivalent, 1 row deleted with the dead branch it was drawn in | release run (ci), tests/mutations.csv |
+| `make -j4 ci`, the test command | every stage passed, 1,192 s for `.ci/run` on a machine shared with the floorplan runs: timing-selftest 10 cases, tb_ci 93 passed, state codes 13 of 16 with the three known misses, FIFO reset test 1 passed with its 14 known misses, flow-test 10 passed with interleave a known miss, reset check 0 failed with its failing and passing cases behaving, planted faults 8 caught | CI run |
+| Model unit tests | 320 passed, 0 failed, with the clock offset onset cases and 43 GRE parse cases | CI run |
+| Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge, transmit resets placed by their measured latency with the counters compared with the pins exactly), the transmit MAC's 16 state codes on tx_port's netlist (13 pass, three known misses, known issue 28), the FIFO reset handshake at 12 seeds and two replays (two known misses, known issue 31), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,011 frames (163 directed GRE frames among them), buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 10 of 11 (interleave a known miss, known issue 21; tunnel among the ten), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | CI run; the segmenter's extra seeds on earlier trees (known issue 19) |
+| Planted faults in the unit tests | MACs 28/28, FIFO reset handshake 7/7, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 8db8f10, MACs on 69b82b9, FIFO reset handshake on 8db8f10, address table b32c016, flow table 32616ab |
+| Top-level CI scenarios | 93 passed, 0 failed at each of seeds 1 to 5 (44 scenarios with bring_up, flow_tunnel and tx_reset_counters, 2 more leads of the back-to-back pulled cable, 47 planted-fault cases) | CI run (seed 1), model run (tb-ci-seeds) |
+| Full-length mixed run with flow entries hitting, twelve ports at line rate, every counter read, every fourth frame GRE | 240,012 frames, 0 model errors, 29.98 ms simulated (1,281 s) | model run (tb-full) |
+| Full-length 65-byte run, 90.4 % of the cell slots | 240,012 frames, 0 model errors, 23.60 ms simulated (922 s) | model run (tb-full) |
+| Clock offset onset, reference 0.8 % slow, 38,000 frames of 65 bytes from port 0 to port 1 | first refusal at frame 35,605, inside the predicted 35,590 to 35,662, 0 model errors; the planted onset factor caught | model run (tb-full and tb-faults) |
+| Rest of tb_full.list: phy_setup_all_phys and every CI scenario with every counter read | 41 passed, 0 failed | model run (tb-full) |
+| flow_fill (4,096 inserts over SPI, 403 ms simulated) | passed, 0 model errors (16,566 s; 15,714 s in the release run) | reset run (tb-fill); flow_fill has no transmit reset, so the model's window does not touch it |
+| Line coverage of rtl/ from the testbench | 96.6 % (3,164 of 3,275 lines), target 90 %, 25 coverage cases passed | model run (tb-coverage) |
+| Four-state run in Icarus | no unknown control output after reset; a planted unknown is caught | model run (tb-four-state) |
+| Gate-level smoke test on the synthesized netlist | 6 frames, 16 copies byte for byte, 13 SPI transfers, passed; a planted netlist fault caught | reset run (gate-smoke, gate-fault) |
+| Murphi models | no error; every planted fault caught (`make model` 1,023 s beside the other parts), the FIFO reset handshake model finding its known miss and its four faulted variants; six of six counterexamples of the buffer and context models replayed by unit tests, the walk-link-late one caught only by its timing check (runs/murphi-models.md); the address table pipeline model and its four faulted variants, whose counterexamples are not replayed | reset run (model) |
+| Planted faults in CI | 8 active rows caught (four of them drawn in the lines that GRE changed), 1 row shown equivalent, 1 row deleted with the dead branch it was drawn in | CI run, tests/mutations.csv |
 | Address and flow table fill, 2,000 fills of 4,096 keys | no key refused in either table | model/table_fill.cpp |
 
-Whole image, release run (`make seeds` on both grades, seeds 1 to 4, netlist of 11778e0, the
-same file as the GRE run's): 57,813 logic cells (69.1 %), 44,509 flip-flops, 41,909 LUT4 from
-synthesis, 1,091 LUT RAM cells, 165 DP16KD (79 %), 153 I/O and 15 global clocks. Release 1.0
-took 57,265 logic cells, 44,451 flip-flops, 41,823 LUT4 and 1,030 LUT RAM cells (release 1.0
-run).
+Whole image, floorplan run (`make seeds` on both grades, seeds 1 to 4, netlist of 2bc4c11):
+58,095 logic cells (69.5 %), 45,087 flip-flops, 42,191 LUT4 from synthesis, 1,091 LUT RAM
+cells, 165 DP16KD (79 %), 153 I/O and 15 global clocks. Release 1.1 took 57,813 logic cells,
+44,509 flip-flops and 41,909 LUT4 (release run).
 
 | Grade, seed | core_clk | tx_clk | slowest rx_clk | mgmt_clk | Worst hold | Routing (shared machine) |
 |---|---|---|---|---|---|---|
-| 7, 1 | 86.59 MHz | 139.78 MHz | 176.80 MHz | 106.08 MHz | +0.161 ns | 1,554 s |
-| 7, 2 | 92.98 MHz | 133.32 MHz | 169.49 MHz | 107.22 MHz | +0.161 ns | 1,621 s |
-| 7, 3 | 91.21 MHz | 150.88 MHz | 173.91 MHz | 100.49 MHz | +0.071 ns | 1,602 s |
-| 7, 4 | 83.79 MHz | 142.53 MHz | 175.78 MHz | 110.57 MHz | +0.071 ns | 1,717 s |
-| 8, 1 | 98.99 MHz | 163.27 MHz | 181.62 MHz | 119.99 MHz | +0.026 ns | 1,463 s |
-| 8, 2 | 97.96 MHz | 169.52 MHz | 195.96 MHz | 117.97 MHz | +0.026 ns | 1,628 s |
-| 8, 3 | 101.76 MHz | 147.91 MHz | 198.77 MHz | 122.29 MHz | +0.026 ns | 1,395 s |
-| 8, 4 | 95.83 MHz | 167.06 MHz | 205.00 MHz | 115.55 MHz | +0.106 ns | 1,255 s |
+| 7, 1 | 89.51 MHz | 128.60 MHz | 171.85 MHz | 102.35 MHz | +0.136 ns | 1,836 s |
+| 7, 2 | 94.11 MHz | 133.87 MHz | 171.61 MHz | 98.98 MHz | +0.136 ns | 1,422 s |
+| 7, 3 | 82.43 MHz | 134.54 MHz | 177.40 MHz | 118.65 MHz | +0.161 ns | 1,283 s |
+| 7, 4 | 89.24 MHz | 130.34 MHz | 162.00 MHz | 115.71 MHz | +0.071 ns | 3,698 s |
+| 8, 1 | 98.93 MHz | 158.13 MHz | 194.89 MHz | 130.40 MHz | +0.106 ns | 2,499 s |
+| 8, 2 | 97.90 MHz | 150.65 MHz | 194.29 MHz | 120.89 MHz | +0.106 ns | 1,939 s |
+| 8, 3 | 96.34 MHz | 159.92 MHz | 174.67 MHz | 113.13 MHz | +0.106 ns | 1,484 s |
+| 8, 4 | 101.51 MHz | 151.17 MHz | 190.04 MHz | 124.13 MHz | +0.106 ns | 2,180 s |
 
 Every clock met its constraint (78.125 MHz core, 125 MHz port clocks, 25 MHz management) on all
 eight seeds, hold was bounded from the timing database with the assumed 0.3 ns global skew
-(known issue 2), and the RGMII delay and crossing checks passed. The GRE run gave the same
-figures, wire counts and placement pictures on every seed; only the routing times differ. In
-the release 1.0 run core_clk was 89.02 / 89.80 / 97.08 / 92.33 MHz on grade 7 and 101.21 /
-108.58 / 110.16 / 108.12 MHz on grade 8. The release run packed seed 1 of each grade with
-ecppack, and both passed the bank 8 check. `make paths` on them gave the parse engine's context
-loop 8.46 ns on grade 7 and 8.20 ns on grade 8 (8.88 and 8.61 ns in the release 1.0 run),
-against the 12.8 ns period. Before the register
-stages (RTL of b8a4502) core_clk was 94.21 / 97.27 / 80.35 / 88.17 MHz on grade 7 and 106.88 /
-108.47 / 102.33 MHz on grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md).
+(known issue 2), and the RGMII delay and crossing checks passed. The floorplan run packed seed
+1 of each grade with ecppack, and both passed the bank 8 check. `make paths` on them gave the
+parse engine's context loop 9.32 ns on grade 7 and 8.34 ns on grade 8 against the 12.8 ns
+period. In the reset run, with the same netlist and the core reset flop left to the placer,
+grade 7 seed 3 failed the crossing check on port 4's reset request (8.23 ns against 8.00 ns);
+the floorplan run's worst is 5.99 ns (runs/transmit-reset.md).
+
+In the release run of release 1.1 grade 7 gave core_clk 86.59 / 92.98 / 91.21 / 83.79 MHz and
+tx_clk 139.78 / 133.32 / 150.88 / 142.53 MHz, and grade 8 core_clk 98.99 / 97.96 / 101.76 /
+95.83 MHz and tx_clk 163.27 / 169.52 / 147.91 / 167.06 MHz, with every check passing; its
+context loop was 8.46 ns on grade 7 and 8.20 ns on grade 8 (8.88 and 8.61 ns in the release 1.0
+run). In the release 1.0 run core_clk was 89.02 / 89.80 / 97.08 / 92.33 MHz on grade 7 and
+101.21 / 108.58 / 110.16 / 108.12 MHz on grade 8. Before the register stages (RTL of b8a4502)
+core_clk was 94.21 / 97.27 / 80.35 / 88.17 MHz on grade 7 and 106.88 / 108.47 / 102.33 MHz on
+grade 8, and grade 8 seed 4 did not route (runs/pnr-stall-fix.md).
 The earlier images, each change and what it gained are in
 runs/pnr-complete-floorplan.md,
 runs/pnr-compact-regions.md, runs/pnr-table-congestion.md, runs/pnr-table-restructure.md,
@@ -159,12 +179,33 @@ Out-of-context timing of the units (each at a third above its clock, runs/ooc-un
 | Core register decoder (release run) | 104 MHz | 197.98 MHz | 170.15 MHz |
 | Clock monitor (release run) | 104 MHz | 191.46 MHz | 168.07 MHz |
 | Management domain (release run) | 33.3 MHz | 129.87 MHz | 110.16 MHz |
-| rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table, 65c401f; run record "Port timing with every pin constrained") | 166 / 104 MHz | 190.62 / 172.59 MHz, seed 2 175.59 / 160.93, seed 3 201.98 / 164.39 | 171.64 / 146.61 MHz, seed 2 187.90 / 141.14, seed 3 195.50 / 147.62 |
-| tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin, 65c401f; same run record) | 166 / 104 MHz | 218.72 / 203.54 MHz, seed 2 196.46 / 183.25, seed 3 203.50 / 186.05 | 166.97 / 167.73 MHz, seed 2 182.08 / 174.43, seed 3 169.15 / 187.41 |
+| rx_port, rx_clk / core_clk (core side registered in a harness, every port on a pin of the pin table; RTL of 2bc4c11, reset run, seed 3 by hand; release 1.1 gave 171.64 / 146.61 MHz on grade 7 seed 1) | 166 / 104 MHz | 209.91 / 172.47 MHz, seed 2 199.12 / 187.06, seed 3 218.63 / 166.72 | 181.36 / 147.32 MHz, seed 2 187.06 / 147.30, seed 3 196.16 / 143.08 |
+| tx_port with the write stage, tx_clk / core_clk (harness registers on both sides, every port on a pin; RTL of 2bc4c11, reset run, seed 3 by hand; release 1.1 gave 166.97 / 167.73 MHz on grade 7 seed 1) | 166 / 104 MHz | 209.95 / 216.83 MHz, seed 2 197.63 / 216.54, seed 3 193.09 / 209.25 | 182.45 / 190.29 MHz, seed 2 170.27 / 190.73, seed 3 174.25 / 182.18 |
 
-Several figures in a cell are seeds 1, 2 and 3.
+Several figures in a cell are seeds 1, 2 and 3. The reset run gave the release run's figures, to
+the hundredth, for every unit but the two ports, whose RTL is the only one that changed.
 
 ## Releases
+
+### After release 1.1
+
+The tree after release 1.1 mends two faults of the transmit path and adds no feature. A core
+reset no longer clears the transmit FIFO's head between tx_clk edges under a running transmit
+MAC, which could leave the MAC in a state with no way out: each FIFO side takes a reset from the
+other clock domain through a two-flop synchronizer and on a clock edge, the transmit reset
+asserts on a tx_clk edge, the transmit FIFO resets its MAC only once the write side has closed,
+and the MAC's state is one flop per state, with every code returning to idle (three of them
+after shifting a byte, known issue 28). TX_OCTETS,
+TX_FRAMES and TX_ERRORS count what reached the pins, so a frame that a transmit reset cut in its
+last byte counts in TX_ERRORS. `make reset-check` (in CI) checks the synthesized netlist for a
+reset from another domain that clears a flop read by logic outside that reset, and the floorplan
+fixes the place of the core reset flop. DEVICE_ID still reads 0x53570C11. runs/transmit-reset.md
+gives the faults, the checks written for them and every run since release 1.1. The switch
+interface and the specification now also state outcomes they had left out or stated wrongly:
+receive frames at a held port, after a stopped receive clock or without an SFD, the shortest
+preamble and gap, frames whose outer VID is 0, register contents after a miss, the length of a
+management soft reset, the reference tolerance and the buffer and egress block's status
+signals.
 
 ### Release 1.1
 
@@ -235,13 +276,18 @@ What is met and what is open is in Status above and in Known issues below.
 
 Each item stays here until it is closed, with the reason it is open.
 
-1. **Grade 7 core_clk margin and routing.** Every seed of both grades routes and meets every
-   clock and the hold bound in the release run, as in the GRE run before it. The grade 7
-   core_clk margin is 7.3 % on its slowest seed (83.79 MHz, 14 % in release 1.0 before GRE), and
-   the worst path of grade 7 seeds 1 and 4 is GRE's word multiplexer, from the registered header
-   select into the parse result
-   (11.55 and 11.94 ns, of which 3.11 ns is one wire on seed 1; 9.49 ns out of context). The
-   multiplexer was left as it is because every seed met. router2 does not route the image
+1. **Grade 7 margins.** Every seed of both grades routes and meets every clock and the hold
+   bound in the floorplan run. The grade 7 core_clk margin is 5.5 % on its slowest seed (82.43 MHz
+   on seed 3, through the clock monitor's window count into a port's window-end copy, 12.13 ns;
+   7.3 % in release 1.1 and 14 % in release 1.0 before GRE). On seed 1 the worst core_clk path is
+   GRE's word multiplexer, from the registered header select into the parse result (11.17 ns;
+   9.49 ns out of context), left as it is because every seed met. Grade 7 tx_clk keeps 2.9 % on
+   seed 1 (128.60 MHz, the FIFO head flags into its lookup address, 7.78 ns), against 6.7 % on the
+   slowest seed of release 1.1; the same netlist gave 131.61 to 141.16 MHz in the reset run,
+   where the core reset flop was placed elsewhere. On grade 7 seed 2 the worst tx_clk path is
+   the transmit reset synchronizer's first stage into its second (7.47 ns of the 8 ns period),
+   which leaves that synchronizer about half a nanosecond to settle: no placement rule keeps a
+   synchronizer's two stages together. router2 does not route the image
    (runs/pnr-segmenter-groups.md), and the transmit FIFO storage is still in LUT RAM.
 2. **Hold is bounded, not analysed.** nextpnr-ecp5 gives every global net zero delay, so it sees no
    clock skew. scripts/flow/timing_report.py bounds hold per clock from nextpnr's least arrival at
@@ -252,9 +298,10 @@ Each item stays here until it is closed, with the reason it is open.
    per connection, and LUT RAM read after write is bounded with no routing at all. On the
    netlist of 915e700 it failed on grade 7 seeds 1, 2 and 4 by 0.064 ns, each a flop in the row
    above a block RAM row driving a RAM data input; the floorplan now keeps those flops out of
-   that row (runs/pnr-margin-stages.md). On the netlist of 2300830 the worst margin is +0.026 ns
-   on every grade 8 seed and +0.071 ns on every grade 7 seed, on core_clk into a block RAM read
-   address, so a real skew above 0.326 ns would break hold there.
+   that row (runs/pnr-margin-stages.md). In the floorplan run the worst margin is +0.071 ns, on
+   grade 7 seed 4, on core_clk into a receive FIFO's block RAM read address, so a real skew
+   above 0.371 ns would break hold there; on grade 8 it is +0.106 ns on every seed (release
+   1.1: +0.026 ns on grade 8 and +0.071 ns on grade 7).
 3. **Receive timing rests on assumed figures.** nextpnr gives the global clock network zero delay and
    writes only DEL_VALUE for DELAYG, so the receive budget uses the routed pad-to-DCCA delay, an
    assumed 25 ps DELAYG step and the assumed PHY window (doc/rgmii_timing.rst). All twelve receive
@@ -304,9 +351,11 @@ Each item stays here until it is closed, with the reason it is open.
    first-cycle case stays with the PLL unlock. No beat can be written in the first core cycle
    after a transmit FIFO release (tx_open is still low then), so that cycle is asserted empty
    rather than used (commit 0a51081).
-10. **flow_fill only in `make release`.** flow_fill takes about four hours (15,714 s in the
-   release run and 14,295 s in the release 1.0 run, where it passed both times), so it runs only in
-   `make release` (`make tb-fill`), never in CI.
+10. **flow_fill only in `make release`.** flow_fill takes four to five hours (16,566 s in the
+   reset run, 15,714 s in the release run and 14,295 s in the release 1.0 run, where it passed
+   each time), so it runs only in `make release` (`make tb-fill`), never in CI. Its last run is
+   the reset run's, on 2bc4c11, before the model's window for transmit resets changed; it has
+   no transmit reset, and it was not run again.
 11. **Coverage figures that understate.** The core register decoder shows 82.0 % of its lines:
    Verilator 5.046 counts no case item of the `decode` function that ends in `return`, although
    every access runs it (45 lines; a small test module shows the same). set_hash.sv shows 3 of 18
@@ -337,19 +386,20 @@ Each item stays here until it is closed, with the reason it is open.
    CI list, so the chain queue's order is argued, not tested. The port arbiter's path back from
    its pick through the take into every port's segmenter flops is still one cycle across the die
    (6.20 to 7.48 ns out of context, runs/ooc-segmenter-margin.md). tx_port alone with every port
-   on a pin (`make mac-timing`, commit 65c401f) meets tx_clk on grade 7 seed 1 by about 0.01 ns
-   (166.97 MHz), through the transmit MAC's next-state logic from the FIFO's pointer compare, and
-   seed 3 gives 169.15 MHz. The address table and forwarding unit meets 104 MHz on grade 7 seed 3
+   on a pin (`make mac-timing`, RTL of 2bc4c11) meets its 166.7 MHz tx_clk target on grade 7 at
+   182.45, 170.27 and 174.25 MHz (seeds 1 to 3, reset run and by hand), 2.2 % above it on seed
+   2; the worst path of seed 1 runs from the FIFO's reset handshake through three LUTs into the
+   synchronous reset of the head registers (5.48 ns, 4.04 ns of it routing). The address table and forwarding unit meets 104 MHz on grade 7 seed 3
    by 0.26 MHz (104.26 MHz on the netlist of 11778e0, runs/release-1.1.md): the address table's
    learn stage decides a refusal and adds it to the 32-bit refused count in the same cycle, and
    that path is the worst of seeds 1 and 3. `make ooc-fwd` in the release runs grade 8 only;
    these grade 7 figures come from the command of `make ooc-address` (both grades, one seed
    each), run by hand on the release's netlist at seeds 1 to 3.
-14. **Estimates.** The whole image takes 57,813 logic cells (69.1 %) and 44,509 flip-flops after
-   packing, 41,909 LUT4 from synthesis and 165 DP16KD (79 %) at commit 20591f0 with GRE, the
-   same netlist as release 1.1 at 11778e0 (57,265,
-   44,451 and 41,823 at 2300830 before it, and 56,857, 43,399 and 41,607 at b8a4502, before the
-   register stages and side registers), against the
+14. **Estimates.** The whole image takes 58,095 logic cells (69.5 %) and 45,087 flip-flops after
+   packing, 42,191 LUT4 from synthesis and 165 DP16KD (79 %) on the netlist of 2bc4c11 (reset
+   run), against 57,813, 44,509 and 41,909 in release 1.1 (netlist of 20591f0 and 11778e0), 57,265,
+   44,451 and 41,823 at 2300830 before GRE, and 56,857, 43,399 and 41,607 at b8a4502, before the
+   register stages and side registers. These stand against the
    requirements' 55,300 LUTs (66 %) and 136 DP16KD (the specification's 169). Of the logic cells,
    the rest beyond the LUT4 are the halves of 3,432 carry cells, the LUTs of 1,091 LUT RAMs and
    cells that nextpnr adds in packing (20591f0). The transmit ports' write stages take 3,216 of the
@@ -470,8 +520,10 @@ Each item stays here until it is closed, with the reason it is open.
    apart.
 27. **Reset crossing check limits.** `make reset-check` fails a crossing only into a flop under
    a reset (at its reset pin or folded by synthesis into its next-state logic). It lists the
-   crossings into registers without any reset (1,896 on the netlist of b1f9713, all of them
-   data or list registers that their own logic loads before use) without failing them, it does
+   crossings into registers without any reset (1,892 on the netlist of 2bc4c11: grouped by
+   name, not each read, they are data and list registers that their own logic loads before
+   use, count events and statistics samples that a reset must not move, and the reset
+   handshake's and reset copies' own flops) without failing them, it does
    not follow block RAM write ports, and it finds the reset tree by the names of the reset
    bridges and synchronizers and by the shape of a reset chain, so a reset made some other way
    would be taken as a request of its own.
@@ -479,7 +531,11 @@ Each item stays here until it is closed, with the reason it is open.
    one-hot (the twelve receive MACs, the core register decoder, both bridge sides, the flow
    table's command state and the statistics sweeps), and for each the all-zero code has no way
    out. `make reset-check` finds no reset crossing into any of them, so only an upset could put
-   one there; none has the transmit MAC's recovery.
+   one there; none has the transmit MAC's recovery. That recovery is not whole either: of the
+   16 codes of the MAC's four state flops, 0011, 0110 and 0111 shift the head beat by a byte
+   before the register clears on the next edge, so the waiting frame leaves a byte short and
+   the partner drops it on its FCS (`make mac-state-codes` keeps them as known misses and fails
+   if they pass).
 29. **Transmit reset on a lost lock.** The raw PLL lock output asserts the transmit reset at
    once, because tx_clk is then in doubt, and each port takes it through a single flop
    (`tx_reset_copy`) into its synchronous reset. Only the soft reset and the filtered lock pass
@@ -493,7 +549,10 @@ Each item stays here until it is closed, with the reason it is open.
    a frame's last byte waits for a frame that allows it; the outcome is fixed for a seed, and a
    seed could run out of tries (an earlier version of the scenario failed so at seed 4). The planted
    fault shift_on_last_byte is caught only by an assertion inside tx_fifo.sv, not by the
-   testbench's own checks.
+   testbench's own checks. The reference model takes a frame first picked up to seven core cycles after a
+   transmit reset as lost: six was seen (reset_tx_alone at seed 4 on 2bc4c11, which failed with
+   the earlier window of four), and the seventh, for a reset edge that shares a time step with a
+   core edge, is argued from the RTL and not seen.
 31. **FIFO reset handshake misses.** Two faults of `fifo_reset` are kept as known misses
    (design review rows R4 and R5). When a side's request is sampled one edge late and the
    cleared pointer is not, the other side's third pointer stage takes that pointer on the edge
