@@ -67,7 +67,7 @@ routed images.
 | 770a7f2 | start from the Gray compare, Gray decode as a tree | seeds 2 and 3: 116.62 / 117.45 MHz, failed | three LUTs of binary next-state logic shared into the head register's load |
 | b1f9713 | one flop per state | 117.26 / not kept / 122.97 / 118.61 MHz, failed | MAC state and head flags through the start and the pop rules into the head load, 8 or 9 LUTs, 5.8 to 6.4 ns of routing |
 | b1f9713 with a registered start flag (trial, not committed) | | seeds 2 and 3: 123.99 / 131.42 MHz | |
-| 2bc4c11 | registered start flag, pop and rules not gated by the two-flop check | 137.82 / 140.69 / 141.16 / 131.61 MHz, met | head_first_cell or head_second into the lookup address, 7.08 to 7.60 ns |
+| 2bc4c11 | registered start flag, pop and rules not gated by the two-flop check | 137.82 / 140.69 / 141.16 / 131.61 MHz, met | head_first_cell or head_second into the lookup address, 7.11 to 7.60 ns; on seed 3 the transmit reset into a port's reset copy, 7.08 ns |
 
 Grade 8 met tx_clk on the netlists of 9dc9730 and b1f9713 (seeds 2 and 4 of b1f9713: 143.97 and
 142.17 MHz with every check passing). The runs of 9dc9730 also failed rx_clk[10] on grade 7 seeds
@@ -141,7 +141,8 @@ Place and route (nextpnr 0.11.1, static placer, router1):
 The image takes 58,095 logic cells (69.5 %) after packing, against 57,813 in release 1.1. The
 worst core_clk paths of grade 7 seeds 1 and 3 run from the clock monitor's window count into a
 port's window-end copy (11.13 and 12.08 ns); the worst tx_clk paths are the head flags into the
-FIFO's lookup address.
+FIFO's lookup address, except on grade 7 seed 3, where it is the transmit reset into another
+port's reset copy (7.08 ns).
 
 Grade 7 seed 3 met every clock and failed the crossing check:
 
@@ -206,7 +207,7 @@ margin of 2.9 % on seed 1, with the same netlist; the placements differ on every
 
 ## Model window (37e0ccc)
 
-reset_tx_alone failed at seed 4 in the release run's CI list at seeds 2 to 5: the model reported
+reset_tx_alone failed at seed 4 in the CI list at seeds 2 to 5 of the run of 2bc4c11 above: the model reported
 a frame first picked for port 8 in core cycle 14158, six cycles after the transmit reset was
 reported in cycle 14152, as never sent. The RTL loses such a frame, as the specification's
 transmit reset row says; the model's window had been drawn for the asynchronous clear of
