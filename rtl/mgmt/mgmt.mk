@@ -10,6 +10,9 @@ MGMT_CORE_RTL  := rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/mgmt/register_bridge
 MONITOR_RTL    := rtl/switch_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_copy.sv rtl/lib/clock_activity.sv rtl/core/clock_monitor.sv
 MONITOR_TB_RTL := $(MONITOR_RTL) rtl/lib/reset_sync.sv rtl/lib/fifo_reset.sv rtl/lib/sync_bit_clear.sv rtl/lib/ram_1r1w_dual_clock.sv \
                   rtl/mac/rx_fifo.sv
+# Everything each unit testbench compiles, which make mgmt-mutants plants its faults in
+MGMT_TB_SOURCES    := $(MGMT_RTL) rtl/mgmt/register_bridge_core.sv tb/unit/mgmt/tb_management.sv
+MONITOR_TB_SOURCES := $(MONITOR_TB_RTL) tb/unit/clock_monitor/tb_clock_monitor.sv
 
 MGMT_TESTS     := spi_formats core_reads not_ready timeout core_reset_request mgmt_reset_write \
                   registers interrupts mdio phy_setup
@@ -31,12 +34,12 @@ mgmt-lint:
 	iverilog -g2012 -o $(MGMT_BUILD)/clock_monitor.vvp -s clock_monitor -s clock_activity $(MONITOR_RTL)
 
 # UNIT TESTS
-$(MGMT_BUILD)/tb_management_obj/tb_management: $(MGMT_RTL) rtl/mgmt/register_bridge_core.sv tb/unit/mgmt/tb_management.sv
+$(MGMT_BUILD)/tb_management_obj/tb_management: $(MGMT_TB_SOURCES)
 	$(MGMT_VERILATE) --timescale 1ns/1ps --top-module tb_management --Mdir $(MGMT_BUILD)/tb_management_obj \
 	  -o tb_management $^ > $(MGMT_BUILD)/tb_management_build.log 2>&1 \
 	  || { tail -n 30 $(MGMT_BUILD)/tb_management_build.log; exit 1; }
 
-$(MGMT_BUILD)/tb_clock_monitor_obj/tb_clock_monitor: $(MONITOR_TB_RTL) tb/unit/clock_monitor/tb_clock_monitor.sv
+$(MGMT_BUILD)/tb_clock_monitor_obj/tb_clock_monitor: $(MONITOR_TB_SOURCES)
 	$(MGMT_VERILATE) --timescale 1ns/1fs --top-module tb_clock_monitor --Mdir $(MGMT_BUILD)/tb_clock_monitor_obj \
 	  -o tb_clock_monitor $^ > $(MGMT_BUILD)/tb_clock_monitor_build.log 2>&1 \
 	  || { tail -n 30 $(MGMT_BUILD)/tb_clock_monitor_build.log; exit 1; }
@@ -62,8 +65,7 @@ mgmt-test: mgmt-lint $(MGMT_BUILD)/tb_management_obj/tb_management $(MGMT_BUILD)
 # Each row of the list plants one fault in a copy of the sources and names the
 # scenarios that must catch it.
 mgmt-mutants:
-	MANAGEMENT_SOURCES="$(MGMT_RTL) rtl/mgmt/register_bridge_core.sv tb/unit/mgmt/tb_management.sv" \
-	MONITOR_SOURCES="$(MONITOR_TB_RTL) tb/unit/clock_monitor/tb_clock_monitor.sv" \
+	MANAGEMENT_SOURCES="$(MGMT_TB_SOURCES)" MONITOR_SOURCES="$(MONITOR_TB_SOURCES)" \
 	  tb/unit/mgmt/run_mutants.sh tb/unit/mgmt/mutants.txt $(MGMT_BUILD)/mutants
 
 # OUT-OF-CONTEXT PLACE AND ROUTE
