@@ -91,8 +91,8 @@ each from a clean checkout with an empty build folder:
   commit 09164b3; the netlist is byte for byte the reset run's.
 - "Model run": tb-ci-seeds, tb-full, tb-faults, tb-coverage and tb-four-state on commit 37e0ccc,
   the first tree with the model's new window.
-- "CI run": `.ci/run` on commit 918faa4 with an empty HOME, as CI runs it; the commits after it
-  change only this file and runs/. The same run on 8db8f10 had passed too.
+- "CI run": `.ci/run` on commit 240dde5 with an empty HOME, as CI runs it; the commits after it
+  change only this file. The same run had passed on 8db8f10 and 918faa4 (1,262 s) too.
 
 "Release run" is `make release` on commit 11778e0, release 1.1, whose 28 parts all passed
 (runs/release-1.1.md). "GRE run" is every part of `make release` except flow_fill on commit
@@ -111,7 +111,7 @@ handling, and the soft resets of every domain.
 
 | Check | Result | Run |
 |---|---|---|
-| `make -j4 ci`, the test command | every stage passed, 1,262 s for `.ci/run` on an otherwise idle machine: timing-selftest 10 cases, tb_ci 93 passed, state codes 13 of 16 with the three known misses, FIFO reset test 1 passed with its 14 known misses, flow-test 10 passed with interleave a known miss, reset check 0 failed with its failing and passing cases behaving, planted faults 8 caught | CI run |
+| `make -j4 ci`, the test command | every stage passed, 940 s for `.ci/run` on an otherwise idle machine: timing-selftest 10 cases, tb_ci 93 passed, state codes 13 of 16 with the three known misses, FIFO reset test 1 passed with its 14 known misses, flow-test 10 passed with interleave a known miss, reset check 0 failed with its failing and passing cases behaving, planted faults 8 caught | CI run |
 | Model unit tests | 320 passed, 0 failed, with the clock offset onset cases and 43 GRE parse cases | CI run |
 | Unit testbenches | MACs 3 (the transmit port's write stage checked at every core edge, transmit resets placed by their measured latency with the counters compared with the pins exactly), the transmit MAC's 16 state codes on tx_port's netlist (13 pass, three known misses, known issue 28), the FIFO reset handshake at 12 seeds and two replays (two known misses, known issue 31), segmenter 12 (at seeds 1 to 20 as well before the arbiter's register stage, seeds 1 to 5 with it), parse engine 20,011 frames (163 directed GRE frames among them), buffer and ECC 933 + 65 (with the line-rate slot count and the priority window), address table and forwarding 16 (fwd-test 28 with the segmenter's 12), flow table 10 of 11 (interleave a known miss, known issue 21; tunnel among the ten), statistics and register decoder 11 (a core reset in mid-traffic), management and clock monitor 16, all passed | CI run; the segmenter's extra seeds on earlier trees (known issue 19) |
 | Planted faults in the unit tests | MACs 28/28, FIFO reset handshake 7/7, segmenter 39/39 (ready_before_write listed as equivalent), parse context 3/3, buffer 18/18 (queue_ready_stale listed as equivalent), address table 30/30, flow table 29/29, statistics 27/27, management 38/38 caught | each unit's mutants target: buffer on 441c28d, statistics on 703a0cd, segmenter on 703a0cd, management on 8db8f10, MACs on 69b82b9, FIFO reset handshake on 8db8f10, address table b32c016, flow table 32616ab |
