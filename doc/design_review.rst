@@ -679,7 +679,8 @@ apart from its design. "Passed" in these rows means passed on the tree of the ru
        seed and in the replay ``pointer_before_reset``; both are kept as known misses. The
        effect on the two FIFOs is argued, not simulated.
    * - R5
-     - A side's request starts again within a cycle of its previous hold ending. With five
+     - A side's request starts again within a cycle of its previous hold ending and ends
+       again within a few cycles, which only a glitch of the raw PLL lock gives. With five
        first samples resolving late on the right edges, the other side sees a one-edge gap,
        leaves reset for an edge, and the first side opens while the other is back in reset,
        for up to five of its edges.

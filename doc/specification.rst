@@ -2095,7 +2095,11 @@ in two, so a side has closed by the edge at which the other side's cleared point
 arrives and is in reset from the next, before any flop after the third stage takes
 it. A request holds its side until the other side has taken it and left its
 active state, and three cycles longer, so neither side can open against one that
-was not reset. Each side opens once it sees the other side active.
+was not reset. This holds for every request that lasts microseconds, as every reset
+source gives except a glitch of the raw PLL lock. Such a glitch can make a request of a
+few cycles. If that request starts just as the same side's previous hold ends, a side
+can be open for up to five edges while the other side is back in reset, and the beats
+it takes then are kept. Each side opens once it sees the other side active.
 
 A transmit FIFO's write side would otherwise take beats for a MAC that is already in
 reset, so the read side keeps its own request pending until the write side has

@@ -558,9 +558,11 @@ Each item stays here until it is closed, with the reason it is open.
    cleared pointer is not, the other side's third pointer stage takes that pointer on the edge
    before its reset; the side has closed by then and every use of the stage is gated by open or
    registered again under the reset, which is argued from the RTL and not simulated on the two
-   FIFOs. When a request starts again within a cycle of the previous hold ending and five first
-   samples resolve late, a side can be open for up to five edges while the other is back in
-   reset; the beats written then are kept. `make fifo-reset-test` (in CI) passes while exactly
+   FIFOs. When a request starts again within a cycle of the previous hold ending, ends again
+   within a few cycles and five first samples resolve late, a side can be open for up to five
+   edges while the other is back in reset; the beats written then are kept. Every reset source
+   holds its request for microseconds except a glitch of the raw PLL lock, so only such a glitch
+   can cause this second case. `make fifo-reset-test` (in CI) passes while exactly
    these checks fail and fails if either stops failing, and the Murphi model must find the
    second. Either mend needs another layout: a fourth pointer stage, and a hold that waits for
    the other side's gap to be seen.

@@ -93,11 +93,12 @@ One waiting cycle instead of three is not caught by either. With at most one lat
 
 **The third pointer stage takes the cleared pointer on the edge before the side's reset.** The request crosses in two stages and the pointer in three, but the pointer changes on the sender's first edge after its request, often in the same receiving cycle. When the request bit resolves late and the pointer bits do not, both arrive on the same edge, and the third stage takes the jump with its reset still low. In `pointer_before_reset` (W is the write side, R the read side), W steps its pointer and R opens. The W request then rises and W clears its pointer on its next edge. On R's next edge the request bit is late and the cleared pointer is sampled. Two R edges later the third stage takes the cleared pointer while `read_reset` is low, and `read_in_request` rises on that same edge. Every seed shows it, and both directions appear across the seeds. The read or write open flag has already fallen by then, because the sender's active flag falls on the edge that clears its pointer. In `tx_fifo` and `rx_fifo` every use of the third stage is gated by open or registered again under the reset, so we expect no wrong output there, but we have not simulated the FIFOs with this bench. The comment in `fifo_reset.sv` that a side is in reset by the edge at which the cleared pointer arrives is one edge short. Severity is low.
 
-**A side can open while the other side is back in reset.** When a side's request starts again within a cycle of its previous hold ending, the other side can see a one-edge gap in the request. If its own hold ends at that moment, its reset falls for one edge and its active flag pulses. The first side's new waiting counts on, because it sees that pulse through the synchronizer one or two edges late, and its open synchronizer catches the pulse. In `open_after_gap` the write side opens while `read_reset` is high and stays open on the fifth write edge of that reset. The read side leaves reset two or three read edges after the write hold ends. Writes accepted in that time stay in the FIFO and the read side sees them as one step of several entries once out of reset, so no data are lost in the model, but the rule that no side is open while either side is in reset is broken. Severity is low, and `SPACED_REQUESTS` keeps this case out of the other runs.
+**A side can open while the other side is back in reset.** When a side's request starts again within a cycle of its previous hold ending, the other side can see a one-edge gap in the request. If its own hold ends at that moment, its reset falls for one edge and its active flag pulses. The first side's new waiting counts on, because it sees that pulse through the synchronizer one or two edges late, and its open synchronizer catches the pulse. In `open_after_gap` the write side opens while `read_reset` is high and stays open on the fifth write edge of that reset. The read side leaves reset two or three read edges after the write hold ends. Writes accepted in that time stay in the FIFO and the read side sees them as one step of several entries once out of reset, so no data are lost in the model, but the rule that no side is open while either side is in reset is broken. The new request must also end within a few cycles: while a side's own request is held, and for the three edges of its release, its waiting register, its copy of the other side's signals and its open synchronizer are held in reset, so it cannot take the pulse, which comes and goes within about ten edges of the new request's start. Of the switch's reset sources only a glitch of the raw PLL lock gives a request that short. Severity is low, and `SPACED_REQUESTS` keeps this case out of the other runs.
 
 ## Not checked
 
 - `tx_fifo` and `rx_fifo` with this bench, so the effect of both faults on `cells_drained`, `words_available` and the head registers is argued from the RTL only.
 - Skew between synchronizer bits of more than 0.9 of a sender cycle, or a late sample of more than one edge.
 - The random seeds did not reach `open_after_gap`, which needs five late samples on the right edges. Only its replay covers it.
+- The limit on the length of the new request: in `open_after_gap` it rises and falls between two write edges, and no committed case moves its fall later.
 - Seeds beyond 1 to 12, and runs longer than 700 us.
