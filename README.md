@@ -91,8 +91,9 @@ each from a clean checkout with an empty build folder:
   commit 09164b3; the netlist is byte for byte the reset run's.
 - "Model run": tb-ci-seeds, tb-full, tb-faults, tb-coverage and tb-four-state on commit 37e0ccc,
   the first tree with the model's new window.
-- "CI run": `.ci/run` on commit 240dde5 with an empty HOME, as CI runs it; the commits after it
-  change only this file. The same run had passed on 8db8f10 and 918faa4 (1,262 s) too.
+- "CI run": `.ci/run` on commit 240dde5 with an empty HOME, as CI runs it. The same run had
+  passed on 8db8f10 and 918faa4 (1,262 s) too, and passed on 105904f (908 s), whose changes
+  after 240dde5 are documents only; the commits after 105904f change only this file.
 
 "Release run" is `make release` on commit 11778e0, release 1.1, whose 28 parts all passed
 (runs/release-1.1.md). "GRE run" is every part of `make release` except flow_fill on commit
